@@ -43,7 +43,7 @@ Pin                        Dir    Clock     Function
 ``ring_in_station[3:0]``   in     static    Station number of this ring target
 ``ring_out_valid``         out    clk_ring  Ring word valid, to the next station
 ``ring_out_data[47:0]``    out    clk_ring  Ring word, to the next station
-``scan_en``                in     static    Scan shift enable; forces every clock gate on
+``scan_en``                in     static    Scan shift enable, which forces the clock gates on
 ``scan_in[7:0]``           in     .         Scan chain inputs
 ``scan_out[7:0]``          out    .         Scan chain outputs
 =========================  =====  ========  =======================================
@@ -76,9 +76,9 @@ one credit is returned per cycle and port.
 
 The gateway returns one credit for each flit that leaves its input queue
 and for each flit that it discards. Credits of different VCs are returned in
-a free order. A credit is returned no later than 16 cycles after the flit
-has left the queue or has been discarded, provided the flit rate into the
-port does not exceed one per cycle.
+a free order. A port returns a credit in every cycle in which any credit is
+due, so none is held back, and every due credit has been returned once the
+port has been idle for 256 cycles.
 
 The gateway sends on an output VC only while its own count for that VC is
 above zero. Its counts start at 32 after every datapath reset.
@@ -95,7 +95,7 @@ Bits       Field           Meaning
 0          ``long``        1 for a five-flit packet, 0 for a one-flit packet
 4:1        ``dst_group``   Destination group
 7:5        ``dst_port``    Port that leaves the destination gateway, 0 to 5
-8          ``decided``     Route decision taken; no further UGAL
+8          ``decided``     Route decided, UGAL not repeated
 9          ``valiant``     Packet is on its way to ``int_group``
 13:10      ``int_group``   Valiant intermediate group
 127:14     payload         Not interpreted
@@ -254,18 +254,18 @@ Register map
 The registers are listed in the following table. Reset values apply after
 ``rst_ring_n``. Counters are reset by the datapath reset.
 
-=============  ===========  ====  =========  ==================================
-Address        Name         Type  Reset      Fields
-=============  ===========  ====  =========  ==================================
-0x00           GROUP_ID     RW    0x0        3:0 group of this gateway
-0x01           BIAS         RW    0x00       7:0 Valiant cost bias
-0x02           HOP_WEIGHT   RW    0x21       3:0 ``WEIGHT_MIN``, 7:4 ``WEIGHT_VAL``
-0x03           PORT_ENABLE  RW    0xFF       7:0 one bit per port
-0x04           ID           RO    0x53470001 Block identifier
-0x10 to 0x1F   ROUTE[g]     RW    0x00       2:0 port, 3 ``valiant_ok``, 4 ``valid``
-0x20 to 0x27   FLIT_COUNT   RO    0          31:0 flits sent on output p
-0x28 to 0x2F   DROP_COUNT   RO    0          31:0 flits discarded at input p
-=============  ===========  ====  =========  ==================================
+=============  ===========  ====  ==========  ==================================
+Address        Name         Type  Reset       Fields
+=============  ===========  ====  ==========  ==================================
+0x00           GROUP_ID     RW    0x0         3:0 group of this gateway
+0x01           BIAS         RW    0x00        7:0 Valiant cost bias
+0x02           HOP_WEIGHT   RW    0x21        3:0 ``WEIGHT_MIN``, 7:4 ``WEIGHT_VAL``
+0x03           PORT_ENABLE  RW    0xFF        7:0 one bit per port
+0x04           ID           RO    0x53470001  Block identifier
+0x10 to 0x1F   ROUTE[g]     RW    0x00        2:0 port, 3 ``valiant_ok``, 4 ``valid``
+0x20 to 0x27   FLIT_COUNT   RO    0           31:0 flits sent on output p
+0x28 to 0x2F   DROP_COUNT   RO    0           31:0 flits discarded at input p
+=============  ===========  ====  ==========  ==================================
 
 Fields beyond those listed read 0. ``FLIT_COUNT`` of ports 6 and 7 counts
 flits written into the egress FIFO. Counters wrap at 2^32.
@@ -317,14 +317,14 @@ wherever two requests meet on one resource.
 Case                                           Outcome
 =============================================  ==================================================
 Two input VCs request one output VC            Round robin. The loser waits with its packet queued
-Two flits for one output in one cycle          Both are taken when two output VCs are free to grant
+Two flits for one output in one cycle          Both are taken when both can be granted and the buffer has room
 Credit return and grant on one count           Both apply in the cycle: count + return - grant
-Credit return while the count is 32            Cannot happen with a correct far end; the count saturates at 32
+Credit return while the count is 32            Cannot happen with a correct far end. The count saturates at 32
 Ring write and datapath use of one register    The datapath uses the old value until the copy updates
 Ring read of a counter while it counts         Returns a snapshot at most 32 ``clk_ring`` cycles old
 Head flit on a disabled input                  Packet discarded whole, counted and credited
 Enable changed inside a packet                 No effect on that packet
 Output disabled with a packet in flight        The packet finishes on that output
 Flit received during a datapath reset          Not accepted, not counted, no credit
-Ring word during ``rst_ring_n``                Not accepted; ``ring_out_valid`` is 0
+Ring word during ``rst_ring_n``                Not accepted, and ``ring_out_valid`` is 0
 =============================================  ==================================================

@@ -1,0 +1,208 @@
+==========================
+sagebrush-gw Design Review
+==========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan of sagebrush-gw was reviewed twice before design work, each time by
+reviewers who had no part in it and who read only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could
+show. Rows DR-1 to DR-12 come from the first review and R2-1 to R2-6 from the
+second, which read the plan as fixed after the first.
+
+Severity is severe for loss or duplication of data, deadlock or a block that
+leaves reset in a wrong state, serious for a budget, target or specified
+behaviour that the plan would miss without loss of data, and noted for an
+estimate that was corrected. Fixes are described in
+sagebrush-gw Specification, and a test is marked "to be named" until the
+testbench or script that holds it is written. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Power-up from a random state. Gated flops need an edge to reset, but
+       the gate enables came from random busy and request bits, so most
+       clk_core flops left reset with power-up values (phantom flits, a
+       credit count of 47).
+     - Severe
+     - Every gate enable includes the domain's synchronized datapath reset.
+       Each reset's minimum length covers the synchronizers, the ICG latch
+       and the pipeline.
+     - Gate-level runs from random and all-ones starts (sign-off gate
+       simulation). Four-state run after reset, to be named. Each reset at
+       its minimum length from a random start, to be named.
+   * - DR-2
+     - An idle port receives one single-flit packet. The rx pin opens the
+       input register's edge, but a registered busy flag still reads 0 at
+       the next edge, so the queue write is gated off, the flit is lost and
+       its credit never returns.
+     - Severe
+     - Gate enables are combinational from the region's valid bits, queue
+       state, grants in flight and the raw pins, with no register of their
+       own.
+     - Sparse-traffic run with every flit and credit accounted for, to be
+       named.
+   * - DR-3
+     - A lone packet's credits return after the allocator gate has closed,
+       so the counter never adds them, and the output VC stalls after 32
+       such flits. Free-running credit capture bits also lay 65 to 130 ps
+       from the gated port registers, outside the 30 ps window.
+     - Severe
+     - Credit counters run on the free-running clock. Every port register,
+       capture bits included, is behind its port gate, whose enable includes
+       the raw tx credit valid pin.
+     - Sparse-traffic run, to be named. Port-register skew (sign-off
+       timing).
+   * - DR-4
+     - One-flit packets A and B on one VC. With one head register per VC, B
+       either overwrites A's route (A misrouted) or is lost (deadlock), and
+       re-reading heads costs a read slot per packet.
+     - Severe
+     - Route on arrival in a route stage that rewrites the head before the
+       queue write. Route tags for every queued packet are kept in flops.
+       Global inputs route on clk_gl with a two-clock tag array.
+     - Back-to-back one-flit run, to be named. ``+test=workload``. Cycle
+       model, pending.
+   * - DR-5
+     - Holding an output buffer slot from grant to drain caps an output at
+       depth/4 (0.5 at depth 2). Counting only buffered flits instead loses
+       three flits in flight when the egress FIFO is full.
+     - Severe
+     - Local outputs are granted against the buffer occupancy at each flit's
+       arrival. Global outputs are also charged against the egress FIFO's
+       room as seen on clk_core.
+     - ``+test=workload``. Run with clk_gl slow or in reset and the egress
+       FIFO full, to be named.
+   * - DR-6
+     - A one-pass separable allocator with one nomination per input leaves
+       an output without a request with probability (6/7)^7 = 0.34, so it
+       tops out near 0.57 to 0.68 flit per cycle.
+     - Severe
+     - Two-iteration separable switch allocator over all four VCs in two
+       stages, two write lanes into each output buffer, one grant per output
+       VC per cycle. The workload mix is fixed.
+     - Cycle model at depths 1 to 3, pending. ``+test=workload``.
+   * - DR-7
+     - The UGAL compare with count select, subtraction, multiply, bias add
+       and compare took about 1,260 ps in RVT with uncertainty and OCV.
+     - Serious
+     - The allocator registers both weighted costs, bias included, for all
+       32 output VCs. The route stage only selects and compares (about
+       550 ps).
+     - Placed timing at the slow corner (sign-off timing).
+   * - DR-8
+     - A reset of one side of a two-clock crossing. A clk_gl reset alone
+       made the core side forward 24 stale words and the egress side replay
+       32, and a credit Gray count reset from 13 to 0 read as 51 returns. A
+       ring reset left a handshake at req 0 against ack 1.
+     - Severe
+     - Each two-clock structure is reset as one unit, and either datapath
+       reset now resets the whole datapath (R2-2). Ring transfers use
+       four-phase handshakes reset in both domains.
+     - Each reset alone in mid-traffic and in each cycle of a transfer
+       between clocks, to be named. Credit-protocol model with resets,
+       pending.
+   * - DR-9
+     - A five-flit packet holds output VC (3, v), the ring clears enable 3
+       and the gate closes at once, so the rest of the packet is written into
+       a stopped buffer and VC (3, v) never frees.
+     - Severe
+     - A port enable stops only new packets. The gate opens on work and on
+       the raw pins, whatever the enable. Arrivals on a disabled link are
+       discarded, counted and credited.
+     - Port-enable run in each direction with packets in flight, to be
+       named.
+   * - DR-10
+     - Every macro has its pins on one long edge, 650 um of pin edge against
+       466 um of edge available to the ports, and the east band needed
+       246 um of pin edge in 110 um.
+     - Serious
+     - Mirrored pairs perpendicular to the die edge around a logic channel
+       (about 27 um of edge a pair). The four egress macros stand in a row
+       on the south edge west of the keep-out.
+     - Floorplan check script, to be named. Placed layout picture.
+   * - DR-11
+     - 74 mW of macros and about 30 mW of logic over about 0.03 mm2. Scaling
+       the kit's 2.7% at 1.6 W/mm2 and 50 um bumps gave about 4% with one
+       feed point per bump.
+     - Serious
+     - Each bump feeds the M9 straps under its pad footprint, and strap
+       widths and pitches are derived from the 3% budget.
+     - Static IR drop at every full run (sign-off IR).
+   * - DR-12
+     - The one-cycle credit loop with its round-robin arbiters was
+       recomputed at about 900 ps in RVT, not 500 ps.
+     - Noted
+     - The second switch iteration and the credit qualify and spend share
+       one stage, in LVT with prefix arbiters and incrementers, within the
+       SLVT limit.
+     - Placed timing at the slow corner (sign-off timing). SLVT share
+       script, to be named.
+   * - R2-1
+     - Two VC levels with the level unchanged after a global hop. In a ring
+       of three groups whose minimal routes use links to other gateways of
+       the middle group, packets at level 0 wait on each other around the
+       ring.
+     - Severe
+     - Every packet that leaves a global channel is raised to level 1.
+       ``valiant_ok`` marks only intermediates whose arrival gateway owns
+       the next global channel, and the tables follow the deadlock rule of
+       the interface.
+     - Model of a ring of three groups, pending. Routing and level run, to
+       be named.
+   * - R2-2
+     - A clk_core reset alone leaves the global credit counts at 32 while
+       the far ends, not reset, still hold flits and credits.
+     - Severe
+     - Either datapath reset pin resets the whole datapath in both clock
+       domains, and the far ends of all eight links are reset with it.
+     - ``rst_core_n`` run, to be named. Credit-protocol model with resets,
+       pending.
+   * - R2-3
+     - A clk_gl reset cuts packets in two on local links and inputs that are
+       not reset.
+     - Severe
+     - As R2-2, so no link or input keeps a part of a packet.
+     - ``rst_gl_n`` run, to be named.
+   * - R2-4
+     - A clk_gl reset does not reach clk_core flops behind closed gates. The
+       egress write pointer behind a closed gate 6 keeps its value, so old
+       flits are sent again.
+     - Severe
+     - As R2-2, and every gate is open during any datapath reset, because
+       the clk_core reset includes ``rst_gl_n`` synchronized.
+     - ``rst_gl_n`` run, to be named.
+   * - R2-5
+     - A port enable changed in the middle of a packet breaks its framing or
+       leaves an output VC locked.
+     - Severe
+     - Port enables are sampled at each packet's head, and the whole packet
+       follows that decision.
+     - Port-enable run with the enable changed at every flit, to be named.
+   * - R2-6
+     - Routing costs stay out of date while the allocator gate is closed,
+       because the cost registers behind gate 8 miss the last counter
+       update.
+     - Serious
+     - The allocator gate stays enabled after any credit count or
+       configuration change until the cost registers have sampled it.
+     - Sparse-traffic run with UGAL choices after idle periods, to be named.
+
+Open points
+===========
+
+The following results are still pending and will be entered in sagebrush-gw
+Models: the cycle model's throughput at depths 1 to 3 and the route tag
+scheme (DR-4, DR-5, DR-6), the credit-protocol and allocator models (DR-8,
+R2-2), and the model of a ring of three groups (R2-1).
