@@ -275,7 +275,9 @@ Timing of register effects
 
 A write reaches the ``clk_core`` and ``clk_gl`` copies of the configuration
 within 32 ``clk_ring`` cycles of the word leaving on ``ring_out_*``. Until
-then the datapath uses the old value. A counter read returns a value that
+then the datapath uses the old value. A write made while a datapath reset is
+asserted reaches the copies within 32 ``clk_ring`` cycles after that reset
+is released, because the transfers are held in reset with it. A counter read returns a value that
 was current at most 32 ``clk_ring`` cycles before the word left.
 
 Resets
@@ -287,9 +289,11 @@ Datapath reset
 ``rst_core_n`` and ``rst_gl_n`` are both datapath resets. Either one resets
 the whole datapath in both clock domains: input queues, route state,
 allocator state, credit counts (back to 32), output buffers, egress FIFOs
-and counters. The configuration registers keep their values. While either
-is low, every ``rx_credit`` and ``tx_valid`` output is 0 and received flits
-are not accepted. The far ends of all eight links must be reset with either
+and counters. The configuration registers keep their values. A reset pin is
+sampled through a synchronizer, so the reset acts from the third edge of
+each clock after the pin falls. From then until the release, every
+``rx_credit`` and ``tx_valid`` output is 0 and received flits are not
+accepted. The far ends of all eight links must be reset with either
 pin, because their queues and credit counts would otherwise disagree with
 the gateway's.
 
@@ -301,9 +305,11 @@ Ring reset
 ----------
 
 ``rst_ring_n`` resets the ring target's registers to their reset values and
-clears its transfers to the other domains. The datapath keeps running, and
-the new values reach it as any other write. While ``rst_ring_n`` is low,
-``ring_out_valid`` is 0 and ring words are not accepted. It must stay low
+clears its transfers to the other domains. The configuration copies in the
+datapath take the reset values as soon as the reset reaches their clock, and
+the datapath keeps running. From the third ``clk_ring`` edge after
+``rst_ring_n`` falls until its release, ``ring_out_valid`` is 0 and ring
+words are not accepted. It must stay low
 for at least 80 ns, and ring words may be sent from the 8th ``clk_ring``
 cycle after it rises.
 

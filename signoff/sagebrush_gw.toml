@@ -1,0 +1,46 @@
+# ============================================================================
+# sagebrush_gw.toml : sign-off configuration of the gateway
+# ============================================================================
+
+include = "signoff/sagebrush_gw.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Build results
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/synth/sagebrush_gw.v"
+odb   = "build/final/sagebrush_gw.odb"
+gds   = "build/final/sagebrush_gw.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_en is 0 in functional mode"
