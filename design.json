@@ -69,9 +69,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_random +reset=all +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_random +reset=core +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_random +reset=gl +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=sparse",
+      "+test=routing",
+      "+test=egress_full",
+      "+test=reset_traffic",
+      "+test=port_enable",
+      "+test=ring",
+      "+test=contention",
+      "+test=routing +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

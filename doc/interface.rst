@@ -123,8 +123,10 @@ ports 6 and 7 on ``clk_gl``. The steps are applied in order.
 5. UGAL. Only a head on port 0 to 5 with ``decided`` clear and ``valiant``
    clear, whose target group is not G, takes this step (section `UGAL`_).
    ``decided`` is then set.
-6. Level. A head that arrived on port 6 or 7 leaves at level 1. Any other
-   head leaves at its arrival level. The class never changes.
+6. Level. A head that arrived on port 6 or 7 leaves at level 1 with
+   ``decided`` set, so no later gateway reroutes a packet that has crossed a
+   global channel. Any other head leaves at its arrival level. The class
+   never changes.
 7. Port enable. A head whose output has ``PORT_ENABLE`` clear is a route
    error.
 

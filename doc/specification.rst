@@ -99,7 +99,8 @@ find the end of a packet. No tail bit is carried. The gateway reads
 Specification, section Head flit format. Data flits are not interpreted.
 
 ``decided`` is set by the first gateway that routes the packet toward another
-group, and UGAL runs only while it is clear. ``valiant`` and ``int_group``
+group, and by every gateway that takes the packet off a global channel. UGAL
+runs only while it is clear. ``valiant`` and ``int_group``
 mark a packet on its way to its Valiant intermediate group. ``valiant`` is
 cleared when the packet comes off a global channel in that group. The VC level
 is not carried in the flit but in bit 0 of the link's ``vc`` field.

@@ -1,0 +1,908 @@
+// ============================================================================
+// sagebrush_tb.sv : self-checking top-level testbench of the gateway
+// ============================================================================
+
+module sagebrush_tb;
+
+  import sagebrush_ref_pkg::*;
+  import sagebrush_tb_pkg::*;
+  import sagebrush_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime DATAPATH_MIN = 20.0;
+  localparam realtime RING_MIN     = 80.0;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic         clk_core;
+  logic         clk_gl;
+  logic         clk_ring;
+  logic         rst_core_n;
+  logic         rst_gl_n;
+  logic         rst_ring_n;
+
+  logic         rx_valid  [PORTS];
+  logic [1:0]   rx_vc     [PORTS];
+  logic [127:0] rx_flit   [PORTS];
+  logic [2:0]   rx_credit [PORTS];
+  logic         tx_valid  [PORTS];
+  logic [1:0]   tx_vc     [PORTS];
+  logic [127:0] tx_flit   [PORTS];
+  logic [2:0]   tx_credit [PORTS];
+
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic [3:0]   ring_in_station;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  sagebrush_gw dut (
+    .clk_core        (clk_core),
+    .clk_gl          (clk_gl),
+    .clk_ring        (clk_ring),
+    .rst_core_n      (rst_core_n),
+    .rst_gl_n        (rst_gl_n),
+    .rst_ring_n      (rst_ring_n),
+    .lnk0_rx_valid  (rx_valid[0]),  .lnk0_rx_vc  (rx_vc[0]),  .lnk0_rx_flit  (rx_flit[0]),  .lnk0_rx_credit  (rx_credit[0]),
+    .lnk0_tx_valid  (tx_valid[0]),  .lnk0_tx_vc  (tx_vc[0]),  .lnk0_tx_flit  (tx_flit[0]),  .lnk0_tx_credit  (tx_credit[0]),
+    .lnk1_rx_valid  (rx_valid[1]),  .lnk1_rx_vc  (rx_vc[1]),  .lnk1_rx_flit  (rx_flit[1]),  .lnk1_rx_credit  (rx_credit[1]),
+    .lnk1_tx_valid  (tx_valid[1]),  .lnk1_tx_vc  (tx_vc[1]),  .lnk1_tx_flit  (tx_flit[1]),  .lnk1_tx_credit  (tx_credit[1]),
+    .lnk2_rx_valid  (rx_valid[2]),  .lnk2_rx_vc  (rx_vc[2]),  .lnk2_rx_flit  (rx_flit[2]),  .lnk2_rx_credit  (rx_credit[2]),
+    .lnk2_tx_valid  (tx_valid[2]),  .lnk2_tx_vc  (tx_vc[2]),  .lnk2_tx_flit  (tx_flit[2]),  .lnk2_tx_credit  (tx_credit[2]),
+    .lnk3_rx_valid  (rx_valid[3]),  .lnk3_rx_vc  (rx_vc[3]),  .lnk3_rx_flit  (rx_flit[3]),  .lnk3_rx_credit  (rx_credit[3]),
+    .lnk3_tx_valid  (tx_valid[3]),  .lnk3_tx_vc  (tx_vc[3]),  .lnk3_tx_flit  (tx_flit[3]),  .lnk3_tx_credit  (tx_credit[3]),
+    .lnk4_rx_valid  (rx_valid[4]),  .lnk4_rx_vc  (rx_vc[4]),  .lnk4_rx_flit  (rx_flit[4]),  .lnk4_rx_credit  (rx_credit[4]),
+    .lnk4_tx_valid  (tx_valid[4]),  .lnk4_tx_vc  (tx_vc[4]),  .lnk4_tx_flit  (tx_flit[4]),  .lnk4_tx_credit  (tx_credit[4]),
+    .lnk5_rx_valid  (rx_valid[5]),  .lnk5_rx_vc  (rx_vc[5]),  .lnk5_rx_flit  (rx_flit[5]),  .lnk5_rx_credit  (rx_credit[5]),
+    .lnk5_tx_valid  (tx_valid[5]),  .lnk5_tx_vc  (tx_vc[5]),  .lnk5_tx_flit  (tx_flit[5]),  .lnk5_tx_credit  (tx_credit[5]),
+    .glb0_rx_valid  (rx_valid[6]),  .glb0_rx_vc  (rx_vc[6]),  .glb0_rx_flit  (rx_flit[6]),  .glb0_rx_credit  (rx_credit[6]),
+    .glb0_tx_valid  (tx_valid[6]),  .glb0_tx_vc  (tx_vc[6]),  .glb0_tx_flit  (tx_flit[6]),  .glb0_tx_credit  (tx_credit[6]),
+    .glb1_rx_valid  (rx_valid[7]),  .glb1_rx_vc  (rx_vc[7]),  .glb1_rx_flit  (rx_flit[7]),  .glb1_rx_credit  (rx_credit[7]),
+    .glb1_tx_valid  (tx_valid[7]),  .glb1_tx_vc  (tx_vc[7]),  .glb1_tx_flit  (tx_flit[7]),  .glb1_tx_credit  (tx_credit[7]),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_in_station (ring_in_station),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  gateway_bench bench;
+  string        test_name;
+  int           seed;
+  real          period_ns;
+  realtime      watchdog_ns;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin : core_clock
+    clk_core = 1'b0;
+    wait (bench != null);
+    #(0.05);
+    forever begin
+      #(bench.half_core);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : gl_clock
+    clk_gl = 1'b0;
+    wait (bench != null);
+    #(0.31);
+    forever begin
+      #(bench.half_gl);
+      clk_gl = ~clk_gl;
+    end
+  end
+
+  initial begin : ring_clock
+    clk_ring = 1'b0;
+    wait (bench != null);
+    #(0.77);
+    forever begin
+      #(bench.half_ring);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // Handles are checked because a gate-level start may fill the clocks
+  // with ones, which gives an edge before the bench exists.
+  always @(posedge clk_core) if (bench != null) bench.core_edge();
+  always @(posedge clk_gl) if (bench != null) bench.gl_edge();
+  always @(posedge clk_ring) if (bench != null) bench.ring_edge();
+
+  // ==========================================================================
+  // Far ends, stepped at the falling edge of their clock
+  // ==========================================================================
+  always @(negedge clk_core) if (bench != null) begin
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      bench.port_step(p, tx_valid[p], tx_vc[p], tx_flit[p], rx_credit[p]);
+      rx_valid[p]  = bench.drive_rx_valid[p];
+      rx_vc[p]     = bench.drive_rx_vc[p];
+      rx_flit[p]   = bench.drive_rx_flit[p];
+      tx_credit[p] = bench.drive_tx_credit[p];
+    end
+  end
+
+  always @(negedge clk_gl) if (bench != null) begin
+    for (int p = LOCAL_PORTS; p < PORTS; p++) begin
+      bench.port_step(p, tx_valid[p], tx_vc[p], tx_flit[p], rx_credit[p]);
+      rx_valid[p]  = bench.drive_rx_valid[p];
+      rx_vc[p]     = bench.drive_rx_vc[p];
+      rx_flit[p]   = bench.drive_rx_flit[p];
+      tx_credit[p] = bench.drive_tx_credit[p];
+    end
+  end
+
+  always @(negedge clk_ring) if (bench != null) begin
+    bench.ring_step(ring_out_valid, ring_out_data);
+    ring_in_valid   = bench.drive_ring_valid;
+    ring_in_data    = bench.drive_ring_data;
+    ring_in_station = bench.ring_station;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  function automatic void set_datapath_pin(int which, bit level);
+    if (!level && rst_core_n && rst_gl_n) bench.datapath_reset_begin();
+    if (which == 0) rst_core_n = level;
+    if (which == 1) rst_gl_n   = level;
+    if (rst_core_n && rst_gl_n && bench.datapath_low) bench.datapath_reset_end();
+  endfunction
+
+  function automatic void set_ring_pin(bit level);
+    if (!level && rst_ring_n) bench.ring_reset_begin();
+    rst_ring_n = level;
+    if (level && bench.ring_low) bench.ring_reset_end();
+  endfunction
+
+  task automatic pulse_datapath(bit core, bit gl, realtime length);
+    if (core) set_datapath_pin(0, 0);
+    if (gl) set_datapath_pin(1, 0);
+    #(length);
+    if (core) set_datapath_pin(0, 1);
+    if (gl) set_datapath_pin(1, 1);
+  endtask
+
+  task automatic pulse_ring(realtime length);
+    set_ring_pin(0);
+    #(length);
+    set_ring_pin(1);
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ring(int id);
+    while (bench.ring_completed <= id) @(posedge clk_core);
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [31:0] data);
+    int id;
+    id = bench.ring_post(ring_word(bench.ring_station, 0, address, 32'(bench.random.next())), 0);
+    wait_ring(id);
+    data = bench.ring_results[id];
+  endtask
+
+  task automatic wait_settled();
+    while ($realtime < bench.history.settled_at()) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Command server
+  // ==========================================================================
+
+  // The simulator inlines every task at each call, so the long procedures
+  // run in this one process and the runs only post commands to it.
+  localparam int COMMAND_DRAIN     = 1;
+  localparam int COMMAND_PROBE     = 2;
+  localparam int COMMAND_CONFIGURE = 3;
+  localparam int COMMAND_COUNTERS  = 4;
+
+  int      command;
+  int      command_argument;
+  config_t command_config;
+  bit      command_busy;
+
+  task automatic run_command(int code, int argument);
+    command          = code;
+    command_argument = argument;
+    command_busy     = 1;
+    while (command_busy) @(posedge clk_core);
+  endtask
+
+  task automatic drain_body(int limit);
+    longint last_total;
+    int     quiet;
+    int     waited;
+    bench.traffic(TRAFFIC_OFF, 0);
+    for (int p = 0; p < PORTS; p++) bench.credit_policy[p] = CREDIT_FULL;
+    quiet      = 0;
+    waited     = 0;
+    last_total = bench.tx_total;
+    while (quiet < 120) begin
+      @(posedge clk_core);
+      waited++;
+      if (bench.tx_total != last_total || !bench.senders_idle() || !bench.link_credits_home()) quiet = 0;
+      else quiet++;
+      last_total = bench.tx_total;
+      if (waited > limit) begin
+        bench.report_stuck();
+        break;
+      end
+    end
+    repeat (40) @(posedge clk_core);
+    bench.account();
+  endtask
+
+  // Exactly 32 flits reach a stalled far end on every probed output VC
+  task automatic probe_body(bit [7:0] outputs);
+    longint base[PORTS][VCS];
+    bit [7:0] probed;
+    int       quiet;
+    longint   last_total;
+    for (int round = 0; round < 2; round++) begin
+      probed = outputs & ((round == 0) ? 8'h3F : 8'hC0);
+      if (probed == 0) continue;
+      for (int o = 0; o < PORTS; o++) begin
+        for (int v = 0; v < VCS; v++) base[o][v] = bench.tx_vc_count[o][v];
+      end
+      bench.probe_send(probed);
+      quiet      = 0;
+      last_total = bench.tx_total;
+      while (quiet < 150) begin
+        @(posedge clk_core);
+        if (bench.tx_total != last_total || !bench.senders_idle()) quiet = 0;
+        else quiet++;
+        last_total = bench.tx_total;
+      end
+      bench.probe_check(probed, base);
+      drain_body(3000);
+    end
+  endtask
+
+  initial begin : command_server
+    int id;
+    command_busy = 0;
+    wait (bench != null);
+    forever begin
+      @(posedge clk_core);
+      if (command_busy) begin
+        case (command)
+          COMMAND_DRAIN: begin
+            drain_body(command_argument);
+          end
+          COMMAND_PROBE: begin
+            probe_body(8'(command_argument));
+          end
+          COMMAND_CONFIGURE: begin
+            id = bench.post_config(command_config);
+            while (bench.ring_completed <= id) @(posedge clk_core);
+            bench.refresh_groups();
+            while ($realtime < bench.history.settled_at()) @(posedge clk_core);
+          end
+          COMMAND_COUNTERS: begin
+            id = bench.post_counter_reads();
+            while (bench.ring_completed <= id) @(posedge clk_core);
+          end
+          default: begin
+            bench.error($sformatf("bench: unknown command %0d", command));
+          end
+        endcase
+        command_busy = 0;
+      end
+    end
+  end
+
+  task automatic drain(int limit);
+    run_command(COMMAND_DRAIN, limit);
+  endtask
+
+  task automatic probe_credits(bit [7:0] outputs);
+    run_command(COMMAND_PROBE, outputs);
+  endtask
+
+  task automatic configure(config_t c);
+    command_config = c;
+    run_command(COMMAND_CONFIGURE, 0);
+  endtask
+
+  task automatic check_counters_exact();
+    run_command(COMMAND_COUNTERS, 0);
+  endtask
+
+  task automatic quiet_checks();
+    drain(4000);
+    check_counters_exact();
+  endtask
+
+  task automatic full_checks();
+    quiet_checks();
+    probe_credits(8'hFF);
+    check_counters_exact();
+  endtask
+
+  task automatic bring_up();
+    fork
+      pulse_datapath(1, 1, DATAPATH_MIN);
+      pulse_ring(RING_MIN);
+    join
+    wait_core(20);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic run_workload();
+    longint  start_tally[PORTS];
+    realtime start_time;
+    realtime span;
+    real     sum;
+    real     rate;
+    int      measure;
+    measure = 30000;
+    void'($value$plusargs("cycles=%d", measure));
+    bring_up();
+    configure(bench.base_config(4'd5));
+    bench.traffic_long_permille = 500;
+    bench.traffic_dest_mask     = 8'hFF;
+    bench.traffic(TRAFFIC_UNIFORM, 1000);
+    wait_core(1000);
+    start_time = $realtime;
+    for (int o = 0; o < PORTS; o++) start_tally[o] = bench.tx_tally[o];
+    wait_core(measure);
+    span = $realtime - start_time;
+    sum  = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      rate = real'(bench.tx_tally[o] - start_tally[o]) / (span / bench.port_period(o));
+      $display("output %0d: %0.3f flits per cycle", o, rate);
+      sum += rate;
+    end
+    $display("FIGURE throughput_permille %0d", int'(sum / PORTS * 1000.0 + 0.5));
+    quiet_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      if (bench.drop_confirmed[p] != 0) bench.error($sformatf("workload: %0d flits dropped at input %0d", bench.drop_confirmed[p], p));
+    end
+  endtask
+
+  task automatic run_reset_random();
+    string     which;
+    bit [31:0] value;
+    which = "all";
+    void'($value$plusargs("reset=%s", which));
+    #(10.0);
+    if (which == "all") begin
+      fork
+        pulse_datapath(1, 1, DATAPATH_MIN);
+        pulse_ring(RING_MIN);
+      join
+    end else begin
+      pulse_ring(RING_MIN);
+      #(23.3);
+      pulse_datapath(which == "core", which == "gl", DATAPATH_MIN);
+    end
+    wait_core(24);
+
+    // reset values and zeroed counters
+    for (int a = 0; a < 48; a++) ring_read(8'(a), value);
+    check_counters_exact();
+
+    configure(bench.base_config(4'd9));
+    bench.traffic_long_permille = 500;
+    bench.traffic_gap_max       = 3;
+    bench.traffic(TRAFFIC_RANDOM, 700);
+    wait_core(2500);
+    full_checks();
+  endtask
+
+  task automatic run_sparse();
+    packet pk;
+    bring_up();
+    configure(bench.base_config(4'd3));
+
+    // isolated one-flit packets from every input to every output
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (o == p) continue;
+        pk = bench.queue_packet(p, (p + o) % VCS, bench.head_to(o), 1);
+        pk.check_latency = (p < LOCAL_PORTS && o < LOCAL_PORTS);
+        wait_core(36);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      void'(bench.queue_packet(p, p % VCS, bench.head_to((p + 3) % PORTS), 5));
+      wait_core(40);
+    end
+    if (bench.latency_checked != 30) begin
+      bench.error($sformatf("sparse: %0d head latencies checked, expected 30", bench.latency_checked));
+    end
+    quiet_checks();
+    probe_credits(8'hFF);
+
+    // input queue full: 32 flits out to a stalled far end, 32 more queued
+    bench.credit_policy[3] = CREDIT_STALL;
+    bench.credit_policy[5] = CREDIT_STALL;
+    for (int k = 0; k < 14; k++) void'(bench.queue_packet(0, 2, bench.head_to(3), 5));
+    for (int k = 0; k < 14; k++) void'(bench.queue_packet(7, 1, bench.head_to(5), 5));
+    wait_core(200);
+    if (bench.send_credits[0].count[2] != 0 || bench.send_credits[7].count[1] != 0) begin
+      bench.error($sformatf("queue full: inputs 0 and 7 hold %0d and %0d credits, expected 0", bench.send_credits[0].count[2],
+                            bench.send_credits[7].count[1]));
+    end
+    if (bench.held[3].held[2] != QUEUE_FLITS || bench.held[5].held[1] != QUEUE_FLITS) begin
+      bench.error($sformatf("queue full: far ends of outputs 3 and 5 hold %0d and %0d flits, expected 32",
+                            bench.held[3].held[2], bench.held[5].held[1]));
+    end
+    bench.credit_policy[3] = CREDIT_FULL;
+    bench.credit_policy[5] = CREDIT_FULL;
+    drain(3000);
+
+    // a credit returned while the count is 32 is ignored
+    bench.spurious_credit[4] = 2;
+    wait_core(20);
+    probe_credits(8'b0001_0000);
+    check_counters_exact();
+  endtask
+
+  // Depths are set by stalling far ends; each head then has one legal choice
+  task automatic run_ugal_exact();
+    config_t c;
+    packet   pk;
+    int      fill;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    c.weight_val = 4'd2;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = (g < 8) ? 3'd2 : 3'd4;
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      c.bias = (trial == 0) ? 8'd0 : (trial == 1) ? 8'd10 : (trial == 2) ? 8'd20 : 8'd40;
+      fill   = (trial == 0) ? 0 : 20;
+      configure(c);
+
+      // depth on output 2, request class level 0
+      bench.credit_policy[2] = CREDIT_STALL;
+      for (int k = 0; k < fill / 5; k++) void'(bench.queue_packet(0, 0, bench.head_to(2), 5));
+      wait_core(80);
+      for (int k = 0; k < 12; k++) begin
+        pk = bench.queue_packet(1, 0, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
+        pk.exact_ugal = 1;
+        wait_core(20);
+      end
+      wait_core(60);
+      bench.credit_policy[2] = CREDIT_FULL;
+      drain(3000);
+    end
+
+    // minimal output disabled: Valiant is taken when allowed
+    c.port_enable = 8'b1111_1011;
+    configure(c);
+    for (int k = 0; k < 12; k++) begin
+      pk = bench.queue_packet(3, 2, head_make(0, 4'(k % 8 == 6 ? 5 : k % 8), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(20);
+    end
+    drain(3000);
+    configure(bench.base_config(4'd6));
+    if (bench.exact_valiant_seen == 0 || bench.exact_minimal_seen == 0) begin
+      bench.error($sformatf("UGAL: %0d Valiant and %0d minimal decisions with known depths", bench.exact_valiant_seen,
+                            bench.exact_minimal_seen));
+    end
+  endtask
+
+  task automatic run_routing();
+    config_t c;
+    bring_up();
+    c = bench.base_config(4'd6);
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6) && (g != 13);
+      c.route[g].valiant_ok = (g % 5 != 2);
+      c.route[g].port       = 3'(bench.random.below(8));
+    end
+    c.route[0]   = '{valid: 1, valiant_ok: 1, port: 3'd6};
+    c.route[1]   = '{valid: 1, valiant_ok: 1, port: 3'd7};
+    c.bias       = 8'd3;
+    c.weight_min = 4'd2;
+    c.weight_val = 4'd3;
+    configure(c);
+
+    // back-to-back one-flit packets on one VC to different outputs
+    for (int k = 0; k < 48; k++) void'(bench.queue_packet(2, 1, bench.head_to(k % PORTS), 1));
+    for (int k = 0; k < 48; k++) void'(bench.queue_packet(6, 3, bench.head_to((k + 3) % PORTS), 1));
+    drain(3000);
+
+    // random heads: local, remote, Valiant, escalation and route errors
+    bench.traffic_long_permille = 400;
+    bench.traffic_gap_max       = 4;
+    bench.traffic(TRAFFIC_RANDOM, 600);
+    wait_core(1500);
+    c.bias                = 8'd0;
+    c.route[3].valiant_ok = 0;
+    c.port_enable         = 8'b1101_1111;
+    configure(c);
+    wait_core(1000);
+    c.group_id    = 4'd11;
+    c.port_enable = 8'hFF;
+    configure(c);
+    wait_core(1000);
+    quiet_checks();
+
+    run_ugal_exact();
+    if (bench.valiant_seen == 0 || bench.minimal_seen == 0) bench.error("routing: Valiant and minimal choices were not both seen");
+    full_checks();
+  endtask
+
+  task automatic run_egress_full();
+    longint    start;
+    bit [31:0] value;
+    bring_up();
+    configure(bench.base_config(4'd2));
+    bench.traffic_long_permille = 500;
+    bench.traffic_dest_mask     = 8'b1100_0000;
+    bench.traffic(TRAFFIC_UNIFORM, 1000);
+    for (int p = LOCAL_PORTS; p < PORTS; p++) bench.traffic_mode[p] = TRAFFIC_OFF;
+    wait_core(1500);
+
+    // clk_gl held slow: the egress FIFO fills with grants in flight
+    bench.half_gl = 8.0 * bench.half_gl;
+    wait_core(1200);
+    for (int o = LOCAL_PORTS; o < PORTS; o++) begin
+      ring_read(8'(ADDRESS_FLIT_COUNT + o), value);
+      $display("egress %0d: %0d flits written, %0d sent", o, value, bench.tx_tally[o]);
+    end
+    wait_core(300);
+    bench.half_gl = bench.half_gl / 8.0;
+    wait_core(500);
+
+    // the global far ends hold their credits, and the gateway stops at 32
+    bench.credit_policy[6] = CREDIT_STALL;
+    bench.credit_policy[7] = CREDIT_STALL;
+    wait_core(400);
+    start = bench.tx_tally[6] + bench.tx_tally[7];
+    wait_core(200);
+    if (bench.tx_tally[6] + bench.tx_tally[7] != start) bench.error("egress: flits sent to far ends holding their credits");
+    bench.credit_policy[6]   = CREDIT_RANDOM;
+    bench.credit_permille[6] = 300;
+    bench.credit_policy[7]   = CREDIT_FULL;
+    wait_core(800);
+    full_checks();
+  endtask
+
+  // One isolated transfer crosses each clock boundary while a reset lands
+  task automatic reset_trial(int which, realtime offset);
+    bench.credit_policy[2] = CREDIT_STALL;
+    bench.credit_policy[7] = CREDIT_STALL;
+    void'(bench.queue_packet(6, 1, bench.head_to(2), 5));
+    void'(bench.queue_packet(6, 1, bench.head_to(2), 1));
+    void'(bench.queue_packet(0, 3, bench.head_to(7), 5));
+    void'(bench.queue_packet(0, 3, bench.head_to(7), 1));
+    wait_core(24);
+    bench.credit_policy[7] = CREDIT_FULL;
+    void'(bench.queue_packet(7, 2, bench.head_to(4), 5));
+    void'(bench.queue_packet(5, 0, bench.head_to(6), 5));
+    #(offset);
+    pulse_datapath(which == 0, which == 1, DATAPATH_MIN);
+
+    // first allowed cycle: every link sends at once
+    for (int p = 0; p < PORTS; p++) void'(bench.queue_packet(p, p % VCS, bench.head_to((p + 1) % PORTS), 1));
+    bench.credit_policy[2] = CREDIT_FULL;
+  endtask
+
+  task automatic run_reset_traffic();
+    config_t   c;
+    config_t   other;
+    config_t   next;
+    bit [31:0] value;
+    int        id;
+    bring_up();
+    c = bench.base_config(4'd7);
+    configure(c);
+    bench.traffic_long_permille = 500;
+
+    // datapath resets against crossings in flight
+    for (int which = 0; which < 2; which++) begin
+      for (int k = 0; k < 24; k++) begin
+        reset_trial(which, 0.37 * k + 0.11 * which);
+        wait_core(60);
+        drain(3000);
+        probe_credits(8'b1100_0100);
+      end
+    end
+
+    // each reset alone in mid-traffic, cutting a configuration write
+    other = c;
+    other.group_id = 4'd8;
+    other.route[7] = '{valid: 1, valiant_ok: 0, port: 3'd6};
+    other.route[8] = '0;
+    for (int which = 0; which < 3; which++) begin
+      for (int k = 0; k < 10; k++) begin
+        next = (k % 2 == 0) ? other : c;
+        bench.traffic(TRAFFIC_RANDOM, 300);
+        wait_core(100);
+        id = bench.ring_post(ring_word(bench.ring_station, 1, ADDRESS_GROUP_ID, {28'h0, next.group_id}), 0);
+        id = bench.ring_post(ring_word(bench.ring_station, 1, 8'(ADDRESS_ROUTE + 7), {27'h0, next.route[7]}), 0);
+        id = bench.ring_post(ring_word(bench.ring_station, 1, 8'(ADDRESS_ROUTE + 8), {27'h0, next.route[8]}), 0);
+        wait_ring(id);
+        #(4.0 * k + 1.3 * which + 0.7);
+        if (which == 2) begin
+          pulse_ring(RING_MIN);
+          configure(next);
+          ring_read(ADDRESS_GROUP_ID, value);
+          if (value[3:0] != next.group_id) bench.error("ring: write in the first allowed cycle was lost");
+        end else begin
+          pulse_datapath(which == 0, which == 1, DATAPATH_MIN);
+        end
+        bench.refresh_groups();
+        wait_core(300);
+      end
+    end
+    configure(c);
+    full_checks();
+  endtask
+
+  task automatic run_port_enable();
+    config_t c;
+    packet   pk;
+    bring_up();
+    c = bench.base_config(4'd4);
+    configure(c);
+
+    // output 3 disabled with a packet half sent
+    bench.credit_policy[3] = CREDIT_STALL;
+    for (int k = 0; k < 6; k++) void'(bench.queue_packet(0, 1, bench.head_to(3), 5));
+    pk = bench.queue_packet(0, 1, bench.head_to(3), 5);
+    wait_core(120);
+    c.port_enable[3] = 0;
+    configure(c);
+    for (int k = 0; k < 6; k++) void'(bench.queue_packet(1, k % VCS, bench.head_to(3), 1 + 4 * (k % 2)));
+    for (int k = 0; k < 6; k++) void'(bench.queue_packet(3, k % VCS, bench.head_to(k), 1 + 4 * (k % 2)));
+    wait_core(100);
+    bench.credit_policy[3] = CREDIT_FULL;
+    wait_core(200);
+    if (pk.state != PACKET_DELIVERED) bench.error("enable: packet in flight did not finish on its disabled output");
+    c.port_enable[3] = 1;
+    configure(c);
+    quiet_checks();
+
+    // input enable sampled at the head only
+    pk = bench.queue_packet(4, 2, bench.head_to(1), 5);
+    pk.gap = 60;
+    wait_core(30);
+    c.port_enable[4] = 0;
+    configure(c);
+    wait_core(300);
+    pk = bench.queue_packet(4, 3, bench.head_to(2), 5);
+    pk.gap = 60;
+    wait_core(30);
+    c.port_enable[4] = 1;
+    configure(c);
+    wait_core(300);
+    quiet_checks();
+
+    // global ports and links switched off and on under random traffic
+    bench.traffic_long_permille = 500;
+    bench.traffic_gap_max       = 6;
+    bench.traffic(TRAFFIC_RANDOM, 500);
+    for (int k = 0; k < 8; k++) begin
+      c.port_enable = 8'(bench.random.next()) | 8'b0000_0001;
+      configure(c);
+      wait_core(250);
+    end
+    c.port_enable = 8'hFF;
+    configure(c);
+    full_checks();
+  endtask
+
+  task automatic run_ring();
+    bit [31:0]  value;
+    int         id;
+    config_t    c;
+    ring_word_t w;
+    bring_up();
+
+    // every address after reset
+    for (int a = 0; a < 256; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 32'(bench.random.next())), 0);
+    wait_ring(id);
+
+    // writes to every address, then read back
+    for (int a = 0; a < 256; a++) id = bench.ring_post(ring_word(bench.ring_station, 1, 8'(a), 32'(bench.random.next())), 0);
+    for (int a = 0; a < 256; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 32'(bench.random.next())), 0);
+    wait_ring(id);
+
+    // other stations, and words already done, pass unchanged
+    for (int k = 0; k < 64; k++) begin
+      w = 48'(bench.random.next());
+      w[47:46] = 2'b00;
+      if (w[RING_STATION +: 4] == bench.ring_station) w[RING_DONE] = 1'b1;
+      id = bench.ring_post(w, 0);
+    end
+    for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+    wait_ring(id);
+
+    // ring reset with words sent during it, and a new station number
+    bench.inject_in_reset = 1;
+    set_ring_pin(0);
+    #(RING_MIN / 2);
+    bench.ring_station = 4'hC;
+    #(RING_MIN / 2);
+    set_ring_pin(1);
+    bench.inject_in_reset = 0;
+    for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+    id = bench.ring_post(ring_word(4'h9, 0, ADDRESS_ID, 0), 0);
+    wait_ring(id);
+
+    // counters read while they count, then exactly
+    c = bench.base_config(4'd1);
+    configure(c);
+    bench.traffic_long_permille = 300;
+    bench.traffic(TRAFFIC_RANDOM, 800);
+    for (int k = 0; k < 6; k++) begin
+      for (int a = 0; a < 16; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(ADDRESS_FLIT_COUNT + a), 0), 0);
+      wait_ring(id);
+      c.port_enable = 8'hFF ^ (8'h1 << k);
+      configure(c);
+    end
+    c.port_enable = 8'hFF;
+    configure(c);
+
+    // a write takes effect between the old and the new value
+    c.group_id = 4'd2;
+    configure(c);
+    wait_core(300);
+    quiet_checks();
+  endtask
+
+  task automatic run_contention();
+    packet  order[$];
+    int     longest;
+    int     run;
+    longint start;
+    bring_up();
+    configure(bench.base_config(4'd12));
+
+    // two input VCs on one output VC: round robin
+    bench.credit_policy[4] = CREDIT_STALL;
+    for (int k = 0; k < 30; k++) begin
+      void'(bench.queue_packet(1, 0, bench.head_to(4), 1));
+      void'(bench.queue_packet(2, 0, bench.head_to(4), 1));
+    end
+    wait_core(60);
+    bench.credit_policy[4] = CREDIT_FULL;
+    drain(3000);
+    for (int i = bench.packets.size() - 1; i >= 0 && order.size() < 60; i--) begin
+      if (bench.packets[i].out_port == 4 && bench.packets[i].in_vc == 0 && bench.packets[i].length == 1 &&
+          (bench.packets[i].in_port == 1 || bench.packets[i].in_port == 2)) order.push_back(bench.packets[i]);
+    end
+    order.sort() with (item.delivery_index);
+    longest = 0;
+    run     = 0;
+    for (int i = 0; i < 50 && i < order.size(); i++) begin
+      run = (i > 0 && order[i].in_port == order[i - 1].in_port) ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+    if (order.size() != 60 || longest > 2) begin
+      bench.error($sformatf("round robin: %0d packets, longest run from one input %0d", order.size(), longest));
+    end
+
+    // two flits for one output in one cycle, and credit returns as grants
+    for (int k = 0; k < 60; k++) begin
+      void'(bench.queue_packet(0, 1, bench.head_to(5), 5));
+      void'(bench.queue_packet(3, 2, bench.head_to(5), 5));
+    end
+    wait_core(100);
+    start = bench.tx_tally[5];
+    wait_core(400);
+    if (bench.tx_tally[5] - start < 390) begin
+      bench.error($sformatf("output 5 sent %0d flits in 400 cycles with two inputs waiting", bench.tx_tally[5] - start));
+    end
+    drain(3000);
+
+    // a credit returned at a count of 32 is ignored
+    bench.spurious_credit[1] = 1;
+    wait_core(10);
+    bench.spurious_credit[6] = 4;
+    wait_core(10);
+
+    // flits during a datapath reset are neither taken nor credited
+    bench.inject_in_reset = 1;
+    pulse_datapath(1, 0, DATAPATH_MIN);
+    bench.inject_in_reset = 0;
+    wait_core(30);
+    check_counters_exact();
+    bench.inject_in_reset = 1;
+    pulse_datapath(0, 1, DATAPATH_MIN);
+    bench.inject_in_reset = 0;
+    wait_core(30);
+    check_counters_exact();
+    full_checks();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : main
+    seed        = 1;
+    period_ns   = 1.0;
+    test_name   = "workload";
+    watchdog_ns = 200000.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bench = new(seed, period_ns);
+    void'($value$plusargs("shown=%d", bench.shown));
+
+    for (int p = 0; p < PORTS; p++) begin
+      rx_valid[p]  = 1'b0;
+      rx_vc[p]     = 2'b00;
+      rx_flit[p]   = '0;
+      tx_credit[p] = 3'b000;
+    end
+    ring_in_valid   = 1'b0;
+    ring_in_data    = '0;
+    ring_in_station = bench.ring_station;
+    scan_en         = 1'b0;
+    scan_in         = 8'h00;
+
+    // every run pulls the resets itself, so the pins start high
+    rst_core_n = 1'b1;
+    rst_gl_n   = 1'b1;
+    rst_ring_n = 1'b1;
+
+    $display("run %s seed %0d clk_core %0.3f ns clk_gl %0.4f ns clk_ring %0.3f ns", test_name, seed,
+             2.0 * bench.half_core, 2.0 * bench.half_gl, 2.0 * bench.half_ring);
+
+    fork
+      begin
+        #(watchdog_ns);
+        bench.error($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":      run_workload();
+      "reset_random":  run_reset_random();
+      "sparse":        run_sparse();
+      "routing":       run_routing();
+      "egress_full":   run_egress_full();
+      "reset_traffic": run_reset_traffic();
+      "port_enable":   run_port_enable();
+      "ring":          run_ring();
+      "contention":    run_contention();
+      default:         bench.error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    bench.summary();
+    $display("FIGURE cycles %0d", bench.core_edges);
+    if (bench.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", bench.errors);
+    end
+    $finish;
+  endtask
+
+endmodule
