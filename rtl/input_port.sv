@@ -1,0 +1,447 @@
+// ============================================================================
+// input_port.sv : input queues, route stage and read pipeline of a port
+// ============================================================================
+
+module input_port
+  import sagebrush_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                    clk,
+  input  logic                                    clk_core,
+  input  logic                                    rst,
+  input  logic [CFG_W-1:0]                        cfg,
+  input  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_min,
+  input  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_val,
+
+  // link receive side, ports 0 to 5
+  input  logic                                    rx_valid,
+  input  logic [1:0]                              rx_vc,
+  input  logic [FLIT_W-1:0]                       rx_flit,
+  output logic [2:0]                              rx_credit,
+
+  // global queue read side, ports 6 and 7
+  output logic                                    queue_read,
+  output logic [6:0]                              queue_address,
+  input  logic [FLIT_W-1:0]                       queue_data,
+  input  logic [NUM_VCS*6-1:0]                    write_gray,
+  output logic [NUM_VCS*6-1:0]                    read_gray,
+  input  logic [NUM_VCS*QUEUE_SLOTS*TAG_W-1:0]    queue_tags,
+
+  // head of each VC for the first allocation stage
+  output logic [NUM_VCS-1:0]                      first_valid,
+  output logic [NUM_VCS-1:0]                      first_head,
+  output logic [NUM_VCS-1:0]                      first_long,
+  output logic [NUM_VCS-1:0][2:0]                 first_port,
+  output logic [NUM_VCS-1:0]                      first_level,
+  output logic [NUM_VCS-1:0]                      after_valid,
+  output logic [NUM_VCS-1:0]                      after_head,
+  output logic [NUM_VCS-1:0][2:0]                 after_port,
+  output logic [NUM_VCS-1:0]                      after_level,
+
+  // head of each VC for the second allocation stage
+  output logic [NUM_VCS-1:0]                      second_valid,
+  output logic [NUM_VCS-1:0]                      second_head,
+  output logic [NUM_VCS-1:0]                      second_long,
+  output logic [NUM_VCS-1:0][2:0]                 second_port,
+  output logic [NUM_VCS-1:0]                      second_level,
+
+  // grant from the allocator
+  input  logic                                    grant_valid,
+  input  logic [1:0]                              grant_vc,
+  input  logic [2:0]                              grant_port,
+  input  logic                                    grant_level,
+  input  logic                                    grant_lane,
+
+  // read-data register toward the crossbar
+  output logic                                    flit_valid,
+  output logic [1:0]                              flit_vc,
+  output logic [FLIT_W-1:0]                       flit_data,
+  output logic [2*NUM_PORTS-1:0]                  flit_select,
+
+  output logic [COUNT_W-1:0]                      drop_count,
+  output logic                                    busy
+);
+
+  localparam bit GLOBAL = (PORT >= NUM_LOCAL);
+
+  // ==========================================================================
+  // Queue state shared by both port kinds
+  // ==========================================================================
+
+  logic [NUM_VCS-1:0][5:0]                       write_pointer;
+  logic [NUM_VCS-1:0][5:0]                       read_pointer;
+  logic [NUM_VCS*QUEUE_SLOTS-1:0][TAG_W-1:0]     slot_tag;
+  logic [FLIT_W-1:0]                             read_data;
+  logic                                          bypass_valid;
+  logic [1:0]                                    bypass_vc;
+  logic [TAG_W-1:0]                              bypass_tag;
+  logic                                          side_busy;
+
+  // ==========================================================================
+  // Link port: input register, route stage, queue write, credit return
+  // ==========================================================================
+
+  if (!GLOBAL) begin : link_side
+
+    logic                          in_valid;
+    logic [1:0]                    in_vc;
+    logic [FLIT_W-1:0]             in_flit;
+    logic [NUM_VCS-1:0][2:0]       packet_remaining;
+    logic [NUM_VCS-1:0]            packet_drop;
+    logic [NUM_VCS-1:0][2:0]       packet_port;
+    logic [NUM_VCS-1:0]            packet_level;
+    logic                          in_head;
+    logic                          in_long;
+    logic [2:0]                    route_port;
+    logic [13:0]                   route_head;
+    logic                          route_error;
+    logic [7:0]                    port_enable;
+    logic                          head_accept;
+    logic                          in_accept;
+    logic                          in_discard;
+    logic                          stage_valid;
+    logic [1:0]                    stage_vc;
+    logic [FLIT_W-1:0]             stage_flit;
+    logic [TAG_W-1:0]              stage_tag;
+    logic [6:0]                    write_address;
+    logic [NUM_VCS*QUEUE_SLOTS-1:0][4:0] link_tag;
+    logic                          drop_valid;
+    logic [1:0]                    drop_vc;
+    logic                          read_valid_seen;
+    logic [1:0]                    read_vc_seen;
+    logic [NUM_VCS-1:0][5:0]       credit_pending;
+    logic [NUM_VCS-1:0]            credit_waiting;
+    logic [NUM_VCS-1:0]            credit_pick;
+    logic [NUM_VCS-1:0]            credit_mask;
+    logic [NUM_VCS-1:0]            credit_mask_next;
+    logic [NUM_VCS-1:0]            credit_dequeue;
+    logic [NUM_VCS-1:0]            credit_drop;
+
+    // input register
+    always_ff @(posedge clk) begin
+      in_valid <= rx_valid && !rst;
+      in_vc <= rx_vc;
+      in_flit <= rx_flit;
+    end
+
+    // packet framing per VC
+    assign in_head = (packet_remaining[in_vc] == 3'd0);
+    assign in_long = in_flit[HF_LONG];
+
+    route_unit #(
+      .PORT (PORT)
+    ) route (
+      .clk         (clk),
+      .rst         (rst),
+      .advance     (in_valid && in_head),
+      .cfg         (cfg),
+      .arrival_vc  (in_vc),
+      .head_in     (in_flit[13:0]),
+      .cost_min    (cost_min),
+      .cost_val    (cost_val),
+      .out_port    (route_port),
+      .head_out    (route_head),
+      .route_error (route_error)
+    );
+
+    // accept or discard, the input enable is sampled at the head
+    assign port_enable = cfg_port_enable(cfg);
+    assign head_accept = port_enable[PORT] && !route_error;
+    assign in_accept = in_valid && (in_head ? head_accept : !packet_drop[in_vc]);
+    assign in_discard = in_valid && !in_accept;
+
+    always_ff @(posedge clk) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (rst) begin
+          packet_remaining[v] <= 3'd0;
+          packet_drop[v] <= 1'b0;
+        end else if (in_valid && in_vc == 2'(v)) begin
+          if (in_head) begin
+            packet_remaining[v] <= in_long ? 3'd4 : 3'd0;
+            packet_drop[v] <= !head_accept;
+            packet_port[v] <= route_port;
+            packet_level[v] <= in_vc[0];
+          end else begin
+            packet_remaining[v] <= packet_remaining[v] - 3'd1;
+          end
+        end
+      end
+    end
+
+    // route stage register
+    always_ff @(posedge clk) begin
+      stage_valid <= in_accept && !rst;
+      stage_vc <= in_vc;
+      if (in_head) begin
+        stage_flit <= {in_flit[FLIT_W-1:14], route_head};
+        stage_tag <= {1'b1, in_long, in_vc[0], route_port};
+      end else begin
+        stage_flit <= in_flit;
+        stage_tag <= {1'b0, packet_remaining[in_vc] > 3'd1, packet_level[in_vc], packet_port[in_vc]};
+      end
+      drop_valid <= in_discard && !rst;
+      drop_vc <= in_vc;
+    end
+
+    // queue write, low and high halves
+    assign write_address = {stage_vc, write_pointer[stage_vc][4:0]};
+
+    sram_128x64 queue_low (
+      .wclk  (clk),
+      .wen   (stage_valid),
+      .waddr (write_address),
+      .wdata (stage_flit[63:0]),
+      .rclk  (clk),
+      .ren   (queue_read),
+      .raddr (queue_address),
+      .rdata (read_data[63:0])
+    );
+
+    sram_128x64 queue_high (
+      .wclk  (clk),
+      .wen   (stage_valid),
+      .waddr (write_address),
+      .wdata (stage_flit[127:64]),
+      .rclk  (clk),
+      .ren   (queue_read),
+      .raddr (queue_address),
+      .rdata (read_data[127:64])
+    );
+
+    always_ff @(posedge clk) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (rst) begin
+          write_pointer[v] <= 6'd0;
+        end else if (stage_valid && stage_vc == 2'(v)) begin
+          write_pointer[v] <= write_pointer[v] + 6'd1;
+        end
+      end
+      if (stage_valid) begin
+        link_tag[write_address] <= {stage_tag[TAG_HEAD], stage_tag[TAG_LONG], stage_tag[TAG_PORT +: 3]};
+      end
+    end
+
+    // the level of a link port's flit is the level of its own VC
+    for (genvar k = 0; k < NUM_VCS * QUEUE_SLOTS; k++) begin : tag_slot
+      assign slot_tag[k] = {link_tag[k][4], link_tag[k][3], k[5], link_tag[k][2:0]};
+    end
+
+    assign bypass_valid = stage_valid;
+    assign bypass_vc = stage_vc;
+    assign bypass_tag = stage_tag;
+
+    // discarded flits counted
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drop_count <= '0;
+      end else if (drop_valid) begin
+        drop_count <= drop_count + 1'b1;
+      end
+    end
+
+    // credit return, one per cycle from per-VC pending counts
+    always_ff @(posedge clk) begin
+      read_valid_seen <= queue_read && !rst;
+      read_vc_seen <= queue_address[6:5];
+    end
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : credit_vc
+      assign credit_dequeue[v] = read_valid_seen && read_vc_seen == 2'(v);
+      assign credit_drop[v] = drop_valid && drop_vc == 2'(v);
+      assign credit_waiting[v] = (credit_pending[v] != 6'd0);
+    end
+
+    round_robin_arbiter #(
+      .WIDTH (NUM_VCS)
+    ) credit_arbiter (
+      .request       (credit_waiting),
+      .priority_mask (credit_mask),
+      .grant         (credit_pick),
+      .next_mask     (credit_mask_next)
+    );
+
+    always_ff @(posedge clk) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (rst) begin
+          credit_pending[v] <= 6'd0;
+        end else begin
+          credit_pending[v] <= credit_pending[v] + 6'(credit_dequeue[v]) + 6'(credit_drop[v])
+                               - 6'(credit_pick[v]);
+        end
+      end
+      if (rst) begin
+        credit_mask <= '0;
+        rx_credit <= 3'd0;
+      end else begin
+        if (|credit_waiting) begin
+          credit_mask <= credit_mask_next;
+        end
+        rx_credit <= {|credit_waiting, credit_pick[3] | credit_pick[2], credit_pick[3] | credit_pick[1]};
+      end
+    end
+
+    assign read_gray = '0;
+    assign side_busy = in_valid || stage_valid || drop_valid || read_valid_seen
+                       || (|credit_waiting) || rx_credit[2];
+
+  // ==========================================================================
+  // Global port: read side of the queue written on clk_gl
+  // ==========================================================================
+
+  end else begin : global_side
+
+    logic [NUM_VCS*6-1:0]      write_gray_sync;
+    logic [NUM_VCS-1:0][5:0]   read_pointer_seen;
+
+    // write pointers cross on the free-running clock, so a new flit opens the gate
+    sync_2ff #(
+      .WIDTH (NUM_VCS * 6)
+    ) write_pointer_sync (
+      .clk (clk_core),
+      .d   (write_gray),
+      .q   (write_gray_sync)
+    );
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : pointer_vc
+      for (genvar b = 0; b < 6; b++) begin : pointer_bit
+        assign write_pointer[v][b] = ^write_gray_sync[v*6+b +: 6-b];
+      end
+    end
+
+    // Gray read pointers trail the grant by one edge, so a slot is freed only once its read is issued
+    always_ff @(posedge clk) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (rst) begin
+          read_pointer_seen[v] <= 6'd0;
+        end else begin
+          read_pointer_seen[v] <= read_pointer[v];
+        end
+      end
+    end
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : gray_vc
+      assign read_gray[v*6 +: 6] = read_pointer_seen[v] ^ (read_pointer_seen[v] >> 1);
+    end
+
+    assign slot_tag = queue_tags;
+    assign read_data = queue_data;
+    assign bypass_valid = 1'b0;
+    assign bypass_vc = 2'd0;
+    assign bypass_tag = '0;
+    assign rx_credit = 3'd0;
+    assign drop_count = '0;
+    assign side_busy = (read_pointer_seen != read_pointer);
+
+  end
+
+  // ==========================================================================
+  // Head of each VC for the allocator
+  // ==========================================================================
+
+  logic [NUM_VCS-1:0][5:0]        occupancy;
+  logic [NUM_VCS-1:0]             queued;
+  logic [NUM_VCS-1:0]             queued_two;
+  logic [NUM_VCS-1:0]             incoming;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  tag_now;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  tag_after;
+  logic [NUM_VCS-1:0]             held_valid_stay;
+  logic [NUM_VCS-1:0]             held_valid_move;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  held_tag_stay;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  held_tag_move;
+  logic [NUM_VCS-1:0]             granted_last;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  second_tag;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  first_tag;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  after_tag;
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : head_vc
+    assign occupancy[v] = write_pointer[v] - read_pointer[v];
+    assign queued[v] = (occupancy[v] != 6'd0);
+    assign queued_two[v] = (occupancy[v][5:1] != 5'd0);
+    assign incoming[v] = bypass_valid && bypass_vc == 2'(v);
+    assign tag_now[v] = slot_tag[{2'(v), read_pointer[v][4:0]}];
+    assign tag_after[v] = slot_tag[{2'(v), read_pointer[v][4:0] + 5'd1}];
+
+    // Both outcomes of this cycle's grant are registered, so the head of the
+    // queue after the edge is a flop output behind a 2:1 select.
+    always_ff @(posedge clk) begin
+      held_valid_stay[v] <= (queued[v] || incoming[v]) && !rst;
+      held_valid_move[v] <= (queued_two[v] || (queued[v] && incoming[v])) && !rst;
+      held_tag_stay[v] <= queued[v] ? tag_now[v] : bypass_tag;
+      held_tag_move[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
+      granted_last[v] <= grant_valid && grant_vc == 2'(v) && !rst;
+    end
+
+    // second stage: head of the queue
+    assign second_valid[v] = granted_last[v] ? held_valid_move[v] : held_valid_stay[v];
+    assign second_tag[v] = granted_last[v] ? held_tag_move[v] : held_tag_stay[v];
+    assign second_head[v] = second_tag[v][TAG_HEAD];
+    assign second_long[v] = second_tag[v][TAG_LONG];
+    assign second_port[v] = second_tag[v][TAG_PORT +: 3];
+    assign second_level[v] = second_tag[v][TAG_LEVEL];
+
+    // first stage: also the route stage register while the queue is empty
+    assign first_valid[v] = second_valid[v] || incoming[v];
+    assign first_tag[v] = second_valid[v] ? second_tag[v] : bypass_tag;
+    assign first_head[v] = first_tag[v][TAG_HEAD];
+    assign first_long[v] = first_tag[v][TAG_LONG];
+    assign first_port[v] = first_tag[v][TAG_PORT +: 3];
+    assign first_level[v] = first_tag[v][TAG_LEVEL];
+
+    // flit behind the head, for a VC whose head is matched in the second stage
+    assign after_valid[v] = queued_two[v] || (queued[v] && incoming[v]);
+    assign after_tag[v] = queued_two[v] ? tag_after[v] : bypass_tag;
+    assign after_head[v] = after_tag[v][TAG_HEAD];
+    assign after_port[v] = after_tag[v][TAG_PORT +: 3];
+    assign after_level[v] = after_tag[v][TAG_LEVEL];
+  end
+
+  // ==========================================================================
+  // Grant, queue read and read-data register
+  // ==========================================================================
+
+  logic [2:0]  read_port;
+  logic        read_lane;
+  logic        read_level;
+  logic        sram_valid;
+  logic [2:0]  sram_port;
+  logic        sram_lane;
+  logic [1:0]  sram_vc;
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (rst) begin
+        read_pointer[v] <= 6'd0;
+      end else if (grant_valid && grant_vc == 2'(v)) begin
+        read_pointer[v] <= read_pointer[v] + 6'd1;
+      end
+    end
+    queue_read <= grant_valid && !rst;
+    queue_address <= {grant_vc, read_pointer[grant_vc][4:0]};
+    read_port <= grant_port;
+    read_lane <= grant_lane;
+    read_level <= grant_level;
+  end
+
+  // SRAM output is valid after the read edge
+  always_ff @(posedge clk) begin
+    sram_valid <= queue_read && !rst;
+    sram_port <= read_port;
+    sram_lane <= read_lane;
+    sram_vc <= {queue_address[6], read_level};
+  end
+
+  always_ff @(posedge clk) begin
+    flit_valid <= sram_valid && !rst;
+    flit_vc <= sram_vc;
+    if (sram_valid) begin
+      flit_data <= read_data;
+    end
+    for (int s = 0; s < 2 * NUM_PORTS; s++) begin
+      flit_select[s] <= sram_valid && !rst && {sram_port, sram_lane} == 4'(s);
+    end
+  end
+
+  assign busy = side_busy || (|queued) || queue_read || sram_valid || flit_valid;
+
+endmodule

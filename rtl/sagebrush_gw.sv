@@ -1,0 +1,569 @@
+// ============================================================================
+// sagebrush_gw.sv : Dragonfly group gateway top level
+// ============================================================================
+
+module sagebrush_gw
+  import sagebrush_pkg::*;
+#(
+  parameter int OUTPUT_BUFFER_DEPTH = 2
+) (
+  // clocks and resets
+  input  logic                      clk_core,
+  input  logic                      clk_gl,
+  input  logic                      clk_ring,
+  input  logic                      rst_core_n,
+  input  logic                      rst_gl_n,
+  input  logic                      rst_ring_n,
+
+  // intra-group link 0
+  input  logic                      lnk0_rx_valid,
+  input  logic [1:0]                lnk0_rx_vc,
+  input  logic [127:0]              lnk0_rx_flit,
+  output logic [2:0]                lnk0_rx_credit,
+  output logic                      lnk0_tx_valid,
+  output logic [1:0]                lnk0_tx_vc,
+  output logic [127:0]              lnk0_tx_flit,
+  input  logic [2:0]                lnk0_tx_credit,
+
+  // intra-group link 1
+  input  logic                      lnk1_rx_valid,
+  input  logic [1:0]                lnk1_rx_vc,
+  input  logic [127:0]              lnk1_rx_flit,
+  output logic [2:0]                lnk1_rx_credit,
+  output logic                      lnk1_tx_valid,
+  output logic [1:0]                lnk1_tx_vc,
+  output logic [127:0]              lnk1_tx_flit,
+  input  logic [2:0]                lnk1_tx_credit,
+
+  // intra-group link 2
+  input  logic                      lnk2_rx_valid,
+  input  logic [1:0]                lnk2_rx_vc,
+  input  logic [127:0]              lnk2_rx_flit,
+  output logic [2:0]                lnk2_rx_credit,
+  output logic                      lnk2_tx_valid,
+  output logic [1:0]                lnk2_tx_vc,
+  output logic [127:0]              lnk2_tx_flit,
+  input  logic [2:0]                lnk2_tx_credit,
+
+  // intra-group link 3
+  input  logic                      lnk3_rx_valid,
+  input  logic [1:0]                lnk3_rx_vc,
+  input  logic [127:0]              lnk3_rx_flit,
+  output logic [2:0]                lnk3_rx_credit,
+  output logic                      lnk3_tx_valid,
+  output logic [1:0]                lnk3_tx_vc,
+  output logic [127:0]              lnk3_tx_flit,
+  input  logic [2:0]                lnk3_tx_credit,
+
+  // intra-group link 4
+  input  logic                      lnk4_rx_valid,
+  input  logic [1:0]                lnk4_rx_vc,
+  input  logic [127:0]              lnk4_rx_flit,
+  output logic [2:0]                lnk4_rx_credit,
+  output logic                      lnk4_tx_valid,
+  output logic [1:0]                lnk4_tx_vc,
+  output logic [127:0]              lnk4_tx_flit,
+  input  logic [2:0]                lnk4_tx_credit,
+
+  // intra-group link 5
+  input  logic                      lnk5_rx_valid,
+  input  logic [1:0]                lnk5_rx_vc,
+  input  logic [127:0]              lnk5_rx_flit,
+  output logic [2:0]                lnk5_rx_credit,
+  output logic                      lnk5_tx_valid,
+  output logic [1:0]                lnk5_tx_vc,
+  output logic [127:0]              lnk5_tx_flit,
+  input  logic [2:0]                lnk5_tx_credit,
+
+  // global channel 0
+  input  logic                      glb0_rx_valid,
+  input  logic [1:0]                glb0_rx_vc,
+  input  logic [127:0]              glb0_rx_flit,
+  output logic [2:0]                glb0_rx_credit,
+  output logic                      glb0_tx_valid,
+  output logic [1:0]                glb0_tx_vc,
+  output logic [127:0]              glb0_tx_flit,
+  input  logic [2:0]                glb0_tx_credit,
+
+  // global channel 1
+  input  logic                      glb1_rx_valid,
+  input  logic [1:0]                glb1_rx_vc,
+  input  logic [127:0]              glb1_rx_flit,
+  output logic [2:0]                glb1_rx_credit,
+  output logic                      glb1_tx_valid,
+  output logic [1:0]                glb1_tx_vc,
+  output logic [127:0]              glb1_tx_flit,
+  input  logic [2:0]                glb1_tx_credit,
+
+  // register ring
+  input  logic                      ring_in_valid,
+  input  logic [47:0]               ring_in_data,
+  input  logic [3:0]                ring_in_station,
+  output logic                      ring_out_valid,
+  output logic [47:0]               ring_out_data,
+
+  // scan
+  input  logic                      scan_en,
+  input  logic [7:0]                scan_in,
+  output logic [7:0]                scan_out
+);
+
+  // ==========================================================================
+  // Link pins gathered by port
+  // ==========================================================================
+
+  logic [NUM_LOCAL-1:0]              link_rx_valid;
+  logic [NUM_LOCAL-1:0][1:0]         link_rx_vc;
+  logic [NUM_LOCAL-1:0][FLIT_W-1:0]  link_rx_flit;
+  logic [NUM_LOCAL-1:0][2:0]         link_rx_credit;
+  logic [NUM_LOCAL-1:0]              link_tx_valid;
+  logic [NUM_LOCAL-1:0][1:0]         link_tx_vc;
+  logic [NUM_LOCAL-1:0][FLIT_W-1:0]  link_tx_flit;
+  logic [NUM_LOCAL-1:0][2:0]         link_tx_credit;
+
+  assign link_rx_valid[0] = lnk0_rx_valid;
+  assign link_rx_vc[0] = lnk0_rx_vc;
+  assign link_rx_flit[0] = lnk0_rx_flit;
+  assign link_tx_credit[0] = lnk0_tx_credit;
+  assign lnk0_rx_credit = link_rx_credit[0];
+  assign lnk0_tx_valid = link_tx_valid[0];
+  assign lnk0_tx_vc = link_tx_vc[0];
+  assign lnk0_tx_flit = link_tx_flit[0];
+
+  assign link_rx_valid[1] = lnk1_rx_valid;
+  assign link_rx_vc[1] = lnk1_rx_vc;
+  assign link_rx_flit[1] = lnk1_rx_flit;
+  assign link_tx_credit[1] = lnk1_tx_credit;
+  assign lnk1_rx_credit = link_rx_credit[1];
+  assign lnk1_tx_valid = link_tx_valid[1];
+  assign lnk1_tx_vc = link_tx_vc[1];
+  assign lnk1_tx_flit = link_tx_flit[1];
+
+  assign link_rx_valid[2] = lnk2_rx_valid;
+  assign link_rx_vc[2] = lnk2_rx_vc;
+  assign link_rx_flit[2] = lnk2_rx_flit;
+  assign link_tx_credit[2] = lnk2_tx_credit;
+  assign lnk2_rx_credit = link_rx_credit[2];
+  assign lnk2_tx_valid = link_tx_valid[2];
+  assign lnk2_tx_vc = link_tx_vc[2];
+  assign lnk2_tx_flit = link_tx_flit[2];
+
+  assign link_rx_valid[3] = lnk3_rx_valid;
+  assign link_rx_vc[3] = lnk3_rx_vc;
+  assign link_rx_flit[3] = lnk3_rx_flit;
+  assign link_tx_credit[3] = lnk3_tx_credit;
+  assign lnk3_rx_credit = link_rx_credit[3];
+  assign lnk3_tx_valid = link_tx_valid[3];
+  assign lnk3_tx_vc = link_tx_vc[3];
+  assign lnk3_tx_flit = link_tx_flit[3];
+
+  assign link_rx_valid[4] = lnk4_rx_valid;
+  assign link_rx_vc[4] = lnk4_rx_vc;
+  assign link_rx_flit[4] = lnk4_rx_flit;
+  assign link_tx_credit[4] = lnk4_tx_credit;
+  assign lnk4_rx_credit = link_rx_credit[4];
+  assign lnk4_tx_valid = link_tx_valid[4];
+  assign lnk4_tx_vc = link_tx_vc[4];
+  assign lnk4_tx_flit = link_tx_flit[4];
+
+  assign link_rx_valid[5] = lnk5_rx_valid;
+  assign link_rx_vc[5] = lnk5_rx_vc;
+  assign link_rx_flit[5] = lnk5_rx_flit;
+  assign link_tx_credit[5] = lnk5_tx_credit;
+  assign lnk5_rx_credit = link_rx_credit[5];
+  assign lnk5_tx_valid = link_tx_valid[5];
+  assign lnk5_tx_vc = link_tx_vc[5];
+  assign lnk5_tx_flit = link_tx_flit[5];
+
+  // scan chains are stitched after synthesis
+  assign scan_out = 8'd0;
+
+  // ==========================================================================
+  // Resets and register ring
+  // ==========================================================================
+
+  logic                             rst_core;
+  logic                             rst_gl;
+  logic                             rst_ring;
+  logic [CFG_W-1:0]                 cfg_core;
+  logic                             cfg_core_changed;
+  logic [CFG_W-1:0]                 cfg_gl;
+  logic [NUM_PORTS-1:0][COUNT_W-1:0] flit_count;
+  logic [NUM_LOCAL-1:0][COUNT_W-1:0] drop_count;
+  logic [1:0][COUNT_W-1:0]          drop_count_gl;
+
+  reset_unit resets (
+    .clk_core   (clk_core),
+    .clk_gl     (clk_gl),
+    .clk_ring   (clk_ring),
+    .rst_core_n (rst_core_n),
+    .rst_gl_n   (rst_gl_n),
+    .rst_ring_n (rst_ring_n),
+    .rst_core   (rst_core),
+    .rst_gl     (rst_gl),
+    .rst_ring   (rst_ring)
+  );
+
+  ring_target ring (
+    .clk_ring         (clk_ring),
+    .rst_ring         (rst_ring),
+    .clk_core         (clk_core),
+    .rst_core         (rst_core),
+    .clk_gl           (clk_gl),
+    .rst_gl           (rst_gl),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_in_station  (ring_in_station),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .cfg_core         (cfg_core),
+    .cfg_core_changed (cfg_core_changed),
+    .cfg_gl           (cfg_gl),
+    .flit_count_core  (flit_count),
+    .drop_count_core  (drop_count),
+    .drop_count_gl    (drop_count_gl)
+  );
+
+  // ==========================================================================
+  // Clock regions
+  // ==========================================================================
+
+  logic [NUM_PORTS-1:0]  port_clock;
+  logic                  allocator_clock;
+  logic [NUM_PORTS-1:0]  input_busy;
+  logic [NUM_PORTS-1:0]  output_busy;
+  logic [NUM_PORTS-1:0]  toward_output;
+  logic                  allocator_busy;
+  logic [NUM_LOCAL-1:0]  tx_credit_valid;
+
+  for (genvar k = 0; k < NUM_LOCAL; k++) begin : credit_pin
+    assign tx_credit_valid[k] = link_tx_credit[k][2];
+  end
+
+  clock_regions regions (
+    .clk_core        (clk_core),
+    .rst             (rst_core),
+    .scan_en         (scan_en),
+    .input_busy      (input_busy),
+    .output_busy     (output_busy),
+    .toward_output   (toward_output),
+    .rx_valid        (link_rx_valid),
+    .tx_credit_valid (tx_credit_valid),
+    .allocator_busy  (allocator_busy),
+    .port_clock      (port_clock),
+    .allocator_clock (allocator_clock)
+  );
+
+  // ==========================================================================
+  // Input ports
+  // ==========================================================================
+
+  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_min;
+  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_val;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_long;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  first_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_level;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  after_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_level;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  second_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_level;
+  logic [NUM_PORTS-1:0]                    grant_valid;
+  logic [NUM_PORTS-1:0][1:0]               grant_vc;
+  logic [NUM_PORTS-1:0][2:0]               grant_port;
+  logic [NUM_PORTS-1:0]                    grant_level;
+  logic [NUM_PORTS-1:0]                    grant_lane;
+  logic [NUM_PORTS-1:0]                    flit_valid;
+  logic [NUM_PORTS-1:0][1:0]               flit_vc;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]        flit_data;
+  logic [NUM_PORTS-1:0][2*NUM_PORTS-1:0]   flit_select;
+
+  // global queue read side
+  logic [1:0]                                  queue_read;
+  logic [1:0][6:0]                             queue_address;
+  logic [1:0][FLIT_W-1:0]                      queue_data;
+  logic [1:0][NUM_VCS*6-1:0]                   write_gray;
+  logic [1:0][NUM_VCS*6-1:0]                   read_gray;
+  logic [1:0][NUM_VCS*QUEUE_SLOTS*TAG_W-1:0]   queue_tags;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : input_ports
+    if (p < NUM_LOCAL) begin : link
+      input_port #(
+        .PORT (p)
+      ) port (
+        .clk           (port_clock[p]),
+        .clk_core      (clk_core),
+        .rst           (rst_core),
+        .cfg           (cfg_core),
+        .cost_min      (cost_min),
+        .cost_val      (cost_val),
+        .rx_valid      (link_rx_valid[p]),
+        .rx_vc         (link_rx_vc[p]),
+        .rx_flit       (link_rx_flit[p]),
+        .rx_credit     (link_rx_credit[p]),
+        .queue_read    (),
+        .queue_address (),
+        .queue_data    ('0),
+        .write_gray    ('0),
+        .read_gray     (),
+        .queue_tags    ('0),
+        .first_valid   (first_valid[p]),
+        .first_head    (first_head[p]),
+        .first_long    (first_long[p]),
+        .first_port    (first_port[p]),
+        .first_level   (first_level[p]),
+        .after_valid   (after_valid[p]),
+        .after_head    (after_head[p]),
+        .after_port    (after_port[p]),
+        .after_level   (after_level[p]),
+        .second_valid  (second_valid[p]),
+        .second_head   (second_head[p]),
+        .second_long   (second_long[p]),
+        .second_port   (second_port[p]),
+        .second_level  (second_level[p]),
+        .grant_valid   (grant_valid[p]),
+        .grant_vc      (grant_vc[p]),
+        .grant_port    (grant_port[p]),
+        .grant_level   (grant_level[p]),
+        .grant_lane    (grant_lane[p]),
+        .flit_valid    (flit_valid[p]),
+        .flit_vc       (flit_vc[p]),
+        .flit_data     (flit_data[p]),
+        .flit_select   (flit_select[p]),
+        .drop_count    (drop_count[p]),
+        .busy          (input_busy[p])
+      );
+    end else begin : global_port
+      input_port #(
+        .PORT (p)
+      ) port (
+        .clk           (port_clock[p]),
+        .clk_core      (clk_core),
+        .rst           (rst_core),
+        .cfg           (cfg_core),
+        .cost_min      (cost_min),
+        .cost_val      (cost_val),
+        .rx_valid      (1'b0),
+        .rx_vc         (2'd0),
+        .rx_flit       ('0),
+        .rx_credit     (),
+        .queue_read    (queue_read[p-NUM_LOCAL]),
+        .queue_address (queue_address[p-NUM_LOCAL]),
+        .queue_data    (queue_data[p-NUM_LOCAL]),
+        .write_gray    (write_gray[p-NUM_LOCAL]),
+        .read_gray     (read_gray[p-NUM_LOCAL]),
+        .queue_tags    (queue_tags[p-NUM_LOCAL]),
+        .first_valid   (first_valid[p]),
+        .first_head    (first_head[p]),
+        .first_long    (first_long[p]),
+        .first_port    (first_port[p]),
+        .first_level   (first_level[p]),
+        .after_valid   (after_valid[p]),
+        .after_head    (after_head[p]),
+        .after_port    (after_port[p]),
+        .after_level   (after_level[p]),
+        .second_valid  (second_valid[p]),
+        .second_head   (second_head[p]),
+        .second_long   (second_long[p]),
+        .second_port   (second_port[p]),
+        .second_level  (second_level[p]),
+        .grant_valid   (grant_valid[p]),
+        .grant_vc      (grant_vc[p]),
+        .grant_port    (grant_port[p]),
+        .grant_level   (grant_level[p]),
+        .grant_lane    (grant_lane[p]),
+        .flit_valid    (flit_valid[p]),
+        .flit_vc       (flit_vc[p]),
+        .flit_data     (flit_data[p]),
+        .flit_select   (flit_select[p]),
+        .drop_count    (),
+        .busy          (input_busy[p])
+      );
+    end
+  end
+
+  // ==========================================================================
+  // Allocator and crossbar
+  // ==========================================================================
+
+  logic [NUM_LOCAL-1:0]               return_valid;
+  logic [NUM_LOCAL-1:0][1:0]          return_vc;
+  logic [1:0][NUM_VCS-1:0][1:0]       egress_credit;
+  logic [1:0][6:0]                    egress_free;
+  logic [NUM_PORTS-1:0][1:0]          lane_valid;
+  logic [NUM_PORTS-1:0][1:0][1:0]     lane_vc;
+  logic [NUM_PORTS-1:0][1:0][FLIT_W-1:0] lane_flit;
+  logic [NUM_PORTS-1:0]               out_valid;
+  logic [NUM_PORTS-1:0][1:0]          out_vc;
+  logic [NUM_PORTS-1:0][FLIT_W-1:0]   out_flit;
+
+  allocator #(
+    .OUTPUT_BUFFER_DEPTH (OUTPUT_BUFFER_DEPTH)
+  ) allocation (
+    .clk           (allocator_clock),
+    .clk_core      (clk_core),
+    .rst           (rst_core),
+    .cfg           (cfg_core),
+    .cfg_changed   (cfg_core_changed),
+    .first_valid   (first_valid),
+    .first_head    (first_head),
+    .first_long    (first_long),
+    .first_port    (first_port),
+    .first_level   (first_level),
+    .after_valid   (after_valid),
+    .after_head    (after_head),
+    .after_port    (after_port),
+    .after_level   (after_level),
+    .second_valid  (second_valid),
+    .second_head   (second_head),
+    .second_long   (second_long),
+    .second_port   (second_port),
+    .second_level  (second_level),
+    .grant_valid   (grant_valid),
+    .grant_vc      (grant_vc),
+    .grant_port    (grant_port),
+    .grant_level   (grant_level),
+    .grant_lane    (grant_lane),
+    .return_valid  (return_valid),
+    .return_vc     (return_vc),
+    .egress_credit (egress_credit),
+    .egress_free   (egress_free),
+    .egress_write  (out_valid[NUM_PORTS-1:NUM_LOCAL]),
+    .cost_min      (cost_min),
+    .cost_val      (cost_val),
+    .toward_output (toward_output),
+    .busy          (allocator_busy)
+  );
+
+  crossbar switch_fabric (
+    .in_valid  (flit_valid),
+    .in_select (flit_select),
+    .in_vc     (flit_vc),
+    .in_flit   (flit_data),
+    .out_valid (lane_valid),
+    .out_vc    (lane_vc),
+    .out_flit  (lane_flit)
+  );
+
+  // ==========================================================================
+  // Output ports
+  // ==========================================================================
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : output_ports
+    if (p < NUM_LOCAL) begin : link
+      output_port #(
+        .PORT  (p),
+        .DEPTH (OUTPUT_BUFFER_DEPTH)
+      ) port (
+        .clk          (port_clock[p]),
+        .rst          (rst_core),
+        .lane_valid   (lane_valid[p]),
+        .lane_vc      (lane_vc[p]),
+        .lane_flit    (lane_flit[p]),
+        .tx_valid     (out_valid[p]),
+        .tx_vc        (out_vc[p]),
+        .tx_flit      (out_flit[p]),
+        .tx_credit    (link_tx_credit[p]),
+        .return_valid (return_valid[p]),
+        .return_vc    (return_vc[p]),
+        .flit_count   (flit_count[p]),
+        .busy         (output_busy[p])
+      );
+
+      assign link_tx_valid[p] = out_valid[p];
+      assign link_tx_vc[p] = out_vc[p];
+      assign link_tx_flit[p] = out_flit[p];
+    end else begin : global_port
+      output_port #(
+        .PORT  (p),
+        .DEPTH (OUTPUT_BUFFER_DEPTH)
+      ) port (
+        .clk          (port_clock[p]),
+        .rst          (rst_core),
+        .lane_valid   (lane_valid[p]),
+        .lane_vc      (lane_vc[p]),
+        .lane_flit    (lane_flit[p]),
+        .tx_valid     (out_valid[p]),
+        .tx_vc        (out_vc[p]),
+        .tx_flit      (out_flit[p]),
+        .tx_credit    (3'd0),
+        .return_valid (),
+        .return_vc    (),
+        .flit_count   (flit_count[p]),
+        .busy         (output_busy[p])
+      );
+    end
+  end
+
+  // ==========================================================================
+  // Global channels
+  // ==========================================================================
+
+  logic [1:0]              global_rx_valid;
+  logic [1:0][1:0]         global_rx_vc;
+  logic [1:0][FLIT_W-1:0]  global_rx_flit;
+  logic [1:0][2:0]         global_rx_credit;
+  logic [1:0]              global_tx_valid;
+  logic [1:0][1:0]         global_tx_vc;
+  logic [1:0][FLIT_W-1:0]  global_tx_flit;
+  logic [1:0][2:0]         global_tx_credit;
+
+  assign global_rx_valid = {glb1_rx_valid, glb0_rx_valid};
+  assign global_rx_vc = {glb1_rx_vc, glb0_rx_vc};
+  assign global_rx_flit = {glb1_rx_flit, glb0_rx_flit};
+  assign global_tx_credit = {glb1_tx_credit, glb0_tx_credit};
+  assign glb0_rx_credit = global_rx_credit[0];
+  assign glb1_rx_credit = global_rx_credit[1];
+  assign glb0_tx_valid = global_tx_valid[0];
+  assign glb1_tx_valid = global_tx_valid[1];
+  assign glb0_tx_vc = global_tx_vc[0];
+  assign glb1_tx_vc = global_tx_vc[1];
+  assign glb0_tx_flit = global_tx_flit[0];
+  assign glb1_tx_flit = global_tx_flit[1];
+
+  for (genvar c = 0; c < 2; c++) begin : global_channels
+    global_ingress #(
+      .PORT (NUM_LOCAL + c)
+    ) ingress (
+      .clk_gl     (clk_gl),
+      .rst_gl     (rst_gl),
+      .cfg_gl     (cfg_gl),
+      .rx_valid   (global_rx_valid[c]),
+      .rx_vc      (global_rx_vc[c]),
+      .rx_flit    (global_rx_flit[c]),
+      .rx_credit  (global_rx_credit[c]),
+      .rclk       (port_clock[NUM_LOCAL+c]),
+      .ren        (queue_read[c]),
+      .raddr      (queue_address[c]),
+      .rdata      (queue_data[c]),
+      .wr_gray    (write_gray[c]),
+      .rd_gray    (read_gray[c]),
+      .tags       (queue_tags[c]),
+      .drop_count (drop_count_gl[c])
+    );
+
+    global_egress egress (
+      .clk_core        (clk_core),
+      .wclk            (port_clock[NUM_LOCAL+c]),
+      .rst_core        (rst_core),
+      .wr_valid        (out_valid[NUM_LOCAL+c]),
+      .wr_vc           (out_vc[NUM_LOCAL+c]),
+      .wr_flit         (out_flit[NUM_LOCAL+c]),
+      .free_core       (egress_free[c]),
+      .credit_inc_core (egress_credit[c]),
+      .clk_gl          (clk_gl),
+      .rst_gl          (rst_gl),
+      .tx_valid        (global_tx_valid[c]),
+      .tx_vc           (global_tx_vc[c]),
+      .tx_flit         (global_tx_flit[c]),
+      .tx_credit       (global_tx_credit[c])
+    );
+  end
+
+endmodule
