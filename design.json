@@ -17,6 +17,7 @@
     "rtl/ring_registers.sv",
     "rtl/ring_target.sv",
     "rtl/round_robin_arbiter.sv",
+    "rtl/round_robin_pair.sv",
     "rtl/route_costs.sv",
     "rtl/route_unit.sv",
     "rtl/sagebrush_gw.sv",

@@ -13,26 +13,19 @@ module allocator
   input  logic [CFG_W-1:0]                        cfg,
   input  logic                                    cfg_changed,
 
-  // head of each input VC, first stage
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_valid,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_head,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_long,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  first_port,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_level,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_valid,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_head,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  after_port,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_level,
-
-  // head of each input VC, second stage
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_valid,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  second_port,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_level,
+  // head of each input VC for both outcomes of the last grant, and the
+  // route stage register of each input
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             stay_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             granted_last,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
+  input  logic [NUM_PORTS-1:0][TAG_W-1:0]               incoming_tag,
 
   // grants, one per input
   output logic [NUM_PORTS-1:0]                    grant_valid,
+  output logic [NUM_PORTS-1:0][NUM_VCS-1:0]       grant_select,
   output logic [NUM_PORTS-1:0][1:0]               grant_vc,
   output logic [NUM_PORTS-1:0][2:0]               grant_port,
   output logic [NUM_PORTS-1:0]                    grant_level,
@@ -61,20 +54,18 @@ module allocator
   localparam int EGRESS_LAG = 2;
 
   // VC number and class of a one-hot VC select
-  function automatic logic [1:0] match_vc_number(input logic [NUM_VCS-1:0] select);
-    match_vc_number = {select[3] | select[2], select[3] | select[1]};
+  function automatic logic [1:0] vc_number(input logic [NUM_VCS-1:0] select);
+    vc_number = {select[3] | select[2], select[3] | select[1]};
   endfunction
 
-  function automatic logic match_vc_class(input logic [NUM_VCS-1:0] select);
-    match_vc_class = select[3] | select[2];
+  function automatic logic vc_class(input logic [NUM_VCS-1:0] select);
+    vc_class = select[3] | select[2];
   endfunction
 
   // ==========================================================================
   // State
   // ==========================================================================
 
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  hold_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       hold_level;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  remaining;
   logic [NUM_OUTPUT_VCS-1:0]               ovc_busy;
 
@@ -86,14 +77,20 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       match_select;
   logic [NUM_PORTS-1:0][2:0]               match_port;
   logic [NUM_PORTS-1:0]                    match_level;
-  logic [NUM_PORTS-1:0]                    match_out_valid;
-  logic [NUM_PORTS-1:0][1:0]               match_out_vc;
+  logic [NUM_PORTS-1:0]                    match_lane;
+  logic [NUM_PORTS-1:0][1:0]               match_out_valid;
+  logic [NUM_PORTS-1:0][1:0][1:0]          match_out_vc;
   logic [NUM_PORTS-1:0]                    spare_valid;
   logic [NUM_PORTS-1:0]                    toward_request;
   logic [NUM_PORTS-1:0]                    match_ahead;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       match_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare_select;
   logic [NUM_PORTS-1:0][2:0]               spare_port;
   logic [NUM_PORTS-1:0]                    spare_level;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     spare_to;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  target_port;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       target_level;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] target_to;
 
   logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted;
   logic [NUM_PORTS-1:0][2:0]               in_flight;
@@ -179,6 +176,8 @@ module allocator
 
   // A head needs a free output VC, every flit a credit and output space.
   // Outputs that would idle without a grant in this cycle are marked hungry.
+  // The first stage offers flits of packets already under way first, which
+  // frees their output VCs sooner, then flits for hungry outputs.
   logic [NUM_PORTS-1:0]       hungry;
   logic [NUM_OUTPUT_VCS-1:0]  head_ok;
   logic [NUM_OUTPUT_VCS-1:0]  body_ok;
@@ -201,49 +200,89 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       eligible1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       urgent1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       offer1;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       continuing;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       rest1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare1;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare1_next;
   logic [NUM_PORTS-1:0]                    nominate1;
   logic [NUM_PORTS-1:0][2:0]               nominate1_port;
   logic [NUM_PORTS-1:0]                    nominate1_level;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1_next;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
+  logic [NUM_PORTS-1:0][1:0]               win1_vc;
+  logic [NUM_PORTS-1:0][1:0]               win1b_vc;
+  logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
 
   // A VC matched in the second stage now is expected to be granted there, so
   // the first stage offers the flit behind it. A match made on that guess is
-  // not repeated in the next cycle, so a failed guess costs one cycle.
+  // not repeated in the next cycle, so a failed guess costs one cycle. Every
+  // candidate flit is qualified in parallel and flops select among them.
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
+      logic [4:0] bypass_index;
+      logic       bypass_ready;
+      logic       bypass_hurry;
+      logic       bypass_class;
+
+      // the route stage register holds one flit, so it is qualified once
+      bypass_class = incoming[i][3] | incoming[i][2];
+      bypass_index = {incoming_tag[i][TAG_PORT +: 3], bypass_class, incoming_tag[i][TAG_LEVEL]};
+      bypass_ready = incoming_tag[i][TAG_HEAD] ? head_ok[bypass_index] : body_ok[bypass_index];
+      bypass_hurry = bypass_ready && hungry[incoming_tag[i][TAG_PORT +: 3]];
+
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic [4:0] index;
-        logic       valid;
-        logic       head;
-        if (match_valid[i] && match_select[i][v] && !match_ahead[i]) begin
-          valid = after_valid[i][v];
-          head = after_head[i][v];
-          port1[i][v] = after_port[i][v];
-          level1[i][v] = after_level[i][v];
-        end else begin
-          valid = first_valid[i][v];
-          head = first_head[i][v];
-          port1[i][v] = first_head[i][v] ? first_port[i][v] : hold_port[i][v];
-          level1[i][v] = first_head[i][v] ? first_level[i][v] : hold_level[i][v];
+        logic [2:0][TAG_W-1:0] tag;
+        logic [2:0]            ready;
+        logic [2:0]            hurry;
+        logic [1:0]            pick;
+        tag[0] = stay_tag[i][v];
+        tag[1] = move_tag[i][v];
+        tag[2] = incoming_tag[i];
+        for (int k = 0; k < 2; k++) begin
+          logic [4:0] index;
+          index = {tag[k][TAG_PORT +: 3], v[1], tag[k][TAG_LEVEL]};
+          ready[k] = tag[k][TAG_HEAD] ? head_ok[index] : body_ok[index];
+          hurry[k] = ready[k] && hungry[tag[k][TAG_PORT +: 3]];
         end
-        index = {port1[i][v], v[1], level1[i][v]};
-        eligible1[i][v] = valid && (head ? head_ok[index] : body_ok[index]);
-        urgent1[i][v] = eligible1[i][v] && hungry[port1[i][v]];
+        ready[0] = ready[0] && stay_valid[i][v];
+        hurry[0] = hurry[0] && stay_valid[i][v];
+        ready[1] = ready[1] && move_valid[i][v];
+        hurry[1] = hurry[1] && move_valid[i][v];
+        ready[2] = bypass_ready && incoming[i][v];
+        hurry[2] = bypass_hurry && incoming[i][v];
+        if (match_valid[i] && match_select[i][v] && !match_ahead[i]) begin
+          pick = granted_last[i][v] ? 2'd3 : 2'd1;
+        end else if (granted_last[i][v]) begin
+          pick = move_valid[i][v] ? 2'd1 : 2'd2;
+        end else begin
+          pick = stay_valid[i][v] ? 2'd0 : 2'd2;
+        end
+        if (pick == 2'd3) begin
+          eligible1[i][v] = 1'b0;
+          urgent1[i][v] = 1'b0;
+          port1[i][v] = tag[1][TAG_PORT +: 3];
+          level1[i][v] = tag[1][TAG_LEVEL];
+        end else begin
+          eligible1[i][v] = ready[pick];
+          urgent1[i][v] = hurry[pick];
+          port1[i][v] = tag[pick][TAG_PORT +: 3];
+          level1[i][v] = tag[pick][TAG_LEVEL];
+        end
       end
-      offer1[i] = (|urgent1[i]) ? urgent1[i] : eligible1[i];
+      for (int v = 0; v < NUM_VCS; v++) begin
+        continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
+      end
+      offer1[i] = (|continuing[i]) ? continuing[i] : (|urgent1[i]) ? urgent1[i] : eligible1[i];
     end
   end
 
-  // Each input nominates a VC for this iteration and a spare one, the next in
-  // round-robin order, for the second iteration.
+  // Each input nominates a VC for this iteration and a spare one for the
+  // second iteration. The spare prefers an output that no nomination wanted
+  // in the last cycle, which keeps it off the end of the first iteration.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : input_first
     round_robin_arbiter #(
       .WIDTH (NUM_VCS)
@@ -256,9 +295,19 @@ module allocator
 
     logic [NUM_VCS-1:0] open_out;
     for (genvar v = 0; v < NUM_VCS; v++) begin : open_vc
-      assign open_out[v] = eligible1[i][v] && !select1[i][v] && !(|win1[port1[i][v]]);
+      assign open_out[v] = eligible1[i][v] && !select1[i][v] && !toward_request[port1[i][v]];
     end
-    assign rest1[i] = (|(open_out & urgent1[i])) ? (open_out & urgent1[i]) : (|open_out) ? open_out : (|(urgent1[i] & ~select1[i])) ? (urgent1[i] & ~select1[i]) : (eligible1[i] & ~select1[i]);
+    always_comb begin
+      if (|(open_out & urgent1[i])) begin
+        rest1[i] = open_out & urgent1[i];
+      end else if (|open_out) begin
+        rest1[i] = open_out;
+      end else if (|(urgent1[i] & ~select1[i])) begin
+        rest1[i] = urgent1[i] & ~select1[i];
+      end else begin
+        rest1[i] = eligible1[i] & ~select1[i];
+      end
+    end
 
     round_robin_arbiter #(
       .WIDTH (NUM_VCS)
@@ -266,7 +315,7 @@ module allocator
       .request       (rest1[i]),
       .priority_mask (in1_mask[i]),
       .grant         (spare1[i]),
-      .next_mask     (spare1_next[i])
+      .next_mask     ()
     );
   end
 
@@ -287,23 +336,41 @@ module allocator
     end
   end
 
-  // output arbiters
+  // Each output takes the first two inputs in round-robin order, the second
+  // for lane 1 when the output has room for two flits. A second input on the
+  // output VC of the first is dropped in the second stage.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_first
-    round_robin_arbiter #(
+    logic [NUM_PORTS-1:0] second_pick;
+
+    round_robin_pair #(
       .WIDTH (NUM_PORTS)
     ) arbiter (
       .request       (request1[o]),
       .priority_mask (out1_mask[o]),
-      .grant         (win1[o]),
-      .next_mask     (win1_next[o])
+      .first         (win1[o]),
+      .second        (second_pick),
+      .first_next    (win1_next[o])
     );
+
+    assign win1b[o] = open_two[o] ? second_pick : '0;
+
+    always_comb begin
+      win1_vc[o] = 2'd0;
+      win1b_vc[o] = 2'd0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        win1_vc[o] = win1_vc[o] | ({2{win1[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
+        win1b_vc[o] = win1b_vc[o] | ({2{win1b[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
+      end
+    end
   end
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       matched1[i] = 1'b0;
+      lane1_of[i] = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
-        matched1[i] = matched1[i] | win1[o][i];
+        matched1[i] = matched1[i] | win1[o][i] | win1b[o][i];
+        lane1_of[i] = lane1_of[i] | win1b[o][i];
       end
     end
   end
@@ -311,38 +378,34 @@ module allocator
   // first-stage matches and spare nominations
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      logic [2:0] spare_port_next;
-      logic       spare_level_next;
-      spare_port_next = 3'd0;
-      spare_level_next = 1'b0;
       for (int v = 0; v < NUM_VCS; v++) begin
-        spare_port_next = spare_port_next | ({3{spare1[i][v]}} & port1[i][v]);
-        spare_level_next = spare_level_next | (spare1[i][v] & level1[i][v]);
+        target_port[i][v] <= port1[i][v];
+        target_level[i][v] <= level1[i][v];
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          target_to[i][v][o] <= (port1[i][v] == 3'(o));
+        end
       end
       match_valid[i] <= matched1[i] && !rst;
+      match_lane[i] <= lane1_of[i];
       match_ahead[i] <= |(select1[i] & match_select[i]) && match_valid[i] && !match_ahead[i];
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
       match_level[i] <= nominate1_level[i];
       spare_valid[i] <= (|rest1[i]) && !rst;
       spare_select[i] <= spare1[i];
-      spare_port[i] <= spare_port_next;
-      spare_level[i] <= spare_level_next;
+      match_next[i] <= select1_next[i];
       if (rst) begin
         in1_mask[i] <= '0;
-      end else if (matched1[i]) begin
-        in1_mask[i] <= select1_next[i];
+      end else if (match_valid[i]) begin
+        in1_mask[i] <= match_next[i];
       end
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      logic [1:0] winner_vc;
-      winner_vc = 2'd0;
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        winner_vc = winner_vc | ({2{win1[o][i]}} & {match_vc_class(select1[i]), nominate1_level[i]});
-      end
-      match_out_valid[o] <= (|win1[o]) && !rst;
+      match_out_valid[o][0] <= (|win1[o]) && !rst;
+      match_out_valid[o][1] <= (|win1b[o]) && !rst;
+      match_out_vc[o][0] <= win1_vc[o];
+      match_out_vc[o][1] <= win1b_vc[o];
       toward_request[o] <= (|request1[o]) && !rst;
-      match_out_vc[o] <= winner_vc;
       if (rst) begin
         out1_mask[o] <= '0;
       end else if (|win1[o]) begin
@@ -355,22 +418,48 @@ module allocator
   // Second stage: match check, second iteration, credit qualify and spend
   // ==========================================================================
 
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  port2;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       level2;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
   logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request2;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win2;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win2_next;
-  logic [NUM_PORTS-1:0]                    kept_at;
+  logic [NUM_PORTS-1:0][1:0]               kept_at;
+  logic [NUM_PORTS-1:0]                    lane_clash;
   logic [NUM_PORTS-1:0]                    second_ok;
   logic [NUM_PORTS-1:0]                    late_at;
   logic [NUM_PORTS-1:0]                    late;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       grant_select;
-  logic [NUM_PORTS-1:0]                    grant_head;
-  logic [NUM_PORTS-1:0]                    grant_long;
-  logic [NUM_PORTS-1:0]                    grant_last;
+  logic [NUM_PORTS-1:0]                    match_take;
+  logic [NUM_PORTS-1:0]                    spare_take;
+  logic [NUM_PORTS-1:0]                    match_free;
+  logic [NUM_PORTS-1:0]                    spare_free;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  remaining_next;
+  logic [NUM_OUTPUT_VCS-1:0]               take;
+  logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted_kept;
+  logic [1:0][6:0]                         egress_kept;
+  logic [NUM_OUTPUT_VCS-1:0]               free;
   logic [NUM_PORTS-1:0][1:0]               grant_count;
+
+  // The spare is registered as a VC select beside the targets of every VC,
+  // which keeps the target mux off the end of the first stage.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      spare_port[i] = 3'd0;
+      spare_level[i] = 1'b0;
+      spare_to[i] = '0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        spare_port[i] = spare_port[i] | ({3{spare_select[i][v]}} & target_port[i][v]);
+        spare_level[i] = spare_level[i] | (spare_select[i][v] & target_level[i][v]);
+        spare_to[i] = spare_to[i] | ({NUM_PORTS{spare_select[i][v]}} & target_to[i][v]);
+      end
+    end
+  end
+
+  // lane 1 of a first-stage match on the output VC of lane 0
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : lane_check
+    assign lane_clash[o] = match_out_valid[o][0] && match_out_vc[o][1] == match_out_vc[o][0];
+  end
 
   // A nomination still holds when its VC's head goes to the same output VC,
   // looked up at the nominated index so that the lookup starts at flops.
@@ -383,33 +472,48 @@ module allocator
       logic [4:0] match_index;
       logic [4:0] spare_index;
       for (int v = 0; v < NUM_VCS; v++) begin
-        port2[i][v] = second_head[i][v] ? second_port[i][v] : hold_port[i][v];
-        level2[i][v] = second_head[i][v] ? second_level[i][v] : hold_level[i][v];
+        logic [TAG_W-1:0] tag;
+        tag = granted_last[i][v] ? move_tag[i][v] : stay_tag[i][v];
+        second_head[i][v] = tag[TAG_HEAD];
+        second_long[i][v] = tag[TAG_LONG];
       end
       match_same = 1'b0;
       spare_same = 1'b0;
       match_head = 1'b0;
       spare_head = 1'b0;
       for (int v = 0; v < NUM_VCS; v++) begin
-        match_same = match_same | (match_select[i][v] && second_valid[i][v]
-                                   && port2[i][v] == match_port[i] && level2[i][v] == match_level[i]);
-        spare_same = spare_same | (spare_select[i][v] && second_valid[i][v]
-                                   && port2[i][v] == spare_port[i] && level2[i][v] == spare_level[i]);
+        logic stay_match;
+        logic move_match;
+        logic stay_spare;
+        logic move_spare;
+        stay_match = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == match_port[i]
+                     && stay_tag[i][v][TAG_LEVEL] == match_level[i];
+        move_match = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == match_port[i]
+                     && move_tag[i][v][TAG_LEVEL] == match_level[i];
+        stay_spare = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == spare_port[i]
+                     && stay_tag[i][v][TAG_LEVEL] == spare_level[i];
+        move_spare = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == spare_port[i]
+                     && move_tag[i][v][TAG_LEVEL] == spare_level[i];
+        match_same = match_same | (match_select[i][v] && (granted_last[i][v] ? move_match : stay_match));
+        spare_same = spare_same | (spare_select[i][v] && (granted_last[i][v] ? move_spare : stay_spare));
         match_head = match_head | (match_select[i][v] && second_head[i][v]);
         spare_head = spare_head | (spare_select[i][v] && second_head[i][v]);
       end
-      match_index = {match_port[i], match_vc_class(match_select[i]), match_level[i]};
-      spare_index = {spare_port[i], match_vc_class(spare_select[i]), spare_level[i]};
-      match_kept[i] = match_valid[i] && match_same && (match_head ? head_ok[match_index] : body_ok[match_index]);
+      match_index = {match_port[i], vc_class(match_select[i]), match_level[i]};
+      spare_index = {spare_port[i], vc_class(spare_select[i]), spare_level[i]};
+      match_kept[i] = match_valid[i] && match_same && (match_head ? head_ok[match_index] : body_ok[match_index])
+                      && (!match_lane[i] || (open_two[match_port[i]] && !lane_clash[match_port[i]]));
 
       // the output VC of the first-stage match at that output is kept out
       spare_ready[i] = spare_valid[i] && spare_same && (spare_head ? head_ok[spare_index] : body_ok[spare_index])
-                       && !(match_out_valid[spare_port[i]]
-                            && match_out_vc[spare_port[i]] == {match_vc_class(spare_select[i]), spare_level[i]});
+                       && !(match_out_valid[spare_port[i]][0]
+                            && match_out_vc[spare_port[i]][0] == {vc_class(spare_select[i]), spare_level[i]})
+                       && !(match_out_valid[spare_port[i]][1]
+                            && match_out_vc[spare_port[i]][1] == {vc_class(spare_select[i]), spare_level[i]});
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        request2[o][i] = spare_ready[i] && !match_kept[i] && spare_port[i] == 3'(o);
+        request2[o][i] = spare_ready[i] && !match_kept[i] && spare_to[i][o];
       end
     end
   end
@@ -425,16 +529,18 @@ module allocator
     );
   end
 
-  // lane 0 takes the kept match, lane 1 the second iteration
+  // kept matches keep their lanes, the second iteration takes a free one
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      kept_at[o] = 1'b0;
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        kept_at[o] = kept_at[o] | (match_kept[i] && match_port[i] == 3'(o));
+      for (int l = 0; l < 2; l++) begin
+        kept_at[o][l] = 1'b0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          kept_at[o][l] = kept_at[o][l] | (match_kept[i] && match_port[i] == 3'(o) && match_lane[i] == 1'(l));
+        end
       end
-      second_ok[o] = !kept_at[o] || open_two[o];
+      second_ok[o] = !(kept_at[o][0] && kept_at[o][1]) && (!(kept_at[o][0] || kept_at[o][1]) || open_two[o]);
       late_at[o] = (|win2[o]) && second_ok[o];
-      grant_count[o] = 2'(kept_at[o]) + 2'(late_at[o]);
+      grant_count[o] = 2'(kept_at[o][0]) + 2'(kept_at[o][1]) + 2'(late_at[o]);
     end
     for (int i = 0; i < NUM_PORTS; i++) begin
       late[i] = 1'b0;
@@ -442,16 +548,52 @@ module allocator
         late[i] = late[i] | (win2[o][i] && second_ok[o]);
       end
       grant_valid[i] = match_kept[i] || late[i];
-      grant_lane[i] = !match_kept[i];
-      grant_vc[i] = match_kept[i] ? match_vc_number(match_select[i]) : match_vc_number(spare_select[i]);
+      grant_lane[i] = match_kept[i] ? match_lane[i] : kept_at[spare_port[i]][0];
+      grant_vc[i] = match_kept[i] ? vc_number(match_select[i]) : vc_number(spare_select[i]);
       grant_port[i] = match_kept[i] ? match_port[i] : spare_port[i];
       grant_level[i] = match_kept[i] ? match_level[i] : spare_level[i];
-      grant_select[i] = match_kept[i] ? match_select[i] : (late[i] ? spare_select[i] : '0);
-      grant_head[i] = |(grant_select[i] & second_head[i]);
-      grant_long[i] = |(grant_select[i] & second_long[i]);
-      grant_last[i] = 1'b0;
+      grant_select[i] = ({NUM_VCS{match_kept[i]}} & match_select[i]) | ({NUM_VCS{late[i]}} & spare_select[i]);
+    end
+  end
+
+  // Output VC take and release per nomination, formed before the grant is
+  // known so that the late grant only selects them.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      match_take[i] = |(match_select[i] & second_head[i] & second_long[i]);
+      spare_take[i] = |(spare_select[i] & second_head[i] & second_long[i]);
+      match_free[i] = 1'b0;
+      spare_free[i] = 1'b0;
       for (int v = 0; v < NUM_VCS; v++) begin
-        grant_last[i] = grant_last[i] | (grant_select[i][v] && remaining[i][v] == 3'd1);
+        match_free[i] = match_free[i] | (match_select[i][v] && !second_head[i][v] && remaining[i][v] == 3'd1);
+        spare_free[i] = spare_free[i] | (spare_select[i][v] && !second_head[i][v] && remaining[i][v] == 3'd1);
+        if (second_head[i][v]) begin
+          remaining_next[i][v] = second_long[i][v] ? 3'd4 : 3'd0;
+        end else begin
+          remaining_next[i][v] = remaining[i][v] - 3'd1;
+        end
+      end
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int c = 0; c < NUM_VCS; c++) begin
+        logic late_take;
+        logic late_free;
+        take[o*NUM_VCS+c] = 1'b0;
+        free[o*NUM_VCS+c] = 1'b0;
+        late_take = 1'b0;
+        late_free = 1'b0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          if (match_port[i] == 3'(o) && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
+            take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (match_kept[i] && match_take[i]);
+            free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (match_kept[i] && match_free[i]);
+          end
+          if ({vc_class(spare_select[i]), spare_level[i]} == 2'(c)) begin
+            late_take = late_take | (win2[o][i] && spare_take[i]);
+            late_free = late_free | (win2[o][i] && spare_free[i]);
+          end
+        end
+        take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (late_take && second_ok[o]);
+        free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (late_free && second_ok[o]);
       end
     end
   end
@@ -464,9 +606,11 @@ module allocator
         late_spend = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
           late_spend = late_spend
-                       | (win2[o][i] && {match_vc_class(spare_select[i]), spare_level[i]} == 2'(c));
+                       | (win2[o][i] && {vc_class(spare_select[i]), spare_level[i]} == 2'(c));
         end
-        spend[o*NUM_VCS+c] = (kept_at[o] && match_out_vc[o] == 2'(c)) || (late_spend && second_ok[o]);
+        spend[o*NUM_VCS+c] = (kept_at[o][0] && match_out_vc[o][0] == 2'(c))
+                             || (kept_at[o][1] && match_out_vc[o][1] == 2'(c))
+                             || (late_spend && second_ok[o]);
       end
     end
   end
@@ -481,13 +625,7 @@ module allocator
         if (rst) begin
           remaining[i][v] <= 3'd0;
         end else if (grant_select[i][v]) begin
-          if (grant_head[i]) begin
-            remaining[i][v] <= grant_long[i] ? 3'd4 : 3'd0;
-            hold_port[i][v] <= grant_port[i];
-            hold_level[i][v] <= grant_level[i];
-          end else begin
-            remaining[i][v] <= remaining[i][v] - 3'd1;
-          end
+          remaining[i][v] <= remaining_next[i][v];
         end
       end
     end
@@ -496,20 +634,10 @@ module allocator
   // output VC held from head grant to last grant
   always_ff @(posedge clk) begin
     for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
-      logic take;
-      logic free;
-      take = 1'b0;
-      free = 1'b0;
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        if (grant_valid[i] && {grant_port[i], grant_vc[i][1], grant_level[i]} == 5'(w)) begin
-          take = take | (grant_head[i] && grant_long[i]);
-          free = free | (!grant_head[i] && grant_last[i]);
-        end
-      end
       if (rst) begin
         ovc_busy[w] <= 1'b0;
       end else begin
-        ovc_busy[w] <= (ovc_busy[w] && !free) || take;
+        ovc_busy[w] <= (ovc_busy[w] && !free[w]) || take[w];
       end
     end
   end
@@ -526,27 +654,40 @@ module allocator
   end
 
   // buffer occupancy predicted at arrival, and grants in flight
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      predicted_kept[o] = predicted[o] - OCCUPANCY_W'(predicted[o] != '0)
+                          + OCCUPANCY_W'(kept_at[o][0]) + OCCUPANCY_W'(kept_at[o][1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       if (rst) begin
         predicted[o] <= '0;
         in_flight[o] <= 3'd0;
       end else begin
-        predicted[o] <= predicted[o] + OCCUPANCY_W'(grant_count[o]) - OCCUPANCY_W'(predicted[o] != '0);
+        predicted[o] <= late_at[o] ? predicted_kept[o] + OCCUPANCY_W'(1) : predicted_kept[o];
         in_flight[o] <= {in_flight[o][1:0], grant_count[o] != 2'd0};
       end
     end
   end
 
   // egress entries charged from grant until free_core shows the write
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      egress_kept[e] = egress_pending[e] - 7'(egress_seen[e][EGRESS_LAG-1])
+                       + 7'(kept_at[NUM_LOCAL+e][0]) + 7'(kept_at[NUM_LOCAL+e][1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (rst) begin
         egress_pending[e] <= 7'd0;
         egress_seen[e] <= '0;
       end else begin
-        egress_pending[e] <= egress_pending[e] + 7'(grant_count[NUM_LOCAL+e])
-                             - 7'(egress_seen[e][EGRESS_LAG-1]);
+        egress_pending[e] <= late_at[NUM_LOCAL+e] ? egress_kept[e] + 7'd1 : egress_kept[e];
         egress_seen[e] <= {egress_seen[e][EGRESS_LAG-2:0], egress_write[e]};
       end
     end
@@ -565,7 +706,7 @@ module allocator
     end
   end
 
-  assign busy = (|first_valid) || (|second_valid) || (|match_valid) || (|spare_valid) || (|in_flight)
+  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight)
                 || (|predicted) || (|egress_pending) || (|egress_seen) || (|return_valid)
                 || (|egress_credit) || cost_refresh || cfg_changed;
 

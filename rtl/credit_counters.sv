@@ -28,7 +28,7 @@ module credit_counters
     assign sum_spend[w] = sum_keep[w] - 7'd1;
     assign next_keep[w] = (sum_keep[w] > 7'(CREDIT_MAX)) ? CREDIT_W'(CREDIT_MAX) : sum_keep[w][CREDIT_W-1:0];
     assign next_spend[w] = (sum_spend[w] > 7'(CREDIT_MAX)) ? CREDIT_W'(CREDIT_MAX) : sum_spend[w][CREDIT_W-1:0];
-    assign changed[w] = spend[w] || (increment[w] != 2'd0);
+    assign changed[w] = (increment[w] != 2'd0);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -41,7 +41,8 @@ module credit_counters
     end
   end
 
-  // costs are refreshed on the cycle after any change
+  // Costs are refreshed on the cycle after a return. After a spend the
+  // allocator gate is held open by the grant in flight.
   always_ff @(posedge clk) begin
     refresh <= rst || (|changed) || cfg_changed;
   end

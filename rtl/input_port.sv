@@ -28,26 +28,18 @@ module input_port
   output logic [NUM_VCS*6-1:0]                    read_gray,
   input  logic [NUM_VCS*QUEUE_SLOTS*TAG_W-1:0]    queue_tags,
 
-  // head of each VC for the first allocation stage
-  output logic [NUM_VCS-1:0]                      first_valid,
-  output logic [NUM_VCS-1:0]                      first_head,
-  output logic [NUM_VCS-1:0]                      first_long,
-  output logic [NUM_VCS-1:0][2:0]                 first_port,
-  output logic [NUM_VCS-1:0]                      first_level,
-  output logic [NUM_VCS-1:0]                      after_valid,
-  output logic [NUM_VCS-1:0]                      after_head,
-  output logic [NUM_VCS-1:0][2:0]                 after_port,
-  output logic [NUM_VCS-1:0]                      after_level,
-
-  // head of each VC for the second allocation stage
-  output logic [NUM_VCS-1:0]                      second_valid,
-  output logic [NUM_VCS-1:0]                      second_head,
-  output logic [NUM_VCS-1:0]                      second_long,
-  output logic [NUM_VCS-1:0][2:0]                 second_port,
-  output logic [NUM_VCS-1:0]                      second_level,
+  // head of each VC for the allocator, both outcomes of the last grant
+  output logic [NUM_VCS-1:0]                      stay_valid,
+  output logic [NUM_VCS-1:0][TAG_W-1:0]           stay_tag,
+  output logic [NUM_VCS-1:0]                      move_valid,
+  output logic [NUM_VCS-1:0][TAG_W-1:0]           move_tag,
+  output logic [NUM_VCS-1:0]                      granted_last,
+  output logic [NUM_VCS-1:0]                      incoming,
+  output logic [TAG_W-1:0]                        incoming_tag,
 
   // grant from the allocator
   input  logic                                    grant_valid,
+  input  logic [NUM_VCS-1:0]                      grant_select,
   input  logic [1:0]                              grant_vc,
   input  logic [2:0]                              grant_port,
   input  logic                                    grant_level,
@@ -90,7 +82,6 @@ module input_port
     logic [NUM_VCS-1:0][2:0]       packet_remaining;
     logic [NUM_VCS-1:0]            packet_drop;
     logic [NUM_VCS-1:0][2:0]       packet_port;
-    logic [NUM_VCS-1:0]            packet_level;
     logic                          in_head;
     logic                          in_long;
     logic [2:0]                    route_port;
@@ -161,7 +152,6 @@ module input_port
             packet_remaining[v] <= in_long ? 3'd4 : 3'd0;
             packet_drop[v] <= !head_accept;
             packet_port[v] <= route_port;
-            packet_level[v] <= in_vc[0];
           end else begin
             packet_remaining[v] <= packet_remaining[v] - 3'd1;
           end
@@ -178,7 +168,7 @@ module input_port
         stage_tag <= {1'b1, in_long, in_vc[0], route_port};
       end else begin
         stage_flit <= in_flit;
-        stage_tag <= {1'b0, packet_remaining[in_vc] > 3'd1, packet_level[in_vc], packet_port[in_vc]};
+        stage_tag <= {1'b0, 1'b0, in_vc[0], packet_port[in_vc]};
       end
       drop_valid <= in_discard && !rst;
       drop_vc <= in_vc;
@@ -292,7 +282,7 @@ module input_port
   end else begin : global_side
 
     logic [NUM_VCS*6-1:0]      write_gray_sync;
-    logic [NUM_VCS-1:0][5:0]   read_pointer_seen;
+    logic [NUM_VCS*6-1:0]      read_gray_now;
 
     // write pointers cross on the free-running clock, so a new flit opens the gate
     sync_2ff #(
@@ -303,25 +293,27 @@ module input_port
       .q   (write_gray_sync)
     );
 
-    for (genvar v = 0; v < NUM_VCS; v++) begin : pointer_vc
-      for (genvar b = 0; b < 6; b++) begin : pointer_bit
-        assign write_pointer[v][b] = ^write_gray_sync[v*6+b +: 6-b];
-      end
-    end
-
-    // Gray read pointers trail the grant by one edge, so a slot is freed only once its read is issued
+    // Gray to binary is registered to keep its XOR chain off the allocator paths
     always_ff @(posedge clk) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        if (rst) begin
-          read_pointer_seen[v] <= 6'd0;
-        end else begin
-          read_pointer_seen[v] <= read_pointer[v];
+        for (int b = 0; b < 6; b++) begin
+          write_pointer[v][b] <= !rst && (^(write_gray_sync[v*6 +: 6] >> b));
         end
       end
     end
 
+    // Gray read pointers leave from flops one edge after the grant, so a slot
+    // is freed only once its read is issued.
     for (genvar v = 0; v < NUM_VCS; v++) begin : gray_vc
-      assign read_gray[v*6 +: 6] = read_pointer_seen[v] ^ (read_pointer_seen[v] >> 1);
+      assign read_gray_now[v*6 +: 6] = read_pointer[v] ^ (read_pointer[v] >> 1);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_gray <= '0;
+      end else begin
+        read_gray <= read_gray_now;
+      end
     end
 
     assign slot_tag = queue_tags;
@@ -331,7 +323,7 @@ module input_port
     assign bypass_tag = '0;
     assign rx_credit = 3'd0;
     assign drop_count = '0;
-    assign side_busy = (read_pointer_seen != read_pointer);
+    assign side_busy = (read_gray != read_gray_now) || (write_gray_sync != read_gray);
 
   end
 
@@ -342,18 +334,11 @@ module input_port
   logic [NUM_VCS-1:0][5:0]        occupancy;
   logic [NUM_VCS-1:0]             queued;
   logic [NUM_VCS-1:0]             queued_two;
-  logic [NUM_VCS-1:0]             incoming;
   logic [NUM_VCS-1:0][TAG_W-1:0]  tag_now;
   logic [NUM_VCS-1:0][TAG_W-1:0]  tag_after;
-  logic [NUM_VCS-1:0]             held_valid_stay;
-  logic [NUM_VCS-1:0]             held_valid_move;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  held_tag_stay;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  held_tag_move;
-  logic [NUM_VCS-1:0]             granted_last;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  second_tag;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  first_tag;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  after_tag;
 
+  // The head of the queue after the next edge is registered for both
+  // outcomes of this cycle's grant, so the allocator selects between flops.
   for (genvar v = 0; v < NUM_VCS; v++) begin : head_vc
     assign occupancy[v] = write_pointer[v] - read_pointer[v];
     assign queued[v] = (occupancy[v] != 6'd0);
@@ -362,44 +347,22 @@ module input_port
     assign tag_now[v] = slot_tag[{2'(v), read_pointer[v][4:0]}];
     assign tag_after[v] = slot_tag[{2'(v), read_pointer[v][4:0] + 5'd1}];
 
-    // Both outcomes of this cycle's grant are registered, so the head of the
-    // queue after the edge is a flop output behind a 2:1 select.
     always_ff @(posedge clk) begin
-      held_valid_stay[v] <= (queued[v] || incoming[v]) && !rst;
-      held_valid_move[v] <= (queued_two[v] || (queued[v] && incoming[v])) && !rst;
-      held_tag_stay[v] <= queued[v] ? tag_now[v] : bypass_tag;
-      held_tag_move[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
-      granted_last[v] <= grant_valid && grant_vc == 2'(v) && !rst;
+      stay_valid[v] <= (queued[v] || incoming[v]) && !rst;
+      move_valid[v] <= (queued_two[v] || (queued[v] && incoming[v])) && !rst;
+      stay_tag[v] <= queued[v] ? tag_now[v] : bypass_tag;
+      move_tag[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
+      granted_last[v] <= grant_select[v] && !rst;
     end
-
-    // second stage: head of the queue
-    assign second_valid[v] = granted_last[v] ? held_valid_move[v] : held_valid_stay[v];
-    assign second_tag[v] = granted_last[v] ? held_tag_move[v] : held_tag_stay[v];
-    assign second_head[v] = second_tag[v][TAG_HEAD];
-    assign second_long[v] = second_tag[v][TAG_LONG];
-    assign second_port[v] = second_tag[v][TAG_PORT +: 3];
-    assign second_level[v] = second_tag[v][TAG_LEVEL];
-
-    // first stage: also the route stage register while the queue is empty
-    assign first_valid[v] = second_valid[v] || incoming[v];
-    assign first_tag[v] = second_valid[v] ? second_tag[v] : bypass_tag;
-    assign first_head[v] = first_tag[v][TAG_HEAD];
-    assign first_long[v] = first_tag[v][TAG_LONG];
-    assign first_port[v] = first_tag[v][TAG_PORT +: 3];
-    assign first_level[v] = first_tag[v][TAG_LEVEL];
-
-    // flit behind the head, for a VC whose head is matched in the second stage
-    assign after_valid[v] = queued_two[v] || (queued[v] && incoming[v]);
-    assign after_tag[v] = queued_two[v] ? tag_after[v] : bypass_tag;
-    assign after_head[v] = after_tag[v][TAG_HEAD];
-    assign after_port[v] = after_tag[v][TAG_PORT +: 3];
-    assign after_level[v] = after_tag[v][TAG_LEVEL];
   end
+
+  assign incoming_tag = bypass_tag;
 
   // ==========================================================================
   // Grant, queue read and read-data register
   // ==========================================================================
 
+  logic [4:0]  read_slot;
   logic [2:0]  read_port;
   logic        read_lane;
   logic        read_level;
@@ -408,16 +371,23 @@ module input_port
   logic        sram_lane;
   logic [1:0]  sram_vc;
 
+  always_comb begin
+    read_slot = 5'd0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      read_slot = read_slot | ({5{grant_select[v]}} & read_pointer[v][4:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VCS; v++) begin
       if (rst) begin
         read_pointer[v] <= 6'd0;
-      end else if (grant_valid && grant_vc == 2'(v)) begin
+      end else if (grant_select[v]) begin
         read_pointer[v] <= read_pointer[v] + 6'd1;
       end
     end
     queue_read <= grant_valid && !rst;
-    queue_address <= {grant_vc, read_pointer[grant_vc][4:0]};
+    queue_address <= {grant_vc, read_slot};
     read_port <= grant_port;
     read_lane <= grant_lane;
     read_level <= grant_level;

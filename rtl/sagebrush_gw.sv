@@ -260,21 +260,15 @@ module sagebrush_gw
 
   logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_min;
   logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_val;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_valid;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_head;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_long;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  first_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       first_level;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_valid;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_head;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  after_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       after_level;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_valid;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  second_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_level;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              stay_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   stay_tag;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              move_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   move_tag;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              granted_last;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              incoming;
+  logic [NUM_PORTS-1:0][TAG_W-1:0]                incoming_tag;
   logic [NUM_PORTS-1:0]                    grant_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       grant_select;
   logic [NUM_PORTS-1:0][1:0]               grant_vc;
   logic [NUM_PORTS-1:0][2:0]               grant_port;
   logic [NUM_PORTS-1:0]                    grant_level;
@@ -313,21 +307,15 @@ module sagebrush_gw
         .write_gray    ('0),
         .read_gray     (),
         .queue_tags    ('0),
-        .first_valid   (first_valid[p]),
-        .first_head    (first_head[p]),
-        .first_long    (first_long[p]),
-        .first_port    (first_port[p]),
-        .first_level   (first_level[p]),
-        .after_valid   (after_valid[p]),
-        .after_head    (after_head[p]),
-        .after_port    (after_port[p]),
-        .after_level   (after_level[p]),
-        .second_valid  (second_valid[p]),
-        .second_head   (second_head[p]),
-        .second_long   (second_long[p]),
-        .second_port   (second_port[p]),
-        .second_level  (second_level[p]),
+        .stay_valid    (stay_valid[p]),
+        .stay_tag      (stay_tag[p]),
+        .move_valid    (move_valid[p]),
+        .move_tag      (move_tag[p]),
+        .granted_last  (granted_last[p]),
+        .incoming      (incoming[p]),
+        .incoming_tag  (incoming_tag[p]),
         .grant_valid   (grant_valid[p]),
+        .grant_select  (grant_select[p]),
         .grant_vc      (grant_vc[p]),
         .grant_port    (grant_port[p]),
         .grant_level   (grant_level[p]),
@@ -359,21 +347,15 @@ module sagebrush_gw
         .write_gray    (write_gray[p-NUM_LOCAL]),
         .read_gray     (read_gray[p-NUM_LOCAL]),
         .queue_tags    (queue_tags[p-NUM_LOCAL]),
-        .first_valid   (first_valid[p]),
-        .first_head    (first_head[p]),
-        .first_long    (first_long[p]),
-        .first_port    (first_port[p]),
-        .first_level   (first_level[p]),
-        .after_valid   (after_valid[p]),
-        .after_head    (after_head[p]),
-        .after_port    (after_port[p]),
-        .after_level   (after_level[p]),
-        .second_valid  (second_valid[p]),
-        .second_head   (second_head[p]),
-        .second_long   (second_long[p]),
-        .second_port   (second_port[p]),
-        .second_level  (second_level[p]),
+        .stay_valid    (stay_valid[p]),
+        .stay_tag      (stay_tag[p]),
+        .move_valid    (move_valid[p]),
+        .move_tag      (move_tag[p]),
+        .granted_last  (granted_last[p]),
+        .incoming      (incoming[p]),
+        .incoming_tag  (incoming_tag[p]),
         .grant_valid   (grant_valid[p]),
+        .grant_select  (grant_select[p]),
         .grant_vc      (grant_vc[p]),
         .grant_port    (grant_port[p]),
         .grant_level   (grant_level[p]),
@@ -411,21 +393,15 @@ module sagebrush_gw
     .rst           (rst_core),
     .cfg           (cfg_core),
     .cfg_changed   (cfg_core_changed),
-    .first_valid   (first_valid),
-    .first_head    (first_head),
-    .first_long    (first_long),
-    .first_port    (first_port),
-    .first_level   (first_level),
-    .after_valid   (after_valid),
-    .after_head    (after_head),
-    .after_port    (after_port),
-    .after_level   (after_level),
-    .second_valid  (second_valid),
-    .second_head   (second_head),
-    .second_long   (second_long),
-    .second_port   (second_port),
-    .second_level  (second_level),
+    .stay_valid    (stay_valid),
+    .stay_tag      (stay_tag),
+    .move_valid    (move_valid),
+    .move_tag      (move_tag),
+    .granted_last  (granted_last),
+    .incoming      (incoming),
+    .incoming_tag  (incoming_tag),
     .grant_valid   (grant_valid),
+    .grant_select  (grant_select),
     .grant_vc      (grant_vc),
     .grant_port    (grant_port),
     .grant_level   (grant_level),

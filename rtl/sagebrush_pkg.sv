@@ -25,7 +25,9 @@ package sagebrush_pkg;
   // route tag: {head, long, level, port}
   localparam int TAG_W = 6;
 
-  // route tag fields
+  // Route tag fields. Every queued flit carries the output port and level of
+  // its packet, and a head also its long bit, so the allocator needs no copy
+  // of the route of a packet under way.
   localparam int TAG_PORT  = 0;
   localparam int TAG_LEVEL = 3;
   localparam int TAG_LONG  = 4;
