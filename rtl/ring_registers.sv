@@ -97,8 +97,12 @@ module ring_registers
       if (write && address == ADDRESS_PORT_ENABLE) begin
         config_ring[CFG_PORT_ENABLE +: 8] <= write_data[7:0];
       end
-      if (write && address[7:4] == PAGE_ROUTE) begin
-        config_ring[CFG_ROUTE + ROUTE_ENTRY_W * route_index +: ROUTE_ENTRY_W] <= write_data[ROUTE_ENTRY_W-1:0];
+      // Route entries decode to constant slices, because a variable part-select
+      // on the left is written by Yosys as a select that Verilator misreads.
+      for (int entry = 0; entry < 16; entry++) begin
+        if (write && address[7:4] == PAGE_ROUTE && route_index == 4'(entry)) begin
+          config_ring[CFG_ROUTE + ROUTE_ENTRY_W * entry +: ROUTE_ENTRY_W] <= write_data[ROUTE_ENTRY_W-1:0];
+        end
       end
     end
   end
