@@ -1,0 +1,333 @@
+# ============================================================================
+# floorplan.tcl : outline, keep-out, pins and macro placement
+# ============================================================================
+
+source flow/load.tcl
+
+read_verilog $build_dir/synth.v
+link_design $design_name
+source flow/checks.tcl
+read_checked_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [ord::get_db_tech]
+set site_width  0.054
+set row_height  0.270
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Flops are counted at their scan twins' area, since the scan step swaps
+# them before placement.
+proc master_area {master} {
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set name [$master getName]
+    foreach {plain twin} $scan_twins {
+        if {[string match ${plain}_* $name]} {
+            set master [$db findMaster [string map [list $plain $twin] $name]]
+            break
+        }
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# The keep-out is cut from the die, so its share of the core is found by
+# iteration.
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {sqrt($needed / $aspect_ratio)}]
+for {set step 0} {$step < 20} {incr step} {
+    set die_width  [expr {$aspect_ratio * $die_height}]
+    set core_area  [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+    set keep_area  [expr {($keepout_width * $die_width - $core_margin) * ($keepout_height * $die_height - $core_margin)}]
+    set die_height [expr {$die_height * sqrt($needed / ($core_area - $keep_area))}]
+}
+set core_width  [expr {$site_width * round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+set core_height [expr {$row_height * round(($die_height - 2 * $core_margin) / $row_height)}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+odb::dbDoubleProperty_create $block start_cell_area $cell_area
+puts [format "floorplan: cells %.1f um2 (scan twins), macros %.1f um2, die %.3f x %.3f um" \
+    $cell_area $macro_area $die_width $die_height]
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+
+# PLL and process monitor corner: no cells, and no wires on any layer.
+set keep_x0 [expr {$site_width * round((1.0 - $keepout_width) * $die_width / $site_width)}]
+set keep_y1 [expr {$row_height * round($keepout_height * $die_height / $row_height)}]
+set keep_box [lmap value [list $keep_x0 0 $die_width $keep_y1] { expr {round($value * $dbu)} }]
+
+odb::dbBlockage_create $block {*}$keep_box
+
+# Rows under the keep-out, and the row whose rail runs along its top, are
+# shortened to end at its west boundary.
+lassign $keep_box keep_left - - keep_top
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $keep_top || [$box xMax] <= $keep_left} continue
+    lassign [$row getOrigin] x y
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set sites   [expr {($keep_left - $x) / $pitch}]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $pitch
+}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$keep_box
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Place the named pins in order along one edge between two coordinates,
+# alternating over the edge's two layers.
+proc place_edge_pins {names side from to} {
+    set layers [dict get $::pin_layers $side]
+    set count  [llength $names]
+    set step   [expr {($to - $from) / double($count)}]
+    set index  0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % 2}]]
+        set along [expr {$from + ($index + 0.5) * $step}]
+        place_side_pin $name $side $layer $along
+        incr index
+    }
+}
+
+proc place_side_pin {name side layer along} {
+    set width [expr {[[$::tech findLayer $layer] getWidth] / double($::dbu)}]
+    switch $side {
+        north { set location [list $along $::die_height]; set size [list $width 0.2] }
+        south { set location [list $along 0];             set size [list $width 0.2] }
+        west  { set location [list 0 $along];             set size [list 0.2 $width] }
+        east  { set location [list $::die_width $along];  set size [list 0.2 $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Link slots: the north pairs sit between the west and east pairs, the
+# west pairs above the ring corner and the east pairs above the keep-out.
+set macro_long  [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
+set west_end    [expr {$core_margin + $macro_inset + $macro_long + $macro_channel}]
+set east_end    [expr {$die_width - $core_margin - $macro_inset - $macro_long - $macro_channel}]
+set spans [dict create \
+    north [list $west_end $east_end 3] \
+    west  [list [expr {$core_margin + $macro_inset}] [expr {$die_height - $core_margin}] 3] \
+    east  [list [expr {$keep_y1 + $macro_inset}] [expr {$die_height - $core_margin}] 2]]
+
+proc slot_centre {side slot} {
+    lassign [dict get $::spans $side] low high count
+    expr {$low + ($slot + 0.5) * ($high - $low) / $count}
+}
+
+suppress_message PPL 70
+foreach {link side slot} $link_slots {
+    set centre  [slot_centre $side $slot]
+    lassign [dict get $spans $side] low high count
+    set segment [expr {min($link_segment, ($high - $low) / $count - 2.0)}]
+    set names [list ${link}_rx_valid {*}[bus_bits ${link}_rx_vc 2] {*}[bus_bits ${link}_rx_flit 128] \
+        {*}[bus_bits ${link}_rx_credit 3] ${link}_tx_valid {*}[bus_bits ${link}_tx_vc 2] \
+        {*}[bus_bits ${link}_tx_flit 128] {*}[bus_bits ${link}_tx_credit 3]]
+    place_edge_pins $names $side [expr {$centre - $segment / 2}] [expr {$centre + $segment / 2}]
+}
+
+# Ring, scan and resets on the south edge, west of the egress row
+set south_names [list ring_in_valid {*}[bus_bits ring_in_data 48] {*}[bus_bits ring_in_station 4] \
+    ring_out_valid {*}[bus_bits ring_out_data 48] rst_ring_n rst_core_n rst_gl_n \
+    scan_en {*}[bus_bits scan_in 8] {*}[bus_bits scan_out 8]]
+place_edge_pins $south_names south \
+    [expr {[lindex $south_segment 0] * $die_width}] [expr {[lindex $south_segment 1] * $die_width}]
+
+# Clocks: clk_core at the keep-out's west boundary, clk_gl between the
+# global channels, clk_ring beside the ring pins
+place_side_pin clk_core south [dict get $clock_pin_layers clk_core] [expr {$keep_x0 - 1.0}]
+place_side_pin clk_gl   east  [dict get $clock_pin_layers clk_gl]   [expr {([slot_centre east 0] + [slot_centre east 1]) / 2}]
+place_side_pin clk_ring south [dict get $clock_pin_layers clk_ring] \
+    [expr {[lindex $south_segment 1] * $die_width + 1.0}]
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: pin [$bterm getName] has no place"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# A macro's port and half are found from the nearest flit pin that its data
+# pins reach: back from wdata_in to an rx pin for the queues, forward from
+# rdata_out to a tx pin for the egress FIFOs. The walk goes one gate level
+# at a time and stops at the first level that meets a flit pin, since the
+# control logic behind a queue reaches every port in the end.
+proc nearest_flit_pins {iterm direction pattern} {
+    set visited [dict create]
+    set front [list [$iterm getNet]]
+    while {[llength $front] && [dict size $visited] < 50000} {
+        set found {}
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $visited $net]} continue
+            dict set visited $net 1
+            foreach bterm [$net getBTerms] {
+                if {[regexp $pattern [$bterm getName]]} {
+                    lappend found [$bterm getName]
+                }
+            }
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                set toward [expr {$direction eq "back" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {!$toward} continue
+                foreach term [$inst getITerms] {
+                    set onward [expr {$direction eq "back" ? [$term isInputSignal] : [$term isOutputSignal]}]
+                    if {$onward && [$term getNet] ne "NULL"} {
+                        lappend next [$term getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $found]} {
+            return $found
+        }
+        set front $next
+    }
+    return {}
+}
+
+proc macro_role {inst} {
+    set master [[$inst getMaster] getName]
+    set probe  [expr {$master eq "fakeregfile_64x64" ? {rdata_out[40] forward tx} : {wdata_in[40] back rx}}]
+    lassign $probe pin direction way
+    set pattern "^(lnk|glb)(\\d)_${way}_flit\\\[(\\d+)\\\]$"
+    set roles {}
+    foreach name [nearest_flit_pins [$inst findITerm $pin] $direction $pattern] {
+        regexp $pattern $name -> kind number bit
+        set port [expr {$kind eq "lnk" ? $number : 6 + $number}]
+        lappend roles [list $port [expr {$bit < 64 ? "lo" : "hi"}]]
+    }
+    set roles [lsort -unique $roles]
+    if {[llength $roles] != 1} {
+        error "floorplan: [$inst getName] reaches flit pins of [llength $roles] roles ($roles)"
+    }
+    return [lindex $roles 0]
+}
+
+set queues  [dict create]
+set egress  [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set role [macro_role $inst]
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        dict set egress $role $inst
+    } else {
+        dict set queues $role $inst
+    }
+}
+if {[dict size $queues] != 16 || [dict size $egress] != 4} {
+    error "floorplan: expected 16 queue and 4 egress macros by role, found [dict keys $queues] and [dict keys $egress]"
+}
+
+# place_macro puts an upright macro's pins on the M4 tracks. A turned one is
+# moved here so that its pins sit under M5 tracks, from which they are reached.
+proc place_at {inst x y orientation} {
+    $inst setPlacementStatus UNPLACED
+    $inst setOrient $orientation
+    if {$orientation in {R90 R270 MYR90 MXR90}} {
+        set track  [[[ord::get_db_block] findTrackGrid [$::tech findLayer M5]] getGridX]
+        set pitch  [expr {[lindex $track 1] - [lindex $track 0]}]
+        set origin [lindex $track 0]
+        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        set pin [[$inst findITerm wclk] getBBox]
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set shift [expr {($origin - $centre) % $pitch}]
+        if {$shift > $pitch / 2} {
+            set shift [expr {$shift - $pitch}]
+        }
+        set x [expr {$x + $shift / double($::dbu)}]
+        $inst setPlacementStatus UNPLACED
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+
+# Queue pairs stand perpendicular to their edge, mirrored about the logic
+# channel, so that both pin edges face it.
+foreach {link side slot} $link_slots {
+    set port [expr {[string match lnk* $link] ? [string index $link 3] : 6 + [string index $link 3]}]
+    set low  [dict get $queues [list $port lo]]
+    set high [dict get $queues [list $port hi]]
+    set master [$low getMaster]
+    set long  [expr {[$master getHeight] / double($dbu)}]
+    set short [expr {[$master getWidth] / double($dbu)}]
+    set half  [expr {$macro_channel / 2}]
+    set centre [slot_centre $side $slot]
+    switch $side {
+        north {
+            set y [expr {$core_y1 - $macro_inset - $long}]
+            place_at $low  [expr {$centre - $half - $short}] $y MY
+            place_at $high [expr {$centre + $half}]          $y R0
+        }
+        west {
+            set x [expr {$core_x0 + $macro_inset}]
+            place_at $low  $x [expr {$centre + $half}]          R90
+            place_at $high $x [expr {$centre - $half - $short}] MYR90
+        }
+        east {
+            set x [expr {$core_x1 - $macro_inset - $long}]
+            place_at $low  $x [expr {$centre + $half}]          R90
+            place_at $high $x [expr {$centre - $half - $short}] MYR90
+        }
+    }
+}
+
+# Egress row on the south edge, pins up, ending short of the keep-out
+set x [expr {$keep_x0 - $egress_clearance}]
+foreach role {{7 hi} {7 lo} {6 hi} {6 lo}} {
+    set inst [dict get $egress $role]
+    set long [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x [expr {$x - $long}]
+    place_at $inst $x $core_y0 MYR90
+    set x [expr {$x - $egress_gap}]
+}
+
+check_macros $block $keep_box
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,126 @@
+# ============================================================================
+# settings.tcl : implementation settings by flow stage
+# ============================================================================
+
+set design_name     sagebrush_gw
+set build_dir       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design_name"}]
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set thread_count    8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT carries the flops, clock buffers and the logic, so the credit loop is LVT
+# from synthesis on. Timing repair may swap cells to SLVT within the share
+# limit. RVT is loaded for the RTL's clock gates.
+set vt_main         L
+set vt_repair       {SL R}
+set slvt_share_max  0.25
+set macro_masters   {fakeregfile_128x64 fakeregfile_64x64}
+
+# Weak cells congest M1 and M2, and DFFHQx4 has no scan twin. Scan flops and
+# clock gates come only from the scan step and the RTL.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set synth_dont_use  {SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_delay_ps  1000
+set synth_driver    BUFx2_ASAP7_75t_$vt_main
+set synth_load_ff   3.9
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Starting utilization counts cells with their scan twins and the macros,
+# over the core area less the keep-out.
+set utilization     0.46
+set aspect_ratio    1.6
+set core_margin     2.16
+
+# Keep-out as fractions of the die's south and east edges
+set keepout_width   0.25
+set keepout_height  0.20
+
+# Macro arrangement (um)
+set macro_inset     10.0
+set macro_channel   10.0
+set macro_halo      2.0
+set egress_gap      1.0
+set egress_clearance 4.0
+
+# Link slots on each edge, counted from the west or south end of the span
+# that the edge leaves to the pairs. The global pairs share the east edge
+# above the keep-out with clk_gl between them.
+set link_slots {
+    lnk0 north 0
+    lnk1 north 1
+    lnk2 north 2
+    lnk3 west  2
+    lnk4 west  1
+    lnk5 west  0
+    glb0 east  1
+    glb1 east  0
+}
+set link_segment    44.0
+set south_segment   {0.02 0.22}
+
+# Pin layers by edge
+set pin_layers {
+    north {M5 M7}
+    south {M5 M7}
+    west  {M4 M6}
+    east  {M4 M6}
+}
+set clock_pin_layers {
+    clk_core M7
+    clk_gl   M6
+    clk_ring M7
+}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+set tap_master      TAPCELL_ASAP7_75t_$vt_main
+set tap_distance    25
+
+# Strap width, spacing, pitch and offset (um)
+set grid_straps {
+    M5 {0.12  0.072 5.4  0.3}
+    M6 {0.288 0.096 5.4  0.513}
+    M7 {0.544 0.16  10.8 2.0}
+    M8 {1.6   0.5   8.0  1.0}
+    M9 {1.6   0.5   8.0  1.0}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain numbers on each clock
+set scan_chains {
+    clk_core {0 1 2 3 4 5}
+    clk_gl   {6}
+    clk_ring {7}
+}
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers   {M2 M7}
+set clock_layers    {M4 M7}
+set place_density   0.62
+set setup_margin_ps 0
+set repair_tns_percent 20
+set repair_passes   1000
