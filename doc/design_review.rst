@@ -17,9 +17,10 @@ Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
 behaviour that the plan would miss without loss of data, and noted for an
 estimate that was corrected. Fixes are described in
-sagebrush-gw Specification, and a test is marked "to be named" until the
-testbench or script that holds it is written. The findings are given in the
-following table.
+sagebrush-gw Specification, whose section Verification describes the
+testbench runs. Each row names the run or check that covers it, and a
+layout or sign-off check that has not run yet is marked so. The findings are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +40,10 @@ following table.
      - Every gate enable includes the domain's synchronized datapath reset.
        Each reset's minimum length covers the synchronizers, the ICG latch
        and the pipeline.
-     - Gate-level runs from random and all-ones starts (sign-off gate
-       simulation). Four-state run after reset, to be named. Each reset at
-       its minimum length from a random start, to be named.
+     - ``+test=reset_random`` with ``+reset=all``, ``+reset=core`` and
+       ``+reset=gl``, from a random start with minimum-length resets.
+       Gate-level runs from random and all-ones starts (sign-off gate
+       simulation, not yet run). No four-state run is written.
    * - DR-2
      - An idle port receives one single-flit packet. The rx pin opens the
        input register's edge, but a registered busy flag still reads 0 at
@@ -51,8 +53,7 @@ following table.
      - Gate enables are combinational from the region's valid bits, queue
        state, grants in flight and the raw pins, with no register of their
        own.
-     - Sparse-traffic run with every flit and credit accounted for, to be
-       named.
+     - ``+test=sparse``, with every flit and credit accounted for.
    * - DR-3
      - A lone packet's credits return after the allocator gate has closed,
        so the counter never adds them, and the output VC stalls after 32
@@ -62,8 +63,8 @@ following table.
      - Credit counters run on the free-running clock. Every port register,
        capture bits included, is behind its port gate, whose enable includes
        the raw tx credit valid pin.
-     - Sparse-traffic run, to be named. Port-register skew (sign-off
-       timing).
+     - ``+test=sparse`` (credit counts at 0 and 32, 32-flit probes on all
+       32 output VCs). Port-register skew (sign-off timing, not yet run).
    * - DR-4
      - One-flit packets A and B on one VC. With one head register per VC, B
        either overwrites A's route (A misrouted) or is lost (deadlock), and
@@ -72,8 +73,9 @@ following table.
      - Route on arrival in a route stage that rewrites the head before the
        queue write. Route tags for every queued packet are kept in flops.
        Global inputs route on clk_gl with a two-clock tag array.
-     - Back-to-back one-flit run, to be named. ``+test=workload``. Cycle
-       model, pending.
+     - ``+test=routing`` and ``+test=routing +seed=2`` (back-to-back
+       one-flit packets). ``+test=workload``. Cycle model, per-slot tags
+       chosen (sagebrush-gw Protocol Models, section Cycle model).
    * - DR-5
      - Holding an output buffer slot from grant to drain caps an output at
        depth/4 (0.5 at depth 2). Counting only buffered flits instead loses
@@ -82,8 +84,9 @@ following table.
      - Local outputs are granted against the buffer occupancy at each flit's
        arrival. Global outputs are also charged against the egress FIFO's
        room as seen on clk_core.
-     - ``+test=workload``. Run with clk_gl slow or in reset and the egress
-       FIFO full, to be named.
+     - ``+test=workload``. ``+test=egress_full`` (clk_gl slowed, egress
+       FIFO full with grants in flight). Credit pipeline model at depths 1
+       to 3.
    * - DR-6
      - A one-pass separable allocator with one nomination per input leaves
        an output without a request with probability (6/7)^7 = 0.34, so it
@@ -92,7 +95,9 @@ following table.
      - Two-iteration separable switch allocator over all four VCs in two
        stages, two write lanes into each output buffer, one grant per output
        VC per cycle. The workload mix is fixed.
-     - Cycle model at depths 1 to 3, pending. ``+test=workload``.
+     - Cycle model at depths 1 to 3 (0.773, 0.813, 0.828, against 0.640,
+       0.742, 0.762 with one iteration). ``+test=workload``, 822 permille at
+       depth 2. ``+test=contention`` (both write lanes).
    * - DR-7
      - The UGAL compare with count select, subtraction, multiply, bias add
        and compare took about 1,260 ps in RVT with uncertainty and OCV.
@@ -100,7 +105,7 @@ following table.
      - The allocator registers both weighted costs, bias included, for all
        32 output VCs. The route stage only selects and compares (about
        550 ps).
-     - Placed timing at the slow corner (sign-off timing).
+     - Placed timing at the slow corner (sign-off timing, not yet run).
    * - DR-8
      - A reset of one side of a two-clock crossing. A clk_gl reset alone
        made the core side forward 24 stale words and the egress side replay
@@ -110,9 +115,10 @@ following table.
      - Each two-clock structure is reset as one unit, and either datapath
        reset now resets the whole datapath (R2-2). Ring transfers use
        four-phase handshakes reset in both domains.
-     - Each reset alone in mid-traffic and in each cycle of a transfer
-       between clocks, to be named. Credit-protocol model with resets,
-       pending.
+     - ``+test=reset_traffic`` (24 reset offsets for each datapath pin
+       against crossing transfers, 10 for each reset against a configuration
+       write in flight, an access in the first allowed cycle). Link credit
+       model with resets, pass.
    * - DR-9
      - A five-flit packet holds output VC (3, v), the ring clears enable 3
        and the gate closes at once, so the rest of the packet is written into
@@ -121,8 +127,7 @@ following table.
      - A port enable stops only new packets. The gate opens on work and on
        the raw pins, whatever the enable. Arrivals on a disabled link are
        discarded, counted and credited.
-     - Port-enable run in each direction with packets in flight, to be
-       named.
+     - ``+test=port_enable``, in each direction with packets in flight.
    * - DR-10
      - Every macro has its pins on one long edge, 650 um of pin edge against
        466 um of edge available to the ports, and the east band needed
@@ -131,7 +136,8 @@ following table.
      - Mirrored pairs perpendicular to the die edge around a logic channel
        (about 27 um of edge a pair). The four egress macros stand in a row
        on the south edge west of the keep-out.
-     - Floorplan check script, to be named. Placed layout picture.
+     - Placed-design check script (``make check-floorplan``). Placed layout
+       picture, not yet made.
    * - DR-11
      - 74 mW of macros and about 30 mW of logic over about 0.03 mm2. Scaling
        the kit's 2.7% at 1.6 W/mm2 and 50 um bumps gave about 4% with one
@@ -139,7 +145,7 @@ following table.
      - Serious
      - Each bump feeds the M9 straps under its pad footprint, and strap
        widths and pitches are derived from the 3% budget.
-     - Static IR drop at every full run (sign-off IR).
+     - Static IR drop at every full run (sign-off IR, not yet run).
    * - DR-12
      - The one-cycle credit loop with its round-robin arbiters was
        recomputed at about 900 ps in RVT, not 500 ps.
@@ -147,34 +153,37 @@ following table.
      - The second switch iteration and the credit qualify and spend share
        one stage, in LVT with prefix arbiters and incrementers, within the
        SLVT limit.
-     - Placed timing at the slow corner (sign-off timing). SLVT share
-       script, to be named.
+     - Placed timing at the slow corner and the SLVT share (sign-off
+       timing, not yet run).
    * - R2-1
      - Two VC levels with the level unchanged after a global hop. In a ring
        of three groups whose minimal routes use links to other gateways of
        the middle group, packets at level 0 wait on each other around the
        ring.
      - Severe
-     - Every packet that leaves a global channel is raised to level 1.
+     - Fixed in hardware. Every packet that leaves a global channel is
+       raised to level 1 and has ``decided`` set. The tables follow the
+       deadlock rule of the interface, given in the specification, and
        ``valiant_ok`` marks only intermediates whose arrival gateway owns
-       the next global channel, and the tables follow the deadlock rule of
-       the interface.
-     - Model of a ring of three groups, pending. Routing and level run, to
-       be named.
+       the next global channel.
+     - Ring model, pass, and each rule taken away deadlocks.
+       ``+test=routing`` (escalation, Valiant paths). The rule rests on how
+       the tables are programmed, a listed weakness (section
+       `Open points`_).
    * - R2-2
      - A clk_core reset alone leaves the global credit counts at 32 while
        the far ends, not reset, still hold flits and credits.
      - Severe
      - Either datapath reset pin resets the whole datapath in both clock
        domains, and the far ends of all eight links are reset with it.
-     - ``rst_core_n`` run, to be named. Credit-protocol model with resets,
-       pending.
+     - ``+test=reset_random +reset=core``. ``+test=reset_traffic``. Link
+       credit model with resets, pass.
    * - R2-3
      - A clk_gl reset cuts packets in two on local links and inputs that are
        not reset.
      - Severe
      - As R2-2, so no link or input keeps a part of a packet.
-     - ``rst_gl_n`` run, to be named.
+     - ``+test=reset_random +reset=gl``. ``+test=reset_traffic``.
    * - R2-4
      - A clk_gl reset does not reach clk_core flops behind closed gates. The
        egress write pointer behind a closed gate 6 keeps its value, so old
@@ -182,14 +191,16 @@ following table.
      - Severe
      - As R2-2, and every gate is open during any datapath reset, because
        the clk_core reset includes ``rst_gl_n`` synchronized.
-     - ``rst_gl_n`` run, to be named.
+     - ``+test=reset_random +reset=gl``. ``+test=reset_traffic``.
    * - R2-5
      - A port enable changed in the middle of a packet breaks its framing or
        leaves an output VC locked.
      - Severe
      - Port enables are sampled at each packet's head, and the whole packet
        follows that decision.
-     - Port-enable run with the enable changed at every flit, to be named.
+     - ``+test=port_enable`` (input enable changed inside a packet, output
+       disabled with a packet half sent, enables switched under random
+       traffic).
    * - R2-6
      - Routing costs stay out of date while the allocator gate is closed,
        because the cost registers behind gate 8 miss the last counter
@@ -197,12 +208,36 @@ following table.
      - Serious
      - The allocator gate stays enabled after any credit count or
        configuration change until the cost registers have sampled it.
-     - Sparse-traffic run with UGAL choices after idle periods, to be named.
+     - ``+test=routing`` and ``+test=routing +seed=2`` (UGAL with exact
+       depths, heads sent one at a time after the counts have settled).
 
 Open points
 ===========
 
-The following results are still pending and will be entered in sagebrush-gw
-Models: the cycle model's throughput at depths 1 to 3 and the route tag
-scheme (DR-4, DR-5, DR-6), the credit-protocol and allocator models (DR-8,
-R2-2), and the model of a ring of three groups (R2-1).
+The model results are entered in sagebrush-gw Protocol Models. Every Murphi
+variant ends as expected, and the cycle model chose the per-slot tag array
+and ``OUTPUT_BUFFER_DEPTH`` 2. The following checks have not run yet: the
+gate-level simulation, placed timing at both corners with the port-register
+skew and the SLVT share, the static IR drop, the placed-design check script
+on the final layout and the clock figures. No four-state run and no scan
+shift simulation is written.
+
+The following weaknesses and deviations from the plan are known.
+
+* R2-1 is fixed in hardware only as far as the level and ``decided`` go.
+  Freedom from deadlock also rests on how the route tables are programmed.
+  With 16 groups and 8 global channels per group, an intermediate group
+  whose arrival gateway owns the next channel toward every destination is
+  rare, so ``valiant_ok`` may seldom be settable and Valiant routing may
+  seldom be available.
+* The ring model was checked with queues of one packet. The run with two
+  did not finish.
+* The throughput margin at depth 2 is small (0.813 in the cycle model and
+  822 permille in the testbench, against 800). The local outputs alone
+  reach 0.797 in the model.
+* 7.1% of the clk_core flops run free, against the plan's aim of under 5%.
+  454 of them are the ring target's counter snapshots, and without those the
+  share is 4.0%. The gated share of 92.9% still meets the target of 90%.
+* The first full synthesis gives about 119,000 cells against the plan's
+  64,000. The planned size held for sign-off is 102,000 cells, within its
+  limit of 1.5 times.

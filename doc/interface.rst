@@ -160,10 +160,12 @@ head gets ``valiant`` = 1 and ``int_group`` = C, and leaves on
 LFSR
 ----
 
-Each of ports 0 to 5 has a Fibonacci LFSR with polynomial
-x^16 + x^14 + x^13 + x^11 + 1. It is loaded with ``16'hACE1`` XOR the port
-number at datapath reset and advances once for every head routed on that
-port.
+Each of ports 0 to 5 has a 16-bit Fibonacci LFSR with polynomial
+x^16 + x^14 + x^13 + x^11 + 1. It shifts right by one bit at each advance,
+and the new bit 15 is the XOR of bits 0, 2, 3 and 5. It is loaded with
+``16'hACE1`` XOR the port number at datapath reset. C is taken from bits 3:0
+before the advance. The LFSR advances once for every head that reaches the
+input register of its port, discarded heads included.
 
 Deadlock rule
 -------------

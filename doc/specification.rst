@@ -11,7 +11,7 @@ sagebrush_gw is one of the four Dragonfly group gateways of the link chip. It
 is an input-queued router with virtual channels and credit flow control, with
 six intra-group links (ports 0 to 5), two global channels (ports 6 and 7) and a
 register ring target. It is built flat in ASAP7 at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C) with about 64,000 standard cells and 20 SRAM macros. What
+(SS, 0.63 V, 100 C) with about 119,000 standard cells and 20 SRAM macros. What
 is seen at the pins and registers is given in sagebrush-gw Interface
 Specification. This document gives the design behind it.
 
@@ -47,8 +47,8 @@ The units are listed in the following table.
      - ``allocator``
      - 1
      - VC allocator, two-iteration switch allocator, output VC credit
-       counters, output buffer shadow counts, egress charge counts, weighted
-       cost registers
+       counters, predicted output buffer occupancies, egress charge counts,
+       weighted cost registers
    * - Crossbar
      - ``crossbar``
      - 1
@@ -126,13 +126,22 @@ queue once. A packet with a route error is dropped whole at this stage and is
 never queued. Its flits are counted in ``DROP_COUNT`` and their credits are
 returned.
 
-The route tags of ports 6 and 7 are held per queue slot in a flop array that
-is written on clk_gl and read on clk_core. Ports 0 to 5 hold their tags either
-per queue slot or in a FIFO per VC that is refilled by a second read of the
-head when it overflows. A second read of a head returns no credit.
+Every input port holds the route tags in a flop array with one tag per
+queue slot. Every queued flit carries the output port and level of its
+packet, so the allocator keeps no copy of the route of a packet under way.
+On ports 0 to 5 a slot holds 5 bits (head, long, port), and the level is
+taken from the VC number of the slot. On ports 6 and 7 the array is written
+on clk_gl and read on clk_core.
 
-**Pending:** the tag scheme of ports 0 to 5, chosen by the cycle model in
-sagebrush-gw Models, section Cycle model.
+A tag FIFO per VC, refilled by a second read of the head when it overflows,
+was the alternative for ports 0 to 5. With 16 entries it reaches the same
+throughput as the per-slot array with fewer flops (2,520 against 3,840), but
+the refill takes a read slot and needs a second route lookup on the read side. A
+route table or port enable written between a head's arrival and its re-read
+could then send the packet to another output than the one decided at
+arrival. With 2 to 8 entries it misses 0.800 flit per cycle at every depth,
+as sagebrush-gw Protocol Models, section Cycle model, shows. The per-slot
+array was chosen, and it meets the target at depth 2.
 
 UGAL cost and ties
 ------------------
@@ -159,12 +168,13 @@ port gate and is refreshed at the head's input edge, which the rx valid term
 opens. The cost registers themselves are behind gate 8, and they stay current
 only because of the cost refresh term of that gate (section `Gate enables`_).
 
-The candidate intermediate group C is bits 3:0 of the input port's LFSR. The
-LFSR is a 16-bit Fibonacci register for x^16 + x^14 + x^13 + x^11 + 1. At
-each advance it shifts right by one, and bit 15 takes the XOR of bits 0, 2, 3
-and 5. It is loaded with ``16'hACE1`` XOR the port number at datapath reset.
-C is taken before the advance, and the LFSR advances once for each head that
-reaches the port's route stage, whatever its route, discarded heads included.
+The candidate intermediate group C is bits 3:0 of the input port's LFSR,
+taken before the advance. The LFSR is a 16-bit Fibonacci register for
+x^16 + x^14 + x^13 + x^11 + 1. At each advance it shifts right by one bit,
+and the new bit 15 is the XOR of bits 0, 2, 3 and 5. It is loaded with
+``16'hACE1`` XOR the port number at datapath reset. It advances once for each
+head that reaches the input register of ports 0 to 5, whatever its route,
+discarded heads included.
 
 VC levels and deadlock
 ----------------------
@@ -202,10 +212,22 @@ that owns one.
 With the level unchanged after a global hop, a ring of three groups whose
 minimal routes pass through other gateways of the middle group deadlocked
 (R2-1 in sagebrush-gw Design Review). Raising the level at each global
-arrival removes the cycle.
+arrival removes the cycle. The gateway raises the level and sets
+``decided`` on every head that arrives on port 6 or 7, and the second rule is
+left to the route tables through ``valiant_ok``.
 
-**Pending:** the model check of the ring of three groups, sagebrush-gw Models,
-section Deadlock.
+The Murphi model of a ring of three groups in sagebrush-gw Protocol Models,
+section Ring model, passes with escalation at every global arrival, at most
+two global hops and transit from the arrival gateway. It deadlocks when any
+one of the three rules is taken away. The model was checked with queues of
+one packet, because the run with two did not finish.
+
+Freedom from deadlock therefore rests on how the tables are programmed. An
+intermediate group may be marked ``valiant_ok`` only when the gateway at
+which a packet arrives owns the next global channel toward every
+destination group. With 16 groups and 8 global channels per group, two on
+each gateway, that seldom holds, so ``valiant_ok`` may seldom be settable
+and Valiant routing may seldom be available. This is a known weakness of the scheme.
 
 Pipeline
 ========
@@ -272,9 +294,14 @@ The far-end credits of a global channel are counted per VC on clk_gl as Gray
 counts, synchronized into clk_core and added to the counters as increments of
 0 to 3 per cycle.
 
-**Pending:** the model-check result of the credit protocol with the VC level
-rule and the resets, and of the allocator's credit pipeline, sagebrush-gw
-Models, sections Credit protocol and Allocator.
+The link credit protocol with both VC levels and the resets of the section
+`Resets`_ passes the Murphi model of sagebrush-gw Protocol Models, section
+Link credit model, at queue depths 2 and 3. The rejected schemes, a reset of
+one end alone and a sender that starts while the receiver is in reset, each
+fail it. The allocator's credit pipeline, with the one-cycle credit loop,
+the stage-2 recheck of section `VC and switch allocation`_ and the predicted
+occupancy of section `Output buffer room`_, passes the credit pipeline model
+at ``OUTPUT_BUFFER_DEPTH`` 1, 2 and 3. Each rule taken away fails it.
 
 Allocation
 ==========
@@ -282,21 +309,41 @@ Allocation
 VC and switch allocation
 ------------------------
 
-A head requests the one output VC that its tag names, {port, class, level}.
-A free output VC is granted to one of the input VCs that request it in
-round-robin order, and it is held from the head's grant to the last flit's
-grant. Switch allocation is separable, over all four VCs of each input, in two
-iterations. The first runs at QW together with VC allocation, and the second
-at SA together with the credit qualify and spend. All arbiters are round
-robin. In each cycle an input gets at most one grant (one queue read), an
-output VC at most one, and an output at most two, one per crossbar write lane.
+Each flit requests the output VC that its tag names, {port, class, level}. An
+output VC is held by one packet from the head's grant to the last flit's
+grant. A flit is granted only when all of the following hold:
 
-A flit is granted only when all of the following hold:
-
-* its packet holds the output VC, or the head gets it in this cycle
+* its packet holds the output VC, or the head takes the free output VC in
+  this cycle
 * the output VC's credit count is above zero
-* the output buffer has room for it on arrival (rule below)
-* for ports 6 and 7, the egress FIFO has room for it (rule below)
+* the output buffer has room for it on arrival (section `Output buffer room`_)
+* for ports 6 and 7, the egress FIFO has room for it (section
+  `Egress FIFO room`_)
+
+Allocation runs in two stages. Stage 1 at QW makes the VC allocation and the
+first switch iteration, and stage 2 at SA the second iteration and the credit
+qualify and spend. In each cycle an input gets at most one grant (one queue
+read), an output VC at most one, and an output at most two, one per crossbar
+write lane.
+
+In stage 1 each input nominates a primary VC and a spare VC among its four.
+Flits of packets already under way come first, because they free their output
+VCs sooner, and then flits for hungry outputs, whose predicted occupancy is
+1 or less. The spare goes to the second iteration. A VC that stage 2 is
+matching in the same cycle is expected to be granted there, and stage 1 offers
+the flit behind it. A wrong guess costs one cycle. Each output takes the
+first two nominating inputs in round-robin order, found by a parallel-prefix
+pair arbiter, and gives the second of them lane 1 only when it has room for
+two flits.
+
+In stage 2 each stage-1 match is kept only while it still holds. It is
+checked against the current state of its input VC (an ungranted flit
+present), the output VC of that flit, and the owner of the output VC (free
+for a head, or held by this VC). A second input on the output VC of lane 0
+is dropped. The spares of the inputs that are left unmatched then go through
+the second iteration, an 8:1 round-robin arbiter per output over the lanes
+that are still free. Every grant is qualified on its credit count and spends
+the credit in the same cycle.
 
 Output buffer room
 ------------------
@@ -305,36 +352,54 @@ A flit granted at SA is written into the output buffer three edges later
 (XB), and the output register takes one flit per cycle from a buffer that is
 not empty. Local outputs always drain, because their credits were spent at
 grant. Global outputs always drain into the egress FIFO, whose room was
-charged at grant. The occupancy of the buffer three edges ahead is therefore
-known exactly, and the allocator keeps it for each output as a shadow count
-S. With D the value of ``OUTPUT_BUFFER_DEPTH``, an output takes at most
-D - max(S - 1, 0) grants in a cycle, and at each edge S becomes
-max(S - 1, 0) plus the grants taken. S equals the buffer's occupancy three
-edges later, which an assertion in the top module checks.
+charged at grant. The occupancy of the buffer at a grant's arrival is
+therefore known, and the allocator keeps it for each output as a predicted
+occupancy P. At each edge P becomes max(P - 1, 0) plus the grants taken.
 
-Gate 8 stays open while a shadow count is above zero, so S keeps counting
-down after the last grant.
+With D the value of ``OUTPUT_BUFFER_DEPTH``, one grant always fits, because
+the buffer drains one flit per cycle. A second grant in the same cycle fits
+when P is below D, or when P is 0 and D is at least 2. This gives at most
+D - max(P - 1, 0) grants, and never more than two. Gate 8 stays open while
+P is above zero, so P keeps counting down after the last grant.
 
 Egress FIFO room
 ----------------
 
 The global egress reports its free entries to clk_core from its synchronized
-read pointer, and that view shows a write one edge after it. The allocator
-charges each grant toward port 6 or 7 against that view and keeps the charge
-until the view shows the flit's write. Flits in flight, in the output buffer
-and in the FIFO together then never exceed 64. Gate 8 stays open while a
-charge is outstanding.
+read pointer (``free_core``), and that view shows a write one edge after it.
+The allocator charges each grant toward port 6 or 7 and keeps the charge
+until ``free_core`` shows the flit's write. The room is ``free_core`` less
+the charges. It is compared one cycle ahead, to keep the compare off the
+grant path, with a margin of 3 entries, because the room falls by at most
+three in a cycle (two grants and one write that ``free_core`` shows first).
+One grant needs a room above 3 and two grants a room above 4. Flits in
+flight, in the output buffer and in the FIFO together then never exceed 64.
+Gate 8 stays open while a charge is outstanding.
 
 Depth
 -----
 
-``OUTPUT_BUFFER_DEPTH`` is planned at 2 and accepted from 1 to 3. At the first
-synthesis it is set to the value nearest 2 at which the cycle model and the
-testbench still reach 0.8 flit per output per cycle, and the cell budget is
-corrected to the count. One step of depth moves about 3,000 cells.
+``OUTPUT_BUFFER_DEPTH`` is 2, the planned size. The range accepted is 1 to 3.
+The cycle model of sagebrush-gw Protocol Models, section Cycle model, gives
+the mean throughput per output in the following table, for the workload of
+the testbench's workload run and both switch iterations. The target is 0.800
+flit per output per cycle.
 
-**Pending:** the throughput at depths 1 to 3 and the chosen depth,
-sagebrush-gw Models, section Cycle model.
+=====  ===========  ==============================
+Depth  Cycle model  Testbench (``+test=workload``)
+=====  ===========  ==============================
+1      0.773        .
+2      0.813        0.822
+3      0.828        .
+=====  ===========  ==============================
+
+Depth 1 misses the target, and depth 2 meets it in both the model and the
+testbench. The testbench figure is ``bench_throughput_permille`` = 822 from
+the sign-off bench run on commit 31c0a55. The margin is small. The local
+outputs alone reach 0.797 in the model, and the mean passes because outputs
+6 and 7 are counted per clk_gl cycle. With one switch iteration the model
+gives 0.640, 0.742 and 0.762 at depths 1, 2 and 3, so the second iteration
+is needed at every depth. One step of depth moves about 3,000 cells.
 
 Clocks
 ======
@@ -394,15 +459,18 @@ Gate  Region           Flops and macro pins
 6, 7  Port 6, 7        clk_core side: ingress read side and its SRAM read
                        clocks, output buffer, egress write side and its
                        SRAM write clocks, ``FLIT_COUNT``
-8     Centre           VC and switch allocators, shadow and egress counts,
+8     Centre           VC and switch allocators, occupancy and egress counts,
                        crossbar, weighted cost registers
 ====  ===============  ===================================================
 
 The free-running clk_core flops are the reset synchronizers, the output VC
-credit counters and their change flags, the configuration copies and the
-clk_core halves of the ring handshakes, and the crossing synchronizers. They
-are planned at under 5% of clk_core flops, against the target of at least 90%
-behind a gate.
+credit counters and their change flags, the configuration copies, the
+clk_core halves of the ring handshakes with the ring target's counter
+snapshots, and the crossing synchronizers. They make up 7.1% of the clk_core
+flops in the first full synthesis, so 92.9% are behind a gate, against the
+target of at least 90%. The counter snapshots account for 454 of them, and
+without those the share would be 4.0%. The plan aimed at under 5%, and the
+snapshots are a known deviation from it.
 
 Gate enables
 ------------
@@ -439,15 +507,16 @@ enable is timed at its gate's clock pin. The ``SE`` pin of each gate is
      - 0 to 5
      - DR-3. The credit capture bits are port registers behind the port gate
        and must clock in a credit that arrives at an idle port.
-   * - Switch request toward the port's output
+   * - Request toward the port's output (a registered stage-1 nomination,
+       a spare nomination or a grant in flight)
      - 0 to 7
      - The output side is clocked before its first grant arrives.
    * - Ingress queue not empty as seen on clk_core
      - 6, 7
      - The clk_gl pins cannot open a clk_core gate. The synchronized write
        pointer does it instead.
-   * - Any switch request, grant in flight, captured credit return, shadow
-       count above zero or outstanding egress charge
+   * - Any switch request, grant in flight, captured credit return,
+       predicted occupancy above zero or outstanding egress charge
      - 8
      - The allocator runs while there is work or a count is about to change.
    * - Cost refresh: any credit count or the configuration copy changed at
@@ -482,9 +551,9 @@ trunk of placed buffers on M6 and M7, with a double-width and double-spacing
 rule, runs first to the centre of the block and then out to the nine gates.
 Each branch is matched in delay to the longest to keep the near gates from
 being early. Below each gate the tree is built by CTS with the gate's output
-net listed. The gate positions and branch lengths planned for the outline of
-section `Outline`_ are given in the following table, measured from the south
-west corner (estimates).
+net listed. The gate positions and branch lengths planned for the first
+outline of 232 by 145 um are given in the following table, measured from the
+south west corner (estimates).
 
 ====  ========  ===========  =====================
 Gate  Region    Place (um)   From the centre (um)
@@ -504,7 +573,9 @@ The entry at (174, 0) is 130 um from the centre, and the longest path, to
 gate 3, is about 260 um. At about 0.45 ps per um of buffered trunk at the slow
 corner and one input buffer, the latency at each gate is about 150 ps
 (estimate) against the target of 200 ps, with the spread to be held within
-25 ps by the matching. The measured latency at each gate is reported from the
+25 ps by the matching. On the outline derived from synthesis, which is about
+a quarter larger in each direction, the longest path grows to about 330 um
+and the latency to about 180 ps (estimate). The measured latency at each gate is reported from the
 final database and handed over with the trunk plan.
 
 Resets
@@ -542,7 +613,7 @@ each reset in each domain is given in the following table.
      - clk_ring
    * - ``rst_core_n`` or ``rst_gl_n``
      - Reset: queues emptied, route state, LFSRs reloaded, allocator, credit
-       counts at 32, shadow and egress counts at 0, output buffers and
+       counts at 32, occupancy and egress counts at 0, output buffers and
        registers, egress write side, counters at 0. All nine gates open. The
        ring transfer is held. Kept: configuration copy.
      - Reset: ingress input register, route state, pointers, tags and
@@ -692,33 +763,49 @@ the LEF's pins, because the kit's models have other ports.
 Floorplan
 =========
 
+Size
+----
+
+The first full synthesis gives about 119,000 cells, 15,700 um2 of cells and
+18,800 flops. About 13,000 of the cells are buffers inserted by ABC. The plan
+budgeted 64,000 cells and about 13,000 flops, and the following table
+compares the two by unit.
+
+=====================================================  ===================  ===================
+Unit                                                   Planned (cells)      Synthesized (cells)
+=====================================================  ===================  ===================
+Input ports, 8, with route stage, route tags and UGAL  30,400 (3,800 each)  46,400 (5,800 each)
+Output ports, 8, depth 2, two write lanes              12,800 (1,600 each)  16,000 (2,000 each)
+Allocator with credit counters and weighted costs      7,000                25,000
+Crossbar, two lanes per output                         8,400                10,500
+Global ports, ring target, clock regions and resets    5,600                21,000 (remainder)
+Total                                                  64,200               119,000
+=====================================================  ===================  ===================
+
+The allocator grew most, and its weighted costs alone take about 7,400
+cells. The planned size held for sign-off is 102,000
+cells, and up to 1.5 times that is accepted, so the synthesized count stands
+at about 1.17 times the planned size.
+
 Outline
 -------
 
-The outline is a rectangle 1.6 wide by 1 tall. Its size follows from the cell
-budget in the following table and the starting utilization of 46%, counted as
-standard-cell area (scan flops included) plus macro area over the core area
-less the keep-out.
+The outline is a rectangle 1.6 wide by 1 tall. The flow's floorplan step
+sizes it from the synthesized area at a starting utilization of 46%, counted
+as standard-cell area plus macro area over the core area less the keep-out.
+Flops are counted at the area of their scan twins, because the scan step
+swaps them in.
 
-=================================================  ==========  ========
-Unit                                               Cells each  Total
-=================================================  ==========  ========
-Input port with route stage, route tags and UGAL   3,800       30,400
-Output port, depth 2, two write lanes              1,600       12,800
-Allocator with credit counters and costs           7,000       7,000
-Crossbar, two lanes per output                     8,400       8,400
-Global ingress and egress                          1,300       2,600
-Ring target                                        2,500       2,500
-Clock regions and resets                           500         500
-Total, about 13,000 flops                                      64,200
-=================================================  ==========  ========
+The synthesized cells take 15,700 um2, about 17,100 um2 with the scan
+twins, and the macros 5,430 um2 (16 x 280.9 plus 4 x 234.1). At 46% that
+needs about 49,000 um2 of core less the keep-out. The keep-out is a
+twentieth of the outline, which gives an outline of about 290 by 180 um and
+a keep-out of about 73 by 36 um. The exact die and core figures come from
+the flow's floorplan step and are recorded with each run in ``runs/``.
 
-The cells take about 9,300 um2 and the macros 5,430 um2 (16 x 280.9 plus 4 x
-234.1). At 46% that needs 32,000 um2 of core less the keep-out. The keep-out
-is a twentieth of the outline, which makes the outline about 33,700 um2, or
-232 by 145 um, and the keep-out 58 by 29 um. These figures take the core as
-the whole outline. The exact outline is derived from the first synthesis and
-becomes the die-area goal at RTL freeze.
+The plan's budget of about 9,300 um2 of cells gave an outline of 232 by
+145 um. The trunk plan, the pin table and the power grid estimates below
+were worked on that outline.
 
 Regions
 -------
@@ -761,7 +848,9 @@ South       Ring, scan, resets, ``clk_ring``   123    55           M5        0.4
 South       ``clk_core``                       1      .            M5        At the keep-out
 ==========  =================================  =====  ===========  ========  ==================
 
-A link has 268 pins. The east side counts only the edge above the keep-out,
+The lengths and pitches in the table are those of the first outline, and the
+outline derived from synthesis is about a quarter longer on each edge. A link
+has 268 pins. The east side counts only the edge above the keep-out,
 and the south pins sit west of the egress row. The west edge is the tightest,
 with a pin on every 7th M4 track and every 5th M6 track. The pin order is
 given in sagebrush-gw Integration Notes, section Pin order.
@@ -821,9 +910,12 @@ footprint of about 16 um.
 
 The load is the workload's power, with 74 mW in the macros (4 mW for each
 128x64, 2.5 mW for each 64x64) and about 30 mW of logic, 104 mW or 165 mA in
-all, about 3.1 W/mm2 over the outline. A 40 um bump tile draws 8.2 mA on
-average. The heaviest tile holds one queue pair (8 mW) and logic at twice the
-average density, 10.3 mW or 16.4 mA.
+all, about 3.1 W/mm2 over the first outline of 232 by 145 um. A 40 um bump
+tile draws 8.2 mA on average. The heaviest tile holds one queue pair (8 mW)
+and logic at twice the average density, 10.3 mW or 16.4 mA. Over the outline
+derived from synthesis the density falls to about 2 W/mm2 at the same power.
+The logic power may rise with the larger cell count, which the sign-off IR
+analysis at the workload's power will show.
 
 The kit's technology LEF states no layer resistance. The sheet resistances
 in the following table come from the kit's per-length RC values at minimum
@@ -926,64 +1018,72 @@ Verification
 
 The testbench is self-checking and written from this specification and the
 interface by someone other than the RTL's author, and it compares against a
-reference model of the gateway. Its runs are given in the following table,
-with the cases of sagebrush-gw Design Review that each covers. Names are given
-when the testbench is written.
+reference model of the gateway. Every run ends by draining the gateway and
+checking its counters against the reference model. Its runs are given in the following table, with the cases
+of sagebrush-gw Design Review that each covers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 54 22 24
+   :widths: 24 54 22
 
    * - Run
+     - Content
      - Cases
-     - Name
-   * - Uniform random traffic at full load on all eight inputs, over the
+   * - ``+test=workload``
+     - Uniform random traffic at full load on all eight inputs, over the
        other seven outputs, all four VCs, half one-flit and half five-flit
-       packets. Prints ``FIGURE throughput_permille``, goal 800.
+       packets. Prints ``FIGURE throughput_permille``, target 800.
      - DR-4, DR-5, DR-6
-     - ``+test=workload``
-   * - Isolated single flits into idle ports. Each flit and credit is
-       accounted for, each output sends 32 flits per VC after drain with no
-       credit returned, and UGAL choices after idle periods match the
-       reference model's current counts.
-     - DR-2, DR-3, R2-6
-     - To be named
-   * - Back-to-back one-flit packets on one VC to different outputs
-     - DR-4
-     - To be named
-   * - Route function, UGAL with set costs and ties, LFSR sequence, Valiant
-       paths, route errors and VC levels, against the reference model
-     - R2-1
-     - To be named
-   * - Port enables cleared and set at every flit of a packet, in each
-       direction, with packets in flight
+   * - ``+test=reset_random`` with ``+reset=all``, ``+reset=core`` and
+       ``+reset=gl``
+     - Random power-up state. The ring reset and the datapath pins (both,
+       ``rst_core_n`` alone or ``rst_gl_n`` alone) are pulsed at their
+       minimum lengths. Every register reads its reset value, the counters
+       read 0, and random traffic follows.
+     - DR-1, R2-2, R2-3, R2-4
+   * - ``+test=sparse``
+     - Isolated one-flit packets from every input to every output, with
+       the 8-cycle head latency checked between local ports. An input queue
+       filled against a stalled far end, with the sender's credits at 0.
+       Each of the 32 output VCs sends 32 flits after drain with no credit
+       returned, and a credit returned at a count of 32 is ignored.
+     - DR-2, DR-3
+   * - ``+test=routing`` and ``+test=routing +seed=2``
+     - Back-to-back one-flit packets on one VC to different outputs. Random
+       heads that go local, remote, Valiant, escalated and to route errors,
+       while the tables, bias, ``valiant_ok``, enables and group number
+       change. UGAL with depths set exactly by stalled far ends, heads sent
+       one at a time after the counts have settled, and with the minimal
+       output disabled.
+     - DR-4, R2-1, R2-6
+   * - ``+test=egress_full``
+     - clk_gl slowed eightfold while the egress FIFOs fill with grants in
+       flight, then global far ends that hold their credits, so the gateway
+       stops at 32 flits per VC.
+     - DR-5
+   * - ``+test=reset_traffic``
+     - 24 reset offsets for each datapath pin against transfers crossing
+       the clocks, 10 offsets for each of the three resets against a
+       configuration write in flight, and an access in the first allowed
+       cycle after each.
+     - DR-8, R2-2, R2-3, R2-4
+   * - ``+test=port_enable``
+     - An output disabled with a packet half sent, an input disabled and
+       enabled inside a packet, and enables switched under random traffic.
      - DR-9, R2-5
-     - To be named
-   * - clk_gl held slow, and in reset, with the egress FIFO full and grants
-       in flight
-     - DR-5, DR-8
-     - To be named
-   * - ``rst_core_n`` alone in mid-traffic, at its minimum length, from a
-       random start, asserted in each cycle of a transfer between clocks, and
-       an access in the first cycle after it ends
-     - DR-1, DR-8, R2-2
-     - To be named
-   * - ``rst_gl_n`` alone, as the run above
-     - DR-8, R2-3, R2-4
-     - To be named
-   * - ``rst_ring_n`` alone in each cycle of a configuration transfer and a
-       counter read, and a ring access in the first permitted cycle
-     - DR-8
-     - To be named
-   * - All three resets together at their minimum lengths from a random start
-     - DR-1
-     - To be named
-   * - Each register written and read, station match, pass-through, counter
-       reads and the delay of register effects
+   * - ``+test=ring``
+     - Every address read and written, station match, pass-through of other
+       stations' words and done words, a ring reset with words sent during
+       it, counter reads, and the delay of a register write.
      - None
-     - To be named
+   * - ``+test=contention``
+     - Round robin of two input VCs on one output VC, two inputs on one
+       output with both write lanes in use, credits returned at a count of
+       32, and flits sent during a datapath reset.
+     - DR-6
 
-The other checks are listed in the following table.
+The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
+`Depth`_). The other checks are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -995,37 +1095,39 @@ The other checks are listed in the following table.
    * - Cycle model of the allocator, output buffers and route tags at depths
        1 to 3
      - DR-4, DR-5, DR-6
-     - Pending, sagebrush-gw Models
+     - Done, sagebrush-gw Protocol Models, section Cycle model
    * - Murphi models of the credit protocol with the VC level rule and the
        resets, of the allocator's credit pipeline, and of a ring of three
        groups
      - DR-8, R2-1, R2-2
-     - Pending, sagebrush-gw Models
+     - Pass, sagebrush-gw Protocol Models, section Murphi results
    * - Gate-level runs of the testbench from random and all-ones starts
-       (sign-off)
      - DR-1
-     - Sign-off gate simulation
+     - Sign-off gate simulation, not yet run
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
-     - To be named
+     - Not written
    * - Scan shift simulation through every chain
      - None
-     - To be named
+     - Not written
    * - Placed and routed timing at the slow and fast corners, port-register
-       skew (sign-off)
+       skew
      - DR-3, DR-7, DR-12
-     - Sign-off timing
-   * - Static IR drop at the workload's power (sign-off)
+     - Sign-off timing, not yet run
+   * - Static IR drop at the workload's power
      - DR-11
-     - Sign-off IR
+     - Sign-off IR, not yet run
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation, routing layers and scan chains
      - DR-10
-     - To be named
+     - Placed-design check script (``make check-floorplan``)
    * - Insertion delay and skew per domain, trunk latency and spread at the
-       gates, gated share, SLVT share
+       gates, SLVT share
      - DR-12
-     - To be named
+     - Sign-off clock and timing checks, not yet run
+   * - Gated share of clk_core flops
+     - None
+     - 92.9% in the first full synthesis (section `Clock regions`_)
 
 Each counterexample that a model finds becomes a testbench case.
