@@ -494,6 +494,29 @@ module sagebrush_tb;
       drain(3000);
     end
 
+    // Large weights on response level 1, with output 4 one flit shallower
+    // than output 2. Each probe moves one cost by 15, so the two costs meet
+    // within the bias of 16 again and again, and every cost bit decides.
+    c.weight_min = 4'd15;
+    c.weight_val = 4'd15;
+    c.bias       = 8'd16;
+    configure(c);
+    bench.credit_policy[2] = CREDIT_STALL;
+    bench.credit_policy[4] = CREDIT_STALL;
+    for (int k = 0; k < 4; k++) void'(bench.queue_packet(0, 3, bench.head_to(4), 5));
+    for (int k = 0; k < 4; k++) void'(bench.queue_packet(0, 3, bench.head_to(2), 5));
+    void'(bench.queue_packet(0, 3, bench.head_to(2), 1));
+    wait_core(120);
+    for (int k = 0; k < 12; k++) begin
+      pk = bench.queue_packet(1, 3, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(20);
+    end
+    wait_core(60);
+    bench.credit_policy[2] = CREDIT_FULL;
+    bench.credit_policy[4] = CREDIT_FULL;
+    drain(3000);
+
     // minimal output disabled: Valiant is taken when allowed
     c.port_enable = 8'b1111_1011;
     configure(c);
