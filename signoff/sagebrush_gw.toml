@@ -44,3 +44,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_en is 0 in functional mode"
+
+# ----------------------------------------------------------------------------
+# Port budgets the limits leave open
+# ----------------------------------------------------------------------------
+# Scan ports are timed against their chain's clock at 40% of its period in
+# functional mode, as the scan-shift mode times every port.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
