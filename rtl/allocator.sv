@@ -104,7 +104,8 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0][1:0]           credit_increment;
   logic [NUM_OUTPUT_VCS-1:0]                spend;
   logic [NUM_OUTPUT_VCS-1:0][CREDIT_W-1:0]  credit_count;
-  logic [NUM_OUTPUT_VCS-1:0]                credit_nonzero;
+  logic [NUM_OUTPUT_VCS-1:0]                nonzero_keep;
+  logic [NUM_OUTPUT_VCS-1:0]                nonzero_spend;
   logic                                     cost_refresh;
 
   always_comb begin
@@ -126,7 +127,8 @@ module allocator
     .spend       (spend),
     .cfg_changed (cfg_changed),
     .count       (credit_count),
-    .nonzero     (credit_nonzero),
+    .nonzero_keep  (nonzero_keep),
+    .nonzero_spend (nonzero_spend),
     .refresh     (cost_refresh)
   );
 
@@ -142,17 +144,21 @@ module allocator
   // Output space: buffer occupancy at arrival, egress FIFO entries
   // ==========================================================================
 
-  logic [NUM_PORTS-1:0] open_one;
   logic [NUM_PORTS-1:0] open_two;
-  logic [1:0]           egress_one;
+  logic [1:0]           egress_one_next;
   logic [1:0]           egress_two;
 
   // The egress space is compared a cycle ahead to keep the compare off the
   // grant path. Free entries less charges drop by at most three in a cycle
   // (two grants and one write seen in free_core first), hence the margin.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      egress_one_next[e] = !rst && ({1'b0, egress_free[e]} > {1'b0, egress_pending[e]} + 8'd3);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      egress_one[e] <= !rst && ({1'b0, egress_free[e]} > {1'b0, egress_pending[e]} + 8'd3);
       egress_two[e] <= !rst && ({1'b0, egress_free[e]} > {1'b0, egress_pending[e]} + 8'd4);
     end
   end
@@ -166,9 +172,7 @@ module allocator
       end else begin
         open_two[o] = (predicted[o] < OCCUPANCY_W'(DEPTH));
       end
-      open_one[o] = 1'b1;
       if (o >= NUM_LOCAL) begin
-        open_one[o] = egress_one[o-NUM_LOCAL];
         open_two[o] = open_two[o] && egress_two[o-NUM_LOCAL];
       end
     end
@@ -186,9 +190,37 @@ module allocator
     assign hungry[o] = (predicted[o] <= OCCUPANCY_W'(1));
   end
 
+  // Both qualifiers are registered from the next credit, space and busy
+  // state, so that every lookup starts at a flop. Credit returns keep the
+  // allocator clock running, so the flops never miss a count change.
+  logic [NUM_OUTPUT_VCS-1:0]  take;
+  logic [NUM_OUTPUT_VCS-1:0]  free;
+
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
-    assign body_ok[w] = credit_nonzero[w] && open_one[w/NUM_VCS];
-    assign head_ok[w] = body_ok[w] && !ovc_busy[w];
+    localparam int PORT = w / NUM_VCS;
+    logic space_next;
+    logic keep_ok;
+    logic spend_ok;
+    logic busy_next;
+
+    if (PORT >= NUM_LOCAL) begin : egress_space
+      assign space_next = egress_one_next[PORT-NUM_LOCAL];
+    end else begin : buffer_space
+      assign space_next = 1'b1;
+    end
+    assign keep_ok = nonzero_keep[w] && space_next;
+    assign spend_ok = nonzero_spend[w] && space_next;
+    assign busy_next = (ovc_busy[w] && !free[w]) || take[w];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        body_ok[w] <= (PORT < NUM_LOCAL);
+        head_ok[w] <= (PORT < NUM_LOCAL);
+      end else begin
+        body_ok[w] <= spend[w] ? spend_ok : keep_ok;
+        head_ok[w] <= (spend[w] ? spend_ok : keep_ok) && !busy_next;
+      end
+    end
   end
 
   // ==========================================================================
@@ -205,7 +237,6 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare1;
-  logic [NUM_PORTS-1:0]                    nominate1;
   logic [NUM_PORTS-1:0][2:0]               nominate1_port;
   logic [NUM_PORTS-1:0]                    nominate1_level;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request1;
@@ -219,58 +250,38 @@ module allocator
 
   // A VC matched in the second stage now is expected to be granted there, so
   // the first stage offers the flit behind it. A match made on that guess is
-  // not repeated in the next cycle, so a failed guess costs one cycle. Every
-  // candidate flit is qualified in parallel and flops select among them.
+  // not repeated in the next cycle, so a failed guess costs one cycle. The
+  // candidate tag is chosen from flops first, so each VC makes one lookup.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      logic [4:0] bypass_index;
-      logic       bypass_ready;
-      logic       bypass_hurry;
-      logic       bypass_class;
-
-      // the route stage register holds one flit, so it is qualified once
-      bypass_class = incoming[i][3] | incoming[i][2];
-      bypass_index = {incoming_tag[i][TAG_PORT +: 3], bypass_class, incoming_tag[i][TAG_LEVEL]};
-      bypass_ready = incoming_tag[i][TAG_HEAD] ? head_ok[bypass_index] : body_ok[bypass_index];
-      bypass_hurry = bypass_ready && hungry[incoming_tag[i][TAG_PORT +: 3]];
-
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic [2:0][TAG_W-1:0] tag;
-        logic [2:0]            ready;
-        logic [2:0]            hurry;
-        logic [1:0]            pick;
-        tag[0] = stay_tag[i][v];
-        tag[1] = move_tag[i][v];
-        tag[2] = incoming_tag[i];
-        for (int k = 0; k < 2; k++) begin
-          logic [4:0] index;
-          index = {tag[k][TAG_PORT +: 3], v[1], tag[k][TAG_LEVEL]};
-          ready[k] = tag[k][TAG_HEAD] ? head_ok[index] : body_ok[index];
-          hurry[k] = ready[k] && hungry[tag[k][TAG_PORT +: 3]];
-        end
-        ready[0] = ready[0] && stay_valid[i][v];
-        hurry[0] = hurry[0] && stay_valid[i][v];
-        ready[1] = ready[1] && move_valid[i][v];
-        hurry[1] = hurry[1] && move_valid[i][v];
-        ready[2] = bypass_ready && incoming[i][v];
-        hurry[2] = bypass_hurry && incoming[i][v];
+        logic [TAG_W-1:0] tag;
+        logic             present;
+        logic [4:0]       index;
+        logic             ready;
         if (match_valid[i] && match_select[i][v] && !match_ahead[i]) begin
-          pick = granted_last[i][v] ? 2'd3 : 2'd1;
-        end else if (granted_last[i][v]) begin
-          pick = move_valid[i][v] ? 2'd1 : 2'd2;
+          tag = move_tag[i][v];
+          present = !granted_last[i][v] && move_valid[i][v];
+        end else if (granted_last[i][v] && move_valid[i][v]) begin
+          tag = move_tag[i][v];
+          present = 1'b1;
+        end else if (!granted_last[i][v] && stay_valid[i][v]) begin
+          tag = stay_tag[i][v];
+          present = 1'b1;
         end else begin
-          pick = stay_valid[i][v] ? 2'd0 : 2'd2;
+          tag = incoming_tag[i];
+          present = incoming[i][v];
         end
-        if (pick == 2'd3) begin
-          eligible1[i][v] = 1'b0;
-          urgent1[i][v] = 1'b0;
-          port1[i][v] = tag[1][TAG_PORT +: 3];
-          level1[i][v] = tag[1][TAG_LEVEL];
-        end else begin
-          eligible1[i][v] = ready[pick];
-          urgent1[i][v] = hurry[pick];
-          port1[i][v] = tag[pick][TAG_PORT +: 3];
-          level1[i][v] = tag[pick][TAG_LEVEL];
+        index = {tag[TAG_PORT +: 3], v[1], tag[TAG_LEVEL]};
+        ready = tag[TAG_HEAD] ? head_ok[index] : body_ok[index];
+        eligible1[i][v] = present && ready;
+        urgent1[i][v] = present && ready && hungry[tag[TAG_PORT +: 3]];
+        port1[i][v] = tag[TAG_PORT +: 3];
+        level1[i][v] = tag[TAG_LEVEL];
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          to1[i][v][o] = (tag[TAG_PORT +: 3] == 3'(o));
         end
       end
       for (int v = 0; v < NUM_VCS; v++) begin
@@ -293,35 +304,53 @@ module allocator
       .next_mask     (select1_next[i])
     );
 
-    logic [NUM_VCS-1:0] open_out;
+    // The spare is formed for each VC that the primary could take and then
+    // picked by the primary grant, to keep the two arbiters side by side.
+    logic [NUM_VCS-1:0]               open_out;
+    logic [NUM_VCS-1:0][NUM_VCS-1:0]  rest_if;
+    logic [NUM_VCS-1:0][NUM_VCS-1:0]  spare_if;
+
     for (genvar v = 0; v < NUM_VCS; v++) begin : open_vc
-      assign open_out[v] = eligible1[i][v] && !select1[i][v] && !toward_request[port1[i][v]];
-    end
-    always_comb begin
-      if (|(open_out & urgent1[i])) begin
-        rest1[i] = open_out & urgent1[i];
-      end else if (|open_out) begin
-        rest1[i] = open_out;
-      end else if (|(urgent1[i] & ~select1[i])) begin
-        rest1[i] = urgent1[i] & ~select1[i];
-      end else begin
-        rest1[i] = eligible1[i] & ~select1[i];
-      end
+      assign open_out[v] = eligible1[i][v] && !(|(to1[i][v] & toward_request));
     end
 
-    round_robin_arbiter #(
-      .WIDTH (NUM_VCS)
-    ) spare (
-      .request       (rest1[i]),
-      .priority_mask (in1_mask[i]),
-      .grant         (spare1[i]),
-      .next_mask     ()
-    );
+    for (genvar p = 0; p < NUM_VCS; p++) begin : spare_choice
+      localparam logic [NUM_VCS-1:0] OTHERS = ~(NUM_VCS'(1) << p);
+
+      always_comb begin
+        if (|(open_out & urgent1[i] & OTHERS)) begin
+          rest_if[p] = open_out & urgent1[i] & OTHERS;
+        end else if (|(open_out & OTHERS)) begin
+          rest_if[p] = open_out & OTHERS;
+        end else if (|(urgent1[i] & OTHERS)) begin
+          rest_if[p] = urgent1[i] & OTHERS;
+        end else begin
+          rest_if[p] = eligible1[i] & OTHERS;
+        end
+      end
+
+      round_robin_arbiter #(
+        .WIDTH (NUM_VCS)
+      ) spare (
+        .request       (rest_if[p]),
+        .priority_mask (in1_mask[i]),
+        .grant         (spare_if[p]),
+        .next_mask     ()
+      );
+    end
+
+    always_comb begin
+      rest1[i] = '0;
+      spare1[i] = '0;
+      for (int p = 0; p < NUM_VCS; p++) begin
+        rest1[i] = rest1[i] | ({NUM_VCS{select1[i][p]}} & rest_if[p]);
+        spare1[i] = spare1[i] | ({NUM_VCS{select1[i][p]}} & spare_if[p]);
+      end
+    end
   end
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      nominate1[i] = |offer1[i];
       nominate1_port[i] = 3'd0;
       nominate1_level[i] = 1'b0;
       for (int v = 0; v < NUM_VCS; v++) begin
@@ -331,7 +360,10 @@ module allocator
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        request1[o][i] = nominate1[i] && nominate1_port[i] == 3'(o);
+        request1[o][i] = 1'b0;
+        for (int v = 0; v < NUM_VCS; v++) begin
+          request1[o][i] = request1[o][i] | (select1[i][v] && to1[i][v][o]);
+        end
       end
     end
   end
@@ -381,9 +413,7 @@ module allocator
       for (int v = 0; v < NUM_VCS; v++) begin
         target_port[i][v] <= port1[i][v];
         target_level[i][v] <= level1[i][v];
-        for (int o = 0; o < NUM_PORTS; o++) begin
-          target_to[i][v][o] <= (port1[i][v] == 3'(o));
-        end
+        target_to[i][v] <= to1[i][v];
       end
       match_valid[i] <= matched1[i] && !rst;
       match_lane[i] <= lane1_of[i];
@@ -435,10 +465,8 @@ module allocator
   logic [NUM_PORTS-1:0]                    match_free;
   logic [NUM_PORTS-1:0]                    spare_free;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  remaining_next;
-  logic [NUM_OUTPUT_VCS-1:0]               take;
   logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted_kept;
   logic [1:0][6:0]                         egress_kept;
-  logic [NUM_OUTPUT_VCS-1:0]               free;
   logic [NUM_PORTS-1:0][1:0]               grant_count;
 
   // The spare is registered as a VC select beside the targets of every VC,
