@@ -31,8 +31,7 @@ report_figures design_repair
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-# The worst paths are repaired and a fifth of the other violating endpoints,
-# with a bound on passes, so the stage ends in CI time while the RTL still
+# A bound on passes ends the stage in reasonable time while the RTL still
 # misses by far.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes
 detailed_placement

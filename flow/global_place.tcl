@@ -229,6 +229,10 @@ set branches [split_by_bins $scan_enable [expr {round(64.0 * $dbu)}] [[ord::get_
 puts "scan: scan_en reaches its loads through $branches branch and $leaves leaf buffers"
 global_connect
 
+# Legal already here, so that the floorplan check can be held at this stage
+detailed_placement
+check_placement
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -28,7 +28,10 @@ set synth_dont_use  {SDF* ICG*}
 # Synthesis
 # ----------------------------------------------------------------------------
 
-set synth_delay_ps  1000
+# ABC's target leaves room for clock to output, setup, uncertainty, OCV and
+# the wires and buffers that placement adds. At the full period it traded
+# depth for area and built long serial chains.
+set synth_delay_ps  650
 set synth_driver    BUFx2_ASAP7_75t_$vt_main
 set synth_load_ff   3.9
 
@@ -122,5 +125,5 @@ set signal_layers   {M2 M7}
 set clock_layers    {M4 M7}
 set place_density   0.62
 set setup_margin_ps 0
-set repair_tns_percent 20
+set repair_tns_percent 100
 set repair_passes   1000
