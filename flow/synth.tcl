@@ -30,7 +30,11 @@ foreach macro $macro_masters {
     read_liberty -overwrite -setattr liberty_cell -lib $lib_dir/$macro.lib
 }
 
-read_slang --top $design_name {*}$::env(RTL_SOURCES)
+set parameters {}
+if {[info exists ::env(OUTPUT_BUFFER_DEPTH)]} {
+    lappend parameters -G OUTPUT_BUFFER_DEPTH=$::env(OUTPUT_BUFFER_DEPTH)
+}
+read_slang --top $design_name {*}$parameters {*}$::env(RTL_SOURCES)
 hierarchy -check -top $design_name
 
 # ----------------------------------------------------------------------------

@@ -10,9 +10,9 @@ patience = 4
 # Build results
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/synth/sagebrush_gw.v"
-odb   = "build/final/sagebrush_gw.odb"
-gds   = "build/final/sagebrush_gw.gds"
+synth = "build/sagebrush_gw/synth.v"
+odb   = "build/sagebrush_gw/placed.odb"
+gds   = "build/sagebrush_gw/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,102 @@
+=====================
+sagebrush-gw Run List
+=====================
+
+.. sectnum::
+
+Runs
+====
+
+Every run that decided something is listed in the following table, oldest
+first. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% derate,
+scan flops, clock gates and ideal clocks, from placement estimates. Cells,
+SLVT share and utilization are after detailed placement unless marked. Hold,
+global-route overflow and DRC count come from routing, which no run has
+reached yet, so they are not listed. clk_ring met in every run, with at
+least +1,130 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 24 14 12 10 7 9
+
+   * - Run
+     - RTL
+     - Stage and flow
+     - clk_core WNS / TNS (ps)
+     - clk_gl WNS / TNS (ps)
+     - Cells
+     - SLVT
+     - Utilization
+   * - t1
+     - first full RTL, before b7fda8c
+     - ABC at 1000 ps; synthesis and global placement
+     - -1495 / not read
+     - not read
+     - 125,451 (synth)
+     - .
+     - 16,405 (synth)
+   * - f1
+     - working tree before b7fda8c
+     - placed, 20% of endpoints repaired
+     - -862 / -707,000
+     - +15.5 / 0
+     - 122,835
+     - 2.9%
+     - 48.1%
+   * - f2
+     - working tree before 31c0a55
+     - placed, as f1
+     - -482 / -323,000
+     - +42.2 / 0
+     - 125,254
+     - 1.6%
+     - 47.8%
+   * - f3
+     - 31c0a55
+     - placed, as f1
+     - -427 / -278,000
+     - +50.6 / 0
+     - 125,768
+     - 1.9%
+     - 47.8%
+   * - f4
+     - 73073ea
+     - placed, as f1
+     - -400 / -329,970
+     - -17.7 / -17.7
+     - 125,752
+     - 1.6%
+     - 47.9%
+   * - f5
+     - 73073ea
+     - placed, carries mapped to a Han-Carlson network (not kept)
+     - -407 / -432,000
+     - -51.7 / not read
+     - 126,649
+     - 1.5%
+     - 48.3%
+   * - p4
+     - cace42b
+     - placed, flow of 9e3ec18
+     - -301 / -163,569
+     - -16.1 / -23.2
+     - 124,493
+     - 2.0%
+     - 48.2%
+   * - f6
+     - cace42b
+     - placed, flow of ece05cc (ABC at 650 ps, every endpoint repaired, legal at global placement)
+     - -304 / -171,900
+     - -9.0 / not read
+     - 123,490
+     - 2.1%
+     - 48.0%
+
+f6 took 18.7 minutes on 8 threads: synthesis 2.5, floorplan to scan 3,
+global placement 2 and detailed placement 10. The same run through global
+placement, with the function checks and the early sign-off, is what CI
+runs (14 minutes in a clean clone of ece05cc).
+
+The deciding runs have records of their own: Trial Netlist and Cell Count
+(t1, and the depth runs), and First Placement and RTL Timing Fixes (f1
+to f6 and p4).
