@@ -87,12 +87,14 @@ least +1,130 ps.
      - cace42b
      - placed, flow of ece05cc (ABC at 650 ps, every endpoint repaired, legal at global placement)
      - -304 / -171,900
-     - -9.0 / not read
+     - -9.0 / -9.0
      - 123,490
      - 2.1%
      - 48.0%
 
-f6 took 18.7 minutes on 8 threads: synthesis 2.5, floorplan to scan 3,
+f6 was repeated from a clean build folder of commit ece05cc (run r5) and
+gave the same figures to the cell and the picosecond, so runs at a fixed
+thread count of 8 repeat. f6 took 18.7 minutes on 8 threads: synthesis 2.5, floorplan to scan 3,
 global placement 2 and detailed placement 10. The same run through global
 placement, with the function checks and the early sign-off, is what CI
 runs (14 minutes in a clean clone of ece05cc).
