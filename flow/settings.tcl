@@ -5,7 +5,8 @@
 set design_name     sagebrush_gw
 set build_dir       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design_name"}]
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
-set thread_count    8
+# Runs repeat exactly only at a fixed thread count
+set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Libraries
