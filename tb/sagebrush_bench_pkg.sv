@@ -99,12 +99,15 @@ package sagebrush_bench_pkg;
     int              credit_release  [PORTS];
     int              spurious_credit [PORTS];
     int              credit_rr       [PORTS];
+    bit [3:0]        credit_hold     [PORTS];
     packet           rx_current      [PORTS][VCS];
     int              rx_index        [PORTS][VCS];
     int              last_seq        [PORTS][VCS][PORTS][VCS];
     longint          tx_tally        [PORTS];
     longint          tx_vc_count     [PORTS][VCS];
     longint          tx_total;
+    bit              service_on;
+    int              service_log     [PORTS][$];
 
     // scoreboard
     packet           packets[$];
@@ -177,6 +180,7 @@ package sagebrush_bench_pkg;
       inject_in_reset    = 0;
       account_from       = 0;
       tx_total           = 0;
+      service_on         = 0;
       valiant_seen       = 0;
       dropped_total      = 0;
       minimal_seen       = 0;
@@ -217,6 +221,7 @@ package sagebrush_bench_pkg;
         credit_release[p]   = 0;
         spurious_credit[p]  = 0;
         credit_rr[p]        = 0;
+        credit_hold[p]      = 4'h0;
         tx_tally[p]         = 0;
         returned_total[p]   = 0;
         expired_total[p]    = 0;
@@ -243,10 +248,38 @@ package sagebrush_bench_pkg;
           end
         end
       end
-      for (int p = 0; p < LOCAL_PORTS; p++) begin
-        lfsr_states[p].push_back(lfsr_seed(p));
-        lfsr_unknown[p] = 0;
-      end
+      for (int p = 0; p < LOCAL_PORTS; p++) lfsr_restart(p);
+    endfunction
+
+    // ========================================================================
+    // Queues of one port
+    // ========================================================================
+
+    // A queue in an array is only changed in a function given its index.
+    // Changed directly in a loop over the index, Verilator 5.046 applies the
+    // change to the wrong queues.
+    function void lfsr_restart(int p);
+      lfsr_states[p].delete();
+      lfsr_states[p].push_back(lfsr_seed(p));
+      lfsr_unknown[p] = 0;
+    endfunction
+
+    function void flush_port(int p);
+      eval_queue[p].delete();
+      deadline[p].delete();
+    endfunction
+
+    function void flush_sender(int p, int v);
+      foreach (send_queue[p][v][i]) send_queue[p][v][i].state = PACKET_FLUSHED;
+      send_queue[p][v].delete();
+    endfunction
+
+    function void clear_groups(int o);
+      group_for_port[o].delete();
+    endfunction
+
+    function void add_group(int o, int g);
+      group_for_port[o].push_back(g);
     endfunction
 
     // ========================================================================
@@ -308,14 +341,12 @@ package sagebrush_bench_pkg;
         drop_confirmed[p]  = 0;
         credit_release[p]  = 0;
         spurious_credit[p] = 0;
-        eval_queue[p].delete();
-        deadline[p].delete();
+        flush_port(p);
         returned_total[p] = 0;
         expired_total[p]  = 0;
         last_due[p]       = 0;
         for (int v = 0; v < VCS; v++) begin
-          foreach (send_queue[p][v][i]) send_queue[p][v][i].state = PACKET_FLUSHED;
-          send_queue[p][v].delete();
+          flush_sender(p, v);
           send_current[p][v]   = null;
           send_ready[p][v]     = 0;
           seq_next[p][v]       = 0;
@@ -327,11 +358,7 @@ package sagebrush_bench_pkg;
           end
         end
       end
-      for (int p = 0; p < LOCAL_PORTS; p++) begin
-        lfsr_states[p].delete();
-        lfsr_states[p].push_back(lfsr_seed(p));
-        lfsr_unknown[p] = 0;
-      end
+      for (int p = 0; p < LOCAL_PORTS; p++) lfsr_restart(p);
       gateway_credits.reset();
       for (int unsigned i = account_from; i < packets.size(); i++) begin
         if (packets[i].state != PACKET_DELIVERED) packets[i].state = PACKET_FLUSHED;
@@ -368,9 +395,9 @@ package sagebrush_bench_pkg;
     // Packets and heads
     // ========================================================================
     function void refresh_groups();
-      for (int o = 0; o < PORTS; o++) group_for_port[o].delete();
+      for (int o = 0; o < PORTS; o++) clear_groups(o);
       for (int g = 0; g < GROUPS; g++) begin
-        if (g != cfg_now.group_id && cfg_now.route[g].valid) group_for_port[cfg_now.route[g].port].push_back(g);
+        if (g != cfg_now.group_id && cfg_now.route[g].valid) add_group(cfg_now.route[g].port, g);
       end
     endfunction
 
@@ -450,7 +477,6 @@ package sagebrush_bench_pkg;
       int          last;
       bit [3:0]    candidates[$];
       bit          accepted;
-      bit          discarded;
       depth_view_t depths;
       bit [15:0]   next_states[$];
       bit          seen;
@@ -476,12 +502,10 @@ package sagebrush_bench_pkg;
       end
 
       accepted  = 0;
-      discarded = 0;
       for (int i = first; i <= last; i++) begin
         config_t c;
         c = history.configs[i];
         if (!c.port_enable[p]) begin
-          discarded   = 1;
           pk.may_drop = 1;
         end else begin
           accepted = 1;
@@ -489,13 +513,9 @@ package sagebrush_bench_pkg;
         end
       end
 
-      // Whether a head discarded at a disabled input moves the LFSR is not
-      // stated, so both states are kept from then on.
+      // every head moves the LFSR, discarded heads included
       if (p < LOCAL_PORTS && !lfsr_unknown[p]) begin
-        foreach (lfsr_states[p][i]) begin
-          next_states.push_back(lfsr_next(lfsr_states[p][i]));
-          if (discarded) next_states.push_back(lfsr_states[p][i]);
-        end
+        foreach (lfsr_states[p][i]) next_states.push_back(lfsr_next(lfsr_states[p][i]));
         lfsr_states[p].delete();
         foreach (next_states[i]) begin
           seen = 0;
@@ -507,6 +527,14 @@ package sagebrush_bench_pkg;
 
       pk.evaluated = 1;
       for (int i = 0; i < pk.flits_sent; i++) count_drop_flit(pk, i);
+    endfunction
+
+    // LFSR state of port p, when exactly one is possible
+    function bit lfsr_exact(int p, output bit [15:0] state);
+      state = 16'h0;
+      if (lfsr_unknown[p] || lfsr_states[p].size() != 1) return 0;
+      state = lfsr_states[p][0];
+      return 1;
     endfunction
 
     function void evaluate_through(packet pk);
@@ -540,6 +568,7 @@ package sagebrush_bench_pkg;
                           pk.describe(), f, pk.flits[rx_index[o][v]]));
         end
         push_deadline(pk.in_port, pk.in_vc, $realtime + CREDIT_CYCLES * port_period(pk.in_port));
+        if (service_on) service_log[o].push_back(pk.in_port);
         pk.flits_delivered++;
         rx_index[o][v]++;
         if (rx_index[o][v] == pk.length) begin
@@ -603,6 +632,7 @@ package sagebrush_bench_pkg;
       end
 
       push_deadline(pk.in_port, pk.in_vc, $realtime + CREDIT_CYCLES * port_period(pk.in_port));
+      if (service_on) service_log[o].push_back(pk.in_port);
       pk.out_port        = o;
       pk.out_vc          = 2'(v);
       pk.delivery_index  = tx_total;
@@ -755,7 +785,7 @@ package sagebrush_bench_pkg;
                    (credit_policy[o] == CREDIT_RANDOM && random.chance(credit_permille[o]))) begin
         for (int k = 0; k < VCS; k++) begin
           w = (credit_rr[o] + k) % VCS;
-          if (pick < 0 && held[o].held[w] > 0) pick = w;
+          if (pick < 0 && held[o].held[w] > 0 && !credit_hold[o][w]) pick = w;
         end
         if (pick >= 0) begin
           held[o].give_back(pick);

@@ -234,7 +234,10 @@ module sagebrush_tb;
     int     quiet;
     int     waited;
     bench.traffic(TRAFFIC_OFF, 0);
-    for (int p = 0; p < PORTS; p++) bench.credit_policy[p] = CREDIT_FULL;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.credit_policy[p] = CREDIT_FULL;
+      bench.credit_hold[p]   = 4'h0;
+    end
     quiet      = 0;
     waited     = 0;
     last_total = bench.tx_total;
@@ -455,10 +458,12 @@ module sagebrush_tb;
     bench.credit_policy[5] = CREDIT_FULL;
     drain(3000);
 
-    // a credit returned while the count is 32 is ignored
-    bench.spurious_credit[4] = 2;
-    wait_core(20);
-    probe_credits(8'b0001_0000);
+    // a credit returned while the count is 32 is ignored, on every output VC
+    for (int v = 0; v < VCS; v++) begin
+      for (int o = 0; o < PORTS; o++) bench.spurious_credit[o] = v + 1;
+      wait_core(12);
+    end
+    probe_credits(8'hFF);
     check_counters_exact();
   endtask
 
@@ -533,6 +538,87 @@ module sagebrush_tb;
     end
   endtask
 
+  // Heads from whichever input's LFSR offers a Valiant port not yet tried
+  // on that VC, until every port but the minimal one m has been offered.
+  task automatic ugal_valiant_sweep(int m, bit [3:0] vcs);
+    packet     pk;
+    bit [7:0]  offered;
+    bit [15:0] state;
+    int        source;
+    for (int v = 0; v < VCS; v++) begin
+      if (!vcs[v]) continue;
+      offered = 8'(1) << m;
+      for (int tries = 0; tries < 80 && offered != 8'hFF; tries++) begin
+        source = -1;
+        for (int q = 0; q < LOCAL_PORTS; q++) begin
+          if (source < 0 && bench.lfsr_exact(q, state) && state[3:0] != 4'd6 && !offered[state[2:0]]) source = q;
+        end
+        if (source >= 0) begin
+          void'(bench.lfsr_exact(source, state));
+          offered[state[2:0]] = 1'b1;
+        end else begin
+
+          // otherwise a head moves on an LFSR whose next candidate is useful
+          for (int q = 0; q < LOCAL_PORTS; q++) begin
+            if (source < 0 && bench.lfsr_exact(q, state)) begin
+              state = lfsr_next(state);
+              if (state[3:0] != 4'd6 && !offered[state[2:0]]) source = q;
+            end
+          end
+          if (source < 0) source = tries % LOCAL_PORTS;
+          if (!bench.lfsr_exact(source, state)) bench.error($sformatf("UGAL: LFSR of input %0d not known", source));
+        end
+        pk = bench.queue_packet(source, v, head_make(0, (state[3:0] == 4'(m)) ? 4'(m + 8) : 4'(m), 3'd0, 0, 0, 0, 0), 1);
+        pk.exact_ugal = 1;
+        wait_core(20);
+      end
+      if (offered != 8'hFF) bench.error($sformatf("UGAL: Valiant ports %b offered on vc %0d", offered, v));
+    end
+  endtask
+
+  // Every output VC as the minimal choice. Empty, it ties with an empty
+  // Valiant VC and stays minimal. With one flit held on each of its VCs, a
+  // Valiant weight of 15 and no bias, an empty Valiant VC wins. A bias of 1
+  // written while the allocator is idle makes a tie again, which the first
+  // head sees only if the costs were refreshed on the new bias.
+  task automatic ugal_every_output_vc();
+    config_t c;
+    int      minimal_before;
+    int      valiant_before;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = 3'(g % PORTS);
+    end
+    minimal_before = bench.exact_minimal_seen;
+    valiant_before = bench.exact_valiant_seen;
+    for (int m = 0; m < PORTS; m++) begin
+      c.bias       = 8'd0;
+      c.weight_val = 4'd1;
+      configure(c);
+      ugal_valiant_sweep(m, 4'hF);
+      drain(3000);
+
+      c.weight_val = 4'd15;
+      configure(c);
+      bench.credit_hold[m] = 4'hF;
+      for (int v = 0; v < VCS; v++) void'(bench.queue_packet((m + 2) % LOCAL_PORTS, v, bench.head_to(m), 1));
+      wait_core(40);
+      ugal_valiant_sweep(m, 4'hF);
+
+      c.bias = 8'd1;
+      configure(c);
+      ugal_valiant_sweep(m, 4'b0001 << (m % VCS));
+      drain(3000);
+    end
+    if (bench.exact_minimal_seen - minimal_before < 200 || bench.exact_valiant_seen - valiant_before < 100) begin
+      bench.error($sformatf("UGAL over every output VC: %0d minimal and %0d Valiant decisions with known depths",
+                            bench.exact_minimal_seen - minimal_before, bench.exact_valiant_seen - valiant_before));
+    end
+  endtask
+
   task automatic run_routing();
     config_t c;
     bring_up();
@@ -547,6 +633,9 @@ module sagebrush_tb;
     c.bias       = 8'd3;
     c.weight_min = 4'd2;
     c.weight_val = 4'd3;
+
+    // LFSRs are known exactly only until a head is discarded
+    ugal_every_output_vc();
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs
@@ -795,6 +884,133 @@ module sagebrush_tb;
     quiet_checks();
   endtask
 
+  // ==========================================================================
+  // Sharing of one output
+  // ==========================================================================
+  task automatic log_service(int o, int cycles);
+    bench.service_log[o].delete();
+    bench.service_on = 1;
+    wait_core(cycles);
+    bench.service_on = 0;
+  endtask
+
+  function automatic void service_counts(int o, output int counts[PORTS], output int longest);
+    int run;
+    foreach (counts[p]) counts[p] = 0;
+    longest = 0;
+    run     = 0;
+    foreach (bench.service_log[o][k]) begin
+      counts[bench.service_log[o][k]]++;
+      run = (k > 0 && bench.service_log[o][k] == bench.service_log[o][k - 1]) ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+  endfunction
+
+  // Three inputs on three output VCs of one output take turns
+  task automatic round_robin_output(int target);
+    int inputs[3];
+    int counts[PORTS];
+    int longest;
+    int total;
+    inputs = '{(target + 1) % PORTS, (target + 3) % PORTS, (target + 6) % PORTS};
+    foreach (inputs[k]) begin
+      for (int m = 0; m < 60; m++) void'(bench.queue_packet(inputs[k], k, bench.head_to(target), 1));
+    end
+    wait_core(30);
+    log_service(target, 90);
+    service_counts(target, counts, longest);
+    total = bench.service_log[target].size();
+    if (longest > 2) bench.error($sformatf("round robin: output %0d sent %0d flits in a row from one input", target, longest));
+    foreach (inputs[k]) begin
+      if (4 * counts[inputs[k]] < total) begin
+        bench.error($sformatf("round robin: output %0d sent %0d of %0d flits from input %0d", target, counts[inputs[k]], total,
+                              inputs[k]));
+      end
+    end
+    drain(3000);
+  endtask
+
+  // A packet stalled for credits on one output VC must not cost the other
+  // VCs of its input their turn on another output.
+  task automatic stalled_neighbour(int held_input, int stalled_vc, int offset);
+    int       stalled_output;
+    int       target;
+    int       other_input;
+    int       stream_vc;
+    bit [1:0] held_vc;
+    int       counts[PORTS];
+    int       longest;
+    int       total;
+    stalled_output = (held_input + offset) % PORTS;
+    target         = (held_input + offset + 1) % PORTS;
+    other_input    = (held_input + 1) % PORTS;
+    stream_vc      = (stalled_vc + 1) % VCS;
+    held_vc        = (held_input < LOCAL_PORTS) ? 2'(stalled_vc) : {1'(stalled_vc / 2), 1'b1};
+
+    // 32 credits go, the seventh packet stops after its second flit
+    bench.credit_hold[stalled_output] = 4'b0001 << held_vc;
+    for (int k = 0; k < 7; k++) void'(bench.queue_packet(held_input, stalled_vc, bench.head_to(stalled_output), 5));
+    wait_core(110);
+
+    for (int m = 0; m < 120; m++) begin
+      void'(bench.queue_packet(held_input, stream_vc, bench.head_to(target), 1));
+      void'(bench.queue_packet(other_input, (stalled_vc + 2) % VCS, bench.head_to(target), 1));
+      void'(bench.queue_packet(other_input, (stalled_vc + 3) % VCS, bench.head_to(target), 1));
+    end
+    wait_core(40);
+    log_service(target, 80);
+    service_counts(target, counts, longest);
+    total = bench.service_log[target].size();
+    if (4 * counts[held_input] < total) begin
+      bench.error($sformatf("round robin: input %0d with a packet stalled on output %0d sent %0d of %0d flits on output %0d",
+                            held_input, stalled_output, counts[held_input], total, target));
+    end
+    bench.credit_hold[stalled_output] = 4'h0;
+    drain(3000);
+  endtask
+
+  // Output full_output is kept at a full buffer by two inputs. The source
+  // holds a full queue toward it on two VCs and sends on its other two VCs
+  // to an idle output, whose flits come first because that output is hungry.
+  task automatic hungry_first(int source, int parity);
+    int      full_output;
+    int      idle_output;
+    int      feed[2];
+    longint  start;
+    realtime since;
+    real     rate;
+    full_output = (source + 2) % PORTS;
+    idle_output = (source + 4) % LOCAL_PORTS;
+    if (idle_output == full_output) idle_output = (idle_output + 1) % LOCAL_PORTS;
+    feed = '{(source + 3) % PORTS, (source + 5) % PORTS};
+    for (int m = 0; m < 250; m++) begin
+      void'(bench.queue_packet(feed[0], m % 2, bench.head_to(full_output), 1));
+      void'(bench.queue_packet(feed[1], 2 + m % 2, bench.head_to(full_output), 1));
+    end
+    wait_core(20);
+
+    // exactly the credits of two VCs, so the link is free once they are sent
+    for (int m = 0; m < 2 * QUEUE_FLITS; m++) begin
+      void'(bench.queue_packet(source, parity + 2 * (m % 2), bench.head_to(full_output), 1));
+    end
+    wait_core(100);
+    for (int m = 0; m < 180; m++) void'(bench.queue_packet(source, 1 - parity + 2 * (m % 2), bench.head_to(idle_output), 1));
+    wait_core(40);
+    start = bench.tx_tally[idle_output];
+    since = $realtime;
+    wait_core(100);
+
+    // counted in cycles of the source link, which may be the slower clock
+    rate = real'(bench.tx_tally[idle_output] - start) / (($realtime - since) / bench.port_period(source));
+    $display("hungry output %0d beside full output %0d: %0.3f flit per cycle of input %0d", idle_output, full_output, rate,
+             source);
+    if (rate < 0.9) begin
+      bench.error($sformatf("hungry output: output %0d took %0.2f flit per cycle from input %0d beside the full output %0d",
+                            idle_output, rate, source, full_output));
+    end
+    drain(3000);
+  endtask
+
   task automatic run_contention();
     packet  order[$];
     int     longest;
@@ -839,6 +1055,11 @@ module sagebrush_tb;
       bench.error($sformatf("output 5 sent %0d flits in 400 cycles with two inputs waiting", bench.tx_tally[5] - start));
     end
     drain(3000);
+
+    // every output shared in turn, beside stalled packets and full buffers
+    for (int o = 0; o < PORTS; o++) round_robin_output(o);
+    for (int k = 0; k < PORTS * VCS; k++) stalled_neighbour(k % PORTS, k / PORTS, 3 + k / PORTS);
+    for (int k = 0; k < PORTS; k++) hungry_first(k, k % 2);
 
     // a credit returned at a count of 32 is ignored
     bench.spurious_credit[1] = 1;
