@@ -1045,8 +1045,9 @@ of sagebrush-gw Design Review that each covers.
      - Isolated one-flit packets from every input to every output, with
        the 8-cycle head latency checked between local ports. An input queue
        filled against a stalled far end, with the sender's credits at 0.
-       Each of the 32 output VCs sends 32 flits after drain with no credit
-       returned, and a credit returned at a count of 32 is ignored.
+       Each of the 32 output VCs sends exactly 32 flits after drain with no
+       credit returned, and a credit returned at a count of 32 is ignored on
+       every output VC.
      - DR-2, DR-3
    * - ``+test=routing`` and ``+test=routing +seed=2``
      - Back-to-back one-flit packets on one VC to different outputs. Random
@@ -1054,7 +1055,9 @@ of sagebrush-gw Design Review that each covers.
        while the tables, bias, ``valiant_ok``, enables and group number
        change. UGAL with depths set exactly by stalled far ends, heads sent
        one at a time after the counts have settled, and with the minimal
-       output disabled.
+       output disabled. Every output VC is tried as the minimal choice,
+       empty and holding one flit, against every Valiant port. A bias
+       written while the allocator is idle must be seen by the next head.
      - DR-4, R2-1, R2-6
    * - ``+test=egress_full``
      - clk_gl slowed eightfold while the egress FIFOs fill with grants in
@@ -1077,9 +1080,12 @@ of sagebrush-gw Design Review that each covers.
        it, counter reads, and the delay of a register write.
      - None
    * - ``+test=contention``
-     - Round robin of two input VCs on one output VC, two inputs on one
-       output with both write lanes in use, credits returned at a count of
-       32, and flits sent during a datapath reset.
+     - Round robin of two input VCs on one output VC and of three inputs
+       on every output, two inputs on one output with both write lanes in
+       use, a packet stalled for credits on one output VC while its input's
+       other VCs keep their turns elsewhere (all 32 input VCs), an idle
+       output beside a full one taking at least 0.9 flit per cycle, credits
+       returned at a count of 32, and flits sent during a datapath reset.
      - DR-6
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
