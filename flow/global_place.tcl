@@ -135,6 +135,25 @@ dict for {clock numbers} $scan_chains {
     }
 }
 
+# The synthesized driver of a tied scan output, and the tie behind it, keep
+# driving the old net once the port has moved. Left in, write_verilog gives
+# the port two drivers.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} return
+        set driver [$term getInst]
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} return
+    set inputs [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? [$term getNet] : [continue]} }]
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_main]
 dict for {number flops} $chains {
     dict for {name numbers} $scan_chains {
@@ -162,8 +181,10 @@ dict for {number flops} $chains {
     # The chain's output is driven by a buffer beside its last flop, in
     # place of the tie that held the port low.
     set port [$block findBTerm "scan_out\[$number\]"]
+    set tied_net [$port getNet]
     set out_net [odb::dbNet_create $block "scan_out_$number"]
     $port connect $out_net
+    remove_unloaded $tied_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$number"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
