@@ -126,6 +126,7 @@ ci:
 	test $$failed -eq 0
 
 include model/model.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,77 @@
+# ============================================================================
+# checks.mk : scan, reset and clock checks of the netlists and databases
+# ============================================================================
+
+# The netlist checks read CHECK_DB, the placed database until the final one
+# exists. The clock check needs a database with clock trees.
+CHECK_DB ?= $(BUILD)/placed.odb
+CLOCK_DB ?= $(BUILD)/final.odb
+CHECKS   := $(BUILD)/checks
+
+.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-faults \
+        check-clocks check-clocks-faults
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+check-scan-flush: $(CHECK_DB)
+	scripts/scan_flush.sh $< $(CHECKS)/scan_flush
+
+# A flop with SE tied low (chain 0) and one on a foreign clock (chain 7)
+# leave the traced chains as they were, so only the shift can find them.
+check-scan-flush-faults: $(CHECK_DB)
+	@mkdir -p $(CHECKS)/scan_flush_faults
+	PLACED_DB=$< FAULTY_DB=$(CHECKS)/scan_flush_faults/faulty.odb \
+	    $(OPENROAD) tests/cases/scan_flush_faults.tcl > $(CHECKS)/scan_flush_faults/faults.log 2>&1
+	! scripts/scan_flush.sh $(CHECKS)/scan_flush_faults/faulty.odb $(CHECKS)/scan_flush_faults/run
+	@for chain in 0 7; do \
+	    grep -q "^FAIL scan_flush: chain $$chain on" $(CHECKS)/scan_flush_faults/run/flush.log \
+	        || { echo "not detected: chain $$chain"; exit 1; }; \
+	done
+	@! grep -E "^FAIL scan_flush: chain [1-6] " $(CHECKS)/scan_flush_faults/run/flush.log
+	@echo "check-scan-flush-faults: both broken chains were detected, and only they"
+
+# ----------------------------------------------------------------------------
+# Reset from unknown flops
+# ----------------------------------------------------------------------------
+
+check-reset-x: $(CHECK_DB)
+	scripts/reset_x.sh rtl $(CHECKS)/reset_x_rtl
+	scripts/reset_x.sh $< $(CHECKS)/reset_x_netlist
+
+check-reset-x-faults:
+	FAULTY_RTL=$(CHECKS)/reset_x_faults/rtl tclsh tests/cases/reset_x_faults.tcl
+	! RTL_SOURCES="$(subst rtl/input_port.sv,$(CHECKS)/reset_x_faults/rtl/input_port.sv,$(RTL))" \
+	    scripts/reset_x.sh rtl $(CHECKS)/reset_x_faults
+	@grep -q "^FAIL reset_x: lnk[0-5]_rx_credit unknown" $(CHECKS)/reset_x_faults/reset_x.log \
+	    || { echo "not detected: unknown rx_credit"; exit 1; }
+	@echo "check-reset-x-faults: the lost credit reset was detected"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+check-clocks: $(CLOCK_DB)
+	@mkdir -p $(CHECKS)
+	CLOCK_DB=$< $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log \
+	    | $(call show,^(PASS|FAIL|check_clocks| +utilization))
+
+# The placed database has no tree. A copy of CLOCK_DB, or of the placed one
+# until a tree exists, gets a bypassed allocator gate and a third of its LVT
+# cells in SLVT.
+PLACED_DB       ?= $(BUILD)/placed.odb
+CLOCK_FAULTS_DB  = $(if $(wildcard $(CLOCK_DB)),$(CLOCK_DB),$(PLACED_DB))
+check-clocks-faults: $(PLACED_DB)
+	@mkdir -p $(CHECKS)/clock_faults
+	! CLOCK_DB=$< $(OPENROAD) scripts/check_clocks.tcl > $(CHECKS)/clock_faults/placed.log 2>&1
+	@grep -q "^FAIL tree: " $(CHECKS)/clock_faults/placed.log || { echo "not detected: no tree"; exit 1; }
+	CLOCK_DB=$(CLOCK_FAULTS_DB) FAULTY_DB=$(CHECKS)/clock_faults/faulty.odb \
+	    $(OPENROAD) tests/cases/clock_faults.tcl > $(CHECKS)/clock_faults/faults.log 2>&1
+	! CLOCK_DB=$(CHECKS)/clock_faults/faulty.odb $(OPENROAD) scripts/check_clocks.tcl \
+	    > $(CHECKS)/clock_faults/faulty.log 2>&1
+	@for fault in "gates: 8 clock gates on clk_core" "SLVT share"; do \
+	    grep -q "^FAIL $$fault" $(CHECKS)/clock_faults/faulty.log || { echo "not detected: $$fault"; exit 1; }; \
+	done
+	@grep -h "^FAIL" $(CHECKS)/clock_faults/placed.log $(CHECKS)/clock_faults/faulty.log | sort -u
+	@echo "check-clocks-faults: the missing tree, the bypassed gate and the SLVT share were detected"
