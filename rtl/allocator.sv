@@ -62,6 +62,15 @@ module allocator
     vc_class = select[3] | select[2];
   endfunction
 
+  // credit and owner qualifier of the output VC that a tag names
+  function automatic logic tag_ready(input logic [TAG_W-1:0] tag, input logic class_bit,
+                                     input logic [NUM_OUTPUT_VCS-1:0] head_ready,
+                                     input logic [NUM_OUTPUT_VCS-1:0] body_ready);
+    logic [4:0] index;
+    index = {tag[TAG_PORT +: 3], class_bit, tag[TAG_LEVEL]};
+    tag_ready = tag[TAG_HEAD] ? head_ready[index] : body_ready[index];
+  endfunction
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -70,12 +79,13 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]               ovc_busy;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       in1_mask;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out1_mask;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out1_last;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out2_mask;
 
   logic [NUM_PORTS-1:0]                    match_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       match_select;
   logic [NUM_PORTS-1:0][2:0]               match_port;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     match_to;
   logic [NUM_PORTS-1:0]                    match_level;
   logic [NUM_PORTS-1:0]                    match_lane;
   logic [NUM_PORTS-1:0][1:0]               match_out_valid;
@@ -231,7 +241,6 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       level1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       eligible1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       urgent1;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       offer1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       continuing;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       rest1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1;
@@ -241,68 +250,124 @@ module allocator
   logic [NUM_PORTS-1:0]                    nominate1_level;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1_next;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
   logic [NUM_PORTS-1:0][1:0]               win1_vc;
   logic [NUM_PORTS-1:0][1:0]               win1b_vc;
   logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
-
-  // A VC matched in the second stage now is expected to be granted there, so
-  // the first stage offers the flit behind it. A match made on that guess is
-  // not repeated in the next cycle, so a failed guess costs one cycle. The
-  // candidate tag is chosen from flops first, so each VC makes one lookup.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
+
+  // candidate heads of every VC, each looked up from its own flops
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
+        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], head_ok, body_ok);
+        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], head_ok, body_ok);
+        incoming_ready[i][v] = tag_ready(incoming_tag[i], v[1], head_ok, body_ok);
+        stay_hungry[i][v] = hungry[stay_tag[i][v][TAG_PORT +: 3]];
+        move_hungry[i][v] = hungry[move_tag[i][v][TAG_PORT +: 3]];
+        incoming_hungry[i][v] = hungry[incoming_tag[i][TAG_PORT +: 3]];
+      end
+    end
+  end
+
+  // A VC matched in the second stage now is expected to be granted there, so
+  // the first stage offers the flit behind it. A match made on that guess is
+  // not repeated in the next cycle, so a failed guess costs one cycle. The
+  // pick selects among lookups already made, to keep it off the lookup.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic             ahead;
+        logic             move_pick;
+        logic             stay_pick;
         logic [TAG_W-1:0] tag;
-        logic             present;
-        logic [4:0]       index;
-        logic             ready;
-        if (match_valid[i] && match_select[i][v] && !match_ahead[i]) begin
+        ahead = match_valid[i] && match_select[i][v] && !match_ahead[i];
+        move_pick = ahead || (granted_last[i][v] && move_valid[i][v]);
+        stay_pick = !move_pick && !granted_last[i][v] && stay_valid[i][v];
+        if (move_pick) begin
           tag = move_tag[i][v];
-          present = !granted_last[i][v] && move_valid[i][v];
-        end else if (granted_last[i][v] && move_valid[i][v]) begin
-          tag = move_tag[i][v];
-          present = 1'b1;
-        end else if (!granted_last[i][v] && stay_valid[i][v]) begin
+          eligible1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v];
+          urgent1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v]
+                          && move_hungry[i][v];
+        end else if (stay_pick) begin
           tag = stay_tag[i][v];
-          present = 1'b1;
+          eligible1[i][v] = stay_ready[i][v];
+          urgent1[i][v] = stay_ready[i][v] && stay_hungry[i][v];
         end else begin
           tag = incoming_tag[i];
-          present = incoming[i][v];
+          eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
+          urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
         end
-        index = {tag[TAG_PORT +: 3], v[1], tag[TAG_LEVEL]};
-        ready = tag[TAG_HEAD] ? head_ok[index] : body_ok[index];
-        eligible1[i][v] = present && ready;
-        urgent1[i][v] = present && ready && hungry[tag[TAG_PORT +: 3]];
         port1[i][v] = tag[TAG_PORT +: 3];
         level1[i][v] = tag[TAG_LEVEL];
         for (int o = 0; o < NUM_PORTS; o++) begin
           to1[i][v][o] = (tag[TAG_PORT +: 3] == 3'(o));
         end
-      end
-      for (int v = 0; v < NUM_VCS; v++) begin
         continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
       end
-      offer1[i] = (|continuing[i]) ? continuing[i] : (|urgent1[i]) ? urgent1[i] : eligible1[i];
     end
   end
 
   // Each input nominates a VC for this iteration and a spare one for the
-  // second iteration. The spare prefers an output that no nomination wanted
-  // in the last cycle, which keeps it off the end of the first iteration.
+  // second iteration. Flits of packets under way come first, then flits for
+  // hungry outputs. The spare prefers an output that no nomination wanted in
+  // the last cycle, which keeps it off the end of the first iteration.
   for (genvar i = 0; i < NUM_PORTS; i++) begin : input_first
+    logic [NUM_VCS-1:0]  continuing_grant;
+    logic [NUM_VCS-1:0]  continuing_next;
+    logic [NUM_VCS-1:0]  urgent_grant;
+    logic [NUM_VCS-1:0]  urgent_next;
+    logic [NUM_VCS-1:0]  eligible_grant;
+    logic [NUM_VCS-1:0]  eligible_next;
+
+    // one arbiter per offer class, the class picked after arbitration
     round_robin_arbiter #(
       .WIDTH (NUM_VCS)
-    ) primary (
-      .request       (offer1[i]),
+    ) continuing_arbiter (
+      .request       (continuing[i]),
       .priority_mask (in1_mask[i]),
-      .grant         (select1[i]),
-      .next_mask     (select1_next[i])
+      .grant         (continuing_grant),
+      .next_mask     (continuing_next)
     );
+
+    round_robin_arbiter #(
+      .WIDTH (NUM_VCS)
+    ) urgent_arbiter (
+      .request       (urgent1[i]),
+      .priority_mask (in1_mask[i]),
+      .grant         (urgent_grant),
+      .next_mask     (urgent_next)
+    );
+
+    round_robin_arbiter #(
+      .WIDTH (NUM_VCS)
+    ) eligible_arbiter (
+      .request       (eligible1[i]),
+      .priority_mask (in1_mask[i]),
+      .grant         (eligible_grant),
+      .next_mask     (eligible_next)
+    );
+
+    always_comb begin
+      if (|continuing[i]) begin
+        select1[i] = continuing_grant;
+        select1_next[i] = continuing_next;
+      end else if (|urgent1[i]) begin
+        select1[i] = urgent_grant;
+        select1_next[i] = urgent_next;
+      end else begin
+        select1[i] = eligible_grant;
+        select1_next[i] = eligible_next;
+      end
+    end
 
     // The spare is formed for each VC that the primary could take and then
     // picked by the primary grant, to keep the two arbiters side by side.
@@ -370,18 +435,27 @@ module allocator
 
   // Each output takes the first two inputs in round-robin order, the second
   // for lane 1 when the output has room for two flits. A second input on the
-  // output VC of the first is dropped in the second stage.
+  // output VC of the first is dropped in the second stage. The pointer is
+  // kept as the last first winner, and its mask is formed at the start of the
+  // cycle where it waits for the requests anyway.
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_first
+    logic [NUM_PORTS-1:0] out1_mask;
     logic [NUM_PORTS-1:0] second_pick;
+
+    always_comb begin
+      out1_mask = out1_last[o] << 1;
+      for (int step = 1; step < NUM_PORTS; step = step * 2) begin
+        out1_mask = out1_mask | (out1_mask << step);
+      end
+    end
 
     round_robin_pair #(
       .WIDTH (NUM_PORTS)
     ) arbiter (
       .request       (request1[o]),
-      .priority_mask (out1_mask[o]),
+      .priority_mask (out1_mask),
       .first         (win1[o]),
-      .second        (second_pick),
-      .first_next    (win1_next[o])
+      .second        (second_pick)
     );
 
     assign win1b[o] = open_two[o] ? second_pick : '0;
@@ -421,6 +495,9 @@ module allocator
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
       match_level[i] <= nominate1_level[i];
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        match_to[i][o] <= request1[o][i];
+      end
       spare_valid[i] <= (|rest1[i]) && !rst;
       spare_select[i] <= spare1[i];
       match_next[i] <= select1_next[i];
@@ -436,10 +513,12 @@ module allocator
       match_out_vc[o][0] <= win1_vc[o];
       match_out_vc[o][1] <= win1b_vc[o];
       toward_request[o] <= (|request1[o]) && !rst;
+
+      // an arbiter with any request has a first winner
       if (rst) begin
-        out1_mask[o] <= '0;
-      end else if (|win1[o]) begin
-        out1_mask[o] <= win1_next[o];
+        out1_last[o] <= '0;
+      end else if (|request1[o]) begin
+        out1_last[o] <= win1[o];
       end
     end
   end
@@ -450,6 +529,9 @@ module allocator
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       still_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       lane_open;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
   logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request2;
@@ -457,6 +539,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win2_next;
   logic [NUM_PORTS-1:0][1:0]               kept_at;
   logic [NUM_PORTS-1:0]                    lane_clash;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0]       out_vc_matched;
   logic [NUM_PORTS-1:0]                    second_ok;
   logic [NUM_PORTS-1:0]                    late_at;
   logic [NUM_PORTS-1:0]                    late;
@@ -484,60 +567,43 @@ module allocator
     end
   end
 
-  // lane 1 of a first-stage match on the output VC of lane 0
-  for (genvar o = 0; o < NUM_PORTS; o++) begin : lane_check
-    assign lane_clash[o] = match_out_valid[o][0] && match_out_vc[o][1] == match_out_vc[o][0];
+  // first-stage matches by output and output VC
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      lane_clash[o] = match_out_valid[o][0] && match_out_vc[o][1] == match_out_vc[o][0];
+      for (int c = 0; c < NUM_VCS; c++) begin
+        out_vc_matched[c][o] = (match_out_valid[o][0] && match_out_vc[o][0] == 2'(c))
+                               || (match_out_valid[o][1] && match_out_vc[o][1] == 2'(c));
+      end
+    end
   end
 
-  // A nomination still holds when its VC's head goes to the same output VC,
-  // looked up at the nominated index so that the lookup starts at flops.
+  // A nomination still holds when its VC's head goes to the same output VC.
+  // Every VC is checked against its own registered target, with the lookups
+  // of the first stage, and the nominations only select the results.
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      logic       match_same;
-      logic       spare_same;
-      logic       match_head;
-      logic       spare_head;
-      logic [4:0] match_index;
-      logic [4:0] spare_index;
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic [TAG_W-1:0] tag;
-        tag = granted_last[i][v] ? move_tag[i][v] : stay_tag[i][v];
-        second_head[i][v] = tag[TAG_HEAD];
-        second_long[i][v] = tag[TAG_LONG];
+        logic stay_same;
+        logic move_same;
+        logic [NUM_PORTS-1:0] matched_here;
+        second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
+        second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
+        stay_same = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
+                    && stay_tag[i][v][TAG_LEVEL] == target_level[i][v];
+        move_same = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
+                    && move_tag[i][v][TAG_LEVEL] == target_level[i][v];
+        still_ready[i][v] = granted_last[i][v] ? (move_same && move_ready[i][v])
+                                               : (stay_same && stay_ready[i][v]);
+        lane_open[i][v] = |(target_to[i][v] & open_two & ~lane_clash);
+        matched_here = target_level[i][v] ? out_vc_matched[{v[1], 1'b1}] : out_vc_matched[{v[1], 1'b0}];
+        vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
       end
-      match_same = 1'b0;
-      spare_same = 1'b0;
-      match_head = 1'b0;
-      spare_head = 1'b0;
-      for (int v = 0; v < NUM_VCS; v++) begin
-        logic stay_match;
-        logic move_match;
-        logic stay_spare;
-        logic move_spare;
-        stay_match = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == match_port[i]
-                     && stay_tag[i][v][TAG_LEVEL] == match_level[i];
-        move_match = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == match_port[i]
-                     && move_tag[i][v][TAG_LEVEL] == match_level[i];
-        stay_spare = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == spare_port[i]
-                     && stay_tag[i][v][TAG_LEVEL] == spare_level[i];
-        move_spare = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == spare_port[i]
-                     && move_tag[i][v][TAG_LEVEL] == spare_level[i];
-        match_same = match_same | (match_select[i][v] && (granted_last[i][v] ? move_match : stay_match));
-        spare_same = spare_same | (spare_select[i][v] && (granted_last[i][v] ? move_spare : stay_spare));
-        match_head = match_head | (match_select[i][v] && second_head[i][v]);
-        spare_head = spare_head | (spare_select[i][v] && second_head[i][v]);
-      end
-      match_index = {match_port[i], vc_class(match_select[i]), match_level[i]};
-      spare_index = {spare_port[i], vc_class(spare_select[i]), spare_level[i]};
-      match_kept[i] = match_valid[i] && match_same && (match_head ? head_ok[match_index] : body_ok[match_index])
-                      && (!match_lane[i] || (open_two[match_port[i]] && !lane_clash[match_port[i]]));
 
       // the output VC of the first-stage match at that output is kept out
-      spare_ready[i] = spare_valid[i] && spare_same && (spare_head ? head_ok[spare_index] : body_ok[spare_index])
-                       && !(match_out_valid[spare_port[i]][0]
-                            && match_out_vc[spare_port[i]][0] == {vc_class(spare_select[i]), spare_level[i]})
-                       && !(match_out_valid[spare_port[i]][1]
-                            && match_out_vc[spare_port[i]][1] == {vc_class(spare_select[i]), spare_level[i]});
+      match_kept[i] = match_valid[i]
+                      && (|(match_select[i] & still_ready[i] & (match_lane[i] ? lane_open[i] : '1)));
+      spare_ready[i] = spare_valid[i] && (|(spare_select[i] & still_ready[i] & vc_clear[i]));
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
@@ -557,26 +623,31 @@ module allocator
     );
   end
 
-  // kept matches keep their lanes, the second iteration takes a free one
+  // Kept matches keep their lanes, the second iteration takes a free one.
+  // An arbiter with any request has a winner, so the late grant of an output
+  // is taken from its requests.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int l = 0; l < 2; l++) begin
         kept_at[o][l] = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
-          kept_at[o][l] = kept_at[o][l] | (match_kept[i] && match_port[i] == 3'(o) && match_lane[i] == 1'(l));
+          kept_at[o][l] = kept_at[o][l] | (match_kept[i] && match_to[i][o] && match_lane[i] == 1'(l));
         end
       end
       second_ok[o] = !(kept_at[o][0] && kept_at[o][1]) && (!(kept_at[o][0] || kept_at[o][1]) || open_two[o]);
-      late_at[o] = (|win2[o]) && second_ok[o];
+      late_at[o] = (|request2[o]) && second_ok[o];
       grant_count[o] = 2'(kept_at[o][0]) + 2'(kept_at[o][1]) + 2'(late_at[o]);
     end
     for (int i = 0; i < NUM_PORTS; i++) begin
+      logic spare_lane;
       late[i] = 1'b0;
+      spare_lane = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         late[i] = late[i] | (win2[o][i] && second_ok[o]);
+        spare_lane = spare_lane | (spare_to[i][o] && kept_at[o][0]);
       end
       grant_valid[i] = match_kept[i] || late[i];
-      grant_lane[i] = match_kept[i] ? match_lane[i] : kept_at[spare_port[i]][0];
+      grant_lane[i] = match_kept[i] ? match_lane[i] : spare_lane;
       grant_vc[i] = match_kept[i] ? vc_number(match_select[i]) : vc_number(spare_select[i]);
       grant_port[i] = match_kept[i] ? match_port[i] : spare_port[i];
       grant_level[i] = match_kept[i] ? match_level[i] : spare_level[i];
@@ -611,7 +682,7 @@ module allocator
         late_take = 1'b0;
         late_free = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
-          if (match_port[i] == 3'(o) && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
+          if (match_to[i][o] && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
             take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (match_kept[i] && match_take[i]);
             free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (match_kept[i] && match_free[i]);
           end
@@ -729,7 +800,7 @@ module allocator
     for (int o = 0; o < NUM_PORTS; o++) begin
       toward_output[o] = toward_request[o] || (|in_flight[o]);
       for (int i = 0; i < NUM_PORTS; i++) begin
-        toward_output[o] = toward_output[o] || (spare_valid[i] && spare_port[i] == 3'(o));
+        toward_output[o] = toward_output[o] || (spare_valid[i] && spare_to[i][o]);
       end
     end
   end

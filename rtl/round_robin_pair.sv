@@ -8,47 +8,44 @@ module round_robin_pair #(
   input  logic [WIDTH-1:0] request,
   input  logic [WIDTH-1:0] priority_mask,
   output logic [WIDTH-1:0] first,
-  output logic [WIDTH-1:0] second,
-  output logic [WIDTH-1:0] first_next
+  output logic [WIDTH-1:0] second
 );
 
-  logic [2*WIDTH-1:0] order;
-  logic [2*WIDTH-1:0] one_below;
-  logic [2*WIDTH-1:0] two_below;
-  logic [2*WIDTH-1:0] first_order;
-  logic [2*WIDTH-1:0] second_order;
-  logic [WIDTH-1:0]   first_below;
+  logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] masked_one;
+  logic [WIDTH-1:0] masked_two;
+  logic [WIDTH-1:0] request_one;
+  logic [WIDTH-1:0] request_two;
+  logic             masked_none;
+  logic             masked_single;
 
-  // Masked requests come first in the doubled order. A masked request is seen
-  // twice, and its second copy can only be the second set bit when it is the
-  // sole request, so that case is removed after folding.
-  assign order = {request, request & priority_mask};
+  assign masked = request & priority_mask;
 
-  // prefix count of set bits below each position, saturating at two
+  // Prefix counts of set bits below each position, saturating at two, for
+  // the masked and the whole request. Both are formed side by side.
   always_comb begin
-    one_below = order << 1;
-    two_below = '0;
-    for (int step = 1; step < 2 * WIDTH; step = step * 2) begin
-      two_below = two_below | (two_below << step) | (one_below & (one_below << step));
-      one_below = one_below | (one_below << step);
-    end
-  end
-
-  assign first_order = order & ~one_below;
-  assign second_order = order & one_below & ~two_below;
-  assign first = first_order[WIDTH-1:0] | first_order[2*WIDTH-1:WIDTH];
-  assign second = (second_order[WIDTH-1:0] | second_order[2*WIDTH-1:WIDTH]) & ~first;
-
-  // The pointer moves just above the first winner only. A second winner on
-  // the output VC of the first is dropped later, and its input must then be
-  // first in the next round.
-  always_comb begin
-    first_below = first << 1;
+    masked_one = masked << 1;
+    masked_two = '0;
+    request_one = request << 1;
+    request_two = '0;
     for (int step = 1; step < WIDTH; step = step * 2) begin
-      first_below = first_below | (first_below << step);
+      masked_two = masked_two | (masked_two << step) | (masked_one & (masked_one << step));
+      masked_one = masked_one | (masked_one << step);
+      request_two = request_two | (request_two << step) | (request_one & (request_one << step));
+      request_one = request_one | (request_one << step);
     end
   end
 
-  assign first_next = first_below;
+  assign masked_none = !(|masked);
+  assign masked_single = !masked_none && !(|(masked & masked_one));
+
+  // Masked requests come first, then every request from the bottom. A masked
+  // request is passed twice in that order, so its second place on the second
+  // pass is removed against the first winner.
+  assign first = (masked & ~masked_one) | ({WIDTH{masked_none}} & request & ~request_one);
+  assign second = ((masked & masked_one & ~masked_two)
+                   | ({WIDTH{masked_none}} & request & request_one & ~request_two)
+                   | ({WIDTH{masked_single}} & request & ~request_one))
+                  & ~first;
 
 endmodule
