@@ -83,6 +83,14 @@ port has been idle for 256 cycles.
 The gateway sends on an output VC only while its own count for that VC is
 above zero. Its counts start at 32 after every datapath reset.
 
+A credit returned on a link's ``tx_credit`` pins reaches the gateway's count
+one clk_core edge after the edge that captures it. A credit returned on a
+global channel's ``tx_credit`` pins reaches the count between the third
+clk_core edge after the clk_gl edge that captures it and the fifth clk_core
+edge after the following clk_gl edge, because it crosses into clk_core as a
+Gray-coded count. These bounds set which depth UGAL may see (section
+`UGAL`_).
+
 Head flit format
 ================
 

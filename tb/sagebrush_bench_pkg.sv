@@ -28,6 +28,14 @@ package sagebrush_bench_pkg;
   localparam int      DISCARD_SLACK  = 8;
   localparam realtime NEVER          = 1.0e18;
 
+  // UGAL depth timing, in clk_core edges
+  localparam int      COST_AGE       = 2;
+  localparam int      RETURN_LOCAL   = 2;
+  localparam int      RETURN_GL_MIN  = 3;
+  localparam int      RETURN_GL_MAX  = 5;
+  localparam int      SPEND_LEAD     = 3;
+  localparam int      CHANGE_KEEP    = 64;
+
   localparam int TRAFFIC_OFF     = 0;
   localparam int TRAFFIC_UNIFORM = 1;
   localparam int TRAFFIC_RANDOM  = 2;
@@ -41,6 +49,15 @@ package sagebrush_bench_pkg;
     bit         exact;
     int         id;
   } ring_request_t;
+
+  // One change of the gateway's count, between two clk_core edge times
+  typedef struct {
+    int      port;
+    int      vc;
+    int      delta;
+    realtime earliest;
+    realtime latest;
+  } count_change_t;
 
   class gateway_bench;
 
@@ -56,6 +73,7 @@ package sagebrush_bench_pkg;
     longint  core_edges;
     longint  gl_edges;
     longint  ring_edges;
+    realtime core_edge_time;
 
     // reset state as the far ends see it
     bit      powered;
@@ -94,6 +112,7 @@ package sagebrush_bench_pkg;
     // far-end receivers
     receiver_credits held            [PORTS];
     output_credits   gateway_credits;
+    count_change_t   count_changes[$];
     int              credit_policy   [PORTS];
     int              credit_permille [PORTS];
     int              credit_release  [PORTS];
@@ -125,6 +144,7 @@ package sagebrush_bench_pkg;
     int              minimal_seen;
     int              exact_valiant_seen;
     int              exact_minimal_seen;
+    int              exact_open_seen;
     int              latency_checked;
 
     // traffic generation
@@ -166,6 +186,7 @@ package sagebrush_bench_pkg;
       core_edges = 0;
       gl_edges   = 0;
       ring_edges = 0;
+      core_edge_time = 0;
       powered       = 0;
       datapath_low  = 0;
       datapath_fall = 0;
@@ -186,6 +207,7 @@ package sagebrush_bench_pkg;
       minimal_seen       = 0;
       exact_valiant_seen = 0;
       exact_minimal_seen = 0;
+      exact_open_seen    = 0;
       latency_checked    = 0;
       traffic_long_permille = 500;
       traffic_gap_max       = 0;
@@ -309,6 +331,7 @@ package sagebrush_bench_pkg;
 
     function void core_edge();
       core_edges++;
+      core_edge_time = $realtime;
       if (powered && !datapath_low) since_core++;
     endfunction
 
@@ -360,6 +383,7 @@ package sagebrush_bench_pkg;
       end
       for (int p = 0; p < LOCAL_PORTS; p++) lfsr_restart(p);
       gateway_credits.reset();
+      count_changes.delete();
       for (int unsigned i = account_from; i < packets.size(); i++) begin
         if (packets[i].state != PACKET_DELIVERED) packets[i].state = PACKET_FLUSHED;
       end
@@ -471,6 +495,93 @@ package sagebrush_bench_pkg;
       end
     endfunction
 
+    // ========================================================================
+    // Gateway count timing
+    // ========================================================================
+
+    // k-th clk_core edge after time t. Edges fall on whole picoseconds, so
+    // an edge within 0.1 ps of t is the same edge and is not counted.
+    function realtime core_edge_after(realtime t, int k);
+      realtime period;
+      longint  steps;
+      period = 2.0 * half_core;
+      steps  = longint'($floor((t - core_edge_time) / period + 0.0001)) + k;
+      return core_edge_time + steps * period;
+    endfunction
+
+    function void count_change(int o, int v, int delta, realtime earliest, realtime latest);
+      count_change_t change;
+      change.port     = o;
+      change.vc       = v;
+      change.delta    = delta;
+      change.earliest = earliest;
+      change.latest   = latest;
+      count_changes.push_back(change);
+      while (count_changes.size() > 0 && count_changes[0].latest < $realtime - CHANGE_KEEP * 2.0 * half_core) begin
+        void'(count_changes.pop_front());
+      end
+    endfunction
+
+    // A return driven at this falling edge is captured at the next rising
+    // edge of the port clock, and a local count takes it one clk_core edge
+    // later. The register stages of the global path are not specified. Its
+    // earliest count edge is the third clk_core edge after the capture, with
+    // the Gray count on the pins and the count fed by the second synchronizer
+    // flop. Its latest is the fifth after one more clk_gl register, which
+    // allows one missed synchronizer sample and an increment register.
+    function void note_return(int o, int v);
+      realtime capture;
+      capture = $realtime + port_half(o);
+      if (o < LOCAL_PORTS) begin
+        count_change(o, v, 1, core_edge_after($realtime, RETURN_LOCAL), core_edge_after($realtime, RETURN_LOCAL));
+      end else begin
+        count_change(o, v, 1, core_edge_after(capture, RETURN_GL_MIN),
+                     core_edge_after(capture + port_period(o), RETURN_GL_MAX));
+      end
+    endfunction
+
+    // A flit seen now left the output register half a cycle ago, and its
+    // credit was spent at least three clk_core edges before that.
+    function void note_spend(int o, int v);
+      count_change(o, v, -1, -NEVER, $realtime - port_half(o) - SPEND_LEAD * 2.0 * half_core);
+    endfunction
+
+    // Depths a head captured at input_edge may be routed on. The costs may
+    // come from the count after any edge from COST_AGE edges before the
+    // input edge to the input edge itself. A change that can fall on an
+    // edge inside that span leaves both depths legal.
+    function void depth_view(realtime input_edge, ref depth_view_t view);
+      realtime oldest;
+      int      count_low  [PORTS][VCS];
+      int      count_high [PORTS][VCS];
+      oldest = input_edge - COST_AGE * 2.0 * half_core;
+      foreach (count_low[o, v]) begin
+        count_low[o][v]  = gateway_credits.count[o][v];
+        count_high[o][v] = gateway_credits.count[o][v];
+      end
+
+      foreach (count_changes[i]) begin
+        count_change_t change;
+        change = count_changes[i];
+        if (change.latest <= oldest + 0.0001) continue;
+        if (change.earliest > input_edge + 0.0001) begin
+          count_low[change.port][change.vc]  -= change.delta;
+          count_high[change.port][change.vc] -= change.delta;
+        end else if (change.delta > 0) begin
+          count_low[change.port][change.vc] -= change.delta;
+        end else begin
+          count_high[change.port][change.vc] -= change.delta;
+        end
+      end
+
+      foreach (count_low[o, v]) begin
+        if (count_low[o][v] < 0) count_low[o][v] = 0;
+        if (count_high[o][v] > QUEUE_FLITS) count_high[o][v] = QUEUE_FLITS;
+        view.low[o][v]  = QUEUE_FLITS - count_high[o][v];
+        view.high[o][v] = QUEUE_FLITS - count_low[o][v];
+      end
+    endfunction
+
     function void evaluate(packet pk);
       int          p;
       int          first;
@@ -497,9 +608,7 @@ package sagebrush_bench_pkg;
       end
 
       depths.known = pk.exact_ugal;
-      for (int o = 0; o < PORTS; o++) begin
-        for (int v = 0; v < VCS; v++) depths.depth[o][v] = gateway_credits.depth(o, v);
-      end
+      if (pk.exact_ugal) depth_view(pk.arrival[0], depths);
 
       accepted  = 0;
       for (int i = first; i <= last; i++) begin
@@ -608,6 +717,10 @@ package sagebrush_bench_pkg;
       end
       if (found < 0) begin
         error($sformatf("output %0d vc %0d head %h: %s may only take:%s", o, v, f[13:0], pk.describe(), choice_text(pk)));
+      end else if (pk.exact_ugal && pk.choices.size() > 1) begin
+        exact_open_seen++;
+        if (pk.choices[found].valiant) valiant_seen++;
+        else minimal_seen++;
       end else if (pk.choices[found].valiant) begin
         valiant_seen++;
         if (pk.exact_ugal) exact_valiant_seen++;
@@ -780,6 +893,7 @@ package sagebrush_bench_pkg;
       if (spurious_credit[o] > 0) begin
         pick = spurious_credit[o] - 1;
         spurious_credit[o] = 0;
+        if (gateway_credits.count[o][pick] < QUEUE_FLITS) note_return(o, pick);
         gateway_credits.returned(o, pick);
       end else if (credit_policy[o] == CREDIT_FULL || credit_release[o] > 0 ||
                    (credit_policy[o] == CREDIT_RANDOM && random.chance(credit_permille[o]))) begin
@@ -789,6 +903,7 @@ package sagebrush_bench_pkg;
         end
         if (pick >= 0) begin
           held[o].give_back(pick);
+          if (gateway_credits.count[o][pick] < QUEUE_FLITS) note_return(o, pick);
           gateway_credits.returned(o, pick);
           credit_rr[o] = (pick + 1) % VCS;
           if (credit_release[o] > 0) credit_release[o]--;
@@ -799,6 +914,7 @@ package sagebrush_bench_pkg;
       if (valid) begin
         if (!held[o].receive(vc)) error($sformatf("output %0d vc %0d: flit sent with no credit left", o, vc));
         gateway_credits.sent(o, vc);
+        note_spend(o, vc);
         tx_tally[o]++;
         tx_vc_count[o][vc]++;
         tx_total++;
@@ -1047,8 +1163,9 @@ package sagebrush_bench_pkg;
       foreach (packets[i]) if (packets[i].state == PACKET_DELIVERED) delivered++;
       $display("summary: %0d packets, %0d delivered, %0d dropped, %0d flits out, %0d Valiant and %0d other heads",
                packets.size(), delivered, dropped_total, tx_total, valiant_seen, minimal_seen);
-      $display("summary: UGAL with known depths %0d Valiant and %0d minimal, %0d head latencies, %0d ring words",
-               exact_valiant_seen, exact_minimal_seen, latency_checked, ring_completed);
+      $display("summary: UGAL with known depths %0d Valiant and %0d minimal, %0d with both legal",
+               exact_valiant_seen, exact_minimal_seen, exact_open_seen);
+      $display("summary: %0d head latencies, %0d ring words", latency_checked, ring_completed);
     endfunction
 
     function config_t base_config(bit [3:0] group);

@@ -619,6 +619,104 @@ module sagebrush_tb;
     end
   endtask
 
+  // A local credit return lands on the count d edges after a head's input
+  // edge, with one flit held on the minimal output VC and an empty Valiant
+  // VC. From d = -2 down the head must see the return and tie minimal, from
+  // d = 1 up it must not and goes Valiant, and at -1 and 0 either is legal.
+  // This pins the register age of the costs at two cycles from both sides.
+  task automatic ugal_depth_boundary();
+    config_t   c;
+    packet     pk;
+    bit [15:0] state;
+    int        source;
+    int        minimal;
+    int        filler;
+    int        valiant_port;
+    int        offset;
+    int        v;
+    int        expect_minimal;
+    int        expect_valiant;
+    int        expect_open;
+    int        minimal_before;
+    int        valiant_before;
+    int        open_before;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    c.weight_val = 4'd1;
+    c.bias       = 8'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = 3'(g % PORTS);
+    end
+    configure(c);
+    minimal_before = bench.exact_minimal_seen;
+    valiant_before = bench.exact_valiant_seen;
+    open_before    = bench.exact_open_seen;
+    expect_minimal = 0;
+    expect_valiant = 0;
+    expect_open    = 0;
+
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = (trial % 6) - 3;
+      v      = trial / 6;
+
+      // source with a usable candidate, a local minimal port off its path
+      source = -1;
+      for (int q = 0; q < LOCAL_PORTS; q++) begin
+        if (source < 0 && bench.lfsr_exact(q, state) && state[3:0] != 4'd6) source = q;
+      end
+      if (source < 0) begin
+        bench.error("UGAL depth boundary: no input with a known usable LFSR");
+        break;
+      end
+      void'(bench.lfsr_exact(source, state));
+      valiant_port = state[3:0] % PORTS;
+      minimal = (trial + 1) % LOCAL_PORTS;
+      while (minimal == source || minimal == valiant_port) minimal = (minimal + 1) % LOCAL_PORTS;
+      filler = (minimal + 1) % LOCAL_PORTS;
+      while (filler == source || filler == minimal) filler = (filler + 1) % LOCAL_PORTS;
+
+      // one flit held on the minimal output VC
+      bench.credit_policy[minimal] = CREDIT_STALL;
+      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      wait_core(30);
+      if (bench.held[minimal].held[v] != 1) begin
+        bench.error($sformatf("UGAL depth boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
+                              bench.held[minimal].held[v]));
+      end
+
+      // The return is driven at the next falling edge and lands on the
+      // count two edges later. The head is driven at the falling edge after
+      // it is queued, so its input edge is the next one.
+      if (offset >= 1) begin
+        pk = bench.queue_packet(source, v, head_make(0, 4'(minimal), 3'd0, 0, 0, 0, 0), 1);
+        wait_core(offset - 1);
+        bench.credit_release[minimal] = 1;
+      end else begin
+        bench.credit_release[minimal] = 1;
+        wait_core(1 - offset);
+        pk = bench.queue_packet(source, v, head_make(0, 4'(minimal), 3'd0, 0, 0, 0, 0), 1);
+      end
+      pk.exact_ugal = 1;
+      if (offset <= -2) expect_minimal++;
+      else if (offset >= 1) expect_valiant++;
+      else expect_open++;
+      wait_core(30);
+      bench.credit_policy[minimal] = CREDIT_FULL;
+      wait_core(30);
+    end
+
+    drain(3000);
+    if (bench.exact_minimal_seen - minimal_before != expect_minimal ||
+        bench.exact_valiant_seen - valiant_before != expect_valiant ||
+        bench.exact_open_seen - open_before != expect_open) begin
+      bench.error($sformatf("UGAL depth boundary: %0d minimal, %0d Valiant and %0d open, expected %0d, %0d and %0d",
+                            bench.exact_minimal_seen - minimal_before, bench.exact_valiant_seen - valiant_before,
+                            bench.exact_open_seen - open_before, expect_minimal, expect_valiant, expect_open));
+    end
+  endtask
+
   task automatic run_routing();
     config_t c;
     bring_up();
@@ -636,6 +734,7 @@ module sagebrush_tb;
 
     // LFSRs are known exactly only until a head is discarded
     ugal_every_output_vc();
+    ugal_depth_boundary();
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs

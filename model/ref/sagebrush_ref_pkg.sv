@@ -165,10 +165,13 @@ package sagebrush_ref_pkg;
     bit       valiant;
   } route_choice_t;
 
-  // Depth of each output VC as the gateway sees it, when the caller knows it
+  // Depths of each output VC that the gateway may use, when the caller knows
+  // them. A depth that moved inside the register age the interface allows
+  // has low below high, and either end is a legal input to the decision.
   typedef struct {
     bit known;
-    int depth[PORTS][VCS];
+    int low[PORTS][VCS];
+    int high[PORTS][VCS];
   } depth_view_t;
 
   function automatic flit_t head_make(bit long_packet, bit [3:0] dst_group, bit [2:0] dst_port, bit decided,
@@ -200,7 +203,7 @@ package sagebrush_ref_pkg;
 
   // Legal outcomes of one head under one configuration. Every candidate in
   // candidates is a possible LFSR value; the UGAL choice is exact only when
-  // depths are known. Returns 1 when a route error is possible.
+  // depths are known and settled. Returns 1 when a route error is possible.
   function automatic bit route_head(config_t c, int in_port, bit [1:0] in_vc, flit_t head,
                                     bit [3:0] candidates[$], depth_view_t depths,
                                     ref route_choice_t choices[$]);
@@ -269,12 +272,16 @@ package sagebrush_ref_pkg;
         take_valiant = 1;
         take_minimal = 0;
       end else if (depths.known) begin
-        int cost_min;
-        int cost_val;
-        cost_min     = depths.depth[minimal][out_vc] * c.weight_min;
-        cost_val     = depths.depth[valiant_port][out_vc] * c.weight_val + c.bias;
-        take_valiant = cost_val < cost_min;
-        take_minimal = !take_valiant;
+        int min_low;
+        int min_high;
+        int val_low;
+        int val_high;
+        min_low      = depths.low[minimal][out_vc] * c.weight_min;
+        min_high     = depths.high[minimal][out_vc] * c.weight_min;
+        val_low      = depths.low[valiant_port][out_vc] * c.weight_val + c.bias;
+        val_high     = depths.high[valiant_port][out_vc] * c.weight_val + c.bias;
+        take_valiant = val_low < min_high;
+        take_minimal = val_high >= min_low;
       end else begin
         take_valiant = 1;
         take_minimal = 1;
