@@ -8,6 +8,8 @@
     "rtl/config_handshake.sv",
     "rtl/credit_counters.sv",
     "rtl/crossbar.sv",
+    "rtl/enable_merge.sv",
+    "rtl/event_counter.sv",
     "rtl/global_egress.sv",
     "rtl/global_ingress.sv",
     "rtl/input_port.sv",

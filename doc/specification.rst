@@ -116,9 +116,13 @@ for each of the 16 groups (register ``ROUTE[g]``). The route function is
 given step by step in sagebrush-gw Interface Specification, section Route
 function. Heads on ports 0 to 5 are routed in the RS stage. Heads on ports 6
 and 7 are routed in the global ingress on clk_gl, which skips the UGAL step.
-Both read the configuration copy of their domain directly and not through a
-register behind a clock gate, because such a register would keep an old value
-while its gate is closed.
+The global ingress reads the configuration copy of its domain directly. Each
+link port keeps its own copy of the fields that the route stage reads (88
+flops), behind the port gate, to keep the wires from the ring target off the
+route stage's paths. The copy is loaded at every edge that the gate passes,
+and the rx valid term opens the gate at a head's input edge, so a head is
+routed with the configuration as it stood one edge before it arrived. This is
+well inside the interface's rule for when a configuration write takes effect.
 
 The route stage forms the packet's route tag ``{head, long, level, port}``
 and rewrites the head before the queue write. Each flit is then read from the
@@ -155,7 +159,8 @@ where depth is 32 less the gateway's credit count for that output VC.
 Depth is at most 32 and a weight at most 15. A cost is therefore at most 735
 and fits in 10 bits. The route stage selects the minimal cost of the output VC
 {minimal port, class, arrival level} and the Valiant cost of
-{``ROUTE[C].port``, class, arrival level} and compares them. The Valiant path
+{``ROUTE[C].port``, class, arrival level}, registering both at the head's
+input edge, and compares them in the route stage. The Valiant path
 is taken when it is allowed and its cost is lower, or when it is allowed and
 the minimal output is disabled. Equal costs go minimal. The conditions under
 which a Valiant path is allowed are given in sagebrush-gw Interface
@@ -239,11 +244,13 @@ read are counted.
 ====  =====  ==============================================================
 Edge  Stage  Work
 ====  =====  ==============================================================
-1     IR     Flit captured from the rx pins
+1     IR     Flit captured from the rx pins, with its head flag, target
+             group and the costs at its VC, configuration copy
 2     RS     Route, UGAL compare, head rewrite
 3     QW     SRAM and route tag write, VC allocation, first switch iteration
-4     SA     Second switch iteration, credit qualify and spend
-5     RD     SRAM read at the granted VC's read pointer
+4     SA     Second switch iteration, credit qualify and spend, grant
+             registered in the input port
+5     RD     SRAM read at the granted VC's read pointer, which then steps
 6     RR     Read data registered in the input port
 7     XB     Crossbar traversal into the output buffer
 8     OR     Output register, flit on the tx pins

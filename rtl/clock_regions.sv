@@ -18,16 +18,23 @@ module clock_regions
   output logic                    allocator_clock
 );
 
+  logic [NUM_PORTS-1:0] port_held;
   logic [NUM_PORTS-1:0] port_enable;
   logic                 allocator_enable;
 
   // enables are combinational so that the edge a new flit needs is never lost
   for (genvar p = 0; p < NUM_PORTS; p++) begin : port_region
+    assign port_held[p] = rst || input_busy[p] || output_busy[p] || toward_output[p];
+
     if (p < NUM_LOCAL) begin : link_pins
-      assign port_enable[p] = rst || input_busy[p] || output_busy[p] || toward_output[p]
-                              || rx_valid[p] || tx_credit_valid[p];
+      enable_merge merge (
+        .held         (port_held[p]),
+        .rx_valid     (rx_valid[p]),
+        .credit_valid (tx_credit_valid[p]),
+        .enable       (port_enable[p])
+      );
     end else begin : global_pins
-      assign port_enable[p] = rst || input_busy[p] || output_busy[p] || toward_output[p];
+      assign port_enable[p] = port_held[p];
     end
 
     clock_gate gate (

@@ -349,23 +349,13 @@ module global_ingress
   // ===========================================================================
   // Drop counter
   // ===========================================================================
-  // Each bit toggles when every bit below it is one. The carries are written
-  // as wide ANDs so that synthesis builds a tree rather than a ripple chain.
-  logic [31:0] drop_carry;
-
-  always_comb begin
-    drop_carry[0] = 1'b1;
-    for (int b = 1; b < 32; b++) begin
-      drop_carry[b] = &(drop_count | (32'hFFFF_FFFF << b));
-    end
-  end
-
-  always_ff @(posedge clk_gl) begin
-    if (rst_gl) begin
-      drop_count <= 32'd0;
-    end else if (drop_event) begin
-      drop_count <= drop_count ^ drop_carry;
-    end
-  end
+  event_counter #(
+    .WIDTH (32)
+  ) drop_counter (
+    .clk       (clk_gl),
+    .rst       (rst_gl),
+    .increment (drop_event),
+    .count     (drop_count)
+  );
 
 endmodule

@@ -63,6 +63,8 @@ module input_port
 
   logic [NUM_VCS-1:0][5:0]                       write_pointer;
   logic [NUM_VCS-1:0][5:0]                       read_pointer;
+  logic [NUM_VCS-1:0][5:0]                       read_pointer_next;
+  logic [1:0]                                    read_vc;
   logic [NUM_VCS*QUEUE_SLOTS-1:0][TAG_W-1:0]     slot_tag;
   logic [FLIT_W-1:0]                             read_data;
   logic                                          bypass_valid;
@@ -87,7 +89,8 @@ module input_port
     logic [2:0]                    route_port;
     logic [13:0]                   route_head;
     logic                          route_error;
-    logic [7:0]                    port_enable;
+    logic                          input_enabled;
+    logic [NUM_VCS-1:0]            head_next;
     logic                          head_accept;
     logic                          in_accept;
     logic                          in_discard;
@@ -95,6 +98,7 @@ module input_port
     logic [1:0]                    stage_vc;
     logic [FLIT_W-1:0]             stage_flit;
     logic [TAG_W-1:0]              stage_tag;
+    logic [4:0]                    stage_slot;
     logic [6:0]                    write_address;
     logic [NUM_VCS*QUEUE_SLOTS-1:0][4:0] link_tag;
     logic                          drop_valid;
@@ -109,36 +113,49 @@ module input_port
     logic [NUM_VCS-1:0]            credit_dequeue;
     logic [NUM_VCS-1:0]            credit_drop;
 
+    // Packet framing per VC. Whether the flit on the pins is a head is
+    // registered with it, from the framing after this edge, because the
+    // head flag selects the whole route stage.
+    assign in_long = in_flit[HF_LONG];
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : framing_vc
+      always_comb begin
+        if (in_valid && in_vc == 2'(v)) begin
+          head_next[v] = in_head ? !in_long : (packet_remaining[v] == 3'd1);
+        end else begin
+          head_next[v] = (packet_remaining[v] == 3'd0);
+        end
+      end
+    end
+
     // input register
     always_ff @(posedge clk) begin
       in_valid <= rx_valid && !rst;
       in_vc <= rx_vc;
       in_flit <= rx_flit;
+      in_head <= |(head_next & (NUM_VCS'(1) << rx_vc));
     end
-
-    // packet framing per VC
-    assign in_head = (packet_remaining[in_vc] == 3'd0);
-    assign in_long = in_flit[HF_LONG];
 
     route_unit #(
       .PORT (PORT)
     ) route (
-      .clk         (clk),
-      .rst         (rst),
-      .advance     (in_valid && in_head),
-      .cfg         (cfg),
-      .arrival_vc  (in_vc),
-      .head_in     (in_flit[13:0]),
-      .cost_min    (cost_min),
-      .cost_val    (cost_val),
-      .out_port    (route_port),
-      .head_out    (route_head),
-      .route_error (route_error)
+      .clk           (clk),
+      .rst           (rst),
+      .advance       (in_valid && in_head),
+      .cfg           (cfg),
+      .cost_min      (cost_min),
+      .cost_val      (cost_val),
+      .rx_vc         (rx_vc),
+      .rx_head       (rx_flit[13:0]),
+      .head_in       (in_flit[13:0]),
+      .out_port      (route_port),
+      .head_out      (route_head),
+      .input_enabled (input_enabled),
+      .route_error   (route_error)
     );
 
     // accept or discard, the input enable is sampled at the head
-    assign port_enable = cfg_port_enable(cfg);
-    assign head_accept = port_enable[PORT] && !route_error;
+    assign head_accept = input_enabled && !route_error;
     assign in_accept = in_valid && (in_head ? head_accept : !packet_drop[in_vc]);
     assign in_discard = in_valid && !in_accept;
 
@@ -174,8 +191,18 @@ module input_port
       drop_vc <= in_vc;
     end
 
+    // The write slot is looked up in the route stage, so the address decode
+    // of the tag array starts at flops.
+    always_ff @(posedge clk) begin
+      if (stage_valid && stage_vc == in_vc) begin
+        stage_slot <= write_pointer[in_vc][4:0] + 5'd1;
+      end else begin
+        stage_slot <= write_pointer[in_vc][4:0];
+      end
+    end
+
     // queue write, low and high halves
-    assign write_address = {stage_vc, write_pointer[stage_vc][4:0]};
+    assign write_address = {stage_vc, stage_slot};
 
     sram_128x64 queue_low (
       .wclk  (clk),
@@ -222,18 +249,19 @@ module input_port
     assign bypass_tag = stage_tag;
 
     // discarded flits counted
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        drop_count <= '0;
-      end else if (drop_valid) begin
-        drop_count <= drop_count + 1'b1;
-      end
-    end
+    event_counter #(
+      .WIDTH (COUNT_W)
+    ) drop_counter (
+      .clk       (clk),
+      .rst       (rst),
+      .increment (drop_valid),
+      .count     (drop_count)
+    );
 
     // credit return, one per cycle from per-VC pending counts
     always_ff @(posedge clk) begin
       read_valid_seen <= queue_read && !rst;
-      read_vc_seen <= queue_address[6:5];
+      read_vc_seen <= read_vc;
     end
 
     for (genvar v = 0; v < NUM_VCS; v++) begin : credit_vc
@@ -282,7 +310,7 @@ module input_port
   end else begin : global_side
 
     logic [NUM_VCS*6-1:0]      write_gray_sync;
-    logic [NUM_VCS*6-1:0]      read_gray_now;
+    logic [NUM_VCS*6-1:0]      read_gray_next;
 
     // write pointers cross on the free-running clock, so a new flit opens the gate
     sync_2ff #(
@@ -302,17 +330,17 @@ module input_port
       end
     end
 
-    // Gray read pointers leave from flops one edge after the grant, so a slot
-    // is freed only once its read is issued.
+    // Gray read pointers move with the read pointers, at the edge that
+    // issues the read, so a slot is freed only once its read is issued.
     for (genvar v = 0; v < NUM_VCS; v++) begin : gray_vc
-      assign read_gray_now[v*6 +: 6] = read_pointer[v] ^ (read_pointer[v] >> 1);
+      assign read_gray_next[v*6 +: 6] = read_pointer_next[v] ^ (read_pointer_next[v] >> 1);
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         read_gray <= '0;
       end else begin
-        read_gray <= read_gray_now;
+        read_gray <= read_gray_next;
       end
     end
 
@@ -323,8 +351,46 @@ module input_port
     assign bypass_tag = '0;
     assign rx_credit = 3'd0;
     assign drop_count = '0;
-    assign side_busy = (read_gray != read_gray_now) || (write_gray_sync != read_gray);
+    assign side_busy = (write_gray_sync != read_gray);
 
+  end
+
+  // ==========================================================================
+  // Grant and queue read
+  // ==========================================================================
+
+  // The grant arrives late in the cycle, so it is only registered. The read
+  // address is formed behind those flops, and each read pointer steps at the
+  // edge that issues the read, one edge after the grant.
+  logic [2:0]               read_port;
+  logic                     read_lane;
+  logic                     read_level;
+  logic [NUM_VCS-1:0][5:0]  read_pointer_step;
+
+  always_ff @(posedge clk) begin
+    queue_read <= grant_valid && !rst;
+    read_vc <= grant_vc;
+    read_port <= grant_port;
+    read_lane <= grant_lane;
+    read_level <= grant_level;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      granted_last[v] <= grant_select[v] && !rst;
+    end
+  end
+
+  assign queue_address = {read_vc, read_pointer[read_vc][4:0]};
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : read_vc_pointer
+    assign read_pointer_step[v] = read_pointer[v] + 6'd1;
+    assign read_pointer_next[v] = granted_last[v] ? read_pointer_step[v] : read_pointer[v];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pointer[v] <= 6'd0;
+      end else begin
+        read_pointer[v] <= read_pointer_next[v];
+      end
+    end
   end
 
   // ==========================================================================
@@ -332,6 +398,7 @@ module input_port
   // ==========================================================================
 
   logic [NUM_VCS-1:0][5:0]        occupancy;
+  logic [NUM_VCS-1:0]             stored;
   logic [NUM_VCS-1:0]             queued;
   logic [NUM_VCS-1:0]             queued_two;
   logic [NUM_VCS-1:0][TAG_W-1:0]  tag_now;
@@ -339,66 +406,59 @@ module input_port
 
   // The head of the queue after the next edge is registered for both
   // outcomes of this cycle's grant, so the allocator selects between flops.
+  // Until its read pointer steps, the occupancy still counts the flit of
+  // the last grant, and the head slot is one past the pointer.
   for (genvar v = 0; v < NUM_VCS; v++) begin : head_vc
+    logic [QUEUE_SLOTS-1:0] pointer_slot;
+    logic [QUEUE_SLOTS-1:0] head_slot;
+    logic [QUEUE_SLOTS-1:0] second_slot;
+
     assign occupancy[v] = write_pointer[v] - read_pointer[v];
-    assign queued[v] = (occupancy[v] != 6'd0);
-    assign queued_two[v] = (occupancy[v][5:1] != 5'd0);
+    assign stored[v] = (occupancy[v] != 6'd0);
+    assign queued[v] = granted_last[v] ? (occupancy[v][5:1] != 5'd0) : stored[v];
+    assign queued_two[v] = granted_last[v] ? (occupancy[v] > 6'd2) : (occupancy[v][5:1] != 5'd0);
     assign incoming[v] = bypass_valid && bypass_vc == 2'(v);
-    assign tag_now[v] = slot_tag[{2'(v), read_pointer[v][4:0]}];
-    assign tag_after[v] = slot_tag[{2'(v), read_pointer[v][4:0] + 5'd1}];
+
+    // tag lookups by one-hot slot, rotated for the last grant
+    assign pointer_slot = QUEUE_SLOTS'(1) << read_pointer[v][4:0];
+    assign head_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-2:0], pointer_slot[QUEUE_SLOTS-1]}
+                                       : pointer_slot;
+    assign second_slot = {head_slot[QUEUE_SLOTS-2:0], head_slot[QUEUE_SLOTS-1]};
+
+    always_comb begin
+      tag_now[v] = '0;
+      tag_after[v] = '0;
+      for (int k = 0; k < QUEUE_SLOTS; k++) begin
+        tag_now[v] = tag_now[v] | ({TAG_W{head_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+        tag_after[v] = tag_after[v] | ({TAG_W{second_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       stay_valid[v] <= (queued[v] || incoming[v]) && !rst;
       move_valid[v] <= (queued_two[v] || (queued[v] && incoming[v])) && !rst;
       stay_tag[v] <= queued[v] ? tag_now[v] : bypass_tag;
       move_tag[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
-      granted_last[v] <= grant_select[v] && !rst;
     end
   end
 
   assign incoming_tag = bypass_tag;
 
   // ==========================================================================
-  // Grant, queue read and read-data register
+  // Read-data register
   // ==========================================================================
 
-  logic [4:0]  read_slot;
-  logic [2:0]  read_port;
-  logic        read_lane;
-  logic        read_level;
   logic        sram_valid;
   logic [2:0]  sram_port;
   logic        sram_lane;
   logic [1:0]  sram_vc;
-
-  always_comb begin
-    read_slot = 5'd0;
-    for (int v = 0; v < NUM_VCS; v++) begin
-      read_slot = read_slot | ({5{grant_select[v]}} & read_pointer[v][4:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      if (rst) begin
-        read_pointer[v] <= 6'd0;
-      end else if (grant_select[v]) begin
-        read_pointer[v] <= read_pointer[v] + 6'd1;
-      end
-    end
-    queue_read <= grant_valid && !rst;
-    queue_address <= {grant_vc, read_slot};
-    read_port <= grant_port;
-    read_lane <= grant_lane;
-    read_level <= grant_level;
-  end
 
   // SRAM output is valid after the read edge
   always_ff @(posedge clk) begin
     sram_valid <= queue_read && !rst;
     sram_port <= read_port;
     sram_lane <= read_lane;
-    sram_vc <= {queue_address[6], read_level};
+    sram_vc <= {read_vc[1], read_level};
   end
 
   always_ff @(posedge clk) begin
@@ -412,6 +472,6 @@ module input_port
     end
   end
 
-  assign busy = side_busy || (|queued) || queue_read || sram_valid || flit_valid;
+  assign busy = side_busy || (|stored) || queue_read || sram_valid || flit_valid;
 
 endmodule

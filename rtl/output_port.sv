@@ -96,13 +96,14 @@ module output_port
   end
 
   // flits sent
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flit_count <= '0;
-    end else if (drain) begin
-      flit_count <= flit_count + 1'b1;
-    end
-  end
+  event_counter #(
+    .WIDTH (COUNT_W)
+  ) sent_counter (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (drain),
+    .count     (flit_count)
+  );
 
   // credit capture, behind the port gate with the other port registers
   if (!GLOBAL) begin : link_credit

@@ -11,37 +11,60 @@ module route_unit
   input  logic                                    rst,
   input  logic                                    advance,
   input  logic [CFG_W-1:0]                        cfg,
-  input  logic [1:0]                              arrival_vc,
-  input  logic [13:0]                             head_in,
   input  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_min,
   input  logic [NUM_OUTPUT_VCS-1:0][COST_W-1:0]   cost_val,
+
+  // flit on the rx pins, ahead of the input register
+  input  logic [1:0]                              rx_vc,
+  input  logic [13:0]                             rx_head,
+
+  // head in the input register
+  input  logic [13:0]                             head_in,
   output logic [2:0]                              out_port,
   output logic [13:0]                             head_out,
+  output logic                                    input_enabled,
   output logic                                    route_error
 );
 
   localparam logic [15:0] LFSR_SEED = 16'hACE1 ^ 16'(PORT);
 
-  logic [15:0]              lfsr;
-  logic [3:0]               group;
-  logic [7:0]               port_enable;
-  logic [3:0]               dst_group;
-  logic [2:0]               dst_port;
-  logic                     decided;
-  logic                     valiant;
-  logic [3:0]               int_group;
-  logic [3:0]               target;
-  logic                     local_target;
-  logic [ROUTE_ENTRY_W-1:0] minimal_entry;
-  logic [ROUTE_ENTRY_W-1:0] valiant_entry;
-  logic [2:0]               minimal_port;
-  logic [2:0]               valiant_port;
-  logic [3:0]               candidate;
-  logic                     ugal;
-  logic                     valiant_allowed;
-  logic [COST_W-1:0]        minimal_cost;
-  logic [COST_W-1:0]        valiant_cost;
-  logic                     take_valiant;
+  logic [15:0]                     lfsr;
+  logic [3:0]                      rx_target;
+  logic [3:0]                      live_group;
+  logic [7:0]                      live_port_enable;
+  logic [ROUTE_ENTRY_W-1:0]        entry_advanced;
+  logic [ROUTE_ENTRY_W-1:0]        entry_held;
+  logic                            usable_advanced;
+  logic                            usable_held;
+  logic [ROUTE_ENTRY_W-1:0]        entry_next;
+  logic [NUM_VCS-1:0][COST_W-1:0]  valiant_by_vc;
+  logic [NUM_VCS-1:0]              rx_line;
+  logic [COST_W-1:0]               valiant_pick;
+  logic [NUM_PORTS-1:0][COST_W-1:0] minimal_pick;
+
+  logic [CFG_W-1:0]                config_copy;
+  logic [3:0]                      target;
+  logic                            local_target;
+  logic [2:0]                      valiant_port;
+  logic                            valiant_usable;
+  logic [COST_W-1:0]               valiant_cost;
+  logic [NUM_PORTS-1:0][COST_W-1:0] minimal_costs;
+
+  logic [7:0]                      port_enable;
+  logic [2:0]                      dst_port;
+  logic                            decided;
+  logic                            valiant;
+  logic [3:0]                      candidate;
+  logic [15:0]                     route_enabled;
+  logic [ROUTE_ENTRY_W-1:0]        minimal_entry;
+  logic [2:0]                      minimal_port;
+  logic                            minimal_valid;
+  logic                            minimal_enabled;
+  logic [NUM_PORTS-1:0]            valiant_cheaper;
+  logic                            ugal;
+  logic                            valiant_allowed;
+  logic                            take_valiant;
+  logic                            local_error;
 
   // Fibonacci LFSR, x^16 + x^14 + x^13 + x^11 + 1, shifting right
   always_ff @(posedge clk) begin
@@ -52,36 +75,93 @@ module route_unit
     end
   end
 
-  // head fields
-  assign group = cfg_group_id(cfg);
-  assign port_enable = cfg_port_enable(cfg);
-  assign dst_group = head_in[HF_DST_GROUP +: 4];
+  // ==========================================================================
+  // Input edge
+  // ==========================================================================
+
+  // The configuration, the target group, the Valiant candidate's entry and
+  // the costs at the arrival VC are registered at the head's input edge,
+  // which the rx valid term of the port gate opens. The route stage then
+  // works from port flops, and every part of its decision sees the
+  // configuration of the cycle before that edge. The costs are two edges old
+  // at the decision, the oldest that the UGAL rules accept.
+  assign rx_target = rx_head[HF_VALIANT] ? rx_head[HF_INT_GROUP +: 4] : rx_head[HF_DST_GROUP +: 4];
+  assign live_group = cfg_group_id(cfg);
+  assign live_port_enable = cfg_port_enable(cfg);
+
+  // both candidates for the next edge are looked up, the advance selects
+  assign entry_advanced = cfg_route(cfg, lfsr[4:1]);
+  assign entry_held = cfg_route(cfg, lfsr[3:0]);
+  assign entry_next = advance ? entry_advanced : entry_held;
+
+  assign usable_advanced = (lfsr[4:1] != live_group) && entry_advanced[4] && entry_advanced[3]
+                           && live_port_enable[entry_advanced[2:0]];
+  assign usable_held = (lfsr[3:0] != live_group) && entry_held[4] && entry_held[3]
+                       && live_port_enable[entry_held[2:0]];
+
+  for (genvar v = 0; v < NUM_VCS; v++) begin : valiant_vc
+    assign valiant_by_vc[v] = cost_val[{entry_next[2:0], 2'(v)}];
+    assign rx_line[v] = (rx_vc == 2'(v));
+  end
+
+  always_ff @(posedge clk) begin
+    config_copy <= cfg;
+    target <= rx_target;
+    local_target <= (rx_target == live_group);
+    valiant_port <= entry_next[2:0];
+    valiant_usable <= advance ? usable_advanced : usable_held;
+    valiant_cost <= valiant_pick;
+    minimal_costs <= minimal_pick;
+  end
+
+  // The pins select by decoded lines, so each pin drives four gates and
+  // each line a quarter of the cost bits.
+  always_comb begin
+    valiant_pick = '0;
+    minimal_pick = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      valiant_pick = valiant_pick | ({COST_W{rx_line[v]}} & valiant_by_vc[v]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        minimal_pick[p] = minimal_pick[p] | ({COST_W{rx_line[v]}} & cost_min[{3'(p), 2'(v)}]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Route stage
+  // ==========================================================================
+
+  assign port_enable = cfg_port_enable(config_copy);
   assign dst_port = head_in[HF_DST_PORT +: 3];
   assign decided = head_in[HF_DECIDED];
   assign valiant = head_in[HF_VALIANT];
-  assign int_group = head_in[HF_INT_GROUP +: 4];
-
-  // target and minimal port
-  assign target = valiant ? int_group : dst_group;
-  assign local_target = (target == group);
-  assign minimal_entry = cfg_route(cfg, target);
-  assign minimal_port = minimal_entry[2:0];
-
-  // Valiant candidate
   assign candidate = lfsr[3:0];
-  assign valiant_entry = cfg_route(cfg, candidate);
-  assign valiant_port = valiant_entry[2:0];
+  assign input_enabled = port_enable[PORT];
+
+  // port enable of each group's table entry
+  for (genvar g = 0; g < 16; g++) begin : group_enable
+    logic [ROUTE_ENTRY_W-1:0] entry;
+    assign entry = cfg_route(config_copy, 4'(g));
+    assign route_enabled[g] = port_enable[entry[2:0]];
+  end
+
+  // minimal port
+  assign minimal_entry = cfg_route(config_copy, target);
+  assign minimal_port = minimal_entry[2:0];
+  assign minimal_valid = minimal_entry[4];
+  assign minimal_enabled = route_enabled[target];
+
+  // The Valiant cost is compared with the cost of every port while the
+  // table is read, and the minimal port picks the result.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : cost_compare
+    assign valiant_cheaper[p] = (valiant_cost < minimal_costs[p]);
+  end
+
   assign ugal = !decided && !valiant && !local_target;
-  assign valiant_allowed = (candidate != group) && (candidate != target) && valiant_entry[4]
-                           && valiant_entry[3] && port_enable[valiant_port];
+  assign valiant_allowed = valiant_usable && (candidate != target);
+  assign take_valiant = ugal && valiant_allowed && (valiant_cheaper[minimal_port] || !minimal_enabled);
 
-  // cost compare on registered weighted costs, output VC {class, arrival level}
-  assign minimal_cost = cost_min[{minimal_port, arrival_vc}];
-  assign valiant_cost = cost_val[{valiant_port, arrival_vc}];
-  assign take_valiant = ugal && valiant_allowed
-                        && ((valiant_cost < minimal_cost) || !port_enable[minimal_port]);
-
-  // output port and route errors
+  // output port
   always_comb begin
     if (local_target) begin
       out_port = dst_port;
@@ -92,8 +172,12 @@ module route_unit
     end
   end
 
-  assign route_error = local_target ? (dst_port >= 3'd6) || !port_enable[dst_port]
-                                    : !minimal_entry[4] || !port_enable[out_port];
+  // Route errors. A Valiant port is always enabled, so a remote head fails
+  // only on an invalid entry, or on a disabled minimal port that UGAL cannot
+  // leave, and the cost compare stays off this path.
+  assign local_error = (dst_port >= 3'd6) || !port_enable[dst_port];
+  assign route_error = local_target ? local_error
+                                    : !minimal_valid || (!minimal_enabled && !(ugal && valiant_allowed));
 
   // head rewrite
   always_comb begin
