@@ -1120,10 +1120,12 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
-     - Not written
+     - Icarus run of the RTL and of a placed netlist (``make check-reset-x``),
+       with its fault case (``make check-reset-x-faults``)
    * - Scan shift simulation through every chain
      - None
-     - Not written
+     - Icarus run of a placed netlist (``make check-scan-flush``), with its
+       fault case (``make check-scan-flush-faults``)
    * - Placed and routed timing at the slow and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
@@ -1138,9 +1140,11 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Sign-off clock and timing checks, not yet run
+     - Clock report script on a database with trees (``make check-clocks``),
+       with its fault case (``make check-clocks-faults``), and the sign-off
+       clock and timing checks
    * - Gated share of clk_core flops
      - None
-     - 92.9% in the first full synthesis (section `Clock regions`_)
+     - Clock report script (``make check-clocks``)
 
 Each counterexample that a model finds becomes a testbench case.
