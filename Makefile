@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 show = { grep -E '$(1)' || true; }
 
 .PHONY: all synth floorplan tap pdn scan global_place place ci early function \
-        check-floorplan check-global-place check-floorplan-faults clean FORCE
+        check-floorplan check-global-place check-floorplan-faults check-reset-x-ci clean FORCE
 all: place check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -113,9 +113,13 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
 
 # CI stops at global placement: the function checks, the floorplan and scan
-# check with its fault case, and the early sign-off run. Every step runs, and
-# the last line counts them.
-CI_STEPS := function check-global-place check-floorplan-faults early
+# check with its fault case, the four-state reset run on the RTL and the
+# globally placed netlist with its fault case, and the early sign-off run.
+# Every step runs, and the last line counts them.
+CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-ci check-reset-x-faults early
+
+check-reset-x-ci: $(BUILD)/global_place.odb
+	$(MAKE) --no-print-directory check-reset-x CHECK_DB=$<
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

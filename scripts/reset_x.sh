@@ -26,14 +26,15 @@ if [ "$design" = rtl ]; then
     [ -n "$RTL_SOURCES" ] || stop "RTL_SOURCES is empty"
     TMPDIR=/tmp RTL_VERILOG=$folder/design.v yosys -q -c scripts/rtl_verilog.tcl \
         > "$folder/rtl_verilog.log" 2>&1 || stop "RTL not elaborated, see $folder/rtl_verilog.log"
-    cells=()
 else
     NETLIST_DB=$design NETLIST=$folder/design.v openroad -no_init -exit scripts/write_netlist.tcl \
         > "$folder/write_netlist.log" 2>&1 || stop "no netlist from $design"
-    TMPDIR=/tmp CELL_MODELS=$folder/cells.v yosys -q -c scripts/cell_models.tcl \
-        > "$folder/cell_models.log" 2>&1 || stop "no cell models"
-    cells=("$folder/cells.v")
 fi
+
+# The RTL holds kit cells too (clock gates, enable merges)
+TMPDIR=/tmp CELL_MODELS=$folder/cells.v yosys -q -c scripts/cell_models.tcl \
+    > "$folder/cell_models.log" 2>&1 || stop "no cell models"
+cells=("$folder/cells.v")
 
 # ----------------------------------------------------------------------------
 # Run

@@ -15,6 +15,7 @@ set lib_dir $platform_dir/lib/NLDM
 foreach vt [list $vt_main {*}$vt_repair] {
     read_liberty -overwrite -lib $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
 }
+read_liberty -overwrite -lib $lib_dir/asap7sc7p5t_SIMPLE_${vt_main}VT_TT_nldm_211120.lib.gz
 foreach macro $macro_masters {
     read_liberty -overwrite -lib $lib_dir/$macro.lib
 }
