@@ -91,6 +91,46 @@ least +1,130 ps.
      - 123,490
      - 2.1%
      - 48.0%
+   * - r6
+     - f7c4f02 (RTL of cace42b)
+     - placed, flow of ece05cc, repeated on a new machine
+     - -304 / -171,900
+     - -9.0 / -9.0
+     - 123,490
+     - 2.1%
+     - 48.0%
+   * - a1
+     - 882790d
+     - placed, 4 threads, allocator lookups from their own flops
+     - -274 / -102,639
+     - +22.9 / 0
+     - 123,369
+     - 2.5%
+     - 47.8%
+   * - b5
+     - working tree before f5e188b, allocator of f7c4f02
+     - placed, 4 threads, input-edge route registers, chunked counters
+     - -251 / -111,145
+     - +195.6 / 0
+     - 127,649
+     - .
+     - .
+   * - c1
+     - f5e188b less the enable merge
+     - placed, 4 threads, a1 and b5 together
+     - -198 / -25,149
+     - +115.7 / 0
+     - 129,359
+     - 2.3%
+     - 48.0%
+   * - r8
+     - f5e188b
+     - placed, 8 threads
+     - -230 / -38,831
+     - +195.9 / 0
+     - 130,685
+     - 2.2%
+     - 48.5%
 
 f6 was repeated from a clean build folder of commit ece05cc (run r5) and
 gave the same figures to the cell and the picosecond, so runs at a fixed
@@ -99,6 +139,11 @@ global placement 2 and detailed placement 10. The same run through global
 placement, with the function checks and the early sign-off, is what CI
 runs (14 minutes in a clean clone of ece05cc).
 
+r6 repeats f6 on a new machine from a clean build folder and gives the
+same figures, in 10 minutes. c1 and r8 differ in the enable merge and the
+thread count, so their spread of 32 ps shows the noise of placement and
+repair on the allocator's paths.
+
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), and First Placement and RTL Timing Fixes (f1
-to f6 and p4).
+to f6, p4, and a1 to r8).

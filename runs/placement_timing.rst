@@ -91,12 +91,63 @@ and f6. Each carry is built as an AND over the count ORed with a mask, which
 synthesis turns into 18 gates in series; an ordinary increment would map to
 a prefix adder.
 
+Second round (a1 to r8)
+=======================
+
+The allocator now looks up each candidate head (stay, move, incoming) from
+its own flops and lets the pick choose among finished results, keeps the
+first-iteration pointer as the last winner, rechecks every VC against a
+registered target in stage 2, and registers one-hot match outputs. Grants
+are unchanged cycle for cycle, which a side-by-side simulation against the
+previous allocator showed over 200,000 cycles per seed with random resets
+(a scratch bench, not in the repository), and the bench gives the same
+31,753 cycles.
+
+The input port registers, at the head's input edge, a copy of the
+configuration fields that the route stage reads, the target group, the
+Valiant candidate's entry and the costs at the arrival VC, so the route
+stage works from port flops. The grant is registered before the queue read,
+and the read pointer steps at the read edge. FLIT_COUNT and DROP_COUNT count
+in 8-bit chunks with registered all-ones flags. The link pins enter each
+port gate's enable on a kit OR3 cell, the last gate ahead of the ICG.
+
+The costs are now two edges old at the decision, the interface's limit. The
+bench's exact UGAL check had assumed a fresher depth for the global
+outputs, so it failed on this RTL. It now takes each depth as a range over
+the register age and the credit-return bounds, which the interface states.
+
+The figures are given in the following table (ps).
+
+=====  ==========================  ===============  ==================
+Run    RTL                         clk_core WNS     clk_core TNS
+=====  ==========================  ===============  ==================
+r6     f7c4f02                     -304.1           -171,900.9
+a1     882790d                     -273.7           -102,639.2
+b5     input port changes alone    -251.4           -111,145
+c1     a1 and b5                   -197.9           -25,149.1
+r8     f5e188b                     -229.6           -38,831.3
+=====  ==========================  ===============  ==================
+
+clk_gl went from -9.0 to +195.9 ps, since the drop counters no longer carry
+across 32 bits in one cycle.
+
+Worst path of r8:
+
+::
+
+   Startpoint: allocation.incoming_tag[21]_reg
+   Endpoint: allocation.match_valid[3]_reg
+                               -229.6   slack (VIOLATED)
+
+Every worst path starts at the incoming head's tag, held by the input port
+at the die edge, and runs 26 cells through the lookup, the class and pair
+arbiters and the fold over the outputs.
+
 Not done
 ========
 
-The target of the trial netlist, a placed WNS within about 5% of the period
-(-50 ps), is not met. A second round of allocator changes (parallel offer
-classes, one-hot round-robin pointers, registered one-hot match targets)
-passed the bench but its placement run did not finish, so it is not in the
-RTL. Registering the stage-1 tag pick a cycle earlier, and the input port's
-arrival logic, are the next steps.
+The trial netlist's goal, a placed WNS within about 5% of the period
+(-50 ps), is still not met on clk_core. Allocator variants that flattened
+the arbiters or resolved the second iteration per input placed 15 to 130
+ps worse than a1. Delivering the incoming head's request pre-decoded from
+the route stage is the next step.
