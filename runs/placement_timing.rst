@@ -149,5 +149,24 @@ Not done
 The trial netlist's goal, a placed WNS within about 5% of the period
 (-50 ps), is still not met on clk_core. Allocator variants that flattened
 the arbiters or resolved the second iteration per input placed 15 to 130
-ps worse than a1. Delivering the incoming head's request pre-decoded from
-the route stage is the next step.
+ps worse than a1.
+
+A trial that delivered the incoming head's request pre-decoded from the
+route stage (one-hot output port and output VC, registered beside the tag)
+was not kept. Grants stayed the same cycle for cycle, and the incoming
+paths improved from -198 to -96 ps, but the qualifier flops ``head_ok`` and
+``body_ok`` then fanned out to the new decoders as well, and the decode sat
+after the route stage's port select:
+
+=====================================  ===============  ===============
+Run (4 threads, RTL of c1 plus)        clk_core WNS     clk_core TNS
+=====================================  ===============  ===============
+v1, incoming head pre-decoded          -191.6           -63,306
+v2, as v1 with stay and move heads     -219.7           -81,351
+=====================================  ===============  ===============
+
+The distance between the port-side flops and the allocator is paid by
+whichever signal crosses it. The next steps are a local copy of the
+qualifiers for each input (kept apart in synthesis), the decode inside the
+route unit ahead of its final select, and the stage-2 loop from
+``head_ok`` to ``head_ok`` (-97 ps in c1).
