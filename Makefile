@@ -20,8 +20,17 @@ COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 # Stage summary lines on the terminal, the whole log in $(LOGS)
 show = { grep -E '$(1)' || true; }
 
-.PHONY: all synth floorplan tap pdn scan global_place place ci early function \
-        check-floorplan check-global-place check-floorplan-faults check-reset-x-ci clean FORCE
+# Kit views for the GDS merge. The register files have no layout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route final gds \
+        signoff ci early function check-floorplan check-global-place check-floorplan-faults check-reset-x-ci \
+        clean FORCE
 all: place check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -47,6 +56,11 @@ $(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl,$(BUILD)/tap.odb))
 $(eval $(call stamp,scan,$(COMMON) flow/scan.tcl,$(BUILD)/pdn.odb))
 $(eval $(call stamp,global_place,$(COMMON) flow/figures.tcl flow/global_place.tcl constraints/func.sdc,$(BUILD)/scan.odb))
 $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tcl constraints/func.sdc,$(BUILD)/global_place.odb))
+$(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
+$(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
+$(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
+$(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,gds,$(GDS_VIEWS),$(BUILD)/final.def))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,6 +88,27 @@ $(BUILD)/global_place.odb: $(STAMPS)/global_place.sha
 $(BUILD)/placed.odb: $(STAMPS)/detail_place.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/detail_place.log | $(call show,^(design_repair|placed):|ERROR|Error)
 
+$(BUILD)/clock_tree.odb: $(STAMPS)/clock_tree.sha
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree.log | $(call show,^(clock_tree|tree_built|repaired):|ERROR|Error)
+
+$(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log | $(call show,^global_route:|overflow|ERROR|Error)
+
+$(BUILD)/routed.odb: $(STAMPS)/detail_route.sha
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log | $(call show,^detail_route:|ERROR|Error)
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final.sha
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | $(call show,^final:|ERROR|Error)
+
+# The technology file's LEF paths count from the DEF's folder, and KLayout
+# drops the vias with a warning only if they are wrong.
+$(BUILD)/final.gds: $(STAMPS)/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log | $(call show,ERROR|Error)
+
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
 tap:          $(BUILD)/tap.odb
@@ -81,6 +116,11 @@ pdn:          $(BUILD)/pdn.odb
 scan:         $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
 place:        $(BUILD)/placed.odb
+clock_tree:   $(BUILD)/clock_tree.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/routed.odb
+final:        $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -104,6 +144,10 @@ check-floorplan-faults: $(BUILD)/global_place.odb
 	done
 	@grep "^FAIL" $(LOGS)/check_floorplan_faults.log
 	@echo "check-floorplan-faults: every injected fault was detected"
+
+# Whole sign-off of the final layout, both modes
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<

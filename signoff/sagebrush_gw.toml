@@ -11,7 +11,7 @@ patience = 4
 # ----------------------------------------------------------------------------
 [files]
 synth = "build/sagebrush_gw/synth.v"
-odb   = "build/sagebrush_gw/placed.odb"
+odb   = "build/sagebrush_gw/final.odb"
 gds   = "build/sagebrush_gw/final.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,456 @@
+# ============================================================================
+# clock_tree.tcl : clk_core trunk, clock trees and post-tree repair
+# ============================================================================
+
+source flow/load.tcl
+read_db $build_dir/placed.odb
+source flow/checks.tcl
+source flow/figures.tcl
+read_checked_sdc constraints/func.sdc
+set_flow_rc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_lib_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set trunk_master    BUFx16f_ASAP7_75t_$vt_main
+set balance_master  BUFx2_ASAP7_75t_$vt_main
+set delay_master    BUFx4_ASAP7_75t_$vt_main
+set trunk_step      90.0
+set trunk_tolerance 12.0
+set trunk_spread    20.0
+set tree_tolerance  8.0
+set delay_step      25.0
+set tree_spread     25.0
+set tree_buffers    [list BUFx8_ASAP7_75t_$vt_main BUFx12_ASAP7_75t_$vt_main]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# A buffer at (x, y) in dbu whose input is net and whose output is a new
+# net named after it. The loads stay where they are. The net must not take
+# the buffer's own name, which Verilog readers refuse.
+proc new_buffer {name master net x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set out  [odb::dbNet_create $::block ${name}_out]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $out
+}
+
+# Put a buffer between a net's driver and all of its loads.
+proc insert_stage {name master net x y} {
+    set loads [loads_of $net]
+    set out [new_buffer $name $master $net $x $y]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    return $out
+}
+
+# Buffers at even steps along an L path, first east or west, then north
+# or south. The last one stands at the end point.
+proc buffer_chain {prefix master net from to stages} {
+    lassign $from x0 y0
+    lassign $to   x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages)}]
+        set run   [expr {min($along, abs($x1 - $x0))}]
+        set x [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}]
+        set rise  [expr {$along - $run}]
+        set y [expr {$y0 + ($y1 >= $y0 ? $rise : -$rise)}]
+        set net [new_buffer ${prefix}_$stage $master $net $x $y]
+    }
+    return $net
+}
+
+# Late rising arrival (ps) of clock at a pin, slow corner
+proc pin_latency {iterm clock} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set worst ""
+    dict for {key seconds} $times {
+        lassign $key name corner edge
+        if {$name eq $clock && $corner eq "slow" && $edge eq "rise"} {
+            set worst [expr {$seconds * 1e12}]
+        }
+    }
+    return $worst
+}
+
+# Registers below each root net, through buffers and inverters, as a dict
+# {root {leaf nets}} and a list of register clock pins
+proc tree_leaves {net} {
+    set leaves {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            set register 0
+            foreach iterm [loads_of $current] {
+                set master [[$iterm getInst] getMaster]
+                if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                    foreach term [[$iterm getInst] getITerms] {
+                        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                            lappend next [$term getNet]
+                        }
+                    }
+                } elseif {[$master isSequential]} {
+                    set register 1
+                }
+            }
+            if {$register} {
+                lappend leaves $current
+            }
+        }
+        set front $next
+    }
+    return $leaves
+}
+
+proc register_pins {net} {
+    set pins {}
+    foreach leaf [tree_leaves $net] {
+        foreach iterm [loads_of $leaf] {
+            if {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean {values} {
+    expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
+}
+
+# ----------------------------------------------------------------------------
+# Register file clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the register files on a macro tree of their
+# own, clocked well apart from the flops beside them. Their clock pins are
+# taken off here and hung on the register tree of the same net afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "clock_tree: [llength $macro_clocks] register file clock pins taken off"
+
+# ----------------------------------------------------------------------------
+# clk_core trunk
+# ----------------------------------------------------------------------------
+
+set core_net [[$block findBTerm clk_core] getNet]
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+set free_pins [lmap iterm [loads_of $core_net] { expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]
+if {[llength $gates] != 9} {
+    error "clock_tree: expected nine clock gates, found [llength $gates]"
+}
+foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne $core_net} {
+        error "clock_tree: [$gate getName] is not clocked from clk_core"
+    }
+}
+
+# Entry just inside the core above the pin, then north and west to the
+# centre of the core
+set core [$block getCoreArea]
+set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_box  [lindex [$core_pin getBoxes] 0]
+set entry [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $dbu}]]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set step [expr {$trunk_step * $dbu}]
+
+set entry_loads [loads_of $core_net]
+set trunk_net [new_buffer clock_trunk_entry $trunk_master $core_net {*}$entry]
+foreach iterm $entry_loads {
+    $iterm disconnect
+}
+set length [expr {abs([lindex $centre 0] - [lindex $entry 0]) + abs([lindex $centre 1] - [lindex $entry 1])}]
+set stages [expr {max(1, int(ceil($length / $step)))}]
+# North first: the entry sits against the egress row and the keep-out.
+set corner_point [list [lindex $entry 0] [lindex $centre 1]]
+set rise [expr {abs([lindex $centre 1] - [lindex $entry 1])}]
+set north_stages [expr {max(1, int(round($stages * $rise / $length)))}]
+set trunk_net [buffer_chain clock_trunk_north $trunk_master $trunk_net $entry $corner_point $north_stages]
+set trunk_net [buffer_chain clock_trunk_west  $trunk_master $trunk_net $corner_point $centre [expr {max(1, $stages - $north_stages)}]]
+
+# Branches to the nine gates and to the free-running registers, each with
+# the same number of buffers so that the near gates are not early
+set targets {}
+set index 0
+foreach gate $gates {
+    dict set targets $index [list [iterm_centre [$gate findITerm CLK]] [list [$gate findITerm CLK]]]
+    incr index
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $free_pins {
+    lassign [iterm_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set free_count [llength $free_pins]
+if {$free_count} {
+    dict set targets free [list [list [expr {$sum_x / $free_count}] [expr {$sum_y / $free_count}]] $free_pins]
+}
+
+set branch_stages 1
+dict for {key target} $targets {
+    lassign [lindex $target 0] x y
+    set length [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    set branch_stages [expr {max($branch_stages, int(ceil($length / $step)))}]
+}
+
+set branch_nets [dict create]
+dict for {key target} $targets {
+    lassign $target point pins
+    set net [buffer_chain clock_branch_$key $trunk_master $trunk_net $centre $point $branch_stages]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set branch_nets $key $net
+}
+set tap_net [dict get $branch_nets free]
+puts "clock_tree: trunk of $stages stages to the centre, $branch_stages on each branch, $free_count free-running registers"
+
+# Clock nets get wire estimates only while propagated.
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Trunk balance
+# ----------------------------------------------------------------------------
+
+# An early gate gets one more small buffer in front of its clock pin a
+# round, until the spread is within its limit. A buffer adds about 20 ps,
+# so only gates further than the tolerance behind the latest get one, or
+# the rounds chase each other upward.
+for {set round 0} {$round < 8} {incr round} {
+    set latencies [dict create]
+    foreach gate $gates {
+        dict set latencies $gate [pin_latency [$gate findITerm CLK] clk_core]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
+    set early 0
+    dict for {gate latency} $latencies {
+        if {$spread <= $trunk_spread} break
+        if {$latest - $latency <= $trunk_tolerance} continue
+        set clock_pin [$gate findITerm CLK]
+        insert_stage clock_balance_${round}_[lsearch $gates $gate] $balance_master [$clock_pin getNet] {*}[iterm_centre $clock_pin]
+        incr early
+    }
+    puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, %d gates early" \
+        $round $latest $spread $early]
+    if {!$early} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Trunk rule and freeze
+create_ndr -name clock_trunk -spacing {M6 *2 M7 *2} -width {M6 *1 M7 *1}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk|branch|balance)_} [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne $tap_net} {
+        lappend trunk_nets $net
+    }
+}
+lappend trunk_nets $core_net
+foreach net $trunk_nets {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    $net setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Every gate's net and the free-running tap are listed, so that the trunk
+# above them is kept and every gated branch gets a tree.
+set roots [dict create]
+foreach gate $gates {
+    dict set roots [[$gate findITerm GCLK] getNet] clk_core
+}
+dict set roots $tap_net clk_core
+dict set roots [[$block findBTerm clk_gl] getNet] clk_gl
+dict set roots [[$block findBTerm clk_ring] getNet] clk_ring
+
+clock_tree_synthesis -clk_nets [join [lmap net [dict keys $roots] { $net getName }] " "] \
+    -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -apply_ndr none
+
+# Register files onto the leaf nearest their clock pin on their own net.
+# A register file on clk_core itself goes to the free-running tap.
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    if {$net eq $core_net} {
+        set net $tap_net
+    }
+    lassign [iterm_centre $iterm] px py
+    set best ""
+    set distance ""
+    foreach leaf [tree_leaves $net] {
+        set driver [driver_of $leaf]
+        if {$driver eq ""} continue
+        lassign [iterm_centre $driver] dx dy
+        set gap [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $gap < $distance} {
+            set best $leaf
+            set distance $gap
+        }
+    }
+    if {$best eq ""} {
+        error "clock_tree: no register tree below [$net getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances no gated branch against another, and the
+# free-running registers miss the gate's delay. A root whose registers'
+# mean arrival is early gets a buffer right behind its gate or tap, which
+# keeps the trunk's spread at the gate clock pins as it is. A buffer adds
+# about 25 ps, and a root gets as many as bring it to within the
+# tolerance of the latest without passing it by more than that.
+proc mean_latency {pins clock} {
+    mean [lmap iterm $pins { set value [pin_latency $iterm $clock]; expr {$value eq "" ? [continue] : $value} }]
+}
+set tree_roots [dict create]
+foreach gate $gates {
+    dict set tree_roots [lsearch $gates $gate] [[$gate findITerm GCLK] getNet]
+}
+dict set tree_roots free $tap_net
+set root_pins [dict map {key net} $tree_roots { register_pins $net }]
+for {set round 0} {$round < 8} {incr round} {
+    set means [dict map {key pins} $root_pins { mean_latency $pins clk_core }]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "clock_tree: tree round $round, register means [dict map {key value} $means { format %.1f $value }]"
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+    if {$spread <= $tree_spread} break
+    set early 0
+    dict for {key value} $means {
+        set count [expr {int(($latest - $value + $tree_tolerance) / $delay_step)}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set net [dict get $tree_roots $key]
+            dict set tree_roots $key [insert_stage clock_delay_${round}_${stage}_$key $delay_master $net {*}[iterm_centre [driver_of $net]]]
+        }
+        incr early [expr {$count > 0}]
+    }
+    if {!$early} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Latency figures
+# ----------------------------------------------------------------------------
+
+proc report_clocks {stage} {
+    foreach gate $::gates {
+        set latency [pin_latency [$gate findITerm CLK] clk_core]
+        lappend gate_latencies $latency
+        puts [format "%s: trunk %-40s %6.1f ps" $stage [$gate getName] $latency]
+    }
+    puts [format "%s: trunk latest %.1f ps, spread %.1f ps" $stage [tcl::mathfunc::max {*}$gate_latencies] \
+        [expr {[tcl::mathfunc::max {*}$gate_latencies] - [tcl::mathfunc::min {*}$gate_latencies]}]]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner seconds} $corners {
+                dict lappend times $corner [expr {$seconds * 1e12}]
+            }
+        }
+        dict for {corner values} $times {
+            puts [format "%s: %-8s %-4s registers %5d  latency %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" $stage $clock \
+                $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] \
+                [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+        }
+    }
+}
+
+report_clocks clock_tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_figures tree_built
+
+# No timing repair here. Once the SDC is read with the tree built, every
+# port delay hangs on a register's clock pin, and repair_timing made no
+# move in 20 minutes of setup repair and 11 minutes of hold repair, while
+# it repaired every endpoint in 5 minutes at placement.
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_figures clock_tree
+report_clocks repaired
+report_worst_slack -min -digits 1
+check_slvt_share $block $slvt_share_max
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/clock_tree_hold.rpt
+
+write_db $build_dir/clock_tree.odb

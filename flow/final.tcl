@@ -1,0 +1,32 @@
+# ============================================================================
+# final.tcl : final database, DEF and netlist
+# ============================================================================
+
+source flow/load.tcl
+read_db $build_dir/routed.odb
+source flow/checks.tcl
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_supplies $block
+check_constrained
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Fill, decap and taps carry no function, so the netlist leaves them out.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final.v
+puts "final: [llength [$block getInsts]] instances written"

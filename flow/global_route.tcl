@@ -1,0 +1,71 @@
+# ============================================================================
+# global_route.tcl : global route, route estimates and fill
+# ============================================================================
+
+source flow/load.tcl
+read_db $build_dir/clock_tree.odb
+source flow/checks.tcl
+source flow/figures.tcl
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_lib_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set route_adjustment     0.25
+set congestion_iterations 12
+set fill_cells            [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Each round against overflow takes about a minute here. After ten, with
+# overflow left, the router began to take the trunk's rule off one net at
+# a time and to start the rounds again, which had no end in sight. The
+# rule is therefore taken off the trunk before routing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build_dir/congestion_global_route.rpt
+
+# ASAP7's technology LEF carries no antenna rules, so this reports the
+# rule set as empty rather than repairing.
+check_antennas -report_file $build_dir/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap and filler go in ahead of detailed routing, so the router sees
+# their shapes and none is dropped beside a finished wire.
+# Every flavour in use needs its own filler, or the fill stops (DPL-0050).
+set fill_masters {}
+foreach vt [list $vt_main {*}$vt_repair] {
+    lappend fill_masters {*}[lmap cell $fill_cells { expr {"${cell}_ASAP7_75t_$vt"} }]
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Timing is not repaired at this stage, for the reason given in
+# clock_tree.tcl.
+estimate_parasitics -global_routing
+report_figures global_route
+report_worst_slack -min -digits 1
+check_slvt_share $block $slvt_share_max
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/global_route_hold.rpt
+
+write_db $build_dir/global_route.odb
