@@ -139,6 +139,10 @@ global placement 2 and detailed placement 10. The same run through global
 placement, with the function checks and the early sign-off, is what CI
 runs (14 minutes in a clean clone of ece05cc).
 
+Runs c6, g4 and d1 took the placed design of r6 through the clock trees,
+global route and detailed route. They are listed in Clock Trees and First
+Routing, with the figures that the placement table does not hold.
+
 r6 repeats f6 on a new machine from a clean build folder and gives the
 same figures, in 10 minutes. c1 and r8 differ in the enable merge and the
 thread count, so their spread of 32 ps shows the noise of placement and
