@@ -92,8 +92,10 @@ drc (on the windows that the deck sampled) and goals passed. routing and
 lvs failed on the unrouted nets, and the timing, power and IR checks could
 not run without parasitics. structure failed on the two drivers of every
 scan_out port and crossings on unlisted crossings, both fixed since
-(188e368 and 8e14998), and gatesim failed on a bench fault since fixed
-(ce934bf). These results are not a sign-off of a layout and are not kept
+(188e368 and 8e14998). gatesim failed in the routing runs from an all-ones
+start on both netlists. Those runs pass on the RTL of f5e188b from an
+all-ones start with the bench of ce934bf, whose LFSR model was corrected,
+but gatesim has not been run again. These results are not a sign-off of a layout and are not kept
 as pending rows.
 
 Not done

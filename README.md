@@ -11,9 +11,14 @@ with the team's own Yosys and OpenROAD scripts.
 ![Placed layout, run f6: standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
 
 **Status: not signed off.** The RTL, its testbench and the flow through
-detailed placement are complete at full size. Placed timing misses
-`clk_core` by 304 ps, so the trial-netlist goal of about 5% of the period
-is open, and nothing has been routed yet.
+detailed placement are complete at full size, and the testbench passes its
+sign-off checks (bench, coverage, mutants). Placed timing misses `clk_core`
+by about 230 ps, so the trial-netlist goal of about 5% of the period is
+open. Clock trees and global routing have been built on the earlier RTL of
+f7c4f02, but detailed routing stopped at the register files whose pins the
+router can't reach, so no routed layout, GDS or whole sign-off run exists
+yet. The figures below come from commit f5e188b unless the table says
+otherwise.
 
 ## Targets and results
 
@@ -22,21 +27,27 @@ gives each run's commit and stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Workload throughput | 800 permille or more | 822 | signoff bench in CI, ece05cc |
-| Testbench | every run passes | 17 of 17 items, 12 runs | signoff bench in CI, ece05cc |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30 (open), control passed | signoff mutants in CI, ece05cc |
-| Head latency, local to local | 8 cycles | 8 cycles | bench `+test=sparse`, ece05cc |
-| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -304 ps / -171,900 ps (open) | f6, ece05cc |
-| Placed WNS, clk_gl | -50 ps or better (trial goal) | -9 ps | f6, ece05cc |
-| Placed WNS, clk_ring | 0 ps or better | +1,249 ps | f6, ece05cc |
-| Standard cells | planned 102,000, at most 1.5 times | 117,305 synthesized, 123,490 placed | f6, ece05cc |
-| Starting utilization | 46% | 46.0% at the floorplan, 48.0% after placement | f6, ece05cc |
-| Die | 1.6 by 1 | 291.4 by 182.3 um | f6, ece05cc |
-| SLVT share | 25% or less | 2.1% | f6, ece05cc |
-| Gated share of clk_core flops | 90% or more | 92.9%, counted in the RTL | RTL of 31c0a55 |
-| Floorplan and scan check | pass, and fail on its fault case | both seen | CI, ece05cc |
-| Early sign-off (constraints, taps) | pass | lock, placement, constrained, exceptions, sdc pass | CI, ece05cc |
-| Insertion delay, skew, trunk, IR drop, DRC, LVS | see the specification | not measured, because no clock tree or routing exists yet | . |
+| Workload throughput | 800 permille or more | 822 | signoff bench, f5e188b |
+| Testbench | every run passes | 17 of 17 items, 12 runs | signoff bench, f5e188b |
+| Coverage | 90% of lines and branches | 100% and 100% (851 lines, 288 branches) | signoff coverage, f5e188b |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, f5e188b |
+| Head latency, local to local | 8 cycles | 8 cycles | bench `+test=sparse`, f5e188b |
+| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -230 ps / -38,831 ps (open) | r8, f5e188b |
+| Placed WNS, clk_gl | -50 ps or better (trial goal) | +196 ps | r8, f5e188b |
+| Placed WNS, clk_ring | 0 ps or better | +1,214 ps | r8, f5e188b |
+| Standard cells | planned 102,000, at most 1.5 times | 130,685 placed | r8, f5e188b |
+| Starting utilization | 46% | 46.0% at the floorplan, 48.5% after placement | r8, f5e188b |
+| Die | 1.6 by 1 | 291.4 by 182.3 um | r8, f5e188b |
+| SLVT share | 25% or less | 2.2% | r8, f5e188b |
+| Gated share of clk_core flops | 90% or more | 93.1% (13,666 of 14,674) | clock report on the tree of f7c4f02 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 597 / 321 / 242 ps (clk_core open) | clock report on the tree of f7c4f02, placement parasitics |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 145 / 53 / 15 ps (clk_core open) | as above |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 210 to 257 ps, 47 ps (open) | as above |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains, 18,779 flops | `make check-scan-flush`, 188e368 |
+| No control output unknown after reset | none | none of 18 (RTL and netlist) | `make check-reset-x`, f5e188b |
+| Floorplan and scan check | pass, and fail on its fault case | both seen | CI |
+| Early sign-off (constraints, taps) | pass | lock, placement, constrained, exceptions, sdc pass | CI |
+| Routing, DRC, LVS, IR drop, final timing | see the specification | not measured, because detailed routing has not finished | . |
 
 ## Building and testing
 
