@@ -57,13 +57,20 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,mutants`,
 the flow through global placement with the floorplan and scan check, the
-check's own fault case, and `signoff run --early` on the placed database.
-Other targets:
+check's own fault case, the four-state reset run on the RTL and the
+globally placed netlist with its fault case, and `signoff run --early` on
+the placed database. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, taps, power grid, scan swap, placement into `build/sagebrush_gw` |
+| `make clock_tree`, `global_route`, `detail_route`, `final`, `gds` | the later stages, each on the database before it |
+| `make signoff` | builds to GDS and runs the whole `signoff run` into `build/signoff/full` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-scan-flush` | shifts a pattern through every scan chain of a netlist in Icarus (`CHECK_DB`, about 10 minutes) |
+| `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
+| `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
+| `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults` | each check on its own faulty input, which it must reject |
 | `make model` | the Murphi protocol models (needs `rumur`, outside CI) |
 | `make cycle-model` | the allocator cycle model at output buffer depths 1 to 3 |
 
@@ -73,7 +80,7 @@ content of its inputs changes.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF
-PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator, KLayout's
+PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's
 Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 `rumur` for the protocol models.
 
@@ -93,8 +100,19 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Placed `clk_core` timing (-304 ps); the next RTL steps are in the run
-  record First Placement and RTL Timing Fixes.
-- Mutants at 22 of 30, listed in the pending list under `signoff/`.
-- Clock trunk and trees, routing, GDS, the whole sign-off run, the scan
-  shift simulation and the four-state run are not done.
+- Placed `clk_core` timing (-230 ps in r8): every worst path runs from the
+  input port's incoming tag through the allocator's first stage. The next
+  steps are in the run record First Placement and RTL Timing Fixes.
+- Detailed routing stopped at the 12 register files that the floorplan
+  turns by 90 degrees, whose M4 pins the router can't reach (run record
+  Clock Trees and First Routing). No routed layout, GDS or whole sign-off
+  run exists, and RTL freeze is not declared.
+- Clock trees of the first attempt miss insertion (597 ps), skew (145 ps),
+  trunk latency (257 ps) and spread (47 ps) on clk_core, the gate enables
+  lose about 300 ps to the tree below each gate, and timing repair after
+  the tree is not in the flow yet.
+- The power grid differs from the specification's grid table, and IR drop
+  has not been judged.
+- Weaknesses listed in the documents: the deadlock rule rests on how the
+  route tables are programmed; the free-running share of clk_core flops is
+  above the plan's 5%.
