@@ -29,7 +29,7 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route final gds \
-        signoff ci early function check-floorplan check-global-place check-floorplan-faults check-reset-x-ci \
+        signoff picture ci early function check-floorplan check-global-place check-floorplan-faults check-reset-x-ci \
         clean FORCE
 all: place check-floorplan
 
@@ -144,6 +144,11 @@ check-floorplan-faults: $(BUILD)/global_place.odb
 	done
 	@grep "^FAIL" $(LOGS)/check_floorplan_faults.log
 	@echo "check-floorplan-faults: every injected fault was detected"
+
+# Picture of the placed layout for the README
+picture: $(BUILD)/placed.odb
+	DEF_DB=$< DEF=$(BUILD)/placed.def $(OPENROAD) scripts/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/placed.def runs/images/placed.png
 
 # Whole sign-off of the final layout, both modes
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb

@@ -8,7 +8,7 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Placed layout, run f6: standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
+![Placed layout, run r8 (f5e188b): standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
 
 **Status: not signed off.** The RTL, its testbench and the flow through
 detailed placement are complete at full size, and the testbench passes its
