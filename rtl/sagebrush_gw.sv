@@ -121,59 +121,15 @@ module sagebrush_gw
   logic [NUM_LOCAL-1:0][FLIT_W-1:0]  link_tx_flit;
   logic [NUM_LOCAL-1:0][2:0]         link_tx_credit;
 
-  assign link_rx_valid[0] = lnk0_rx_valid;
-  assign link_rx_vc[0] = lnk0_rx_vc;
-  assign link_rx_flit[0] = lnk0_rx_flit;
-  assign link_tx_credit[0] = lnk0_tx_credit;
-  assign lnk0_rx_credit = link_rx_credit[0];
-  assign lnk0_tx_valid = link_tx_valid[0];
-  assign lnk0_tx_vc = link_tx_vc[0];
-  assign lnk0_tx_flit = link_tx_flit[0];
+  assign link_rx_valid  = {lnk5_rx_valid, lnk4_rx_valid, lnk3_rx_valid, lnk2_rx_valid, lnk1_rx_valid, lnk0_rx_valid};
+  assign link_rx_vc     = {lnk5_rx_vc, lnk4_rx_vc, lnk3_rx_vc, lnk2_rx_vc, lnk1_rx_vc, lnk0_rx_vc};
+  assign link_rx_flit   = {lnk5_rx_flit, lnk4_rx_flit, lnk3_rx_flit, lnk2_rx_flit, lnk1_rx_flit, lnk0_rx_flit};
+  assign link_tx_credit = {lnk5_tx_credit, lnk4_tx_credit, lnk3_tx_credit, lnk2_tx_credit, lnk1_tx_credit, lnk0_tx_credit};
 
-  assign link_rx_valid[1] = lnk1_rx_valid;
-  assign link_rx_vc[1] = lnk1_rx_vc;
-  assign link_rx_flit[1] = lnk1_rx_flit;
-  assign link_tx_credit[1] = lnk1_tx_credit;
-  assign lnk1_rx_credit = link_rx_credit[1];
-  assign lnk1_tx_valid = link_tx_valid[1];
-  assign lnk1_tx_vc = link_tx_vc[1];
-  assign lnk1_tx_flit = link_tx_flit[1];
-
-  assign link_rx_valid[2] = lnk2_rx_valid;
-  assign link_rx_vc[2] = lnk2_rx_vc;
-  assign link_rx_flit[2] = lnk2_rx_flit;
-  assign link_tx_credit[2] = lnk2_tx_credit;
-  assign lnk2_rx_credit = link_rx_credit[2];
-  assign lnk2_tx_valid = link_tx_valid[2];
-  assign lnk2_tx_vc = link_tx_vc[2];
-  assign lnk2_tx_flit = link_tx_flit[2];
-
-  assign link_rx_valid[3] = lnk3_rx_valid;
-  assign link_rx_vc[3] = lnk3_rx_vc;
-  assign link_rx_flit[3] = lnk3_rx_flit;
-  assign link_tx_credit[3] = lnk3_tx_credit;
-  assign lnk3_rx_credit = link_rx_credit[3];
-  assign lnk3_tx_valid = link_tx_valid[3];
-  assign lnk3_tx_vc = link_tx_vc[3];
-  assign lnk3_tx_flit = link_tx_flit[3];
-
-  assign link_rx_valid[4] = lnk4_rx_valid;
-  assign link_rx_vc[4] = lnk4_rx_vc;
-  assign link_rx_flit[4] = lnk4_rx_flit;
-  assign link_tx_credit[4] = lnk4_tx_credit;
-  assign lnk4_rx_credit = link_rx_credit[4];
-  assign lnk4_tx_valid = link_tx_valid[4];
-  assign lnk4_tx_vc = link_tx_vc[4];
-  assign lnk4_tx_flit = link_tx_flit[4];
-
-  assign link_rx_valid[5] = lnk5_rx_valid;
-  assign link_rx_vc[5] = lnk5_rx_vc;
-  assign link_rx_flit[5] = lnk5_rx_flit;
-  assign link_tx_credit[5] = lnk5_tx_credit;
-  assign lnk5_rx_credit = link_rx_credit[5];
-  assign lnk5_tx_valid = link_tx_valid[5];
-  assign lnk5_tx_vc = link_tx_vc[5];
-  assign lnk5_tx_flit = link_tx_flit[5];
+  assign {lnk5_rx_credit, lnk4_rx_credit, lnk3_rx_credit, lnk2_rx_credit, lnk1_rx_credit, lnk0_rx_credit} = link_rx_credit;
+  assign {lnk5_tx_valid, lnk4_tx_valid, lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} = link_tx_valid;
+  assign {lnk5_tx_vc, lnk4_tx_vc, lnk3_tx_vc, lnk2_tx_vc, lnk1_tx_vc, lnk0_tx_vc} = link_tx_vc;
+  assign {lnk5_tx_flit, lnk4_tx_flit, lnk3_tx_flit, lnk2_tx_flit, lnk1_tx_flit, lnk0_tx_flit} = link_tx_flit;
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
