@@ -139,7 +139,8 @@ check-floorplan-faults: $(BUILD)/global_place.odb
 	! FLOORPLAN_DB=$(BUILD)/faulty.odb FLOW_SETTINGS=tests/cases/faulty_settings.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
 	@for fault in "settings: utilization" "settings: signal routing reaches M8" "keep-out: .* lies in it" \
-	    "pins: lnk0_rx_valid is not on the north edge" "macros: .* faces the back of" "scan: chain 6 on clk_gl holds"; do \
+	    "pins: lnk0_rx_valid is not on the north edge" "macros: input_ports.* faces the back of input_ports" \
+	    "macros: .* has no M4 approach" "scan: chain 6 on clk_gl holds"; do \
 	    grep -q "FAIL $$fault" $(LOGS)/check_floorplan_faults.log || { echo "not detected: $$fault"; exit 1; }; \
 	done
 	@grep "^FAIL" $(LOGS)/check_floorplan_faults.log

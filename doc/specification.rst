@@ -825,18 +825,18 @@ crossbar muxes meet the eight 131-bit buses.
 
               lnk0             lnk1             lnk2
           +-------------------------------------------------------+
-    lnk3  | port 3    port 0 ||     port 1 ||     port 2 ||       | glb0
-          | ==                                            port 6  |
-    lnk4  | port 4                                          ==    | clk_gl
-          | ==          allocator, crossbar,                      |
-          |             credit counters                   port 7  |
-    lnk5  | port 5                                          ==    | glb1
-          | ==                                      +-------------+
-          | ring target   [ egress 64x64 row ]      |  keep-out   |
+    lnk3  | ||  port 3   port 0 ||     port 1 ||     port 2 ||    | glb0
+          |                                        port 6  ||     |
+    lnk4  | ||  port 4                                            | clk_gl
+          |             allocator, crossbar,                      |
+          |             credit counters            port 7  ||     |
+    lnk5  | ||  port 5                                            | glb1
+          |                                         +-------------+
+          | ring target    [ || || egress ]         |  keep-out   |
           +-----------------------------------------+-------------+
             ring_*, scan_*, rst_*, clk_ring        ^ clk_core
 
-    || upright SRAM pair      == lying SRAM pair
+    || SRAM pair, upright, pin edges facing the channel between them
 
 Pins
 ----
@@ -865,42 +865,56 @@ given in sagebrush-gw Integration Notes, section Pin order.
 Macro placement
 ---------------
 
-Macros are placed by their pin edge. All pins of a macro lie on one long edge
-(33.6 um on the 128x64 and 28 um on the 64x64), 650 um of pin edge in all,
-against about 466 um of die edge that the ports can use. Each port's two
-queue macros therefore stand as a mirrored pair perpendicular to the port's
-die edge, pin edges facing a logic channel of about 10 um that runs from the
-port's registers toward the centre. A pair takes about 27 um of edge. No
-pin edge faces the die edge or the back of another macro. The placement is
-given in the following table.
+Macros are placed by their pin edge. All signal pins of a macro lie on one
+long edge (33.6 um on the 128x64 and 28 um on the 64x64), 650 um of pin edge
+in all. They are M4 squares of 0.024 um in line with the ends of the macro's
+M4 supply stripes. Every macro therefore stands upright (R0, MY, MX or R180)
+with its pin edge vertical, so that M4, which runs horizontally, reaches each
+pin from outside the macro. A macro turned a quarter would have its pins
+along one of its own M4 stripes, where neither an M4 wire nor the enclosure
+of a V4 via keeps its spacing to the stripe, and the detailed router finds no
+access point on them.
+
+Each port's two macros stand as a mirrored pair, MY on the west and R0 on the
+east, with their pin edges facing a vertical logic channel of 10 um. A pair
+is 26.7 um wide and 33.6 um tall (28 um for the egress). No pin edge faces the
+die edge or the back of another macro. The placement is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 26 26 20
+   :widths: 28 40 32
 
    * - Macros
      - Place
-     - Orientation
-     - Pin edges face
+     - Channel
    * - Ports 0 to 2, two 128x64 each
-     - North edge
-     - Upright, one of each pair mirrored
-     - The pair's channel
+     - North edge, 10 um inside the core, centred on the link's pins
+     - Across the edge, open toward the core
    * - Ports 3 to 5, two 128x64 each
-     - West edge
-     - Turned a quarter, one of each pair mirrored
-     - The pair's channel
+     - West edge, 10 um inside the core, centred on the link's pins
+     - Along the edge, open at both ends
    * - Ports 6 and 7 ingress, two 128x64 each
-     - East edge above the keep-out
-     - Turned a quarter, one of each pair mirrored
-     - The pair's channel
+     - East edge above the keep-out, 10 um inside the core, centred on the
+       link's pins
+     - Along the edge, open at both ends
    * - Egress, four 64x64
-     - South edge, a row ending about 5 um west of the keep-out
-     - Turned a quarter
-     - North, toward the core
+     - South edge, port 6 west of port 7, 1 um apart, ending 4 um west of
+       the keep-out
+     - Across the edge, open toward the core
 
-The gap between the egress row and the keep-out leaves room for the clk_core
-input buffer. Pin access on M4 is checked for each orientation used.
+A pair along the west or east edge takes 33.6 um of that edge, and the three
+west pairs take 101 um of about 170 um. Its link wires cross the outer macro
+on M5 to M7, above the macro's obstructions, which end at M4. The north link
+slots run between the west and east pairs, 10 um clear of them. Every pair
+keeps the 10 um channel and 2 um halo of the north pairs, with which the
+detailed router's pin access finds an access point on every macro pin.
+
+Each macro is moved by at most half an M4 pitch (24 nm) so that its pins lie
+on M4 tracks. The floorplan check fails on any macro pin that lies off a
+macro edge across its layer's direction or off a track of its layer, which
+catches a turned macro. The gap between the egress row and the keep-out
+leaves room for the clk_core input buffer.
 
 The keep-out carries a placement blockage and a routing blockage on every
 signal layer. The power grid leaves it free too, and the chip feeds its PLL
@@ -1134,7 +1148,7 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
      - DR-11
      - Sign-off IR, not yet run
    * - Floorplan check of utilization, keep-out, pin sides, macro
-       orientation, routing layers and scan chains
+       orientation and pin approach, routing layers and scan chains
      - DR-10
      - Placed-design check script (``make check-floorplan``)
    * - Insertion delay and skew per domain, trunk latency and spread at the

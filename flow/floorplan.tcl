@@ -140,9 +140,10 @@ proc bus_bits {name width} {
 
 # Link slots: the north pairs sit between the west and east pairs, the
 # west pairs above the ring corner and the east pairs above the keep-out.
-set macro_long  [expr {[[$db findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
-set west_end    [expr {$core_margin + $macro_inset + $macro_long + $macro_channel}]
-set east_end    [expr {$die_width - $core_margin - $macro_inset - $macro_long - $macro_channel}]
+set macro_short [expr {[[$db findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
+set pair_width  [expr {2 * $macro_short + $macro_channel}]
+set west_end    [expr {$core_margin + $macro_inset + $pair_width + $macro_channel}]
+set east_end    [expr {$die_width - $core_margin - $macro_inset - $pair_width - $macro_channel}]
 set spans [dict create \
     north [list $west_end $east_end 3] \
     west  [list [expr {$core_margin + $macro_inset}] [expr {$die_height - $core_margin}] 3] \
@@ -261,26 +262,35 @@ if {[dict size $queues] != 16 || [dict size $egress] != 4} {
     error "floorplan: expected 16 queue and 4 egress macros by role, found [dict keys $queues] and [dict keys $egress]"
 }
 
-# place_macro puts an upright macro's pins on the M4 tracks. A turned one is
-# moved here so that its pins sit under M5 tracks, from which they are reached.
+# Every macro stands upright, with its pin edge vertical. The pins are M4
+# squares in line with the macro's M4 supply stripes, so a turned macro's
+# pins lie along a stripe and no M4 wire or V4 enclosure reaches them.
 proc place_at {inst x y orientation} {
-    $inst setPlacementStatus UNPLACED
-    $inst setOrient $orientation
-    if {$orientation in {R90 R270 MYR90 MXR90}} {
-        set track  [[[ord::get_db_block] findTrackGrid [$::tech findLayer M5]] getGridX]
-        set pitch  [expr {[lindex $track 1] - [lindex $track 0]}]
-        set origin [lindex $track 0]
-        $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-        set pin [[$inst findITerm wclk] getBBox]
-        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set shift [expr {($origin - $centre) % $pitch}]
-        if {$shift > $pitch / 2} {
-            set shift [expr {$shift - $pitch}]
-        }
-        set x [expr {$x + $shift / double($::dbu)}]
-        $inst setPlacementStatus UNPLACED
+    if {$orientation ni {R0 MY MX R180}} {
+        error "floorplan: [$inst getName] would be turned to $orientation"
     }
+    $inst setPlacementStatus UNPLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    # Moved onto the M4 tracks, which place_macro leaves to the caller
+    set track  [[[ord::get_db_block] findTrackGrid [$::tech findLayer M4]] getGridY]
+    set pitch  [expr {[lindex $track 1] - [lindex $track 0]}]
+    set pin    [[$inst findITerm wclk] getBBox]
+    set shift  [expr {([lindex $track 0] - ([$pin yMin] + [$pin yMax]) / 2) % $pitch}]
+    if {$shift > $pitch / 2} {
+        set shift [expr {$shift - $pitch}]
+    }
+    if {$shift} {
+        $inst setPlacementStatus UNPLACED
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $shift / double($::dbu)}]] \
+            -orientation $orientation -exact
+    }
+}
+
+# Mirrored pair about a vertical channel, west macro's pins east
+proc place_pair {west east x y} {
+    place_at $west $x $y MY
+    place_at $east [expr {$x + [[$west getMaster] getWidth] / double($::dbu) + $::macro_channel}] $y R0
 }
 
 set core_x0 $core_margin
@@ -288,43 +298,29 @@ set core_y0 $core_margin
 set core_x1 [expr {$die_width - $core_margin}]
 set core_y1 [expr {$die_height - $core_margin}]
 
-# Queue pairs stand perpendicular to their edge, mirrored about the logic
-# channel, so that both pin edges face it.
+# Queue pairs face a vertical channel. North pairs stand across their edge
+# with the channel running south to the core. West and east pairs stand
+# along their edge, the channel parallel to it and open at both ends.
 foreach {link side slot} $link_slots {
     set port [expr {[string match lnk* $link] ? [string index $link 3] : 6 + [string index $link 3]}]
     set low  [dict get $queues [list $port lo]]
     set high [dict get $queues [list $port hi]]
-    set master [$low getMaster]
-    set long  [expr {[$master getHeight] / double($dbu)}]
-    set short [expr {[$master getWidth] / double($dbu)}]
-    set half  [expr {$macro_channel / 2}]
+    set long [expr {[[$low getMaster] getHeight] / double($dbu)}]
     set centre [slot_centre $side $slot]
     switch $side {
-        north {
-            set y [expr {$core_y1 - $macro_inset - $long}]
-            place_at $low  [expr {$centre - $half - $short}] $y MY
-            place_at $high [expr {$centre + $half}]          $y R0
-        }
-        west {
-            set x [expr {$core_x0 + $macro_inset}]
-            place_at $low  $x [expr {$centre + $half}]          R90
-            place_at $high $x [expr {$centre - $half - $short}] MYR90
-        }
-        east {
-            set x [expr {$core_x1 - $macro_inset - $long}]
-            place_at $low  $x [expr {$centre + $half}]          R90
-            place_at $high $x [expr {$centre - $half - $short}] MYR90
-        }
+        north { place_pair $low $high [expr {$centre - $pair_width / 2}] [expr {$core_y1 - $macro_inset - $long}] }
+        west  { place_pair $low $high [expr {$core_x0 + $macro_inset}] [expr {$centre - $long / 2}] }
+        east  { place_pair $low $high [expr {$core_x1 - $macro_inset - $pair_width}] [expr {$centre - $long / 2}] }
     }
 }
 
-# Egress row on the south edge, pins up, ending short of the keep-out
+# Egress pairs on the south edge, ending short of the keep-out
 set x [expr {$keep_x0 - $egress_clearance}]
-foreach role {{7 hi} {7 lo} {6 hi} {6 lo}} {
-    set inst [dict get $egress $role]
-    set long [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set x [expr {$x - $long}]
-    place_at $inst $x $core_y0 MYR90
+foreach port {7 6} {
+    set west [dict get $egress [list $port lo]]
+    set east [dict get $egress [list $port hi]]
+    set x [expr {$x - 2 * [[$west getMaster] getWidth] / double($dbu) - $macro_channel}]
+    place_pair $west $east $x $core_y0
     set x [expr {$x - $egress_gap}]
 }
 

@@ -245,46 +245,69 @@ proc pin_edge {inst} {
 }
 
 proc nearest_edge {box} {
-    set distances [list north [expr {[$::die yMax] - [$box yMax]}] south [expr {[$box yMin] - [$::die yMin]}] \
-        west [expr {[$box xMin] - [$::die xMin]}] east [expr {[$::die xMax] - [$box xMax]}]]
+    nearest_side [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc nearest_side {x0 y0 x1 y1} {
+    set distances [list north [expr {[$::die yMax] - $y1}] south [expr {$y0 - [$::die yMin]}] \
+        west [expr {$x0 - [$::die xMin]}] east [expr {[$::die xMax] - $x1}]]
     lindex [lsort -integer -stride 2 -index 1 $distances] 0
 }
 
-set opposite {north south south north west east east west}
-set queues {}
-set egress {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend egress $inst } else { lappend queues $inst }
-}
-if {[llength $queues] != 16 || [llength $egress] != 4} {
-    fail "macros: [llength $queues] queue and [llength $egress] egress macros, not 16 and 4"
+# A macro pin is reached by a wire on its own layer in that layer's
+# direction. The pin must lie on a macro edge across that direction and on a
+# routing track. A turned macro fails here, since its M4 pins then lie along
+# the macro's M4 supply stripes.
+proc track_set {layer axis} {
+    set grid [$::block findTrackGrid $layer]
+    set tracks [dict create]
+    if {$grid ne "NULL"} {
+        foreach value [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}] {
+            dict set tracks $value 1
+        }
+    }
+    return $tracks
 }
 
-set pairs {north 0 west 0 east 0}
-foreach inst $queues {
-    set name [$inst getName]
+proc approach_faults {inst} {
+    set box [$inst getBBox]
+    set blocked {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set layer ""
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+            }
+        }
+        if {$layer eq "" || $layer eq "NULL"} continue
+        set name [$layer getName]
+        if {![dict exists $::approach_tracks $name]} {
+            set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+            dict set ::approach_tracks $name [list $axis [track_set $layer $axis]]
+        }
+        lassign [dict get $::approach_tracks $name] axis tracks
+        set pin [$iterm getBBox]
+        if {$axis eq "y"} {
+            set on_edge [expr {[$pin xMin] == [$box xMin] || [$pin xMax] == [$box xMax]}]
+            set centre  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        } else {
+            set on_edge [expr {[$pin yMin] == [$box yMin] || [$pin yMax] == [$box yMax]}]
+            set centre  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        }
+        if {!$on_edge || ![dict exists $tracks $centre]} {
+            lappend blocked [[$iterm getMTerm] getName]
+        }
+    }
+    return $blocked
+}
+
+# The nearest macro across a pin edge within 20 um, and the gap to it
+proc partner_across {inst others} {
     set box  [$inst getBBox]
-    set edge [nearest_edge $box]
     set pins [pin_edge $inst]
-    set upright [expr {[$box getDY] > [$box getDX]}]
-    if {$upright != ($edge in {north south})} {
-        fail "macros: $name is not perpendicular to the $edge edge"
-    }
-    if {$pins eq $edge} {
-        fail "macros: $name faces the $edge die edge with its pins"
-    }
-    if {$keep ne "" && [overlaps $box $keep]} {
-        fail "macros: $name lies in the keep-out"
-    }
-    set global [expr {[clock_source [$inst findITerm wclk]] eq "clk_gl"}]
-    if {$global && ($edge ne "east" || ($keep ne "" && [$box yMin] < [$keep yMax]))} {
-        fail "macros: global ingress $name is not on the east edge above the keep-out"
-    }
-
-    # The partner across the channel shows its pin edge, not its back.
-    set partner ""
-    foreach other $queues {
+    set found {}
+    foreach other $others {
         if {$other eq $inst} continue
         set rect [$other getBBox]
         switch $pins {
@@ -292,21 +315,72 @@ foreach inst $queues {
             west  { set gap [expr {[$box xMin] - [$rect xMax]}]; set span [expr {[$rect yMin] < [$box yMax] && [$rect yMax] > [$box yMin]}] }
             north { set gap [expr {[$rect yMin] - [$box yMax]}]; set span [expr {[$rect xMin] < [$box xMax] && [$rect xMax] > [$box xMin]}] }
             south { set gap [expr {[$box yMin] - [$rect yMax]}]; set span [expr {[$rect xMin] < [$box xMax] && [$rect xMax] > [$box xMin]}] }
+            default { set span 0 }
         }
-        if {$span && $gap >= 0 && $gap < 20 * $dbu} {
-            set partner $other
-            set channel [um $gap]
+        if {$span && $gap >= 0 && $gap < 20 * $::dbu && ($found eq "" || $gap < [lindex $found 1])} {
+            set found [list $other $gap]
         }
     }
+    return $found
+}
+
+# Pins face the partner's pin edge across a channel of about 10 um.
+proc check_pair {inst others} {
+    set name [$inst getName]
+    lassign [partner_across $inst $others] partner gap
     if {$partner eq ""} {
         fail "macros: $name has no pair partner across its pin edge"
+        return ""
+    }
+    if {[pin_edge $partner] ne [dict get {north south south north west east east west} [pin_edge $inst]]} {
+        fail "macros: $name faces the back of [$partner getName]"
+        return ""
+    }
+    if {abs([um $gap] - 10.0) > 2.0} {
+        fail [format "macros: %s has a %.1f um channel, not about 10 um" $name [um $gap]]
+        return ""
+    }
+    return $partner
+}
+
+set approach_tracks [dict create]
+set queues {}
+set egress {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend egress $inst } else { lappend queues $inst }
+    set blocked [approach_faults $inst]
+    if {[llength $blocked]} {
+        fail "macros: [$inst getName] ([$inst getOrient]) has no M4 approach to [llength $blocked] pins, [lindex $blocked 0] first"
+    }
+}
+if {[llength $queues] != 16 || [llength $egress] != 4} {
+    fail "macros: [llength $queues] queue and [llength $egress] egress macros, not 16 and 4"
+}
+
+# A pair belongs to the die edge nearest to the two macros together.
+set pairs {north 0 west 0 east 0}
+foreach inst $queues {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {$keep ne "" && [overlaps $box $keep]} {
+        fail "macros: $name lies in the keep-out"
+    }
+    set partner [check_pair $inst $queues]
+    if {$partner eq ""} {
+        if {[pin_edge $inst] eq [nearest_edge $box]} {
+            fail "macros: $name faces the [nearest_edge $box] die edge with its pins"
+        }
         continue
     }
-    if {[pin_edge $partner] ne [dict get $opposite $pins]} {
-        fail "macros: $name faces the back of [$partner getName]"
-    } elseif {abs($channel - 10.0) > 2.0} {
-        fail [format "macros: %s has a %.1f um channel, not about 10 um" $name $channel]
-    } else {
+    set rect [$partner getBBox]
+    set edge [nearest_side [expr {min([$box xMin], [$rect xMin])}] [expr {min([$box yMin], [$rect yMin])}] \
+        [expr {max([$box xMax], [$rect xMax])}] [expr {max([$box yMax], [$rect yMax])}]]
+    set global [expr {[clock_source [$inst findITerm wclk]] eq "clk_gl"}]
+    if {$global && ($edge ne "east" || ($keep ne "" && [$box yMin] < [$keep yMax]))} {
+        fail "macros: global ingress $name is not on the east edge above the keep-out"
+    }
+    if {[dict exists $pairs $edge]} {
         dict incr pairs $edge
     }
 }
@@ -316,9 +390,10 @@ if {$pairs ne {north 6 west 6 east 4}} {
 
 foreach inst $egress {
     set box [$inst getBBox]
-    if {[$box yMin] != [$core yMin] || [pin_edge $inst] ne "north" || ($keep ne "" && [$box xMax] > [$keep xMin])} {
-        fail "macros: egress [$inst getName] is not in the south row west of the keep-out with its pins up"
+    if {[$box yMin] != [$core yMin] || ($keep ne "" && [$box xMax] > [$keep xMin])} {
+        fail "macros: egress [$inst getName] is not in the south row west of the keep-out"
     }
+    check_pair $inst $egress
 }
 
 # ----------------------------------------------------------------------------

@@ -35,9 +35,19 @@ place_pin -pin_name lnk0_rx_valid -layer M4 -location {0 20} -pin_size {0.2 0.02
 # The east macro of a north pair turned about, so that its partner's pins
 # face its back
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [$inst getOrient] eq "R0"} {
+    if {[string match {input_ports\\\[0\\\]*queue_high*} [$inst getName]] && [$inst getOrient] eq "R0"} {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# One egress macro turned a quarter, its pin edge along M4
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
         $inst setPlacementStatus FIRM
         break
     }
