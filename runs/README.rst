@@ -131,6 +131,14 @@ least +1,130 ps.
      - 130,685
      - 2.2%
      - 48.5%
+   * - r9
+     - cb9007a
+     - placed, 8 threads, every register file upright
+     - -280 / -91,136
+     - +157.8 / 0
+     - 130,184
+     - 2.2%
+     - 48.5%
 
 f6 was repeated from a clean build folder of commit ece05cc (run r5) and
 gave the same figures to the cell and the picosecond, so runs at a fixed
@@ -147,6 +155,12 @@ r6 repeats f6 on a new machine from a clean build folder and gives the
 same figures, in 10 minutes. c1 and r8 differ in the enable merge and the
 thread count, so their spread of 32 ps shows the noise of placement and
 repair on the allocator's paths.
+
+r9 places the register files upright, because the router reaches no M4
+pin of a turned one (Clock Trees and First Routing). Its worst paths are
+the allocator's first stage again, now from ``predicted`` as well as from
+the incoming tag, 50 ps worse than r8, and its TNS is more than twice r8's.
+The cause has not been separated from the spread of placement.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), and First Placement and RTL Timing Fixes (f1

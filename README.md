@@ -8,17 +8,20 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Placed layout, run r8 (f5e188b): standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
+![Placed layout, run r9 (cb9007a): standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
 
 **Status: not signed off.** The RTL, its testbench and the flow through
 detailed placement are complete at full size, and the testbench passes its
 sign-off checks (bench, coverage, mutants). Placed timing misses `clk_core`
-by about 230 ps, so the trial-netlist goal of about 5% of the period is
-open. Clock trees and global routing have been built on the earlier RTL of
-f7c4f02, but detailed routing stopped at the register files whose pins the
-router can't reach, so no routed layout, GDS or whole sign-off run exists
-yet. The figures below come from commit f5e188b unless the table says
-otherwise.
+by 280 ps, so the trial-netlist goal of about 5% of the period is open.
+Clock trees and global routing have been built on the earlier RTL of
+f7c4f02, but detailed routing stopped at register files that the floorplan
+then turned by 90 degrees, whose pins the router can't reach. The
+floorplan now keeps every register file upright, and the router's pin
+access reaches every macro pin, but no routed layout, GDS or whole sign-off
+run exists yet. The figures below come from commit cb9007a (placement) and
+f5e188b (testbench) unless the table says otherwise; a0fadeb and cb9007a
+leave the behaviour unchanged.
 
 ## Targets and results
 
@@ -32,13 +35,13 @@ gives each run's commit and stage.
 | Coverage | 90% of lines and branches | 100% and 100% (851 lines, 288 branches) | signoff coverage, f5e188b |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, f5e188b |
 | Head latency, local to local | 8 cycles | 8 cycles | bench `+test=sparse`, f5e188b |
-| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -230 ps / -38,831 ps (open) | r8, f5e188b |
-| Placed WNS, clk_gl | -50 ps or better (trial goal) | +196 ps | r8, f5e188b |
-| Placed WNS, clk_ring | 0 ps or better | +1,214 ps | r8, f5e188b |
-| Standard cells | planned 102,000, at most 1.5 times | 130,685 placed | r8, f5e188b |
-| Starting utilization | 46% | 46.0% at the floorplan, 48.5% after placement | r8, f5e188b |
-| Die | 1.6 by 1 | 291.4 by 182.3 um | r8, f5e188b |
-| SLVT share | 25% or less | 2.2% | r8, f5e188b |
+| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -280 ps / -91,136 ps (open); -230 / -38,831 ps with the turned register files (r8, f5e188b) | r9, cb9007a |
+| Placed WNS, clk_gl | -50 ps or better (trial goal) | +158 ps | r9, cb9007a |
+| Placed WNS, clk_ring | 0 ps or better | +1,163 ps | r9, cb9007a |
+| Standard cells | planned 102,000, at most 1.5 times | 130,184 placed | r9, cb9007a |
+| Starting utilization | 46% | 46.0% at the floorplan, 48.5% after placement | r9, cb9007a |
+| Die | 1.6 by 1 | 291.4 by 182.3 um | r9, cb9007a |
+| SLVT share | 25% or less | 2.2% | r9, cb9007a |
 | Gated share of clk_core flops | 90% or more | 93.1% (13,666 of 14,674) | clock report on the tree of f7c4f02 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 597 / 321 / 242 ps (clk_core open) | clock report on the tree of f7c4f02, placement parasitics |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 145 / 53 / 15 ps (clk_core open) | as above |
@@ -100,13 +103,15 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Placed `clk_core` timing (-230 ps in r8): every worst path runs from the
-  input port's incoming tag through the allocator's first stage. The next
+- Placed `clk_core` timing (-280 ps in r9): the worst paths run from the
+  input port's incoming tag and the allocator's predicted flags through
+  the allocator's first stage. The next
   steps are in the run record First Placement and RTL Timing Fixes.
 - Detailed routing stopped at the 12 register files that the floorplan
-  turns by 90 degrees, whose M4 pins the router can't reach (run record
-  Clock Trees and First Routing). No routed layout, GDS or whole sign-off
-  run exists, and RTL freeze is not declared.
+  turned by 90 degrees, whose M4 pins the router can't reach (run record
+  Clock Trees and First Routing). The floorplan is fixed (cb9007a), but the
+  clock trees and routing have not been run on it, so no routed layout,
+  GDS or whole sign-off run exists, and RTL freeze is not declared.
 - Clock trees of the first attempt miss insertion (597 ps), skew (145 ps),
   trunk latency (257 ps) and spread (47 ps) on clk_core, the gate enables
   lose about 300 ps to the tree below each gate, and timing repair after
