@@ -1135,7 +1135,8 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
        reset
      - DR-1
      - Icarus run of the RTL and of a placed netlist (``make check-reset-x``),
-       with its fault case (``make check-reset-x-faults``)
+       with its fault case (``make check-reset-x-faults``). The netlist run
+       fails on ``glb0_rx_credit``, not yet explained
    * - Scan shift simulation through every chain
      - None
      - Icarus run of a placed netlist (``make check-scan-flush``), with its

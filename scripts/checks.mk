@@ -8,7 +8,7 @@ CHECK_DB ?= $(BUILD)/placed.odb
 CLOCK_DB ?= $(BUILD)/final.odb
 CHECKS   := $(BUILD)/checks
 
-.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-faults \
+.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-faults \
         check-clocks check-clocks-faults
 
 # ----------------------------------------------------------------------------
@@ -36,8 +36,12 @@ check-scan-flush-faults: $(CHECK_DB)
 # Reset from unknown flops
 # ----------------------------------------------------------------------------
 
-check-reset-x: $(CHECK_DB)
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
 	scripts/reset_x.sh rtl $(CHECKS)/reset_x_rtl
+
+check-reset-x-netlist: $(CHECK_DB)
 	scripts/reset_x.sh $< $(CHECKS)/reset_x_netlist
 
 check-reset-x-faults:
