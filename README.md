@@ -40,7 +40,7 @@ gives each run's commit and stage.
 | Placed WNS, clk_ring | 0 ps or better | +1,163 ps | r9, cb9007a |
 | Standard cells | planned 102,000, at most 1.5 times | 130,184 placed | r9, cb9007a |
 | Starting utilization | 46% | 46.0% at the floorplan, 48.5% after placement | r9, cb9007a |
-| Die | 1.6 by 1 | 291.4 by 182.3 um | r9, cb9007a |
+| Die | 1.6 by 1 | 295.9 by 185.0 um | r9, cb9007a |
 | SLVT share | 25% or less | 2.2% | r9, cb9007a |
 | Gated share of clk_core flops | 90% or more | 93.1% (13,666 of 14,674) | clock report on the tree of f7c4f02 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 597 / 321 / 242 ps (clk_core open) | clock report on the tree of f7c4f02, placement parasitics |
