@@ -66,6 +66,7 @@ module global_ingress
   logic              rs_long;
   logic [2:0]        rs_port;
   logic              rs_error;
+  logic [7:0]        rs_enable;
 
   assign in_head = remaining[in_vc] == 3'd0;
   assign group_id = cfg_group_id(cfg_gl);
@@ -110,7 +111,8 @@ module global_ingress
   always_ff @(posedge clk_gl) begin
     rs_head  <= in_head;
     rs_vc    <= in_vc;
-    rs_error <= route_error;
+    rs_error  <= route_error;
+    rs_enable <= cfg_port_enable(cfg_gl);
     if (in_head) begin
       rs_flit  <= {in_flit[FLIT_W-1:HF_VALIANT+1], valiant_kept, 1'b1, in_flit[HF_DECIDED-1:0]};
       rs_long  <= in_flit[HF_LONG];
@@ -125,7 +127,6 @@ module global_ingress
   // ===========================================================================
   // Discard and queue write
   // ===========================================================================
-  logic [7:0]        port_enable;
   logic              discarding [4];
   logic              head_drop;
   logic              drop;
@@ -139,9 +140,10 @@ module global_ingress
   logic              drop_event;
   logic [1:0]        drop_vc;
 
-  // steps 6 and 7, and the input enable sampled at the head
-  assign port_enable = cfg_port_enable(cfg_gl);
-  assign head_drop   = rs_error | ~port_enable[rs_port] | ~port_enable[PORT];
+  // Steps 6 and 7, and the input enable sampled at the head. The enables
+  // are taken on the route edge, so that a configuration update between the
+  // two stages never pairs the old route with the new enables.
+  assign head_drop   = rs_error | ~rs_enable[rs_port] | ~rs_enable[PORT];
   assign drop        = rs_head ? head_drop : discarding[rs_vc];
   assign keep        = rs_valid & ~drop;
 

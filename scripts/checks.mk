@@ -8,7 +8,7 @@ CHECK_DB ?= $(BUILD)/placed.odb
 CLOCK_DB ?= $(BUILD)/final.odb
 CHECKS   := $(BUILD)/checks
 
-.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-faults \
+.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-global-place check-reset-x-faults \
         check-clocks check-clocks-faults
 
 # ----------------------------------------------------------------------------
@@ -43,6 +43,9 @@ check-reset-x-rtl:
 
 check-reset-x-netlist: $(CHECK_DB)
 	scripts/reset_x.sh $< $(CHECKS)/reset_x_netlist
+
+check-reset-x-global-place: $(BUILD)/global_place.odb
+	scripts/reset_x.sh $< $(CHECKS)/reset_x_global_place
 
 check-reset-x-faults:
 	FAULTY_RTL=$(CHECKS)/reset_x_faults/rtl tclsh tests/cases/reset_x_faults.tcl

@@ -717,6 +717,114 @@ module sagebrush_tb;
     end
   endtask
 
+  // The same boundary on a global minimal port, whose return reaches the
+  // count between the third clk_core edge after its clk_gl capture and the
+  // fifth after the following clk_gl edge. The return is driven at a known
+  // clk_gl falling edge and heads enter from 0 to 11 clk_core edges later.
+  // Early heads must go Valiant and late ones minimal, and between them
+  // either is legal.
+  task automatic ugal_global_depth_boundary();
+    config_t   c;
+    packet     pk;
+    bit [15:0] state;
+    int        source;
+    int        minimal;
+    int        target;
+    int        filler;
+    int        delay;
+    int        v;
+    realtime   capture;
+    realtime   earliest;
+    realtime   latest;
+    realtime   oldest;
+    int        expect_minimal;
+    int        expect_valiant;
+    int        expect_open;
+    int        minimal_before;
+    int        valiant_before;
+    int        open_before;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    c.weight_val = 4'd1;
+    c.bias       = 8'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = 3'(g % PORTS);
+    end
+    configure(c);
+    minimal_before = bench.exact_minimal_seen;
+    valiant_before = bench.exact_valiant_seen;
+    open_before    = bench.exact_open_seen;
+    expect_minimal = 0;
+    expect_valiant = 0;
+    expect_open    = 0;
+
+    for (int trial = 0; trial < 24; trial++) begin
+      delay = trial % 12;
+      v     = (trial < 12) ? 0 : 3;
+
+      // source with a usable candidate, and the global port off its path
+      source = -1;
+      for (int q = 0; q < LOCAL_PORTS; q++) begin
+        if (source < 0 && bench.lfsr_exact(q, state) && state[3:0] != 4'd6) source = q;
+      end
+      if (source < 0) begin
+        bench.error("UGAL global depth boundary: no input with a known usable LFSR");
+        break;
+      end
+      void'(bench.lfsr_exact(source, state));
+      minimal = (state[3:0] % PORTS == 6) ? 7 : 6;
+      target  = (minimal == 6) ? 14 : 7;
+      filler  = (source + 1) % LOCAL_PORTS;
+
+      // one flit held on the global minimal output VC
+      bench.credit_policy[minimal] = CREDIT_STALL;
+      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      wait_core(40);
+      if (bench.held[minimal].held[v] != 1) begin
+        bench.error($sformatf("UGAL global depth boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
+                              bench.held[minimal].held[v]));
+      end
+
+      // Released just after a falling clk_gl edge, the return is driven at
+      // the next one and captured half a clk_gl period later.
+      @(negedge clk_gl);
+      #(0.1);
+      bench.credit_release[minimal] = 1;
+      capture = $realtime - 0.1 + 3.0 * bench.half_gl;
+      wait_core(delay);
+      pk = bench.queue_packet(source, v, head_make(0, 4'(target), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(30);
+      if (bench.credit_release[minimal] != 0) bench.error("UGAL global depth boundary: the credit was not returned");
+
+      earliest = bench.core_edge_after(capture, RETURN_GL_MIN);
+      latest   = bench.core_edge_after(capture + 2.0 * bench.half_gl, RETURN_GL_MAX);
+      oldest   = pk.arrival[0] - COST_AGE * 2.0 * bench.half_core;
+      if (latest <= oldest + 0.0001) expect_minimal++;
+      else if (earliest > pk.arrival[0] + 0.0001) expect_valiant++;
+      else expect_open++;
+      bench.credit_policy[minimal] = CREDIT_FULL;
+      wait_core(30);
+    end
+
+    drain(3000);
+    if (expect_minimal == 0 || expect_valiant == 0) begin
+      bench.error($sformatf("UGAL global depth boundary: %0d heads had to go minimal and %0d Valiant, both must be seen",
+                            expect_minimal, expect_valiant));
+    end
+    if (bench.exact_minimal_seen - minimal_before != expect_minimal ||
+        bench.exact_valiant_seen - valiant_before != expect_valiant ||
+        bench.exact_open_seen - open_before != expect_open) begin
+      bench.error($sformatf("UGAL global depth boundary: %0d minimal, %0d Valiant and %0d open, expected %0d, %0d and %0d",
+                            bench.exact_minimal_seen - minimal_before, bench.exact_valiant_seen - valiant_before,
+                            bench.exact_open_seen - open_before, expect_minimal, expect_valiant, expect_open));
+    end
+    $display("UGAL global depth boundary: %0d minimal, %0d Valiant and %0d open", expect_minimal, expect_valiant,
+             expect_open);
+  endtask
+
   task automatic run_routing();
     config_t c;
     bring_up();
@@ -735,6 +843,7 @@ module sagebrush_tb;
     // LFSRs are known exactly only until a head is discarded
     ugal_every_output_vc();
     ugal_depth_boundary();
+    ugal_global_depth_boundary();
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs
