@@ -29,7 +29,7 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route final gds \
-        signoff picture ci early function check-floorplan check-global-place check-floorplan-faults \
+        signoff signoff-run check-final-floorplan power-sources check-power-sources picture ci early function check-floorplan check-global-place check-floorplan-faults \
         clean FORCE
 all: place check-floorplan
 
@@ -146,14 +146,43 @@ check-floorplan-faults: $(BUILD)/global_place.odb
 	@grep "^FAIL" $(LOGS)/check_floorplan_faults.log
 	@echo "check-floorplan-faults: every injected fault was detected"
 
+# Bump feed points for the sign-off's IR analysis, generated from the grid.
+# The check fails when the committed file no longer matches the grid.
+power-sources: $(BUILD)/pdn.odb
+	GRID_DB=$< SOURCES=signoff/$(DESIGN).power.toml $(OPENROAD) scripts/power_sources.tcl 2>&1 \
+	    | tee $(LOGS)/power_sources.log | $(call show,^power_sources:|ERROR|Error)
+
+check-power-sources: $(BUILD)/pdn.odb
+	@mkdir -p $(BUILD)/checks
+	GRID_DB=$< SOURCES=$(BUILD)/checks/$(DESIGN).power.toml $(OPENROAD) scripts/power_sources.tcl > $(LOGS)/check_power_sources.log 2>&1
+	@diff -q $(BUILD)/checks/$(DESIGN).power.toml signoff/$(DESIGN).power.toml > /dev/null \
+	    || { echo "FAIL check-power-sources: signoff/$(DESIGN).power.toml does not match the grid; run make power-sources"; exit 1; }
+	@echo "check-power-sources: the feed points match the grid"
+
 # Picture of the placed layout for the README
 picture: $(BUILD)/placed.odb
 	DEF_DB=$< DEF=$(BUILD)/placed.def $(OPENROAD) scripts/write_def.tcl > $(LOGS)/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/placed.def runs/images/placed.png
 
-# Whole sign-off of the final layout, both modes
+# Whole sign-off of the final layout, both modes, then the project's own
+# checks of the final database and netlist. Every step runs, and the last
+# line counts them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-run check-final-floorplan check-clocks check-scan-flush check-reset-x
+signoff-run: $(BUILD)/final.gds $(BUILD)/final.odb
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log | tail -40
+
+check-final-floorplan: $(BUILD)/final.odb
+	FLOORPLAN_DB=$< FLOORPLAN_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final_floorplan.log | $(call show,^(FAIL|utilization|scan:|check_floorplan))
+
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 early: $(BUILD)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
@@ -163,12 +192,12 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
 
 # CI stops at global placement: the function checks, the floorplan and scan
-# check with its fault case, the four-state reset run on the RTL with its
-# fault case, and the early sign-off run. Every step runs, and the last line
-# counts them. The four-state run of the netlist is left out because it
-# fails (glb0_rx_credit unknown after reset on cb9007a), which the README
-# lists.
-CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-faults early
+# check with its fault case, the four-state reset run on the RTL and on the
+# globally placed netlist with its fault case, the bump feed points against
+# the grid, and the early sign-off run. Every step runs, and the last line
+# counts them.
+CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-global-place \
+            check-reset-x-faults check-power-sources early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

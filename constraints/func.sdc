@@ -88,19 +88,19 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # Chains 0 to 5 run on clk_core, chain 6 on clk_gl and chain 7 on clk_ring.
 # The ports carry no function here and get 40% of their chain's period.
-set_input_delay  -clock clk_core -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock clk_gl   -max 427  [get_ports {scan_in[6]}]
-set_input_delay  -clock clk_ring -max 1600 [get_ports {scan_in[7]}]
-set_input_delay  -clock clk_core -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay  -clock clk_gl   -min 0    [get_ports {scan_in[6]}]
-set_input_delay  -clock clk_ring -min 0    [get_ports {scan_in[7]}]
+set_input_delay  {*}$core_outside -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  {*}$gl_outside   -max 427  [get_ports {scan_in[6]}]
+set_input_delay  {*}$ring_outside -max 1600 [get_ports {scan_in[7]}]
+set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay  {*}$gl_outside   -min 0    [get_ports {scan_in[6]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[7]}]
 
-set_output_delay -clock clk_core -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock clk_gl   -max 427  [get_ports {scan_out[6]}]
-set_output_delay -clock clk_ring -max 1600 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock clk_gl   -min 0    [get_ports {scan_out[6]}]
-set_output_delay -clock clk_ring -min 0    [get_ports {scan_out[7]}]
+set_output_delay {*}$core_outside -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$gl_outside   -max 427  [get_ports {scan_out[6]}]
+set_output_delay {*}$ring_outside -max 1600 [get_ports {scan_out[7]}]
+set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$gl_outside   -min 0    [get_ports {scan_out[6]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Resets

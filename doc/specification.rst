@@ -704,7 +704,10 @@ Port enables
 ``PORT_ENABLE[p]`` acts on both directions of port p and is sampled once for
 each packet, at its head. On input, the route stage of the port (RS, or the
 global ingress for ports 6 and 7) reads the enable when a head arrives and
-sets a per-VC discard flag when it is 0. The data flits of the packet follow
+sets a per-VC discard flag when it is 0. The route and the enables that decide
+a head are taken from the configuration on one edge, so an update that lands
+between the route and the discard never pairs the old route with the new
+enables. The data flits of the packet follow
 the head's decision, whatever the enable does meanwhile, and the flag clears
 after the last data flit, which ``long`` locates. On output, the route
 function chooses no disabled port when the head is routed, and a packet routed
@@ -925,9 +928,13 @@ Power grid
 
 The block is flat, so the whole static drop limit of the specification, 3% of
 0.63 V or 18.9 mV on each of VDD and VSS, is spent between the feed points
-and the cells. The chip feeds the block from its bump array, one bump per rail
-every 40 um, and each bump is taken to feed the M9 straps under its pad
-footprint of about 16 um.
+and the cells. The chip feeds the block from its bump array. Each rail has a
+bump every 40 um in both directions, and the VSS array is shifted by 20 um in
+both directions from the VDD array, so that the two interleave as a
+checkerboard. The arrays are taken centred on the die, with a VDD bump 10 um
+south and west of its centre. Each bump feeds the M9 straps of its net under
+its 16 um pad, two straps a pad, at four points 4 um apart on each strap.
+Bumps over the keep-out feed nothing of the block.
 
 The load is the workload's power, with 74 mW in the macros (4 mW for each
 128x64, 2.5 mW for each 64x64) and about 30 mW of logic, 104 mW or 165 mA in
@@ -957,30 +964,38 @@ M9     .                0.040      0.40
 =====  ===============  =========  ==========
 
 Vias are 17.2 ohm per cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
-and 6.3 on V8. The grid is given in the following table. M7 is left to
-signals and the trunk, except for the via stacks between M6 and M8.
+and 6.3 on V8. The grid is given in the following table.
 
 ====================  ==========  ==========  ===============  ===========================================
 Layer                 Direction   Width (um)  Pitch/net (um)   Use
 ====================  ==========  ==========  ===============  ===========================================
 M1, M2                Rows        0.018       0.54             Cell rails, joined by V1
 M5 over logic         Vertical    0.216       4.32             Joined to the M2 rails by V2 to V4 stacks
-M5 over upright SRAM  Vertical    0.216       2.16             Crosses the macro's M4 supply stripes
-M5 over turned SRAM   Vertical    0.216       1.536            On every second supply stripe of its net
-M6                    Horizontal  0.288       4.0              Below each M8 strap
-M8                    Horizontal  0.8         4.0              Mesh, joined to M6 by stacks every 4 um
-M9                    Vertical    1.0         8.0              Mesh, fed at the pad footprints
+M5 over SRAM          Vertical    0.216       2.16             Crosses the macro's M4 supply stripes
+M6                    Horizontal  0.288       4.0              Centred below each M8 strap
+M7                    Vertical    0.032       4.096            Stacks from M6 to M8 at every crossing
+M8                    Horizontal  1.0         4.0              Mesh, joined to M6 through M7
+M9                    Vertical    2.0         8.0              Mesh, fed at the pad footprints
 ====================  ==========  ==========  ===============  ===========================================
 
-On a turned macro the supply stripes run parallel to M5. The M5 straps there
-lie along the stripes and meet them over their whole length, and each such
-strap (8.36 um long) crosses two M6 straps of its net. The M5 and M6 straps
-stop a few microns short of the pin edges to leave the pins on those layers
-their access.
+M6 and M8 both run horizontally, so they never cross, and the grid generator
+joins only crossing shapes. Each M6 strap is therefore joined to the M8 strap
+above it through M7 straps one track wide, at a pitch of 64 M7 tracks per
+net, with a stack of 4 V6 and 10 V7 cuts at every crossing of its own net.
+Stacks that repeat along one vertical line would block that M7 track over
+its whole length anyway, so a strap as narrow as the stack costs no more
+routing. The M7 straps take 2 of every 64 M7 tracks, and the rest of M7 is
+left to signals and the trunk.
+
+Over a register file the M5 straps run at half the logic pitch across the
+macro's M4 supply stripes, which they join by V4 at every crossing of their
+net. The eight straps are centred on the macro's 8.36 um width and end
+0.29 um inside each long edge, so that the M4 approach to the pins stays
+free. The logic straps stop at the 2 um halo around each macro.
 
 The drop is estimated per layer in the following table for the heaviest inner
-tile. The M8 and M9 mesh is taken as a sheet of 2.5 ohm per square (the
-geometric mean of M8 at 20% and M9 at 12.5% density per net) fed over a disk
+tile. The M8 and M9 mesh is taken as a sheet of 1.6 ohm per square (M8 and
+M9 each at 25% density per net) fed over a disk
 of the footprint's area and loaded evenly out to a disk of the tile's area.
 Straps and rails are fed at both ends and loaded evenly, and logic is taken at
 three times the average density below the mesh.
@@ -988,17 +1003,30 @@ three times the average density below the mesh.
 ==========================================  ===========  ===========
 Part                                        Logic (mV)   Macro (mV)
 ==========================================  ===========  ===========
-M9 and M8 mesh                              3.3          3.3
+M9 and M8 mesh                              2.1          2.1
 V8 and M6 to M8 stacks                      1.9          1.9
 M5 straps and V5                            0.4          0.8
 M5 to M2 stacks, rails, V1 (logic)          0.9          .
 V4 into the macro stripes (macro)           .            0.2
-Total                                       6.4          6.1
+Total                                       5.2          4.9
 ==========================================  ===========  ===========
 
-About 6.4 mV, a third of the budget, is estimated for an inner tile. A tile at
-the edge of the block or beside the keep-out is fed from one side, which about
-doubles the mesh term and gives about 9.7 mV. The rest of the budget covers
+About 5.2 mV, under a third of the budget, is estimated for an inner tile. A
+tile at the edge of the block or beside the keep-out is fed from one side,
+which about doubles the mesh term and gives about 7.3 mV.
+
+A static analysis of the placed design (OpenROAD's power grid analysis at
+0.63 V with the typical library, 115 mW at an activity of 0.1 and the macros'
+stated power, fed at the bump points) found about twice the hand estimate
+at the block's edge. With M8 and M9 straps of 0.8 and 1.0 um (run i1) the
+worst drop away from the clock gates was 18.7 mV on VSS at the west queue
+macros, at the limit. Widened to 1.0 and 2.0 um (run i2), the widest M8
+strap that the spacing rules allow at a 4 um pitch, the mesh brought that to
+12.8 mV on VSS and 11.5 mV on VDD, with no cost to signal routing, which
+ends at M7. Both runs read up to 32 mV in the row beside some clock gates,
+where each gate carried the power of its whole gated net before the tree
+was built. That figure is not explained yet, and the sign-off analysis
+after the tree is the one that counts. The rest of the budget covers
 the bump positions, which are not yet known relative to the block, and the
 logic power, which is an estimate until the workload's activity is measured.
 The figures rest on the macros' stated power and on estimated logic power.

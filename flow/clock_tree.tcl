@@ -25,10 +25,9 @@ set delay_master    BUFx4_ASAP7_75t_$vt_main
 set trunk_step      90.0
 set trunk_tolerance 12.0
 set trunk_spread    20.0
-set tree_tolerance  8.0
 set delay_step      25.0
 set tree_spread     25.0
-set tree_buffers    [list BUFx8_ASAP7_75t_$vt_main BUFx12_ASAP7_75t_$vt_main]
+set tree_buffers    [list BUFx12f_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_main]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -151,6 +150,19 @@ proc register_pins {net} {
     return $pins
 }
 
+# Centre of the bounding box of some pins
+proc pins_centre {pins} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
 proc mean {values} {
     expr {[llength $values] ? [tcl::mathop::+ 0.0 {*}$values] / [llength $values] : 0.0}
 }
@@ -192,13 +204,44 @@ foreach gate $gates {
     }
 }
 
+# Each gate moves to the centre of its registers' bounding box, where the
+# tree builder puts the root of the tree below it. Left beside its enable
+# logic, a gate sent its clock up to 93 um back to that root. The gates are
+# then fixed, since legalisation after the trunk moved them by up to a row
+# and spread their latency by 47 ps.
+foreach gate $gates {
+    lassign [pins_centre [loads_of [[$gate findITerm GCLK] getNet]]] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+foreach gate $gates {
+    $gate setPlacementStatus FIRM
+}
+
+# Branch targets: the nine gates and the free-running registers
+set targets {}
+set index 0
+foreach gate $gates {
+    dict set targets $index [list [iterm_centre [$gate findITerm CLK]] [list [$gate findITerm CLK]]]
+    incr index
+}
+set free_count [llength $free_pins]
+if {$free_count} {
+    dict set targets free [list [pins_centre $free_pins] $free_pins]
+}
+
 # Entry just inside the core above the pin, then north and west to the
-# centre of the core
+# centre of the targets
 set core [$block getCoreArea]
 set core_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set pin_box  [lindex [$core_pin getBoxes] 0]
 set entry [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + $dbu}]]
-set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set xs [lmap target [dict values $targets] { lindex $target 0 0 }]
+set ys [lmap target [dict values $targets] { lindex $target 0 1 }]
+set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 set step [expr {$trunk_step * $dbu}]
 
 set entry_loads [loads_of $core_net]
@@ -215,26 +258,8 @@ set north_stages [expr {max(1, int(round($stages * $rise / $length)))}]
 set trunk_net [buffer_chain clock_trunk_north $trunk_master $trunk_net $entry $corner_point $north_stages]
 set trunk_net [buffer_chain clock_trunk_west  $trunk_master $trunk_net $corner_point $centre [expr {max(1, $stages - $north_stages)}]]
 
-# Branches to the nine gates and to the free-running registers, each with
-# the same number of buffers so that the near gates are not early
-set targets {}
-set index 0
-foreach gate $gates {
-    dict set targets $index [list [iterm_centre [$gate findITerm CLK]] [list [$gate findITerm CLK]]]
-    incr index
-}
-set sum_x 0
-set sum_y 0
-foreach iterm $free_pins {
-    lassign [iterm_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set free_count [llength $free_pins]
-if {$free_count} {
-    dict set targets free [list [list [expr {$sum_x / $free_count}] [expr {$sum_y / $free_count}]] $free_pins]
-}
-
+# Each branch gets the same number of buffers, so that the near gates are
+# not early.
 set branch_stages 1
 dict for {key target} $targets {
     lassign [lindex $target 0] x y
@@ -253,7 +278,8 @@ dict for {key target} $targets {
     dict set branch_nets $key $net
 }
 set tap_net [dict get $branch_nets free]
-puts "clock_tree: trunk of $stages stages to the centre, $branch_stages on each branch, $free_count free-running registers"
+puts [format "clock_tree: trunk of %d stages to (%.1f, %.1f), %d on each branch, %d free-running registers" \
+    $stages [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $branch_stages $free_count]
 
 # Clock nets get wire estimates only while propagated.
 set_propagated_clock [all_clocks]
@@ -323,33 +349,84 @@ dict set roots [[$block findBTerm clk_ring] getNet] clk_ring
 
 clock_tree_synthesis -clk_nets [join [lmap net [dict keys $roots] { $net getName }] " "] \
     -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 -balance_levels \
     -apply_ndr none
 
-# Register files onto the leaf nearest their clock pin on their own net.
-# A register file on clk_core itself goes to the free-running tap.
+# Register files hang on the tree of their own net, each on a buffer of its
+# own beside the macro. On the nearest leaf, a register file came up to
+# 90 ps after the registers beside it. The buffer is fed from the tree net
+# whose arrival, with the wire to the macro, comes nearest the mean arrival
+# at the leaf buffers' inputs. A register file on clk_core itself goes to
+# the free-running tap.
+proc tree_feeds {net clock} {
+    set inputs {}
+    set feeds {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            set driver [driver_of $current]
+            set children {}
+            foreach iterm [loads_of $current] {
+                if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+                set out [[[$iterm getInst] findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend children $out
+                }
+            }
+            if {$driver ne "" && [llength $children]} {
+                set arrival [pin_latency $driver $clock]
+                lappend feeds [list $current {*}[iterm_centre $driver] $arrival]
+                foreach child $children {
+                    if {[llength [register_loads $child]]} {
+                        lappend inputs $arrival
+                    }
+                }
+            }
+            lappend next {*}$children
+        }
+        set front $next
+    }
+    list [mean $inputs] $feeds
+}
+
+proc register_loads {net} {
+    lmap iterm [loads_of $net] { expr {[[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]} }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set wire_ps_per_dbu [expr {0.5 / $dbu}]
+set tree_targets [dict create]
+set macro_buffers [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm net
     if {$net eq $core_net} {
         set net $tap_net
     }
-    lassign [iterm_centre $iterm] px py
-    set best ""
-    set distance ""
-    foreach leaf [tree_leaves $net] {
-        set driver [driver_of $leaf]
-        if {$driver eq ""} continue
-        lassign [iterm_centre $driver] dx dy
-        set gap [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $gap < $distance} {
-            set best $leaf
-            set distance $gap
+    set key [list [[$iterm getInst] getName] [$net getName]]
+    if {![dict exists $macro_buffers $key]} {
+        if {![dict exists $tree_targets $net]} {
+            dict set tree_targets $net [tree_feeds $net [dict get $roots $net]]
         }
+        lassign [dict get $tree_targets $net] target feeds
+        lassign [iterm_centre $iterm] px py
+        set best ""
+        set miss ""
+        foreach feed $feeds {
+            lassign $feed feed_net fx fy arrival
+            set off [expr {abs($arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py)) - $target)}]
+            if {$best eq "" || $off < $miss} {
+                set best $feed_net
+                set miss $off
+            }
+        }
+        if {$best eq ""} {
+            error "clock_tree: no register tree below [$net getName] for [[$iterm getInst] getName]"
+        }
+        dict set macro_buffers $key [new_buffer clock_macro_[dict size $macro_buffers] [lindex $tree_buffers 0] $best $px $py]
     }
-    if {$best eq ""} {
-        error "clock_tree: no register tree below [$net getName] for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
+    $iterm connect [dict get $macro_buffers $key]
 }
 
 detailed_placement
@@ -363,8 +440,8 @@ estimate_parasitics -placement
 # free-running registers miss the gate's delay. A root whose registers'
 # mean arrival is early gets a buffer right behind its gate or tap, which
 # keeps the trunk's spread at the gate clock pins as it is. A buffer adds
-# about 25 ps, and a root gets as many as bring it to within the
-# tolerance of the latest without passing it by more than that.
+# 25 to 40 ps, and a root gets as many as fit in its gap to the latest, so
+# that no root passes the latest.
 proc mean_latency {pins clock} {
     mean [lmap iterm $pins { set value [pin_latency $iterm $clock]; expr {$value eq "" ? [continue] : $value} }]
 }
@@ -382,7 +459,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$spread <= $tree_spread} break
     set early 0
     dict for {key value} $means {
-        set count [expr {int(($latest - $value + $tree_tolerance) / $delay_step)}]
+        set count [expr {int(($latest - $value) / $delay_step)}]
         for {set stage 0} {$stage < $count} {incr stage} {
             set net [dict get $tree_roots $key]
             dict set tree_roots $key [insert_stage clock_delay_${round}_${stage}_$key $delay_master $net {*}[iterm_centre [driver_of $net]]]
@@ -434,10 +511,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_figures tree_built
 
-# No timing repair here. Once the SDC is read with the tree built, every
-# port delay hangs on a register's clock pin, and repair_timing made no
-# move in 20 minutes of setup repair and 11 minutes of hold repair, while
-# it repaired every endpoint in 5 minutes at placement.
+# Clock cells stay out of repair's reach. Setup repair otherwise swapped
+# the trunk buffers, two branch buffers and two gates to SLVT after the
+# trunk and the trees had been balanced.
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_|clkbuf_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Setup repair runs with clock reconvergence pessimism removal off. With it
+# on, each move was retimed through the gated trees for about a second, and
+# repair made about 18 moves a minute against about 100 without it. Without
+# the credit, slack reads up to 35 ps worse, so the repair is conservative.
+# Hold repair keeps the credit, since a hold path shares most of its clock
+# path. The iteration bound limits the time spent while clk_core still
+# misses.
+set ::sta_crpr_enabled 0
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
+    -max_iterations $tree_repair_iterations
+set ::sta_crpr_enabled 1
+repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 optimize_mirroring
 check_placement -verbose

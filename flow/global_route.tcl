@@ -59,8 +59,7 @@ check_placement -verbose
 # Figures
 # ----------------------------------------------------------------------------
 
-# Timing is not repaired at this stage, for the reason given in
-# clock_tree.tcl.
+# Timing is repaired after the tree, not at this stage.
 estimate_parasitics -global_routing
 report_figures global_route
 report_worst_slack -min -digits 1

@@ -21,13 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach {layer strap} $grid_straps {
-    lassign $strap width spacing pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    lassign $strap width pitch offset
+    set spacing [expr {$pitch / 2 - $width}]
+    set snap [expr {$layer eq "M7" ? "-snap_to_grid" : ""}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$snap
 }
 
 # The deck wants more room between V6, V7 and V8 cuts than pdngen's own
@@ -40,19 +42,20 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Macro grids
+# Macro grid
 # ----------------------------------------------------------------------------
 
-# An upright macro's M4 supply pins run east to west and are crossed by the
-# M5 straps. Turned a quarter, they run north to south under the M5 straps,
-# so they are reached from the M6 straps that cross them.
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro \
+# Every register file stands upright, so its M4 supply pins run east to west
+# and are crossed by the M5 straps over it.
+define_pdn_grid -name macros -voltage_domains CORE -macro -starts_with GROUND \
     -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo] -default
-add_pdn_connect -grid upright_macros -layers {M4 M5}
-
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro \
-    -orient {R90 R270 MXR90 MYR90} -halo [lrepeat 4 $macro_halo] -default
-add_pdn_connect -grid turned_macros -layers {M4 M6}
+foreach {layer strap} $macro_straps {
+    lassign $strap width pitch offset
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+        -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

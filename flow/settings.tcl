@@ -93,13 +93,23 @@ set clock_pin_layers {
 set tap_master      TAPCELL_ASAP7_75t_$vt_main
 set tap_distance    25
 
-# Strap width, spacing, pitch and offset (um)
+# Strap width, pitch per net and offset from the core's lower left to the
+# centre of the first strap, a VSS one (um). VDD follows at half the pitch.
+# M7 carries only narrow straps, one M7 track wide, that stack M6 onto M8,
+# since the two run parallel and pdngen joins only crossing shapes. Their
+# pitch is a whole number of M7 tracks.
 set grid_straps {
-    M5 {0.12  0.072 5.4  0.3}
-    M6 {0.288 0.096 5.4  0.513}
-    M7 {0.544 0.16  10.8 2.0}
-    M8 {1.6   0.5   8.0  1.0}
-    M9 {1.6   0.5   8.0  1.0}
+    M5 {0.216 4.32  1.0}
+    M6 {0.288 4.0   1.0}
+    M7 {0.032 4.096 1.0}
+    M8 {1.0   4.0   1.0}
+    M9 {2.0   8.0   1.5}
+}
+
+# Straps over a register file, centred across its 8.36 um width and clear
+# of its pin edge
+set macro_straps {
+    M5 {0.216 2.16 0.4}
 }
 
 # ----------------------------------------------------------------------------
@@ -124,7 +134,14 @@ set scan_twins {
 
 set signal_layers   {M2 M7}
 set clock_layers    {M4 M7}
-set place_density   0.62
+
+# The crossbar's multiplexers sat at the density cap where the buses meet,
+# and global route overflowed there. A lower cap spreads them: overflow
+# after three rounds fell from 20,505 to 4,309 for 0.4% more wire.
+set place_density   0.52
+
 set setup_margin_ps 0
+set hold_margin_ps  5
 set repair_tns_percent 100
 set repair_passes   1000
+set tree_repair_iterations 2500

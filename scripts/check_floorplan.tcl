@@ -94,7 +94,9 @@ foreach blockage [$block getBlockages] {
 set start_area [[odb::dbDoubleProperty_find $block start_cell_area] getValue]
 set macro_area 0.0
 set cell_area  0.0
+# Fill and decap after global route would read as utilization.
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -521,17 +523,44 @@ foreach inst [$block getInsts] {
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# The Tcl interface reads no wire shapes, so a routed database is checked
+# on its DEF (FLOORPLAN_DEF), whose NETS section holds the signal routing.
+set routed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_number} {
-            fail "layers: [$net getName] is routed on [$layer getName]"
-            break
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed && ![info exists ::env(FLOORPLAN_DEF)]} {
+    fail "layers: the database is routed and no DEF was given"
+} elseif {$routed} {
+    set high {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_number} {
+            lappend high [$layer getName]
         }
     }
+    set def [open $::env(FLOORPLAN_DEF)]
+    set section ""
+    set net ""
+    set found 0
+    while {[gets $def line] >= 0} {
+        if {[regexp {^(SPECIALNETS|NETS)\M} $line -> section]} continue
+        if {[regexp {^END (SPECIALNETS|NETS)} $line]} {
+            set section ""
+            continue
+        }
+        if {$section ne "NETS"} continue
+        regexp {^\s*- (\S+)} $line -> net
+        foreach layer $high {
+            if {[regexp "(ROUTED|NEW) $layer " $line] && $found < 10} {
+                fail "layers: $net is routed on $layer"
+                incr found
+            }
+        }
+    }
+    close $def
 }
 
 if {$faults} {

@@ -2,7 +2,9 @@
 # sagebrush_gw.toml : sign-off configuration of the gateway
 # ============================================================================
 
-include = "signoff/sagebrush_gw.limits.toml"
+# The bump feed points of [power] are generated from the grid database by
+# scripts/power_sources.tcl (make power-sources).
+include = ["signoff/sagebrush_gw.limits.toml", "signoff/sagebrush_gw.power.toml"]
 design  = "design.json"
 patience = 4
 
