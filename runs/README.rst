@@ -10,10 +10,10 @@ Runs
 Every run that decided something is listed in the following table, oldest
 first. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% derate,
 scan flops, clock gates and ideal clocks, from placement estimates. Cells,
-SLVT share and utilization are after detailed placement unless marked. Hold,
-global-route overflow and DRC count come from routing, which no run has
-reached yet, so they are not listed. clk_ring met in every run, with at
-least +1,130 ps.
+SLVT share and utilization are after detailed placement unless marked.
+Hold, global-route overflow and DRC count are in the second table, which
+lists the runs past placement. clk_ring met in every run, with at least
++1,080 ps.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,42 @@ pin of a turned one (Clock Trees and First Routing). Its worst paths are
 the allocator's first stage again, now from ``predicted`` as well as from
 the incoming tag, 50 ps worse than r8, and its TNS is more than twice r8's.
 The cause has not been separated from the spread of placement.
+
+r10 repeats r9 on 79854d9 and gives its figures to the picosecond. u0 to
+u4 are the third round of allocator trials on 4 threads (First Placement
+and RTL Timing Fixes); the u4 RTL is kept off main. p1 places 54ca7f1, with
+the specification's power grid, the global ingress fix and the density cap
+of 0.52, on 8 threads: clk_core -286.8 / -122,388.0 ps, clk_gl +191.0 ps,
+130,376 cells, SLVT 2.0%, utilization 48.6%.
+
+Routing runs
+============
+
+Every run past placement is listed in the following table. Timing is at the
+slow corner on the stage's own parasitics (placement estimates for the
+tree, global-route estimates after it). Hold is the worst over both
+corners, and area is the standard-cell area without fill.
+
+===  =======  ========================  =======================  =============  ========  =================  ===============
+Run  Commit   Stage reached             clk_core WNS / TNS (ps)  Hold WNS (ps)  Overflow  DRC markers        Cell area (um2)
+===  =======  ========================  =======================  =============  ========  =================  ===============
+c6   f7c4f02  clock trees               -447.5 / -254,164        -479.4         .         .                  .
+g4   f7c4f02  global route              -1,205 / -1,735,805      -693.5         2,839     .                  .
+d1   f7c4f02  detailed route, stopped   .                        .              .         .                  .
+c7   79854d9  clock trees, no repair    -390.7 / -161,529        -136.4         .         .                  19,174
+g5   79854d9  global route              -1,961.7 / -1,774,714    -453.4         4,631     .                  19,174
+d2   79854d9  detailed route, 5 rounds  .                        .              .         65,487             19,174
+s1   922f1a0  sign-off of d2            -2,088.9 (SS setup)      -496.5         .         52,842             18,907
+k7   79854d9  clock trees with repair   -162.7 / -42,297.5       -0.9           .         .                  .
+c8   54ca7f1  clock trees with repair   -211.7 / -122,524.3      -42.3          .         .                  20,331
+g6   54ca7f1  global route              -1,074.1 / -457,370      .              227       .                  20,331
+d3   54ca7f1  detailed route, stopped   .                        .              .         111,186 (round 1)  20,331
+===  =======  ========================  =======================  =============  ========  =================  ===============
+
+s1 is the whole sign-off of d2's GDS and database, both modes, with
+extracted parasitics, and its marker count is the router's checker's. k7 was run on 4 threads on r9's placement. The
+records are in Clock Trees and First Routing (c6, g4, d1), Clock Trees and
+Tree Repair (k1 to k7) and First Full Pass to GDS and Sign-off (r10 to g6).
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), and First Placement and RTL Timing Fixes (f1

@@ -170,3 +170,98 @@ whichever signal crosses it. The next steps are a local copy of the
 qualifiers for each input (kept apart in synthesis), the decode inside the
 route unit ahead of its final select, and the stage-2 loop from
 ``head_ok`` to ``head_ok`` (-97 ps in c1).
+
+Third round (u1 to u4)
+======================
+
+On the upright floorplan (r9) the worst paths of clk_core did not lose time
+in the allocator's logic so much as in the fan-out trees at its start. Every
+flop that all eight inputs read drove a tree of three or four buffers across
+the allocator before its first gate:
+
+::
+
+   allocation.predicted[7]_reg/QN        65.8
+   _124190_/Y .. _124193_/Y (4 buffers)  329.4
+   _127184_/Y (AO21x1, first gate)       427.0
+                               -280.1   slack (VIOLATED)
+
+The predicted occupancy fed the hungry flags of every lookup, the route stage
+register fed the tag array and the allocator from one flop, and the input
+port's last-grant flop fed both its own read pointers and the allocator's
+pick. Four trials were placed at 4 threads, each on the RTL of the one before
+it plus the change named in the following table. u0 is HEAD placed at 4
+threads, which gives the figures of r9.
+
+=====  ==============================================  ============  =============  ============  =======  =====
+Run    RTL                                             clk_core WNS  clk_core TNS   clk_gl WNS    Cells    SLVT
+=====  ==============================================  ============  =============  ============  =======  =====
+u0     HEAD (79854d9)                                  -280.1        -91,136.2      +157.8        130,184  2.2%
+u1     hungry flags and qualifiers copied per input,   -267.1        -145,746.1     +191.9        130,634  1.7%
+       incoming head one-hot from the route stage
+u2     one qualifier flop again, last grant copied     -205.6        -59,925.9      +201.2        128,709  2.1%
+       in the allocator, level taken from the VC,
+       stage-2 recheck by the one-hot target
+u3     output match flags ahead of the pair arbiter    -156.7        -45,496.8      +150.1        128,991  2.2%
+u4     match flags registered again, a second copy     -174.2        -35,564.9      +193.2        126,978  1.8%
+       of the qualifiers for the stage-2 recheck
+=====  ==============================================  ============  =============  ============  =======  =====
+
+The copies of the hungry flags and the last grant are flops in the allocator
+with ``(* keep *)``, so that synthesis does not merge them. Eight copies of
+``head_ok`` and ``body_ok`` (u1) took the tree off their outputs but put it
+on their inputs at the end of the stage-2 loop, which then missed by 267 ps
+at ``head_ok``. u2 went back to one copy, and u4 keeps a second one for the
+stage-2 recheck alone.
+
+The allocator takes a flit's level from its input VC rather than from its
+tag, which turns the qualifier lookup into a select on the port alone, and
+the stage-2 recheck selects the qualifier of the registered one-hot target
+instead of looking the head's tag up again. The incoming head's output port
+is decoded in the route stage for each candidate before the UGAL choice.
+
+Registering the first-stage winners per output and folding them at the start
+of the next cycle (u2, u3) only moved the fold. It was then the start of the
+worst path, as a buffered AND tree of 280 ps ahead of the pick. u4 registers
+``match_valid`` and ``match_lane`` again, and its worst path ends at the fold
+instead, 17 ps worse than u3, while its TNS is the lowest of the round. Both
+flags of each output match are taken from the requests (u3), since an output
+with a request has a first winner and one with two requests a second.
+
+In u1 to u3 the allocator's copy of the route stage register was merged with
+the stage register itself, because ``(* keep *)`` on one of two equal flops
+leaves the other free to be merged into it. u4 keeps both.
+
+Grants are unchanged cycle for cycle. A scratch side-by-side bench of the
+allocator against HEAD's, with the input-port facts that the changes use (an
+incoming head on one VC at that VC's level, the last grant as registered by
+the port), showed no difference over 200,000 cycles for each of several seeds
+with random resets, and the bench gives the same 31,753 cycles and 822
+permille.
+
+The worst endpoints of u3 that are left, in four groups, are the following:
+
+* stage 1 from the folded match flags to ``match_out_vc``, -157 ps;
+* the route stage's Valiant cost from the ``rx_vc`` pins and the LFSR,
+  -129 ps, where the pins of a port lie far from its cost select;
+* the stage-2 loop from ``body_ok`` to ``head_ok``, ``body_ok``,
+  ``remaining`` and the credit counts, -104 to -127 ps;
+* the clk_core reset synchronizer's fan-out into sync-reset flops, -104 ps.
+
+The worst path of u4 runs from ``head_ok`` through its fan-out tree of
+250 ps, the lookup, the class and pair arbiters and the fold to
+``match_valid`` (-174.2 ps). The goal of -50 ps is not met.
+
+The mutant run on the u4 RTL fails, with 25 of 30 mutants caught against
+the bar of 26, where HEAD passes with 26. Three of the five survivors are in
+the new logic, and each only costs throughput: the incoming body lookup
+inverted, a move head's request to port 0 dropped in stage 1, and the
+stage-2 copy of ``body_ok`` stuck at its keep value, which stage 1 has
+already checked one cycle earlier. The bench has no check that would see a
+lost nomination, so a grant-exact comparison with the reference model is
+needed there. u3 and u4 were not placed again at another thread count, and
+no run went past detailed placement.
+
+Because of the mutant result, the u4 RTL is not on main. It is kept on the
+branch ``trial/allocator-t4`` until the bench checks grants closely enough
+to catch those survivors.
