@@ -15,9 +15,20 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_lib_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set route_adjustment     0.25
 set congestion_iterations 12
 set fill_cells            [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
+
+# Capacity left to the router per layer. The detailed router's markers in
+# d2 and d3 were eol keep-out and shorts on M2 to M4, where pin access
+# takes tracks that the global router counts as free.
+set route_adjustments {
+    M2 0.50
+    M3 0.40
+    M4 0.30
+    M5 0.25
+    M6 0.20
+    M7 0.20
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -32,9 +43,43 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/congestion_global_route.rpt
+
+estimate_parasitics -global_routing
+report_figures global_route_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+# Placement estimates missed the detours round the crossbar, where a BUFx2
+# drove 740 ps of slew into a long net (g5). Slew, capacitance and fan-out
+# are repaired first, then setup and hold, each followed by an incremental
+# route of the nets that moved.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+report_figures global_route_repaired_design
+
+# Setup repair runs without reconvergence credit, as after the tree, and
+# within a move bound, since clk_core still misses by more than the
+# repair can recover.
+set route_repair_iterations 2000
+set ::sta_crpr_enabled 0
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
+    -max_iterations $route_repair_iterations
+set ::sta_crpr_enabled 1
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
 
 # ASAP7's technology LEF carries no antenna rules, so this reports the
 # rule set as empty rather than repairing.
@@ -59,7 +104,6 @@ check_placement -verbose
 # Figures
 # ----------------------------------------------------------------------------
 
-# Timing is repaired after the tree, not at this stage.
 estimate_parasitics -global_routing
 report_figures global_route
 report_worst_slack -min -digits 1

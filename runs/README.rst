@@ -4,6 +4,18 @@ sagebrush-gw Run List
 
 .. sectnum::
 
+Commit Names
+============
+
+The commits 79854d9, 922f1a0, 69a7a4d, f60aacd, 51d13f5, 54ca7f1 and
+937458f named in these records were made in a session whose work did not
+land as commits, so they cannot be checked out. Their content reached main
+as 0a9e3eb, 1761d10 and dbc67aa. The RTL and flow of 54ca7f1 are those of
+1761d10. 79854d9 and 922f1a0 had the earlier power grid, the global
+ingress before its fix, the clock stage without repair and a density cap
+of 0.62. The allocator trials u1 to u4 were kept on a branch of that
+session, and their RTL was lost with it.
+
 Runs
 ====
 
