@@ -18,17 +18,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set congestion_iterations 12
 set fill_cells            [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
 
-# Capacity left to the router per layer. The detailed router's markers in
-# d2 and d3 were eol keep-out and shorts on M2 to M4, where pin access
-# takes tracks that the global router counts as free.
-set route_adjustments {
-    M2 0.50
-    M3 0.40
-    M4 0.30
-    M5 0.25
-    M6 0.20
-    M7 0.20
-}
+# One adjustment on every layer. Taking more off M2 to M4 for pin access
+# (0.50, 0.40 and 0.30, with 0.25 and 0.20 above) raised overflow from 224
+# to 9,759, because the crossbar area has no spare tracks (runs grA, grB).
+set route_adjustment 0.25
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -43,9 +36,7 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-dict for {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/congestion_global_route.rpt
 
