@@ -8,7 +8,7 @@ read_db $build_dir/global_route.odb
 # The first rounds take most of the time at this size and the later ones
 # work on what markers are left, so the run ends after a few rounds and
 # reports what is left.
-set route_iterations 6
+set route_iterations 5
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

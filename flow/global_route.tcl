@@ -40,37 +40,11 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/congestion_global_route.rpt
 
+# Repair on global-route parasitics (repair_design, then setup and hold
+# repair, each with an incremental route) printed no progress in 45 minutes
+# at this size (run grA), so timing is repaired after the tree only.
 estimate_parasitics -global_routing
 report_figures global_route_before_repair
-
-# ----------------------------------------------------------------------------
-# Repair on routed wires
-# ----------------------------------------------------------------------------
-
-# Placement estimates missed the detours round the crossbar, where a BUFx2
-# drove 740 ps of slew into a long net (g5). Slew, capacitance and fan-out
-# are repaired first, then setup and hold, each followed by an incremental
-# route of the nets that moved.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-report_figures global_route_repaired_design
-
-# Setup repair runs without reconvergence credit, as after the tree, and
-# within a move bound, since clk_core still misses by more than the
-# repair can recover.
-set route_repair_iterations 2000
-set ::sta_crpr_enabled 0
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
-    -max_iterations $route_repair_iterations
-set ::sta_crpr_enabled 1
-repair_timing -hold -hold_margin $hold_margin_ps
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
 
 # ASAP7's technology LEF carries no antenna rules, so this reports the
 # rule set as empty rather than repairing.
