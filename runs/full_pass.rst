@@ -222,3 +222,33 @@ stopped by the kernel for memory (28 GB) in its second round, while the
 sign-off run used the rest, so no routed database of 54ca7f1 exists. The
 markers do not follow the global router's overflow closely, so the
 detailed routing of the crossbar area needs its own study.
+
+Third pass
+==========
+
+The tree of 1761d10 was rebuilt from a clean build folder and taken to GDS
+and the whole recorded sign-off. Placement ran on 12 threads and gave the
+figures of p1 to the picosecond (p2), and the tree stage gave those of c8
+(c9). Two global routes of c9's database were run side by side, one with
+the adjustment of 0.25 on every layer (grA, 6 threads) and one with more
+capacity taken off the lower layers for pin access (grB, 8 threads), as
+the following table shows.
+
+=====  ==========================================  ========  ===========  ======================  =========
+Run    Layer adjustment                            Overflow  Wire (um)    clk_core WNS / TNS      Runtime
+=====  ==========================================  ========  ===========  ======================  =========
+grA    0.25 on M2 to M7                            224       2,168,822    -1,021.7 / -492,498     17 min
+grB    0.50, 0.40, 0.30 on M2 to M4, 0.25, 0.20    9,759     2,253,431    -1,322.5 / -552,363     25 min
+=====  ==========================================  ========  ===========  ======================  =========
+
+The crossbar area has no spare tracks on the lower layers, so the router
+pushed the demand into overflow there instead of spreading it. The
+adjustment stays at 0.25.
+
+grA then ran ``repair_design`` on the global-route parasitics, to be
+followed by setup and hold repair and incremental routes. It printed its
+first progress line (145,260 nets to check) and nothing more in 45 minutes
+on one core, so it was stopped. The stage now routes without repair (grC,
+8 threads, the same route as grA), and the only timing repair is the one
+after the tree. Its worst hold path runs from a port's input register to
+the next port's LFSR along a scan chain, -86.1 ps at the fast corner.
