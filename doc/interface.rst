@@ -233,6 +233,13 @@ The whole packet is accepted when the bit is 1 and discarded when it is 0,
 whatever the bit does while its data flits arrive. Discarded flits are
 counted in ``DROP_COUNT[p]`` and their credits are returned.
 
+A write to ``PORT_ENABLE`` reaches the datapath as section `Timing of
+register effects`_ gives. Each head uses either the old or the new value of
+every bit, for its input and for its output alike, and once a head on an
+input has used the new value, every later head on that input does too. A
+head that arrives in the cycle before, the cycle of or the cycle after the
+change is no exception, and its packet is accepted or discarded whole.
+
 Register ring
 =============
 

@@ -1122,6 +1122,11 @@ of sagebrush-gw Design Review that each covers.
    * - ``+test=port_enable``
      - An output disabled with a packet half sent, an input disabled and
        enabled inside a packet, and enables switched under random traffic.
+       ``PORT_ENABLE`` written against a head in every cycle on each of
+       ports 0 to 5, for the input's own bit, a local output's bit and the
+       bit of a remote group's minimal port, in both directions, with a
+       five-flit head one cycle before, at and one cycle after the edge at
+       which the heads change over (``enable_at_head``).
      - DR-9, R2-5
    * - ``+test=ring``
      - Every address read and written, station match, pass-through of other

@@ -109,6 +109,10 @@ package sagebrush_bench_pkg;
     realtime        last_due       [PORTS];
     realtime        deadline       [PORTS][$];
 
+    // scripted senders, one VC a cycle (-1 idle) while a script is loaded
+    int             script_vc      [PORTS][$];
+    bit             script_stalled;
+
     // far-end receivers
     receiver_credits held            [PORTS];
     output_credits   gateway_credits;
@@ -199,6 +203,7 @@ package sagebrush_bench_pkg;
       ring_fall     = 0;
       ring_since_release = 0;
       inject_in_reset    = 0;
+      script_stalled     = 0;
       account_from       = 0;
       tx_total           = 0;
       service_on         = 0;
@@ -289,11 +294,24 @@ package sagebrush_bench_pkg;
     function void flush_port(int p);
       eval_queue[p].delete();
       deadline[p].delete();
+      script_vc[p].delete();
     endfunction
 
     function void flush_sender(int p, int v);
       foreach (send_queue[p][v][i]) send_queue[p][v][i].state = PACKET_FLUSHED;
       send_queue[p][v].delete();
+    endfunction
+
+    function void script_push(int p, int v);
+      script_vc[p].push_back(v);
+    endfunction
+
+    function int script_pop(int p);
+      return script_vc[p].pop_front();
+    endfunction
+
+    function void script_clear(int p);
+      script_vc[p].delete();
     endfunction
 
     function void clear_groups(int o);
@@ -845,7 +863,18 @@ package sagebrush_bench_pkg;
 
       traffic_generate(p);
 
-      if (send_enable[p] && since_release(p) >= FIRST_SEND) begin
+      // a script names the VC of every cycle, and a VC that cannot send then is a bench fault
+      if (script_vc[p].size() > 0 && send_enable[p] && since_release(p) >= FIRST_SEND) begin
+        v = script_pop(p);
+        if (v >= 0) begin
+          if ((send_current[p][v] != null || send_queue[p][v].size() > 0) && send_credits[p].can_send(v)) begin
+            eligible.push_back(v);
+          end else begin
+            error($sformatf("bench: script of input %0d cannot send on vc %0d", p, v));
+            script_stalled = 1;
+          end
+        end
+      end else if (send_enable[p] && since_release(p) >= FIRST_SEND) begin
         for (int w = 0; w < VCS; w++) begin
           if ((send_current[p][w] != null || send_queue[p][w].size() > 0) && send_credits[p].can_send(w) &&
               port_edges(p) >= send_ready[p][w]) eligible.push_back(w);

@@ -980,6 +980,189 @@ module sagebrush_tb;
     full_checks();
   endtask
 
+  // ==========================================================================
+  // Port enable written around a head
+  // ==========================================================================
+  localparam int ALIGN_STREAM  = 170;
+  localparam int ALIGN_UNKNOWN = 99;
+
+  // One write of PORT_ENABLE[bit_index] against a stream on input p, which
+  // sends a flit in every cycle. Its heads are for output o, or for group
+  // remote when that is not negative, whose minimal port is then o and
+  // whose Valiant path the bias shuts while o is enabled. Five-flit packets start at the
+  // cycles in long_at, on VCs of their own, and one-flit heads fill the
+  // other cycles. Within two cycles of a long head every cycle carries a
+  // head, and the data flits go elsewhere. Heads use the old enable up to
+  // one edge and the new one from there on, and every packet is accepted or
+  // discarded whole. A head on the old value leaves on o exactly when the
+  // bit was set. The first head on the new value gives switch_at, in
+  // cycles of the stream, and places returns each long head's edge less
+  // that edge where the heads beside the switch are one cycle apart.
+  task automatic enable_trial(int p, int o, int bit_index, int remote, int long_at[$], output int switch_at,
+                              output int places[$], output real after_write);
+    config_t c;
+    packet   sent[$];
+    packet   longs[$];
+    packet   pk;
+    int      open_vc [VCS];
+    int      next_long;
+    int      v;
+    int      rotation;
+    int      first_new;
+    bit      old_value;
+    bit      on_output;
+    bit      near;
+    flit_t   head;
+    int      id;
+    int      t;
+    c           = bench.cfg_now;
+    old_value   = c.port_enable[bit_index];
+    switch_at   = ALIGN_UNKNOWN;
+    after_write = 0.0;
+    places.delete();
+    long_at.sort();
+    foreach (open_vc[k]) open_vc[k] = 0;
+
+    // packets queued and scripted in one step, so no cycle sends them early
+    @(posedge clk_ring);
+    rotation  = 0;
+    next_long = 0;
+    t         = 0;
+    while (t < ALIGN_STREAM || open_vc.sum() > 0) begin
+      near = 0;
+      foreach (long_at[i]) near = near || (t >= long_at[i] - 2 && t <= long_at[i] + 2);
+      v    = -1;
+      head = (remote < 0) ? bench.head_to(o) : head_make(0, 4'(remote), 3'(bench.random.below(6)), 0, 0, 0, 0);
+      if (next_long < long_at.size() && t == long_at[next_long]) begin
+        for (int k = 0; k < VCS; k++) if (v < 0 && open_vc[(rotation + k) % VCS] == 0) v = (rotation + k) % VCS;
+        pk = bench.queue_packet(p, v, head, 5);
+        longs.push_back(pk);
+        sent.push_back(pk);
+        open_vc[v] = 4;
+        next_long++;
+      end else if (!near && open_vc.sum() > 0) begin
+        foreach (longs[i]) if (v < 0 && open_vc[longs[i].in_vc] > 0) v = longs[i].in_vc;
+        open_vc[v]--;
+      end else begin
+        for (int k = 0; k < VCS; k++) if (v < 0 && open_vc[(rotation + k) % VCS] == 0) v = (rotation + k) % VCS;
+        sent.push_back(bench.queue_packet(p, v, head, 1));
+      end
+      rotation++;
+      bench.script_push(p, v);
+      t++;
+    end
+    c.port_enable[bit_index] = !old_value;
+    id = bench.ring_post(ring_word(bench.ring_station, 1, ADDRESS_PORT_ENABLE, {24'h0, c.port_enable}), 0);
+    wait_core(t + 100);
+    wait_settled();
+
+    // heads on o, then heads elsewhere or discarded, or the reverse
+    sent.sort() with (item.arrival_edge);
+    first_new = -1;
+    foreach (sent[i]) begin
+      if (sent[i].state == PACKET_DELIVERED && sent[i].flits_delivered == sent[i].length) begin
+        on_output = (sent[i].out_port == o);
+      end else if (sent[i].state == PACKET_SENT && sent[i].flits_delivered == 0) begin
+        on_output = 0;
+      end else begin
+        bench.error($sformatf("enable at a head: %s is not whole (%0d of %0d flits delivered)", sent[i].describe(),
+                              sent[i].flits_delivered, sent[i].length));
+        continue;
+      end
+      if (first_new < 0 && on_output != old_value) begin
+        first_new = i;
+      end else if (first_new >= 0 && on_output == old_value) begin
+        bench.error($sformatf("enable at a head: %s at edge %0d took the old PORT_ENABLE[%0d] after %s at edge %0d took the new",
+                              sent[i].describe(), sent[i].arrival_edge, bit_index, sent[first_new].describe(),
+                              sent[first_new].arrival_edge));
+      end
+    end
+    if (first_new <= 0) begin
+      bench.error($sformatf("enable at a head: input %0d, PORT_ENABLE[%0d] to %0d, %s", p, bit_index, !old_value,
+                            (first_new < 0) ? "no head took the new value" : "the first head took the new value"));
+      return;
+    end
+    switch_at   = int'(sent[first_new].arrival_edge - sent[0].arrival_edge);
+    after_write = (sent[first_new].arrival[0] - bench.history.start_earliest[bench.history.start_earliest.size() - 1]) /
+                  (2.0 * bench.half_core);
+    if (sent[first_new].arrival_edge - sent[first_new - 1].arrival_edge == 1) begin
+      foreach (longs[i]) places.push_back(int'(longs[i].arrival_edge - sent[first_new].arrival_edge));
+    end
+  endtask
+
+  // Every input port, with its own enable, the enable of a local output and
+  // the enable of a remote group's minimal output, in each direction, with a
+  // long head one cycle before the switch, at it and one cycle after. The
+  // copy takes a write at the end of a transfer round, so the switch falls
+  // on a few edges that depend on the write's phase. Each switch edge seen
+  // is kept, and later trials put a long head beside each.
+  task automatic enable_at_head();
+    config_t c;
+    int      o;
+    int      bit_index;
+    int      remote;
+    int      switch_at;
+    int      switches[$];
+    int      long_at[$];
+    int      places[$];
+    int      offset;
+    bit      seen [2][3];
+    bit      direction;
+    bit      known;
+    bit      done;
+    real     after_write;
+    real     earliest;
+    real     latest;
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      for (int side = 0; side < 3; side++) begin
+        o         = (p + 1 + side) % LOCAL_PORTS;
+        bit_index = (side == 0) ? p : o;
+        remote    = (side == 2) ? 9 + p : -1;
+        c = bench.base_config(4'd4);
+        if (remote >= 0) begin
+          c.bias       = 8'd255;
+          c.weight_min = 4'd1;
+          c.weight_val = 4'd1;
+          c.route[remote].port = 3'(o);
+        end
+        configure(c);
+        switches.delete();
+        foreach (seen[d, k]) seen[d][k] = 0;
+        earliest = 1.0e9;
+        latest   = -1.0e9;
+        for (int trial = 0; trial < 24; trial++) begin
+
+          // the write flips the bit, so the direction alternates
+          direction = bench.cfg_now.port_enable[bit_index];
+          offset    = ((trial / 2) % 3) - 1;
+          long_at.delete();
+          foreach (switches[i]) if (long_at.size() < 3) long_at.push_back(switches[i] + offset);
+          enable_trial(p, o, bit_index, remote, long_at, switch_at, places, after_write);
+          if (switch_at == ALIGN_UNKNOWN) break;
+          known = 0;
+          foreach (switches[i]) known = known || (switches[i] == switch_at);
+          if (!known) switches.push_back(switch_at);
+          foreach (places[i]) if (places[i] >= -1 && places[i] <= 1) seen[direction][places[i] + 1] = 1;
+          if (after_write < earliest) earliest = after_write;
+          if (after_write > latest) latest = after_write;
+          done = 1;
+          foreach (seen[d, k]) done = done && seen[d][k];
+          if (done && bench.cfg_now.port_enable[bit_index]) break;
+        end
+        $display("enable at a head: input %0d, PORT_ENABLE[%0d]%s, switch %0.1f to %0.1f cycles after the write", p,
+                 bit_index, (remote >= 0) ? $sformatf(" as minimal port of group %0d", remote) : "", earliest, latest);
+        foreach (seen[d, k]) begin
+          if (!seen[d][k]) begin
+            bench.error($sformatf("enable at a head: input %0d, PORT_ENABLE[%0d] to %0d, no long head %0d cycles from the switch",
+                                  p, bit_index, d, k - 1));
+          end
+        end
+      end
+    end
+    configure(bench.base_config(4'd4));
+    quiet_checks();
+  endtask
+
   task automatic run_port_enable();
     config_t c;
     packet   pk;
@@ -1018,6 +1201,7 @@ module sagebrush_tb;
     configure(c);
     wait_core(300);
     quiet_checks();
+    enable_at_head();
 
     // global ports and links switched off and on under random traffic
     bench.traffic_long_permille = 500;
