@@ -1092,7 +1092,9 @@ of sagebrush-gw Design Review that each covers.
      - DR-1, R2-2, R2-3, R2-4
    * - ``+test=sparse``
      - Isolated one-flit packets from every input to every output, with
-       the 8-cycle head latency checked between local ports. An input queue
+       the 8-cycle head latency checked between local ports, then from every
+       local input to every output VC of every other local port with
+       one-flit and five-flit heads (150 latencies). An input queue
        filled against a stalled far end, with the sender's credits at 0.
        Each of the 32 output VCs sends exactly 32 flits after drain with no
        credit returned, and a credit returned at a count of 32 is ignored on

@@ -437,6 +437,21 @@ module sagebrush_tb;
     if (bench.latency_checked != 30) begin
       bench.error($sformatf("sparse: %0d head latencies checked, expected 30", bench.latency_checked));
     end
+
+    // every local output VC from every other local input, heads of both lengths
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      for (int o = 0; o < LOCAL_PORTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (o == p) continue;
+          pk = bench.queue_packet(p, v, bench.head_to(o), ((p + o + v) % 2 == 0) ? 5 : 1);
+          pk.check_latency = 1;
+          wait_core(pk.length == 5 ? 20 : 14);
+        end
+      end
+    end
+    if (bench.latency_checked != 150) begin
+      bench.error($sformatf("sparse: %0d head latencies checked, expected 150", bench.latency_checked));
+    end
     quiet_checks();
     probe_credits(8'hFF);
 
