@@ -1109,6 +1109,11 @@ of sagebrush-gw Design Review that each covers.
        output disabled. Every output VC is tried as the minimal choice,
        empty and holding one flit, against every Valiant port. A bias
        written while the allocator is idle must be seen by the next head.
+       A credit returned on a held global output VC against a head 0 to 11
+       edges later, on both global outputs, every VC and all 15 phases of
+       ``clk_gl`` against ``clk_core``, where heads outside the interface's
+       credit-return bounds must see the return or must not
+       (``global_return_boundary``).
      - DR-4, R2-1, R2-6
    * - ``+test=egress_full``
      - clk_gl slowed eightfold while the egress FIFOs fill with grants in

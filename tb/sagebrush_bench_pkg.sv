@@ -696,7 +696,6 @@ package sagebrush_bench_pkg;
         end
         push_deadline(pk.in_port, pk.in_vc, $realtime + CREDIT_CYCLES * port_period(pk.in_port));
         if (service_on) service_log[o].push_back(pk.in_port);
-        pk.output_edge[rx_index[o][v]] = port_edges(o);
         pk.flits_delivered++;
         rx_index[o][v]++;
         if (rx_index[o][v] == pk.length) begin
@@ -767,7 +766,6 @@ package sagebrush_bench_pkg;
       if (service_on) service_log[o].push_back(pk.in_port);
       pk.out_port        = o;
       pk.out_vc          = 2'(v);
-      pk.output_edge[0]  = port_edges(o);
       pk.delivery_index  = tx_total;
       pk.flits_delivered = 1;
       if (pk.length == 1) begin
@@ -899,7 +897,6 @@ package sagebrush_bench_pkg;
       drive_rx_vc[p]    = 2'(v);
       drive_rx_flit[p]  = pk.flits[i];
       pk.arrival[i]     = $realtime + port_half(p);
-      pk.input_edge[i]  = port_edges(p) + 1;
       if (i == 0) begin
         pk.seq          = seq_next[p][v]++;
         pk.arrival_edge = port_edges(p) + 1;

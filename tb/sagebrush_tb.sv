@@ -840,6 +840,122 @@ module sagebrush_tb;
              expect_open);
   endtask
 
+  // The global boundary on both global outputs and all four VCs, with the
+  // release swept over the 15 phases of clk_gl against clk_core and heads
+  // from 0 to 11 clk_core edges after it. For each output, heads that must
+  // see the credit and heads that must not are both required.
+  task automatic global_return_boundary();
+    config_t   c;
+    packet     pk;
+    bit [15:0] state;
+    int        source;
+    int        minimal;
+    int        target;
+    int        filler;
+    int        delay;
+    int        v;
+    realtime   capture;
+    realtime   earliest;
+    realtime   latest;
+    realtime   oldest;
+    int        expect_minimal [2];
+    int        expect_valiant [2];
+    int        expect_open;
+    int        minimal_before;
+    int        valiant_before;
+    int        open_before;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    c.weight_val = 4'd1;
+    c.bias       = 8'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = 3'(g % PORTS);
+    end
+    configure(c);
+    minimal_before = bench.exact_minimal_seen;
+    valiant_before = bench.exact_valiant_seen;
+    open_before    = bench.exact_open_seen;
+    expect_minimal = '{0, 0};
+    expect_valiant = '{0, 0};
+    expect_open    = 0;
+
+    for (int trial = 0; trial < 96; trial++) begin
+      minimal = LOCAL_PORTS + trial / 48;
+      target  = (minimal == 6) ? 14 : 7;
+      v       = (trial / 12) % VCS;
+      delay   = trial % 12;
+
+      // a source whose candidate is allowed and leads off the minimal port,
+      // else a local head moves one LFSR on
+      source = -1;
+      for (int tries = 0; tries < 12 && source < 0; tries++) begin
+        for (int q = 0; q < LOCAL_PORTS; q++) begin
+          if (source < 0 && bench.lfsr_exact(q, state) && state[3:0] != 4'd6 && state[3:0] != 4'(target) &&
+              state[2:0] != 3'(minimal)) source = q;
+        end
+        if (source < 0) begin
+          void'(bench.queue_packet(tries % LOCAL_PORTS, 0, bench.head_to((tries + 1) % LOCAL_PORTS), 1));
+          wait_core(20);
+        end
+      end
+      if (source < 0) begin
+        bench.error("global return boundary: no input with a known usable LFSR");
+        break;
+      end
+      filler = (source + 1) % LOCAL_PORTS;
+
+      // one flit held on the global minimal output VC
+      bench.credit_policy[minimal] = CREDIT_STALL;
+      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      wait_core(40);
+      if (bench.held[minimal].held[v] != 1) begin
+        bench.error($sformatf("global return boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
+                              bench.held[minimal].held[v]));
+      end
+
+      // Released just after a falling clk_gl edge, the return is driven at
+      // the next one and captured half a clk_gl period later. The number of
+      // clk_gl cycles waited first sets the phase against clk_core.
+      repeat (trial % 15 + 1) @(negedge clk_gl);
+      #(0.1);
+      bench.credit_release[minimal] = 1;
+      capture = $realtime - 0.1 + 3.0 * bench.half_gl;
+      wait_core(delay);
+      pk = bench.queue_packet(source, v, head_make(0, 4'(target), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(30);
+      if (bench.credit_release[minimal] != 0) bench.error("global return boundary: the credit was not returned");
+
+      earliest = bench.core_edge_after(capture, RETURN_GL_MIN);
+      latest   = bench.core_edge_after(capture + 2.0 * bench.half_gl, RETURN_GL_MAX);
+      oldest   = pk.arrival[0] - COST_AGE * 2.0 * bench.half_core;
+      if (latest <= oldest + 0.0001) expect_minimal[minimal - LOCAL_PORTS]++;
+      else if (earliest > pk.arrival[0] + 0.0001) expect_valiant[minimal - LOCAL_PORTS]++;
+      else expect_open++;
+      bench.credit_policy[minimal] = CREDIT_FULL;
+      wait_core(30);
+    end
+
+    drain(3000);
+    for (int k = 0; k < 2; k++) begin
+      if (expect_minimal[k] == 0 || expect_valiant[k] == 0) begin
+        bench.error($sformatf("global return boundary: %0d heads had to go minimal and %0d Valiant on output %0d, both must be seen",
+                              expect_minimal[k], expect_valiant[k], LOCAL_PORTS + k));
+      end
+    end
+    if (bench.exact_minimal_seen - minimal_before != expect_minimal.sum() ||
+        bench.exact_valiant_seen - valiant_before != expect_valiant.sum() ||
+        bench.exact_open_seen - open_before != expect_open) begin
+      bench.error($sformatf("global return boundary: %0d minimal, %0d Valiant and %0d open, expected %0d, %0d and %0d",
+                            bench.exact_minimal_seen - minimal_before, bench.exact_valiant_seen - valiant_before,
+                            bench.exact_open_seen - open_before, expect_minimal.sum(), expect_valiant.sum(), expect_open));
+    end
+    $display("global return boundary: output 6 %0d minimal and %0d Valiant, output 7 %0d and %0d, %0d open",
+             expect_minimal[0], expect_valiant[0], expect_minimal[1], expect_valiant[1], expect_open);
+  endtask
+
   task automatic run_routing();
     config_t c;
     bring_up();
@@ -859,6 +975,7 @@ module sagebrush_tb;
     ugal_every_output_vc();
     ugal_depth_boundary();
     ugal_global_depth_boundary();
+    global_return_boundary();
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs

@@ -69,8 +69,6 @@ package sagebrush_tb_pkg;
     int            flits_delivered;
     realtime       arrival[5];
     longint        arrival_edge;
-    longint        input_edge[5];
-    longint        output_edge[5];
     bit            evaluated;
     bit            may_drop;
     route_choice_t choices[$];
@@ -99,11 +97,7 @@ package sagebrush_tb_pkg;
       out_port        = -1;
       out_vc          = 0;
       delivery_index  = -1;
-      foreach (arrival[i]) begin
-        arrival[i]     = 0;
-        input_edge[i]  = -1;
-        output_edge[i] = -1;
-      end
+      foreach (arrival[i]) arrival[i] = 0;
 
       // head carries the uid in its payload, data flits carry it in bits 31:0
       flits[0]                     = head;
