@@ -111,7 +111,6 @@ package sagebrush_bench_pkg;
 
     // scripted senders, one VC a cycle (-1 idle) while a script is loaded
     int             script_vc      [PORTS][$];
-    bit             script_stalled;
 
     // far-end receivers
     receiver_credits held            [PORTS];
@@ -203,7 +202,6 @@ package sagebrush_bench_pkg;
       ring_fall     = 0;
       ring_since_release = 0;
       inject_in_reset    = 0;
-      script_stalled     = 0;
       account_from       = 0;
       tx_total           = 0;
       service_on         = 0;
@@ -308,10 +306,6 @@ package sagebrush_bench_pkg;
 
     function int script_pop(int p);
       return script_vc[p].pop_front();
-    endfunction
-
-    function void script_clear(int p);
-      script_vc[p].delete();
     endfunction
 
     function void clear_groups(int o);
@@ -871,7 +865,6 @@ package sagebrush_bench_pkg;
             eligible.push_back(v);
           end else begin
             error($sformatf("bench: script of input %0d cannot send on vc %0d", p, v));
-            script_stalled = 1;
           end
         end
       end else if (send_enable[p] && since_release(p) >= FIRST_SEND) begin

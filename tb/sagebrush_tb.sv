@@ -1145,7 +1145,6 @@ module sagebrush_tb;
     bit      on_output;
     bit      near;
     flit_t   head;
-    int      id;
     int      t;
     c           = bench.cfg_now;
     old_value   = c.port_enable[bit_index];
@@ -1184,7 +1183,7 @@ module sagebrush_tb;
       t++;
     end
     c.port_enable[bit_index] = !old_value;
-    id = bench.ring_post(ring_word(bench.ring_station, 1, ADDRESS_PORT_ENABLE, {24'h0, c.port_enable}), 0);
+    void'(bench.ring_post(ring_word(bench.ring_station, 1, ADDRESS_PORT_ENABLE, {24'h0, c.port_enable}), 0));
     wait_core(t + 100);
     wait_settled();
 
