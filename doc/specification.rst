@@ -1092,7 +1092,9 @@ of sagebrush-gw Design Review that each covers.
      - DR-1, R2-2, R2-3, R2-4
    * - ``+test=sparse``
      - Isolated one-flit packets from every input to every output, with
-       the 8-cycle head latency checked between local ports. An input queue
+       the 8-cycle head latency checked between local ports, then from every
+       local input to every output VC of every other local port with
+       one-flit and five-flit heads (150 latencies). An input queue
        filled against a stalled far end, with the sender's credits at 0.
        Each of the 32 output VCs sends exactly 32 flits after drain with no
        credit returned, and a credit returned at a count of 32 is ignored on
@@ -1107,6 +1109,11 @@ of sagebrush-gw Design Review that each covers.
        output disabled. Every output VC is tried as the minimal choice,
        empty and holding one flit, against every Valiant port. A bias
        written while the allocator is idle must be seen by the next head.
+       A credit returned on a held global output VC against a head 0 to 11
+       edges later, on both global outputs, every VC and all 15 phases of
+       ``clk_gl`` against ``clk_core``, where heads outside the interface's
+       credit-return bounds must see the return or must not
+       (``global_return_boundary``).
      - DR-4, R2-1, R2-6
    * - ``+test=egress_full``
      - clk_gl slowed eightfold while the egress FIFOs fill with grants in
@@ -1122,6 +1129,11 @@ of sagebrush-gw Design Review that each covers.
    * - ``+test=port_enable``
      - An output disabled with a packet half sent, an input disabled and
        enabled inside a packet, and enables switched under random traffic.
+       ``PORT_ENABLE`` written against a head in every cycle on each of
+       ports 0 to 5, for the input's own bit, a local output's bit and the
+       bit of a remote group's minimal port, in both directions, with a
+       five-flit head one cycle before, at and one cycle after the edge at
+       which the heads change over (``enable_at_head``).
      - DR-9, R2-5
    * - ``+test=ring``
      - Every address read and written, station match, pass-through of other

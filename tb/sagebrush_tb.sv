@@ -437,6 +437,21 @@ module sagebrush_tb;
     if (bench.latency_checked != 30) begin
       bench.error($sformatf("sparse: %0d head latencies checked, expected 30", bench.latency_checked));
     end
+
+    // every local output VC from every other local input, heads of both lengths
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      for (int o = 0; o < LOCAL_PORTS; o++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (o == p) continue;
+          pk = bench.queue_packet(p, v, bench.head_to(o), ((p + o + v) % 2 == 0) ? 5 : 1);
+          pk.check_latency = 1;
+          wait_core(pk.length == 5 ? 20 : 14);
+        end
+      end
+    end
+    if (bench.latency_checked != 150) begin
+      bench.error($sformatf("sparse: %0d head latencies checked, expected 150", bench.latency_checked));
+    end
     quiet_checks();
     probe_credits(8'hFF);
 
@@ -825,6 +840,122 @@ module sagebrush_tb;
              expect_open);
   endtask
 
+  // The global boundary on both global outputs and all four VCs, with the
+  // release swept over the 15 phases of clk_gl against clk_core and heads
+  // from 0 to 11 clk_core edges after it. For each output, heads that must
+  // see the credit and heads that must not are both required.
+  task automatic global_return_boundary();
+    config_t   c;
+    packet     pk;
+    bit [15:0] state;
+    int        source;
+    int        minimal;
+    int        target;
+    int        filler;
+    int        delay;
+    int        v;
+    realtime   capture;
+    realtime   earliest;
+    realtime   latest;
+    realtime   oldest;
+    int        expect_minimal [2];
+    int        expect_valiant [2];
+    int        expect_open;
+    int        minimal_before;
+    int        valiant_before;
+    int        open_before;
+    c = bench.base_config(4'd6);
+    c.weight_min = 4'd1;
+    c.weight_val = 4'd1;
+    c.bias       = 8'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = 3'(g % PORTS);
+    end
+    configure(c);
+    minimal_before = bench.exact_minimal_seen;
+    valiant_before = bench.exact_valiant_seen;
+    open_before    = bench.exact_open_seen;
+    expect_minimal = '{0, 0};
+    expect_valiant = '{0, 0};
+    expect_open    = 0;
+
+    for (int trial = 0; trial < 96; trial++) begin
+      minimal = LOCAL_PORTS + trial / 48;
+      target  = (minimal == 6) ? 14 : 7;
+      v       = (trial / 12) % VCS;
+      delay   = trial % 12;
+
+      // a source whose candidate is allowed and leads off the minimal port,
+      // else a local head moves one LFSR on
+      source = -1;
+      for (int tries = 0; tries < 12 && source < 0; tries++) begin
+        for (int q = 0; q < LOCAL_PORTS; q++) begin
+          if (source < 0 && bench.lfsr_exact(q, state) && state[3:0] != 4'd6 && state[3:0] != 4'(target) &&
+              state[2:0] != 3'(minimal)) source = q;
+        end
+        if (source < 0) begin
+          void'(bench.queue_packet(tries % LOCAL_PORTS, 0, bench.head_to((tries + 1) % LOCAL_PORTS), 1));
+          wait_core(20);
+        end
+      end
+      if (source < 0) begin
+        bench.error("global return boundary: no input with a known usable LFSR");
+        break;
+      end
+      filler = (source + 1) % LOCAL_PORTS;
+
+      // one flit held on the global minimal output VC
+      bench.credit_policy[minimal] = CREDIT_STALL;
+      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      wait_core(40);
+      if (bench.held[minimal].held[v] != 1) begin
+        bench.error($sformatf("global return boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
+                              bench.held[minimal].held[v]));
+      end
+
+      // Released just after a falling clk_gl edge, the return is driven at
+      // the next one and captured half a clk_gl period later. The number of
+      // clk_gl cycles waited first sets the phase against clk_core.
+      repeat (trial % 15 + 1) @(negedge clk_gl);
+      #(0.1);
+      bench.credit_release[minimal] = 1;
+      capture = $realtime - 0.1 + 3.0 * bench.half_gl;
+      wait_core(delay);
+      pk = bench.queue_packet(source, v, head_make(0, 4'(target), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(30);
+      if (bench.credit_release[minimal] != 0) bench.error("global return boundary: the credit was not returned");
+
+      earliest = bench.core_edge_after(capture, RETURN_GL_MIN);
+      latest   = bench.core_edge_after(capture + 2.0 * bench.half_gl, RETURN_GL_MAX);
+      oldest   = pk.arrival[0] - COST_AGE * 2.0 * bench.half_core;
+      if (latest <= oldest + 0.0001) expect_minimal[minimal - LOCAL_PORTS]++;
+      else if (earliest > pk.arrival[0] + 0.0001) expect_valiant[minimal - LOCAL_PORTS]++;
+      else expect_open++;
+      bench.credit_policy[minimal] = CREDIT_FULL;
+      wait_core(30);
+    end
+
+    drain(3000);
+    for (int k = 0; k < 2; k++) begin
+      if (expect_minimal[k] == 0 || expect_valiant[k] == 0) begin
+        bench.error($sformatf("global return boundary: %0d heads had to go minimal and %0d Valiant on output %0d, both must be seen",
+                              expect_minimal[k], expect_valiant[k], LOCAL_PORTS + k));
+      end
+    end
+    if (bench.exact_minimal_seen - minimal_before != expect_minimal.sum() ||
+        bench.exact_valiant_seen - valiant_before != expect_valiant.sum() ||
+        bench.exact_open_seen - open_before != expect_open) begin
+      bench.error($sformatf("global return boundary: %0d minimal, %0d Valiant and %0d open, expected %0d, %0d and %0d",
+                            bench.exact_minimal_seen - minimal_before, bench.exact_valiant_seen - valiant_before,
+                            bench.exact_open_seen - open_before, expect_minimal.sum(), expect_valiant.sum(), expect_open));
+    end
+    $display("global return boundary: output 6 %0d minimal and %0d Valiant, output 7 %0d and %0d, %0d open",
+             expect_minimal[0], expect_valiant[0], expect_minimal[1], expect_valiant[1], expect_open);
+  endtask
+
   task automatic run_routing();
     config_t c;
     bring_up();
@@ -844,6 +975,7 @@ module sagebrush_tb;
     ugal_every_output_vc();
     ugal_depth_boundary();
     ugal_global_depth_boundary();
+    global_return_boundary();
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs
@@ -980,6 +1112,188 @@ module sagebrush_tb;
     full_checks();
   endtask
 
+  // ==========================================================================
+  // Port enable written around a head
+  // ==========================================================================
+  localparam int ALIGN_STREAM  = 170;
+  localparam int ALIGN_UNKNOWN = 99;
+
+  // One write of PORT_ENABLE[bit_index] against a stream on input p, which
+  // sends a flit in every cycle. Its heads are for output o, or for group
+  // remote when that is not negative, whose minimal port is then o and
+  // whose Valiant path the bias shuts while o is enabled. Five-flit packets start at the
+  // cycles in long_at, on VCs of their own, and one-flit heads fill the
+  // other cycles. Within two cycles of a long head every cycle carries a
+  // head, and the data flits go elsewhere. Heads use the old enable up to
+  // one edge and the new one from there on, and every packet is accepted or
+  // discarded whole. A head on the old value leaves on o exactly when the
+  // bit was set. The first head on the new value gives switch_at, in
+  // cycles of the stream, and places returns each long head's edge less
+  // that edge where the heads beside the switch are one cycle apart.
+  task automatic enable_trial(int p, int o, int bit_index, int remote, int long_at[$], output int switch_at,
+                              output int places[$], output real after_write);
+    config_t c;
+    packet   sent[$];
+    packet   longs[$];
+    packet   pk;
+    int      open_vc [VCS];
+    int      next_long;
+    int      v;
+    int      rotation;
+    int      first_new;
+    bit      old_value;
+    bit      on_output;
+    bit      near;
+    flit_t   head;
+    int      t;
+    c           = bench.cfg_now;
+    old_value   = c.port_enable[bit_index];
+    switch_at   = ALIGN_UNKNOWN;
+    after_write = 0.0;
+    places.delete();
+    long_at.sort();
+    foreach (open_vc[k]) open_vc[k] = 0;
+
+    // packets queued and scripted in one step, so no cycle sends them early
+    @(posedge clk_ring);
+    rotation  = 0;
+    next_long = 0;
+    t         = 0;
+    while (t < ALIGN_STREAM || open_vc.sum() > 0) begin
+      near = 0;
+      foreach (long_at[i]) near = near || (t >= long_at[i] - 2 && t <= long_at[i] + 2);
+      v    = -1;
+      head = (remote < 0) ? bench.head_to(o) : head_make(0, 4'(remote), 3'(bench.random.below(6)), 0, 0, 0, 0);
+      if (next_long < long_at.size() && t == long_at[next_long]) begin
+        for (int k = 0; k < VCS; k++) if (v < 0 && open_vc[(rotation + k) % VCS] == 0) v = (rotation + k) % VCS;
+        pk = bench.queue_packet(p, v, head, 5);
+        longs.push_back(pk);
+        sent.push_back(pk);
+        open_vc[v] = 4;
+        next_long++;
+      end else if (!near && open_vc.sum() > 0) begin
+        foreach (longs[i]) if (v < 0 && open_vc[longs[i].in_vc] > 0) v = longs[i].in_vc;
+        open_vc[v]--;
+      end else begin
+        for (int k = 0; k < VCS; k++) if (v < 0 && open_vc[(rotation + k) % VCS] == 0) v = (rotation + k) % VCS;
+        sent.push_back(bench.queue_packet(p, v, head, 1));
+      end
+      rotation++;
+      bench.script_push(p, v);
+      t++;
+    end
+    c.port_enable[bit_index] = !old_value;
+    void'(bench.ring_post(ring_word(bench.ring_station, 1, ADDRESS_PORT_ENABLE, {24'h0, c.port_enable}), 0));
+    wait_core(t + 100);
+    wait_settled();
+
+    // heads on o, then heads elsewhere or discarded, or the reverse
+    sent.sort() with (item.arrival_edge);
+    first_new = -1;
+    foreach (sent[i]) begin
+      if (sent[i].state == PACKET_DELIVERED && sent[i].flits_delivered == sent[i].length) begin
+        on_output = (sent[i].out_port == o);
+      end else if (sent[i].state == PACKET_SENT && sent[i].flits_delivered == 0) begin
+        on_output = 0;
+      end else begin
+        bench.error($sformatf("enable at a head: %s is not whole (%0d of %0d flits delivered)", sent[i].describe(),
+                              sent[i].flits_delivered, sent[i].length));
+        continue;
+      end
+      if (first_new < 0 && on_output != old_value) begin
+        first_new = i;
+      end else if (first_new >= 0 && on_output == old_value) begin
+        bench.error($sformatf("enable at a head: %s at edge %0d took the old PORT_ENABLE[%0d] after %s at edge %0d took the new",
+                              sent[i].describe(), sent[i].arrival_edge, bit_index, sent[first_new].describe(),
+                              sent[first_new].arrival_edge));
+      end
+    end
+    if (first_new <= 0) begin
+      bench.error($sformatf("enable at a head: input %0d, PORT_ENABLE[%0d] to %0d, %s", p, bit_index, !old_value,
+                            (first_new < 0) ? "no head took the new value" : "the first head took the new value"));
+      return;
+    end
+    switch_at   = int'(sent[first_new].arrival_edge - sent[0].arrival_edge);
+    after_write = (sent[first_new].arrival[0] - bench.history.start_earliest[bench.history.start_earliest.size() - 1]) /
+                  (2.0 * bench.half_core);
+    if (sent[first_new].arrival_edge - sent[first_new - 1].arrival_edge == 1) begin
+      foreach (longs[i]) places.push_back(int'(longs[i].arrival_edge - sent[first_new].arrival_edge));
+    end
+  endtask
+
+  // Every input port, with its own enable, the enable of a local output and
+  // the enable of a remote group's minimal output, in each direction, with a
+  // long head one cycle before the switch, at it and one cycle after. The
+  // copy takes a write at the end of a transfer round, so the switch falls
+  // on a few edges that depend on the write's phase. Each switch edge seen
+  // is kept, and later trials put a long head beside each.
+  task automatic enable_at_head();
+    config_t c;
+    int      o;
+    int      bit_index;
+    int      remote;
+    int      switch_at;
+    int      switches[$];
+    int      long_at[$];
+    int      places[$];
+    int      offset;
+    bit      seen [2][3];
+    bit      direction;
+    bit      known;
+    bit      done;
+    real     after_write;
+    real     earliest;
+    real     latest;
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      for (int side = 0; side < 3; side++) begin
+        o         = (p + 1 + side) % LOCAL_PORTS;
+        bit_index = (side == 0) ? p : o;
+        remote    = (side == 2) ? 9 + p : -1;
+        c = bench.base_config(4'd4);
+        if (remote >= 0) begin
+          c.bias       = 8'd255;
+          c.weight_min = 4'd1;
+          c.weight_val = 4'd1;
+          c.route[remote].port = 3'(o);
+        end
+        configure(c);
+        switches.delete();
+        foreach (seen[d, k]) seen[d][k] = 0;
+        earliest = 1.0e9;
+        latest   = -1.0e9;
+        for (int trial = 0; trial < 24; trial++) begin
+
+          // the write flips the bit, so the direction alternates
+          direction = bench.cfg_now.port_enable[bit_index];
+          offset    = ((trial / 2) % 3) - 1;
+          long_at.delete();
+          foreach (switches[i]) if (long_at.size() < 3) long_at.push_back(switches[i] + offset);
+          enable_trial(p, o, bit_index, remote, long_at, switch_at, places, after_write);
+          if (switch_at == ALIGN_UNKNOWN) break;
+          known = 0;
+          foreach (switches[i]) known = known || (switches[i] == switch_at);
+          if (!known) switches.push_back(switch_at);
+          foreach (places[i]) if (places[i] >= -1 && places[i] <= 1) seen[direction][places[i] + 1] = 1;
+          if (after_write < earliest) earliest = after_write;
+          if (after_write > latest) latest = after_write;
+          done = 1;
+          foreach (seen[d, k]) done = done && seen[d][k];
+          if (done && bench.cfg_now.port_enable[bit_index]) break;
+        end
+        $display("enable at a head: input %0d, PORT_ENABLE[%0d]%s, switch %0.1f to %0.1f cycles after the write", p,
+                 bit_index, (remote >= 0) ? $sformatf(" as minimal port of group %0d", remote) : "", earliest, latest);
+        foreach (seen[d, k]) begin
+          if (!seen[d][k]) begin
+            bench.error($sformatf("enable at a head: input %0d, PORT_ENABLE[%0d] to %0d, no long head %0d cycles from the switch",
+                                  p, bit_index, d, k - 1));
+          end
+        end
+      end
+    end
+    configure(bench.base_config(4'd4));
+    quiet_checks();
+  endtask
+
   task automatic run_port_enable();
     config_t c;
     packet   pk;
@@ -1018,6 +1332,7 @@ module sagebrush_tb;
     configure(c);
     wait_core(300);
     quiet_checks();
+    enable_at_head();
 
     // global ports and links switched off and on under random traffic
     bench.traffic_long_permille = 500;
