@@ -16,6 +16,14 @@ set block [ord::get_db_block]
 # Checks
 # ----------------------------------------------------------------------------
 
+# The clock cells are marked dont_touch in the tree stage, and
+# global_connect passes such cells by, so the mark is taken off before
+# their supplies are joined.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
 check_placement -verbose
 check_supplies $block
