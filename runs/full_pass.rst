@@ -252,3 +252,38 @@ on one core, so it was stopped. The stage now routes without repair (grC,
 8 threads, the same route as grA), and the only timing repair is the one
 after the tree. Its worst hold path runs from a port's input register to
 the next port's LFSR along a scan chain, -86.1 ps at the fast corner.
+
+The detailed route of grC (d4) ran on 12 threads with an end iteration of
+5, which gave six rounds in 75 minutes with a peak of 29.8 GB, and left
+4,778 markers, against 65,487 after five rounds in d2:
+
+::
+
+   Number of violations = 111715   (round 0)
+   Number of violations = 50729
+   Number of violations = 52130
+   Number of violations = 13063
+   Number of violations = 7031
+   Number of violations = 4778
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0    162      0     82      0
+   EOL                248      0    161      0     76      0     22
+   Metal Spacing      142      0    489      0     28      0     16
+   Short              605     48    350      4    176      8     41
+   eolKeepOut         918      0    536      0    479      0    123
+
+The markers still lie in the crossbar area, as their count per 20 um tile
+shows (the rest of the die has a few per tile at most):
+
+::
+
+   y\x   80    100    120    140    160
+   80    148   247    719    191    10
+   60    49    817    1194   742    50
+   40    53    19     96     297    106
+
+The final stage first stopped on 3,394 supply pins without a net, those of
+the clock cells. The tree stage marks them dont_touch against repair, and
+global_connect passes such cells by. The final stage now takes the mark
+off before it joins the supplies.
