@@ -203,12 +203,22 @@ k7   79854d9  clock trees with repair   -162.7 / -42,297.5       -0.9           
 c8   54ca7f1  clock trees with repair   -211.7 / -122,524.3      -42.3          .         .                  20,331
 g6   54ca7f1  global route              -1,074.1 / -457,370      .              227       .                  20,331
 d3   54ca7f1  detailed route, stopped   .                        .              .         111,186 (round 1)  20,331
+c9   1761d10  clock trees with repair   -211.7 / -122,524.3      -42.3          .         .                  20,331
+grA  1761d10  global route, 12 rounds   -1,021.7 / -492,498      .              224       .                  20,331
+grB  1761d10  global route, lower cap.  -1,322.5 / -552,363      .              9,759     .                  20,331
+grC  b268f6b  global route and fill     -1,021.7 / -492,498      -86.1          224       .                  20,331
+d4   b268f6b  detailed route, 6 rounds  .                        .              .         4,778              20,331
+s2   b268f6b  sign-off of d4            -1,197.7 (SS setup)      -121.1         .         4,784              20,063
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
 extracted parasitics, and its marker count is the router's checker's. k7 was run on 4 threads on r9's placement. The
 records are in Clock Trees and First Routing (c6, g4, d1), Clock Trees and
-Tree Repair (k1 to k7) and First Full Pass to GDS and Sign-off (r10 to g6).
+Tree Repair (k1 to k7) and First Full Pass to GDS and Sign-off (r10 to g6,
+and the third pass, p2 to s2). p2 placed 1761d10 again from a clean build
+folder on 12 threads and gave the figures of p1 to the picosecond. grA and
+grC are one global route, grA with a repair on its parasitics that was
+stopped, grC without it. s2 is the whole recorded sign-off of d4.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), and First Placement and RTL Timing Fixes (f1

@@ -287,3 +287,55 @@ The final stage first stopped on 3,394 supply pins without a net, those of
 the clock cells. The tree stage marks them dont_touch against repair, and
 global_connect passes such cells by. The final stage now takes the mark
 off before it joins the supplies.
+
+The whole sign-off of d4 (s2, ``signoff run`` with ``--record`` on
+b268f6b's GDS and database, both modes, slow, typical and fast corners,
+extracted parasitics) took 77 minutes and gave SIGNOFF FAIL with 20 checks
+passed. gatesim, ir and record failed only because their pending rows from
+s1 no longer had a miss to cover, and those rows were removed. The open
+checks and their figures against s1 are given in the following table.
+
+==========  ==========================================  ==========================================
+Check       s1 (d2, 922f1a0)                            s2 (d4, b268f6b)
+==========  ==========================================  ==========================================
+slack       setup -2.089 ns SS, hold -0.497 ns          setup -1.198 ns SS, -0.864 TT, -0.684 FF;
+                                                        hold -0.086 SS, -0.109 TT, -0.121 FF
+clocks      port registers 187 ps from the mean,        99.6 ps (41 of 2,194 at SS), clock-pin
+            clock-pin slew 143 ps at TT                 slew 121 ps at TT on 9 pins
+electrical  35,665 slew, 384 capacitance at SS          31,900 slew, 122 capacitance at SS
+routing     52,842 markers                              4,784 markers, 1,119 shorts, no open net
+drc         3,946 deck markers, 114 windows             185 deck markers, 114 windows
+lvs         208 shorts                                  324 shorts
+ir          3.40% VSS, 3.14% VDD (failed)               1.69% VSS, 1.50% VDD (passes)
+gatesim     routing seed 2 failed                       25 of 25 runs pass on both netlists
+==========  ==========================================  ==========================================
+
+Power at the workload is 273.4 mW at TT. Shift mode meets setup with
++5.05 ns, and its hold misses on the same scan-in pins as functional mode.
+The worst setup path is the allocator's stage-2 loop from ``head_ok`` back
+to ``head_ok``, where two nets of 69 fF across the crossbar area cost
+344 and 375 ps:
+
+::
+
+   0.5767 ^ allocation.head_ok[26]_reg/CLK (SDFHx1_ASAP7_75t_SL)
+   1.8071 v rebuffer7030/Y (BUFx6f_ASAP7_75t_SL)       69.0 fF
+   2.1517 ^ _203418_/Y (NOR2x2_ASAP7_75t_SL)
+   2.2405 v rebuffer6871/Y (BUFx6f_ASAP7_75t_SL)       69.1 fF
+   2.6154 v _213576_/Y (AND2x4_ASAP7_75t_SL)
+   2.6163 v allocation.head_ok[28]_reg/D
+                                        -1.1977   slack (VIOLATED)
+
+The worst hold path runs from a port's input register to the scan input
+of the next port's LFSR (-0.121 ns at FF), a hop of a scan chain between
+two port regions; its clock paths were not examined further. The worst
+slew misses are on the inputs of the scan enable's branch buffers
+(2.19 ns). Neither has been diagnosed further in this pass.
+
+The project's checks on d4's final database: the floorplan and scan check
+passes; the clock report gives clk_core insertion 326.9 ps and skew
+93.5 ps (fails against 80), clk_gl 142.6 and 38.9 ps, clk_ring 111.0 and
+10.5 ps, trunk latency 98.6 to 120.7 ps with a spread of 22.1 ps, gated
+share 93.6% and SLVT share 3.3%; all eight chains shift on the final
+netlist; the four-state run of the RTL and of the final netlist leaves
+none of 18 outputs unknown.
