@@ -262,6 +262,6 @@ lost nomination, so a grant-exact comparison with the reference model is
 needed there. u3 and u4 were not placed again at another thread count, and
 no run went past detailed placement.
 
-Because of the mutant result, the u4 RTL is not on main. It is kept on the
-branch ``trial/allocator-t4`` until the bench checks grants closely enough
-to catch those survivors.
+Because of the mutant result, the u4 RTL is not on main. The RTL of u1 to
+u4 was not kept in the repository, so only the figures and the description
+above remain of it.
