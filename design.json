@@ -14,6 +14,7 @@
     "rtl/global_ingress.sv",
     "rtl/input_port.sv",
     "rtl/output_port.sv",
+    "rtl/register_copy.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_unit.sv",
     "rtl/ring_registers.sv",

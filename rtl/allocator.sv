@@ -14,14 +14,14 @@ module allocator
   input  logic                                    cfg_changed,
 
   // head of each input VC for both outcomes of the last grant, and the
-  // route stage register of each input
+  // allocator's copy of the route stage register of each input
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             stay_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             granted_last,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
-  input  logic [NUM_PORTS-1:0][TAG_W-1:0]               incoming_tag,
+  input  logic [NUM_PORTS-1:0]                          incoming_head,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
 
   // grants, one per input
   output logic [NUM_PORTS-1:0]                    grant_valid,
@@ -62,13 +62,37 @@ module allocator
     vc_class = select[3] | select[2];
   endfunction
 
+  // Level of the flits that an input VC holds. A link port queues a flit on
+  // a VC of its own level, and a global port every flit at level 1, so the
+  // level bit of a tag is never read.
+  function automatic logic vc_level(input int port, input int vc);
+    vc_level = (port >= NUM_LOCAL) ? 1'b1 : vc[0];
+  endfunction
+
+  function automatic logic [2:0] port_number(input logic [NUM_PORTS-1:0] to);
+    port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
+  endfunction
+
   // credit and owner qualifier of the output VC that a tag names
   function automatic logic tag_ready(input logic [TAG_W-1:0] tag, input logic class_bit,
+                                     input logic level_bit,
                                      input logic [NUM_OUTPUT_VCS-1:0] head_ready,
                                      input logic [NUM_OUTPUT_VCS-1:0] body_ready);
     logic [4:0] index;
-    index = {tag[TAG_PORT +: 3], class_bit, tag[TAG_LEVEL]};
+    index = {tag[TAG_PORT +: 3], class_bit, level_bit};
     tag_ready = tag[TAG_HEAD] ? head_ready[index] : body_ready[index];
+  endfunction
+
+  // the same qualifier for a one-hot output port
+  function automatic logic to_ready(input logic [NUM_PORTS-1:0] to, input logic head,
+                                    input logic class_bit, input logic level_bit,
+                                    input logic [NUM_OUTPUT_VCS-1:0] head_ready,
+                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
+    to_ready = 1'b0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      to_ready = to_ready | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
+                                           : body_ready[{3'(o), class_bit, level_bit}]));
+    end
   endfunction
 
   // ==========================================================================
@@ -103,6 +127,9 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] target_to;
 
   logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted;
+  logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted_next;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     hungry_at;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       granted_last;
   logic [NUM_PORTS-1:0][2:0]               in_flight;
   logic [1:0][6:0]                         egress_pending;
   logic [1:0][EGRESS_LAG-1:0]              egress_seen;
@@ -192,12 +219,33 @@ module allocator
   // Outputs that would idle without a grant in this cycle are marked hungry.
   // The first stage offers flits of packets already under way first, which
   // frees their output VCs sooner, then flits for hungry outputs.
-  logic [NUM_PORTS-1:0]       hungry;
+  logic [NUM_PORTS-1:0]       hungry_next;
   logic [NUM_OUTPUT_VCS-1:0]  head_ok;
   logic [NUM_OUTPUT_VCS-1:0]  body_ok;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_hunger
-    assign hungry[o] = (predicted[o] <= OCCUPANCY_W'(1));
+    assign hungry_next[o] = (predicted_next[o] <= OCCUPANCY_W'(1));
+  end
+
+  // Every input reads its own copy of the hungry flags, which keeps a
+  // buffer tree across the allocator off the start of the first stage.
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : hunger_copy
+    register_copy #(
+      .WIDTH (NUM_PORTS)
+    ) copy (
+      .clk (clk),
+      .d   (hungry_next),
+      .q   (hungry_at[i])
+    );
+  end
+
+  // last grant of each input VC, as the input port registers it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        granted_last[i][v] <= grant_select[i][v] && !rst;
+      end
+    end
   end
 
   // Both qualifiers are registered from the next credit, space and busy
@@ -268,12 +316,13 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], head_ok, body_ok);
-        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], head_ok, body_ok);
-        incoming_ready[i][v] = tag_ready(incoming_tag[i], v[1], head_ok, body_ok);
-        stay_hungry[i][v] = hungry[stay_tag[i][v][TAG_PORT +: 3]];
-        move_hungry[i][v] = hungry[move_tag[i][v][TAG_PORT +: 3]];
-        incoming_hungry[i][v] = hungry[incoming_tag[i][TAG_PORT +: 3]];
+        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
+                                        head_ok, body_ok);
+        stay_hungry[i][v] = hungry_at[i][stay_tag[i][v][TAG_PORT +: 3]];
+        move_hungry[i][v] = hungry_at[i][move_tag[i][v][TAG_PORT +: 3]];
+        incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
       end
     end
   end
@@ -285,32 +334,37 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic             ahead;
-        logic             move_pick;
-        logic             stay_pick;
-        logic [TAG_W-1:0] tag;
+        logic                 ahead;
+        logic                 move_pick;
+        logic                 stay_pick;
+        logic [2:0]           port;
+        logic [NUM_PORTS-1:0] to;
         ahead = match_valid[i] && match_select[i][v] && !match_ahead[i];
         move_pick = ahead || (granted_last[i][v] && move_valid[i][v]);
         stay_pick = !move_pick && !granted_last[i][v] && stay_valid[i][v];
         if (move_pick) begin
-          tag = move_tag[i][v];
+          port = move_tag[i][v][TAG_PORT +: 3];
           eligible1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v];
           urgent1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v]
                           && move_hungry[i][v];
         end else if (stay_pick) begin
-          tag = stay_tag[i][v];
+          port = stay_tag[i][v][TAG_PORT +: 3];
           eligible1[i][v] = stay_ready[i][v];
           urgent1[i][v] = stay_ready[i][v] && stay_hungry[i][v];
         end else begin
-          tag = incoming_tag[i];
+          port = port_number(incoming_to[i]);
           eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
           urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
         end
-        port1[i][v] = tag[TAG_PORT +: 3];
-        level1[i][v] = tag[TAG_LEVEL];
         for (int o = 0; o < NUM_PORTS; o++) begin
-          to1[i][v][o] = (tag[TAG_PORT +: 3] == 3'(o));
+          to[o] = (port == 3'(o));
         end
+        if (!move_pick && !stay_pick) begin
+          to = incoming_to[i];
+        end
+        port1[i][v] = port;
+        level1[i][v] = vc_level(i, v);
+        to1[i][v] = to;
         continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
       end
     end
@@ -470,6 +524,22 @@ module allocator
     end
   end
 
+  // An output with a request has a first winner, and one with two requests
+  // a second, so the match flags of an output need not wait for its arbiter.
+  logic [NUM_PORTS-1:0] request_two;
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      logic below;
+      below = 1'b0;
+      request_two[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        request_two[o] = request_two[o] | (request1[o][i] & below);
+        below = below | request1[o][i];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       matched1[i] = 1'b0;
@@ -508,8 +578,8 @@ module allocator
       end
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      match_out_valid[o][0] <= (|win1[o]) && !rst;
-      match_out_valid[o][1] <= (|win1b[o]) && !rst;
+      match_out_valid[o][0] <= (|request1[o]) && !rst;
+      match_out_valid[o][1] <= request_two[o] && open_two[o] && !rst;
       match_out_vc[o][0] <= win1_vc[o];
       match_out_vc[o][1] <= win1b_vc[o];
       toward_request[o] <= (|request1[o]) && !rst;
@@ -586,15 +656,14 @@ module allocator
       for (int v = 0; v < NUM_VCS; v++) begin
         logic stay_same;
         logic move_same;
+        logic target_ready;
         logic [NUM_PORTS-1:0] matched_here;
         second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
-        stay_same = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
-                    && stay_tag[i][v][TAG_LEVEL] == target_level[i][v];
-        move_same = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
-                    && move_tag[i][v][TAG_LEVEL] == target_level[i][v];
-        still_ready[i][v] = granted_last[i][v] ? (move_same && move_ready[i][v])
-                                               : (stay_same && stay_ready[i][v]);
+        stay_same = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == target_port[i][v];
+        move_same = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == target_port[i][v];
+        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
         lane_open[i][v] = |(target_to[i][v] & open_two & ~lane_clash);
         matched_here = target_level[i][v] ? out_vc_matched[{v[1], 1'b1}] : out_vc_matched[{v[1], 1'b0}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
@@ -760,13 +829,22 @@ module allocator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       if (rst) begin
-        predicted[o] <= '0;
+        predicted_next[o] = '0;
+      end else begin
+        predicted_next[o] = late_at[o] ? predicted_kept[o] + OCCUPANCY_W'(1) : predicted_kept[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      predicted[o] <= predicted_next[o];
+      if (rst) begin
         in_flight[o] <= 3'd0;
       end else begin
-        predicted[o] <= late_at[o] ? predicted_kept[o] + OCCUPANCY_W'(1) : predicted_kept[o];
         in_flight[o] <= {in_flight[o][1:0], grant_count[o] != 2'd0};
       end
     end

@@ -28,14 +28,15 @@ module input_port
   output logic [NUM_VCS*6-1:0]                    read_gray,
   input  logic [NUM_VCS*QUEUE_SLOTS*TAG_W-1:0]    queue_tags,
 
-  // head of each VC for the allocator, both outcomes of the last grant
+  // head of each VC for the allocator, both outcomes of the last grant,
+  // and the allocator's copy of the route stage register
   output logic [NUM_VCS-1:0]                      stay_valid,
   output logic [NUM_VCS-1:0][TAG_W-1:0]           stay_tag,
   output logic [NUM_VCS-1:0]                      move_valid,
   output logic [NUM_VCS-1:0][TAG_W-1:0]           move_tag,
-  output logic [NUM_VCS-1:0]                      granted_last,
   output logic [NUM_VCS-1:0]                      incoming,
-  output logic [TAG_W-1:0]                        incoming_tag,
+  output logic                                    incoming_head,
+  output logic [NUM_PORTS-1:0]                    incoming_to,
 
   // grant from the allocator
   input  logic                                    grant_valid,
@@ -87,6 +88,8 @@ module input_port
     logic                          in_head;
     logic                          in_long;
     logic [2:0]                    route_port;
+    logic [NUM_PORTS-1:0]          route_to;
+    logic [NUM_PORTS-1:0]          arrival_to;
     logic [13:0]                   route_head;
     logic                          route_error;
     logic                          input_enabled;
@@ -149,6 +152,7 @@ module input_port
       .rx_head       (rx_flit[13:0]),
       .head_in       (in_flit[13:0]),
       .out_port      (route_port),
+      .out_to        (route_to),
       .head_out      (route_head),
       .input_enabled (input_enabled),
       .route_error   (route_error)
@@ -190,6 +194,22 @@ module input_port
       drop_valid <= in_discard && !rst;
       drop_vc <= in_vc;
     end
+
+    // The allocator reads its own copy of the stage register, placed at the
+    // allocator, with the output port one-hot.
+    always_comb begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        arrival_to[p] = in_head ? route_to[p] : (packet_port[in_vc] == 3'(p));
+      end
+    end
+
+    register_copy #(
+      .WIDTH (NUM_VCS + 1 + NUM_PORTS)
+    ) allocator_copy (
+      .clk (clk),
+      .d   ({{NUM_VCS{in_accept && !rst}} & (NUM_VCS'(1) << in_vc), in_head, arrival_to}),
+      .q   ({incoming, incoming_head, incoming_to})
+    );
 
     // The write slot is looked up in the route stage, so the address decode
     // of the tag array starts at flops.
@@ -345,6 +365,9 @@ module input_port
     end
 
     assign slot_tag = queue_tags;
+    assign incoming = '0;
+    assign incoming_head = 1'b0;
+    assign incoming_to = '0;
     assign read_data = queue_data;
     assign bypass_valid = 1'b0;
     assign bypass_vc = 2'd0;
@@ -366,6 +389,7 @@ module input_port
   logic                     read_lane;
   logic                     read_level;
   logic [NUM_VCS-1:0][5:0]  read_pointer_step;
+  logic [NUM_VCS-1:0]       granted_last;
 
   always_ff @(posedge clk) begin
     queue_read <= grant_valid && !rst;
@@ -401,6 +425,7 @@ module input_port
   logic [NUM_VCS-1:0]             stored;
   logic [NUM_VCS-1:0]             queued;
   logic [NUM_VCS-1:0]             queued_two;
+  logic [NUM_VCS-1:0]             arriving;
   logic [NUM_VCS-1:0][TAG_W-1:0]  tag_now;
   logic [NUM_VCS-1:0][TAG_W-1:0]  tag_after;
 
@@ -417,7 +442,7 @@ module input_port
     assign stored[v] = (occupancy[v] != 6'd0);
     assign queued[v] = granted_last[v] ? (occupancy[v][5:1] != 5'd0) : stored[v];
     assign queued_two[v] = granted_last[v] ? (occupancy[v] > 6'd2) : (occupancy[v][5:1] != 5'd0);
-    assign incoming[v] = bypass_valid && bypass_vc == 2'(v);
+    assign arriving[v] = bypass_valid && bypass_vc == 2'(v);
 
     // tag lookups by one-hot slot, rotated for the last grant
     assign pointer_slot = QUEUE_SLOTS'(1) << read_pointer[v][4:0];
@@ -435,14 +460,12 @@ module input_port
     end
 
     always_ff @(posedge clk) begin
-      stay_valid[v] <= (queued[v] || incoming[v]) && !rst;
-      move_valid[v] <= (queued_two[v] || (queued[v] && incoming[v])) && !rst;
+      stay_valid[v] <= (queued[v] || arriving[v]) && !rst;
+      move_valid[v] <= (queued_two[v] || (queued[v] && arriving[v])) && !rst;
       stay_tag[v] <= queued[v] ? tag_now[v] : bypass_tag;
       move_tag[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
     end
   end
-
-  assign incoming_tag = bypass_tag;
 
   // ==========================================================================
   // Read-data register

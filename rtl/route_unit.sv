@@ -21,6 +21,7 @@ module route_unit
   // head in the input register
   input  logic [13:0]                             head_in,
   output logic [2:0]                              out_port,
+  output logic [NUM_PORTS-1:0]                    out_to,
   output logic [13:0]                             head_out,
   output logic                                    input_enabled,
   output logic                                    route_error
@@ -161,7 +162,7 @@ module route_unit
   assign valiant_allowed = valiant_usable && (candidate != target);
   assign take_valiant = ugal && valiant_allowed && (valiant_cheaper[minimal_port] || !minimal_enabled);
 
-  // output port
+  // output port, also one-hot for the allocator
   always_comb begin
     if (local_target) begin
       out_port = dst_port;
@@ -169,6 +170,20 @@ module route_unit
       out_port = valiant_port;
     end else begin
       out_port = minimal_port;
+    end
+  end
+
+  // Each candidate is decoded before the choice, so the decode runs beside
+  // the cost compare.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (local_target) begin
+        out_to[p] = (dst_port == 3'(p));
+      end else if (take_valiant) begin
+        out_to[p] = (valiant_port == 3'(p));
+      end else begin
+        out_to[p] = (minimal_port == 3'(p));
+      end
     end
   end
 

@@ -220,9 +220,9 @@ module sagebrush_gw
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   stay_tag;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              move_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   move_tag;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              granted_last;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              incoming;
-  logic [NUM_PORTS-1:0][TAG_W-1:0]                incoming_tag;
+  logic [NUM_PORTS-1:0]                           incoming_head;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]            incoming_to;
   logic [NUM_PORTS-1:0]                    grant_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       grant_select;
   logic [NUM_PORTS-1:0][1:0]               grant_vc;
@@ -267,9 +267,9 @@ module sagebrush_gw
         .stay_tag      (stay_tag[p]),
         .move_valid    (move_valid[p]),
         .move_tag      (move_tag[p]),
-        .granted_last  (granted_last[p]),
         .incoming      (incoming[p]),
-        .incoming_tag  (incoming_tag[p]),
+        .incoming_head (incoming_head[p]),
+        .incoming_to   (incoming_to[p]),
         .grant_valid   (grant_valid[p]),
         .grant_select  (grant_select[p]),
         .grant_vc      (grant_vc[p]),
@@ -307,9 +307,9 @@ module sagebrush_gw
         .stay_tag      (stay_tag[p]),
         .move_valid    (move_valid[p]),
         .move_tag      (move_tag[p]),
-        .granted_last  (granted_last[p]),
         .incoming      (incoming[p]),
-        .incoming_tag  (incoming_tag[p]),
+        .incoming_head (incoming_head[p]),
+        .incoming_to   (incoming_to[p]),
         .grant_valid   (grant_valid[p]),
         .grant_select  (grant_select[p]),
         .grant_vc      (grant_vc[p]),
@@ -353,9 +353,9 @@ module sagebrush_gw
     .stay_tag      (stay_tag),
     .move_valid    (move_valid),
     .move_tag      (move_tag),
-    .granted_last  (granted_last),
     .incoming      (incoming),
-    .incoming_tag  (incoming_tag),
+    .incoming_head (incoming_head),
+    .incoming_to   (incoming_to),
     .grant_valid   (grant_valid),
     .grant_select  (grant_select),
     .grant_vc      (grant_vc),

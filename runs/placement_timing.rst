@@ -265,3 +265,46 @@ no run went past detailed placement.
 Because of the mutant result, the u4 RTL is not on main. The RTL of u1 to
 u4 was not kept in the repository, so only the figures and the description
 above remain of it.
+
+Fourth round (w1 to w3)
+=======================
+
+The changes of the third round were built again from its description and
+placed at 3 threads. Each trial is the RTL of the one before it plus the
+change named in the following table, and the figures come from the
+``placed`` lines of the detailed placement log.
+
+=====  ==============================================  ============  =============  ============  =======  =====
+Run    RTL                                             clk_core WNS  clk_core TNS   clk_gl WNS    Cells    SLVT
+=====  ==============================================  ============  =============  ============  =======  =====
+w1     level from the VC, last grant and hungry        -304.6        -128,794.6     +191.7        129,452  2.0%
+       flags copied per input in the allocator,
+       incoming head one-hot from the route stage,
+       stage-2 recheck by the one-hot target,
+       output match flags from the requests
+=====  ==============================================  ============  =============  ============  =======  =====
+
+Yosys merges a register with an equal copy whatever attributes the copy
+carries, as a small test with ``(* keep *)`` on both registers showed. The
+copies of w1 are therefore kit flops behind a wrapper (``register_copy``),
+which synthesis passes through as instances. The allocator's copy of the
+route stage register holds the VC, the head flag and the one-hot output port
+of the incoming flit, and it is placed at the allocator.
+
+w1 placed 24 ps worse than u0. Its worst path starts at ``body_ok[23]``,
+whose copy of the qualifiers still drives every lookup of the first stage
+and the one-hot recheck of the second, through three buffers of 215 ps:
+
+::
+
+   allocation.body_ok[23]_reg/QN          65.5
+   _122373_/Y .. _122375_/Y (3 buffers)  281.2
+   _122412_/Y (OA211x2, first gate)      377.3
+   allocation.match_out_vc[2]_reg/D     1251.4
+                               -304.6   slack (VIOLATED)
+
+The other groups of w1 are the stage-2 loop from ``body_ok`` to ``head_ok``
+(-235 ps), the second stage's grant into ``remaining`` and the credit counts
+(-208 and -186 ps), and the route stage from ``target`` to the allocator's
+copy of the stage register (-191 ps), where the lookup of the minimal entry
+drives the port select with a slew of 270 ps.
