@@ -69,6 +69,12 @@ module allocator
     vc_level = (port >= NUM_LOCAL) ? 1'b1 : vc[0];
   endfunction
 
+  // copy of the qualifiers that the first stage of an input reads, one per
+  // die edge: north links, west links, global ports
+  function automatic int edge_group(input int port);
+    edge_group = (port < 3) ? 0 : (port < NUM_LOCAL) ? 1 : 2;
+  endfunction
+
   function automatic logic [2:0] port_number(input logic [NUM_PORTS-1:0] to);
     port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
   endfunction
@@ -250,35 +256,27 @@ module allocator
 
   // Both qualifiers are registered from the next credit, space and busy
   // state, so that every lookup starts at a flop. Credit returns keep the
-  // allocator clock running, so the flops never miss a count change.
-  logic [NUM_OUTPUT_VCS-1:0]  take;
-  logic [NUM_OUTPUT_VCS-1:0]  free;
+  // allocator clock running, so the flops never miss a count change. The
+  // flops are written at the end of the second stage.
+  logic [NUM_OUTPUT_VCS-1:0]        keep_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        spend_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        body_next;
+  logic [NUM_OUTPUT_VCS-1:0]        head_next;
+  logic [NUM_OUTPUT_VCS-1:0]        busy_next;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_first;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
     localparam int PORT = w / NUM_VCS;
     logic space_next;
-    logic keep_ok;
-    logic spend_ok;
-    logic busy_next;
 
     if (PORT >= NUM_LOCAL) begin : egress_space
       assign space_next = egress_one_next[PORT-NUM_LOCAL];
     end else begin : buffer_space
       assign space_next = 1'b1;
     end
-    assign keep_ok = nonzero_keep[w] && space_next;
-    assign spend_ok = nonzero_spend[w] && space_next;
-    assign busy_next = (ovc_busy[w] && !free[w]) || take[w];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        body_ok[w] <= (PORT < NUM_LOCAL);
-        head_ok[w] <= (PORT < NUM_LOCAL);
-      end else begin
-        body_ok[w] <= spend[w] ? spend_ok : keep_ok;
-        head_ok[w] <= (spend[w] ? spend_ok : keep_ok) && !busy_next;
-      end
-    end
+    assign keep_ok[w] = nonzero_keep[w] && space_next;
+    assign spend_ok[w] = nonzero_spend[w] && space_next;
   end
 
   // ==========================================================================
@@ -316,10 +314,12 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], vc_level(i, v), head_ok, body_ok);
-        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], vc_level(i, v),
+                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], vc_level(i, v),
+                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
-                                        head_ok, body_ok);
+                                        head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         stay_hungry[i][v] = hungry_at[i][stay_tag[i][v][TAG_PORT +: 3]];
         move_hungry[i][v] = hungry_at[i][move_tag[i][v][TAG_PORT +: 3]];
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
@@ -742,43 +742,53 @@ module allocator
         end
       end
     end
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < NUM_VCS; c++) begin
-        logic late_take;
-        logic late_free;
-        take[o*NUM_VCS+c] = 1'b0;
-        free[o*NUM_VCS+c] = 1'b0;
-        late_take = 1'b0;
-        late_free = 1'b0;
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          if (match_to[i][o] && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
-            take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (match_kept[i] && match_take[i]);
-            free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (match_kept[i] && match_free[i]);
-          end
-          if ({vc_class(spare_select[i]), spare_level[i]} == 2'(c)) begin
-            late_take = late_take | (win2[o][i] && spare_take[i]);
-            late_free = late_free | (win2[o][i] && spare_free[i]);
-          end
-        end
-        take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (late_take && second_ok[o]);
-        free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (late_free && second_ok[o]);
-      end
-    end
   end
 
-  // spend, one per output VC and cycle
+  // Spend, busy and qualifiers of every output VC are formed for each input
+  // that can win the second iteration at its port and for no late grant,
+  // so that the late grant only selects the outcome.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int c = 0; c < NUM_VCS; c++) begin
-        logic late_spend;
-        late_spend = 1'b0;
+        int   w;
+        logic kept_take;
+        logic kept_free;
+        logic kept_spend;
+        logic kept_busy;
+        logic kept_body;
+        logic none;
+        w = o * NUM_VCS + c;
+        kept_take = 1'b0;
+        kept_free = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
-          late_spend = late_spend
-                       | (win2[o][i] && {vc_class(spare_select[i]), spare_level[i]} == 2'(c));
+          if (match_to[i][o] && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
+            kept_take = kept_take | (match_kept[i] && match_take[i]);
+            kept_free = kept_free | (match_kept[i] && match_free[i]);
+          end
         end
-        spend[o*NUM_VCS+c] = (kept_at[o][0] && match_out_vc[o][0] == 2'(c))
-                             || (kept_at[o][1] && match_out_vc[o][1] == 2'(c))
-                             || (late_spend && second_ok[o]);
+        kept_spend = (kept_at[o][0] && match_out_vc[o][0] == 2'(c))
+                     || (kept_at[o][1] && match_out_vc[o][1] == 2'(c));
+        kept_busy = (ovc_busy[w] && !kept_free) || kept_take;
+        kept_body = kept_spend ? spend_ok[w] : keep_ok[w];
+
+        none = !(|request2[o]);
+        spend[w] = kept_spend;
+        busy_next[w] = none && kept_busy;
+        body_next[w] = none && kept_body;
+        head_next[w] = none && kept_body && !kept_busy;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          logic hit;
+          logic late_busy;
+          logic late_body;
+          hit = second_ok[o] && {vc_class(spare_select[i]), spare_level[i]} == 2'(c);
+          late_busy = (ovc_busy[w] && !(kept_free || (hit && spare_free[i])))
+                      || kept_take || (hit && spare_take[i]);
+          late_body = (kept_spend || hit) ? spend_ok[w] : keep_ok[w];
+          spend[w] = spend[w] | (win2[o][i] && hit);
+          busy_next[w] = busy_next[w] | (win2[o][i] && late_busy);
+          body_next[w] = body_next[w] | (win2[o][i] && late_body);
+          head_next[w] = head_next[w] | (win2[o][i] && late_body && !late_busy);
+        end
       end
     end
   end
@@ -799,15 +809,36 @@ module allocator
     end
   end
 
-  // output VC held from head grant to last grant
+  // qualifiers, and output VCs held from head grant to last grant
+  logic [NUM_OUTPUT_VCS-1:0] ready_reset;
+  logic [NUM_OUTPUT_VCS-1:0] body_load;
+  logic [NUM_OUTPUT_VCS-1:0] head_load;
+
+  for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : ready_reset_value
+    assign ready_reset[w] = (w / NUM_VCS < NUM_LOCAL);
+  end
+
+  assign body_load = rst ? ready_reset : body_next;
+  assign head_load = rst ? ready_reset : head_next;
+
   always_ff @(posedge clk) begin
+    body_ok <= body_load;
+    head_ok <= head_load;
     for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
-      if (rst) begin
-        ovc_busy[w] <= 1'b0;
-      end else begin
-        ovc_busy[w] <= (ovc_busy[w] && !free[w]) || take[w];
-      end
+      ovc_busy[w] <= busy_next[w] && !rst;
     end
+  end
+
+  // The first stage reads a copy of both qualifiers at each die edge, and
+  // the second stage the flops above, so no flop drives every lookup.
+  for (genvar g = 0; g < 3; g++) begin : ready_copy
+    register_copy #(
+      .WIDTH (2 * NUM_OUTPUT_VCS)
+    ) copy (
+      .clk (clk),
+      .d   ({head_load, body_load}),
+      .q   ({head_ok_first[g], body_ok_first[g]})
+    );
   end
 
   // second-iteration pointers move on its grants

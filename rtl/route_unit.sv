@@ -45,6 +45,7 @@ module route_unit
 
   logic [CFG_W-1:0]                config_copy;
   logic [3:0]                      target;
+  logic [15:0]                     target_line;
   logic                            local_target;
   logic [2:0]                      valiant_port;
   logic                            valiant_usable;
@@ -59,6 +60,7 @@ module route_unit
   logic [15:0]                     route_enabled;
   logic [ROUTE_ENTRY_W-1:0]        minimal_entry;
   logic [2:0]                      minimal_port;
+  logic [NUM_PORTS-1:0]            minimal_to;
   logic                            minimal_valid;
   logic                            minimal_enabled;
   logic [NUM_PORTS-1:0]            valiant_cheaper;
@@ -108,6 +110,7 @@ module route_unit
   always_ff @(posedge clk) begin
     config_copy <= cfg;
     target <= rx_target;
+    target_line <= 16'(1) << rx_target;
     local_target <= (rx_target == live_group);
     valiant_port <= entry_next[2:0];
     valiant_usable <= advance ? usable_advanced : usable_held;
@@ -146,11 +149,25 @@ module route_unit
     assign route_enabled[g] = port_enable[entry[2:0]];
   end
 
-  // minimal port
-  assign minimal_entry = cfg_route(config_copy, target);
+  // The minimal entry is selected by a one-hot target, and its port is
+  // decoded from every entry ahead of the select.
+  always_comb begin
+    minimal_entry = '0;
+    minimal_to = '0;
+    minimal_enabled = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      logic [ROUTE_ENTRY_W-1:0] entry;
+      entry = cfg_route(config_copy, 4'(g));
+      minimal_entry = minimal_entry | ({ROUTE_ENTRY_W{target_line[g]}} & entry);
+      minimal_enabled = minimal_enabled | (target_line[g] & route_enabled[g]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        minimal_to[p] = minimal_to[p] | (target_line[g] & (entry[2:0] == 3'(p)));
+      end
+    end
+  end
+
   assign minimal_port = minimal_entry[2:0];
   assign minimal_valid = minimal_entry[4];
-  assign minimal_enabled = route_enabled[target];
 
   // The Valiant cost is compared with the cost of every port while the
   // table is read, and the minimal port picks the result.
@@ -160,7 +177,7 @@ module route_unit
 
   assign ugal = !decided && !valiant && !local_target;
   assign valiant_allowed = valiant_usable && (candidate != target);
-  assign take_valiant = ugal && valiant_allowed && (valiant_cheaper[minimal_port] || !minimal_enabled);
+  assign take_valiant = ugal && valiant_allowed && ((|(valiant_cheaper & minimal_to)) || !minimal_enabled);
 
   // output port, also one-hot for the allocator
   always_comb begin
@@ -182,7 +199,7 @@ module route_unit
       end else if (take_valiant) begin
         out_to[p] = (valiant_port == 3'(p));
       end else begin
-        out_to[p] = (minimal_port == 3'(p));
+        out_to[p] = minimal_to[p];
       end
     end
   end

@@ -282,6 +282,9 @@ w1     level from the VC, last grant and hungry        -304.6        -128,794.6 
        incoming head one-hot from the route stage,
        stage-2 recheck by the one-hot target,
        output match flags from the requests
+w2     qualifiers copied for the first stage at each   -164.7        -39,308.8      +149.0        132,223  2.3%
+       die edge, second stage formed for each late
+       winner, minimal route entry by one-hot target
 =====  ==============================================  ============  =============  ============  =======  =====
 
 Yosys merges a register with an equal copy whatever attributes the copy
@@ -308,3 +311,29 @@ The other groups of w1 are the stage-2 loop from ``body_ok`` to ``head_ok``
 (-208 and -186 ps), and the route stage from ``target`` to the allocator's
 copy of the stage register (-191 ps), where the lookup of the minimal entry
 drives the port select with a slew of 270 ps.
+
+w2 gives the first stage three copies of ``head_ok`` and ``body_ok``, one
+for the inputs at each die edge (north links, west links, global ports), and
+leaves the flops themselves to the second stage, so each flop drives four
+loads. The second stage forms the next qualifiers, busy flag and spend of
+every output VC for each input that can win its second iteration there and
+for no late grant, and the late grant only selects among them. The route
+stage registers its target one-hot and selects the minimal entry and its
+decoded port by it. The qualifier trees and the route stage left the worst
+paths, and TNS fell to a third of u0's. The worst path now starts at a
+move head's tag, which the input port registers, and crosses the die to the
+lookup before the arbiters:
+
+::
+
+   allocation.move_tag[122]_reg/QN        63.5
+   wire6253/Y, wire6252/Y, _128435_/Y    188.2
+   _130318_/Y (OR2x2, first gate)        219.6
+   allocation.match_valid[5]_reg/D      1108.0
+                               -164.7   slack (VIOLATED)
+
+The next groups are the head tags into ``match_out_vc`` (-124 ps), the
+second stage from ``match_out_vc`` and the head tags into the qualifier
+copies and the credit counts (-110 to -114 ps), and the route stage's
+Valiant cost from the LFSR and the ``rx_vc`` pins (-99 ps). The reset
+synchronizer's fan-out misses by 19 ps at most.
