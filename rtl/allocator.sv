@@ -19,6 +19,8 @@ module allocator
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
   input  logic [NUM_PORTS-1:0]                          incoming_head,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
@@ -79,17 +81,7 @@ module allocator
     port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
   endfunction
 
-  // credit and owner qualifier of the output VC that a tag names
-  function automatic logic tag_ready(input logic [TAG_W-1:0] tag, input logic class_bit,
-                                     input logic level_bit,
-                                     input logic [NUM_OUTPUT_VCS-1:0] head_ready,
-                                     input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    logic [4:0] index;
-    index = {tag[TAG_PORT +: 3], class_bit, level_bit};
-    tag_ready = tag[TAG_HEAD] ? head_ready[index] : body_ready[index];
-  endfunction
-
-  // the same qualifier for a one-hot output port
+  // credit and owner qualifier of the output VC at a one-hot output port
   function automatic logic to_ready(input logic [NUM_PORTS-1:0] to, input logic head,
                                     input logic class_bit, input logic level_bit,
                                     input logic [NUM_OUTPUT_VCS-1:0] head_ready,
@@ -314,14 +306,14 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], vc_level(i, v),
-                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], vc_level(i, v),
-                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        stay_ready[i][v] = to_ready(stay_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        move_ready[i][v] = to_ready(move_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
                                         head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        stay_hungry[i][v] = hungry_at[i][stay_tag[i][v][TAG_PORT +: 3]];
-        move_hungry[i][v] = hungry_at[i][move_tag[i][v][TAG_PORT +: 3]];
+        stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
+        move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
       end
     end
@@ -356,10 +348,11 @@ module allocator
           eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
           urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
         end
-        for (int o = 0; o < NUM_PORTS; o++) begin
-          to[o] = (port == 3'(o));
-        end
-        if (!move_pick && !stay_pick) begin
+        if (move_pick) begin
+          to = move_to[i][v];
+        end else if (stay_pick) begin
+          to = stay_to[i][v];
+        end else begin
           to = incoming_to[i];
         end
         port1[i][v] = port;
@@ -660,8 +653,8 @@ module allocator
         logic [NUM_PORTS-1:0] matched_here;
         second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
-        stay_same = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == target_port[i][v];
-        move_same = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == target_port[i][v];
+        stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
+        move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
         target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
         still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
         lane_open[i][v] = |(target_to[i][v] & open_two & ~lane_clash);

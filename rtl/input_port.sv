@@ -34,6 +34,8 @@ module input_port
   output logic [NUM_VCS-1:0][TAG_W-1:0]           stay_tag,
   output logic [NUM_VCS-1:0]                      move_valid,
   output logic [NUM_VCS-1:0][TAG_W-1:0]           move_tag,
+  output logic [NUM_VCS-1:0][NUM_PORTS-1:0]       stay_to,
+  output logic [NUM_VCS-1:0][NUM_PORTS-1:0]       move_to,
   output logic [NUM_VCS-1:0]                      incoming,
   output logic                                    incoming_head,
   output logic [NUM_PORTS-1:0]                    incoming_to,
@@ -151,6 +153,7 @@ module input_port
       .rx_vc         (rx_vc),
       .rx_head       (rx_flit[13:0]),
       .head_in       (in_flit[13:0]),
+      .vc_in         (in_vc),
       .out_port      (route_port),
       .out_to        (route_to),
       .head_out      (route_head),
@@ -459,11 +462,22 @@ module input_port
       end
     end
 
+    // the output port of both heads is also registered one-hot
+    logic [TAG_W-1:0] stay_next;
+    logic [TAG_W-1:0] move_next;
+
+    assign stay_next = queued[v] ? tag_now[v] : bypass_tag;
+    assign move_next = queued_two[v] ? tag_after[v] : bypass_tag;
+
     always_ff @(posedge clk) begin
       stay_valid[v] <= (queued[v] || arriving[v]) && !rst;
       move_valid[v] <= (queued_two[v] || (queued[v] && arriving[v])) && !rst;
-      stay_tag[v] <= queued[v] ? tag_now[v] : bypass_tag;
-      move_tag[v] <= queued_two[v] ? tag_after[v] : bypass_tag;
+      stay_tag[v] <= stay_next;
+      move_tag[v] <= move_next;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        stay_to[v][p] <= (stay_next[TAG_PORT +: 3] == 3'(p));
+        move_to[v][p] <= (move_next[TAG_PORT +: 3] == 3'(p));
+      end
     end
   end
 

@@ -18,8 +18,9 @@ module route_unit
   input  logic [1:0]                              rx_vc,
   input  logic [13:0]                             rx_head,
 
-  // head in the input register
+  // head and its VC in the input register
   input  logic [13:0]                             head_in,
+  input  logic [1:0]                              vc_in,
   output logic [2:0]                              out_port,
   output logic [NUM_PORTS-1:0]                    out_to,
   output logic [13:0]                             head_out,
@@ -40,7 +41,6 @@ module route_unit
   logic [ROUTE_ENTRY_W-1:0]        entry_next;
   logic [NUM_VCS-1:0][COST_W-1:0]  valiant_by_vc;
   logic [NUM_VCS-1:0]              rx_line;
-  logic [COST_W-1:0]               valiant_pick;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_pick;
 
   logic [CFG_W-1:0]                config_copy;
@@ -49,6 +49,7 @@ module route_unit
   logic                            local_target;
   logic [2:0]                      valiant_port;
   logic                            valiant_usable;
+  logic [NUM_VCS-1:0][COST_W-1:0]  valiant_costs;
   logic [COST_W-1:0]               valiant_cost;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_costs;
 
@@ -83,11 +84,11 @@ module route_unit
   // ==========================================================================
 
   // The configuration, the target group, the Valiant candidate's entry and
-  // the costs at the arrival VC are registered at the head's input edge,
-  // which the rx valid term of the port gate opens. The route stage then
-  // works from port flops, and every part of its decision sees the
-  // configuration of the cycle before that edge. The costs are two edges old
-  // at the decision, the oldest that the UGAL rules accept.
+  // costs, and the minimal costs at the arrival VC are registered at the
+  // head's input edge, which the rx valid term of the port gate opens. The
+  // route stage then works from port flops, and every part of its decision
+  // sees the configuration of the cycle before that edge. The costs are two
+  // edges old at the decision, the oldest that the UGAL rules accept.
   assign rx_target = rx_head[HF_VALIANT] ? rx_head[HF_INT_GROUP +: 4] : rx_head[HF_DST_GROUP +: 4];
   assign live_group = cfg_group_id(cfg);
   assign live_port_enable = cfg_port_enable(cfg);
@@ -114,17 +115,17 @@ module route_unit
     local_target <= (rx_target == live_group);
     valiant_port <= entry_next[2:0];
     valiant_usable <= advance ? usable_advanced : usable_held;
-    valiant_cost <= valiant_pick;
+    valiant_costs <= valiant_by_vc;
     minimal_costs <= minimal_pick;
   end
 
-  // The pins select by decoded lines, so each pin drives four gates and
-  // each line a quarter of the cost bits.
+  // The pins select the minimal costs by decoded lines, so each pin drives
+  // four gates and each line a quarter of the cost bits. The Valiant cost is
+  // registered for every VC and selected in the route stage, because its
+  // lookup from the LFSR and the pins of the port lie far apart.
   always_comb begin
-    valiant_pick = '0;
     minimal_pick = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      valiant_pick = valiant_pick | ({COST_W{rx_line[v]}} & valiant_by_vc[v]);
       for (int p = 0; p < NUM_PORTS; p++) begin
         minimal_pick[p] = minimal_pick[p] | ({COST_W{rx_line[v]}} & cost_min[{3'(p), 2'(v)}]);
       end
@@ -136,6 +137,7 @@ module route_unit
   // ==========================================================================
 
   assign port_enable = cfg_port_enable(config_copy);
+  assign valiant_cost = valiant_costs[vc_in];
   assign dst_port = head_in[HF_DST_PORT +: 3];
   assign decided = head_in[HF_DECIDED];
   assign valiant = head_in[HF_VALIANT];

@@ -220,6 +220,8 @@ module sagebrush_gw
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   stay_tag;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              move_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   move_tag;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              incoming;
   logic [NUM_PORTS-1:0]                           incoming_head;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]            incoming_to;
@@ -267,6 +269,8 @@ module sagebrush_gw
         .stay_tag      (stay_tag[p]),
         .move_valid    (move_valid[p]),
         .move_tag      (move_tag[p]),
+        .stay_to       (stay_to[p]),
+        .move_to       (move_to[p]),
         .incoming      (incoming[p]),
         .incoming_head (incoming_head[p]),
         .incoming_to   (incoming_to[p]),
@@ -307,6 +311,8 @@ module sagebrush_gw
         .stay_tag      (stay_tag[p]),
         .move_valid    (move_valid[p]),
         .move_tag      (move_tag[p]),
+        .stay_to       (stay_to[p]),
+        .move_to       (move_to[p]),
         .incoming      (incoming[p]),
         .incoming_head (incoming_head[p]),
         .incoming_to   (incoming_to[p]),
@@ -353,6 +359,8 @@ module sagebrush_gw
     .stay_tag      (stay_tag),
     .move_valid    (move_valid),
     .move_tag      (move_tag),
+    .stay_to       (stay_to),
+    .move_to       (move_to),
     .incoming      (incoming),
     .incoming_head (incoming_head),
     .incoming_to   (incoming_to),

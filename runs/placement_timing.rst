@@ -285,6 +285,9 @@ w1     level from the VC, last grant and hungry        -304.6        -128,794.6 
 w2     qualifiers copied for the first stage at each   -164.7        -39,308.8      +149.0        132,223  2.3%
        die edge, second stage formed for each late
        winner, minimal route entry by one-hot target
+w3     head tags also one-hot from the input port,     -192.6        -44,912.9     +84.3         133,922  2.0%
+       Valiant costs registered for every VC and
+       selected in the route stage
 =====  ==============================================  ============  =============  ============  =======  =====
 
 Yosys merges a register with an equal copy whatever attributes the copy
@@ -337,3 +340,15 @@ second stage from ``match_out_vc`` and the head tags into the qualifier
 copies and the credit counts (-110 to -114 ps), and the route stage's
 Valiant cost from the LFSR and the ``rx_vc`` pins (-99 ps). The reset
 synchronizer's fan-out misses by 19 ps at most.
+
+w3 registers the output port of both heads of every VC one-hot in the input
+port, beside the tags, for the lookups, the hungry flags, the first-stage
+target and the second-stage recheck. The route unit registers the Valiant
+cost of every VC at the input edge, so the ``rx_vc`` pins no longer select
+it, and the route stage selects it by the input register's VC. It placed
+28 ps worse than w2. The VC select added 40 loads to ``in_vc``, and the
+input register's paths to the queue write data, the stage register and the
+allocator's copy of it fell to -158 to -175 ps. The worst path, from the
+allocator's copy of the stage register to ``match_valid`` (-192.6 ps), has
+22 cells of logic after a fan-out buffer, the same as w2's worst path after
+the tag.
