@@ -77,6 +77,15 @@ module allocator
     edge_group = (port < 3) ? 0 : (port < NUM_LOCAL) ? 1 : 2;
   endfunction
 
+  // one-hot output VC {class, level} of a one-hot input VC select
+  function automatic logic [NUM_VCS-1:0] output_vc_line(input int port, input logic [NUM_VCS-1:0] select);
+    if (port >= NUM_LOCAL) begin
+      output_vc_line = {select[3] | select[2], 1'b0, select[1] | select[0], 1'b0};
+    end else begin
+      output_vc_line = select;
+    end
+  endfunction
+
   function automatic logic [2:0] port_number(input logic [NUM_PORTS-1:0] to);
     port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
   endfunction
@@ -111,7 +120,7 @@ module allocator
   logic [NUM_PORTS-1:0]                    match_level;
   logic [NUM_PORTS-1:0]                    match_lane;
   logic [NUM_PORTS-1:0][1:0]               match_out_valid;
-  logic [NUM_PORTS-1:0][1:0][1:0]          match_out_vc;
+  logic [NUM_PORTS-1:0][1:0][NUM_VCS-1:0]  match_out_vc;
   logic [NUM_PORTS-1:0]                    spare_valid;
   logic [NUM_PORTS-1:0]                    toward_request;
   logic [NUM_PORTS-1:0]                    match_ahead;
@@ -121,7 +130,6 @@ module allocator
   logic [NUM_PORTS-1:0]                    spare_level;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     spare_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  target_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       target_level;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] target_to;
 
   logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted;
@@ -289,8 +297,8 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
-  logic [NUM_PORTS-1:0][1:0]               win1_vc;
-  logic [NUM_PORTS-1:0][1:0]               win1b_vc;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1_vc;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1b_vc;
   logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
@@ -508,11 +516,11 @@ module allocator
     assign win1b[o] = open_two[o] ? second_pick : '0;
 
     always_comb begin
-      win1_vc[o] = 2'd0;
-      win1b_vc[o] = 2'd0;
+      win1_vc[o] = '0;
+      win1b_vc[o] = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        win1_vc[o] = win1_vc[o] | ({2{win1[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
-        win1b_vc[o] = win1b_vc[o] | ({2{win1b[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
+        win1_vc[o] = win1_vc[o] | ({NUM_VCS{win1[o][i]}} & output_vc_line(i, select1[i]));
+        win1b_vc[o] = win1b_vc[o] | ({NUM_VCS{win1b[o][i]}} & output_vc_line(i, select1[i]));
       end
     end
   end
@@ -549,7 +557,6 @@ module allocator
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         target_port[i][v] <= port1[i][v];
-        target_level[i][v] <= level1[i][v];
         target_to[i][v] <= to1[i][v];
       end
       match_valid[i] <= matched1[i] && !rst;
@@ -593,7 +600,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       still_ready;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       lane_open;
+  logic [NUM_PORTS-1:0]                    lane_open;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
   logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
@@ -624,7 +631,7 @@ module allocator
       spare_to[i] = '0;
       for (int v = 0; v < NUM_VCS; v++) begin
         spare_port[i] = spare_port[i] | ({3{spare_select[i][v]}} & target_port[i][v]);
-        spare_level[i] = spare_level[i] | (spare_select[i][v] & target_level[i][v]);
+        spare_level[i] = spare_level[i] | (spare_select[i][v] & vc_level(i, v));
         spare_to[i] = spare_to[i] | ({NUM_PORTS{spare_select[i][v]}} & target_to[i][v]);
       end
     end
@@ -633,10 +640,10 @@ module allocator
   // first-stage matches by output and output VC
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      lane_clash[o] = match_out_valid[o][0] && match_out_vc[o][1] == match_out_vc[o][0];
+      lane_clash[o] = match_out_valid[o][0] && (|(match_out_vc[o][1] & match_out_vc[o][0]));
       for (int c = 0; c < NUM_VCS; c++) begin
-        out_vc_matched[c][o] = (match_out_valid[o][0] && match_out_vc[o][0] == 2'(c))
-                               || (match_out_valid[o][1] && match_out_vc[o][1] == 2'(c));
+        out_vc_matched[c][o] = (match_out_valid[o][0] && match_out_vc[o][0][c])
+                               || (match_out_valid[o][1] && match_out_vc[o][1][c]);
       end
     end
   end
@@ -657,14 +664,17 @@ module allocator
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
         target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
         still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
-        lane_open[i][v] = |(target_to[i][v] & open_two & ~lane_clash);
-        matched_here = target_level[i][v] ? out_vc_matched[{v[1], 1'b1}] : out_vc_matched[{v[1], 1'b0}];
+        matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
       end
 
+      // A lane-1 match needs room for two flits and an output VC apart from
+      // lane 0's. The match's own output is read from its request, so each
+      // lane flag of an output has one load per input.
+      lane_open[i] = |(match_to[i] & open_two & ~lane_clash);
+      match_kept[i] = match_valid[i] && (|(match_select[i] & still_ready[i])) && (!match_lane[i] || lane_open[i]);
+
       // the output VC of the first-stage match at that output is kept out
-      match_kept[i] = match_valid[i]
-                      && (|(match_select[i] & still_ready[i] & (match_lane[i] ? lane_open[i] : '1)));
       spare_ready[i] = spare_valid[i] && (|(spare_select[i] & still_ready[i] & vc_clear[i]));
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -759,8 +769,7 @@ module allocator
             kept_free = kept_free | (match_kept[i] && match_free[i]);
           end
         end
-        kept_spend = (kept_at[o][0] && match_out_vc[o][0] == 2'(c))
-                     || (kept_at[o][1] && match_out_vc[o][1] == 2'(c));
+        kept_spend = (kept_at[o][0] && match_out_vc[o][0][c]) || (kept_at[o][1] && match_out_vc[o][1][c]);
         kept_busy = (ovc_busy[w] && !kept_free) || kept_take;
         kept_body = kept_spend ? spend_ok[w] : keep_ok[w];
 

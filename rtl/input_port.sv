@@ -153,7 +153,6 @@ module input_port
       .rx_vc         (rx_vc),
       .rx_head       (rx_flit[13:0]),
       .head_in       (in_flit[13:0]),
-      .vc_in         (in_vc),
       .out_port      (route_port),
       .out_to        (route_to),
       .head_out      (route_head),

@@ -18,9 +18,8 @@ module route_unit
   input  logic [1:0]                              rx_vc,
   input  logic [13:0]                             rx_head,
 
-  // head and its VC in the input register
+  // head in the input register
   input  logic [13:0]                             head_in,
-  input  logic [1:0]                              vc_in,
   output logic [2:0]                              out_port,
   output logic [NUM_PORTS-1:0]                    out_to,
   output logic [13:0]                             head_out,
@@ -50,6 +49,7 @@ module route_unit
   logic [2:0]                      valiant_port;
   logic                            valiant_usable;
   logic [NUM_VCS-1:0][COST_W-1:0]  valiant_costs;
+  logic [1:0]                      cost_vc;
   logic [COST_W-1:0]               valiant_cost;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_costs;
 
@@ -132,12 +132,22 @@ module route_unit
     end
   end
 
+  // The route stage selects the Valiant cost by its own copy of the input
+  // register's VC, which keeps the 40 select loads off the queue write.
+  register_copy #(
+    .WIDTH (2)
+  ) vc_copy (
+    .clk (clk),
+    .d   (rx_vc),
+    .q   (cost_vc)
+  );
+
   // ==========================================================================
   // Route stage
   // ==========================================================================
 
   assign port_enable = cfg_port_enable(config_copy);
-  assign valiant_cost = valiant_costs[vc_in];
+  assign valiant_cost = valiant_costs[cost_vc];
   assign dst_port = head_in[HF_DST_PORT +: 3];
   assign decided = head_in[HF_DECIDED];
   assign valiant = head_in[HF_VALIANT];

@@ -164,7 +164,9 @@ The cause has not been separated from the spread of placement.
 
 r10 repeats r9 on 79854d9 and gives its figures to the picosecond. u0 to
 u4 are the third round of allocator trials on 4 threads (First Placement
-and RTL Timing Fixes); the u4 RTL is kept off main. p1 places 54ca7f1, with
+and RTL Timing Fixes); the u4 RTL is kept off main. w1 to w4 are the fourth
+round on 3 threads in the same record, and w4 placed at clk_core -24.1 /
+-166.6 ps, clk_gl +61.3 ps, 133,172 cells, SLVT 2.2%. p1 places 54ca7f1, with
 the specification's power grid, the global ingress fix and the density cap
 of 0.52, on 8 threads: clk_core -286.8 / -122,388.0 ps, clk_gl +191.0 ps,
 130,376 cells, SLVT 2.0%, utilization 48.6%.

@@ -266,7 +266,7 @@ Because of the mutant result, the u4 RTL is not on main. The RTL of u1 to
 u4 was not kept in the repository, so only the figures and the description
 above remain of it.
 
-Fourth round (w1 to w3)
+Fourth round (w1 to w4)
 =======================
 
 The changes of the third round were built again from its description and
@@ -288,6 +288,9 @@ w2     qualifiers copied for the first stage at each   -164.7        -39,308.8  
 w3     head tags also one-hot from the input port,     -192.6        -44,912.9     +84.3         133,922  2.0%
        Valiant costs registered for every VC and
        selected in the route stage
+w4     first-stage output VCs registered one-hot,      -24.1         -166.6        +61.3         133,172  2.2%
+       lane check read from the match's request,
+       route stage's own copy of the VC
 =====  ==============================================  ============  =============  ============  =======  =====
 
 Yosys merges a register with an equal copy whatever attributes the copy
@@ -352,3 +355,68 @@ allocator's copy of it fell to -158 to -175 ps. The worst path, from the
 allocator's copy of the stage register to ``match_valid`` (-192.6 ps), has
 22 cells of logic after a fan-out buffer, the same as w2's worst path after
 the tag.
+
+w4 registers the output VC of each output's first-stage winners one-hot, so
+the second stage tests a lane clash, a matched output VC and a spend with
+single gates instead of 2-bit compares. A lane-1 match reads the room at its
+output through the match's own request (``match_to``), so each output's lane
+flag has one load per input rather than one per input VC. The route stage
+selects the Valiant cost by its own copy of the input register's VC, a kit
+flop pair beside ``in_vc``. w4 placed within 24.1 ps, with 33 endpoints
+failing and TNS of -166.6 ps. Its worst path is the stage-2 loop from a
+stay head's tag to a first-stage copy of the qualifiers:
+
+::
+
+   allocation.stay_tag[143]_reg/QN        57.5
+   _127724_/Y (OA211x2, first gate)      201.3
+   _215325_/Y (INVx5)                    931.7
+   allocation.ready_copy[1]..flop/D      958.1
+                                -24.1   slack (VIOLATED)
+
+The other failing endpoints are the route stage from the VC copy to the
+allocator's copy of the stage register (-10.8 ps), the Valiant cost lookup
+from the LFSR (-10.5 ps), the same loop into the other qualifier copies and
+``head_ok`` (-2.6 to -9.4 ps), the first stage into ``match_out_vc``
+(-7.8 ps) and the input port's head lookup from ``read_pointer`` into
+``stay_to`` (-6.7 to -7.8 ps).
+
+Each trial was placed once. w2 to w4 show how far placement and repair move
+the figures: w3 differs from w2 by two local changes and placed 28 ps worse,
+and w4 gained 168 ps on w3 with changes that remove a few gates and loads
+from the second stage. The repair's bound on passes reaches far more of the
+failing paths when few of them fail, so the w4 figure should be confirmed by
+a second run at another thread count, and it has not been.
+
+Grants are unchanged cycle for cycle. A scratch build of the bench (not in
+the repository) printed every grant of the allocator (valid, select, VC,
+port, level, lane) in each cycle of all twelve bench runs, for HEAD and for
+each trial. The lists are equal, apart from grants made from the random
+start state before the datapath reset takes effect in two of the
+``reset_random`` runs, where a global port's level now comes from its VC
+rather than from a random tag. The function and mutant checks of the
+sign-off gave the following results on each trial's RTL.
+
+=====  ===============  ==========  ===================  =======================
+Run    design, bench    Cycles      Mutants (all)        Mutants (control)
+=====  ===============  ==========  ===================  =======================
+w1     14/14, 17/17     31,753      26 of 30             17 of 20
+w2     14/14, 17/17     31,753      26 of 30             18 of 20
+w3     14/14, 17/17     31,753      27 of 30             18 of 20
+w4     14/14, 17/17     31,753      27 of 30             18 of 20
+=====  ===============  ==========  ===================  =======================
+
+Every run gives 822 permille. The survivors of w4 all lie in logic that
+w1 to w4 did not change: the sent counter of output 0, ``port_held[5]``
+stuck at 1, ``urgent1`` stuck at 1 in the spare choice of input 1,
+``in_flight`` stuck at 1 in ``toward_output``, and ``late_at[5]`` stuck at
+0 at the second-iteration pointer. In w1 and w2 the route unit's one-hot
+output port with ``local_target`` inverted survived in input port 5, because
+the second stage drops the wrong nomination and only a cycle is lost. The
+bench caught it on w3 and w4, in the ``reset_random`` run with both resets.
+
+The goal of -50 ps is met by w4 at detailed placement. The remaining paths
+are the stage-2 loop into the qualifier copies at the die edges, the route
+stage and the input port's head lookup, each within 25 ps. No run went past
+detailed placement, and clk_gl lost slack from w1 (+191.7 ps) to w4
+(+61.3 ps), which was not examined.
