@@ -21,6 +21,7 @@ module route_unit
   // head in the input register
   input  logic [13:0]                             head_in,
   output logic [2:0]                              out_port,
+  output logic [NUM_PORTS-1:0]                    out_to,
   output logic [13:0]                             head_out,
   output logic                                    input_enabled,
   output logic                                    route_error
@@ -39,14 +40,16 @@ module route_unit
   logic [ROUTE_ENTRY_W-1:0]        entry_next;
   logic [NUM_VCS-1:0][COST_W-1:0]  valiant_by_vc;
   logic [NUM_VCS-1:0]              rx_line;
-  logic [COST_W-1:0]               valiant_pick;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_pick;
 
   logic [CFG_W-1:0]                config_copy;
   logic [3:0]                      target;
+  logic [15:0]                     target_line;
   logic                            local_target;
   logic [2:0]                      valiant_port;
   logic                            valiant_usable;
+  logic [NUM_VCS-1:0][COST_W-1:0]  valiant_costs;
+  logic [1:0]                      cost_vc;
   logic [COST_W-1:0]               valiant_cost;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_costs;
 
@@ -58,6 +61,7 @@ module route_unit
   logic [15:0]                     route_enabled;
   logic [ROUTE_ENTRY_W-1:0]        minimal_entry;
   logic [2:0]                      minimal_port;
+  logic [NUM_PORTS-1:0]            minimal_to;
   logic                            minimal_valid;
   logic                            minimal_enabled;
   logic [NUM_PORTS-1:0]            valiant_cheaper;
@@ -80,11 +84,11 @@ module route_unit
   // ==========================================================================
 
   // The configuration, the target group, the Valiant candidate's entry and
-  // the costs at the arrival VC are registered at the head's input edge,
-  // which the rx valid term of the port gate opens. The route stage then
-  // works from port flops, and every part of its decision sees the
-  // configuration of the cycle before that edge. The costs are two edges old
-  // at the decision, the oldest that the UGAL rules accept.
+  // costs, and the minimal costs at the arrival VC are registered at the
+  // head's input edge, which the rx valid term of the port gate opens. The
+  // route stage then works from port flops, and every part of its decision
+  // sees the configuration of the cycle before that edge. The costs are two
+  // edges old at the decision, the oldest that the UGAL rules accept.
   assign rx_target = rx_head[HF_VALIANT] ? rx_head[HF_INT_GROUP +: 4] : rx_head[HF_DST_GROUP +: 4];
   assign live_group = cfg_group_id(cfg);
   assign live_port_enable = cfg_port_enable(cfg);
@@ -107,31 +111,43 @@ module route_unit
   always_ff @(posedge clk) begin
     config_copy <= cfg;
     target <= rx_target;
+    target_line <= 16'(1) << rx_target;
     local_target <= (rx_target == live_group);
     valiant_port <= entry_next[2:0];
     valiant_usable <= advance ? usable_advanced : usable_held;
-    valiant_cost <= valiant_pick;
+    valiant_costs <= valiant_by_vc;
     minimal_costs <= minimal_pick;
   end
 
-  // The pins select by decoded lines, so each pin drives four gates and
-  // each line a quarter of the cost bits.
+  // The pins select the minimal costs by decoded lines, so each pin drives
+  // four gates and each line a quarter of the cost bits. The Valiant cost is
+  // registered for every VC and selected in the route stage, because its
+  // lookup from the LFSR and the pins of the port lie far apart.
   always_comb begin
-    valiant_pick = '0;
     minimal_pick = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      valiant_pick = valiant_pick | ({COST_W{rx_line[v]}} & valiant_by_vc[v]);
       for (int p = 0; p < NUM_PORTS; p++) begin
         minimal_pick[p] = minimal_pick[p] | ({COST_W{rx_line[v]}} & cost_min[{3'(p), 2'(v)}]);
       end
     end
   end
 
+  // The route stage selects the Valiant cost by its own copy of the input
+  // register's VC, which keeps the 40 select loads off the queue write.
+  register_copy #(
+    .WIDTH (2)
+  ) vc_copy (
+    .clk (clk),
+    .d   (rx_vc),
+    .q   (cost_vc)
+  );
+
   // ==========================================================================
   // Route stage
   // ==========================================================================
 
   assign port_enable = cfg_port_enable(config_copy);
+  assign valiant_cost = valiant_costs[cost_vc];
   assign dst_port = head_in[HF_DST_PORT +: 3];
   assign decided = head_in[HF_DECIDED];
   assign valiant = head_in[HF_VALIANT];
@@ -145,11 +161,25 @@ module route_unit
     assign route_enabled[g] = port_enable[entry[2:0]];
   end
 
-  // minimal port
-  assign minimal_entry = cfg_route(config_copy, target);
+  // The minimal entry is selected by a one-hot target, and its port is
+  // decoded from every entry ahead of the select.
+  always_comb begin
+    minimal_entry = '0;
+    minimal_to = '0;
+    minimal_enabled = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      logic [ROUTE_ENTRY_W-1:0] entry;
+      entry = cfg_route(config_copy, 4'(g));
+      minimal_entry = minimal_entry | ({ROUTE_ENTRY_W{target_line[g]}} & entry);
+      minimal_enabled = minimal_enabled | (target_line[g] & route_enabled[g]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        minimal_to[p] = minimal_to[p] | (target_line[g] & (entry[2:0] == 3'(p)));
+      end
+    end
+  end
+
   assign minimal_port = minimal_entry[2:0];
   assign minimal_valid = minimal_entry[4];
-  assign minimal_enabled = route_enabled[target];
 
   // The Valiant cost is compared with the cost of every port while the
   // table is read, and the minimal port picks the result.
@@ -159,9 +189,9 @@ module route_unit
 
   assign ugal = !decided && !valiant && !local_target;
   assign valiant_allowed = valiant_usable && (candidate != target);
-  assign take_valiant = ugal && valiant_allowed && (valiant_cheaper[minimal_port] || !minimal_enabled);
+  assign take_valiant = ugal && valiant_allowed && ((|(valiant_cheaper & minimal_to)) || !minimal_enabled);
 
-  // output port
+  // output port, also one-hot for the allocator
   always_comb begin
     if (local_target) begin
       out_port = dst_port;
@@ -169,6 +199,20 @@ module route_unit
       out_port = valiant_port;
     end else begin
       out_port = minimal_port;
+    end
+  end
+
+  // Each candidate is decoded before the choice, so the decode runs beside
+  // the cost compare.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (local_target) begin
+        out_to[p] = (dst_port == 3'(p));
+      end else if (take_valiant) begin
+        out_to[p] = (valiant_port == 3'(p));
+      end else begin
+        out_to[p] = minimal_to[p];
+      end
     end
   end
 

@@ -262,6 +262,161 @@ lost nomination, so a grant-exact comparison with the reference model is
 needed there. u3 and u4 were not placed again at another thread count, and
 no run went past detailed placement.
 
-Because of the mutant result, the u4 RTL is not on main. It is kept on the
-branch ``trial/allocator-t4`` until the bench checks grants closely enough
-to catch those survivors.
+Because of the mutant result, the u4 RTL is not on main. The RTL of u1 to
+u4 was not kept in the repository, so only the figures and the description
+above remain of it.
+
+Fourth round (w1 to w4)
+=======================
+
+The changes of the third round were built again from its description and
+placed at 3 threads. Each trial is the RTL of the one before it plus the
+change named in the following table, and the figures come from the
+``placed`` lines of the detailed placement log.
+
+=====  ==============================================  ============  =============  ============  =======  =====
+Run    RTL                                             clk_core WNS  clk_core TNS   clk_gl WNS    Cells    SLVT
+=====  ==============================================  ============  =============  ============  =======  =====
+w1     level from the VC, last grant and hungry        -304.6        -128,794.6     +191.7        129,452  2.0%
+       flags copied per input in the allocator,
+       incoming head one-hot from the route stage,
+       stage-2 recheck by the one-hot target,
+       output match flags from the requests
+w2     qualifiers copied for the first stage at each   -164.7        -39,308.8      +149.0        132,223  2.3%
+       die edge, second stage formed for each late
+       winner, minimal route entry by one-hot target
+w3     head tags also one-hot from the input port,     -192.6        -44,912.9     +84.3         133,922  2.0%
+       Valiant costs registered for every VC and
+       selected in the route stage
+w4     first-stage output VCs registered one-hot,      -24.1         -166.6        +61.3         133,172  2.2%
+       lane check read from the match's request,
+       route stage's own copy of the VC
+=====  ==============================================  ============  =============  ============  =======  =====
+
+Yosys merges a register with an equal copy whatever attributes the copy
+carries, as a small test with ``(* keep *)`` on both registers showed. The
+copies of w1 are therefore kit flops behind a wrapper (``register_copy``),
+which synthesis passes through as instances. The allocator's copy of the
+route stage register holds the VC, the head flag and the one-hot output port
+of the incoming flit, and it is placed at the allocator.
+
+w1 placed 24 ps worse than u0. Its worst path starts at ``body_ok[23]``,
+whose copy of the qualifiers still drives every lookup of the first stage
+and the one-hot recheck of the second, through three buffers of 215 ps:
+
+::
+
+   allocation.body_ok[23]_reg/QN          65.5
+   _122373_/Y .. _122375_/Y (3 buffers)  281.2
+   _122412_/Y (OA211x2, first gate)      377.3
+   allocation.match_out_vc[2]_reg/D     1251.4
+                               -304.6   slack (VIOLATED)
+
+The other groups of w1 are the stage-2 loop from ``body_ok`` to ``head_ok``
+(-235 ps), the second stage's grant into ``remaining`` and the credit counts
+(-208 and -186 ps), and the route stage from ``target`` to the allocator's
+copy of the stage register (-191 ps), where the lookup of the minimal entry
+drives the port select with a slew of 270 ps.
+
+w2 gives the first stage three copies of ``head_ok`` and ``body_ok``, one
+for the inputs at each die edge (north links, west links, global ports), and
+leaves the flops themselves to the second stage, so each flop drives four
+loads. The second stage forms the next qualifiers, busy flag and spend of
+every output VC for each input that can win its second iteration there and
+for no late grant, and the late grant only selects among them. The route
+stage registers its target one-hot and selects the minimal entry and its
+decoded port by it. The qualifier trees and the route stage left the worst
+paths, and TNS fell to a third of u0's. The worst path now starts at a
+move head's tag, which the input port registers, and crosses the die to the
+lookup before the arbiters:
+
+::
+
+   allocation.move_tag[122]_reg/QN        63.5
+   wire6253/Y, wire6252/Y, _128435_/Y    188.2
+   _130318_/Y (OR2x2, first gate)        219.6
+   allocation.match_valid[5]_reg/D      1108.0
+                               -164.7   slack (VIOLATED)
+
+The next groups are the head tags into ``match_out_vc`` (-124 ps), the
+second stage from ``match_out_vc`` and the head tags into the qualifier
+copies and the credit counts (-110 to -114 ps), and the route stage's
+Valiant cost from the LFSR and the ``rx_vc`` pins (-99 ps). The reset
+synchronizer's fan-out misses by 19 ps at most.
+
+w3 registers the output port of both heads of every VC one-hot in the input
+port, beside the tags, for the lookups, the hungry flags, the first-stage
+target and the second-stage recheck. The route unit registers the Valiant
+cost of every VC at the input edge, so the ``rx_vc`` pins no longer select
+it, and the route stage selects it by the input register's VC. It placed
+28 ps worse than w2. The VC select added 40 loads to ``in_vc``, and the
+input register's paths to the queue write data, the stage register and the
+allocator's copy of it fell to -158 to -175 ps. The worst path, from the
+allocator's copy of the stage register to ``match_valid`` (-192.6 ps), has
+22 cells of logic after a fan-out buffer, the same as w2's worst path after
+the tag.
+
+w4 registers the output VC of each output's first-stage winners one-hot, so
+the second stage tests a lane clash, a matched output VC and a spend with
+single gates instead of 2-bit compares. A lane-1 match reads the room at its
+output through the match's own request (``match_to``), so each output's lane
+flag has one load per input rather than one per input VC. The route stage
+selects the Valiant cost by its own copy of the input register's VC, a kit
+flop pair beside ``in_vc``. w4 placed within 24.1 ps, with 33 endpoints
+failing and TNS of -166.6 ps. Its worst path is the stage-2 loop from a
+stay head's tag to a first-stage copy of the qualifiers:
+
+::
+
+   allocation.stay_tag[143]_reg/QN        57.5
+   _127724_/Y (OA211x2, first gate)      201.3
+   _215325_/Y (INVx5)                    931.7
+   allocation.ready_copy[1]..flop/D      958.1
+                                -24.1   slack (VIOLATED)
+
+The other failing endpoints are the route stage from the VC copy to the
+allocator's copy of the stage register (-10.8 ps), the Valiant cost lookup
+from the LFSR (-10.5 ps), the same loop into the other qualifier copies and
+``head_ok`` (-2.6 to -9.4 ps), the first stage into ``match_out_vc``
+(-7.8 ps) and the input port's head lookup from ``read_pointer`` into
+``stay_to`` (-6.7 to -7.8 ps).
+
+Each trial was placed once. w2 to w4 show how far placement and repair move
+the figures: w3 differs from w2 by two local changes and placed 28 ps worse,
+and w4 gained 168 ps on w3 with changes that remove a few gates and loads
+from the second stage. The repair's bound on passes reaches far more of the
+failing paths when few of them fail, so the w4 figure should be confirmed by
+a second run at another thread count, and it has not been.
+
+Grants are unchanged cycle for cycle. A scratch build of the bench (not in
+the repository) printed every grant of the allocator (valid, select, VC,
+port, level, lane) in each cycle of all twelve bench runs, for HEAD and for
+each trial. The lists are equal, apart from grants made from the random
+start state before the datapath reset takes effect in two of the
+``reset_random`` runs, where a global port's level now comes from its VC
+rather than from a random tag. The function and mutant checks of the
+sign-off gave the following results on each trial's RTL.
+
+=====  ===============  ==========  ===================  =======================
+Run    design, bench    Cycles      Mutants (all)        Mutants (control)
+=====  ===============  ==========  ===================  =======================
+w1     14/14, 17/17     31,753      26 of 30             17 of 20
+w2     14/14, 17/17     31,753      26 of 30             18 of 20
+w3     14/14, 17/17     31,753      27 of 30             18 of 20
+w4     14/14, 17/17     31,753      27 of 30             18 of 20
+=====  ===============  ==========  ===================  =======================
+
+Every run gives 822 permille. The survivors of w4 all lie in logic that
+w1 to w4 did not change: the sent counter of output 0, ``port_held[5]``
+stuck at 1, ``urgent1`` stuck at 1 in the spare choice of input 1,
+``in_flight`` stuck at 1 in ``toward_output``, and ``late_at[5]`` stuck at
+0 at the second-iteration pointer. In w1 and w2 the route unit's one-hot
+output port with ``local_target`` inverted survived in input port 5, because
+the second stage drops the wrong nomination and only a cycle is lost. The
+bench caught it on w3 and w4, in the ``reset_random`` run with both resets.
+
+The goal of -50 ps is met by w4 at detailed placement. The remaining paths
+are the stage-2 loop into the qualifier copies at the die edges, the route
+stage and the input port's head lookup, each within 25 ps. No run went past
+detailed placement, and clk_gl lost slack from w1 (+191.7 ps) to w4
+(+61.3 ps), which was not examined.
