@@ -14,14 +14,16 @@ module allocator
   input  logic                                    cfg_changed,
 
   // head of each input VC for both outcomes of the last grant, and the
-  // route stage register of each input
+  // allocator's copy of the route stage register of each input
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             stay_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             granted_last,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
-  input  logic [NUM_PORTS-1:0][TAG_W-1:0]               incoming_tag,
+  input  logic [NUM_PORTS-1:0]                          incoming_head,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
 
   // grants, one per input
   output logic [NUM_PORTS-1:0]                    grant_valid,
@@ -62,13 +64,42 @@ module allocator
     vc_class = select[3] | select[2];
   endfunction
 
-  // credit and owner qualifier of the output VC that a tag names
-  function automatic logic tag_ready(input logic [TAG_W-1:0] tag, input logic class_bit,
-                                     input logic [NUM_OUTPUT_VCS-1:0] head_ready,
-                                     input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    logic [4:0] index;
-    index = {tag[TAG_PORT +: 3], class_bit, tag[TAG_LEVEL]};
-    tag_ready = tag[TAG_HEAD] ? head_ready[index] : body_ready[index];
+  // Level of the flits that an input VC holds. A link port queues a flit on
+  // a VC of its own level, and a global port every flit at level 1, so the
+  // level bit of a tag is never read.
+  function automatic logic vc_level(input int port, input int vc);
+    vc_level = (port >= NUM_LOCAL) ? 1'b1 : vc[0];
+  endfunction
+
+  // copy of the qualifiers that the first stage of an input reads, one per
+  // die edge: north links, west links, global ports
+  function automatic int edge_group(input int port);
+    edge_group = (port < 3) ? 0 : (port < NUM_LOCAL) ? 1 : 2;
+  endfunction
+
+  // one-hot output VC {class, level} of a one-hot input VC select
+  function automatic logic [NUM_VCS-1:0] output_vc_line(input int port, input logic [NUM_VCS-1:0] select);
+    if (port >= NUM_LOCAL) begin
+      output_vc_line = {select[3] | select[2], 1'b0, select[1] | select[0], 1'b0};
+    end else begin
+      output_vc_line = select;
+    end
+  endfunction
+
+  function automatic logic [2:0] port_number(input logic [NUM_PORTS-1:0] to);
+    port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
+  endfunction
+
+  // credit and owner qualifier of the output VC at a one-hot output port
+  function automatic logic to_ready(input logic [NUM_PORTS-1:0] to, input logic head,
+                                    input logic class_bit, input logic level_bit,
+                                    input logic [NUM_OUTPUT_VCS-1:0] head_ready,
+                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
+    to_ready = 1'b0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      to_ready = to_ready | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
+                                           : body_ready[{3'(o), class_bit, level_bit}]));
+    end
   endfunction
 
   // ==========================================================================
@@ -89,7 +120,7 @@ module allocator
   logic [NUM_PORTS-1:0]                    match_level;
   logic [NUM_PORTS-1:0]                    match_lane;
   logic [NUM_PORTS-1:0][1:0]               match_out_valid;
-  logic [NUM_PORTS-1:0][1:0][1:0]          match_out_vc;
+  logic [NUM_PORTS-1:0][1:0][NUM_VCS-1:0]  match_out_vc;
   logic [NUM_PORTS-1:0]                    spare_valid;
   logic [NUM_PORTS-1:0]                    toward_request;
   logic [NUM_PORTS-1:0]                    match_ahead;
@@ -99,10 +130,12 @@ module allocator
   logic [NUM_PORTS-1:0]                    spare_level;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     spare_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]  target_port;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       target_level;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] target_to;
 
   logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted;
+  logic [NUM_PORTS-1:0][OCCUPANCY_W-1:0]   predicted_next;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     hungry_at;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       granted_last;
   logic [NUM_PORTS-1:0][2:0]               in_flight;
   logic [1:0][6:0]                         egress_pending;
   logic [1:0][EGRESS_LAG-1:0]              egress_seen;
@@ -192,45 +225,58 @@ module allocator
   // Outputs that would idle without a grant in this cycle are marked hungry.
   // The first stage offers flits of packets already under way first, which
   // frees their output VCs sooner, then flits for hungry outputs.
-  logic [NUM_PORTS-1:0]       hungry;
+  logic [NUM_PORTS-1:0]       hungry_next;
   logic [NUM_OUTPUT_VCS-1:0]  head_ok;
   logic [NUM_OUTPUT_VCS-1:0]  body_ok;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_hunger
-    assign hungry[o] = (predicted[o] <= OCCUPANCY_W'(1));
+    assign hungry_next[o] = (predicted_next[o] <= OCCUPANCY_W'(1));
+  end
+
+  // Every input reads its own copy of the hungry flags, which keeps a
+  // buffer tree across the allocator off the start of the first stage.
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : hunger_copy
+    register_copy #(
+      .WIDTH (NUM_PORTS)
+    ) copy (
+      .clk (clk),
+      .d   (hungry_next),
+      .q   (hungry_at[i])
+    );
+  end
+
+  // last grant of each input VC, as the input port registers it
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        granted_last[i][v] <= grant_select[i][v] && !rst;
+      end
+    end
   end
 
   // Both qualifiers are registered from the next credit, space and busy
   // state, so that every lookup starts at a flop. Credit returns keep the
-  // allocator clock running, so the flops never miss a count change.
-  logic [NUM_OUTPUT_VCS-1:0]  take;
-  logic [NUM_OUTPUT_VCS-1:0]  free;
+  // allocator clock running, so the flops never miss a count change. The
+  // flops are written at the end of the second stage.
+  logic [NUM_OUTPUT_VCS-1:0]        keep_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        spend_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        body_next;
+  logic [NUM_OUTPUT_VCS-1:0]        head_next;
+  logic [NUM_OUTPUT_VCS-1:0]        busy_next;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_first;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
     localparam int PORT = w / NUM_VCS;
     logic space_next;
-    logic keep_ok;
-    logic spend_ok;
-    logic busy_next;
 
     if (PORT >= NUM_LOCAL) begin : egress_space
       assign space_next = egress_one_next[PORT-NUM_LOCAL];
     end else begin : buffer_space
       assign space_next = 1'b1;
     end
-    assign keep_ok = nonzero_keep[w] && space_next;
-    assign spend_ok = nonzero_spend[w] && space_next;
-    assign busy_next = (ovc_busy[w] && !free[w]) || take[w];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        body_ok[w] <= (PORT < NUM_LOCAL);
-        head_ok[w] <= (PORT < NUM_LOCAL);
-      end else begin
-        body_ok[w] <= spend[w] ? spend_ok : keep_ok;
-        head_ok[w] <= (spend[w] ? spend_ok : keep_ok) && !busy_next;
-      end
-    end
+    assign keep_ok[w] = nonzero_keep[w] && space_next;
+    assign spend_ok[w] = nonzero_spend[w] && space_next;
   end
 
   // ==========================================================================
@@ -251,8 +297,8 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
-  logic [NUM_PORTS-1:0][1:0]               win1_vc;
-  logic [NUM_PORTS-1:0][1:0]               win1b_vc;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1_vc;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1b_vc;
   logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
@@ -268,12 +314,15 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = tag_ready(stay_tag[i][v], v[1], head_ok, body_ok);
-        move_ready[i][v] = tag_ready(move_tag[i][v], v[1], head_ok, body_ok);
-        incoming_ready[i][v] = tag_ready(incoming_tag[i], v[1], head_ok, body_ok);
-        stay_hungry[i][v] = hungry[stay_tag[i][v][TAG_PORT +: 3]];
-        move_hungry[i][v] = hungry[move_tag[i][v][TAG_PORT +: 3]];
-        incoming_hungry[i][v] = hungry[incoming_tag[i][TAG_PORT +: 3]];
+        stay_ready[i][v] = to_ready(stay_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        move_ready[i][v] = to_ready(move_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
+                                        head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
+        move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
+        incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
       end
     end
   end
@@ -285,32 +334,38 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic             ahead;
-        logic             move_pick;
-        logic             stay_pick;
-        logic [TAG_W-1:0] tag;
+        logic                 ahead;
+        logic                 move_pick;
+        logic                 stay_pick;
+        logic [2:0]           port;
+        logic [NUM_PORTS-1:0] to;
         ahead = match_valid[i] && match_select[i][v] && !match_ahead[i];
         move_pick = ahead || (granted_last[i][v] && move_valid[i][v]);
         stay_pick = !move_pick && !granted_last[i][v] && stay_valid[i][v];
         if (move_pick) begin
-          tag = move_tag[i][v];
+          port = move_tag[i][v][TAG_PORT +: 3];
           eligible1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v];
           urgent1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v]
                           && move_hungry[i][v];
         end else if (stay_pick) begin
-          tag = stay_tag[i][v];
+          port = stay_tag[i][v][TAG_PORT +: 3];
           eligible1[i][v] = stay_ready[i][v];
           urgent1[i][v] = stay_ready[i][v] && stay_hungry[i][v];
         end else begin
-          tag = incoming_tag[i];
+          port = port_number(incoming_to[i]);
           eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
           urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
         end
-        port1[i][v] = tag[TAG_PORT +: 3];
-        level1[i][v] = tag[TAG_LEVEL];
-        for (int o = 0; o < NUM_PORTS; o++) begin
-          to1[i][v][o] = (tag[TAG_PORT +: 3] == 3'(o));
+        if (move_pick) begin
+          to = move_to[i][v];
+        end else if (stay_pick) begin
+          to = stay_to[i][v];
+        end else begin
+          to = incoming_to[i];
         end
+        port1[i][v] = port;
+        level1[i][v] = vc_level(i, v);
+        to1[i][v] = to;
         continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
       end
     end
@@ -461,11 +516,27 @@ module allocator
     assign win1b[o] = open_two[o] ? second_pick : '0;
 
     always_comb begin
-      win1_vc[o] = 2'd0;
-      win1b_vc[o] = 2'd0;
+      win1_vc[o] = '0;
+      win1b_vc[o] = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        win1_vc[o] = win1_vc[o] | ({2{win1[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
-        win1b_vc[o] = win1b_vc[o] | ({2{win1b[o][i]}} & {vc_class(select1[i]), nominate1_level[i]});
+        win1_vc[o] = win1_vc[o] | ({NUM_VCS{win1[o][i]}} & output_vc_line(i, select1[i]));
+        win1b_vc[o] = win1b_vc[o] | ({NUM_VCS{win1b[o][i]}} & output_vc_line(i, select1[i]));
+      end
+    end
+  end
+
+  // An output with a request has a first winner, and one with two requests
+  // a second, so the match flags of an output need not wait for its arbiter.
+  logic [NUM_PORTS-1:0] request_two;
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      logic below;
+      below = 1'b0;
+      request_two[o] = 1'b0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        request_two[o] = request_two[o] | (request1[o][i] & below);
+        below = below | request1[o][i];
       end
     end
   end
@@ -486,7 +557,6 @@ module allocator
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         target_port[i][v] <= port1[i][v];
-        target_level[i][v] <= level1[i][v];
         target_to[i][v] <= to1[i][v];
       end
       match_valid[i] <= matched1[i] && !rst;
@@ -508,8 +578,8 @@ module allocator
       end
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      match_out_valid[o][0] <= (|win1[o]) && !rst;
-      match_out_valid[o][1] <= (|win1b[o]) && !rst;
+      match_out_valid[o][0] <= (|request1[o]) && !rst;
+      match_out_valid[o][1] <= request_two[o] && open_two[o] && !rst;
       match_out_vc[o][0] <= win1_vc[o];
       match_out_vc[o][1] <= win1b_vc[o];
       toward_request[o] <= (|request1[o]) && !rst;
@@ -530,7 +600,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       still_ready;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       lane_open;
+  logic [NUM_PORTS-1:0]                    lane_open;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
   logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
@@ -561,7 +631,7 @@ module allocator
       spare_to[i] = '0;
       for (int v = 0; v < NUM_VCS; v++) begin
         spare_port[i] = spare_port[i] | ({3{spare_select[i][v]}} & target_port[i][v]);
-        spare_level[i] = spare_level[i] | (spare_select[i][v] & target_level[i][v]);
+        spare_level[i] = spare_level[i] | (spare_select[i][v] & vc_level(i, v));
         spare_to[i] = spare_to[i] | ({NUM_PORTS{spare_select[i][v]}} & target_to[i][v]);
       end
     end
@@ -570,10 +640,10 @@ module allocator
   // first-stage matches by output and output VC
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      lane_clash[o] = match_out_valid[o][0] && match_out_vc[o][1] == match_out_vc[o][0];
+      lane_clash[o] = match_out_valid[o][0] && (|(match_out_vc[o][1] & match_out_vc[o][0]));
       for (int c = 0; c < NUM_VCS; c++) begin
-        out_vc_matched[c][o] = (match_out_valid[o][0] && match_out_vc[o][0] == 2'(c))
-                               || (match_out_valid[o][1] && match_out_vc[o][1] == 2'(c));
+        out_vc_matched[c][o] = (match_out_valid[o][0] && match_out_vc[o][0][c])
+                               || (match_out_valid[o][1] && match_out_vc[o][1][c]);
       end
     end
   end
@@ -586,23 +656,25 @@ module allocator
       for (int v = 0; v < NUM_VCS; v++) begin
         logic stay_same;
         logic move_same;
+        logic target_ready;
         logic [NUM_PORTS-1:0] matched_here;
         second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
-        stay_same = stay_valid[i][v] && stay_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
-                    && stay_tag[i][v][TAG_LEVEL] == target_level[i][v];
-        move_same = move_valid[i][v] && move_tag[i][v][TAG_PORT +: 3] == target_port[i][v]
-                    && move_tag[i][v][TAG_LEVEL] == target_level[i][v];
-        still_ready[i][v] = granted_last[i][v] ? (move_same && move_ready[i][v])
-                                               : (stay_same && stay_ready[i][v]);
-        lane_open[i][v] = |(target_to[i][v] & open_two & ~lane_clash);
-        matched_here = target_level[i][v] ? out_vc_matched[{v[1], 1'b1}] : out_vc_matched[{v[1], 1'b0}];
+        stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
+        move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
+        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
+        matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
       end
 
+      // A lane-1 match needs room for two flits and an output VC apart from
+      // lane 0's. The match's own output is read from its request, so each
+      // lane flag of an output has one load per input.
+      lane_open[i] = |(match_to[i] & open_two & ~lane_clash);
+      match_kept[i] = match_valid[i] && (|(match_select[i] & still_ready[i])) && (!match_lane[i] || lane_open[i]);
+
       // the output VC of the first-stage match at that output is kept out
-      match_kept[i] = match_valid[i]
-                      && (|(match_select[i] & still_ready[i] & (match_lane[i] ? lane_open[i] : '1)));
       spare_ready[i] = spare_valid[i] && (|(spare_select[i] & still_ready[i] & vc_clear[i]));
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -673,43 +745,52 @@ module allocator
         end
       end
     end
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < NUM_VCS; c++) begin
-        logic late_take;
-        logic late_free;
-        take[o*NUM_VCS+c] = 1'b0;
-        free[o*NUM_VCS+c] = 1'b0;
-        late_take = 1'b0;
-        late_free = 1'b0;
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          if (match_to[i][o] && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
-            take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (match_kept[i] && match_take[i]);
-            free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (match_kept[i] && match_free[i]);
-          end
-          if ({vc_class(spare_select[i]), spare_level[i]} == 2'(c)) begin
-            late_take = late_take | (win2[o][i] && spare_take[i]);
-            late_free = late_free | (win2[o][i] && spare_free[i]);
-          end
-        end
-        take[o*NUM_VCS+c] = take[o*NUM_VCS+c] | (late_take && second_ok[o]);
-        free[o*NUM_VCS+c] = free[o*NUM_VCS+c] | (late_free && second_ok[o]);
-      end
-    end
   end
 
-  // spend, one per output VC and cycle
+  // Spend, busy and qualifiers of every output VC are formed for each input
+  // that can win the second iteration at its port and for no late grant,
+  // so that the late grant only selects the outcome.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int c = 0; c < NUM_VCS; c++) begin
-        logic late_spend;
-        late_spend = 1'b0;
+        int   w;
+        logic kept_take;
+        logic kept_free;
+        logic kept_spend;
+        logic kept_busy;
+        logic kept_body;
+        logic none;
+        w = o * NUM_VCS + c;
+        kept_take = 1'b0;
+        kept_free = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
-          late_spend = late_spend
-                       | (win2[o][i] && {vc_class(spare_select[i]), spare_level[i]} == 2'(c));
+          if (match_to[i][o] && {vc_class(match_select[i]), match_level[i]} == 2'(c)) begin
+            kept_take = kept_take | (match_kept[i] && match_take[i]);
+            kept_free = kept_free | (match_kept[i] && match_free[i]);
+          end
         end
-        spend[o*NUM_VCS+c] = (kept_at[o][0] && match_out_vc[o][0] == 2'(c))
-                             || (kept_at[o][1] && match_out_vc[o][1] == 2'(c))
-                             || (late_spend && second_ok[o]);
+        kept_spend = (kept_at[o][0] && match_out_vc[o][0][c]) || (kept_at[o][1] && match_out_vc[o][1][c]);
+        kept_busy = (ovc_busy[w] && !kept_free) || kept_take;
+        kept_body = kept_spend ? spend_ok[w] : keep_ok[w];
+
+        none = !(|request2[o]);
+        spend[w] = kept_spend;
+        busy_next[w] = none && kept_busy;
+        body_next[w] = none && kept_body;
+        head_next[w] = none && kept_body && !kept_busy;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          logic hit;
+          logic late_busy;
+          logic late_body;
+          hit = second_ok[o] && {vc_class(spare_select[i]), spare_level[i]} == 2'(c);
+          late_busy = (ovc_busy[w] && !(kept_free || (hit && spare_free[i])))
+                      || kept_take || (hit && spare_take[i]);
+          late_body = (kept_spend || hit) ? spend_ok[w] : keep_ok[w];
+          spend[w] = spend[w] | (win2[o][i] && hit);
+          busy_next[w] = busy_next[w] | (win2[o][i] && late_busy);
+          body_next[w] = body_next[w] | (win2[o][i] && late_body);
+          head_next[w] = head_next[w] | (win2[o][i] && late_body && !late_busy);
+        end
       end
     end
   end
@@ -730,15 +811,36 @@ module allocator
     end
   end
 
-  // output VC held from head grant to last grant
+  // qualifiers, and output VCs held from head grant to last grant
+  logic [NUM_OUTPUT_VCS-1:0] ready_reset;
+  logic [NUM_OUTPUT_VCS-1:0] body_load;
+  logic [NUM_OUTPUT_VCS-1:0] head_load;
+
+  for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : ready_reset_value
+    assign ready_reset[w] = (w / NUM_VCS < NUM_LOCAL);
+  end
+
+  assign body_load = rst ? ready_reset : body_next;
+  assign head_load = rst ? ready_reset : head_next;
+
   always_ff @(posedge clk) begin
+    body_ok <= body_load;
+    head_ok <= head_load;
     for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
-      if (rst) begin
-        ovc_busy[w] <= 1'b0;
-      end else begin
-        ovc_busy[w] <= (ovc_busy[w] && !free[w]) || take[w];
-      end
+      ovc_busy[w] <= busy_next[w] && !rst;
     end
+  end
+
+  // The first stage reads a copy of both qualifiers at each die edge, and
+  // the second stage the flops above, so no flop drives every lookup.
+  for (genvar g = 0; g < 3; g++) begin : ready_copy
+    register_copy #(
+      .WIDTH (2 * NUM_OUTPUT_VCS)
+    ) copy (
+      .clk (clk),
+      .d   ({head_load, body_load}),
+      .q   ({head_ok_first[g], body_ok_first[g]})
+    );
   end
 
   // second-iteration pointers move on its grants
@@ -760,13 +862,22 @@ module allocator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       if (rst) begin
-        predicted[o] <= '0;
+        predicted_next[o] = '0;
+      end else begin
+        predicted_next[o] = late_at[o] ? predicted_kept[o] + OCCUPANCY_W'(1) : predicted_kept[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      predicted[o] <= predicted_next[o];
+      if (rst) begin
         in_flight[o] <= 3'd0;
       end else begin
-        predicted[o] <= late_at[o] ? predicted_kept[o] + OCCUPANCY_W'(1) : predicted_kept[o];
         in_flight[o] <= {in_flight[o][1:0], grant_count[o] != 2'd0};
       end
     end
