@@ -176,7 +176,7 @@ The cause has not been separated from the spread of placement.
 
 r10 repeats r9 on 79854d9 and gives its figures to the picosecond. u0 to
 u4 are the third round of allocator trials on 4 threads (First Placement
-and RTL Timing Fixes); the u4 RTL is kept off main. w1 to w4 are the fourth
+and RTL Timing Fixes); the u4 RTL was not kept. w1 to w4 are the fourth
 round on 3 threads in the same record, and w4 placed at clk_core -24.1 /
 -166.6 ps, clk_gl +61.3 ps, 133,172 cells, SLVT 2.2%. p1 places 54ca7f1, with
 the specification's power grid, the global ingress fix and the density cap
@@ -225,3 +225,15 @@ stopped, grC without it. s2 is the whole recorded sign-off of d4.
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), and First Placement and RTL Timing Fixes (f1
 to f6, p4, and a1 to r8).
+
+RTL Freeze
+==========
+
+The RTL is frozen at commit 4f8fa13. The last changes before the freeze
+were called for by these runs: the global ingress fix (gatesim of s1, run
+record First Full Pass to GDS and Sign-off) and the allocator round w1 to
+w4 (placed clk_core -287 ps in p1, run record First Placement and RTL
+Timing Fixes). The routed runs d4 and s2 were made on the RTL before w4,
+so the frozen RTL has been placed (w4) but not yet routed or signed off.
+From here an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit and in the run record.

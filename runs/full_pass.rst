@@ -307,7 +307,7 @@ routing     52,842 markers                              4,784 markers, 1,119 sho
 drc         3,946 deck markers, 114 windows             185 deck markers, 114 windows
 lvs         208 shorts                                  324 shorts
 ir          3.40% VSS, 3.14% VDD (failed)               1.69% VSS, 1.50% VDD (passes)
-gatesim     routing seed 2 failed                       25 of 25 runs pass on both netlists
+gatesim     routing seed 2 failed                       24 of 24 runs pass, 12 on each netlist
 ==========  ==========================================  ==========================================
 
 Power at the workload is 273.4 mW at TT. Shift mode meets setup with

@@ -8,61 +8,59 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Placed layout, run r9 (cb9007a): standard cells grey, register files white, keep-out hatched](runs/images/placed.png)
+![Routed layout, run d4 (b268f6b): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: not signed off.** The design has been taken once through every
-stage to GDS and through the whole `signoff run`, both modes, slow, typical
-and fast corners, on extracted parasitics (run s1, layout of commit
-922f1a0). The verdict is SIGNOFF FAIL. Function, coverage, mutants, size,
-equivalence, structure, crossings, placement, macros, grid, power, sdc,
-constraints and exceptions pass, and every failing check stands in
-`signoff/pending` with its figure. The layout does not route: the crossbar,
-where the eight 131-bit buses meet, was placed at the density cap, and
-detailed routing left 65,487 markers there. Timing is far from closed
-(placed `clk_core` -280 ps, routed -2.09 ns). HEAD (the merge of 54ca7f1)
-adds the specification's power grid, a global ingress fault fix, the clock
-stage with repair and a lower density cap, which brought global-route
-overflow from 4,631 to 227 (run g6), but it has not been routed yet. The
-routed picture is `runs/images/routed.png`. RTL freeze is not declared.
+**Status: not signed off.** The whole `signoff run` with `--record`, both
+modes, slow, typical and fast corners, on extracted parasitics (run s2, on
+the routed layout d4 of commit b268f6b) gives SIGNOFF FAIL with 20 checks
+passed. Function, gate-level simulation, coverage, mutants, size,
+equivalence, structure, crossings, placement, macros, grid, IR drop, power,
+sdc, constraints and exceptions pass. Open, each with its figure in
+`signoff/pending`: slack, clocks, electrical, routing, drc and lvs. The
+routing misses lie in the crossbar area, where the eight 131-bit buses
+meet. **RTL freeze** is declared at commit 4f8fa13, whose allocator (round
+w4) places at `clk_core` -24.1 ps; that RTL has been placed but not yet
+routed, so the routed figures below are of the RTL before it.
 
 ## Targets and results
 
-The figures come from the runs named in the table. The run list in `runs/`
-gives each run's commit and stage. s1 is `make signoff` on the layout of
-922f1a0 (whose RTL and flow equal 79854d9 up to the checks and the feed
-points).
+The figures come from the runs named in the table; `runs/` gives each
+run's commit, stage and record. s2 is the recorded sign-off of d4
+(b268f6b), and the project's checks were run on the same final database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Workload throughput | 800 permille or more | 822 | s1, 922f1a0; also on f60aacd |
-| Testbench | every run passes | 17 of 17 items, 12 runs | s1, 922f1a0; also on f60aacd |
-| Coverage | 90% of lines and branches | 100% and 100% | s1, 922f1a0 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 86.7%, 85% | s1, 922f1a0; passes on f60aacd |
-| Gate-level simulation | every run passes | 22 of 24: routing seed 2 fails on both netlists (open, fixed in f60aacd, synthesized netlist passes) | s1, 922f1a0 |
-| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -280.1 / -91,136 ps (open); -286.8 / -122,388 ps on p1 | r10, 79854d9; p1, 54ca7f1 |
-| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +157.8 / +1,162.6 ps | r10, 79854d9 |
-| Routed setup / hold, SS | 0 ns or better | -2.089 / -0.497 ns (open) | s1, 922f1a0 |
-| Routed setup / hold, TT | 0 ns or better | -1.637 / -0.448 ns (open) | s1 |
-| Routed setup / hold, FF | 0 ns or better | -1.410 / -0.422 ns (open) | s1 |
-| Shift mode setup / hold, SS | 0 ns or better | +4.967 / -0.497 ns (hold open) | s1 |
-| Router markers / DRC deck markers | none | 52,842 / 3,946 in the sampled windows (open) | s1 |
-| LVS shorts | none | 208 (open) | s1 |
-| Static IR drop | 3% or less | 3.40% VSS, 3.14% VDD at 263 mW (open) | s1, grid before the specification's mesh |
-| Power at the workload | estimate 104 mW | 262.9 mW, 183.4 of it in the register files | s1 |
-| Global-route overflow | none | 4,631 (g5, 79854d9); 227 (g6, 54ca7f1) | g5, g6 |
-| Standard cells | planned 102,000, at most 1.5 times | 123,033 synthesized, 131,710 placed with the tree | s1 |
-| Starting utilization | 46% | 46.0% at the floorplan, 48.5% after placement | r10 |
-| Die | 1.6 by 1 | 295.9 by 185.0 um | r10 |
-| SLVT share | 25% or less | 2.2% (r10), 3.3% with repair (c8) | r10, c8 |
-| Gated share of clk_core flops | 90% or more | 93.6% (14,786 of 15,794) | clock report on the final database, 922f1a0 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 454 / 271 / 299 ps (clk_core open) | c8, 54ca7f1, placement parasitics |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 112 / 43 / 18 ps (clk_core open) | c8 |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 177 to 194 ps, 17 ps | c8 |
-| Port registers from the mean arrival | 50 ps at SS | 187 ps (open) | s1 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains, 18,793 flops, on the final netlist | `make signoff`, 922f1a0 |
-| No control output unknown after reset | none | none of 18 on the RTL and on the globally placed netlist of f60aacd; the check of 922f1a0 failed on its final netlist before the fix of its own-state pessimism | `make check-reset-x` |
-| Floorplan and scan check | pass, and fail on its fault case | both seen | CI |
-| Early sign-off (constraints, taps) | pass | pass | CI |
+| Workload throughput | 800 permille or more | 822 | s2, b268f6b; also w4, 4f8fa13 |
+| Testbench | every run passes | 17 of 17 items, 12 runs | s2; also w4 and CI on 4f8fa13 |
+| Gate-level simulation | every run passes | 24 of 24 (12 runs on each of the synthesized and final netlists) | s2 |
+| Coverage | 90% of lines and branches | 100% (852) and 100% (288) | s2 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 86.7%, 80% (s2); 27 of 30 and 18 of 20 on w4 | s2; w4, 4f8fa13 |
+| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -24.1 / -166.6 ps (w4, 3 threads); -286.8 / -122,388 ps before it | w4, 4f8fa13; p2, 1761d10 |
+| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +61.3 ps (w4); +191.0 / +1,136.5 ps (p2) | w4; p2 |
+| Routed setup, SS / TT / FF | 0 ns or better | -1.198 / -0.864 / -0.684 ns (open) | s2, b268f6b |
+| Routed hold, SS / TT / FF | 0 ns or better | -0.086 / -0.109 / -0.121 ns (open) | s2 |
+| Shift mode setup / hold, SS | 0 ns or better | +5.048 / -0.086 ns (hold open) | s2 |
+| Router markers / shorts | none | 4,784 / 1,119 (open) | s2 |
+| DRC deck markers | none beyond a stock block's | 185 in 114 sampled windows (open) | s2 |
+| LVS | no short or open | 324 shorts (open), no open net | s2 |
+| Static IR drop | 3% or less | 1.69% VSS, 1.50% VDD | s2 |
+| Power at the workload | estimate 104 mW | 273.4 mW at TT | s2 |
+| Slew, capacitance | Liberty and SDC limits | 31,900 slew and 122 capacitance misses at SS (open) | s2 |
+| Global-route overflow | none | 224 | grC, b268f6b |
+| Standard cells | planned 102,000, at most 1.5 times | 111,220 counted by sign-off, 142,840 with the tree and repair | s2; c9 |
+| Starting utilization | 46% | 46.0% at the floorplan | clock report on d4 |
+| Die | 1.6 by 1 | 54,720 um2 | s2 |
+| SLVT share | 25% or less | 3.3% | clock report on d4 |
+| Gated share of clk_core flops | 90% or more | 93.6% (14,786 of 15,794) | clock report on d4 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 326.9 / 142.6 / 111.0 ps | clock report on d4, extracted, SS |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 93.5 / 38.9 / 10.5 ps (clk_core open) | clock report on d4 |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 98.6 to 120.7 ps, 22.1 ps | clock report on d4 |
+| Port registers from the mean arrival | 50 ps | 99.6 ps at SS, 41 of 2,194 (open) | s2 |
+| Clock-pin slew at TT | 60 ps | 121 ps on 9 pins (open) | s2 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains, 19,913 flops, final netlist | `make check-scan-flush` on d4 |
+| No control output unknown after reset | none | none of 18, on the RTL and on d4's final netlist | `make check-reset-x` on d4 |
+| Floorplan and scan check | pass, and fail on its fault case | both seen, on d4 and in CI | d4; CI |
+| Early sign-off (constraints, taps) | pass | pass | CI, 4f8fa13 |
 
 ## Building and testing
 
@@ -116,33 +114,34 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Routing (s1, d2): 65,487 markers after five rounds of detailed routing,
-  almost all in the crossbar area, and 208 LVS shorts from them. The lower
-  density cap (54ca7f1) took global-route overflow from 4,631 to 227, but
-  the first round of its detailed route still had 111,186 markers, and the
-  run ran out of memory in its second round beside the sign-off run. The
-  crossbar's structure and placement are the next step.
-- Timing: placed `clk_core` -280 ps; routed -2.09 ns setup and -0.50 ns
-  hold at SS on 922f1a0, whose flow had no repair after the tree. The clock
-  stage of 54ca7f1 repairs setup and hold (-211.7 ps after repair, c8), but
-  global-route estimates fall to -1,074 ps on long wires, and one hold path
-  misses by 42 ps after repair. The allocator trial u4 (-174 ps placed) is
-  kept off main, because its mutant score fell to 25 of 30.
-- Clocks: clk_core insertion 454 ps and skew 112 ps against 350 and 80,
-  port registers up to 187 ps from the mean arrival, clock-pin slew 143 ps
-  at TT against 60. Each gate's registers spread over its port's region, so
-  the tree below a gate is deeper than the plan's 150 ps. A trunk routing
-  rule of double width is not legal on M6 and M7 in this kit.
-- IR drop 3.40% at 263 mW on the earlier grid (s1). The specification's
-  mesh of HEAD gave 12.8 mV (2.0%) in an own analysis at 115 mW (run i2),
-  but has not been signed off. Measured power is 2.5 times the estimate,
-  mostly in the register files.
-- `runs/signoff.csv` holds only the figures of a partial recorded run; the
-  whole run s1 was not recorded.
-- RTL freeze is not declared.
+- Routing: 4,784 router markers and 324 LVS shorts after six rounds of
+  detailed routing (d4), nearly all in the crossbar area at 100 to 160 um
+  east and 40 to 100 um north. Taking more capacity off M2 to M4 in the
+  global route raised overflow from 224 to 9,759 (grB), so the demand has to
+  be lowered in the crossbar's structure or placement.
+- Timing: routed setup -1.198 ns at SS on the RTL before w4, on the
+  allocator's stage-2 loop and long crossbar wires. Repair on global-route
+  parasitics stalled (grA), so only the repair after the tree runs. Hold
+  misses by 121 ps at FF on scan-chain hops between port regions, with no
+  hold repair on routed wires. The frozen RTL (w4) is next to be routed.
+- Clocks: clk_core skew 93.5 ps against 80, port registers up to 99.6 ps
+  from the mean arrival against 50, and clock-pin slew 121 ps at TT on 9
+  pins against 60. A trunk routing rule of double width is not legal on M6
+  and M7 in this kit, so the trunk routes without one.
+- Electrical: 31,900 slew misses at SS, the worst on the scan enable's
+  branch buffers (2.19 ns).
+- Measured power (273 mW) is 2.6 times the estimate, mostly in the
+  register files.
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
-  above the plan's 5%; the new global credit-return boundary case catches
-  no bound error that the older cases miss; no grant-exact check of the
-  allocator exists in the bench; local input ports were not examined for
-  the configuration-update fault found in the global ingress.
+  above the plan's 5%; the specification gives no allocator rate or bound
+  that a lost nomination would break, so mutants 29, 31, 102 and 106
+  (nomination choice, second-iteration pointer) survive; one input
+  streaming on a single VC into an idle output moves 3 flits in 4 cycles;
+  in a directed contention trial one input was not served at output 5 for
+  128 cycles while another was served twice a round, which has not been
+  traced to the allocator's round-robin rule; a global credit return one
+  edge early cannot be told apart at the pins.
+- The w4 placement was run once on 3 threads, and the placement spread
+  between trials reached 168 ps, so its figure needs a repeat on the flow's
+  thread count.
