@@ -326,6 +326,23 @@ to ``head_ok``, where two nets of 69 fF across the crossbar area cost
    2.6163 v allocation.head_ok[28]_reg/D
                                         -1.1977   slack (VIOLATED)
 
+The sign-off's slack lines of s2, by mode and corner, were:
+
+::
+
+   setup/func/SS  -1.1977 ns, allocation.head_ok[26]_reg/QN to allocation.head_ok[28]_reg/D
+   hold/func/SS   -0.085615 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+   setup/func/TT  -0.86352 ns, allocation.head_ok[26]_reg/QN to allocation.head_ok[28]_reg/D
+   hold/func/TT   -0.10935 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+   setup/func/FF  -0.68351 ns, allocation.head_ok[18]_reg/QN to allocation.head_ok[28]_reg/D
+   hold/func/FF   -0.12111 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+   setup/shift/SS 5.0484 ns, ring_in_data[32] to ring_out_data[14]_reg/D
+   hold/shift/SS  -0.085615 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+   setup/shift/TT 5.2891 ns, ring_in_data[32] to ring_out_data[14]_reg/D
+   hold/shift/TT  -0.10935 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+   setup/shift/FF 5.4166 ns, ring_in_data[32] to ring_out_data[14]_reg/D
+   hold/shift/FF  -0.12111 ns, input_ports[2].link.port.link_side.in_flit[4]_reg/QN to input_ports[3].link.port.link_side.route.lfsr[9]_reg/SI
+
 The worst hold path runs from a port's input register to the scan input
 of the next port's LFSR (-0.121 ns at FF), a hop of a scan chain between
 two port regions; its clock paths were not examined further. The worst
