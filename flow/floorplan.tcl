@@ -44,20 +44,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# The keep-out is cut from the die, so its share of the core is found by
-# iteration.
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {sqrt($needed / $aspect_ratio)}]
-for {set step 0} {$step < 20} {incr step} {
-    set die_width  [expr {$aspect_ratio * $die_height}]
-    set core_area  [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-    set keep_area  [expr {($keepout_width * $die_width - $core_margin) * ($keepout_height * $die_height - $core_margin)}]
-    set die_height [expr {$die_height * sqrt($needed / ($core_area - $keep_area))}]
-}
-set core_width  [expr {$site_width * round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+# Fixed outline on the site and row grid
+set core_width  [expr {$site_width * round(($die_width - 2 * $core_margin) / $site_width)}]
 set core_height [expr {$row_height * round(($die_height - 2 * $core_margin) / $row_height)}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+    error "floorplan: outline $die_width x $die_height is off the site and row grid"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

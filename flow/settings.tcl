@@ -41,10 +41,13 @@ set synth_load_ff   3.9
 # ----------------------------------------------------------------------------
 
 # Starting utilization counts cells with their scan twins and the macros,
-# over the core area less the keep-out.
+# over the core area less the keep-out. The outline was derived from it at
+# the RTL freeze and is fixed since, so that later RTL fits into it.
 set utilization     0.46
 set aspect_ratio    1.6
 set core_margin     2.16
+set die_width       299.214
+set die_height      187.110
 
 # Keep-out as fractions of the die's south and east edges
 set keepout_width   0.25

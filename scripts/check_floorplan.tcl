@@ -31,6 +31,7 @@ proc overlaps {a b} {
 # ----------------------------------------------------------------------------
 
 set target_utilization 0.46
+set target_die_area    56000
 set target_aspect      1.6
 set target_keepout     {0.25 0.20}
 set target_top_layer   M7
@@ -78,6 +79,10 @@ set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
 if {abs($die_width / $die_height - $target_aspect) > 0.01} {
     fail [format "outline: %.2f by %.2f um is not %.1f to 1" $die_width $die_height $target_aspect]
+}
+
+if {$die_width * $die_height > $target_die_area} {
+    fail [format "outline: %.0f um2 is over the die-area goal of %d um2" [expr {$die_width * $die_height}] $target_die_area]
 }
 
 set keep_wanted [list [expr {(1 - [lindex $target_keepout 0]) * $die_width}] 0 $die_width \

@@ -78,3 +78,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_permille"
 min = 800
+
+[[goal]]
+figure = "die_area_um2"
+max = 56000
