@@ -163,8 +163,9 @@ The tracks in the hot area are taken by the crossbar's own nets. Input
 buses, lane selects, the AND-OR tree and its outputs carry 91% of the
 routed wire in the window, and 75% of the markers are between input-bus
 and select nets at the AND-OR cells' pins on M2 to M4. Each flit_data bit
-reaches 16 gates and each flit_select bit about 130, so the wire grows with the
-span of the crossbar while its cells sit at the die's average density. The
+reaches 16 gates and each flit_select bit about 130, so the wire grows
+with the span of the crossbar while its cells sit at the die's average
+density. The
 window holds 1.40 times the die's wire per um2 and fills 0.66 of the track
 that the supply leaves, against 0.43 over the die, at only 1.13 times the
 die's pin density.
