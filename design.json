@@ -80,14 +80,14 @@
       "+test=reset_random +reset=all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_random +reset=core +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_random +reset=gl +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=sparse",
+      "+test=sparse,egress_full,ring",
       "+test=routing",
-      "+test=egress_full",
       "+test=reset_traffic",
       "+test=port_enable",
-      "+test=ring",
       "+test=contention",
-      "+test=routing +seed=2"
+      "+test=routing +seed=2",
+      "+test=line_rate",
+      "+test=fair_share"
     ]
   },
   "spec": "doc/specification.rst",

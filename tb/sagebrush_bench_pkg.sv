@@ -36,6 +36,18 @@ package sagebrush_bench_pkg;
   localparam int      SPEND_LEAD     = 3;
   localparam int      CHANGE_KEEP    = 64;
 
+  // Wait bounds of an input VC at one output: grants of the output to other
+  // input VCs, and for a head, grants of its output VC to other heads. A
+  // wait is judged when the flit was queued FAIR_READY input cycles before
+  // the last grant, and no other output and no low credit count were seen
+  // within FAIR_QUIET cycles. The bench's count runs up to CREDIT_LOW
+  // above the gateway's, by the flits and returns in flight.
+  localparam int      FAIR_BOUND     = 59;
+  localparam int      VC_BOUND       = 15;
+  localparam int      FAIR_READY     = 12;
+  localparam int      FAIR_QUIET     = 8;
+  localparam int      CREDIT_LOW     = 8;
+
   localparam int TRAFFIC_OFF     = 0;
   localparam int TRAFFIC_UNIFORM = 1;
   localparam int TRAFFIC_RANDOM  = 2;
@@ -130,6 +142,25 @@ package sagebrush_bench_pkg;
     longint          tx_total;
     bit              service_on;
     int              service_log     [PORTS][$];
+    bit              stream_on;
+    realtime         stream_times[$];
+
+    // fair share of an output, from the pins
+    packet           admitted        [PORTS][$];
+    int              fair_port       [PORTS][VCS];
+    realtime         fair_time       [PORTS][VCS];
+    longint          fair_tally      [PORTS][VCS];
+    realtime         served_at       [PORTS][PORTS];
+    realtime         held_until      [PORTS][VCS];
+    realtime         low_at          [PORTS][VCS];
+    bit              under_way       [PORTS][VCS];
+    realtime         under_way_until [PORTS][VCS];
+    int              fair_judged     [PORTS];
+    longint          fair_worst      [PORTS];
+    longint          heads_on        [PORTS][VCS];
+    longint          heads_seen      [PORTS][VCS];
+    int              vc_judged       [PORTS];
+    longint          vc_worst        [PORTS];
 
     // scoreboard
     packet           packets[$];
@@ -205,6 +236,7 @@ package sagebrush_bench_pkg;
       account_from       = 0;
       tx_total           = 0;
       service_on         = 0;
+      stream_on          = 0;
       valiant_seen       = 0;
       dropped_total      = 0;
       minimal_seen       = 0;
@@ -248,6 +280,11 @@ package sagebrush_bench_pkg;
         credit_rr[p]        = 0;
         credit_hold[p]      = 4'h0;
         tx_tally[p]         = 0;
+        fair_judged[p]      = 0;
+        fair_worst[p]       = 0;
+        vc_judged[p]        = 0;
+        vc_worst[p]         = 0;
+        for (int q = 0; q < PORTS; q++) served_at[p][q] = -NEVER;
         returned_total[p]   = 0;
         expired_total[p]    = 0;
         last_due[p]         = 0;
@@ -268,6 +305,15 @@ package sagebrush_bench_pkg;
           rx_current[p][v]     = null;
           rx_index[p][v]       = 0;
           tx_vc_count[p][v]    = 0;
+          fair_port[p][v]       = -1;
+          fair_time[p][v]       = -NEVER;
+          fair_tally[p][v]      = 0;
+          heads_on[p][v]        = 0;
+          heads_seen[p][v]      = 0;
+          held_until[p][v]      = -NEVER;
+          low_at[p][v]          = -NEVER;
+          under_way[p][v]       = 0;
+          under_way_until[p][v] = -NEVER;
           for (int o = 0; o < PORTS; o++) begin
             for (int w = 0; w < VCS; w++) last_seq[p][v][o][w] = -1;
           end
@@ -293,6 +339,14 @@ package sagebrush_bench_pkg;
       eval_queue[p].delete();
       deadline[p].delete();
       script_vc[p].delete();
+      admitted[p].delete();
+    endfunction
+
+    function void admitted_push(int p, packet pk);
+      admitted[p].push_back(pk);
+      while (admitted[p].size() > 0 && (admitted[p][0].state == PACKET_DELIVERED || admitted[p][0].state == PACKET_FLUSHED)) begin
+        void'(admitted[p].pop_front());
+      end
     endfunction
 
     function void flush_sender(int p, int v);
@@ -388,6 +442,8 @@ package sagebrush_bench_pkg;
           rx_current[p][v]     = null;
           rx_index[p][v]       = 0;
           tx_vc_count[p][v]    = 0;
+          fair_port[p][v]      = -1;
+          under_way[p][v]      = 0;
           for (int o = 0; o < PORTS; o++) begin
             for (int w = 0; w < VCS; w++) last_seq[p][v][o][w] = -1;
           end
@@ -484,6 +540,14 @@ package sagebrush_bench_pkg;
       packet pk;
       pk = new_packet(p, v, head, length);
       send_queue[p][v].push_back(pk);
+      return pk;
+    endfunction
+
+    // Packet whose head reaches output o without UGAL
+    function packet queue_to(int p, int v, int o, int length);
+      packet pk;
+      pk = queue_packet(p, v, head_to(o), length);
+      pk.aimed = o;
       return pk;
     endfunction
 
@@ -676,6 +740,77 @@ package sagebrush_bench_pkg;
       return s;
     endfunction
 
+    // Waits of an input VC at output o since its last flit there, judged
+    // only where the bounds apply: the flit was queued in time, every packet
+    // in its input was aimed at o, and no credit count of the output VC ran
+    // low. A head is held to the output VC bound, and to the output bound
+    // as well when it found its output VC free and no other VC of its input
+    // with a packet under way.
+    function void fair_check(packet pk, int index, int o, int c);
+      int      i;
+      int      v;
+      bit      applies;
+      bit      switch_only;
+      longint  others;
+      realtime since;
+      realtime quiet;
+      i       = pk.in_port;
+      v       = pk.in_vc;
+      since   = fair_time[i][v];
+      quiet   = since - FAIR_QUIET * port_period(o);
+      applies = fair_port[i][v] == o && pk.arrival[index] + FAIR_READY * port_period(i) <= since && low_at[o][c] < quiet;
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != o && served_at[i][q] > quiet) applies = 0;
+      end
+      if (applies) begin
+        foreach (admitted[i][k]) begin
+          if (admitted[i][k].state != PACKET_DELIVERED && admitted[i][k].state != PACKET_FLUSHED && admitted[i][k].aimed != o) applies = 0;
+        end
+      end
+
+      // output VC bound
+      if (applies && index == 0) begin
+        others = heads_on[o][c] - heads_seen[i][v];
+        vc_judged[o]++;
+        if (others > vc_worst[o]) vc_worst[o] = others;
+        if (others > VC_BOUND) begin
+          error($sformatf("output %0d vc %0d: input %0d vc %0d waited through %0d heads of other input VCs, at most %0d allowed (%s)",
+                          o, c, i, v, others, VC_BOUND, pk.describe()));
+        end
+      end
+
+      // output bound
+      switch_only = 1;
+      if (index == 0) begin
+        if (held_until[o][c] > since) switch_only = 0;
+        for (int w = 0; w < VCS; w++) begin
+          if (w != v && (under_way[i][w] || under_way_until[i][w] > since)) switch_only = 0;
+        end
+      end
+      if (applies && switch_only) begin
+        others = tx_tally[o] - 1 - fair_tally[i][v];
+        fair_judged[o]++;
+        if (others > fair_worst[o]) fair_worst[o] = others;
+        if (others > FAIR_BOUND) begin
+          error($sformatf("output %0d: input %0d vc %0d waited through %0d grants to other input VCs, at most %0d allowed (%s)",
+                          o, i, v, others, FAIR_BOUND, pk.describe()));
+        end
+      end
+
+      if (index == 0) heads_on[o][c]++;
+      heads_seen[i][v] = heads_on[o][c];
+      fair_port[i][v]  = o;
+      fair_time[i][v]  = $realtime;
+      fair_tally[i][v] = tx_tally[o];
+      served_at[i][o]  = $realtime;
+      if (pk.length > 1 && index == 0) under_way[i][v] = 1;
+      if (pk.length > 1 && index == pk.length - 1) begin
+        under_way[i][v]       = 0;
+        under_way_until[i][v] = $realtime;
+        held_until[o][c]      = $realtime;
+      end
+    endfunction
+
     function void deliver(int o, int v, flit_t f);
       packet       pk;
       int unsigned uid;
@@ -690,6 +825,7 @@ package sagebrush_bench_pkg;
         end
         push_deadline(pk.in_port, pk.in_vc, $realtime + CREDIT_CYCLES * port_period(pk.in_port));
         if (service_on) service_log[o].push_back(pk.in_port);
+        fair_check(pk, rx_index[o][v], o, v);
         pk.flits_delivered++;
         rx_index[o][v]++;
         if (rx_index[o][v] == pk.length) begin
@@ -758,6 +894,7 @@ package sagebrush_bench_pkg;
 
       push_deadline(pk.in_port, pk.in_vc, $realtime + CREDIT_CYCLES * port_period(pk.in_port));
       if (service_on) service_log[o].push_back(pk.in_port);
+      fair_check(pk, 0, o, v);
       pk.out_port        = o;
       pk.out_vc          = 2'(v);
       pk.delivery_index  = tx_total;
@@ -807,7 +944,8 @@ package sagebrush_bench_pkg;
         for (v = 0; v < VCS; v++) begin
           if (traffic_vc_mask[p][v] && send_queue[p][v].size() == 0 && traffic_budget != 0) begin
             o = outputs[random.below(outputs.size())];
-            void'(queue_packet(p, v, head_to(o), random.chance(traffic_long_permille) ? 5 : 1));
+            pk = queue_packet(p, v, head_to(o), random.chance(traffic_long_permille) ? 5 : 1);
+            pk.aimed = o;
             if (traffic_budget > 0) traffic_budget--;
           end
         end
@@ -891,6 +1029,7 @@ package sagebrush_bench_pkg;
       drive_rx_flit[p]  = pk.flits[i];
       pk.arrival[i]     = $realtime + port_half(p);
       if (i == 0) begin
+        admitted_push(p, pk);
         pk.seq          = seq_next[p][v]++;
         pk.arrival_edge = port_edges(p) + 1;
         pk.state        = PACKET_SENDING;
@@ -937,6 +1076,8 @@ package sagebrush_bench_pkg;
         if (!held[o].receive(vc)) error($sformatf("output %0d vc %0d: flit sent with no credit left", o, vc));
         gateway_credits.sent(o, vc);
         note_spend(o, vc);
+        if (gateway_credits.count[o][vc] <= CREDIT_LOW) low_at[o][vc] = $realtime;
+        if (stream_on) stream_times.push_back($realtime);
         tx_tally[o]++;
         tx_vc_count[o][vc]++;
         tx_total++;
@@ -1161,7 +1302,7 @@ package sagebrush_bench_pkg;
         credit_policy[o] = CREDIT_STALL;
         source = (o < LOCAL_PORTS) ? (o + 1) % LOCAL_PORTS : o - LOCAL_PORTS;
         for (int v = 0; v < VCS; v++) begin
-          for (int k = 0; k < 8; k++) void'(queue_packet(source, v, head_to(o), 5));
+          for (int k = 0; k < 8; k++) void'(queue_to(source, v, o, 5));
         end
       end
     endfunction

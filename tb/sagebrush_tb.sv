@@ -13,6 +13,8 @@ module sagebrush_tb;
 
   localparam realtime DATAPATH_MIN = 20.0;
   localparam realtime RING_MIN     = 80.0;
+  localparam int      LINE_PACKETS = 10;
+  localparam int      FAIR_PACKETS = 24;
 
   // ==========================================================================
   // Pins
@@ -81,6 +83,7 @@ module sagebrush_tb;
   // ==========================================================================
   gateway_bench bench;
   string        test_name;
+  string        part;
   int           seed;
   real          period_ns;
   realtime      watchdog_ns;
@@ -425,13 +428,13 @@ module sagebrush_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int o = 0; o < PORTS; o++) begin
         if (o == p) continue;
-        pk = bench.queue_packet(p, (p + o) % VCS, bench.head_to(o), 1);
+        pk = bench.queue_to(p, (p + o) % VCS, o, 1);
         pk.check_latency = (p < LOCAL_PORTS && o < LOCAL_PORTS);
         wait_core(36);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      void'(bench.queue_packet(p, p % VCS, bench.head_to((p + 3) % PORTS), 5));
+      void'(bench.queue_to(p, p % VCS, (p + 3) % PORTS, 5));
       wait_core(40);
     end
     if (bench.latency_checked != 30) begin
@@ -443,7 +446,7 @@ module sagebrush_tb;
       for (int o = 0; o < LOCAL_PORTS; o++) begin
         for (int v = 0; v < VCS; v++) begin
           if (o == p) continue;
-          pk = bench.queue_packet(p, v, bench.head_to(o), ((p + o + v) % 2 == 0) ? 5 : 1);
+          pk = bench.queue_to(p, v, o, ((p + o + v) % 2 == 0) ? 5 : 1);
           pk.check_latency = 1;
           wait_core(pk.length == 5 ? 20 : 14);
         end
@@ -458,8 +461,8 @@ module sagebrush_tb;
     // input queue full: 32 flits out to a stalled far end, 32 more queued
     bench.credit_policy[3] = CREDIT_STALL;
     bench.credit_policy[5] = CREDIT_STALL;
-    for (int k = 0; k < 14; k++) void'(bench.queue_packet(0, 2, bench.head_to(3), 5));
-    for (int k = 0; k < 14; k++) void'(bench.queue_packet(7, 1, bench.head_to(5), 5));
+    for (int k = 0; k < 14; k++) void'(bench.queue_to(0, 2, 3, 5));
+    for (int k = 0; k < 14; k++) void'(bench.queue_to(7, 1, 5, 5));
     wait_core(200);
     if (bench.send_credits[0].count[2] != 0 || bench.send_credits[7].count[1] != 0) begin
       bench.error($sformatf("queue full: inputs 0 and 7 hold %0d and %0d credits, expected 0", bench.send_credits[0].count[2],
@@ -502,7 +505,7 @@ module sagebrush_tb;
 
       // depth on output 2, request class level 0
       bench.credit_policy[2] = CREDIT_STALL;
-      for (int k = 0; k < fill / 5; k++) void'(bench.queue_packet(0, 0, bench.head_to(2), 5));
+      for (int k = 0; k < fill / 5; k++) void'(bench.queue_to(0, 0, 2, 5));
       wait_core(80);
       for (int k = 0; k < 12; k++) begin
         pk = bench.queue_packet(1, 0, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
@@ -523,9 +526,9 @@ module sagebrush_tb;
     configure(c);
     bench.credit_policy[2] = CREDIT_STALL;
     bench.credit_policy[4] = CREDIT_STALL;
-    for (int k = 0; k < 4; k++) void'(bench.queue_packet(0, 3, bench.head_to(4), 5));
-    for (int k = 0; k < 4; k++) void'(bench.queue_packet(0, 3, bench.head_to(2), 5));
-    void'(bench.queue_packet(0, 3, bench.head_to(2), 1));
+    for (int k = 0; k < 4; k++) void'(bench.queue_to(0, 3, 4, 5));
+    for (int k = 0; k < 4; k++) void'(bench.queue_to(0, 3, 2, 5));
+    void'(bench.queue_to(0, 3, 2, 1));
     wait_core(120);
     for (int k = 0; k < 12; k++) begin
       pk = bench.queue_packet(1, 3, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
@@ -619,7 +622,7 @@ module sagebrush_tb;
       c.weight_val = 4'd15;
       configure(c);
       bench.credit_hold[m] = 4'hF;
-      for (int v = 0; v < VCS; v++) void'(bench.queue_packet((m + 2) % LOCAL_PORTS, v, bench.head_to(m), 1));
+      for (int v = 0; v < VCS; v++) void'(bench.queue_to((m + 2) % LOCAL_PORTS, v, m, 1));
       wait_core(40);
       ugal_valiant_sweep(m, 4'hF);
 
@@ -694,7 +697,7 @@ module sagebrush_tb;
 
       // one flit held on the minimal output VC
       bench.credit_policy[minimal] = CREDIT_STALL;
-      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      void'(bench.queue_to(filler, v, minimal, 1));
       wait_core(30);
       if (bench.held[minimal].held[v] != 1) begin
         bench.error($sformatf("UGAL depth boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
@@ -795,7 +798,7 @@ module sagebrush_tb;
 
       // one flit held on the global minimal output VC
       bench.credit_policy[minimal] = CREDIT_STALL;
-      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      void'(bench.queue_to(filler, v, minimal, 1));
       wait_core(40);
       if (bench.held[minimal].held[v] != 1) begin
         bench.error($sformatf("UGAL global depth boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
@@ -896,7 +899,7 @@ module sagebrush_tb;
               state[2:0] != 3'(minimal)) source = q;
         end
         if (source < 0) begin
-          void'(bench.queue_packet(tries % LOCAL_PORTS, 0, bench.head_to((tries + 1) % LOCAL_PORTS), 1));
+          void'(bench.queue_to(tries % LOCAL_PORTS, 0, (tries + 1) % LOCAL_PORTS, 1));
           wait_core(20);
         end
       end
@@ -908,7 +911,7 @@ module sagebrush_tb;
 
       // one flit held on the global minimal output VC
       bench.credit_policy[minimal] = CREDIT_STALL;
-      void'(bench.queue_packet(filler, v, bench.head_to(minimal), 1));
+      void'(bench.queue_to(filler, v, minimal, 1));
       wait_core(40);
       if (bench.held[minimal].held[v] != 1) begin
         bench.error($sformatf("global return boundary: output %0d vc %0d holds %0d flits, expected 1", minimal, v,
@@ -979,8 +982,8 @@ module sagebrush_tb;
     configure(c);
 
     // back-to-back one-flit packets on one VC to different outputs
-    for (int k = 0; k < 48; k++) void'(bench.queue_packet(2, 1, bench.head_to(k % PORTS), 1));
-    for (int k = 0; k < 48; k++) void'(bench.queue_packet(6, 3, bench.head_to((k + 3) % PORTS), 1));
+    for (int k = 0; k < 48; k++) void'(bench.queue_to(2, 1, k % PORTS, 1));
+    for (int k = 0; k < 48; k++) void'(bench.queue_to(6, 3, (k + 3) % PORTS, 1));
     drain(3000);
 
     // random heads: local, remote, Valiant, escalation and route errors
@@ -1044,19 +1047,19 @@ module sagebrush_tb;
   task automatic reset_trial(int which, realtime offset);
     bench.credit_policy[2] = CREDIT_STALL;
     bench.credit_policy[7] = CREDIT_STALL;
-    void'(bench.queue_packet(6, 1, bench.head_to(2), 5));
-    void'(bench.queue_packet(6, 1, bench.head_to(2), 1));
-    void'(bench.queue_packet(0, 3, bench.head_to(7), 5));
-    void'(bench.queue_packet(0, 3, bench.head_to(7), 1));
+    void'(bench.queue_to(6, 1, 2, 5));
+    void'(bench.queue_to(6, 1, 2, 1));
+    void'(bench.queue_to(0, 3, 7, 5));
+    void'(bench.queue_to(0, 3, 7, 1));
     wait_core(24);
     bench.credit_policy[7] = CREDIT_FULL;
-    void'(bench.queue_packet(7, 2, bench.head_to(4), 5));
-    void'(bench.queue_packet(5, 0, bench.head_to(6), 5));
+    void'(bench.queue_to(7, 2, 4, 5));
+    void'(bench.queue_to(5, 0, 6, 5));
     #(offset);
     pulse_datapath(which == 0, which == 1, DATAPATH_MIN);
 
     // first allowed cycle: every link sends at once
-    for (int p = 0; p < PORTS; p++) void'(bench.queue_packet(p, p % VCS, bench.head_to((p + 1) % PORTS), 1));
+    for (int p = 0; p < PORTS; p++) void'(bench.queue_to(p, p % VCS, (p + 1) % PORTS, 1));
     bench.credit_policy[2] = CREDIT_FULL;
   endtask
 
@@ -1303,13 +1306,13 @@ module sagebrush_tb;
 
     // output 3 disabled with a packet half sent
     bench.credit_policy[3] = CREDIT_STALL;
-    for (int k = 0; k < 6; k++) void'(bench.queue_packet(0, 1, bench.head_to(3), 5));
-    pk = bench.queue_packet(0, 1, bench.head_to(3), 5);
+    for (int k = 0; k < 6; k++) void'(bench.queue_to(0, 1, 3, 5));
+    pk = bench.queue_to(0, 1, 3, 5);
     wait_core(120);
     c.port_enable[3] = 0;
     configure(c);
-    for (int k = 0; k < 6; k++) void'(bench.queue_packet(1, k % VCS, bench.head_to(3), 1 + 4 * (k % 2)));
-    for (int k = 0; k < 6; k++) void'(bench.queue_packet(3, k % VCS, bench.head_to(k), 1 + 4 * (k % 2)));
+    for (int k = 0; k < 6; k++) void'(bench.queue_to(1, k % VCS, 3, 1 + 4 * (k % 2)));
+    for (int k = 0; k < 6; k++) void'(bench.queue_to(3, k % VCS, k, 1 + 4 * (k % 2)));
     wait_core(100);
     bench.credit_policy[3] = CREDIT_FULL;
     wait_core(200);
@@ -1319,13 +1322,13 @@ module sagebrush_tb;
     quiet_checks();
 
     // input enable sampled at the head only
-    pk = bench.queue_packet(4, 2, bench.head_to(1), 5);
+    pk = bench.queue_to(4, 2, 1, 5);
     pk.gap = 60;
     wait_core(30);
     c.port_enable[4] = 0;
     configure(c);
     wait_core(300);
-    pk = bench.queue_packet(4, 3, bench.head_to(2), 5);
+    pk = bench.queue_to(4, 3, 2, 5);
     pk.gap = 60;
     wait_core(30);
     c.port_enable[4] = 1;
@@ -1437,7 +1440,7 @@ module sagebrush_tb;
     int total;
     inputs = '{(target + 1) % PORTS, (target + 3) % PORTS, (target + 6) % PORTS};
     foreach (inputs[k]) begin
-      for (int m = 0; m < 60; m++) void'(bench.queue_packet(inputs[k], k, bench.head_to(target), 1));
+      for (int m = 0; m < 60; m++) void'(bench.queue_to(inputs[k], k, target, 1));
     end
     wait_core(30);
     log_service(target, 90);
@@ -1472,13 +1475,13 @@ module sagebrush_tb;
 
     // 32 credits go, the seventh packet stops after its second flit
     bench.credit_hold[stalled_output] = 4'b0001 << held_vc;
-    for (int k = 0; k < 7; k++) void'(bench.queue_packet(held_input, stalled_vc, bench.head_to(stalled_output), 5));
+    for (int k = 0; k < 7; k++) void'(bench.queue_to(held_input, stalled_vc, stalled_output, 5));
     wait_core(110);
 
     for (int m = 0; m < 120; m++) begin
-      void'(bench.queue_packet(held_input, stream_vc, bench.head_to(target), 1));
-      void'(bench.queue_packet(other_input, (stalled_vc + 2) % VCS, bench.head_to(target), 1));
-      void'(bench.queue_packet(other_input, (stalled_vc + 3) % VCS, bench.head_to(target), 1));
+      void'(bench.queue_to(held_input, stream_vc, target, 1));
+      void'(bench.queue_to(other_input, (stalled_vc + 2) % VCS, target, 1));
+      void'(bench.queue_to(other_input, (stalled_vc + 3) % VCS, target, 1));
     end
     wait_core(40);
     log_service(target, 80);
@@ -1507,17 +1510,17 @@ module sagebrush_tb;
     if (idle_output == full_output) idle_output = (idle_output + 1) % LOCAL_PORTS;
     feed = '{(source + 3) % PORTS, (source + 5) % PORTS};
     for (int m = 0; m < 250; m++) begin
-      void'(bench.queue_packet(feed[0], m % 2, bench.head_to(full_output), 1));
-      void'(bench.queue_packet(feed[1], 2 + m % 2, bench.head_to(full_output), 1));
+      void'(bench.queue_to(feed[0], m % 2, full_output, 1));
+      void'(bench.queue_to(feed[1], 2 + m % 2, full_output, 1));
     end
     wait_core(20);
 
     // exactly the credits of two VCs, so the link is free once they are sent
     for (int m = 0; m < 2 * QUEUE_FLITS; m++) begin
-      void'(bench.queue_packet(source, parity + 2 * (m % 2), bench.head_to(full_output), 1));
+      void'(bench.queue_to(source, parity + 2 * (m % 2), full_output, 1));
     end
     wait_core(100);
-    for (int m = 0; m < 180; m++) void'(bench.queue_packet(source, 1 - parity + 2 * (m % 2), bench.head_to(idle_output), 1));
+    for (int m = 0; m < 180; m++) void'(bench.queue_to(source, 1 - parity + 2 * (m % 2), idle_output, 1));
     wait_core(40);
     start = bench.tx_tally[idle_output];
     since = $realtime;
@@ -1545,8 +1548,8 @@ module sagebrush_tb;
     // two input VCs on one output VC: round robin
     bench.credit_policy[4] = CREDIT_STALL;
     for (int k = 0; k < 30; k++) begin
-      void'(bench.queue_packet(1, 0, bench.head_to(4), 1));
-      void'(bench.queue_packet(2, 0, bench.head_to(4), 1));
+      void'(bench.queue_to(1, 0, 4, 1));
+      void'(bench.queue_to(2, 0, 4, 1));
     end
     wait_core(60);
     bench.credit_policy[4] = CREDIT_FULL;
@@ -1568,8 +1571,8 @@ module sagebrush_tb;
 
     // two flits for one output in one cycle, and credit returns as grants
     for (int k = 0; k < 60; k++) begin
-      void'(bench.queue_packet(0, 1, bench.head_to(5), 5));
-      void'(bench.queue_packet(3, 2, bench.head_to(5), 5));
+      void'(bench.queue_to(0, 1, 5, 5));
+      void'(bench.queue_to(3, 2, 5, 5));
     end
     wait_core(100);
     start = bench.tx_tally[5];
@@ -1601,6 +1604,162 @@ module sagebrush_tb;
     bench.inject_in_reset = 0;
     wait_core(30);
     check_counters_exact();
+    full_checks();
+  endtask
+
+  // ==========================================================================
+  // Line rate of one stream
+  // ==========================================================================
+
+  // Back-to-back packets on one VC of one input into an idle output. After
+  // the head, the k-th flit must leave within k cycles of the slower link,
+  // plus one cycle of the output's clock for each clock crossing.
+  task automatic line_rate_pair(int source, int target, int vc, output real rate);
+    packet   stream[$];
+    realtime sent;
+    int      flits;
+    int      crossings;
+    realtime slower;
+    realtime allowed;
+    realtime span;
+    realtime late;
+    int      late_flit;
+    flits = 0;
+    for (int k = 0; k < LINE_PACKETS; k++) begin
+      stream.push_back(bench.queue_to(source, vc, target, (k % 2 == 0) ? 1 : 5));
+      flits += (k % 2 == 0) ? 1 : 5;
+    end
+    bench.stream_times.delete();
+    bench.stream_on = 1;
+    while (bench.stream_times.size() < flits) @(posedge clk_core);
+    bench.stream_on = 0;
+
+    slower    = (bench.port_period(source) > bench.port_period(target)) ? bench.port_period(source)
+                                                                      : bench.port_period(target);
+    crossings = int'(source >= LOCAL_PORTS) + int'(target >= LOCAL_PORTS);
+    late      = 0;
+    late_flit = -1;
+    for (int k = 1; k < flits; k++) begin
+      allowed = k * slower + crossings * bench.port_period(target) + 0.01;
+      if (bench.stream_times[k] - bench.stream_times[0] - allowed > late) begin
+        late      = bench.stream_times[k] - bench.stream_times[0] - allowed;
+        late_flit = k;
+      end
+    end
+    // the far end must have sent the stream back to back
+    sent = stream[0].arrival[0];
+    foreach (stream[m]) begin
+      for (int i = 0; i < stream[m].length; i++) begin
+        if (stream[m].arrival[i] - sent > 0.01) bench.error($sformatf("bench: stream of input %0d was not sent back to back", source));
+        sent = stream[m].arrival[i] + bench.port_period(source);
+      end
+    end
+
+    span = bench.stream_times[flits - 1] - bench.stream_times[0];
+    rate = (flits - 1) * slower / span;
+    $display("line rate: input %0d vc %0d to output %0d, %0d flits in %0.3f ns after the head, %0.3f flit per cycle of the slower link",
+             source, vc, target, flits - 1, span, rate);
+    if (late_flit >= 0) begin
+      bench.error($sformatf("line rate: input %0d vc %0d to output %0d, flit %0d left %0.3f ns late, %0.3f flit per cycle",
+                            source, vc, target, late_flit, late, rate));
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_line_rate();
+    real rate;
+    real worst;
+    bring_up();
+    configure(bench.base_config(4'd7));
+    worst = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      line_rate_pair(p, (p + 1) % LOCAL_PORTS, p % VCS, rate);
+      if (rate < worst) worst = rate;
+      line_rate_pair(p, (p < LOCAL_PORTS) ? LOCAL_PORTS + p % 2 : PORTS - 1 - (p - LOCAL_PORTS), (p + 2) % VCS, rate);
+      if (rate < worst) worst = rate;
+    end
+    $display("line rate: lowest %0.3f flit per cycle of the slower link over 16 pairs, 1.000 required", worst);
+    full_checks();
+  endtask
+
+  // ==========================================================================
+  // Fair share of one output
+  // ==========================================================================
+
+  // Every other input streams one-flit packets on all four VCs into one
+  // output, so every wait there falls under the bound.
+  task automatic fair_share_output(int target, bit long_packets);
+    int      heads;
+    int      length;
+    int      queued;
+    longint  start;
+    int      judged;
+    int      flits[PORTS];
+    int      served[PORTS];
+    int      longest[PORTS];
+    int      gap[PORTS];
+    bench.fair_worst[target] = 0;
+    bench.vc_worst[target]   = 0;
+    judged = bench.fair_judged[target];
+    heads  = bench.vc_judged[target];
+    start  = bench.tx_tally[target];
+    queued = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      flits[p] = 0;
+      if (p == target) continue;
+      for (int v = 0; v < VCS; v++) begin
+        for (int m = 0; m < FAIR_PACKETS; m++) begin
+          length = ((m + p + v) % 2 == 1 && long_packets) ? 5 : 1;
+          void'(bench.queue_to(p, v, target, length));
+          queued   += length;
+          flits[p] += length;
+        end
+      end
+    end
+    bench.service_log[target].delete();
+    bench.service_on = 1;
+    while (bench.tx_tally[target] - start < queued) @(posedge clk_core);
+    bench.service_on = 0;
+
+    // turns of each input in the order the output sent them
+    foreach (served[p]) begin
+      served[p]  = 0;
+      longest[p] = 0;
+      gap[p]     = 0;
+    end
+    foreach (bench.service_log[target][k]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == target) continue;
+        if (bench.service_log[target][k] == p) begin
+          served[p]++;
+          gap[p] = 0;
+        end else if (served[p] < flits[p]) begin
+          gap[p]++;
+          if (gap[p] > longest[p]) longest[p] = gap[p];
+        end
+      end
+    end
+    judged = bench.fair_judged[target] - judged;
+    heads  = bench.vc_judged[target] - heads;
+    $display("fair share: output %0d, %0d waits judged, longest %0d grants to other input VCs, bound %0d", target, judged,
+             bench.fair_worst[target], FAIR_BOUND);
+    $display("fair share: output %0d, %0d head waits judged, longest %0d heads of other input VCs on one output VC, bound %0d",
+             target, heads, bench.vc_worst[target], VC_BOUND);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == target) continue;
+      $display("fair share: output %0d, input %0d longest %0d flits of other inputs between its own", target, p, longest[p]);
+    end
+    if (judged < (PORTS - 1) * VCS * (FAIR_PACKETS - 4)) begin
+      bench.error($sformatf("fair share: output %0d, only %0d waits fell under the bound", target, judged));
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_fair_share();
+    bring_up();
+    configure(bench.base_config(4'd10));
+    for (int o = 0; o < PORTS; o++) fair_share_output(o, 0);
+    for (int o = 0; o < PORTS; o++) fair_share_output(o, 1);
     full_checks();
   endtask
 
@@ -1646,18 +1805,29 @@ module sagebrush_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":      run_workload();
-      "reset_random":  run_reset_random();
-      "sparse":        run_sparse();
-      "routing":       run_routing();
-      "egress_full":   run_egress_full();
-      "reset_traffic": run_reset_traffic();
-      "port_enable":   run_port_enable();
-      "ring":          run_ring();
-      "contention":    run_contention();
-      default:         bench.error($sformatf("unknown run %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, done in turn
+    part = "";
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k < test_name.len() && test_name[k] != ",") begin
+        part = {part, string'(test_name[k])};
+        continue;
+      end
+      case (part)
+        "workload":      run_workload();
+        "reset_random":  run_reset_random();
+        "sparse":        run_sparse();
+        "routing":       run_routing();
+        "egress_full":   run_egress_full();
+        "reset_traffic": run_reset_traffic();
+        "port_enable":   run_port_enable();
+        "ring":          run_ring();
+        "contention":    run_contention();
+        "line_rate":     run_line_rate();
+        "fair_share":    run_fair_share();
+        default:         bench.error($sformatf("unknown run %s", part));
+      endcase
+      part = "";
+    end
     finish_run();
   end
 
