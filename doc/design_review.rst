@@ -11,7 +11,8 @@ The plan of sagebrush-gw was reviewed twice before design work, each time by
 reviewers who had no part in it and who read only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could
 show. Rows DR-1 to DR-12 come from the first review and R2-1 to R2-6 from the
-second, which read the plan as fixed after the first.
+second, which read the plan as fixed after the first. Rows R3-1 and R3-2 were
+found by testbench runs on the frozen RTL.
 
 Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
@@ -210,6 +211,32 @@ given in the following table.
        configuration change until the cost registers have sampled it.
      - ``+test=routing`` and ``+test=routing +seed=2`` (UGAL with exact
        depths, heads sent one at a time after the counts have settled).
+   * - R3-1
+     - One input sends back-to-back one-flit and five-flit packets on one VC
+       into an idle output, with credits to spare. The output sends 3 flits
+       in 4 cycles (29 flits in 39 cycles after the head between links, 0.784
+       to 0.814 flit per clk_gl cycle with a global channel), against one
+       flit per cycle.
+     - Serious
+     - None yet, because the RTL is frozen. The rule and its figures are in
+       sagebrush-gw Interface Specification, section Line rate.
+     - ``+test=line_rate``, every input to a local and a global output (16
+       pairs), failing on the frozen RTL and listed in ``signoff/pending``.
+   * - R3-2
+     - Every other input sends one-flit and five-flit packets on all four VCs
+       into one output. A head of input 1 on VC 1 waits at output 0 while its
+       output VC goes to 30 heads of other input VCs, and up to 80 in the run,
+       against a bound of 15. A head is offered only while its output VC is
+       free, so it keeps no place while the VC is held, and the VC goes to
+       the input that the output's round robin reaches first with a head for
+       it. A first-stage match for a VC that the second stage gives away in
+       the same cycle is dropped after the output's pointer has passed it.
+     - Serious
+     - None yet, because the RTL is frozen. The bounds are in sagebrush-gw
+       Interface Specification, section Wait bound.
+     - ``+test=fair_share``, each output with one-flit and then mixed
+       packets, failing on the frozen RTL and listed in
+       ``signoff/pending``. The wait checker runs in every run.
 
 Open points
 ===========

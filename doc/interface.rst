@@ -203,11 +203,59 @@ granted only while the output VC's credit count is above zero and the
 output buffer has room for it on arrival. A flit for port 6 or 7 is also
 granted only while the egress FIFO has room for it.
 
+Wait bound
+----------
+
+The allocator bounds the wait of an input VC at an output. The bounds hold
+for an input VC whose input holds flits for one output only, while the
+credit count of its output VC stays above zero. Both are counted between two
+grants to that input VC while it keeps a flit waiting, or from the cycle its
+flit reaches the allocator to its grant.
+
+* A flit that can be granted in every cycle of its wait, a data flit of a
+  packet under way or a head whose output VC is free while no other VC of
+  its input has a packet under way, waits through at most 59 grants of the
+  output to other input VCs.
+* A head waits through at most 15 grants of its output VC to heads of other
+  input VCs.
+
+Both follow from the widths of the round-robin arbiters. Each input offers
+one of its four VCs, and each output takes up to two of its eight inputs in
+a cycle. An input that offers a flit to the output in every cycle is taken
+within 7 cycles, after at most 14 grants to others, and a VC is offered
+within four turns of its input (4 x 14 + 3 = 59). An output VC is taken at
+most once by each of the 7 other inputs per turn of the waiting input, and a
+global input may give one of its turns to its other VC of the same class,
+which maps onto the same output VC (2 x 7 + 1 = 15).
+
 Order
 -----
 
 Flits of one input VC leave in arrival order. Packets from one input VC to
 one output VC leave in arrival order. No other order is kept.
+
+Line rate
+---------
+
+A stream of packets on one VC of one input into an idle output, with
+credits to spare at both ends, leaves at one flit per cycle of the slower of
+the two links. If the head leaves at time t, the k-th flit after it leaves
+by t + k x T\ :sub:`slow` + c x T\ :sub:`out`, where T\ :sub:`slow` is the
+period of the slower link, T\ :sub:`out` that of the output and c the number
+of clock crossings on the path. The figures required are given in the
+following table.
+
+========================  ====================  ======================
+Path                      Rate after the head   Allowance c x T_out
+========================  ====================  ======================
+Link to link              1 flit per clk_core   none
+Link to global channel    1 flit per clk_gl     1 clk_gl cycle
+Global channel to link    1 flit per clk_gl     1 clk_core cycle
+Global to global channel  1 flit per clk_gl     2 clk_gl cycles
+========================  ====================  ======================
+
+Between two links a stream of 30 flits therefore leaves in 30 consecutive
+clk_core cycles.
 
 Latency
 -------
@@ -341,7 +389,7 @@ wherever two requests meet on one resource.
 =============================================  ==================================================
 Case                                           Outcome
 =============================================  ==================================================
-Two input VCs request one output VC            Round robin. The loser waits with its packet queued
+Two input VCs request one output VC            Round robin within the wait bound. The loser waits queued
 Two flits for one output in one cycle          Both are taken when both can be granted and the buffer has room
 Credit return and grant on one count           Both apply in the cycle: count + return - grant
 Credit return while the count is 32            Cannot happen with a correct far end. The count saturates at 32

@@ -1068,8 +1068,11 @@ Verification
 The testbench is self-checking and written from this specification and the
 interface by someone other than the RTL's author, and it compares against a
 reference model of the gateway. Every run ends by draining the gateway and
-checking its counters against the reference model. Its runs are given in the following table, with the cases
-of sagebrush-gw Design Review that each covers.
+checking its counters against the reference model. A run may name several
+tests, which it does in turn, and ``sparse``, ``egress_full`` and ``ring``
+share one run, because the sign-off takes twelve runs at most. The tests are
+given in the following table, with the cases of sagebrush-gw Design Review
+that each covers.
 
 .. list-table::
    :header-rows: 1
@@ -1090,7 +1093,7 @@ of sagebrush-gw Design Review that each covers.
        minimum lengths. Every register reads its reset value, the counters
        read 0, and random traffic follows.
      - DR-1, R2-2, R2-3, R2-4
-   * - ``+test=sparse``
+   * - ``+test=sparse``, run together with ``egress_full`` and ``ring``
      - Isolated one-flit packets from every input to every output, with
        the 8-cycle head latency checked between local ports, then from every
        local input to every output VC of every other local port with
@@ -1115,7 +1118,7 @@ of sagebrush-gw Design Review that each covers.
        credit-return bounds must see the return or must not
        (``global_return_boundary``).
      - DR-4, R2-1, R2-6
-   * - ``+test=egress_full``
+   * - ``+test=egress_full``, in the run of ``sparse``
      - clk_gl slowed eightfold while the egress FIFOs fill with grants in
        flight, then global far ends that hold their credits, so the gateway
        stops at 32 flits per VC.
@@ -1135,7 +1138,7 @@ of sagebrush-gw Design Review that each covers.
        five-flit head one cycle before, at and one cycle after the edge at
        which the heads change over (``enable_at_head``).
      - DR-9, R2-5
-   * - ``+test=ring``
+   * - ``+test=ring``, in the run of ``sparse``
      - Every address read and written, station match, pass-through of other
        stations' words and done words, a ring reset with words sent during
        it, counter reads, and the delay of a register write.
@@ -1148,6 +1151,16 @@ of sagebrush-gw Design Review that each covers.
        output beside a full one taking at least 0.9 flit per cycle, credits
        returned at a count of 32, and flits sent during a datapath reset.
      - DR-6
+   * - ``+test=line_rate``
+     - Back-to-back one-flit and five-flit packets on one VC from every input
+       to a local and a global output, held to the line rate of the
+       interface. Prints the rate of each pair.
+     - R3-1
+   * - ``+test=fair_share``
+     - Every other input on all four VCs into each output, with one-flit and
+       then mixed packets, held to the wait bounds of the interface, which
+       every other run also checks where they apply.
+     - R3-2
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
 `Depth`_). The other checks are listed in the following table.
