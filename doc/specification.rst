@@ -11,7 +11,8 @@ sagebrush_gw is one of the four Dragonfly group gateways of the link chip. It
 is an input-queued router with virtual channels and credit flow control, with
 six intra-group links (ports 0 to 5), two global channels (ports 6 and 7) and a
 register ring target. It is built flat in ASAP7 at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C) with about 119,000 standard cells and 20 SRAM macros. What
+(SS, 0.63 V, 100 C) with 20 SRAM macros and the cell count of section
+`Size`_. What
 is seen at the pins and registers is given in sagebrush-gw Interface
 Specification. This document gives the design behind it.
 
@@ -402,11 +403,14 @@ Depth  Cycle model  Testbench (``+test=workload``)
 
 Depth 1 misses the target, and depth 2 meets it in both the model and the
 testbench. The testbench figure is ``bench_throughput_permille`` = 822 from
-the sign-off bench run on commit 31c0a55. The margin is small. The local
+the sign-off bench run on commit 31c0a55, and the recorded sign-off s2 gave
+the same on commit b268f6b. The margin is small. The local
 outputs alone reach 0.797 in the model, and the mean passes because outputs
 6 and 7 are counted per clk_gl cycle. With one switch iteration the model
 gives 0.640, 0.742 and 0.762 at depths 1, 2 and 3, so the second iteration
-is needed at every depth. One step of depth moves about 3,000 cells.
+is needed at every depth. A step of depth moved 5,500 to 10,500 cells in
+the depth runs (run record Trial Netlist and Cell Count, section Output
+buffer depth).
 
 Clocks
 ======
@@ -776,10 +780,36 @@ Floorplan
 Size
 ----
 
-The first full synthesis gives about 119,000 cells, 15,700 um2 of cells and
-18,800 flops. About 13,000 of the cells are buffers inserted by ABC. The plan
-budgeted 64,000 cells and about 13,000 flops, and the following table
-compares the two by unit.
+The planned size is the synthesized cell count at the chosen
+``OUTPUT_BUFFER_DEPTH`` of 2 (section `Depth`_). The counts of the runs that
+set it are given in the following table.
+
+======================================  =======  ========  ==========  =====================================
+Synthesis                               Commit   Cells     Flops       Source
+======================================  =======  ========  ==========  =====================================
+t1, first full RTL                      .        125,451   19,399      Run record Trial Netlist and Cell Count
+r5, depth 2                             cace42b  117,305   18,779      Same record, section Output buffer depth
+Synthesized netlist of s2               b268f6b  123,078   19,913      Sign-off size check of s2
+Frozen RTL, current main build          4f8fa13  125,221   20,975      Synthesis report
+======================================  =======  ========  ==========  =====================================
+
+The planned size is therefore 125,221 cells for the frozen RTL, and it was
+123,078 cells in s2 for the RTL before the freeze. The two counts are taken
+differently. The synthesis report counts the 20 register files and the 9
+clock gates among its cells, and the sign-off leaves out the register files
+(the synthesized netlist of s2 holds 123,098 instances). About 12,900 of the
+cells of t1 were buffers inserted by ABC. The frozen RTL's 16,638 um2 of
+cells (synthesis report) grow to 18,170 um2 with the scan twins (floorplan
+step in CI on 4f8fa13).
+
+The sign-off's ceiling is a separate figure. Its locked limits hold 102,000
+cells, and its size check accepts up to 1.5 times that, 153,000 cells
+counted without buffers and ties. s2 counted 111,215 cells that way and
+passed.
+
+The plan budgeted 64,200 cells and about 13,000 flops. The following table
+compares the budget by unit with a split of the first full synthesis, which
+is an estimate, because no run recorded the count by unit.
 
 =====================================================  ===================  ===================
 Unit                                                   Planned (cells)      Synthesized (cells)
@@ -792,26 +822,20 @@ Global ports, ring target, clock regions and resets    5,600                21,0
 Total                                                  64,200               119,000
 =====================================================  ===================  ===================
 
-The allocator grew most, and its weighted costs alone take about 7,400
-cells. The planned size held for sign-off is 102,000
-cells, and up to 1.5 times that is accepted, so the synthesized count stands
-at about 1.17 times the planned size.
-
 Outline
 -------
 
-The outline is a rectangle 1.6 wide by 1 tall. The flow's floorplan step
-sizes it from the synthesized area at a starting utilization of 46%, counted
+The outline is a rectangle 1.6 wide by 1 tall. It was sized at the RTL
+freeze from the frozen RTL's area at a starting utilization of 46%, counted
 as standard-cell area plus macro area over the core area less the keep-out.
 Flops are counted at the area of their scan twins, because the scan step
-swaps them in.
-
-The synthesized cells take 15,700 um2, about 17,100 um2 with the scan
-twins, and the macros 5,430 um2 (16 x 280.9 plus 4 x 234.1). At 46% that
-needs about 49,000 um2 of core less the keep-out. The keep-out is a
-twentieth of the outline, which gives an outline of about 290 by 180 um and
-a keep-out of about 73 by 36 um. The exact die and core figures come from
-the flow's floorplan step and are recorded with each run in ``runs/``.
+swaps them in. The 18,170 um2 of cells and 5,431 um2 of macros (16 x 280.9
+plus 4 x 234.1) give an outline of 299.214 by 187.110 um (55,986 um2),
+which is fixed from the freeze on and held to the sign-off's die-area goal
+of at most 56,000 um2. The keep-out takes the die from x = 224.424 um to
+the east edge and from the south edge to y = 37.530 um (floorplan database
+of the current main build). The routed layout d4, made before the freeze,
+had a die of 295.866 by 184.950 um (54,720 um2, s2).
 
 The plan's budget of about 9,300 um2 of cells gave an outline of 232 by
 145 um. The trunk plan, the pin table and the power grid estimates below
