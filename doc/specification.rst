@@ -947,6 +947,50 @@ The keep-out carries a placement blockage and a routing blockage on every
 signal layer. The power grid leaves it free too, and the chip feeds its PLL
 and process monitor there.
 
+Power
+=====
+
+The plan estimated 104 mW at the workload, 74 mW in the macros at the
+specification's 4 mW for each 128x64 and 2.5 mW for each 64x64, and about
+30 mW of logic. The recorded sign-off s2 (routed layout d4 of commit
+b268f6b, the RTL before the freeze) measured 273.4 mW at the typical
+corner with typical parasitics. Its activity came from a run of
+``+test=workload`` (seed 1) on d4's final netlist, 31,753 clk_core cycles
+at 818 permille, which annotated every one of 530,371 pins. The sign-off's
+power report gives the groups in the following table.
+
+==================================================  ==========  =======
+Group                                               Power (mW)  Share
+==================================================  ==========  =======
+Register files, from their Liberty                  109.3       40.0%
+Register files, the specification's power added     74.0        27.1%
+Registers, 19,913 scan flops                        29.5        10.8%
+Clock tree, 2,104 buffers, inverters and gates      25.1        9.2%
+Logic                                               35.5        13.0%
+Total                                               273.4       100%
+==================================================  ==========  =======
+
+The macro figures are estimates. The kit's register-file Liberty is an
+abstract model, typical only, and gives 5.3 to 5.6 mW per macro at the
+workload, nearly the same for every macro whatever its traffic. The
+sign-off adds the specification's 4 mW or 2.5 mW to each macro on top of
+that, so the 183.3 mW of the macros counts both. The standard cells take
+90.1 mW, three times the plan's 30 mW.
+
+The regional clock gates save little at this load. In the workload run
+every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
+switched only 3 to 11 times in the whole run. The
+saving was worked out as follows. The clock buffers below the nine gates
+take 18.9 mW of the 25.1 mW of the tree in the sign-off's instance report.
+Without the gates they would switch on every edge, so each gate's share is
+divided by the fraction of edges that the gate passed. This gives 25.4 mW
+for an ungated tree, a saving of 0.3 mW. The clock pins of the gated flops
+save the same fraction of their power. The gated share of the registers,
+14,786 of 19,913 flops (clock report on d4), takes 21.9 mW of the register
+power, so they save at most 0.4 mW. The gates therefore save under 1 mW at
+the workload, and they are meant to save power when ports are idle, which
+no run has measured.
+
 Power grid
 ==========
 
@@ -960,14 +1004,13 @@ south and west of its centre. Each bump feeds the M9 straps of its net under
 its 16 um pad, two straps a pad, at four points 4 um apart on each strap.
 Bumps over the keep-out feed nothing of the block.
 
-The load is the workload's power, with 74 mW in the macros (4 mW for each
-128x64, 2.5 mW for each 64x64) and about 30 mW of logic, 104 mW or 165 mA in
-all, about 3.1 W/mm2 over the first outline of 232 by 145 um. A 40 um bump
+The grid was designed for the plan's load, 74 mW in the macros and about
+30 mW of logic, 104 mW or 165 mA in all, about 3.1 W/mm2 over the first
+outline of 232 by 145 um. A 40 um bump
 tile draws 8.2 mA on average. The heaviest tile holds one queue pair (8 mW)
 and logic at twice the average density, 10.3 mW or 16.4 mA. Over the outline
 derived from synthesis the density falls to about 2 W/mm2 at the same power.
-The logic power may rise with the larger cell count, which the sign-off IR
-analysis at the workload's power will show.
+The measured load of s2 is 2.6 times the plan's (section `Power`_).
 
 The kit's technology LEF states no layer resistance. The sheet resistances
 in the following table come from the kit's per-length RC values at minimum
@@ -1049,12 +1092,18 @@ strap that the spacing rules allow at a 4 um pitch, the mesh brought that to
 12.8 mV on VSS and 11.5 mV on VDD, with no cost to signal routing, which
 ends at M7. Both runs read up to 32 mV in the row beside some clock gates,
 where each gate carried the power of its whole gated net before the tree
-was built. That figure is not explained yet, and the sign-off analysis
-after the tree is the one that counts. The rest of the budget covers
-the bump positions, which are not yet known relative to the block, and the
-logic power, which is an estimate until the workload's activity is measured.
-The figures rest on the macros' stated power and on estimated logic power.
-The sign-off IR analysis at the workload's power is the check.
+was built.
+
+The sign-off IR analysis of s2, after the tree and on the routed layout d4,
+found no such spot. It loads each instance with its power from the
+sign-off's power report (section `Power`_), 273.4 mW in all, each 128x64
+at 9.4 to 9.6 mW and each 64x64 at 7.8 mW, and feeds the grid at the 243
+VDD and 236 VSS points of the bump feed list. The worst drop was 10.5 mV on
+VDD at an egress macro of port 7 and 11.9 mV on VSS at a queue macro of
+port 4. The sign-off gives them as 1.50% and 1.69% of the typical library's
+0.7 V and passes them against 3%. Both are also under 18.9 mV, 3% of
+0.63 V, at 2.6 times the plan's power. The figures rest on the macro power,
+which is an estimate, and on the layout of the RTL before the freeze.
 
 Timing budgets
 ==============
