@@ -479,7 +479,8 @@ credit counters and their change flags, the configuration copies, the
 clk_core halves of the ring handshakes with the ring target's counter
 snapshots, and the crossing synchronizers. They make up 7.1% of the clk_core
 flops in the first full synthesis, so 92.9% are behind a gate, against the
-target of at least 90%. The counter snapshots account for 454 of them, and
+target of at least 90%. The clock report on d4's final database counts
+14,786 of 15,794 behind a gate, 93.6%. The counter snapshots account for 454 of them, and
 without those the share would be 4.0%. The plan aimed at under 5%, and the
 snapshots are a known deviation from it.
 
@@ -586,8 +587,9 @@ corner and one input buffer, the latency at each gate is about 150 ps
 (estimate) against the target of 200 ps, with the spread to be held within
 25 ps by the matching. On the outline derived from synthesis, which is about
 a quarter larger in each direction, the longest path grows to about 330 um
-and the latency to about 180 ps (estimate). The measured latency at each gate is reported from the
-final database and handed over with the trunk plan.
+and the latency to about 180 ps (estimate). The clock report on d4's final
+database measured 98.6 to 120.7 ps at the gates, with a spread of 22.1 ps,
+and the latency at each gate is handed over with the trunk plan.
 
 Resets
 ======
@@ -878,8 +880,8 @@ Side        Pins                               Count  Length (um)  Layers    Pit
 North       ``lnk0``, ``lnk1``, ``lnk2``       804    232          M5, M7    0.58 um
 West        ``lnk3``, ``lnk4``, ``lnk5``       804    145          M4, M6    0.36 um
 East        ``glb0``, ``clk_gl``, ``glb1``     537    116          M4, M6    0.43 um
-South       Ring, scan, resets, ``clk_ring``   123    55           M5        0.45 um
-South       ``clk_core``                       1      .            M5        At the keep-out
+South       Ring, scan, resets, ``clk_ring``   123    55           M5, M7    0.45 um
+South       ``clk_core``                       1      .            M7        At the keep-out
 ==========  =================================  =====  ===========  ========  ==================
 
 The lengths and pitches in the table are those of the first outline, and the
@@ -1236,11 +1238,14 @@ that each covers.
      - R3-2
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
-`Depth`_). The other checks are listed in the following table.
+`Depth`_). The other checks are listed in the following table with their
+status. s2 is the recorded sign-off (``signoff run --record``) of the routed
+layout d4 of commit b268f6b, and the project's checks named with d4 ran on
+the same final database. Both are of the RTL before the freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 54 22 24
+   :widths: 40 16 44
 
    * - Check
      - Cases
@@ -1256,36 +1261,57 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
      - Pass, sagebrush-gw Protocol Models, section Murphi results
    * - Gate-level runs of the testbench from random and all-ones starts
      - DR-1
-     - Sign-off gate simulation, not yet run
+     - Pass in s2: 24 of 24, the 12 runs of that commit's bench on each of
+       the synthesized and final netlists, each from three random starts
+       and all ones
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
-     - Icarus run of the RTL and of a placed netlist (``make check-reset-x``),
-       with its fault case (``make check-reset-x-faults``). The netlist run
-       fails on ``glb0_rx_credit``, not yet explained
+     - Pass: none of 18 outputs unknown from 40 to 629 ns, on the RTL and on
+       d4's final netlist (``make check-reset-x``), where the run resolves
+       two loads from a flop's own unknown state. The fault case is rejected
+       (``make check-reset-x-faults``, CI)
    * - Scan shift simulation through every chain
      - None
-     - Icarus run of a placed netlist (``make check-scan-flush``), with its
-       fault case (``make check-scan-flush-faults``)
-   * - Placed and routed timing at the slow and fast corners, port-register
+     - Pass: all 8 chains, 19,913 flops, shift on d4's final netlist
+       (``make check-scan-flush``)
+   * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
-     - Sign-off timing, not yet run
+     - Open in s2: setup -1.198, -0.864 and -0.684 ns at SS, TT and FF, hold
+       -0.086, -0.109 and -0.121 ns, shift-mode setup +5.048 ns at SS.
+       clk_core port registers lie up to 99.6 ps from the mean arrival at
+       SS, 41 of 2,194 beyond the sign-off's 50 ps. The clk_gl and clk_ring
+       port registers keep within its limits (52.2 ps against 53.3 ps, and
+       10.0 ps against 200 ps)
    * - Static IR drop at the workload's power
      - DR-11
-     - Sign-off IR, not yet run
+     - Pass in s2: 10.5 mV on VDD and 11.9 mV on VSS at 273.4 mW (section
+       `Power grid`_), resting on estimated macro power
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation and pin approach, routing layers and scan chains
      - DR-10
-     - Placed-design check script (``make check-floorplan``)
+     - Pass on d4 and, at global placement, in CI on the frozen RTL
+       (``make check-floorplan``), with its fault case rejected in CI
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Clock report script on a database with trees (``make check-clocks``),
-       with its fault case (``make check-clocks-faults``), and the sign-off
-       clock and timing checks
+     - Clock report on d4 (``make check-clocks``): insertion 326.9, 142.6
+       and 111.0 ps and skew 93.5, 38.9 and 10.5 ps for clk_core, clk_gl and
+       clk_ring, so clk_core skew misses 80 ps. Trunk latency 98.6 to
+       120.7 ps with a spread of 22.1 ps, SLVT share 3.3%. The sign-off's
+       clock check is open in s2 on the port registers above and a
+       clock-pin slew of 121 ps at TT on 9 pins
    * - Gated share of clk_core flops
      - None
-     - Clock report script (``make check-clocks``)
+     - 93.6% (14,786 of 15,794) in the clock report on d4
+
+The frozen RTL (4f8fa13) has been placed (run w4) but not routed, so no
+gate-level, routed timing, IR or clock figure exists for it yet. In CI on
+4f8fa13 it passed the function checks, the floorplan and scan check and
+both four-state runs at global placement, and the early sign-off. The runs
+``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
+on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
+Review).
 
 Each counterexample that a model finds becomes a testbench case.
