@@ -19,9 +19,10 @@ leaves reset in a wrong state, serious for a budget, target or specified
 behaviour that the plan would miss without loss of data, and noted for an
 estimate that was corrected. Fixes are described in
 sagebrush-gw Specification, whose section Verification describes the
-testbench runs. Each row names the run or check that covers it, and a
-layout or sign-off check that has not run yet is marked so. The findings are
-given in the following table.
+testbench runs. Each row names the run or check that covers it. Layout and
+sign-off figures come from s2, the recorded sign-off of the routed layout d4
+of commit b268f6b, and from the project's checks on d4, all of the RTL
+before the freeze. The findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,9 @@ given in the following table.
        and the pipeline.
      - ``+test=reset_random`` with ``+reset=all``, ``+reset=core`` and
        ``+reset=gl``, from a random start with minimum-length resets.
-       Gate-level runs from random and all-ones starts (sign-off gate
-       simulation, not yet run). No four-state run is written.
+       Gate-level runs from three random starts and all ones, 24 of 24
+       passing in s2. Four-state run with none of 18 outputs unknown on the
+       RTL and on d4's final netlist (``make check-reset-x``).
    * - DR-2
      - An idle port receives one single-flit packet. The rx pin opens the
        input register's edge, but a registered busy flag still reads 0 at
@@ -65,7 +67,9 @@ given in the following table.
        capture bits included, is behind its port gate, whose enable includes
        the raw tx credit valid pin.
      - ``+test=sparse`` (credit counts at 0 and 32, 32-flit probes on all
-       32 output VCs). Port-register skew (sign-off timing, not yet run).
+       32 output VCs). Port-register skew open in s2, with clk_core port
+       registers up to 99.6 ps from the mean arrival at SS against 50 ps
+       (41 of 2,194).
    * - DR-4
      - One-flit packets A and B on one VC. With one head register per VC, B
        either overwrites A's route (A misrouted) or is lost (deadlock), and
@@ -106,7 +110,9 @@ given in the following table.
      - The allocator registers both weighted costs, bias included, for all
        32 output VCs. The route stage only selects and compares (about
        550 ps).
-     - Placed timing at the slow corner (sign-off timing, not yet run).
+     - Routed timing in s2, open at -1.198 ns at SS, with the worst path in
+       the allocator's stage-2 loop. The route stage's own slack was not
+       read from s2.
    * - DR-8
      - A reset of one side of a two-clock crossing. A clk_gl reset alone
        made the core side forward 24 stale words and the egress side replay
@@ -137,8 +143,9 @@ given in the following table.
      - Mirrored pairs perpendicular to the die edge around a logic channel
        (about 27 um of edge a pair). The four egress macros stand in a row
        on the south edge west of the keep-out.
-     - Placed-design check script (``make check-floorplan``). Placed layout
-       picture, not yet made.
+     - Placed-design check script (``make check-floorplan``), passing on d4
+       and in CI on the frozen RTL. Routed layout picture of d4 in the
+       README.
    * - DR-11
      - 74 mW of macros and about 30 mW of logic over about 0.03 mm2. Scaling
        the kit's 2.7% at 1.6 W/mm2 and 50 um bumps gave about 4% with one
@@ -146,7 +153,9 @@ given in the following table.
      - Serious
      - Each bump feeds the M9 straps under its pad footprint, and strap
        widths and pitches are derived from the 3% budget.
-     - Static IR drop at every full run (sign-off IR, not yet run).
+     - Sign-off IR of s2, 10.5 mV on VDD and 11.9 mV on VSS at 273.4 mW,
+       2.6 times the plan's power, against 18.9 mV, pass. The macro power
+       behind it is an estimate.
    * - DR-12
      - The one-cycle credit loop with its round-robin arbiters was
        recomputed at about 900 ps in RVT, not 500 ps.
@@ -154,8 +163,10 @@ given in the following table.
      - The second switch iteration and the credit qualify and spend share
        one stage, in LVT with prefix arbiters and incrementers, within the
        SLVT limit.
-     - Placed timing at the slow corner and the SLVT share (sign-off
-       timing, not yet run).
+     - SLVT share 3.3% (clock report on d4). Routed setup open in s2 at
+       -1.198 ns at SS, on this loop (``head_ok`` to ``head_ok``). The
+       frozen RTL, whose allocator was reworked for timing (w1 to w4),
+       placed at -24.1 ps and has not been routed.
    * - R2-1
      - Two VC levels with the level unchanged after a global hop. In a ring
        of three groups whose minimal routes use links to other gateways of
@@ -243,11 +254,14 @@ Open points
 
 The model results are entered in sagebrush-gw Protocol Models. Every Murphi
 variant ends as expected, and the cycle model chose the per-slot tag array
-and ``OUTPUT_BUFFER_DEPTH`` 2. The following checks have not run yet: the
-gate-level simulation, placed timing at both corners with the port-register
-skew and the SLVT share, the static IR drop, the placed-design check script
-on the final layout and the clock figures. No four-state run and no scan
-shift simulation is written.
+and ``OUTPUT_BUFFER_DEPTH`` 2. The recorded sign-off s2 passes the
+gate-level runs, the IR drop and the power check and leaves setup and hold,
+clocks, slew and capacitance, routing, DRC and LVS open, with their figures
+in sagebrush-gw Specification, section Verification. The project's checks
+on d4 pass the floorplan and scan check, the scan shift and the four-state
+run, and its clock report misses the clk_core skew (93.5 ps against 80).
+All of these are of the RTL before the freeze. The frozen RTL has been
+placed (w4) but not routed or signed off, and R3-1 and R3-2 fail on it.
 
 The following weaknesses and deviations from the plan are known.
 
@@ -262,9 +276,18 @@ The following weaknesses and deviations from the plan are known.
 * The throughput margin at depth 2 is small (0.813 in the cycle model and
   822 permille in the testbench, against 800). The local outputs alone
   reach 0.797 in the model.
-* 7.1% of the clk_core flops run free, against the plan's aim of under 5%.
-  454 of them are the ring target's counter snapshots, and without those the
-  share is 4.0%. The gated share of 92.9% still meets the target of 90%.
-* The first full synthesis gives about 119,000 cells against the plan's
-  64,000. The planned size held for sign-off is 102,000 cells, within its
-  limit of 1.5 times.
+* 7.1% of the clk_core flops run free in the first full synthesis, against
+  the plan's aim of under 5%. 454 of them are the ring target's counter
+  snapshots, and without those the share is 4.0%. The clock report on d4
+  gives a gated share of 93.6%, which meets the target of 90%.
+* The planned size, the synthesized count at depth 2, is 125,221 cells for
+  the frozen RTL (123,078 in s2) against the plan's budget of 64,200. The
+  sign-off's ceiling is separate, 1.5 times the 102,000 cells of its locked
+  limits, and s2's 111,215 cells without buffers and ties are within it.
+* The power at the workload is 273.4 mW at TT in s2 against the plan's
+  104 mW. The register files take 183.3 mW of it, 109.3 mW from the kit's
+  abstract, typical-only Liberty and 74.0 mW of the specification's stated
+  power added on top, so both are estimates. The standard cells take
+  90.1 mW against the plan's 30 mW. The regional clock gates stay open for
+  98% of the edges at the workload and save under 1 mW there
+  (sagebrush-gw Specification, section Power).
