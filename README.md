@@ -47,7 +47,7 @@ run's commit, stage and record. s2 is the recorded sign-off of d4
 | Power at the workload | estimate 104 mW | 273.4 mW at TT | s2 |
 | Slew, capacitance | Liberty and SDC limits | 31,900 slew and 122 capacitance misses at SS (open) | s2 |
 | Global-route overflow | none | 224 | grC, b268f6b |
-| Standard cells | planned 102,000, at most 1.5 times | 111,220 counted by sign-off, 142,840 with the tree and repair | s2; c9 |
+| Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 123,078 synthesized (s2), 125,221 for the frozen RTL; 111,215 counted by the size check, 142,840 placed with the tree and repair | s2; main build of 4f8fa13; s2 |
 | Starting utilization | 46% | 46.0% at the floorplan | clock report on d4 |
 | Die | 1.6 by 1 | 54,720 um2 | s2 |
 | SLVT share | 25% or less | 3.3% | clock report on d4 |
@@ -130,8 +130,9 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   and M7 in this kit, so the trunk routes without one.
 - Electrical: 31,900 slew misses at SS, the worst on the scan enable's
   branch buffers (2.19 ns).
-- Measured power (273 mW) is 2.6 times the estimate, mostly in the
-  register files.
+- Measured power (273.4 mW, s2) is 2.6 times the estimate: register files
+  183.3 mW (109.3 from their typical-only Liberty plus the specification's
+  74.0 added, both estimates), registers 29.5, clock tree 25.1, logic 35.5.
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
   above the plan's 5%; the specification gives no allocator rate or bound
