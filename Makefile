@@ -15,6 +15,11 @@ RTL := rtl/sagebrush_pkg.sv $(filter-out rtl/sagebrush_pkg.sv,$(sort $(wildcard 
 export BUILD_DIR   := $(BUILD)
 export RTL_SOURCES := $(RTL)
 
+# Runs repeat exactly only at a fixed thread count, so every stage runs on
+# the same count unless it is given on the command line.
+FLOW_THREADS ?= 12
+export FLOW_THREADS
+
 COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
 
 # Stage summary lines on the terminal, the whole log in $(LOGS)

@@ -5,14 +5,9 @@
 source flow/load.tcl
 read_db $build_dir/global_route.odb
 
-# The first rounds take most of the time at this size and the later ones
-# work on what markers are left, so the run ends after a few rounds and
-# reports what is left.
-set route_iterations 5
-
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -droute_end_iter $route_iterations -output_drc $build_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 puts "detail_route: [detailed_route_num_drvs] violations left"
 
 write_db $build_dir/routed.odb
