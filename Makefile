@@ -20,7 +20,7 @@ export RTL_SOURCES := $(RTL)
 FLOW_THREADS ?= 12
 export FLOW_THREADS
 
-COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl
+COMMON := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/padding.tcl
 
 # Stage summary lines on the terminal, the whole log in $(LOGS)
 show = { grep -E '$(1)' || true; }

@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $build_dir/placed.odb
 source flow/checks.tcl
 source flow/figures.tcl
+source flow/padding.tcl
 read_checked_sdc constraints/func.sdc
 set_flow_rc
 
@@ -13,6 +14,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_lib_cells
+pad_crossbar $block
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $build_dir/global_place.odb
 source flow/checks.tcl
 source flow/figures.tcl
+source flow/padding.tcl
 read_checked_sdc constraints/func.sdc
 set_flow_rc
 
@@ -19,6 +20,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # scan_en, which buffer_ports leaves out under case analysis, already drives
 # only the branch buffers of its tree.
+pad_crossbar $block
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$vt_main
 
 estimate_parasitics -placement

@@ -143,6 +143,9 @@ set clock_layers    {M4 M7}
 # after three rounds fell from 20,505 to 4,309 for 0.4% more wire.
 set place_density   0.52
 
+# Sites of padding on each side of a crossbar cell (padding.tcl)
+set crossbar_padding 1
+
 set setup_margin_ps 0
 set hold_margin_ps  5
 set repair_tns_percent 100
