@@ -108,6 +108,44 @@ proc serpentine {flops band} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# The clock gate that a register pin hangs behind, or "" where none lies
+# between it and the clock port
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        } elseif {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc mean_centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -115,23 +153,51 @@ foreach inst [$block getInsts] {
     if {![dict exists $scan_chains $clock]} {
         error "scan: [$inst getName] is clocked from '$clock', which has no chain"
     }
-    dict lappend scan_flops $clock $inst
+    dict lappend scan_flops [list $clock [clock_gate [$inst findITerm CLK]]] $inst
 }
 
-# A clock's flops are split into strips of equal count from west to east,
-# one chain each.
-set dbu   [$block getDbUnitsPerMicron]
-set band  [expr {round(8.0 * $dbu)}]
+# A clock's flops are walked one gate region at a time, from the scan pins
+# on to the nearest region not yet visited, each region in serpentine order
+# from the end nearer the last. The walk is then cut into chains of equal
+# count. A hop between two gates' trees takes up their skew, and such hops
+# gave the worst hold misses while the chains were cut in strips.
+set dbu      [$block getDbUnitsPerMicron]
+set band     [expr {round(8.0 * $dbu)}]
+set scan_pin [lindex [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBoxes] 0]
 set chains [dict create]
 dict for {clock numbers} $scan_chains {
-    set keyed [lmap flop [dict get $scan_flops $clock] { list [lindex [centre $flop] 0] $flop }]
-    set flops [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+    set regions [dict create]
+    dict for {key flops} $scan_flops {
+        lassign $key name gate
+        if {$name eq $clock} {
+            dict set regions $gate $flops
+        }
+    }
+    set here [list [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2}] [$scan_pin yMin]]
+    set walk {}
+    while {[dict size $regions]} {
+        set nearest ""
+        dict for {gate flops} $regions {
+            set gap [distance $here [mean_centre $flops]]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $gate
+                set nearest_gap $gap
+            }
+        }
+        set order [serpentine [dict get $regions $nearest] $band]
+        if {[distance $here [centre [lindex $order end]]] < [distance $here [centre [lindex $order 0]]]} {
+            set order [lreverse $order]
+        }
+        lappend walk {*}$order
+        set here [centre [lindex $order end]]
+        dict unset regions $nearest
+    }
     set count [llength $numbers]
-    set total [llength $flops]
+    set total [llength $walk]
     for {set index 0} {$index < $count} {incr index} {
         set first [expr {$index * $total / $count}]
         set last  [expr {($index + 1) * $total / $count - 1}]
-        dict set chains [lindex $numbers $index] [serpentine [lrange $flops $first $last] $band]
+        dict set chains [lindex $numbers $index] [lrange $walk $first $last]
     }
 }
 
