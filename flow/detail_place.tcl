@@ -18,7 +18,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ----------------------------------------------------------------------------
 
 # scan_en, which buffer_ports leaves out under case analysis, already drives
-# only the branch buffers of its tree.
+# only the first buffer of its tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$vt_main
 
 estimate_parasitics -placement

@@ -278,42 +278,109 @@ global_connect
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and clock gate, and repair_design stalls
-# on a net of that size, so it is split here by location: a buffer for each
-# bin of loads, placed at their centre and driven from the net.
-proc split_by_bins {net bin master prefix} {
-    set groups [dict create]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [centre [$iterm getInst]] x y
-        dict lappend groups [list [expr {$x / $bin}] [expr {$y / $bin}]] $iterm
+# The flow's constraints hold scan_en at 0, so repair never sees its tree.
+# The tree is planned here: a buffer at the pin, nodes of up to six children
+# and leaves of up to 48 loads. Each node stands at the centre of its loads,
+# which are halved along the longer side of their box in proportion to the
+# leaf counts, and a hop longer than the step gets repeaters.
+set db             [ord::get_db]
+set enable_loads   48
+set enable_fanout  6
+set enable_step    [expr {round(60.0 * $dbu)}]
+set enable_masters [dict create \
+    trunk BUFx16f_ASAP7_75t_$vt_main \
+    node  BUFx12f_ASAP7_75t_$vt_main \
+    leaf  BUFx6f_ASAP7_75t_$vt_main]
+
+proc enable_buffer {kind net point} {
+    dict incr ::enable_counts $kind
+    set index [dict get $::enable_counts $kind]
+    set master [$::db findMaster [dict get $::enable_masters $kind]]
+    set inst [odb::dbInst_create $::block $master scan_en_${kind}_$index]
+    set out  [odb::dbNet_create $::block scan_en_${kind}_net_$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign $point x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $out
+}
+
+# Repeaters at even steps along an L path, east or west first
+proc enable_repeaters {net from to} {
+    lassign $from x0 y0
+    lassign $to   x1 y1
+    set length [distance $from $to]
+    set stages [expr {($length + $::enable_step - 1) / $::enable_step}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
+        set run   [expr {min($along, abs($x1 - $x0))}]
+        set rise  [expr {$along - $run}]
+        set point [list [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}] [expr {$y0 + ($y1 >= $y0 ? $rise : -$rise)}]]
+        set net [enable_buffer trunk $net $point]
     }
-    set index 0
-    dict for {key loads} $groups {
-        set buffer [odb::dbInst_create $::block $master ${prefix}_$index]
-        set branch [odb::dbNet_create $::block ${prefix}_net_$index]
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $loads {
-            lassign [centre [$iterm getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
+    return $net
+}
+
+# Loads are {x y iterm}. Each weight is a part's share of the leaves.
+proc split_loads {loads weights} {
+    if {[llength $weights] == 1} {
+        return [list $loads]
+    }
+    set half   [expr {[llength $weights] / 2}]
+    set first  [lrange $weights 0 $half-1]
+    set second [lrange $weights $half end]
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set cut [expr {[llength $loads] * [tcl::mathop::+ {*}$first] / [tcl::mathop::+ {*}$weights]}]
+    concat [split_loads [lrange $sorted 0 $cut-1] $first] [split_loads [lrange $sorted $cut end] $second]
+}
+
+proc enable_node {loads leaves net from} {
+    set point [list [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}] \
+        [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]]
+    set net [enable_repeaters $net $from $point]
+    if {$leaves == 1} {
+        set out [enable_buffer leaf $net $point]
+        foreach load $loads {
+            set iterm [lindex $load 2]
             $iterm disconnect
-            $iterm connect $branch
+            $iterm connect $out
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-        $buffer setPlacementStatus PLACED
-        incr index
+        return
     }
-    return $index
+    set out [enable_buffer node $net $point]
+    set capacity 1
+    while {$capacity * $::enable_fanout < $leaves} {
+        set capacity [expr {$capacity * $::enable_fanout}]
+    }
+    set count [expr {($leaves + $capacity - 1) / $capacity}]
+    set weights {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend weights [expr {($index + 1) * $leaves / $count - $index * $leaves / $count}]
+    }
+    foreach part [split_loads $loads $weights] weight $weights {
+        enable_node $part $weight $out $point
+    }
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaves   [split_by_bins $scan_enable [expr {round(16.0 * $dbu)}] [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_main] scan_en_leaf]
-set branches [split_by_bins $scan_enable [expr {round(64.0 * $dbu)}] [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_main] scan_en_branch]
-puts "scan: scan_en reaches its loads through $branches branch and $leaves leaf buffers"
+set enable_sinks {}
+foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend enable_sinks [list {*}[centre [$iterm getInst]] $iterm]
+    }
+}
+set enable_pin [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set enable_entry [list [expr {([$enable_pin xMin] + [$enable_pin xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + $dbu}]]
+set enable_counts [dict create]
+set enable_root [enable_buffer trunk $scan_enable $enable_entry]
+enable_node $enable_sinks [expr {([llength $enable_sinks] + $enable_loads - 1) / $enable_loads}] $enable_root $enable_entry
+puts "scan: scan_en reaches [llength $enable_sinks] loads through [dict get $enable_counts trunk] trunk,\
+    [dict get $enable_counts node] node and [dict get $enable_counts leaf] leaf buffers"
 global_connect
 
 # Legal already here, so that the floorplan check can be held at this stage
@@ -327,5 +394,24 @@ check_placement
 check_constrained
 estimate_parasitics -placement
 report_figures global_place
+
+# Slew in the scan_en tree, estimated with the enable free
+proc pin_slew {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+unset_case_analysis [get_ports scan_en]
+set worst [dict create buffer 0.0 load 0.0]
+foreach net [$block getNets] {
+    if {$net ne $scan_enable && ![string match scan_en_*_net_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set kind [expr {[string match scan_en_* [[$iterm getInst] getName]] ? "buffer" : "load"}]
+        dict set worst $kind [expr {max([dict get $worst $kind], [pin_slew $iterm])}]
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "scan: scan_en slew at most %.1f ps at a buffer and %.1f ps at a load" \
+    [dict get $worst buffer] [dict get $worst load]]
 
 write_db $build_dir/global_place.odb
