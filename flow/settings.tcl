@@ -101,13 +101,25 @@ set tap_distance    25
 # M7 carries only narrow straps, one M7 track wide, that stack M6 onto M8,
 # since the two run parallel and pdngen joins only crossing shapes. Their
 # pitch is a whole number of M7 tracks.
+# The worst drop lies at the edges that the bumps leave uncovered, and the
+# M8 and M9 mesh sets most of it. M5 of 0.12 um every 5.4 um gave 1.72%
+# (run ir-1, against 1.69% in s2 with 0.216 um every 4.32 um), and every
+# 10.8 um gave 2.56% (ir-2). This grid, with M6 narrowed to 0.16 um and
+# the crossbar area below, gave 2.12% on VSS and 1.88% on VDD (ir-3), which
+# leaves 0.9 points of the 3% for a wider outline and more logic power.
 set grid_straps {
-    M5 {0.216 4.32  1.0}
-    M6 {0.288 4.0   1.0}
+    M5 {0.12  5.4   1.0}
+    M6 {0.16  4.0   1.0}
     M7 {0.032 4.096 1.0}
     M8 {1.0   4.0   1.0}
     M9 {2.0   8.0   1.5}
 }
+
+# Crossbar area (um) that keeps one M5 strap of each net in light_keep, so
+# that the buses cross half the M2 to M5 stacks. Its drop stayed at 1.97%
+# (ir-3).
+set light_area      {100 40 160 100}
+set light_keep      2
 
 # Straps over a register file, centred across its 8.36 um width and clear
 # of its pin edge
