@@ -970,9 +970,10 @@ and 6.3 on V8. The grid is given in the following table.
 Layer                 Direction   Width (um)  Pitch/net (um)   Use
 ====================  ==========  ==========  ===============  ===========================================
 M1, M2                Rows        0.018       0.54             Cell rails, joined by V1
-M5 over logic         Vertical    0.216       4.32             Joined to the M2 rails by V2 to V4 stacks
+M5 over logic         Vertical    0.12        5.4              Joined to the M2 rails by V2 to V4 stacks
+M5 over the crossbar  Vertical    0.12        10.8             Every second logic strap
 M5 over SRAM          Vertical    0.216       2.16             Crosses the macro's M4 supply stripes
-M6                    Horizontal  0.288       4.0              Centred below each M8 strap
+M6                    Horizontal  0.16        4.0              Centred below each M8 strap
 M7                    Vertical    0.032       4.096            Stacks from M6 to M8 at every crossing
 M8                    Horizontal  1.0         4.0              Mesh, joined to M6 through M7
 M9                    Vertical    2.0         8.0              Mesh, fed at the pad footprints
@@ -981,7 +982,7 @@ M9                    Vertical    2.0         8.0              Mesh, fed at the 
 M6 and M8 both run horizontally, so they never cross, and the grid generator
 joins only crossing shapes. Each M6 strap is therefore joined to the M8 strap
 above it through M7 straps one track wide, at a pitch of 64 M7 tracks per
-net, with a stack of 4 V6 and 10 V7 cuts at every crossing of its own net.
+net, with a stack of 2 V6 and 13 V7 cuts at every crossing of its own net.
 Stacks that repeat along one vertical line would block that M7 track over
 its whole length anyway, so a strap as narrow as the stack costs no more
 routing. The M7 straps take 2 of every 64 M7 tracks, and the rest of M7 is
@@ -1031,6 +1032,17 @@ the bump positions, which are not yet known relative to the block, and the
 logic power, which is an estimate until the workload's activity is measured.
 The figures rest on the macros' stated power and on estimated logic power.
 The sign-off IR analysis at the workload's power is the check.
+
+The hand estimate and the runs i1 and i2 were made for the first grid, with
+M5 straps of 0.216 um every 4.32 um and M6 straps of 0.288 um. Its sign-off
+on the routed layout gave 1.69% on VSS, and the worst points lay at the
+uncovered edges, where the mesh sets the drop. The M5 and M6 straps were then
+sized with the sign-off IR check on that layout (run record Power Grid
+Sizing). The grid in the table gave 2.12% on VSS and 1.88% on VDD, and its
+crossbar area, which keeps half the M5 straps so that the buses cross half
+the stacks, 1.97%. The rest of the limit covers the fixed outline, whose
+edges lie about 1.7 um further from the bumps, and the frozen RTL's logic
+power.
 
 Timing budgets
 ==============

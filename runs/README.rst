@@ -223,8 +223,9 @@ grC are one global route, grA with a repair on its parasitics that was
 stopped, grC without it. s2 is the whole recorded sign-off of d4.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
-(t1, and the depth runs), and First Placement and RTL Timing Fixes (f1
-to f6, p4, and a1 to r8).
+(t1, and the depth runs), First Placement and RTL Timing Fixes (f1
+to f6, p4, and a1 to r8), and Power Grid Sizing (the IR checks ir-1 to
+ir-3 on grids rebuilt in d4's layout).
 
 RTL Freeze
 ==========
