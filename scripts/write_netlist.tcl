@@ -1,8 +1,8 @@
 # ============================================================================
-# write_netlist.tcl : gate-level Verilog of a database for simulation
+# write_netlist.tcl : gate-level Verilog of a database, supply pins optional
 # ============================================================================
 
-# Usage: NETLIST_DB=<db.odb> NETLIST=<out.v> openroad -exit scripts/write_netlist.tcl
+# Usage: NETLIST_DB=<db.odb> NETLIST=<out.v> [NETLIST_SUPPLIES=1] openroad -exit scripts/write_netlist.tcl
 
 source flow/settings.tcl
 read_db $::env(NETLIST_DB)
@@ -39,7 +39,11 @@ set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { lappend physical $master }
 }
-write_verilog -remove_cells $physical $::env(NETLIST)
+if {[info exists ::env(NETLIST_SUPPLIES)] && $::env(NETLIST_SUPPLIES)} {
+    write_verilog -include_pwr_gnd -remove_cells $physical $::env(NETLIST)
+} else {
+    write_verilog -remove_cells $physical $::env(NETLIST)
+}
 
 if {$faults} {
     file delete $::env(NETLIST)

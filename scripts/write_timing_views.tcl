@@ -6,6 +6,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source scripts/liberty_files.tcl
 set_thread_count $thread_count
 
 set corner  $::env(CORNER)
@@ -16,17 +17,10 @@ set kit     [dict get {slow SS fast FF} $corner]
 # Design and one corner
 # ----------------------------------------------------------------------------
 
-# One corner alone in the session: with both loaded, the fast model took
-# the slow corner's clock to output.
-set lib_dir $platform_dir/lib/NLDM
-foreach vt [list $vt_main {*}$vt_repair] {
-    foreach group {AO_ INVBUF_ OA_ SIMPLE_} stamp {211120.lib.gz 220122.lib.gz 211120.lib.gz 211120.lib.gz} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}${vt}VT_${kit}_nldm_$stamp
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+# One corner alone in the session, since with both loaded the fast model
+# can take the slow corner's clock to output.
+foreach file [liberty_files $kit] {
+    read_liberty $file
 }
 read_db $::env(VIEW_DB)
 
