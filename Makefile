@@ -29,7 +29,7 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 .PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route final gds \
-        signoff signoff-run check-final-floorplan power-sources check-power-sources picture ci early function check-floorplan check-global-place check-floorplan-faults \
+        handoff check-handoff signoff signoff-run check-final-floorplan power-sources check-power-sources picture ci early function check-floorplan check-global-place check-floorplan-faults \
         clean FORCE
 all: place check-floorplan
 
@@ -123,6 +123,62 @@ final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each view is written from the final database. A corner's SPEF and Liberty
+# model come from one session that loads that corner alone, and each
+# mode's SDC is written with the clocks propagated over both SPEFs.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
+                 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_supplies.v \
+                 $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+                 $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
+                 $(HANDOFF)/$(DESIGN)_pin_order.txt
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb scripts/write_abstract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_DB=$< LEF=$@ $(OPENROAD) scripts/write_abstract.tcl 2>&1 | tee $(LOGS)/handoff_lef.log | $(call show,^write_abstract:|ERROR|Error)
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	NETLIST_DB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl 2>&1 | tee $(LOGS)/handoff_netlist.log \
+	    | $(call show,^(FAIL|write_netlist:)|ERROR|Error)
+
+$(HANDOFF)/$(DESIGN)_supplies.v: $(BUILD)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	NETLIST_DB=$< NETLIST=$@ NETLIST_SUPPLIES=1 $(OPENROAD) scripts/write_netlist.tcl 2>&1 | tee $(LOGS)/handoff_supplies.log \
+	    | $(call show,^(FAIL|write_netlist:)|ERROR|Error)
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.odb scripts/write_timing_views.tcl scripts/liberty_files.tcl \
+                                                        constraints/func.sdc
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_DB=$< CORNER=$* HANDOFF=$(HANDOFF) $(OPENROAD) scripts/write_timing_views.tcl 2>&1 \
+	    | tee $(LOGS)/handoff_$*.log | $(call show,^write_timing_views:|ERROR|Error)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc scripts/write_constraints.tcl \
+                            $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	VIEW_DB=$< MODE=$* SPEF_SLOW=$(HANDOFF)/$(DESIGN)_slow.spef SPEF_FAST=$(HANDOFF)/$(DESIGN)_fast.spef SDC=$@ \
+	    $(OPENROAD) scripts/write_constraints.tcl 2>&1 | tee $(LOGS)/handoff_$*_sdc.log | $(call show,^write_constraints:|ERROR|Error)
+
+$(HANDOFF)/$(DESIGN)_pin_order.txt: $(BUILD)/final.odb scripts/pin_order.tcl constraints/func.sdc
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_DB=$< PIN_ORDER=$@ $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(LOGS)/handoff_pin_order.log \
+	    | $(call show,^pin_order:|ERROR|Error)
+
+# Each view read back by a tool: LEF and Liberty in OpenROAD, both
+# netlists in Yosys, the GDS in KLayout, each SDC in OpenSTA with the
+# netlist and both SPEFs
+check-handoff: $(HANDOFF_VIEWS)
+	scripts/check_handoff.sh $(HANDOFF) $(BUILD)/checks/handoff
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -168,7 +224,7 @@ picture: $(BUILD)/placed.odb
 # checks of the final database and netlist. Every step runs, and the last
 # line counts them. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-run check-final-floorplan check-clocks check-scan-flush check-reset-x
+SIGNOFF_STEPS := signoff-run check-final-floorplan check-clocks check-scan-flush check-reset-x check-handoff
 signoff-run: $(BUILD)/final.gds $(BUILD)/final.odb
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log | tail -40
 

@@ -144,24 +144,43 @@ free, so the PLL and process monitor are fed by the chip.
 Hand-off views
 ==============
 
-The Makefile builds the views of the following table from the final routed
-database.
+``make handoff`` builds the views of the following table from the final
+routed database into ``build/sagebrush_gw/handoff``, and ``make
+check-handoff`` reads each of them back in a tool.
 
-===================  ==============================================================
-View                 Content
-===================  ==============================================================
-GDS                  Final layout
-LEF                  Abstract with pins by side, supply pins on M9, keep-out open
-Liberty              Timing model at the slow, typical and fast corners
-Netlist              Scan-inserted gate-level Verilog
-SPEF                 Parasitics at each corner
-SDC                  Constraints for the functional and shift modes
-Pin order            Section `Pin order`_ of these notes and the LEF
-Trunk plan           Gate positions and measured trunk latency at each gate
-===================  ==============================================================
+===================  ====================================  ===================================================
+View                 File                                  Content
+===================  ====================================  ===================================================
+GDS                  ``sagebrush_gw.gds``                  Final layout, streamed with the kit's layer map
+LEF                  ``sagebrush_gw.lef``                  Abstract with pins by side, supply pins on M9,
+                                                           keep-out open on every layer
+Liberty              ``sagebrush_gw_slow.lib``,            Timing model at the slow and fast corners,
+                     ``sagebrush_gw_fast.lib``             functional mode
+Netlist              ``sagebrush_gw.v``,                   Scan-inserted gate-level Verilog, without and
+                     ``sagebrush_gw_supplies.v``           with supply pins
+SPEF                 ``sagebrush_gw_slow.spef``,           Parasitics at each corner
+                     ``sagebrush_gw_fast.spef``
+SDC                  ``sagebrush_gw_func.sdc``,            Constraints for the functional and shift modes
+                     ``sagebrush_gw_shift.sdc``
+Pin order            ``sagebrush_gw_pin_order.txt``        Pins by edge with layer, position and clock domain
+Trunk plan           Not built yet                         Gate positions and trunk latency at each gate
+===================  ====================================  ===================================================
 
 Each Liberty view is written from the final database in a session with one
-corner and from an SDC without the clock pins' driving cells, because that
-cell's delay would otherwise be counted into every arc. The SRAM macros have
-typical-only Liberty, so every timing figure that rests on them is an
-estimate.
+corner and from an SDC without the driving cells, because the clock pins'
+driver delay would otherwise be counted into every arc. The kit has one
+extraction rule set, so both SPEF files carry the same parasitics. The SRAM
+macros have typical-only Liberty, so every timing figure that rests on them
+is an estimate.
+
+Each SDC is written by write_sdc in OpenROAD from the final database after
+the mode's constraints are read with the clocks propagated. The port delays
+then refer to the clock pin of the register nearest the mean clock arrival,
+so the file reads in any OpenSTA session without the project's scripts. Its
+values are in ps and fF, the units of the kit's Liberty.
+
+In shift mode OpenSTA passes no rising clock edge through an ICG whose SE
+pin is held at 1, and would leave every gated register untimed. The shift
+SDC therefore holds the scan flops' SE pins at 1 instead of the
+``scan_en`` pin. ``scan_en`` then reaches only the clock gates' SE pins, as
+a static input timed from ``clk_core`` for setup with hold unchecked.
