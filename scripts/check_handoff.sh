@@ -45,6 +45,7 @@ done
 # ----------------------------------------------------------------------------
 
 klayout -b -r scripts/check_handoff_gds.py -rd gds="$handoff/$design.gds" -rd top=$design > "$folder/gds.log" 2>&1 \
+    && grep -q '^check_handoff_gds:' "$folder/gds.log" \
     || fail "GDS, see $folder/gds.log"
 grep -h '^check_handoff_gds:' "$folder/gds.log"
 
