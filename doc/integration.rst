@@ -266,23 +266,6 @@ The block needs the following from the chip.
 Hand-off views
 ==============
 
-View                 Content
-===================  ==============================================================
-GDS                  Final layout
-LEF                  Abstract with pins by edge, supply pins on M9, keep-out open
-Liberty              Timing model at the slow, typical and fast corners
-Netlist              Scan-inserted gate-level Verilog
-SPEF                 Parasitics at each corner
-SDC                  Constraints for the functional and shift modes
-Pin order            Table of section `Pin order`_
-Trunk plan           Gate positions and measured trunk latency at each gate
-===================  ==============================================================
-
-Each Liberty view is to be written in a session with one corner and from an SDC
-without the clock pins' driving cells, because that cell's delay would
-otherwise be counted into every arc. The register files have typical-only
-Liberty, so every timing figure that rests on them is an estimate.
-=======
 ``make handoff`` builds the views of the following table from the final
 routed database into ``build/sagebrush_gw/handoff``, and ``make
 check-handoff`` reads each of them back in a tool.
