@@ -187,9 +187,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 early: $(BUILD)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Testbench, mutants and the copies of the locked limits
+# Testbench, its coverage, mutants and the copies of the locked limits
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CI stops at global placement: the function checks, the floorplan and scan
 # check with its fault case, the four-state reset run on the RTL and on the
