@@ -50,7 +50,7 @@ $(STAMPS)/$(1).sha: FORCE | $(3)
 endef
 
 $(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/settings.tcl,))
-$(eval $(call stamp,floorplan,$(COMMON) flow/floorplan.tcl constraints/func.sdc,$(BUILD)/synth.v))
+$(eval $(call stamp,floorplan,$(COMMON) flow/keepout.tcl flow/floorplan.tcl constraints/func.sdc,$(BUILD)/synth.v))
 $(eval $(call stamp,tap,$(COMMON) flow/tap.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl,$(BUILD)/tap.odb))
 $(eval $(call stamp,scan,$(COMMON) flow/scan.tcl,$(BUILD)/pdn.odb))

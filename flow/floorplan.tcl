@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/keepout.tcl
 
 read_verilog $build_dir/synth.v
 link_design $design_name
@@ -12,8 +13,6 @@ read_checked_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
-set site_width  0.054
-set row_height  0.270
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -65,8 +64,7 @@ puts [format "floorplan: cells %.1f um2 (scan twins), macros %.1f um2, die %.3f 
 # ----------------------------------------------------------------------------
 
 # PLL and process monitor corner: no cells, and no wires on any layer.
-set keep_x0 [expr {$site_width * round((1.0 - $keepout_width) * $die_width / $site_width)}]
-set keep_y1 [expr {$row_height * round($keepout_height * $die_height / $row_height)}]
+lassign [keepout_box $die_width $die_height $keepout_width $keepout_height] keep_x0 - - keep_y1
 set keep_box [lmap value [list $keep_x0 0 $die_width $keep_y1] { expr {round($value * $dbu)} }]
 
 odb::dbBlockage_create $block {*}$keep_box

@@ -6,6 +6,7 @@
 
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 source $settings_file
+source flow/keepout.tcl
 read_db $::env(FLOORPLAN_DB)
 
 set block [ord::get_db_block]
@@ -85,8 +86,7 @@ if {$die_width * $die_height > $target_die_area} {
     fail [format "outline: %.0f um2 is over the die-area goal of %d um2" [expr {$die_width * $die_height}] $target_die_area]
 }
 
-set keep_wanted [list [expr {(1 - [lindex $target_keepout 0]) * $die_width}] 0 $die_width \
-    [expr {[lindex $target_keepout 1] * $die_height}]]
+set keep_wanted [keepout_box $die_width $die_height {*}$target_keepout]
 set keep ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
