@@ -54,7 +54,7 @@ $(eval $(call stamp,floorplan,$(COMMON) flow/keepout.tcl flow/floorplan.tcl cons
 $(eval $(call stamp,tap,$(COMMON) flow/tap.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl,$(BUILD)/tap.odb))
 $(eval $(call stamp,scan,$(COMMON) flow/scan.tcl,$(BUILD)/pdn.odb))
-$(eval $(call stamp,global_place,$(COMMON) flow/figures.tcl flow/global_place.tcl constraints/func.sdc,$(BUILD)/scan.odb))
+$(eval $(call stamp,global_place,$(COMMON) flow/figures.tcl flow/clock_source.tcl flow/global_place.tcl constraints/func.sdc,$(BUILD)/scan.odb))
 $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tcl constraints/func.sdc,$(BUILD)/global_place.odb))
 $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))

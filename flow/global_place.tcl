@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $build_dir/scan.odb
 source flow/checks.tcl
 source flow/figures.tcl
+source flow/clock_source.tcl
 read_checked_sdc constraints/func.sdc
 set_flow_rc
 
@@ -28,34 +29,6 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-
-# The clock source of a register pin, through the clock gates and any
-# buffer or inverter ahead of it
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return ""
-}
 
 # A synchronizer's first stage takes its D, within a few gates, from a
 # register on another clock or from a reset pin.

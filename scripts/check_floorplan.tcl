@@ -7,6 +7,7 @@
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 source $settings_file
 source flow/keepout.tcl
+source flow/clock_source.tcl
 read_db $::env(FLOORPLAN_DB)
 
 set block [ord::get_db_block]
@@ -204,33 +205,6 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-
-# Clock source of a pin, through clock gates, buffers and inverters
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return ""
-}
 
 # The edge of a macro that carries its signal pins
 proc pin_edge {inst} {
