@@ -55,11 +55,11 @@ $(STAMPS)/$(1).sha: FORCE | $(3)
 endef
 
 $(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/settings.tcl,))
-$(eval $(call stamp,floorplan,$(COMMON) flow/floorplan.tcl constraints/func.sdc,$(BUILD)/synth.v))
+$(eval $(call stamp,floorplan,$(COMMON) flow/keepout.tcl flow/floorplan.tcl constraints/func.sdc,$(BUILD)/synth.v))
 $(eval $(call stamp,tap,$(COMMON) flow/tap.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call stamp,pdn,$(COMMON) flow/pdn.tcl,$(BUILD)/tap.odb))
 $(eval $(call stamp,scan,$(COMMON) flow/scan.tcl,$(BUILD)/pdn.odb))
-$(eval $(call stamp,global_place,$(COMMON) flow/figures.tcl flow/global_place.tcl constraints/func.sdc,$(BUILD)/scan.odb))
+$(eval $(call stamp,global_place,$(COMMON) flow/figures.tcl flow/clock_source.tcl flow/global_place.tcl constraints/func.sdc,$(BUILD)/scan.odb))
 $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tcl constraints/func.sdc,$(BUILD)/global_place.odb))
 $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
@@ -248,9 +248,9 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 early: $(BUILD)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Testbench, mutants and the copies of the locked limits
+# Testbench, its coverage, mutants and the copies of the locked limits
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CI stops at global placement: the function checks, the floorplan and scan
 # check with its fault case, the four-state reset run on the RTL and on the
