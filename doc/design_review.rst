@@ -12,7 +12,9 @@ reviewers who had no part in it and who read only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could
 show. Rows DR-1 to DR-12 come from the first review and R2-1 to R2-6 from the
 second, which read the plan as fixed after the first. Rows R3-1 and R3-2 were
-found by testbench runs on the frozen RTL.
+found by testbench runs on the frozen RTL. Rows R4-1 to R4-4 come from a
+review of the allocator change proposed for R3-1 and R3-2 (branch
+rtl-work, not merged), by a reviewer who had no part in it.
 
 Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
@@ -248,6 +250,59 @@ before the freeze. The findings are given in the following table.
      - ``+test=fair_share``, each output with one-flit and then mixed
        packets, failing on the frozen RTL and listed in
        ``signoff/pending``. The wait checker runs in every run.
+   * - R4-1
+     - Every other input sends one-flit and five-flit packets on all four VCs
+       into output 0 (``+test=fair_share``) on the changed allocator. A head
+       of input 5 on VC 1 waits 477 cycles while its output VC goes to 38
+       heads of other input VCs, 7 of them from input 2 alone, against a
+       bound of 15. The VC is free in 90 of those cycles. A head is eligible
+       only while its output VC is free, so it never becomes the forced
+       choice while the VC is held, and a freed VC still goes to the input
+       that the output's round robin reaches first.
+     - Serious
+     - Open. Each output VC gets a round robin over the inputs with a head
+       waiting for it, and the winner is held as the next owner while the VC
+       is busy, so that only that head may take the VC when it frees.
+     - ``+test=fair_share``, 41 to 55 heads per output on the change and 42
+       to 80 on the frozen RTL, listed in ``signoff/pending``.
+   * - R4-2
+     - Input 2 is forced after 15 cycles on its round-robin choice, a data
+       flit on VC 0 for output 0. Stage 1 takes it for lane 1, and stage 2
+       drops the match for lane room while the flit still qualifies. In the
+       same cycle stage 1 offers the flit behind it on the guess that it was
+       granted, which does not qualify, so the choice counts as no longer
+       offered and the pointer moves past VC 0, which is granted 8 cycles
+       later. This is 60 of 100 dropped forced matches in ``fair_share``.
+       The claimed bound of 96 cycles counts one turn for each VC, so it
+       does not follow, although no run waited longer than 51 cycles.
+     - Serious
+     - Open. A forced choice counts as offered in the cycle that stage 2 is
+       matching it, and its loss is judged on the VC's own candidate once
+       the guess is resolved.
+     - None yet. Wanted: a check in every run that a flit grantable in every
+       cycle is granted within the bound, and a directed run in which the
+       lane-1 input is forced and lane 1 loses its room.
+   * - R4-3
+     - The change at the fixed outline. Cells at the floorplan grow from
+       18,170.3 to 19,148.3 um2 with scan twins (20,975 to 21,479 flops), so
+       the starting utilization is (19,148.3 + 5,430.7) / 51,334.8 um2 =
+       47.9%, against 46% within 0.5 points.
+     - Serious
+     - Open. The change gives back about 710 um2 of cells, or the
+       specification states the starting utilization that a change after
+       the freeze may reach in the fixed outline, with its reason, and the
+       floorplan check holds that.
+     - ``make check-floorplan``, in CI on the branch.
+   * - R4-4
+     - The change's text promises a grantable flit at most 191 grants of its
+       output to other input VCs, while section Wait bound of the interface
+       promises at most 59 for a flit that can be granted in every cycle.
+       For an input whose flits all go to one output both apply, with
+       different figures, and only the second is checked.
+     - Noted
+     - Open. One bound for each case, with section Wait bound as the
+       requirement.
+     - ``+test=fair_share``, output bound worst 27 grants against 59.
 
 Open points
 ===========
