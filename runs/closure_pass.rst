@@ -55,8 +55,9 @@ placed databases without a tree, global route gave 1,334 overflow with the
 padding against 1,266 without, so the padding does nothing for the global
 router and is judged by the detailed route.
 
-Global placement ran with ``-skip_io`` in every run so far, which turns off
-its timing-driven and routability-driven modes. A trial with routability
+Global placement ran with ``-skip_io`` in every run so far, which leaves
+out the ports' nets and turns off the placer's timing-driven and
+routability-driven modes. A trial with routability
 settings (r1) printed no routability message and kept the cell area
 (``Final placement area: 20351.49 (+0.00%)``). A trial without ``-skip_io``
 (r2) ran both modes, and its routability mode ended with
@@ -66,6 +67,29 @@ settings (r1) printed no routability message and kept the cell area
    [INFO GPL-0054] No improvement in routing congestion for 3 consecutive iterations (limit is 3).
    [INFO GPL-0056] Minimum observed routing congestion: 1.1047
    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+r2 placed far better than the pass on the same scan database. A global
+route of each placed database, without a tree, on 2 threads, shows where
+the old placer left the wires, as the following table shows. p3 and p4
+have the old grid, the pass and r2 the lighter one.
+
+====  ==================================  ========  ===========  ======================  ================
+Run   Placement                           Overflow  Wire (um)    clk_core WNS / TNS      Placed WNS / TNS
+====  ==================================  ========  ===========  ======================  ================
+p3    ``-skip_io``, old grid              1,266     2,245,769    -623.9 / -536,325       -24.1 / -166.6
+p4    ``-skip_io``, old grid, padding     1,334     2,246,964    -587.8 / -472,919       -23.9 / -195.8
+pass  ``-skip_io``, lighter grid          243       2,225,002    -347.7 / -255,007       -15.7 / -315.7
+r2    timing and routability modes        0         1,641,276    -39.0 / -4,983          +0.7 / 0
+====  ==================================  ========  ===========  ======================  ================
+
+r2 has 27% less wire, no overflow, and 129,042 cells against 133,539
+(cell area 18,936 against 19,716 um2, utilization 47.5% against 49.0%,
+SLVT 0.4%). Without the ports in its wirelength, the old placement had not
+drawn the port logic towards the pins, and its long wires crossed the
+crossbar area. The flow now places without ``-skip_io``. Its global
+placement took 50 minutes on 3 threads against 3 for the old one, most of
+it in the timing-driven mode's repair. The lighter grid alone took the
+overflow of the old placement from 1,266 to 243.
 
 Repair on global-route parasitics
 =================================
