@@ -84,7 +84,8 @@ r2    timing and routability modes        0         1,641,276    -39.0 / -4,983 
 
 r2 has 27% less wire, no overflow, and 129,042 cells against 133,539
 (cell area 18,936 against 19,716 um2, utilization 47.5% against 49.0%,
-SLVT 0.4%). Without the ports in its wirelength, the old placement had not
+SLVT 0.4%). The likely cause, not traced net by net, is that without the
+ports in its wirelength the old placement had not
 drawn the port logic towards the pins, and its long wires crossed the
 crossbar area. The flow now places without ``-skip_io``. Its global
 placement took 50 minutes on 3 threads against 3 for the old one, most of
