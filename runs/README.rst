@@ -151,6 +151,30 @@ lists the runs past placement. clk_ring met in every run, with at least
      - 130,184
      - 2.2%
      - 48.5%
+   * - p3
+     - db72c49 (frozen RTL, fixed outline)
+     - placed, 12 threads
+     - -24.1 / -166.6
+     - +61.3 / 0
+     - 133,172
+     - 2.2%
+     - 48.8%
+   * - pass
+     - 74f7e1c (frozen RTL)
+     - placed, 12 threads, padding, chains by region, lighter grid
+     - -15.7 / -315.7
+     - +61.0 / 0
+     - 133,539
+     - 2.0%
+     - 49.0%
+   * - r2
+     - as pass, without ``-skip_io``
+     - placed, 3 threads, timing and routability modes
+     - +0.7 / 0
+     - +120.2 / 0
+     - 129,042
+     - 0.4%
+     - 47.5%
 
 f6 was repeated from a clean build folder of commit ece05cc (run r5) and
 gave the same figures to the cell and the picosecond, so runs at a fixed
@@ -211,6 +235,8 @@ grB  1761d10  global route, lower cap.  -1,322.5 / -552,363      .              
 grC  b268f6b  global route and fill     -1,021.7 / -492,498      -86.1          224       .                  20,331
 d4   b268f6b  detailed route, 6 rounds  .                        .              .         4,778              20,331
 s2   b268f6b  sign-off of d4            -1,197.7 (SS setup)      -121.1         .         4,784              20,063
+c11  74f7e1c  clock trees with repair   -99.8 / -493.5           -2.3           .         .                  20,955
+g1   74f7e1c  global route, res.-aware  -624.9 / -307,906        -67.3          308       .                  20,955
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -221,6 +247,9 @@ and the third pass, p2 to s2). p2 placed 1761d10 again from a clean build
 folder on 12 threads and gave the figures of p1 to the picosecond. grA and
 grC are one global route, grA with a repair on its parasitics that was
 stopped, grC without it. s2 is the whole recorded sign-off of d4.
+
+c11 and g1 are the tree and global route of the closure pass; their record
+is Closure Pass of the Frozen RTL, with p3, r2 and the trials beside them.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), First Placement and RTL Timing Fixes (f1
