@@ -136,3 +136,41 @@ M3 has 9% more resource than in d4 (1,650,493 against 1,510,288), from
 the lighter grid and the wider die, but the overflow is still above zero,
 against the stage's rule. Detailed route was started on g1 regardless, so that the
 padding and the lighter grid are judged at the router's markers.
+
+Work not merged
+===============
+
+Two changes are kept as patches in runs/patches, because neither is ready
+for main.
+
+``allocator_r3.patch`` (``git diff 6af98c9 rtl-work`` over rtl, doc, tb and
+design.json) is the allocator change for R3-1 and R3-2. It registers a
+third queued flit per VC, so that the first stage can offer it, and gives
+each input's round-robin choice its own pointer with a forced turn after
+15 cycles. With it ``+test=line_rate`` passes on all 16 pairs (1.000 flit
+per cycle between links, 0.967 to 1.001 per cycle of the slower link with
+a global channel) and the workload gives 831 permille. It is held back for
+four reasons, found by the bench and by the review rows R4-1 to R4-4 of
+the design review. ``+test=fair_share`` still fails (249 errors, up to 55
+heads against 15 on an output VC), because a head is eligible only while
+its output VC is free and so never becomes the forced choice. The
+starting utilization at the fixed outline is 47.8% to 48.0% against 46%
+within 0.5 points. Placed clk_core was -61.0 ps at 1e96f56 and -165.4 ps
+at 9a271b3, against -50 ps; the last revision, 6e9f2dd, was not placed to
+its end. Mutants cannot be drawn while a run fails. Two fixes for the head
+wait were tried in scratch copies. Strict turns per output VC passed
+``fair_share`` (at most 8 heads) but failed ``contention`` and gave a
+workload of 772 to 795, and turns after a head has waited 4 cycles passed
+``fair_share`` (9 heads) with a workload of 804 but failed one
+``contention`` check.
+
+``eco_stage.patch`` (``git diff db6f6a8 eco-work`` over flow and the
+Makefile) is the ECO stage on the routed database. On d4's routed database
+its repair took setup at the slow corner from -1,197.7 to -681.9 ps, hold
+at the fast corner from -121.1 to +5.0 ps, and slew misses at the slow
+corner from 31,900 to 102, with 9,559 new cells, before any route. It
+destroys the wires only of the 10,429 nets whose pins were added, removed
+or moved. Its incremental global route was still in maze routing after 33
+minutes on one thread and was stopped, so the stage has never reached its
+detailed route, and the flow's final stage still reads the routed
+database.
