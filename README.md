@@ -10,56 +10,60 @@ with the team's own Yosys and OpenROAD scripts.
 
 ![Routed layout, run d4 (b268f6b): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: not signed off.** The whole `signoff run` with `--record`, both
-modes, slow, typical and fast corners, on extracted parasitics (run s2, on
-the routed layout d4 of commit b268f6b) gives SIGNOFF FAIL with 20 checks
-passed. Function, gate-level simulation, coverage, mutants, size,
-equivalence, structure, crossings, placement, macros, grid, IR drop, power,
-sdc, constraints and exceptions pass. Open, each with its figure in
-`signoff/pending`: slack, clocks, electrical, routing, drc and lvs. The
-routing misses lie in the crossbar area, where the eight 131-bit buses
-meet. **RTL freeze** is declared at commit 4f8fa13, whose allocator (round
-w4) places at `clk_core` -24.1 ps; that RTL has been placed but not yet
-routed, so the routed figures below are of the RTL before it.
+**Status: not signed off.** The last whole `signoff run` with `--record`
+(run s2, on the routed layout d4 of commit b268f6b, the RTL before the
+freeze) gives SIGNOFF FAIL with 20 checks passed; slack, clocks, electrical,
+routing, drc and lvs are open, each with its figure in `signoff/pending`.
+The RTL is frozen at 4f8fa13. Its closure pass (flow of 74f7e1c) placed at
+`clk_core` -15.7 ps, built its trees at -99.8 ps and routed globally with an
+overflow of 308; its detailed route had not ended when these figures were
+taken, so the frozen RTL has no routed or signed-off figure yet. The flow
+now places without `-skip_io`, which gave `clk_core` +0.7 ps placed and no
+global-route overflow on the same design (run r2). Two findings on the
+frozen RTL stand as failing bench runs: one input VC streams at 0.744 flit
+per cycle instead of one (R3-1), and a head can wait through 80 heads on
+its output VC against 15 (R3-2). Their fix is not merged (see Open items).
 
 ## Targets and results
 
 The figures come from the runs named in the table; `runs/` gives each
 run's commit, stage and record. s2 is the recorded sign-off of d4
 (b268f6b), and the project's checks were run on the same final database.
+The closure pass and r2 are recorded in Closure Pass of the Frozen RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Workload throughput | 800 permille or more | 822 | s2, b268f6b; also w4, 4f8fa13 |
-| Testbench | every run passes | 17 of 17 items, 12 runs | s2; also w4 and CI on 4f8fa13 |
-| Gate-level simulation | every run passes | 24 of 24 (12 runs on each of the synthesized and final netlists) | s2 |
-| Coverage | 90% of lines and branches | 100% (852) and 100% (288) | s2 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 86.7%, 80% (s2); 27 of 30 and 18 of 20 on w4 | s2; w4, 4f8fa13 |
-| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -24.1 / -166.6 ps (w4, 3 threads); -286.8 / -122,388 ps before it | w4, 4f8fa13; p2, 1761d10 |
-| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +61.3 ps (w4); +191.0 / +1,136.5 ps (p2) | w4; p2 |
-| Routed setup, SS / TT / FF | 0 ns or better | -1.198 / -0.864 / -0.684 ns (open) | s2, b268f6b |
+| Workload throughput | 800 permille or more | 822 | fn-main2, b45130e; s2, b268f6b |
+| Testbench | every run passes | 15 of 17 items; `line_rate` (0.744 flit per cycle) and `fair_share` (80 heads against 15) fail (open) | fn-main2, b45130e |
+| Gate-level simulation | every run passes | 24 of 24 before the two new runs | s2 |
+| Coverage | 90% of lines and branches | 100% (915) and 100% (300) before the two new runs; not measured while they fail (open) | function run of 318ca84 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 before the two new runs; not drawn while they fail (open) | function run of 318ca84 |
+| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -15.7 / -315.7 ps (pass); +0.7 / 0 ps without `-skip_io` (r2) | pass, 74f7e1c; r2, 8c20541 flow |
+| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +61.0 / +1,190.9 ps (pass); +120.2 / +993.9 ps (r2) | pass; r2 |
+| WNS after the trees, clk_core | 0 ps or better | -99.8 ps, hold -2.3 ps | c11, 74f7e1c |
+| Global-route overflow | none | 308 (open); 0 for r2's placement without a tree | g1, 74f7e1c; r2 |
+| Routed setup, SS / TT / FF | 0 ns or better | -1.198 / -0.864 / -0.684 ns (open, RTL before the freeze) | s2, b268f6b |
 | Routed hold, SS / TT / FF | 0 ns or better | -0.086 / -0.109 / -0.121 ns (open) | s2 |
 | Shift mode setup / hold, SS | 0 ns or better | +5.048 / -0.086 ns (hold open) | s2 |
 | Router markers / shorts | none | 4,784 / 1,119 (open) | s2 |
 | DRC deck markers | none beyond a stock block's | 185 in 114 sampled windows (open) | s2 |
 | LVS | no short or open | 324 shorts (open), no open net | s2 |
-| Static IR drop | 3% or less | 1.69% VSS, 1.50% VDD | s2 |
+| Static IR drop | 3% or less | 2.12% VSS, 1.88% VDD with the sized grid in d4's layout; 1.69% and 1.50% with the old grid | ir-3; s2 |
 | Power at the workload | estimate 104 mW | 273.4 mW at TT | s2 |
 | Slew, capacitance | Liberty and SDC limits | 31,900 slew and 122 capacitance misses at SS (open) | s2 |
-| Global-route overflow | none | 224 | grC, b268f6b |
-| Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 123,078 synthesized (s2), 125,221 for the frozen RTL; 111,215 counted by the size check, 142,840 placed with the tree and repair | s2; main build of 4f8fa13; s2 |
-| Starting utilization | 46% | 46.0% at the floorplan | clock report on d4 |
-| Die | 1.6 by 1 | 54,720 um2 | s2 |
-| SLVT share | 25% or less | 3.3% | clock report on d4 |
+| Die area | 56,000 um2 or less | 55,986 um2 (299.214 by 187.110 um, fixed) | pass, 74f7e1c |
+| Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 125,221 synthesized for the frozen RTL; 143,801 with the trees and repair | main build of 4f8fa13; c11 |
+| Starting utilization | 46% | 46.0% at the floorplan | pass |
+| SLVT share | 25% or less | 3.8% after the trees | c11 |
 | Gated share of clk_core flops | 90% or more | 93.6% (14,786 of 15,794) | clock report on d4 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 326.9 / 142.6 / 111.0 ps | clock report on d4, extracted, SS |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 93.5 / 38.9 / 10.5 ps (clk_core open) | clock report on d4 |
 | Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 98.6 to 120.7 ps, 22.1 ps | clock report on d4 |
 | Port registers from the mean arrival | 50 ps | 99.6 ps at SS, 41 of 2,194 (open) | s2 |
 | Clock-pin slew at TT | 60 ps | 121 ps on 9 pins (open) | s2 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains, 19,913 flops, final netlist | `make check-scan-flush` on d4 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d4 and on sc1 |
 | No control output unknown after reset | none | none of 18, on the RTL and on d4's final netlist | `make check-reset-x` on d4 |
-| Floorplan and scan check | pass, and fail on its fault case | both seen, on d4 and in CI | d4; CI |
+| Floorplan and scan check | pass, and fail on its fault case | both seen | sc1; CI |
 | Early sign-off (constraints, taps) | pass | pass | CI, 4f8fa13 |
 
 ## Building and testing
@@ -68,7 +72,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the floorplan and scan check, the
 check's own fault case, the four-state reset run on the RTL and on the
 globally placed netlist with its fault case, the bump feed points against
@@ -116,35 +120,38 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Routing: 4,784 router markers and 324 LVS shorts after six rounds of
-  detailed routing (d4), nearly all in the crossbar area at 100 to 160 um
-  east and 40 to 100 um north. Taking more capacity off M2 to M4 in the
-  global route raised overflow from 224 to 9,759 (grB), so the demand has to
-  be lowered in the crossbar's structure or placement.
-- Timing: routed setup -1.198 ns at SS on the RTL before w4, on the
-  allocator's stage-2 loop and long crossbar wires. Repair on global-route
-  parasitics stalled (grA), so only the repair after the tree runs. Hold
-  misses by 121 ps at FF on scan-chain hops between port regions, with no
-  hold repair on routed wires. The frozen RTL (w4) is next to be routed.
-- Clocks: clk_core skew 93.5 ps against 80, port registers up to 99.6 ps
-  from the mean arrival against 50, and clock-pin slew 121 ps at TT on 9
-  pins against 60. A trunk routing rule of double width is not legal on M6
-  and M7 in this kit, so the trunk routes without one.
-- Electrical: 31,900 slew misses at SS, the worst on the scan enable's
-  branch buffers (2.19 ns).
+- Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
+  R3-2). The allocator change kept in `runs/patches/allocator_r3.patch`
+  passes `line_rate` and gives 831 permille, but `fair_share` still fails
+  (up to 55 heads against 15), the starting utilization rises to 47.8% at
+  the fixed outline, and placed `clk_core` is -61 ps at best (design review
+  rows R4-1 to R4-4). Coverage, mutants and gate-level simulation cannot be
+  measured while the two runs fail.
+- Routing: the closure pass's global route still overflows (308), and its
+  detailed route had not ended. The placement without `-skip_io` (r2) gave
+  27% less wire and no overflow before the trees, and the flow now uses it;
+  it has not yet been taken through the trees and routing.
+- Timing: routed figures are still those of the RTL before the freeze
+  (s2). The ECO stage on the routed database (`runs/patches/eco_stage.patch`)
+  repairs hold, slew and capacitance on d4 (hold -121.1 to +5.0 ps at FF,
+  31,900 slew misses to 102), but its incremental global route has not
+  finished, so it is not in the flow yet.
+- Clocks: clk_core skew 93.5 ps against 80 and port registers up to 99.6 ps
+  from the mean arrival against 50 (d4, s2). The late port registers in s2
+  sit on clock nets that the router detoured round the crossbar area (one
+  leaf net ran 53 um south and out to x = 56 um for pins between x = 98 and
+  135 um), so they follow the congestion.
+- Electrical: 31,900 slew misses at SS in s2; the planned scan enable tree
+  brings its slew at a load to 163 ps, and the core reset's repair tree
+  reaches 314 ps against 320 ps at SS before routing (run sc1).
+- CI: global placement now runs the placer's timing and routability modes,
+  which makes `make ci` far longer than its 20-minute aim.
 - Measured power (273.4 mW, s2) is 2.6 times the estimate: register files
   183.3 mW (109.3 from their typical-only Liberty plus the specification's
   74.0 added, both estimates), registers 29.5, clock tree 25.1, logic 35.5.
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
-  above the plan's 5%; the specification gives no allocator rate or bound
-  that a lost nomination would break, so mutants 29, 31, 102 and 106
-  (nomination choice, second-iteration pointer) survive; one input
-  streaming on a single VC into an idle output moves 3 flits in 4 cycles;
-  in a directed contention trial one input was not served at output 5 for
-  128 cycles while another was served twice a round, which has not been
-  traced to the allocator's round-robin rule; a global credit return one
-  edge early cannot be told apart at the pins.
-- The w4 placement was run once on 3 threads, and the placement spread
-  between trials reached 168 ps, so its figure needs a repeat on the flow's
-  thread count.
+  above the plan's 5%; a global credit return one edge early cannot be
+  told apart at the pins; the equivalence of the generate-loop top against
+  the earlier top is shown by identical bench logs, not yet by a proof
+  (`scripts/equiv_top.sh` proves 85,586 of 90,754 points).
