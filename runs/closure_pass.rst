@@ -20,7 +20,10 @@ read from the last routed layout d4 and its sign-off s2:
 * the lighter grid ir-3 (power grid record),
 * no fill ahead of detailed route, so that the ECO stage can place cells.
 
-The following table lists the runs, oldest first. Timing is at the slow
+The following table lists the runs, oldest first. r2 and c12 are the
+placement of the same scan database without ``-skip_io`` (section
+Padding) and its trees, on the flow of 8c20541 (branch pass2-work); r2
+ran on 3 threads, c12 on 12. Timing is at the slow
 corner on the stage's own parasitics. Hold is the worst over both corners.
 
 =====  ==================================  ======================  =========  ========  ===========
@@ -34,6 +37,8 @@ pass   clock trees, before repair          -320.8 / -28,072        .          . 
 pass   clock trees, repaired               -99.8 / -493.5          -2.3       .         143,801
 pass   global route                        -642.4 / -356,654       -137.6     342       143,801
 g1     global route, resistance-aware      -624.9 / -307,906       -67.3      308       143,801
+r2     placed without ``-skip_io``         +0.7 / 0                .          .         129,042
+c12    clock trees of r2, repaired         -25.1 / -57.0           +1.4       .         140,023
 =====  ==================================  ======================  =========  ========  ===========
 
 p3 repeats the placement w4 of the frozen RTL on 12 threads and gives its
@@ -41,6 +46,27 @@ figures to the picosecond, so the spread of up to 168 ps seen between the
 allocator trials on 3 threads was the trials' own. The pass placed 8 ps
 better than p3 at the same RTL, with the new scan chains and scan enable
 tree. clk_gl met by +61.0 ps placed and +4.2 ps at global route (g1).
+
+Clock trees
+===========
+
+The tree stage of the pass put 4 of 2,232 port registers on buffers of
+their own, since they were more than 35 ps early at the placement
+estimate, and left none more than 50 ps from the mean. The trunk reached
+its gates at 171.2 to 190.2 ps, a spread of 18.9 ps, and the clk_core
+registers at 323.6 to 435.9 ps at the placement estimate. In c12 the
+gates sit further west, so the trunk is longer (latest gate 203.5 ps,
+spread 9.1 ps), and repair left clk_core at -25.1 ps with 3,778 fewer
+cells than the pass.
+
+The skew that s2 found at the port registers was traced on d4's database
+with s2's extracted parasitics. allocation.return_vc[6]_reg, 100 ps after
+the mean, hangs on a leaf buffer 53 um south of the buffer that drives it,
+and the routed net between them runs west to x = 56 um and south to
+y = 28 um, while all its pins lie between x = 98 and 135 um. The stage
+before the register took 132.4 ps. Such detours come from the crossbar
+area's congestion, which the placement estimate used by the tree stage
+cannot see.
 
 Padding
 =======
