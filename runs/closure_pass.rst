@@ -37,8 +37,10 @@ pass   clock trees, before repair          -320.8 / -28,072        .          . 
 pass   clock trees, repaired               -99.8 / -493.5          -2.3       .         143,801
 pass   global route                        -642.4 / -356,654       -137.6     342       143,801
 g1     global route, resistance-aware      -624.9 / -307,906       -67.3      308       143,801
+d5     detailed route of g1, stopped       .                       .          .         143,801
 r2     placed without ``-skip_io``         +0.7 / 0                .          .         129,042
 c12    clock trees of r2, repaired         -25.1 / -57.0           +1.4       .         140,023
+g2     global route of c12                 -2.0 / -6.5             -12.8      0         140,023
 =====  ==================================  ======================  =========  ========  ===========
 
 p3 repeats the placement w4 of the frozen RTL on 12 threads and gives its
@@ -200,3 +202,54 @@ or moved. Its incremental global route was still in maze routing after 33
 minutes on one thread and was stopped, so the stage has never reached its
 detailed route, and the flow's final stage still reads the routed
 database.
+
+Detailed route
+==============
+
+The pass's detailed route (d5) started at 20:16 on g1's guides, with no cap
+on rounds, on 12 threads beside the other runs. Its marker count by round
+was
+
+::
+
+   102623  45295  47744  13495  7720  5782  4687  3958  3242  2652  1802
+
+against d4's 111,715 to 4,778 in six rounds, so the padding and the lighter
+grid changed little in the first rounds. The eleventh round left these
+markers, with a peak of 29.3 GB:
+
+::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     42      0     42      0      4      0      6      0
+   EOL                107      0     59      0     39      0     10      0      2      0      2
+   Metal Spacing       47      0     70      0     22      0      9      0      2      0      2
+   Short              227     12    123      0     58      2     13      0      7      0      0
+   eolKeepOut         423      0    191      0    220      0     45      0      9      0      6
+
+The run was still converging, but it was stopped after two hours, because
+the global route of r2's trees (g2) had no overflow and met timing, which
+made the pass's placement the wrong one to finish. d5 wrote no database.
+
+g2, the global route of c12, on 12 threads in 10 minutes:
+
+::
+
+   Layer   Resource   Demand   Usage   Overflow
+   M2      1204910    601156   49.89%  0
+   M3      1650493    719693   43.60%  0
+   M4      1271356    522214   41.08%  0
+   M5      1255225    276256   22.01%  0
+   M6       889313    255822   28.77%  0
+   M7       975128     55664    5.71%  0
+   Total   7246425   2430805   33.54%  0
+
+   global_route: 140023 cells, SLVT 2.2%, cell area 20249 um2, utilization 50.0%
+   global_route: clk_core   WNS     -2.0 ps  TNS       -6.5 ps
+   global_route: clk_gl     WNS     69.4 ps  TNS        0.0 ps
+
+Its wire is 1,700,034 um against g1's 2,282,333, and the worst hold is
+-12.8 ps against -67.3. The gap of about 800 ps between the tree stage and
+global route that d4 showed is gone (-25.1 ps after the tree, -2.0 ps at
+global route), so it came from the placement and not from the estimates.
+The detailed route of g2 (d6) was started at 22:22.
