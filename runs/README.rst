@@ -237,6 +237,9 @@ d4   b268f6b  detailed route, 6 rounds  .                        .              
 s2   b268f6b  sign-off of d4            -1,197.7 (SS setup)      -121.1         .         4,784              20,063
 c11  74f7e1c  clock trees with repair   -99.8 / -493.5           -2.3           .         .                  20,955
 g1   74f7e1c  global route, res.-aware  -624.9 / -307,906        -67.3          308       .                  20,955
+d5   74f7e1c  detailed route, stopped   .                        .              .         1,802 (round 11)   20,955
+c12  c0295e3  clock trees of r2         -25.1 / -57.0            +1.4           .         .                  20,249
+g2   c0295e3  global route of c12       -2.0 / -6.5              -12.8          0         .                  20,249
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -248,7 +251,9 @@ folder on 12 threads and gave the figures of p1 to the picosecond. grA and
 grC are one global route, grA with a repair on its parasitics that was
 stopped, grC without it. s2 is the whole recorded sign-off of d4.
 
-c11 and g1 are the tree and global route of the closure pass; their record
+c11, g1 and d5 are the tree and routes of the closure pass, and c12 and g2
+those of r2's placement (branch pass2-work, whose c0295e3 is the flow of
+8c20541 on the frozen RTL); their record
 is Closure Pass of the Frozen RTL, with p3, r2 and the trials beside them.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count

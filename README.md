@@ -15,11 +15,12 @@ with the team's own Yosys and OpenROAD scripts.
 freeze) gives SIGNOFF FAIL with 20 checks passed; slack, clocks, electrical,
 routing, drc and lvs are open, each with its figure in `signoff/pending`.
 The RTL is frozen at 4f8fa13. Its closure pass (flow of 74f7e1c) placed at
-`clk_core` -15.7 ps, built its trees at -99.8 ps and routed globally with an
-overflow of 308; its detailed route had not ended when these figures were
-taken, so the frozen RTL has no routed or signed-off figure yet. The flow
-now places without `-skip_io`, which gave `clk_core` +0.7 ps placed and no
-global-route overflow on the same design (run r2). Two findings on the
+`clk_core` -15.7 ps and routed globally with an overflow of 308. The flow
+now places without `-skip_io`, which on the same design gave `clk_core`
++0.7 ps placed, -25.1 ps after the trees and -2.0 ps at global route with
+no overflow and 26% less wire (runs r2, c12, g2). Its detailed route had
+not ended when these figures were taken, so the frozen RTL has no routed or
+signed-off figure yet. Two findings on the
 frozen RTL stand as failing bench runs: one input VC streams at 0.744 flit
 per cycle instead of one (R3-1), and a head can wait through 80 heads on
 its output VC against 15 (R3-2). Their fix is not merged (see Open items).
@@ -40,8 +41,8 @@ The closure pass and r2 are recorded in Closure Pass of the Frozen RTL.
 | Mutants caught | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 before the two new runs; not drawn while they fail (open) | function run of 318ca84 |
 | Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -15.7 / -315.7 ps (pass); +0.7 / 0 ps without `-skip_io` (r2) | pass, 74f7e1c; r2, 8c20541 flow |
 | Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +61.0 / +1,190.9 ps (pass); +120.2 / +993.9 ps (r2) | pass; r2 |
-| WNS after the trees, clk_core | 0 ps or better | -99.8 ps, hold -2.3 ps | c11, 74f7e1c |
-| Global-route overflow | none | 308 (open); 0 for r2's placement without a tree | g1, 74f7e1c; r2 |
+| WNS after the trees, clk_core | 0 ps or better | -25.1 ps, hold +1.4 ps (open); -99.8 ps with the old placement | c12, c0295e3; c11, 74f7e1c |
+| Global-route overflow | none | 0, clk_core -2.0 ps, hold -12.8 ps; 308 with the old placement | g2, c0295e3; g1, 74f7e1c |
 | Routed setup, SS / TT / FF | 0 ns or better | -1.198 / -0.864 / -0.684 ns (open, RTL before the freeze) | s2, b268f6b |
 | Routed hold, SS / TT / FF | 0 ns or better | -0.086 / -0.109 / -0.121 ns (open) | s2 |
 | Shift mode setup / hold, SS | 0 ns or better | +5.048 / -0.086 ns (hold open) | s2 |
@@ -127,10 +128,10 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   the fixed outline, and placed `clk_core` is -61 ps at best (design review
   rows R4-1 to R4-4). Coverage, mutants and gate-level simulation cannot be
   measured while the two runs fail.
-- Routing: the closure pass's global route still overflows (308), and its
-  detailed route had not ended. The placement without `-skip_io` (r2) gave
-  27% less wire and no overflow before the trees, and the flow now uses it;
-  it has not yet been taken through the trees and routing.
+- Routing: the placement without `-skip_io` routes globally with no
+  overflow (g2), but its detailed route (d6) had not ended. The old
+  placement's detailed route (d5) was stopped after eleven rounds at 1,802
+  markers, still converging.
 - Timing: routed figures are still those of the RTL before the freeze
   (s2). The ECO stage on the routed database (`runs/patches/eco_stage.patch`)
   repairs hold, slew and capacitance on d4 (hold -121.1 to +5.0 ps at FF,
