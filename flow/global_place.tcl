@@ -36,7 +36,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # register on another clock or from a reset pin.
 proc first_stage {flop clock} {
     set front [list [[$flop findITerm D] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 4} {incr level} {
         set next {}
         foreach net $front {
             foreach bterm [$net getBTerms] {
@@ -47,9 +47,9 @@ proc first_stage {flop clock} {
             foreach other [$net getITerms] {
                 if {![$other isOutputSignal]} continue
                 set inst [$other getInst]
-                if {[[$inst getMaster] isSequential]} {
-                    set clock_pin [$inst findITerm CLK]
-                    if {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock} {
+                set clock_pin [$inst findITerm CLK]
+                if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL"} {
+                    if {[clock_source $clock_pin] ne $clock} {
                         return 1
                     }
                     continue
