@@ -165,6 +165,26 @@ the lighter grid and the wider die, but the overflow is still above zero,
 against the stage's rule. Detailed route was started on g1 regardless, so that the
 padding and the lighter grid are judged at the router's markers.
 
+CI
+==
+
+A clean-clone run of CI on 1c79e9f, beside the detailed route and the tree
+of c12, took 105 minutes 45 seconds and failed one step of eight:
+
+::
+
+   FAIL scan: chain 6 ends on synchronizer first stage glb0_tx_flit\[88\]_reg
+   ci: 7 passed, 1 failed
+
+The placement without ``-skip_io`` put one more gate between the egress
+FIFO and that register, and the stitcher judged a first stage three gates
+deep while the check goes four and passes through cells without a clock
+pin. The stitcher now judges it as the check does (665fd48), which flags
+that register, so the chain is cut before it. Most of the CI time went to
+global placement, whose timing-driven and routability modes now run: the
+placer ran 2,072 iterations against 461 with ``-skip_io``, as its
+routability mode went round until it gave up and reverted.
+
 Work not merged
 ===============
 
