@@ -178,8 +178,7 @@ of c12, took 105 minutes 45 seconds and failed one step of eight:
 
 In the placement without ``-skip_io`` that register came last in chain 6.
 The stitcher judged a first stage three gates deep while the check goes
-four and passes through cells without a clock pin, such as the egress
-FIFO's register file. The stitcher now judges it as the check does (665fd48), which flags
+four and passes through sequential cells without a CLK pin. The stitcher now judges it as the check does (665fd48), which flags
 that register, so the chain is cut before it. Most of the CI time went to
 global placement, whose timing-driven and routability modes now run: the
 placer ran 2,072 iterations against 461 with ``-skip_io``, as its
