@@ -271,4 +271,7 @@ Its wire is 1,700,034 um against g1's 2,282,333, and the worst hold is
 -12.8 ps against -67.3. The gap of about 800 ps between the tree stage and
 global route that d4 showed is gone (-25.1 ps after the tree, -2.0 ps at
 global route), so it came from the placement and not from the estimates.
-The detailed route of g2 (d6) was started at 22:22.
+The detailed route of g2 (d6) was started at 22:22 on 12 threads beside
+a CI run. Its first round left 63,484 markers, against 102,623 in d5, and
+it was still in its second round when the session ended, so it wrote no
+database either.
