@@ -240,6 +240,7 @@ g1   74f7e1c  global route, res.-aware  -624.9 / -307,906        -67.3          
 d5   74f7e1c  detailed route, stopped   .                        .              .         1,802 (round 11)   20,955
 c12  c0295e3  clock trees of r2         -25.1 / -57.0            +1.4           .         .                  20,249
 g2   c0295e3  global route of c12       -2.0 / -6.5              -12.8          0         .                  20,249
+d6   c0295e3  detailed route, open      .                        .              .         63,484 (round 0)   20,249
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
