@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl : global route, route estimates and fill
+# global_route.tcl : global route and route estimates
 # ============================================================================
 
 source flow/load.tcl
@@ -16,7 +16,6 @@ set_dont_use $dont_use_lib_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set congestion_iterations 12
-set fill_cells            [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
 
 # One adjustment on every layer. Taking more off M2 to M4 for pin access
 # (0.50, 0.40 and 0.30, with 0.25 and 0.20 above) raised overflow from 224
@@ -40,30 +39,14 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/congestion_global_route.rpt
 
-# Repair on global-route parasitics (repair_design, then setup and hold
-# repair, each with an incremental route) printed no progress in 45 minutes
-# at this size (run grA), so timing is repaired after the tree only.
-estimate_parasitics -global_routing
-report_figures global_route_before_repair
+# Repair on global-route parasitics is left to the ECO stage, which repairs
+# on extracted wires. Here repair_design routes the changed nets again after
+# every buffer that it inserts. It passed 94,000 of 145,260 nets in 18
+# minutes and then spent 15 on one long net (run rd1).
 
 # ASAP7's technology LEF carries no antenna rules, so this reports the
 # rule set as empty rather than repairing.
 check_antennas -report_file $build_dir/antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Decap and filler go in ahead of detailed routing, so the router sees
-# their shapes and none is dropped beside a finished wire.
-# Every flavour in use needs its own filler, or the fill stops (DPL-0050).
-set fill_masters {}
-foreach vt [list $vt_main {*}$vt_repair] {
-    lappend fill_masters {*}[lmap cell $fill_cells { expr {"${cell}_ASAP7_75t_$vt"} }]
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Figures
