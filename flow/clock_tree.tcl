@@ -474,6 +474,119 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# A register on a link port's path must see its clock within 50 ps of the
+# mean arrival over all registers, which the port budgets count from, but
+# the tree below a gate spans its port's whole region. A late one is hung
+# on a buffer of its own, fed from the net of its own tree whose arrival
+# comes nearest the mean less a leaf buffer's delay. An early one gets a
+# delay buffer in front of its clock pin.
+set port_window  35.0
+set port_master  BUFx4_ASAP7_75t_$vt_main
+
+# Clock pins of the registers that a port reaches through logic alone
+proc port_registers {block pattern} {
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {![string match $pattern [$bterm getName]] || $net eq "NULL"} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set seen [dict create]
+        set front [list $net]
+        while {[llength $front]} {
+            set next {}
+            foreach current $front {
+                if {[dict exists $seen $current]} continue
+                dict set seen $current 1
+                foreach iterm [$current getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                    if {[$master isSequential]} {
+                        dict set found [$inst findITerm CLK] 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    dict keys $found
+}
+
+proc port_outliers {pins mean window} {
+    set late {}
+    set early {}
+    foreach iterm $pins {
+        set arrival [pin_latency $iterm clk_core]
+        if {$arrival eq ""} continue
+        if {$arrival > $mean + $window} {
+            lappend late [list $iterm $arrival]
+        } elseif {$arrival < $mean - $window} {
+            lappend early [list $iterm $arrival]
+        }
+    }
+    list $late $early
+}
+
+set root_of [dict create]
+dict for {key pins} $root_pins {
+    foreach iterm $pins {
+        dict set root_of $iterm $key
+    }
+}
+set port_pins [lmap iterm [port_registers $block lnk*] { expr {[dict exists $root_of $iterm] ? $iterm : [continue]} }]
+set core_mean [mean_latency [concat {*}[dict values $root_pins]] clk_core]
+lassign [port_outliers $port_pins $core_mean $port_window] late early
+puts [format "clock_tree: %d port registers, mean arrival %.1f ps, %d late and %d early by over %.0f ps" \
+    [llength $port_pins] $core_mean [llength $late] [llength $early] $port_window]
+
+set port_feeds [dict create]
+set index 0
+foreach entry $late {
+    lassign $entry iterm arrival
+    set key [dict get $root_of $iterm]
+    if {![dict exists $port_feeds $key]} {
+        set root_mean [mean_latency [dict get $root_pins $key] clk_core]
+        lassign [tree_feeds [dict get $tree_roots $key] clk_core] leaf_inputs feeds
+        dict set port_feeds $key [list [expr {$root_mean - $leaf_inputs}] $feeds]
+    }
+    lassign [dict get $port_feeds $key] leaf_delay feeds
+    lassign [iterm_centre $iterm] px py
+    set best ""
+    set miss ""
+    foreach feed $feeds {
+        lassign $feed feed_net fx fy feed_arrival
+        set off [expr {abs($feed_arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py)) + $leaf_delay - $core_mean)}]
+        if {$best eq "" || $off < $miss} {
+            set best $feed_net
+            set miss $off
+        }
+    }
+    $iterm disconnect
+    $iterm connect [new_buffer clock_port_[incr index] $port_master $best $px $py]
+}
+foreach entry $early {
+    lassign $entry iterm arrival
+    set net [new_buffer clock_port_[incr index] $port_master [$iterm getNet] {*}[iterm_centre $iterm]]
+    $iterm disconnect
+    $iterm connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [port_outliers $port_pins $core_mean 50.0] late early
+puts [format "clock_tree: %d port buffers, %d port registers left late and %d early by over 50 ps" \
+    $index [llength $late] [llength $early]]
+
+# ----------------------------------------------------------------------------
 # Latency figures
 # ----------------------------------------------------------------------------
 
