@@ -36,7 +36,10 @@ foreach net [$block getNets] {
     }
 }
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+# Resistance-aware layer assignment put the long nets higher: overflow 308
+# against 342, clk_core -624.9 against -642.4 ps on the same tree (runs
+# g1 and pass).
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose -resistance_aware \
     -congestion_report_file $build_dir/congestion_global_route.rpt
 
 # Repair on global-route parasitics is left to the ECO stage, which repairs
