@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
+
+# Fill and decap go in after detailed route, where no signal routes on M1.
+# Every flavour in use needs its own filler, or the fill stops (DPL-0050).
+set fill_masters {}
+foreach vt [list $vt_main {*}$vt_repair] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 check_supplies $block
