@@ -23,7 +23,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt_main/L] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt_main/H] 0]
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are placed already. With -skip_io the placer also drops its
+# timing-driven and routability-driven modes (runs r1 and r2).
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
