@@ -184,6 +184,9 @@ global placement, whose timing-driven and routability modes now run: the
 placer ran 2,072 iterations against 461 with ``-skip_io``, as its
 routability mode went round until it gave up and reverted.
 
+The CI of afcf2f0, which holds 665fd48, passed all eight steps in 4,855 s
+in a clean clone.
+
 Work not merged
 ===============
 

@@ -64,7 +64,7 @@ The closure pass and r2 are recorded in Closure Pass of the Frozen RTL.
 | Clock-pin slew at TT | 60 ps | 121 ps on 9 pins (open) | s2 |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d4 and on sc1 |
 | No control output unknown after reset | none | none of 18, on the RTL and on d4's final netlist | `make check-reset-x` on d4 |
-| Floorplan and scan check | pass, and fail on its fault case | pass on sc1; CI on 1c79e9f failed it on chain 6's end register, fixed in 665fd48 (not yet run through CI); fault case seen failing | sc1; CI |
+| Floorplan and scan check | pass, and fail on its fault case | pass on sc1 and in CI of afcf2f0; fault case seen failing | sc1; CI of afcf2f0 |
 | Early sign-off (constraints, taps) | pass | pass | CI, 4f8fa13 |
 
 ## Building and testing
@@ -146,8 +146,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   brings its slew at a load to 163 ps, and the core reset's repair tree
   reaches 314 ps against 320 ps at SS before routing (run sc1).
 - CI: global placement now runs the placer's timing and routability modes,
-  which makes `make ci` far longer than its 20-minute aim (105 minutes in a
-  clean clone of 1c79e9f on a loaded machine).
+  which makes `make ci` far longer than its 20-minute aim (4,855 s, all
+  eight steps passing, for afcf2f0).
 - Measured power (273.4 mW, s2) is 2.6 times the estimate: register files
   183.3 mW (109.3 from their typical-only Liberty plus the specification's
   74.0 added, both estimates), registers 29.5, clock tree 25.1, logic 35.5.
