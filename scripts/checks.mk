@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, reset and clock checks of the netlists and databases
+# checks.mk : scan, reset, clock and top equivalence checks
 # ============================================================================
 
 # The netlist checks read CHECK_DB, the placed database until the final one
@@ -9,7 +9,7 @@ CLOCK_DB ?= $(BUILD)/final.odb
 CHECKS   := $(BUILD)/checks
 
 .PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-global-place check-reset-x-faults \
-        check-clocks check-clocks-faults
+        check-clocks check-clocks-faults check-equiv-top check-equiv-top-faults
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -82,3 +82,26 @@ check-clocks-faults: $(PLACED_DB)
 	done
 	@grep -h "^FAIL" $(CHECKS)/clock_faults/placed.log $(CHECKS)/clock_faults/faulty.log | sort -u
 	@echo "check-clocks-faults: the missing tree, the bypassed gate and the SLVT share were detected"
+
+# ----------------------------------------------------------------------------
+# Top level against the RTL freeze
+# ----------------------------------------------------------------------------
+
+EQUIV_REVISION ?= 4f8fa13
+EQUIV_FAULTS   := $(CHECKS)/equiv_top_faults
+
+check-equiv-top:
+	scripts/equiv_top.sh $(EQUIV_REVISION) $(CHECKS)/equiv_top
+
+# Swapped tx_credit pins of links 2 and 3 must fail on their eight points
+# and on no other, and an edited crossbar on the unit sources alone.
+check-equiv-top-faults:
+	FAULTY_RTL=$(EQUIV_FAULTS)/rtl tclsh tests/cases/equiv_top_faults.tcl
+	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/credit $(EQUIV_FAULTS)/rtl/credit | tee $(EQUIV_FAULTS)/credit.log
+	@grep -q "^FAIL equiv_top: 8 of [0-9]* points unproven" $(EQUIV_FAULTS)/credit.log || { echo "not detected: swapped credit pins"; exit 1; }
+	@test $$(grep -cE "^equiv_top: unproven (output_ports\[[23]\].port.tx_credit\[[0-2]\]|regions.tx_credit_valid\[[23]\])$$" \
+	    $(EQUIV_FAULTS)/credit.log) -eq 8 || { echo "not detected: swapped credit pins"; exit 1; }
+	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/unit $(EQUIV_FAULTS)/rtl/unit | tee $(EQUIV_FAULTS)/unit.log
+	@grep -q "^equiv_top: rtl/crossbar.sv differs" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
+	@grep -q "^FAIL equiv_top: unit sources differ" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
+	@echo "check-equiv-top-faults: the swapped credit pins and the edited unit were detected"
