@@ -255,10 +255,10 @@ function:
 # CI stops at global placement: the function checks, the floorplan and scan
 # check with its fault case, the four-state reset run on the RTL and on the
 # globally placed netlist with its fault case, the bump feed points against
-# the grid, and the early sign-off run. Every step runs, and the last line
-# counts them.
+# the grid, the early sign-off run, and the top's proof against the RTL
+# freeze with its fault case. Every step runs, and the last line counts them.
 CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-global-place \
-            check-reset-x-faults check-power-sources early
+            check-reset-x-faults check-power-sources early check-equiv-top check-equiv-top-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
