@@ -77,7 +77,8 @@ It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,coverage
 the flow through global placement with the floorplan and scan check, the
 check's own fault case, the four-state reset run on the RTL and on the
 globally placed netlist with its fault case, the bump feed points against
-the grid, and `signoff run --early` on the placed database. Other targets:
+the grid, `signoff run --early` on the placed database, and the proof of
+the top against the RTL freeze with its fault case. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -91,7 +92,8 @@ the grid, and `signoff run --early` on the placed database. Other targets:
 | `make check-scan-flush` | shifts a pattern through every scan chain of a netlist in Icarus (`CHECK_DB`, about 10 minutes) |
 | `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
 | `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
-| `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults` | each check on its own faulty input, which it must reject |
+| `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13), with every unit a black box and the unit files checked byte for byte |
+| `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults`, `check-equiv-top-faults` | each check on its own faulty input, which it must reject |
 | `make model` | the Murphi protocol models (needs `rumur`, outside CI) |
 | `make cycle-model` | the allocator cycle model at output buffer depths 1 to 3 |
 
@@ -154,6 +156,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
   above the plan's 5%; a global credit return one edge early cannot be
-  told apart at the pins; the equivalence of the generate-loop top against
-  the earlier top is shown by identical bench logs, not yet by a proof
-  (`scripts/equiv_top.sh` proves 85,586 of 90,754 points).
+  told apart at the pins.
+- The generate-loop top is proved equal to the top of the RTL freeze with
+  the units as black boxes (`make check-equiv-top`, 21,622 of 21,622
+  points, run record "Top Level Proved Equal to the RTL Freeze"). The
+  units themselves are matched by their source text, not by a proof.
