@@ -143,6 +143,8 @@ Open
 * The renaming table holds for 4f8fa13 alone. Run against a revision whose
   top already uses the loop paths, the script stops on the read of that
   revision.
+* The script reads 4f8fa13 from the repository with ``git archive``, so a
+  shallow clone without that commit fails the check.
 * A whole ``make ci`` was not run with the new steps. The loop was run
   with ``make ci CI_STEPS="check-equiv-top check-equiv-top-faults"``
   (2 passed, 0 failed).
