@@ -133,8 +133,14 @@ foreach net [$block getNets] {
         break
     }
 }
+# Extraction fills the database only, so the timer sees the wires once the
+# SPEF is read back.
 if {$routed} {
+    set spef [file rootname $::env(CLOCK_DB)]_clocks.spef
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted"
 } else {
     set_flow_rc
@@ -180,6 +186,10 @@ set trunk {}
 foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $core_gates] {
     set name [string map {\\ {}} [$gate getName]]
     set latency [arrival [dict get $gate_pins $name]]
+    set driver [get_pins -of_objects [get_nets -of_objects [dict get $gate_pins $name]] -filter "direction==output"]
+    if {$routed && $latency <= [arrival $driver]} {
+        fail "parasitics: no wire delay from [get_full_name $driver] to $name"
+    }
     lappend trunk $latency
     figure "trunk latency $name" [format %.1f $latency] ps "$trunk_max_ps ps" [expr {$latency <= $trunk_max_ps}]
 }
