@@ -236,11 +236,21 @@ signoff-run: $(BUILD)/final.gds $(BUILD)/final.odb
 check-final-floorplan: $(BUILD)/final.odb
 	FLOORPLAN_DB=$< FLOORPLAN_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final_floorplan.log | $(call show,^(FAIL|utilization|scan:|check_floorplan))
 
+# The steps run side by side, each with its own log. The final database is
+# built first, and -o keeps the steps from looking at its stamps, which
+# they would otherwise rewrite at the same time.
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb; \
-	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	    $(MAKE) --no-print-directory -o $(BUILD)/final.odb -o $(BUILD)/final.gds -o $(BUILD)/final.def \
+	        $$step CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb > $(LOGS)/signoff_$$step.log 2>&1 & \
+	    eval "pid_$${step//-/_}=$$!"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    pid=pid_$${step//-/_}; \
+	    if wait $${!pid}; then status=passed; passed=$$((passed + 1)); else status=failed; failed=$$((failed + 1)); fi; \
+	    tail -n 25 $(LOGS)/signoff_$$step.log; \
+	    echo "signoff: step $$step $$status"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
