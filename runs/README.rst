@@ -241,6 +241,10 @@ d5   74f7e1c  detailed route, stopped   .                        .              
 c12  c0295e3  clock trees of r2         -25.1 / -57.0            +1.4           .         .                  20,249
 g2   c0295e3  global route of c12       -2.0 / -6.5              -12.8          0         .                  20,249
 d6   c0295e3  detailed route, open      .                        .              .         63,484 (round 0)   20,249
+d7   c0295e3  detailed route of g2      .                        .              .         0 (8 rounds)       20,249
+s3   26be9cb  sign-off of d7            -26.8 (SS setup)         -11.8          .         0                  19,980
+c13  afcf2f0  clock trees, release try  -82.7 / -99.7            .              .         .                  20,374
+g7   afcf2f0  global route of c13       -36.1 / -502.5           .              0         .                  20,374
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -252,10 +256,14 @@ folder on 12 threads and gave the figures of p1 to the picosecond. grA and
 grC are one global route, grA with a repair on its parasitics that was
 stopped, grC without it. s2 is the whole recorded sign-off of d4.
 
-c11, g1 and d5 are the tree and routes of the closure pass, and c12 and g2
-those of r2's placement (branch pass2-work, whose c0295e3 is the flow of
+c11, g1 and d5 are the tree and routes of the closure pass, and c12, g2
+and d7 those of r2's placement (branch pass2-work, whose c0295e3 is the flow of
 8c20541 on the frozen RTL); their record
 is Closure Pass of the Frozen RTL, with p3, r2 and the trials beside them.
+s3 is the whole recorded sign-off of d7, run from branch b2-work (main's
+flow and checks with the top of the RTL freeze, which r2's netlist came
+from). c13 and g7 are the release attempt from a clean clone of main at
+afcf2f0, whose detailed route was killed for memory in its first round.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), First Placement and RTL Timing Fixes (f1

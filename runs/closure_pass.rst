@@ -41,6 +41,8 @@ d5     detailed route of g1, stopped       .                       .          . 
 r2     placed without ``-skip_io``         +0.7 / 0                .          .         129,042
 c12    clock trees of r2, repaired         -25.1 / -57.0           +1.4       .         140,023
 g2     global route of c12                 -2.0 / -6.5             -12.8      0         140,023
+d7     detailed route of g2, 0 markers     .                       .          .         140,023
+s3     sign-off of d7, SS setup            -26.8 (70 endpoints)    -11.8      .         140,023
 =====  ==================================  ======================  =========  ========  ===========
 
 p3 repeats the placement w4 of the frozen RTL on 12 threads and gives its
@@ -278,3 +280,110 @@ The detailed route of g2 (d6) was started at 22:22 on 12 threads beside
 a CI run. Its first round left 63,484 markers, against 102,623 in d5, and
 it was still in its second round when the session ended, so it wrote no
 database either.
+
+Routes of r2 and sign-off s3
+============================
+
+d7 repeats d6 on g2's guides, on 12 threads, with the flow of c0295e3 and
+main's detailed-route script. It ended with no marker after eight rounds
+in 50 minutes, with a peak of 26.4 GB:
+
+::
+
+   63484  13096  11263  414  23  2  2  0
+
+   [INFO DRT-0267] cpu time = 07:31:19, elapsed time = 00:49:38, memory = 22835.29 (MB), peak = 26394.79 (MB)
+   detail_route: 0 violations left
+
+The final stage of main (fill and decap after the route) and the GDS merge
+were run on it from branch b2-work (26be9cb), which is main with the top
+of the RTL freeze, since r2's netlist was synthesized from that top. The
+whole sign-off s3 of that final database ran with ``--record`` (6ddbed5).
+Its verdict is SIGNOFF FAIL with 18 checks passed. Four checks fail only
+on rows of the pending list under which nothing fails any more (routing,
+drc, lvs, and a gate-level row whose key did not match the item names),
+and the rows were taken out or corrected on main. The rest is open:
+
+============================  ==================================  ==================================
+Check                         s2 (d4, RTL before the freeze)      s3 (d7, frozen RTL)
+============================  ==================================  ==================================
+Setup, SS / TT / FF           -1.198 / -0.864 / -0.684 ns         -0.027 ns at SS, 70 endpoints
+Hold, SS / TT / FF            -0.086 / -0.109 / -0.121 ns         -0.001 / -0.004 / -0.012 ns
+Slew misses, SS               31,900                              690
+Capacitance misses, SS        122                                 0
+Router markers, shorts        4,784 / 1,119                       0 / 0
+Deck markers                  185 in 114 windows                  none beyond a stock block's
+LVS                           324 shorts                          clean
+Port registers from mean      99.6 ps (41 of 2,194)               within 50 ps
+Clock-pin slew at TT          121 ps on 9 pins                    77.7 ps on 1 pin
+IR drop, power                1.69% / 1.50%, 273.4 mW             2.39%, 268.7 mW
+Wire length                   1,860,390 um                        1,425,890 um
+============================  ==================================  ==================================
+
+The worst setup paths end in the allocator (allocation.body_ok[21]_reg to
+allocation.costs.count[82]_reg, -26.8 ps). The worst hold misses at FF end
+on a register file's read enable (queue_high.ren_reg to queue_low.macro
+ren_in, -11.8 ps) and on the ring's held counts. The slew misses sit on
+nets that placement buffered and on scan-in pins whose routes detour. All
+three classes are what the ECO stage is for, on extracted parasitics. The
+bench, coverage, mutant and gate-level items fail only on the line_rate
+and fair_share runs (R3-1, R3-2).
+
+The floorplan and scan check fails on d7's final database, because r2's
+scan chains were stitched before the chain-end fix (665fd48) and chain 6
+ends on glb0_tx_flit[118]_reg. The scan shift, the four-state run and the
+hand-off read-back pass on it.
+
+Clock check read without wires
+===============================
+
+The project's clock check extracted the routed database but never read
+the parasitics back, so its figures on d4 and d7 were taken with no wire
+at all (trunk latency 98.6 to 120.7 ps in both, the same to the
+picosecond). The check now writes the SPEF and reads it back (88f0728),
+and fails where a gate's clock net shows no wire delay. That guard was
+seen to fail on a copy of d7 with one gate's clock wire removed:
+
+::
+
+   FAIL parasitics: no wire delay from clock_balance_0_0/Y to regions.allocator_gate.icg
+
+The same database with the parasitics read:
+
+=================================  ==================  ==================
+Figure                             Before (no wires)   After
+=================================  ==================  ==================
+clk_core insertion delay           311.6 ps            455.1 ps
+clk_core skew                      131.7 ps            135.7 ps
+clk_gl insertion delay, skew       162.1 / 41.3 ps     274.2 / 56.5 ps
+clk_ring insertion delay, skew     108.3 / 7.2 ps      162.2 / 19.0 ps
+Trunk latency at the gates         98.6 to 120.7 ps    177.1 to 192.3 ps
+Trunk spread                       22.1 ps             15.2 ps
+=================================  ==================  ==================
+
+clk_core misses the insertion delay of 350 ps by 105 ps and the skew of
+80 ps by 56 ps. The tree stage's own estimate showed the same (slow
+latency 349.8 to 498.3 ps in the release attempt below), so the miss is
+the network's and not the extraction's. The trunk takes 177 to 192 ps
+from the south pin at x = 223.7 um to gates between x = 77 and 158 um, and
+each gate's subtree adds up to 265 ps over its region. A shorter trunk
+and subtrees cut to the port regions are the next clock work.
+
+Release attempt on main
+=======================
+
+A clean clone of main at afcf2f0 was built with ``make gds`` on 12
+threads. Its placement and global route:
+
+==============================  ==================  =========  ========  =========
+Stage                           clk_core WNS / TNS  clk_gl     Overflow  Cells
+==============================  ==================  =========  ========  =========
+placed                          +1.9 / 0            +86.1      .         128,695
+clock trees, repaired           -82.7 / -99.7       +81.4      .         141,167
+global route                    -36.1 / -502.5      +78.4      0         141,167
+==============================  ==================  =========  ========  =========
+
+Global placement took 74 minutes and the tree stage 70, beside other runs.
+The detailed route was killed by the kernel's out-of-memory handler in its
+first round, when s3's routing check (tiles of 8 GB) and the detailed
+route (23 GB) ran together. It was restarted after s3.
