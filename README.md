@@ -8,64 +8,66 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout, run d4 (b268f6b): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout d7 of the frozen RTL (c0295e3 flow): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: not signed off.** The last whole `signoff run` with `--record`
-(run s2, on the routed layout d4 of commit b268f6b, the RTL before the
-freeze) gives SIGNOFF FAIL with 20 checks passed; slack, clocks, electrical,
-routing, drc and lvs are open, each with its figure in `signoff/pending`.
-The RTL is frozen at 4f8fa13. Its closure pass (flow of 74f7e1c) placed at
-`clk_core` -15.7 ps and routed globally with an overflow of 308. The flow
-now places without `-skip_io`, which on the same design gave `clk_core`
-+0.7 ps placed, -25.1 ps after the trees and -2.0 ps at global route with
-no overflow and 26% less wire (runs r2, c12, g2). Its detailed route had
-not ended when these figures were taken, so the frozen RTL has no routed or
-signed-off figure yet. Two findings on the
-frozen RTL stand as failing bench runs: one input VC streams at 0.744 flit
-per cycle instead of one (R3-1), and a head can wait through 80 heads on
-its output VC against 15 (R3-2). Their fix is not merged (see Open items).
+**Status: not signed off.** The frozen RTL (4f8fa13) has been routed with
+no marker (run d7) and signed off once with `--record` (run s3, from
+branch b2-work at 26be9cb, which is main's flow and checks with the
+frozen top that d7's netlist came from). s3 gives SIGNOFF FAIL with 18
+checks passed. Routing, drc and lvs now pass, and their fails in s3 are
+only pending rows under which nothing failed any more, which are now
+removed. What stays open is setup (-26.8 ps at SS on 70 endpoints), hold
+(-11.8 ps at FF), 690 slew misses at SS, one clock pin at 77.7 ps of slew
+at TT, and the line_rate and fair_share runs with the coverage and mutant
+counts that wait on them (R3-1, R3-2). The project's clock check gives
+clk_core an insertion delay of 455.1 ps against 350 and a skew of 135.7 ps
+against 80 on d7. A release run from a clean clone of main (afcf2f0)
+reached global route with no overflow, and its detailed route was killed
+for memory beside s3 and restarted; no whole sign-off of main's own build
+has run yet.
 
 ## Targets and results
 
-The figures come from the runs named in the table; `runs/` gives each
-run's commit, stage and record. s2 is the recorded sign-off of d4
-(b268f6b), and the project's checks were run on the same final database.
-The closure pass and r2 are recorded in Closure Pass of the Frozen RTL.
+The figures come from the runs named in the table, and `runs/` gives each
+run's commit, stage and record. s3 is the recorded sign-off of d7, and the
+project's checks ran on the same final database. The runs of the frozen
+RTL are recorded in Closure Pass of the Frozen RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Workload throughput | 800 permille or more | 822 | fn-main2, b45130e; s2, b268f6b |
-| Testbench | every run passes | 15 of 17 items; `line_rate` (0.744 flit per cycle) and `fair_share` (80 heads against 15) fail (open) | fn-main2, b45130e |
-| Gate-level simulation | every run passes | 24 of 24 before the two new runs | s2 |
-| Coverage | 90% of lines and branches | 100% (915) and 100% (300) before the two new runs; not measured while they fail (open) | function run of 318ca84 |
-| Mutants caught | 85% of 30, and 70% of 20 in control | 27 of 30 and 18 of 20 before the two new runs; not drawn while they fail (open) | function run of 318ca84 |
-| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | -15.7 / -315.7 ps (pass); +0.7 / 0 ps without `-skip_io` (r2) | pass, 74f7e1c; r2, 8c20541 flow |
-| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +61.0 / +1,190.9 ps (pass); +120.2 / +993.9 ps (r2) | pass; r2 |
-| WNS after the trees, clk_core | 0 ps or better | -25.1 ps, hold +1.4 ps (open); -99.8 ps with the old placement | c12, c0295e3; c11, 74f7e1c |
-| Global-route overflow | none | 0, clk_core -2.0 ps, hold -12.8 ps; 308 with the old placement | g2, c0295e3; g1, 74f7e1c |
-| Routed setup, SS / TT / FF | 0 ns or better | -1.198 / -0.864 / -0.684 ns (open, RTL before the freeze) | s2, b268f6b |
-| Routed hold, SS / TT / FF | 0 ns or better | -0.086 / -0.109 / -0.121 ns (open) | s2 |
-| Shift mode setup / hold, SS | 0 ns or better | +5.048 / -0.086 ns (hold open) | s2 |
-| Router markers / shorts | none | 4,784 / 1,119 (open) | s2 |
-| DRC deck markers | none beyond a stock block's | 185 in 114 sampled windows (open) | s2 |
-| LVS | no short or open | 324 shorts (open), no open net | s2 |
-| Static IR drop | 3% or less | 2.12% VSS, 1.88% VDD with the sized grid in d4's layout; 1.69% and 1.50% with the old grid | ir-3; s2 |
-| Power at the workload | estimate 104 mW | 273.4 mW at TT | s2 |
-| Slew, capacitance | Liberty and SDC limits | 31,900 slew and 122 capacitance misses at SS (open) | s2 |
-| Die area | 56,000 um2 or less | 55,986 um2 (299.214 by 187.110 um, fixed) | pass, 74f7e1c |
-| Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 125,221 synthesized for the frozen RTL; 143,801 with the trees and repair | main build of 4f8fa13; c11 |
-| Starting utilization | 46% | 46.0% at the floorplan | pass |
-| SLVT share | 25% or less | 3.8% after the trees | c11 |
-| Gated share of clk_core flops | 90% or more | 93.6% (14,786 of 15,794) | clock report on d4 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 326.9 / 142.6 / 111.0 ps | clock report on d4, extracted, SS |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 93.5 / 38.9 / 10.5 ps (clk_core open) | clock report on d4 |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 98.6 to 120.7 ps, 22.1 ps | clock report on d4 |
-| Port registers from the mean arrival | 50 ps | 99.6 ps at SS, 41 of 2,194 (open) | s2 |
-| Clock-pin slew at TT | 60 ps | 121 ps on 9 pins (open) | s2 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d4 and on sc1 |
-| No control output unknown after reset | none | none of 18, on the RTL and on d4's final netlist | `make check-reset-x` on d4 |
-| Floorplan and scan check | pass, and fail on its fault case | pass on sc1 and in CI of afcf2f0; fault case seen failing | sc1; CI of afcf2f0 |
-| Early sign-off (constraints, taps) | pass | pass | CI, 4f8fa13 |
+| Workload throughput | 800 permille or more | 822 | s3, 26be9cb |
+| Testbench | every run passes | 15 of 17 items; `line_rate` (0.744 flit per cycle) and `fair_share` (80 heads against 15) fail (open) | s3 |
+| Gate-level simulation | every run passes | 20 of 25 items; only `line_rate` and `fair_share` fail, on both netlists (open) | s3 |
+| Coverage | 90% of lines and branches | not measured while `line_rate` fails (open); 100% of 915 lines and 300 branches before the two runs were added | s3; function run of 318ca84 |
+| Mutants caught | 85% of 30, and 70% of 20 in control | not drawn while `line_rate` fails (open); 27 of 30 and 18 of 20 before | s3; function run of 318ca84 |
+| Placed WNS / TNS, clk_core | -50 ps or better (trial goal) | +0.7 / 0 ps (r2); +1.9 / 0 ps in main's release attempt | r2, 8c20541 flow; c13's placement, afcf2f0 |
+| Placed WNS, clk_gl / clk_ring | -50 ps / 0 ps or better | +120.2 / +993.9 ps (r2); +86.1 / +1,056.9 ps | r2; afcf2f0 |
+| WNS after the trees, clk_core | 0 ps or better | -25.1 ps, hold +1.4 ps (open) | c12, c0295e3 |
+| Global-route overflow | none | 0, clk_core -2.0 ps, hold -12.8 ps (g2); 0 and -36.1 ps (g7) | g2, c0295e3; g7, afcf2f0 |
+| Router markers / shorts | none | 0 / 0 | d7, s3 |
+| Routed setup, SS / TT / FF | 0 ns or better | -0.027 (70 endpoints) / +0.122 / +0.193 ns (SS open) | s3 |
+| Routed hold, SS / TT / FF | 0 ns or better | -0.001 / -0.004 / -0.012 ns (open) | s3 |
+| Shift mode setup / hold, SS | 0 ns or better | +4.959 / -0.001 ns (hold open) | s3 |
+| DRC deck markers | none beyond a stock block's | none in the 114 sampled windows of 570 | s3 |
+| LVS | no short or open | clean | s3 |
+| Static IR drop | 3% or less | 2.39% | s3 |
+| Power at the workload | estimate 104 mW | 268.7 mW at TT (register files 182.8, estimates) | s3 |
+| Slew, capacitance | Liberty and SDC limits | 690 slew misses at SS, worst 0.546 ns against 0.32 (open); no capacitance miss | s3 |
+| Die area | 56,000 um2 or less | 55,986 um2 (299.214 by 187.110 um, fixed) | s3 |
+| Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 125,201 synthesized; 140,023 with the trees and repair | s3; d7 |
+| Starting utilization | 46% | 46.0% at the floorplan | check-clocks on d7 |
+| SLVT share | 25% or less | 2.2% | check-clocks on d7 |
+| Gated share of clk_core flops | 90% or more | 94.0% (15,848 of 16,856) | check-clocks on d7 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 455.1 / 274.2 / 162.2 ps (clk_core open) | check-clocks on d7, extracted, SS, 88f0728 |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 135.7 / 56.5 / 19.0 ps (clk_core open) | check-clocks on d7 |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 177.1 to 192.3 ps, 15.2 ps | check-clocks on d7 |
+| Port registers from the mean arrival | 50 ps | within 50 ps | s3 |
+| Clock-pin slew at TT | 60 ps | 77.7 ps on one pin (open) | s3 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d7 |
+| No control output unknown after reset | none | none of 18, on the RTL and on d7's final netlist | `make check-reset-x` on d7 |
+| Floorplan and scan check | pass, and fail on its fault case | pass in CI of afcf2f0; fails on d7, whose chain 6 was stitched before the chain-end fix (665fd48); fault case seen failing | CI of afcf2f0; d7 |
+| Hand-off views read back | every view | every view, from d7's final database | `make check-handoff` on d7 |
+| Early sign-off (constraints, taps) | pass | pass | CI of afcf2f0 |
 
 ## Building and testing
 
@@ -124,35 +126,31 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 ## Open items
 
 - Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
-  R3-2). The allocator change kept in `runs/patches/allocator_r3.patch`
-  passes `line_rate` and gives 831 permille, but `fair_share` still fails
-  (up to 55 heads against 15), the starting utilization rises to 47.8% at
-  the fixed outline, and placed `clk_core` is -61 ps at best (design review
-  rows R4-1 to R4-4). Coverage, mutants and gate-level simulation cannot be
-  measured while the two runs fail.
-- Routing: the placement without `-skip_io` routes globally with no
-  overflow (g2), but its detailed route (d6) had not ended. The old
-  placement's detailed route (d5) was stopped after eleven rounds at 1,802
-  markers, still converging.
-- Timing: routed figures are still those of the RTL before the freeze
-  (s2). The ECO stage on the routed database (`runs/patches/eco_stage.patch`)
-  repairs hold, slew and capacitance on d4 (hold -121.1 to +5.0 ps at FF,
-  31,900 slew misses to 102), but its incremental global route has not
-  finished, so it is not in the flow yet.
-- Clocks: clk_core skew 93.5 ps against 80 and port registers up to 99.6 ps
-  from the mean arrival against 50 (d4, s2). The late port registers in s2
-  sit on clock nets that the router detoured round the crossbar area (one
-  leaf net ran 53 um south and out to x = 56 um for pins between x = 98 and
-  135 um), so they follow the congestion.
-- Electrical: 31,900 slew misses at SS in s2; the planned scan enable tree
-  brings its slew at a load to 163 ps, and the core reset's repair tree
-  reaches 314 ps against 320 ps at SS before routing (run sc1).
-- CI: global placement now runs the placer's timing and routability modes,
+  R3-2), so coverage and mutants are not counted and the gate-level runs
+  fail on the same two tests. The allocator change for both is on branch
+  rtl-work and not yet merged.
+- Timing and electrical: s3 leaves setup at -26.8 ps at SS on allocator
+  paths, hold at -11.8 ps at FF (register-file read enables, ring counts)
+  and 690 slew misses at SS. These are the classes that the ECO stage on
+  extracted parasitics is meant to repair, and that stage is not yet in
+  the flow (`runs/patches/eco_stage.patch` holds its first version).
+- Clocks: clk_core insertion delay 455.1 ps against 350 and skew 135.7 ps
+  against 80 on d7, read with wires since 88f0728. Every clock figure the
+  check gave before that commit was read without wires. The trunk takes
+  177 to 192 ps to the gates and each gate's subtree up to 265 ps more.
+  One clock pin has 77.7 ps of slew at TT against 60.
+- Scan: chain 6 of d7 ends on a synchronizer's first stage, since r2's
+  chains were stitched before 665fd48. A build of main stitches it
+  correctly (CI of afcf2f0).
+- Release: no whole sign-off of a build of main has run. The release run
+  of afcf2f0 reached global route and its detailed route was restarted
+  after the kernel killed it for memory.
+- CI: global placement runs the placer's timing and routability modes,
   which makes `make ci` far longer than its 20-minute aim (4,855 s, all
   eight steps passing, for afcf2f0).
-- Measured power (273.4 mW, s2) is 2.6 times the estimate: register files
-  183.3 mW (109.3 from their typical-only Liberty plus the specification's
-  74.0 added, both estimates), registers 29.5, clock tree 25.1, logic 35.5.
+- Measured power (268.7 mW, s3) is 2.6 times the estimate. The register
+  files take 182.8 mW, from their typical-only Liberty plus the
+  specification's figure, both estimates.
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
   above the plan's 5%; a global credit return one edge early cannot be
