@@ -45,21 +45,21 @@ at 100 MHz. Each clock pin is timed as driven by a ``BUFx4_ASAP7_75t_R``.
 and ``clk_gl`` and ``clk_ring`` feed small trees of their own (sagebrush-gw
 Specification, section Clocks). The mean clock arrival at the port
 registers, from which every port budget counts, is given in the following
-table (s2).
+table (s3, d7).
 
 =============  ===========  ===========  ===========
 Clock          SS (ps)      TT (ps)      FF (ps)
 =============  ===========  ===========  ===========
-``clk_core``   442.5        347.1        294.2
-``clk_gl``     241.7        183.1        152.6
-``clk_ring``   279.5        214.5        181.1
+``clk_core``   384.1        293.2        242.9
+``clk_gl``     240.6        179.0        145.9
+``clk_ring``   141.8        104.9        85.0
 =============  ===========  ===========  ===========
 
-The clock report on d4 gives insertion delays of 326.9, 142.6 and 111.0 ps
-and skews of 93.5, 38.9 and 10.5 ps for ``clk_core``, ``clk_gl`` and
-``clk_ring`` at SS, and a trunk latency of 98.6 to 120.7 ps at the nine gates.
-The ``clk_core`` skew and the spread of its port registers (up to 99.6 ps from
-the mean at SS, against 50 ps) are open in s2.
+The clock check on d7 gives insertion delays of 455.1, 274.2 and 162.2 ps
+and skews of 135.7, 56.5 and 19.0 ps for ``clk_core``, ``clk_gl`` and
+``clk_ring`` at SS with extracted wires, and a trunk latency of 177.1 to
+192.3 ps at the nine gates. The ``clk_core`` insertion delay and skew are
+open. The port registers keep within 50 ps of the mean arrival in s3.
 
 Resets
 ======

@@ -560,36 +560,37 @@ Trunk plan
 
 clk_core enters on the south edge at the keep-out's west boundary. A planned
 trunk of placed buffers on M6 and M7, with a double-width and double-spacing
-rule, runs first to the centre of the block and then out to the nine gates.
-Each branch is matched in delay to the longest to keep the near gates from
-being early. Below each gate the tree is built by CTS with the gate's output
-net listed. The gate positions and branch lengths planned for the first
-outline of 232 by 145 um are given in the following table, measured from the
-south west corner (estimates).
+rule, runs north and then west to the centre of the gates, and one branch
+buffer drives each gate from there. A balance buffer after the branch
+delays the gates nearest the centre. Below each gate the tree is built by
+CTS with the gate's output net listed.
 
-====  ========  ===========  =====================
-Gate  Region    Place (um)   From the centre (um)
-====  ========  ===========  =====================
-0     Port 0    (80, 118)    82
-1     Port 1    (128, 118)   58
-2     Port 2    (176, 118)   106
-3     Port 3    (28, 112)    128
-4     Port 4    (28, 72)     88
-5     Port 5    (28, 34)     126
-6     Port 6    (204, 110)   126
-7     Port 7    (204, 56)    104
-8     Centre    (116, 72)    0
-====  ========  ===========  =====================
+The trunk as built in d7 is common to every gate up to the centre: the
+entry buffer clock_trunk_entry at (223.7, 3.4), clock_trunk_north_1 at
+(224.0, 82.5) and clock_trunk_west_1 at (130.7, 82.5), in um from the
+south west corner. The following table gives each gate with its own
+buffers after the centre and its clock pin latency. The latencies were
+measured by scripts/check_clocks.tcl on d7's final database at the slow
+corner, with extracted parasitics and the SDC's derates.
 
-The entry at (174, 0) is 130 um from the centre, and the longest path, to
-gate 3, is about 260 um. At about 0.45 ps per um of buffered trunk at the slow
-corner and one input buffer, the latency at each gate is about 150 ps
-(estimate) against the target of 200 ps, with the spread to be held within
-25 ps by the matching. On the outline derived from synthesis, which is about
-a quarter larger in each direction, the longest path grows to about 330 um
-and the latency to about 180 ps (estimate). The clock report on d4's final
-database measured 98.6 to 120.7 ps at the gates, with a spread of 22.1 ps,
-and the latency at each gate is handed over with the trunk plan.
+==================  ===============  ===================================  ============
+Gate                Position (um)    Buffers after the centre             Latency (ps)
+==================  ===============  ===================================  ============
+Allocator           (131.1, 90.6)    clock_branch_0_1, clock_balance_0_0  187.1
+Port 0              (148.9, 96.8)    clock_branch_1_1, clock_balance_0_1  191.3
+Port 1              (156.2, 98.7)    clock_branch_2_1, clock_balance_0_2  192.3
+Port 2              (157.3, 97.3)    clock_branch_3_1, clock_balance_0_3  191.9
+Port 3              (78.4, 98.4)     clock_branch_4_1                     180.7
+Port 4              (77.2, 71.7)     clock_branch_5_1                     179.0
+Port 5              (79.6, 69.8)     clock_branch_6_1                     178.6
+Port 6              (183.1, 76.5)    clock_branch_7_1                     177.7
+Port 7              (182.8, 66.6)    clock_branch_8_1                     177.1
+==================  ===============  ===================================  ============
+
+The latest gate is at 192.3 ps against the target of 200 ps, and the
+spread is 15.2 ps against 25 ps. The balance buffers make the four
+nearest gates the latest. The clock check writes the same table from any
+final database (``make check-clocks``).
 
 Resets
 ======
@@ -1275,53 +1276,52 @@ the same final database. Both are of the RTL before the freeze.
      - DR-1
      - Pass in s2: 24 of 24, the 12 runs of that commit's bench on each of
        the synthesized and final netlists, each from three random starts
-       and all ones
+       and all ones. On the frozen RTL (s3) 20 of 25 items pass, and only
+       line_rate and fair_share fail, on both netlists as on the RTL
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
      - Pass: none of 18 outputs unknown from 40 to 629 ns, on the RTL and on
-       d4's final netlist (``make check-reset-x``), where the run resolves
+       d7's final netlist (``make check-reset-x``), where the run resolves
        two loads from a flop's own unknown state. The fault case is rejected
        (``make check-reset-x-faults``, CI)
    * - Scan shift simulation through every chain
      - None
-     - Pass: all 8 chains, 19,913 flops, shift on d4's final netlist
+     - Pass: all 8 chains, 20,975 flops, shift on d7's final netlist
        (``make check-scan-flush``)
    * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
-     - Open in s2: setup -1.198, -0.864 and -0.684 ns at SS, TT and FF, hold
-       -0.086, -0.109 and -0.121 ns, shift-mode setup +5.048 ns at SS.
-       clk_core port registers lie up to 99.6 ps from the mean arrival at
-       SS, 41 of 2,194 beyond the sign-off's 50 ps. The clk_gl and clk_ring
-       port registers keep within its limits (52.2 ps against 53.3 ps, and
-       10.0 ps against 200 ps)
+     - Open in s3 on the frozen RTL: setup -0.027 ns at SS on 70
+       endpoints, +0.122 and +0.193 ns at TT and FF, hold -0.001, -0.004
+       and -0.012 ns at SS, TT and FF, shift-mode setup +4.959 ns at SS.
+       The port registers keep within the sign-off's limits
    * - Static IR drop at the workload's power
      - DR-11
-     - Pass in s2: 10.5 mV on VDD and 11.9 mV on VSS at 273.4 mW (section
-       `Power grid`_), resting on estimated macro power
+     - Pass in s3: 2.39% (16.7 mV) at 268.7 mW (section `Power grid`_),
+       resting on estimated macro power
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation and pin approach, routing layers and scan chains
      - DR-10
-     - Pass on d4 and, at global placement, in CI on the frozen RTL
-       (``make check-floorplan``), with its fault case rejected in CI
+     - Pass at global placement in CI of afcf2f0 (``make check-floorplan``),
+       with its fault case rejected in CI. Fails on d7, whose chain 6 was
+       stitched before the chain-end fix and ends on a synchronizer's
+       first stage
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Clock report on d4 (``make check-clocks``): insertion 326.9, 142.6
-       and 111.0 ps and skew 93.5, 38.9 and 10.5 ps for clk_core, clk_gl and
-       clk_ring, so clk_core skew misses 80 ps. Trunk latency 98.6 to
-       120.7 ps with a spread of 22.1 ps, SLVT share 3.3%. The sign-off's
-       clock check is open in s2 on the port registers above and a
-       clock-pin slew of 121 ps at TT on 9 pins
+     - Open on d7 (``make check-clocks``, with wires since 88f0728):
+       insertion 455.1, 274.2 and 162.2 ps and skew 135.7, 56.5 and
+       19.0 ps for clk_core, clk_gl and clk_ring, so clk_core misses both
+       limits. Trunk latency 177.1 to 192.3 ps with a spread of 15.2 ps,
+       SLVT share 2.2%. The sign-off's clock check is open in s3 on a
+       clock-pin slew of 77.7 ps at TT on one pin
    * - Gated share of clk_core flops
      - None
-     - 93.6% (14,786 of 15,794) in the clock report on d4
+     - 94.0% (15,848 of 16,856) on d7
 
-The frozen RTL (4f8fa13) has been placed (run w4) but not routed, so no
-gate-level, routed timing, IR or clock figure exists for it yet. In CI on
-4f8fa13 it passed the function checks, the floorplan and scan check and
-both four-state runs at global placement, and the early sign-off. The runs
+The frozen RTL (4f8fa13) has been routed with no marker (d7) and signed
+off once (s3), with routing, DRC and LVS clean. The runs
 ``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
 on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
 Review).
