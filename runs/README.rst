@@ -243,6 +243,7 @@ g2   c0295e3  global route of c12       -2.0 / -6.5              -12.8          
 d6   c0295e3  detailed route, open      .                        .              .         63,484 (round 0)   20,249
 d7   c0295e3  detailed route of g2      .                        .              .         0 (8 rounds)       20,249
 s3   26be9cb  sign-off of d7            -26.8 (SS setup)         -11.8          .         0                  19,980
+e1   97d24c4  ECO of d7, route stopped  +9.6 / .                 +5.0           1         .                  .
 c13  afcf2f0  clock trees, release try  -82.7 / -99.7            .              .         .                  20,374
 g7   afcf2f0  global route of c13       -36.1 / -502.5           .              0         .                  20,374
 ===  =======  ========================  =======================  =============  ========  =================  ===============
@@ -264,6 +265,11 @@ s3 is the whole recorded sign-off of d7, run from branch b2-work (main's
 flow and checks with the top of the RTL freeze, which r2's netlist came
 from). c13 and g7 are the release attempt from a clean clone of main at
 afcf2f0, whose detailed route was killed for memory in its first round.
+e1 is the ECO stage on d7's routed database (ECO Stage on the Routed
+Block, branch eco-work, kept as runs/patches/eco_stage.patch). Its setup
+figure is the worst over all clocks after repair, on d7's extracted
+parasitics with estimates for the changed nets, and its route session did
+not finish.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), First Placement and RTL Timing Fixes (f1

@@ -216,16 +216,16 @@ workload of 772 to 795, and turns after a head has waited 4 cycles passed
 ``fair_share`` (9 heads) with a workload of 804 but failed one
 ``contention`` check.
 
-``eco_stage.patch`` (``git diff db6f6a8 eco-work`` over flow and the
-Makefile) is the ECO stage on the routed database. On d4's routed database
-its repair took setup at the slow corner from -1,197.7 to -681.9 ps, hold
-at the fast corner from -121.1 to +5.0 ps, and slew misses at the slow
-corner from 31,900 to 102, with 9,559 new cells, before any route. It
-destroys the wires only of the 10,429 nets whose pins were added, removed
-or moved. Its incremental global route was still in maze routing after 33
-minutes on one thread and was stopped, so the stage has never reached its
-detailed route, and the flow's final stage still reads the routed
-database.
+``eco_stage.patch`` (``git diff afcf2f0 eco-work`` over flow and the
+Makefile) is the ECO stage on the routed database, with its own record
+(ECO Stage on the Routed Block). Its incremental global route now takes
+its rounds at the start of the session and finishes in under a minute.
+On d7 its repair (run e1) took setup from -26.8 to +9.6 ps and hold at the
+fast corner from -11.8 to +5.0 ps, and the slew misses from 690 to 58, on
+estimates for the changed nets. The route session of the changed nets
+passed 13.5 GB in its first round on 3 threads and was stopped, so the
+stage has not yet written a routed database, and the flow's final stage
+still reads the detailed route's.
 
 Detailed route
 ==============
