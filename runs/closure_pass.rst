@@ -195,26 +195,35 @@ Work not merged
 Two changes are kept as patches in runs/patches, because neither is ready
 for main.
 
-``allocator_r3.patch`` (``git diff 6af98c9 rtl-work`` over rtl, doc, tb and
-design.json) is the allocator change for R3-1 and R3-2. It registers a
-third queued flit per VC, so that the first stage can offer it, and gives
-each input's round-robin choice its own pointer with a forced turn after
-15 cycles. With it ``+test=line_rate`` passes on all 16 pairs (1.000 flit
-per cycle between links, 0.967 to 1.001 per cycle of the slower link with
-a global channel) and the workload gives 831 permille. It is held back for
-four reasons, found by the bench and by the review rows R4-1 to R4-4 of
-the design review. ``+test=fair_share`` still fails (249 errors, up to 55
-heads against 15 on an output VC), because a head is eligible only while
-its output VC is free and so never becomes the forced choice. The
-starting utilization at the fixed outline is 47.8% to 48.0% against 46%
-within 0.5 points. Placed clk_core was -61.0 ps at 1e96f56 and -165.4 ps
-at 9a271b3, against -50 ps; the last revision, 6e9f2dd, was not placed to
-its end. Mutants cannot be drawn while a run fails. Two fixes for the head
-wait were tried in scratch copies. Strict turns per output VC passed
-``fair_share`` (at most 8 heads) but failed ``contention`` and gave a
-workload of 772 to 795, and turns after a head has waited 4 cycles passed
-``fair_share`` (9 heads) with a workload of 804 but failed one
-``contention`` check.
+``allocator_r3.patch`` (``git diff afcf2f0 rtl-work`` over rtl, tb, doc
+and design.json) is the allocator change for R3-1 and R3-2, as revised
+after the review rows R4-1 to R4-4. While an output VC is held, a round
+robin over the input VCs whose head waits for it picks the next owner,
+and only that head may take the VC when it frees. The forced turn after
+15 cycles is gone, and an input's round-robin pointer moves only when
+stage 2 keeps its match. The qualifier copies that the first version added
+for timing were taken out to give area back. Its function run
+(``signoff run --only design,bench,coverage,mutants`` on rtl-work) passes
+every item:
+
+=============================  ==================  ==================
+Figure                         Frozen RTL          rtl-work (36f9516)
+=============================  ==================  ==================
+line_rate                      0.744 flit/cycle    passes, 32 pairs
+fair_share, heads (bound 15)   up to 80            at most 9
+Workload (permille)            822                 809
+Coverage, lines / branches     not counted         100% of 973 / 318
+Mutants, claims / control      not drawn           26 of 30 / 17 of 20
+Starting utilization           46.0%               46.44%
+Placed clk_core WNS / TNS      +1.9 / 0 ps         -79.8 / -21,379 ps
+=============================  ==================  ==================
+
+The placement of the change ran on 4 threads beside the release attempt,
+so its figure is a trial one (trials on 3 threads spread by up to 168 ps).
+Its worst paths run from the route stage's VC copy into the allocator's
+copy flops of input port 1 and from allocation.granted_last into the
+ready copies. The change stays off main until a placement on the flow's
+12 threads meets the allowance of 50 ps.
 
 ``eco_stage.patch`` (``git diff afcf2f0 eco-work`` over flow and the
 Makefile) is the ECO stage on the routed database, with its own record
