@@ -127,13 +127,19 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 - Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
   R3-2), so coverage and mutants are not counted and the gate-level runs
-  fail on the same two tests. The allocator change for both is on branch
-  rtl-work and not yet merged.
+  fail on the same two tests. The allocator change on branch rtl-work
+  (`runs/patches/allocator_r3.patch`) passes every function item, with a
+  workload of 809 permille, 100% coverage, 26 of 30 and 17 of 20 mutants
+  caught and a starting utilization of 46.44%, but placed `clk_core` at
+  -79.8 ps on 4 threads against the allowance of -50 ps, so it is not
+  merged.
 - Timing and electrical: s3 leaves setup at -26.8 ps at SS on allocator
   paths, hold at -11.8 ps at FF (register-file read enables, ring counts)
-  and 690 slew misses at SS. These are the classes that the ECO stage on
-  extracted parasitics is meant to repair, and that stage is not yet in
-  the flow (`runs/patches/eco_stage.patch` holds its first version).
+  and 690 slew misses at SS. The ECO stage on branch eco-work
+  (`runs/patches/eco_stage.patch`, run e1 on d7) repairs them to +9.6 ps,
+  +5.0 ps and 58 misses before its route, but its route of the changed
+  nets has not finished within the memory it was given, so it is not in
+  the flow.
 - Clocks: clk_core insertion delay 455.1 ps against 350 and skew 135.7 ps
   against 80 on d7, read with wires since 88f0728. Every clock figure the
   check gave before that commit was read without wires. The trunk takes
