@@ -955,35 +955,34 @@ Power
 
 The plan estimated 104 mW at the workload, 74 mW in the macros at the
 specification's 4 mW for each 128x64 and 2.5 mW for each 64x64, and about
-30 mW of logic. The recorded sign-off s2 (routed layout d4 of commit
-b268f6b, the RTL before the freeze) measured 273.4 mW at the typical
-corner with typical parasitics. Its activity came from a run of
-``+test=workload`` (seed 1) on d4's final netlist, 31,753 clk_core cycles
-at 818 permille, which annotated every one of 530,371 pins. The sign-off's
-power report gives the groups in the following table.
+30 mW of logic. The recorded sign-off s3 (routed layout d7 of the frozen
+RTL) measured 268.7 mW at the typical corner with typical parasitics, from
+the activity of a run of ``+test=workload`` on d7's final netlist. The
+sign-off's power report gives the groups in the following table.
 
 ==================================================  ==========  =======
 Group                                               Power (mW)  Share
 ==================================================  ==========  =======
-Register files, from their Liberty                  109.3       40.0%
-Register files, the specification's power added     74.0        27.1%
-Registers, 19,913 scan flops                        29.5        10.8%
-Clock tree, 2,104 buffers, inverters and gates      25.1        9.2%
-Logic                                               35.5        13.0%
-Total                                               273.4       100%
+Register files, from their Liberty                  108.8       40.5%
+Register files, the specification's power added     74.0        27.5%
+Registers, 20,975 scan flops                        30.3        11.3%
+Clock tree, buffers, inverters and gates            26.0        9.7%
+Logic                                               29.6        11.0%
+Total                                               268.7       100%
 ==================================================  ==========  =======
 
 The macro figures are estimates. The kit's register-file Liberty is an
-abstract model, typical only, and gives 5.3 to 5.6 mW per macro at the
+abstract model, typical only, and gives about 5.4 mW per macro at the
 workload, nearly the same for every macro whatever its traffic. The
 sign-off adds the specification's 4 mW or 2.5 mW to each macro on top of
-that, so the 183.3 mW of the macros counts both. The standard cells take
-90.1 mW, three times the plan's 30 mW.
+that, so the 182.8 mW of the macros counts both. The standard cells take
+85.9 mW, nearly three times the plan's 30 mW. The routed layout of the RTL
+before the freeze (s2) gave 273.4 mW, with 35.5 mW of logic.
 
-The regional clock gates save little at this load. In the workload run
-every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
-switched only 3 to 11 times in the whole run. The
-saving was worked out as follows. The clock buffers below the nine gates
+The regional clock gates save little at this load. In the workload run of
+s2 every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
+switched only 3 to 11 times in the whole run. The saving was worked out
+on s2 as follows. The clock buffers below the nine gates
 take 18.9 mW of the 25.1 mW of the tree in the sign-off's instance report.
 Without the gates they would switch on every edge, so each gate's share is
 divided by the fraction of edges that the gate passed. This gives 25.4 mW
