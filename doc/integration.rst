@@ -238,8 +238,8 @@ points and VSS from 33 bumps at 236 points, with one VDD and two VSS bumps
 over no strap (check of the feed points in CI on 4f8fa13).
 
 The sign-off holds the feed points at an ideal supply. With the load of
-s2, 273.4 mW at TT, the drop was 10.5 mV on VDD and 11.9 mV on VSS, both
-at register-file macros. That load counts the register files at their
+s3, 268.7 mW at TT on the sized grid, the drop was 16.7 mV on VDD and
+15.8 mV on VSS (2.39% and 2.26%). That load counts the register files at their
 Liberty power plus the specification's 4 mW per 128x64 and 2.5 mW per
 64x64, and the register files' figures are estimates (sagebrush-gw
 Specification, section Power).

@@ -1108,6 +1108,10 @@ port 4. The sign-off gives them as 1.50% and 1.69% of the typical library's
 0.63 V, at 2.6 times the plan's power. The figures rest on the macro power,
 which is an estimate, and on the layout of the RTL before the freeze.
 
+The sign-off s3 of the frozen RTL's layout d7, with the sized grid in the
+table and 268.7 mW, gave 16.7 mV on VDD (2.39%) and 15.8 mV on VSS
+(2.26%), and passes them against 3%.
+
 The hand estimate and the runs i1 and i2 were made for the first grid, with
 M5 straps of 0.216 um every 4.32 um and M6 straps of 0.288 um. Its sign-off
 on the routed layout gave 1.69% on VSS, and the worst points lay at the
