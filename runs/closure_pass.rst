@@ -395,4 +395,27 @@ global route                    -36.1 / -502.5      +78.4      0         141,167
 Global placement took 74 minutes and the tree stage 70, beside other runs.
 The detailed route was killed by the kernel's out-of-memory handler in its
 first round, when s3's routing check (tiles of 8 GB) and the detailed
-route (23 GB) ran together. It was restarted after s3.
+route (23 GB) ran together. Restarted after s3 from the same global route
+(run d8), it ended with no marker after eleven rounds in 41 minutes, with
+a peak of 26.6 GB:
+
+::
+
+   61852  12507  10808  448  24  1  1  1  1  1  0
+
+The clone was then brought forward to aa1c31a, which changes no input of
+any stage (``git diff afcf2f0 aa1c31a`` touches none of rtl, flow and
+constraints, and make rebuilt nothing), and ``make signoff`` was started
+with ``--record``. Its own checks on d8's final database:
+
+==============================  ====================  ====================
+Check                           d7 (b2-work)          d8 (main, aa1c31a)
+==============================  ====================  ====================
+Floorplan and scan              chain 6 fails         pass
+clk_core insertion, skew        455.1 / 135.7 ps      484.3 / 125.1 ps
+clk_gl insertion, skew          274.2 / 56.5 ps       274.5 / 77.4 ps
+clk_ring insertion, skew        162.2 / 19.0 ps       165.5 / 38.3 ps
+Trunk latency, spread           177.1-192.3, 15.2 ps  177.5-197.5, 20.0 ps
+Gated share, SLVT share         94.0%, 2.2%           94.0%, 2.7%
+Four-state run                  pass                  pass
+==============================  ====================  ====================
