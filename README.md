@@ -8,7 +8,7 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout d7 of the frozen RTL (c0295e3 flow): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout d8, main's own build of the frozen RTL (aa1c31a): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
 **Status: not signed off.** The frozen RTL (4f8fa13) has been routed with
 no marker (run d7) and signed off once with `--record` (run s3, from
