@@ -565,32 +565,34 @@ buffer drives each gate from there. A balance buffer after the branch
 delays the gates nearest the centre. Below each gate the tree is built by
 CTS with the gate's output net listed.
 
-The trunk as built in d7 is common to every gate up to the centre: the
-entry buffer clock_trunk_entry at (223.7, 3.4), clock_trunk_north_1 at
-(224.0, 82.5) and clock_trunk_west_1 at (130.7, 82.5), in um from the
-south west corner. The following table gives each gate with its own
-buffers after the centre and its clock pin latency. The latencies were
-measured by scripts/check_clocks.tcl on d7's final database at the slow
-corner, with extracted parasitics and the SDC's derates.
+The trunk as built in d8, the routed layout of main's own build, is
+common to every gate up to the centre: the entry buffer clock_trunk_entry
+at (223.7, 3.4), clock_trunk_north_1 at (224.0, 76.5) and
+clock_trunk_west_1 at (139.4, 76.5), in um from the south west corner. The
+following table gives each gate with its own buffers after the centre and
+its clock pin latency. The latencies were measured by
+scripts/check_clocks.tcl on d8's final database at the slow corner, with
+extracted parasitics and the SDC's derates.
 
 ==================  ===============  ===================================  ============
 Gate                Position (um)    Buffers after the centre             Latency (ps)
 ==================  ===============  ===================================  ============
-Allocator           (131.1, 90.6)    clock_branch_0_1, clock_balance_0_0  187.1
-Port 0              (148.9, 96.8)    clock_branch_1_1, clock_balance_0_1  191.3
-Port 1              (156.2, 98.7)    clock_branch_2_1, clock_balance_0_2  192.3
-Port 2              (157.3, 97.3)    clock_branch_3_1, clock_balance_0_3  191.9
-Port 3              (78.4, 98.4)     clock_branch_4_1                     180.7
-Port 4              (77.2, 71.7)     clock_branch_5_1                     179.0
-Port 5              (79.6, 69.8)     clock_branch_6_1                     178.6
-Port 6              (183.1, 76.5)    clock_branch_7_1                     177.7
-Port 7              (182.8, 66.6)    clock_branch_8_1                     177.1
+Allocator           (121.4, 81.4)    clock_branch_0_1, clock_balance_0_0  191.6
+Port 0              (122.3, 98.4)    clock_branch_1_1, clock_balance_0_1  192.3
+Port 1              (153.5, 98.4)    clock_branch_2_1, clock_balance_0_2  191.2
+Port 2              (153.5, 96.5)    clock_branch_3_1, clock_balance_0_3  191.3
+Port 3              (77.6, 95.4)     clock_branch_4_1                     177.5
+Port 4              (79.6, 66.6)     clock_branch_5_1                     177.9
+Port 5              (82.4, 63.3)     clock_branch_6_1                     178.1
+Port 6              (200.3, 75.2)    clock_branch_7_1, clock_balance_0_7  197.5
+Port 7              (188.6, 70.1)    clock_branch_8_1, clock_balance_0_8  197.1
 ==================  ===============  ===================================  ============
 
-The latest gate is at 192.3 ps against the target of 200 ps, and the
-spread is 15.2 ps against 25 ps. The balance buffers make the four
-nearest gates the latest. The clock check writes the same table from any
-final database (``make check-clocks``).
+The latest gate is at 197.5 ps against the target of 200 ps, and the
+spread is 20.0 ps against 25 ps. The six gates with a balance buffer
+after their branch are the latest. The clock check writes the same table from any final database
+(``make check-clocks``). On d7, the layout of the same RTL from an earlier
+placement, the gates lay at 177.1 to 192.3 ps.
 
 Resets
 ======
