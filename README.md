@@ -55,18 +55,18 @@ RTL are recorded in Closure Pass of the Frozen RTL.
 | Slew, capacitance | Liberty and SDC limits | 690 slew misses at SS, worst 0.546 ns against 0.32 (open); no capacitance miss | s3 |
 | Die area | 56,000 um2 or less | 55,986 um2 (299.214 by 187.110 um, fixed) | s3 |
 | Standard cells | planned: synthesized count at depth 2; sign-off ceiling 1.5 times 102,000 | 125,201 synthesized; 140,023 with the trees and repair | s3; d7 |
-| Starting utilization | 46% | 46.0% at the floorplan | check-clocks on d7 |
-| SLVT share | 25% or less | 2.2% | check-clocks on d7 |
-| Gated share of clk_core flops | 90% or more | 94.0% (15,848 of 16,856) | check-clocks on d7 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 455.1 / 274.2 / 162.2 ps (clk_core open) | check-clocks on d7, extracted, SS, 88f0728 |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 135.7 / 56.5 / 19.0 ps (clk_core open) | check-clocks on d7 |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 177.1 to 192.3 ps, 15.2 ps | check-clocks on d7 |
+| Starting utilization | 46% | 46.0% at the floorplan | check-clocks on d8 and d7 |
+| SLVT share | 25% or less | 2.7% (d8), 2.2% (d7) | check-clocks on d8, d7 |
+| Gated share of clk_core flops | 90% or more | 94.0% (15,848 of 16,856) | check-clocks on d8 and d7 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 484.3 / 274.5 / 165.5 ps on d8, 455.1 / 274.2 / 162.2 ps on d7 (clk_core open) | check-clocks, extracted, SS, 88f0728 |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 125.1 / 77.4 / 38.3 ps on d8, 135.7 / 56.5 / 19.0 ps on d7 (clk_core open) | check-clocks on d8, d7 |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 177.5 to 197.5 ps, 20.0 ps (d8); 177.1 to 192.3 ps, 15.2 ps (d7) | check-clocks on d8, d7 |
 | Port registers from the mean arrival | 50 ps | within 50 ps | s3 |
 | Clock-pin slew at TT | 60 ps | 77.7 ps on one pin (open) | s3 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d7 |
-| No control output unknown after reset | none | none of 18, on the RTL and on d7's final netlist | `make check-reset-x` on d7 |
-| Floorplan and scan check | pass, and fail on its fault case | pass in CI of afcf2f0; fails on d7, whose chain 6 was stitched before the chain-end fix (665fd48); fault case seen failing | CI of afcf2f0; d7 |
-| Hand-off views read back | every view | every view, from d7's final database | `make check-handoff` on d7 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains | `make check-scan-flush` on d8 and d7 |
+| No control output unknown after reset | none | none of 18, on the RTL and on the final netlists of d8 and d7 | `make check-reset-x` |
+| Floorplan and scan check | pass, and fail on its fault case | pass on d8 and in CI of afcf2f0; fails on d7, whose chain 6 was stitched before the chain-end fix (665fd48); fault case seen failing | d8; CI of afcf2f0; d7 |
+| Hand-off views read back | every view | every view, from the final databases of d8 and d7 | `make check-handoff` on d8, d7 |
 | Early sign-off (constraints, taps) | pass | pass | CI of afcf2f0 |
 
 ## Building and testing
