@@ -247,6 +247,7 @@ e1   97d24c4  ECO of d7, route stopped  +9.6 / .                 +5.0           
 c13  afcf2f0  clock trees, release try  -82.7 / -99.7            .              .         .                  20,374
 g7   afcf2f0  global route of c13       -36.1 / -502.5           .              0         .                  20,374
 d8   afcf2f0  detailed route of g7      .                        .              .         0 (11 rounds)      20,374
+s4   aa1c31a  sign-off of d8, stopped   -40.0 (SS setup)         -12.1          .         .                  20,374
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -266,7 +267,8 @@ s3 is the whole recorded sign-off of d7, run from branch b2-work (main's
 flow and checks with the top of the RTL freeze, which r2's netlist came
 from). c13, g7 and d8 are the release attempt from a clean clone of main
 at afcf2f0. Its first detailed route was killed for memory in its first
-round, and d8 is the second.
+round, and d8 is the second. s4 is the whole sign-off of d8 from
+``make signoff``, stopped unfinished at the end of the session.
 e1 is the ECO stage on d7's routed database (ECO Stage on the Routed
 Block, branch eco-work, kept as runs/patches/eco_stage.patch). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

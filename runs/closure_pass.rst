@@ -419,3 +419,30 @@ Trunk latency, spread           177.1-192.3, 15.2 ps  177.5-197.5, 20.0 ps
 Gated share, SLVT share         94.0%, 2.2%           94.0%, 2.7%
 Four-state run                  pass                  pass
 ==============================  ====================  ====================
+
+The whole sign-off of d8 (run s4, ``signoff run --record`` from
+``make signoff``) started at 04:33 and had not finished when the session
+ended, so it wrote no report and no figures to runs/signoff.csv. It was
+then in the timing audit of both modes, which took 27 minutes in s2 and
+about 90 in s3. The checks that it had printed by then:
+
+==================================  ==============================================
+Check                               s4 (d8, aa1c31a), as printed
+==================================  ==============================================
+lock, size, placement, structure    pass
+design, grid, crossings, equiv      pass
+macros, rtl, corners, parasitics    pass
+drc, lvs                            pass
+ir                                  pass, 14.8 mV on VDD (2.12%), 16.2 mV on VSS (2.31%)
+power                               pass
+bench, coverage, mutants            open, on line_rate and fair_share
+gatesim                             open, 20 of 24, on line_rate and fair_share
+slack                               open: setup -40.0 ps at SS (83 endpoints),
+                                    hold -12.1 / -8.6 / -11.3 ps at SS / TT / FF
+electrical                          open: 893 slew misses at SS, 133 at TT, 102 at FF
+==================================  ==============================================
+
+The worst setup path runs inside input port 2's route stage
+(route.candidate[2]_reg to route.valiant_costs[0]_reg), and the worst hold
+miss is the credit input lnk1_tx_credit[1] to allocation.return_vc[3]_reg.
+Routing, clocks, sdc, constrained and exceptions had not been printed.
