@@ -11,27 +11,30 @@ with the team's own Yosys and OpenROAD scripts.
 ![Routed layout d8, main's own build of the frozen RTL (aa1c31a): wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
 **Status: not signed off.** The frozen RTL (4f8fa13) has been routed with
-no marker (run d7) and signed off once with `--record` (run s3, from
-branch b2-work at 26be9cb, which is main's flow and checks with the
+no marker twice: d7 from an earlier placement (flow of c0295e3) and d8,
+main's own build from a clean clone (afcf2f0, brought forward to aa1c31a
+with no stage input changed). d7 was signed off with `--record` (run s3,
+from branch b2-work at 26be9cb, which is main's flow and checks with the
 frozen top that d7's netlist came from). s3 gives SIGNOFF FAIL with 18
-checks passed. Routing, drc and lvs now pass, and their fails in s3 are
-only pending rows under which nothing failed any more, which are now
+checks passed. Routing, drc and lvs pass, and their fails in s3 came only
+from pending rows under which nothing failed any more, which are now
 removed. What stays open is setup (-26.8 ps at SS on 70 endpoints), hold
 (-11.8 ps at FF), 690 slew misses at SS, one clock pin at 77.7 ps of slew
 at TT, and the line_rate and fair_share runs with the coverage and mutant
-counts that wait on them (R3-1, R3-2). The project's clock check gives
-clk_core an insertion delay of 455.1 ps against 350 and a skew of 135.7 ps
-against 80 on d7. A release run from a clean clone of main (afcf2f0)
-reached global route with no overflow, and its detailed route was killed
-for memory beside s3 and restarted; no whole sign-off of main's own build
-has run yet.
+counts that wait on them (R3-1, R3-2). The release run's `make signoff` on
+d8 (run s4) passed the project's floorplan, scan, four-state and hand-off
+checks, and its whole sign-off was stopped unfinished in the timing audit
+with drc, lvs, ir and power passed and setup (-40.0 ps), hold (-12.1 ps)
+and slew open as in s3. The project's clock check gives clk_core an
+insertion delay of 484.3 ps against 350 and a skew of 125.1 ps against 80
+on d8.
 
 ## Targets and results
 
 The figures come from the runs named in the table, and `runs/` gives each
-run's commit, stage and record. s3 is the recorded sign-off of d7, and the
-project's checks ran on the same final database. The runs of the frozen
-RTL are recorded in Closure Pass of the Frozen RTL.
+run's commit, stage and record. s3 is the recorded sign-off of d7. The
+project's checks ran on the final databases of d7 and d8. The runs of the
+frozen RTL are recorded in Closure Pass of the Frozen RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -148,9 +151,9 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 - Scan: chain 6 of d7 ends on a synchronizer's first stage, since r2's
   chains were stitched before 665fd48. A build of main stitches it
   correctly (CI of afcf2f0).
-- Release: no whole sign-off of a build of main has run. The release run
-  of afcf2f0 reached global route and its detailed route was restarted
-  after the kernel killed it for memory.
+- Release: the release run from a clean clone of main (s4 on d8) did not
+  finish its whole sign-off within the session, so it wrote no report and
+  no release note exists yet.
 - CI: global placement runs the placer's timing and routability modes,
   which makes `make ci` far longer than its 20-minute aim (4,855 s, all
   eight steps passing, for afcf2f0).
