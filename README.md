@@ -143,20 +143,25 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   +5.0 ps and 58 misses before its route, but its route of the changed
   nets has not finished within the memory it was given, so it is not in
   the flow.
-- Clocks: clk_core insertion delay 455.1 ps against 350 and skew 135.7 ps
-  against 80 on d7, read with wires since 88f0728. Every clock figure the
-  check gave before that commit was read without wires. The trunk takes
-  177 to 192 ps to the gates and each gate's subtree up to 265 ps more.
-  One clock pin has 77.7 ps of slew at TT against 60.
+- Clocks: clk_core insertion delay 484.3 ps against 350 and skew 125.1 ps
+  against 80 on d8 (455.1 and 135.7 ps on d7), read with wires since
+  88f0728. Every clock figure the check gave before that commit was read
+  without wires. The trunk takes 177 to 198 ps to the gates, and each
+  gate's subtree adds up to 290 ps over five buffer levels and a port
+  register buffer. One clock pin has 77.7 ps of slew at TT against 60
+  (s3).
 - Scan: chain 6 of d7 ends on a synchronizer's first stage, since r2's
-  chains were stitched before 665fd48. A build of main stitches it
-  correctly (CI of afcf2f0).
+  chains were stitched before 665fd48. main's own build d8 passes the
+  floorplan and scan check.
 - Release: the release run from a clean clone of main (s4 on d8) did not
   finish its whole sign-off within the session, so it wrote no report and
   no release note exists yet.
 - CI: global placement runs the placer's timing and routability modes,
   which makes `make ci` far longer than its 20-minute aim (4,855 s, all
-  eight steps passing, for afcf2f0).
+  eight steps passing, for afcf2f0). The routability mode ends every time
+  by going back to its snapshot with no inflation, after 382 iterations
+  in the release attempt, so it costs time for no change that has been
+  shown; dropping it has not yet been tried.
 - Measured power (268.7 mW, s3) is 2.6 times the estimate. The register
   files take 182.8 mW, from their typical-only Liberty plus the
   specification's figure, both estimates.
