@@ -158,10 +158,10 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   no release note exists yet.
 - CI: global placement runs the placer's timing and routability modes,
   which makes `make ci` far longer than its 20-minute aim (4,855 s, all
-  eight steps passing, for afcf2f0). The routability mode ends every time
-  by going back to its snapshot with no inflation, after 382 iterations
-  in the release attempt, so it costs time for no change that has been
-  shown; dropping it has not yet been tried.
+  eight steps passing, for afcf2f0). The routability mode took 382
+  iterations in r2 and kept no inflation, and 1,718 in the release
+  attempt, keeping 3.7%. Whether it can be dropped or bounded without
+  losing the routes has not been tried.
 - Measured power (268.7 mW, s3) is 2.6 times the estimate. The register
   files take 182.8 mW, from their typical-only Liberty plus the
   specification's figure, both estimates.
