@@ -26,7 +26,7 @@ still reads routed.odb.
 All runs below used 3 threads. The development runs used d4's routed
 database (RTL before the freeze) or trial 6's repaired copy of it. e1 used
 d7, the detailed route of g2 on the frozen RTL, copied from
-build2/sagebrush_gw/routed.odb after it finished with 0 markers.
+its build folder after it finished with 0 markers.
 
 Incremental Global Route
 ========================
@@ -156,7 +156,7 @@ Open Items
 
 The following items are open.
 
-* The route session needs more than the 14 GB allowed to a helper run on
+* The route session needs more than the 14 GB allowed to a side run on
   3 threads, so ``make eco`` does not finish and the final stage, which
   reads eco.odb, cannot run on this branch. Where the router's first
   round spends its memory was not found.
