@@ -112,25 +112,24 @@ module sagebrush_gw
   // Link pins gathered by port
   // ==========================================================================
 
-  // Ports 0 to 5 are the intra-group links, 6 and 7 the global channels.
-  logic [NUM_PORTS-1:0]              pin_rx_valid;
-  logic [NUM_PORTS-1:0][1:0]         pin_rx_vc;
-  logic [NUM_PORTS-1:0][FLIT_W-1:0]  pin_rx_flit;
-  logic [NUM_PORTS-1:0][2:0]         pin_rx_credit;
-  logic [NUM_PORTS-1:0]              pin_tx_valid;
-  logic [NUM_PORTS-1:0][1:0]         pin_tx_vc;
-  logic [NUM_PORTS-1:0][FLIT_W-1:0]  pin_tx_flit;
-  logic [NUM_PORTS-1:0][2:0]         pin_tx_credit;
+  logic [NUM_LOCAL-1:0]              link_rx_valid;
+  logic [NUM_LOCAL-1:0][1:0]         link_rx_vc;
+  logic [NUM_LOCAL-1:0][FLIT_W-1:0]  link_rx_flit;
+  logic [NUM_LOCAL-1:0][2:0]         link_rx_credit;
+  logic [NUM_LOCAL-1:0]              link_tx_valid;
+  logic [NUM_LOCAL-1:0][1:0]         link_tx_vc;
+  logic [NUM_LOCAL-1:0][FLIT_W-1:0]  link_tx_flit;
+  logic [NUM_LOCAL-1:0][2:0]         link_tx_credit;
 
-  assign pin_rx_valid  = {glb1_rx_valid, glb0_rx_valid, lnk5_rx_valid, lnk4_rx_valid, lnk3_rx_valid, lnk2_rx_valid, lnk1_rx_valid, lnk0_rx_valid};
-  assign pin_rx_vc     = {glb1_rx_vc, glb0_rx_vc, lnk5_rx_vc, lnk4_rx_vc, lnk3_rx_vc, lnk2_rx_vc, lnk1_rx_vc, lnk0_rx_vc};
-  assign pin_rx_flit   = {glb1_rx_flit, glb0_rx_flit, lnk5_rx_flit, lnk4_rx_flit, lnk3_rx_flit, lnk2_rx_flit, lnk1_rx_flit, lnk0_rx_flit};
-  assign pin_tx_credit = {glb1_tx_credit, glb0_tx_credit, lnk5_tx_credit, lnk4_tx_credit, lnk3_tx_credit, lnk2_tx_credit, lnk1_tx_credit, lnk0_tx_credit};
+  assign link_rx_valid  = {lnk5_rx_valid, lnk4_rx_valid, lnk3_rx_valid, lnk2_rx_valid, lnk1_rx_valid, lnk0_rx_valid};
+  assign link_rx_vc     = {lnk5_rx_vc, lnk4_rx_vc, lnk3_rx_vc, lnk2_rx_vc, lnk1_rx_vc, lnk0_rx_vc};
+  assign link_rx_flit   = {lnk5_rx_flit, lnk4_rx_flit, lnk3_rx_flit, lnk2_rx_flit, lnk1_rx_flit, lnk0_rx_flit};
+  assign link_tx_credit = {lnk5_tx_credit, lnk4_tx_credit, lnk3_tx_credit, lnk2_tx_credit, lnk1_tx_credit, lnk0_tx_credit};
 
-  assign {glb1_rx_credit, glb0_rx_credit, lnk5_rx_credit, lnk4_rx_credit, lnk3_rx_credit, lnk2_rx_credit, lnk1_rx_credit, lnk0_rx_credit} = pin_rx_credit;
-  assign {glb1_tx_valid, glb0_tx_valid, lnk5_tx_valid, lnk4_tx_valid, lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} = pin_tx_valid;
-  assign {glb1_tx_vc, glb0_tx_vc, lnk5_tx_vc, lnk4_tx_vc, lnk3_tx_vc, lnk2_tx_vc, lnk1_tx_vc, lnk0_tx_vc} = pin_tx_vc;
-  assign {glb1_tx_flit, glb0_tx_flit, lnk5_tx_flit, lnk4_tx_flit, lnk3_tx_flit, lnk2_tx_flit, lnk1_tx_flit, lnk0_tx_flit} = pin_tx_flit;
+  assign {lnk5_rx_credit, lnk4_rx_credit, lnk3_rx_credit, lnk2_rx_credit, lnk1_rx_credit, lnk0_rx_credit} = link_rx_credit;
+  assign {lnk5_tx_valid, lnk4_tx_valid, lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} = link_tx_valid;
+  assign {lnk5_tx_vc, lnk4_tx_vc, lnk3_tx_vc, lnk2_tx_vc, lnk1_tx_vc, lnk0_tx_vc} = link_tx_vc;
+  assign {lnk5_tx_flit, lnk4_tx_flit, lnk3_tx_flit, lnk2_tx_flit, lnk1_tx_flit, lnk0_tx_flit} = link_tx_flit;
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
@@ -146,7 +145,7 @@ module sagebrush_gw
   logic                             cfg_core_changed;
   logic [CFG_W-1:0]                 cfg_gl;
   logic [NUM_PORTS-1:0][COUNT_W-1:0] flit_count;
-  logic [NUM_PORTS-1:0][COUNT_W-1:0] drop_count;
+  logic [NUM_LOCAL-1:0][COUNT_W-1:0] drop_count;
   logic [1:0][COUNT_W-1:0]          drop_count_gl;
 
   reset_unit resets (
@@ -177,7 +176,7 @@ module sagebrush_gw
     .cfg_core_changed (cfg_core_changed),
     .cfg_gl           (cfg_gl),
     .flit_count_core  (flit_count),
-    .drop_count_core  (drop_count[NUM_LOCAL-1:0]),
+    .drop_count_core  (drop_count),
     .drop_count_gl    (drop_count_gl)
   );
 
@@ -194,7 +193,7 @@ module sagebrush_gw
   logic [NUM_LOCAL-1:0]  tx_credit_valid;
 
   for (genvar k = 0; k < NUM_LOCAL; k++) begin : credit_pin
-    assign tx_credit_valid[k] = pin_tx_credit[k][2];
+    assign tx_credit_valid[k] = link_tx_credit[k][2];
   end
 
   clock_regions regions (
@@ -204,7 +203,7 @@ module sagebrush_gw
     .input_busy      (input_busy),
     .output_busy     (output_busy),
     .toward_output   (toward_output),
-    .rx_valid        (pin_rx_valid[NUM_LOCAL-1:0]),
+    .rx_valid        (link_rx_valid),
     .tx_credit_valid (tx_credit_valid),
     .allocator_busy  (allocator_busy),
     .port_clock      (port_clock),
@@ -236,73 +235,109 @@ module sagebrush_gw
   logic [NUM_PORTS-1:0][1:0]               flit_vc;
   logic [NUM_PORTS-1:0][FLIT_W-1:0]        flit_data;
   logic [NUM_PORTS-1:0][2*NUM_PORTS-1:0]   flit_select;
-  logic [NUM_PORTS-1:0][2:0]               rx_credit;
 
-  // Global queue read side. Link ports read their own queues, so their
-  // entries are tied off or left unread.
-  logic [NUM_PORTS-1:0]                                queue_read;
-  logic [NUM_PORTS-1:0][6:0]                           queue_address;
-  logic [NUM_PORTS-1:0][FLIT_W-1:0]                    queue_data;
-  logic [NUM_PORTS-1:0][NUM_VCS*6-1:0]                 write_gray;
-  logic [NUM_PORTS-1:0][NUM_VCS*6-1:0]                 read_gray;
-  logic [NUM_PORTS-1:0][NUM_VCS*QUEUE_SLOTS*TAG_W-1:0] queue_tags;
-
-  assign queue_data[NUM_LOCAL-1:0] = '0;
-  assign write_gray[NUM_LOCAL-1:0] = '0;
-  assign queue_tags[NUM_LOCAL-1:0] = '0;
+  // global queue read side
+  logic [1:0]                                  queue_read;
+  logic [1:0][6:0]                             queue_address;
+  logic [1:0][FLIT_W-1:0]                      queue_data;
+  logic [1:0][NUM_VCS*6-1:0]                   write_gray;
+  logic [1:0][NUM_VCS*6-1:0]                   read_gray;
+  logic [1:0][NUM_VCS*QUEUE_SLOTS*TAG_W-1:0]   queue_tags;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : input_ports
-    localparam bit LINK = (p < NUM_LOCAL);
-
-    input_port #(
-      .PORT (p)
-    ) port (
-      .clk           (port_clock[p]),
-      .clk_core      (clk_core),
-      .rst           (rst_core),
-      .cfg           (cfg_core),
-      .cost_min      (cost_min),
-      .cost_val      (cost_val),
-      .rx_valid      (LINK && pin_rx_valid[p]),
-      .rx_vc         (LINK ? pin_rx_vc[p] : 2'd0),
-      .rx_flit       (LINK ? pin_rx_flit[p] : '0),
-      .rx_credit     (rx_credit[p]),
-      .queue_read    (queue_read[p]),
-      .queue_address (queue_address[p]),
-      .queue_data    (queue_data[p]),
-      .write_gray    (write_gray[p]),
-      .read_gray     (read_gray[p]),
-      .queue_tags    (queue_tags[p]),
-      .stay_valid    (stay_valid[p]),
-      .stay_tag      (stay_tag[p]),
-      .move_valid    (move_valid[p]),
-      .move_tag      (move_tag[p]),
-      .stay_to       (stay_to[p]),
-      .move_to       (move_to[p]),
-      .incoming      (incoming[p]),
-      .incoming_head (incoming_head[p]),
-      .incoming_to   (incoming_to[p]),
-      .grant_valid   (grant_valid[p]),
-      .grant_select  (grant_select[p]),
-      .grant_vc      (grant_vc[p]),
-      .grant_port    (grant_port[p]),
-      .grant_level   (grant_level[p]),
-      .grant_lane    (grant_lane[p]),
-      .flit_valid    (flit_valid[p]),
-      .flit_vc       (flit_vc[p]),
-      .flit_data     (flit_data[p]),
-      .flit_select   (flit_select[p]),
-      .drop_count    (drop_count[p]),
-      .busy          (input_busy[p])
-    );
+    if (p < NUM_LOCAL) begin : link
+      input_port #(
+        .PORT (p)
+      ) port (
+        .clk           (port_clock[p]),
+        .clk_core      (clk_core),
+        .rst           (rst_core),
+        .cfg           (cfg_core),
+        .cost_min      (cost_min),
+        .cost_val      (cost_val),
+        .rx_valid      (link_rx_valid[p]),
+        .rx_vc         (link_rx_vc[p]),
+        .rx_flit       (link_rx_flit[p]),
+        .rx_credit     (link_rx_credit[p]),
+        .queue_read    (),
+        .queue_address (),
+        .queue_data    ('0),
+        .write_gray    ('0),
+        .read_gray     (),
+        .queue_tags    ('0),
+        .stay_valid    (stay_valid[p]),
+        .stay_tag      (stay_tag[p]),
+        .move_valid    (move_valid[p]),
+        .move_tag      (move_tag[p]),
+        .stay_to       (stay_to[p]),
+        .move_to       (move_to[p]),
+        .incoming      (incoming[p]),
+        .incoming_head (incoming_head[p]),
+        .incoming_to   (incoming_to[p]),
+        .grant_valid   (grant_valid[p]),
+        .grant_select  (grant_select[p]),
+        .grant_vc      (grant_vc[p]),
+        .grant_port    (grant_port[p]),
+        .grant_level   (grant_level[p]),
+        .grant_lane    (grant_lane[p]),
+        .flit_valid    (flit_valid[p]),
+        .flit_vc       (flit_vc[p]),
+        .flit_data     (flit_data[p]),
+        .flit_select   (flit_select[p]),
+        .drop_count    (drop_count[p]),
+        .busy          (input_busy[p])
+      );
+    end else begin : global_port
+      input_port #(
+        .PORT (p)
+      ) port (
+        .clk           (port_clock[p]),
+        .clk_core      (clk_core),
+        .rst           (rst_core),
+        .cfg           (cfg_core),
+        .cost_min      (cost_min),
+        .cost_val      (cost_val),
+        .rx_valid      (1'b0),
+        .rx_vc         (2'd0),
+        .rx_flit       ('0),
+        .rx_credit     (),
+        .queue_read    (queue_read[p-NUM_LOCAL]),
+        .queue_address (queue_address[p-NUM_LOCAL]),
+        .queue_data    (queue_data[p-NUM_LOCAL]),
+        .write_gray    (write_gray[p-NUM_LOCAL]),
+        .read_gray     (read_gray[p-NUM_LOCAL]),
+        .queue_tags    (queue_tags[p-NUM_LOCAL]),
+        .stay_valid    (stay_valid[p]),
+        .stay_tag      (stay_tag[p]),
+        .move_valid    (move_valid[p]),
+        .move_tag      (move_tag[p]),
+        .stay_to       (stay_to[p]),
+        .move_to       (move_to[p]),
+        .incoming      (incoming[p]),
+        .incoming_head (incoming_head[p]),
+        .incoming_to   (incoming_to[p]),
+        .grant_valid   (grant_valid[p]),
+        .grant_select  (grant_select[p]),
+        .grant_vc      (grant_vc[p]),
+        .grant_port    (grant_port[p]),
+        .grant_level   (grant_level[p]),
+        .grant_lane    (grant_lane[p]),
+        .flit_valid    (flit_valid[p]),
+        .flit_vc       (flit_vc[p]),
+        .flit_data     (flit_data[p]),
+        .flit_select   (flit_select[p]),
+        .drop_count    (),
+        .busy          (input_busy[p])
+      );
+    end
   end
 
   // ==========================================================================
   // Allocator and crossbar
   // ==========================================================================
 
-  logic [NUM_PORTS-1:0]               return_valid;
-  logic [NUM_PORTS-1:0][1:0]          return_vc;
+  logic [NUM_LOCAL-1:0]               return_valid;
+  logic [NUM_LOCAL-1:0][1:0]          return_vc;
   logic [1:0][NUM_VCS-1:0][1:0]       egress_credit;
   logic [1:0][6:0]                    egress_free;
   logic [NUM_PORTS-1:0][1:0]          lane_valid;
@@ -335,8 +370,8 @@ module sagebrush_gw
     .grant_port    (grant_port),
     .grant_level   (grant_level),
     .grant_lane    (grant_lane),
-    .return_valid  (return_valid[NUM_LOCAL-1:0]),
-    .return_vc     (return_vc[NUM_LOCAL-1:0]),
+    .return_valid  (return_valid),
+    .return_vc     (return_vc),
     .egress_credit (egress_credit),
     .egress_free   (egress_free),
     .egress_write  (out_valid[NUM_PORTS-1:NUM_LOCAL]),
@@ -361,36 +396,76 @@ module sagebrush_gw
   // ==========================================================================
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : output_ports
-    localparam bit LINK = (p < NUM_LOCAL);
+    if (p < NUM_LOCAL) begin : link
+      output_port #(
+        .PORT  (p),
+        .DEPTH (OUTPUT_BUFFER_DEPTH)
+      ) port (
+        .clk          (port_clock[p]),
+        .rst          (rst_core),
+        .lane_valid   (lane_valid[p]),
+        .lane_vc      (lane_vc[p]),
+        .lane_flit    (lane_flit[p]),
+        .tx_valid     (out_valid[p]),
+        .tx_vc        (out_vc[p]),
+        .tx_flit      (out_flit[p]),
+        .tx_credit    (link_tx_credit[p]),
+        .return_valid (return_valid[p]),
+        .return_vc    (return_vc[p]),
+        .flit_count   (flit_count[p]),
+        .busy         (output_busy[p])
+      );
 
-    output_port #(
-      .PORT  (p),
-      .DEPTH (OUTPUT_BUFFER_DEPTH)
-    ) port (
-      .clk          (port_clock[p]),
-      .rst          (rst_core),
-      .lane_valid   (lane_valid[p]),
-      .lane_vc      (lane_vc[p]),
-      .lane_flit    (lane_flit[p]),
-      .tx_valid     (out_valid[p]),
-      .tx_vc        (out_vc[p]),
-      .tx_flit      (out_flit[p]),
-      .tx_credit    (LINK ? pin_tx_credit[p] : 3'd0),
-      .return_valid (return_valid[p]),
-      .return_vc    (return_vc[p]),
-      .flit_count   (flit_count[p]),
-      .busy         (output_busy[p])
-    );
+      assign link_tx_valid[p] = out_valid[p];
+      assign link_tx_vc[p] = out_vc[p];
+      assign link_tx_flit[p] = out_flit[p];
+    end else begin : global_port
+      output_port #(
+        .PORT  (p),
+        .DEPTH (OUTPUT_BUFFER_DEPTH)
+      ) port (
+        .clk          (port_clock[p]),
+        .rst          (rst_core),
+        .lane_valid   (lane_valid[p]),
+        .lane_vc      (lane_vc[p]),
+        .lane_flit    (lane_flit[p]),
+        .tx_valid     (out_valid[p]),
+        .tx_vc        (out_vc[p]),
+        .tx_flit      (out_flit[p]),
+        .tx_credit    (3'd0),
+        .return_valid (),
+        .return_vc    (),
+        .flit_count   (flit_count[p]),
+        .busy         (output_busy[p])
+      );
+    end
   end
-
-  assign pin_rx_credit[NUM_LOCAL-1:0] = rx_credit[NUM_LOCAL-1:0];
-  assign pin_tx_valid[NUM_LOCAL-1:0]  = out_valid[NUM_LOCAL-1:0];
-  assign pin_tx_vc[NUM_LOCAL-1:0]     = out_vc[NUM_LOCAL-1:0];
-  assign pin_tx_flit[NUM_LOCAL-1:0]   = out_flit[NUM_LOCAL-1:0];
 
   // ==========================================================================
   // Global channels
   // ==========================================================================
+
+  logic [1:0]              global_rx_valid;
+  logic [1:0][1:0]         global_rx_vc;
+  logic [1:0][FLIT_W-1:0]  global_rx_flit;
+  logic [1:0][2:0]         global_rx_credit;
+  logic [1:0]              global_tx_valid;
+  logic [1:0][1:0]         global_tx_vc;
+  logic [1:0][FLIT_W-1:0]  global_tx_flit;
+  logic [1:0][2:0]         global_tx_credit;
+
+  assign global_rx_valid = {glb1_rx_valid, glb0_rx_valid};
+  assign global_rx_vc = {glb1_rx_vc, glb0_rx_vc};
+  assign global_rx_flit = {glb1_rx_flit, glb0_rx_flit};
+  assign global_tx_credit = {glb1_tx_credit, glb0_tx_credit};
+  assign glb0_rx_credit = global_rx_credit[0];
+  assign glb1_rx_credit = global_rx_credit[1];
+  assign glb0_tx_valid = global_tx_valid[0];
+  assign glb1_tx_valid = global_tx_valid[1];
+  assign glb0_tx_vc = global_tx_vc[0];
+  assign glb1_tx_vc = global_tx_vc[1];
+  assign glb0_tx_flit = global_tx_flit[0];
+  assign glb1_tx_flit = global_tx_flit[1];
 
   for (genvar c = 0; c < 2; c++) begin : global_channels
     global_ingress #(
@@ -399,17 +474,17 @@ module sagebrush_gw
       .clk_gl     (clk_gl),
       .rst_gl     (rst_gl),
       .cfg_gl     (cfg_gl),
-      .rx_valid   (pin_rx_valid[NUM_LOCAL+c]),
-      .rx_vc      (pin_rx_vc[NUM_LOCAL+c]),
-      .rx_flit    (pin_rx_flit[NUM_LOCAL+c]),
-      .rx_credit  (pin_rx_credit[NUM_LOCAL+c]),
+      .rx_valid   (global_rx_valid[c]),
+      .rx_vc      (global_rx_vc[c]),
+      .rx_flit    (global_rx_flit[c]),
+      .rx_credit  (global_rx_credit[c]),
       .rclk       (port_clock[NUM_LOCAL+c]),
-      .ren        (queue_read[NUM_LOCAL+c]),
-      .raddr      (queue_address[NUM_LOCAL+c]),
-      .rdata      (queue_data[NUM_LOCAL+c]),
-      .wr_gray    (write_gray[NUM_LOCAL+c]),
-      .rd_gray    (read_gray[NUM_LOCAL+c]),
-      .tags       (queue_tags[NUM_LOCAL+c]),
+      .ren        (queue_read[c]),
+      .raddr      (queue_address[c]),
+      .rdata      (queue_data[c]),
+      .wr_gray    (write_gray[c]),
+      .rd_gray    (read_gray[c]),
+      .tags       (queue_tags[c]),
       .drop_count (drop_count_gl[c])
     );
 
@@ -424,10 +499,10 @@ module sagebrush_gw
       .credit_inc_core (egress_credit[c]),
       .clk_gl          (clk_gl),
       .rst_gl          (rst_gl),
-      .tx_valid        (pin_tx_valid[NUM_LOCAL+c]),
-      .tx_vc           (pin_tx_vc[NUM_LOCAL+c]),
-      .tx_flit         (pin_tx_flit[NUM_LOCAL+c]),
-      .tx_credit       (pin_tx_credit[NUM_LOCAL+c])
+      .tx_valid        (global_tx_valid[c]),
+      .tx_vc           (global_tx_vc[c]),
+      .tx_flit         (global_tx_flit[c]),
+      .tx_credit       (global_tx_credit[c])
     );
   end
 
