@@ -248,6 +248,7 @@ c13  afcf2f0  clock trees, release try  -82.7 / -99.7            .              
 g7   afcf2f0  global route of c13       -36.1 / -502.5           .              0         .                  20,374
 d8   afcf2f0  detailed route of g7      .                        .              .         0 (11 rounds)      20,374
 s4   aa1c31a  sign-off of d8, stopped   -40.0 (SS setup)         -12.1          .         .                  20,374
+s5   c84fa1b  sign-off of d8, recorded  -40.0 (SS setup)         -12.1          .         0                  20,105
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -269,6 +270,10 @@ from). c13, g7 and d8 are the release attempt from a clean clone of main
 at afcf2f0. Its first detailed route was killed for memory in its first
 round, and d8 is the second. s4 is the whole sign-off of d8 from
 ``make signoff``, stopped unfinished at the end of the session.
+s5 is the release run: ``make signoff SIGNOFF_FLAGS=--record`` in the
+same clean clone, brought forward to c84fa1b with no stage input changed,
+so that make rebuilt nothing before sign-off. It is the sign-off of
+release 1.0 (sagebrush-gw Release 1.0).
 e1 is the ECO stage on d7's routed database (ECO Stage on the Routed
 Block, branch eco-work, kept as runs/patches/eco_stage.patch). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
