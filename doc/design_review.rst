@@ -309,14 +309,14 @@ Open points
 
 The model results are entered in sagebrush-gw Protocol Models. Every Murphi
 variant ends as expected, and the cycle model chose the per-slot tag array
-and ``OUTPUT_BUFFER_DEPTH`` 2. The recorded sign-off s3 of the frozen
-RTL's routed layout d7 passes routing, DRC, LVS, the IR drop and the power
-check, and leaves setup (-26.8 ps at SS), hold (-11.8 ps at FF), slew and
-one clock pin's slew open, with their figures in sagebrush-gw
-Specification, section Verification. The project's checks on d7 pass the
-scan shift, the four-state run and the hand-off read-back, and the clock
-check misses the clk_core insertion delay (455.1 ps against 350) and skew
-(135.7 ps against 80). R3-1 and R3-2 fail on the frozen RTL.
+and ``OUTPUT_BUFFER_DEPTH`` 2. The recorded release sign-off s5 of the
+frozen RTL's routed layout d8 passes routing, DRC, LVS, the IR drop and
+the power check, and leaves setup (-40.0 ps at SS), hold (-12.1 ps at
+SS), slew and two clock pins' slew open, with their figures in
+sagebrush-gw Specification, section Verification. The project's checks on
+d8 pass the floorplan and scan check, the scan shift, the four-state run
+and the hand-off read-back, and the clock check misses the clk_core
+insertion delay (484.3 ps against 350) and skew (125.1 ps against 80). R3-1 and R3-2 fail on the frozen RTL.
 
 The following weaknesses and deviations from the plan are known.
 

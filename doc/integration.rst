@@ -45,21 +45,21 @@ at 100 MHz. Each clock pin is timed as driven by a ``BUFx4_ASAP7_75t_R``.
 and ``clk_gl`` and ``clk_ring`` feed small trees of their own (sagebrush-gw
 Specification, section Clocks). The mean clock arrival at the port
 registers, from which every port budget counts, is given in the following
-table (s3, d7).
+table (release run s5 on d8).
 
 =============  ===========  ===========  ===========
 Clock          SS (ps)      TT (ps)      FF (ps)
 =============  ===========  ===========  ===========
-``clk_core``   384.1        293.2        242.9
-``clk_gl``     240.6        179.0        145.9
-``clk_ring``   141.8        104.9        85.0
+``clk_core``   388.3        295.6        244.5
+``clk_gl``     231.0        171.3        139.6
+``clk_ring``   145.6        107.8        87.3
 =============  ===========  ===========  ===========
 
-The clock check on d7 gives insertion delays of 455.1, 274.2 and 162.2 ps
-and skews of 135.7, 56.5 and 19.0 ps for ``clk_core``, ``clk_gl`` and
-``clk_ring`` at SS with extracted wires, and a trunk latency of 177.1 to
-192.3 ps at the nine gates. The ``clk_core`` insertion delay and skew are
-open. The port registers keep within 50 ps of the mean arrival in s3.
+The clock check on d8 gives insertion delays of 484.3, 274.5 and 165.5 ps
+and skews of 125.1, 77.4 and 38.3 ps for ``clk_core``, ``clk_gl`` and
+``clk_ring`` at SS with extracted wires, and a trunk latency of 177.5 to
+197.5 ps at the nine gates. The ``clk_core`` insertion delay and skew are
+open. The port registers keep within 49.0 ps of the mean arrival in s5.
 
 Resets
 ======
@@ -238,8 +238,8 @@ points and VSS from 33 bumps at 236 points, with one VDD and two VSS bumps
 over no strap (check of the feed points in CI on 4f8fa13).
 
 The sign-off holds the feed points at an ideal supply. With the load of
-s3, 268.7 mW at TT on the sized grid, the drop was 16.7 mV on VDD and
-15.8 mV on VSS (2.39% and 2.26%). That load counts the register files at their
+s5, 268.9 mW at TT on the sized grid, the drop was 14.8 mV on VDD and
+16.2 mV on VSS (2.12% and 2.31%). That load counts the register files at their
 Liberty power plus the specification's 4 mW per 128x64 and 2.5 mW per
 64x64, and the register files' figures are estimates (sagebrush-gw
 Specification, section Power).

@@ -957,28 +957,29 @@ Power
 
 The plan estimated 104 mW at the workload, 74 mW in the macros at the
 specification's 4 mW for each 128x64 and 2.5 mW for each 64x64, and about
-30 mW of logic. The recorded sign-off s3 (routed layout d7 of the frozen
-RTL) measured 268.7 mW at the typical corner with typical parasitics, from
-the activity of a run of ``+test=workload`` on d7's final netlist. The
+30 mW of logic. The recorded release sign-off s5 (routed layout d8 of the
+frozen RTL) measured 268.9 mW at the typical corner with typical
+parasitics, from the activity of a run of ``+test=workload`` on d8's final
+netlist. The
 sign-off's power report gives the groups in the following table.
 
 ==================================================  ==========  =======
 Group                                               Power (mW)  Share
 ==================================================  ==========  =======
-Register files, from their Liberty                  108.8       40.5%
+Register files, from their Liberty                  108.6       40.4%
 Register files, the specification's power added     74.0        27.5%
-Registers, 20,975 scan flops                        30.3        11.3%
-Clock tree, buffers, inverters and gates            26.0        9.7%
-Logic                                               29.6        11.0%
-Total                                               268.7       100%
+Registers, 20,975 scan flops                        30.4        11.3%
+Clock tree, buffers, inverters and gates            26.2        9.7%
+Logic                                               29.7        11.1%
+Total                                               268.9       100%
 ==================================================  ==========  =======
 
 The macro figures are estimates. The kit's register-file Liberty is an
 abstract model, typical only, and gives about 5.4 mW per macro at the
 workload, nearly the same for every macro whatever its traffic. The
 sign-off adds the specification's 4 mW or 2.5 mW to each macro on top of
-that, so the 182.8 mW of the macros counts both. The standard cells take
-85.9 mW, nearly three times the plan's 30 mW. The routed layout of the RTL
+that, so the 182.6 mW of the macros counts both. The standard cells take
+86.3 mW, nearly three times the plan's 30 mW. The routed layout of the RTL
 before the freeze (s2) gave 273.4 mW, with 35.5 mW of logic.
 
 The regional clock gates save little at this load. In the workload run of
@@ -1112,7 +1113,8 @@ which is an estimate, and on the layout of the RTL before the freeze.
 
 The sign-off s3 of the frozen RTL's layout d7, with the sized grid in the
 table and 268.7 mW, gave 16.7 mV on VDD (2.39%) and 15.8 mV on VSS
-(2.26%), and passes them against 3%.
+(2.26%). The release sign-off s5 of d8 at 268.9 mW gave 14.8 mV on VDD
+(2.12%) and 16.2 mV on VSS (2.31%). Both pass against 3%.
 
 The hand estimate and the runs i1 and i2 were made for the first grid, with
 M5 straps of 0.216 um every 4.32 um and M6 straps of 0.288 um. Its sign-off
@@ -1281,52 +1283,53 @@ the same final database. Both are of the RTL before the freeze.
      - DR-1
      - Pass in s2: 24 of 24, the 12 runs of that commit's bench on each of
        the synthesized and final netlists, each from three random starts
-       and all ones. On the frozen RTL (s3) 20 of 25 items pass, and only
+       and all ones. On the frozen RTL (s5) 20 of 24 items pass, and only
        line_rate and fair_share fail, on both netlists as on the RTL
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
      - Pass: none of 18 outputs unknown from 40 to 629 ns, on the RTL and on
-       d7's final netlist (``make check-reset-x``), where the run resolves
-       two loads from a flop's own unknown state. The fault case is rejected
+       d8's final netlist (``make check-reset-x`` in the release run), where
+       the run resolves one load from a flop's own unknown state. The fault case is rejected
        (``make check-reset-x-faults``, CI)
    * - Scan shift simulation through every chain
      - None
-     - Pass: all 8 chains, 20,975 flops, shift on d7's final netlist
-       (``make check-scan-flush``)
+     - Pass: all 8 chains, 20,975 flops, shift on d8's final netlist
+       (``make check-scan-flush`` in the release run)
    * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
-     - Open in s3 on the frozen RTL: setup -0.027 ns at SS on 70
-       endpoints, +0.122 and +0.193 ns at TT and FF, hold -0.001, -0.004
-       and -0.012 ns at SS, TT and FF, shift-mode setup +4.959 ns at SS.
-       The port registers keep within the sign-off's limits
+     - Open in the release sign-off s5 on d8: setup -0.040 ns at SS on 83
+       endpoints, +0.136 and +0.209 ns at TT and FF, hold -0.012, -0.009
+       and -0.011 ns at SS, TT and FF, shift-mode setup +5.025 ns at SS.
+       The port registers keep within 49.0 ps of the mean arrival
    * - Static IR drop at the workload's power
      - DR-11
-     - Pass in s3: 2.39% (16.7 mV) at 268.7 mW (section `Power grid`_),
+     - Pass in s5: 2.31% (16.2 mV, VSS) at 268.9 mW (section `Power grid`_),
        resting on estimated macro power
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation and pin approach, routing layers and scan chains
      - DR-10
-     - Pass at global placement in CI of afcf2f0 (``make check-floorplan``),
-       with its fault case rejected in CI. Fails on d7, whose chain 6 was
-       stitched before the chain-end fix and ends on a synchronizer's
-       first stage
+     - Pass at global placement in CI (``make check-floorplan``) and on
+       d8's final database in the release run, with its fault case
+       rejected in CI. Fails on d7, whose chain 6 was stitched before the
+       chain-end fix and ends on a synchronizer's first stage
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Open on d7 (``make check-clocks``, with wires since 88f0728):
-       insertion 455.1, 274.2 and 162.2 ps and skew 135.7, 56.5 and
-       19.0 ps for clk_core, clk_gl and clk_ring, so clk_core misses both
-       limits. Trunk latency 177.1 to 192.3 ps with a spread of 15.2 ps,
-       SLVT share 2.2%. The sign-off's clock check is open in s3 on a
-       clock-pin slew of 77.7 ps at TT on one pin
+     - Open on d8 (``make check-clocks`` in the release run, with wires):
+       insertion 484.3, 274.5 and 165.5 ps and skew 125.1, 77.4 and
+       38.3 ps for clk_core, clk_gl and clk_ring, so clk_core misses both
+       limits. Trunk latency 177.5 to 197.5 ps with a spread of 20.0 ps,
+       SLVT share 2.7%. The sign-off's clock check is open in s5 on a
+       clock-pin slew of 69.6 ps at TT on two pins
    * - Gated share of clk_core flops
      - None
-     - 94.0% (15,848 of 16,856) on d7
+     - 94.0% (15,848 of 16,856) on d8
 
-The frozen RTL (4f8fa13) has been routed with no marker (d7) and signed
-off once (s3), with routing, DRC and LVS clean. The runs
+The frozen RTL (4f8fa13) has been routed with no marker (d7 and d8) and
+signed off twice (s3 on d7, and the release run s5 on d8), with routing,
+DRC and LVS clean. The runs
 ``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
 on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
 Review).
