@@ -446,3 +446,41 @@ The worst setup path runs inside input port 2's route stage
 (route.candidate[2]_reg to route.valiant_costs[0]_reg), and the worst hold
 miss is the credit input lnk1_tx_credit[1] to allocation.return_vc[3]_reg.
 Routing, clocks, sdc, constrained and exceptions had not been printed.
+
+Release run s5
+==============
+
+In the next session the clone was brought forward to c84fa1b, which
+changes only the pending rows and records, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again on d8. make rebuilt nothing, since every
+stage's input hashes matched its stamp. The whole sign-off took 96 minutes
+beside an ECO trial and a placement on 12 threads, 63 of them in the
+timing audit of both modes. Its verdict:
+
+::
+
+   SIGNOFF OPEN sagebrush_gw (not signed off): 21 passed; open: bench,
+   coverage, mutants, gatesim, slack, clocks, electrical
+
+The checks that s4 had not printed all pass (constrained, exceptions, sdc,
+routing) except clocks. The sign-off's clock check gives the port
+registers within 49.0 ps of the mean arrival and fails only on two clock
+pins at 69.6 ps of slew at TT (flit_data[969]_reg/CLK the worst), against
+77.7 ps on one pin in s3. Every other figure equals s4's:
+
+==================================  =====================================
+Figure                              s5 (d8, c84fa1b)
+==================================  =====================================
+Setup, func, SS / TT / FF           -40.0 (83 endpoints) / +135.9 / +208.9 ps
+Hold, func, SS / TT / FF            -12.1 / -8.6 / -11.3 ps (117 at FF)
+Setup, shift, SS / TT / FF          +5,025 / +5,281 / +5,426 ps
+Slew misses, SS / TT / FF           893 / 133 / 102
+Clock arrival, clk_core, SS         388.3 ps
+Power at TT                         268.9 mW
+IR drop, VDD / VSS                  2.12% / 2.31%
+Wire length                         1,450,097 um
+==================================  =====================================
+
+The project's checks beside it gave the figures of the table above for
+d8, and make stopped on the clock check's two faults (clk_core insertion
+delay and skew). s5 is the sign-off of release 1.0.
