@@ -454,7 +454,7 @@ In the next session the clone was brought forward to c84fa1b, which
 changes only the pending rows and records, and ``make signoff
 SIGNOFF_FLAGS=--record`` ran again on d8. make rebuilt nothing, since every
 stage's input hashes matched its stamp. The whole sign-off took 96 minutes
-beside an ECO trial and a placement on 12 threads, 63 of them in the
+beside an ECO trial and a placement on 12 threads, 66 of them in the
 timing audit of both modes. Its verdict:
 
 ::
