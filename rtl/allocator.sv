@@ -13,14 +13,18 @@ module allocator
   input  logic [CFG_W-1:0]                        cfg,
   input  logic                                    cfg_changed,
 
-  // head of each input VC for both outcomes of the last grant, and the
-  // allocator's copy of the route stage register of each input
+  // head of each input VC for both outcomes of the last grant, the flit
+  // behind both, and the allocator's copy of the route stage register of
+  // each input
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             stay_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_head,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] skip_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
   input  logic [NUM_PORTS-1:0]                          incoming_head,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
@@ -308,8 +312,13 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_body_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_wanted;
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0]  head_wanted;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -318,55 +327,97 @@ module allocator
                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         move_ready[i][v] = to_ready(move_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
                                     head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        skip_ready[i][v] = to_ready(skip_to[i][v], skip_head[i][v], v[1], vc_level(i, v),
+                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
                                         head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        target_body_ready[i][v] = to_ready(target_to[i][v], 1'b0, v[1], vc_level(i, v),
+                                           head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        target_wanted[i][v] = |(target_to[i][v] & head_wanted[{v[1], vc_level(i, v)}]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
+        skip_hungry[i][v] = |(skip_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
       end
     end
   end
 
-  // A VC matched in the second stage now is expected to be granted there, so
-  // the first stage offers the flit behind it. A match made on that guess is
-  // not repeated in the next cycle, so a failed guess costs one cycle. The
-  // pick selects among lookups already made, to keep it off the lookup.
+  // The first stage matches for the cycle after the second stage, so a VC
+  // matched in the second stage now is expected to be granted there and the
+  // first stage offers the flit behind it. With the last grant that flit is
+  // the third in the queue (skip). A match made on a guess that failed is
+  // not guessed on again, which ends a run of wrong guesses after one cycle.
+  // The incoming flit stands in for a place that the queue does not hold
+  // yet. The pick selects among lookups already made, to keep it off the
+  // lookup.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  guess1;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  present1;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  head1;
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic                 ahead;
-        logic                 move_pick;
-        logic                 stay_pick;
-        logic [2:0]           port;
+        logic                 guess;
+        logic                 one_ahead;
+        logic                 pick_stay;
+        logic                 pick_move;
+        logic                 pick_skip;
+        logic                 pick_incoming;
+        logic                 release_ok;
         logic [NUM_PORTS-1:0] to;
-        ahead = match_valid[i] && match_select[i][v] && !match_ahead[i];
-        move_pick = ahead || (granted_last[i][v] && move_valid[i][v]);
-        stay_pick = !move_pick && !granted_last[i][v] && stay_valid[i][v];
-        if (move_pick) begin
-          port = move_tag[i][v][TAG_PORT +: 3];
-          eligible1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v];
-          urgent1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v]
-                          && move_hungry[i][v];
-        end else if (stay_pick) begin
-          port = stay_tag[i][v][TAG_PORT +: 3];
-          eligible1[i][v] = stay_ready[i][v];
-          urgent1[i][v] = stay_ready[i][v] && stay_hungry[i][v];
-        end else begin
-          port = port_number(incoming_to[i]);
-          eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
-          urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
-        end
-        if (move_pick) begin
-          to = move_to[i][v];
-        end else if (stay_pick) begin
-          to = stay_to[i][v];
-        end else begin
-          to = incoming_to[i];
-        end
-        port1[i][v] = port;
+        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
+        one_ahead = granted_last[i][v] != guess;
+        pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
+        pick_move = one_ahead && move_valid[i][v];
+        pick_skip = granted_last[i][v] && guess && skip_valid[i][v];
+        pick_incoming = incoming[i][v]
+                        && ((!granted_last[i][v] && !guess && !stay_valid[i][v])
+                            || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
+                            || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
+        to = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move}} & move_to[i][v])
+             | ({NUM_PORTS{pick_skip}} & skip_to[i][v]) | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
+        guess1[i][v] = guess;
+        present1[i][v] = pick_stay || pick_move || pick_skip || pick_incoming;
+        head1[i][v] = (pick_stay && stay_tag[i][v][TAG_HEAD]) || (pick_move && move_tag[i][v][TAG_HEAD])
+                      || (pick_skip && skip_head[i][v]) || (pick_incoming && incoming_head[i]);
+
+        // The head behind the last flit of a packet may take the output VC
+        // that the packet frees in the second stage now, unless a head of
+        // another input waited for that VC in the last cycle.
+        release_ok = guess && remaining[i][v] == 3'd1 && !target_wanted[i][v] && target_body_ready[i][v]
+                     && head1[i][v] && (|(to & target_to[i][v]));
+
+        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ready[i][v])
+                          || (pick_skip && skip_ready[i][v]) || (pick_incoming && incoming_ready[i][v])
+                          || release_ok;
+        urgent1[i][v] = eligible1[i][v]
+                        && ((pick_stay && stay_hungry[i][v]) || (pick_move && move_hungry[i][v])
+                            || (pick_skip && skip_hungry[i][v]) || (pick_incoming && incoming_hungry[i][v]));
+        port1[i][v] = ({3{pick_stay}} & stay_tag[i][v][TAG_PORT +: 3])
+                      | ({3{pick_move}} & move_tag[i][v][TAG_PORT +: 3])
+                      | ({3{pick_skip}} & port_number(skip_to[i][v]))
+                      | ({3{pick_incoming}} & port_number(incoming_to[i]));
         level1[i][v] = vc_level(i, v);
         to1[i][v] = to;
-        continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
+        continuing[i][v] = eligible1[i][v] && !head1[i][v];
+      end
+    end
+  end
+
+  // heads that wait for each output VC, by {class, level} and port
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_VCS; c++) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        logic wanted;
+        wanted = 1'b0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          for (int v = 0; v < NUM_VCS; v++) begin
+            if ({v[1], vc_level(i, v)} == 2'(c)) begin
+              wanted = wanted | (present1[i][v] && head1[i][v] && to1[i][v][o]);
+            end
+          end
+        end
+        head_wanted[c][o] <= wanted && !rst;
       end
     end
   end
@@ -561,7 +612,7 @@ module allocator
       end
       match_valid[i] <= matched1[i] && !rst;
       match_lane[i] <= lane1_of[i];
-      match_ahead[i] <= |(select1[i] & match_select[i]) && match_valid[i] && !match_ahead[i];
+      match_ahead[i] <= |(select1[i] & guess1[i]);
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
       match_level[i] <= nominate1_level[i];

@@ -222,6 +222,9 @@ module sagebrush_gw
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]   move_tag;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              skip_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              skip_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] skip_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              incoming;
   logic [NUM_PORTS-1:0]                           incoming_head;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]            incoming_to;
@@ -271,6 +274,9 @@ module sagebrush_gw
         .move_tag      (move_tag[p]),
         .stay_to       (stay_to[p]),
         .move_to       (move_to[p]),
+        .skip_valid    (skip_valid[p]),
+        .skip_head     (skip_head[p]),
+        .skip_to       (skip_to[p]),
         .incoming      (incoming[p]),
         .incoming_head (incoming_head[p]),
         .incoming_to   (incoming_to[p]),
@@ -313,6 +319,9 @@ module sagebrush_gw
         .move_tag      (move_tag[p]),
         .stay_to       (stay_to[p]),
         .move_to       (move_to[p]),
+        .skip_valid    (skip_valid[p]),
+        .skip_head     (skip_head[p]),
+        .skip_to       (skip_to[p]),
         .incoming      (incoming[p]),
         .incoming_head (incoming_head[p]),
         .incoming_to   (incoming_to[p]),
@@ -361,6 +370,9 @@ module sagebrush_gw
     .move_tag      (move_tag),
     .stay_to       (stay_to),
     .move_to       (move_to),
+    .skip_valid    (skip_valid),
+    .skip_head     (skip_head),
+    .skip_to       (skip_to),
     .incoming      (incoming),
     .incoming_head (incoming_head),
     .incoming_to   (incoming_to),
