@@ -336,12 +336,29 @@ write lane.
 In stage 1 each input nominates a primary VC and a spare VC among its four.
 Flits of packets already under way come first, because they free their output
 VCs sooner, and then flits for hungry outputs, whose predicted occupancy is
-1 or less. The spare goes to the second iteration. A VC that stage 2 is
-matching in the same cycle is expected to be granted there, and stage 1 offers
-the flit behind it. A wrong guess costs one cycle. Each output takes the
-first two nominating inputs in round-robin order, found by a parallel-prefix
-pair arbiter, and gives the second of them lane 1 only when it has room for
-two flits.
+1 or less. The spare goes to the second iteration.
+
+Stage 1 matches for the cycle after stage 2, so a VC that stage 2 is matching
+in the same cycle is expected to be granted there, and stage 1 offers the
+flit behind it. When that VC was also granted in the cycle before, the flit
+behind is the third in its queue. Each input port therefore registers three
+flits of every VC for the allocator: the head for either outcome of the last
+grant, and the flit behind both. Where the queue does not hold the flit yet,
+stage 1 offers the flit in the route stage. A wrong guess costs one cycle,
+and a match made on a guess that failed is not guessed on again, which ends
+a run of wrong guesses. With these, one input VC streaming into an idle
+output is granted in every cycle after its first head.
+
+An output VC is freed by the grant of its packet's last flit in stage 2, one
+cycle after stage 1 would have to see it free. When stage 2 is matching the
+last flit of a packet, stage 1 may therefore offer the next head of the same
+input VC for the same output VC. It does so only when no head of another
+input waited for that output VC in the cycle before, so that a freed output
+VC still goes round robin among waiting heads.
+
+Each output takes the first two nominating inputs in round-robin order,
+found by a parallel-prefix pair arbiter, and gives the second of them lane 1
+only when it has room for two flits.
 
 In stage 2 each stage-1 match is kept only while it still holds. It is
 checked against the current state of its input VC (an ungranted flit
