@@ -258,6 +258,18 @@ module allocator
     end
   end
 
+  // The first stage picks its candidates from its own copy of the last
+  // grant, which keeps the second stage's loads off the start of the pick.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  granted_first;
+
+  register_copy #(
+    .WIDTH (NUM_PORTS * NUM_VCS)
+  ) granted_copy (
+    .clk (clk),
+    .d   (grant_select & {(NUM_PORTS * NUM_VCS){!rst}}),
+    .q   (granted_first)
+  );
+
   // Both qualifiers are registered from the next credit, space and busy
   // state, so that every lookup starts at a flop. Credit returns keep the
   // allocator clock running, so the flops never miss a count change. The
@@ -318,7 +330,9 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_body_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_wanted;
-  logic [NUM_VCS-1:0][NUM_PORTS-1:0]  head_wanted;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_same;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_same;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_same;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -333,7 +347,9 @@ module allocator
                                         head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
         target_body_ready[i][v] = to_ready(target_to[i][v], 1'b0, v[1], vc_level(i, v),
                                            head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        target_wanted[i][v] = |(target_to[i][v] & head_wanted[{v[1], vc_level(i, v)}]);
+        move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
+        skip_same[i][v] = |(skip_to[i][v] & target_to[i][v]);
+        incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
         skip_hungry[i][v] = |(skip_to[i][v] & hungry_at[i]);
@@ -348,8 +364,13 @@ module allocator
   // the third in the queue (skip). A match made on a guess that failed is
   // not guessed on again, which ends a run of wrong guesses after one cycle.
   // The incoming flit stands in for a place that the queue does not hold
-  // yet. The pick selects among lookups already made, to keep it off the
-  // lookup.
+  // yet. Every candidate is qualified from its own lookups, and the pick
+  // only selects, to keep it off the lookups.
+  //
+  // The head behind the last flit of a packet may take the output VC that
+  // the packet frees in the second stage now, unless a head of another
+  // input waited for that VC in the last cycle. Only a guessed candidate
+  // can be that head, so the stay candidate never needs it.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  guess1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  present1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  head1;
@@ -357,67 +378,77 @@ module allocator
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic                 guess;
-        logic                 one_ahead;
-        logic                 pick_stay;
-        logic                 pick_move;
-        logic                 pick_skip;
-        logic                 pick_incoming;
-        logic                 release_ok;
-        logic [NUM_PORTS-1:0] to;
-        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
-        one_ahead = granted_last[i][v] != guess;
-        pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
+        logic guess;
+        logic one_ahead;
+        logic pick_stay;
+        logic pick_move;
+        logic pick_skip;
+        logic pick_incoming;
+        logic release_ok;
+        logic move_ok;
+        logic skip_ok;
+        logic incoming_ok;
+        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_first[i][v]);
+        one_ahead = granted_first[i][v] != guess;
+        pick_stay = !granted_first[i][v] && !guess && stay_valid[i][v];
         pick_move = one_ahead && move_valid[i][v];
-        pick_skip = granted_last[i][v] && guess && skip_valid[i][v];
+        pick_skip = granted_first[i][v] && guess && skip_valid[i][v];
         pick_incoming = incoming[i][v]
-                        && ((!granted_last[i][v] && !guess && !stay_valid[i][v])
+                        && ((!granted_first[i][v] && !guess && !stay_valid[i][v])
                             || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
-                            || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
-        to = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move}} & move_to[i][v])
-             | ({NUM_PORTS{pick_skip}} & skip_to[i][v]) | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
+                            || (granted_first[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
+
+        release_ok = guess && remaining[i][v] == 3'd1 && !target_wanted[i][v] && target_body_ready[i][v];
+        move_ok = move_ready[i][v] || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
+        skip_ok = skip_ready[i][v] || (release_ok && skip_head[i][v] && skip_same[i][v]);
+        incoming_ok = incoming_ready[i][v] || (release_ok && incoming_head[i] && incoming_same[i][v]);
+
         guess1[i][v] = guess;
         present1[i][v] = pick_stay || pick_move || pick_skip || pick_incoming;
         head1[i][v] = (pick_stay && stay_tag[i][v][TAG_HEAD]) || (pick_move && move_tag[i][v][TAG_HEAD])
                       || (pick_skip && skip_head[i][v]) || (pick_incoming && incoming_head[i]);
-
-        // The head behind the last flit of a packet may take the output VC
-        // that the packet frees in the second stage now, unless a head of
-        // another input waited for that VC in the last cycle.
-        release_ok = guess && remaining[i][v] == 3'd1 && !target_wanted[i][v] && target_body_ready[i][v]
-                     && head1[i][v] && (|(to & target_to[i][v]));
-
-        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ready[i][v])
-                          || (pick_skip && skip_ready[i][v]) || (pick_incoming && incoming_ready[i][v])
-                          || release_ok;
-        urgent1[i][v] = eligible1[i][v]
-                        && ((pick_stay && stay_hungry[i][v]) || (pick_move && move_hungry[i][v])
-                            || (pick_skip && skip_hungry[i][v]) || (pick_incoming && incoming_hungry[i][v]));
+        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ok)
+                          || (pick_skip && skip_ok) || (pick_incoming && incoming_ok);
+        urgent1[i][v] = (pick_stay && stay_ready[i][v] && stay_hungry[i][v])
+                        || (pick_move && move_ok && move_hungry[i][v])
+                        || (pick_skip && skip_ok && skip_hungry[i][v])
+                        || (pick_incoming && incoming_ok && incoming_hungry[i][v]);
         port1[i][v] = ({3{pick_stay}} & stay_tag[i][v][TAG_PORT +: 3])
                       | ({3{pick_move}} & move_tag[i][v][TAG_PORT +: 3])
                       | ({3{pick_skip}} & port_number(skip_to[i][v]))
                       | ({3{pick_incoming}} & port_number(incoming_to[i]));
         level1[i][v] = vc_level(i, v);
-        to1[i][v] = to;
+        to1[i][v] = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move}} & move_to[i][v])
+                    | ({NUM_PORTS{pick_skip}} & skip_to[i][v]) | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
         continuing[i][v] = eligible1[i][v] && !head1[i][v];
       end
     end
   end
 
-  // heads that wait for each output VC, by {class, level} and port
-  always_ff @(posedge clk) begin
+  // Heads that wait for each output VC, by {class, level} and port. The
+  // flag is registered against the output of each VC's own candidate, which
+  // is the target of a match made on it.
+  logic [NUM_VCS-1:0][NUM_PORTS-1:0]  head_wanted;
+
+  always_comb begin
     for (int c = 0; c < NUM_VCS; c++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
-        logic wanted;
-        wanted = 1'b0;
+        head_wanted[c][o] = 1'b0;
         for (int i = 0; i < NUM_PORTS; i++) begin
           for (int v = 0; v < NUM_VCS; v++) begin
             if ({v[1], vc_level(i, v)} == 2'(c)) begin
-              wanted = wanted | (present1[i][v] && head1[i][v] && to1[i][v][o]);
+              head_wanted[c][o] = head_wanted[c][o] | (present1[i][v] && head1[i][v] && to1[i][v][o]);
             end
           end
         end
-        head_wanted[c][o] <= wanted && !rst;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        target_wanted[i][v] <= |(to1[i][v] & head_wanted[{v[1], vc_level(i, v)}]) && !rst;
       end
     end
   end
