@@ -338,6 +338,15 @@ Flits of packets already under way come first, because they free their output
 VCs sooner, and then flits for hungry outputs, whose predicted occupancy is
 1 or less. The spare goes to the second iteration.
 
+These classes are bounded by a round-robin choice over all offers of the
+input, which has its own pointer. The pointer moves past the choice only when
+a match on it is kept in stage 2, or when the choice is forced and then
+stops being offered. Once an input has had an offer for 15 cycles since its
+choice was last granted, the choice is nominated whatever the classes until
+one of those happens. A flit that waits behind other classes is therefore
+not passed over for longer than the bound given in the interface
+specification.
+
 Stage 1 matches for the cycle after stage 2, so a VC that stage 2 is matching
 in the same cycle is expected to be granted there, and stage 1 offers the
 flit behind it. When that VC was also granted in the cycle before, the flit

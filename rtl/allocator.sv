@@ -59,6 +59,12 @@ module allocator
   // one edge longer than that.
   localparam int EGRESS_LAG = 2;
 
+  // An input with an offer nominates by class for this many cycles after
+  // its round-robin choice was last granted. From then on it nominates that
+  // choice until it is granted, or moves past it when it stops being ready.
+  localparam int FAIR_WAIT = 15;
+  localparam int FAIR_WAIT_W = $clog2(FAIR_WAIT + 1);
+
   // VC number and class of a one-hot VC select
   function automatic logic [1:0] vc_number(input logic [NUM_VCS-1:0] select);
     vc_number = {select[3] | select[2], select[3] | select[1]};
@@ -114,6 +120,11 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]               ovc_busy;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       in1_mask;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair_mask;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair_next;
+  logic [NUM_PORTS-1:0]                    fair_matched;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       forced_select;
+  logic [NUM_PORTS-1:0][FAIR_WAIT_W-1:0]   fair_wait;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out1_last;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out2_mask;
 
@@ -307,6 +318,12 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       rest1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1_next;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair1_next;
+  logic [NUM_PORTS-1:0]                    fair1;
+  logic [NUM_PORTS-1:0]                    offer1;
+  logic [NUM_PORTS-1:0]                    forced1;
+  logic [NUM_PORTS-1:0]                    lost1;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       lost1_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare1;
   logic [NUM_PORTS-1:0][2:0]               nominate1_port;
   logic [NUM_PORTS-1:0]                    nominate1_level;
@@ -484,25 +501,44 @@ module allocator
       .next_mask     (urgent_next)
     );
 
+    // The round-robin choice over every offer has its own pointer, which
+    // moves only when that choice is granted.
     round_robin_arbiter #(
       .WIDTH (NUM_VCS)
     ) eligible_arbiter (
       .request       (eligible1[i]),
-      .priority_mask (in1_mask[i]),
+      .priority_mask (fair_mask[i]),
       .grant         (eligible_grant),
       .next_mask     (eligible_next)
     );
 
+    logic forced;
+
+    assign forced = (fair_wait[i] == FAIR_WAIT_W'(FAIR_WAIT));
+
     always_comb begin
-      if (|continuing[i]) begin
+      if (|continuing[i] && !forced) begin
         select1[i] = continuing_grant;
         select1_next[i] = continuing_next;
-      end else if (|urgent1[i]) begin
+      end else if (|urgent1[i] && !forced) begin
         select1[i] = urgent_grant;
         select1_next[i] = urgent_next;
       end else begin
         select1[i] = eligible_grant;
         select1_next[i] = eligible_next;
+      end
+      fair1[i] = (select1[i] == eligible_grant);
+      fair1_next[i] = eligible_next;
+      offer1[i] = |eligible1[i];
+      forced1[i] = forced;
+    end
+
+    // a forced choice that is no longer offered loses its turn
+    always_comb begin
+      lost1[i] = |(forced_select[i] & ~eligible1[i]);
+      lost1_next[i] = forced_select[i] << 1;
+      for (int step = 1; step < NUM_VCS; step = step * 2) begin
+        lost1_next[i] = lost1_next[i] | (lost1_next[i] << step);
       end
     end
 
@@ -658,6 +694,9 @@ module allocator
       end else if (match_valid[i]) begin
         in1_mask[i] <= match_next[i];
       end
+      fair_matched[i] <= fair1[i];
+      fair_next[i] <= fair1_next[i];
+      forced_select[i] <= forced1[i] && !rst ? select1[i] : '0;
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       match_out_valid[o][0] <= (|request1[o]) && !rst;
@@ -923,6 +962,28 @@ module allocator
       .d   ({head_load, body_load}),
       .q   ({head_ok_first[g], body_ok_first[g]})
     );
+  end
+
+  // The round-robin choice of an input moves on, and its bypass count
+  // clears, only when a match on that choice is kept, so a match dropped in
+  // the second stage costs that VC no turn.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      if (rst) begin
+        fair_mask[i] <= '0;
+        fair_wait[i] <= '0;
+      end else if (match_kept[i] && fair_matched[i]) begin
+        fair_mask[i] <= fair_next[i];
+        fair_wait[i] <= '0;
+      end else begin
+        if (lost1[i]) begin
+          fair_mask[i] <= lost1_next[i];
+        end
+        if (offer1[i] && !(fair_wait[i] == FAIR_WAIT_W'(FAIR_WAIT))) begin
+          fair_wait[i] <= fair_wait[i] + FAIR_WAIT_W'(1);
+        end
+      end
+    end
   end
 
   // second-iteration pointers move on its grants
