@@ -241,8 +241,6 @@ module allocator
   // The first stage offers flits of packets already under way first, which
   // frees their output VCs sooner, then flits for hungry outputs.
   logic [NUM_PORTS-1:0]       hungry_next;
-  logic [NUM_OUTPUT_VCS-1:0]  head_ok;
-  logic [NUM_OUTPUT_VCS-1:0]  body_ok;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_hunger
     assign hungry_next[o] = (predicted_next[o] <= OCCUPANCY_W'(1));
@@ -292,6 +290,8 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]        busy_next;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_first;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_second;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_second;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
     localparam int PORT = w / NUM_VCS;
@@ -332,8 +332,6 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1_vc;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1b_vc;
-  logic [NUM_PORTS-1:0]                    lane1_of;
-  logic [NUM_PORTS-1:0]                    matched1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
 
   // candidate heads of every VC, each looked up from its own flops
@@ -659,14 +657,24 @@ module allocator
     end
   end
 
+  // The wins are registered by output and gathered after the edge, which
+  // keeps the OR over the outputs off the end of the first stage.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  won_first;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  won_second;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        won_first[i][o] <= win1[o][i] && !rst;
+        won_second[i][o] <= win1b[o][i] && !rst;
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      matched1[i] = 1'b0;
-      lane1_of[i] = 1'b0;
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        matched1[i] = matched1[i] | win1[o][i] | win1b[o][i];
-        lane1_of[i] = lane1_of[i] | win1b[o][i];
-      end
+      match_valid[i] = |(won_first[i] | won_second[i]);
+      match_lane[i] = |won_second[i];
     end
   end
 
@@ -677,8 +685,6 @@ module allocator
         target_port[i][v] <= port1[i][v];
         target_to[i][v] <= to1[i][v];
       end
-      match_valid[i] <= matched1[i] && !rst;
-      match_lane[i] <= lane1_of[i];
       match_ahead[i] <= |(select1[i] & guess1[i]);
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
@@ -783,7 +789,8 @@ module allocator
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
         stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
-        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
+        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v),
+                                head_ok_second[edge_group(i)], body_ok_second[edge_group(i)]);
         still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
         matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
@@ -945,15 +952,13 @@ module allocator
   assign head_load = rst ? ready_reset : head_next;
 
   always_ff @(posedge clk) begin
-    body_ok <= body_load;
-    head_ok <= head_load;
     for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
       ovc_busy[w] <= busy_next[w] && !rst;
     end
   end
 
-  // The first stage reads a copy of both qualifiers at each die edge, and
-  // the second stage the flops above, so no flop drives every lookup.
+  // Each stage reads its own copy of both qualifiers at each die edge, so
+  // no flop drives every lookup.
   for (genvar g = 0; g < 3; g++) begin : ready_copy
     register_copy #(
       .WIDTH (2 * NUM_OUTPUT_VCS)
@@ -961,6 +966,16 @@ module allocator
       .clk (clk),
       .d   ({head_load, body_load}),
       .q   ({head_ok_first[g], body_ok_first[g]})
+    );
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : second_ready_copy
+    register_copy #(
+      .WIDTH (2 * NUM_OUTPUT_VCS)
+    ) copy (
+      .clk (clk),
+      .d   ({head_load, body_load}),
+      .q   ({head_ok_second[g], body_ok_second[g]})
     );
   end
 
