@@ -105,11 +105,15 @@ module allocator
                                     input logic class_bit, input logic level_bit,
                                     input logic [NUM_OUTPUT_VCS-1:0] head_ready,
                                     input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    to_ready = 1'b0;
+    logic as_head;
+    logic as_body;
+    as_head = 1'b0;
+    as_body = 1'b0;
     for (int o = 0; o < NUM_PORTS; o++) begin
-      to_ready = to_ready | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
-                                           : body_ready[{3'(o), class_bit, level_bit}]));
+      as_head = as_head | (to[o] & head_ready[{3'(o), class_bit, level_bit}]);
+      as_body = as_body | (to[o] & body_ready[{3'(o), class_bit, level_bit}]);
     end
+    to_ready = head ? as_head : as_body;
   endfunction
 
   // ==========================================================================
@@ -333,6 +337,8 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1_vc;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1b_vc;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
+  logic [NUM_PORTS-1:0]                    lane1_of;
+  logic [NUM_PORTS-1:0]                    matched1;
 
   // candidate heads of every VC, each looked up from its own flops
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
@@ -657,24 +663,14 @@ module allocator
     end
   end
 
-  // The wins are registered by output and gathered after the edge, which
-  // keeps the OR over the outputs off the end of the first stage.
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  won_first;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  won_second;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        won_first[i][o] <= win1[o][i] && !rst;
-        won_second[i][o] <= win1b[o][i] && !rst;
-      end
-    end
-  end
-
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      match_valid[i] = |(won_first[i] | won_second[i]);
-      match_lane[i] = |won_second[i];
+      matched1[i] = 1'b0;
+      lane1_of[i] = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        matched1[i] = matched1[i] | win1[o][i] | win1b[o][i];
+        lane1_of[i] = lane1_of[i] | win1b[o][i];
+      end
     end
   end
 
@@ -685,6 +681,8 @@ module allocator
         target_port[i][v] <= port1[i][v];
         target_to[i][v] <= to1[i][v];
       end
+      match_valid[i] <= matched1[i] && !rst;
+      match_lane[i] <= lane1_of[i];
       match_ahead[i] <= |(select1[i] & guess1[i]);
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
