@@ -24,7 +24,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt_main/L] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt_main/H] 0]
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are placed already. With -skip_io the placer also drops its
+# timing-driven and routability-driven modes (runs r1 and r2).
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -34,7 +36,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # register on another clock or from a reset pin.
 proc first_stage {flop clock} {
     set front [list [[$flop findITerm D] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 4} {incr level} {
         set next {}
         foreach net $front {
             foreach bterm [$net getBTerms] {
@@ -45,9 +47,9 @@ proc first_stage {flop clock} {
             foreach other [$net getITerms] {
                 if {![$other isOutputSignal]} continue
                 set inst [$other getInst]
-                if {[[$inst getMaster] isSequential]} {
-                    set clock_pin [$inst findITerm CLK]
-                    if {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock} {
+                set clock_pin [$inst findITerm CLK]
+                if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL"} {
+                    if {[clock_source $clock_pin] ne $clock} {
                         return 1
                     }
                     continue
