@@ -24,7 +24,7 @@ module allocator
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_head,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] skip_to,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_same,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
   input  logic [NUM_PORTS-1:0]                          incoming_head,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
@@ -59,12 +59,6 @@ module allocator
   // one edge longer than that.
   localparam int EGRESS_LAG = 2;
 
-  // An input with an offer nominates by class for this many cycles after
-  // its round-robin choice was last granted. From then on it nominates that
-  // choice until it is granted, or moves past it when it stops being ready.
-  localparam int FAIR_WAIT = 15;
-  localparam int FAIR_WAIT_W = $clog2(FAIR_WAIT + 1);
-
   // VC number and class of a one-hot VC select
   function automatic logic [1:0] vc_number(input logic [NUM_VCS-1:0] select);
     vc_number = {select[3] | select[2], select[3] | select[1]};
@@ -87,6 +81,15 @@ module allocator
     edge_group = (port < 3) ? 0 : (port < NUM_LOCAL) ? 1 : 2;
   endfunction
 
+  // Claimants of an output VC: every input, and a second one for each
+  // global input, whose two VCs of a class share an output VC.
+  localparam int CLAIMANTS = NUM_PORTS + NUM_PORTS - NUM_LOCAL;
+  localparam int CLAIMANT_W = $clog2(CLAIMANTS);
+
+  function automatic int claimant(input int port, input int vc);
+    claimant = (port >= NUM_LOCAL && vc % 2 == 1) ? port + NUM_PORTS - NUM_LOCAL : port;
+  endfunction
+
   // one-hot output VC {class, level} of a one-hot input VC select
   function automatic logic [NUM_VCS-1:0] output_vc_line(input int port, input logic [NUM_VCS-1:0] select);
     if (port >= NUM_LOCAL) begin
@@ -100,20 +103,13 @@ module allocator
     port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
   endfunction
 
-  // credit and owner qualifier of the output VC at a one-hot output port
-  function automatic logic to_ready(input logic [NUM_PORTS-1:0] to, input logic head,
-                                    input logic class_bit, input logic level_bit,
-                                    input logic [NUM_OUTPUT_VCS-1:0] head_ready,
-                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    logic as_head;
-    logic as_body;
-    as_head = 1'b0;
-    as_body = 1'b0;
+  // qualifier of the output VC {class, level} at a one-hot output port
+  function automatic logic lookup(input logic [NUM_PORTS-1:0] to, input logic class_bit, input logic level_bit,
+                                  input logic [NUM_OUTPUT_VCS-1:0] ready);
+    lookup = 1'b0;
     for (int o = 0; o < NUM_PORTS; o++) begin
-      as_head = as_head | (to[o] & head_ready[{3'(o), class_bit, level_bit}]);
-      as_body = as_body | (to[o] & body_ready[{3'(o), class_bit, level_bit}]);
+      lookup = lookup | (to[o] & ready[{3'(o), class_bit, level_bit}]);
     end
-    to_ready = head ? as_head : as_body;
   endfunction
 
   // ==========================================================================
@@ -124,11 +120,6 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]               ovc_busy;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       in1_mask;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair_mask;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair_next;
-  logic [NUM_PORTS-1:0]                    fair_matched;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       forced_select;
-  logic [NUM_PORTS-1:0][FAIR_WAIT_W-1:0]   fair_wait;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out1_last;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out2_mask;
 
@@ -293,7 +284,8 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]        head_next;
   logic [NUM_OUTPUT_VCS-1:0]        busy_next;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
-  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_first;
+  logic [CLAIMANTS-1:0][NUM_OUTPUT_VCS-1:0] head_ok_in;
+  logic [NUM_OUTPUT_VCS-1:0]        claimed;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_second;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_second;
 
@@ -322,12 +314,6 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       rest1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       select1_next;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       fair1_next;
-  logic [NUM_PORTS-1:0]                    fair1;
-  logic [NUM_PORTS-1:0]                    offer1;
-  logic [NUM_PORTS-1:0]                    forced1;
-  logic [NUM_PORTS-1:0]                    lost1;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       lost1_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       spare1;
   logic [NUM_PORTS-1:0][2:0]               nominate1_port;
   logic [NUM_PORTS-1:0]                    nominate1_level;
@@ -343,37 +329,35 @@ module allocator
   // candidate heads of every VC, each looked up from its own flops
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_as_head;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_as_body;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_ready;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_body_ready;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_wanted;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_claimed;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_same;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  skip_same;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_same;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = to_ready(stay_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
-                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        move_ready[i][v] = to_ready(move_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
-                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        skip_ready[i][v] = to_ready(skip_to[i][v], skip_head[i][v], v[1], vc_level(i, v),
-                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
-                                        head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        target_body_ready[i][v] = to_ready(target_to[i][v], 1'b0, v[1], vc_level(i, v),
-                                           head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        logic class_bit;
+        logic level_bit;
+        class_bit = v[1];
+        level_bit = vc_level(i, v);
+        stay_ready[i][v] = stay_tag[i][v][TAG_HEAD] ? lookup(stay_to[i][v], class_bit, level_bit, head_ok_in[claimant(i, v)])
+                                                    : lookup(stay_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
+        move_as_head[i][v] = lookup(move_to[i][v], class_bit, level_bit, head_ok_in[claimant(i, v)]);
+        move_as_body[i][v] = lookup(move_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
+        incoming_ready[i][v] = incoming_head[i] ? lookup(incoming_to[i], class_bit, level_bit, head_ok_in[claimant(i, v)])
+                                                : lookup(incoming_to[i], class_bit, level_bit, body_ok_first[edge_group(i)]);
+        target_body_ready[i][v] = lookup(target_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
+        target_claimed[i][v] = lookup(target_to[i][v], class_bit, level_bit, claimed);
         move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
-        skip_same[i][v] = |(skip_to[i][v] & target_to[i][v]);
         incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
-        skip_hungry[i][v] = |(skip_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
       end
     end
@@ -382,18 +366,18 @@ module allocator
   // The first stage matches for the cycle after the second stage, so a VC
   // matched in the second stage now is expected to be granted there and the
   // first stage offers the flit behind it. With the last grant that flit is
-  // the third in the queue (skip). A match made on a guess that failed is
+  // the third in the queue (skip), which is offered only when it goes to the
+  // output of the flit ahead of it. A match made on a guess that failed is
   // not guessed on again, which ends a run of wrong guesses after one cycle.
   // The incoming flit stands in for a place that the queue does not hold
   // yet. Every candidate is qualified from its own lookups, and the pick
   // only selects, to keep it off the lookups.
   //
   // The head behind the last flit of a packet may take the output VC that
-  // the packet frees in the second stage now, unless a head of another
-  // input waited for that VC in the last cycle. Only a guessed candidate
-  // can be that head, so the stay candidate never needs it.
+  // the packet frees in the second stage now, unless another input holds
+  // the claim on that VC. Only a guessed candidate can be that head, so the
+  // stay candidate never needs it.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  guess1;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  present1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  head1;
 
   always_comb begin
@@ -419,57 +403,28 @@ module allocator
                             || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
                             || (granted_first[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
 
-        release_ok = guess && remaining[i][v] == 3'd1 && !target_wanted[i][v] && target_body_ready[i][v];
-        move_ok = move_ready[i][v] || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
-        skip_ok = skip_ready[i][v] || (release_ok && skip_head[i][v] && skip_same[i][v]);
+        release_ok = guess && remaining[i][v] == 3'd1 && !target_claimed[i][v] && target_body_ready[i][v];
+        move_ok = (move_tag[i][v][TAG_HEAD] ? move_as_head[i][v] : move_as_body[i][v])
+                  || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
+        skip_ok = skip_same[i][v] && ((skip_head[i][v] ? move_as_head[i][v] : move_as_body[i][v])
+                                      || (release_ok && skip_head[i][v] && move_same[i][v]));
         incoming_ok = incoming_ready[i][v] || (release_ok && incoming_head[i] && incoming_same[i][v]);
 
         guess1[i][v] = guess;
-        present1[i][v] = pick_stay || pick_move || pick_skip || pick_incoming;
         head1[i][v] = (pick_stay && stay_tag[i][v][TAG_HEAD]) || (pick_move && move_tag[i][v][TAG_HEAD])
                       || (pick_skip && skip_head[i][v]) || (pick_incoming && incoming_head[i]);
         eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ok)
                           || (pick_skip && skip_ok) || (pick_incoming && incoming_ok);
         urgent1[i][v] = (pick_stay && stay_ready[i][v] && stay_hungry[i][v])
-                        || (pick_move && move_ok && move_hungry[i][v])
-                        || (pick_skip && skip_ok && skip_hungry[i][v])
+                        || ((pick_move && move_ok || pick_skip && skip_ok) && move_hungry[i][v])
                         || (pick_incoming && incoming_ok && incoming_hungry[i][v]);
         port1[i][v] = ({3{pick_stay}} & stay_tag[i][v][TAG_PORT +: 3])
-                      | ({3{pick_move}} & move_tag[i][v][TAG_PORT +: 3])
-                      | ({3{pick_skip}} & port_number(skip_to[i][v]))
+                      | ({3{pick_move || pick_skip}} & move_tag[i][v][TAG_PORT +: 3])
                       | ({3{pick_incoming}} & port_number(incoming_to[i]));
         level1[i][v] = vc_level(i, v);
-        to1[i][v] = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move}} & move_to[i][v])
-                    | ({NUM_PORTS{pick_skip}} & skip_to[i][v]) | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
+        to1[i][v] = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move || pick_skip}} & move_to[i][v])
+                    | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
         continuing[i][v] = eligible1[i][v] && !head1[i][v];
-      end
-    end
-  end
-
-  // Heads that wait for each output VC, by {class, level} and port. The
-  // flag is registered against the output of each VC's own candidate, which
-  // is the target of a match made on it.
-  logic [NUM_VCS-1:0][NUM_PORTS-1:0]  head_wanted;
-
-  always_comb begin
-    for (int c = 0; c < NUM_VCS; c++) begin
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        head_wanted[c][o] = 1'b0;
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          for (int v = 0; v < NUM_VCS; v++) begin
-            if ({v[1], vc_level(i, v)} == 2'(c)) begin
-              head_wanted[c][o] = head_wanted[c][o] | (present1[i][v] && head1[i][v] && to1[i][v][o]);
-            end
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      for (int v = 0; v < NUM_VCS; v++) begin
-        target_wanted[i][v] <= |(to1[i][v] & head_wanted[{v[1], vc_level(i, v)}]) && !rst;
       end
     end
   end
@@ -505,44 +460,25 @@ module allocator
       .next_mask     (urgent_next)
     );
 
-    // The round-robin choice over every offer has its own pointer, which
-    // moves only when that choice is granted.
     round_robin_arbiter #(
       .WIDTH (NUM_VCS)
     ) eligible_arbiter (
       .request       (eligible1[i]),
-      .priority_mask (fair_mask[i]),
+      .priority_mask (in1_mask[i]),
       .grant         (eligible_grant),
       .next_mask     (eligible_next)
     );
 
-    logic forced;
-
-    assign forced = (fair_wait[i] == FAIR_WAIT_W'(FAIR_WAIT));
-
     always_comb begin
-      if (|continuing[i] && !forced) begin
+      if (|continuing[i]) begin
         select1[i] = continuing_grant;
         select1_next[i] = continuing_next;
-      end else if (|urgent1[i] && !forced) begin
+      end else if (|urgent1[i]) begin
         select1[i] = urgent_grant;
         select1_next[i] = urgent_next;
       end else begin
         select1[i] = eligible_grant;
         select1_next[i] = eligible_next;
-      end
-      fair1[i] = (select1[i] == eligible_grant);
-      fair1_next[i] = eligible_next;
-      offer1[i] = |eligible1[i];
-      forced1[i] = forced;
-    end
-
-    // a forced choice that is no longer offered loses its turn
-    always_comb begin
-      lost1[i] = |(forced_select[i] & ~eligible1[i]);
-      lost1_next[i] = forced_select[i] << 1;
-      for (int step = 1; step < NUM_VCS; step = step * 2) begin
-        lost1_next[i] = lost1_next[i] | (lost1_next[i] << step);
       end
     end
 
@@ -698,9 +634,6 @@ module allocator
       end else if (match_valid[i]) begin
         in1_mask[i] <= match_next[i];
       end
-      fair_matched[i] <= fair1[i];
-      fair_next[i] <= fair1_next[i];
-      forced_select[i] <= forced1[i] && !rst ? select1[i] : '0;
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       match_out_valid[o][0] <= (|request1[o]) && !rst;
@@ -787,8 +720,8 @@ module allocator
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
         stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
-        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v),
-                                head_ok_second[edge_group(i)], body_ok_second[edge_group(i)]);
+        target_ready = second_head[i][v] ? lookup(target_to[i][v], v[1], vc_level(i, v), head_ok_second[edge_group(i)])
+                                         : lookup(target_to[i][v], v[1], vc_level(i, v), body_ok_second[edge_group(i)]);
         still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
         matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
@@ -955,15 +888,16 @@ module allocator
     end
   end
 
-  // Each stage reads its own copy of both qualifiers at each die edge, so
-  // no flop drives every lookup.
+  // Each stage reads its own copy of the body qualifier at each die edge,
+  // so no flop drives every lookup. The first stage reads the head
+  // qualifier of its own input, which holds the claims.
   for (genvar g = 0; g < 3; g++) begin : ready_copy
     register_copy #(
-      .WIDTH (2 * NUM_OUTPUT_VCS)
+      .WIDTH (NUM_OUTPUT_VCS)
     ) copy (
       .clk (clk),
-      .d   ({head_load, body_load}),
-      .q   ({head_ok_first[g], body_ok_first[g]})
+      .d   (body_load),
+      .q   (body_ok_first[g])
     );
   end
 
@@ -977,24 +911,91 @@ module allocator
     );
   end
 
-  // The round-robin choice of an input moves on, and its bypass count
-  // clears, only when a match on that choice is kept, so a match dropped in
-  // the second stage costs that VC no turn.
-  always_ff @(posedge clk) begin
+  // ==========================================================================
+  // Output VC claims
+  // ==========================================================================
+
+  // While an output VC is held by a packet, a round robin over the input
+  // VCs whose queue head waits for it picks the next owner. The winner holds
+  // the claim until its head takes the VC, and no other head may take it
+  // meanwhile, so the VC goes to the waiting heads in turn as it frees. A
+  // head granted in this cycle no longer waits, and its input VC is last in
+  // the next round. A free VC is not claimed, so one-flit packets, which
+  // never hold it, are switched as they come.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] waiting_at;
+  logic [NUM_OUTPUT_VCS-1:0][CLAIMANT_W-1:0]        owner;
+  logic [NUM_OUTPUT_VCS-1:0][CLAIMANT_W-1:0]        owner_next;
+  logic [NUM_OUTPUT_VCS-1:0]                        claimed_next;
+
+  always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
-      if (rst) begin
-        fair_mask[i] <= '0;
-        fair_wait[i] <= '0;
-      end else if (match_kept[i] && fair_matched[i]) begin
-        fair_mask[i] <= fair_next[i];
-        fair_wait[i] <= '0;
-      end else begin
-        if (lost1[i]) begin
-          fair_mask[i] <= lost1_next[i];
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic front;
+        front = second_head[i][v] && (granted_last[i][v] ? move_valid[i][v] : stay_valid[i][v]);
+        waiting_at[i][v] = {NUM_PORTS{front}} & (granted_last[i][v] ? move_to[i][v] : stay_to[i][v]);
+      end
+    end
+  end
+
+  for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_claim
+    localparam int PORT = w / NUM_VCS;
+    localparam logic [1:0] CLASS_LEVEL = 2'(w % NUM_VCS);
+
+    logic [CLAIMANTS-1:0] pending;
+    logic [CLAIMANTS-1:0] owner_line;
+    logic [CLAIMANTS-1:0] above;
+    logic [CLAIMANTS-1:0] winner;
+    logic                 hold;
+
+    always_comb begin
+      pending = '0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if ({v[1], vc_level(i, v)} == CLASS_LEVEL) begin
+            pending[claimant(i, v)] = waiting_at[i][v][PORT] && !grant_select[i][v];
+          end
         end
-        if (offer1[i] && !(fair_wait[i] == FAIR_WAIT_W'(FAIR_WAIT))) begin
-          fair_wait[i] <= fair_wait[i] + FAIR_WAIT_W'(1);
+      end
+      owner_line = CLAIMANTS'(1) << owner[w];
+      hold = claimed[w] && (|(owner_line & pending));
+      above = owner_line << 1;
+      for (int step = 1; step < CLAIMANTS; step = step * 2) begin
+        above = above | (above << step);
+      end
+    end
+
+    round_robin_arbiter #(
+      .WIDTH (CLAIMANTS)
+    ) arbiter (
+      .request       (pending),
+      .priority_mask (above),
+      .grant         (winner),
+      .next_mask     ()
+    );
+
+    always_comb begin
+      claimed_next[w] = !rst && (hold || ((ovc_busy[w] || claimed[w]) && (|pending)));
+      owner_next[w] = owner[w];
+      if (!hold && (ovc_busy[w] || claimed[w])) begin
+        for (int k = 0; k < CLAIMANTS; k++) begin
+          if (winner[k]) begin
+            owner_next[w] = CLAIMANT_W'(k);
+          end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claimed <= claimed_next;
+    owner <= owner_next;
+  end
+
+  // head qualifier of each claimant, open to the claim's owner alone
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLAIMANTS; k++) begin
+      for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
+        head_ok_in[k][w] <= head_load[w] && (!claimed_next[w] || owner_next[w] == CLAIMANT_W'(k));
       end
     end
   end
@@ -1072,7 +1073,7 @@ module allocator
     end
   end
 
-  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight)
+  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight) || (|claimed)
                 || (|predicted) || (|egress_pending) || (|egress_seen) || (|return_valid)
                 || (|egress_credit) || cost_refresh || cfg_changed;
 

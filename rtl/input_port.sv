@@ -38,7 +38,7 @@ module input_port
   output logic [NUM_VCS-1:0][NUM_PORTS-1:0]       move_to,
   output logic [NUM_VCS-1:0]                      skip_valid,
   output logic [NUM_VCS-1:0]                      skip_head,
-  output logic [NUM_VCS-1:0][NUM_PORTS-1:0]       skip_to,
+  output logic [NUM_VCS-1:0]                      skip_same,
   output logic [NUM_VCS-1:0]                      incoming,
   output logic                                    incoming_head,
   output logic [NUM_PORTS-1:0]                    incoming_to,
@@ -432,9 +432,7 @@ module input_port
   logic [NUM_VCS-1:0]             queued_two;
   logic [NUM_VCS-1:0]             queued_three;
   logic [NUM_VCS-1:0]             arriving;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  tag_now;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  tag_after;
-  logic [NUM_VCS-1:0][TAG_W-1:0]  tag_third;
+  logic [NUM_VCS-1:0][TAG_W-1:0]  skip_tag;
 
   // The head of the queue after the next edge is registered for both
   // outcomes of this cycle's grant, so the allocator selects between flops.
@@ -444,9 +442,11 @@ module input_port
   // looks one grant further ahead than the second.
   for (genvar v = 0; v < NUM_VCS; v++) begin : head_vc
     logic [QUEUE_SLOTS-1:0] pointer_slot;
-    logic [QUEUE_SLOTS-1:0] head_slot;
-    logic [QUEUE_SLOTS-1:0] second_slot;
     logic [QUEUE_SLOTS-1:0] third_slot;
+    logic [TAG_W-1:0]       tag_third;
+    logic [TAG_W-1:0]       stay_next;
+    logic [TAG_W-1:0]       move_next;
+    logic [TAG_W-1:0]       skip_next;
 
     assign occupancy[v] = write_pointer[v] - read_pointer[v];
     assign stored[v] = (occupancy[v] != 6'd0);
@@ -455,46 +455,66 @@ module input_port
     assign queued_three[v] = granted_last[v] ? (occupancy[v] > 6'd3) : (occupancy[v] > 6'd2);
     assign arriving[v] = bypass_valid && bypass_vc == 2'(v);
 
-    // tag lookups by one-hot slot, rotated for the last grant
+    // third flit looked up by one-hot slot, rotated for the last grant
     assign pointer_slot = QUEUE_SLOTS'(1) << read_pointer[v][4:0];
-    assign head_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-2:0], pointer_slot[QUEUE_SLOTS-1]}
-                                       : pointer_slot;
-    assign second_slot = {head_slot[QUEUE_SLOTS-2:0], head_slot[QUEUE_SLOTS-1]};
-    assign third_slot = {second_slot[QUEUE_SLOTS-2:0], second_slot[QUEUE_SLOTS-1]};
+    assign third_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-4:0], pointer_slot[QUEUE_SLOTS-1 -: 3]}
+                                        : {pointer_slot[QUEUE_SLOTS-3:0], pointer_slot[QUEUE_SLOTS-1 -: 2]};
 
     always_comb begin
-      tag_now[v] = '0;
-      tag_after[v] = '0;
-      tag_third[v] = '0;
+      tag_third = '0;
       for (int k = 0; k < QUEUE_SLOTS; k++) begin
-        tag_now[v] = tag_now[v] | ({TAG_W{head_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
-        tag_after[v] = tag_after[v] | ({TAG_W{second_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
-        tag_third[v] = tag_third[v] | ({TAG_W{third_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+        tag_third = tag_third | ({TAG_W{third_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
       end
     end
 
-    // the output port of both heads is also registered one-hot
-    logic [TAG_W-1:0] stay_next;
-    logic [TAG_W-1:0] move_next;
-    logic [TAG_W-1:0] skip_next;
+    // On a link port every flit that a head flop lacks arrives through the
+    // bypass in the cycle that it is written, so the first two places move
+    // up from the flops. A global queue fills from clk_gl without a bypass,
+    // and its places are looked up.
+    if (!GLOBAL) begin : shifted
+      assign stay_next = !queued[v] ? bypass_tag : granted_last[v] ? move_tag[v] : stay_tag[v];
+      assign move_next = !queued_two[v] ? bypass_tag : granted_last[v] ? skip_tag[v] : move_tag[v];
+    end else begin : looked_up
+      logic [QUEUE_SLOTS-1:0] head_slot;
+      logic [QUEUE_SLOTS-1:0] second_slot;
+      logic [TAG_W-1:0]       tag_now;
+      logic [TAG_W-1:0]       tag_after;
 
-    assign stay_next = queued[v] ? tag_now[v] : bypass_tag;
-    assign move_next = queued_two[v] ? tag_after[v] : bypass_tag;
-    assign skip_next = queued_three[v] ? tag_third[v] : bypass_tag;
+      assign head_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-2:0], pointer_slot[QUEUE_SLOTS-1]}
+                                         : pointer_slot;
+      assign second_slot = {head_slot[QUEUE_SLOTS-2:0], head_slot[QUEUE_SLOTS-1]};
 
+      always_comb begin
+        tag_now = '0;
+        tag_after = '0;
+        for (int k = 0; k < QUEUE_SLOTS; k++) begin
+          tag_now = tag_now | ({TAG_W{head_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+          tag_after = tag_after | ({TAG_W{second_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+        end
+      end
+
+      assign stay_next = queued[v] ? tag_now : bypass_tag;
+      assign move_next = queued_two[v] ? tag_after : bypass_tag;
+    end
+
+    assign skip_next = queued_three[v] ? tag_third : bypass_tag;
+
+    // output port of both heads, one-hot, and whether the third goes the same way
     always_ff @(posedge clk) begin
       stay_valid[v] <= (queued[v] || arriving[v]) && !rst;
       move_valid[v] <= (queued_two[v] || (queued[v] && arriving[v])) && !rst;
       skip_valid[v] <= (queued_three[v] || (queued_two[v] && arriving[v])) && !rst;
-      skip_head[v] <= skip_next[TAG_HEAD];
       stay_tag[v] <= stay_next;
       move_tag[v] <= move_next;
+      skip_tag[v] <= skip_next;
+      skip_same[v] <= (skip_next[TAG_PORT +: 3] == move_next[TAG_PORT +: 3]);
       for (int p = 0; p < NUM_PORTS; p++) begin
         stay_to[v][p] <= (stay_next[TAG_PORT +: 3] == 3'(p));
         move_to[v][p] <= (move_next[TAG_PORT +: 3] == 3'(p));
-        skip_to[v][p] <= (skip_next[TAG_PORT +: 3] == 3'(p));
       end
     end
+
+    assign skip_head[v] = skip_tag[v][TAG_HEAD];
   end
 
   // ==========================================================================
