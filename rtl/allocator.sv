@@ -84,7 +84,6 @@ module allocator
   // Claimants of an output VC: every input, and a second one for each
   // global input, whose two VCs of a class share an output VC.
   localparam int CLAIMANTS = NUM_PORTS + NUM_PORTS - NUM_LOCAL;
-  localparam int CLAIMANT_W = $clog2(CLAIMANTS);
 
   function automatic int claimant(input int port, input int vc);
     claimant = (port >= NUM_LOCAL && vc % 2 == 1) ? port + NUM_PORTS - NUM_LOCAL : port;
@@ -109,6 +108,17 @@ module allocator
     lookup = 1'b0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       lookup = lookup | (to[o] & ready[{3'(o), class_bit, level_bit}]);
+    end
+  endfunction
+
+  // head or body qualifier of a flit at a one-hot output port
+  function automatic logic ready_at(input logic [NUM_PORTS-1:0] to, input logic head, input logic class_bit,
+                                    input logic level_bit, input logic [NUM_OUTPUT_VCS-1:0] head_ready,
+                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
+    ready_at = 1'b0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      ready_at = ready_at | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
+                                           : body_ready[{3'(o), class_bit, level_bit}]));
     end
   endfunction
 
@@ -262,18 +272,6 @@ module allocator
     end
   end
 
-  // The first stage picks its candidates from its own copy of the last
-  // grant, which keeps the second stage's loads off the start of the pick.
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  granted_first;
-
-  register_copy #(
-    .WIDTH (NUM_PORTS * NUM_VCS)
-  ) granted_copy (
-    .clk (clk),
-    .d   (grant_select & {(NUM_PORTS * NUM_VCS){!rst}}),
-    .q   (granted_first)
-  );
-
   // Both qualifiers are registered from the next credit, space and busy
   // state, so that every lookup starts at a flop. Credit returns keep the
   // allocator clock running, so the flops never miss a count change. The
@@ -283,11 +281,12 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]        body_next;
   logic [NUM_OUTPUT_VCS-1:0]        head_next;
   logic [NUM_OUTPUT_VCS-1:0]        busy_next;
+  logic [NUM_OUTPUT_VCS-1:0]        head_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        body_ok;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_free_first;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
-  logic [CLAIMANTS-1:0][NUM_OUTPUT_VCS-1:0] head_ok_in;
   logic [NUM_OUTPUT_VCS-1:0]        claimed;
-  logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_second;
-  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_second;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] owned;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
     localparam int PORT = w / NUM_VCS;
@@ -334,8 +333,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_body_ready;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_claimed;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_free;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_same;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_same;
 
@@ -346,14 +344,14 @@ module allocator
         logic level_bit;
         class_bit = v[1];
         level_bit = vc_level(i, v);
-        stay_ready[i][v] = stay_tag[i][v][TAG_HEAD] ? lookup(stay_to[i][v], class_bit, level_bit, head_ok_in[claimant(i, v)])
-                                                    : lookup(stay_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
-        move_as_head[i][v] = lookup(move_to[i][v], class_bit, level_bit, head_ok_in[claimant(i, v)]);
+        stay_ready[i][v] = ready_at(stay_to[i][v], stay_tag[i][v][TAG_HEAD], class_bit, level_bit,
+                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)])
+                           || (owned[i][v] && lookup(stay_to[i][v], class_bit, level_bit, head_ok));
+        move_as_head[i][v] = lookup(move_to[i][v], class_bit, level_bit, head_free_first[edge_group(i)]);
         move_as_body[i][v] = lookup(move_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
-        incoming_ready[i][v] = incoming_head[i] ? lookup(incoming_to[i], class_bit, level_bit, head_ok_in[claimant(i, v)])
-                                                : lookup(incoming_to[i], class_bit, level_bit, body_ok_first[edge_group(i)]);
-        target_body_ready[i][v] = lookup(target_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
-        target_claimed[i][v] = lookup(target_to[i][v], class_bit, level_bit, claimed);
+        incoming_ready[i][v] = ready_at(incoming_to[i], incoming_head[i], class_bit, level_bit,
+                                        head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        target_free[i][v] = lookup(target_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)] & ~claimed);
         move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
         incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
@@ -393,17 +391,17 @@ module allocator
         logic move_ok;
         logic skip_ok;
         logic incoming_ok;
-        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_first[i][v]);
-        one_ahead = granted_first[i][v] != guess;
-        pick_stay = !granted_first[i][v] && !guess && stay_valid[i][v];
+        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
+        one_ahead = granted_last[i][v] != guess;
+        pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
         pick_move = one_ahead && move_valid[i][v];
-        pick_skip = granted_first[i][v] && guess && skip_valid[i][v];
+        pick_skip = granted_last[i][v] && guess && skip_valid[i][v];
         pick_incoming = incoming[i][v]
-                        && ((!granted_first[i][v] && !guess && !stay_valid[i][v])
+                        && ((!granted_last[i][v] && !guess && !stay_valid[i][v])
                             || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
-                            || (granted_first[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
+                            || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
 
-        release_ok = guess && remaining[i][v] == 3'd1 && !target_claimed[i][v] && target_body_ready[i][v];
+        release_ok = guess && remaining[i][v] == 3'd1 && target_free[i][v];
         move_ok = (move_tag[i][v][TAG_HEAD] ? move_as_head[i][v] : move_as_body[i][v])
                   || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
         skip_ok = skip_same[i][v] && ((skip_head[i][v] ? move_as_head[i][v] : move_as_body[i][v])
@@ -424,7 +422,7 @@ module allocator
         level1[i][v] = vc_level(i, v);
         to1[i][v] = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move || pick_skip}} & move_to[i][v])
                     | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
-        continuing[i][v] = eligible1[i][v] && !head1[i][v];
+        continuing[i][v] = eligible1[i][v] && (!head1[i][v] || (pick_stay && owned[i][v]));
       end
     end
   end
@@ -720,8 +718,7 @@ module allocator
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
         stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
-        target_ready = second_head[i][v] ? lookup(target_to[i][v], v[1], vc_level(i, v), head_ok_second[edge_group(i)])
-                                         : lookup(target_to[i][v], v[1], vc_level(i, v), body_ok_second[edge_group(i)]);
+        target_ready = ready_at(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
         still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
         matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
@@ -888,26 +885,21 @@ module allocator
     end
   end
 
-  // Each stage reads its own copy of the body qualifier at each die edge,
-  // so no flop drives every lookup. The first stage reads the head
-  // qualifier of its own input, which holds the claims.
-  for (genvar g = 0; g < 3; g++) begin : ready_copy
-    register_copy #(
-      .WIDTH (NUM_OUTPUT_VCS)
-    ) copy (
-      .clk (clk),
-      .d   (body_load),
-      .q   (body_ok_first[g])
-    );
+  // The second stage reads these flops. The first stage reads its own copy
+  // of both qualifiers at each die edge, so no flop drives every lookup, and
+  // its head qualifier is closed on claimed VCs.
+  always_ff @(posedge clk) begin
+    head_ok <= head_load;
+    body_ok <= body_load;
   end
 
-  for (genvar g = 0; g < 3; g++) begin : second_ready_copy
+  for (genvar g = 0; g < 3; g++) begin : ready_copy
     register_copy #(
       .WIDTH (2 * NUM_OUTPUT_VCS)
     ) copy (
       .clk (clk),
-      .d   ({head_load, body_load}),
-      .q   ({head_ok_second[g], body_ok_second[g]})
+      .d   ({head_load & ~claimed_next, body_load}),
+      .q   ({head_free_first[g], body_ok_first[g]})
     );
   end
 
@@ -916,23 +908,26 @@ module allocator
   // ==========================================================================
 
   // While an output VC is held by a packet, a round robin over the input
-  // VCs whose queue head waits for it picks the next owner. The winner holds
-  // the claim until its head takes the VC, and no other head may take it
-  // meanwhile, so the VC goes to the waiting heads in turn as it frees. A
-  // head granted in this cycle no longer waits, and its input VC is last in
-  // the next round. A free VC is not claimed, so one-flit packets, which
-  // never hold it, are switched as they come.
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] waiting_at;
-  logic [NUM_OUTPUT_VCS-1:0][CLAIMANT_W-1:0]        owner;
-  logic [NUM_OUTPUT_VCS-1:0][CLAIMANT_W-1:0]        owner_next;
+  // VCs whose queue head waits for it picks the next owner. The owner's head
+  // alone may take the VC, and it keeps the claim until it does, so the VC
+  // goes to the waiting heads in turn as it frees. Once claimed, a VC is
+  // passed on in this way while heads wait for it. A free VC is not claimed
+  // otherwise, so one-flit packets, which never hold it, are switched as
+  // they come. A head waits here once it has been first in its queue for a
+  // cycle, and until the cycle after its grant, so the claims are formed
+  // from flops alone.
+  //
+  // No pointer is kept. The owner flag of a head stays set in the cycle
+  // after its grant, which is when the claim passes on, and the round robin
+  // starts just above it.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                waiting;
+  logic [NUM_OUTPUT_VCS-1:0][CLAIMANTS-1:0]         claim_won;
   logic [NUM_OUTPUT_VCS-1:0]                        claimed_next;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic front;
-        front = second_head[i][v] && (granted_last[i][v] ? move_valid[i][v] : stay_valid[i][v]);
-        waiting_at[i][v] = {NUM_PORTS{front}} & (granted_last[i][v] ? move_to[i][v] : stay_to[i][v]);
+        waiting[i][v] = stay_valid[i][v] && stay_tag[i][v][TAG_HEAD] && !granted_last[i][v];
       end
     end
   end
@@ -942,23 +937,26 @@ module allocator
     localparam logic [1:0] CLASS_LEVEL = 2'(w % NUM_VCS);
 
     logic [CLAIMANTS-1:0] pending;
-    logic [CLAIMANTS-1:0] owner_line;
+    logic [CLAIMANTS-1:0] holding;
     logic [CLAIMANTS-1:0] above;
     logic [CLAIMANTS-1:0] winner;
     logic                 hold;
+    logic                 pass;
 
     always_comb begin
       pending = '0;
+      holding = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           if ({v[1], vc_level(i, v)} == CLASS_LEVEL) begin
-            pending[claimant(i, v)] = waiting_at[i][v][PORT] && !grant_select[i][v];
+            pending[claimant(i, v)] = waiting[i][v] && stay_to[i][v][PORT];
+            holding[claimant(i, v)] = owned[i][v] && stay_to[i][v][PORT];
           end
         end
       end
-      owner_line = CLAIMANTS'(1) << owner[w];
-      hold = claimed[w] && (|(owner_line & pending));
-      above = owner_line << 1;
+      hold = |(pending & holding);
+      pass = !hold && (ovc_busy[w] || claimed[w]);
+      above = holding << 1;
       for (int step = 1; step < CLAIMANTS; step = step * 2) begin
         above = above | (above << step);
       end
@@ -973,29 +971,24 @@ module allocator
       .next_mask     ()
     );
 
-    always_comb begin
-      claimed_next[w] = !rst && (hold || ((ovc_busy[w] || claimed[w]) && (|pending)));
-      owner_next[w] = owner[w];
-      if (!hold && (ovc_busy[w] || claimed[w])) begin
-        for (int k = 0; k < CLAIMANTS; k++) begin
-          if (winner[k]) begin
-            owner_next[w] = CLAIMANT_W'(k);
-          end
-        end
-      end
-    end
+    assign claim_won[w] = {CLAIMANTS{pass}} & winner;
+    assign claimed_next[w] = !rst && (hold || (|claim_won[w]));
   end
 
   always_ff @(posedge clk) begin
     claimed <= claimed_next;
-    owner <= owner_next;
   end
 
-  // head qualifier of each claimant, open to the claim's owner alone
+  // the owner flag of every input VC, for the head first in its queue
   always_ff @(posedge clk) begin
-    for (int k = 0; k < CLAIMANTS; k++) begin
-      for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
-        head_ok_in[k][w] <= head_load[w] && (!claimed_next[w] || owner_next[w] == CLAIMANT_W'(k));
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic won;
+        won = 1'b0;
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          won = won | claim_won[{3'(o), v[1], vc_level(i, v)}][claimant(i, v)];
+        end
+        owned[i][v] <= !rst && waiting[i][v] && (owned[i][v] || won);
       end
     end
   end
