@@ -328,12 +328,12 @@ module allocator
   // candidate heads of every VC, each looked up from its own flops
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_as_head;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_as_body;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_free;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_claimed;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  still_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_same;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_same;
 
@@ -346,14 +346,14 @@ module allocator
         level_bit = vc_level(i, v);
         stay_ready[i][v] = ready_at(stay_to[i][v], stay_tag[i][v][TAG_HEAD], class_bit, level_bit,
                                     head_free_first[edge_group(i)], body_ok_first[edge_group(i)])
-                           || (owned[i][v] && lookup(stay_to[i][v], class_bit, level_bit, head_ok));
-        move_as_head[i][v] = lookup(move_to[i][v], class_bit, level_bit, head_free_first[edge_group(i)]);
-        move_as_body[i][v] = lookup(move_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)]);
+                           || (owned[i][v] && still_ready[i][v]);
+        move_ready[i][v] = ready_at(move_to[i][v], move_tag[i][v][TAG_HEAD], class_bit, level_bit,
+                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
         incoming_ready[i][v] = ready_at(incoming_to[i], incoming_head[i], class_bit, level_bit,
                                         head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        target_free[i][v] = lookup(target_to[i][v], class_bit, level_bit, body_ok_first[edge_group(i)] & ~claimed);
-        move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
-        incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
+        target_claimed[i][v] = lookup(target_to[i][v], class_bit, level_bit, claimed);
+        move_same[i][v] = (move_tag[i][v][TAG_PORT +: 3] == target_port[i][v]);
+        incoming_same[i][v] = (port_number(incoming_to[i]) == target_port[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
@@ -401,10 +401,9 @@ module allocator
                             || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
                             || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
 
-        release_ok = guess && remaining[i][v] == 3'd1 && target_free[i][v];
-        move_ok = (move_tag[i][v][TAG_HEAD] ? move_as_head[i][v] : move_as_body[i][v])
-                  || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
-        skip_ok = skip_same[i][v] && ((skip_head[i][v] ? move_as_head[i][v] : move_as_body[i][v])
+        release_ok = guess && remaining[i][v] == 3'd1 && still_ready[i][v] && !target_claimed[i][v];
+        move_ok = move_ready[i][v] || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
+        skip_ok = skip_same[i][v] && ((move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]))
                                       || (release_ok && skip_head[i][v] && move_same[i][v]));
         incoming_ok = incoming_ready[i][v] || (release_ok && incoming_head[i] && incoming_same[i][v]);
 
@@ -655,7 +654,6 @@ module allocator
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       still_ready;
   logic [NUM_PORTS-1:0]                    lane_open;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
   logic [NUM_PORTS-1:0]                    match_kept;
@@ -972,11 +970,8 @@ module allocator
     );
 
     assign claim_won[w] = {CLAIMANTS{pass}} & winner;
+    assign claimed[w] = |holding;
     assign claimed_next[w] = !rst && (hold || (|claim_won[w]));
-  end
-
-  always_ff @(posedge clk) begin
-    claimed <= claimed_next;
   end
 
   // the owner flag of every input VC, for the head first in its queue
@@ -1066,7 +1061,7 @@ module allocator
     end
   end
 
-  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight) || (|claimed)
+  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight) || (|owned)
                 || (|predicted) || (|egress_pending) || (|egress_seen) || (|return_valid)
                 || (|egress_credit) || cost_refresh || cfg_changed;
 

@@ -439,14 +439,20 @@ module input_port
   // Until its read pointer steps, the occupancy still counts the flit of
   // the last grant, and the head slot is one past the pointer. The flit
   // behind both is registered too, because the first allocation stage
-  // looks one grant further ahead than the second.
+  // looks one grant further ahead than the second. The places move up from
+  // the flops, and one place a cycle is looked up in the queue.
   for (genvar v = 0; v < NUM_VCS; v++) begin : head_vc
     logic [QUEUE_SLOTS-1:0] pointer_slot;
-    logic [QUEUE_SLOTS-1:0] third_slot;
-    logic [TAG_W-1:0]       tag_third;
+    logic [QUEUE_SLOTS-1:0] fetch_slot;
+    logic [TAG_W-1:0]       fetched;
+    logic [TAG_W-1:0]       stay_shifted;
+    logic [TAG_W-1:0]       move_shifted;
     logic [TAG_W-1:0]       stay_next;
     logic [TAG_W-1:0]       move_next;
     logic [TAG_W-1:0]       skip_next;
+    logic                   stay_next_valid;
+    logic                   move_next_valid;
+    logic                   skip_next_valid;
 
     assign occupancy[v] = write_pointer[v] - read_pointer[v];
     assign stored[v] = (occupancy[v] != 6'd0);
@@ -454,56 +460,66 @@ module input_port
     assign queued_two[v] = granted_last[v] ? (occupancy[v] > 6'd2) : (occupancy[v][5:1] != 5'd0);
     assign queued_three[v] = granted_last[v] ? (occupancy[v] > 6'd3) : (occupancy[v] > 6'd2);
     assign arriving[v] = bypass_valid && bypass_vc == 2'(v);
-
-    // third flit looked up by one-hot slot, rotated for the last grant
     assign pointer_slot = QUEUE_SLOTS'(1) << read_pointer[v][4:0];
-    assign third_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-4:0], pointer_slot[QUEUE_SLOTS-1 -: 3]}
-                                        : {pointer_slot[QUEUE_SLOTS-3:0], pointer_slot[QUEUE_SLOTS-1 -: 2]};
 
     always_comb begin
-      tag_third = '0;
+      fetched = '0;
       for (int k = 0; k < QUEUE_SLOTS; k++) begin
-        tag_third = tag_third | ({TAG_W{third_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+        fetched = fetched | ({TAG_W{fetch_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
       end
     end
 
-    // On a link port every flit that a head flop lacks arrives through the
-    // bypass in the cycle that it is written, so the first two places move
-    // up from the flops. A global queue fills from clk_gl without a bypass,
-    // and its places are looked up.
-    if (!GLOBAL) begin : shifted
-      assign stay_next = !queued[v] ? bypass_tag : granted_last[v] ? move_tag[v] : stay_tag[v];
-      assign move_next = !queued_two[v] ? bypass_tag : granted_last[v] ? skip_tag[v] : move_tag[v];
-    end else begin : looked_up
-      logic [QUEUE_SLOTS-1:0] head_slot;
-      logic [QUEUE_SLOTS-1:0] second_slot;
-      logic [TAG_W-1:0]       tag_now;
-      logic [TAG_W-1:0]       tag_after;
+    assign stay_shifted = granted_last[v] ? move_tag[v] : stay_tag[v];
+    assign move_shifted = granted_last[v] ? skip_tag[v] : move_tag[v];
 
-      assign head_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-2:0], pointer_slot[QUEUE_SLOTS-1]}
-                                         : pointer_slot;
-      assign second_slot = {head_slot[QUEUE_SLOTS-2:0], head_slot[QUEUE_SLOTS-1]};
+    // A link port writes every flit through the bypass, which the flops take
+    // in the same edge, so only the third place is looked up.
+    if (!GLOBAL) begin : link_places
+      assign fetch_slot = granted_last[v] ? {pointer_slot[QUEUE_SLOTS-4:0], pointer_slot[QUEUE_SLOTS-1 -: 3]}
+                                          : {pointer_slot[QUEUE_SLOTS-3:0], pointer_slot[QUEUE_SLOTS-1 -: 2]};
+      assign stay_next = !queued[v] ? bypass_tag : stay_shifted;
+      assign move_next = !queued_two[v] ? bypass_tag : move_shifted;
+      assign skip_next = !queued_three[v] ? bypass_tag : fetched;
+      assign stay_next_valid = queued[v] || arriving[v];
+      assign move_next_valid = queued_two[v] || (queued[v] && arriving[v]);
+      assign skip_next_valid = queued_three[v] || (queued_two[v] && arriving[v]);
+
+    // A global queue fills from clk_gl without a bypass, so the first place
+    // that the flops lack is looked up. When two flits appear in one cycle,
+    // the second waits a cycle for its place.
+    end else begin : global_places
+      logic stay_kept;
+      logic move_kept;
+      logic skip_kept;
+
+      assign stay_kept = granted_last[v] ? move_valid[v] : stay_valid[v];
+      assign move_kept = granted_last[v] ? skip_valid[v] : move_valid[v];
+      assign skip_kept = !granted_last[v] && skip_valid[v];
 
       always_comb begin
-        tag_now = '0;
-        tag_after = '0;
-        for (int k = 0; k < QUEUE_SLOTS; k++) begin
-          tag_now = tag_now | ({TAG_W{head_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
-          tag_after = tag_after | ({TAG_W{second_slot[k]}} & slot_tag[v*QUEUE_SLOTS + k]);
+        logic [1:0] place;
+        place = 2'(granted_last[v]) + 2'(stay_kept) + 2'(move_kept);
+        fetch_slot = pointer_slot;
+        for (int step = 0; step < 3; step++) begin
+          if (2'(step) < place) begin
+            fetch_slot = {fetch_slot[QUEUE_SLOTS-2:0], fetch_slot[QUEUE_SLOTS-1]};
+          end
         end
       end
 
-      assign stay_next = queued[v] ? tag_now : bypass_tag;
-      assign move_next = queued_two[v] ? tag_after : bypass_tag;
+      assign stay_next = stay_kept ? stay_shifted : fetched;
+      assign move_next = move_kept ? move_shifted : fetched;
+      assign skip_next = skip_kept ? skip_tag[v] : fetched;
+      assign stay_next_valid = stay_kept || queued[v];
+      assign move_next_valid = move_kept || (stay_kept && queued_two[v]);
+      assign skip_next_valid = skip_kept || (move_kept && queued_three[v]);
     end
-
-    assign skip_next = queued_three[v] ? tag_third : bypass_tag;
 
     // output port of both heads, one-hot, and whether the third goes the same way
     always_ff @(posedge clk) begin
-      stay_valid[v] <= (queued[v] || arriving[v]) && !rst;
-      move_valid[v] <= (queued_two[v] || (queued[v] && arriving[v])) && !rst;
-      skip_valid[v] <= (queued_three[v] || (queued_two[v] && arriving[v])) && !rst;
+      stay_valid[v] <= stay_next_valid && !rst;
+      move_valid[v] <= move_next_valid && !rst;
+      skip_valid[v] <= skip_next_valid && !rst;
       stay_tag[v] <= stay_next;
       move_tag[v] <= move_next;
       skip_tag[v] <= skip_next;
