@@ -134,6 +134,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out2_mask;
 
   logic [NUM_PORTS-1:0]                    match_valid;
+  logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       match_select;
   logic [NUM_PORTS-1:0][2:0]               match_port;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     match_to;
@@ -626,9 +627,11 @@ module allocator
       spare_valid[i] <= (|rest1[i]) && !rst;
       spare_select[i] <= spare1[i];
       match_next[i] <= select1_next[i];
+
+      // A match dropped in the second stage costs its VC no turn.
       if (rst) begin
         in1_mask[i] <= '0;
-      end else if (match_valid[i]) begin
+      end else if (match_kept[i]) begin
         in1_mask[i] <= match_next[i];
       end
     end
@@ -656,7 +659,6 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
   logic [NUM_PORTS-1:0]                    lane_open;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
-  logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request2;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win2;
