@@ -14,7 +14,8 @@ show. Rows DR-1 to DR-12 come from the first review and R2-1 to R2-6 from the
 second, which read the plan as fixed after the first. Rows R3-1 and R3-2 were
 found by testbench runs on the frozen RTL. Rows R4-1 to R4-4 come from a
 review of the allocator change proposed for R3-1 and R3-2 (branch
-rtl-work, not merged), by a reviewer who had no part in it.
+rtl-work, not merged), by a reviewer who had no part in it. For rows R3-1
+to R4-4, the fix and its coverage are given as they stand on rtl-work.
 
 Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
@@ -231,10 +232,18 @@ before the freeze. The findings are given in the following table.
        to 0.814 flit per clk_gl cycle with a global channel), against one
        flit per cycle.
      - Serious
-     - None yet, because the RTL is frozen. The rule and its figures are in
-       sagebrush-gw Interface Specification, section Line rate.
+     - On branch rtl-work, not merged, because the RTL is frozen. Stage 1
+       offers the third flit of a VC that was granted in the last cycle and
+       is matched in stage 2, and the next head of a VC whose last flit
+       stage 2 is matching, unless the output VC is claimed (sagebrush-gw
+       Specification, section VC and switch allocation). The rule and its
+       figures are in sagebrush-gw Interface Specification, section Line
+       rate.
      - ``+test=line_rate``, every input to a local and a global output (16
-       pairs), failing on the frozen RTL and listed in ``signoff/pending``.
+       pairs). Fails on the frozen RTL and is listed in ``signoff/pending``
+       on main. Passes on rtl-work (sign-off bench run r5_v23), 1.000 flit
+       per cycle between links and 0.967 to 1.001 per cycle of the slower
+       link with a global channel, each within its allowance.
    * - R3-2
      - Every other input sends one-flit and five-flit packets on all four VCs
        into one output. A head of input 1 on VC 1 waits at output 0 while its
@@ -245,11 +254,12 @@ before the freeze. The findings are given in the following table.
        it. A first-stage match for a VC that the second stage gives away in
        the same cycle is dropped after the output's pointer has passed it.
      - Serious
-     - None yet, because the RTL is frozen. The bounds are in sagebrush-gw
-       Interface Specification, section Wait bound.
+     - On rtl-work, not merged: output VC claims (R4-1). The bounds are in
+       sagebrush-gw Interface Specification, section Wait bound.
      - ``+test=fair_share``, each output with one-flit and then mixed
-       packets, failing on the frozen RTL and listed in
-       ``signoff/pending``. The wait checker runs in every run.
+       packets. Fails on the frozen RTL and is listed in ``signoff/pending``
+       on main. Passes on rtl-work (r5_v23). The wait checker runs in every
+       run.
    * - R4-1
      - Every other input sends one-flit and five-flit packets on all four VCs
        into output 0 (``+test=fair_share``) on the changed allocator. A head
@@ -260,11 +270,17 @@ before the freeze. The findings are given in the following table.
        choice while the VC is held, and a freed VC still goes to the input
        that the output's round robin reaches first.
      - Serious
-     - Open. Each output VC gets a round robin over the inputs with a head
-       waiting for it, and the winner is held as the next owner while the VC
-       is busy, so that only that head may take the VC when it frees.
-     - ``+test=fair_share``, 41 to 55 heads per output on the change and 42
-       to 80 on the frozen RTL, listed in ``signoff/pending``.
+     - Done on rtl-work. While an output VC is held, a round robin over the
+       input VCs whose queue head waits for it picks an owner, and only the
+       owner's head may take the VC when it frees. The two VCs of a class of
+       a global input count apart. The claim passes on when the owner's head
+       is granted, and the owner's head is nominated ahead of the other
+       classes of its input (sagebrush-gw Specification, section Output VC
+       claims). The forced choice is removed.
+     - ``+test=fair_share`` on rtl-work (r5_v23): at most 9 heads of other
+       input VCs with one-flit packets and 8 with mixed packets, against 15,
+       on every output. 41 to 55 on the earlier change and 42 to 80 on the
+       frozen RTL.
    * - R4-2
      - Input 2 is forced after 15 cycles on its round-robin choice, a data
        flit on VC 0 for output 0. Stage 1 takes it for lane 1, and stage 2
@@ -276,12 +292,16 @@ before the freeze. The findings are given in the following table.
        The claimed bound of 96 cycles counts one turn for each VC, so it
        does not follow, although no run waited longer than 51 cycles.
      - Serious
-     - Open. A forced choice counts as offered in the cycle that stage 2 is
-       matching it, and its loss is judged on the VC's own candidate once
-       the guess is resolved.
-     - None yet. Wanted: a check in every run that a flit grantable in every
-       cycle is granted within the bound, and a directed run in which the
-       lane-1 input is forced and lane 1 loses its room.
+     - Done on rtl-work by removing the forced choice with its 96-cycle
+       claim (R4-4). An input's round-robin pointer now moves only when
+       stage 2 keeps the match, so a match dropped for lane room costs its
+       VC no turn.
+     - The wait checker in every run holds a flit that can be granted in
+       every cycle to 59 grants of its output to other input VCs, worst 27
+       in ``+test=fair_share`` on rtl-work (r5_v23). A scratch monitor
+       outside the testbench counted 167 lane-1 matches dropped for room in
+       that run and 6,392 in ``+test=workload``. The directed run in which
+       lane 1 loses its room is not written.
    * - R4-3
      - The change at the fixed outline. Cells at the floorplan grow from
        18,170.3 to 19,148.3 um2 with scan twins (20,975 to 21,479 flops), so
@@ -300,9 +320,11 @@ before the freeze. The findings are given in the following table.
        For an input whose flits all go to one output both apply, with
        different figures, and only the second is checked.
      - Noted
-     - Open. One bound for each case, with section Wait bound as the
-       requirement.
-     - ``+test=fair_share``, output bound worst 27 grants against 59.
+     - Done on rtl-work. The change's 96-cycle and 191-grant text is removed
+       from the interface specification, so section Wait bound gives the
+       only bound for each case.
+     - ``+test=fair_share`` and the wait checker in every run, output bound
+       worst 27 grants against 59 on rtl-work (r5_v23).
 
 Open points
 ===========
@@ -317,6 +339,7 @@ on d4 pass the floorplan and scan check, the scan shift and the four-state
 run, and its clock report misses the clk_core skew (93.5 ps against 80).
 All of these are of the RTL before the freeze. The frozen RTL has been
 placed (w4) but not routed or signed off, and R3-1 and R3-2 fail on it.
+Both pass on rtl-work, whose RTL has not been placed.
 
 The following weaknesses and deviations from the plan are known.
 
@@ -329,7 +352,9 @@ The following weaknesses and deviations from the plan are known.
 * The ring model was checked with queues of one packet. The run with two
   did not finish.
 * The throughput margin at depth 2 is small (0.813 in the cycle model and
-  822 permille in the testbench, against 800). The local outputs alone
+  822 permille in the testbench, against 800). The allocator change of
+  rtl-work gives 809 permille, and its earlier revision without output VC
+  claims gave 831. The local outputs alone
   reach 0.797 in the model.
 * 7.1% of the clk_core flops run free in the first full synthesis, against
   the plan's aim of under 5%. 454 of them are the ring target's counter

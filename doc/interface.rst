@@ -203,15 +203,6 @@ granted only while the output VC's credit count is above zero and the
 output buffer has room for it on arrival. A flit for port 6 or 7 is also
 granted only while the egress FIFO has room for it.
 
-A flit is grantable while its packet holds its output VC or the VC is free
-for its head, the count is above zero, and for ports 6 and 7 the egress
-FIFO has room. A flit that stays grantable is granted within 96 cycles of
-``clk_core``. Its output takes at most two flits a cycle, so it grants other
-input VCs at most 191 flits in that time. The bound follows from the four
-VCs of an input, a 24-cycle turn of each (15 cycles of class priority and
-up to 8 cycles to win the output's round robin, plus the grant), and two
-flits a cycle.
-
 Wait bound
 ----------
 

@@ -322,7 +322,8 @@ output VC is held by one packet from the head's grant to the last flit's
 grant. A flit is granted only when all of the following hold:
 
 * its packet holds the output VC, or the head takes the free output VC in
-  this cycle
+  this cycle and no other input VC holds the claim on it (section
+  `Output VC claims`_)
 * the output VC's credit count is above zero
 * the output buffer has room for it on arrival (section `Output buffer room`_)
 * for ports 6 and 7, the egress FIFO has room for it (section
@@ -336,35 +337,36 @@ write lane.
 
 In stage 1 each input nominates a primary VC and a spare VC among its four.
 Flits of packets already under way come first, because they free their output
-VCs sooner, and then flits for hungry outputs, whose predicted occupancy is
-1 or less. The spare goes to the second iteration.
-
-These classes are bounded by a round-robin choice over all offers of the
-input, which has its own pointer. The pointer moves past the choice only when
-a match on it is kept in stage 2, or when the choice is forced and then
-stops being offered. Once an input has had an offer for 15 cycles since its
-choice was last granted, the choice is nominated whatever the classes until
-one of those happens. A flit that waits behind other classes is therefore
-not passed over for longer than the bound given in the interface
-specification.
+VCs sooner, and so does a head that owns the claim on its free output VC.
+Flits for hungry outputs, whose predicted occupancy is 1 or less, come next.
+The spare goes to the second iteration. The classes share one round-robin
+pointer per input, which moves past the nominated VC only when stage 2 keeps
+the match, so a match dropped for lane room costs that VC no turn.
 
 Stage 1 matches for the cycle after stage 2, so a VC that stage 2 is matching
 in the same cycle is expected to be granted there, and stage 1 offers the
 flit behind it. When that VC was also granted in the cycle before, the flit
 behind is the third in its queue. Each input port therefore registers three
 flits of every VC for the allocator: the head for either outcome of the last
-grant, and the flit behind both. Where the queue does not hold the flit yet,
-stage 1 offers the flit in the route stage. A wrong guess costs one cycle,
-and a match made on a guess that failed is not guessed on again, which ends
-a run of wrong guesses. With these, one input VC streaming into an idle
-output is granted in every cycle after its first head.
+grant, and the flit behind both. As the queue is read, the flits move up
+through these registers, and one place a cycle is looked up in the queue.
+On a link port that is the third place, because every arriving flit passes
+the registers through the bypass in the cycle that it is written. A global
+queue fills from clk_gl without a bypass, so there the first place that the
+registers lack is looked up, and when two flits appear in one cycle the
+second takes its place a cycle later. The third flit is offered only when it
+goes to the output of the flit ahead of it, which its port register flags.
+Where the queue does not hold the flit yet, stage 1 offers the flit in the
+route stage. A wrong guess costs one cycle, and a match made on a guess that
+failed is not guessed on again, which ends a run of wrong guesses. With
+these, one input VC streaming into an idle output is granted in every cycle
+after its first head.
 
 An output VC is freed by the grant of its packet's last flit in stage 2, one
 cycle after stage 1 would have to see it free. When stage 2 is matching the
 last flit of a packet, stage 1 may therefore offer the next head of the same
-input VC for the same output VC. It does so only when no head of another
-input waited for that output VC in the cycle before, so that a freed output
-VC still goes round robin among waiting heads.
+input VC for the same output VC, provided that no other input VC holds the
+claim on it.
 
 Each output takes the first two nominating inputs in round-robin order,
 found by a parallel-prefix pair arbiter, and gives the second of them lane 1
@@ -378,6 +380,28 @@ is dropped. The spares of the inputs that are left unmatched then go through
 the second iteration, an 8:1 round-robin arbiter per output over the lanes
 that are still free. Every grant is qualified on its credit count and spends
 the credit in the same cycle.
+
+Output VC claims
+----------------
+
+A head that waits for an output VC held by another packet is given the VC in
+turn. While an output VC is held, a round robin over the input VCs whose
+queue head has waited for it for at least one cycle picks an owner, and from
+then on only the owner's head may take the VC. The two VCs of one class of a
+global input map onto the same output VC and take part apart, so an output
+VC has up to ten claimants. The owner keeps the claim until its head is
+granted. In the cycle after that grant the claim passes to the next waiting
+head, counted from the owner upward, and it is passed on in this way as long
+as heads wait. A VC that is free and unclaimed goes to any head, so one-flit
+packets, which never hold their output VC, are switched as before.
+
+The claims are formed from registers alone: the queue heads of the input
+ports, an owner flag for each of the 32 input VCs and the busy flags of the
+output VCs. No pointer is kept, because the owner flag of a granted head is
+still set in the cycle in which its claim passes on. A claimed VC is closed in
+the head qualifier that stage 1 reads, and the owner's head is checked
+against the qualifier of stage 2 instead. The allocator clock runs while any
+input VC owns a claim.
 
 Output buffer room
 ------------------
@@ -1276,7 +1300,8 @@ that each covers.
      - R3-2
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
-`Depth`_). The other checks are listed in the following table with their
+`Depth`_) on the frozen RTL and 809 permille with the allocator change of
+branch rtl-work, which is not merged (sign-off bench run r5_v23). The other checks are listed in the following table with their
 status. s2 is the recorded sign-off (``signoff run --record``) of the routed
 layout d4 of commit b268f6b, and the project's checks named with d4 ran on
 the same final database. Both are of the RTL before the freeze.
@@ -1350,6 +1375,8 @@ gate-level, routed timing, IR or clock figure exists for it yet. In CI on
 both four-state runs at global placement, and the early sign-off. The runs
 ``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
 on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
-Review).
+Review). With the allocator change of rtl-work every run passes, and its
+starting utilization is given in the design review, row R4-3. It has not
+been placed.
 
 Each counterexample that a model finds becomes a testbench case.

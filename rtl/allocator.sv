@@ -326,7 +326,9 @@ module allocator
   logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
 
-  // candidate heads of every VC, each looked up from its own flops
+  // Candidate heads of every VC, each looked up from its own flops. The
+  // first-stage head qualifier is closed on claimed VCs, so the owner's
+  // head reads the second stage's recheck of the same head instead.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
@@ -907,19 +909,10 @@ module allocator
   // Output VC claims
   // ==========================================================================
 
-  // While an output VC is held by a packet, a round robin over the input
-  // VCs whose queue head waits for it picks the next owner. The owner's head
-  // alone may take the VC, and it keeps the claim until it does, so the VC
-  // goes to the waiting heads in turn as it frees. Once claimed, a VC is
-  // passed on in this way while heads wait for it. A free VC is not claimed
-  // otherwise, so one-flit packets, which never hold it, are switched as
-  // they come. A head waits here once it has been first in its queue for a
-  // cycle, and until the cycle after its grant, so the claims are formed
-  // from flops alone.
-  //
-  // No pointer is kept. The owner flag of a head stays set in the cycle
-  // after its grant, which is when the claim passes on, and the round robin
-  // starts just above it.
+  // While an output VC is held, or still claimed, the next owner is picked
+  // among the input VCs whose queue head waits for it, and only that head
+  // may take the VC. No pointer is kept, because the owner flag of a granted
+  // head is still set in the cycle in which the claim passes on.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                waiting;
   logic [NUM_OUTPUT_VCS-1:0][CLAIMANTS-1:0]         claim_won;
   logic [NUM_OUTPUT_VCS-1:0]                        claimed_next;
@@ -976,7 +969,7 @@ module allocator
     assign claimed_next[w] = !rst && (hold || (|claim_won[w]));
   end
 
-  // the owner flag of every input VC, for the head first in its queue
+  // owner flag of each queue head
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
