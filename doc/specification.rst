@@ -355,7 +355,7 @@ the registers through the bypass in the cycle that it is written. A global
 queue fills from clk_gl without a bypass, so there the first place that the
 registers lack is looked up, and when two flits appear in one cycle the
 second takes its place a cycle later. The third flit is offered only when it
-goes to the output of the flit ahead of it, which its port register flags.
+goes to the output of the flit ahead of it.
 Where the queue does not hold the flit yet, stage 1 offers the flit in the
 route stage. A wrong guess costs one cycle, and a match made on a guess that
 failed is not guessed on again, which ends a run of wrong guesses. With

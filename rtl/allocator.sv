@@ -24,7 +24,7 @@ module allocator
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_head,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_same,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]        skip_port,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
   input  logic [NUM_PORTS-1:0]                          incoming_head,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
@@ -406,7 +406,7 @@ module allocator
 
         release_ok = guess && remaining[i][v] == 3'd1 && still_ready[i][v] && !target_claimed[i][v];
         move_ok = move_ready[i][v] || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
-        skip_ok = skip_same[i][v] && ((move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]))
+        skip_ok = (skip_port[i][v] == move_tag[i][v][TAG_PORT +: 3]) && ((move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]))
                                       || (release_ok && skip_head[i][v] && move_same[i][v]));
         incoming_ok = incoming_ready[i][v] || (release_ok && incoming_head[i] && incoming_same[i][v]);
 

@@ -38,7 +38,7 @@ module input_port
   output logic [NUM_VCS-1:0][NUM_PORTS-1:0]       move_to,
   output logic [NUM_VCS-1:0]                      skip_valid,
   output logic [NUM_VCS-1:0]                      skip_head,
-  output logic [NUM_VCS-1:0]                      skip_same,
+  output logic [NUM_VCS-1:0][2:0]                 skip_port,
   output logic [NUM_VCS-1:0]                      incoming,
   output logic                                    incoming_head,
   output logic [NUM_PORTS-1:0]                    incoming_to,
@@ -515,7 +515,7 @@ module input_port
       assign skip_next_valid = skip_kept || (move_kept && queued_three[v]);
     end
 
-    // output port of both heads, one-hot, and whether the third goes the same way
+    // output port of both heads, one-hot
     always_ff @(posedge clk) begin
       stay_valid[v] <= stay_next_valid && !rst;
       move_valid[v] <= move_next_valid && !rst;
@@ -523,7 +523,6 @@ module input_port
       stay_tag[v] <= stay_next;
       move_tag[v] <= move_next;
       skip_tag[v] <= skip_next;
-      skip_same[v] <= (skip_next[TAG_PORT +: 3] == move_next[TAG_PORT +: 3]);
       for (int p = 0; p < NUM_PORTS; p++) begin
         stay_to[v][p] <= (stay_next[TAG_PORT +: 3] == 3'(p));
         move_to[v][p] <= (move_next[TAG_PORT +: 3] == 3'(p));
@@ -531,6 +530,7 @@ module input_port
     end
 
     assign skip_head[v] = skip_tag[v][TAG_HEAD];
+    assign skip_port[v] = skip_tag[v][TAG_PORT +: 3];
   end
 
   // ==========================================================================

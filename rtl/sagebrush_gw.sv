@@ -225,7 +225,7 @@ module sagebrush_gw
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              skip_valid;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              skip_head;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]              skip_same;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]         skip_port;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]              incoming;
   logic [NUM_PORTS-1:0]                           incoming_head;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]            incoming_to;
@@ -284,7 +284,7 @@ module sagebrush_gw
       .move_to       (move_to[p]),
       .skip_valid    (skip_valid[p]),
       .skip_head     (skip_head[p]),
-      .skip_same     (skip_same[p]),
+      .skip_port     (skip_port[p]),
       .incoming      (incoming[p]),
       .incoming_head (incoming_head[p]),
       .incoming_to   (incoming_to[p]),
@@ -334,7 +334,7 @@ module sagebrush_gw
     .move_to       (move_to),
     .skip_valid    (skip_valid),
     .skip_head     (skip_head),
-    .skip_same     (skip_same),
+    .skip_port     (skip_port),
     .incoming      (incoming),
     .incoming_head (incoming_head),
     .incoming_to   (incoming_to),
