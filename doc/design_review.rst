@@ -308,11 +308,25 @@ before the freeze. The findings are given in the following table.
        the starting utilization is (19,148.3 + 5,430.7) / 51,334.8 um2 =
        47.9%, against 46% within 0.5 points.
      - Serious
-     - Open. The change gives back about 710 um2 of cells, or the
-       specification states the starting utilization that a change after
-       the freeze may reach in the fixed outline, with its reason, and the
-       floorplan check holds that.
-     - ``make check-floorplan``, in CI on the branch.
+     - Done on rtl-work, by simplifying the change's own logic. Cells at the
+       floorplan are 18,426.3 um2 with scan twins (21,199 flops), so the
+       starting utilization is (18,426.3 + 5,430.7) / 51,334.8 um2 =
+       46.47%. The qualifier copies and the last-grant copy that the change
+       had added are removed. The head places of an input port move up
+       through its registers, so that one place per VC is looked up in the
+       queue instead of three. The claims of R4-1 are formed from one owner
+       flag per input VC and the busy flags of the output VCs, with no
+       pointer. No unit, buffer, VC or outline is changed. The same
+       synthesis of main gives 18,182.6 um2. Small edits of the change
+       moved the synthesized area by up to 50 um2 (29 um2 for the pointer
+       change of R4-2), so the margin of 13.7 um2 below 46.5% is within
+       that spread.
+     - ``make synth floorplan tap pdn scan`` and
+       ``scripts/check_floorplan.tcl`` on the scan database of commit
+       8887f4a: utilization 46.5% at the floorplan and no utilization
+       fault. Its scan faults stand until global placement stitches the
+       chains. ``make check-floorplan`` needs global placement, which was
+       not run.
    * - R4-4
      - The change's text promises a grantable flit at most 191 grants of its
        output to other input VCs, while section Wait bound of the interface
