@@ -287,6 +287,11 @@ module allocator
   logic [2:0][NUM_OUTPUT_VCS-1:0]   head_free_first;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
   logic [NUM_OUTPUT_VCS-1:0]        claimed;
+
+  // Declared ahead of the qualifier copies that read it, because synthesis
+  // takes a name first met in a port connection as a new implicit net.
+  logic [NUM_OUTPUT_VCS-1:0]        claimed_next;
+
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] owned;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
@@ -915,7 +920,6 @@ module allocator
   // head is still set in the cycle in which the claim passes on.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                waiting;
   logic [NUM_OUTPUT_VCS-1:0][CLAIMANTS-1:0]         claim_won;
-  logic [NUM_OUTPUT_VCS-1:0]                        claimed_next;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -966,7 +970,7 @@ module allocator
 
     assign claim_won[w] = {CLAIMANTS{pass}} & winner;
     assign claimed[w] = |holding;
-    assign claimed_next[w] = !rst && (hold || (|claim_won[w]));
+    assign claimed_next[w] = (|pending) && (hold || ovc_busy[w] || claimed[w]);
   end
 
   // owner flag of each queue head
