@@ -240,8 +240,9 @@ before the freeze. The findings are given in the following table.
        figures are in sagebrush-gw Interface Specification, section Line
        rate.
      - ``+test=line_rate``, every input to a local and a global output (16
+       pairs), and on rtl-work also on the other two VCs of every input (32
        pairs). Fails on the frozen RTL and is listed in ``signoff/pending``
-       on main. Passes on rtl-work (sign-off bench run r5_v23), 1.000 flit
+       on main. Passes on rtl-work (sign-off bench run r5_tb2), 1.000 flit
        per cycle between links and 0.967 to 1.001 per cycle of the slower
        link with a global channel, each within its allowance.
    * - R3-2

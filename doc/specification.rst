@@ -1281,7 +1281,9 @@ that each covers.
        it, counter reads, and the delay of a register write.
      - None
    * - ``+test=contention``
-     - Round robin of two input VCs on one output VC and of three inputs
+     - Round robin of two input VCs on one output VC, with one-flit
+       packets and, for each local output and its own input against
+       another, with five-flit packets, and of three inputs
        on every output, two inputs on one output with both write lanes in
        use, a packet stalled for credits on one output VC while its input's
        other VCs keep their turns elsewhere (all 32 input VCs), an idle
@@ -1290,8 +1292,9 @@ that each covers.
      - DR-6
    * - ``+test=line_rate``
      - Back-to-back one-flit and five-flit packets on one VC from every input
-       to a local and a global output, held to the line rate of the
-       interface. Prints the rate of each pair.
+       to a local and a global output, and on its other two VCs to local
+       outputs (32 pairs), held to the line rate of the interface. Prints
+       the rate of each pair.
      - R3-1
    * - ``+test=fair_share``
      - Every other input on all four VCs into each output, with one-flit and

@@ -1537,6 +1537,34 @@ module sagebrush_tb;
     drain(3000);
   endtask
 
+  // Two inputs send five-flit packets on VC 0 into one output, which starts
+  // stalled so that both wait. A packet that has ended may not hand its
+  // output VC to the next packet of its own input while the other waits.
+  task automatic round_robin_long(int target, int first, int second);
+    packet order[$];
+    int    longest;
+    int    run;
+    bench.credit_policy[target] = CREDIT_STALL;
+    for (int k = 0; k < 10; k++) begin
+      order.push_back(bench.queue_to(first, 0, target, 5));
+      order.push_back(bench.queue_to(second, 0, target, 5));
+    end
+    wait_core(60);
+    bench.credit_policy[target] = CREDIT_FULL;
+    drain(3000);
+    order.sort() with (item.delivery_index);
+    longest = 0;
+    run     = 0;
+    foreach (order[i]) begin
+      run = (i > 0 && order[i].in_port == order[i - 1].in_port) ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+    if (longest > 2) begin
+      bench.error($sformatf("round robin: output %0d gave %0d five-flit packets in a row to one of inputs %0d and %0d",
+                            target, longest, first, second));
+    end
+  endtask
+
   task automatic run_contention();
     packet  order[$];
     int     longest;
@@ -1568,6 +1596,10 @@ module sagebrush_tb;
     if (order.size() != 60 || longest > 2) begin
       bench.error($sformatf("round robin: %0d packets, longest run from one input %0d", order.size(), longest));
     end
+
+    // two input VCs on one output VC with five-flit packets, one of them
+    // from the output's own port: turns alternate
+    for (int o = 0; o < LOCAL_PORTS; o++) round_robin_long(o, o, (o + 3) % LOCAL_PORTS);
 
     // two flits for one output in one cycle, and credit returns as grants
     for (int k = 0; k < 60; k++) begin
@@ -1678,7 +1710,15 @@ module sagebrush_tb;
       line_rate_pair(p, (p < LOCAL_PORTS) ? LOCAL_PORTS + p % 2 : PORTS - 1 - (p - LOCAL_PORTS), (p + 2) % VCS, rate);
       if (rate < worst) worst = rate;
     end
-    $display("line rate: lowest %0.3f flit per cycle of the slower link over 16 pairs, 1.000 required", worst);
+
+    // the other two VCs of every input
+    for (int p = 0; p < PORTS; p++) begin
+      line_rate_pair(p, (p + 2) % LOCAL_PORTS, (p + 1) % VCS, rate);
+      if (rate < worst) worst = rate;
+      line_rate_pair(p, (p + 3) % LOCAL_PORTS, (p + 3) % VCS, rate);
+      if (rate < worst) worst = rate;
+    end
+    $display("line rate: lowest %0.3f flit per cycle of the slower link over 32 pairs, 1.000 required", worst);
     full_checks();
   endtask
 
