@@ -242,7 +242,7 @@ before the freeze. The findings are given in the following table.
      - ``+test=line_rate``, every input to a local and a global output (16
        pairs), and on rtl-work also on the other two VCs of every input (32
        pairs). Fails on the frozen RTL and is listed in ``signoff/pending``
-       on main. Passes on rtl-work (sign-off bench run r5_tb2), 1.000 flit
+       on main. Passes on rtl-work (sign-off bench run r5_final), 1.000 flit
        per cycle between links and 0.967 to 1.001 per cycle of the slower
        link with a global channel, each within its allowance.
    * - R3-2
@@ -259,7 +259,7 @@ before the freeze. The findings are given in the following table.
        sagebrush-gw Interface Specification, section Wait bound.
      - ``+test=fair_share``, each output with one-flit and then mixed
        packets. Fails on the frozen RTL and is listed in ``signoff/pending``
-       on main. Passes on rtl-work (r5_v23). The wait checker runs in every
+       on main. Passes on rtl-work (r5_final). The wait checker runs in every
        run.
    * - R4-1
      - Every other input sends one-flit and five-flit packets on all four VCs
@@ -278,7 +278,7 @@ before the freeze. The findings are given in the following table.
        is granted, and the owner's head is nominated ahead of the other
        classes of its input (sagebrush-gw Specification, section Output VC
        claims). The forced choice is removed.
-     - ``+test=fair_share`` on rtl-work (r5_v23): at most 9 heads of other
+     - ``+test=fair_share`` on rtl-work (r5_final): at most 9 heads of other
        input VCs with one-flit packets and 8 with mixed packets, against 15,
        on every output. 41 to 55 on the earlier change and 42 to 80 on the
        frozen RTL.
@@ -299,7 +299,7 @@ before the freeze. The findings are given in the following table.
        VC no turn.
      - The wait checker in every run holds a flit that can be granted in
        every cycle to 59 grants of its output to other input VCs, worst 27
-       in ``+test=fair_share`` on rtl-work (r5_v23). A scratch monitor
+       in ``+test=fair_share`` on rtl-work (r5_final). A scratch monitor
        outside the testbench counted 167 lane-1 matches dropped for room in
        that run and 6,392 in ``+test=workload``. The directed run in which
        lane 1 loses its room is not written.
@@ -310,9 +310,9 @@ before the freeze. The findings are given in the following table.
        47.9%, against 46% within 0.5 points.
      - Serious
      - Done on rtl-work, by simplifying the change's own logic. Cells at the
-       floorplan are 18,426.3 um2 with scan twins (21,199 flops), so the
-       starting utilization is (18,426.3 + 5,430.7) / 51,334.8 um2 =
-       46.47%. The qualifier copies and the last-grant copy that the change
+       floorplan are 18,411.6 um2 with scan twins (21,199 flops), so the
+       starting utilization is (18,411.6 + 5,430.7) / 51,334.8 um2 =
+       46.44%. The qualifier copies and the last-grant copy that the change
        had added are removed. The head places of an input port move up
        through its registers, so that one place per VC is looked up in the
        queue instead of three. The claims of R4-1 are formed from one owner
@@ -320,12 +320,12 @@ before the freeze. The findings are given in the following table.
        pointer. No unit, buffer, VC or outline is changed. The same
        synthesis of main gives 18,182.6 um2. Small edits of the change
        moved the synthesized area by up to 50 um2 (29 um2 for the pointer
-       change of R4-2), so the margin of 13.7 um2 below 46.5% is within
+       change of R4-2), so the margin of 28.4 um2 below 46.5% is within
        that spread.
      - ``make synth floorplan tap pdn scan`` and
        ``scripts/check_floorplan.tcl`` on the scan database of commit
-       8887f4a: utilization 46.5% at the floorplan and no utilization
-       fault. Its scan faults stand until global placement stitches the
+       81f5f60 (RTL as on rtl-work now): utilization 46.4% at the floorplan
+       and no utilization fault. Its scan faults stand until global placement stitches the
        chains. ``make check-floorplan`` needs global placement, which was
        not run.
    * - R4-4
@@ -339,7 +339,7 @@ before the freeze. The findings are given in the following table.
        from the interface specification, so section Wait bound gives the
        only bound for each case.
      - ``+test=fair_share`` and the wait checker in every run, output bound
-       worst 27 grants against 59 on rtl-work (r5_v23).
+       worst 27 grants against 59 on rtl-work (r5_final).
 
 Open points
 ===========

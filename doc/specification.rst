@@ -1304,8 +1304,9 @@ that each covers.
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
 `Depth`_) on the frozen RTL and 809 permille with the allocator change of
-branch rtl-work, which is not merged (sign-off bench run r5_v23). The other checks are listed in the following table with their
-status. s2 is the recorded sign-off (``signoff run --record``) of the routed
+branch rtl-work, which is not merged (sign-off bench run r5_final). The
+other checks are listed in the following table with their status. s2 is
+the recorded sign-off (``signoff run --record``) of the routed
 layout d4 of commit b268f6b, and the project's checks named with d4 ran on
 the same final database. Both are of the RTL before the freeze.
 

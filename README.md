@@ -122,12 +122,12 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 ## Open items
 
 - Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
-  R3-2). The allocator change kept in `runs/patches/allocator_r3.patch`
-  passes `line_rate` and gives 831 permille, but `fair_share` still fails
-  (up to 55 heads against 15), the starting utilization rises to 47.8% at
-  the fixed outline, and placed `clk_core` is -61 ps at best (design review
-  rows R4-1 to R4-4). Coverage, mutants and gate-level simulation cannot be
-  measured while the two runs fail.
+  R3-2). On branch rtl-work the allocator change with output VC claims
+  passes every bench run at 809 permille, with coverage of 100% of 973
+  lines and 318 branches and 26 of 30 and 17 of 20 mutants caught (sign-off
+  runs r5_final and r5_mut3), and a starting utilization of 46.44% at the
+  fixed outline (design review rows R3-1 to R4-4). It has not been placed,
+  so it has no timing or gate-level figure yet.
 - Routing: the placement without `-skip_io` routes globally with no
   overflow (g2), but its detailed route (d6) had not ended. The old
   placement's detailed route (d5) was stopped after eleven rounds at 1,802
