@@ -325,9 +325,9 @@ before the freeze. The findings are given in the following table.
      - ``make synth floorplan tap pdn scan`` and
        ``scripts/check_floorplan.tcl`` on the scan database of commit
        81f5f60 (RTL as on rtl-work now): utilization 46.4% at the floorplan
-       and no utilization fault. Its scan faults stand until global placement stitches the
-       chains. ``make check-floorplan`` needs global placement, which was
-       not run.
+       and no utilization fault. Its scan faults stand until global
+       placement stitches the chains. ``make check-floorplan`` needs global
+       placement, which was not run.
    * - R4-4
      - The change's text promises a grantable flit at most 191 grants of its
        output to other input VCs, while section Wait bound of the interface
