@@ -125,7 +125,7 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   R3-2). On branch rtl-work the allocator change with output VC claims
   passes every bench run at 809 permille, with coverage of 100% of 973
   lines and 318 branches and 26 of 30 and 17 of 20 mutants caught (sign-off
-  runs r5_final and r5_mut3), and a starting utilization of 46.44% at the
+  run r5_fn_final), and a starting utilization of 46.44% at the
   fixed outline (design review rows R3-1 to R4-4). It has not been placed,
   so it has no timing or gate-level figure yet.
 - Routing: the placement without `-skip_io` routes globally with no
