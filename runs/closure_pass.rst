@@ -41,6 +41,8 @@ d5     detailed route of g1, stopped       .                       .          . 
 r2     placed without ``-skip_io``         +0.7 / 0                .          .         129,042
 c12    clock trees of r2, repaired         -25.1 / -57.0           +1.4       .         140,023
 g2     global route of c12                 -2.0 / -6.5             -12.8      0         140,023
+d7     detailed route of g2, 0 markers     .                       .          .         140,023
+s3     sign-off of d7, SS setup            -26.8 (70 endpoints)    -11.8      .         140,023
 =====  ==================================  ======================  =========  ========  ===========
 
 p3 repeats the placement w4 of the frozen RTL on 12 threads and gives its
@@ -184,43 +186,55 @@ global placement, whose timing-driven and routability modes now run: the
 placer ran 2,072 iterations against 461 with ``-skip_io``, as its
 routability mode went round until it gave up and reverted.
 
+The CI of afcf2f0, which holds 665fd48, passed all eight steps in 4,855 s
+in a clean clone.
+
 Work not merged
 ===============
 
 Two changes are kept as patches in runs/patches, because neither is ready
 for main.
 
-``allocator_r3.patch`` (``git diff 6af98c9 rtl-work`` over rtl, doc, tb and
-design.json) is the allocator change for R3-1 and R3-2. It registers a
-third queued flit per VC, so that the first stage can offer it, and gives
-each input's round-robin choice its own pointer with a forced turn after
-15 cycles. With it ``+test=line_rate`` passes on all 16 pairs (1.000 flit
-per cycle between links, 0.967 to 1.001 per cycle of the slower link with
-a global channel) and the workload gives 831 permille. It is held back for
-four reasons, found by the bench and by the review rows R4-1 to R4-4 of
-the design review. ``+test=fair_share`` still fails (249 errors, up to 55
-heads against 15 on an output VC), because a head is eligible only while
-its output VC is free and so never becomes the forced choice. The
-starting utilization at the fixed outline is 47.8% to 48.0% against 46%
-within 0.5 points. Placed clk_core was -61.0 ps at 1e96f56 and -165.4 ps
-at 9a271b3, against -50 ps; the last revision, 6e9f2dd, was not placed to
-its end. Mutants cannot be drawn while a run fails. Two fixes for the head
-wait were tried in scratch copies. Strict turns per output VC passed
-``fair_share`` (at most 8 heads) but failed ``contention`` and gave a
-workload of 772 to 795, and turns after a head has waited 4 cycles passed
-``fair_share`` (9 heads) with a workload of 804 but failed one
-``contention`` check.
+``allocator_r3.patch`` (``git diff afcf2f0 rtl-work`` over rtl, tb, doc
+and design.json) is the allocator change for R3-1 and R3-2, as revised
+after the review rows R4-1 to R4-4. While an output VC is held, a round
+robin over the input VCs whose head waits for it picks the next owner,
+and only that head may take the VC when it frees. The forced turn after
+15 cycles is gone, and an input's round-robin pointer moves only when
+stage 2 keeps its match. The qualifier copies that the first version added
+for timing were taken out to give area back. Its function run
+(``signoff run --only design,bench,coverage,mutants`` on rtl-work) passes
+every item:
 
-``eco_stage.patch`` (``git diff db6f6a8 eco-work`` over flow and the
-Makefile) is the ECO stage on the routed database. On d4's routed database
-its repair took setup at the slow corner from -1,197.7 to -681.9 ps, hold
-at the fast corner from -121.1 to +5.0 ps, and slew misses at the slow
-corner from 31,900 to 102, with 9,559 new cells, before any route. It
-destroys the wires only of the 10,429 nets whose pins were added, removed
-or moved. Its incremental global route was still in maze routing after 33
-minutes on one thread and was stopped, so the stage has never reached its
-detailed route, and the flow's final stage still reads the routed
-database.
+=============================  ==================  ==================
+Figure                         Frozen RTL          rtl-work (36f9516)
+=============================  ==================  ==================
+line_rate                      0.744 flit/cycle    passes, 32 pairs
+fair_share, heads (bound 15)   up to 80            at most 9
+Workload (permille)            822                 809
+Coverage, lines / branches     not counted         100% of 973 / 318
+Mutants, claims / control      not drawn           26 of 30 / 17 of 20
+Starting utilization           46.0%               46.44%
+Placed clk_core WNS / TNS      +1.9 / 0 ps         -79.8 / -21,379 ps
+=============================  ==================  ==================
+
+The placement of the change ran on 4 threads beside the release attempt,
+so its figure is a trial one (trials on 3 threads spread by up to 168 ps).
+Its worst paths run from the route stage's VC copy into the allocator's
+copy flops of input port 1 and from allocation.granted_last into the
+ready copies. The change stays off main until a placement on the flow's
+12 threads meets the allowance of 50 ps.
+
+``eco_stage.patch`` (``git diff afcf2f0 eco-work`` over flow and the
+Makefile) is the ECO stage on the routed database, with its own record
+(ECO Stage on the Routed Block). Its incremental global route now takes
+its rounds at the start of the session and finishes in under a minute.
+On d7 its repair (run e1) took setup from -26.8 to +9.6 ps and hold at the
+fast corner from -11.8 to +5.0 ps, and the slew misses from 690 to 58, on
+estimates for the changed nets. The route session of the changed nets
+passed 13.5 GB in its first round on 3 threads and was stopped, so the
+stage has not yet written a routed database, and the flow's final stage
+still reads the detailed route's.
 
 Detailed route
 ==============
@@ -275,3 +289,160 @@ The detailed route of g2 (d6) was started at 22:22 on 12 threads beside
 a CI run. Its first round left 63,484 markers, against 102,623 in d5, and
 it was still in its second round when the session ended, so it wrote no
 database either.
+
+Routes of r2 and sign-off s3
+============================
+
+d7 repeats d6 on g2's guides, on 12 threads, with the flow of c0295e3 and
+main's detailed-route script. It ended with no marker after eight rounds
+in 50 minutes, with a peak of 26.4 GB:
+
+::
+
+   63484  13096  11263  414  23  2  2  0
+
+   [INFO DRT-0267] cpu time = 07:31:19, elapsed time = 00:49:38, memory = 22835.29 (MB), peak = 26394.79 (MB)
+   detail_route: 0 violations left
+
+The final stage of main (fill and decap after the route) and the GDS merge
+were run on it from branch b2-work (26be9cb), which is main with the top
+of the RTL freeze, since r2's netlist was synthesized from that top. The
+whole sign-off s3 of that final database ran with ``--record`` (6ddbed5).
+Its verdict is SIGNOFF FAIL with 18 checks passed. Four checks fail only
+on rows of the pending list under which nothing fails any more (routing,
+drc, lvs, and a gate-level row whose key did not match the item names),
+and the rows were taken out or corrected on main. The rest is open:
+
+============================  ==================================  ==================================
+Check                         s2 (d4, RTL before the freeze)      s3 (d7, frozen RTL)
+============================  ==================================  ==================================
+Setup, SS / TT / FF           -1.198 / -0.864 / -0.684 ns         -0.027 ns at SS, 70 endpoints
+Hold, SS / TT / FF            -0.086 / -0.109 / -0.121 ns         -0.001 / -0.004 / -0.012 ns
+Slew misses, SS               31,900                              690
+Capacitance misses, SS        122                                 0
+Router markers, shorts        4,784 / 1,119                       0 / 0
+Deck markers                  185 in 114 windows                  none beyond a stock block's
+LVS                           324 shorts                          clean
+Port registers from mean      99.6 ps (41 of 2,194)               within 50 ps
+Clock-pin slew at TT          121 ps on 9 pins                    77.7 ps on 1 pin
+IR drop, power                1.69% / 1.50%, 273.4 mW             2.39%, 268.7 mW
+Wire length                   1,860,390 um                        1,425,890 um
+============================  ==================================  ==================================
+
+The worst setup paths end in the allocator (allocation.body_ok[21]_reg to
+allocation.costs.count[82]_reg, -26.8 ps). The worst hold misses at FF end
+on a register file's read enable (queue_high.ren_reg to queue_low.macro
+ren_in, -11.8 ps) and on the ring's held counts. The slew misses sit on
+nets that placement buffered and on scan-in pins whose routes detour. All
+three classes are what the ECO stage is for, on extracted parasitics. The
+bench, coverage, mutant and gate-level items fail only on the line_rate
+and fair_share runs (R3-1, R3-2).
+
+The floorplan and scan check fails on d7's final database, because r2's
+scan chains were stitched before the chain-end fix (665fd48) and chain 6
+ends on glb0_tx_flit[118]_reg. The scan shift, the four-state run and the
+hand-off read-back pass on it.
+
+Clock check read without wires
+===============================
+
+The project's clock check extracted the routed database but never read
+the parasitics back, so its figures on d4 and d7 were taken with no wire
+at all (trunk latency 98.6 to 120.7 ps in both, the same to the
+picosecond). The check now writes the SPEF and reads it back (88f0728),
+and fails where a gate's clock net shows no wire delay. That guard was
+seen to fail on a copy of d7 with one gate's clock wire removed:
+
+::
+
+   FAIL parasitics: no wire delay from clock_balance_0_0/Y to regions.allocator_gate.icg
+
+The same database with the parasitics read:
+
+=================================  ==================  ==================
+Figure                             Before (no wires)   After
+=================================  ==================  ==================
+clk_core insertion delay           311.6 ps            455.1 ps
+clk_core skew                      131.7 ps            135.7 ps
+clk_gl insertion delay, skew       162.1 / 41.3 ps     274.2 / 56.5 ps
+clk_ring insertion delay, skew     108.3 / 7.2 ps      162.2 / 19.0 ps
+Trunk latency at the gates         98.6 to 120.7 ps    177.1 to 192.3 ps
+Trunk spread                       22.1 ps             15.2 ps
+=================================  ==================  ==================
+
+clk_core misses the insertion delay of 350 ps by 105 ps and the skew of
+80 ps by 56 ps. The tree stage's own estimate showed the same (slow
+latency 349.8 to 498.3 ps in the release attempt below), so the miss is
+the network's and not the extraction's. The trunk takes 177 to 192 ps
+from the south pin at x = 223.7 um to gates between x = 77 and 158 um, and
+each gate's subtree adds up to 265 ps over its region. A shorter trunk
+and subtrees cut to the port regions are the next clock work.
+
+Release attempt on main
+=======================
+
+A clean clone of main at afcf2f0 was built with ``make gds`` on 12
+threads. Its placement and global route:
+
+==============================  ==================  =========  ========  =========
+Stage                           clk_core WNS / TNS  clk_gl     Overflow  Cells
+==============================  ==================  =========  ========  =========
+placed                          +1.9 / 0            +86.1      .         128,695
+clock trees, repaired           -82.7 / -99.7       +81.4      .         141,167
+global route                    -36.1 / -502.5      +78.4      0         141,167
+==============================  ==================  =========  ========  =========
+
+Global placement took 74 minutes and the tree stage 70, beside other runs.
+The detailed route was killed by the kernel's out-of-memory handler in its
+first round, when s3's routing check (tiles of 8 GB) and the detailed
+route (23 GB) ran together. Restarted after s3 from the same global route
+(run d8), it ended with no marker after eleven rounds in 41 minutes, with
+a peak of 26.6 GB:
+
+::
+
+   61852  12507  10808  448  24  1  1  1  1  1  0
+
+The clone was then brought forward to aa1c31a, which changes no input of
+any stage (``git diff afcf2f0 aa1c31a`` touches none of rtl, flow and
+constraints, and make rebuilt nothing), and ``make signoff`` was started
+with ``--record``. Its own checks on d8's final database:
+
+==============================  ====================  ====================
+Check                           d7 (b2-work)          d8 (main, aa1c31a)
+==============================  ====================  ====================
+Floorplan and scan              chain 6 fails         pass
+clk_core insertion, skew        455.1 / 135.7 ps      484.3 / 125.1 ps
+clk_gl insertion, skew          274.2 / 56.5 ps       274.5 / 77.4 ps
+clk_ring insertion, skew        162.2 / 19.0 ps       165.5 / 38.3 ps
+Trunk latency, spread           177.1-192.3, 15.2 ps  177.5-197.5, 20.0 ps
+Gated share, SLVT share         94.0%, 2.2%           94.0%, 2.7%
+Four-state run                  pass                  pass
+==============================  ====================  ====================
+
+The whole sign-off of d8 (run s4, ``signoff run --record`` from
+``make signoff``) started at 04:33 and had not finished when the session
+ended, so it wrote no report and no figures to runs/signoff.csv. It was
+then in the timing audit of both modes, which took 27 minutes in s2 and
+about 90 in s3. The checks that it had printed by then:
+
+==================================  ==============================================
+Check                               s4 (d8, aa1c31a), as printed
+==================================  ==============================================
+lock, size, placement, structure    pass
+design, grid, crossings, equiv      pass
+macros, rtl, corners, parasitics    pass
+drc, lvs                            pass
+ir                                  pass, 14.8 mV on VDD (2.12%), 16.2 mV on VSS (2.31%)
+power                               pass
+bench, coverage, mutants            open, on line_rate and fair_share
+gatesim                             open, 20 of 24, on line_rate and fair_share
+slack                               open: setup -40.0 ps at SS (83 endpoints),
+                                    hold -12.1 / -8.6 / -11.3 ps at SS / TT / FF
+electrical                          open: 893 slew misses at SS, 133 at TT, 102 at FF
+==================================  ==============================================
+
+The worst setup path runs inside input port 2's route stage
+(route.candidate[2]_reg to route.valiant_costs[0]_reg), and the worst hold
+miss is the credit input lnk1_tx_credit[1] to allocation.return_vc[3]_reg.
+Routing, clocks, sdc, constrained and exceptions had not been printed.
