@@ -132,11 +132,45 @@ points unproven), the output ports' ``PORT`` parameter exchanged in pairs
 (stopped on the instance comparison), and ``cost_val`` left open on the
 input ports (2,560 points unproven).
 
+Changed Units
+=============
+
+The allocator change for R3-1 and R3-2 rewrites ``allocator.sv`` and
+``input_port.sv`` and adds three pins from every input port to the
+allocator (``skip_valid``, ``skip_head``, ``skip_port``), so the byte check
+fails on those two files by design. ``make check-equiv-top`` now names
+them as changed units (``EQUIV_CHANGED`` in ``scripts/checks.mk``). A
+changed unit is still a black box, and its instances are compared by path,
+module and the parameters found on both sides. Every pin that the freeze
+has must be proved as before. The new pins are added to the earlier top
+from the table of new wiring in the script, each allocator pin taking the
+same pin of the eight input ports with port 7 in the high bits, and are
+then proved with the rest. A file that is not named, such as an edited
+crossbar, still stops the check on the unit sources. Run on rtl-work after
+the merge of main:
+
+::
+
+   equiv_top: rtl/allocator.sv differs from 4f8fa13, read as a changed unit
+   equiv_top: rtl/input_port.sv differs from 4f8fa13, read as a changed unit
+   equiv_top: 25 unit files, 2 of them changed units
+   equiv_top: 25 unit instances and 636 ports and pins on both sides
+   PASS equiv_top: 21782 of 21782 points proven against 4f8fa13
+
+The 160 points over the 21,622 of main are the new allocator pins (32,
+32 and 96 bits). The fault target gained a third copy, in which the
+allocator's ``skip_head`` pin is fed from ``skip_valid``. It fails on
+exactly those 32 points, and the swapped credit pins still fail on their
+eight (``8 of 21782 points unproven``). The steps of the target were run
+one by one by hand, not through make, because a placement was running in
+the same checkout.
+
 Open
 ====
 
 * The units are not compared by proof. Their equality rests on identical
-  source text read by the same Yosys and slang with equal parameters.
+  source text read by the same Yosys and slang with equal parameters, and
+  the changed units rest on the testbench alone.
 * ``equiv_simple`` does not tell a real difference from a point it cannot
   decide, and the script reports both as unproven without a
   counterexample.

@@ -90,18 +90,25 @@ check-clocks-faults: $(PLACED_DB)
 EQUIV_REVISION ?= 4f8fa13
 EQUIV_FAULTS   := $(CHECKS)/equiv_top_faults
 
+# The allocator change for the line rate and the wait bound rewrote these
+# units and added pins between them, so they are read as changed units.
+EQUIV_CHANGED  := allocator.sv input_port.sv
+
 check-equiv-top:
-	scripts/equiv_top.sh $(EQUIV_REVISION) $(CHECKS)/equiv_top
+	scripts/equiv_top.sh $(EQUIV_REVISION) $(CHECKS)/equiv_top rtl $(EQUIV_CHANGED)
 
 # Swapped tx_credit pins of links 2 and 3 must fail on their eight points
-# and on no other, and an edited crossbar on the unit sources alone.
+# and on no other, the allocator's skip_head pin on skip_valid on its 32
+# points, and an edited crossbar on the unit sources alone.
 check-equiv-top-faults:
 	FAULTY_RTL=$(EQUIV_FAULTS)/rtl tclsh tests/cases/equiv_top_faults.tcl
-	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/credit $(EQUIV_FAULTS)/rtl/credit | tee $(EQUIV_FAULTS)/credit.log
+	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/credit $(EQUIV_FAULTS)/rtl/credit $(EQUIV_CHANGED) | tee $(EQUIV_FAULTS)/credit.log
 	@grep -q "^FAIL equiv_top: 8 of [0-9]* points unproven" $(EQUIV_FAULTS)/credit.log || { echo "not detected: swapped credit pins"; exit 1; }
 	@test $$(grep -cE "^equiv_top: unproven (output_ports\[[23]\].port.tx_credit\[[0-2]\]|regions.tx_credit_valid\[[23]\])$$" \
 	    $(EQUIV_FAULTS)/credit.log) -eq 8 || { echo "not detected: swapped credit pins"; exit 1; }
-	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/unit $(EQUIV_FAULTS)/rtl/unit | tee $(EQUIV_FAULTS)/unit.log
+	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/wiring $(EQUIV_FAULTS)/rtl/wiring $(EQUIV_CHANGED) | tee $(EQUIV_FAULTS)/wiring.log
+	@grep -q "^FAIL equiv_top: 32 of [0-9]* points unproven" $(EQUIV_FAULTS)/wiring.log || { echo "not detected: crossed new wiring"; exit 1; }
+	! scripts/equiv_top.sh $(EQUIV_REVISION) $(EQUIV_FAULTS)/unit $(EQUIV_FAULTS)/rtl/unit $(EQUIV_CHANGED) | tee $(EQUIV_FAULTS)/unit.log
 	@grep -q "^equiv_top: rtl/crossbar.sv differs" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
 	@grep -q "^FAIL equiv_top: unit sources differ" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
-	@echo "check-equiv-top-faults: the swapped credit pins and the edited unit were detected"
+	@echo "check-equiv-top-faults: the swapped credit pins, the crossed new wiring and the edited unit were detected"

@@ -3,12 +3,13 @@
 # equiv_top.sh : top level wiring proved equal to an earlier revision
 # ============================================================================
 
-# Usage: scripts/equiv_top.sh <revision> <folder> [rtl folder]
+# Usage: scripts/equiv_top.sh <revision> <folder> [rtl folder [changed unit files]]
 
 set -o pipefail
 revision=$1
 folder=$2
 gate_rtl=${3:-rtl}
+changed_units="${*:4}"
 
 stop() {
     echo "FAIL equiv_top: $1"
@@ -32,17 +33,25 @@ gold_rtl=$folder/gold/rtl
 # Unit sources
 # ----------------------------------------------------------------------------
 
-# The units are black boxes below, which holds only while every file other
-# than the top is the same, byte for byte, on both sides.
+# The units are black boxes below, so the proof covers the top's wiring
+# alone. A unit file may differ only when it is named as changed. Its pins
+# are then compared like all others, and new ones must be in the table of
+# new wiring below.
 differ=0
+allowed=0
 for name in $( (ls "$gold_rtl"; ls "$gate_rtl") | sort -u ); do
     [ "$name" = sagebrush_gw.sv ] && continue
     cmp -s "$gold_rtl/$name" "$gate_rtl/$name" && continue
+    if [[ " $changed_units " == *" $name "* ]] && [ -f "$gold_rtl/$name" ] && [ -f "$gate_rtl/$name" ]; then
+        echo "equiv_top: rtl/$name differs from $revision, read as a changed unit"
+        allowed=$((allowed + 1))
+        continue
+    fi
     echo "equiv_top: rtl/$name differs from $revision or is missing on one side"
     differ=1
 done
 [ $differ -eq 0 ] || stop "unit sources differ, so the units cannot be black boxes"
-echo "equiv_top: $(ls "$gate_rtl" | grep -vc '^sagebrush_gw.sv$') unit files the same as in $revision"
+echo "equiv_top: $(ls "$gate_rtl" | grep -vc '^sagebrush_gw.sv$') unit files, $allowed of them changed units"
 
 # ----------------------------------------------------------------------------
 # Instance renaming
@@ -70,6 +79,20 @@ renaming="
 gold_renames=$(echo "$renaming" | awk 'NF == 2 { printf "rename %s %s; ", $1, $2 }')
 
 # ----------------------------------------------------------------------------
+# New wiring
+# ----------------------------------------------------------------------------
+
+# Pins that the changed units added since the freeze, each with the source
+# that the top must give it: the same pin of every input port, port 7 in
+# the high bits. The rows are added to the earlier top before the proof,
+# so the new wiring is proved as well. A row whose pins are missing from
+# the top fails below, because the pin lists then differ.
+new_wiring="
+    allocation.skip_valid   skip_valid
+    allocation.skip_head    skip_head
+    allocation.skip_port    skip_port"
+
+# ----------------------------------------------------------------------------
 # Both tops, units as black boxes
 # ----------------------------------------------------------------------------
 
@@ -78,7 +101,7 @@ gold_renames=$(echo "$renaming" | awk 'NF == 2 { printf "rename %s %s; ", $1, $2
 # and its input pins outputs. The top holds no register, so what is left is
 # combinational wiring whose outputs are the proof points.
 read_side() {
-    local rtl=$1 side=$2 renames=$3
+    local rtl=$1 side=$2 renames=$3 additions=$4
     local files="$rtl/sagebrush_pkg.sv $(ls "$rtl"/*.sv | grep -v '/sagebrush_pkg.sv$' | sort | tr '\n' ' ')"
     local boxes=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/--blackboxed-module \1/p' "$rtl"/*.sv | grep -v ' sagebrush_gw$' | tr '\n' ' ')
     yosys -q -l "$folder/$side.log" -p "
@@ -97,12 +120,39 @@ read_side() {
         expose -evert c:* t:\$* %d
         rename -hide w:* x:* %d
         opt_clean
+        $additions
         check -assert
         write_rtlil -selected $folder/$side.il" > /dev/null 2>&1 || stop "$side not read, see $folder/$side.log"
+    grep -E '^  wire .*(input|output) [0-9]+ ' "$folder/$side.il" \
+        | awk '{ width = ($2 == "width") ? $3 : 1; print $NF, $(NF-2), width }' | sed 's/^\\//' | sort > "$folder/$side.ports"
 }
 
-read_side "$gold_rtl" gold "$gold_renames"
+pin_width() {
+    awk -v pin="$1" -v direction="$2" '$1 == pin && $2 == direction { print $3 }' "$folder/gate.ports"
+}
+
 read_side "$gate_rtl" gate ""
+
+# The added pins take their widths from the gate side. They are taken in
+# only where a changed unit is named, so that a plain comparison with the
+# freeze sees every new pin as a difference.
+additions=""
+if [ -n "$changed_units" ]; then
+    while read -r sink source; do
+        [ -n "$sink" ] || continue
+        sink_width=$(pin_width "$sink" output)
+        [ -n "$sink_width" ] || stop "new wiring: no pin $sink on the gate side"
+        additions="$additions add -output $sink $sink_width;"
+        for port in 0 1 2 3 4 5 6 7; do
+            name="input_ports[$port].port.$source"
+            width=$(pin_width "$name" input)
+            [ -n "$width" ] && [ $((8 * width)) -eq "$sink_width" ] || stop "new wiring: no pin $name of a width to fill $sink"
+            additions="$additions add -input $name $width; connect -set $sink[$((port * width + width - 1)):$((port * width))] $name;"
+        done
+    done <<< "$new_wiring"
+fi
+
+read_side "$gold_rtl" gold "$gold_renames" "$additions"
 
 # ----------------------------------------------------------------------------
 # Instances and ports compared
@@ -118,6 +168,21 @@ for side in gold gate; do
          END { if (name != "") print name, kind, values }' "$folder/$side.top.il" \
         | sed 's/\\//g' | sort > "$folder/$side.cells"
 done
+
+# A changed unit may hold constants that the earlier one did not, so only
+# the parameters found on both sides are compared for its instances.
+changed_modules=$(for name in $changed_units; do sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$gate_rtl/$name"; done | tr '\n' ' ')
+if [ -n "$changed_modules" ]; then
+    for side in gold gate; do
+        awk -v modules=" $changed_modules " '
+            FNR == NR { for (k = 3; k <= NF; k++) { split($k, pair, "="); other[$1 " " pair[1]] = 1 } next }
+            { line = $1 " " $2
+              for (k = 3; k <= NF; k++) { split($k, pair, "="); if (index(modules, " " $2 " ") == 0 || ($1 " " pair[1]) in other) line = line " " $k }
+              print line }' "$folder/$( [ $side = gold ] && echo gate || echo gold ).cells" "$folder/$side.cells" > "$folder/$side.cells.common"
+    done
+    mv "$folder/gold.cells.common" "$folder/gold.cells"
+    mv "$folder/gate.cells.common" "$folder/gate.cells"
+fi
 if ! cmp -s "$folder/gold.cells" "$folder/gate.cells"; then
     diff "$folder/gold.cells" "$folder/gate.cells" | grep '^[<>]' | head -10 \
         | sed 's/^</equiv_top: only gold has/; s/^>/equiv_top: only gate has/'
@@ -126,10 +191,6 @@ fi
 instances=$(wc -l < "$folder/gate.cells")
 [ "$instances" -gt 0 ] || stop "no unit instances found in the top"
 
-for side in gold gate; do
-    grep -E '^  wire .*(input|output) [0-9]+ ' "$folder/$side.il" \
-        | awk '{ width = ($2 == "width") ? $3 : 1; print $NF, $(NF-2), width }' | sort > "$folder/$side.ports"
-done
 if ! cmp -s "$folder/gold.ports" "$folder/gate.ports"; then
     diff "$folder/gold.ports" "$folder/gate.ports" | grep '^[<>]' | head -10 \
         | sed 's/^</equiv_top: only gold has/; s/^>/equiv_top: only gate has/'

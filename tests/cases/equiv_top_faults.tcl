@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage: FAULTY_RTL=<folder> tclsh tests/cases/equiv_top_faults.tcl
-# Writes two copies of rtl/ into the folder, credit/ and unit/.
+# Writes three copies of rtl/ into the folder, credit/, wiring/ and unit/.
 
 proc copy_rtl {folder} {
     file delete -force $folder
@@ -38,6 +38,19 @@ if {$faulty eq $source} {
 }
 write_file $credit/sagebrush_gw.sv $faulty
 puts "equiv_top_faults: $credit has the tx_credit pins of links 2 and 3 swapped"
+
+# Crossed new wiring
+# The allocator's skip_head pin takes the skip_valid flags, a fault in the
+# wiring added since the freeze.
+set wiring $::env(FAULTY_RTL)/wiring
+copy_rtl $wiring
+set faulty [string map {".skip_head     (skip_head)," ".skip_head     (skip_valid),"} $source]
+if {[string first ".skip_head     (skip_valid)," $faulty] != [string last ".skip_head     (skip_valid)," $faulty]
+    || $faulty eq $source} {
+    error "equiv_top_faults: the allocator's skip_head pin of rtl/sagebrush_gw.sv was not found once"
+}
+write_file $wiring/sagebrush_gw.sv $faulty
+puts "equiv_top_faults: $wiring has the allocator's skip_head pin on skip_valid"
 
 # Edited unit
 # A comment added to the crossbar changes nothing in function, but the

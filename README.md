@@ -97,7 +97,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | `make check-scan-flush` | shifts a pattern through every scan chain of a netlist in Icarus (`CHECK_DB`, about 10 minutes) |
 | `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
 | `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
-| `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13), with every unit a black box and the unit files checked byte for byte |
+| `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13) with every unit a black box, the unit files checked byte for byte except the changed units named in `scripts/checks.mk`, and the pins added since proved from a table of new wiring |
 | `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults`, `check-equiv-top-faults` | each check on its own faulty input, which it must reject |
 | `make model` | the Murphi protocol models (needs `rumur`, outside CI) |
 | `make cycle-model` | the allocator cycle model at output buffer depths 1 to 3 |
@@ -170,6 +170,7 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   above the plan's 5%; a global credit return one edge early cannot be
   told apart at the pins.
 - The generate-loop top is proved equal to the top of the RTL freeze with
-  the units as black boxes (`make check-equiv-top`, 21,622 of 21,622
-  points, run record "Top Level Proved Equal to the RTL Freeze"). The
-  units themselves are matched by their source text, not by a proof.
+  the units as black boxes (`make check-equiv-top`, 21,782 of 21,782
+  points with the allocator change, run record "Top Level Proved Equal to
+  the RTL Freeze"). The units themselves are matched by their source text,
+  not by a proof, and the two changed units rest on the testbench.
