@@ -111,15 +111,12 @@ module allocator
     end
   endfunction
 
-  // head or body qualifier of a flit at a one-hot output port
+  // head or body qualifier of a flit at a one-hot output port, both looked
+  // up before the head flag selects
   function automatic logic ready_at(input logic [NUM_PORTS-1:0] to, input logic head, input logic class_bit,
                                     input logic level_bit, input logic [NUM_OUTPUT_VCS-1:0] head_ready,
                                     input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    ready_at = 1'b0;
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      ready_at = ready_at | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
-                                           : body_ready[{3'(o), class_bit, level_bit}]));
-    end
+    ready_at = head ? lookup(to, class_bit, level_bit, head_ready) : lookup(to, class_bit, level_bit, body_ready);
   endfunction
 
   // ==========================================================================
@@ -353,8 +350,7 @@ module allocator
         class_bit = v[1];
         level_bit = vc_level(i, v);
         stay_ready[i][v] = ready_at(stay_to[i][v], stay_tag[i][v][TAG_HEAD], class_bit, level_bit,
-                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)])
-                           || (owned[i][v] && still_ready[i][v]);
+                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
         move_ready[i][v] = ready_at(move_to[i][v], move_tag[i][v][TAG_HEAD], class_bit, level_bit,
                                     head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
         incoming_ready[i][v] = ready_at(incoming_to[i], incoming_head[i], class_bit, level_bit,
@@ -382,7 +378,8 @@ module allocator
   // The head behind the last flit of a packet may take the output VC that
   // the packet frees in the second stage now, unless another input holds
   // the claim on that VC. Only a guessed candidate can be that head, so the
-  // stay candidate never needs it.
+  // stay candidate never needs it. The second stage's recheck and the claim
+  // lookup come late, so they enter the qualifiers last.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  guess1;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  head1;
 
@@ -395,10 +392,12 @@ module allocator
         logic pick_move;
         logic pick_skip;
         logic pick_incoming;
-        logic release_ok;
-        logic move_ok;
-        logic skip_ok;
-        logic incoming_ok;
+        logic skip_fits;
+        logic skip_ready;
+        logic release_last;
+        logic release_move;
+        logic release_incoming;
+        logic owner_stay;
         guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
         one_ahead = granted_last[i][v] != guess;
         pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
@@ -409,20 +408,31 @@ module allocator
                             || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
                             || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
 
-        release_ok = guess && remaining[i][v] == 3'd1 && still_ready[i][v] && !target_claimed[i][v];
-        move_ok = move_ready[i][v] || (release_ok && move_tag[i][v][TAG_HEAD] && move_same[i][v]);
-        skip_ok = (skip_port[i][v] == move_tag[i][v][TAG_PORT +: 3]) && ((move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]))
-                                      || (release_ok && skip_head[i][v] && move_same[i][v]));
-        incoming_ok = incoming_ready[i][v] || (release_ok && incoming_head[i] && incoming_same[i][v]);
+        // qualifiers from the first stage's own lookups
+        skip_fits = (skip_port[i][v] == move_tag[i][v][TAG_PORT +: 3]);
+        skip_ready = skip_fits && move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]);
+
+        // candidates that need the recheck
+        owner_stay = pick_stay && owned[i][v];
+        release_last = guess && remaining[i][v] == 3'd1;
+        release_move = release_last && move_same[i][v]
+                       && ((pick_move && move_tag[i][v][TAG_HEAD]) || (pick_skip && skip_fits && skip_head[i][v]));
+        release_incoming = release_last && pick_incoming && incoming_head[i] && incoming_same[i][v];
 
         guess1[i][v] = guess;
         head1[i][v] = (pick_stay && stay_tag[i][v][TAG_HEAD]) || (pick_move && move_tag[i][v][TAG_HEAD])
                       || (pick_skip && skip_head[i][v]) || (pick_incoming && incoming_head[i]);
-        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ok)
-                          || (pick_skip && skip_ok) || (pick_incoming && incoming_ok);
+        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ready[i][v])
+                          || (pick_skip && skip_ready) || (pick_incoming && incoming_ready[i][v])
+                          || (still_ready[i][v] && (owner_stay || ((release_move || release_incoming)
+                                                                   && !target_claimed[i][v])));
         urgent1[i][v] = (pick_stay && stay_ready[i][v] && stay_hungry[i][v])
-                        || ((pick_move && move_ok || pick_skip && skip_ok) && move_hungry[i][v])
-                        || (pick_incoming && incoming_ok && incoming_hungry[i][v]);
+                        || ((pick_move && move_ready[i][v] || pick_skip && skip_ready) && move_hungry[i][v])
+                        || (pick_incoming && incoming_ready[i][v] && incoming_hungry[i][v])
+                        || (still_ready[i][v] && ((owner_stay && stay_hungry[i][v])
+                                                  || (((release_move && move_hungry[i][v])
+                                                       || (release_incoming && incoming_hungry[i][v]))
+                                                      && !target_claimed[i][v])));
         port1[i][v] = ({3{pick_stay}} & stay_tag[i][v][TAG_PORT +: 3])
                       | ({3{pick_move || pick_skip}} & move_tag[i][v][TAG_PORT +: 3])
                       | ({3{pick_incoming}} & port_number(incoming_to[i]));
@@ -719,14 +729,21 @@ module allocator
       for (int v = 0; v < NUM_VCS; v++) begin
         logic stay_same;
         logic move_same;
-        logic target_ready;
+        logic stay_fits;
+        logic move_fits;
         logic [NUM_PORTS-1:0] matched_here;
         second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
         stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
-        target_ready = ready_at(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
-        still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
+
+        // Both outcomes of the last grant are checked and the grant flag
+        // selects, since the recheck also feeds the first stage.
+        stay_fits = stay_same && ready_at(target_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                          head_ok, body_ok);
+        move_fits = move_same && ready_at(target_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                          head_ok, body_ok);
+        still_ready[i][v] = granted_last[i][v] ? move_fits : stay_fits;
         matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
       end
