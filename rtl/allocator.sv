@@ -330,7 +330,9 @@ module allocator
 
   // Candidate heads of every VC, each looked up from its own flops. The
   // first-stage head qualifier is closed on claimed VCs, so the owner's
-  // head reads the second stage's recheck of the same head instead.
+  // head reads the second stage's recheck of the same head instead. A
+  // guessed VC's target came from a pick, so it is one-hot like the
+  // candidates, and their ports are compared as an overlap.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
@@ -356,8 +358,8 @@ module allocator
         incoming_ready[i][v] = ready_at(incoming_to[i], incoming_head[i], class_bit, level_bit,
                                         head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
         target_claimed[i][v] = lookup(target_to[i][v], class_bit, level_bit, claimed);
-        move_same[i][v] = (move_tag[i][v][TAG_PORT +: 3] == target_port[i][v]);
-        incoming_same[i][v] = (port_number(incoming_to[i]) == target_port[i][v]);
+        move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
+        incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
@@ -986,8 +988,17 @@ module allocator
     );
 
     assign claim_won[w] = {CLAIMANTS{pass}} & winner;
-    assign claimed[w] = |holding;
     assign claimed_next[w] = (|pending) && (hold || ovc_busy[w] || claimed[w]);
+  end
+
+  // The claim flags are registered from the claims formed at the last edge,
+  // which keeps the OR of every owner off the first stage. They equal the
+  // owner flags at their heads' ports, because an owner's head has waited
+  // and so keeps its port at the next edge.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
+      claimed[w] <= claimed_next[w] && !rst;
+    end
   end
 
   // owner flag of each queue head
