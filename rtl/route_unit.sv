@@ -49,7 +49,7 @@ module route_unit
   logic [2:0]                      valiant_port;
   logic                            valiant_usable;
   logic [NUM_VCS-1:0][COST_W-1:0]  valiant_costs;
-  logic [1:0]                      cost_vc;
+  logic [NUM_VCS-1:0]              cost_line;
   logic [COST_W-1:0]               valiant_cost;
   logic [NUM_PORTS-1:0][COST_W-1:0] minimal_costs;
 
@@ -132,14 +132,15 @@ module route_unit
     end
   end
 
-  // The route stage selects the Valiant cost by its own copy of the input
-  // register's VC, which keeps the 40 select loads off the queue write.
+  // The route stage selects the Valiant cost by its own one-hot copy of the
+  // input register's VC, which keeps the 40 select loads off the queue write
+  // and the VC decode off the cost compare.
   register_copy #(
-    .WIDTH (2)
+    .WIDTH (NUM_VCS)
   ) vc_copy (
     .clk (clk),
-    .d   (rx_vc),
-    .q   (cost_vc)
+    .d   (rx_line),
+    .q   (cost_line)
   );
 
   // ==========================================================================
@@ -147,7 +148,12 @@ module route_unit
   // ==========================================================================
 
   assign port_enable = cfg_port_enable(config_copy);
-  assign valiant_cost = valiant_costs[cost_vc];
+  always_comb begin
+    valiant_cost = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      valiant_cost = valiant_cost | ({COST_W{cost_line[v]}} & valiant_costs[v]);
+    end
+  end
   assign dst_port = head_in[HF_DST_PORT +: 3];
   assign decided = head_in[HF_DECIDED];
   assign valiant = head_in[HF_VALIANT];
