@@ -137,9 +137,10 @@ Changed Units
 
 The allocator change for R3-1 and R3-2 rewrites ``allocator.sv`` and
 ``input_port.sv`` and adds three pins from every input port to the
-allocator (``skip_valid``, ``skip_head``, ``skip_port``), so the byte check
-fails on those two files by design. ``make check-equiv-top`` now names
-them as changed units (``EQUIV_CHANGED`` in ``scripts/checks.mk``). A
+allocator (``skip_valid``, ``skip_head``, ``skip_port``), and its timing
+fix changes ``route_unit.sv``, so the byte check fails on those files by
+design. ``make check-equiv-top`` now names them as changed units
+(``EQUIV_CHANGED`` in ``scripts/checks.mk``). A
 changed unit is still a black box, and its instances are compared by path,
 module and the parameters found on both sides. Every pin that the freeze
 has must be proved as before. The new pins are added to the earlier top
@@ -153,7 +154,8 @@ the merge of main:
 
    equiv_top: rtl/allocator.sv differs from 4f8fa13, read as a changed unit
    equiv_top: rtl/input_port.sv differs from 4f8fa13, read as a changed unit
-   equiv_top: 25 unit files, 2 of them changed units
+   equiv_top: rtl/route_unit.sv differs from 4f8fa13, read as a changed unit
+   equiv_top: 25 unit files, 3 of them changed units
    equiv_top: 25 unit instances and 636 ports and pins on both sides
    PASS equiv_top: 21782 of 21782 points proven against 4f8fa13
 

@@ -90,9 +90,10 @@ check-clocks-faults: $(PLACED_DB)
 EQUIV_REVISION ?= 4f8fa13
 EQUIV_FAULTS   := $(CHECKS)/equiv_top_faults
 
-# The allocator change for the line rate and the wait bound rewrote these
-# units and added pins between them, so they are read as changed units.
-EQUIV_CHANGED  := allocator.sv input_port.sv
+# The allocator change for the line rate and the wait bound rewrote the
+# allocator and the input port and added pins between them, and its timing
+# fix changed the route unit, so the three are read as changed units.
+EQUIV_CHANGED  := allocator.sv input_port.sv route_unit.sv
 
 check-equiv-top:
 	scripts/equiv_top.sh $(EQUIV_REVISION) $(CHECKS)/equiv_top rtl $(EQUIV_CHANGED)
