@@ -398,7 +398,10 @@ packets, which never hold their output VC, are switched as before.
 The claims are formed from registers alone: the queue heads of the input
 ports, an owner flag for each of the 32 input VCs and the busy flags of the
 output VCs. No pointer is kept, because the owner flag of a granted head is
-still set in the cycle in which its claim passes on. A claimed VC is closed in
+still set in the cycle in which its claim passes on. The claimed flag of each
+output VC is a register as well, loaded with the claims formed at the last
+edge. It equals the owner flags at that output VC, because an owner's head
+has waited and so keeps its port at the next edge. A claimed VC is closed in
 the head qualifier that stage 1 reads, and the owner's head is checked
 against the qualifier of stage 2 instead. The allocator clock runs while any
 input VC owns a claim.
