@@ -310,24 +310,20 @@ before the freeze. The findings are given in the following table.
        47.9%, against 46% within 0.5 points.
      - Serious
      - Done on rtl-work, by simplifying the change's own logic. Cells at the
-       floorplan are 18,411.6 um2 with scan twins (21,199 flops), so the
-       starting utilization is (18,411.6 + 5,430.7) / 51,334.8 um2 =
-       46.44%. The qualifier copies and the last-grant copy that the change
+       floorplan are 18,352.2 um2 with scan twins (21,243 flops), so the
+       starting utilization is (18,352.2 + 5,430.7) / 51,334.8 um2 =
+       46.33%. The qualifier copies and the last-grant copy that the change
        had added are removed. The head places of an input port move up
        through its registers, so that one place per VC is looked up in the
        queue instead of three. The claims of R4-1 are formed from one owner
-       flag per input VC and the busy flags of the output VCs, with no
-       pointer. No unit, buffer, VC or outline is changed. The same
-       synthesis of main gives 18,182.6 um2. Small edits of the change
-       moved the synthesized area by up to 50 um2 (29 um2 for the pointer
-       change of R4-2), so the margin of 28.4 um2 below 46.5% is within
-       that spread.
-     - ``make synth floorplan tap pdn scan`` and
-       ``scripts/check_floorplan.tcl`` on the scan database of commit
-       81f5f60 (RTL as on rtl-work now): utilization 46.4% at the floorplan
-       and no utilization fault. Its scan faults stand until global
-       placement stitches the chains. ``make check-floorplan`` needs global
-       placement, which was not run.
+       flag per input VC, a registered claimed flag per output VC and the
+       busy flags of the output VCs, with no pointer. The timing fix of the
+       change (f097881) took the cells from 18,411.6 to 18,352.2 um2. No
+       unit, buffer, VC or outline is changed. The same synthesis of main
+       gives 18,182.6 um2.
+     - ``make place`` and ``make check-floorplan`` on f097881 on 12
+       threads (run ap12): utilization 46.3% at the floorplan and 48.3% as
+       placed, check passed, placed clk_core +3.4 ps.
    * - R4-4
      - The change's text promises a grantable flit at most 191 grants of its
        output to other input VCs, while section Wait bound of the interface

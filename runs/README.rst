@@ -175,6 +175,26 @@ lists the runs past placement. clk_ring met in every run, with at least
      - 129,042
      - 0.4%
      - 47.5%
+   * - ap4
+     - bcea57b (rtl-work, allocator change)
+     - placed, 4 threads (trial)
+     - -79.8 / -21,379.1
+     - -7.8 / -15.1
+     - 135,308
+     - 2.1%
+     - 48.5%
+   * - ap12
+     - f097881 (rtl-work, with its timing fix)
+     - placed, 12 threads
+     - +3.4 / 0
+     - +54.3 / 0
+     - 134,306
+     - 1.4%
+     - 48.3%
+
+ap4 and ap12 place the allocator change of branch rtl-work, before and
+after its timing fix. Their record is the section Allocator Change on 12
+Threads of Closure Pass of the Frozen RTL.
 
 f6 was repeated from a clean build folder of commit ece05cc (run r5) and
 gave the same figures to the cell and the picosecond, so runs at a fixed

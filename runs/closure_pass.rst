@@ -192,8 +192,8 @@ in a clean clone.
 Work not merged
 ===============
 
-Two changes are kept as patches in runs/patches, because neither is ready
-for main.
+Two changes are kept as patches in runs/patches. The ECO stage is not
+ready for main, and the allocator change is ready since its timing fix.
 
 ``allocator_r3.patch`` (``git diff afcf2f0 rtl-work`` over rtl, tb, doc
 and design.json) is the allocator change for R3-1 and R3-2, as revised
@@ -202,28 +202,23 @@ robin over the input VCs whose head waits for it picks the next owner,
 and only that head may take the VC when it frees. The forced turn after
 15 cycles is gone, and an input's round-robin pointer moves only when
 stage 2 keeps its match. The qualifier copies that the first version added
-for timing were taken out to give area back. Its function run
-(``signoff run --only design,bench,coverage,mutants`` on rtl-work) passes
-every item:
+for timing were taken out to give area back. Its first placement, on 4
+threads, missed the allowance of 50 ps. The timing fix of section
+Allocator Change on 12 Threads placed it at +3.4 ps on the flow's 12
+threads, with every function item passing as before:
 
-=============================  ==================  ==================
-Figure                         Frozen RTL          rtl-work (36f9516)
-=============================  ==================  ==================
-line_rate                      0.744 flit/cycle    passes, 32 pairs
-fair_share, heads (bound 15)   up to 80            at most 9
-Workload (permille)            822                 809
-Coverage, lines / branches     not counted         100% of 973 / 318
-Mutants, claims / control      not drawn           26 of 30 / 17 of 20
-Starting utilization           46.0%               46.44%
-Placed clk_core WNS / TNS      +1.9 / 0 ps         -79.8 / -21,379 ps
-=============================  ==================  ==================
-
-The placement of the change ran on 4 threads beside the release attempt,
-so its figure is a trial one (trials on 3 threads spread by up to 168 ps).
-Its worst paths run from the route stage's VC copy into the allocator's
-copy flops of input port 1 and from allocation.granted_last into the
-ready copies. The change stays off main until a placement on the flow's
-12 threads meets the allowance of 50 ps.
+=============================  ==================  ====================  ====================
+Figure                         Frozen RTL          rtl-work (36f9516)    rtl-work (f097881)
+=============================  ==================  ====================  ====================
+line_rate                      0.744 flit/cycle    passes, 32 pairs      passes, 32 pairs
+fair_share, heads (bound 15)   up to 80            at most 9             at most 9
+Workload (permille)            822                 809                   809
+Coverage, lines / branches     not counted         100% of 973 / 318     100% of 985 / 322
+Mutants, all / control         not drawn           26 of 30 / 17 of 20   26 of 30 / 17 of 20
+Starting utilization           46.0%               46.44%                46.33%
+Placed clk_core WNS / TNS      +1.9 / 0 ps         -79.8 / -21,379 ps    +3.4 / 0 ps
+Threads of the placement       12                  4 (trial)             12
+=============================  ==================  ====================  ====================
 
 ``eco_stage.patch`` (``git diff afcf2f0 eco-work`` over flow and the
 Makefile) is the ECO stage on the routed database, with its own record
@@ -235,6 +230,104 @@ estimates for the changed nets. The route session of the changed nets
 passed 13.5 GB in its first round on 3 threads and was stopped, so the
 stage has not yet written a routed database, and the flow's final stage
 still reads the detailed route's.
+
+Allocator Change on 12 Threads
+==============================
+
+The 4-thread trial of rtl-work (run ap4, bcea57b, the RTL of 36f9516)
+missed by 715 endpoints. Read again from its placed database with the flow's
+constraints, they fall into four groups:
+
+=================================================================  =========  ==========
+Paths of the 4-thread trial                                        Endpoints  Worst (ps)
+=================================================================  =========  ==========
+Route stage (route.vc_copy) to the allocator's copy and the stage  116        -79.8
+Stage 2 (head_ok, granted_last, match_out_vc) to the ready copies  157        -79.5
+Stage 1 (owned, stay_to) to match_out_vc, match_valid, match_lane  82         -72.5
+Stage 2 to the credit counts, remaining and its own flops          360        -61.5
+=================================================================  =========  ==========
+
+The change had put two of stage 2's results into stage 1. The owner's head
+and the head behind a packet's last flit were qualified by the recheck of
+stage 2 (``still_ready``, the head_ok and body_ok lookups at the
+registered target), and the head behind the last flit also by a lookup of
+the claimed flags, each of which was an OR over up to ten owner flags.
+Both came early in the qualifiers, ahead of the pick, so synthesis with the
+flow's ABC target no longer met it. Timed without wires on the floorplan
+netlist, stage 1 was 111.5 ps short (owned to match_valid) and stage 2
+43.9 ps short, where the frozen RTL's own netlist meets by +40.6 and
++44.5 ps. The route paths did not change. Their compare ends in the
+allocator's copy of the stage register across the die, so they lie within
+a few ps of 0 in the frozen RTL's placements too (+0.7 ps in r2), and in
+the trial repair stopped with 742 of 1,166 endpoints still failing
+(RSZ-0062), these among them.
+
+The fix changes no cycle. The recheck and the claim lookup enter the
+qualifiers last, and the recheck looks up the head and body qualifiers for
+both outcomes of the last grant before the flags select (81bf561, proved
+equal to the previous allocator by Yosys on every register input and
+output). The claimed flags are registered from the claims of the last
+edge, and a guessed VC's ports are compared as a one-hot overlap (a9da9ba).
+Both rest on what the design keeps, and a checker in a scratch copy found
+them equal to the former terms in every cycle after reset of all twelve
+bench runs. The route stage selects the Valiant cost by a one-hot copy of
+the VC (6a0ff39). A trace of every allocator grant, lane, VC, port, level
+and busy flag at each clk_core edge is the same before and after in all
+twelve runs, and so is every bench log but its wall time. Cells fell from
+18,411.6 to 18,352.2 um2.
+
+The placement ap12 (``make place`` in build-alloc12, FLOW_THREADS 12, RTL
+of f097881) found 965 failing endpoints after the design repair, and timing
+repair cleared all of them:
+
+::
+
+   global_place: clk_core   WNS   -285.2 ps  TNS  -180145.1 ps
+   design_repair: clk_core   WNS   -210.6 ps  TNS  -117316.5 ps
+   placed: 134306 cells, SLVT 1.4%, cell area 19370 um2, utilization 48.3%
+   placed: clk_core   WNS      3.4 ps  TNS        0.0 ps
+   placed: clk_gl     WNS     54.3 ps  TNS        0.0 ps
+   placed: clk_ring   WNS   1129.3 ps  TNS        0.0 ps
+   placed: path delay WNS    543.7 ps  TNS        0.0 ps
+
+Before and after are compared in the following table.
+
+=============================  =======================  =======================
+Figure                         bcea57b, 4 threads       f097881, 12 threads
+=============================  =======================  =======================
+Global placement, clk_core     -456.0 / -313,140.6 ps   -285.2 / -180,145.1 ps
+Placed, clk_core               -79.8 / -21,379.1 ps     +3.4 / 0 ps
+Placed, clk_gl                 -7.8 / -15.1 ps          +54.3 / 0 ps
+Cells placed, SLVT             135,308, 2.1%            134,306, 1.4%
+Cell area at the floorplan     18,411.6 um2             18,352.2 um2
+Starting utilization           46.44%                   46.33%
+Worst path                     route stage, -79.8 ps    stage 2, +3.4 ps
+=============================  =======================  =======================
+
+After the fix the worst paths all lie within 10 ps of each other: stage 2
+(body_ok and head_ok to ovc_busy, the ready copies, remaining and the
+credit counts, +3.4 to +5.7 ps), stage 1 (ready copies, target_to and
+match_valid to match_out_vc and match_lane, +4.7 to +7.9 ps) and the route
+stage (vc_copy to bypass_tag, the allocator's copy and packet_port, +4.8 to
++9.4 ps). The floorplan check passes on the placed database (46.3% at the
+floorplan, 48.3% as placed, eight chains).
+
+``signoff run --only design,bench,coverage,mutants`` on f097881 (build
+folder fn) passes every item with the figures of 36f9516, and the same
+seven mutants survive as there:
+
+::
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        17 of 17 items passed, 53 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 373 s
+   figures: bench_throughput_permille=809 bench_cycles=31753
+
+A 12-thread placement of the change before the fix was started and
+stopped in global placement to free the machine for the fixed RTL, so the
+only before figure is the 4-thread trial's. The fixed RTL has not been through the clock
+trees, routing or sign-off, and its gate-level runs have not been made.
 
 Detailed route
 ==============

@@ -163,9 +163,8 @@ The 160 points over the 21,622 of main are the new allocator pins (32,
 32 and 96 bits). The fault target gained a third copy, in which the
 allocator's ``skip_head`` pin is fed from ``skip_valid``. It fails on
 exactly those 32 points, and the swapped credit pins still fail on their
-eight (``8 of 21782 points unproven``). The steps of the target were run
-one by one by hand, not through make, because a placement was running in
-the same checkout.
+eight (``8 of 21782 points unproven``). Both targets were run through make
+on f097881 and took 9 s together.
 
 Open
 ====

@@ -130,12 +130,13 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 - Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
   R3-2). On branch rtl-work the allocator change with output VC claims
-  passes every bench run at 809 permille, with coverage of 100% of 973
-  lines and 318 branches and 26 of 30 and 17 of 20 mutants caught (sign-off
-  run r5_fn_final), and a starting utilization of 46.44% at the fixed
-  outline (design review rows R3-1 to R4-4). It placed `clk_core` at
-  -79.8 ps on 4 threads against the allowance of -50 ps, and has no routed
-  or gate-level figure yet.
+  passes every bench run at 809 permille, with coverage of 100% of 985
+  lines and 322 branches and 26 of 30 and 17 of 20 mutants caught, and a
+  starting utilization of 46.33% at the fixed outline (design review rows
+  R3-1 to R4-4). With its timing fix it places `clk_core` at +3.4 ps and
+  `clk_gl` at +54.3 ps on the flow's 12 threads (run ap12, f097881), where
+  the change placed at -79.8 ps on 4 threads before the fix. It has no
+  routed or gate-level figure yet.
 - Timing and electrical: s3 leaves setup at -26.8 ps at SS on allocator
   paths, hold at -11.8 ps at FF (register-file read enables, ring counts)
   and 690 slew misses at SS. The ECO stage on branch eco-work
