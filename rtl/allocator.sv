@@ -13,14 +13,18 @@ module allocator
   input  logic [CFG_W-1:0]                        cfg,
   input  logic                                    cfg_changed,
 
-  // head of each input VC for both outcomes of the last grant, and the
-  // allocator's copy of the route stage register of each input
+  // head of each input VC for both outcomes of the last grant, the flit
+  // behind both, and the allocator's copy of the route stage register of
+  // each input
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             stay_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  stay_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             move_valid,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][TAG_W-1:0]  move_tag,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] stay_to,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] move_to,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             skip_head,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0][2:0]        skip_port,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0]             incoming,
   input  logic [NUM_PORTS-1:0]                          incoming_head,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]           incoming_to,
@@ -77,6 +81,14 @@ module allocator
     edge_group = (port < 3) ? 0 : (port < NUM_LOCAL) ? 1 : 2;
   endfunction
 
+  // Claimants of an output VC: every input, and a second one for each
+  // global input, whose two VCs of a class share an output VC.
+  localparam int CLAIMANTS = NUM_PORTS + NUM_PORTS - NUM_LOCAL;
+
+  function automatic int claimant(input int port, input int vc);
+    claimant = (port >= NUM_LOCAL && vc % 2 == 1) ? port + NUM_PORTS - NUM_LOCAL : port;
+  endfunction
+
   // one-hot output VC {class, level} of a one-hot input VC select
   function automatic logic [NUM_VCS-1:0] output_vc_line(input int port, input logic [NUM_VCS-1:0] select);
     if (port >= NUM_LOCAL) begin
@@ -90,16 +102,21 @@ module allocator
     port_number = {to[4] | to[5] | to[6] | to[7], to[2] | to[3] | to[6] | to[7], to[1] | to[3] | to[5] | to[7]};
   endfunction
 
-  // credit and owner qualifier of the output VC at a one-hot output port
-  function automatic logic to_ready(input logic [NUM_PORTS-1:0] to, input logic head,
-                                    input logic class_bit, input logic level_bit,
-                                    input logic [NUM_OUTPUT_VCS-1:0] head_ready,
-                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
-    to_ready = 1'b0;
+  // qualifier of the output VC {class, level} at a one-hot output port
+  function automatic logic lookup(input logic [NUM_PORTS-1:0] to, input logic class_bit, input logic level_bit,
+                                  input logic [NUM_OUTPUT_VCS-1:0] ready);
+    lookup = 1'b0;
     for (int o = 0; o < NUM_PORTS; o++) begin
-      to_ready = to_ready | (to[o] & (head ? head_ready[{3'(o), class_bit, level_bit}]
-                                           : body_ready[{3'(o), class_bit, level_bit}]));
+      lookup = lookup | (to[o] & ready[{3'(o), class_bit, level_bit}]);
     end
+  endfunction
+
+  // head or body qualifier of a flit at a one-hot output port, both looked
+  // up before the head flag selects
+  function automatic logic ready_at(input logic [NUM_PORTS-1:0] to, input logic head, input logic class_bit,
+                                    input logic level_bit, input logic [NUM_OUTPUT_VCS-1:0] head_ready,
+                                    input logic [NUM_OUTPUT_VCS-1:0] body_ready);
+    ready_at = head ? lookup(to, class_bit, level_bit, head_ready) : lookup(to, class_bit, level_bit, body_ready);
   endfunction
 
   // ==========================================================================
@@ -114,6 +131,7 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     out2_mask;
 
   logic [NUM_PORTS-1:0]                    match_valid;
+  logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       match_select;
   logic [NUM_PORTS-1:0][2:0]               match_port;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     match_to;
@@ -226,8 +244,6 @@ module allocator
   // The first stage offers flits of packets already under way first, which
   // frees their output VCs sooner, then flits for hungry outputs.
   logic [NUM_PORTS-1:0]       hungry_next;
-  logic [NUM_OUTPUT_VCS-1:0]  head_ok;
-  logic [NUM_OUTPUT_VCS-1:0]  body_ok;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : output_hunger
     assign hungry_next[o] = (predicted_next[o] <= OCCUPANCY_W'(1));
@@ -263,8 +279,17 @@ module allocator
   logic [NUM_OUTPUT_VCS-1:0]        body_next;
   logic [NUM_OUTPUT_VCS-1:0]        head_next;
   logic [NUM_OUTPUT_VCS-1:0]        busy_next;
+  logic [NUM_OUTPUT_VCS-1:0]        head_ok;
+  logic [NUM_OUTPUT_VCS-1:0]        body_ok;
+  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_free_first;
   logic [2:0][NUM_OUTPUT_VCS-1:0]   body_ok_first;
-  logic [2:0][NUM_OUTPUT_VCS-1:0]   head_ok_first;
+  logic [NUM_OUTPUT_VCS-1:0]        claimed;
+
+  // Declared ahead of the qualifier copies that read it, because synthesis
+  // takes a name first met in a port connection as a new implicit net.
+  logic [NUM_OUTPUT_VCS-1:0]        claimed_next;
+
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] owned;
 
   for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_ready
     localparam int PORT = w / NUM_VCS;
@@ -299,27 +324,42 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win1b;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1_vc;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       win1b_vc;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
   logic [NUM_PORTS-1:0]                    lane1_of;
   logic [NUM_PORTS-1:0]                    matched1;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_PORTS-1:0] to1;
 
-  // candidate heads of every VC, each looked up from its own flops
+  // Candidate heads of every VC, each looked up from its own flops. The
+  // first-stage head qualifier is closed on claimed VCs, so the owner's
+  // head reads the second stage's recheck of the same head instead. A
+  // guessed VC's target came from a pick, so it is one-hot like the
+  // candidates, and their ports are compared as an overlap.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  stay_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_hungry;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_ready;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_hungry;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  target_claimed;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  still_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  move_same;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  incoming_same;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        stay_ready[i][v] = to_ready(stay_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
-                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        move_ready[i][v] = to_ready(move_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
-                                    head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
-        incoming_ready[i][v] = to_ready(incoming_to[i], incoming_head[i], v[1], vc_level(i, v),
-                                        head_ok_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        logic class_bit;
+        logic level_bit;
+        class_bit = v[1];
+        level_bit = vc_level(i, v);
+        stay_ready[i][v] = ready_at(stay_to[i][v], stay_tag[i][v][TAG_HEAD], class_bit, level_bit,
+                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        move_ready[i][v] = ready_at(move_to[i][v], move_tag[i][v][TAG_HEAD], class_bit, level_bit,
+                                    head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        incoming_ready[i][v] = ready_at(incoming_to[i], incoming_head[i], class_bit, level_bit,
+                                        head_free_first[edge_group(i)], body_ok_first[edge_group(i)]);
+        target_claimed[i][v] = lookup(target_to[i][v], class_bit, level_bit, claimed);
+        move_same[i][v] = |(move_to[i][v] & target_to[i][v]);
+        incoming_same[i][v] = |(incoming_to[i] & target_to[i][v]);
         stay_hungry[i][v] = |(stay_to[i][v] & hungry_at[i]);
         move_hungry[i][v] = |(move_to[i][v] & hungry_at[i]);
         incoming_hungry[i][v] = |(incoming_to[i] & hungry_at[i]);
@@ -327,46 +367,81 @@ module allocator
     end
   end
 
-  // A VC matched in the second stage now is expected to be granted there, so
-  // the first stage offers the flit behind it. A match made on that guess is
-  // not repeated in the next cycle, so a failed guess costs one cycle. The
-  // pick selects among lookups already made, to keep it off the lookup.
+  // The first stage matches for the cycle after the second stage, so a VC
+  // matched in the second stage now is expected to be granted there and the
+  // first stage offers the flit behind it. With the last grant that flit is
+  // the third in the queue (skip), which is offered only when it goes to the
+  // output of the flit ahead of it. A match made on a guess that failed is
+  // not guessed on again, which ends a run of wrong guesses after one cycle.
+  // The incoming flit stands in for a place that the queue does not hold
+  // yet. Every candidate is qualified from its own lookups, and the pick
+  // only selects, to keep it off the lookups.
+  //
+  // The head behind the last flit of a packet may take the output VC that
+  // the packet frees in the second stage now, unless another input holds
+  // the claim on that VC. Only a guessed candidate can be that head, so the
+  // stay candidate never needs it. The second stage's recheck and the claim
+  // lookup come late, so they enter the qualifiers last.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  guess1;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]  head1;
+
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        logic                 ahead;
-        logic                 move_pick;
-        logic                 stay_pick;
-        logic [2:0]           port;
-        logic [NUM_PORTS-1:0] to;
-        ahead = match_valid[i] && match_select[i][v] && !match_ahead[i];
-        move_pick = ahead || (granted_last[i][v] && move_valid[i][v]);
-        stay_pick = !move_pick && !granted_last[i][v] && stay_valid[i][v];
-        if (move_pick) begin
-          port = move_tag[i][v][TAG_PORT +: 3];
-          eligible1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v];
-          urgent1[i][v] = move_valid[i][v] && !(ahead && granted_last[i][v]) && move_ready[i][v]
-                          && move_hungry[i][v];
-        end else if (stay_pick) begin
-          port = stay_tag[i][v][TAG_PORT +: 3];
-          eligible1[i][v] = stay_ready[i][v];
-          urgent1[i][v] = stay_ready[i][v] && stay_hungry[i][v];
-        end else begin
-          port = port_number(incoming_to[i]);
-          eligible1[i][v] = incoming[i][v] && incoming_ready[i][v];
-          urgent1[i][v] = incoming[i][v] && incoming_ready[i][v] && incoming_hungry[i][v];
-        end
-        if (move_pick) begin
-          to = move_to[i][v];
-        end else if (stay_pick) begin
-          to = stay_to[i][v];
-        end else begin
-          to = incoming_to[i];
-        end
-        port1[i][v] = port;
+        logic guess;
+        logic one_ahead;
+        logic pick_stay;
+        logic pick_move;
+        logic pick_skip;
+        logic pick_incoming;
+        logic skip_fits;
+        logic skip_ready;
+        logic release_last;
+        logic release_move;
+        logic release_incoming;
+        logic owner_stay;
+        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
+        one_ahead = granted_last[i][v] != guess;
+        pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
+        pick_move = one_ahead && move_valid[i][v];
+        pick_skip = granted_last[i][v] && guess && skip_valid[i][v];
+        pick_incoming = incoming[i][v]
+                        && ((!granted_last[i][v] && !guess && !stay_valid[i][v])
+                            || (one_ahead && !move_valid[i][v] && stay_valid[i][v])
+                            || (granted_last[i][v] && guess && !skip_valid[i][v] && move_valid[i][v]));
+
+        // qualifiers from the first stage's own lookups
+        skip_fits = (skip_port[i][v] == move_tag[i][v][TAG_PORT +: 3]);
+        skip_ready = skip_fits && move_ready[i][v] && !(skip_head[i][v] && !move_tag[i][v][TAG_HEAD]);
+
+        // candidates that need the recheck
+        owner_stay = pick_stay && owned[i][v];
+        release_last = guess && remaining[i][v] == 3'd1;
+        release_move = release_last && move_same[i][v]
+                       && ((pick_move && move_tag[i][v][TAG_HEAD]) || (pick_skip && skip_fits && skip_head[i][v]));
+        release_incoming = release_last && pick_incoming && incoming_head[i] && incoming_same[i][v];
+
+        guess1[i][v] = guess;
+        head1[i][v] = (pick_stay && stay_tag[i][v][TAG_HEAD]) || (pick_move && move_tag[i][v][TAG_HEAD])
+                      || (pick_skip && skip_head[i][v]) || (pick_incoming && incoming_head[i]);
+        eligible1[i][v] = (pick_stay && stay_ready[i][v]) || (pick_move && move_ready[i][v])
+                          || (pick_skip && skip_ready) || (pick_incoming && incoming_ready[i][v])
+                          || (still_ready[i][v] && (owner_stay || ((release_move || release_incoming)
+                                                                   && !target_claimed[i][v])));
+        urgent1[i][v] = (pick_stay && stay_ready[i][v] && stay_hungry[i][v])
+                        || ((pick_move && move_ready[i][v] || pick_skip && skip_ready) && move_hungry[i][v])
+                        || (pick_incoming && incoming_ready[i][v] && incoming_hungry[i][v])
+                        || (still_ready[i][v] && ((owner_stay && stay_hungry[i][v])
+                                                  || (((release_move && move_hungry[i][v])
+                                                       || (release_incoming && incoming_hungry[i][v]))
+                                                      && !target_claimed[i][v])));
+        port1[i][v] = ({3{pick_stay}} & stay_tag[i][v][TAG_PORT +: 3])
+                      | ({3{pick_move || pick_skip}} & move_tag[i][v][TAG_PORT +: 3])
+                      | ({3{pick_incoming}} & port_number(incoming_to[i]));
         level1[i][v] = vc_level(i, v);
-        to1[i][v] = to;
-        continuing[i][v] = eligible1[i][v] && remaining[i][v] != 3'd0;
+        to1[i][v] = ({NUM_PORTS{pick_stay}} & stay_to[i][v]) | ({NUM_PORTS{pick_move || pick_skip}} & move_to[i][v])
+                    | ({NUM_PORTS{pick_incoming}} & incoming_to[i]);
+        continuing[i][v] = eligible1[i][v] && (!head1[i][v] || (pick_stay && owned[i][v]));
       end
     end
   end
@@ -561,7 +636,7 @@ module allocator
       end
       match_valid[i] <= matched1[i] && !rst;
       match_lane[i] <= lane1_of[i];
-      match_ahead[i] <= |(select1[i] & match_select[i]) && match_valid[i] && !match_ahead[i];
+      match_ahead[i] <= |(select1[i] & guess1[i]);
       match_select[i] <= select1[i];
       match_port[i] <= nominate1_port[i];
       match_level[i] <= nominate1_level[i];
@@ -571,9 +646,11 @@ module allocator
       spare_valid[i] <= (|rest1[i]) && !rst;
       spare_select[i] <= spare1[i];
       match_next[i] <= select1_next[i];
+
+      // A match dropped in the second stage costs its VC no turn.
       if (rst) begin
         in1_mask[i] <= '0;
-      end else if (match_valid[i]) begin
+      end else if (match_kept[i]) begin
         in1_mask[i] <= match_next[i];
       end
     end
@@ -599,10 +676,8 @@ module allocator
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_head;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       second_long;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0]       still_ready;
   logic [NUM_PORTS-1:0]                    lane_open;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]       vc_clear;
-  logic [NUM_PORTS-1:0]                    match_kept;
   logic [NUM_PORTS-1:0]                    spare_ready;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     request2;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]     win2;
@@ -656,14 +731,21 @@ module allocator
       for (int v = 0; v < NUM_VCS; v++) begin
         logic stay_same;
         logic move_same;
-        logic target_ready;
+        logic stay_fits;
+        logic move_fits;
         logic [NUM_PORTS-1:0] matched_here;
         second_head[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_HEAD] : stay_tag[i][v][TAG_HEAD];
         second_long[i][v] = granted_last[i][v] ? move_tag[i][v][TAG_LONG] : stay_tag[i][v][TAG_LONG];
         stay_same = stay_valid[i][v] && (|(stay_to[i][v] & target_to[i][v]));
         move_same = move_valid[i][v] && (|(move_to[i][v] & target_to[i][v]));
-        target_ready = to_ready(target_to[i][v], second_head[i][v], v[1], vc_level(i, v), head_ok, body_ok);
-        still_ready[i][v] = (granted_last[i][v] ? move_same : stay_same) && target_ready;
+
+        // Both outcomes of the last grant are checked and the grant flag
+        // selects, since the recheck also feeds the first stage.
+        stay_fits = stay_same && ready_at(target_to[i][v], stay_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                          head_ok, body_ok);
+        move_fits = move_same && ready_at(target_to[i][v], move_tag[i][v][TAG_HEAD], v[1], vc_level(i, v),
+                                          head_ok, body_ok);
+        still_ready[i][v] = granted_last[i][v] ? move_fits : stay_fits;
         matched_here = out_vc_matched[{v[1], vc_level(i, v)}];
         vc_clear[i][v] = !(|(target_to[i][v] & matched_here));
       end
@@ -824,23 +906,113 @@ module allocator
   assign head_load = rst ? ready_reset : head_next;
 
   always_ff @(posedge clk) begin
-    body_ok <= body_load;
-    head_ok <= head_load;
     for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
       ovc_busy[w] <= busy_next[w] && !rst;
     end
   end
 
-  // The first stage reads a copy of both qualifiers at each die edge, and
-  // the second stage the flops above, so no flop drives every lookup.
+  // The second stage reads these flops. The first stage reads its own copy
+  // of both qualifiers at each die edge, so no flop drives every lookup, and
+  // its head qualifier is closed on claimed VCs.
+  always_ff @(posedge clk) begin
+    head_ok <= head_load;
+    body_ok <= body_load;
+  end
+
   for (genvar g = 0; g < 3; g++) begin : ready_copy
     register_copy #(
       .WIDTH (2 * NUM_OUTPUT_VCS)
     ) copy (
       .clk (clk),
-      .d   ({head_load, body_load}),
-      .q   ({head_ok_first[g], body_ok_first[g]})
+      .d   ({head_load & ~claimed_next, body_load}),
+      .q   ({head_free_first[g], body_ok_first[g]})
     );
+  end
+
+  // ==========================================================================
+  // Output VC claims
+  // ==========================================================================
+
+  // While an output VC is held, or still claimed, the next owner is picked
+  // among the input VCs whose queue head waits for it, and only that head
+  // may take the VC. No pointer is kept, because the owner flag of a granted
+  // head is still set in the cycle in which the claim passes on.
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                waiting;
+  logic [NUM_OUTPUT_VCS-1:0][CLAIMANTS-1:0]         claim_won;
+
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        waiting[i][v] = stay_valid[i][v] && stay_tag[i][v][TAG_HEAD] && !granted_last[i][v];
+      end
+    end
+  end
+
+  for (genvar w = 0; w < NUM_OUTPUT_VCS; w++) begin : output_vc_claim
+    localparam int PORT = w / NUM_VCS;
+    localparam logic [1:0] CLASS_LEVEL = 2'(w % NUM_VCS);
+
+    logic [CLAIMANTS-1:0] pending;
+    logic [CLAIMANTS-1:0] holding;
+    logic [CLAIMANTS-1:0] above;
+    logic [CLAIMANTS-1:0] winner;
+    logic                 hold;
+    logic                 pass;
+
+    always_comb begin
+      pending = '0;
+      holding = '0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if ({v[1], vc_level(i, v)} == CLASS_LEVEL) begin
+            pending[claimant(i, v)] = waiting[i][v] && stay_to[i][v][PORT];
+            holding[claimant(i, v)] = owned[i][v] && stay_to[i][v][PORT];
+          end
+        end
+      end
+      hold = |(pending & holding);
+      pass = !hold && (ovc_busy[w] || claimed[w]);
+      above = holding << 1;
+      for (int step = 1; step < CLAIMANTS; step = step * 2) begin
+        above = above | (above << step);
+      end
+    end
+
+    round_robin_arbiter #(
+      .WIDTH (CLAIMANTS)
+    ) arbiter (
+      .request       (pending),
+      .priority_mask (above),
+      .grant         (winner),
+      .next_mask     ()
+    );
+
+    assign claim_won[w] = {CLAIMANTS{pass}} & winner;
+    assign claimed_next[w] = (|pending) && (hold || ovc_busy[w] || claimed[w]);
+  end
+
+  // The claim flags are registered from the claims formed at the last edge,
+  // which keeps the OR of every owner off the first stage. They equal the
+  // owner flags at their heads' ports, because an owner's head has waited
+  // and so keeps its port at the next edge.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NUM_OUTPUT_VCS; w++) begin
+      claimed[w] <= claimed_next[w] && !rst;
+    end
+  end
+
+  // owner flag of each queue head
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        logic won;
+        won = 1'b0;
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          won = won | claim_won[{3'(o), v[1], vc_level(i, v)}][claimant(i, v)];
+        end
+        owned[i][v] <= !rst && waiting[i][v] && (owned[i][v] || won);
+      end
+    end
   end
 
   // second-iteration pointers move on its grants
@@ -916,7 +1088,7 @@ module allocator
     end
   end
 
-  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight)
+  assign busy = (|stay_valid) || (|incoming) || (|match_valid) || (|spare_valid) || (|in_flight) || (|owned)
                 || (|predicted) || (|egress_pending) || (|egress_seen) || (|return_valid)
                 || (|egress_credit) || cost_refresh || cfg_changed;
 

@@ -23,6 +23,11 @@ counts that wait on them (R3-1, R3-2), and, in the project's clock check,
 clk_core insertion delay (484.3 ps against 350) and skew (125.1 ps
 against 80).
 
+main has moved on since release 1.0. It holds the allocator change for
+R3-1 and R3-2, which passes every bench run and places within its timing
+allowance on the flow's 12 threads (run ap12), but has not been routed or
+signed off. The table below gives release 1.0.
+
 ## Targets and results
 
 The figures come from the release run s5 on d8 and from the project's
@@ -91,7 +96,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | `make check-scan-flush` | shifts a pattern through every scan chain of a netlist in Icarus (`CHECK_DB`, about 10 minutes) |
 | `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
 | `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
-| `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13), with every unit a black box and the unit files checked byte for byte |
+| `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13) with every unit a black box, the unit files checked byte for byte except the changed units named in `scripts/checks.mk`, and the pins added since proved from a table of new wiring |
 | `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults`, `check-equiv-top-faults` | each check on its own faulty input, which it must reject |
 | `make model` | the Murphi protocol models (needs `rumur`, outside CI) |
 | `make cycle-model` | the allocator cycle model at output buffer depths 1 to 3 |
@@ -123,13 +128,16 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 ## Open items
 
 - Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
-  R3-2), so coverage and mutants are not counted and the gate-level runs
-  fail on the same two tests. The allocator change on branch rtl-work
-  (`runs/patches/allocator_r3.patch`) passes every function item, with a
-  workload of 809 permille, 100% coverage, 26 of 30 and 17 of 20 mutants
-  caught and a starting utilization of 46.44%, but placed `clk_core` at
-  -79.8 ps on 4 threads against the allowance of -50 ps, so it is not
-  merged.
+  R3-2), so release 1.0 fails them, with the gate-level runs of the same
+  two tests, and its coverage and mutants are not counted. main now holds
+  the allocator change with output VC claims (merged after release 1.0).
+  It passes every bench run at 809 permille, with coverage of 100% of 985
+  lines and 322 branches and 26 of 30 and 17 of 20 mutants caught, and a
+  starting utilization of 46.33% at the fixed outline (design review rows
+  R3-1 to R4-4). With its timing fix it places `clk_core` at +3.4 ps and
+  `clk_gl` at +54.3 ps on the flow's 12 threads (run ap12, f097881), where
+  the change placed at -79.8 ps on 4 threads before the fix. It has no
+  routed or gate-level figure yet.
 - Timing and electrical: s5 leaves setup at -40.0 ps at SS on route-stage
   and allocator paths, hold at -12.1 ps (the worst from `lnk1_tx_credit`
   into the allocator's return registers, 117 endpoints at FF) and 893
@@ -161,6 +169,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   above the plan's 5%; a global credit return one edge early cannot be
   told apart at the pins.
 - The generate-loop top is proved equal to the top of the RTL freeze with
-  the units as black boxes (`make check-equiv-top`, 21,622 of 21,622
-  points, run record "Top Level Proved Equal to the RTL Freeze"). The
-  units themselves are matched by their source text, not by a proof.
+  the units as black boxes (`make check-equiv-top`, 21,782 of 21,782
+  points with the allocator change, run record "Top Level Proved Equal to
+  the RTL Freeze"). The units themselves are matched by their source text,
+  not by a proof, and the three changed units (allocator, input port and
+  route unit) rest on the testbench.
