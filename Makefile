@@ -28,7 +28,7 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route final gds \
+.PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route eco final gds \
         signoff signoff-run check-final-floorplan power-sources check-power-sources picture ci early function check-floorplan check-global-place check-floorplan-faults \
         clean FORCE
 all: place check-floorplan
@@ -59,7 +59,8 @@ $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tc
 $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
 $(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
-$(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco.odb))
 $(eval $(call stamp,gds,$(GDS_VIEWS),$(BUILD)/final.def))
 
 # ----------------------------------------------------------------------------
@@ -97,6 +98,9 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 $(BUILD)/routed.odb: $(STAMPS)/detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log | $(call show,^detail_route:|ERROR|Error)
 
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | $(call show,^eco|ERROR|Error)
+
 $(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | $(call show,^final:|ERROR|Error)
 
@@ -119,6 +123,7 @@ place:        $(BUILD)/placed.odb
 clock_tree:   $(BUILD)/clock_tree.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/routed.odb
+eco:          $(BUILD)/eco.odb
 final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 
