@@ -53,7 +53,13 @@ proc extract_routed {spef} {
     }
 }
 
-# Master, origin, status and signal nets of every placed cell
+# The Vt flavours of a cell share one layout, so a Vt swap needs neither a
+# move nor new wires.
+proc layout_of {inst} {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}
+}
+
+# Layout, origin, status and signal nets of every placed cell
 proc placement_snapshot {block} {
     set snapshot [dict create]
     foreach inst [$block getInsts] {
@@ -61,7 +67,7 @@ proc placement_snapshot {block} {
             set net [$iterm getNet]
             expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
         }]
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] \
+        dict set snapshot [$inst getName] [list [layout_of $inst] [$inst getOrigin] \
             [$inst getPlacementStatus] $nets]
     }
     return $snapshot
@@ -91,7 +97,13 @@ global_route -start_incremental
 # (RSZ-0074), since the routes rebuilt from the stored guides miss pins.
 est::set_parasitics_src placement
 
+# The scan_en tree is constant under the functional case analysis, so
+# repair_design would pass it by, while its slew limit still holds. In
+# sign-off s2, 15,546 of the 31,900 slew misses at SS were scan enable pins.
+# The case is lifted while the design rules are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 report_eco_figures eco_design
 
 # The worst hold paths are the scan-in hops between port regions, whose
@@ -117,10 +129,11 @@ report_eco_figures eco_setup
 # ----------------------------------------------------------------------------
 
 # Unchanged cells are locked, so only new and resized cells move.
+# Mirroring is left out, since it would flip unchanged cells too.
 set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [layout_of $inst]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -135,7 +148,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-optimize_mirroring
 check_placement -verbose
 puts "eco: [llength $changed_cells] new or resized cells"
 
@@ -154,7 +166,7 @@ foreach inst [$block getInsts] {
     }]
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] master origin status old_nets
-        if {$master eq [[$inst getMaster] getName] && $origin eq [$inst getOrigin] && $nets eq $old_nets} {
+        if {$master eq [layout_of $inst] && $origin eq [$inst getOrigin] && $nets eq $old_nets} {
             continue
         }
         foreach net $old_nets {
