@@ -100,10 +100,22 @@ est::set_parasitics_src placement
 # The scan_en tree is constant under the functional case analysis, so
 # repair_design would pass it by, while its slew limit still holds. In
 # sign-off s2, 15,546 of the 31,900 slew misses at SS were scan enable pins.
-# The case is lifted while the design rules are repaired.
+# The case is lifted while the design rules are repaired. The clock gates'
+# enable pins are among its loads, and a dont_touch load stops the repair
+# (RSZ-3006), so the gates are free for this step only. repair_design passes
+# clock nets by, so their outputs stay as they are.
+set clock_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $clock_gates {
+    $inst setDoNotTouch 0
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+foreach inst $clock_gates {
+    $inst setDoNotTouch 1
+}
 report_eco_figures eco_design
 
 # The worst hold paths are the scan-in hops between port regions, whose
