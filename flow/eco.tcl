@@ -220,7 +220,10 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-global_route -end_incremental
+# Each global_route call sets its own rounds. Without them the default of
+# 50 applies, and trial 5 was still routing after 20 minutes against the
+# overflow that the first global route accepted after 12.
+global_route -end_incremental -congestion_iterations 12 -allow_congestion -verbose
 write_db $build_dir/eco_placed.odb
 
 # ----------------------------------------------------------------------------
