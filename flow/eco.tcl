@@ -16,8 +16,7 @@ set_dont_use $dont_use_lib_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-set setup_iterations 600
-set route_iterations 5
+set route_attempts   3
 set fill_cells       [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
 
 # ----------------------------------------------------------------------------
@@ -59,18 +58,74 @@ proc layout_of {inst} {
     regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}
 }
 
-# Layout, origin, status and signal nets of every placed cell
+# Layout and placement status of every cell
 proc placement_snapshot {block} {
     set snapshot [dict create]
     foreach inst [$block getInsts] {
-        set nets [lmap iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
-        }]
-        dict set snapshot [$inst getName] [list [layout_of $inst] [$inst getOrigin] \
-            [$inst getPlacementStatus] $nets]
+        dict set snapshot [$inst getName] [list [layout_of $inst] [$inst getPlacementStatus] \
+            [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
     }
     return $snapshot
+}
+
+# Pins of every signal net, each with its cell's layout and place
+proc pin_snapshot {block} {
+    set snapshot [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [layout_of $inst] [$inst getOrigin] [$inst getOrient]
+        }]
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+# Nets whose wires no longer reach their pins
+proc destroy_wires {block names} {
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# Nets named in the router's DRT-1231 messages (pin without access point)
+proc unreachable_nets {block route_log} {
+    set nets [dict create]
+    foreach line [split $route_log \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {[^\s(),']+} $line] {
+            set word [string trimright $word .:]
+            set net [$block findNet $word]
+            if {$net eq "NULL" && [set slash [string last / $word]] > 0} {
+                set inst [$block findInst [string range $word 0 $slash-1]]
+                if {$inst ne "NULL"} {
+                    set iterm [$inst findITerm [string range $word $slash+1 end]]
+                    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+                }
+            }
+            set found [expr {$net eq "NULL" ? {} : [list $net]}]
+            if {$net eq "NULL" && [set inst [$block findInst $word]] ne "NULL"} {
+                set found [lmap iterm [$inst getITerms] { $iterm getNet }]
+            }
+            foreach net $found {
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # ----------------------------------------------------------------------------
@@ -85,10 +140,12 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $buil
 # Repair
 # ----------------------------------------------------------------------------
 
-# The fill is taken out so that new and resized cells find free sites, and
-# comes back after legalization.
+# The routed database of the main flow has no fill, and that of d4 has.
+# Either way the sites are free for new and resized cells, and fill goes in
+# after the detailed route.
 remove_fillers
-set before [placement_snapshot $block]
+set before      [placement_snapshot $block]
+set pins_before [pin_snapshot $block]
 
 global_route -start_incremental
 
@@ -127,11 +184,12 @@ report_eco_figures eco_hold
 # Setup repair sizes and swaps Vt only, without clock reconvergence
 # credit as in the tree stage. On the routed block repair_timing takes new
 # nets' parasitics from routes rebuilt out of the stored guides, and
-# removing a buffer stopped it there (GRT-0703). The bound ends it while
-# the older RTL still misses by far.
+# removing a buffer stopped it there (GRT-0703). -max_iterations does not
+# bound this build's phased repair (600 gave a first phase of 2,500
+# iterations in trial 5), so it is left out. The repair took 7 minutes.
 set ::sta_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
-    -max_iterations $setup_iterations -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
 set ::sta_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin_ps
 report_eco_figures eco_setup
@@ -140,85 +198,72 @@ report_eco_figures eco_setup
 # Legal placement
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so only new and resized cells move.
-# Mirroring is left out, since it would flip unchanged cells too.
-set changed_cells {}
+# Cells of unchanged layout are locked, so that only new and resized cells
+# move. A Vt swap keeps the layout. Mirroring is left out, since it would
+# flip unchanged cells too.
+set new_cells     0
+set resized_cells 0
+set swapped_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [layout_of $inst]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed_cells $inst
+    if {![dict exists $before $name]} {
+        incr new_cells
+        continue
+    }
+    lassign [dict get $before $name] layout status origin orient master
+    if {$layout ne [layout_of $inst]} {
+        incr resized_cells
+        continue
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+        incr swapped_cells
+    }
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
+set removed_cells [llength [lmap name [dict keys $before] {
+    expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
+}]]
+puts "eco: cells $new_cells new, $resized_cells resized, $swapped_cells Vt swapped, $removed_cells removed"
+
 detailed_placement
+set moved_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] layout status origin orient
+    if {[$inst getPlacementStatus] ne $status} {
+        $inst setPlacementStatus $status
+    }
+    if {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+        incr moved_cells
     }
 }
 check_placement -verbose
-puts "eco: [llength $changed_cells] new or resized cells"
+puts "eco: $moved_cells cells moved or flipped by legalization"
 
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# A net is rerouted when one of its cells is new, resized or moved, or when
-# its pins changed. Nets of removed cells count as changed too.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set nets [lmap iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        expr {$net eq "NULL" || [$net isSpecial] ? [continue] : [$net getName]}
-    }]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master origin status old_nets
-        if {$master eq [layout_of $inst] && $origin eq [$inst getOrigin] && $nets eq $old_nets} {
-            continue
-        }
-        foreach net $old_nets {
-            dict set changed_nets $net 1
-        }
-    }
-    foreach net $nets {
-        dict set changed_nets $net 1
+# A net's wires are destroyed only when one of its pins was added, removed
+# or moved, which covers resized and moved cells. Vt swaps and the nets of
+# unmoved neighbours keep their wires.
+set pins_after [pin_snapshot $block]
+set changed_nets {}
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
+        lappend changed_nets $name
     }
 }
-dict for {name entry} $before {
-    if {[$block findInst $name] eq "NULL"} {
-        foreach net [lindex $entry 3] {
-            dict set changed_nets $net 1
-        }
-    }
-}
-set destroyed 0
-foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco: [dict size $changed_nets] changed nets, wires of $destroyed destroyed"
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# The gaps are filled again ahead of routing, so that the router sees the
-# fill as it did in the first detailed route.
-set fill_masters {}
-foreach vt [list $vt_main {*}$vt_repair] {
-    lappend fill_masters {*}[lmap cell $fill_cells { expr {"${cell}_ASAP7_75t_$vt"} }]
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+set new_nets [llength [lmap name [dict keys $pins_after] {
+    expr {[dict exists $pins_before $name] ? [continue] : $name}
+}]]
+set destroyed [destroy_wires $block $changed_nets]
+puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires of $destroyed destroyed"
 
 # Each global_route call sets its own rounds. Without them the default of
 # 50 applies, and trial 5 was still routing after 20 minutes against the
@@ -230,8 +275,40 @@ write_db $build_dir/eco_placed.odb
 # Incremental detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -droute_end_iter $route_iterations -output_drc $build_dir/eco_drc.rpt -verbose 1
-puts "eco: [detailed_route_num_drvs] violations left"
+# The router can stop on a pin without access point (DRT-1231), on nets
+# that the repair never touched. Their wires are destroyed and the route
+# starts again.
+set route_start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        tee -variable route_log "detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1"
+    } message]
+    set blocked [unreachable_nets $block $route_log]
+    if {[llength $blocked] == 0 || $attempt == $route_attempts} {
+        break
+    }
+    puts "eco: route $attempt, [llength $blocked] nets with a pin out of reach, wires of [destroy_wires $block $blocked] destroyed"
+}
+unset route_log
+if {$failed} {
+    error "eco: detailed route failed after $attempt attempts: $message"
+}
+set route_markers [detailed_route_num_drvs]
+puts [format "eco: detailed route %.1f min, %d attempts, %d markers left" \
+    [expr {([clock seconds] - $route_start) / 60.0}] $attempt $route_markers]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every flavour in use needs its own filler, or the fill stops (DPL-0050).
+set fill_masters {}
+foreach vt [list $vt_main {*}$vt_repair] {
+    lappend fill_masters {*}[lmap cell $fill_cells { expr {"${cell}_ASAP7_75t_$vt"} }]
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Figures after repair
@@ -239,9 +316,11 @@ puts "eco: [detailed_route_num_drvs] violations left"
 
 extract_routed $build_dir/eco.spef
 report_eco_figures eco_after
+puts "eco_after: route markers $route_markers"
 report_figures eco
 check_slvt_share $block $slvt_share_max
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/eco_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/eco_paths.rpt
 
 write_db $build_dir/eco.odb
+puts [format "eco: %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
