@@ -11,7 +11,8 @@ sagebrush_gw is one of the four Dragonfly group gateways of the link chip. It
 is an input-queued router with virtual channels and credit flow control, with
 six intra-group links (ports 0 to 5), two global channels (ports 6 and 7) and a
 register ring target. It is built flat in ASAP7 at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C) with about 119,000 standard cells and 20 SRAM macros. What
+(SS, 0.63 V, 100 C) with 20 SRAM macros and the cell count of section
+`Size`_. What
 is seen at the pins and registers is given in sagebrush-gw Interface
 Specification. This document gives the design behind it.
 
@@ -402,11 +403,14 @@ Depth  Cycle model  Testbench (``+test=workload``)
 
 Depth 1 misses the target, and depth 2 meets it in both the model and the
 testbench. The testbench figure is ``bench_throughput_permille`` = 822 from
-the sign-off bench run on commit 31c0a55. The margin is small. The local
+the sign-off bench run on commit 31c0a55, and the recorded sign-off s2 gave
+the same on commit b268f6b. The margin is small. The local
 outputs alone reach 0.797 in the model, and the mean passes because outputs
 6 and 7 are counted per clk_gl cycle. With one switch iteration the model
 gives 0.640, 0.742 and 0.762 at depths 1, 2 and 3, so the second iteration
-is needed at every depth. One step of depth moves about 3,000 cells.
+is needed at every depth. A step of depth moved 5,500 to 10,500 cells in
+the depth runs (run record Trial Netlist and Cell Count, section Output
+buffer depth).
 
 Clocks
 ======
@@ -475,7 +479,8 @@ credit counters and their change flags, the configuration copies, the
 clk_core halves of the ring handshakes with the ring target's counter
 snapshots, and the crossing synchronizers. They make up 7.1% of the clk_core
 flops in the first full synthesis, so 92.9% are behind a gate, against the
-target of at least 90%. The counter snapshots account for 454 of them, and
+target of at least 90%. The clock report on d4's final database counts
+14,786 of 15,794 behind a gate, 93.6%. The counter snapshots account for 454 of them, and
 without those the share would be 4.0%. The plan aimed at under 5%, and the
 snapshots are a known deviation from it.
 
@@ -582,8 +587,9 @@ corner and one input buffer, the latency at each gate is about 150 ps
 (estimate) against the target of 200 ps, with the spread to be held within
 25 ps by the matching. On the outline derived from synthesis, which is about
 a quarter larger in each direction, the longest path grows to about 330 um
-and the latency to about 180 ps (estimate). The measured latency at each gate is reported from the
-final database and handed over with the trunk plan.
+and the latency to about 180 ps (estimate). The clock report on d4's final
+database measured 98.6 to 120.7 ps at the gates, with a spread of 22.1 ps,
+and the latency at each gate is handed over with the trunk plan.
 
 Resets
 ======
@@ -776,10 +782,36 @@ Floorplan
 Size
 ----
 
-The first full synthesis gives about 119,000 cells, 15,700 um2 of cells and
-18,800 flops. About 13,000 of the cells are buffers inserted by ABC. The plan
-budgeted 64,000 cells and about 13,000 flops, and the following table
-compares the two by unit.
+The planned size is the synthesized cell count at the chosen
+``OUTPUT_BUFFER_DEPTH`` of 2 (section `Depth`_). The counts of the runs that
+set it are given in the following table.
+
+======================================  =======  ========  ==========  =====================================
+Synthesis                               Commit   Cells     Flops       Source
+======================================  =======  ========  ==========  =====================================
+t1, first full RTL                      .        125,451   19,399      Run record Trial Netlist and Cell Count
+r5, depth 2                             cace42b  117,305   18,779      Same record, section Output buffer depth
+Synthesized netlist of s2               b268f6b  123,078   19,913      Sign-off size check of s2
+Frozen RTL, current main build          4f8fa13  125,221   20,975      Synthesis report
+======================================  =======  ========  ==========  =====================================
+
+The planned size is therefore 125,221 cells for the frozen RTL, and it was
+123,078 cells in s2 for the RTL before the freeze. The two counts are taken
+differently. The synthesis report counts the 20 register files and the 9
+clock gates among its cells, and the sign-off leaves out the register files
+(the synthesized netlist of s2 holds 123,098 instances). About 12,900 of the
+cells of t1 were buffers inserted by ABC. The frozen RTL's 16,638 um2 of
+cells (synthesis report) grow to 18,170 um2 with the scan twins (floorplan
+step in CI on 4f8fa13).
+
+The sign-off's ceiling is a separate figure. Its locked limits hold 102,000
+cells, and its size check accepts up to 1.5 times that, 153,000 cells
+counted without buffers and ties. s2 counted 111,215 cells that way and
+passed.
+
+The plan budgeted 64,200 cells and about 13,000 flops. The following table
+compares the budget by unit with a split of the first full synthesis, which
+is an estimate, because no run recorded the count by unit.
 
 =====================================================  ===================  ===================
 Unit                                                   Planned (cells)      Synthesized (cells)
@@ -792,26 +824,20 @@ Global ports, ring target, clock regions and resets    5,600                21,0
 Total                                                  64,200               119,000
 =====================================================  ===================  ===================
 
-The allocator grew most, and its weighted costs alone take about 7,400
-cells. The planned size held for sign-off is 102,000
-cells, and up to 1.5 times that is accepted, so the synthesized count stands
-at about 1.17 times the planned size.
-
 Outline
 -------
 
-The outline is a rectangle 1.6 wide by 1 tall. The flow's floorplan step
-sizes it from the synthesized area at a starting utilization of 46%, counted
+The outline is a rectangle 1.6 wide by 1 tall. It was sized at the RTL
+freeze from the frozen RTL's area at a starting utilization of 46%, counted
 as standard-cell area plus macro area over the core area less the keep-out.
 Flops are counted at the area of their scan twins, because the scan step
-swaps them in.
-
-The synthesized cells take 15,700 um2, about 17,100 um2 with the scan
-twins, and the macros 5,430 um2 (16 x 280.9 plus 4 x 234.1). At 46% that
-needs about 49,000 um2 of core less the keep-out. The keep-out is a
-twentieth of the outline, which gives an outline of about 290 by 180 um and
-a keep-out of about 73 by 36 um. The exact die and core figures come from
-the flow's floorplan step and are recorded with each run in ``runs/``.
+swaps them in. The 18,170 um2 of cells and 5,431 um2 of macros (16 x 280.9
+plus 4 x 234.1) give an outline of 299.214 by 187.110 um (55,986 um2),
+which is fixed from the freeze on and held to the sign-off's die-area goal
+of at most 56,000 um2. The keep-out takes the die from x = 224.424 um to
+the east edge and from the south edge to y = 37.530 um (floorplan database
+of the current main build). The routed layout d4, made before the freeze,
+had a die of 295.866 by 184.950 um (54,720 um2, s2).
 
 The plan's budget of about 9,300 um2 of cells gave an outline of 232 by
 145 um. The trunk plan, the pin table and the power grid estimates below
@@ -854,8 +880,8 @@ Side        Pins                               Count  Length (um)  Layers    Pit
 North       ``lnk0``, ``lnk1``, ``lnk2``       804    232          M5, M7    0.58 um
 West        ``lnk3``, ``lnk4``, ``lnk5``       804    145          M4, M6    0.36 um
 East        ``glb0``, ``clk_gl``, ``glb1``     537    116          M4, M6    0.43 um
-South       Ring, scan, resets, ``clk_ring``   123    55           M5        0.45 um
-South       ``clk_core``                       1      .            M5        At the keep-out
+South       Ring, scan, resets, ``clk_ring``   123    55           M5, M7    0.45 um
+South       ``clk_core``                       1      .            M7        At the keep-out
 ==========  =================================  =====  ===========  ========  ==================
 
 The lengths and pitches in the table are those of the first outline, and the
@@ -923,6 +949,50 @@ The keep-out carries a placement blockage and a routing blockage on every
 signal layer. The power grid leaves it free too, and the chip feeds its PLL
 and process monitor there.
 
+Power
+=====
+
+The plan estimated 104 mW at the workload, 74 mW in the macros at the
+specification's 4 mW for each 128x64 and 2.5 mW for each 64x64, and about
+30 mW of logic. The recorded sign-off s2 (routed layout d4 of commit
+b268f6b, the RTL before the freeze) measured 273.4 mW at the typical
+corner with typical parasitics. Its activity came from a run of
+``+test=workload`` (seed 1) on d4's final netlist, 31,753 clk_core cycles
+at 818 permille, which annotated every one of 530,371 pins. The sign-off's
+power report gives the groups in the following table.
+
+==================================================  ==========  =======
+Group                                               Power (mW)  Share
+==================================================  ==========  =======
+Register files, from their Liberty                  109.3       40.0%
+Register files, the specification's power added     74.0        27.1%
+Registers, 19,913 scan flops                        29.5        10.8%
+Clock tree, 2,104 buffers, inverters and gates      25.1        9.2%
+Logic                                               35.5        13.0%
+Total                                               273.4       100%
+==================================================  ==========  =======
+
+The macro figures are estimates. The kit's register-file Liberty is an
+abstract model, typical only, and gives 5.3 to 5.6 mW per macro at the
+workload, nearly the same for every macro whatever its traffic. The
+sign-off adds the specification's 4 mW or 2.5 mW to each macro on top of
+that, so the 183.3 mW of the macros counts both. The standard cells take
+90.1 mW, three times the plan's 30 mW.
+
+The regional clock gates save little at this load. In the workload run
+every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
+switched only 3 to 11 times in the whole run. The
+saving was worked out as follows. The clock buffers below the nine gates
+take 18.9 mW of the 25.1 mW of the tree in the sign-off's instance report.
+Without the gates they would switch on every edge, so each gate's share is
+divided by the fraction of edges that the gate passed. This gives 25.4 mW
+for an ungated tree, a saving of 0.3 mW. The clock pins of the gated flops
+save the same fraction of their power. The gated share of the registers,
+14,786 of 19,913 flops (clock report on d4), takes 21.9 mW of the register
+power, so they save at most 0.4 mW. The gates therefore save under 1 mW at
+the workload, and they are meant to save power when ports are idle, which
+no run has measured.
+
 Power grid
 ==========
 
@@ -936,14 +1006,13 @@ south and west of its centre. Each bump feeds the M9 straps of its net under
 its 16 um pad, two straps a pad, at four points 4 um apart on each strap.
 Bumps over the keep-out feed nothing of the block.
 
-The load is the workload's power, with 74 mW in the macros (4 mW for each
-128x64, 2.5 mW for each 64x64) and about 30 mW of logic, 104 mW or 165 mA in
-all, about 3.1 W/mm2 over the first outline of 232 by 145 um. A 40 um bump
+The grid was designed for the plan's load, 74 mW in the macros and about
+30 mW of logic, 104 mW or 165 mA in all, about 3.1 W/mm2 over the first
+outline of 232 by 145 um. A 40 um bump
 tile draws 8.2 mA on average. The heaviest tile holds one queue pair (8 mW)
 and logic at twice the average density, 10.3 mW or 16.4 mA. Over the outline
 derived from synthesis the density falls to about 2 W/mm2 at the same power.
-The logic power may rise with the larger cell count, which the sign-off IR
-analysis at the workload's power will show.
+The measured load of s2 is 2.6 times the plan's (section `Power`_).
 
 The kit's technology LEF states no layer resistance. The sheet resistances
 in the following table come from the kit's per-length RC values at minimum
@@ -970,9 +1039,10 @@ and 6.3 on V8. The grid is given in the following table.
 Layer                 Direction   Width (um)  Pitch/net (um)   Use
 ====================  ==========  ==========  ===============  ===========================================
 M1, M2                Rows        0.018       0.54             Cell rails, joined by V1
-M5 over logic         Vertical    0.216       4.32             Joined to the M2 rails by V2 to V4 stacks
+M5 over logic         Vertical    0.12        5.4              Joined to the M2 rails by V2 to V4 stacks
+M5 over the crossbar  Vertical    0.12        10.8             Every second logic strap
 M5 over SRAM          Vertical    0.216       2.16             Crosses the macro's M4 supply stripes
-M6                    Horizontal  0.288       4.0              Centred below each M8 strap
+M6                    Horizontal  0.16        4.0              Centred below each M8 strap
 M7                    Vertical    0.032       4.096            Stacks from M6 to M8 at every crossing
 M8                    Horizontal  1.0         4.0              Mesh, joined to M6 through M7
 M9                    Vertical    2.0         8.0              Mesh, fed at the pad footprints
@@ -981,7 +1051,7 @@ M9                    Vertical    2.0         8.0              Mesh, fed at the 
 M6 and M8 both run horizontally, so they never cross, and the grid generator
 joins only crossing shapes. Each M6 strap is therefore joined to the M8 strap
 above it through M7 straps one track wide, at a pitch of 64 M7 tracks per
-net, with a stack of 4 V6 and 10 V7 cuts at every crossing of its own net.
+net, with a stack of 2 V6 and 13 V7 cuts at every crossing of its own net.
 Stacks that repeat along one vertical line would block that M7 track over
 its whole length anyway, so a strap as narrow as the stack costs no more
 routing. The M7 straps take 2 of every 64 M7 tracks, and the rest of M7 is
@@ -1025,12 +1095,29 @@ strap that the spacing rules allow at a 4 um pitch, the mesh brought that to
 12.8 mV on VSS and 11.5 mV on VDD, with no cost to signal routing, which
 ends at M7. Both runs read up to 32 mV in the row beside some clock gates,
 where each gate carried the power of its whole gated net before the tree
-was built. That figure is not explained yet, and the sign-off analysis
-after the tree is the one that counts. The rest of the budget covers
-the bump positions, which are not yet known relative to the block, and the
-logic power, which is an estimate until the workload's activity is measured.
-The figures rest on the macros' stated power and on estimated logic power.
-The sign-off IR analysis at the workload's power is the check.
+was built.
+
+The sign-off IR analysis of s2, after the tree and on the routed layout d4,
+found no such spot. It loads each instance with its power from the
+sign-off's power report (section `Power`_), 273.4 mW in all, each 128x64
+at 9.4 to 9.6 mW and each 64x64 at 7.8 mW, and feeds the grid at the 243
+VDD and 236 VSS points of the bump feed list. The worst drop was 10.5 mV on
+VDD at an egress macro of port 7 and 11.9 mV on VSS at a queue macro of
+port 4. The sign-off gives them as 1.50% and 1.69% of the typical library's
+0.7 V and passes them against 3%. Both are also under 18.9 mV, 3% of
+0.63 V, at 2.6 times the plan's power. The figures rest on the macro power,
+which is an estimate, and on the layout of the RTL before the freeze.
+
+The hand estimate and the runs i1 and i2 were made for the first grid, with
+M5 straps of 0.216 um every 4.32 um and M6 straps of 0.288 um. Its sign-off
+on the routed layout gave 1.69% on VSS, and the worst points lay at the
+uncovered edges, where the mesh sets the drop. The M5 and M6 straps were then
+sized with the sign-off IR check on that layout (run record Power Grid
+Sizing). The grid in the table gave 2.12% on VSS and 1.88% on VDD, and its
+crossbar area, which keeps half the M5 straps so that the buses cross half
+the stacks, 1.97%. The rest of the limit covers the fixed outline, whose
+edges lie about 1.7 um further from the bumps, and the frozen RTL's logic
+power.
 
 Timing budgets
 ==============
@@ -1068,8 +1155,11 @@ Verification
 The testbench is self-checking and written from this specification and the
 interface by someone other than the RTL's author, and it compares against a
 reference model of the gateway. Every run ends by draining the gateway and
-checking its counters against the reference model. Its runs are given in the following table, with the cases
-of sagebrush-gw Design Review that each covers.
+checking its counters against the reference model. A run may name several
+tests, which it does in turn, and ``sparse``, ``egress_full`` and ``ring``
+share one run, because the sign-off takes twelve runs at most. The tests are
+given in the following table, with the cases of sagebrush-gw Design Review
+that each covers.
 
 .. list-table::
    :header-rows: 1
@@ -1090,7 +1180,7 @@ of sagebrush-gw Design Review that each covers.
        minimum lengths. Every register reads its reset value, the counters
        read 0, and random traffic follows.
      - DR-1, R2-2, R2-3, R2-4
-   * - ``+test=sparse``
+   * - ``+test=sparse``, run together with ``egress_full`` and ``ring``
      - Isolated one-flit packets from every input to every output, with
        the 8-cycle head latency checked between local ports, then from every
        local input to every output VC of every other local port with
@@ -1115,7 +1205,7 @@ of sagebrush-gw Design Review that each covers.
        credit-return bounds must see the return or must not
        (``global_return_boundary``).
      - DR-4, R2-1, R2-6
-   * - ``+test=egress_full``
+   * - ``+test=egress_full``, in the run of ``sparse``
      - clk_gl slowed eightfold while the egress FIFOs fill with grants in
        flight, then global far ends that hold their credits, so the gateway
        stops at 32 flits per VC.
@@ -1135,7 +1225,7 @@ of sagebrush-gw Design Review that each covers.
        five-flit head one cycle before, at and one cycle after the edge at
        which the heads change over (``enable_at_head``).
      - DR-9, R2-5
-   * - ``+test=ring``
+   * - ``+test=ring``, in the run of ``sparse``
      - Every address read and written, station match, pass-through of other
        stations' words and done words, a ring reset with words sent during
        it, counter reads, and the delay of a register write.
@@ -1148,13 +1238,26 @@ of sagebrush-gw Design Review that each covers.
        output beside a full one taking at least 0.9 flit per cycle, credits
        returned at a count of 32, and flits sent during a datapath reset.
      - DR-6
+   * - ``+test=line_rate``
+     - Back-to-back one-flit and five-flit packets on one VC from every input
+       to a local and a global output, held to the line rate of the
+       interface. Prints the rate of each pair.
+     - R3-1
+   * - ``+test=fair_share``
+     - Every other input on all four VCs into each output, with one-flit and
+       then mixed packets, held to the wait bounds of the interface, which
+       every other run also checks where they apply.
+     - R3-2
 
 The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
-`Depth`_). The other checks are listed in the following table.
+`Depth`_). The other checks are listed in the following table with their
+status. s2 is the recorded sign-off (``signoff run --record``) of the routed
+layout d4 of commit b268f6b, and the project's checks named with d4 ran on
+the same final database. Both are of the RTL before the freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 54 22 24
+   :widths: 40 16 44
 
    * - Check
      - Cases
@@ -1170,36 +1273,57 @@ The workload run reports 822 permille at ``OUTPUT_BUFFER_DEPTH`` 2 (section
      - Pass, sagebrush-gw Protocol Models, section Murphi results
    * - Gate-level runs of the testbench from random and all-ones starts
      - DR-1
-     - Sign-off gate simulation, not yet run
+     - Pass in s2: 24 of 24, the 12 runs of that commit's bench on each of
+       the synthesized and final netlists, each from three random starts
+       and all ones
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
-     - Icarus run of the RTL and of a placed netlist (``make check-reset-x``),
-       with its fault case (``make check-reset-x-faults``). The netlist run
-       fails on ``glb0_rx_credit``, not yet explained
+     - Pass: none of 18 outputs unknown from 40 to 629 ns, on the RTL and on
+       d4's final netlist (``make check-reset-x``), where the run resolves
+       two loads from a flop's own unknown state. The fault case is rejected
+       (``make check-reset-x-faults``, CI)
    * - Scan shift simulation through every chain
      - None
-     - Icarus run of a placed netlist (``make check-scan-flush``), with its
-       fault case (``make check-scan-flush-faults``)
-   * - Placed and routed timing at the slow and fast corners, port-register
+     - Pass: all 8 chains, 19,913 flops, shift on d4's final netlist
+       (``make check-scan-flush``)
+   * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
-     - Sign-off timing, not yet run
+     - Open in s2: setup -1.198, -0.864 and -0.684 ns at SS, TT and FF, hold
+       -0.086, -0.109 and -0.121 ns, shift-mode setup +5.048 ns at SS.
+       clk_core port registers lie up to 99.6 ps from the mean arrival at
+       SS, 41 of 2,194 beyond the sign-off's 50 ps. The clk_gl and clk_ring
+       port registers keep within its limits (52.2 ps against 53.3 ps, and
+       10.0 ps against 200 ps)
    * - Static IR drop at the workload's power
      - DR-11
-     - Sign-off IR, not yet run
+     - Pass in s2: 10.5 mV on VDD and 11.9 mV on VSS at 273.4 mW (section
+       `Power grid`_), resting on estimated macro power
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation and pin approach, routing layers and scan chains
      - DR-10
-     - Placed-design check script (``make check-floorplan``)
+     - Pass on d4 and, at global placement, in CI on the frozen RTL
+       (``make check-floorplan``), with its fault case rejected in CI
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Clock report script on a database with trees (``make check-clocks``),
-       with its fault case (``make check-clocks-faults``), and the sign-off
-       clock and timing checks
+     - Clock report on d4 (``make check-clocks``): insertion 326.9, 142.6
+       and 111.0 ps and skew 93.5, 38.9 and 10.5 ps for clk_core, clk_gl and
+       clk_ring, so clk_core skew misses 80 ps. Trunk latency 98.6 to
+       120.7 ps with a spread of 22.1 ps, SLVT share 3.3%. The sign-off's
+       clock check is open in s2 on the port registers above and a
+       clock-pin slew of 121 ps at TT on 9 pins
    * - Gated share of clk_core flops
      - None
-     - Clock report script (``make check-clocks``)
+     - 93.6% (14,786 of 15,794) in the clock report on d4
+
+The frozen RTL (4f8fa13) has been placed (run w4) but not routed, so no
+gate-level, routed timing, IR or clock figure exists for it yet. In CI on
+4f8fa13 it passed the function checks, the floorplan and scan check and
+both four-state runs at global placement, and the early sign-off. The runs
+``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
+on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
+Review).
 
 Each counterexample that a model finds becomes a testbench case.

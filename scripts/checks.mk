@@ -61,7 +61,7 @@ check-reset-x-faults:
 
 check-clocks: $(CLOCK_DB)
 	@mkdir -p $(CHECKS)
-	CLOCK_DB=$< $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log \
+	CLOCK_DB=$< TRUNK_PLAN=$(CHECKS)/trunk_plan.rst $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log \
 	    | $(call show,^(PASS|FAIL|check_clocks| +utilization))
 
 # The placed database has no tree. A copy of CLOCK_DB, or of the placed one
