@@ -267,7 +267,9 @@ puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires 
 
 # Each global_route call sets its own rounds. Without them the default of
 # 50 applies, and trial 5 was still routing after 20 minutes against the
-# overflow that the first global route accepted after 12.
+# overflow that the first global route accepted after 12. With 12, the
+# incremental route of 13,108 nets was still in FastRoute's maze routing
+# on one thread after 33 minutes (run 2, stopped).
 global_route -end_incremental -congestion_iterations 12 -allow_congestion -verbose
 write_db $build_dir/eco_placed.odb
 
