@@ -186,7 +186,8 @@ report_eco_figures eco_hold
 # nets' parasitics from routes rebuilt out of the stored guides, and
 # removing a buffer stopped it there (GRT-0703). -max_iterations does not
 # bound this build's phased repair (600 gave a first phase of 2,500
-# iterations in trial 5), so it is left out. The repair took 7 minutes.
+# iterations in trial 5), so it is left out. With the final hold pass it
+# took 7 minutes in trial 5 and 11 in run 1.
 set ::sta_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
