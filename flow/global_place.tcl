@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $build_dir/scan.odb
 source flow/checks.tcl
 source flow/figures.tcl
+source flow/clock_source.tcl
 read_checked_sdc constraints/func.sdc
 set_flow_rc
 
@@ -23,45 +24,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt_main/L] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt_main/H] 0]
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are placed already. With -skip_io the placer also drops its
+# timing-driven and routability-driven modes (runs r1 and r2).
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The clock source of a register pin, through the clock gates and any
-# buffer or inverter ahead of it
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return ""
-}
-
 # A synchronizer's first stage takes its D, within a few gates, from a
 # register on another clock or from a reset pin.
 proc first_stage {flop clock} {
     set front [list [[$flop findITerm D] getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 4} {incr level} {
         set next {}
         foreach net $front {
             foreach bterm [$net getBTerms] {
@@ -72,9 +47,9 @@ proc first_stage {flop clock} {
             foreach other [$net getITerms] {
                 if {![$other isOutputSignal]} continue
                 set inst [$other getInst]
-                if {[[$inst getMaster] isSequential]} {
-                    set clock_pin [$inst findITerm CLK]
-                    if {$clock_pin ne "NULL" && [clock_source $clock_pin] ne $clock} {
+                set clock_pin [$inst findITerm CLK]
+                if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL"} {
+                    if {[clock_source $clock_pin] ne $clock} {
                         return 1
                     }
                     continue

@@ -6,6 +6,8 @@
 
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
 source $settings_file
+source flow/keepout.tcl
+source flow/clock_source.tcl
 read_db $::env(FLOORPLAN_DB)
 
 set block [ord::get_db_block]
@@ -85,8 +87,7 @@ if {$die_width * $die_height > $target_die_area} {
     fail [format "outline: %.0f um2 is over the die-area goal of %d um2" [expr {$die_width * $die_height}] $target_die_area]
 }
 
-set keep_wanted [list [expr {(1 - [lindex $target_keepout 0]) * $die_width}] 0 $die_width \
-    [expr {[lindex $target_keepout 1] * $die_height}]]
+set keep_wanted [keepout_box $die_width $die_height {*}$target_keepout]
 set keep ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -204,33 +205,6 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-
-# Clock source of a pin, through clock gates, buffers and inverters
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return ""
-}
 
 # The edge of a macro that carries its signal pins
 proc pin_edge {inst} {

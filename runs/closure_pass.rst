@@ -1,0 +1,277 @@
+===================================
+Closure Pass of the Frozen RTL
+===================================
+
+.. sectnum::
+
+Runs
+====
+
+This pass takes the frozen RTL (4f8fa13) through the flow on the fixed
+outline of 299.214 by 187.110 um. Every stage ran on 12 threads from make,
+trials on 3. The flow of the pass is commit 74f7e1c with the global-route
+change of the same session (branch pass-work), which carries four fixes
+read from the last routed layout d4 and its sign-off s2:
+
+* the crossbar's cells padded by one site on each side in every
+  legalization (congestion record),
+* the scan chains stitched one clock-gate region at a time and a planned
+  scan enable tree (scan record, run sc1),
+* the lighter grid ir-3 (power grid record),
+* no fill ahead of detailed route, so that the ECO stage can place cells.
+
+The following table lists the runs, oldest first. r2 and c12 are the
+placement of the same scan database without ``-skip_io`` (section
+Padding) and its trees, on the flow of 8c20541 (branch pass2-work); r2
+ran on 3 threads, c12 on 12. Timing is at the slow
+corner on the stage's own parasitics. Hold is the worst over both corners.
+
+=====  ==================================  ======================  =========  ========  ===========
+Run    Stage and flow                      clk_core WNS / TNS      Hold WNS   Overflow  Cells
+=====  ==================================  ======================  =========  ========  ===========
+p3     placed, db72c49, old flow           -24.1 / -166.6          .          .         133,172
+p4     placed, p3 with padding (trial)     -23.9 / -195.8          .          .         133,175
+pass   global placement                    -854.0 / -624,096       .          .         127,028
+pass   placed                              -15.7 / -315.7          .          .         133,539
+pass   clock trees, before repair          -320.8 / -28,072        .          .         135,909
+pass   clock trees, repaired               -99.8 / -493.5          -2.3       .         143,801
+pass   global route                        -642.4 / -356,654       -137.6     342       143,801
+g1     global route, resistance-aware      -624.9 / -307,906       -67.3      308       143,801
+d5     detailed route of g1, stopped       .                       .          .         143,801
+r2     placed without ``-skip_io``         +0.7 / 0                .          .         129,042
+c12    clock trees of r2, repaired         -25.1 / -57.0           +1.4       .         140,023
+g2     global route of c12                 -2.0 / -6.5             -12.8      0         140,023
+=====  ==================================  ======================  =========  ========  ===========
+
+p3 repeats the placement w4 of the frozen RTL on 12 threads and gives its
+figures to the picosecond, so the spread of up to 168 ps seen between the
+allocator trials on 3 threads was the trials' own. The pass placed 8 ps
+better than p3 at the same RTL, with the new scan chains and scan enable
+tree. clk_gl met by +61.0 ps placed and +4.2 ps at global route (g1).
+
+Clock trees
+===========
+
+The tree stage of the pass put 4 of 2,232 port registers on buffers of
+their own, since they were more than 35 ps early at the placement
+estimate, and left none more than 50 ps from the mean. The trunk reached
+its gates at 171.2 to 190.2 ps, a spread of 18.9 ps, and the clk_core
+registers at 323.6 to 435.9 ps at the placement estimate. In c12 the
+gates sit further west, so the trunk is longer (latest gate 203.5 ps,
+spread 9.1 ps), and repair left clk_core at -25.1 ps with 3,778 fewer
+cells than the pass.
+
+The skew that s2 found at the port registers was traced on d4's database
+with s2's extracted parasitics. allocation.return_vc[6]_reg, 100 ps after
+the mean, hangs on a leaf buffer 53 um south of the buffer that drives it,
+and the routed net between them runs west to x = 56 um and south to
+y = 28 um, while all its pins lie between x = 98 and 135 um. The stage
+before the register took 132.4 ps. Such detours come from the crossbar
+area's congestion, which the placement estimate used by the tree stage
+cannot see.
+
+Padding
+=======
+
+The crossbar's cells are found by connectivity, as the fan-in cones of the
+output buffers' entry registers back to registers and register files
+(20,936 cells). Global placement ignores instance padding: p4 placed the
+same number of cells in the crossbar window as p3 (11,533 at global
+placement). The legalizer holds it, so the padding gives each AND-OR cell
+free sites beside its pins without moving the crossbar as a whole. On
+placed databases without a tree, global route gave 1,334 overflow with the
+padding against 1,266 without, so the padding does nothing for the global
+router and is judged by the detailed route.
+
+Global placement ran with ``-skip_io`` in every run so far, which leaves
+out the ports' nets and turns off the placer's timing-driven and
+routability-driven modes. A trial with routability
+settings (r1) printed no routability message and kept the cell area
+(``Final placement area: 20351.49 (+0.00%)``). A trial without ``-skip_io``
+(r2) ran both modes, and its routability mode ended with
+
+::
+
+   [INFO GPL-0054] No improvement in routing congestion for 3 consecutive iterations (limit is 3).
+   [INFO GPL-0056] Minimum observed routing congestion: 1.1047
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+r2 placed far better than the pass on the same scan database. A global
+route of each placed database, without a tree, on 2 threads, shows where
+the old placer left the wires, as the following table shows. p3 and p4
+have the old grid, the pass and r2 the lighter one.
+
+====  ==================================  ========  ===========  ======================  ================
+Run   Placement                           Overflow  Wire (um)    clk_core WNS / TNS      Placed WNS / TNS
+====  ==================================  ========  ===========  ======================  ================
+p3    ``-skip_io``, old grid              1,266     2,245,769    -623.9 / -536,325       -24.1 / -166.6
+p4    ``-skip_io``, old grid, padding     1,334     2,246,964    -587.8 / -472,919       -23.9 / -195.8
+pass  ``-skip_io``, lighter grid          243       2,225,002    -347.7 / -255,007       -15.7 / -315.7
+r2    timing and routability modes        0         1,641,276    -39.0 / -4,983          +0.7 / 0
+====  ==================================  ========  ===========  ======================  ================
+
+r2 has 27% less wire, no overflow, and 129,042 cells against 133,539
+(cell area 18,936 against 19,716 um2, utilization 47.5% against 49.0%,
+SLVT 0.4%). The likely cause, not traced net by net, is that without the
+ports in its wirelength the old placement had not
+drawn the port logic towards the pins, and its long wires crossed the
+crossbar area. The flow now places without ``-skip_io``. Its global
+placement took 50 minutes on 3 threads against 3 for the old one, most of
+it in the timing-driven mode's repair. The lighter grid alone took the
+overflow of the old placement from 1,266 to 243.
+
+Repair on global-route parasitics
+=================================
+
+``repair_design`` on the global-route parasitics of d4's tree was run
+again with ``-verbose`` on 3 threads (rd1). It was not stalled at its
+start, as grA's log without progress lines suggested: it checked 94,000 of
+145,260 nets in 18 minutes and then printed nothing for 15 minutes, when
+it was stopped. A stack taken then shows the cost:
+
+::
+
+   grt::FastRouteCore::mazeRouteMSMD
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::ensureWireParasitic
+   rsz::Resizer::resizeToTargetSlew
+   rsz::RepairDesign::makeRepeater
+   rsz::RepairDesign::repairNetWire / repairNetVia (nested 12 deep)
+
+Every repeater on a long net routes the changed nets again before its size
+is chosen. The repair is therefore made on extracted parasitics in the ECO
+stage.
+
+Global route
+============
+
+The pass's global route and g1 ran side by side on the pass's tree. g1
+adds ``-resistance_aware`` and is better on every figure, so the flow takes
+it. Overflow per layer, g1:
+
+::
+
+   Layer   Resource   Demand   Usage   Overflow
+   M2      1205487    656425   54.45%  68
+   M3      1650493    885499   53.65%  79
+   M4      1271356    690261   54.29%  81
+   M5      1255225    525258   41.85%  30
+   M6       889313    406977   45.76%  39
+   M7       975128    213507   21.90%  11
+   Total   7247002   3377927   46.61%  308
+
+M3 has 9% more resource than in d4 (1,650,493 against 1,510,288), from
+the lighter grid and the wider die, but the overflow is still above zero,
+against the stage's rule. Detailed route was started on g1 regardless, so that the
+padding and the lighter grid are judged at the router's markers.
+
+CI
+==
+
+A clean-clone run of CI on 1c79e9f, beside the detailed route and the tree
+of c12, took 105 minutes 45 seconds and failed one step of eight:
+
+::
+
+   FAIL scan: chain 6 ends on synchronizer first stage glb0_tx_flit\[88\]_reg
+   ci: 7 passed, 1 failed
+
+In the placement without ``-skip_io`` that register came last in chain 6.
+The stitcher judged a first stage three gates deep while the check goes
+four and passes through sequential cells without a CLK pin. The stitcher now judges it as the check does (665fd48), which flags
+that register, so the chain is cut before it. Most of the CI time went to
+global placement, whose timing-driven and routability modes now run: the
+placer ran 2,072 iterations against 461 with ``-skip_io``, as its
+routability mode went round until it gave up and reverted.
+
+Work not merged
+===============
+
+Two changes are kept as patches in runs/patches, because neither is ready
+for main.
+
+``allocator_r3.patch`` (``git diff 6af98c9 rtl-work`` over rtl, doc, tb and
+design.json) is the allocator change for R3-1 and R3-2. It registers a
+third queued flit per VC, so that the first stage can offer it, and gives
+each input's round-robin choice its own pointer with a forced turn after
+15 cycles. With it ``+test=line_rate`` passes on all 16 pairs (1.000 flit
+per cycle between links, 0.967 to 1.001 per cycle of the slower link with
+a global channel) and the workload gives 831 permille. It is held back for
+four reasons, found by the bench and by the review rows R4-1 to R4-4 of
+the design review. ``+test=fair_share`` still fails (249 errors, up to 55
+heads against 15 on an output VC), because a head is eligible only while
+its output VC is free and so never becomes the forced choice. The
+starting utilization at the fixed outline is 47.8% to 48.0% against 46%
+within 0.5 points. Placed clk_core was -61.0 ps at 1e96f56 and -165.4 ps
+at 9a271b3, against -50 ps; the last revision, 6e9f2dd, was not placed to
+its end. Mutants cannot be drawn while a run fails. Two fixes for the head
+wait were tried in scratch copies. Strict turns per output VC passed
+``fair_share`` (at most 8 heads) but failed ``contention`` and gave a
+workload of 772 to 795, and turns after a head has waited 4 cycles passed
+``fair_share`` (9 heads) with a workload of 804 but failed one
+``contention`` check.
+
+``eco_stage.patch`` (``git diff db6f6a8 eco-work`` over flow and the
+Makefile) is the ECO stage on the routed database. On d4's routed database
+its repair took setup at the slow corner from -1,197.7 to -681.9 ps, hold
+at the fast corner from -121.1 to +5.0 ps, and slew misses at the slow
+corner from 31,900 to 102, with 9,559 new cells, before any route. It
+destroys the wires only of the 10,429 nets whose pins were added, removed
+or moved. Its incremental global route was still in maze routing after 33
+minutes on one thread and was stopped, so the stage has never reached its
+detailed route, and the flow's final stage still reads the routed
+database.
+
+Detailed route
+==============
+
+The pass's detailed route (d5) started at 20:16 on g1's guides, with no cap
+on rounds, on 12 threads beside the other runs. Its marker count by round
+was
+
+::
+
+   102623  45295  47744  13495  7720  5782  4687  3958  3242  2652  1802
+
+against d4's 111,715 to 4,778 in six rounds, so the padding and the lighter
+grid changed little in the first rounds. The eleventh round left these
+markers, with a peak of 29.3 GB:
+
+::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     42      0     42      0      4      0      6      0
+   EOL                107      0     59      0     39      0     10      0      2      0      2
+   Metal Spacing       47      0     70      0     22      0      9      0      2      0      2
+   Short              227     12    123      0     58      2     13      0      7      0      0
+   eolKeepOut         423      0    191      0    220      0     45      0      9      0      6
+
+The run was still converging, but it was stopped after two hours, because
+the global route of r2's trees (g2) had no overflow and met timing, which
+made the pass's placement the wrong one to finish. d5 wrote no database.
+
+g2, the global route of c12, on 12 threads in 10 minutes:
+
+::
+
+   Layer   Resource   Demand   Usage   Overflow
+   M2      1204910    601156   49.89%  0
+   M3      1650493    719693   43.60%  0
+   M4      1271356    522214   41.08%  0
+   M5      1255225    276256   22.01%  0
+   M6       889313    255822   28.77%  0
+   M7       975128     55664    5.71%  0
+   Total   7246425   2430805   33.54%  0
+
+   global_route: 140023 cells, SLVT 2.2%, cell area 20249 um2, utilization 50.0%
+   global_route: clk_core   WNS     -2.0 ps  TNS       -6.5 ps
+   global_route: clk_gl     WNS     69.4 ps  TNS        0.0 ps
+
+Its wire is 1,700,034 um against g1's 2,282,333, and the worst hold is
+-12.8 ps against -67.3. The gap of about 800 ps between the tree stage and
+global route that d4 showed is gone (-25.1 ps after the tree, -2.0 ps at
+global route), so it came from the placement and not from the estimates.
+The detailed route of g2 (d6) was started at 22:22 on 12 threads beside
+a CI run. Its first round left 63,484 markers, against 102,623 in d5, and
+it was still in its second round when the session ended, so it wrote no
+database either.
