@@ -16,17 +16,18 @@ set_dont_use $dont_use_lib_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-set route_attempts   3
-set fill_cells       [list DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5]
-
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
 
-# Worst slack at each corner and the slew and capacitance misses
 set eco_start [clock seconds]
+proc eco_minutes {} {
+    format %.1f [expr {([clock seconds] - $::eco_start) / 60.0}]
+}
+
+# Worst slack at each corner and the slew and capacitance misses
 proc report_eco_figures {stage} {
-    puts [format "%s: %.1f min" $stage [expr {([clock seconds] - $::eco_start) / 60.0}]]
+    puts "$stage: [eco_minutes] min"
     foreach corner {slow fast} {
         puts [format "%s: %-4s setup WNS %8.1f ps  hold WNS %8.1f ps" $stage $corner \
             [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
@@ -84,7 +85,6 @@ proc pin_snapshot {block} {
     return $snapshot
 }
 
-# Nets whose wires no longer reach their pins
 proc destroy_wires {block names} {
     set destroyed 0
     foreach name $names {
@@ -140,14 +140,19 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $buil
 # Repair
 # ----------------------------------------------------------------------------
 
-# The routed database of the main flow has no fill, and that of d4 has.
-# Either way the sites are free for new and resized cells, and fill goes in
-# after the detailed route.
+# The main flow's routed database has no fill, and d4's has. Either way the
+# sites are free for new and resized cells, and the final stage fills.
 remove_fillers
 set before      [placement_snapshot $block]
 set pins_before [pin_snapshot $block]
 
-global_route -start_incremental
+# The router keeps the rounds and the congestion rule of the call that
+# starts the incremental session, and -end_incremental does not change
+# them. Without them the default of 50 rounds applied, each with a search
+# window 10 gcells wider than the last (run 2 was in round 10 after 33
+# minutes). Three rounds took 44 s for the 13,108 nets of trial 6.
+set eco_route_rounds 3
+global_route -start_incremental -congestion_iterations $eco_route_rounds -allow_congestion
 
 # Nets that repair changes get placement estimates, and all others keep
 # their extracted parasitics. Global-route estimates stop repair_design
@@ -186,8 +191,7 @@ report_eco_figures eco_hold
 # nets' parasitics from routes rebuilt out of the stored guides, and
 # removing a buffer stopped it there (GRT-0703). -max_iterations does not
 # bound this build's phased repair (600 gave a first phase of 2,500
-# iterations in trial 5), so it is left out. With the final hold pass it
-# took 7 minutes in trial 5 and 11 in run 1.
+# iterations in trial 5), so it is left out.
 set ::sta_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
@@ -266,13 +270,8 @@ set new_nets [llength [lmap name [dict keys $pins_after] {
 set destroyed [destroy_wires $block $changed_nets]
 puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires of $destroyed destroyed"
 
-# Each global_route call sets its own rounds. Without them the default of
-# 50 applies, and trial 5 was still routing after 20 minutes against the
-# overflow that the first global route accepted after 12. With 12, the
-# incremental route of 13,108 nets was still in FastRoute's maze routing
-# on one thread after 33 minutes (run 2, stopped).
-global_route -end_incremental -congestion_iterations 12 -allow_congestion -verbose
-write_db $build_dir/eco_placed.odb
+global_route -end_incremental -congestion_iterations $eco_route_rounds -allow_congestion -verbose
+puts "eco: global route done at [eco_minutes] min"
 
 # ----------------------------------------------------------------------------
 # Incremental detailed route
@@ -281,6 +280,7 @@ write_db $build_dir/eco_placed.odb
 # The router can stop on a pin without access point (DRT-1231), on nets
 # that the repair never touched. Their wires are destroyed and the route
 # starts again.
+set route_attempts 3
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
@@ -301,19 +301,6 @@ puts [format "eco: detailed route %.1f min, %d attempts, %d markers left" \
     [expr {([clock seconds] - $route_start) / 60.0}] $attempt $route_markers]
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Every flavour in use needs its own filler, or the fill stops (DPL-0050).
-set fill_masters {}
-foreach vt [list $vt_main {*}$vt_repair] {
-    lappend fill_masters {*}[lmap cell $fill_cells { expr {"${cell}_ASAP7_75t_$vt"} }]
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Figures after repair
 # ----------------------------------------------------------------------------
 
@@ -326,4 +313,5 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $buil
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/eco_paths.rpt
 
 write_db $build_dir/eco.odb
-puts [format "eco: %.1f min" [expr {([clock seconds] - $eco_start) / 60.0}]]
+set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [read [open /proc/self/status]]] 1]
+puts [format "eco: %s min, peak memory %.1f GB" [eco_minutes] [expr {$peak / 1048576.0}]]
