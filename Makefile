@@ -64,7 +64,7 @@ $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tc
 $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
 $(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
-$(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/routed.odb))
 $(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco.odb))
 $(eval $(call stamp,gds,$(GDS_VIEWS),$(BUILD)/final.def))
 
@@ -105,6 +105,7 @@ $(BUILD)/routed.odb: $(STAMPS)/detail_route.sha
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | $(call show,^eco|ERROR|Error)
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_route.log | $(call show,^eco|ERROR|Error)
 
 $(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | $(call show,^final:|ERROR|Error)

@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $build_dir/routed.odb
 source flow/checks.tcl
 source flow/figures.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -19,39 +20,6 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
-
-set eco_start [clock seconds]
-proc eco_minutes {} {
-    format %.1f [expr {([clock seconds] - $::eco_start) / 60.0}]
-}
-
-# Worst slack at each corner and the slew and capacitance misses
-proc report_eco_figures {stage} {
-    puts "$stage: [eco_minutes] min"
-    foreach corner {slow fast} {
-        puts [format "%s: %-4s setup WNS %8.1f ps  hold WNS %8.1f ps" $stage $corner \
-            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-    }
-    foreach corner {slow fast} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -violators -scenes $corner
-        set slews [regexp -all {VIOLATED} [sta::redirect_string_end]]
-        sta::redirect_string_begin
-        report_check_types -max_capacitance -violators -scenes $corner
-        set caps [regexp -all {VIOLATED} [sta::redirect_string_end]]
-        puts [format "%s: %-4s max slew misses %6d  max capacitance misses %5d" $stage $corner $slews $caps]
-    }
-}
-
-# Parasitics of the routed wires, one extraction read at both corners
-proc extract_routed {spef} {
-    define_process_corner -ext_model_index 0 routed
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
 
 # The Vt flavours of a cell share one layout, so a Vt swap needs neither a
 # move nor new wires.
@@ -83,49 +51,6 @@ proc pin_snapshot {block} {
         dict set snapshot [$net getName] [lsort $pins]
     }
     return $snapshot
-}
-
-proc destroy_wires {block names} {
-    set destroyed 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    return $destroyed
-}
-
-# Nets named in the router's DRT-1231 messages (pin without access point)
-proc unreachable_nets {block route_log} {
-    set nets [dict create]
-    foreach line [split $route_log \n] {
-        if {![string match *DRT-1231* $line]} {
-            continue
-        }
-        foreach word [regexp -all -inline {[^\s(),']+} $line] {
-            set word [string trimright $word .:]
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [set slash [string last / $word]] > 0} {
-                set inst [$block findInst [string range $word 0 $slash-1]]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm [string range $word $slash+1 end]]
-                    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-                }
-            }
-            set found [expr {$net eq "NULL" ? {} : [list $net]}]
-            if {$net eq "NULL" && [set inst [$block findInst $word]] ne "NULL"} {
-                set found [lmap iterm [$inst getITerms] { $iterm getNet }]
-            }
-            foreach net $found {
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] 1
-                }
-            }
-        }
-    }
-    return [dict keys $nets]
 }
 
 # ----------------------------------------------------------------------------
@@ -198,6 +123,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_perc
 set ::sta_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin_ps
 report_eco_figures eco_setup
+write_db $build_dir/eco_repaired.odb
 
 # ----------------------------------------------------------------------------
 # Legal placement
@@ -209,15 +135,18 @@ report_eco_figures eco_setup
 set new_cells     0
 set resized_cells 0
 set swapped_cells 0
+set moving        {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr new_cells
+        lappend moving [sta::find_instance $name]
         continue
     }
     lassign [dict get $before $name] layout status origin orient master
     if {$layout ne [layout_of $inst]} {
         incr resized_cells
+        lappend moving [sta::find_instance $name]
         continue
     }
     if {$master ne [[$inst getMaster] getName]} {
@@ -232,6 +161,12 @@ set removed_cells [llength [lmap name [dict keys $before] {
 }]]
 puts "eco: cells $new_cells new, $resized_cells resized, $swapped_cells Vt swapped, $removed_cells removed"
 
+# New and resized cells get a free site on each side, which keeps them off
+# the crossbar cells' pins as the crossbar padding does. The crossbar's own
+# padding is not set here, because the legalizer's check then fails on
+# locked pairs that already abut in the routed placement (hold31954, trial
+# e1, DPL-0011).
+set_placement_padding -instances $moving -left $crossbar_padding -right $crossbar_padding
 detailed_placement
 set moved_cells 0
 foreach inst [$block getInsts] {
@@ -271,47 +206,5 @@ set destroyed [destroy_wires $block $changed_nets]
 puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires of $destroyed destroyed"
 
 global_route -end_incremental -congestion_iterations $eco_route_rounds -allow_congestion -verbose
-puts "eco: global route done at [eco_minutes] min"
-
-# ----------------------------------------------------------------------------
-# Incremental detailed route
-# ----------------------------------------------------------------------------
-
-# The router can stop on a pin without access point (DRT-1231), on nets
-# that the repair never touched. Their wires are destroyed and the route
-# starts again.
-set route_attempts 3
-set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-        tee -variable route_log "detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1"
-    } message]
-    set blocked [unreachable_nets $block $route_log]
-    if {[llength $blocked] == 0 || $attempt == $route_attempts} {
-        break
-    }
-    puts "eco: route $attempt, [llength $blocked] nets with a pin out of reach, wires of [destroy_wires $block $blocked] destroyed"
-}
-unset route_log
-if {$failed} {
-    error "eco: detailed route failed after $attempt attempts: $message"
-}
-set route_markers [detailed_route_num_drvs]
-puts [format "eco: detailed route %.1f min, %d attempts, %d markers left" \
-    [expr {([clock seconds] - $route_start) / 60.0}] $attempt $route_markers]
-
-# ----------------------------------------------------------------------------
-# Figures after repair
-# ----------------------------------------------------------------------------
-
-extract_routed $build_dir/eco.spef
-report_eco_figures eco_after
-puts "eco_after: route markers $route_markers"
-report_figures eco
-check_slvt_share $block $slvt_share_max
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/eco_hold.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/eco_paths.rpt
-
-write_db $build_dir/eco.odb
-set peak [lindex [regexp -inline {VmHWM:\s+(\d+)} [read [open /proc/self/status]]] 1]
-puts [format "eco: %s min, peak memory %.1f GB" [eco_minutes] [expr {$peak / 1048576.0}]]
+write_db $build_dir/eco_global_route.odb
+puts "eco: repair session [eco_minutes] min, peak memory [peak_memory] GB"
