@@ -74,8 +74,9 @@ set pins_before [pin_snapshot $block]
 # The router keeps the rounds and the congestion rule of the call that
 # starts the incremental session, and -end_incremental does not change
 # them. Without them the default of 50 rounds applied, each with a search
-# window 10 gcells wider than the last (run 2 was in round 10 after 33
-# minutes). Three rounds took 44 s for the 13,108 nets of trial 6.
+# window 10 gcells wider than the last and 80 s or more long (trial q2),
+# and run 2 was still routing after 33 minutes. Three rounds took 44 s for
+# the 13,108 nets of trial 6 (q3).
 set eco_route_rounds 3
 global_route -start_incremental -congestion_iterations $eco_route_rounds -allow_congestion
 

@@ -241,6 +241,7 @@ d5   74f7e1c  detailed route, stopped   .                        .              
 c12  c0295e3  clock trees of r2         -25.1 / -57.0            +1.4           .         .                  20,249
 g2   c0295e3  global route of c12       -2.0 / -6.5              -12.8          0         .                  20,249
 d6   c0295e3  detailed route, open      .                        .              .         63,484 (round 0)   20,249
+e1   97d24c4  ECO of d6, route stopped  +9.6 / .                 +5.0           1         .                  .
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -256,6 +257,11 @@ c11, g1 and d5 are the tree and routes of the closure pass, and c12 and g2
 those of r2's placement (branch pass2-work, whose c0295e3 is the flow of
 8c20541 on the frozen RTL); their record
 is Closure Pass of the Frozen RTL, with p3, r2 and the trials beside them.
+
+e1 is the ECO stage on d6's routed database (ECO Stage on the Routed
+Block). Its setup figure is the worst over all clocks after repair, on
+d6's extracted parasitics with estimates for the changed nets, and its
+route session did not finish.
 
 The deciding runs have records of their own: Trial Netlist and Cell Count
 (t1, and the depth runs), First Placement and RTL Timing Fixes (f1

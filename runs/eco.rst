@@ -1,0 +1,171 @@
+=================================
+ECO Stage on the Routed Block
+=================================
+
+.. sectnum::
+
+Stage
+=====
+
+The ECO stage repairs timing and design rules on the routed block with
+extracted parasitics and routes the changed nets again. It runs as two
+OpenROAD sessions behind ``make eco``. flow/eco.tcl reads routed.odb,
+extracts it, repairs slew, capacitance, hold and setup, legalizes the new
+and resized cells with every other cell locked, destroys the wires of the
+nets whose pins changed and routes them globally. It writes
+eco_global_route.odb. flow/eco_route.tcl then holds every unchanged net as
+fixed special wiring, routes the changed nets in detail, releases the
+held nets, extracts again and writes eco.odb. The final stage reads
+eco.odb and places fill and decap.
+
+All runs below used 3 threads. The development runs used d4's routed
+database (RTL before the freeze) or trial 6's repaired copy of it. e1 used
+d6, the detailed route of g2 on the frozen RTL, copied from
+build2/sagebrush_gw/routed.odb after it finished with 0 markers.
+
+Incremental Global Route
+========================
+
+Run 2 of the earlier stage rerouted 13,108 nets of trial 6 and was still
+in FastRoute's maze routing after 33 minutes. Its log shows nothing past
+``rerouting 13108 nets`` because the router silences its rounds in an
+incremental session. The rounds were read with a debugger breakpoint on
+the maze router (q2), which showed round 6 with a search window of 75
+gcells, then 85, 95 and so on, about 80 s a round and rising, although
+``-congestion_iterations`` was 1 or 3.
+
+The cause is that the router takes the number of rounds and the
+congestion rule from the call that starts the incremental session.
+``global_route -start_incremental`` without options sets the default of
+50 rounds, and ``-end_incremental`` does not change it. Each round widens
+the window by 10 gcells. The changed nets sit where the unchanged wires
+already fill the tracks, so the overflow never reaches zero and every
+round is run. The stage now passes ``-congestion_iterations 3
+-allow_congestion`` to the starting call as well.
+
+The following table gives the trials.
+
+=====  ===============================  ========  ===========  =========  ==========
+Run    Database and change              Nets      Rounds       Time       Overflow
+=====  ===============================  ========  ===========  =========  ==========
+q0     d4, 200 cells moved 0.54 um      75        50 (start)   0.2 s      0
+q1     d4, 2,000 cells moved 5.4 um     6,980     50 (start)   146 s      147
+run 2  trial 6, repaired                13,108    50 (start)   > 33 min   stopped
+q2     trial 6, 1 or 3 at end only      13,108    50 (start)   > 8 min    stopped
+q3     trial 6, 3 at start              13,108    3            44 s       188,737
+e1     d6, repaired                     697       3            < 1 min    1
+=====  ===============================  ========  ===========  =========  ==========
+
+q3's overflow counts the changed nets against what the unchanged wires
+leave, in d4's congested crossbar, and would have to be settled by the
+detailed router. On d6 the global route of e1 ended with one overflow.
+
+Detailed Route
+==============
+
+A plain ``detailed_route`` on the routed block rips up and reroutes every
+net in its first round, whatever has changed. On d4 with 689 nets changed
+(q4) the first round reached 10% of the die after 6 min 51 s at 11.9 GB,
+which puts the round alone at about an hour on 3 threads. The following
+ways to route only the changed nets were tried.
+
+=====  ====================================================  =====================================
+Run    Method                                                Result
+=====  ====================================================  =====================================
+q4     plain route, ``-no_pin_access``                       10% after 6 min 51 s, stopped
+q5     single step with the router's rip-up mode 3           no faster than q4, stopped
+q6     unchanged nets set special with their own wires       DRT-0053, 18.4 GB, stopped
+q7     second ``detailed_route`` in the same session         design read and pin access again
+q8     unchanged nets held as special wires                  DRT-0218 on the held nets' guides
+e1     held as special wires, guides set aside               10% in 45 s, killed at 13.8 GB
+=====  ====================================================  =====================================
+
+The held nets keep their wire detached and their guides in a list, while
+a special wire with one box for each segment and via stands in for them.
+On d6 this took 30 to 41 s for 141,819 nets and 3,365,545 boxes, and
+putting the wires back took 2 s. The router then skips the pins of held
+nets in pin access (q8: 10 min of CPU time against 36 for the whole
+block). In e1 pin access took 7 min 45 s, and the first round covered 10%
+of the die in 45 s with no markers, but memory rose by about 0.7 GB every
+8 s from 7.6 GB. The run was killed by the 13.5 GB guard of these
+trials. It rose the same way with MALLOC_ARENA_MAX=2 (e1, second route
+session) and with a worker size of 3 gcells in place of 7 (third route
+session), so neither the allocator's arenas nor the worker size set it. d6's own detailed route peaked at 26.4 GB on 12 threads. A
+fourth route session with jemalloc was killed by the kernel during track
+assignment at 8.8 GB, when the machine as a whole ran out of memory.
+
+No route session finished, so the stage has not yet written eco.odb on
+any database, and its run time is known only in part. The repair session
+reached legalization after 28.7 min, and the route session reached its
+first round after 9 min (0.7 min to hold the nets, 7.8 min of pin access
+and 16 s of track assignment).
+
+Run e1
+======
+
+e1's repair session ran on d6's routed.odb for 30.2 min with a peak of
+8.2 GB and stopped in legalization on DPL-0011, because hold31954 and its
+neighbour already abut in the routed placement and the crossbar padding
+made the check count it. New and resized cells now get the padding
+instead. The stage was taken up again from its repaired database, which
+it writes before legalizing, with the cells of d6 as the reference.
+
+The following table gives e1's figures. d6's column is on its extracted
+parasitics, and the repaired column keeps them for unchanged nets and
+uses placement estimates for the changed ones.
+
+====================================  ==========  ==============
+Figure                                d6          after repair
+====================================  ==========  ==============
+Setup WNS, slow (ps)                  -26.8       +9.6
+Hold WNS, fast (ps)                   -11.8       +5.0
+Hold WNS, slow (ps)                   -2.6        +13.2
+Max slew misses, slow / fast          690 / 174   58 / 53
+Max capacitance misses, slow / fast   0 / 0       0 / 0
+Detailed route markers                0           not routed
+====================================  ==========  ==============
+
+The repair added 536 cells, among them 100 buffers from repair_design
+and 432 hold buffers, resized 88 and swapped the Vt of 162. Legalization
+moved 66 cells, and 920 nets with changed pins lost their wires beside
+the 536 new nets. The repair took 28.7 min, of which hold repair took
+15.2 min for 428 buffers, since each endpoint's repair searches the
+whole block's required times again.
+
+Lines from the repair session:
+
+::
+
+   eco_before: slow setup WNS    -26.8 ps  hold WNS     -2.6 ps
+   eco_before: fast setup WNS    196.8 ps  hold WNS    -11.8 ps
+   [INFO RSZ-0032] Inserted 428 hold buffers.
+   [INFO RSZ-0051] Resized 235 instances: 67 up, 0 up match, 0 down, 168 VT
+   eco_setup: slow setup WNS      9.6 ps  hold WNS     13.2 ps
+   eco_setup: fast setup WNS    208.6 ps  hold WNS      5.0 ps
+
+Open Items
+==========
+
+The following items are open.
+
+* The route session needs more than the 14 GB allowed to a helper run on
+  3 threads, so ``make eco`` does not finish and the final stage, which
+  reads eco.odb, cannot run on this branch. Where the router's first
+  round spends its memory was not found.
+* The routed figures of e1 (timing on new extraction, slew and
+  capacitance, markers) and the stage's whole run time were not measured.
+  The aim of 45 minutes is not met by the repair session alone, whose
+  hold repair took 15.2 min.
+* 58 slew misses at the slow corner and 53 at the fast one were left by
+  repair_design, which found only 103 nets to repair. They were not
+  traced.
+* Setup repair ended with ``RSZ-0062`` on regions.port_region[0].gate.icg/ENA
+  at -9.7 ps with reconvergence credit off, which reads +9.6 ps with the
+  credit on.
+* Holding nets as special wires and releasing them was checked only by
+  counting nets with wires and special nets (141,819 and 2 after release
+  on d6, trial q8 without a route). No released net was compared shape by shape
+  with its original.
+* In e1 the global route was run in a resumed session, in which 697 of
+  the 1,456 changed and new nets were marked for it. In one session the
+  router sees every change.
