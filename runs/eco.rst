@@ -154,6 +154,9 @@ The following items are open.
   round spends its memory was not found.
 * The routed figures of e1 (timing on new extraction, slew and
   capacitance, markers) and the stage's whole run time were not measured.
+  The route session's steps after the detailed route (the release of the
+  held nets, the retries on DRT-1231 and on markers, extraction and
+  figures) have never run.
   The aim of 45 minutes is not met by the repair session alone, whose
   hold repair took 15.2 min.
 * 58 slew misses at the slow corner and 53 at the fast one were left by
