@@ -92,7 +92,9 @@ trials. It rose the same way with MALLOC_ARENA_MAX=2 (e1, second route
 session) and with a worker size of 3 gcells in place of 7 (third route
 session), so neither the allocator's arenas nor the worker size set it. d6's own detailed route peaked at 26.4 GB on 12 threads. A
 fourth route session with jemalloc was killed by the kernel during track
-assignment at 8.8 GB, when the machine as a whole ran out of memory.
+assignment at 8.8 GB, when the machine as a whole ran out of memory, and
+a fifth, again with jemalloc, reached 10.7 GB at 10% of the first round
+and was killed by the guard at 13.7 GB.
 
 No route session finished, so the stage has not yet written eco.odb on
 any database, and its run time is known only in part. The repair session
