@@ -90,8 +90,9 @@ of the die in 45 s with no markers, but memory rose by about 0.7 GB every
 8 s from 7.6 GB. The run was killed by the 13.5 GB guard of these
 trials. It rose the same way with MALLOC_ARENA_MAX=2 (e1, second route
 session) and with a worker size of 3 gcells in place of 7 (third route
-session), so neither the allocator's arenas nor the worker size set it. d6's own detailed route peaked at 26.4 GB on 12 threads. A
-fourth route session with jemalloc was killed by the kernel during track
+session), so neither the allocator's arenas nor the worker size set it.
+d6's own detailed route peaked at 26.4 GB on 12 threads. A fourth route
+session with jemalloc was killed by the kernel during track
 assignment at 8.8 GB, when the machine as a whole ran out of memory, and
 a fifth, again with jemalloc, reached 10.7 GB at 10% of the first round
 and was killed by the guard at 13.7 GB.
