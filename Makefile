@@ -242,11 +242,21 @@ signoff-run: $(BUILD)/final.gds $(BUILD)/final.odb
 check-final-floorplan: $(BUILD)/final.odb
 	FLOORPLAN_DB=$< FLOORPLAN_DEF=$(BUILD)/final.def $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final_floorplan.log | $(call show,^(FAIL|utilization|scan:|check_floorplan))
 
+# The steps run side by side, each with its own log. The final database is
+# built first, and -o keeps the steps from looking at its stamps, which
+# they would otherwise rewrite at the same time.
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb; \
-	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	    $(MAKE) --no-print-directory -o $(BUILD)/final.odb -o $(BUILD)/final.gds -o $(BUILD)/final.def \
+	        $$step CHECK_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb > $(LOGS)/signoff_$$step.log 2>&1 & \
+	    eval "pid_$${step//-/_}=$$!"; \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    pid=pid_$${step//-/_}; \
+	    if wait $${!pid}; then status=passed; passed=$$((passed + 1)); else status=failed; failed=$$((failed + 1)); fi; \
+	    tail -n 25 $(LOGS)/signoff_$$step.log; \
+	    echo "signoff: step $$step $$status"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -261,10 +271,10 @@ function:
 # CI stops at global placement: the function checks, the floorplan and scan
 # check with its fault case, the four-state reset run on the RTL and on the
 # globally placed netlist with its fault case, the bump feed points against
-# the grid, and the early sign-off run. Every step runs, and the last line
-# counts them.
+# the grid, the early sign-off run, and the top's proof against the RTL
+# freeze with its fault case. Every step runs, and the last line counts them.
 CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-global-place \
-            check-reset-x-faults check-power-sources early
+            check-reset-x-faults check-power-sources early check-equiv-top check-equiv-top-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

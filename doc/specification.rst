@@ -560,36 +560,39 @@ Trunk plan
 
 clk_core enters on the south edge at the keep-out's west boundary. A planned
 trunk of placed buffers on M6 and M7, with a double-width and double-spacing
-rule, runs first to the centre of the block and then out to the nine gates.
-Each branch is matched in delay to the longest to keep the near gates from
-being early. Below each gate the tree is built by CTS with the gate's output
-net listed. The gate positions and branch lengths planned for the first
-outline of 232 by 145 um are given in the following table, measured from the
-south west corner (estimates).
+rule, runs north and then west to the centre of the gates, and one branch
+buffer drives each gate from there. A balance buffer after the branch
+delays the gates nearest the centre. Below each gate the tree is built by
+CTS with the gate's output net listed.
 
-====  ========  ===========  =====================
-Gate  Region    Place (um)   From the centre (um)
-====  ========  ===========  =====================
-0     Port 0    (80, 118)    82
-1     Port 1    (128, 118)   58
-2     Port 2    (176, 118)   106
-3     Port 3    (28, 112)    128
-4     Port 4    (28, 72)     88
-5     Port 5    (28, 34)     126
-6     Port 6    (204, 110)   126
-7     Port 7    (204, 56)    104
-8     Centre    (116, 72)    0
-====  ========  ===========  =====================
+The trunk as built in d8, the routed layout of main's own build, is
+common to every gate up to the centre: the entry buffer clock_trunk_entry
+at (223.7, 3.4), clock_trunk_north_1 at (224.0, 76.5) and
+clock_trunk_west_1 at (139.4, 76.5), in um from the south west corner. The
+following table gives each gate with its own buffers after the centre and
+its clock pin latency. The latencies were measured by
+scripts/check_clocks.tcl on d8's final database at the slow corner, with
+extracted parasitics and the SDC's derates.
 
-The entry at (174, 0) is 130 um from the centre, and the longest path, to
-gate 3, is about 260 um. At about 0.45 ps per um of buffered trunk at the slow
-corner and one input buffer, the latency at each gate is about 150 ps
-(estimate) against the target of 200 ps, with the spread to be held within
-25 ps by the matching. On the outline derived from synthesis, which is about
-a quarter larger in each direction, the longest path grows to about 330 um
-and the latency to about 180 ps (estimate). The clock report on d4's final
-database measured 98.6 to 120.7 ps at the gates, with a spread of 22.1 ps,
-and the latency at each gate is handed over with the trunk plan.
+==================  ===============  ===================================  ============
+Gate                Position (um)    Buffers after the centre             Latency (ps)
+==================  ===============  ===================================  ============
+Allocator           (121.4, 81.4)    clock_branch_0_1, clock_balance_0_0  191.6
+Port 0              (122.3, 98.4)    clock_branch_1_1, clock_balance_0_1  192.3
+Port 1              (153.5, 98.4)    clock_branch_2_1, clock_balance_0_2  191.2
+Port 2              (153.5, 96.5)    clock_branch_3_1, clock_balance_0_3  191.3
+Port 3              (77.6, 95.4)     clock_branch_4_1                     177.5
+Port 4              (79.6, 66.6)     clock_branch_5_1                     177.9
+Port 5              (82.4, 63.3)     clock_branch_6_1                     178.1
+Port 6              (200.3, 75.2)    clock_branch_7_1, clock_balance_0_7  197.5
+Port 7              (188.6, 70.1)    clock_branch_8_1, clock_balance_0_8  197.1
+==================  ===============  ===================================  ============
+
+The latest gate is at 197.5 ps against the target of 200 ps, and the
+spread is 20.0 ps against 25 ps. The six gates with a balance buffer
+after their branch are the latest. The clock check writes the same table from any final database
+(``make check-clocks``). On d7, the layout of the same RTL from an earlier
+placement, the gates lay at 177.1 to 192.3 ps.
 
 Resets
 ======
@@ -954,35 +957,34 @@ Power
 
 The plan estimated 104 mW at the workload, 74 mW in the macros at the
 specification's 4 mW for each 128x64 and 2.5 mW for each 64x64, and about
-30 mW of logic. The recorded sign-off s2 (routed layout d4 of commit
-b268f6b, the RTL before the freeze) measured 273.4 mW at the typical
-corner with typical parasitics. Its activity came from a run of
-``+test=workload`` (seed 1) on d4's final netlist, 31,753 clk_core cycles
-at 818 permille, which annotated every one of 530,371 pins. The sign-off's
-power report gives the groups in the following table.
+30 mW of logic. The recorded sign-off s3 (routed layout d7 of the frozen
+RTL) measured 268.7 mW at the typical corner with typical parasitics, from
+the activity of a run of ``+test=workload`` on d7's final netlist. The
+sign-off's power report gives the groups in the following table.
 
 ==================================================  ==========  =======
 Group                                               Power (mW)  Share
 ==================================================  ==========  =======
-Register files, from their Liberty                  109.3       40.0%
-Register files, the specification's power added     74.0        27.1%
-Registers, 19,913 scan flops                        29.5        10.8%
-Clock tree, 2,104 buffers, inverters and gates      25.1        9.2%
-Logic                                               35.5        13.0%
-Total                                               273.4       100%
+Register files, from their Liberty                  108.8       40.5%
+Register files, the specification's power added     74.0        27.5%
+Registers, 20,975 scan flops                        30.3        11.3%
+Clock tree, buffers, inverters and gates            26.0        9.7%
+Logic                                               29.6        11.0%
+Total                                               268.7       100%
 ==================================================  ==========  =======
 
 The macro figures are estimates. The kit's register-file Liberty is an
-abstract model, typical only, and gives 5.3 to 5.6 mW per macro at the
+abstract model, typical only, and gives about 5.4 mW per macro at the
 workload, nearly the same for every macro whatever its traffic. The
 sign-off adds the specification's 4 mW or 2.5 mW to each macro on top of
-that, so the 183.3 mW of the macros counts both. The standard cells take
-90.1 mW, three times the plan's 30 mW.
+that, so the 182.8 mW of the macros counts both. The standard cells take
+85.9 mW, nearly three times the plan's 30 mW. The routed layout of the RTL
+before the freeze (s2) gave 273.4 mW, with 35.5 mW of logic.
 
-The regional clock gates save little at this load. In the workload run
-every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
-switched only 3 to 11 times in the whole run. The
-saving was worked out as follows. The clock buffers below the nine gates
+The regional clock gates save little at this load. In the workload run of
+s2 every gate passed 98.3% to 98.4% of the clk_core edges, and each enable
+switched only 3 to 11 times in the whole run. The saving was worked out
+on s2 as follows. The clock buffers below the nine gates
 take 18.9 mW of the 25.1 mW of the tree in the sign-off's instance report.
 Without the gates they would switch on every edge, so each gate's share is
 divided by the fraction of edges that the gate passed. This gives 25.4 mW
@@ -1107,6 +1109,10 @@ port 4. The sign-off gives them as 1.50% and 1.69% of the typical library's
 0.7 V and passes them against 3%. Both are also under 18.9 mV, 3% of
 0.63 V, at 2.6 times the plan's power. The figures rest on the macro power,
 which is an estimate, and on the layout of the RTL before the freeze.
+
+The sign-off s3 of the frozen RTL's layout d7, with the sized grid in the
+table and 268.7 mW, gave 16.7 mV on VDD (2.39%) and 15.8 mV on VSS
+(2.26%), and passes them against 3%.
 
 The hand estimate and the runs i1 and i2 were made for the first grid, with
 M5 straps of 0.216 um every 4.32 um and M6 straps of 0.288 um. Its sign-off
@@ -1275,53 +1281,52 @@ the same final database. Both are of the RTL before the freeze.
      - DR-1
      - Pass in s2: 24 of 24, the 12 runs of that commit's bench on each of
        the synthesized and final netlists, each from three random starts
-       and all ones
+       and all ones. On the frozen RTL (s3) 20 of 25 items pass, and only
+       line_rate and fair_share fail, on both netlists as on the RTL
    * - Four-state simulation in which no control output is unknown after
        reset
      - DR-1
      - Pass: none of 18 outputs unknown from 40 to 629 ns, on the RTL and on
-       d4's final netlist (``make check-reset-x``), where the run resolves
+       d7's final netlist (``make check-reset-x``), where the run resolves
        two loads from a flop's own unknown state. The fault case is rejected
        (``make check-reset-x-faults``, CI)
    * - Scan shift simulation through every chain
      - None
-     - Pass: all 8 chains, 19,913 flops, shift on d4's final netlist
+     - Pass: all 8 chains, 20,975 flops, shift on d7's final netlist
        (``make check-scan-flush``)
    * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
-     - Open in s2: setup -1.198, -0.864 and -0.684 ns at SS, TT and FF, hold
-       -0.086, -0.109 and -0.121 ns, shift-mode setup +5.048 ns at SS.
-       clk_core port registers lie up to 99.6 ps from the mean arrival at
-       SS, 41 of 2,194 beyond the sign-off's 50 ps. The clk_gl and clk_ring
-       port registers keep within its limits (52.2 ps against 53.3 ps, and
-       10.0 ps against 200 ps)
+     - Open in s3 on the frozen RTL: setup -0.027 ns at SS on 70
+       endpoints, +0.122 and +0.193 ns at TT and FF, hold -0.001, -0.004
+       and -0.012 ns at SS, TT and FF, shift-mode setup +4.959 ns at SS.
+       The port registers keep within the sign-off's limits
    * - Static IR drop at the workload's power
      - DR-11
-     - Pass in s2: 10.5 mV on VDD and 11.9 mV on VSS at 273.4 mW (section
-       `Power grid`_), resting on estimated macro power
+     - Pass in s3: 2.39% (16.7 mV) at 268.7 mW (section `Power grid`_),
+       resting on estimated macro power
    * - Floorplan check of utilization, keep-out, pin sides, macro
        orientation and pin approach, routing layers and scan chains
      - DR-10
-     - Pass on d4 and, at global placement, in CI on the frozen RTL
-       (``make check-floorplan``), with its fault case rejected in CI
+     - Pass at global placement in CI of afcf2f0 (``make check-floorplan``),
+       with its fault case rejected in CI. Fails on d7, whose chain 6 was
+       stitched before the chain-end fix and ends on a synchronizer's
+       first stage
    * - Insertion delay and skew per domain, trunk latency and spread at the
        gates, SLVT share
      - DR-12
-     - Clock report on d4 (``make check-clocks``): insertion 326.9, 142.6
-       and 111.0 ps and skew 93.5, 38.9 and 10.5 ps for clk_core, clk_gl and
-       clk_ring, so clk_core skew misses 80 ps. Trunk latency 98.6 to
-       120.7 ps with a spread of 22.1 ps, SLVT share 3.3%. The sign-off's
-       clock check is open in s2 on the port registers above and a
-       clock-pin slew of 121 ps at TT on 9 pins
+     - Open on d7 (``make check-clocks``, with wires since 88f0728):
+       insertion 455.1, 274.2 and 162.2 ps and skew 135.7, 56.5 and
+       19.0 ps for clk_core, clk_gl and clk_ring, so clk_core misses both
+       limits. Trunk latency 177.1 to 192.3 ps with a spread of 15.2 ps,
+       SLVT share 2.2%. The sign-off's clock check is open in s3 on a
+       clock-pin slew of 77.7 ps at TT on one pin
    * - Gated share of clk_core flops
      - None
-     - 93.6% (14,786 of 15,794) in the clock report on d4
+     - 94.0% (15,848 of 16,856) on d7
 
-The frozen RTL (4f8fa13) has been placed (run w4) but not routed, so no
-gate-level, routed timing, IR or clock figure exists for it yet. In CI on
-4f8fa13 it passed the function checks, the floorplan and scan check and
-both four-state runs at global placement, and the early sign-off. The runs
+The frozen RTL (4f8fa13) has been routed with no marker (d7) and signed
+off once (s3), with routing, DRC and LVS clean. The runs
 ``+test=line_rate`` and ``+test=fair_share``, added after the freeze, fail
 on it and are listed as pending (R3-1 and R3-2 in sagebrush-gw Design
 Review).

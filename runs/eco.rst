@@ -18,10 +18,15 @@ fixed special wiring, routes the changed nets in detail, releases the
 held nets, extracts again and writes eco.odb. The final stage reads
 eco.odb and places fill and decap.
 
+The stage is kept on branch eco-work and as runs/patches/eco_stage.patch
+(``git diff afcf2f0 eco-work`` over flow and the Makefile) until its
+route session finishes within the machine's memory. Main's final stage
+still reads routed.odb.
+
 All runs below used 3 threads. The development runs used d4's routed
 database (RTL before the freeze) or trial 6's repaired copy of it. e1 used
-d6, the detailed route of g2 on the frozen RTL, copied from
-build2/sagebrush_gw/routed.odb after it finished with 0 markers.
+d7, the detailed route of g2 on the frozen RTL, copied from
+its build folder after it finished with 0 markers.
 
 Incremental Global Route
 ========================
@@ -53,12 +58,12 @@ q1     d4, 2,000 cells moved 5.4 um     6,980     50 (start)   146 s      147
 run 2  trial 6, repaired                13,108    50 (start)   > 33 min   stopped
 q2     trial 6, 1 or 3 at end only      13,108    50 (start)   > 8 min    stopped
 q3     trial 6, 3 at start              13,108    3            44 s       188,737
-e1     d6, repaired                     697       3            < 1 min    1
+e1     d7, repaired                     697       3            < 1 min    1
 =====  ===============================  ========  ===========  =========  ==========
 
 q3's overflow counts the changed nets against what the unchanged wires
 leave, in d4's congested crossbar, and would have to be settled by the
-detailed router. On d6 the global route of e1 ended with one overflow.
+detailed router. On d7 the global route of e1 ended with one overflow.
 
 Detailed Route
 ==============
@@ -82,7 +87,7 @@ e1     held as special wires, guides set aside               10% in 45 s, killed
 
 The held nets keep their wire detached and their guides in a list, while
 a special wire with one box for each segment and via stands in for them.
-On d6 this took 30 to 41 s for 141,819 nets and 3,365,545 boxes, and
+On d7 this took 30 to 41 s for 141,819 nets and 3,365,545 boxes, and
 putting the wires back took 2 s. The router then skips the pins of held
 nets in pin access (q8: 10 min of CPU time against 36 for the whole
 block). In e1 pin access took 7 min 45 s, and the first round covered 10%
@@ -91,7 +96,7 @@ of the die in 45 s with no markers, but memory rose by about 0.7 GB every
 trials. It rose the same way with MALLOC_ARENA_MAX=2 (e1, second route
 session) and with a worker size of 3 gcells in place of 7 (third route
 session), so neither the allocator's arenas nor the worker size set it.
-d6's own detailed route peaked at 26.4 GB on 12 threads. A fourth route
+d7's own detailed route peaked at 26.4 GB on 12 threads. A fourth route
 session with jemalloc was killed by the kernel during track
 assignment at 8.8 GB, when the machine as a whole ran out of memory, and
 a fifth, again with jemalloc, reached 10.7 GB at 10% of the first round
@@ -106,19 +111,19 @@ and 16 s of track assignment).
 Run e1
 ======
 
-e1's repair session ran on d6's routed.odb for 30.2 min with a peak of
+e1's repair session ran on d7's routed.odb for 30.2 min with a peak of
 8.2 GB and stopped in legalization on DPL-0011, because hold31954 and its
 neighbour already abut in the routed placement and the crossbar padding
 made the check count it. New and resized cells now get the padding
 instead. The stage was taken up again from its repaired database, which
-it writes before legalizing, with the cells of d6 as the reference.
+it writes before legalizing, with the cells of d7 as the reference.
 
-The following table gives e1's figures. d6's column is on its extracted
+The following table gives e1's figures. d7's column is on its extracted
 parasitics, and the repaired column keeps them for unchanged nets and
 uses placement estimates for the changed ones.
 
 ====================================  ==========  ==============
-Figure                                d6          after repair
+Figure                                d7          after repair
 ====================================  ==========  ==============
 Setup WNS, slow (ps)                  -26.8       +9.6
 Hold WNS, fast (ps)                   -11.8       +5.0
@@ -151,7 +156,7 @@ Open Items
 
 The following items are open.
 
-* The route session needs more than the 14 GB allowed to a helper run on
+* The route session needs more than the 14 GB allowed to a side run on
   3 threads, so ``make eco`` does not finish and the final stage, which
   reads eco.odb, cannot run on this branch. Where the router's first
   round spends its memory was not found.
@@ -170,7 +175,7 @@ The following items are open.
   credit on.
 * Holding nets as special wires and releasing them was checked only by
   counting nets with wires and special nets (141,819 and 2 after release
-  on d6, trial q8 without a route). No released net was compared shape by shape
+  on d7, trial q8 without a route). No released net was compared shape by shape
   with its original.
 * In e1 the global route was run in a resumed session, in which 697 of
   the 1,456 changed and new nets were marked for it. In one session the
