@@ -112,16 +112,19 @@ report_eco_figures eco_design
 repair_timing -hold -hold_margin $hold_margin_ps
 report_eco_figures eco_hold
 
-# Setup repair sizes and swaps Vt only, without clock reconvergence
-# credit as in the tree stage. On the routed block repair_timing takes new
-# nets' parasitics from routes rebuilt out of the stored guides, and
-# removing a buffer stopped it there (GRT-0703). -max_iterations does not
-# bound this build's phased repair (600 gave a first phase of 2,500
+# Setup repair sizes and swaps Vt only. On the routed block repair_timing
+# takes new nets' parasitics from routes rebuilt out of the stored guides,
+# and removing a buffer stopped it there (GRT-0703). -max_iterations does
+# not bound this build's phased repair (600 gave a first phase of 2,500
 # iterations in trial 5), so it is left out.
-set ::sta_crpr_enabled 0
+#
+# Clock reconvergence credit stays on here, unlike in the tree stage. On d8
+# the credit is worth 44 ps, and without it 425 endpoints read as failing
+# against 83 at sign-off. The repair then slowed a clock gate's enable
+# path to -98.9 ps while it chased the others, and setup read -82.5 ps
+# after it against -40.0 ps before (trial e2a).
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
-set ::sta_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin_ps
 report_eco_figures eco_setup
 write_db $build_dir/eco_repaired.odb

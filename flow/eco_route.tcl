@@ -154,11 +154,19 @@ puts "eco: [dict size $held] nets held, [dict size $changed] to route, at [eco_m
 # that the repair never touched, and a held net can leave a marker that
 # only its own reroute clears. Such nets are released with their wires
 # destroyed, and the route starts again.
+#
+# A marker against a held net stays through every round, since only the
+# changed nets move. On d8 the first attempt stood at 90 markers from its
+# 6th round to its 9th stubborn-tile round, where it ran out of memory
+# (trial e2a). Every attempt but the last stops after its first ten rounds
+# to name those nets, and the last runs to its end.
 set route_attempts 3
+set probe_rounds   10
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
+    set rounds [expr {$attempt < $route_attempts ? "-droute_end_iter $probe_rounds" : ""}]
     set failed [catch {
-        tee -variable route_log "detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1"
+        tee -variable route_log "detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 $rounds"
     } message]
     set route_markers [expr {$failed ? -1 : [detailed_route_num_drvs]}]
     set blocked [unreachable_nets $block $route_log]
@@ -174,6 +182,9 @@ for {set attempt 1} {1} {incr attempt} {
     set held [dict remove $held {*}$released]
     puts "eco: route $attempt, $route_markers markers, [llength $released] held nets released, wires of\
         [destroy_wires $block $blocked] destroyed"
+    if {[llength $released] == 0} {
+        set attempt [expr {$route_attempts - 1}]
+    }
 }
 unset route_log
 release_wires $block $held [dict keys $held]
@@ -182,6 +193,10 @@ if {$failed} {
 }
 puts [format "eco: detailed route %.1f min, %d attempts, %d markers left" \
     [expr {([clock seconds] - $route_start) / 60.0}] $attempt $route_markers]
+if {$route_markers != 0} {
+    write_db $build_dir/eco_unfinished.odb
+    error "eco: $route_markers markers left after $attempt attempts"
+}
 write_db $build_dir/eco.odb
 
 # ----------------------------------------------------------------------------
