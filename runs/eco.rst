@@ -8,20 +8,14 @@ Stage
 =====
 
 The ECO stage repairs timing and design rules on the routed block with
-extracted parasitics and routes the changed nets again. It runs as two
-OpenROAD sessions behind ``make eco``. flow/eco.tcl reads routed.odb,
-extracts it, repairs slew, capacitance, hold and setup, legalizes the new
-and resized cells with every other cell locked, destroys the wires of the
-nets whose pins changed and routes them globally. It writes
-eco_global_route.odb. flow/eco_route.tcl then holds every unchanged net as
-fixed special wiring, routes the changed nets in detail, releases the
-held nets, extracts again and writes eco.odb. The final stage reads
-eco.odb and places fill and decap.
-
-The stage is kept on branch eco-work and as runs/patches/eco_stage.patch
-(``git diff afcf2f0 eco-work`` over flow and the Makefile) until its
-route session finishes within the machine's memory. Main's final stage
-still reads routed.odb.
+extracted parasitics and routes the block again. It runs as two OpenROAD
+sessions behind ``make eco``. flow/eco.tcl reads routed.odb, extracts it,
+repairs slew, capacitance, hold and setup, legalizes the new and resized
+cells with every other cell locked, destroys the wires of the nets whose
+pins changed and routes them globally, which updates their guides. It
+writes eco_global_route.odb. flow/eco_route.tcl then destroys every signal
+wire, routes the block in detail from the guides, extracts again and
+writes eco.odb. The final stage reads eco.odb and places fill and decap.
 
 All runs below used 3 threads. The development runs used d4's routed
 database (RTL before the freeze) or trial 6's repaired copy of it. e1 used
@@ -151,32 +145,76 @@ Lines from the repair session:
    eco_setup: slow setup WNS      9.6 ps  hold WNS     13.2 ps
    eco_setup: fast setup WNS    208.6 ps  hold WNS      5.0 ps
 
+Run e2 on d8
+============
+
+e2 ran the stage on d8's routed database (the release layout of 1.0,
+copied from the release build) on 12 threads, with no other large run
+beside the last of its route sessions. Its trials:
+
+=====  ==============================================  =========================================
+Run    Change                                          Result
+=====  ==============================================  =========================================
+e2a    repair as in e1 (setup without reconvergence    setup -40.0 to -82.5 ps after repair;
+       credit), route with held nets                   route killed for memory beside s5
+e2b    setup repair with the credit, route with held   91 markers from round 6 on; memory 22 to
+       nets, first attempts stopped after 10 rounds    46 GB in a stubborn-tile round, killed
+e2c    route from the repaired guides with the         6,987,028 markers in round 0, crash
+       unchanged wires kept
+e2d    every signal wire destroyed, route from the     0 markers after 11 rounds, 46.6 min
+       guides
+=====  ==============================================  =========================================
+
+Without the reconvergence credit 425 endpoints read as failing against
+83 at sign-off, and the repair slowed a clock gate's enable path
+(regions.port_region[3].gate.icg/ENA) to -98.9 ps while it chased the
+others. The stage now repairs setup with the credit on. With the credit,
+setup after repair still read -82.6 ps on the same endpoint. Read again
+with d8's extracted parasitics on every net that existed before (the new
+nets without wire), that endpoint was at -5.0 ps, so the -82.6 ps came
+from the placement estimates that the repair gives to every net of a
+changed cell.
+
+The repair session of e2b, which e2d routed, took 17.5 min with a peak of
+8.8 GB. It added 663 cells (157 buffers from repair_design in 150 nets,
+144 hold buffers in two passes, and the rest logged as new by the stage's
+count), resized 46, swapped the Vt of 35 and moved 34 by legalization,
+and 821 nets with changed pins lost their wires. The route session took
+52.0 min with a peak of 26.4 GB, so the stage took about 70 minutes.
+
+The route's rounds:
+
+::
+
+   61031  12886  10038  336  21  2  2  1  1  1  0
+
+The following table gives d8 before the stage and e2d after it, each on
+its own extraction by the stage.
+
+====================================  ==========  ==========
+Figure                                d8          e2d
+====================================  ==========  ==========
+Setup WNS, slow (ps)                  -40.0       -11.7
+Setup TNS, clk_core, slow (ps)        .           -61.0
+Hold WNS, fast (ps)                   -11.1       +2.2
+Hold WNS, slow (ps)                   -8.1        +16.7
+Max slew misses, slow / fast          893 / 102   74 / 13
+Max capacitance misses                0           0
+Detailed route markers                0           0
+Cells                                 141,167     141,830
+SLVT share                            2.7%        2.7%
+====================================  ==========  ==========
+
 Open Items
 ==========
 
 The following items are open.
 
-* The route session needs more than the 14 GB allowed to a side run on
-  3 threads, so ``make eco`` does not finish and the final stage, which
-  reads eco.odb, cannot run on this branch. Where the router's first
-  round spends its memory was not found.
-* The routed figures of e1 (timing on new extraction, slew and
-  capacitance, markers) and the stage's whole run time were not measured.
-  The route session's steps after the detailed route (the release of the
-  held nets, the retries on DRT-1231 and on markers, extraction and
-  figures) have never run.
-  The aim of 45 minutes is not met by the repair session alone, whose
-  hold repair took 15.2 min.
+* Setup stays at -11.7 ps and 74 slew misses at the slow corner after one
+  round. A second round on e2d's database was not run.
+* The aim of 45 minutes for the stage is not met: the route session
+  reroutes the whole block (46.6 min), since neither holding the
+  unchanged nets nor keeping their wires gave a route that ended.
 * 58 slew misses at the slow corner and 53 at the fast one were left by
-  repair_design, which found only 103 nets to repair. They were not
+  repair_design in e1, and 8 and 4 in e2 before the route. They were not
   traced.
-* Setup repair ended with ``RSZ-0062`` on regions.port_region[0].gate.icg/ENA
-  at -9.7 ps with reconvergence credit off, which reads +9.6 ps with the
-  credit on.
-* Holding nets as special wires and releasing them was checked only by
-  counting nets with wires and special nets (141,819 and 2 after release
-  on d7, trial q8 without a route). No released net was compared shape by shape
-  with its original.
-* In e1 the global route was run in a resumed session, in which 697 of
-  the 1,456 changed and new nets were marked for it. In one session the
-  router sees every change.
