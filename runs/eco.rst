@@ -176,10 +176,11 @@ from the placement estimates that the repair gives to every net of a
 changed cell.
 
 The repair session of e2b, which e2d routed, took 17.5 min with a peak of
-8.8 GB. It added 663 cells (157 buffers from repair_design in 150 nets,
-144 hold buffers in two passes, and the rest logged as new by the stage's
-count), resized 46, swapped the Vt of 35 and moved 34 by legalization,
-and 821 nets with changed pins lost their wires. The route session took
+8.8 GB. The stage counted 663 new cells, while repair_design reported
+157 buffers in 150 nets and the two hold passes 144 buffers. The
+difference was not traced. It resized 46 cells, swapped the Vt of 35 and
+moved 34 by legalization, and 821 nets with changed pins lost their
+wires. The route session took
 52.0 min with a peak of 26.4 GB, so the stage took about 70 minutes.
 
 The route's rounds:
