@@ -189,11 +189,14 @@ routability mode went round until it gave up and reverted.
 The CI of afcf2f0, which holds 665fd48, passed all eight steps in 4,855 s
 in a clean clone.
 
-Work not merged
-===============
+Work merged after release 1.0
+=============================
 
-Two changes are kept as patches in runs/patches. The ECO stage is not
-ready for main, and the allocator change is ready since its timing fix.
+The two changes below were kept as patches while they were not ready.
+Both were merged into main after release 1.0, the allocator change
+(branch rtl-work) once it placed within its allowance on 12 threads and
+the ECO stage (branch eco-work) once its route ended with no marker on d8
+(run e2), so the patches are no longer kept.
 
 ``allocator_r3.patch`` (``git diff afcf2f0 rtl-work`` over rtl, tb, doc
 and design.json) is the allocator change for R3-1 and R3-2, as revised

@@ -285,7 +285,7 @@ w1     level from the VC, last grant and hungry        -304.6        -128,794.6 
 w2     qualifiers copied for the first stage at each   -164.7        -39,308.8      +149.0        132,223  2.3%
        die edge, second stage formed for each late
        winner, minimal route entry by one-hot target
-w3     head tags also one-hot from the input port,     -192.6        -44,912.9     +84.3         133,922  2.0%
+w3     head tags also one-hot from the input port,     -192.6        -44,912.9      +84.3         133,922  2.0%
        Valiant costs registered for every VC and
        selected in the route stage
 w4     first-stage output VCs registered one-hot,      -24.1         -166.6        +61.3         133,172  2.2%

@@ -1,0 +1,214 @@
+# ============================================================================
+# eco.tcl : timing repair and incremental route on the routed block
+# ============================================================================
+
+source flow/load.tcl
+read_db $build_dir/routed.odb
+source flow/checks.tcl
+source flow/figures.tcl
+source flow/eco_common.tcl
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_lib_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# The Vt flavours of a cell share one layout, so a Vt swap needs neither a
+# move nor new wires.
+proc layout_of {inst} {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}
+}
+
+# Layout and placement status of every cell
+proc placement_snapshot {block} {
+    set snapshot [dict create]
+    foreach inst [$block getInsts] {
+        dict set snapshot [$inst getName] [list [layout_of $inst] [$inst getPlacementStatus] \
+            [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $snapshot
+}
+
+# Pins of every signal net, each with its cell's layout and place
+proc pin_snapshot {block} {
+    set snapshot [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [layout_of $inst] [$inst getOrigin] [$inst getOrient]
+        }]
+        dict set snapshot [$net getName] [lsort $pins]
+    }
+    return $snapshot
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and figures before repair
+# ----------------------------------------------------------------------------
+
+extract_routed $build_dir/routed.spef
+report_eco_figures eco_before
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/eco_before_hold.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The main flow's routed database has no fill, and d4's has. Either way the
+# sites are free for new and resized cells, and the final stage fills.
+remove_fillers
+set before      [placement_snapshot $block]
+set pins_before [pin_snapshot $block]
+
+# The router keeps the rounds and the congestion rule of the call that
+# starts the incremental session, and -end_incremental does not change
+# them. Without them the default of 50 rounds applied, each with a search
+# window 10 gcells wider than the last and 80 s or more long (trial q2),
+# and run 2 was still routing after 33 minutes. Three rounds took 44 s for
+# the 13,108 nets of trial 6 (q3).
+set eco_route_rounds 3
+global_route -start_incremental -congestion_iterations $eco_route_rounds -allow_congestion
+
+# Nets that repair changes get placement estimates, and all others keep
+# their extracted parasitics. Global-route estimates stop repair_design
+# (RSZ-0074), since the routes rebuilt from the stored guides miss pins.
+est::set_parasitics_src placement
+
+# The scan_en tree is constant under the functional case analysis, so
+# repair_design would pass it by, while its slew limit still holds. In
+# sign-off s2, 15,546 of the 31,900 slew misses at SS were scan enable pins.
+# The case is lifted while the design rules are repaired. The clock gates'
+# enable pins are among its loads, and a dont_touch load stops the repair
+# (RSZ-3006), so the gates are free for this step only. repair_design passes
+# clock nets by, so their outputs stay as they are.
+set clock_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $clock_gates {
+    $inst setDoNotTouch 0
+}
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $clock_gates {
+    $inst setDoNotTouch 1
+}
+report_eco_figures eco_design
+
+# The worst hold paths are the scan-in hops between port regions, whose
+# clocks arrive up to 220 ps apart. Hold goes first, so that setup repair
+# sees the buffers on those hops, and once more after setup repair.
+repair_timing -hold -hold_margin $hold_margin_ps
+report_eco_figures eco_hold
+
+# Setup repair sizes and swaps Vt only. On the routed block repair_timing
+# takes new nets' parasitics from routes rebuilt out of the stored guides,
+# and removing a buffer stopped it there (GRT-0703). -max_iterations does
+# not bound this build's phased repair (600 gave a first phase of 2,500
+# iterations in trial 5), so it is left out.
+#
+# Clock reconvergence credit stays on here, unlike in the tree stage. On d8
+# the credit is worth 44 ps, and without it 425 endpoints read as failing
+# against 83 at sign-off. The repair then slowed a clock gate's enable
+# path to -98.9 ps while it chased the others, and setup read -82.5 ps
+# after it against -40.0 ps before (trial e2a).
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent -max_passes $repair_passes \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin_ps
+report_eco_figures eco_setup
+write_db $build_dir/eco_repaired.odb
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+# Cells of unchanged layout are locked, so that only new and resized cells
+# move. A Vt swap keeps the layout. Mirroring is left out, since it would
+# flip unchanged cells too.
+set new_cells     0
+set resized_cells 0
+set swapped_cells 0
+set moving        {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr new_cells
+        lappend moving [sta::find_instance $name]
+        continue
+    }
+    lassign [dict get $before $name] layout status origin orient master
+    if {$layout ne [layout_of $inst]} {
+        incr resized_cells
+        lappend moving [sta::find_instance $name]
+        continue
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+        incr swapped_cells
+    }
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set removed_cells [llength [lmap name [dict keys $before] {
+    expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
+}]]
+puts "eco: cells $new_cells new, $resized_cells resized, $swapped_cells Vt swapped, $removed_cells removed"
+
+# New and resized cells get a free site on each side, which keeps them off
+# the crossbar cells' pins as the crossbar padding does. The crossbar's own
+# padding is not set here, because the legalizer's check then fails on
+# locked pairs that already abut in the routed placement (hold31954, trial
+# e1, DPL-0011).
+set_placement_padding -instances $moving -left $crossbar_padding -right $crossbar_padding
+detailed_placement
+set moved_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] layout status origin orient
+    if {[$inst getPlacementStatus] ne $status} {
+        $inst setPlacementStatus $status
+    }
+    if {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+        incr moved_cells
+    }
+}
+check_placement -verbose
+puts "eco: $moved_cells cells moved or flipped by legalization"
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net's wires are destroyed only when one of its pins was added, removed
+# or moved, which covers resized and moved cells. Vt swaps and the nets of
+# unmoved neighbours keep their wires.
+set pins_after [pin_snapshot $block]
+set changed_nets {}
+dict for {name pins} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
+        lappend changed_nets $name
+    }
+}
+set new_nets [llength [lmap name [dict keys $pins_after] {
+    expr {[dict exists $pins_before $name] ? [continue] : $name}
+}]]
+set destroyed [destroy_wires $block $changed_nets]
+puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires of $destroyed destroyed"
+
+global_route -end_incremental -congestion_iterations $eco_route_rounds -allow_congestion -verbose
+write_db $build_dir/eco_global_route.odb
+puts "eco: repair session [eco_minutes] min, peak memory [peak_memory] GB"

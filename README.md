@@ -87,7 +87,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, taps, power grid, scan swap, placement into `build/sagebrush_gw` |
-| `make clock_tree`, `global_route`, `detail_route`, `final`, `gds` | the later stages, each on the database before it |
+| `make clock_tree`, `global_route`, `detail_route`, `eco`, `final`, `gds` | the later stages, each on the database before it; `eco` repairs timing and design rules on the routed block's extracted parasitics and routes it again |
 | `make signoff` | builds to GDS, then runs the whole `signoff run` into `build/signoff/full` and, beside it, the floorplan, clock, scan shift, four-state and hand-off read-back checks on the final database, each with its log in `build/sagebrush_gw/logs` |
 | `make handoff` | GDS, abstract LEF, slow and fast Liberty and SPEF, netlists with and without supplies, SDC of both modes and the pin order into `build/sagebrush_gw/handoff` |
 | `make check-handoff` | reads each hand-off view back: LEF and Liberty in OpenROAD, netlists in Yosys, GDS in KLayout, each SDC in OpenSTA with the netlist and SPEF |
@@ -141,10 +141,11 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 - Timing and electrical: s5 leaves setup at -40.0 ps at SS on route-stage
   and allocator paths, hold at -12.1 ps (the worst from `lnk1_tx_credit`
   into the allocator's return registers, 117 endpoints at FF) and 893
-  slew misses at SS. The ECO stage on branch eco-work
-  (`runs/patches/eco_stage.patch`) repairs them on extracted parasitics
-  before its route (run e1 on d7), but its route of the changed nets has
-  not yet ended with no marker, so it is not in the flow.
+  slew misses at SS. The ECO stage, now in main's flow after the detailed
+  route (merged after release 1.0), took d8 to setup -11.7 ps, hold +2.2 ps
+  at the fast corner and 74 slew misses at SS on its own extraction, with
+  no router marker (run e2, ECO Stage on the Routed Block). It reroutes
+  the whole block and takes about 70 minutes.
 - Clocks: clk_core insertion delay 484.3 ps against 350 and skew 125.1 ps
   against 80 on d8 (455.1 and 135.7 ps on d7), read with wires since
   88f0728. Every clock figure the check gave before that commit was read
