@@ -288,7 +288,7 @@ w2     qualifiers copied for the first stage at each   -164.7        -39,308.8  
 w3     head tags also one-hot from the input port,     -192.6        -44,912.9      +84.3         133,922  2.0%
        Valiant costs registered for every VC and
        selected in the route stage
-w4     first-stage output VCs registered one-hot,      -24.1         -166.6        +61.3         133,172  2.2%
+w4     first-stage output VCs registered one-hot,      -24.1         -166.6         +61.3         133,172  2.2%
        lane check read from the match's request,
        route stage's own copy of the VC
 =====  ==============================================  ============  =============  ============  =======  =====
