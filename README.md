@@ -25,8 +25,11 @@ against 80).
 
 main has moved on since release 1.0. It holds the allocator change for
 R3-1 and R3-2, which passes every bench run and places within its timing
-allowance on the flow's 12 threads (run ap12), but has not been routed or
-signed off. The table below gives release 1.0.
+allowance on the flow's 12 threads (run ap12), and the ECO stage after
+the detailed route, which took d8 from -40.0 to -11.7 ps of setup and
+from 893 to 74 slew misses on its own extraction (run e2). Neither has
+been through a whole sign-off on main's build yet. The table below gives
+release 1.0.
 
 ## Targets and results
 
