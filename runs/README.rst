@@ -270,6 +270,7 @@ d8   afcf2f0  detailed route of g7      .                        .              
 s4   aa1c31a  sign-off of d8, stopped   -40.0 (SS setup)         -12.1          .         .                  20,374
 s5   c84fa1b  sign-off of d8, recorded  -40.0 (SS setup)         -12.1          .         0                  20,105
 e2   d9f1823  ECO of d8, routed          -11.7 / -61.0            +2.2           .         0 (11 rounds)      20,451
+s6   d9f1823  sign-off of e2d           -11.7 (SS setup)         +2.2           .         0                  20,451
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -296,8 +297,9 @@ same clean clone, brought forward to c84fa1b with no stage input changed,
 so that make rebuilt nothing before sign-off. It is the sign-off of
 release 1.0 (sagebrush-gw Release 1.0).
 e2 is the ECO stage on d8's routed database (its route trial e2d), with
-figures from the stage's own extraction; it was not signed off in full
-as a recorded run. e1 is the ECO stage on d7's routed database (ECO Stage
+figures from the stage's own extraction. s6 is the whole sign-off of its
+final database, run without ``--record`` since it is not a clean-clone
+run. e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
 parasitics with estimates for the changed nets, and its route session did

@@ -219,3 +219,44 @@ The following items are open.
 * 58 slew misses at the slow corner and 53 at the fast one were left by
   repair_design in e1, and 8 and 4 in e2 before the route. They were not
   traced.
+
+Sign-off of e2d
+===============
+
+e2d's final database (fill and decap by the final stage, GDS by the flow's
+stream-out) was signed off as run s6 with ``signoff run`` on the frozen
+RTL's checkout, without ``--record``, since it is not a clean-clone run.
+Its slack check passes 35 of 36 items. Every hold item passes in both
+modes at every corner, and setup misses only at SS:
+
+::
+
+   fail setup/func/SS: -0.011689 ns (at least 0), allocation.match_out_valid[6]_reg/QN
+   to regions.port_region[3].gate.icg/ENA; 15 of 43551 endpoints miss, by 0.06095 ns in all
+
+The worst path is a clock gate's enable. It leaves the allocator's match
+flag at a clock arrival of 419 ps and passes seven levels of OR gates and
+five buffers and inverters to the gate, whose clock pin is on the trunk
+at 152 ps and whose RVT setup time is 66 ps. The repair sized cells only,
+so this path needs buffering, a faster gate or a change of the enable's
+logic.
+
+The following table gives the sign-off's figures before and after the
+stage. Hold is the worst over both modes.
+
+====================================  ======================  ======================
+Figure                                s5 (d8)                 s6 (e2d)
+====================================  ======================  ======================
+Setup, func, SS                       -40.0 ps, 83 endpoints  -11.7 ps, 15 endpoints
+Hold, SS / TT / FF (ps)               -12.1 / -8.6 / -11.3    +16.7 / +9.7 / +2.2
+Slew misses, SS / TT / FF             893 / 133 / 102         74 / 8 / 13
+Worst slew, SS                        0.583 ns                0.373 ns
+Router markers, DRC, LVS              0, pass, pass           0, pass, pass
+====================================  ======================  ======================
+
+The project's checks on e2d's final database pass the floorplan and scan
+check, the scan shift of all eight chains and the four-state run. The
+clock check gives clk_core 483.8 ps of insertion delay and 125.7 ps of
+skew (both fail, as on d8), clk_gl 274.2 and 77.1 ps, clk_ring 165.9 and
+38.3 ps, and trunk latency 176.6 to 197.0 ps with a spread of 20.4 ps,
+since the stage reroutes the clock nets with the rest.
