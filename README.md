@@ -25,10 +25,12 @@ against 80).
 
 main has moved on since release 1.0. It holds the allocator change for
 R3-1 and R3-2, which passes every bench run and places within its timing
-allowance on the flow's 12 threads (run ap12), and the ECO stage after
-the detailed route, which took d8 from -40.0 to -11.7 ps of setup and
-from 893 to 74 slew misses on its own extraction (run e2). Neither has
-been through a whole sign-off on main's build yet. The table below gives
+allowance on the flow's 12 threads (run ap12, repeated to the picosecond
+from a clean clone of main), and the ECO stage after the detailed route.
+The ECO stage's sign-off on d8 (s6) gives setup -11.7 ps at SS on 15
+endpoints with every hold item met and 74 slew misses, against -40.0 ps,
+-12.1 ps and 893 in s5. main's own build with both changes has been
+placed but not yet routed or signed off. The table below gives
 release 1.0.
 
 ## Targets and results
@@ -145,10 +147,12 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   and allocator paths, hold at -12.1 ps (the worst from `lnk1_tx_credit`
   into the allocator's return registers, 117 endpoints at FF) and 893
   slew misses at SS. The ECO stage, now in main's flow after the detailed
-  route (merged after release 1.0), took d8 to setup -11.7 ps, hold +2.2 ps
-  at the fast corner and 74 slew misses at SS on its own extraction, with
-  no router marker (run e2, ECO Stage on the Routed Block). It reroutes
-  the whole block and takes about 70 minutes.
+  route (merged after release 1.0), took d8 to 0 router markers, and its
+  whole sign-off (s6, not recorded) leaves only setup at -11.7 ps at SS on
+  15 endpoints, a clock gate's enable path from the allocator's match
+  flags, with every hold item met and 74 slew misses at SS (8 at TT, 13 at
+  FF). It reroutes the whole block and takes about 70 minutes (run e2,
+  ECO Stage on the Routed Block).
 - Clocks: clk_core insertion delay 484.3 ps against 350 and skew 125.1 ps
   against 80 on d8 (455.1 and 135.7 ps on d7), read with wires since
   88f0728. Every clock figure the check gave before that commit was read
