@@ -191,7 +191,18 @@ lists the runs past placement. clk_ring met in every run, with at least
      - 134,306
      - 1.4%
      - 48.3%
+   * - p5
+     - fdff725 (main, allocator change merged)
+     - placed, 12 threads, clean clone
+     - +3.4 / 0
+     - +54.3 / 0
+     - 134,306
+     - 1.4%
+     - 48.3%
 
+p5 is the placement of main's own build from a clean clone after the
+merge, the first stage of the next release run. It gave ap12's figures to
+the picosecond, global placement included (-285.2 ps).
 ap4 and ap12 place the allocator change of branch rtl-work, before and
 after its timing fix. Their record is the section Allocator Change on 12
 Threads of Closure Pass of the Frozen RTL.
