@@ -310,7 +310,8 @@ release 1.0 (sagebrush-gw Release 1.0).
 e2 is the ECO stage on d8's routed database (its route trial e2d), with
 figures from the stage's own extraction. s6 is the whole sign-off of its
 final database, run without ``--record`` since it is not a clean-clone
-run. e1 is the ECO stage on d7's routed database (ECO Stage
+run. It had not finished when the session ended, and its record gives the
+checks that it had printed. e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
 parasitics with estimates for the changed nets, and its route session did

@@ -226,7 +226,13 @@ Sign-off of e2d
 e2d's final database (fill and decap by the final stage, GDS by the flow's
 stream-out) was signed off as run s6 with ``signoff run`` on the frozen
 RTL's checkout, without ``--record``, since it is not a clean-clone run.
-Its slack check passes 35 of 36 items. Every hold item passes in both
+It had not finished when the session ended, after 2.5 hours beside a
+placement and a tree stage on 12 threads. It had printed lock, size,
+structure, design, equiv, grid, rtl, placement, crossings, macros, drc,
+lvs, power, parasitics and corners as passing, bench, coverage, mutants
+and gatesim open on line_rate and fair_share (the frozen RTL), and
+electrical and slack open. ir, clocks, constrained, exceptions, sdc and
+routing were not printed. Its slack check passes 35 of 36 items. Every hold item passes in both
 modes at every corner, and setup misses only at SS:
 
 ::

@@ -148,8 +148,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   into the allocator's return registers, 117 endpoints at FF) and 893
   slew misses at SS. The ECO stage, now in main's flow after the detailed
   route (merged after release 1.0), took d8 to 0 router markers, and its
-  whole sign-off (s6, not recorded) leaves only setup at -11.7 ps at SS on
-  15 endpoints, a clock gate's enable path from the allocator's match
+  sign-off (s6, not recorded, unfinished at the session's end) leaves
+  only setup at -11.7 ps at SS on 15 endpoints, a clock gate's enable path from the allocator's match
   flags, with every hold item met and 74 slew misses at SS (8 at TT, 13 at
   FF). It reroutes the whole block and takes about 70 minutes (run e2,
   ECO Stage on the Routed Block).
