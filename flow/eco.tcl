@@ -85,6 +85,14 @@ global_route -start_incremental -congestion_iterations $eco_route_rounds -allow_
 # (RSZ-0074), since the routes rebuilt from the stored guides miss pins.
 est::set_parasitics_src placement
 
+# Every signal net is routed again after the repair, so a net that passed
+# on its old route can miss on its new one. In e2d, repair left 8 slew
+# misses on estimates at SS, and the extraction after the new route read 74
+# on 9 nets whose drivers the repair had not touched, the worst 16% over
+# the limit. The margin takes in nets within a fifth of their limit.
+set eco_slew_margin 20
+set eco_cap_margin  20
+
 # The scan_en tree is constant under the functional case analysis, so
 # repair_design would pass it by, while its slew limit still holds. In
 # sign-off s2, 15,546 of the 31,900 slew misses at SS were scan enable pins.
@@ -99,12 +107,37 @@ foreach inst $clock_gates {
     $inst setDoNotTouch 0
 }
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 foreach inst $clock_gates {
     $inst setDoNotTouch 1
 }
 report_eco_figures eco_design
+
+# The clock gates come from the RTL in RVT, whose enable setup at SS is
+# about 60 ps against 45 ps in the flow's clock Vt. Repair passes them by,
+# since they are dont_touch. A gate whose enable misses, or comes within
+# the margin of missing, takes the clock Vt. The same layout needs no move
+# or new wire. Its subtree's clock comes about 5 ps earlier, which the hold
+# repair below sees.
+set gate_slack_margin_ps 20
+set swapped_gates {}
+foreach inst $clock_gates {
+    set master [[$inst getMaster] getName]
+    set clock_vt_master [regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$vt_main"]
+    if {$clock_vt_master eq $master} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack < $setup_margin_ps + $gate_slack_margin_ps} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $clock_vt_master]
+        $inst setDoNotTouch 1
+        lappend swapped_gates "[$inst getName] [format %.1f $slack]"
+    }
+}
+puts "eco: [llength $swapped_gates] clock gates to $vt_main: $swapped_gates"
+report_eco_figures eco_gates
 
 # The worst hold paths are the scan-in hops between port regions, whose
 # clocks arrive up to 220 ps apart. Hold goes first, so that setup repair

@@ -266,3 +266,48 @@ clock check gives clk_core 483.8 ps of insertion delay and 125.7 ps of
 skew (both fail, as on d8), clk_gl 274.2 and 77.1 ps, clk_ring 165.9 and
 38.3 ps, and trunk latency 176.6 to 197.0 ps with a spread of 20.4 ps,
 since the stage reroutes the clock nets with the rest.
+
+Run e3 on d8: slew margin and clock gate Vt
+===========================================
+
+s6 left 74 slew misses at SS on 9 nets. Their drivers were placement
+buffers and scan flops that the repair had not touched (``place21320``, a
+BUFx2 driving 10 pins, and ``flit_data[186]_reg`` driving 9, for
+example). The repair had read 8 misses on estimates, and the route that
+followed rebuilt every signal net, so nets that had passed on their old
+routes missed on their new ones by up to 16%. repair_design now runs with
+a slew and capacitance margin of 20%.
+
+The setup miss of s6 is the enable of port 3's clock gate. The gates are
+instantiated in RVT, whose enable setup at SS is 60 to 68 ps against 44 to
+55 ps in LVT, the flow's clock Vt, and repair passes them by as dont_touch.
+The stage now swaps a gate to LVT when its enable slack is less than 20 ps,
+before the hold repair, so that hold sees the gate's earlier clock (its
+clock-to-output is about 6 ps shorter).
+
+e3 is the repair session of the changed stage on d8's routed database, on
+4 threads beside a tree stage. Its route was not run, since it would have
+run beside the release build's detailed route, and the two take 26 GB
+each. The figures below are the stage's own, on extracted parasitics for
+unchanged nets and estimates for changed ones.
+
+The following table compares the repair sessions of e2 and e3.
+
+================================  ==================  ==================
+Figure after the repair session   e2 (d8)             e3 (d8)
+================================  ==================  ==================
+Slew misses, slow / fast          8 / 4               0 / 0
+Setup WNS, slow                   -82.6 ps            0.0 ps
+Hold WNS, slow / fast             +13.4 / +5.0 ps     +9.0 / +5.0 ps
+New cells, resized, Vt swapped    663, 46, 35         974, 133, 38
+Clock gates to LVT                none                port 3 (-5.0 ps),
+                                                      port 4 (+4.6 ps)
+Session time, peak memory         17.5 min, 8.8 GB    33.8 min, 8.8 GB
+================================  ==================  ==================
+
+repair_design with the margin found 434 nets, resized 126 cells and added
+446 buffers in 403 nets. Setup at SS read -23.5 ps after it, against
+-40.0 ps before, since the new buffers also sped up long nets on failing
+paths. The setup figure of e2 was an artifact of estimates on the changed
+nets (s6 read -11.7 ps on the routed result), so e3's 0.0 ps is judged only
+once routed. e3's session time includes CPU contention with the tree stage.
