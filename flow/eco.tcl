@@ -139,6 +139,69 @@ foreach inst $clock_gates {
 puts "eco: [llength $swapped_gates] clock gates to $vt_main: $swapped_gates"
 report_eco_figures eco_gates
 
+# A register that the tree builder hung on a branch net sits at the end of
+# a long wire. The two clock pins over the slew limit at TT in s5 (69.6 ps)
+# were such registers, with 76.7 and 73.6 ps at SS on d8's routed database.
+# Each register whose clock slew at SS is over the bound moves to the
+# nearest buffer that its net drives. That adds one buffer's delay to its
+# clock, which brings it nearer its neighbours on the leaf nets, and the
+# hold and setup repairs below see the new arrival.
+set clock_pin_slew_ps 50
+set moved_registers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers   {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set output [$inst getFirstOutput]
+        if {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend buffers $inst
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $buffers]} {
+        continue
+    }
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_pin_slew_ps} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set nearest  ""
+        set distance 0
+        foreach buffer $buffers {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set d [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$nearest eq "" || $d < $distance} {
+                set nearest  $buffer
+                set distance $d
+            }
+        }
+        set target [[$nearest getFirstOutput] getNet]
+        set held [list [$net isDoNotTouch] [$target isDoNotTouch]]
+        $net setDoNotTouch 0
+        $target setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $target
+        $net setDoNotTouch [lindex $held 0]
+        $target setDoNotTouch [lindex $held 1]
+        lappend moved_registers "[$inst getName] [format %.1f $slew] [$nearest getName]"
+    }
+}
+puts "eco: [llength $moved_registers] registers moved off clock branch nets: $moved_registers"
+report_eco_figures eco_clock_pins
+
 # The worst hold paths are the scan-in hops between port regions, whose
 # clocks arrive up to 220 ps apart. Hold goes first, so that setup repair
 # sees the buffers on those hops, and once more after setup repair.

@@ -311,3 +311,30 @@ repair_design with the margin found 434 nets, resized 126 cells and added
 paths. The setup figure of e2 was an artifact of estimates on the changed
 nets (s6 read -11.7 ps on the routed result), so e3's 0.0 ps is judged only
 once routed. e3's session time includes CPU contention with the tree stage.
+
+Registers on clock branch nets
+==============================
+
+The two clock pins over 60 ps of slew at TT in s5 belong to registers that
+the tree builder connected to branch nets, which also drive the next level
+of buffers. ``flit_data[969]_reg`` hangs on the level-3 net of the egress
+FIFO's write clock with 12 leaf buffers over 37 by 33 um, at the net's far
+end. The stage now moves every register whose clock slew at SS exceeds
+50 ps to the nearest buffer that its net drives. On d8's routed database
+(e3's input, with its extraction) six registers qualified, as listed in the
+following table. The slew after the move is an estimate, since the moved
+pins are not routed until the route session.
+
+================================================================  ==========  ==========
+Register                                                          Slew at SS  After move
+================================================================  ==========  ==========
+``flit_data[969]_reg``                                            76.7 ps     20.9 ps
+``input_ports[2].port.link_side.route.valiant_port[2]_reg``       73.6 ps     20.3 ps
+``input_ports[0].port.link_side.route.minimal_costs[20]_reg``     66.0 ps     19.9 ps
+``lnk4_rx_credit[2]_reg``                                         62.5 ps     19.9 ps
+``global_channels[0].ingress.read_pointer_sync.meta[1]_reg``      54.0 ps     14.7 ps
+``input_ports[3].port.link_side.route.vc_copy.copy_bit[0].flop``  51.7 ps     15.9 ps
+================================================================  ==========  ==========
+
+The step was run on its own in a session on that database. It has not yet
+run inside a whole ECO stage or been signed off.
