@@ -282,6 +282,8 @@ s4   aa1c31a  sign-off of d8, stopped   -40.0 (SS setup)         -12.1          
 s5   c84fa1b  sign-off of d8, recorded  -40.0 (SS setup)         -12.1          .         0                  20,105
 e2   d9f1823  ECO of d8, routed          -11.7 / -61.0            +2.2           .         0 (11 rounds)      20,451
 s6   d9f1823  sign-off of e2d           -11.7 (SS setup)         +2.2           .         0                  20,451
+e3   d633580  ECO repair of d8          0.0 / .                  +5.0           .         .                  .
+c14  fdff725  clock trees, release 2    -5.4 / -46.6             -0.5           .         .                  20,750
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -311,7 +313,14 @@ e2 is the ECO stage on d8's routed database (its route trial e2d), with
 figures from the stage's own extraction. s6 is the whole sign-off of its
 final database, run without ``--record`` since it is not a clean-clone
 run. It had not finished when the session ended, and its record gives the
-checks that it had printed. e1 is the ECO stage on d7's routed database (ECO Stage
+checks that it had printed. e3 is the repair session of the changed ECO
+stage (slew margin, clock gates' Vt) on d8's routed database, on 4
+threads, with estimates for the changed nets, and its route was not run.
+c14 is the tree stage of the second release build, a clean clone of main
+at fdff725 on p5's placement. Its hold repair (3,380 endpoints, 9,242
+buffers) made the stage take about 124 minutes beside other runs,
+against 69 for c13.
+e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
 parasitics with estimates for the changed nets, and its route session did
