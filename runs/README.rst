@@ -284,6 +284,8 @@ e2   d9f1823  ECO of d8, routed          -11.7 / -61.0            +2.2          
 s6   d9f1823  sign-off of e2d           -11.7 (SS setup)         +2.2           .         0                  20,451
 e3   d633580  ECO repair of d8          0.0 / .                  +5.0           .         .                  .
 c14  fdff725  clock trees, release 2    -5.4 / -46.6             -0.5           .         .                  20,750
+g8   fdff725  global route of c14       -22.0 / -549.0           .              0         .                  20,750
+d9   fdff725  detailed route of g8      .                        .              .         0 (8 rounds)       20,750
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -319,7 +321,8 @@ threads, with estimates for the changed nets, and its route was not run.
 c14 is the tree stage of the second release build, a clean clone of main
 at fdff725 on p5's placement. Its hold repair (3,380 endpoints, 9,242
 buffers) made the stage take about 124 minutes beside other runs,
-against 69 for c13.
+against 69 for c13. g8 and d9 are its global and detailed routes. d9
+took 37.5 minutes, peaked at 26.7 GB and has 1,472,871 um of wire.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
