@@ -154,3 +154,207 @@ Not done
 * Hold after legalisation in k7 misses by 0.9 ps on one path. A larger
   hold margin or a second hold repair after detailed placement is not tried.
 * Global route, detailed route and sign-off were not run on k6 or k7.
+
+Gate Copies on p5
+=================
+
+Runs
+----
+
+The released layout d8 misses the clk_core insertion delay (484.3 ps) and
+skew (125.1 ps) in the clock check. The tree stage was run again on the
+placed database of main at 9d94e0e (placement p5), on 4 threads. The
+baseline b0 is the release build's own tree stage of the same placement,
+run as committed on 12 threads. t1 to t3 built the trees only, and t4 and
+t5 are whole stages with repair. Every clock figure in the following table
+comes from the project's clock check on the stage's database, at the slow
+corner with placement estimates and register files included.
+
+=====  ===============================================  ===============  ===============  ===============  ===============  =====
+Run    Flow                                             Trunk latest,    clk_core         clk_gl           clk_ring         Gate
+                                                        spread (ps)      insertion, skew  insertion, skew  insertion, skew  cells
+=====  ===============================================  ===============  ===============  ===============  ===============  =====
+b0     as committed                                     223.8, 14.5      516.8, 124.6     336.7, 63.1      181.5, 11.2      9
+t1     each gate copied for up to 8 groups of its       320.4, 18.4      475.2, 67.7      337.6, 63.2      182.0, 11.1      72
+       registers, copies at the groups' centres,
+       24 branches of 3 stages, LVT clock cells
+t2     gates kept, a spine of buffers from each gate    223.8, 14.5      not measured     .                .                9
+       to each of up to 12 groups of its registers,
+       LVT clock cells
+t3     t1 with SLVT clock cells, 6 branches of 2        267.4, 19.9      403.6, 58.5      303.8, 71.2      157.2, 10.1      72
+       stages and 36 leaf buffers
+t4     t3 with every copy at most 75 um from the        199.9, 11.9      416.8, 56.1      302.1, 70.6      156.8, 9.8       72
+       trunk's hub and a spine on to its group,
+       trunk balance tolerance 20 ps
+t5     t4 with the enable and scan enable nets          199.9, 11.9      416.8, 56.1      302.1, 70.6      156.8, 9.8       72
+       repaired after the copies are placed
+Plan                                                    200, 25          350, 80          350, 80          350, 80          9
+=====  ===============================================  ===============  ===============  ===============  ===============  =====
+
+t2 was stopped in its tree balance. Its register means per group ran from
+308 to 505 ps before the balance and from 487 to 513 ps after two rounds,
+in the stage's own report, where b0's latest mean was 456 ps.
+
+Timing, size and the remaining clock figures of the whole stages are given
+in the following table, at the slow corner with placement estimates. Hold
+is the worst over both corners. Port registers are those of the links whose
+arrival lies more than 50 ps from the mean after the stage's own
+correction, and the clock-pin slew is the worst at the slow corner (the
+limit of 60 ps holds at TT).
+
+=====  ======================  ======================  ========  =========  ==============  ========  =====  ===========
+Run    clk_core WNS / TNS      clk_core WNS / TNS      Hold      Port       Clock-pin slew  Cells     SLVT   Utilization
+       tree built (ps)         after repair (ps)       WNS (ps)  registers  (ps), pins
+                                                                 off 50 ps  over 60 ps
+=====  ======================  ======================  ========  =========  ==============  ========  =====  ===========
+b0     -325.6 / -23,886.0      -5.4 / -46.6            -0.5      27         110.3, 13       146,069   3.4%   51.0%
+t4     -555.7 / -38,982.7      -91.7 / -1,192.1        +2.5      0          65.1, 6         144,814   4.4%   51.0%
+t5     -375.9 / -33,014.2      -19.9 / -79.1           +2.5      0          65.1, 6         144,798   4.6%   51.0%
+=====  ======================  ======================  ========  =========  ==============  ========  =====  ===========
+
+Against b0, t5 takes clk_core's insertion delay from 516.8 to 416.8 ps and
+its skew from 124.6 to 56.1 ps, brings the trunk within 200 ps, and leaves
+no port register more than 50 ps off the mean. Setup after repair is 14.5
+ps worse, and the SLVT share 1.2 points higher.
+
+clk_gl met after repair in every stage (b0 +39.5 ps, t4 and t5 +16.9 ps),
+and clk_ring by more than 1,100 ps. Hold repair added 9,242 buffers in b0,
+7,298 in t4 and 7,294 in t5.
+
+Cause
+-----
+
+The clock enters at (223.7, 3.4) um, against the keep-out, and clk_core
+registers lie up to the north west corner, about 400 um away along the rows
+and columns. Chains of buffers at an even pitch, timed with the flow's
+clock wire estimate, carried the clock at the rates in the following table,
+so the way to that corner alone takes about 240 ps in SLVT and 280 ps in
+LVT, before the gate and the last two tree levels.
+
+=======  ===========  ===========  ============  =========
+Vt       Buffer       Pitch (um)   Stage (ps)    ps/um
+=======  ===========  ===========  ============  =========
+LVT      BUFx16f      60, 90, 120  52.7, 68.2,   0.88, 0.76,
+                                   87.3          0.73
+LVT      BUFx12f      60, 90, 120  47.4, 63.1,   0.79, 0.70,
+                                   82.2          0.69
+SLVT     BUFx16f      60, 90, 120  44.8, 58.8,   0.75, 0.65,
+                                   75.8          0.63
+SLVT     BUFx12f      60, 90, 120  39.6, 53.6,   0.66, 0.60,
+                                   70.9          0.59
+=======  ===========  ===========  ============  =========
+
+In b0 the gates stand near the centre, and each gate's tree below it spans
+most of the die, so the clk_core sinks spread by 124.6 ps. A copy of a gate
+for each compact group of its registers (t1) halved the skew, but a copy at
+its group's centre lies up to about 360 um from the entry along the trunk,
+and the trunk then reached its copies at 320 ps. A spine from each gate to
+its groups, with the gates kept (t2), came out later than b0, since each
+spine adds the gate and two or three buffers ahead of the group's own tree.
+
+SLVT clock cells, swapped on t1's tree, took the latest clk_core sink from
+475 to 409 ps and the trunk from 320 to 275 ps, and LVT gates took a
+further 6 ps. The trunk and trees were then built in SLVT. In t4 a copy
+stops 75 um from the hub, the trunk reaches it in one branch stage and a
+leaf buffer, and a spine carries its clock on to its group. The trunk then
+reached its latest copy at 199.9 ps with a spread of 11.9 ps and no balance
+buffer, and clk_core met its skew with 56.1 ps. The trunk's margin is
+0.1 ps at the placement estimate.
+
+The latest sinks of t4 are register files of ports 3 and 0 (416.8 ps) and
+flit_data registers of the output ports (409.4 ps), and the earliest
+register sits at 360.8 ps:
+
+::
+
+   sinks clk_core late   416.8 input_ports[3].port.link_side.queue_low.macro/rclk
+   sinks clk_core late   409.4 flit_data[46]_reg/CLK
+   sinks clk_core early  360.8 input_ports[3].port.link_side.in_flit[5]_reg/CLK
+
+On the way to allocation.move_tag[163]_reg (385.6 ps) in t4, the copy takes
+44.5 ps, its spine buffer 27.5 ps, two delay buffers of the tree balance
+48.0 ps and the group's tree 78.9 ps. The balance lifts every group to the
+mean of the latest one, so the slowest groups set the insertion delay.
+
+Enable paths
+------------
+
+The worst setup paths of t4 end at the copies' enable pins. The enable of a
+port gate comes from its rx valid pin through one merge gate, which in t4
+drove all eight copies, up to 150 um apart, on one unbuffered net:
+
+::
+
+   8   64.0  128.7  104.7   919.1 v regions.port_region[2].link_pins.merge.merge/Y (OR3x4_ASAP7_75t_SL)
+              557.3  185.5  1104.6 v regions.port_region[2].gate.icg/ENA (ICGx4_ASAP7_75t_R)
+                    -123.1  1015.4   library setup time
+                             -89.2   slack (VIOLATED)
+
+The clock tree stage does not repair design rules, and setup repair left
+the net as it was. t5 repairs the design rules of those nets once the
+copies are placed, as the ECO stage does for the scan enable tree. It
+buffered ten nets with 31 buffers. After repair the worst enable path of t5
+ends at regions.allocator_gate.icg_copy_6 with -3.1 ps, port 2's gate is at
++7.0 ps, and the worst clk_core path runs from lnk1_rx_vc[1] to
+input_ports[1].port.link_side.route.minimal_costs[47]_reg with -17.4 ps in
+a new session on the database (-19.9 ps in the stage's report).
+
+Stage report
+------------
+
+The stage's own clock report reads lower than the clock check on the
+database that the stage writes. In t3 the stage gave the clk_core registers
+321.0 to 366.3 ps, while a new session on its database gave
+flit_data[536]_reg 393.8 ps, by the arrival property and by the clock
+arrival edges alike. The cause was not traced. The tree balance and the
+port correction work from the stage's figures.
+
+Regions
+-------
+
+A placement region for each port's registers was not run, since it needs a
+new placement of about 60 minutes on 12 threads. It would keep each gate's
+registers together, so one gate a port would do without copies and without
+the enable fan-out. It cannot shorten the way from the clock entry to ports
+3 and 0 at the north west corner, whose registers lie about as far from the
+entry as the copies' groups there do, so the insertion delay would still be
+set by the rates above, near that of t5. The crossbar's wiring, which the
+present placement spreads over the die, would change with it.
+
+Checks of the copies
+--------------------
+
+The clock check counts gates by the source of their enable through buffers,
+and requires every copy to have the cell and the scan enable source of its
+gate. With 72 gate cells on clk_core it finds nine gates in t4, after
+repair had cloned seven cells and buffered enable nets. The check's own
+fault case now bypasses the allocator gate with all its copies. The case
+also frees the moved loads from dont_touch and swaps only cells that the
+flow left free, since the stage marks its clock cells dont_touch and odb
+refused both edits (ODB-0370, ODB-0368). On t5 it moved 8 loads and swapped
+46,496 cells, and the check failed with eight gates and an SLVT share of
+34.5%. The part of the case that checks the placed database was not run
+again.
+
+Not done
+--------
+
+* clk_core's insertion delay of 350 ps is not met. Every gate reached
+  its limit of eight copies, with groups up to 177 um across in port 2,
+  and the latest sinks are register files, so the slowest groups and the
+  register files' feed are the next steps.
+* No global route, detailed route or sign-off was run on t4 or t5, so
+  every figure here rests on placement estimates. With 0.1 ps of margin at
+  the estimate, the routed trunk of t5 may pass 200 ps.
+* Setup after repair misses by 19.9 ps in t5 against 5.4 ps in b0.
+* signoff's equivalence, clock gate and crossing checks, and the scan shift
+  flush, were not run with the copies. The netlist has 63 clock gate cells
+  that the RTL has not. signoff's help states that its equivalence
+  handles cloned registers, and clock gates as enables.
+* The plan has nine regional gates. The copies change the clock structure,
+  so the specification's trunk plan and the design review need the change
+  before it is adopted, and neither was updated.
+* t4's script had comments edited during its hold repair. The stage wrote
+  its database and then stopped on a Tcl error at the end of the file.
+  t5 ran from its own copy of the script.
+* b0 ran on 12 threads and the trials on 4.
