@@ -188,6 +188,7 @@ t4     t3 with every copy at most 75 um from the        199.9, 11.9      416.8, 
        trunk balance tolerance 20 ps
 t5     t4 with the enable and scan enable nets          199.9, 11.9      416.8, 56.1      302.1, 70.6      156.8, 9.8       72
        repaired after the copies are placed
+t6     t5 with up to 12 copies a gate, tree only        207.1, 19.3      422.5, 55.0      305.8, 73.1      157.6, 10.5      105
 Plan                                                    200, 25          350, 80          350, 80          350, 80          9
 =====  ===============================================  ===============  ===============  ===============  ===============  =====
 
@@ -341,8 +342,9 @@ Not done
 
 * clk_core's insertion delay of 350 ps is not met. Every gate reached
   its limit of eight copies, with groups up to 177 um across in port 2,
-  and the latest sinks are register files, so the slowest groups and the
-  register files' feed are the next steps.
+  but up to twelve (t6) loaded the trunk more and came out 5.7 ps later.
+  The latest sinks are register files, so their feed and the slowest
+  groups are the next steps.
 * No global route, detailed route or sign-off was run on t4 or t5, so
   every figure here rests on placement estimates. With 0.1 ps of margin at
   the estimate, the routed trunk of t5 may pass 200 ps.
