@@ -338,3 +338,46 @@ Register                                                          Slew at SS  Af
 
 The step was run on its own in a session on that database. It has not yet
 run inside a whole ECO stage or been signed off.
+
+Run e4 on d9
+============
+
+e4 is the stage as merged at eda5b33 (slew margin, clock gate Vt, registers
+off branch nets) on d9, the routed layout of main's second release build,
+run by ``make gds`` in that clean clone on 12 threads. The repair session's
+figures are given in the following table, on d9's extraction for unchanged
+nets and estimates for changed ones.
+
+=============================  ==============  ===========================
+Step                           Setup WNS, SS   Hold WNS SS / FF, slew SS
+=============================  ==============  ===========================
+Before (d9 extracted)          -54.5 ps        -2.2 / -11.4 ps, 1,079
+repair_design, 20% margin      -25.1 ps        -2.2 / -11.4 ps, 8
+Five gates to LVT              -25.1 ps        -8.7 / -13.5 ps, 8
+14 registers off branch nets   -25.1 ps        -8.7 / -13.5 ps, 8
+Hold repair                    -25.1 ps        +9.6 / +5.0 ps, 8
+Setup repair, hold again       +0.3 ps         +9.6 / +5.0 ps, 8
+=============================  ==============  ===========================
+
+repair_design found 478 slew misses and one capacitance miss, resized 152
+cells and added 446 buffers in 426 nets. The gates of ports 0, 1, 2, 4 and
+5 took LVT, with enable slack from -11.4 to +13.5 ps. Their earlier clocks
+took hold at SS from -2.2 to -8.7 ps before the hold repair, which added
+383 buffers on 367 endpoints. The 14 registers moved off branch nets had
+clock slews of 51.7 to 95.4 ps at SS, the worst
+``input_ports[4].port.link_side.queue_high.wdata[39]_reg``. Setup repair
+resized 102 cells (69 of them Vt swaps) and swapped pins on 15. In all 832
+cells are new, 180 resized and 103 moved by legalization, and 1,376 nets
+lost their wires.
+
+The repair session took 92.8 min with a peak of 10.1 GB, against 17.5 min
+for e2 on d8. Hold repair took about 15 min and setup repair about 68 min,
+most of it in the timer's required-time updates after each move, with the
+reconvergence credit on. scripts/timer_cost.tcl times 40 updates of the
+worst setup slack after Vt swaps of 20 NAND2 cells, on a routed database
+with its extraction. Run on 4 threads beside e4's route session, it gave
+220 ms an update with the credit and 26 ms without on d9, and 96 and 14
+ms on d8. The credit costs a factor of seven or eight on both, and d9
+costs about twice d8, which does not account for the whole difference in
+repair time. The cost of the moves in the allocator's cones, where the
+repair works, was not measured.
