@@ -24,14 +24,19 @@ clk_core insertion delay (484.3 ps against 350) and skew (125.1 ps
 against 80).
 
 main has moved on since release 1.0. It holds the allocator change for
-R3-1 and R3-2, which passes every bench run and places within its timing
-allowance on the flow's 12 threads (run ap12, repeated to the picosecond
-from a clean clone of main), and the ECO stage after the detailed route.
-The ECO stage's sign-off on d8 (s6) gives setup -11.7 ps at SS on 15
-endpoints with every hold item met and 74 slew misses, against -40.0 ps,
--12.1 ps and 893 in s5. main's own build with both changes has been
-placed but not yet routed or signed off. The table below gives
-release 1.0.
+R3-1 and R3-2, which passes every bench run, on the RTL and on its
+synthesized netlist, and the ECO stage after the detailed route. The ECO
+stage now repairs design rules with a 20% margin, gives a clock gate whose
+enable misses the flow's clock Vt, and moves registers off clock branch
+nets. main's own build of both, the second release build from a clean
+clone (runs p5, c14, g8, d9 and e4), places at clk_core +3.4 ps, routes
+globally without overflow and in detail without markers (d9). Its ECO
+stage (e4) was still routing at the end of the session, after a repair that
+read setup +0.3 ps, hold +9.6 ps and 8 slew misses at SS on its
+estimates. It has not yet been signed off. A trial of clock gate copies
+(runs t1 to t6, Clock Trees and Tree Repair) took clk_core skew from
+124.6 to 56.1 ps and insertion delay from 516.8 to 416.8 ps on placement
+estimates, and is not merged. The table below gives release 1.0.
 
 ## Targets and results
 
