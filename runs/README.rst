@@ -286,6 +286,7 @@ e3   d633580  ECO repair of d8          0.0 / .                  +5.0           
 c14  fdff725  clock trees, release 2    -5.4 / -46.6             -0.5           .         .                  20,750
 g8   fdff725  global route of c14       -22.0 / -549.0           .              0         .                  20,750
 d9   fdff725  detailed route of g8      .                        .              .         0 (8 rounds)       20,750
+e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4          .         0 (8 rounds)       20,887
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -323,6 +324,10 @@ at fdff725 on p5's placement. Its hold repair (3,380 endpoints, 9,242
 buffers) made the stage take about 124 minutes beside other runs,
 against 69 for c13. g8 and d9 are its global and detailed routes. d9
 took 37.5 minutes, peaked at 26.7 GB and has 1,472,871 um of wire.
+e4 is the ECO stage on d9 in the same clone at eda5b33 (Run e4 on d9 in
+ECO Stage on the Routed Block), with figures from the stage's own
+extraction. Its hold miss comes from a register that the stage moved off
+a clock branch net.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -381,3 +381,51 @@ ms on d8. The credit costs a factor of seven or eight on both, and d9
 costs about twice d8, which does not account for the whole difference in
 repair time. The cost of the moves in the allocator's cones, where the
 repair works, was not measured.
+
+The route session destroyed the wires of all 146,325 signal nets and
+routed them again from the repaired guides in 37.6 min, ending with 0
+markers after 8 rounds, and took 41.9 min with a peak of 26.5 GB. The
+rounds:
+
+::
+
+   45151  10513  8562  343  7  2  2  0
+
+The following table gives d9 before the stage and e4 after it, each on its
+own extraction by the stage.
+
+====================================  ============  ============
+Figure                                d9            e4
+====================================  ============  ============
+Setup WNS, slow (ps)                  -54.5         -7.3
+Setup TNS, clk_core, slow (ps)        .             -34.5
+Hold WNS, slow (ps)                   -2.2          -13.1
+Hold WNS, fast (ps)                   -11.4         -39.4
+Max slew misses, slow / fast          1,079 / 153   8 / 4
+Max capacitance misses                1             0
+Detailed route markers                0             0
+Cells                                 146,069       146,901
+====================================  ============  ============
+
+Hold is worse after the stage. The worst path at the fast corner runs from
+``lnk2_rx_flit[7]`` into ``input_ports[2].port.link_side.in_flit[7]_reg``,
+one of the 14 registers that the stage moved off a branch net:
+
+::
+
+   Startpoint: lnk2_rx_flit[7] (input port clocked by clk_core)
+   Endpoint: input_ports[2].port.link_side.in_flit[7]_reg
+    319.0  319.0   clock network delay (propagated)
+          -39.4   slack (VIOLATED)
+
+Its clock now arrives 319.0 ps after the edge at FF, against 221.2 ps for
+the port's reference, and the hold repair before the route had read this
+endpoint as met on estimates. The other four reported misses are
+``in_vc[0]`` of the same port (-20.8 ps), two link credit inputs into
+``allocation.return_vc`` (-19.6 and -17.1 ps) and the hop from
+``in_flit[6]`` into the moved ``in_flit[7]`` (-14.9 ps). The move is
+therefore wrong for port registers, whose clock must stay within 50 ps of
+the mean, and the arrival of a moved register's new leaf was not checked
+against its neighbours. Neither cause has been traced further, and e4's
+final database has not been signed off.
+

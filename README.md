@@ -30,10 +30,12 @@ stage now repairs design rules with a 20% margin, gives a clock gate whose
 enable misses the flow's clock Vt, and moves registers off clock branch
 nets. main's own build of both, the second release build from a clean
 clone (runs p5, c14, g8, d9 and e4), places at clk_core +3.4 ps, routes
-globally without overflow and in detail without markers (d9). Its ECO
-stage (e4) was still routing at the end of the session, after a repair that
-read setup +0.3 ps, hold +9.6 ps and 8 slew misses at SS on its
-estimates. It has not yet been signed off. A trial of clock gate copies
+globally without overflow and in detail without markers (d9). After its
+ECO stage (e4) the block routes again without markers, and the stage's own
+extraction reads setup -7.3 ps at SS (against -54.5 ps on d9), 8 slew
+misses at SS (1,079) and hold -39.4 ps at FF (-11.4 ps). The hold miss
+sits on a port register that the stage moved off a clock branch net, so
+that step needs to be fixed before this build is signed off. A trial of clock gate copies
 (runs t1 to t6, Clock Trees and Tree Repair) took clk_core skew from
 124.6 to 56.1 ps and insertion delay from 516.8 to 416.8 ps on placement
 estimates, and is not merged. The table below gives release 1.0.
