@@ -324,6 +324,10 @@ at fdff725 on p5's placement. Its hold repair (3,380 endpoints, 9,242
 buffers) made the stage take about 124 minutes beside other runs,
 against 69 for c13. g8 and d9 are its global and detailed routes. d9
 took 37.5 minutes, peaked at 26.7 GB and has 1,472,871 um of wire.
+b0 and t1 to t6 are tree stages on p5's placed database, b0 as committed
+and t1 to t6 with clock gate copies from branch clock-work (3488658, not
+merged); their record is the section Gate Copies on p5 of Clock Trees and
+Tree Repair.
 e4 is the ECO stage on d9 in the same clone at eda5b33 (Run e4 on d9 in
 ECO Stage on the Routed Block), with figures from the stage's own
 extraction. Its hold miss comes from a register that the stage moved off
