@@ -429,3 +429,12 @@ the mean, and the arrival of a moved register's new leaf was not checked
 against its neighbours. Neither cause has been traced further, and e4's
 final database has not been signed off.
 
+The project's clock check (``make check-clocks`` on e4's final database,
+extracted, slow corner) gives clk_core 486.4 ps of insertion delay and
+123.9 ps of skew, clk_gl 315.1 and 72.0 ps and clk_ring 171.2 and 11.7 ps.
+The trunk reaches the gates at 200.8 to 208.9 ps with a spread of 8.1 ps,
+so trunk latency now fails on all nine gates (limit 200 ps), where d8's
+final database read 177.5 to 197.5 ps. The tree stage c14 already read
+209.3 to 223.8 ps on estimates. The gated share is 94.1% and the SLVT
+share 3.4%. The cause of the later trunk has not been traced.
+

@@ -35,7 +35,10 @@ ECO stage (e4) the block routes again without markers, and the stage's own
 extraction reads setup -7.3 ps at SS (against -54.5 ps on d9), 8 slew
 misses at SS (1,079) and hold -39.4 ps at FF (-11.4 ps). The hold miss
 sits on a port register that the stage moved off a clock branch net, so
-that step needs to be fixed before this build is signed off. A trial of clock gate copies
+that step needs to be fixed before this build is signed off. The
+project's clock check on e4 gives clk_core 486.4 ps of insertion delay and
+123.9 ps of skew, and the trunk now reaches the gates at 200.8 to 208.9 ps,
+over its 200 ps limit, where d8 read 177.5 to 197.5 ps. A trial of clock gate copies
 (runs t1 to t6, Clock Trees and Tree Repair) took clk_core skew from
 124.6 to 56.1 ps and insertion delay from 516.8 to 416.8 ps on placement
 estimates, and is not merged. The table below gives release 1.0.
