@@ -65,6 +65,30 @@ est::set_parasitics_src placement
 eco_repair_design $block 20 20
 report_eco_figures eco2_design
 
+# repair_design left e4's 8 slew misses at SS alone. They are the loads of
+# one net (net24420, 34 fF, driven by a BUFx5), whose driver's output is
+# within its limit while every load is 12 to 25 ps over it. A buffer or
+# inverter that drives such a net becomes a BUFx16f or an INVx13.
+set strongest_driver {BUF BUFx16f INV INVx13}
+set report ""
+foreach corner {slow fast} {
+    append report [eco_rule_violators max_slew $corner]
+}
+dict for {name net} [eco_slew_drivers $block $report] {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> kind vt]} {
+        puts "eco2: slew on $net, driver $name ($master) left as it is"
+        continue
+    }
+    set target "[dict get $strongest_driver $kind]_ASAP7_75t_$vt"
+    if {$target ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $target]
+    }
+    puts "eco2: slew on $net, driver $name $master to $target"
+}
+report_eco_figures eco2_drivers
+
 # The route after this round changes the wires of its new nets only in
 # part, since every net is routed again from guides that only the changed
 # nets renew. The hold margin is the flow's plus 5 ps for that.

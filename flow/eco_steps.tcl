@@ -126,3 +126,25 @@ proc eco_rule_violators {check corner} {
     report_check_types -$check -violators -scenes $corner
     return [sta::redirect_string_end]
 }
+
+# Drivers of the nets that hold the pins over their slew limit, from a
+# report of eco_rule_violators
+proc eco_slew_drivers {block report} {
+    set drivers [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the slew report"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$net getName]
+            }
+        }
+    }
+    return $drivers
+}
