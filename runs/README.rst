@@ -287,6 +287,8 @@ c14  fdff725  clock trees, release 2    -5.4 / -46.6             -0.5           
 g8   fdff725  global route of c14       -22.0 / -549.0           .              0         .                  20,750
 d9   fdff725  detailed route of g8      .                        .              .         0 (8 rounds)       20,750
 e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4          .         0 (8 rounds)       20,887
+s7   6d6c540  timing sign-off of e4      -7.3 (SS setup)          -30.6          .         .                  20,887
+e5   62ec5b0  ECO round 2 of e4, routed  -4.5 / -9.0              +6.7           .         0                  21,019
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -332,6 +334,10 @@ e4 is the ECO stage on d9 in the same clone at eda5b33 (Run e4 on d9 in
 ECO Stage on the Routed Block), with figures from the stage's own
 extraction. Its hold miss comes from a register that the stage moved off
 a clock branch net.
+s7 is the slack, electrical and clocks checks of sign-off on e4's final
+database, and e5 the second ECO round on e4 in the same clone at 62ec5b0
+(Sign-off s7 on e4 and Run e5, Second Round on e4, in ECO Stage on the
+Routed Block).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -15,7 +15,15 @@ cells with every other cell locked, destroys the wires of the nets whose
 pins changed and routes them globally, which updates their guides. It
 writes eco_global_route.odb. flow/eco_route.tcl then destroys every signal
 wire, routes the block in detail from the guides, extracts again and
-writes eco.odb. The final stage reads eco.odb and places fill and decap.
+writes eco.odb.
+
+A second round (``make eco2``, flow/eco2.tcl) reads eco.odb with the
+extraction that the first round's route wrote, and repairs what that
+route left. It upsizes the drivers of nets with slew misses that
+repair_design passes by, repairs hold with 5 ps more margin than the flow's
+and setup by sizing. The first round's flow/eco_route.tcl then routes it in
+the build folder eco2/. The final stage reads eco2/eco.odb and places fill
+and decap.
 
 All runs below used 3 threads. The development runs used d4's routed
 database (RTL before the freeze) or trial 6's repaired copy of it. e1 used
@@ -438,3 +446,77 @@ final database read 177.5 to 197.5 ps. The tree stage c14 already read
 209.3 to 223.8 ps on estimates. The gated share is 94.1% and the SLVT
 share 3.4%. The cause of the later trunk has not been traced.
 
+
+Sign-off s7 on e4
+=================
+
+s7 is ``signoff run --only slack,electrical,clocks`` on e4's final
+database, in a clean clone at 6d6c540 with the second release build's
+synthesized netlist and GDS. Its slack and slew items set against the
+stage's own extraction of e4 in the following table.
+
+=================================  ==================  ==================
+Figure                             e4, own extraction  s7, sign-off
+=================================  ==================  ==================
+Setup WNS, SS                      -7.3 ps             -7.3 ps (14 endpoints)
+Hold WNS, SS                       -13.1 ps            -3.9 ps (2 endpoints)
+Hold WNS, TT                       .                   -13.2 ps (2 endpoints)
+Hold WNS, FF                       -39.4 ps            -30.6 ps (20 endpoints)
+Slew misses, SS / TT / FF          8 / . / 4           8 / 6 / 4
+=================================  ==================  ==================
+
+Setup and slew agree exactly, and the stage reads hold about 9 ps worse
+than sign-off at SS and FF. The eight slew misses at SS are the loads of
+one net (``net24420``, 34 fF of extracted capacitance) that a BUFx5 drives.
+Each load is 12 to 25 ps over the 320 ps limit while the driver's own
+output is within it, and repair_design passed the net by in both e4 and
+the first step of e5.
+
+Run e5, Second Round on e4
+==========================
+
+e5 is the second round (``make eco2`` at 62ec5b0) on e4's routed database,
+in the same clone on 12 threads. It reads e4's own extraction, so its
+starting figures are e4's. The following table gives the repair session's
+steps.
+
+=================================  ==============  ===========================
+Step                               Setup WNS, SS   Hold WNS SS / FF, slew SS
+=================================  ==============  ===========================
+Before (e4 extracted)              -7.3 ps         -13.1 / -39.4 ps, 8
+repair_design, 20% margin          -7.3 ps         -13.1 / -39.4 ps, 8
+Driver of net24420 to BUFx16f      -7.3 ps         -13.1 / -39.4 ps, 0
+Hold repair, 10 ps margin          -12.8 ps        +15.7 / +10.0 ps, 0
+Setup repair, hold again           +0.2 ps         +15.7 / +10.0 ps, 0
+=================================  ==============  ===========================
+
+Hold repair found 1,650 endpoints under its 10 ps margin. The database
+after the session holds 1,703 new hold buffers (RSZ-0032 printed 484 and
+4), 35 buffers from repair_design and 16 resized cells. Hold repair took
+71.6 minutes of the 89.5-minute session, with a peak of 10.2 GB. The
+margin was set before s7 showed that the stage reads hold 9 ps worse than
+sign-off, so the flow's 5 ps would likely have served.
+
+The route session rerouted all 146,953 signal nets in 37.2 minutes with 0
+markers left, and took 41.5 minutes with a peak of 26.4 GB. The following
+table compares e4 and e5, each on its own extraction by the stage.
+
+====================================  ============  ============
+Figure                                e4            e5
+====================================  ============  ============
+Setup WNS, slow (ps)                  -7.3          -4.5
+Setup TNS, clk_core, slow (ps)        -34.5         -9.0
+Hold WNS, slow (ps)                   -13.1         +13.7
+Hold WNS, fast (ps)                   -39.4         +6.7
+Max slew misses, slow / fast          8 / 4         2 / 0
+Max capacitance misses                0             0
+Detailed route markers                0             0
+Cells                                 146,901       148,639
+====================================  ============  ============
+
+Five endpoints miss setup after the route, the worst
+``allocation.skip_port[45]_reg`` to ``allocation.match_out_vc[13]_reg``
+(-4.5 ps) and ``allocation.skip_port[41]_reg`` to
+``allocation.match_out_vc[21]_reg`` (-2.1 ps). The repair had read them
+as met on estimates for the hold buffers' nets. The two slew misses at SS
+were not traced.

@@ -102,7 +102,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, taps, power grid, scan swap, placement into `build/sagebrush_gw` |
-| `make clock_tree`, `global_route`, `detail_route`, `eco`, `final`, `gds` | the later stages, each on the database before it; `eco` repairs timing and design rules on the routed block's extracted parasitics and routes it again |
+| `make clock_tree`, `global_route`, `detail_route`, `eco`, `eco2`, `final`, `gds` | the later stages, each on the database before it; `eco` repairs timing and design rules on the routed block's extracted parasitics and routes it again, and `eco2` repeats the repair on the extraction that `eco` leaves |
 | `make signoff` | builds to GDS, then runs the whole `signoff run` into `build/signoff/full` and, beside it, the floorplan, clock, scan shift, four-state and hand-off read-back checks on the final database, each with its log in `build/sagebrush_gw/logs` |
 | `make handoff` | GDS, abstract LEF, slow and fast Liberty and SPEF, netlists with and without supplies, SDC of both modes and the pin order into `build/sagebrush_gw/handoff` |
 | `make check-handoff` | reads each hand-off view back: LEF and Liberty in OpenROAD, netlists in Yosys, GDS in KLayout, each SDC in OpenSTA with the netlist and SPEF |
