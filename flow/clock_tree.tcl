@@ -79,13 +79,15 @@ proc insert_stage {name master net x y} {
 }
 
 # Buffers at even steps along an L path, first east or west, then north
-# or south. The last one stands at the end point.
-proc buffer_chain {prefix master net from to stages} {
+# or south. Each stands at the end of its step, the last one at the end
+# point, or with lead 1 at the start of its step, the first one at the
+# start point.
+proc buffer_chain {prefix master net from to stages {lead 0}} {
     lassign $from x0 y0
     lassign $to   x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set along [expr {$length * $stage / double($stages)}]
+        set along [expr {$length * ($stage - $lead) / double($stages)}]
         set run   [expr {min($along, abs($x1 - $x0))}]
         set x [expr {$x0 + ($x1 >= $x0 ? $run : -$run)}]
         set rise  [expr {$along - $run}]
@@ -261,7 +263,10 @@ set trunk_net [buffer_chain clock_trunk_north $trunk_master $trunk_net $entry $c
 set trunk_net [buffer_chain clock_trunk_west  $trunk_master $trunk_net $corner_point $centre [expr {max(1, $stages - $north_stages)}]]
 
 # Each branch gets the same number of buffers, so that the near gates are
-# not early.
+# not early. Each branch buffer stands at the start of its step and drives
+# the wire ahead of it. With the buffer at the gate, the centre buffer drove
+# every branch's wire (62 fF on p5) and the branch buffers nothing, and the
+# far gates were reached at 200 ps before any balance.
 set branch_stages 1
 dict for {key target} $targets {
     lassign [lindex $target 0] x y
@@ -272,7 +277,7 @@ dict for {key target} $targets {
 set branch_nets [dict create]
 dict for {key target} $targets {
     lassign $target point pins
-    set net [buffer_chain clock_branch_$key $trunk_master $trunk_net $centre $point $branch_stages]
+    set net [buffer_chain clock_branch_$key $trunk_master $trunk_net $centre $point $branch_stages 1]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
