@@ -22,7 +22,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ----------------------------------------------------------------------------
 
 set trunk_master    BUFx16f_ASAP7_75t_$vt_main
-set balance_master  BUFx2_ASAP7_75t_$vt_main
 set delay_master    BUFx4_ASAP7_75t_$vt_main
 set trunk_step      90.0
 set trunk_tolerance 12.0
@@ -297,28 +296,98 @@ estimate_parasitics -placement
 # Trunk balance
 # ----------------------------------------------------------------------------
 
-# An early gate gets one more small buffer in front of its clock pin a
-# round, until the spread is within its limit. A buffer adds about 20 ps,
-# so only gates further than the tolerance behind the latest get one, or
-# the rounds chase each other upward.
-for {set round 0} {$round < 8} {incr round} {
+# An early gate gets one or two buffers in front of its clock pin, chosen
+# so that their delay comes nearest its deficit to the latest gate without
+# passing the latest by more than the overshoot. The cells add 19 to 31 ps
+# there at SS, in steps of 1 to 3 ps. Each cell's delay at each early gate
+# is measured first, with one of it in front of every early gate. A fixed
+# BUFx2 of about 24 ps for every gate over the tolerance pushed the latest
+# gate up a round at a time, from 200.3 to 223.8 ps on p5.
+set balance_masters [lmap size {6f 3 2 5 8 4} { string cat BUFx $size _ASAP7_75t_$vt_main }]
+set trunk_overshoot 2.0
+
+proc gate_latencies {gates} {
     set latencies [dict create]
     foreach gate $gates {
         dict set latencies $gate [pin_latency [$gate findITerm CLK] clk_core]
     }
+    return $latencies
+}
+
+# Take out a buffer that insert_stage put in
+proc remove_stage {inst} {
+    set net [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [loads_of $out] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set latencies [gate_latencies $gates]
     set latest [tcl::mathfunc::max {*}[dict values $latencies]]
     set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $latencies]]}]
-    set early 0
-    dict for {gate latency} $latencies {
-        if {$spread <= $trunk_spread} break
-        if {$latest - $latency <= $trunk_tolerance} continue
-        set clock_pin [$gate findITerm CLK]
-        insert_stage clock_balance_${round}_[lsearch $gates $gate] $balance_master [$clock_pin getNet] {*}[iterm_centre $clock_pin]
-        incr early
+    set early [dict filter $latencies script {gate latency} { expr {$latest - $latency > $trunk_tolerance} }]
+    if {$spread <= $trunk_spread || ![dict size $early]} {
+        puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, balanced" $round $latest $spread]
+        break
     }
-    puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, %d gates early" \
-        $round $latest $spread $early]
-    if {!$early} break
+
+    # Delay of each cell at each early gate
+    set added [dict create]
+    foreach master $balance_masters {
+        set probes {}
+        foreach gate [dict keys $early] {
+            set clock_pin [$gate findITerm CLK]
+            set name clock_probe_[lsearch $gates $gate]
+            insert_stage $name $master [$clock_pin getNet] {*}[iterm_centre $clock_pin]
+            lappend probes [$block findInst $name]
+        }
+        estimate_parasitics -placement
+        dict for {gate latency} $early {
+            dict set added $gate $master [expr {[pin_latency [$gate findITerm CLK] clk_core] - $latency}]
+        }
+        foreach probe $probes {
+            remove_stage $probe
+        }
+    }
+
+    # One or two cells a gate, the most delay that fits
+    set placed 0
+    dict for {gate latency} $early {
+        set limit [expr {$latest - $latency + $trunk_overshoot}]
+        set best {}
+        set best_delay 0.0
+        foreach first $balance_masters {
+            set delay [dict get $added $gate $first]
+            if {$delay <= $limit && $delay > $best_delay} {
+                set best [list $first]
+                set best_delay $delay
+            }
+            foreach second $balance_masters {
+                set delay [expr {[dict get $added $gate $first] + [dict get $added $gate $second]}]
+                if {$delay <= $limit && $delay > $best_delay} {
+                    set best [list $first $second]
+                    set best_delay $delay
+                }
+            }
+        }
+        set index [lsearch $gates $gate]
+        foreach master $best {
+            set clock_pin [$gate findITerm CLK]
+            insert_stage clock_balance_${round}_${index}_$placed $master [$clock_pin getNet] {*}[iterm_centre $clock_pin]
+            incr placed
+        }
+        if {[llength $best]} {
+            puts [format "clock_tree: balance round %d, %s %.1f ps early, %s for %.1f ps" $round [$gate getName] \
+                [expr {$latest - $latency}] [join [lmap master $best { lindex [split $master _] 0 }] " and "] $best_delay]
+        }
+    }
+    puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, %d buffers" $round $latest $spread $placed]
+    if {!$placed} break
     detailed_placement
     estimate_parasitics -placement
 }
