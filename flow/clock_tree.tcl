@@ -298,11 +298,12 @@ estimate_parasitics -placement
 
 # An early gate gets one or two buffers in front of its clock pin, chosen
 # so that their delay comes nearest its deficit to the latest gate without
-# passing the latest by more than the overshoot. The cells add 19 to 31 ps
-# there at SS, in steps of 1 to 3 ps. Each cell's delay at each early gate
-# is measured first, with one of it in front of every early gate. A fixed
-# BUFx2 of about 24 ps for every gate over the tolerance pushed the latest
-# gate up a round at a time, from 200.3 to 223.8 ps on p5.
+# passing the latest by more than the overshoot. The kit's SS tables give
+# the cells about 19 to 29 ps there, in steps of 1 to 3 ps, and each cell's
+# delay at each early gate is measured first, with one of it in front of
+# every early gate. A fixed BUFx2 of about 24 ps for every gate over the
+# tolerance pushed the latest gate up a round at a time, from 200.3 to
+# 223.8 ps on p5.
 set balance_masters [lmap size {6f 3 2 5 8 4} { string cat BUFx $size _ASAP7_75t_$vt_main }]
 set trunk_overshoot 2.0
 
@@ -355,6 +356,11 @@ for {set round 0} {$round < 4} {incr round} {
         }
     }
 
+    dict for {gate cells} $added {
+        puts "clock_tree: balance round $round, [$gate getName] [join [lmap {master delay} $cells {
+            format "%s %.1f" [lindex [split $master _] 0] $delay }] ", "] ps"
+    }
+
     # One or two cells a gate, the most delay that fits
     set placed 0
     dict for {gate latency} $early {
@@ -386,10 +392,12 @@ for {set round 0} {$round < 4} {incr round} {
                 [expr {$latest - $latency}] [join [lmap master $best { lindex [split $master _] 0 }] " and "] $best_delay]
         }
     }
-    puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, %d buffers" $round $latest $spread $placed]
-    if {!$placed} break
-    detailed_placement
+    puts [format "clock_tree: balance round %d, latest gate %.1f ps, spread %.1f ps, %d cells placed" $round $latest $spread $placed]
+    if {$placed} {
+        detailed_placement
+    }
     estimate_parasitics -placement
+    if {!$placed} break
 }
 
 # Trunk rule and freeze

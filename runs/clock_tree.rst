@@ -360,3 +360,164 @@ Not done
   its database and then stopped on a Tcl error at the end of the file.
   t5 ran from its own copy of the script.
 * b0 ran on 12 threads and the trials on 4.
+
+Trunk latency on p5
+===================
+
+Runs
+----
+
+The clock check reads the trunk latency at the clock pin of each of the
+nine regional gates on the final database. d8 passed it with 177.5 to
+197.5 ps, and e4, the final database of the second release build, failed
+at every gate with 200.8 to 208.9 ps. Both trunks were built by the same
+code, c13's on d8's placement and c14's on p5. The trunk trials x0 to x3
+run the tree stage's own script on p5's placed database up to its trunk
+rule, on 4 threads, and list each gate's buffers with scripts/trunk_trial.tcl
+at the slow corner with placement estimates and the SDC's derates. The
+same script reads the built databases, with the clock check's SPEF on the
+final ones. The trials are listed in the following table.
+
+=====  ======================================================  ==============  ==========
+Run    Flow                                                    Latest gate,    Balance
+                                                               spread (ps)     cells
+=====  ======================================================  ==============  ==========
+x0     main at b301241, branch buffers at the gates, a BUFx2   223.8, 14.5     10
+       a round for every gate over 12 ps early
+x1     branch buffers at the centre (77cac01)                  170.0, 13.8     0
+x2     balance by the deficit (da5166a), branch buffers at     200.9, 15.0     1
+       the gates as in x0
+x3     da5166a as committed                                    170.0, 13.8     0
+=====  ======================================================  ==============  ==========
+
+x0 repeats c14's trunk to the tenth of a picosecond, with the same four
+rounds as its log:
+
+::
+
+   clock_tree: balance round 0, latest gate 200.3 ps, spread 26.8 ps, 4 gates early
+   clock_tree: balance round 1, latest gate 210.0 ps, spread 21.4 ps, 5 gates early
+   clock_tree: balance round 2, latest gate 220.5 ps, spread 20.3 ps, 1 gates early
+   clock_tree: balance round 3, latest gate 223.8 ps, spread 14.5 ps, 0 gates early
+
+Cause
+-----
+
+The trunk runs from the entry buffer north and west to the centre of the
+gates, where clock_trunk_west_1 stands, and one branch buffer serves each
+gate. The branch buffer was placed at its gate, so the centre buffer drove
+all ten branch wires as one net (22.6 fF of pins and 40.0 fF of wire over
+164 um in c14) and each branch buffer drove only its gate's clock pin. Its
+input then came in slowly, and it still took 31.5 to 36.1 ps. Before the
+balance, the way from the centre buffer's input to the far gates took 108
+to 117 ps, against 89 to 91 ps from the clock port to the centre. The path to port 3, the
+latest gate, is given stage by stage in the following table, in ps.
+
+===================================  ===========  ===========  ===========  ===========
+Stage                                c14, est.    e4, extr.    d8, extr.    x3, est.
+===================================  ===========  ===========  ===========  ===========
+Port drive and entry net             6.5          5.8          5.9          6.5
+clock_trunk_entry, wire              26.1, 12.3   25.0, 7.0    25.1, 7.8    26.1, 12.3
+clock_trunk_north_1, wire            31.6, 14.5   27.1, 17.9   27.7, 13.9   31.5, 14.2
+clock_trunk_west_1 (centre)          42.4         45.4         43.2         36.9
+Wire to the branch buffer            29.9         19.7         19.6         2.6
+clock_branch_4_1, wire to the gate   36.1, 0.1    33.9, 0.1    34.4, 0.1    28.2, 11.6
+Balance BUFx2, wires                 24.1, 0.3    23.9, 0.1    none         none
+Gate clock pin                       223.8        205.7        177.5        170.0
+===================================  ===========  ===========  ===========  ===========
+
+Before any balance the far gates were at 200.3 ps in c14 and 205.5 ps in
+c13. A BUFx2 in front of a gate's clock pin took 23.3 to 24.3 ps in both,
+while the balance gave one to every gate more than 12 ps behind the latest.
+Every gate between 12 and 24 ps early therefore passed the latest. In c14
+ports 0 to 2 were 13.5 to 14.4 ps early in round 0 (x2) and came out near
+210 ps, and the rounds then chased each other up to 223.8 ps, with a
+balance buffer on every gate and two on the allocator's.
+
+The estimate reads the wire from the centre buffer to the far branch
+buffers 10 to 17 ps slower than the extraction, so d8's three west gates, which got no balance buffer, came
+out earliest at 177.5 to 178.1 ps, and the six balanced gates at 191.2 to
+197.5 ps. d8 passed with 2.5 ps of margin and a spread of 20.0 ps. In e4
+every gate carries one or two balance buffers on top of a routed trunk of
+166 to 182 ps, hence 200.8 to 208.9 ps.
+
+Fix
+---
+
+Each branch buffer now stands at the centre and drives its own wire to its
+gate. The centre buffer drives 23.5 fF and takes 36.9 ps, the branch
+buffers take 25.4 to 28.2 ps, and the branch wires 0.7 to 11.6 ps. The
+number of buffers on the way to each gate is unchanged. The far gates are
+reached at 170.0 ps and the spread is 13.8 ps, within the stage's own goal
+of 20 ps, so no balance cell is placed on p5.
+
+The balance no longer adds a fixed step. For the gates more than 12 ps
+behind the latest, it first measures the delay of each of six buffer sizes
+in front of each such gate (about 19 to 29 ps in the kit's SS tables), then gives each gate the one or
+two cells that come nearest its deficit without passing the latest gate by
+more than 2 ps. A gate less early than the smallest cell is left as it
+is. On x0's trunk (x2) it placed one cell and kept the latest gate at
+200.9 ps:
+
+::
+
+   clock_tree: balance round 0, regions.allocator_gate.icg 26.8 ps early, BUFx4 for 27.2 ps
+   clock_tree: balance round 0, latest gate 200.3 ps, spread 26.8 ps, 1 buffers
+   clock_tree: balance round 1, latest gate 200.9 ps, spread 15.0 ps, balanced
+
+Each gate's latency in x0 and x3 is given in the following table, in ps.
+
+==================  ===============  ===========  ===========
+Gate                Position (um)    x0           x3
+==================  ===============  ===========  ===========
+Allocator           (133.8, 79.0)    215.6        156.2
+Port 0              (155.9, 103.3)   209.3        161.8
+Port 1              (161.3, 104.9)   209.9        163.1
+Port 2              (164.6, 104.4)   210.0        163.8
+Port 3              (82.6, 101.7)    223.8        170.0
+Port 4              (79.9, 67.9)     220.5        168.6
+Port 5              (96.0, 66.0)     217.4        165.7
+Port 6              (191.3, 81.1)    212.1        164.7
+Port 7              (196.3, 69.3)    213.2        168.4
+==================  ===============  ===========  ===========
+
+Clock check
+-----------
+
+x4 is the tree stage of da5166a on p5's placed database, on 4 threads,
+with a copy of its database written before timing repair. The clock
+check on that copy and on c14's database is given in the following
+table, at the slow corner with placement estimates. Timing repair leaves
+the clock cells alone, since the stage marks them dont_touch first.
+
+=====================================  ===============  ===============  ===========
+Figure                                 c14 (repaired)   x4 (before       Limit
+                                                        repair)
+=====================================  ===============  ===============  ===========
+Trunk latency at the gates (ps)        209.3 to 223.8   156.2 to 170.0   200
+Trunk spread (ps)                      14.5             13.8             25
+clk_core insertion, skew (ps)          516.8, 124.6     462.4, 121.0     350, 80
+clk_gl insertion, skew (ps)            336.7, 63.1      337.6, 63.2      350, 80
+clk_ring insertion, skew (ps)          181.5, 11.2      182.0, 11.1      350, 80
+=====================================  ===============  ===============  ===========
+
+The earlier trunk brings every clk_core tree forward with it. The stage's
+own report put the means of the gates' registers at 356.0 to 404.2 ps
+before its tree balance, against 407.0 to 450.8 ps in c14.
+
+Not checked
+-----------
+
+* The new trunk was not routed. The estimate read the long centre net 10
+  to 17 ps slower than the extraction in c13 and c14. The branch wires are
+  now driven by their own buffers, and the routed figures are not known.
+* The balance by the deficit placed cells only in x2, on the old branch
+  placement, and only at placement estimates. Its measurement costs six
+  parasitic estimates and timing updates a round, and x2 took 9.5 minutes
+  against 5.3 for x0 beside other runs.
+* The ten branch buffers and the centre buffer stand within about 2 um of
+  each other. Routing at the centre was not looked at.
+* The specification's trunk plan describes d8's trunk, with the branch
+  buffers at the gates and balance buffers after them, and was not
+  changed.
+* The trials and x4 ran on 4 threads, c14 on 12.
