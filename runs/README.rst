@@ -287,6 +287,7 @@ c14  fdff725  clock trees, release 2    -5.4 / -46.6             -0.5           
 g8   fdff725  global route of c14       -22.0 / -549.0           .              0         .                  20,750
 d9   fdff725  detailed route of g8      .                        .              .         0 (8 rounds)       20,750
 e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4          .         0 (8 rounds)       20,887
+x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5           .         .                  20,718
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -332,6 +333,10 @@ e4 is the ECO stage on d9 in the same clone at eda5b33 (Run e4 on d9 in
 ECO Stage on the Routed Block), with figures from the stage's own
 extraction. Its hold miss comes from a register that the stage moved off
 a clock branch net.
+x4 is the tree stage on p5's placed database with the trunk's branch
+buffers at its centre and the balance by the deficit (branch trunk-work),
+on 4 threads. It and the trunk trials x0 to x3 are recorded in the section
+Trunk latency on p5 of Clock Trees and Tree Repair.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -484,26 +484,42 @@ Port 7              (196.3, 69.3)    213.2        168.4
 Clock check
 -----------
 
-x4 is the tree stage of da5166a on p5's placed database, on 4 threads,
-with a copy of its database written before timing repair. The clock
-check on that copy and on c14's database is given in the following
-table, at the slow corner with placement estimates. Timing repair leaves
-the clock cells alone, since the stage marks them dont_touch first.
+x4 is the whole tree stage of da5166a on p5's placed database, on 4
+threads, with a copy of its database also written before timing repair. It
+took 93 minutes beside other runs. The clock check on its database and on
+c14's is given in the following table, at the slow corner with placement
+estimates. Timing repair leaves the clock cells alone, since the stage
+marks them dont_touch first, and the check gave the same trunk figures on
+the copy before repair.
 
 =====================================  ===============  ===============  ===========
-Figure                                 c14 (repaired)   x4 (before       Limit
-                                                        repair)
+Figure                                 c14              x4               Limit
 =====================================  ===============  ===============  ===========
 Trunk latency at the gates (ps)        209.3 to 223.8   156.2 to 170.0   200
 Trunk spread (ps)                      14.5             13.8             25
-clk_core insertion, skew (ps)          516.8, 124.6     462.4, 121.0     350, 80
-clk_gl insertion, skew (ps)            336.7, 63.1      337.6, 63.2      350, 80
-clk_ring insertion, skew (ps)          181.5, 11.2      182.0, 11.1      350, 80
+clk_core insertion, skew (ps)          516.8, 124.6     460.9, 119.0     350, 80
+clk_gl insertion, skew (ps)            336.7, 63.1      336.7, 63.1      350, 80
+clk_ring insertion, skew (ps)          181.5, 11.2      181.5, 11.2      350, 80
+Gated share                            94.1%            94.1%            90% or more
 =====================================  ===============  ===============  ===========
 
 The earlier trunk brings every clk_core tree forward with it. The stage's
 own report put the means of the gates' registers at 356.0 to 404.2 ps
-before its tree balance, against 407.0 to 450.8 ps in c14.
+before its tree balance, against 407.0 to 450.8 ps in c14. The stage's
+timing and size are given in the following table, at the slow corner with
+placement estimates. Hold is the worst over both corners.
+
+=====================================  ===================  ===================
+Figure                                 c14                  x4
+=====================================  ===================  ===================
+clk_core WNS / TNS, tree built (ps)    -325.6 / -23,886.0   -309.2 / -28,088.1
+clk_core WNS / TNS, repaired (ps)      -5.4 / -46.6         -8.0 / -67.8
+Hold WNS (ps)                          -0.5                 -0.5
+Hold buffers                           9,242                8,876
+Port registers over 50 ps off          27                   21
+Cells, SLVT, utilization               146,069, 3.4%,       145,676, 3.2%,
+                                       51.0%                50.9%
+=====================================  ===================  ===================
 
 Not checked
 -----------
@@ -520,4 +536,6 @@ Not checked
 * The specification's trunk plan describes d8's trunk, with the branch
   buffers at the gates and balance buffers after them, and was not
   changed.
+* Setup after repair misses by 8.0 ps in x4, against 5.4 ps in c14, and
+  hold by 0.5 ps in both. Neither was traced.
 * The trials and x4 ran on 4 threads, c14 on 12.
