@@ -298,10 +298,10 @@ estimate_parasitics -placement
 
 # An early gate gets one or two buffers in front of its clock pin, chosen
 # so that their delay comes nearest its deficit to the latest gate without
-# passing the latest by more than the overshoot. The kit's SS tables give
-# the cells about 19 to 29 ps there, in steps of 1 to 3 ps, and each cell's
-# delay at each early gate is measured first, with one of it in front of
-# every early gate. A fixed BUFx2 of about 24 ps for every gate over the
+# passing the latest by more than the overshoot. The cells took 17.8 to
+# 27.5 ps there on p5, in steps of 0.4 to 2.7 ps, and each cell's delay at
+# each early gate is measured first, with one of it in front of every
+# early gate. A fixed BUFx2 of about 24 ps for every gate over the
 # tolerance pushed the latest gate up a round at a time, from 200.3 to
 # 223.8 ps on p5.
 set balance_masters [lmap size {6f 3 2 5 8 4} { string cat BUFx $size _ASAP7_75t_$vt_main }]

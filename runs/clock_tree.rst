@@ -453,16 +453,18 @@ of 20 ps, so no balance cell is placed on p5.
 
 The balance no longer adds a fixed step. For the gates more than 12 ps
 behind the latest, it first measures the delay of each of six buffer sizes
-in front of each such gate (about 19 to 29 ps in the kit's SS tables), then gives each gate the one or
-two cells that come nearest its deficit without passing the latest gate by
-more than 2 ps. A gate less early than the smallest cell is left as it
+in front of each such gate, then gives each gate the one or two cells that
+come nearest its deficit without passing the latest gate by more than 2 ps. A gate less early than the smallest cell is left as it
 is. On x0's trunk (x2) it placed one cell and kept the latest gate at
-200.9 ps:
+200.9 ps. x2 was run again on 01124c7, which also logs the measured
+delays, with the same result:
 
 ::
 
+   clock_tree: balance round 0, regions.allocator_gate.icg BUFx6f 17.8, BUFx3 20.2, BUFx2 23.0, BUFx5 23.4, BUFx8 24.5, BUFx4 27.2 ps
+   clock_tree: balance round 0, regions.port_region\[0\].gate.icg BUFx6f 18.0, BUFx3 20.5, BUFx2 23.2, BUFx5 23.7, BUFx8 24.8, BUFx4 27.5 ps
    clock_tree: balance round 0, regions.allocator_gate.icg 26.8 ps early, BUFx4 for 27.2 ps
-   clock_tree: balance round 0, latest gate 200.3 ps, spread 26.8 ps, 1 buffers
+   clock_tree: balance round 0, latest gate 200.3 ps, spread 26.8 ps, 1 cells placed
    clock_tree: balance round 1, latest gate 200.9 ps, spread 15.0 ps, balanced
 
 Each gate's latency in x0 and x3 is given in the following table, in ps.
@@ -529,8 +531,10 @@ Not checked
   now driven by their own buffers, and the routed figures are not known.
 * The balance by the deficit placed cells only in x2, on the old branch
   placement, and only at placement estimates. Its measurement costs six
-  parasitic estimates and timing updates a round, and x2 took 9.5 minutes
-  against 5.3 for x0 beside other runs.
+  parasitic estimates and timing updates a round, and x2 took 9.5 and
+  10.8 minutes against 5.3 for x0 beside other runs. Ports 0 to 2, 13.5 to
+  14.4 ps early, are left as they are, since the smallest cell takes 18.0
+  ps there.
 * The ten branch buffers and the centre buffer stand within about 2 um of
   each other. Routing at the centre was not looked at.
 * The specification's trunk plan describes d8's trunk, with the branch
