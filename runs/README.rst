@@ -289,6 +289,7 @@ d9   fdff725  detailed route of g8      .                        .              
 e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4          .         0 (8 rounds)       20,887
 s7   6d6c540  timing sign-off of e4      -7.3 (SS setup)          -30.6          .         .                  20,887
 e5   62ec5b0  ECO round 2 of e4, routed  -4.5 / -9.0              +6.7           .         0                  21,019
+x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5           .         .                  20,718
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -338,6 +339,10 @@ s7 is the slack, electrical and clocks checks of sign-off on e4's final
 database, and e5 the second ECO round on e4 in the same clone at 62ec5b0
 (Sign-off s7 on e4 and Run e5, Second Round on e4, in ECO Stage on the
 Routed Block).
+x4 is the tree stage on p5's placed database with the trunk's branch
+buffers at its centre and the balance by the deficit (branch trunk-work),
+on 4 threads. It and the trunk trials x0 to x3 are recorded in the section
+Trunk latency on p5 of Clock Trees and Tree Repair.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
