@@ -613,10 +613,20 @@ Trunk plan
 
 clk_core enters on the south edge at the keep-out's west boundary. A planned
 trunk of placed buffers on M6 and M7, with a double-width and double-spacing
-rule, runs north and then west to the centre of the gates, and one branch
-buffer drives each gate from there. A balance buffer after the branch
-delays the gates nearest the centre. Below each gate the tree is built by
-CTS with the gate's output net listed.
+rule, runs north and then west to the centre of the gates. One branch
+buffer for each gate stands at the centre and drives the wire to its gate,
+so the centre buffer drives only the branch inputs. A gate that is more
+than 12 ps early gets one or two balance buffers in front of its clock
+pin, chosen by their measured delay to come nearest its deficit without
+passing the latest gate by more than 2 ps. Below each gate the tree is
+built by CTS with the gate's output net listed.
+
+The table below gives d8's trunk, built before the branch buffers moved
+to the centre, when each stood at its gate and a BUFx2 balance buffer
+followed it. That placement made the centre buffer drive every branch's
+wire, and it reached 200.8 to 208.9 ps in the second release build (e4).
+The tree stage of the present flow on the same placement (x4, before
+routing) gives 156.2 to 170.0 ps.
 
 The trunk as built in d8, the routed layout of main's own build, is
 common to every gate up to the centre: the entry buffer clock_trunk_entry

@@ -142,46 +142,38 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Function: `line_rate` and `fair_share` fail on the frozen RTL (R3-1,
-  R3-2), so release 1.0 fails them, with the gate-level runs of the same
-  two tests, and its coverage and mutants are not counted. main now holds
-  the allocator change with output VC claims (merged after release 1.0).
-  It passes every bench run at 809 permille, with coverage of 100% of 985
-  lines and 322 branches and 26 of 30 and 17 of 20 mutants caught, and a
-  starting utilization of 46.33% at the fixed outline (design review rows
-  R3-1 to R4-4). With its timing fix it places `clk_core` at +3.4 ps and
-  `clk_gl` at +54.3 ps on the flow's 12 threads (run ap12, f097881), where
-  the change placed at -79.8 ps on 4 threads before the fix. It has no
-  routed or gate-level figure yet.
-- Timing and electrical: s5 leaves setup at -40.0 ps at SS on route-stage
-  and allocator paths, hold at -12.1 ps (the worst from `lnk1_tx_credit`
-  into the allocator's return registers, 117 endpoints at FF) and 893
-  slew misses at SS. The ECO stage, now in main's flow after the detailed
-  route (merged after release 1.0), took d8 to 0 router markers, and its
-  sign-off (s6, not recorded, unfinished at the session's end) leaves
-  only setup at -11.7 ps at SS on 15 endpoints, a clock gate's enable path from the allocator's match
-  flags, with every hold item met and 74 slew misses at SS (8 at TT, 13 at
-  FF). It reroutes the whole block and takes about 70 minutes (run e2,
-  ECO Stage on the Routed Block).
-- Clocks: clk_core insertion delay 484.3 ps against 350 and skew 125.1 ps
-  against 80 on d8 (455.1 and 135.7 ps on d7), read with wires since
-  88f0728. Every clock figure the check gave before that commit was read
-  without wires. The trunk takes 177 to 198 ps to the gates, and each
-  gate's subtree adds up to 290 ps over five buffer levels and a port
-  register buffer. Two clock pins have 69.6 ps of slew at TT against 60
-  (s5).
-- Scan: chain 6 of d7 ends on a synchronizer's first stage, since r2's
-  chains were stitched before 665fd48. main's own build d8 passes the
-  floorplan and scan check.
+- Timing and electrical: on e5's own extraction setup misses by 4.5 ps at
+  SS on 5 endpoints in the allocator's match paths and from one link's VC
+  input, after the second ECO round repaired hold on 1,650 endpoints. Two
+  slew misses at SS are left and were not traced. Sign-off s7 on e4 read
+  setup and slew exactly as the stage's extraction did and hold about 9 ps
+  better, so the flow's hold margin can likely come down and save part of
+  the round's 72 minutes of hold repair.
+- ECO stage: the first round moves a register with more than 50 ps of
+  clock slew at SS to the nearest buffer on its net. On e4 this put a port
+  register (`input_ports[2].port.link_side.in_flit[7]_reg`) 98 ps after
+  the port's reference clock at FF, which the second round mended with
+  hold buffers. The move does not yet check the new arrival against its
+  neighbours or keep port registers out.
+- Clocks: clk_core insertion delay 485.9 ps against 350 and skew 122.8 ps
+  against 80 on e5 (project clock check). The trunk reaches the gates at
+  201.0 to 208.8 ps against 200 there. main now builds the trunk with its
+  branch buffers at the centre and balances by each gate's deficit, which
+  took the trunk to 156.2 to 170.0 ps on p5 in the tree stage x4 (Clock
+  Trees and Tree Repair, section Trunk Latency on p5), and to clk_core
+  460.9 ps and 119.0 ps. It has not been routed. The clock gate copy trial
+  (branch clock-work, skew 56.1 ps on estimates) is not merged and needs an
+  architecture review.
+- Run time: the tree stage's hold repair (9,242 buffers) took about 124
+  minutes in c14, the first ECO round 93 minutes and the second 90, most
+  of it in the timer's updates with the reconvergence credit on.
 - CI: global placement runs the placer's timing and routability modes,
-  which makes `make ci` far longer than its 20-minute aim (4,855 s, all
-  eight steps passing, for afcf2f0, and 4,246 s for a86b15e). The routability mode took 382
-  iterations in r2 and kept no inflation, and 1,718 in the release
-  attempt, keeping 3.7%. Whether it can be dropped or bounded without
-  losing the routes has not been tried.
-- Measured power (268.9 mW, s5) is 2.6 times the estimate. The register
-  files take 182.6 mW, from their typical-only Liberty plus the
-  specification's figure, both estimates.
+  which makes `make ci` far longer than its 20-minute aim (3,414 s for
+  stop 14's landing at 6d6c540). Whether the routability mode can be
+  dropped or bounded without losing the routes has not been tried.
+- Measured power is 2.6 times the estimate in s5 (268.9 mW against 104).
+  The register files take 182.6 mW, from their typical-only Liberty plus
+  the specification's figure, both estimates.
 - Weaknesses listed in the documents: the deadlock rule rests on how the
   route tables are programmed; the free-running share of clk_core flops is
   above the plan's 5%; a global credit return one edge early cannot be
