@@ -64,7 +64,7 @@ $(eval $(call stamp,detail_place,$(COMMON) flow/figures.tcl flow/detail_place.tc
 $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl constraints/func.sdc,$(BUILD)/placed.odb))
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
 $(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
-$(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/routed.odb))
 $(eval $(call stamp,eco2,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco2.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/eco.odb))
 $(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco2/eco.odb))
 $(eval $(call stamp,gds,$(GDS_VIEWS),$(BUILD)/final.def))

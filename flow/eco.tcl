@@ -7,6 +7,7 @@ read_db $build_dir/routed.odb
 source flow/checks.tcl
 source flow/figures.tcl
 source flow/eco_common.tcl
+source flow/eco_steps.tcl
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -16,42 +17,6 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_lib_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-
-# ----------------------------------------------------------------------------
-# Helpers
-# ----------------------------------------------------------------------------
-
-# The Vt flavours of a cell share one layout, so a Vt swap needs neither a
-# move nor new wires.
-proc layout_of {inst} {
-    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}
-}
-
-# Layout and placement status of every cell
-proc placement_snapshot {block} {
-    set snapshot [dict create]
-    foreach inst [$block getInsts] {
-        dict set snapshot [$inst getName] [list [layout_of $inst] [$inst getPlacementStatus] \
-            [$inst getOrigin] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    return $snapshot
-}
-
-# Pins of every signal net, each with its cell's layout and place
-proc pin_snapshot {block} {
-    set snapshot [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins [lmap iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            list [$inst getName] [[$iterm getMTerm] getName] [layout_of $inst] [$inst getOrigin] [$inst getOrient]
-        }]
-        dict set snapshot [$net getName] [lsort $pins]
-    }
-    return $snapshot
-}
 
 # ----------------------------------------------------------------------------
 # Parasitics and figures before repair
@@ -68,8 +33,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $buil
 # The main flow's routed database has no fill, and d4's has. Either way the
 # sites are free for new and resized cells, and the final stage fills.
 remove_fillers
-set before      [placement_snapshot $block]
-set pins_before [pin_snapshot $block]
+set before      [eco_placement_snapshot $block]
+set pins_before [eco_pin_snapshot $block]
 
 # The router keeps the rounds and the congestion rule of the call that
 # starts the incremental session, and -end_incremental does not change
@@ -93,25 +58,9 @@ est::set_parasitics_src placement
 set eco_slew_margin 20
 set eco_cap_margin  20
 
-# The scan_en tree is constant under the functional case analysis, so
-# repair_design would pass it by, while its slew limit still holds. In
-# sign-off s2, 15,546 of the 31,900 slew misses at SS were scan enable pins.
-# The case is lifted while the design rules are repaired. The clock gates'
-# enable pins are among its loads, and a dont_touch load stops the repair
-# (RSZ-3006), so the gates are free for this step only. repair_design passes
-# clock nets by, so their outputs stay as they are.
-set clock_gates [lmap inst [$block getInsts] {
-    expr {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
-}]
-foreach inst $clock_gates {
-    $inst setDoNotTouch 0
-}
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-set_case_analysis 0 [get_ports scan_en]
-foreach inst $clock_gates {
-    $inst setDoNotTouch 1
-}
+# repair_design passes clock nets by, so the tree's outputs stay as they
+# are.
+eco_repair_design $block $eco_slew_margin $eco_cap_margin
 report_eco_figures eco_design
 
 # The clock gates come from the RTL in RVT, whose enable setup at SS is
@@ -121,6 +70,9 @@ report_eco_figures eco_design
 # or new wire. Its subtree's clock comes about 5 ps earlier, which the hold
 # repair below sees.
 set gate_slack_margin_ps 20
+set clock_gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
+}]
 set swapped_gates {}
 foreach inst $clock_gates {
     set master [[$inst getMaster] getName]
@@ -230,60 +182,15 @@ write_db $build_dir/eco_repaired.odb
 # ----------------------------------------------------------------------------
 
 # Cells of unchanged layout are locked, so that only new and resized cells
-# move. A Vt swap keeps the layout. Mirroring is left out, since it would
-# flip unchanged cells too.
-set new_cells     0
-set resized_cells 0
-set swapped_cells 0
-set moving        {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr new_cells
-        lappend moving [sta::find_instance $name]
-        continue
-    }
-    lassign [dict get $before $name] layout status origin orient master
-    if {$layout ne [layout_of $inst]} {
-        incr resized_cells
-        lappend moving [sta::find_instance $name]
-        continue
-    }
-    if {$master ne [[$inst getMaster] getName]} {
-        incr swapped_cells
-    }
-    if {$status eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set removed_cells [llength [lmap name [dict keys $before] {
-    expr {[$block findInst $name] eq "NULL" ? $name : [continue]}
-}]]
-puts "eco: cells $new_cells new, $resized_cells resized, $swapped_cells Vt swapped, $removed_cells removed"
-
-# New and resized cells get a free site on each side, which keeps them off
-# the crossbar cells' pins as the crossbar padding does. The crossbar's own
-# padding is not set here, because the legalizer's check then fails on
+# move, and each moving cell gets a free site on each side, which keeps it
+# off the crossbar cells' pins as the crossbar padding does. The crossbar's
+# own padding is not set here, because the legalizer's check then fails on
 # locked pairs that already abut in the routed placement (hold31954, trial
 # e1, DPL-0011).
-set_placement_padding -instances $moving -left $crossbar_padding -right $crossbar_padding
-detailed_placement
-set moved_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        continue
-    }
-    lassign [dict get $before $name] layout status origin orient
-    if {[$inst getPlacementStatus] ne $status} {
-        $inst setPlacementStatus $status
-    }
-    if {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
-        incr moved_cells
-    }
-}
-check_placement -verbose
-puts "eco: $moved_cells cells moved or flipped by legalization"
+set counts [eco_legalize $block $before $crossbar_padding]
+puts "eco: cells [dict get $counts new] new, [dict get $counts resized] resized,\
+    [dict get $counts swapped] Vt swapped, [dict get $counts removed] removed,\
+    [dict get $counts moved] moved or flipped by legalization"
 
 # ----------------------------------------------------------------------------
 # Changed nets
@@ -292,18 +199,9 @@ puts "eco: $moved_cells cells moved or flipped by legalization"
 # A net's wires are destroyed only when one of its pins was added, removed
 # or moved, which covers resized and moved cells. Vt swaps and the nets of
 # unmoved neighbours keep their wires.
-set pins_after [pin_snapshot $block]
-set changed_nets {}
-dict for {name pins} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
-        lappend changed_nets $name
-    }
-}
-set new_nets [llength [lmap name [dict keys $pins_after] {
-    expr {[dict exists $pins_before $name] ? [continue] : $name}
-}]]
+set changed_nets [eco_changed_nets $block $pins_before]
 set destroyed [destroy_wires $block $changed_nets]
-puts "eco: nets $new_nets new, [llength $changed_nets] with changed pins, wires of $destroyed destroyed"
+puts "eco: [llength $changed_nets] nets with changed pins, wires of $destroyed destroyed"
 
 global_route -end_incremental -congestion_iterations $eco_route_rounds -allow_congestion -verbose
 write_db $build_dir/eco_global_route.odb

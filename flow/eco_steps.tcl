@@ -2,9 +2,6 @@
 # eco_steps.tcl : steps of an ECO round on a routed block
 # ============================================================================
 
-# The second ECO round (eco2.tcl) is built from these procedures. The first
-# round (eco.tcl) still has the same steps written out in line.
-
 # The Vt flavours of a cell share one layout, so a Vt swap needs neither a
 # move nor new wires.
 proc eco_layout_of {inst} {
