@@ -8,40 +8,47 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout d8, release 1.0, main's own build of the frozen RTL: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout e5, the second release build of the allocator change after both ECO rounds: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
 **Status: not signed off.** Release 1.0 (sagebrush-gw Release 1.0 in
 `doc/`) is the routed layout d8 of the frozen RTL (4f8fa13), built by
 main's flow from a clean clone. Its recorded sign-off s5 (`make signoff
 SIGNOFF_FLAGS=--record` at c84fa1b, which changed no stage input since the
-build) gives SIGNOFF OPEN with 21 checks passed. Routing, drc, lvs, ir,
-power, constraints and the project's floorplan, scan, four-state and
-hand-off checks pass. Open are setup (-40.0 ps at SS on 83 endpoints),
-hold (-12.1 ps), 893 slew misses at SS, two clock pins at 69.6 ps of slew
-at TT, the line_rate and fair_share runs with the coverage and mutant
-counts that wait on them (R3-1, R3-2), and, in the project's clock check,
-clk_core insertion delay (484.3 ps against 350) and skew (125.1 ps
-against 80).
+build) gives SIGNOFF OPEN with 21 checks passed. The table below gives
+release 1.0. Its line_rate and fair_share runs fail (R3-1, R3-2), and
+setup, hold, slew, clock-pin slew and clk_core insertion delay and skew
+are open.
 
-main has moved on since release 1.0. It holds the allocator change for
-R3-1 and R3-2, which passes every bench run, on the RTL and on its
-synthesized netlist, and the ECO stage after the detailed route. The ECO
-stage now repairs design rules with a 20% margin, gives a clock gate whose
-enable misses the flow's clock Vt, and moves registers off clock branch
-nets. main's own build of both, the second release build from a clean
-clone (runs p5, c14, g8, d9 and e4), places at clk_core +3.4 ps, routes
-globally without overflow and in detail without markers (d9). After its
-ECO stage (e4) the block routes again without markers, and the stage's own
-extraction reads setup -7.3 ps at SS (against -54.5 ps on d9), 8 slew
-misses at SS (1,079) and hold -39.4 ps at FF (-11.4 ps). The hold miss
-sits on a port register that the stage moved off a clock branch net, so
-that step needs to be fixed before this build is signed off. The
-project's clock check on e4 gives clk_core 486.4 ps of insertion delay and
-123.9 ps of skew, and the trunk now reaches the gates at 200.8 to 208.9 ps,
-over its 200 ps limit, where d8 read 177.5 to 197.5 ps. A trial of clock gate copies
-(runs t1 to t6, Clock Trees and Tree Repair) took clk_core skew from
-124.6 to 56.1 ps and insertion delay from 516.8 to 416.8 ps on placement
-estimates, and is not merged. The table below gives release 1.0.
+The second release build is main's own build of the allocator change that
+passes line_rate and fair_share, from a clean clone at fdff725 through the
+tree stage and at 62ec5b0 for the ECO rounds (runs p5, c14, g8, d9, e4
+and e5). It routes without markers. The first ECO round (e4) left hold at
+-39.4 ps at FF, on a port register that it had moved off a clock branch
+net, and the second round (e5, `make eco2`) repairs on the first round's
+extraction. Its sign-off s8 (`make signoff SIGNOFF_FLAGS=--record` at
+ddf6883, branch release-2, which changed no stage input) had not finished
+when the session ended, so this build has no verdict. The following table
+gives what was measured on it.
+
+| Figure | Target | Second release build | Run |
+|---|---|---|---|
+| Setup, func, SS / TT / FF | 0 ns or better | -0.0143 (5 endpoints, all from `lnk3_rx_vc` into port 3's route costs) / +0.112 / +0.182 ns | s8 timing reports, unfinished |
+| Hold, func, SS / TT / FF | 0 ns or better | +0.019 / +0.014 / +0.007 ns | s8 timing reports, unfinished |
+| Shift mode setup / hold, SS | 0 ns or better | +5.093 / +0.019 ns | s8 timing reports, unfinished |
+| Slew misses, SS / TT / FF | none | 3 / 0 / 0 | s8 timing reports, unfinished |
+| Router markers | none | 0 | e5 |
+| Standard cells | sign-off ceiling 1.5 times 102,000 | 148,639 | e5 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 485.9 / 315.2 / 170.7 ps (clk_core open) | check-clocks in s8's `make signoff` |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 122.8 / 71.7 / 11.0 ps (clk_core open) | the same |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 201.0 to 208.8 ps (open), 7.8 ps | the same |
+| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 3.4% | the same |
+| Floorplan and scan, scan shift, four-state, hand-off | pass | pass | the same |
+
+main has moved on since the second release build. It builds the clk_core
+trunk with its branch buffers at the centre and balances the gates by
+their deficit, which takes the trunk to 156.2 to 170.0 ps in the tree
+stage (x4, and c15 of a third clean-clone build, not yet routed), and
+the first ECO round now calls the same procedures as the second.
 
 ## Targets and results
 
