@@ -520,3 +520,50 @@ Five endpoints miss setup after the route, the worst
 ``allocation.match_out_vc[21]_reg`` (-2.1 ps). The repair had read them
 as met on estimates for the hold buffers' nets. The two slew misses at SS
 were not traced.
+
+Sign-off s8 on e5, Unfinished
+=============================
+
+s8 is ``make signoff SIGNOFF_FLAGS=--record`` in the second release
+build's clone at ddf6883 (branch release-2), which changed no stage input
+after e5, so make rebuilt nothing. Its clock and SDC audits run one after
+another on one thread, and the mode shift's audit at SS alone had run
+for over 90 minutes when the session ended, so s8 gave no verdict and
+recorded nothing. Its timing reports were complete and were read. The
+following table sets them against the stage's own extraction of e5.
+
+=================================  ==================  =====================
+Figure                             e5, own extraction  s8 timing reports
+=================================  ==================  =====================
+Setup WNS, func, SS                -4.5 ps             -14.3 ps (5 endpoints)
+Setup WNS, func, TT / FF           . / +192.8 ps       +112.0 / +182.3 ps
+Hold WNS, func, SS                 +13.7 ps            +19.4 ps
+Hold WNS, func, TT / FF            . / +6.7 ps         +13.8 / +6.7 ps
+Slew misses, SS / TT / FF          2 / . / 0           3 / 0 / 0
+=================================  ==================  =====================
+
+All five setup misses in s8 run from ``lnk3_rx_vc`` into port 3's route
+cost registers. The stage read the worst of them at -0.7 ps. The capture
+clock is the same in both (1,337.2 ps after uncertainty), while the
+input delay's reference clock reads 425.8 ps in s8 against 412.1 ps on
+the stage's extraction:
+
+::
+
+   s8:   0.2230  ^ regions.port_region[5].gate.icg/GCLK
+         0.4000    0.8258 v input external delay
+        -0.0143   slack (VIOLATED)
+   e5:   412.1   clock network delay (propagated)
+         400.0   812.1 v input external delay
+          -0.7   slack (VIOLATED)
+
+Why the reference latency differs was not traced. The allocator paths
+that the stage read at -4.5 and -2.1 ps meet in s8.
+
+The project's checks that ``make signoff`` runs beside the sign-off did
+finish. The clock check gives clk_core 485.9 ps of insertion delay and
+122.8 ps of skew, clk_gl 315.2 and 71.7 ps, clk_ring 170.7 and 11.0 ps,
+trunk latency 201.0 to 208.8 ps on the nine gates (limit 200 ps) with a
+spread of 7.8 ps, a gated share of 94.1% and an SLVT share of 3.4%. The
+floorplan and scan check, the scan shift through all eight chains, the
+four-state run and the hand-off read-back pass.
