@@ -557,7 +557,9 @@ the stage's extraction:
          400.0   812.1 v input external delay
           -0.7   slack (VIOLATED)
 
-Why the reference latency differs was not traced. The allocator paths
+The reference is ``flit_data[729]_reg/CLK``, reached through port 5's
+gate, a BUFx4 delay cell and five tree buffers, at 425.8 ps in s8. Why
+the two timers read it 13.7 ps apart was not traced. The allocator paths
 that the stage read at -4.5 and -2.1 ps meet in s8.
 
 The project's checks that ``make signoff`` runs beside the sign-off did
