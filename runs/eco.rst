@@ -494,8 +494,9 @@ Hold repair found 1,650 endpoints under its 10 ps margin. The database
 after the session holds 1,703 new hold buffers (RSZ-0032 printed 484 and
 4), 35 buffers from repair_design and 16 resized cells. Hold repair took
 71.6 minutes of the 89.5-minute session, with a peak of 10.2 GB. The
-margin was set before s7 showed that the stage reads hold 9 ps worse than
-sign-off, so the flow's 5 ps would likely have served.
+margin was set before s7 read hold 9 ps better than the stage's extraction
+of e4. s8 read hold at FF on e5 the same as the stage did (+6.7 ps), so the
+two runs do not settle whether a smaller margin would serve.
 
 The route session rerouted all 146,953 signal nets in 37.2 minutes with 0
 markers left, and took 41.5 minutes with a peak of 26.4 GB. The following

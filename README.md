@@ -149,13 +149,15 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Timing and electrical: on e5's own extraction setup misses by 4.5 ps at
-  SS on 5 endpoints in the allocator's match paths and from one link's VC
-  input, after the second ECO round repaired hold on 1,650 endpoints. Two
-  slew misses at SS are left and were not traced. Sign-off s7 on e4 read
-  setup and slew exactly as the stage's extraction did and hold about 9 ps
-  better, so the flow's hold margin can likely come down and save part of
-  the round's 72 minutes of hold repair.
+- Timing and electrical: the timing reports of s8 on e5 (unfinished)
+  give setup -14.3 ps at SS on 5 endpoints, all from `lnk3_rx_vc` into
+  port 3's route cost registers, where the stage's own extraction read
+  -0.7 ps. The input's reference clock reads 13.7 ps later in sign-off,
+  which was not traced. Hold is met at every corner, and 3 slew misses
+  at SS are left, not traced. The stage's extraction read hold 9 ps worse
+  than sign-off on e4 (s7) and the same at FF on e5 (s8), so the second
+  round's 10 ps hold margin, which made its hold repair take 72 minutes,
+  has no settled basis to come down yet.
 - ECO stage: the first round moves a register with more than 50 ps of
   clock slew at SS to the nearest buffer on its net. On e4 this put a port
   register (`input_ports[2].port.link_side.in_flit[7]_reg`) 98 ps after
