@@ -94,64 +94,59 @@ report_eco_figures eco_gates
 # A register that the tree builder hung on a branch net sits at the end of
 # a long wire. The two clock pins over the slew limit at TT in s5 (69.6 ps)
 # were such registers, with 76.7 and 73.6 ps at SS on d8's routed database.
-# Each register whose clock slew at SS is over the bound moves to the
-# nearest buffer that its net drives. That adds one buffer's delay to its
-# clock, which brings it nearer its neighbours on the leaf nets, and the
-# hold and setup repairs below see the new arrival.
+# Each register whose clock slew at SS is over the bound gets a small buffer
+# of its own beside its clock pin, on the same net. Moved to a leaf buffer
+# instead, as in e4, a port register's clock came 98 ps later at FF, past
+# the port's reference and its 50 ps window, while the buffer adds only its
+# own delay.
 set clock_pin_slew_ps 50
-set moved_registers {}
+set clock_pin_master  BUFx4_ASAP7_75t_$vt_main
+set buffered_registers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set buffers   {}
-    set registers {}
+    set has_buffer 0
+    set registers  {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        set output [$inst getFirstOutput]
-        if {[string match BUF* [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend buffers $inst
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set has_buffer 1
         } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
             lappend registers $iterm
         }
     }
-    if {![llength $buffers]} {
+    if {!$has_buffer} {
         continue
     }
     foreach iterm $registers {
         set inst [$iterm getInst]
-        set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set slew [get_property $pin slew_max]
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
         if {$slew <= $clock_pin_slew_ps} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set nearest  ""
-        set distance 0
-        foreach buffer $buffers {
-            lassign [$buffer getLocation] buffer_x buffer_y
-            set d [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-            if {$nearest eq "" || $d < $distance} {
-                set nearest  $buffer
-                set distance $d
-            }
-        }
-        set target [[$nearest getFirstOutput] getNet]
-        set held [list [$net isDoNotTouch] [$target isDoNotTouch]]
+        set name clock_pin_[llength $buffered_registers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_master] $name]
+        set out [odb::dbNet_create $block ${name}_out]
+        $out setSigType CLOCK
+        set held [$net isDoNotTouch]
         $net setDoNotTouch 0
-        $target setDoNotTouch 0
+        [$buffer findITerm A] connect $net
         $iterm disconnect
-        $iterm connect $target
-        $net setDoNotTouch [lindex $held 0]
-        $target setDoNotTouch [lindex $held 1]
-        lappend moved_registers "[$inst getName] [format %.1f $slew] [$nearest getName]"
+        $iterm connect $out
+        [$buffer findITerm Y] connect $out
+        $net setDoNotTouch $held
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        lappend buffered_registers "[$inst getName] [format %.1f $slew]"
     }
 }
-puts "eco: [llength $moved_registers] registers moved off clock branch nets: $moved_registers"
+puts "eco: [llength $buffered_registers] registers on clock branch nets get a buffer: $buffered_registers"
 report_eco_figures eco_clock_pins
 
 # The worst hold paths are the scan-in hops between port regions, whose
