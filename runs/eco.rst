@@ -570,3 +570,32 @@ trunk latency 201.0 to 208.8 ps on the nine gates (limit 200 ps) with a
 spread of 7.8 ps, a gated share of 94.1% and an SLVT share of 3.4%. The
 floorplan and scan check, the scan shift through all eight chains, the
 four-state run and the hand-off read-back pass.
+
+Clock Pin Buffers in Place of Moves
+===================================
+
+In e4 the first round moved 14 registers with clock slew over 50 ps at SS
+from branch nets to the nearest leaf buffer, and one of them, the port
+register ``input_ports[2].port.link_side.in_flit[7]_reg``, was then
+clocked 98 ps after the port's reference at FF. The step now gives each
+such register a BUFx4 of its own beside its clock pin, on the same net,
+so that the register's clock is later by one small buffer only.
+
+Trial cp1 ran the first round of 97aaf03 on d9's routed database, on 4
+threads, up to this step, and stopped there. Thirteen registers got a
+buffer, with the same clock slews at SS as in e4 (51.7 to 95.4 ps). The worst hold slack at FF into the port register's D pin is given in
+the following table. cp1's figure is from before any hold
+repair, and e4's are from after it.
+
+==========================  =======================================  ==========
+Run                         Parasitics                               Slack
+==========================  =======================================  ==========
+e4, moved to a leaf         placement estimates for every net        -3.9 ps
+e4 after its route          extraction                               -39.4 ps
+cp1, buffer of its own      extraction, pin loads for the new nets   +25.2 ps
+==========================  =======================================  ==========
+
+The least hold slack among the 13 buffered registers in cp1 is +5.1 ps,
+into ``input_ports[0].port.link_side.route.minimal_costs[19]_reg``. The
+route of cp1 was not run, and the clock-pin slew of the buffered
+registers was not read.
