@@ -158,12 +158,13 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   than sign-off on e4 (s7) and the same at FF on e5 (s8), so the second
   round's 10 ps hold margin, which made its hold repair take 72 minutes,
   has no settled basis to come down yet.
-- ECO stage: the first round moves a register with more than 50 ps of
-  clock slew at SS to the nearest buffer on its net. On e4 this put a port
+- ECO stage: in e4 the first round moved registers with more than 50 ps
+  of clock slew at SS to the nearest leaf buffer, which put a port
   register (`input_ports[2].port.link_side.in_flit[7]_reg`) 98 ps after
-  the port's reference clock at FF, which the second round mended with
-  hold buffers. The move does not yet check the new arrival against its
-  neighbours or keep port registers out.
+  the port's reference clock at FF, and the second round mended it with
+  hold buffers. main now gives each such register a BUFx4 of its own
+  beside its clock pin (trial cp1 on d9: hold at FF into that register
+  +25.2 ps before hold repair). The change has not been routed.
 - Clocks: clk_core insertion delay 485.9 ps against 350 and skew 122.8 ps
   against 80 on e5 (project clock check). The trunk reaches the gates at
   201.0 to 208.8 ps against 200 there. main now builds the trunk with its
