@@ -290,7 +290,8 @@ e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4         
 s7   6d6c540  timing sign-off of e4     -7.3 (SS setup)          -30.6          .         .                  20,887
 e5   62ec5b0  ECO round 2 of e4         -4.5 / -9.0              +6.7           .         0                  21,019
 s8   ddf6883  sign-off of e5, stopped   -14.3 (SS setup)         +6.7           .         .                  21,019
-c15  232f722  clock trees, third build  -309.2 / -28,088         .              .         .                  20,047
+c15  232f722  clock trees, third build  -8.0 / -67.8             -0.5           .         .                  20,718
+g9   232f722  global route of c15       -30.8 / -1,221.5         .              0         .                  20,718
 x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5           .         .                  20,718
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
@@ -345,8 +346,10 @@ s8 is ``make signoff SIGNOFF_FLAGS=--record`` on e5, which had not
 finished when the session ended; its figures are from its timing reports
 (Sign-off s8 on e5, Unfinished). c15 is the tree stage of a third clean
 clone, of main at 232f722 with the trunk change, started from p5's
-placement and stages (inputs identical); its figures are from before the
-stage's repair, and the build was still running when the session ended.
+placement and stages (inputs identical), on 12 threads. It took 74
+minutes and repeats x4's figures, with a trunk of 156.2 to 170.0 ps. g9
+is its global route; the detailed route after it was still running when
+the session ended.
 x4 is the tree stage on p5's placed database with the trunk's branch
 buffers at its centre and the balance by the deficit (branch trunk-work),
 on 4 threads. It and the trunk trials x0 to x3 are recorded in the section
