@@ -47,7 +47,8 @@ gives what was measured on it.
 main has moved on since the second release build. It builds the clk_core
 trunk with its branch buffers at the centre and balances the gates by
 their deficit, which takes the trunk to 156.2 to 170.0 ps in the tree
-stage (x4, and c15 of a third clean-clone build, not yet routed), and
+stage (x4, and c15 of a third clean-clone build, whose global route g9
+has no overflow and whose detailed route had not ended), and
 the first ECO round now calls the same procedures as the second and
 gives a register with a slow clock pin a buffer of its own in place of a
 move to a leaf buffer. Neither change has been routed.
