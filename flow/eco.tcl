@@ -8,9 +8,6 @@ source flow/checks.tcl
 source flow/figures.tcl
 source flow/eco_common.tcl
 source flow/eco_steps.tcl
-set ::clock_tree_built 1
-read_checked_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
 
 set block [ord::get_db_block]
@@ -22,7 +19,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # Parasitics and figures before repair
 # ----------------------------------------------------------------------------
 
+# The SDC's port budgets count from the clock pin of the register nearest
+# the mean clock arrival, which the sign-off helper picks when the SDC is
+# read. Read before any parasitics, on e5's final database it picked
+# output_ports[5].port.return_valid_reg, clocked at 412.1 ps (SS, late) on
+# the extraction, where with the parasitics read first it picks
+# flit_data[729]_reg at 425.8 ps, as sign-off does. Input paths then read
+# 13.7 ps better here than in sign-off: setup -4.5 ps at SS against -14.3
+# ps, as s8 (scripts/reference_order_probe.tcl on e5, record Reference Register of the Port
+# Budgets). The parasitics are read first.
 extract_routed $build_dir/routed.spef
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_eco_figures eco_before
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/eco_before_hold.rpt
 

@@ -18,9 +18,6 @@ source flow/checks.tcl
 source flow/figures.tcl
 source flow/eco_common.tcl
 source flow/eco_steps.tcl
-set ::clock_tree_built 1
-read_checked_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
 
 set block [ord::get_db_block]
@@ -38,6 +35,12 @@ file mkdir $round_dir
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco.spef
 }
+# The SDC is read after the parasitics, so that the port budgets count from
+# the register nearest the extracted mean clock arrival, as in sign-off
+# (see eco.tcl).
+set ::clock_tree_built 1
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_eco_figures eco2_before
 set file [open $round_dir/eco2_before_rules.rpt w]
 foreach corner {slow fast} {

@@ -48,12 +48,13 @@ write_db $build_dir/eco.odb
 # Figures after repair
 # ----------------------------------------------------------------------------
 
+# The parasitics come before the SDC, so that the port budgets count from
+# the register nearest the extracted mean clock arrival (see eco.tcl).
+set_flow_rc
+extract_routed $build_dir/eco.spef
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-set_flow_rc
-
-extract_routed $build_dir/eco.spef
 report_eco_figures eco_after
 report_figures eco
 check_slvt_share $block $slvt_share_max

@@ -599,3 +599,34 @@ The least hold slack among the 13 buffered registers in cp1 is +5.1 ps,
 into ``input_ports[0].port.link_side.route.minimal_costs[19]_reg``. The
 route of cp1 was not run, and the clock-pin slew of the buffered
 registers was not read.
+
+Reference Register of the Port Budgets
+======================================
+
+The SDC sets every link port's budget against the clock pin of one
+register, the one nearest the domain's mean clock arrival, which the
+sign-off helper picks while the SDC is read (``at_mean_arrival``). The
+ECO sessions read the SDC first and the parasitics after it, so the pick
+was made on cell delays alone. Sign-off reads the parasitics first.
+
+scripts/reference_order_probe.tcl reads e5's final database and the
+SS parasitics of the sign-off run s9 (equal in resistance and capacitance,
+net by net, to the stage's own extraction eco2/eco.spef), once with the
+SDC first and once with the parasitics first, on the slow corner:
+
+=========================  ===================================  ================  =============
+Order                      clk_core reference register          Its clock, SS     Setup WNS, SS
+=========================  ===================================  ================  =============
+SDC, then parasitics       output_ports[5].port.return_valid    412.1 ps          -4.5 ps
+Parasitics, then SDC       flit_data[729]                       425.8 ps          -14.3 ps
+s8 (sign-off)              flit_data[729]                       425.8 ps          -14.3 ps
+=========================  ===================================  ================  =============
+
+With the parasitics read first the session gives sign-off's reference and
+sign-off's worst setup slack, to the tenth of a picosecond. The 13.7 ps
+between the two reference registers is the whole difference on the five
+``lnk3_rx_vc`` paths. The ECO rounds (eco.tcl, eco2.tcl) and the route
+session's figures (eco_route.tcl) now read the parasitics before the SDC.
+The clock tree and global route stages still read the SDC before their
+parasitic estimates, so their port paths carry the same kind of error
+until they are changed.
