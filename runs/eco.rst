@@ -610,8 +610,8 @@ ECO sessions read the SDC first and the parasitics after it, so the pick
 was made on cell delays alone. Sign-off reads the parasitics first.
 
 scripts/reference_order_probe.tcl reads e5's final database and the
-SS parasitics of the sign-off run s9 (equal in resistance and capacitance,
-net by net, to the stage's own extraction eco2/eco.spef), once with the
+SS parasitics of the sign-off run s9 (equal to the stage's own extraction
+eco2/eco.spef in total capacitance and in each net's resistance), once with the
 SDC first and once with the parasitics first, on the slow corner:
 
 =========================  ===================================  ================  =============
