@@ -701,11 +701,13 @@ report_clocks clock_tree
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Port budgets now count from the built tree's mean arrival.
+# Port budgets now count from the built tree's mean arrival. The estimates
+# come first, since the SDC picks its reference register as it is read.
 set ::clock_tree_built 1
-read_checked_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_figures tree_built
 
 # Clock cells stay out of repair's reach. Setup repair otherwise swapped

@@ -627,6 +627,8 @@ sign-off's worst setup slack, to the tenth of a picosecond. The 13.7 ps
 between the two reference registers is the whole difference on the five
 ``lnk3_rx_vc`` paths. The ECO rounds (eco.tcl, eco2.tcl) and the route
 session's figures (eco_route.tcl) now read the parasitics before the SDC.
-The clock tree and global route stages still read the SDC before their
-parasitic estimates, so their port paths carry the same kind of error
-until they are changed.
+The tree stage now reads the SDC for the built tree after its placement
+estimates, so that its repair counts the port budgets from the register
+nearest the estimated mean; this was not yet run. The global route stage,
+which repairs nothing, still reads the SDC before its parasitics, so its
+port path figures carry the same kind of error.
