@@ -37,6 +37,15 @@ if {[info exists ::env(OUTPUT_BUFFER_DEPTH)]} {
 read_slang --top $design_name {*}$parameters {*}$::env(RTL_SOURCES)
 hierarchy -check -top $design_name
 
+# Arrays become flops before the memory passes can reshape them. Those
+# passes dropped the constant lane of the global ingress tag array and
+# widened one egress credit counter array, so that flops carried the names
+# of other RTL bits, and sign-off's RTL comparison failed on e5.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
