@@ -21,14 +21,14 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Settings
 # ----------------------------------------------------------------------------
 
-set trunk_master    BUFx16f_ASAP7_75t_$vt_main
-set delay_master    BUFx4_ASAP7_75t_$vt_main
+set trunk_master    BUFx16f_ASAP7_75t_$clock_vt
+set delay_master    BUFx4_ASAP7_75t_$clock_vt
 set trunk_step      90.0
 set trunk_tolerance 12.0
 set trunk_spread    20.0
 set delay_step      25.0
 set tree_spread     25.0
-set tree_buffers    [list BUFx12f_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_main]
+set tree_buffers    [list BUFx12f_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -304,7 +304,7 @@ estimate_parasitics -placement
 # early gate. A fixed BUFx2 of about 24 ps for every gate over the
 # tolerance pushed the latest gate up a round at a time, from 200.3 to
 # 223.8 ps on p5.
-set balance_masters [lmap size {6f 3 2 5 8 4} { string cat BUFx $size _ASAP7_75t_$vt_main }]
+set balance_masters [lmap size {6f 3 2 5 8 4} { string cat BUFx $size _ASAP7_75t_$clock_vt }]
 set trunk_overshoot 2.0
 
 proc gate_latencies {gates} {
@@ -566,7 +566,7 @@ for {set round 0} {$round < 8} {incr round} {
 # comes nearest the mean less a leaf buffer's delay. An early one gets a
 # delay buffer in front of its clock pin.
 set port_window  35.0
-set port_master  BUFx4_ASAP7_75t_$vt_main
+set port_master  BUFx4_ASAP7_75t_$clock_vt
 
 # Clock pins of the registers that a port reaches through logic alone
 proc port_registers {block pattern} {

@@ -109,7 +109,7 @@ report_eco_figures eco_gates
 # the port's reference and its 50 ps window, while the buffer adds only its
 # own delay.
 set clock_pin_slew_ps 50
-set clock_pin_master  BUFx4_ASAP7_75t_$vt_main
+set clock_pin_master  BUFx4_ASAP7_75t_$clock_vt
 set buffered_registers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
