@@ -543,3 +543,100 @@ Not checked
 * Setup after repair misses by 8.0 ps in x4, against 5.4 ps in c14, and
   hold by 0.5 ps in both. Neither was traced.
 * The trials and x4 ran on 4 threads, c14 on 12.
+
+Gate Copies on Main's Trunk
+===========================
+
+Run
+---
+
+x5 is the tree stage of 058af4e on p5's placed database, on 6 threads. It
+puts t5's gate copies on x4's trunk. As in t5, each gate is copied for up
+to eight compact groups of its registers, the copies and the taps stand
+within 75 um of the hub with spines on to their groups, the clock cells are
+SLVT, and the enable nets are repaired once the copies are placed. The six
+region branches now have their buffers at the start of their step, as the
+branches of x4 do, so each branch buffer stands at the centre and drives
+its own wire to the leaf buffers of its region. The trunk is balanced by
+the deficit as in x4, in SLVT cells and with x4's tolerance of 12 ps. t5's
+tolerance of 20 ps only kept the fixed BUFx2 from chasing the latest gate
+upward, which the deficit balance no longer does. A leaf net of the trunk
+feeds several gates, so every probe and balance cell is put in front of
+one clock pin and not in front of the whole net. The spines are as in t5.
+
+Before the balance the latest gate was reached at 193.2 ps, 6.7 ps earlier
+than in t5, but the gates spread by 30.6 ps against 11.9 ps. The SLVT cells
+took 14.6 to 24.8 ps at the early gates, and the balance placed 24 cells in
+one round:
+
+::
+
+   clock_tree: balance round 0, regions.allocator_gate.icg_copy_7 30.6 ps early, BUFx6f and BUFx3 for 31.3 ps
+   clock_tree: balance round 0, latest gate 193.2 ps, spread 30.6 ps, 24 cells placed
+   clock_tree: balance round 1, latest gate 195.6 ps, spread 16.3 ps, balanced
+
+Results
+-------
+
+The clock check on x5's database and the stage's own timing and size are
+given in the following table against x4 and t5, at the slow corner with
+placement estimates. Hold is the worst over both corners. The clock-pin
+slew is the worst at a register clock pin at the slow corner, read with
+t5's probe, which was run on x4's database for this record.
+
+=====================================  ===================  ===================  ===================  ===========
+Figure                                 x4                   t5                   x5                   Limit
+=====================================  ===================  ===================  ===================  ===========
+Trunk latency at the gates (ps)        156.2 to 170.0       188.0 to 199.9       179.3 to 195.6       200
+Trunk spread (ps)                      13.8                 11.9                 16.3                 25
+clk_core insertion, skew (ps)          460.9, 119.0         416.8, 56.1          406.7, 64.5          350, 80
+clk_gl insertion, skew (ps)            336.7, 63.1          302.1, 70.6          302.1, 70.6          350, 80
+clk_ring insertion, skew (ps)          181.5, 11.2          156.8, 9.8           156.8, 9.8           350, 80
+clk_core WNS / TNS, tree built (ps)    -309.2 / -28,088.1   -375.9 / -33,014.2   -381.4 / -32,906.4   .
+clk_core WNS / TNS, repaired (ps)      -8.0 / -67.8         -19.9 / -79.1        -3.1 / -9.5          0
+Hold WNS (ps)                          -0.5                 +2.5                 +2.5                 0
+Hold buffers                           8,876                7,294                7,773                .
+Port registers over 50 ps off          21                   0                    0                    .
+Clock-pin slew (ps), pins over 60 ps   110.3, 13            65.1, 6              65.1, 6              .
+Cells                                  145,676              144,798              145,276              .
+SLVT share                             3.2%                 4.6%                 4.8%                 25%
+Clock gate cells on clk_core           9                    72                   72                   .
+Stage time (min), threads              93, 4                59, 4                72, 6                .
+=====================================  ===================  ===================  ===================  ===========
+
+Against t5, x5 takes clk_core's insertion delay from 416.8 to 406.7 ps and
+the latest gate from 199.9 to 195.6 ps, and setup after repair from -19.9
+to -3.1 ps. Its skew rises from 56.1 to 64.5 ps, since the earliest sink
+now comes 18.6 ps earlier, a free-running allocator register. The latest
+sinks are register files of port 4, where t5's were those of port 3:
+
+::
+
+   sinks clk_core late   406.7 input_ports[4].port.link_side.queue_high.macro/rclk
+   sinks clk_core early  342.2 allocation.ovc_busy[4]_reg/CLK
+
+Against x4, x5 gives clk_core 54.2 ps less insertion delay and 54.5 ps
+less skew, with a trunk 25.6 ps later and 1,103 fewer hold buffers. The
+check's only fault in x5 is clk_core's insertion delay.
+
+Not checked
+-----------
+
+* The spread of 30.6 ps before the balance came from one gate, the
+  allocator's copy 7. The next earliest gate was 18.5 ps behind, within
+  the stage's goal of 20 ps, but once the goal is missed every gate more
+  than 12 ps early gets a cell, so 23 gates got one.
+* Why the free-running registers come earlier than in t5 was not traced.
+  The taps are trunk ends but are not balanced with the gates.
+* Setup repair ended at -21.4 ps with the reconvergence credit off. x5
+  ran on 6 threads and t5 and x4 on 4, and runs repeat only at a fixed
+  thread count, so part of the gain in setup may come from the thread
+  count.
+* The spines keep t5's placement, with the gate driving the wire of the
+  first step. Branch buffers at the start of the step were not tried on
+  the spines.
+* No global route, detailed route or sign-off was run on x5, and the
+  trunk's margin is 4.4 ps at the placement estimate. The clock check's
+  fault case was not run on x5's database.
+* The specification's trunk plan and the design review still describe
+  nine gates, as the section Gate Copies on p5 notes.
