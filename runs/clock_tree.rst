@@ -606,9 +606,9 @@ Stage time (min), threads              93, 4                59, 4               
 
 Against t5, x5 takes clk_core's insertion delay from 416.8 to 406.7 ps and
 the latest gate from 199.9 to 195.6 ps, and setup after repair from -19.9
-to -3.1 ps. Its skew rises from 56.1 to 64.5 ps, since the earliest sink
-now comes 18.6 ps earlier, a free-running allocator register. The latest
-sinks are register files of port 4, where t5's were those of port 3:
+to -3.1 ps. Its skew rises from 56.1 to 64.5 ps, since the earliest sink,
+now an allocator register, comes 18.6 ps earlier. The latest sinks are
+register files of port 4, where t5's were those of port 3:
 
 ::
 
@@ -626,8 +626,7 @@ Not checked
   allocator's copy 7. The next earliest gate was 18.5 ps behind, within
   the stage's goal of 20 ps, but once the goal is missed every gate more
   than 12 ps early gets a cell, so 23 gates got one.
-* Why the free-running registers come earlier than in t5 was not traced.
-  The taps are trunk ends but are not balanced with the gates.
+* Why the earliest sink comes earlier than in t5 was not traced.
 * Setup repair ended at -21.4 ps with the reconvergence credit off. x5
   ran on 6 threads and t5 and x4 on 4, and runs repeat only at a fixed
   thread count, so part of the gain in setup may come from the thread
