@@ -639,3 +639,26 @@ Not checked
   fault case was not run on x5's database.
 * The specification's trunk plan and the design review still describe
   nine gates, as the section Gate Copies on p5 notes.
+
+Architecture review
+-------------------
+
+The gate copies were reviewed against the requirements and the plan by a
+reviewer who had no part in them, before any merge. The change is not
+allowed as written. The requirements give clk_core nine regional clock
+gates, each in its own port region, with the trunk target at those gates'
+clock pins, and copies held within 75 um of the hub cannot stand in the
+regions of ports 3, 4 and 5. The copies move about 67 ps of distribution
+below the gates (t3 to t4), where neither the trunk target nor the trunk
+plan measures it, and each enable then fans out to eight copies (t5's
+worst copy enable missed by 3.1 ps before the tree stage's final repair).
+The review also found that the branch's ECO gate swap and setup cloning
+would split a gate's copies across Vt or enable nets, that a port's
+registers no longer share one tree, and that the trunk plan of the
+hand-off lists no spines. Its adoption needs a change of the plan first,
+defining a gate family, where the trunk ends for a copy and the enable's
+fan-out budget, and then a review of that plan change.
+
+The flow change stays on branch gate-copy-work and is not merged. Main
+takes SLVT clock buffers on the nine gates' trees instead (run x6), which
+the review named as the missing control.
