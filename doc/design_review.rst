@@ -16,6 +16,8 @@ found by testbench runs on the frozen RTL. Rows R4-1 to R4-4 come from a
 review of the allocator change proposed for R3-1 and R3-2 (branch
 rtl-work, not merged), by a reviewer who had no part in it. For rows R3-1
 to R4-4, the fix and its coverage are given as they stand on rtl-work.
+Rows R5-1 to R5-3 come from a review of the clk_core gate copies (branch
+gate-copy-work, not merged) by a reviewer who had no part in them.
 
 Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
@@ -336,6 +338,34 @@ before the freeze. The findings are given in the following table.
        only bound for each case.
      - ``+test=fair_share`` and the wait checker in every run, output bound
        worst 27 grants against 59 on rtl-work (r5_final).
+   * - R5-1
+     - Copies of each regional gate for up to eight groups of its
+       registers, held within 75 um of the trunk's hub (branch
+       gate-copy-work, run x5). Copies of the gates of ports 3, 4 and 5
+       cannot stand in their port's region, so requirement 6 and the plan's
+       rule that gates 0 to 7 sit in their regions are broken.
+     - Serious
+     - Not adopted. Main keeps nine gates and takes SLVT clock buffers
+       (x6). A gate family, where the trunk ends for a copy and the enable
+       fan-out budget would have to enter the plan, and be reviewed, first.
+     - Clock Trees and Tree Repair record, section Gate Copies on Main's
+       Trunk (x5: clk_core 406.7 ps insertion, 64.5 ps skew).
+   * - R5-2
+     - With copies, about 67 ps of distribution moves below the gates into
+       spines (t3 to t4: trunk 267.4 to 199.9 ps, latest sink 403.6 to
+       416.8 ps), where neither the trunk target nor the trunk plan measures
+       it.
+     - Serious
+     - Not adopted (R5-1). A limit at each copy's group root would be needed.
+     - The same section.
+   * - R5-3
+     - Each enable fans out to eight copies up to 150 um apart. In t4 one
+       OR3x4 drove port 2's copies with 557 ps slew and missed by 89.2 ps,
+       and after the enable repair of t5 the worst copy enable missed by
+       3.1 ps.
+     - Serious
+     - Not adopted (R5-1). The enable fan-out would need its own budget.
+     - The same section, and section Enable paths of the same record.
 
 Open points
 ===========
