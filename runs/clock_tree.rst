@@ -662,3 +662,50 @@ fan-out budget, and then a review of that plan change.
 The flow change stays on branch gate-copy-work and is not merged. Main
 takes SLVT clock buffers on the nine gates' trees instead (run x6), which
 the review named as the missing control.
+
+SLVT Clock Buffers
+==================
+
+x6 is the tree stage of 0e7dacf on p5's placed database, on 6 threads. It
+is x4's flow with every clock buffer that the stage places in SLVT: the
+trunk and branch buffers, the balance cells, the tree buffers and the
+port registers' buffers. The nine gates stay RVT. It is the control that
+the review of the gate copies asked for, since SLVT cells had only been
+tried together with copies (t3).
+
+The stage's own figures and the clock check on its database are given in
+the following table against x4, at the slow corner with placement
+estimates. x4's figures are repeated by c15.
+
+=====================================  ===================  ===================  ===========
+Figure                                 x4                   x6                   Limit
+=====================================  ===================  ===================  ===========
+Trunk latency at the gates (ps)        156.2 to 170.0       134.9 to 148.1       200
+Trunk spread (ps)                      13.8                 13.1                 25
+clk_core register arrivals (ps)        317.1 to 428.1       282.2 to 383.1       .
+clk_core insertion, skew (ps)          460.9, 119.0         411.8, 127.0         350, 80
+clk_gl insertion, skew (ps)            336.7, 63.1          301.9, 70.5          350, 80
+clk_ring insertion, skew (ps)          181.5, 11.2          156.8, 9.7           350, 80
+clk_core WNS / TNS, repaired (ps)      -8.0 / -67.8         +5.8 / 0.0           0
+clk_gl WNS, repaired (ps)              +39.5                +21.3                0
+Hold WNS (ps)                          -0.5                 -2.3                 0
+Hold buffers                           8,876                6,842                .
+Cells                                  145,676              143,615              .
+SLVT share                             3.2%                 4.4%                 25%
+Gated share                            94.1%                94.1%                90%
+Stage time (min), threads              93, 4                80, 6                .
+=====================================  ===================  ===================  ===========
+
+SLVT buffers take 21.9 ps off the latest gate and 48.7 ps off clk_core's
+insertion delay. clk_core meets setup after the stage's repair for the
+first time on p5, and hold repair places 2,034 fewer buffers. The skew
+over all sinks rises by 8.0 ps, although the register arrivals spread by
+100.9 ps against 111.0 ps in x4. The check counts the register files'
+clock pins as sinks, and they are the latest (411.8 ps, against 383.1 ps
+for the latest register), while the earliest sink came 57.1 ps earlier
+than in x4. Which sinks set the skew was not listed. The tree balance
+stopped after one round with the root means within 19.4 ps (340.8 to
+360.2 ps).
+
+Main takes the SLVT clock buffers (217b20a), together with the ECO's
+clock-pin buffers. Global and detailed route of x6 were not run.
