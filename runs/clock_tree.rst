@@ -707,5 +707,8 @@ than in x4. Which sinks set the skew was not listed. The tree balance
 stopped after one round with the root means within 19.4 ps (340.8 to
 360.2 ps).
 
-Main takes the SLVT clock buffers (217b20a), together with the ECO's
-clock-pin buffers. Global and detailed route of x6 were not run.
+The global route of x6 (g10, on 4 threads) ends with no overflow and
+clk_core at -15.1 / -108.4 ps, against -30.8 / -1,221.5 ps in g9, the
+global route of c15. Its worst hold slack is -8.0 ps. Main takes the SLVT
+clock buffers (217b20a), together with the ECO's clock-pin buffers. The
+detailed route of x6 was not run.
