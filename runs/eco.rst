@@ -632,3 +632,59 @@ estimates, so that its repair counts the port budgets from the register
 nearest the estimated mean; this was not yet run. The global route stage,
 which repairs nothing, still reads the SDC before its parasitics, so its
 port path figures carry the same kind of error.
+
+Third Build, First Round (e6)
+=============================
+
+The third build is a clean clone of main, through the tree stage with the
+trunk at the centre (c15) and global route g9. Its detailed route d10 (at
+8ff8be3, 12 threads) ended with no violation in 45.9 minutes at a peak of
+26.4 GB. e6 is the first ECO round on it at 239d6b8, the first run of the
+parasitics-first SDC read, the shared procedures and the clock-pin buffers,
+on 12 threads. The stage's own figures are given in the following table
+against e4, the first round of the second release build. e4 read its
+port budgets from the register picked before any parasitics, so its port
+paths read up to 13.7 ps better than sign-off would.
+
+=============================  ==================  ==================
+Figure (own extraction)        e4                  e6
+=============================  ==================  ==================
+Before repair, setup SS        .                   -36.4 ps
+Before repair, hold SS / FF    .                   -24.3 / -16.2 ps
+Before repair, slew SS / FF    .                   1,043 / 185
+After repair, setup SS         +0.3 ps             +0.5 ps
+After repair, hold SS / FF     +9.6 / +5.0 ps      +17.9 / +5.0 ps
+After route, setup WNS / TNS   -7.3 / -34.5 ps     -12.1 / -105.3 ps
+After route, hold SS / FF      -13.1 / -39.4 ps    +9.0 / -37.7 ps
+After route, slew SS / FF      8 / 4               6 / 0
+Repair session                 93 min              125.8 min, 9.5 GB
+Route                          .                   39.5 min, 0 markers
+Cells                          146,901             146,446
+=============================  ==================  ==================
+
+The round swapped four gates to LVT, and 14 registers with clock slew
+over 50 ps at SS got a BUFx4 of their own beside the clock pin. It added
+770 cells, resized 180, swapped 122 to another Vt, and routed 1,305 nets
+with changed pins again. The repair ran 33 minutes longer than e4's while
+a tree stage, a placement and a sign-off ran on the same machine.
+
+The worst hold path after route is the one of e4, into the port register
+``input_ports[2].port.link_side.in_flit[7]_reg``, and the register's own
+buffer did not mend it. scripts read on the routed database show why. The
+register stands at the north edge, at (123.3, 183.6) um beside its pin,
+and its buffer is fed from the tree net ``clknet_4_5__leaf_input_ports[2]``,
+whose driver stands at (156.3, 118.3) um and which carries 75.5 fF:
+
+::
+
+   9   75.5   25.8   25.0  212.7 ^ clkbuf_4_5__f_input_ports[2].port.clk/Y (BUFx16f_ASAP7_75t_L)
+   1    0.7   11.6   84.7  297.4 ^ clock_pin_10/Y (BUFx4_ASAP7_75t_L)
+                11.6    0.1  297.4 ^ input_ports[2].port.link_side.in_flit[7]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+About 98 um of wire lie between the two, and at FF the stage from the tree
+buffer to the register takes 84.7 ps, since the wire's delay does not
+shrink with the cells'. The register is clocked 103.5 ps after its
+neighbour ``in_flit[6]_reg`` at FF. A buffer at the clock pin sharpens the
+edge there but leaves the long wire on the tree net. The second round
+repairs the path with hold buffers, as in e5. The cause lies in the tree:
+the register is not on a leaf near it.
