@@ -670,7 +670,7 @@ a tree stage, a placement and a sign-off ran on the same machine.
 
 The worst hold path after route is the one of e4, into the port register
 ``input_ports[2].port.link_side.in_flit[7]_reg``, and the register's own
-buffer did not mend it. scripts read on the routed database show why. The
+buffer did not mend it. Its clock path on e6's extraction shows why. The
 register stands at the north edge, at (123.3, 183.6) um beside its pin,
 and its buffer is fed from the tree net ``clknet_4_5__leaf_input_ports[2]``,
 whose driver stands at (156.3, 118.3) um and which carries 75.5 fF:
