@@ -290,8 +290,11 @@ e4   eda5b33  ECO of d9, routed          -7.3 / -34.5             -39.4         
 s7   6d6c540  timing sign-off of e4     -7.3 (SS setup)          -30.6          .         .                  20,887
 e5   62ec5b0  ECO round 2 of e4         -4.5 / -9.0              +6.7           .         0                  21,019
 s8   ddf6883  sign-off of e5, stopped   -14.3 (SS setup)         +6.7           .         .                  21,019
+s9   1c61c03  sign-off of e5, stopped   -14.3 (SS setup)         +6.7           .         .                  21,019
 c15  232f722  clock trees, third build  -8.0 / -67.8             -0.5           .         .                  20,718
 g9   232f722  global route of c15       -30.8 / -1,221.5         .              0         .                  20,718
+d10  8ff8be3  detailed route of g9      .                        .              .         0 (8 rounds)       20,718
+e6   239d6b8  ECO round 1 of d10        -12.1 / -105.3           -37.7          .         0                  20,851
 x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5           .         .                  20,718
 x5   058af4e  clock trees on p5          -3.1 / -9.5              +2.5           .         .                  20,771
 x6   0e7dacf  clock trees on p5          +5.8 / 0.0               -2.3           .         .                  20,568
@@ -351,8 +354,11 @@ finished when the session ended; its figures are from its timing reports
 clone, of main at 232f722 with the trunk change, started from p5's
 placement and stages (inputs identical), on 12 threads. It took 74
 minutes and repeats x4's figures, with a trunk of 156.2 to 170.0 ps. g9
-is its global route; the detailed route after it was still running when
-the session ended.
+is its global route, d10 its detailed route (at 8ff8be3) and e6 the first
+ECO round on it (at 239d6b8, Third Build, First Round in ECO Stage on the
+Routed Block). s9 is ``make signoff SIGNOFF_FLAGS=--record`` on e5 again,
+which the kernel ended for want of memory after 3 h 15 min (Sign-off s9
+on e5, Stopped by Memory).
 x4 is the tree stage on p5's placed database with the trunk's branch
 buffers at its centre and the balance by the deficit (branch trunk-work),
 on 4 threads. It and the trunk trials x0 to x3 are recorded in the section

@@ -688,3 +688,44 @@ neighbour ``in_flit[6]_reg`` at FF. A buffer at the clock pin sharpens the
 edge there but leaves the long wire on the tree net. The second round
 repairs the path with hold buffers, as in e5. The cause lies in the tree:
 the register is not on a leaf near it.
+
+Sign-off s9 on e5, Stopped by Memory
+====================================
+
+s9 is ``make signoff SIGNOFF_FLAGS=--record`` on e5 in the second release
+build's clone at 1c61c03 (ddf6883 with s8's pending rows), which changed
+no stage input, so make rebuilt nothing. It ran from 03:18 beside the
+third build's route and ECO rounds, a fourth build and trials. At 3 h 15 min
+into the run, with the mode func audit at SS still running, the kernel
+ran out of memory and ended the sign-off's main process (10.2 GB), which
+had the higher kill priority that had been set on it so that a route
+would survive. s9 gave no verdict and recorded nothing. The checks that it
+had printed are given in the following table.
+
+==============================================  =======================================
+Check                                           s9 on e5
+==============================================  =======================================
+lock, size, design, structure                   pass
+bench, coverage, mutants, gatesim               pass (17, 3, 2 and 24 items)
+equiv                                           pass (6 of 6)
+rtl                                             fail (4 of 6), section RTL Comparison
+drc, lvs, grid, placement                       pass
+crossings, parasitics, corners                  pass
+slack                                           open: setup -14.3 ps at SS, 11 endpoints
+electrical                                      open: 2 slew misses at SS
+frozen, rebuilt, antenna                        not applicable
+routing, ir, power, macros, clocks, sdc,        not printed
+constrained, exceptions, goals, faults, record
+==============================================  =======================================
+
+Setup at SS misses on the ``lnk3_rx_vc`` paths by -14.3 ps (TNS -61.9 ps),
+the figure that section Reference Register of the Port Budgets explains.
+TT and FF meet setup. Hold reads +19.4, +13.8 and +6.7 ps at SS, TT and
+FF in its reports, in both modes. The two slew misses are
+``_192560_/B`` (0.333 ns) and ``_192559_/A2`` (0.330 ns) against 0.32 ns
+at SS, in both modes. The project's checks that ``make signoff`` ran
+beside it gave the figures of s8.
+
+A whole sign-off of this design takes about 3.5 hours and holds up to
+about 15 GB. It must not share the machine with a detailed route (26 GB)
+and a second heavy job.
