@@ -14,44 +14,61 @@ with the team's own Yosys and OpenROAD scripts.
 `doc/`) is the routed layout d8 of the frozen RTL (4f8fa13), built by
 main's flow from a clean clone. Its recorded sign-off s5 (`make signoff
 SIGNOFF_FLAGS=--record` at c84fa1b, which changed no stage input since the
-build) gives SIGNOFF OPEN with 21 checks passed. The table below gives
-release 1.0. Its line_rate and fair_share runs fail (R3-1, R3-2), and
-setup, hold, slew, clock-pin slew and clk_core insertion delay and skew
-are open.
+build) gives SIGNOFF OPEN with 21 checks passed. The table under Targets
+and results gives release 1.0. Its line_rate and fair_share runs fail
+(R3-1, R3-2), and setup, hold, slew, clock-pin slew and clk_core insertion
+delay and skew are open.
 
-The second release build is main's own build of the allocator change that
-passes line_rate and fair_share, from a clean clone at fdff725 through the
-tree stage and at 62ec5b0 for the ECO rounds (runs p5, c14, g8, d9, e4
-and e5). It routes without markers. The first ECO round (e4) left hold at
--39.4 ps at FF, on a port register that it had moved off a clock branch
-net, and the second round (e5, `make eco2`) repairs on the first round's
-extraction. Its sign-off s8 (`make signoff SIGNOFF_FLAGS=--record` at
-ddf6883, branch release-2, which changed no stage input) had not finished
-when the session ended, so this build has no verdict. The following table
-gives what was measured on it.
+The second release build (e5) is main's build of the allocator change
+that passes line_rate and fair_share, from a clean clone at fdff725
+through the tree stage and at 62ec5b0 for the two ECO rounds (runs p5,
+c14, g8, d9, e4 and e5). It has no sign-off verdict. s8 ran out of session
+time, and s9 (`make signoff SIGNOFF_FLAGS=--record` at 1c61c03, which
+changed no stage input) was ended by the kernel for want of memory after
+3 h 15 min. The following table gives what s9 printed and the project's
+checks beside it.
 
-| Figure | Target | Second release build | Run |
+| Figure | Target | Second release build (e5) | Run |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | 0 ns or better | -0.0143 (5 endpoints, all from `lnk3_rx_vc` into port 3's route costs) / +0.112 / +0.182 ns | s8 timing reports, unfinished |
-| Hold, func, SS / TT / FF | 0 ns or better | +0.019 / +0.014 / +0.007 ns | s8 timing reports, unfinished |
-| Shift mode setup / hold, SS | 0 ns or better | +5.093 / +0.019 ns | s8 timing reports, unfinished |
-| Slew misses, SS / TT / FF | none | 3 / 0 / 0 | s8 timing reports, unfinished |
+| Testbench, coverage, mutants, gate-level runs | pass | pass: 17, 3, 2 and 24 items | s9 |
+| Equivalence of final and synthesised netlists | pass | pass, 6 of 6 | s9 |
+| Final netlist against the RTL | pass | fail: 13,973 of 20,963 registers unproved (open, fix in main) | s9 |
+| DRC, LVS, grid, placement, crossings | pass | pass | s9 |
+| Setup, func, SS / TT / FF | 0 ns or better | -0.0143 (11 endpoints, from `lnk3_rx_vc`) / met / met (open, cause found) | s9 |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.019 / +0.014 / +0.007 ns | s9 timing reports |
+| Slew misses, SS / TT / FF | none | 2 / 0 / 0 (open) | s9 |
+| Routing, IR, power, clocks, SDC audits, goals | pass | not printed by s9 | . |
 | Router markers | none | 0 | e5 |
-| Standard cells | sign-off ceiling 1.5 times 102,000 | 148,639 | e5 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 485.9 / 315.2 / 170.7 ps (clk_core open) | check-clocks in s8's `make signoff` |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 485.9 / 315.2 / 170.7 ps (clk_core open) | check-clocks in s9's `make signoff` |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 122.8 / 71.7 / 11.0 ps (clk_core open) | the same |
 | Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 201.0 to 208.8 ps (open), 7.8 ps | the same |
 | Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 3.4% | the same |
 | Floorplan and scan, scan shift, four-state, hand-off | pass | pass | the same |
 
-main has moved on since the second release build. It builds the clk_core
-trunk with its branch buffers at the centre and balances the gates by
-their deficit, which takes the trunk to 156.2 to 170.0 ps in the tree
-stage (x4, and c15 of a third clean-clone build, whose global route g9
-has no overflow and whose detailed route had not ended), and
-the first ECO round now calls the same procedures as the second and
-gives a register with a slow clock pin a buffer of its own in place of a
-move to a leaf buffer. Neither change has been routed.
+Each open sign-off item of e5 has a cause found since, and main carries
+the fix, not yet built to a final database:
+
+- The rtl check fails because Yosys's memory passes reshaped two arrays
+  and their flops carried other RTL bits' names. main's synthesis maps
+  arrays to flops first (ae479c7), and its floorplan netlist passes the
+  check (run record RTL Comparison of the Allocator Build).
+- Setup misses at SS because the ECO rounds read the SDC before the
+  parasitics, so the port budgets counted from a register clocked 13.7 ps
+  earlier than the one that sign-off picks. With the parasitics read first
+  a session gives sign-off's -14.3 ps on e5 exactly, and main's ECO rounds
+  do so (632af8c).
+
+main also builds the clock trees from SLVT buffers (217b20a). On p5's
+placement this takes the trunk to 134.9 to 148.1 ps and clk_core's
+insertion delay from 460.9 to 411.8 ps, and clk_core meets setup after
+the tree stage, with 2,034 fewer hold buffers (run x6; its global route
+g10 has no overflow and clk_core at -15.1 ps). clk_core's skew over all
+sinks, register files included, reads 127.0 ps there. A third clean-clone
+build of main (c15 and g9 at 232f722, d10 at 8ff8be3 and its first ECO
+round e6 at 239d6b8, before the synthesis and clock buffer changes) reads setup -12.1 ps at SS and
+hold -37.7 ps at FF after e6's route, on a port register that is clocked
+across 98 um of tree wire. A fourth build of main at 217b20a, with every
+change above, was started in this session.
 
 ## Targets and results
 
@@ -152,38 +169,45 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Timing and electrical: the timing reports of s8 on e5 (unfinished)
-  give setup -14.3 ps at SS on 5 endpoints, all from `lnk3_rx_vc` into
-  port 3's route cost registers, where the stage's own extraction read
-  -0.7 ps. The input's reference clock reads 13.7 ps later in sign-off,
-  which was not traced. Hold is met at every corner, and 3 slew misses
-  at SS are left, not traced. The stage's extraction read hold 9 ps worse
-  than sign-off on e4 (s7) and the same at FF on e5 (s8), so the second
-  round's 10 ps hold margin, which made its hold repair take 72 minutes,
-  has no settled basis to come down yet.
-- ECO stage: in e4 the first round moved registers with more than 50 ps
-  of clock slew at SS to the nearest leaf buffer, which put a port
-  register (`input_ports[2].port.link_side.in_flit[7]_reg`) 98 ps after
-  the port's reference clock at FF, and the second round mended it with
-  hold buffers. main now gives each such register a BUFx4 of its own
-  beside its clock pin (trial cp1 on d9: hold at FF into that register
-  +25.2 ps before hold repair). The change has not been routed.
+- Sign-off: the allocator build has no verdict yet. A whole run takes
+  about 3.5 hours, most of it in the SDC and clock audits at SS, which
+  run one after another on one thread, and it holds up to about 15 GB, so
+  it cannot share the machine with a detailed route.
+- Final netlist against the RTL: fails on e5 (s9) and on the third
+  build's placed database, and passes on its floorplan and tree-stage
+  databases, with equal netlists behind them all. main's synthesis now
+  keeps each flop's RTL name, and the check passes on its floorplan
+  netlist. It has not been run on a final netlist of that synthesis.
+- Setup: the reference register of the port budgets is now read as
+  sign-off reads it, so the ECO rounds see the -14.3 ps of e5. The third
+  build's first round ends at -12.1 ps at SS after route, with the second
+  round still to come.
+- Hold at FF on port registers: the first ECO round leaves
+  `input_ports[2].port.link_side.in_flit[7]_reg` clocked 103.5 ps after its
+  neighbour at FF (e6, -37.7 ps), because it hangs at the end of 98 um of
+  tree wire at the north edge. The clock-pin buffer of the round sharpens
+  its edge but does not shorten that wire. The second round repairs the
+  path with hold buffers. The cause lies in the tree stage.
 - Clocks: clk_core insertion delay 485.9 ps against 350 and skew 122.8 ps
-  against 80 on e5 (project clock check). The trunk reaches the gates at
-  201.0 to 208.8 ps against 200 there. main now builds the trunk with its
-  branch buffers at the centre and balances by each gate's deficit, which
-  took the trunk to 156.2 to 170.0 ps on p5 in the tree stage x4 (Clock
-  Trees and Tree Repair, section Trunk Latency on p5), and to clk_core
-  460.9 ps and 119.0 ps. It has not been routed. The clock gate copy trial
-  (branch clock-work, skew 56.1 ps on estimates) is not merged and needs an
-  architecture review.
+  against 80 on e5. The best figures on p5 without a change of the plan
+  are 411.8 ps and 119.0 ps (x6 and x4, tree stage). Gate copies (x5)
+  reach 406.7 ps and 64.5 ps but break the requirement of nine gates in
+  their regions (design review rows R5-1 to R5-3) and are not adopted. The
+  clock entry lies about 400 um from the north west registers, which at
+  the best measured transport rate takes about 240 ps before the gate and
+  the tree below it.
 - Run time: the tree stage's hold repair (9,242 buffers) took about 124
-  minutes in c14, the first ECO round 93 minutes and the second 90, most
-  of it in the timer's updates with the reconvergence credit on.
+  minutes in c14, the first ECO round 93 minutes (126 in e6, beside other
+  runs) and the second 90, most of it in the timer's updates with the
+  reconvergence credit on.
 - CI: global placement runs the placer's timing and routability modes,
-  which makes `make ci` far longer than its 20-minute aim (3,414 s for
-  stop 14's landing at 6d6c540). Whether the routability mode can be
-  dropped or bounded without losing the routes has not been tried.
+  which makes `make ci` far longer than its 20-minute aim (3,405 s for
+  stop 15's landing at 8ff8be3). Without placement the steps take about
+  19 minutes: a dry run of 42689ca in a clean clone with an empty HOME,
+  whose build folder held the fourth build's stages through placement
+  with matching stamps, printed "ci: 10 passed, 0 failed". Whether the
+  routability mode can be dropped or bounded without losing the routes
+  has not been tried.
 - Measured power is 2.6 times the estimate in s5 (268.9 mW against 104).
   The register files take 182.6 mW, from their typical-only Liberty plus
   the specification's figure, both estimates.
