@@ -619,14 +619,16 @@ so the centre buffer drives only the branch inputs. A gate that is more
 than 12 ps early gets one or two balance buffers in front of its clock
 pin, chosen by their measured delay to come nearest its deficit without
 passing the latest gate by more than 2 ps. Below each gate the tree is
-built by CTS with the gate's output net listed.
+built by CTS with the gate's output net listed. Every clock buffer of the
+trunk and the trees is SLVT, and the gates are RVT or LVT.
 
 The table below gives d8's trunk, built before the branch buffers moved
 to the centre, when each stood at its gate and a BUFx2 balance buffer
 followed it. That placement made the centre buffer drive every branch's
 wire, and it reached 200.8 to 208.9 ps in the second release build (e4).
 The tree stage of the present flow on the same placement (x4, before
-routing) gives 156.2 to 170.0 ps.
+routing) gives 156.2 to 170.0 ps, and 134.9 to 148.1 ps with SLVT clock
+buffers (x6).
 
 The trunk as built in d8, the routed layout of main's own build, is
 common to every gate up to the centre: the entry buffer clock_trunk_entry
