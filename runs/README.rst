@@ -291,6 +291,7 @@ s7   6d6c540  timing sign-off of e4     -7.3 (SS setup)          -30.6          
 e5   62ec5b0  ECO round 2 of e4         -4.5 / -9.0              +6.7           .         0                  21,019
 s8   ddf6883  sign-off of e5, stopped   -14.3 (SS setup)         +6.7           .         .                  21,019
 s9   1c61c03  sign-off of e5, stopped   -14.3 (SS setup)         +6.7           .         .                  21,019
+s10  1c61c03  routing, ir, power of e5  .                        .              .         0                  21,019
 c15  232f722  clock trees, third build  -8.0 / -67.8             -0.5           .         .                  20,718
 g9   232f722  global route of c15       -30.8 / -1,221.5         .              0         .                  20,718
 d10  8ff8be3  detailed route of g9      .                        .              .         0 (8 rounds)       20,718
@@ -358,7 +359,8 @@ is its global route, d10 its detailed route (at 8ff8be3) and e6 the first
 ECO round on it (at 239d6b8, Third Build, First Round in ECO Stage on the
 Routed Block). s9 is ``make signoff SIGNOFF_FLAGS=--record`` on e5 again,
 which the kernel ended for want of memory after 3 h 15 min (Sign-off s9
-on e5, Stopped by Memory).
+on e5, Stopped by Memory). s10 is ``signoff run --only
+routing,ir,power,macros`` on e5 in the same clone (the same section).
 x4 is the tree stage on p5's placed database with the trunk's branch
 buffers at its centre and the balance by the deficit (branch trunk-work),
 on 4 threads. It and the trunk trials x0 to x3 are recorded in the section

@@ -726,6 +726,12 @@ FF in its reports, in both modes. The two slew misses are
 at SS, in both modes. The project's checks that ``make signoff`` ran
 beside it gave the figures of s8.
 
+s10 ran four of the checks that s9 had not reached, as ``signoff run
+--only routing,ir,power,macros`` on e5 in the same clone, into a folder of
+its own. All four pass: 0 router violations and 1,473,609 um of wire,
+a static drop of 2.32% (16.2 mV), and 270.1 mW at TT at the workload, of
+which the register files take 182.7 mW.
+
 A whole sign-off of this design takes about 3.5 hours and holds up to
 about 15 GB. It must not share the machine with a detailed route (26 GB)
 and a second heavy job.

@@ -25,8 +25,10 @@ through the tree stage and at 62ec5b0 for the two ECO rounds (runs p5,
 c14, g8, d9, e4 and e5). It has no sign-off verdict. s8 ran out of session
 time, and s9 (`make signoff SIGNOFF_FLAGS=--record` at 1c61c03, which
 changed no stage input) was ended by the kernel for want of memory after
-3 h 15 min. The following table gives what s9 printed and the project's
-checks beside it.
+3 h 15 min. s10 (`signoff run --only routing,ir,power,macros` on e5 at
+the same commit) ran four of the checks that s9 had not reached. The
+following table gives what s9 and s10 printed and the project's checks
+beside s9.
 
 | Figure | Target | Second release build (e5) | Run |
 |---|---|---|---|
@@ -37,7 +39,10 @@ checks beside it.
 | Setup, func, SS / TT / FF | 0 ns or better | -0.0143 (11 endpoints, from `lnk3_rx_vc`) / met / met (open, cause found) | s9 |
 | Hold, func and shift, SS / TT / FF | 0 ns or better | +0.019 / +0.014 / +0.007 ns | s9 timing reports |
 | Slew misses, SS / TT / FF | none | 2 / 0 / 0 (open) | s9 |
-| Routing, IR, power, clocks, SDC audits, goals | pass | not printed by s9 | . |
+| Routing, macros | pass | pass, 0 router violations, 1,473,609 um of wire | s10 |
+| Static IR drop | 3% or less | 2.32% (16.2 mV) | s10 |
+| Power at the workload | estimate 104 mW | 270.1 mW at TT (register files 182.7, estimates) | s10 |
+| Clocks, SDC audit, constrained, exceptions, goals | pass | not run to the end on e5 | . |
 | Router markers | none | 0 | e5 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 485.9 / 315.2 / 170.7 ps (clk_core open) | check-clocks in s9's `make signoff` |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 122.8 / 71.7 / 11.0 ps (clk_core open) | the same |
