@@ -300,6 +300,8 @@ x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5          
 x5   058af4e  clock trees on p5          -3.1 / -9.5              +2.5           .         .                  20,771
 x6   0e7dacf  clock trees on p5          +5.8 / 0.0               -2.3           .         .                  20,568
 g10  0e7dacf  global route of x6        -15.1 / -108.4           -8.0           0         .                  20,568
+p6   217b20a  placement, fourth build   -0.2 / -0.2              .              .         .                  19,341
+c16  217b20a  clock trees, fourth build -9.9 / -9.9              -5.5           .         .                  20,520
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -371,7 +373,9 @@ Gate Copies on Main's Trunk of Clock Trees and Tree Repair.
 x6 is the tree stage on p5's placed database with x4's flow and SLVT clock
 buffers (branch clock-vt-work), on 6 threads. Its record is the section
 SLVT Clock Buffers of Clock Trees and Tree Repair, and g10 is its global
-route, on 4 threads.
+route, on 4 threads. p6 and c16 are the placement and tree stage of a
+fourth clean clone, of main at 217b20a, on 12 threads (section Fourth
+Build of Clock Trees and Tree Repair).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

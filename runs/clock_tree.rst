@@ -712,3 +712,38 @@ clk_core at -15.1 / -108.4 ps, against -30.8 / -1,221.5 ps in g9, the
 global route of c15. Its worst hold slack is -8.0 ps. Main takes the SLVT
 clock buffers (217b20a), together with the ECO's clock-pin buffers. The
 detailed route of x6 was not run.
+
+Fourth Build (c16)
+==================
+
+The fourth build is a clean clone of main at 217b20a, with the synthesis
+that keeps each flop's RTL name, the SLVT clock buffers and the SDC read
+after the placement estimates, on 12 threads beside other runs. Its
+placement p6 reads clk_core at -217.8 ps after global placement and at
+-0.2 ps once placed (133,388 cells, 48.3% utilization). The tree stage
+c16 took 73 minutes. Its figures and the clock check on its database are
+given in the following table against x6, at the slow corner with
+placement estimates.
+
+=====================================  ===================  ===================  ===========
+Figure                                 x6 (on p5)           c16 (on p6)          Limit
+=====================================  ===================  ===================  ===========
+Trunk latency at the gates (ps)        134.9 to 148.1       up to 147.4          200
+Trunk spread (ps)                      13.1                 12.6                 25
+clk_core insertion, skew (ps)          411.8, 127.0         407.8, 118.9         350, 80
+clk_gl insertion, skew (ps)            301.9, 70.5          308.2, 79.8          350, 80
+clk_ring insertion, skew (ps)          156.8, 9.7           155.5, 18.1          350, 80
+clk_core WNS / TNS, repaired (ps)      +5.8 / 0.0           -9.9 / -9.9          0
+clk_gl WNS, repaired (ps)              +21.3                +12.3                0
+Hold WNS (ps)                          -2.3                 -5.5                 0
+Hold buffers                           6,842                6,646                .
+Port registers late by over 35 ps      0                    1                    .
+Cells                                  143,615              142,511              .
+SLVT share                             4.4%                 4.5%                 25%
+=====================================  ===================  ===================  ===========
+
+clk_gl's skew of 79.8 ps leaves 0.2 ps against its limit at the placement
+estimate. Only one port register came more than 35 ps late in c16, where
+c15 had 46 and hung each on a buffer fed from a tree net far above it. In
+e6 one such register, ``in_flit[7]`` of port 2, ended 98 um from its feed
+(section Third Build, First Round of ECO Stage on the Routed Block).
