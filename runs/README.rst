@@ -301,7 +301,7 @@ x5   058af4e  clock trees on p5          -3.1 / -9.5              +2.5          
 x6   0e7dacf  clock trees on p5          +5.8 / 0.0               -2.3           .         .                  20,568
 g10  0e7dacf  global route of x6        -15.1 / -108.4           -8.0           0         .                  20,568
 p6   217b20a  placement, fourth build   -0.2 / -0.2              .              .         .                  19,341
-c16  217b20a  clock trees, fourth build -9.9 / -9.9              -5.5           .         .                  20,520
+c16  217b20a  tree stage, fourth build  -9.9 / -9.9              -5.5           .         .                  20,520
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
