@@ -742,6 +742,9 @@ Cells                                  143,615              142,511             
 SLVT share                             4.4%                 4.5%                 25%
 =====================================  ===================  ===================  ===========
 
+Its global route g11 took 11 minutes and ends with no overflow, clk_core
+at -13.8 / -265.1 ps and the worst hold slack at -13.8 ps.
+
 clk_gl's skew of 79.8 ps leaves 0.2 ps against its limit at the placement
 estimate. Only one port register came more than 35 ps late in c16, where
 c15 had 46 and hung each on a buffer fed from a tree net far above it. In

@@ -72,8 +72,12 @@ sinks, register files included, reads 127.0 ps there. A third clean-clone
 build of main (c15 and g9 at 232f722, d10 at 8ff8be3 and its first ECO
 round e6 at 239d6b8, before the synthesis and clock buffer changes) reads setup -12.1 ps at SS and
 hold -37.7 ps at FF after e6's route, on a port register that is clocked
-across 98 um of tree wire. A fourth build of main at 217b20a, with every
-change above, was started in this session.
+across 98 um of tree wire. A fourth clean-clone build of main at 217b20a, with every
+change above, has been placed (p6, clk_core -0.2 ps), its trees built
+(c16: trunk up to 147.4 ps, clk_core 407.8 ps of insertion delay and
+118.9 ps of skew, setup -9.9 ps) and globally routed with no overflow
+(g11, clk_core -13.8 ps). Its detailed route, ECO rounds and sign-off are
+still to run.
 
 ## Targets and results
 
