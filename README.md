@@ -50,8 +50,9 @@ beside s9.
 | Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 3.4% | the same |
 | Floorplan and scan, scan shift, four-state, hand-off | pass | pass | the same |
 
-Each open sign-off item of e5 has a cause found since, and main carries
-the fix, not yet built to a final database:
+Two of e5's open sign-off items have a cause found since, and main
+carries the fix, not yet built to a final database. The two slew misses
+were not traced.
 
 - The rtl check fails because Yosys's memory passes reshaped two arrays
   and their flops carried other RTL bits' names. main's synthesis maps
@@ -70,10 +71,11 @@ the tree stage, with 2,034 fewer hold buffers (run x6; its global route
 g10 has no overflow and clk_core at -15.1 ps). clk_core's skew over all
 sinks, register files included, reads 127.0 ps there. A third clean-clone
 build of main (c15 and g9 at 232f722, d10 at 8ff8be3 and its first ECO
-round e6 at 239d6b8, before the synthesis and clock buffer changes) reads setup -12.1 ps at SS and
-hold -37.7 ps at FF after e6's route, on a port register that is clocked
-across 98 um of tree wire. A fourth clean-clone build of main at 217b20a, with every
-change above, has been placed (p6, clk_core -0.2 ps), its trees built
+round e6 at 239d6b8, before the synthesis and clock buffer changes)
+reads setup -12.1 ps at SS and hold -37.7 ps at FF after e6's route, on a
+port register that is clocked across 98 um of tree wire. A fourth
+clean-clone build of main at 217b20a, with every change above, has been
+placed (p6, clk_core -0.2 ps), its trees built
 (c16: trunk up to 147.4 ps, clk_core 407.8 ps of insertion delay and
 118.9 ps of skew, setup -9.9 ps) and globally routed with no overflow
 (g11, clk_core -13.8 ps). Its detailed route, ECO rounds and sign-off are
