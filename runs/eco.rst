@@ -629,7 +629,8 @@ between the two reference registers is the whole difference on the five
 session's figures (eco_route.tcl) now read the parasitics before the SDC.
 The tree stage now reads the SDC for the built tree after its placement
 estimates, so that its repair counts the port budgets from the register
-nearest the estimated mean; this was not yet run. The global route stage,
+nearest the estimated mean. The fourth build's tree stage c16 is the
+first run with it. The global route stage,
 which repairs nothing, still reads the SDC before its parasitics, so its
 port path figures carry the same kind of error.
 
