@@ -296,6 +296,7 @@ c15  232f722  clock trees, third build  -8.0 / -67.8             -0.5           
 g9   232f722  global route of c15       -30.8 / -1,221.5         .              0         .                  20,718
 d10  8ff8be3  detailed route of g9      .                        .              .         0 (8 rounds)       20,718
 e6   239d6b8  ECO round 1 of d10        -12.1 / -105.3           -37.7          .         0                  20,851
+e7   239d6b8  ECO round 2 of e6         0.0 / .                  +10.0          .         .                  .
 x4   da5166a  clock trees on p5          -8.0 / -67.8             -0.5           .         .                  20,718
 x5   058af4e  clock trees on p5          -3.1 / -9.5              +2.5           .         .                  20,771
 x6   0e7dacf  clock trees on p5          +5.8 / 0.0               -2.3           .         .                  20,568
@@ -360,7 +361,8 @@ placement and stages (inputs identical), on 12 threads. It took 74
 minutes and repeats x4's figures, with a trunk of 156.2 to 170.0 ps. g9
 is its global route, d10 its detailed route (at 8ff8be3) and e6 the first
 ECO round on it (at 239d6b8, Third Build, First Round in ECO Stage on the
-Routed Block). s9 is ``make signoff SIGNOFF_FLAGS=--record`` on e5 again,
+Routed Block). e7 is the second round's repair on e6, whose route was not
+run (the same section). s9 is ``make signoff SIGNOFF_FLAGS=--record`` on e5 again,
 which the kernel ended for want of memory after 3 h 15 min (Sign-off s9
 on e5, Stopped by Memory). s10 is ``signoff run --only
 routing,ir,power,macros`` on e5 in the same clone (the same section).

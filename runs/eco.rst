@@ -688,7 +688,20 @@ shrink with the cells'. The register is clocked 103.5 ps after its
 neighbour ``in_flit[6]_reg`` at FF. A buffer at the clock pin sharpens the
 edge there but leaves the long wire on the tree net. The second round
 repairs the path with hold buffers, as in e5. The cause lies in the tree:
-the register is not on a leaf near it.
+the register is not on a leaf near it. The tree stage c15 found 46 port
+registers more than 35 ps late and hung each on a buffer of its own at the
+register, fed from the tree net whose estimated arrival fitted best, and
+such a feed can lie far away. With SLVT clock buffers the tree stage found
+none late in x6 and one in c16.
+
+The second round e7 repaired on e6's extraction, on 12 threads, in 93.8
+minutes at a peak of 9.3 GB. Its hold repair took 75.9 minutes and added
+1,367 cells. At the end of its repair session the stage read setup 0.0 ps
+at SS and hold +13.9 / +10.0 ps at SS and FF, with no slew or capacitance
+miss, on e6's extraction and pin estimates for the changed nets. Its route
+was stopped before it began, so that it would not meet the fourth build's
+detailed route in memory. The repaired database (eco2/eco_global_route.odb)
+is kept for that route.
 
 Sign-off s9 on e5, Stopped by Memory
 ====================================
