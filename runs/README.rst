@@ -304,6 +304,7 @@ g10  0e7dacf  global route of x6        -15.1 / -108.4           -8.0           
 p6   217b20a  placement, fourth build   -0.2 / -0.2              .              .         .                  19,341
 c16  217b20a  tree stage, fourth build  -9.9 / -9.9              -5.5           .         .                  20,520
 g11  217b20a  global route of c16       -13.8 / -265.1           -13.8          0         .                  20,520
+d11  217b20a  detailed route of g11     .                        .              .         0 (7 rounds)       20,520
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -378,7 +379,8 @@ buffers (branch clock-vt-work), on 6 threads. Its record is the section
 SLVT Clock Buffers of Clock Trees and Tree Repair, and g10 is its global
 route, on 4 threads. p6 and c16 are the placement and tree stage of a
 fourth clean clone, of main at 217b20a, on 12 threads (section Fourth
-Build of Clock Trees and Tree Repair), and g11 its global route.
+Build of Clock Trees and Tree Repair), g11 its global route and d11 its
+detailed route (40.7 minutes, 26.5 GB at the peak).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -743,7 +743,8 @@ SLVT share                             4.4%                 4.5%                
 =====================================  ===================  ===================  ===========
 
 Its global route g11 took 11 minutes and ends with no overflow, clk_core
-at -13.8 / -265.1 ps and the worst hold slack at -13.8 ps.
+at -13.8 / -265.1 ps and the worst hold slack at -13.8 ps. Its detailed
+route d11 ends with no violation after 7 rounds in 40.7 minutes.
 
 clk_gl's skew of 79.8 ps leaves 0.2 ps against its limit at the placement
 estimate. Only one port register came more than 35 ps late in c16, where

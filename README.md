@@ -78,8 +78,8 @@ clean-clone build of main at 217b20a, with every change above, has been
 placed (p6, clk_core -0.2 ps), its trees built
 (c16: trunk up to 147.4 ps, clk_core 407.8 ps of insertion delay and
 118.9 ps of skew, setup -9.9 ps) and globally routed with no overflow
-(g11, clk_core -13.8 ps). Its detailed route, ECO rounds and sign-off are
-still to run.
+(g11, clk_core -13.8 ps), and its detailed route ends with no violation
+(d11). Its ECO rounds and sign-off are still to run.
 
 ## Targets and results
 
