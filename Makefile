@@ -33,7 +33,7 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_VIEWS := $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-.PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route eco eco2 final gds \
+.PHONY: all synth floorplan tap pdn scan global_place place clock_tree global_route detail_route eco eco2 eco_vt final gds \
         handoff check-handoff signoff signoff-run check-final-floorplan power-sources check-power-sources picture ci early function check-floorplan check-global-place check-floorplan-faults \
         clean FORCE
 all: place check-floorplan
@@ -66,7 +66,8 @@ $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tc
 $(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
 $(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/routed.odb))
 $(eval $(call stamp,eco2,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco2.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/eco.odb))
-$(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco2/eco.odb))
+$(eval $(call stamp,eco_vt,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco_vt_steps.tcl flow/eco_vt.tcl constraints/func.sdc,$(BUILD)/eco2/eco.odb))
+$(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco_vt.odb))
 $(eval $(call stamp,gds,$(GDS_VIEWS),$(BUILD)/final.def))
 
 # ----------------------------------------------------------------------------
@@ -114,6 +115,11 @@ $(BUILD)/eco2/eco.odb: $(STAMPS)/eco2.sha
 	$(OPENROAD) flow/eco2.tcl 2>&1 | tee $(LOGS)/eco2.log | $(call show,^eco2|ERROR|Error)
 	BUILD_DIR=$(BUILD)/eco2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco2_route.log | $(call show,^eco|ERROR|Error)
 
+# Vt swaps on the second round's routed wires and extraction: no cell
+# moves and no wire changes.
+$(BUILD)/eco_vt.odb: $(STAMPS)/eco_vt.sha
+	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/eco_vt.log | $(call show,^eco_vt|ERROR|Error)
+
 $(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | $(call show,^final:|ERROR|Error)
 
@@ -138,6 +144,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/routed.odb
 eco:          $(BUILD)/eco.odb
 eco2:         $(BUILD)/eco2/eco.odb
+eco_vt:       $(BUILD)/eco_vt.odb
 final:        $(BUILD)/final.odb
 gds:          $(BUILD)/final.gds
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
-read_db $build_dir/eco2/eco.odb
+read_db $build_dir/eco_vt.odb
 source flow/checks.tcl
 set ::clock_tree_built 1
 read_checked_sdc constraints/func.sdc

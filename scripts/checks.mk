@@ -9,7 +9,7 @@ CLOCK_DB ?= $(BUILD)/final.odb
 CHECKS   := $(BUILD)/checks
 
 .PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-global-place check-reset-x-faults \
-        check-clocks check-clocks-faults check-equiv-top check-equiv-top-faults
+        check-clocks check-clocks-faults check-equiv-top check-equiv-top-faults check-eco-vt-faults
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -113,3 +113,14 @@ check-equiv-top-faults:
 	@grep -q "^equiv_top: rtl/crossbar.sv differs" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
 	@grep -q "^FAIL equiv_top: unit sources differ" $(EQUIV_FAULTS)/unit.log || { echo "not detected: edited crossbar"; exit 1; }
 	@echo "check-equiv-top-faults: the swapped credit pins, the crossed new wiring and the edited unit were detected"
+
+# ----------------------------------------------------------------------------
+# Checks of the Vt-only repair
+# ----------------------------------------------------------------------------
+
+# The layout and wire capacitance checks of eco_vt_steps.tcl, each on a
+# case that must pass and one that must fail, on the floorplan database.
+check-eco-vt-faults: $(BUILD)/floorplan.odb
+	@mkdir -p $(CHECKS)/eco_vt_faults
+	ECO_VT_DB=$< $(OPENROAD) tests/cases/eco_vt_faults.tcl 2>&1 | tee $(CHECKS)/eco_vt_faults/faults.log | grep "^eco_vt_faults"
+	@grep -q "^eco_vt_faults: 6 of 6 cases as expected" $(CHECKS)/eco_vt_faults/faults.log

@@ -1,0 +1,121 @@
+# ============================================================================
+# eco_vt_steps.tcl : steps of the Vt-only repair (eco_vt.tcl)
+# ============================================================================
+
+# The cell takes the fastest flavour of its layout (::fastest_vt). The swap
+# is made on the database, which the timer follows while it keeps each
+# net's extracted parasitics. repair_timing is not used: it gives every net
+# of a changed cell a placement estimate in place of its extraction, and its
+# Vt move stopped with a crash in the global router's callback when no
+# global route was loaded (trial on e5).
+
+proc eco_vt_target {inst} {
+    set master [[$inst getMaster] getName]
+    set target "[eco_layout_of $inst]_ASAP7_75t_$::fastest_vt"
+    set target_master [[ord::get_db] findMaster $target]
+    if {$target eq $master || $target_master eq "NULL"} {
+        return NULL
+    }
+    return $target_master
+}
+
+# Wire capacitance of a net at the slow corner, from its parasitics
+proc eco_vt_wire_cap {net_name} {
+    sta::redirect_string_begin
+    report_net -corner slow $net_name
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)} $text -> cap]} {
+        error "eco_vt: no wire capacitance reported for $net_name"
+    }
+    return $cap
+}
+
+proc eco_vt_swap {inst why} {
+    set target_master [eco_vt_target $inst]
+    set name [$inst getName]
+    set caps {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend caps [$net getName] [eco_vt_wire_cap [$net getName]]
+        }
+    }
+    set master [[$inst getMaster] getName]
+    $inst swapMaster $target_master
+    eco_vt_check_caps $name $caps
+    dict set ::swapped_insts $name [list $master [$target_master getName] $why]
+}
+
+# Fails if a net's wire capacitance differs from the one recorded before a
+# swap (pairs of net and capacitance), as it would if the timer had dropped
+# the net's extraction for an estimate.
+proc eco_vt_check_caps {name caps} {
+    foreach {net cap} $caps {
+        set after [eco_vt_wire_cap $net]
+        if {abs($after - $cap) > 1e-3} {
+            error "eco_vt: the swap of $name changed the wire capacitance of $net from $cap to $after"
+        }
+    }
+}
+
+proc eco_vt_candidate {path_end} {
+    set best NULL
+    set best_delay -1
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin     [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$previous ne "" && $slash > 0 && [get_property $pin direction] eq "output"} {
+            set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_vt: no instance for the path pin $name"
+            }
+            set master [$inst getMaster]
+            if {![$master isSequential] && ![string match ICG* [$master getName]] \
+                    && ![$inst isDoNotTouch] && [eco_vt_target $inst] ne "NULL"} {
+                set delay [expr {$arrival - $previous}]
+                if {$delay > $best_delay} {
+                    set best $inst
+                    set best_delay $delay
+                }
+            }
+        }
+        set previous $arrival
+    }
+    return $best
+}
+
+# Number of cells whose master changed since the snapshots. Fails if a
+# cell is new, gone, moved, turned or of another layout, or if a net's pins
+# changed.
+proc eco_vt_check_layout {block before pins_before} {
+    set swapped 0
+    set changed {}
+    dict for {name record} [eco_placement_snapshot $block] {
+        if {![dict exists $before $name]} {
+            lappend changed "$name is new"
+            continue
+        }
+        lassign [dict get $before $name] layout status origin orient master
+        lassign $record new_layout new_status new_origin new_orient new_master
+        if {$layout ne $new_layout || $status ne $new_status || $origin ne $new_origin || $orient ne $new_orient} {
+            lappend changed "$name moved or changed its layout"
+        }
+        if {$master ne $new_master} {
+            incr swapped
+        }
+    }
+    if {[dict size $before] != [llength [$block getInsts]]} {
+        lappend changed "cell count [dict size $before] became [llength [$block getInsts]]"
+    }
+    set changed_nets [eco_changed_nets $block $pins_before]
+    if {[llength $changed_nets]} {
+        lappend changed "[llength $changed_nets] nets changed their pins, first [lindex $changed_nets 0]"
+    }
+    if {[llength $changed]} {
+        error "eco_vt: the layout changed: [join [lrange $changed 0 9] {; }]"
+    }
+    return $swapped
+}

@@ -140,7 +140,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, taps, power grid, scan swap, placement into `build/sagebrush_gw` |
-| `make clock_tree`, `global_route`, `detail_route`, `eco`, `eco2`, `final`, `gds` | the later stages, each on the database before it; `eco` repairs timing and design rules on the routed block's extracted parasitics and routes it again, and `eco2` repeats the repair on the extraction that `eco` leaves |
+| `make clock_tree`, `global_route`, `detail_route`, `eco`, `eco2`, `eco_vt`, `final`, `gds` | the later stages, each on the database before it; `eco` repairs timing and design rules on the routed block's extracted parasitics and routes it again, `eco2` repeats the repair on the extraction that `eco` leaves, and `eco_vt` repairs what the last route left by Vt swaps alone, which move no cell and change no wire |
 | `make signoff` | builds to GDS, then runs the whole `signoff run` into `build/signoff/full` and, beside it, the floorplan, clock, scan shift, four-state and hand-off read-back checks on the final database, each with its log in `build/sagebrush_gw/logs` |
 | `make handoff` | GDS, abstract LEF, slow and fast Liberty and SPEF, netlists with and without supplies, SDC of both modes and the pin order into `build/sagebrush_gw/handoff` |
 | `make check-handoff` | reads each hand-off view back: LEF and Liberty in OpenROAD, netlists in Yosys, GDS in KLayout, each SDC in OpenSTA with the netlist and SPEF |
@@ -148,6 +148,7 @@ the top against the RTL freeze with its fault case. Other targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-scan-flush` | shifts a pattern through every scan chain of a netlist in Icarus (`CHECK_DB`, about 10 minutes) |
 | `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
+| `make check-eco-vt-faults` | the layout and wire capacitance checks of the Vt-only repair, each on a case that must pass and one that must fail |
 | `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
 | `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13) with every unit a black box, the unit files checked byte for byte except the changed units named in `scripts/checks.mk`, and the pins added since proved from a table of new wiring |
 | `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults`, `check-equiv-top-faults` | each check on its own faulty input, which it must reject |
