@@ -749,3 +749,79 @@ which the register files take 182.7 mW.
 A whole sign-off of this design takes about 3.5 hours and holds up to
 about 15 GB. It must not share the machine with a detailed route (26 GB)
 and a second heavy job.
+
+Vt-Only Repair on the Last Route (v1)
+=====================================
+
+Each round's route starts every signal net again from its guides, so the
+figures after the last route are not the ones that its repair read. Setup
+at SS moved from +0.5 to -12.1 ps over e6's route, and from +0.2 to
+-4.5 ps over e5's second route (by the stage's own reference register of
+that time). e5's two slew misses at SS, which s9 reported, lie on one net
+left so by that route: ``_049143_``, driven by an ``AND3x1`` at (99, 154)
+to loads at x = 80 and 64 um, with 23.56 fF of wire against about 37 um of
+half-perimeter (probe on the final database with s9's SS extraction).
+
+The Vt flavours of a cell differ in their LEF only by the implant layer of
+the obstruction (the L, R and SL views of all 212 cells were compared), so a
+Vt swap needs neither a move nor a new wire, and the route's extraction
+stays the layout's own. The new stage ``eco_vt`` (``flow/eco_vt.tcl``)
+reads the second round's routed database and its extraction, parasitics
+before the SDC, and:
+
+* swaps the driver of each net over its slew limit to SLVT;
+* on the worst path to each endpoint under the setup margin, swaps the
+  combinational cell with the longest stage to SLVT, one a pass for each
+  endpoint, until none is left (registers and clock gates keep their
+  flavour);
+* takes back any setup swap on a path that then fails hold;
+* fails if a cell is new, gone, moved or of another layout, if a net's
+  pins changed, or if a swap changed a net's wire capacitance.
+
+repair_timing with only its Vt move was tried first and stopped with a
+segmentation fault in the global router's database callback, since no
+global route was loaded; it also gives every net of a changed cell a
+placement estimate in place of its extraction, so the stage makes the
+swaps itself.
+
+v1 ran the stage on e5's second-round database and extraction (the
+release 2 build of 1c61c03) with main's scripts at cacc143, on 4 threads:
+
+=====================================  ===========  ===========
+Figure                                 Before       After
+=====================================  ===========  ===========
+Setup WNS, SS (ps)                     -13.9        +0.4
+Setup WNS, FF (ps)                     +180.3       +185.4
+Hold WNS, SS / FF (ps)                 +19.4 / +6.7 +19.4 / +6.7
+Max slew misses, SS / FF               2 / 0        0 / 0
+Cells swapped to SLVT                  .            16
+SLVT share                             3.4%         3.4%
+=====================================  ===========  ===========
+
+Its lines:
+
+::
+
+   eco_vt_before: slow setup WNS    -13.9 ps  hold WNS     19.4 ps
+   eco_vt_before: fast setup WNS    180.3 ps  hold WNS      6.7 ps
+   eco_vt: slew on _049143_, driver _192553_ to SL
+   eco_vt: pass 1, 11 endpoints under 0.0 ps, worst -13.9 ps, 11 swaps
+   eco_vt: pass 2, 3 endpoints under 0.0 ps, worst -5.9 ps, 3 swaps
+   eco_vt: pass 3, 1 endpoints under 0.0 ps, worst -1.8 ps, 1 swaps
+   eco_vt: 0 setup swaps taken back for hold
+   eco_vt: 16 cells swapped to another Vt, no cell moved, no net changed
+   eco_vt: session 8.8 min, peak memory 8.9 GB
+
+Before the swaps the stage read -13.9 ps at SS and hold of +19.4 and
++6.7 ps at SS and FF, against s9's -14.3, +19.4 and +6.7 ps. Eleven of the
+swaps are on the ``lnk3_rx_vc`` paths into
+``input_ports[3].port.link_side.route.minimal_costs``, the endpoints of
+s9's setup miss. A repeat of the run gave the same 16 swaps. v1's
+database was not taken to a GDS or signed off, since e5 predates the
+synthesis change of section RTL Comparison of the Allocator Build.
+
+``make check-eco-vt-faults`` runs the stage's layout and wire capacitance
+checks on the floorplan database: a Vt swap passes; a swap to another
+layout, a moved cell and a recorded wire capacitance 1 fF off each fail.
+Its run on the fourth build's floorplan database gave "6 of 6 cases as
+expected".

@@ -76,5 +76,12 @@ at 20,917 and 268 flops change their names, each to the RTL bit that it
 holds. The tag array keeps lanes 0, 1, 2, 4 and 5, and the counters come
 out as ``credit_count[v][b]``. The floorplan netlist of the changed
 synthesis passes the check with 64 points left, all registers of the RTL
-that synthesis removed. The changed synthesis has not yet been placed or
-routed, so the check has not been run on its final netlist.
+that synthesis removed.
+
+Run s12 gave the check the fourth build's routed database (d11, the
+changed synthesis at 217b20a, after the tree stage and the detailed route)
+with ``signoff run --only rtl``, in a scratch clone whose [files] odb named
+that database. It passed 6 of its 6 items in 172 s; the one failure that
+it printed is the pending row for this check, under which nothing then
+failed. The check has not yet been run on a final netlist of the changed
+synthesis.
