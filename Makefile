@@ -211,12 +211,15 @@ check-handoff: $(HANDOFF_VIEWS)
 check-floorplan: $(BUILD)/placed.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | $(call show,^(FAIL|utilization|scan:|check_floorplan))
 
-check-global-place: $(BUILD)/global_place.odb
+# The checks on the globally placed database read GLOBAL_PLACE_DB, the
+# flow's placement unless CI names its own.
+GLOBAL_PLACE_DB ?= $(BUILD)/global_place.odb
+check-global-place: $(GLOBAL_PLACE_DB)
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_global_place.log | $(call show,^(FAIL|utilization|scan:|check_floorplan))
 
 # The check must reject a placed design with known faults and settings off
 # the specification, and name each fault.
-check-floorplan-faults: $(BUILD)/global_place.odb
+check-floorplan-faults: $(GLOBAL_PLACE_DB)
 	PLACED_DB=$< FAULTY_DB=$(BUILD)/faulty.odb $(OPENROAD) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1
 	! FLOORPLAN_DB=$(BUILD)/faulty.odb FLOW_SETTINGS=tests/cases/faulty_settings.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_faults.log 2>&1
@@ -276,7 +279,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-early: $(BUILD)/global_place.odb
+early: $(GLOBAL_PLACE_DB)
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # Testbench, its coverage, mutants and the copies of the locked limits
@@ -286,16 +289,32 @@ function:
 # CI stops at global placement: the function checks, the floorplan and scan
 # check with its fault case, the four-state reset run on the RTL and on the
 # globally placed netlist with its fault case, the bump feed points against
-# the grid, the early sign-off run, and the top's proof against the RTL
-# freeze with its fault case. Every step runs, and the last line counts them.
-CI_STEPS := function check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-global-place \
-            check-reset-x-faults check-power-sources early check-equiv-top check-equiv-top-faults
+# the grid, the early sign-off run, the top's proof against the RTL freeze
+# with its fault case, and the Vt-only repair's fault case. Its placement
+# is for wirelength alone (flow/global_place_ci.tcl), in a folder of its
+# own that no later stage reads. The function checks run beside the other
+# steps. Every step runs, and the last line counts them.
+CI_BUILD := $(BUILD)/ci
+$(eval $(call stamp,global_place_ci,$(COMMON) flow/figures.tcl flow/clock_source.tcl flow/global_place.tcl flow/global_place_ci.tcl constraints/func.sdc,$(BUILD)/scan.odb))
+$(CI_BUILD)/global_place.odb: $(STAMPS)/global_place_ci.sha
+	@mkdir -p $(CI_BUILD)
+	ln -sfn ../scan.odb $(CI_BUILD)/scan.odb
+	BUILD_DIR=$(CI_BUILD) $(OPENROAD) flow/global_place_ci.tcl 2>&1 | tee $(LOGS)/global_place_ci.log | $(call show,^scan:|^global_place:|ERROR|Error)
+
+CI_STEPS := check-global-place check-floorplan-faults check-reset-x-rtl check-reset-x-global-place \
+            check-reset-x-faults check-power-sources early check-equiv-top check-equiv-top-faults check-eco-vt-faults
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(LOGS)
+	@$(MAKE) --no-print-directory function > $(LOGS)/ci_function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$step GLOBAL_PLACE_DB=$(CI_BUILD)/global_place.odb; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
 	done; \
+	wait $$function_job; function_status=$$?; \
+	tail -n 40 $(LOGS)/ci_function.log; \
+	if [ $$function_status -eq 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: step function failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -44,7 +44,7 @@ check-reset-x-rtl:
 check-reset-x-netlist: $(CHECK_DB)
 	scripts/reset_x.sh $< $(CHECKS)/reset_x_netlist
 
-check-reset-x-global-place: $(BUILD)/global_place.odb
+check-reset-x-global-place: $(GLOBAL_PLACE_DB)
 	scripts/reset_x.sh $< $(CHECKS)/reset_x_global_place
 
 check-reset-x-faults:
