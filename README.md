@@ -130,12 +130,14 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with the floorplan and scan check, the
-check's own fault case, the four-state reset run on the RTL and on the
-globally placed netlist with its fault case, the bump feed points against
-the grid, `signoff run --early` on the placed database, and the proof of
-the top against the RTL freeze with its fault case. Other targets:
+It runs `signoff run signoff/sagebrush_gw.toml --only lock,design,bench,coverage,mutants`
+and, beside it, the flow through a global placement for wirelength alone
+(in `build/sagebrush_gw/ci`, read by no later stage) with the floorplan
+and scan check, the check's own fault case, the four-state reset run on
+the RTL and on the globally placed netlist with its fault case, the bump
+feed points against the grid, `signoff run --early` on the placed
+database, the proof of the top against the RTL freeze with its fault
+case, and the Vt-only repair's fault case. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -212,14 +214,14 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   minutes in c14, the first ECO round 93 minutes (126 in e6, beside other
   runs) and the second 90, most of it in the timer's updates with the
   reconvergence credit on.
-- CI: global placement runs the placer's timing and routability modes,
-  which makes `make ci` far longer than its 20-minute aim (3,405 s for
-  stop 15's landing at 8ff8be3). Without placement the steps take about
-  19 minutes: a dry run of 42689ca in a clean clone with an empty HOME,
-  whose build folder held the fourth build's stages through placement
-  with matching stamps, printed "ci: 10 passed, 0 failed". Whether the
-  routability mode can be dropped or bounded without losing the routes
-  has not been tried.
+- CI: `make ci` now places for wirelength alone, in a folder of its own
+  that no later stage reads (`flow/global_place_ci.tcl`), and runs the
+  function checks beside the other steps. A dry run of b26fcc4 in a clean
+  clone with an empty HOME (run ci6, beside an ECO route on 12 threads)
+  printed "ci: 11 passed, 0 failed" in 17 min 9 s, against 3,561 s for
+  stop 16's landing. CI's floorplan, scan, four-state and early checks
+  therefore read that placement, not the flow's timing-driven one, which
+  `make check-floorplan` and `make signoff` check.
 - Measured power is 2.6 times the estimate in s5 (268.9 mW against 104).
   The register files take 182.6 mW, from their typical-only Liberty plus
   the specification's figure, both estimates.
