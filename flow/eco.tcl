@@ -100,63 +100,14 @@ foreach inst $clock_gates {
 puts "eco: [llength $swapped_gates] clock gates to $vt_main: $swapped_gates"
 report_eco_figures eco_gates
 
-# A register that the tree builder hung on a branch net sits at the end of
-# a long wire. The two clock pins over the slew limit at TT in s5 (69.6 ps)
-# were such registers, with 76.7 and 73.6 ps at SS on d8's routed database.
-# Each register whose clock slew at SS is over the bound gets a small buffer
-# of its own beside its clock pin, on the same net. Moved to a leaf buffer
-# instead, as in e4, a port register's clock came 98 ps later at FF, past
-# the port's reference and its 50 ps window, while the buffer adds only its
-# own delay.
-set clock_pin_slew_ps 50
-set clock_pin_master  BUFx4_ASAP7_75t_$clock_vt
-set buffered_registers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set has_buffer 0
-    set registers  {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
-            set has_buffer 1
-        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-            lappend registers $iterm
-        }
-    }
-    if {!$has_buffer} {
-        continue
-    }
-    foreach iterm $registers {
-        set inst [$iterm getInst]
-        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-        if {$slew <= $clock_pin_slew_ps} {
-            continue
-        }
-        set name clock_pin_[llength $buffered_registers]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_master] $name]
-        set out [odb::dbNet_create $block ${name}_out]
-        $out setSigType CLOCK
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$buffer findITerm A] connect $net
-        $iterm disconnect
-        $iterm connect $out
-        [$buffer findITerm Y] connect $out
-        $net setDoNotTouch $held
-        lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
-        lappend buffered_registers "[$inst getName] [format %.1f $slew]"
-    }
-}
-puts "eco: [llength $buffered_registers] registers on clock branch nets get a buffer: $buffered_registers"
-report_eco_figures eco_clock_pins
+# No clock net changes here. A register on a clock branch net once got a
+# buffer of its own beside its clock pin, on the same net, for its clock-pin
+# slew. That changes the branch net's pins, so the round's global route
+# guides it anew, and in run e8 the route then grew
+# clknet_4_5_0_input_ports[2].port.clk from 204 to 331 um, much of it on
+# M4 and M5. The leaf buffer at its far end saw a 394 ps input slew at FF,
+# and the round left hold at -96.0 ps and setup at -52.9 ps. A register on
+# a branch net is the tree stage's to avoid.
 
 # The worst hold paths are the scan-in hops between port regions, whose
 # clocks arrive up to 220 ps apart. Hold goes first, so that setup repair

@@ -132,10 +132,11 @@ proc eco_slew_drivers {block report} {
         if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
             continue
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
+        set sta_inst [sta::find_instance $inst_name]
+        if {$sta_inst eq "NULL"} {
             error "eco: no instance $inst_name in the slew report"
         }
+        set inst [sta::sta_to_db_inst $sta_inst]
         set net [[$inst findITerm $pin_name] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {

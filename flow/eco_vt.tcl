@@ -99,14 +99,13 @@ foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
             -endpoint_path_count 1 -slack_max 0] {
         foreach point [get_property $path_end points] {
-            set name [get_full_name [get_property $point pin]]
-            set slash [string last / $name]
-            if {$slash <= 0} {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
                 continue
             }
-            set inst_name [string range $name 0 [expr {$slash - 1}]]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set inst_name [$inst getName]
             if {[dict exists $swapped_insts $inst_name] && [string match setup* [lindex [dict get $swapped_insts $inst_name] 2]]} {
-                set inst [$block findInst $inst_name]
                 $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swapped_insts $inst_name] 0]]
                 dict unset swapped_insts $inst_name
                 incr reverted

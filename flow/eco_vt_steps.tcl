@@ -65,13 +65,8 @@ proc eco_vt_candidate {path_end} {
     foreach point [get_property $path_end points] {
         set pin     [get_property $point pin]
         set arrival [get_property $point arrival]
-        set name [get_full_name $pin]
-        set slash [string last / $name]
-        if {$previous ne "" && $slash > 0 && [get_property $pin direction] eq "output"} {
-            set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco_vt: no instance for the path pin $name"
-            }
+        if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
             set master [$inst getMaster]
             if {![$master isSequential] && ![string match ICG* [$master getName]] \
                     && ![$inst isDoNotTouch] && [eco_vt_target $inst] ne "NULL"} {
