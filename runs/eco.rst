@@ -825,3 +825,52 @@ checks on the floorplan database: a Vt swap passes; a swap to another
 layout, a moved cell and a recorded wire capacitance 1 fF off each fail.
 Its run on the fourth build's floorplan database gave "6 of 6 cases as
 expected".
+
+Fourth Build, First Round (e8)
+==============================
+
+e8 ran the first round on d11, the fourth build's routed database (main
+at 5571f0d, whose stage inputs equal 217b20a's), on 12 threads. The repair
+took 38.1 min and the route 51.1 min, with 0 markers left.
+
+======================================  ================  ================
+Figure                                  Before (d11)      After the route
+======================================  ================  ================
+Setup WNS, SS (ps)                      -68.2             -52.9
+Hold WNS, SS / FF (ps)                  +5.6 / -8.6       -72.6 / -96.0
+Max slew misses, SS / FF                1,350 / 263       10 / 3
+Cells                                   .                 143,415
+======================================  ================  ================
+
+The repair left setup at +0.1 ps and hold at +13.2 and +5.0 ps. Its
+clock-pin step gave four registers on clock branch nets a buffer of their
+own, among them ``input_ports[2].port.link_side.in_flit[6]_reg`` at
+83.9 ps of clock slew at SS. Every failing path after the route is clocked
+through ``clknet_4_5_0_input_ports[2].port.clk``, the branch net that fed
+that register. Its wires, read from both databases:
+
+===============================  ============================  ==========
+Database                         Wire by layer (um)            Wire cap
+===============================  ============================  ==========
+d11, routed                      M4 6.0, M5 1.9, M6 90.5,      37.6 fF
+                                 M7 105.9
+e8, after the round's route      M4 74.2, M5 73.2, M6 42.4,    61.0 fF
+                                 M7 140.4
+===============================  ============================  ==========
+
+The buffer changed the net's pins, so the round's incremental global route
+guided it anew, and the detailed route followed those guides. The leaf
+buffer at its far end (``clkbuf_leaf_133``, 78 um from the driver) then
+saw a 394 ps input slew at FF and clocked its registers at 358.4 ps
+against 216.1 ps for their neighbours, which gives the -96.0 ps hold path
+from ``input_ports[2].port.read_level_reg``. The same leaf's late launch
+gives the setup miss from ``input_ports[2].port.flit_valid_reg``
+(clock at 471.3 ps at SS). The second round stopped at once on a name
+with brackets, which the slew step looked up in the database by its timer
+name.
+
+Fix (fc707a5): the first round changes no clock net, so the clock-pin step
+is gone, and the slew steps look instances up through the timer. e6's
+hold miss at FF had the same origin (a clock-pin buffer fed over 98 um of
+rerouted tree wire). A register left on a branch net is the tree stage's
+to avoid. The round was started again on d11 at fc707a5.
