@@ -86,7 +86,7 @@
       "+test=port_enable",
       "+test=contention",
       "+test=routing +seed=2",
-      "+test=line_rate",
+      "+test=line_rate,discard",
       "+test=fair_share"
     ]
   },

@@ -1257,7 +1257,10 @@ that each covers.
      - Isolated one-flit packets from every input to every output, with
        the 8-cycle head latency checked between local ports, then from every
        local input to every output VC of every other local port with
-       one-flit and five-flit heads (150 latencies). An input queue
+       one-flit and five-flit heads (150 latencies). Remote heads from
+       every local input to every other group, with the route table turned
+       six times so that each entry names each local port (540 more
+       latencies). An input queue
        filled against a stalled far end, with the sender's credits at 0.
        Each of the 32 output VCs sends exactly 32 flits after drain with no
        credit returned, and a credit returned at a count of 32 is ignored on
@@ -1319,6 +1322,10 @@ that each covers.
        outputs (32 pairs), held to the line rate of the interface. Prints
        the rate of each pair.
      - R3-1
+   * - ``+test=discard``, in the run of ``line_rate``
+     - Every input disabled under full load for 71,000 cycles, so that
+       each ``DROP_COUNT`` passes 65,536 before it is read exactly.
+     - None
    * - ``+test=fair_share``
      - Every other input on all four VCs into each output, with one-flit and
        then mixed packets, held to the wait bounds of the interface, which

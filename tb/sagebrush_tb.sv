@@ -15,6 +15,8 @@ module sagebrush_tb;
   localparam realtime RING_MIN     = 80.0;
   localparam int      LINE_PACKETS = 10;
   localparam int      FAIR_PACKETS = 24;
+  localparam int      REMOTE_HEADS = LOCAL_PORTS * LOCAL_PORTS * (GROUPS - 1);
+  localparam int      DISCARD_RUN  = 71000;
 
   // ==========================================================================
   // Pins
@@ -420,7 +422,8 @@ module sagebrush_tb;
   endtask
 
   task automatic run_sparse();
-    packet pk;
+    packet   pk;
+    config_t c;
     bring_up();
     configure(bench.base_config(4'd3));
 
@@ -455,6 +458,29 @@ module sagebrush_tb;
     if (bench.latency_checked != 150) begin
       bench.error($sformatf("sparse: %0d head latencies checked, expected 150", bench.latency_checked));
     end
+
+    // remote heads from every local input over every table entry, with
+    // the table turned so that each entry names each local port in turn
+    for (int shift = 0; shift < LOCAL_PORTS; shift++) begin
+      c = bench.base_config(4'd3);
+      for (int g = 0; g < GROUPS; g++) c.route[g].port = 3'((g + shift) % LOCAL_PORTS);
+      configure(c);
+      for (int p = 0; p < LOCAL_PORTS; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (g == 3) continue;
+          pk = bench.queue_packet(p, (p + g) % VCS, head_make(0, 4'(g), 3'(bench.random.below(6)), 1, 0,
+                                                              4'(bench.random.below(16)), 0), 1);
+          pk.aimed         = (g + shift) % LOCAL_PORTS;
+          pk.check_latency = 1;
+          wait_core(14);
+        end
+      end
+    end
+    if (bench.latency_checked != 150 + REMOTE_HEADS) begin
+      bench.error($sformatf("sparse: %0d head latencies checked, expected %0d", bench.latency_checked,
+                            150 + REMOTE_HEADS));
+    end
+    configure(bench.base_config(4'd3));
     quiet_checks();
     probe_credits(8'hFF);
 
@@ -1804,6 +1830,31 @@ module sagebrush_tb;
   endtask
 
   // ==========================================================================
+  // Discard counts past the second counter byte
+  // ==========================================================================
+
+  // Every input is disabled under full load until each has discarded more
+  // than 65,536 flits, the global inputs counted in clk_gl cycles, so every
+  // DROP_COUNT carries into bit 16 before it is read exactly.
+  task automatic run_discard();
+    config_t c;
+    bring_up();
+    c = bench.base_config(4'd5);
+    c.port_enable = 8'h00;
+    configure(c);
+    bench.traffic_long_permille = 1000;
+    bench.traffic(TRAFFIC_UNIFORM, 1000);
+    wait_core(DISCARD_RUN);
+    quiet_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("discard: input %0d discarded %0d flits", p, bench.drop_confirmed[p]);
+      if (bench.drop_confirmed[p] <= 65536) begin
+        bench.error($sformatf("discard: input %0d discarded only %0d flits", p, bench.drop_confirmed[p]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
@@ -1864,6 +1915,7 @@ module sagebrush_tb;
         "contention":    run_contention();
         "line_rate":     run_line_rate();
         "fair_share":    run_fair_share();
+        "discard":       run_discard();
         default:         bench.error($sformatf("unknown run %s", part));
       endcase
       part = "";
