@@ -1373,6 +1373,13 @@ the same final database. Both are of the RTL before the freeze.
      - None
      - Pass: all 8 chains, 20,975 flops, shift on d8's final netlist
        (``make check-scan-flush`` in the release run)
+   * - Proofs that three mutants which the bench cannot catch change no
+       output: a link port region behind its gate against the same region
+       on the free clock (ports 5 and 0), and the VC 3 head places of
+       port 7 with clk_gl slower than clk_core
+     - None
+     - Pass by k-induction with SymbiYosys (``tests/formal``), with cover
+       and negative cases, in the run record Mutant Survivors of the Bench
    * - Routed timing at the slow, typical and fast corners, port-register
        skew
      - DR-3, DR-7, DR-12
