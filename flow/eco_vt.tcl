@@ -64,9 +64,9 @@ report_eco_figures eco_vt_slew
 
 # Setup: on the worst path to each failing endpoint, the combinational cell
 # with the longest stage that is not yet in the fastest flavour, one a pass
-# for each endpoint, until no endpoint fails or no such cell is left.
-# Registers and clock gates keep their flavour, since a swap there moves
-# the clock arrival or every path from the register.
+# for each endpoint, until no endpoint fails or no such cell is left. A
+# swap rebuilds the cell's timing arcs, which leaves the pass's path ends
+# stale, so each pass picks every cell before it swaps any.
 set vt_passes 0
 while {$vt_passes < 100} {
     set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
@@ -75,26 +75,29 @@ while {$vt_passes < 100} {
         break
     }
     incr vt_passes
-    set swaps 0
+    set worst [get_property [lindex $path_ends 0] slack]
+    set picks [dict create]
     foreach path_end $path_ends {
         set inst [eco_vt_candidate $path_end]
-        if {$inst eq "NULL" || [eco_vt_target $inst] eq "NULL"} {
-            continue
+        if {$inst ne "NULL"} {
+            dict set picks [$inst getName] "setup to [get_full_name [get_property $path_end endpoint]]"
         }
-        eco_vt_swap $inst "setup to [get_full_name [get_property $path_end endpoint]]"
-        incr swaps
+    }
+    set endpoints [llength $path_ends]
+    unset path_ends
+    dict for {name why} $picks {
+        eco_vt_swap [$block findInst $name] $why
     }
     puts [format "eco_vt: pass %d, %d endpoints under %.1f ps, worst %.1f ps, %d swaps" $vt_passes \
-        [llength $path_ends] $setup_margin_ps [get_property [lindex $path_ends 0] slack] $swaps]
-    if {$swaps == 0} {
+        $endpoints $setup_margin_ps $worst [dict size $picks]]
+    if {[dict size $picks] == 0} {
         break
     }
 }
 report_eco_figures eco_vt_setup
 
-# Hold: a swap on a path that now fails hold is taken back, and the cell
-# keeps its flavour.
-set reverted 0
+# Hold: a setup swap on a path that now fails hold is taken back
+set back {}
 foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
             -endpoint_path_count 1 -slack_max 0] {
@@ -103,17 +106,55 @@ foreach corner {slow fast} {
             if {[$pin is_top_level_port]} {
                 continue
             }
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set inst_name [$inst getName]
+            set inst_name [[sta::sta_to_db_inst [$pin instance]] getName]
             if {[dict exists $swapped_insts $inst_name] && [string match setup* [lindex [dict get $swapped_insts $inst_name] 2]]} {
-                $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swapped_insts $inst_name] 0]]
-                dict unset swapped_insts $inst_name
-                incr reverted
+                lappend back $inst_name
             }
         }
     }
 }
-puts "eco_vt: $reverted setup swaps taken back for hold"
+set back [lsort -unique $back]
+foreach inst_name $back {
+    [$block findInst $inst_name] swapMaster [[ord::get_db] findMaster [lindex [dict get $swapped_insts $inst_name] 0]]
+    dict unset swapped_insts $inst_name
+}
+puts "eco_vt: [llength $back] setup swaps taken back for hold"
+
+# Hold: the cell on the worst hold path with the most setup room at SS takes
+# the slowest flavour, one a pass for each failing endpoint, while that
+# room is at least 30 ps.
+set slowest_vt R
+set hold_setup_room_ps 30
+set hold_passes 0
+while {$hold_passes < 20} {
+    set paths {}
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            lappend paths [get_full_name [get_property $path_end endpoint]] \
+                [lmap point [get_property $path_end points] { get_property $point pin }]
+        }
+    }
+    set endpoints [expr {[llength $paths] / 2}]
+    if {$endpoints == 0} {
+        break
+    }
+    set picks [dict create]
+    foreach {endpoint pins} $paths {
+        set inst [eco_vt_hold_candidate $pins $slowest_vt $hold_setup_room_ps]
+        if {$inst ne "NULL"} {
+            dict set picks [$inst getName] "hold to $endpoint"
+        }
+    }
+    incr hold_passes
+    dict for {name why} $picks {
+        eco_vt_swap [$block findInst $name] $why $slowest_vt
+    }
+    puts [format "eco_vt: hold pass %d, %d endpoints under 0 ps, %d swaps" $hold_passes $endpoints [dict size $picks]]
+    if {[dict size $picks] == 0} {
+        break
+    }
+}
 report_eco_figures eco_vt_hold
 set file [open $build_dir/eco_vt_swaps.txt w]
 dict for {name record} $swapped_insts {

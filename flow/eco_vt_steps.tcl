@@ -9,9 +9,12 @@
 # Vt move stopped with a crash in the global router's callback when no
 # global route was loaded (trial on e5).
 
-proc eco_vt_target {inst} {
+proc eco_vt_target {inst {vt {}}} {
+    if {$vt eq ""} {
+        set vt $::fastest_vt
+    }
     set master [[$inst getMaster] getName]
-    set target "[eco_layout_of $inst]_ASAP7_75t_$::fastest_vt"
+    set target "[eco_layout_of $inst]_ASAP7_75t_$vt"
     set target_master [[ord::get_db] findMaster $target]
     if {$target eq $master || $target_master eq "NULL"} {
         return NULL
@@ -30,8 +33,8 @@ proc eco_vt_wire_cap {net_name} {
     return $cap
 }
 
-proc eco_vt_swap {inst why} {
-    set target_master [eco_vt_target $inst]
+proc eco_vt_swap {inst why {vt {}}} {
+    set target_master [eco_vt_target $inst $vt]
     set name [$inst getName]
     set caps {}
     foreach iterm [$inst getITerms] {
@@ -65,19 +68,53 @@ proc eco_vt_candidate {path_end} {
     foreach point [get_property $path_end points] {
         set pin     [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [$inst getMaster]
-            if {![$master isSequential] && ![string match ICG* [$master getName]] \
-                    && ![$inst isDoNotTouch] && [eco_vt_target $inst] ne "NULL"} {
-                set delay [expr {$arrival - $previous}]
-                if {$delay > $best_delay} {
-                    set best $inst
-                    set best_delay $delay
-                }
+        set inst    [eco_vt_logic_cell $pin $::fastest_vt]
+        if {$previous ne "" && $inst ne "NULL"} {
+            set delay [expr {$arrival - $previous}]
+            if {$delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
             }
         }
         set previous $arrival
+    }
+    return $best
+}
+
+# The combinational cell that drives a path pin, if it has flavour vt to
+# take; registers and clock gates keep theirs, since a swap there moves the
+# clock arrival or every path from the register.
+proc eco_vt_logic_cell {pin vt} {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        return NULL
+    }
+    set inst   [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch] \
+            || [eco_vt_target $inst $vt] eq "NULL"} {
+        return NULL
+    }
+    return $inst
+}
+
+# Hold: among the pins of the worst hold path to an endpoint, the cell with
+# the most setup slack at its output, if that slack is at least the given
+# room. The pins are taken from the path before any slack is read, since a
+# slack query runs a search that leaves the path ends stale (the timer
+# stopped on an assertion in trial v2).
+proc eco_vt_hold_candidate {pins vt room_ps} {
+    set best NULL
+    set best_slack $room_ps
+    foreach pin $pins {
+        set inst [eco_vt_logic_cell $pin $vt]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack >= $best_slack} {
+            set best $inst
+            set best_slack $slack
+        }
     }
     return $best
 }
