@@ -51,6 +51,20 @@ close $file
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $round_dir/eco2_before_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $round_dir/eco2_before_setup.rpt
 
+# With hold met at both corners and no capacitance miss, the round leaves
+# the block as the first round routed it, since its own route would start
+# every net again from the guides. The Vt-only stage then repairs setup
+# and slew on this extraction. In run e9 the first round's route left hold
+# at +10.1 and +1.1 ps and setup at -19.2 ps.
+set hold_met [expr {[sta::worst_slack -min -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0}]
+set cap_misses [regexp -all {VIOLATED} "[eco_rule_violators max_capacitance slow][eco_rule_violators max_capacitance fast]"]
+if {$hold_met && $cap_misses == 0} {
+    file copy -force $build_dir/eco.odb $round_dir/eco.odb
+    file copy -force $build_dir/eco.spef $round_dir/eco.spef
+    puts "eco2: hold met and no capacitance miss after the first round's route, block passed on unchanged"
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -156,6 +156,16 @@ while {$hold_passes < 20} {
     }
 }
 report_eco_figures eco_vt_hold
+
+# Figures from a fresh read of the extraction and the SDC. After its hold
+# swaps on e8's database the session read setup at -933.4 ps, where a new
+# session on the written database read -24.1 ps (trial v2).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco2/eco.spef
+}
+read_checked_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_eco_figures eco_vt_after
 set file [open $build_dir/eco_vt_swaps.txt w]
 dict for {name record} $swapped_insts {
     puts $file "$name [join $record { | }]"
