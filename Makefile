@@ -112,14 +112,15 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 # The second round repairs on the first round's extraction, and its route
 # runs the first round's route script in a folder of its own. Where the
 # first round's route left hold met, the round passes the block on and
-# writes no global route, so nothing is routed again.
+# writes no global route, so nothing is routed again. The copy keeps the
+# first round's date, so the target is touched.
 $(BUILD)/eco2/eco.odb: $(STAMPS)/eco2.sha
 	rm -f $(BUILD)/eco2/eco_global_route.odb $(BUILD)/eco2/eco.odb
 	$(OPENROAD) flow/eco2.tcl 2>&1 | tee $(LOGS)/eco2.log | $(call show,^eco2|ERROR|Error)
 	if [ -f $(BUILD)/eco2/eco_global_route.odb ]; then \
 	    BUILD_DIR=$(BUILD)/eco2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco2_route.log | $(call show,^eco|ERROR|Error); \
 	fi
-	test -f $@
+	test -f $@ && touch $@
 
 # Vt swaps on the second round's routed wires and extraction: no cell
 # moves and no wire changes.
