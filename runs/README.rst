@@ -305,6 +305,13 @@ p6   217b20a  placement, fourth build   -0.2 / -0.2              .              
 c16  217b20a  tree stage, fourth build  -9.9 / -9.9              -5.5           .         .                  20,520
 g11  217b20a  global route of c16       -13.8 / -265.1           -13.8          0         .                  20,520
 d11  217b20a  detailed route of g11     .                        .              .         0 (7 rounds)       20,520
+v1   cacc143  Vt-only stage on e5       +0.4 / 0.0               +6.7           .         .                  21,019
+e8   5571f0d  ECO round 1 of d11        -52.9 / -3,493.1         -96.0          .         0                  20,690
+v2   dd028c7  Vt-only stage on e8       -24.1 / -24.1            -94.2          .         .                  20,690
+e9   fc707a5  ECO round 1 of d11 again  -19.2 / -272.0           +1.1           .         0                  20,689
+v3   dd028c7  Vt-only stage on e9       +0.1 / 0.0               +1.1           .         .                  20,689
+s12  5571f0d  rtl check on d11          .                        .              .         .                  20,520
+s13  fc71106  sign-off checks of v3     see record               .              .         .                  20,689
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -380,7 +387,13 @@ SLVT Clock Buffers of Clock Trees and Tree Repair, and g10 is its global
 route, on 4 threads. p6 and c16 are the placement and tree stage of a
 fourth clean clone, of main at 217b20a, on 12 threads (section Fourth
 Build of Clock Trees and Tree Repair), g11 its global route and d11 its
-detailed route (40.7 minutes, 26.5 GB at the peak).
+detailed route (40.7 minutes, 26.5 GB at the peak). e8 and e9 are its
+first ECO round, before and after the clock-pin step was dropped, and v1
+to v3 the Vt-only stage on e5, e8 and e9; their records are in ECO Stage
+on the Routed Block. The second round passed e9 on unchanged, and v3 is
+the fourth build's final database. s12 is the rtl check on d11 (RTL
+Comparison of the Allocator Build) and s13 the sign-off checks of v3 that
+fit in the session, without LVS and the SDC and clock audits.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
