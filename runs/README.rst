@@ -305,6 +305,7 @@ p6   217b20a  placement, fourth build   -0.2 / -0.2              .              
 c16  217b20a  tree stage, fourth build  -9.9 / -9.9              -5.5           .         .                  20,520
 g11  217b20a  global route of c16       -13.8 / -265.1           -13.8          0         .                  20,520
 d11  217b20a  detailed route of g11     .                        .              .         0 (7 rounds)       20,520
+s11  1c61c03  audit checks of e5         .                        .              .         .                  21,019
 v1   cacc143  Vt-only stage on e5       +0.4 / 0.0               +6.7           .         .                  21,019
 e8   5571f0d  ECO round 1 of d11        -52.9 / -3,493.1         -96.0          .         0                  20,690
 v2   dd028c7  Vt-only stage on e8       -24.1 / -24.1            -94.2          .         .                  20,690
@@ -391,7 +392,8 @@ detailed route (40.7 minutes, 26.5 GB at the peak). e8 and e9 are its
 first ECO round, before and after the clock-pin step was dropped, and v1
 to v3 the Vt-only stage on e5, e8 and e9; their records are in ECO Stage
 on the Routed Block. The second round passed e9 on unchanged, and v3 is
-the fourth build's final database. s12 is the rtl check on d11 (RTL
+the fourth build's final database. s11 is the audit checks of e5 (ECO
+Stage on the Routed Block, section Audit Checks on e5). s12 is the rtl check on d11 (RTL
 Comparison of the Allocator Build) and s13 the sign-off checks of v3 that
 fit in the session, without LVS and the SDC and clock audits.
 e1 is the ECO stage on d7's routed database (ECO Stage
