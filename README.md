@@ -8,7 +8,7 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout e5, the second release build of the allocator change after both ECO rounds: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout v3, the fourth release build of the allocator change after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
 **Status: not signed off.** Release 1.0 (sagebrush-gw Release 1.0 in
 `doc/`) is the routed layout d8 of the frozen RTL (4f8fa13), built by
@@ -19,67 +19,43 @@ and results gives release 1.0. Its line_rate and fair_share runs fail
 (R3-1, R3-2), and setup, hold, slew, clock-pin slew and clk_core insertion
 delay and skew are open.
 
-The second release build (e5) is main's build of the allocator change
-that passes line_rate and fair_share, from a clean clone at fdff725
-through the tree stage and at 62ec5b0 for the two ECO rounds (runs p5,
-c14, g8, d9, e4 and e5). It has no sign-off verdict. s8 ran out of session
-time, and s9 (`make signoff SIGNOFF_FLAGS=--record` at 1c61c03, which
-changed no stage input) was ended by the kernel for want of memory after
-3 h 15 min. s10 (`signoff run --only routing,ir,power,macros` on e5 at
-the same commit) ran four of the checks that s9 had not reached. The
-following table gives what s9 and s10 printed and the project's checks
-beside s9.
+The fourth release build (v3) is main's build of the allocator change
+from a clean clone: placement, trees and routes at 217b20a (p6, c16, g11,
+d11), the first ECO round at fc707a5 (e9), the second round's pass-through
+and the Vt-only stage at dd028c7 (v3), and the final stage and GDS. The
+sign-off checks that fit in the session ran on it as s13 (`signoff run
+--only` with every check but LVS, the SDC and clock audits and the
+function checks, at fc71106, which changed no stage input). It has no
+whole sign-off run yet: the audits and LVS take about 3.5 hours on their
+own. The following table gives s13, the project's clock check on v3's
+final database and the function checks of CI run ci7 on the same commit.
 
-| Figure | Target | Second release build (e5) | Run |
-|---|---|---|---|
-| Testbench, coverage, mutants, gate-level runs | pass | pass: 17, 3, 2 and 24 items | s9 |
-| Equivalence of final and synthesised netlists | pass | pass, 6 of 6 | s9 |
-| Final netlist against the RTL | pass | fail: 13,973 of 20,963 registers unproved (open, fix in main) | s9 |
-| DRC, LVS, grid, placement, crossings | pass | pass | s9 |
-| Setup, func, SS / TT / FF | 0 ns or better | -0.0143 (11 endpoints, from `lnk3_rx_vc`) / met / met (open, cause found) | s9 |
-| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.019 / +0.014 / +0.007 ns | s9 timing reports |
-| Slew misses, SS / TT / FF | none | 2 / 0 / 0 (open) | s9 |
-| Routing, macros | pass | pass, 0 router violations, 1,473,609 um of wire | s10 |
-| Static IR drop | 3% or less | 2.32% (16.2 mV) | s10 |
-| Power at the workload | estimate 104 mW | 270.1 mW at TT (register files 182.7, estimates) | s10 |
-| Clocks, SDC audit, constrained, exceptions, goals | pass | not run to the end on e5 | . |
-| Router markers | none | 0 | e5 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 485.9 / 315.2 / 170.7 ps (clk_core open) | check-clocks in s9's `make signoff` |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 122.8 / 71.7 / 11.0 ps (clk_core open) | the same |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 201.0 to 208.8 ps (open), 7.8 ps | the same |
-| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 3.4% | the same |
-| Floorplan and scan, scan shift, four-state, hand-off | pass | pass | the same |
+S13_TABLE
 
-Two of e5's open sign-off items have a cause found since, and main
-carries the fix, not yet built to a final database. The two slew misses
-were not traced.
+The second release build (e5, 1c61c03) had passed lock, function, equiv,
+DRC, LVS, grid, crossings, routing, IR and power in s9 and s10, and failed
+rtl, with setup -14.3 ps and 2 slew misses at SS open (run record ECO
+Stage on the Routed Block, section Sign-off s9 on e5). Its audit checks,
+run as s11 at the same commit, pass sdc, constrained and exceptions, and
+leave clocks open on port skew (53.3 ps against 50 on 4 of 2,254 port
+registers). The failing and open items of s9 each have a cause found and
+a fix in main, and v3 carries them:
 
-- The rtl check fails because Yosys's memory passes reshaped two arrays
-  and their flops carried other RTL bits' names. main's synthesis maps
-  arrays to flops first (ae479c7), and its floorplan netlist passes the
-  check (run record RTL Comparison of the Allocator Build).
-- Setup misses at SS because the ECO rounds read the SDC before the
-  parasitics, so the port budgets counted from a register clocked 13.7 ps
-  earlier than the one that sign-off picks. With the parasitics read first
-  a session gives sign-off's -14.3 ps on e5 exactly, and main's ECO rounds
-  do so (632af8c).
+- rtl: Yosys's memory passes had given flops other RTL bits' names.
+  Synthesis now maps arrays to flops first (ae479c7), and the check passes
+  on v3's final netlist.
+- Setup: the ECO rounds now read the port budgets' reference register as
+  sign-off does (632af8c), and the Vt-only stage repairs what the last
+  route leaves without touching a wire (cacc143). On e5's own database it
+  takes setup from -13.9 to +0.4 ps and clears both slew misses (run v1).
+- Hold after the first ECO round: the round's clock-pin buffers changed
+  clock branch nets, whose new routes put a leaf 140 ps late (e8: hold
+  -96.0 ps at FF). The round no longer changes clock nets (fc707a5), and
+  e9 holds at +10.1 and +1.1 ps after its route, so the second round
+  passes the block on.
 
-main also builds the clock trees from SLVT buffers (217b20a). On p5's
-placement this takes the trunk to 134.9 to 148.1 ps and clk_core's
-insertion delay from 460.9 to 411.8 ps, and clk_core meets setup after
-the tree stage, with 2,034 fewer hold buffers (run x6; its global route
-g10 has no overflow and clk_core at -15.1 ps). clk_core's skew over all
-sinks, register files included, reads 127.0 ps there. A third clean-clone
-build of main (c15 and g9 at 232f722, d10 at 8ff8be3 and its first ECO
-round e6 at 239d6b8, before the synthesis and clock buffer changes)
-reads setup -12.1 ps at SS and hold -37.7 ps at FF after e6's route, on a
-port register that is clocked across 98 um of tree wire. A fourth
-clean-clone build of main at 217b20a, with every change above, has been
-placed (p6, clk_core -0.2 ps), its trees built
-(c16: trunk up to 147.4 ps, clk_core 407.8 ps of insertion delay and
-118.9 ps of skew, setup -9.9 ps) and globally routed with no overflow
-(g11, clk_core -13.8 ps), and its detailed route ends with no violation
-(d11). Its ECO rounds and sign-off are still to run.
+main also builds the clock trees from SLVT buffers (217b20a), which takes
+the trunk from 201.0 to 208.8 ps on e5 to 125.9 to 135.0 ps on v3.
 
 ## Targets and results
 
@@ -183,45 +159,38 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Sign-off: the allocator build has no verdict yet. A whole run takes
-  about 3.5 hours, most of it in the SDC and clock audits at SS, which
-  run one after another on one thread, and it holds up to about 15 GB, so
-  it cannot share the machine with a detailed route.
-- Final netlist against the RTL: fails on e5 (s9) and on the third
-  build's placed database, and passes on its floorplan and tree-stage
-  databases, with equal netlists behind them all. main's synthesis now
-  keeps each flop's RTL name, and the check passes on its floorplan
-  netlist. It has not been run on a final netlist of that synthesis.
-- Setup: the reference register of the port budgets is now read as
-  sign-off reads it, so the ECO rounds see the -14.3 ps of e5. The third
-  build's first round ends at -12.1 ps at SS after route, with the second
-  round still to come.
-- Hold at FF on port registers: the first ECO round leaves
-  `input_ports[2].port.link_side.in_flit[7]_reg` clocked 103.5 ps after its
-  neighbour at FF (e6, -37.7 ps), because it hangs at the end of 98 um of
-  tree wire at the north edge. The clock-pin buffer of the round sharpens
-  its edge but does not shorten that wire. The second round repairs the
-  path with hold buffers. The cause lies in the tree stage.
-- Clocks: clk_core insertion delay 485.9 ps against 350 and skew 122.8 ps
-  against 80 on e5. The best figures on p5 without a change of the plan
-  are 411.8 ps and 119.0 ps (x6 and x4, tree stage). Gate copies (x5)
-  reach 406.7 ps and 64.5 ps but break the requirement of nine gates in
-  their regions (design review rows R5-1 to R5-3) and are not adopted. The
-  clock entry lies about 400 um from the north west registers, which at
-  the best measured transport rate takes about 240 ps before the gate and
-  the tree below it.
-- Run time: the tree stage's hold repair (9,242 buffers) took about 124
-  minutes in c14, the first ECO round 93 minutes (126 in e6, beside other
-  runs) and the second 90, most of it in the timer's updates with the
-  reconvergence credit on.
-- CI: `make ci` now places for wirelength alone, in a folder of its own
-  that no later stage reads (`flow/global_place_ci.tcl`), and runs the
-  function checks beside the other steps. A dry run of b26fcc4 in a clean
-  clone with an empty HOME (run ci6, beside an ECO route on 12 threads)
-  printed "ci: 11 passed, 0 failed" in 17 min 9 s, against 3,561 s for
-  stop 16's landing. CI's floorplan, scan, four-state and early checks
-  therefore read that placement, not the flow's timing-driven one, which
-  `make check-floorplan` and `make signoff` check.
+- Sign-off: v3 has no whole run yet. The SDC and clock audits at SS run
+  one after another on one thread (about 1 h 45 min for each mode in run
+  s11) and LVS takes about 2.5 hours, so a whole run takes about 3.5 to 4
+  hours and holds up to about 15 GB. It must run with no detailed route
+  beside it.
+- Slew: SLEW_ITEM
+- Clocks, project check on v3: clk_core insertion delay 377.2 ps against
+  350 and skew 100.9 ps against 80, and clk_gl skew 85.0 ps against 80,
+  whose earliest sinks are the egress register files' read clock pins on
+  the macro tree. The clk_core attempts recorded are SLVT cells (x6, c16),
+  gate copies near the hub (x5; they break the requirement of nine gates
+  in their regions, design review rows R5-1 to R5-3) and the trunk at the
+  centre (x4). The clock entry lies about 400 um from the north west
+  registers.
+- Clock-pin slew of registers on branch nets: the tree stage leaves a port
+  register on a clock branch net (`input_ports[2].port.link_side.in_flit[6]_reg`,
+  83.9 ps of clock slew at SS in e9's repair session). The ECO no longer
+  gives it a buffer, since that changed the branch net's route (e8), so
+  the sign-off's clock-pin slew limit at TT (60 ps) may fail there until
+  the tree stage avoids such registers.
+- Run time: the first ECO round takes about 85 minutes (36.6 min of repair
+  and 46.6 min of route in e9), because its route starts every net again
+  from the guides; an incremental route that keeps unchanged wires has not
+  yet ended cleanly (trial e2c).
+- CI: `make ci` takes about 15 minutes (ci7).
+- Mutants: of the seven that survived the bench, 5 and 107 are now
+  caught (a remote-head sweep in `sparse` and a `discard` run), and 11,
+  103 and 105 are proved by SymbiYosys to change nothing that the gateway
+  reads, under environment rules that the proofs assume (105 also assumes
+  clk_gl slower than clk_core). 9 and 27 still survive: they only reorder
+  flits of different VCs, which the interface leaves free (run record
+  Mutant Survivors of the Bench).
 - Measured power is 2.6 times the estimate in s5 (268.9 mW against 104).
   The register files take 182.6 mW, from their typical-only Liberty plus
   the specification's figure, both estimates.
