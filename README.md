@@ -30,7 +30,28 @@ whole sign-off run yet: the audits and LVS take about 3.5 hours on their
 own. The following table gives s13, the project's clock check on v3's
 final database and the function checks of CI run ci7 on the same commit.
 
-S13_TABLE
+| Figure | Target | Fourth release build (v3) | Run |
+|---|---|---|---|
+| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | ci7, fc71106 |
+| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | s13 |
+| Equivalence of final and synthesised netlists | pass | pass, 6 of 6 | s13 |
+| Final netlist against the RTL | pass | pass, 6 of 6 | s13 |
+| DRC, grid, placement, crossings, macros | pass | pass | s13 |
+| Setup, func, SS / TT / FF | 0 ns or better | +0.0001 / +0.152 / +0.220 ns | s13 |
+| Setup, shift, SS | 0 ns or better | +5.009 ns | s13 |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.009 / +0.007 / +0.001 ns | s13 |
+| Slew misses, SS / TT / FF | none | 14 / 10 / 10 (open) | s13 |
+| Capacitance misses | none | none | s13 |
+| Corners, parasitics, power | pass | pass | s13 |
+| Static IR drop | 3% or less | 2.40% (VDD), 2.32% (VSS) | s13 |
+| Routing | no violation, open or short | not finished when the session ended (0 router markers in the ECO route) | s13, e9 |
+| LVS, clocks, SDC audit, constrained, exceptions, goals | pass | not yet run on v3 | . |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 377.2 / 268.9 / 137.1 ps (clk_core open) | check-clocks on v3 |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 100.9 / 85.0 / 12.5 ps (clk_core and clk_gl open) | the same |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 125.9 to 135.0 ps, 9.1 ps | the same |
+| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | the same |
+| Starting utilization | 46% | 46.4% at the floorplan | the same |
+| Standard cells | . | 143,409 placed, 20,689 um2 | v3 |
 
 The second release build (e5, 1c61c03) had passed lock, function, equiv,
 DRC, LVS, grid, crossings, routing, IR and power in s9 and s10, and failed
@@ -164,7 +185,15 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   s11) and LVS takes about 2.5 hours, so a whole run takes about 3.5 to 4
   hours and holds up to about 15 GB. It must run with no detailed route
   beside it.
-- Slew: SLEW_ITEM
+- Slew: v3 has 14 slew misses at SS and 10 at TT and FF (s13, worst
+  place23721/A at 0.361 ns against 0.32), on the loads of three long nets
+  whose slew comes from the wire. The Vt-only stage cannot help them
+  (their drivers in SLVT cleared 4 pins), and they need a stronger driver
+  or a buffer, a change of layout. The first ECO round's repair_design had
+  left 26 such pins before its route (e9), and the second round, which
+  used to make those drivers BUFx16f or INVx13, passed the block on
+  because hold was met. The fix belongs in the first round, ahead of its
+  route.
 - Clocks, project check on v3: clk_core insertion delay 377.2 ps against
   350 and skew 100.9 ps against 80, and clk_gl skew 85.0 ps against 80,
   whose earliest sinks are the egress register files' read clock pins on
