@@ -24,10 +24,12 @@ from a clean clone: placement, trees and routes at 217b20a (p6, c16, g11,
 d11), the first ECO round at fc707a5 (e9), the second round's pass-through
 and the Vt-only stage at dd028c7 (v3), and the final stage and GDS. The
 sign-off checks that fit in the session ran on it as s13 (`signoff run
---only` with every check but LVS, the SDC and clock audits and the
-function checks, at fc71106, which changed no stage input). It has no
-whole sign-off run yet: the audits and LVS take about 3.5 hours on their
-own. The following table gives s13, the project's clock check on v3's
+--only` with every check but LVS, the SDC and clock audits, goals and the
+function checks, at fc71106, which changed no stage input). All of them
+pass but electrical. s13 also failed rtl and slack, each only on a
+pending row under which nothing failed, and both rows are now removed.
+It has no whole sign-off run yet: the audits and LVS take about 3.5 hours
+on their own. The following table gives s13, the project's clock check on v3's
 final database and the function checks of CI run ci7 on the same commit.
 
 | Figure | Target | Fourth release build (v3) | Run |
@@ -43,8 +45,10 @@ final database and the function checks of CI run ci7 on the same commit.
 | Slew misses, SS / TT / FF | none | 14 / 10 / 10 (open) | s13 |
 | Capacitance misses | none | none | s13 |
 | Corners, parasitics, power | pass | pass | s13 |
-| Static IR drop | 3% or less | 2.40% (VDD), 2.32% (VSS) | s13 |
-| Routing | no violation, open or short | not finished when the session ended (0 router markers in the ECO route) | s13, e9 |
+| Static IR drop | 3% or less | 2.40% (16.8 mV, VDD), 2.32% (VSS) | s13 |
+| Routing | no violation, open or short | pass: 0 router violations, 1,460,849 um of wire | s13 |
+| Power at the workload | estimate 104 mW | 275.0 mW at TT (register files 182.8, estimates) | s13 |
+| Die area | 56,000 um2 or less | 55,986 um2 | s13 |
 | LVS, clocks, SDC audit, constrained, exceptions, goals | pass | not yet run on v3 | . |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 377.2 / 268.9 / 137.1 ps (clk_core open) | check-clocks on v3 |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 100.9 / 85.0 / 12.5 ps (clk_core and clk_gl open) | the same |
