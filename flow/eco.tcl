@@ -67,6 +67,21 @@ est::set_parasitics_src placement
 set eco_slew_margin 20
 set eco_cap_margin  20
 
+# The router detours some long crossbar nets around the crowded lane area,
+# to as much as twice their Steiner length, and the far loads then see up to
+# 360 ps at SS where placement estimates give 130 ps (net38178 in v3, 278 um
+# routed for an HPWL of 127 um, 52.4 fF against 22.8 fF estimated). Repair
+# judges new wires on those estimates, so it left them. A net whose load
+# came within the margin of its slew limit on its extracted route is cut
+# into segments of at most 50 um, whose estimated wire slew of about 17 ps
+# stays under the limit at nine times the RC.
+set eco_slew_limit_ps     320
+set eco_segment_length_um 50
+set risk_nets [eco_slew_risk_nets $block $eco_slew_limit_ps $eco_slew_margin]
+puts "eco: [llength $risk_nets] nets within the slew margin on their extracted route: $risk_nets"
+eco_repair_nets $block $risk_nets $eco_slew_margin $eco_cap_margin -max_wire_length $eco_segment_length_um
+report_eco_figures eco_segments
+
 # repair_design passes clock nets by, so the tree's outputs stay as they
 # are.
 eco_repair_design $block $eco_slew_margin $eco_cap_margin

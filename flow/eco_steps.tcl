@@ -39,7 +39,7 @@ proc eco_pin_snapshot {block} {
 # slew limit still holds. The clock gates' enable pins are among its loads,
 # and a dont_touch load stops the repair (RSZ-3006), so the gates are free
 # for this step only.
-proc eco_repair_design {block slew_margin cap_margin} {
+proc eco_repair_design {block slew_margin cap_margin args} {
     set clock_gates [lmap inst [$block getInsts] {
         expr {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
     }]
@@ -47,7 +47,7 @@ proc eco_repair_design {block slew_margin cap_margin} {
         $inst setDoNotTouch 0
     }
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$args
     set_case_analysis 0 [get_ports scan_en]
     foreach inst $clock_gates {
         $inst setDoNotTouch 1
@@ -145,4 +145,35 @@ proc eco_slew_drivers {block report} {
         }
     }
     return $drivers
+}
+
+# Nets with a load pin within the margin of its slew limit, on the
+# parasitics in use
+proc eco_slew_risk_nets {block limit_ps margin} {
+    set_max_transition [expr {$limit_ps * (100 - $margin) / 100.0}] [current_design]
+    set report [eco_rule_violators max_slew slow]
+    set_max_transition $limit_ps [current_design]
+    lsort -unique [dict values [eco_slew_drivers $block $report]]
+}
+
+# Repair of the named nets alone. Every other signal net is dont_touch for
+# the call and gets its own setting back afterwards.
+proc eco_repair_nets {block names slew_margin cap_margin args} {
+    set chosen [dict create]
+    foreach name $names {
+        dict set chosen $name 1
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $chosen [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    eco_repair_design $block $slew_margin $cap_margin {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    return [llength $held]
 }
