@@ -313,6 +313,14 @@ e9   fc707a5  ECO round 1 of d11 again  -19.2 / -272.0           +1.1           
 v3   dd028c7  Vt-only stage on e9       +0.1 / 0.0               +1.1           .         .                  20,689
 s12  5571f0d  rtl check on d11          .                        .              .         .                  20,520
 s13  fc71106  sign-off checks of v3     see record               .              .         .                  20,689
+e10  d99cd8f  ECO round 1 of d11, cuts   -15.8 / -206.5           +1.4           .         0                  20,698
+v4   d99cd8f  Vt-only stage on e10      0.0 / 0.0                +1.4           .         .                  20,698
+m1   e59810a  tree stage on p6          .                        .              .         .                  .
+m2   598302e  tree stage on p6          .                        .              .         .                  .
+m3   58a8237  tree stage on p6          see record               .              .         .                  .
+s14  6585f14  sign-off of v3, recorded  see record               .              .         .                  20,689
+s15  d99cd8f  sign-off checks of v4     +0.00002 (SS setup)      +1.4           .         0                  20,698
+s16  d99cd8f  sign-off checks of v4     see record               .              .         .                  20,698
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -396,6 +404,19 @@ the fourth build's final database. s11 is the audit checks of e5 (ECO
 Stage on the Routed Block, section Audit Checks on e5). s12 is the rtl check on d11 (RTL
 Comparison of the Allocator Build) and s13 the sign-off checks of v3 that
 fit in the session, without LVS and the SDC and clock audits.
+e10 is the first ECO round on d11 with the segment step for detoured
+nets, in a fifth clean clone, of branch slew-work at d99cd8f, with the
+fourth build's earlier stages, on 8 threads, and v4 the Vt-only stage on
+it after the second round's pass-through (ECO Stage on the Routed Block,
+section Detoured Long Nets (v4)). m1 to m3 are tree-stage trials of the
+register file balance on p6, on 4 threads, of which m1 and m2 were
+stopped in their repair once their tree figures were printed (Clock Trees
+and Tree Repair, section Register File Clocks). s14 is ``make signoff
+SIGNOFF_FLAGS=--record`` on v3 in the fourth build's clone at 6585f14,
+which changed no stage input. s15 and s16 are ``signoff run --only`` on
+v4's final database, s15 with electrical, slack, DRC and routing, s16
+with every other check that reads the layout or the netlist but the SDC
+and clock audits.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted
