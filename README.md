@@ -10,77 +10,79 @@ with the team's own Yosys and OpenROAD scripts.
 
 ![Routed layout v3, the fourth release build of the allocator change after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: not signed off.** Release 1.0 (sagebrush-gw Release 1.0 in
-`doc/`) is the routed layout d8 of the frozen RTL (4f8fa13), built by
-main's flow from a clean clone. Its recorded sign-off s5 (`make signoff
-SIGNOFF_FLAGS=--record` at c84fa1b, which changed no stage input since the
-build) gives SIGNOFF OPEN with 21 checks passed. The table under Targets
-and results gives release 1.0. Its line_rate and fair_share runs fail
-(R3-1, R3-2), and setup, hold, slew, clock-pin slew and clk_core insertion
-delay and skew are open.
+**Status: not signed off.** The fourth release build (v3) has its whole
+recorded sign-off, s14 (`make signoff SIGNOFF_FLAGS=--record` in the build's
+clean clone at 6585f14, which changed no stage input since the build). It
+gives SIGNOFF OPEN with 26 checks passed and two open:
 
-The fourth release build (v3) is main's build of the allocator change
-from a clean clone: placement, trees and routes at 217b20a (p6, c16, g11,
-d11), the first ECO round at fc707a5 (e9), the second round's pass-through
-and the Vt-only stage at dd028c7 (v3), and the final stage and GDS. The
-sign-off checks that fit in the session ran on it as s13 (`signoff run
---only` with every check but LVS, the SDC and clock audits, goals and the
-function checks, at fc71106, which changed no stage input). All of them
-pass but electrical. s13 also failed rtl and slack, each only on a
-pending row under which nothing failed, and both rows are now removed.
-It has no whole sign-off run yet: the audits and LVS take about 3.5 hours
-on their own. The following table gives s13, the project's clock check on v3's
-final database and the function checks of CI run ci7 on the same commit.
+- electrical: 14 slew misses at SS and 10 at TT and FF, on the far loads of
+  three long crossbar nets that the router detours to twice their Steiner
+  length;
+- clocks: one clock pin of 21,243 over the slew limit at TT
+  (`input_ports[2].port.link_side.in_flit[6]_reg`, 79.7 ps against 60 ps),
+  a register that the tree builder hung straight on a branch net.
 
-| Figure | Target | Fourth release build (v3) | Run |
+LVS, the SDC audit, constrained, exceptions, goals, port skew (42.0 ps
+against 50 ps) and every setup and hold item pass. The project's clock
+check fails clk_core insertion delay and skew and clk_gl skew.
+
+main carries a fix for each open item. The first ECO round now cuts every
+net that came near its slew limit on the extracted route into segments of
+50 um (d99cd8f). v4 is that round on v3's placement and trees (e10), with
+the Vt-only stage, the final stage and the GDS. Its checks s15 and s16
+(`signoff run --only`, every check but the SDC and clock audits and the
+function checks, which do not read the layout) all pass, electrical with
+no slew miss at any corner. The tree stage now gives a register on a
+branch net a buffer of its own (a18f4ea), and balances the register files
+against the flops of their clock (58a8237), which took the clk_gl register
+files from 228.4 to 260.2 ps to 261.0 to 279.7 ps against a flop mean of
+269.9 ps at the tree stage (trial m3, estimates). Neither tree change has
+been routed yet. The fifth build, from main, takes all three.
+
+The following table gives s14 on v3 and s15 and s16 on v4, with the
+project's clock check on each final database. The function checks ran in
+s14 on the same RTL.
+
+| Figure | Target | v3 (s14, whole run) | v4 (s15, s16) |
 |---|---|---|---|
-| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | ci7, fc71106 |
-| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | s13 |
-| Equivalence of final and synthesised netlists | pass | pass, 6 of 6 | s13 |
-| Final netlist against the RTL | pass | pass, 6 of 6 | s13 |
-| DRC, grid, placement, crossings, macros | pass | pass | s13 |
-| Setup, func, SS / TT / FF | 0 ns or better | +0.0001 / +0.152 / +0.220 ns | s13 |
-| Setup, shift, SS | 0 ns or better | +5.009 ns | s13 |
-| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.009 / +0.007 / +0.001 ns | s13 |
-| Slew misses, SS / TT / FF | none | 14 / 10 / 10 (open) | s13 |
-| Capacitance misses | none | none | s13 |
-| Corners, parasitics, power | pass | pass | s13 |
-| Static IR drop | 3% or less | 2.40% (16.8 mV, VDD), 2.32% (VSS) | s13 |
-| Routing | no violation, open or short | pass: 0 router violations, 1,460,849 um of wire | s13 |
-| Power at the workload | estimate 104 mW | 275.0 mW at TT (register files 182.8, estimates) | s13 |
-| Die area | 56,000 um2 or less | 55,986 um2 | s13 |
-| LVS, clocks, SDC audit, constrained, exceptions, goals | pass | not yet run on v3 | . |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 377.2 / 268.9 / 137.1 ps (clk_core open) | check-clocks on v3 |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 100.9 / 85.0 / 12.5 ps (clk_core and clk_gl open) | the same |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 125.9 to 135.0 ps, 9.1 ps | the same |
-| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | the same |
-| Starting utilization | 46% | 46.4% at the floorplan | the same |
-| Standard cells | . | 143,409 placed, 20,689 um2 | v3 |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, clocks and electrical open | partial runs: 19 checks pass; electrical failed only on its pending row, now removed |
+| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | same RTL |
+| Workload throughput | 800 permille or more | 809 | same RTL |
+| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | pass |
+| Equivalence, final netlist against the RTL | pass | pass, 6 and 6 items | pass |
+| LVS | no short or open | pass, 7 of 7 | pass, 7 of 7 |
+| DRC, grid, placement, crossings, macros | pass | pass | pass |
+| Setup, func, SS / TT / FF | 0 ns or better | +0.0001 / +0.152 / +0.220 ns | +0.00002 / +0.151 / +0.221 ns |
+| Setup, shift, SS | 0 ns or better | +5.009 ns | +4.996 ns |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.009 / +0.007 / +0.001 ns | +0.009 / +0.006 / +0.001 ns |
+| Slew misses, SS / TT / FF | none | 14 / 10 / 10 (open) | none (worst 0.289 ns at SS against 0.32) |
+| Capacitance misses | none | none | none |
+| Clock-pin slew at TT | 60 ps or less | 79.7 ps on 1 of 21,243 pins (open) | not run, v3's trees |
+| Port skew at SS, clk_core | 50 ps or less | 42.0 ps | not run, v3's trees |
+| SDC audit, constrained, exceptions | pass | pass: 22, 19 and 3 items | not run |
+| Corners, parasitics, power | pass | pass | pass |
+| Static IR drop | 3% or less | 2.40% (16.8 mV, VDD), 2.32% (VSS) | 2.40%, 2.32% |
+| Power at the workload | estimate 104 mW | 275.0 mW at TT (register files 182.8, estimates) | 275.1 mW |
+| Routing | no violation, open or short | pass, 1,460,849 um of wire | pass, 1,467,600 um |
+| Die area | 56,000 um2 or less | 55,986 um2 | 55,986 um2 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 377.2 / 268.9 / 137.1 ps (clk_core open) | 378.4 / 273.3 / 137.0 ps |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 100.9 / 85.0 / 12.5 ps (clk_core and clk_gl open) | 101.9 / 85.4 / 12.6 ps |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 125.9 to 135.0 ps, 9.1 ps | 125.5 to 134.4 ps, 8.8 ps |
+| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | 94.1%, 4.7% |
+| Starting utilization | 46% | 46.4% at the floorplan | 46.4% |
+| Standard cells | . | 143,409, 20,689 um2 | 143,886, 20,698 um2 |
 
-The second release build (e5, 1c61c03) had passed lock, function, equiv,
-DRC, LVS, grid, crossings, routing, IR and power in s9 and s10, and failed
-rtl, with setup -14.3 ps and 2 slew misses at SS open (run record ECO
-Stage on the Routed Block, section Sign-off s9 on e5). Its audit checks,
-run as s11 at the same commit, pass sdc, constrained and exceptions, and
-leave clocks open on port skew (53.3 ps against 50 on 4 of 2,254 port
-registers). The failing and open items of s9 each have a cause found and
-a fix in main, and v3 carries them:
+v3 is main's build of the allocator change from a clean clone: placement,
+trees and routes at 217b20a (p6, c16, g11, d11), the first ECO round at
+fc707a5 (e9), the second round's pass-through and the Vt-only stage at
+dd028c7, and the final stage and GDS. v4 is a clean clone of d99cd8f with
+v3's stages up to the detailed route, whose inputs are unchanged, and its
+own ECO rounds, Vt-only stage, final stage and GDS (ECO Stage on the Routed
+Block, sections Detoured Long Nets (v4) and Sign-off Checks of v4).
 
-- rtl: Yosys's memory passes had given flops other RTL bits' names.
-  Synthesis now maps arrays to flops first (ae479c7), and the check passes
-  on v3's final netlist.
-- Setup: the ECO rounds now read the port budgets' reference register as
-  sign-off does (632af8c), and the Vt-only stage repairs what the last
-  route leaves without touching a wire (cacc143). On e5's own database it
-  takes setup from -13.9 to +0.4 ps and clears both slew misses (run v1).
-- Hold after the first ECO round: the round's clock-pin buffers changed
-  clock branch nets, whose new routes put a leaf 140 ps late (e8: hold
-  -96.0 ps at FF). The round no longer changes clock nets (fc707a5), and
-  e9 holds at +10.1 and +1.1 ps after its route, so the second round
-  passes the block on.
-
-main also builds the clock trees from SLVT buffers (217b20a), which takes
-the trunk from 201.0 to 208.8 ps on e5 to 125.9 to 135.0 ps on v3.
+Release 1.0 (sagebrush-gw Release 1.0 in `doc/`) is the routed layout d8 of
+the frozen RTL (4f8fa13), whose recorded sign-off s5 gave SIGNOFF OPEN with
+21 checks passed. The table under Targets and results gives it.
 
 ## Targets and results
 
