@@ -669,6 +669,98 @@ puts [format "clock_tree: %d port buffers, %d port registers left late and %d ea
     $index [llength $late] [llength $early]]
 
 # ----------------------------------------------------------------------------
+# Register file balance
+# ----------------------------------------------------------------------------
+
+# A register file's buffer was fed by the wire estimate alone, and with one
+# pin to drive it is faster than a leaf buffer with its registers. On the
+# fourth build's tree stage the clk_gl register files came 21 to 53 ps
+# before that clock's mean register arrival of 281 ps, and they stayed its
+# earliest sinks after routing (184.0 ps against 211.5 ps for the earliest
+# register, skew 85.0 ps). Each one now moves to the feed that brings its
+# measured arrival nearest the mean of its clock's registers, and one still
+# early by over the window gets a delay buffer in front of its own.
+set macro_window 10.0
+set clock_registers [dict create]
+dict for {net clock} $roots {
+    dict lappend clock_registers $clock {*}[register_pins $net]
+}
+set clock_means [dict map {clock pins} $clock_registers { mean_latency $pins $clock }]
+puts "clock_tree: register means [dict map {clock value} $clock_means { format %.1f $value }]"
+
+proc macro_arrival {buffer_net clock} {
+    mean_latency [lmap iterm [loads_of $buffer_net] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] $clock
+}
+
+# A delay buffer left without loads once its register file moved on
+proc remove_unloaded_delay {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [loads_of $net]] || ![string match clock_macro_delay_* [[$driver getInst] getName]]} {
+        return
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+}
+
+set macro_delays 0
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    set feed_lists [dict create]
+    dict for {key buffer_net} $macro_buffers {
+        set root [$block findNet [lindex $key 1]]
+        set clock [dict get $roots $root]
+        set error [expr {[macro_arrival $buffer_net $clock] - [dict get $clock_means $clock]}]
+        if {abs($error) <= $macro_window} continue
+        set buffer [[driver_of $buffer_net] getInst]
+        set input [$buffer findITerm A]
+        set current [$input getNet]
+        if {![dict exists $feed_lists $root]} {
+            dict set feed_lists $root [lindex [tree_feeds $root $clock] 1]
+        }
+        lassign [iterm_centre $input] px py
+        set predicted [dict create]
+        foreach feed [dict get $feed_lists $root] {
+            lassign $feed feed_net fx fy arrival
+            dict set predicted $feed_net [expr {$arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py))}]
+        }
+        if {![dict exists $predicted $current]} {
+            set current_arrival [pin_latency $input $clock]
+        } else {
+            set current_arrival [dict get $predicted $current]
+        }
+        set wanted [expr {$current_arrival - $error}]
+        set best $current
+        set miss [expr {abs($error)}]
+        dict for {feed_net arrival} $predicted {
+            if {abs($arrival - $wanted) < $miss} {
+                set best $feed_net
+                set miss [expr {abs($arrival - $wanted)}]
+            }
+        }
+        if {$best ne $current} {
+            $input disconnect
+            $input connect $best
+            remove_unloaded_delay $current
+            incr changed
+        } elseif {$error < -$macro_window} {
+            set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
+            $input disconnect
+            $input connect $delayed
+            incr changed
+        }
+    }
+    puts "clock_tree: register file round $round, $changed buffers moved or delayed"
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {key buffer_net} $macro_buffers {
+    set clock [dict get $roots [$block findNet [lindex $key 1]]]
+    puts [format "clock_tree: register file %-48s %-8s %6.1f ps against a mean of %6.1f ps" [lindex $key 0] $clock \
+        [macro_arrival $buffer_net $clock] [dict get $clock_means $clock]]
+}
+
+# ----------------------------------------------------------------------------
 # Latency figures
 # ----------------------------------------------------------------------------
 
