@@ -703,7 +703,7 @@ proc remove_unloaded_delay {net} {
 }
 
 set macro_delays 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set changed 0
     set feed_lists [dict create]
     dict for {key buffer_net} $macro_buffers {
@@ -711,38 +711,53 @@ for {set round 0} {$round < 4} {incr round} {
         set clock [dict get $roots $root]
         set error [expr {[macro_arrival $buffer_net $clock] - [dict get $clock_means $clock]}]
         if {abs($error) <= $macro_window} continue
-        set buffer [[driver_of $buffer_net] getInst]
-        set input [$buffer findITerm A]
+        set input [[[driver_of $buffer_net] getInst] findITerm A]
         set current [$input getNet]
+        lassign [iterm_centre $input] px py
+
+        # Behind a delay buffer, only the number of delay buffers changes.
+        set current_driver [[driver_of $current] getInst]
+        if {[string match clock_macro_delay_* [$current_driver getName]]} {
+            if {$error < 0} {
+                set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
+                $input disconnect
+                $input connect $delayed
+            } else {
+                $input disconnect
+                $input connect [[$current_driver findITerm A] getNet]
+                remove_unloaded_delay $current
+            }
+            incr changed
+            continue
+        }
+
+        # Feed arrivals are offset by what the estimate misses on the
+        # current feed, so that the choice and the measurement agree.
         if {![dict exists $feed_lists $root]} {
             dict set feed_lists $root [lindex [tree_feeds $root $clock] 1]
         }
-        lassign [iterm_centre $input] px py
         set predicted [dict create]
         foreach feed [dict get $feed_lists $root] {
             lassign $feed feed_net fx fy arrival
             dict set predicted $feed_net [expr {$arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py))}]
         }
-        if {![dict exists $predicted $current]} {
-            set current_arrival [pin_latency $input $clock]
-        } else {
-            set current_arrival [dict get $predicted $current]
-        }
-        set wanted [expr {$current_arrival - $error}]
+        set measured [pin_latency $input $clock]
+        set offset [expr {[dict exists $predicted $current] ? $measured - [dict get $predicted $current] : 0.0}]
+        set wanted [expr {$measured - $error}]
         set best $current
         set miss [expr {abs($error)}]
         dict for {feed_net arrival} $predicted {
-            if {abs($arrival - $wanted) < $miss} {
+            set off [expr {abs($arrival + $offset - $wanted)}]
+            if {$off < $miss} {
                 set best $feed_net
-                set miss [expr {abs($arrival - $wanted)}]
+                set miss $off
             }
         }
-        if {$best ne $current} {
+        if {$best ne $current && $miss < abs($error) - $macro_window / 2} {
             $input disconnect
             $input connect $best
-            remove_unloaded_delay $current
             incr changed
-        } elseif {$error < -$macro_window} {
+        } elseif {$error < 0} {
             set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
             $input disconnect
             $input connect $delayed
