@@ -503,12 +503,21 @@ foreach entry $macro_clocks {
             if {$best eq "" || $off < $miss} {
                 set best $feed_net
                 set miss $off
+                set best_x $fx
+                set best_y $fy
             }
         }
         if {$best eq ""} {
             error "clock_tree: no register tree below [$net getName] for [[$iterm getInst] getName]"
         }
-        dict set macro_buffers $key [new_buffer clock_macro_[dict size $macro_buffers] [lindex $tree_buffers 0] $best $px $py]
+
+        # A head buffer beside the feed's driver takes the long wire to the
+        # macro off the tree net. Hung straight on the feed, that wire
+        # loaded the tree, and moving it to another feed in trial m2 shifted
+        # the earliest registers by 20 to 25 ps.
+        set index [dict size $macro_buffers]
+        set head [new_buffer clock_macro_head_$index [lindex $tree_buffers 0] $best $best_x $best_y]
+        dict set macro_buffers $key [new_buffer clock_macro_$index [lindex $tree_buffers 0] $head $px $py]
     }
     $iterm connect [dict get $macro_buffers $key]
 }
@@ -712,53 +721,64 @@ for {set round 0} {$round < 6} {incr round} {
         set error [expr {[macro_arrival $buffer_net $clock] - [dict get $clock_means $clock]}]
         if {abs($error) <= $macro_window} continue
         set input [[[driver_of $buffer_net] getInst] findITerm A]
-        set current [$input getNet]
+        set upstream [[driver_of [$input getNet]] getInst]
         lassign [iterm_centre $input] px py
 
         # Behind a delay buffer, only the number of delay buffers changes.
-        set current_driver [[driver_of $current] getInst]
-        if {[string match clock_macro_delay_* [$current_driver getName]]} {
+        if {[string match clock_macro_delay_* [$upstream getName]]} {
+            set current [$input getNet]
             if {$error < 0} {
                 set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
                 $input disconnect
                 $input connect $delayed
             } else {
                 $input disconnect
-                $input connect [[$current_driver findITerm A] getNet]
+                $input connect [[$upstream findITerm A] getNet]
                 remove_unloaded_delay $current
             }
             incr changed
             continue
         }
 
-        # Feed arrivals are offset by what the estimate misses on the
-        # current feed, so that the choice and the measurement agree.
+        # The head buffer moves to the feed whose estimated arrival at the
+        # macro differs from the current one's by the error.
+        set head_input [$upstream findITerm A]
+        set current [$head_input getNet]
         if {![dict exists $feed_lists $root]} {
-            dict set feed_lists $root [lindex [tree_feeds $root $clock] 1]
+            dict set feed_lists $root [lmap feed [lindex [tree_feeds $root $clock] 1] {
+                set driver [driver_of [lindex $feed 0]]
+                expr {[string match clock_macro_* [[$driver getInst] getName]] ? [continue] : $feed}
+            }]
         }
         set predicted [dict create]
         foreach feed [dict get $feed_lists $root] {
             lassign $feed feed_net fx fy arrival
-            dict set predicted $feed_net [expr {$arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py))}]
+            dict set predicted $feed_net [list [expr {$arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py))}] $fx $fy]
         }
-        set measured [pin_latency $input $clock]
-        set offset [expr {[dict exists $predicted $current] ? $measured - [dict get $predicted $current] : 0.0}]
-        set wanted [expr {$measured - $error}]
-        set best $current
-        set miss [expr {abs($error)}]
-        dict for {feed_net arrival} $predicted {
-            set off [expr {abs($arrival + $offset - $wanted)}]
-            if {$off < $miss} {
-                set best $feed_net
-                set miss $off
+        set best ""
+        if {[dict exists $predicted $current]} {
+            set now [lindex [dict get $predicted $current] 0]
+            set miss [expr {abs($error)}]
+            dict for {feed_net entry} $predicted {
+                set off [expr {abs($error + [lindex $entry 0] - $now)}]
+                if {$off < $miss} {
+                    set best $feed_net
+                    set miss $off
+                }
+            }
+            if {$best ne "" && $miss >= abs($error) - $macro_window / 2} {
+                set best ""
             }
         }
-        if {$best ne $current && $miss < abs($error) - $macro_window / 2} {
-            $input disconnect
-            $input connect $best
+        if {$best ne ""} {
+            lassign [dict get $predicted $best] arrival fx fy
+            $head_input disconnect
+            $head_input connect $best
+            $upstream setLocation [expr {round($fx)}] [expr {round($fy)}]
+            $upstream setPlacementStatus PLACED
             incr changed
         } elseif {$error < 0} {
-            set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
+            set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master [$input getNet] $px $py]
             $input disconnect
             $input connect $delayed
             incr changed
