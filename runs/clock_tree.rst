@@ -751,3 +751,60 @@ estimate. Only one port register came more than 35 ps late in c16, where
 c15 had 46 and hung each on a buffer fed from a tree net far above it. In
 e6 one such register, ``in_flit[7]`` of port 2, ended 98 um from its feed
 (section Third Build, First Round of ECO Stage on the Routed Block).
+
+Register File Clocks (m1 to m3)
+===============================
+
+clk_gl's skew on v3's final database is 85.0 ps against 80 ps. Its earliest
+sinks are register files, not flops. A probe on v3's final database and
+clock extraction (``build/probe/gl_macros.tcl``, not part of the flow) gave
+the eight clk_gl register file pins 184.0 to 223.2 ps at SS, against
+211.5 to 268.9 ps (mean 245.8 ps) for the 3,145 flops. The same probe on
+c16's tree database, with placement estimates, gave 228.4 to 260.2 ps
+against a flop mean of 281.1 ps, so the register files were early from
+the tree stage on.
+
+Each register file hangs on a buffer of its own beside the macro, fed from
+the tree net whose arrival plus 0.5 ps/um of wire comes nearest the mean
+arrival at the leaf buffers' inputs. That choice leaves out the delay of
+the leaf buffer, which drives 16 flops, against the register file's own
+buffer, which drives one pin.
+
+Three tree-stage trials on p6 (the fourth build's placement), each on 4
+threads, add a balance step after the port registers. It reads each
+register file's arrival against the mean flop arrival of its clock and
+moves the buffer to a better feed, or puts a delay buffer in front of it
+where no feed is late enough:
+
+* m1 moved the buffer's input to another feed. Ten buffers still moved in
+  its fourth and last round, since the feed estimates and the measured
+  arrival disagreed.
+* m2 offset each feed's estimate by what it missed on the current feed.
+  The clk_gl register files came within 10 ps of the mean, but the
+  earliest flops of clk_gl and clk_core came 20 to 25 ps earlier than in
+  c16 (231.7 to 211.4 ps, 269.4 to 244.9 ps). The long wire to each macro
+  loaded the feed net itself, so a move changed that net's own flops.
+* m3 (58a8237) feeds each register file's buffer through a head buffer
+  beside the feed's driver, so the tree net carries a short stub, and the
+  balance moves the head buffer.
+
+The following table gives the tree stage's own figures (slow corner,
+placement estimates; register file arrivals against the flop mean, read
+the same way).
+
+=====================================  ===================  ===================  ===========
+Figure                                 c16                  m3                   Limit
+=====================================  ===================  ===================  ===========
+clk_gl flops (ps)                      231.7 to 289.9       214.5 to 274.9       .
+clk_gl register files (ps)             228.4 to 260.2       261.0 to 279.7       .
+clk_gl flop mean for the balance (ps)  281.1                269.9                .
+clk_core flops (ps)                    269.4 to 379.1       264.4 to 370.3       .
+clk_core flop skew (ps)                109.7                105.8                80
+clk_core register files (ps)           .                    327.8 to 354.6       .
+Trunk latency, spread (ps)             up to 147.4, 12.6    up to 147.4, 12.6    200, 25
+=====================================  ===================  ===================  ===========
+
+c16's register file figures come from the probe, the others from the
+stage's log. m3 was not routed, so its effect on the final database has not
+been measured. The fifth build takes it with the ECO change of section
+Detoured Long Nets (v4) in ECO Stage on the Routed Block.
