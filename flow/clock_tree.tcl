@@ -678,6 +678,41 @@ puts [format "clock_tree: %d port buffers, %d port registers left late and %d ea
     $index [llength $late] [llength $early]]
 
 # ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang an outlying register straight on a branch net
+# that feeds leaf buffers. In c16 it put
+# input_ports[2].port.link_side.in_flit[6]_reg on clknet_4_5_0, 68 um from
+# the net's driver, and s14 read 79.7 ps of clock-pin slew there at TT
+# against 60 ps. Each such register gets a buffer of its own beside it, on
+# the same net, as the registers behind a leaf buffer have. The routed
+# block must not get it later, since a new pin on a branch net reroutes
+# that net (run e8).
+set branch_registers {}
+foreach net [$block getNets] {
+    set loads [loads_of $net]
+    if {![llength [lmap iterm $loads { expr {[string match clkbuf_* [[$iterm getInst] getName]] ? 1 : [continue]} }]]} continue
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend branch_registers $iterm
+        }
+    }
+}
+set index 0
+foreach iterm $branch_registers {
+    set net [new_buffer clock_branch_leaf_[incr index] $port_master [$iterm getNet] {*}[iterm_centre $iterm]]
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "clock_tree: [llength $branch_registers] registers on branch nets, each given a buffer: [lmap iterm $branch_registers { [$iterm getInst] getName }]"
+if {[llength $branch_registers]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Register file balance
 # ----------------------------------------------------------------------------
 
