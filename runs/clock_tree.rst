@@ -806,5 +806,24 @@ Trunk latency, spread (ps)             up to 147.4, 12.6    up to 147.4, 12.6   
 
 c16's register file figures come from the probe, the others from the
 stage's log. m3 was not routed, so its effect on the final database has not
-been measured. The fifth build takes it with the ECO change of section
-Detoured Long Nets (v4) in ECO Stage on the Routed Block.
+been measured.
+
+Registers on Branch Nets (m4)
+=============================
+
+s14, the whole sign-off of v3, failed one clock pin at TT:
+``input_ports[2].port.link_side.in_flit[6]_reg`` at 79.7 ps of clock-pin
+slew against 60 ps. The tree builder hung that register straight on
+``clknet_4_5_0_input_ports[2].port.clk``, a branch net that feeds seven
+leaf buffers, 68 um from the net's driver, and it stays there from c16 to
+the final database. The first ECO round once gave such registers a buffer
+of their own, which rerouted the branch net and broke hold (e8), so the
+fix belongs to the tree stage.
+
+The stage now gives every register on a net that feeds tree buffers a
+BUFx4 of its own beside it, on the same net (a18f4ea). m4 ran the stage
+with this step and m3's balance on p6, on 4 threads. It found 23 such
+registers, among them in_flit[6] of port 2 and ``glb1_tx_flit[28]_reg``,
+the earliest clk_gl flop on v3 (211.5 ps against a mean of 245.8 ps). The
+fifth build takes m4's tree stage with the ECO change of section Detoured
+Long Nets (v4) in ECO Stage on the Routed Block.
