@@ -503,12 +503,21 @@ foreach entry $macro_clocks {
             if {$best eq "" || $off < $miss} {
                 set best $feed_net
                 set miss $off
+                set best_x $fx
+                set best_y $fy
             }
         }
         if {$best eq ""} {
             error "clock_tree: no register tree below [$net getName] for [[$iterm getInst] getName]"
         }
-        dict set macro_buffers $key [new_buffer clock_macro_[dict size $macro_buffers] [lindex $tree_buffers 0] $best $px $py]
+
+        # A head buffer beside the feed's driver takes the long wire to the
+        # macro off the tree net. Hung straight on the feed, that wire
+        # loaded the tree, and moving it to another feed in trial m2 shifted
+        # the earliest registers by 20 to 25 ps.
+        set index [dict size $macro_buffers]
+        set head [new_buffer clock_macro_head_$index [lindex $tree_buffers 0] $best $best_x $best_y]
+        dict set macro_buffers $key [new_buffer clock_macro_$index [lindex $tree_buffers 0] $head $px $py]
     }
     $iterm connect [dict get $macro_buffers $key]
 }
@@ -667,6 +676,159 @@ estimate_parasitics -placement
 lassign [port_outliers $port_pins $core_mean 50.0] late early
 puts [format "clock_tree: %d port buffers, %d port registers left late and %d early by over 50 ps" \
     $index [llength $late] [llength $early]]
+
+# ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang an outlying register straight on a branch net
+# that feeds leaf buffers. In c16 it put
+# input_ports[2].port.link_side.in_flit[6]_reg on clknet_4_5_0, 68 um from
+# the net's driver, and s14 read 79.7 ps of clock-pin slew there at TT
+# against 60 ps. Each such register gets a buffer of its own beside it, on
+# the same net, as the registers behind a leaf buffer have. The routed
+# block must not get it later, since a new pin on a branch net reroutes
+# that net (run e8).
+set branch_registers {}
+foreach net [$block getNets] {
+    set loads [loads_of $net]
+    if {![llength [lmap iterm $loads { expr {[string match clkbuf_* [[$iterm getInst] getName]] ? 1 : [continue]} }]]} continue
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend branch_registers $iterm
+        }
+    }
+}
+set index 0
+foreach iterm $branch_registers {
+    set net [new_buffer clock_branch_leaf_[incr index] $port_master [$iterm getNet] {*}[iterm_centre $iterm]]
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "clock_tree: [llength $branch_registers] registers on branch nets, each given a buffer: [lmap iterm $branch_registers { [$iterm getInst] getName }]"
+if {[llength $branch_registers]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Register file balance
+# ----------------------------------------------------------------------------
+
+# A register file's buffer was fed by the wire estimate alone, and with one
+# pin to drive it is faster than a leaf buffer with its registers. On the
+# fourth build's tree stage the clk_gl register files came 21 to 53 ps
+# before that clock's mean register arrival of 281 ps, and they stayed its
+# earliest sinks after routing (184.0 ps against 211.5 ps for the earliest
+# register, skew 85.0 ps). Each one now moves to the feed that brings its
+# measured arrival nearest the mean of its clock's registers, and one still
+# early by over the window gets a delay buffer in front of its own.
+set macro_window 10.0
+set clock_registers [dict create]
+dict for {net clock} $roots {
+    dict lappend clock_registers $clock {*}[register_pins $net]
+}
+set clock_means [dict map {clock pins} $clock_registers { mean_latency $pins $clock }]
+puts "clock_tree: register means [dict map {clock value} $clock_means { format %.1f $value }]"
+
+proc macro_arrival {buffer_net clock} {
+    mean_latency [lmap iterm [loads_of $buffer_net] { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] $clock
+}
+
+# A delay buffer left without loads once its register file moved on
+proc remove_unloaded_delay {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [loads_of $net]] || ![string match clock_macro_delay_* [[$driver getInst] getName]]} {
+        return
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+}
+
+set macro_delays 0
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    set feed_lists [dict create]
+    dict for {key buffer_net} $macro_buffers {
+        set root [$block findNet [lindex $key 1]]
+        set clock [dict get $roots $root]
+        set error [expr {[macro_arrival $buffer_net $clock] - [dict get $clock_means $clock]}]
+        if {abs($error) <= $macro_window} continue
+        set input [[[driver_of $buffer_net] getInst] findITerm A]
+        set upstream [[driver_of [$input getNet]] getInst]
+        lassign [iterm_centre $input] px py
+
+        # Behind a delay buffer, only the number of delay buffers changes.
+        if {[string match clock_macro_delay_* [$upstream getName]]} {
+            set current [$input getNet]
+            if {$error < 0} {
+                set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master $current $px $py]
+                $input disconnect
+                $input connect $delayed
+            } else {
+                $input disconnect
+                $input connect [[$upstream findITerm A] getNet]
+                remove_unloaded_delay $current
+            }
+            incr changed
+            continue
+        }
+
+        # The head buffer moves to the feed whose estimated arrival at the
+        # macro differs from the current one's by the error.
+        set head_input [$upstream findITerm A]
+        set current [$head_input getNet]
+        if {![dict exists $feed_lists $root]} {
+            dict set feed_lists $root [lmap feed [lindex [tree_feeds $root $clock] 1] {
+                set driver [driver_of [lindex $feed 0]]
+                expr {[string match clock_macro_* [[$driver getInst] getName]] ? [continue] : $feed}
+            }]
+        }
+        set predicted [dict create]
+        foreach feed [dict get $feed_lists $root] {
+            lassign $feed feed_net fx fy arrival
+            dict set predicted $feed_net [list [expr {$arrival + $wire_ps_per_dbu * (abs($fx - $px) + abs($fy - $py))}] $fx $fy]
+        }
+        set best ""
+        if {[dict exists $predicted $current]} {
+            set now [lindex [dict get $predicted $current] 0]
+            set miss [expr {abs($error)}]
+            dict for {feed_net entry} $predicted {
+                set off [expr {abs($error + [lindex $entry 0] - $now)}]
+                if {$off < $miss} {
+                    set best $feed_net
+                    set miss $off
+                }
+            }
+            if {$best ne "" && $miss >= abs($error) - $macro_window / 2} {
+                set best ""
+            }
+        }
+        if {$best ne ""} {
+            lassign [dict get $predicted $best] arrival fx fy
+            $head_input disconnect
+            $head_input connect $best
+            $upstream setLocation [expr {round($fx)}] [expr {round($fy)}]
+            $upstream setPlacementStatus PLACED
+            incr changed
+        } elseif {$error < 0} {
+            set delayed [new_buffer clock_macro_delay_[incr macro_delays] $delay_master [$input getNet] $px $py]
+            $input disconnect
+            $input connect $delayed
+            incr changed
+        }
+    }
+    puts "clock_tree: register file round $round, $changed buffers moved or delayed"
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {key buffer_net} $macro_buffers {
+    set clock [dict get $roots [$block findNet [lindex $key 1]]]
+    puts [format "clock_tree: register file %-48s %-8s %6.1f ps against a mean of %6.1f ps" [lindex $key 0] $clock \
+        [macro_arrival $buffer_net $clock] [dict get $clock_means $clock]]
+}
 
 # ----------------------------------------------------------------------------
 # Latency figures
