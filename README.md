@@ -16,7 +16,7 @@ clean clone at 6585f14, which changed no stage input since the build). It
 gives SIGNOFF OPEN with 26 checks passed and two open:
 
 - electrical: 14 slew misses at SS and 10 at TT and FF, on the far loads of
-  three long crossbar nets that the router detours to twice their Steiner
+  three long crossbar nets that the router detours to about twice their Steiner
   length;
 - clocks: one clock pin of 21,243 over the slew limit at TT
   (`input_ports[2].port.link_side.in_flit[6]_reg`, 79.7 ps against 60 ps),
@@ -186,39 +186,29 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Sign-off: v3 has no whole run yet. The SDC and clock audits at SS run
-  one after another on one thread (about 1 h 45 min for each mode in run
-  s11) and LVS takes about 2.5 hours, so a whole run takes about 3.5 to 4
-  hours and holds up to about 15 GB. It must run with no detailed route
-  beside it.
-- Slew: v3 has 14 slew misses at SS and 10 at TT and FF (s13, worst
-  place23721/A at 0.361 ns against 0.32), on the loads of three long nets
-  whose slew comes from the wire. The Vt-only stage cannot help them
-  (their drivers in SLVT cleared 4 pins), and they need a stronger driver
-  or a buffer, a change of layout. The first ECO round's repair_design had
-  left 26 such pins before its route (e9), and the second round, which
-  used to make those drivers BUFx16f or INVx13, passed the block on
-  because hold was met. The fix belongs in the first round, ahead of its
-  route.
-- Clocks, project check on v3: clk_core insertion delay 377.2 ps against
-  350 and skew 100.9 ps against 80, and clk_gl skew 85.0 ps against 80,
-  whose earliest sinks are the egress register files' read clock pins on
-  the macro tree. The clk_core attempts recorded are SLVT cells (x6, c16),
-  gate copies near the hub (x5; they break the requirement of nine gates
-  in their regions, design review rows R5-1 to R5-3) and the trunk at the
-  centre (x4). The clock entry lies about 400 um from the north west
-  registers.
-- Clock-pin slew of registers on branch nets: the tree stage leaves a port
-  register on a clock branch net (`input_ports[2].port.link_side.in_flit[6]_reg`,
-  83.9 ps of clock slew at SS in e9's repair session). The ECO no longer
-  gives it a buffer, since that changed the branch net's route (e8), so
-  the sign-off's clock-pin slew limit at TT (60 ps) may fail there until
-  the tree stage avoids such registers.
+- Sign-off: v3's whole run s14 is open on clocks and electrical. v4 fixes
+  electrical (s15) but keeps v3's trees, so its clock-pin slew miss stays.
+  The fifth build, with the tree-stage fixes, has not been built past the
+  tree stage's balance. A whole run takes about 3 h 40 min (s14), most of
+  it in the SDC audits at SS, which run one after the other on one thread,
+  and holds up to about 15 GB.
+- Clocks, project check on v4: clk_core insertion delay 378.4 ps against
+  350 and skew 101.9 ps against 80, and clk_gl skew 85.4 ps against 80,
+  whose earliest sinks are register files. The clk_core attempts recorded
+  are SLVT cells (x6, c16), gate copies near the hub (x5; they break the
+  requirement of nine gates in their regions, design review rows R5-1 to
+  R5-3) and the trunk at the centre (x4). The clock entry lies about
+  400 um from the north west registers. The clk_gl attempt is the register
+  file balance of the tree stage (m3), not yet routed.
+- Registers on branch nets: the tree stage now gives each a buffer of its
+  own (23 on p6's tree in m4). The buffers move those registers' clock
+  arrival, and their hold and setup cost after routing is not yet
+  measured.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
   yet ended cleanly (trial e2c).
-- CI: `make ci` takes about 15 minutes (ci7).
+- CI: `make ci` takes about 15 minutes (ci7, ci9).
 - Mutants: of the seven that survived the bench, 5 and 107 are now
   caught (a remote-head sweep in `sparse` and a `discard` run), and 11,
   103 and 105 are proved by SymbiYosys to change nothing that the gateway
