@@ -824,6 +824,25 @@ The stage now gives every register on a net that feeds tree buffers a
 BUFx4 of its own beside it, on the same net (a18f4ea). m4 ran the stage
 with this step and m3's balance on p6, on 4 threads. It found 23 such
 registers, among them in_flit[6] of port 2 and ``glb1_tx_flit[28]_reg``,
-the earliest clk_gl flop on v3 (211.5 ps against a mean of 245.8 ps). The
-fifth build takes m4's tree stage with the ECO change of section Detoured
-Long Nets (v4) in ECO Stage on the Routed Block.
+the earliest clk_gl flop on v3 (211.5 ps against a mean of 245.8 ps).
+
+c17 is the same tree stage in the fifth build, a clean clone of main at
+452c3a1 with the fourth build's stages up to the placement, on 8 threads.
+It found the same 23 registers. The buffers took away the outliers at both
+ends of the flop arrivals, as the following table gives from the stage's
+log (slow corner, placement estimates, flops only, before the stage's
+repair).
+
+=====================================  ===================  ===================  ===========
+Figure                                 c16                  c17                  Limit
+=====================================  ===================  ===================  ===========
+clk_core flops (ps)                    269.4 to 379.1       278.7 to 363.9       .
+clk_core flop skew (ps)                109.7                85.2                 80
+clk_gl flops (ps)                      231.7 to 289.9       237.9 to 274.9       .
+clk_gl flop skew (ps)                  58.3                 37.0                 80
+clk_ring flop skew (ps)                17.1                 17.1                 80
+Trunk latency, spread (ps)             up to 147.4, 12.6    up to 147.4, 12.6    200, 25
+=====================================  ===================  ===================  ===========
+
+The fifth build takes c17 with the ECO change of section Detoured Long
+Nets (v4) in ECO Stage on the Routed Block.
