@@ -36,8 +36,10 @@ no slew miss at any corner. The tree stage now gives a register on a
 branch net a buffer of its own (a18f4ea), and balances the register files
 against the flops of their clock (58a8237), which took the clk_gl register
 files from 228.4 to 260.2 ps to 261.0 to 279.7 ps against a flop mean of
-269.9 ps at the tree stage (trial m3, estimates). Neither tree change has
-been routed yet. The fifth build, from main, takes all three.
+269.9 ps at the tree stage (trial m3, estimates). In the fifth build's
+tree stage (c17, before its repair, estimates) the flop skew of clk_core
+is 85.2 ps and that of clk_gl 37.0 ps, against 109.7 and 58.3 ps in the
+fourth build's (c16). Neither tree change has been routed yet.
 
 The following table gives s14 on v3 and s15 and s16 on v4, with the
 project's clock check on each final database. The function checks ran in
