@@ -319,7 +319,8 @@ m1   e59810a  tree stage on p6          .                        .              
 m2   598302e  tree stage on p6          .                        .              .         .                  .
 m3   58a8237  tree stage on p6          see record               .              .         .                  .
 m4   a18f4ea  tree stage on p6          see record               .              .         .                  .
-c17  452c3a1  tree stage, fifth build   see record               .              .         .                  .
+c17  452c3a1  tree stage, fifth build   -4.9 / -4.9              -5.4           .         .                  20,636
+g12  452c3a1  global route of c17       -7.6 / -43.1             -7.1           0         .                  20,636
 s14  6585f14  sign-off of v3, recorded  see record               .              .         .                  20,689
 s15  d99cd8f  sign-off checks of v4     +0.00002 (SS setup)      +1.4           .         0                  20,698
 s16  d99cd8f  sign-off checks of v4     see record               .              .         .                  20,698
@@ -417,7 +418,8 @@ and Tree Repair, section Register File Clocks), and m4 adds the step for
 registers on branch nets (section Registers on Branch Nets). c17 is the
 tree stage of the fifth build, a clean clone of main at 452c3a1 with the
 fourth build's stages up to the placement, on 8 threads (the same
-section). s14 is ``make signoff
+section), and g12 its global route; its detailed route had not ended when
+the session closed. s14 is ``make signoff
 SIGNOFF_FLAGS=--record`` on v3 in the fourth build's clone at 6585f14,
 which changed no stage input. s15 and s16 are ``signoff run --only`` on
 v4's final database, s15 with electrical, slack, DRC and routing, s16

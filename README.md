@@ -39,7 +39,10 @@ files from 228.4 to 260.2 ps to 261.0 to 279.7 ps against a flop mean of
 269.9 ps at the tree stage (trial m3, estimates). In the fifth build's
 tree stage (c17, before its repair, estimates) the flop skew of clk_core
 is 85.2 ps and that of clk_gl 37.0 ps, against 109.7 and 58.3 ps in the
-fourth build's (c16). Neither tree change has been routed yet.
+fourth build's (c16), and after the repair 85.4 and 36.1 ps. Its global
+route g12 ends with no overflow and clk_core at -7.6 ps (g11: -13.8 ps).
+The fifth build's detailed route and ECO have not run yet, so neither tree
+change has been measured on a routed database.
 
 The following table gives s14 on v3 and s15 and s16 on v4, with the
 project's clock check on each final database. The function checks ran in
