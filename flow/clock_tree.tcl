@@ -713,6 +713,62 @@ if {[llength $branch_registers]} {
 }
 
 # ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# Skew counts from a clock's earliest register, and the tree builder leaves
+# some whole leaves early inside a gate's tree. On the fifth build's tree
+# stage clk_core's registers spread from 278.7 to 363.9 ps, with its skew
+# limit at 80 ps. A leaf whose earliest register comes more than the target
+# before its clock's latest gets a delay buffer in front of its own buffer,
+# as long as its latest register stays short of the clock's latest. The
+# target leaves 8 ps for what routing adds.
+set leaf_skew_ps   72.0
+set leaf_delay_ps  28.0
+set leaf_delays    0
+for {set round 0} {$round < 4} {incr round} {
+    set leaf_spans [dict create]
+    set clock_latest [dict create]
+    dict for {net clock} $roots {
+        foreach leaf [tree_leaves $net] {
+            set values {}
+            foreach iterm [register_loads $leaf] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                set value [pin_latency $iterm $clock]
+                if {$value ne ""} {
+                    lappend values $value
+                }
+            }
+            if {![llength $values]} continue
+            set low  [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            dict set leaf_spans $leaf [list $clock $low $high]
+            if {![dict exists $clock_latest $clock] || $high > [dict get $clock_latest $clock]} {
+                dict set clock_latest $clock $high
+            }
+        }
+    }
+
+    set changed 0
+    dict for {leaf span} $leaf_spans {
+        lassign $span clock low high
+        set latest [dict get $clock_latest $clock]
+        if {$latest - $low <= $leaf_skew_ps || $high + $leaf_delay_ps > $latest} continue
+        set driver [driver_of $leaf]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set input [[$driver getInst] findITerm A]
+        set delayed [new_buffer clock_leaf_delay_[incr leaf_delays] $delay_master [$input getNet] {*}[iterm_centre $input]]
+        $input disconnect
+        $input connect $delayed
+        incr changed
+    }
+    puts "clock_tree: early leaf round $round, latest [dict map {clock value} $clock_latest { format %.1f $value }], $changed leaves delayed"
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Register file balance
 # ----------------------------------------------------------------------------
 
