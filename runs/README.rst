@@ -324,6 +324,11 @@ g12  452c3a1  global route of c17       -7.6 / -43.1             -7.1           
 s14  6585f14  sign-off of v3, recorded  see record               .              .         .                  20,689
 s15  d99cd8f  sign-off checks of v4     +0.00002 (SS setup)      +1.4           .         0                  20,698
 s16  d99cd8f  sign-off checks of v4     see record               .              .         .                  20,698
+p7   befa171  placement, fifth build     -0.2 / -0.2              .              .         .                  19,341
+c18  befa171  tree stage, fifth build   -4.9 / -4.9              -5.4           .         .                  20,636
+g13  befa171  global route of c18       -5.0 / -18.1             -9.7           0         .                  20,636
+d12  befa171  detailed route of g13     .                        .              .         0 (9 rounds)       20,636
+m5   a493a8e  tree stage on p7          -3.0 / -3.0              -5.4           .         .                  20,638
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -425,6 +430,12 @@ which changed no stage input. s15 and s16 are ``signoff run --only`` on
 v4's final database, s15 with electrical, slack, DRC and routing, s16
 with every other check that reads the layout or the netlist but the SDC
 and clock audits.
+p7, c18, g13 and d12 are the fifth build made again from a clean clone of
+main at befa171 with an empty build folder, on 12 threads, after its
+first build folder was lost (Clock Trees and Tree Repair, section Fifth
+Build from an Empty Build Folder). Its first ECO round was stopped, since
+the sixth build replaced it. m5 is the tree stage of branch skew-work at
+a493a8e on p7's placed database, on 12 threads (section Early Leaves).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

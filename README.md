@@ -32,17 +32,27 @@ net that came near its slew limit on the extracted route into segments of
 the Vt-only stage, the final stage and the GDS. Its checks s15 and s16
 (`signoff run --only`, every check but the SDC and clock audits and the
 function checks, which do not read the layout) all pass, electrical with
-no slew miss at any corner. The tree stage now gives a register on a
-branch net a buffer of its own (a18f4ea), and balances the register files
-against the flops of their clock (58a8237), which took the clk_gl register
-files from 228.4 to 260.2 ps to 261.0 to 279.7 ps against a flop mean of
-269.9 ps at the tree stage (trial m3, estimates). In the fifth build's
-tree stage (c17, before its repair, estimates) the flop skew of clk_core
-is 85.2 ps and that of clk_gl 37.0 ps, against 109.7 and 58.3 ps in the
-fourth build's (c16), and after the repair 85.4 and 36.1 ps. Its global
-route g12 ends with no overflow and clk_core at -7.6 ps (g11: -13.8 ps).
-The fifth build's detailed route and ECO have not run yet, so neither tree
-change has been measured on a routed database.
+no slew miss at any corner.
+
+The tree stage now gives a register on a branch net a buffer of its own
+(a18f4ea) and balances the register files against the flops of their
+clock (58a8237). The fifth build carries both. It was made again from an
+empty build folder on the default 12 threads (befa171) and repeats the
+earlier placement and tree stage to the picosecond. Its detailed route d12
+ends with no violation, and the project's clock check on d12 (routed,
+before the ECO rounds, clock nets extracted) gives clk_core 362.1 ps of
+insertion delay and 75.2 ps of skew, and clk_gl 268.6 and 43.8 ps, against
+378.4, 101.9, 273.3 and 85.4 ps on v4. Both skews pass there, and only
+clk_core's insertion delay misses.
+
+main then adopted an early-leaf step in the tree stage (a493a8e). A leaf
+whose earliest register comes over 72 ps before its clock's latest gets a
+delay buffer in front of it. On the fifth build's placement (trial m5) it
+took clk_core's flop skew at the tree stage from 85.4 to 71.7 ps, with
+setup at -3.0 ps against -4.9 ps and hold unchanged. The sixth build is
+main at a493a8e, with m5's database as its tree stage. Its routes were
+running when this session closed, so no final database with the new tree
+stage has been built or signed off yet.
 
 The following table gives s14 on v3 and s15 and s16 on v4, with the
 project's clock check on each final database. The function checks ran in
@@ -193,22 +203,25 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 - Sign-off: v3's whole run s14 is open on clocks and electrical. v4 fixes
   electrical (s15) but keeps v3's trees, so its clock-pin slew miss stays.
-  The fifth build, with the tree-stage fixes, has not been built past the
-  tree stage's balance. A whole run takes about 3 h 40 min (s14), most of
-  it in the SDC audits at SS, which run one after the other on one thread,
-  and holds up to about 15 GB.
-- Clocks, project check on v4: clk_core insertion delay 378.4 ps against
-  350 and skew 101.9 ps against 80, and clk_gl skew 85.4 ps against 80,
-  whose earliest sinks are register files. The clk_core attempts recorded
-  are SLVT cells (x6, c16), gate copies near the hub (x5; they break the
-  requirement of nine gates in their regions, design review rows R5-1 to
-  R5-3) and the trunk at the centre (x4). The clock entry lies about
-  400 um from the north west registers. The clk_gl attempt is the register
-  file balance of the tree stage (m3), not yet routed.
-- Registers on branch nets: the tree stage now gives each a buffer of its
-  own (23 on p6's tree in m4). The buffers move those registers' clock
-  arrival, and their hold and setup cost after routing is not yet
-  measured.
+  The fifth build (d12) and the sixth carry the tree-stage fixes, and
+  neither has reached a final database yet. A whole run takes about
+  3 h 40 min (s14), most of it in the SDC audits at SS, which run one
+  after the other on one thread, and holds up to about 15 GB. From an
+  empty build folder the flow takes about 5 h to the GDS on 12 threads
+  (placement 87 min, tree stage 71 min alone, detailed route 61 min,
+  first ECO round about 85 min), so a build and a whole run do not fit
+  in one working session.
+- Clocks, project check on d12: clk_core insertion delay 362.1 ps against
+  350. The attempts recorded are SLVT cells (x6, c16), gate copies near
+  the hub (x5; they break the requirement of nine gates in their regions,
+  design review rows R5-1 to R5-3), the trunk at the centre (x4) and the
+  buffers for registers on branch nets (c17, d12). The clock entry lies
+  about 400 um from the north west registers. Both skews pass on d12
+  (clk_core 75.2 ps, clk_gl 43.8 ps) and have not been measured on a
+  final database.
+- Registers on branch nets and early leaves: the tree stage gives each
+  such register a buffer of its own and delays early leaves. Their hold
+  and setup cost after the ECO rounds is not yet measured.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
