@@ -330,6 +330,7 @@ g13  befa171  global route of c18       -5.0 / -18.1             -9.7           
 d12  befa171  detailed route of g13     .                        .              .         0 (9 rounds)       20,636
 m5   a493a8e  tree stage on p7          -3.0 / -3.0              -5.4           .         .                  20,638
 g14  a493a8e  global route of m5        -7.5 / -51.8             -5.6           0         .                  20,638
+d13  a493a8e  detailed route of g14     .                        .              .         0 (8 rounds)       20,638
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -437,8 +438,9 @@ first build folder was lost (Clock Trees and Tree Repair, section Fifth
 Build from an Empty Build Folder). Its first ECO round was stopped, since
 the sixth build replaced it. m5 is the tree stage of branch skew-work at
 a493a8e on p7's placed database, on 12 threads (section Early Leaves),
-and g14 its global route in the sixth build, a clean clone of main at
-a493a8e with p7's stages and m5's database as its tree stage.
+and g14 and d13 its global and detailed routes in the sixth build, a
+clean clone of main at a493a8e with p7's stages and m5's database as its
+tree stage.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -50,9 +50,14 @@ whose earliest register comes over 72 ps before its clock's latest gets a
 delay buffer in front of it. On the fifth build's placement (trial m5) it
 took clk_core's flop skew at the tree stage from 85.4 to 71.7 ps, with
 setup at -3.0 ps against -4.9 ps and hold unchanged. The sixth build is
-main at a493a8e, with m5's database as its tree stage. Its routes were
-running when this session closed, so no final database with the new tree
-stage has been built or signed off yet.
+main at a493a8e, with m5's database as its tree stage. Its global route
+g14 ends with no overflow and its detailed route d13 with no violation.
+The clock check on d13 gives clk_core 370.1 ps of insertion delay and
+73.3 ps of skew, and clk_gl 282.0 and 46.4 ps. The step's gain after
+routing (1.9 ps of skew) is within the spread between two routes, since
+clk_gl, which it did not touch, moved by 13.4 ps.
+Its ECO rounds, final stage and GDS have not run, so no final database
+with the new tree stage has been built or signed off yet.
 
 The following table gives s14 on v3 and s15 and s16 on v4, with the
 project's clock check on each final database. The function checks ran in
@@ -216,9 +221,10 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   the hub (x5; they break the requirement of nine gates in their regions,
   design review rows R5-1 to R5-3), the trunk at the centre (x4) and the
   buffers for registers on branch nets (c17, d12). The clock entry lies
-  about 400 um from the north west registers. Both skews pass on d12
-  (clk_core 75.2 ps, clk_gl 43.8 ps) and have not been measured on a
-  final database.
+  about 400 um from the north west registers. The sixth build's d13 reads
+  370.1 ps. Both skews pass on d12 (clk_core 75.2 ps, clk_gl 43.8 ps) and
+  on d13 (73.3 and 46.4 ps), and have not been measured on a final
+  database.
 - Registers on branch nets and early leaves: the tree stage gives each
   such register a buffer of its own and delays early leaves. Their hold
   and setup cost after the ECO rounds is not yet measured.
