@@ -331,6 +331,8 @@ d12  befa171  detailed route of g13     .                        .              
 m5   a493a8e  tree stage on p7          -3.0 / -3.0              -5.4           .         .                  20,638
 g14  a493a8e  global route of m5        -7.5 / -51.8             -5.6           0         .                  20,638
 d13  a493a8e  detailed route of g14     .                        .              .         0 (8 rounds)       20,638
+e11  a493a8e  ECO round 1 of d13        -12.3 / -75.2            +2.6           .         0                  20,810
+v5   a493a8e  Vt-only stage on e11      +0.1 / 0.0               +2.6           .         .                  20,810
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -440,7 +442,10 @@ the sixth build replaced it. m5 is the tree stage of branch skew-work at
 a493a8e on p7's placed database, on 12 threads (section Early Leaves),
 and g14 and d13 its global and detailed routes in the sixth build, a
 clean clone of main at a493a8e with p7's stages and m5's database as its
-tree stage.
+tree stage. e11 is that build's first ECO round, on 12 threads, and v5 its
+Vt-only stage after the second round's pass-through; v5 is the sixth
+build's final database (ECO Stage on the Routed Block, section Sixth Build
+(e11, v5)).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -8,7 +8,7 @@ CHECK_DB ?= $(BUILD)/placed.odb
 CLOCK_DB ?= $(BUILD)/final.odb
 CHECKS   := $(BUILD)/checks
 
-.PHONY: check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-global-place check-reset-x-faults \
+.PHONY: clock-path check-scan-flush check-scan-flush-faults check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-global-place check-reset-x-faults \
         check-clocks check-clocks-faults check-equiv-top check-equiv-top-faults check-eco-vt-faults
 
 # ----------------------------------------------------------------------------
@@ -63,6 +63,13 @@ check-clocks: $(CLOCK_DB)
 	@mkdir -p $(CHECKS)
 	CLOCK_DB=$< TRUNK_PLAN=$(CHECKS)/trunk_plan.rst $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(CHECKS)/check_clocks.log \
 	    | $(call show,^(PASS|FAIL|check_clocks| +utilization))
+
+# Report, no check: the clock path to the latest sinks of CLOCK (clk_core by
+# default) stage by stage, and the latest leaves with their feeds. It reads
+# the clock SPEF that check-clocks writes beside a routed CLOCK_DB.
+clock-path: $(CLOCK_DB)
+	@mkdir -p $(CHECKS)
+	CLOCK_DB=$< $(OPENROAD) scripts/clock_path.tcl 2>&1 | tee $(CHECKS)/clock_path.log | $(call show,^(clock_path|  ))
 
 # The placed database has no tree. A copy of CLOCK_DB, or of the placed one
 # until a tree exists, gets a bypassed allocator gate and a third of its LVT
