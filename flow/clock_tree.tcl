@@ -713,6 +713,96 @@ if {[llength $branch_registers]} {
 }
 
 # ----------------------------------------------------------------------------
+# Wide feeds of late leaves
+# ----------------------------------------------------------------------------
+
+# On the sixth build's final database (v5, scripts/clock_path.tcl) each of
+# clk_core's fifteen latest leaves hung on one of three fourth-level
+# buffers of port 2's tree, each driving 8 to 13 leaf buffers over 70 to
+# 94 um, and that stage took about 60 ps against about 28 ps for every
+# other stage on the path. A net that feeds leaf buffers, spans over
+# feed_span_um from its driver and carries a leaf within feed_window_ps of
+# its clock's latest register is split at the median load along its wider
+# side. The half farther from the driver gets a copy of the driver beside
+# it, on the same input net, so each driver sees half the wire and loads.
+set feed_span_um   50.0
+set feed_window_ps 15.0
+set feed_min_loads 4
+set feed_copies    0
+for {set round 0} {$round < 3} {incr round} {
+    set feed_latest [dict create]
+    set clock_latest [dict create]
+    dict for {net clock} $roots {
+        foreach leaf [tree_leaves $net] {
+            set driver [driver_of $leaf]
+            if {$driver eq ""} continue
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set high ""
+            foreach iterm [register_loads $leaf] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                set value [pin_latency $iterm $clock]
+                if {$value ne "" && ($high eq "" || $value > $high)} {
+                    set high $value
+                }
+            }
+            if {$high eq ""} continue
+            set feed [$input getNet]
+            if {![dict exists $feed_latest $feed] || $high > [lindex [dict get $feed_latest $feed] 1]} {
+                dict set feed_latest $feed [list $clock $high]
+            }
+            if {![dict exists $clock_latest $clock] || $high > [dict get $clock_latest $clock]} {
+                dict set clock_latest $clock $high
+            }
+        }
+    }
+
+    set changed {}
+    dict for {feed entry} $feed_latest {
+        lassign $entry clock high
+        if {$high < [dict get $clock_latest $clock] - $feed_window_ps} continue
+        set driver [driver_of $feed]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set loads [loads_of $feed]
+        if {[llength $loads] < $feed_min_loads} continue
+        lassign [iterm_centre $driver] dx dy
+        set span 0
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [iterm_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+            set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$span <= $feed_span_um * $dbu} continue
+        set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set order [lsort -integer -indices [expr {$wide_x ? $xs : $ys}]]
+        set half [expr {[llength $loads] / 2}]
+        set low_loads  [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $loads $index }]
+        set high_loads [lmap index [lrange $order $half end] { lindex $loads $index }]
+        set distances {}
+        foreach group [list $low_loads $high_loads] {
+            lassign [pins_centre $group] x y
+            lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
+        }
+        set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? $high_loads : $low_loads}]
+        set inst [$driver getInst]
+        set copy [new_buffer clock_feed_copy_[incr feed_copies] [[$inst getMaster] getName] \
+            [[$inst findITerm A] getNet] $dx $dy]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy
+        }
+        lappend changed [list [$feed getName] [format %.1f $high] [format %.1f [expr {$span / double($dbu)}]] [llength $far]]
+    }
+    puts "clock_tree: wide feed round $round, latest [dict map {clock value} $clock_latest { format %.1f $value }], [llength $changed] feeds split: $changed"
+    if {![llength $changed]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------------
 
