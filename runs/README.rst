@@ -333,6 +333,10 @@ g14  a493a8e  global route of m5        -7.5 / -51.8             -5.6           
 d13  a493a8e  detailed route of g14     .                        .              .         0 (8 rounds)       20,638
 e11  a493a8e  ECO round 1 of d13        -12.3 / -75.2            +2.6           .         0                  20,810
 v5   a493a8e  Vt-only stage on e11      +0.1 / 0.0               +2.6           .         .                  20,810
+s17  4dc2e52  sign-off of v5, recorded  +0.09 (SS setup)        +2.7 (FF)      .         0                  20,810
+m6   fbc8f14  tree stage on p7          -3.0 / -3.0              -5.4           .         .                  20,620
+g15  fbc8f14  global route of m6        -8.8 / -97.5             -5.4           0         .                  20,620
+d14  fbc8f14  detailed route of g15     .                        .              .         0 (9 rounds)       20,620
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -446,6 +450,14 @@ tree stage. e11 is that build's first ECO round, on 12 threads, and v5 its
 Vt-only stage after the second round's pass-through; v5 is the sixth
 build's final database (ECO Stage on the Routed Block, section Sixth Build
 (e11, v5)).
+s17 is ``make signoff SIGNOFF_FLAGS=--record`` on v5 in the sixth build's
+clone at 4dc2e52 (ECO Stage on the Routed Block, section Whole Sign-off
+of v5 (s17)); its setup and hold figures are signoff's, in ps.
+m6 is the tree stage of branch late-feeds at fbc8f14 on p7's placed
+database, on 12 threads, and g15 and d14 its global and detailed routes
+in the seventh build, a clean clone of that branch with p7's stages and
+m6's database as its tree stage (Clock Trees and Tree Repair, section
+Wide Feeds of Late Leaves (m6)). main adopted the step at 7cc1450.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -8,97 +8,69 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout v3, the fourth release build of the allocator change after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout v5, the sixth build after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: not signed off.** The fourth release build (v3) has its whole
-recorded sign-off, s14 (`make signoff SIGNOFF_FLAGS=--record` in the build's
-clean clone at 6585f14, which changed no stage input since the build). It
-gives SIGNOFF OPEN with 26 checks passed and two open:
+**Status: SIGNOFF PASS; one target of the project's clock check open.**
+The sixth build (v5) has its whole recorded sign-off s17
+(`make signoff SIGNOFF_FLAGS=--record` in the build's clean clone at
+4dc2e52). `signoff` gives **SIGNOFF PASS**, 27 checks passed, with lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable (the
+clone has no copy of the locked limits beside it; CI runs the lock check).
+The project's own steps beside it give "5 passed, 1 failed": the clock
+check (`make check-clocks`) fails clk_core's insertion delay, 360.7 ps
+against 350 ps, which stands in `signoff/pending` with its attempts.
+Every other figure of that check passes on v5.
 
-- electrical: 14 slew misses at SS and 10 at TT and FF, on the far loads of
-  three long crossbar nets that the router detours to about twice their Steiner
-  length;
-- clocks: one clock pin of 21,243 over the slew limit at TT
-  (`input_ports[2].port.link_side.in_flit[6]_reg`, 79.7 ps against 60 ps),
-  a register that the tree builder hung straight on a branch net.
+v5 is a clean clone of main at a493a8e, the fifth build's placement p7
+(made from an empty build folder, and equal to p6 to the cell), the tree
+stage m5 and the routes g14 and d13, then the ECO round e11, the second
+round's pass-through, the Vt-only stage, the final stage and the GDS, all
+on 12 threads. The clone was brought forward to be4f792 before the ECO
+round and to 4dc2e52 before s17; neither changed a stage input (every
+stamp compared equal).
 
-LVS, the SDC audit, constrained, exceptions, goals, port skew (42.0 ps
-against 50 ps) and every setup and hold item pass. The project's clock
-check fails clk_core insertion delay and skew and clk_gl skew.
+main has since adopted a tree-stage step that splits the wide feeds of
+late leaves (7cc1450). Its trial m6 on the same placement took the routed
+insertion delay (d14, before the ECO rounds) from 370.1 to 355.4 ps. It
+has not been built to a final database or signed off, so a build of main
+now differs from v5 from the tree stage on.
 
-main carries a fix for each open item. The first ECO round now cuts every
-net that came near its slew limit on the extracted route into segments of
-50 um (d99cd8f). v4 is that round on v3's placement and trees (e10), with
-the Vt-only stage, the final stage and the GDS. Its checks s15 and s16
-(`signoff run --only`, every check but the SDC and clock audits and the
-function checks, which do not read the layout) all pass, electrical with
-no slew miss at any corner.
-
-The tree stage now gives a register on a branch net a buffer of its own
-(a18f4ea) and balances the register files against the flops of their
-clock (58a8237). The fifth build carries both. It was made again from an
-empty build folder on the default 12 threads (befa171) and repeats the
-earlier placement and tree stage to the picosecond. Its detailed route d12
-ends with no violation, and the project's clock check on d12 (routed,
-before the ECO rounds, clock nets extracted) gives clk_core 362.1 ps of
-insertion delay and 75.2 ps of skew, and clk_gl 268.6 and 43.8 ps, against
-378.4, 101.9, 273.3 and 85.4 ps on v4. Both skews pass there, and only
-clk_core's insertion delay misses.
-
-main then adopted an early-leaf step in the tree stage (a493a8e). A leaf
-whose earliest register comes over 72 ps before its clock's latest gets a
-delay buffer in front of it. On the fifth build's placement (trial m5) it
-took clk_core's flop skew at the tree stage from 85.4 to 71.7 ps, with
-setup at -3.0 ps against -4.9 ps and hold unchanged. The sixth build is
-main at a493a8e, with m5's database as its tree stage. Its global route
-g14 ends with no overflow and its detailed route d13 with no violation.
-The clock check on d13 gives clk_core 370.1 ps of insertion delay and
-73.3 ps of skew, and clk_gl 282.0 and 46.4 ps. The step's gain after
-routing (1.9 ps of skew) is within the spread between two routes, since
-clk_gl, which it did not touch, moved by 13.4 ps.
-Its ECO rounds, final stage and GDS have not run, so no final database
-with the new tree stage has been built or signed off yet.
-
-The following table gives s14 on v3 and s15 and s16 on v4, with the
-project's clock check on each final database. The function checks ran in
-s14 on the same RTL.
-
-| Figure | Target | v3 (s14, whole run) | v4 (s15, s16) |
+| Figure | Target | v5 (s17, whole run) | v3 (s14, whole run) |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, clocks and electrical open | partial runs: 19 checks pass; electrical failed only on its pending row, now removed |
-| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | same RTL |
-| Workload throughput | 800 permille or more | 809 | same RTL |
-| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | pass |
-| Equivalence, final netlist against the RTL | pass | pass, 6 and 6 items | pass |
-| LVS | no short or open | pass, 7 of 7 | pass, 7 of 7 |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed | SIGNOFF OPEN, 26 passed, clocks and electrical open |
+| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | pass: 17, 3 and 2 items |
+| Workload throughput | 800 permille or more | 809 | 809 |
+| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | pass: 24, 6 and 2 items |
+| Equivalence, final netlist against the RTL | pass | pass, 6 of 6 | pass, 6 of 6 |
+| LVS | no short or open | pass, 7 of 7 (0 of 147,033 nets open) | pass, 7 of 7 |
 | DRC, grid, placement, crossings, macros | pass | pass | pass |
-| Setup, func, SS / TT / FF | 0 ns or better | +0.0001 / +0.152 / +0.220 ns | +0.00002 / +0.151 / +0.221 ns |
-| Setup, shift, SS | 0 ns or better | +5.009 ns | +4.996 ns |
-| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.009 / +0.007 / +0.001 ns | +0.009 / +0.006 / +0.001 ns |
-| Slew misses, SS / TT / FF | none | 14 / 10 / 10 (open) | none (worst 0.289 ns at SS against 0.32) |
+| Setup, func, SS / TT / FF | 0 ns or better | +0.00009 / +0.133 / +0.201 ns | +0.0001 / +0.152 / +0.220 ns |
+| Setup, shift, SS | 0 ns or better | +4.998 ns | +5.009 ns |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.008 / +0.007 / +0.003 ns | +0.009 / +0.007 / +0.001 ns |
+| Slew misses, SS / TT / FF | none | none (worst 0.305 ns at SS against 0.32) | 14 / 10 / 10 (open) |
 | Capacitance misses | none | none | none |
-| Clock-pin slew at TT | 60 ps or less | 79.7 ps on 1 of 21,243 pins (open) | not run, v3's trees |
-| Port skew at SS, clk_core | 50 ps or less | 42.0 ps | not run, v3's trees |
-| SDC audit, constrained, exceptions | pass | pass: 22, 19 and 3 items | not run |
+| Clock-pin slew at TT | 60 ps or less | 20.9 ps, 0 of 21,243 pins over | 79.7 ps on 1 pin (open) |
+| Port skew at SS, clk_core / clk_gl | 50 / 53.3 ps or less | 32.6 / 21.6 ps | 42.0 ps (clk_core) |
+| SDC audit, constrained, exceptions | pass | pass: 22, 19 and 3 items | pass: 22, 19 and 3 items |
 | Corners, parasitics, power | pass | pass | pass |
-| Static IR drop | 3% or less | 2.40% (16.8 mV, VDD), 2.32% (VSS) | 2.40%, 2.32% |
-| Power at the workload | estimate 104 mW | 275.0 mW at TT (register files 182.8, estimates) | 275.1 mW |
-| Routing | no violation, open or short | pass, 1,460,849 um of wire | pass, 1,467,600 um |
+| Static IR drop | 3% or less | 2.49% (17.4 mV, VDD), 2.32% (VSS) | 2.40%, 2.32% |
+| Power at the workload | estimate 104 mW | 276.1 mW at TT (estimates for the register files) | 275.0 mW |
+| Routing | no violation, open or short | pass, about 1.473 million um of wire | pass, 1,460,849 um |
 | Die area | 56,000 um2 or less | 55,986 um2 | 55,986 um2 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | 377.2 / 268.9 / 137.1 ps (clk_core open) | 378.4 / 273.3 / 137.0 ps |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 100.9 / 85.0 / 12.5 ps (clk_core and clk_gl open) | 101.9 / 85.4 / 12.6 ps |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 125.9 to 135.0 ps, 9.1 ps | 125.5 to 134.4 ps, 8.8 ps |
-| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | 94.1%, 4.7% |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | **360.7** / 281.2 / 137.4 ps (clk_core open) | 377.2 / 268.9 / 137.1 ps |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 63.6 / 43.8 / 12.9 ps | 100.9 / 85.0 / 12.5 ps |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 123.1 to 132.2 ps, 9.1 ps | 125.9 to 135.0 ps, 9.1 ps |
+| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | 94.1%, 4.6% |
 | Starting utilization | 46% | 46.4% at the floorplan | 46.4% |
-| Standard cells | . | 143,409, 20,689 um2 | 143,886, 20,698 um2 |
+| Scan shift, four-state reset, floorplan, hand-off read-back | pass | pass (project steps of s17) | pass |
+| Standard cells | . | 145,207, 20,810 um2 | 143,409, 20,689 um2 |
 
-v3 is main's build of the allocator change from a clean clone: placement,
-trees and routes at 217b20a (p6, c16, g11, d11), the first ECO round at
-fc707a5 (e9), the second round's pass-through and the Vt-only stage at
-dd028c7, and the final stage and GDS. v4 is a clean clone of d99cd8f with
-v3's stages up to the detailed route, whose inputs are unchanged, and its
-own ECO rounds, Vt-only stage, final stage and GDS (ECO Stage on the Routed
-Block, sections Detoured Long Nets (v4) and Sign-off Checks of v4).
+The clock rows come from the project's clock check on each final
+database (slow corner, clock nets extracted), the others from `signoff`.
+The records are in `runs/`: ECO Stage on the Routed Block, sections
+Sixth Build (e11, v5) and Whole Sign-off of v5 (s17), and Clock Trees and
+Tree Repair, sections Final Database of the Sixth Build (v5) and Wide
+Feeds of Late Leaves (m6).
 
 Release 1.0 (sagebrush-gw Release 1.0 in `doc/`) is the routed layout d8 of
 the frozen RTL (4f8fa13), whose recorded sign-off s5 gave SIGNOFF OPEN with
@@ -175,6 +147,7 @@ case, and the Vt-only repair's fault case. Other targets:
 | `make check-reset-x` | four-state run of the RTL and of a netlist, with no control output unknown after reset |
 | `make check-eco-vt-faults` | the layout and wire capacitance checks of the Vt-only repair, each on a case that must pass and one that must fail |
 | `make check-clocks` | insertion delay, skew, trunk latency and spread, gated share, SLVT share and utilization of a database with clock trees (`CLOCK_DB`) |
+| `make clock-path` | report, no check: the clock path to the latest sinks of `CLOCK` (clk_core by default) stage by stage, and the latest leaves with their feeds, on a database that `make check-clocks` has extracted (`CLOCK_DB`) |
 | `make check-equiv-top` | proves the top's wiring equal to that of the RTL freeze (4f8fa13) with every unit a black box, the unit files checked byte for byte except the changed units named in `scripts/checks.mk`, and the pins added since proved from a table of new wiring |
 | `make check-scan-flush-faults`, `check-reset-x-faults`, `check-clocks-faults`, `check-equiv-top-faults` | each check on its own faulty input, which it must reject |
 | `make model` | the Murphi protocol models (needs `rumur`, outside CI) |
@@ -206,28 +179,22 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Sign-off: v3's whole run s14 is open on clocks and electrical. v4 fixes
-  electrical (s15) but keeps v3's trees, so its clock-pin slew miss stays.
-  The fifth build (d12) and the sixth carry the tree-stage fixes, and
-  neither has reached a final database yet. A whole run takes about
-  3 h 40 min (s14), most of it in the SDC audits at SS, which run one
-  after the other on one thread, and holds up to about 15 GB. From an
-  empty build folder the flow takes about 5 h to the GDS on 12 threads
-  (placement 87 min, tree stage 71 min alone, detailed route 61 min,
-  first ECO round about 85 min), so a build and a whole run do not fit
-  in one working session.
-- Clocks, project check on d12: clk_core insertion delay 362.1 ps against
+- Clocks, project check on v5: clk_core insertion delay 360.7 ps against
   350. The attempts recorded are SLVT cells (x6, c16), gate copies near
   the hub (x5; they break the requirement of nine gates in their regions,
-  design review rows R5-1 to R5-3), the trunk at the centre (x4) and the
-  buffers for registers on branch nets (c17, d12). The clock entry lies
-  about 400 um from the north west registers. The sixth build's d13 reads
-  370.1 ps. Both skews pass on d12 (clk_core 75.2 ps, clk_gl 43.8 ps) and
-  on d13 (73.3 and 46.4 ps), and have not been measured on a final
-  database.
-- Registers on branch nets and early leaves: the tree stage gives each
-  such register a buffer of its own and delays early leaves. Their hold
-  and setup cost after the ECO rounds is not yet measured.
+  design review rows R5-1 to R5-3), the trunk at the centre (x4), the
+  buffers for registers on branch nets (c17, d12) and the split of wide
+  feeds of late leaves (m6, adopted at 7cc1450; d14 routed at 355.4 ps
+  before its ECO rounds). `make clock-path` on d14 shows the latest
+  leaves on a feed copy that drives 3 leaf buffers up to 95 um away, since
+  each copy stands beside its driver; placing it towards its half is the
+  next change, not yet run. Every other figure of the check passes on v5.
+- Build and sign-off time: from an empty build folder the flow takes about
+  5 h to the GDS on 12 threads, and a whole sign-off run about 3 h 40 min
+  alone (s14) or 4 h 48 min beside other runs (s17), most of it in the
+  SDC audits at SS, which run one after the other on one thread. A build
+  of main from its tree stage (about 4 h 20 min) and a whole run do not
+  fit in one working session.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
