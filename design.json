@@ -82,12 +82,12 @@
       "+test=reset_random +reset=gl +verilator+rand+reset+2 +verilator+seed+13",
       "+test=sparse,egress_full,ring",
       "+test=routing",
-      "+test=reset_traffic",
+      "+test=reset_traffic,ring_reset_alone",
       "+test=port_enable",
       "+test=contention",
       "+test=routing +seed=2",
       "+test=line_rate,discard",
-      "+test=fair_share"
+      "+test=fair_share,claim_wait"
     ]
   },
   "spec": "doc/specification.rst",

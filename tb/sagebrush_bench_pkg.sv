@@ -48,6 +48,10 @@ package sagebrush_bench_pkg;
   localparam int      FAIR_QUIET     = 8;
   localparam int      CREDIT_LOW     = 8;
 
+  // A head granted before another head's first chance leaves within this
+  // many edges of that chance's exit, by the output buffer ahead of it.
+  localparam int      BUFFER_SLACK   = 3;
+
   localparam int TRAFFIC_OFF     = 0;
   localparam int TRAFFIC_UNIFORM = 1;
   localparam int TRAFFIC_RANDOM  = 2;
@@ -161,6 +165,14 @@ package sagebrush_bench_pkg;
     longint          heads_seen      [PORTS][VCS];
     int              vc_judged       [PORTS];
     longint          vc_worst        [PORTS];
+    int              vc_worst_input  [PORTS];
+    int              vc_worst_vc     [PORTS];
+
+    // first waits of the claimants of one output VC
+    int              claim_port;
+    int              claim_vc;
+    longint          claim_edges[$];
+    bit              claim_fresh     [PORTS][VCS];
 
     // scoreboard
     packet           packets[$];
@@ -170,6 +182,8 @@ package sagebrush_bench_pkg;
     bit              lfsr_unknown   [LOCAL_PORTS];
     config_history   history;
     config_t         cfg_now;
+    config_t         datapath_config;
+    bit              ring_resets_copy;
     longint          drop_certain   [PORTS];
     longint          drop_possible  [PORTS];
     longint          drop_confirmed [PORTS];
@@ -262,6 +276,10 @@ package sagebrush_bench_pkg;
       history             = new();
       gateway_credits     = new();
       cfg_now             = config_reset();
+      datapath_config     = config_reset();
+      ring_resets_copy    = 0;
+      claim_port          = -1;
+      claim_vc            = 0;
       for (int s = 0; s < 64; s++) begin
         history_epoch[s] = -1;
         for (int p = 0; p < PORTS; p++) begin
@@ -314,6 +332,7 @@ package sagebrush_bench_pkg;
           low_at[p][v]          = -NEVER;
           under_way[p][v]       = 0;
           under_way_until[p][v] = -NEVER;
+          claim_fresh[p][v]     = 0;
           for (int o = 0; o < PORTS; o++) begin
             for (int w = 0; w < VCS; w++) last_seq[p][v][o][w] = -1;
           end
@@ -379,6 +398,12 @@ package sagebrush_bench_pkg;
       if (errors == shown + 1) $display("ERROR further errors are counted but not printed");
     endfunction
 
+    // The closing line of a test, printed whatever the count of errors before it
+    function void verdict(string text);
+      errors++;
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    endfunction
+
     function realtime port_period(int p);
       return (p < LOCAL_PORTS) ? 2.0 * half_core : 2.0 * half_gl;
     endfunction
@@ -415,6 +440,7 @@ package sagebrush_bench_pkg;
     // Resets
     // ========================================================================
     function void datapath_reset_begin();
+      if (ring_low && !ring_resets_copy) copy_reset();
       datapath_low  = 1;
       datapath_fall = $realtime;
       powered       = 1;
@@ -463,13 +489,23 @@ package sagebrush_bench_pkg;
       datapath_rise = $realtime;
     endfunction
 
+    // The copies take the reset values only when a datapath reset overlaps
+    // the ring reset, as at power-up. A ring reset alone leaves the datapath
+    // on the configuration that was written, and later writes land on it.
+    function void copy_reset();
+      datapath_config  = config_reset();
+      ring_resets_copy = 1;
+      history.add(datapath_config, $realtime, NEVER);
+    endfunction
+
     function void ring_reset_begin();
       ring_low   = 1;
       ring_armed = 1;
       ring_fall  = $realtime;
       history.cancel_pending($realtime);
-      cfg_now = config_reset();
-      history.add(cfg_now, $realtime, NEVER);
+      cfg_now          = config_reset();
+      ring_resets_copy = 0;
+      if (!powered || datapath_low) copy_reset();
       if (ring_expect_valid) begin
         ring_results[ring_expect_id] = 32'h0;
         ring_completed++;
@@ -480,7 +516,7 @@ package sagebrush_bench_pkg;
     function void ring_reset_end();
       ring_low           = 0;
       ring_since_release = 0;
-      history.start_certain[history.start_certain.size() - 1] = $realtime + CONFIG_CYCLES * 2.0 * half_ring;
+      if (ring_resets_copy) history.start_certain[history.start_certain.size() - 1] = $realtime + CONFIG_CYCLES * 2.0 * half_ring;
     endfunction
 
     // ========================================================================
@@ -489,17 +525,17 @@ package sagebrush_bench_pkg;
     function void refresh_groups();
       for (int o = 0; o < PORTS; o++) clear_groups(o);
       for (int g = 0; g < GROUPS; g++) begin
-        if (g != cfg_now.group_id && cfg_now.route[g].valid) add_group(cfg_now.route[g].port, g);
+        if (g != datapath_config.group_id && datapath_config.route[g].valid) add_group(datapath_config.route[g].port, g);
       end
     endfunction
 
     // Head that reaches output o without UGAL
     function flit_t head_to(int o);
       bit [3:0] group;
-      if (o < LOCAL_PORTS) return head_make(0, cfg_now.group_id, 3'(o), random.chance(500), 0, 4'(random.below(16)), 0);
+      if (o < LOCAL_PORTS) return head_make(0, datapath_config.group_id, 3'(o), random.chance(500), 0, 4'(random.below(16)), 0);
       if (group_for_port[o].size() == 0) begin
         error($sformatf("bench: no group routes to port %0d", o));
-        return head_make(0, cfg_now.group_id, 3'(0), 1, 0, 0, 0);
+        return head_make(0, datapath_config.group_id, 3'(0), 1, 0, 0, 0);
       end
       group = 4'(group_for_port[o][random.below(group_for_port[o].size())]);
       return head_make(0, group, 3'(random.below(6)), 1, 0, 4'(random.below(16)), 0);
@@ -510,7 +546,7 @@ package sagebrush_bench_pkg;
       bit [3:0] other;
       bit [3:0] middle;
       int       pick;
-      group = cfg_now.group_id;
+      group = datapath_config.group_id;
       other = 4'(random.below(15));
       if (other >= group) other++;
       pick = random.below(100);
@@ -772,7 +808,7 @@ package sagebrush_bench_pkg;
       if (applies && index == 0) begin
         others = heads_on[o][c] - heads_seen[i][v];
         vc_judged[o]++;
-        if (others > vc_worst[o]) vc_worst[o] = others;
+        if (others > vc_worst[o]) worst_head(o, i, v, others);
         if (others > VC_BOUND) begin
           error($sformatf("output %0d vc %0d: input %0d vc %0d waited through %0d heads of other input VCs, at most %0d allowed (%s)",
                           o, c, i, v, others, VC_BOUND, pk.describe()));
@@ -797,6 +833,25 @@ package sagebrush_bench_pkg;
         end
       end
 
+      // A claimant's first head is counted from the edge at which it could
+      // first be granted. Heads that leave later than that edge's exit plus
+      // the buffer slack were granted during its wait. Global inputs have no
+      // specified latency and are not judged here.
+      if (index == 0 && o == claim_port && c == claim_vc) begin
+        if (claim_fresh[i][v] && i < LOCAL_PORTS && low_at[o][c] < pk.arrival[0]) begin
+          others = 0;
+          foreach (claim_edges[k]) if (claim_edges[k] > pk.arrival_edge + HEAD_LATENCY + BUFFER_SLACK) others++;
+          vc_judged[o]++;
+          if (others > vc_worst[o]) worst_head(o, i, v, others);
+          if (others > VC_BOUND) begin
+            error($sformatf("output %0d vc %0d: input %0d vc %0d waited through %0d heads of other input VCs for its first head, at most %0d allowed (%s)",
+                            o, c, i, v, others, VC_BOUND, pk.describe()));
+          end
+        end
+        claim_fresh[i][v] = 0;
+        claim_edges.push_back(core_edges);
+      end
+
       if (index == 0) heads_on[o][c]++;
       heads_seen[i][v] = heads_on[o][c];
       fair_port[i][v]  = o;
@@ -809,6 +864,12 @@ package sagebrush_bench_pkg;
         under_way_until[i][v] = $realtime;
         held_until[o][c]      = $realtime;
       end
+    endfunction
+
+    function void worst_head(int o, int i, int v, longint others);
+      vc_worst[o]       = others;
+      vc_worst_input[o] = i;
+      vc_worst_vc[o]    = v;
     endfunction
 
     function void deliver(int o, int v, flit_t f);
@@ -1213,7 +1274,8 @@ package sagebrush_bench_pkg;
         ring_expect_counter = executed && !request.word[RING_WRITE] && is_counter(address);
         ring_expect_id      = request.id;
         if (executed && request.word[RING_WRITE] && register_writable(address)) begin
-          history.add(cfg_now, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
+          void'(ring_execute(datapath_config, request.word, ring_station));
+          history.add(datapath_config, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
         end
         drive_ring_valid = 1;
         drive_ring_data  = request.word;
@@ -1292,6 +1354,20 @@ package sagebrush_bench_pkg;
           if (held[p].held[v] != 0) error($sformatf("drain: output %0d vc %0d far end holds %0d", p, v, held[p].held[v]));
         end
       end
+    endfunction
+
+    function void claim_start(int o, int c);
+      claim_port = o;
+      claim_vc   = c;
+      claim_edges.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) claim_fresh[p][v] = 1;
+      end
+    endfunction
+
+    function void claim_stop();
+      claim_port = -1;
+      claim_edges.delete();
     endfunction
 
     // Eight five-flit packets onto every probed output VC from a local input

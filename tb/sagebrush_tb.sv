@@ -17,6 +17,15 @@ module sagebrush_tb;
   localparam int      FAIR_PACKETS = 24;
   localparam int      REMOTE_HEADS = LOCAL_PORTS * LOCAL_PORTS * (GROUPS - 1);
   localparam int      DISCARD_RUN  = 71000;
+  localparam int      CLAIM_OUTPUT = 5;
+  localparam int      CLAIM_VC     = 1;
+  localparam int      CLAIM_QUEUED = 3;
+  localparam int      CLAIM_BURSTS = 8;
+  localparam int      CLAIM_BURST  = 100;
+  localparam int      CLAIM_SPREAD = 16;
+  localparam int      ALONE_OFF    = 2;
+  localparam int      ALONE_BEFORE = 300;
+  localparam int      ALONE_AFTER  = 700;
 
   // ==========================================================================
   // Pins
@@ -1830,6 +1839,218 @@ module sagebrush_tb;
   endtask
 
   // ==========================================================================
+  // Claims of one output VC
+  // ==========================================================================
+
+  // Output 5 VC 1 has ten claimants: VC 1 of every link input, and VCs 0
+  // and 1 of both global inputs, whose level 0 leaves at level 1. The
+  // global VC long_input.0 sends five-flit packets, which hold the output
+  // VC so that claims form, and the other nine send one-flit packets. Each
+  // claimant keeps three packets between its far end and the output.
+  // The order of the claims is most at risk while the output VC is free and
+  // unclaimed, which happens most as the claimants start. The pass is
+  // therefore a series of short bursts, each claimant starting up to
+  // CLAIM_SPREAD cycles late, and each burst runs dry before the next.
+  task automatic claim_wait_pass(int long_input);
+    int    inputs[$];
+    int    vcs[$];
+    int    start[$];
+    packet outstanding[$];
+    int    judged;
+    int    length;
+    int    count;
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      inputs.push_back(p);
+      vcs.push_back(1);
+      start.push_back(0);
+    end
+    for (int p = LOCAL_PORTS; p < PORTS; p++) begin
+      for (int v = 0; v < 2; v++) begin
+        inputs.push_back(p);
+        vcs.push_back(v);
+        start.push_back(0);
+      end
+    end
+    bench.vc_worst[CLAIM_OUTPUT] = 0;
+    judged = bench.vc_judged[CLAIM_OUTPUT];
+
+    for (int b = 0; b < CLAIM_BURSTS; b++) begin
+      bench.claim_start(CLAIM_OUTPUT, CLAIM_VC);
+      foreach (start[k]) start[k] = bench.random.below(CLAIM_SPREAD + 1);
+      for (int t = 0; t < CLAIM_BURST; t++) begin
+        foreach (inputs[k]) begin
+          if (t < start[k]) continue;
+          length = (inputs[k] == long_input && vcs[k] == 0) ? 5 : 1;
+          count  = 0;
+          foreach (outstanding[j]) begin
+            if (outstanding[j].in_port == inputs[k] && outstanding[j].in_vc == vcs[k] &&
+                outstanding[j].state != PACKET_DELIVERED) count++;
+          end
+          for (; count < CLAIM_QUEUED; count++) begin
+            outstanding.push_back(bench.queue_to(inputs[k], vcs[k], CLAIM_OUTPUT, length));
+          end
+        end
+        while (outstanding.size() > 0 && outstanding[0].state == PACKET_DELIVERED) void'(outstanding.pop_front());
+        @(posedge clk_core);
+      end
+
+      // burst runs dry
+      while (outstanding.size() > 0) begin
+        while (outstanding.size() > 0 && outstanding[0].state == PACKET_DELIVERED) void'(outstanding.pop_front());
+        @(posedge clk_core);
+      end
+      wait_core(20);
+    end
+    bench.claim_stop();
+
+    judged = bench.vc_judged[CLAIM_OUTPUT] - judged;
+    $display("claim wait: five-flit packets on input %0d vc 0, %0d head waits judged on output %0d vc %0d, longest %0d heads of other input VCs, bound %0d",
+             long_input, judged, CLAIM_OUTPUT, CLAIM_VC, bench.vc_worst[CLAIM_OUTPUT], VC_BOUND);
+    if (bench.vc_worst[CLAIM_OUTPUT] > VC_BOUND) begin
+      bench.verdict($sformatf("claim wait: five-flit packets on input %0d vc 0, input %0d vc %0d waited through %0d heads of other input VCs on output %0d vc %0d, at most %0d allowed",
+                              long_input, bench.vc_worst_input[CLAIM_OUTPUT], bench.vc_worst_vc[CLAIM_OUTPUT],
+                              bench.vc_worst[CLAIM_OUTPUT], CLAIM_OUTPUT, CLAIM_VC, VC_BOUND));
+    end
+    if (judged < CLAIM_BURSTS * CLAIM_BURST / 4) begin
+      bench.error($sformatf("claim wait: five-flit packets on input %0d vc 0, only %0d head waits fell under the bound", long_input,
+                            judged));
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_claim_wait();
+    bring_up();
+    configure(bench.base_config(4'd10));
+    claim_wait_pass(6);
+    claim_wait_pass(7);
+    check_counters_exact();
+  endtask
+
+  // ==========================================================================
+  // Ring reset alone in mid-traffic
+  // ==========================================================================
+
+  // Output of a head sent in this test under the configuration c written
+  // below, or -1 for a route error
+  function automatic int alone_target(int p, flit_t head);
+    bit [3:0] group;
+    int       port;
+    if (p == ALONE_OFF) return -1;
+    group = head[HEAD_DST_GROUP +: 4];
+    port  = head[HEAD_DST_PORT +: 3];
+    if (group == 4'd5) return (port == ALONE_OFF) ? -1 : port;
+    return (group == 4'd0) ? 6 : 7;
+  endfunction
+
+  // GROUP_ID 5, every route entry valid and port ALONE_OFF disabled. Every
+  // input sends one-flit heads on all four VCs at full rate, for groups 0
+  // and 1 (ports 6 and 7) and for local ports, with decided set so that
+  // every head has one route. rst_ring_n is held low for its minimum in
+  // mid-traffic. The datapath must route on the written configuration
+  // throughout, so no head may go local for group 0, drop for lack of a
+  // route or reach the disabled port.
+  task automatic run_ring_reset_alone();
+    config_t   c;
+    packet     sent[$];
+    packet     pk;
+    flit_t     head;
+    longint    expected_drop[PORTS];
+    longint    off_start;
+    bit [31:0] value;
+    int        pick;
+    int        id;
+    int        target;
+    int        wrong;
+    int        delivered;
+    int        dropped;
+    string     first_wrong;
+    string     counts_read;
+    string     counts_written;
+    bit        counts_differ;
+    realtime   fall;
+    c = bench.base_config(4'd5);
+    for (int g = 0; g < GROUPS; g++) c.route[g].valid = 1;
+    c.port_enable[ALONE_OFF] = 0;
+    bring_up();
+    configure(c);
+    off_start = bench.tx_tally[ALONE_OFF];
+
+    // traffic with the ring pulse in its middle
+    fall = 0;
+    for (int t = 0; t < ALONE_BEFORE + ALONE_AFTER + int'(RING_MIN); t++) begin
+      if (t == ALONE_BEFORE) begin
+        set_ring_pin(0);
+        fall = $realtime;
+        id = bench.ring_post(ring_word(bench.ring_station, 0, ADDRESS_ID, 0), 0);
+      end
+      if (!rst_ring_n && $realtime - fall >= RING_MIN - 0.001) set_ring_pin(1);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          while (bench.send_queue[p][v].size() < 2) begin
+            pick = bench.random.below(8);
+            head = head_make(0, (pick == 0) ? 4'd0 : (pick == 1) ? 4'd1 : 4'd5, 3'(bench.random.below(6)), 1, 0, 0, 0);
+            pk = bench.queue_packet(p, v, head, 1);
+            pk.aimed = alone_target(p, head);
+            sent.push_back(pk);
+          end
+        end
+      end
+      @(posedge clk_core);
+    end
+    wait_ring(id);
+    drain(4000);
+
+    // every packet where c sends it
+    foreach (expected_drop[p]) expected_drop[p] = 0;
+    wrong     = 0;
+    delivered = 0;
+    dropped   = 0;
+    foreach (sent[k]) begin
+      if (sent[k].flits_sent == 0) continue;
+      target = alone_target(sent[k].in_port, sent[k].flits[0]);
+      if (target < 0) expected_drop[sent[k].in_port] += sent[k].length;
+      if (sent[k].state == PACKET_DELIVERED) delivered++;
+      else dropped++;
+      if (sent[k].state == PACKET_DELIVERED && sent[k].out_port == target) continue;
+      if (sent[k].state != PACKET_DELIVERED && target < 0) continue;
+      wrong++;
+      if (wrong == 1) begin
+        first_wrong = $sformatf("%s %s, which the written configuration %s", sent[k].describe(),
+                                (sent[k].state == PACKET_DELIVERED) ? $sformatf("left on port %0d", sent[k].out_port) : "was dropped",
+                                (target < 0) ? "drops" : $sformatf("sends to port %0d", target));
+      end
+    end
+    $display("ring reset alone: %0d packets sent, %0d delivered, %0d dropped, %0d against the written configuration",
+             sent.size(), delivered, dropped, wrong);
+    if (wrong > 0) begin
+      bench.verdict($sformatf("ring reset alone: %0d of %0d packets delivered or dropped against the written configuration, first %s",
+                              wrong, sent.size(), first_wrong));
+    end
+    if (bench.tx_tally[ALONE_OFF] != off_start) begin
+      bench.verdict($sformatf("ring reset alone: %0d flits left disabled port %0d", bench.tx_tally[ALONE_OFF] - off_start, ALONE_OFF));
+    end
+    counts_read    = "";
+    counts_written = "";
+    counts_differ  = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(8'(ADDRESS_DROP_COUNT + p), value);
+      counts_read    = {counts_read, $sformatf(" %0d", value)};
+      counts_written = {counts_written, $sformatf(" %0d", expected_drop[p])};
+      if (longint'(value) != expected_drop[p]) counts_differ = 1;
+    end
+    if (counts_differ) begin
+      bench.verdict($sformatf("ring reset alone: DROP_COUNT of ports 0 to 7 reads%s, the written configuration drops%s", counts_read,
+                              counts_written));
+    end
+
+    // The registers are written again, because their state after a ring
+    // reset alone is not relied on, and the credit probe needs every port.
+    c.port_enable = 8'hFF;
+    configure(c);
+    full_checks();
+  endtask
+
+  // ==========================================================================
   // Discard counts past the second counter byte
   // ==========================================================================
 
@@ -1904,19 +2125,21 @@ module sagebrush_tb;
         continue;
       end
       case (part)
-        "workload":      run_workload();
-        "reset_random":  run_reset_random();
-        "sparse":        run_sparse();
-        "routing":       run_routing();
-        "egress_full":   run_egress_full();
-        "reset_traffic": run_reset_traffic();
-        "port_enable":   run_port_enable();
-        "ring":          run_ring();
-        "contention":    run_contention();
-        "line_rate":     run_line_rate();
-        "fair_share":    run_fair_share();
-        "discard":       run_discard();
-        default:         bench.error($sformatf("unknown run %s", part));
+        "workload":         run_workload();
+        "reset_random":     run_reset_random();
+        "sparse":           run_sparse();
+        "routing":          run_routing();
+        "egress_full":      run_egress_full();
+        "reset_traffic":    run_reset_traffic();
+        "port_enable":      run_port_enable();
+        "ring":             run_ring();
+        "contention":       run_contention();
+        "line_rate":        run_line_rate();
+        "fair_share":       run_fair_share();
+        "claim_wait":       run_claim_wait();
+        "ring_reset_alone": run_ring_reset_alone();
+        "discard":          run_discard();
+        default:            bench.error($sformatf("unknown run %s", part));
       endcase
       part = "";
     end
