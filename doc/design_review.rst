@@ -66,7 +66,7 @@ before the freeze. The findings are given in the following table.
      - A lone packet's credits return after the allocator gate has closed,
        so the counter never adds them, and the output VC stalls after 32
        such flits. Free-running credit capture bits also lay 65 to 130 ps
-       from the gated port registers, outside the 30 ps window.
+       from the gated port registers, outside the sign-off's 50 ps window.
      - Severe
      - Credit counters run on the free-running clock. Every port register,
        capture bits included, is behind its port gate, whose enable includes
@@ -74,7 +74,8 @@ before the freeze. The findings are given in the following table.
      - ``+test=sparse`` (credit counts at 0 and 32, 32-flit probes on all
        32 output VCs). Port-register skew open in s2, with clk_core port
        registers up to 99.6 ps from the mean arrival at SS against 50 ps
-       (41 of 2,194).
+       (41 of 2,194). Met in the signed-off layout v5 (s17), 32.6 ps on
+       clk_core and 21.6 ps on clk_gl at SS against 50 and 53.3 ps.
    * - DR-4
      - One-flit packets A and B on one VC. With one head register per VC, B
        either overwrites A's route (A misrouted) or is lost (deadlock), and

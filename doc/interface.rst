@@ -52,6 +52,10 @@ All outputs are driven from registers. ``ring_in_station`` is a strap and
 must not change while ``rst_ring_n`` is high. ``scan_en`` is 0 in functional
 mode.
 
+The behaviour given in this document holds at the nominal frequencies of the
+table, at which ``clk_gl`` is slower than ``clk_core``. ``clk_gl`` must never
+run faster than ``clk_core``, and other frequencies are not supported.
+
 Flit links
 ==========
 
@@ -75,10 +79,30 @@ each cycle with ``valid`` set, one credit of that VC is returned. At most
 one credit is returned per cycle and port.
 
 The gateway returns one credit for each flit that leaves its input queue
-and for each flit that it discards. Credits of different VCs are returned in
-a free order. A port returns a credit in every cycle in which any credit is
-due, so none is held back, and every due credit has been returned once the
-port has been idle for 256 cycles.
+and for each flit that it discards. A credit falls due at the edge given in
+the following table, counted from the clk_core edge at which its flit is read
+from the queue, or from the edge of the link's clock that captures a
+discarded flit from the ``rx`` pins.
+
+==========  ========  ===================================================
+Port        Flit      Credit due at
+==========  ========  ===================================================
+0 to 5      Read      2nd clk_core edge after the read
+0 to 5      Discard   3rd clk_core edge after the capture
+6, 7        Discard   4th clk_gl edge after the capture
+6, 7        Read      5th or 6th clk_gl edge after the read
+==========  ========  ===================================================
+
+On ports 6 and 7 the read pointer crosses into clk_gl through a two-flop
+synchronizer, whose first stage takes it at the first or second clk_gl edge
+after the read. The credit is due at the 4th clk_gl edge after that one.
+
+At every edge at which any credit is due and not yet returned, the port
+registers one of them onto ``rx_credit``, so none is held back. A credit
+that is due at an edge is thus on the pins in the cycle after it, unless
+another credit of the port is returned there. Credits of different VCs are
+returned in a free order. Every due credit has been returned once the port
+has received no flit and held no queued flit for 256 cycles of its clock.
 
 The gateway sends on an output VC only while its own count for that VC is
 above zero. Its counts start at 32 after every datapath reset.
@@ -121,7 +145,8 @@ G below). Heads on ports 0 to 5 are routed on ``clk_core`` and heads on
 ports 6 and 7 on ``clk_gl``. The steps are applied in order.
 
 1. Intermediate reached. If the head arrived on port 6 or 7, ``valiant`` is
-   1 and ``int_group`` equals G, ``valiant`` is cleared.
+   1 and ``int_group`` equals G, ``valiant`` is cleared and ``int_group``
+   kept.
 2. Target. The target group is ``int_group`` while ``valiant`` is 1, else
    ``dst_group``.
 3. Local delivery. If the target group is G, the output is ``dst_port``. A
@@ -231,8 +256,9 @@ which maps onto the same output VC (2 x 7 + 1 = 15).
 Order
 -----
 
-Flits of one input VC leave in arrival order. Packets from one input VC to
-one output VC leave in arrival order. No other order is kept.
+Flits of one input VC are granted in arrival order, so each output sends
+them in arrival order. Between outputs no order is kept, and flits of
+different input VCs may leave one output in any order.
 
 Line rate
 ---------
@@ -346,6 +372,8 @@ then the datapath uses the old value. A write made while a datapath reset is
 asserted reaches the copies within 32 ``clk_ring`` cycles after that reset
 is released, because the transfers are held in reset with it. A counter read returns a value that
 was current at most 32 ``clk_ring`` cycles before the word left.
+Successive reads of one counter never return a smaller value, except across
+a datapath reset, a ring reset or a wrap.
 
 Resets
 ======
@@ -365,8 +393,8 @@ pin, because their queues and credit counts would otherwise disagree with
 the gateway's.
 
 A datapath reset pin must stay low for at least 20 ns. After the later of
-the two pins rises, a far end may send on a link from the 16th cycle of that
-link's clock onwards.
+the two pins rises, a far end may drive its first flit after the 15th rising
+edge of that link's clock, so that it is captured at the 16th.
 
 Ring reset
 ----------
