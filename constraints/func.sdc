@@ -130,30 +130,33 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # ----------------------------------------------------------------------------
 
 # Every crossing is a synchronized Gray pointer, a four-phase handshake, a
-# synchronized reset or data held stable under one of those. Each is bounded
-# to one period of its destination clock, and hold is not checked across the
-# asynchronous boundary.
+# synchronized reset or data held stable under one of those. Hold is not
+# checked across the asynchronous boundary. Each path is bounded to one
+# source period less 100 ps, and never to more than one destination period.
+# A Gray pointer steps once per source edge, so every bit of one step must
+# land before the next step can start to arrive, or a sample could mix two
+# steps. The 100 ps covers the launch skew between the pointer's flops.
 
 # Gray pointers, credit counts, handshakes and reset into clk_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_core]
-set_false_path -hold                     -from [get_clocks clk_gl]   -to [get_clocks clk_core]
+set_max_delay 966.667 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_core]
+set_false_path -hold                        -from [get_clocks clk_gl]   -to [get_clocks clk_core]
 
 # Configuration handshake with held data and reset into clk_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000    -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold                        -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Gray pointers, credit counts, handshakes and reset into clk_gl
-set_max_delay 1066.667 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_gl]
-set_false_path -hold                         -from [get_clocks clk_core] -to [get_clocks clk_gl]
+set_max_delay 900     -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_gl]
+set_false_path -hold                        -from [get_clocks clk_core] -to [get_clocks clk_gl]
 
 # Configuration handshake with held data and reset into clk_gl
 set_max_delay 1066.667 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_gl]
-set_false_path -hold                         -from [get_clocks clk_ring] -to [get_clocks clk_gl]
+set_false_path -hold                        -from [get_clocks clk_ring] -to [get_clocks clk_gl]
 
 # Handshake acknowledges, held counters and reset into clk_ring
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 900     -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold                        -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Handshake acknowledges, held counters and reset into clk_ring
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
-set_false_path -hold                     -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
+set_max_delay 966.667 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
+set_false_path -hold                        -from [get_clocks clk_gl]   -to [get_clocks clk_ring]

@@ -123,29 +123,29 @@ set_false_path -hold -from [get_ports rst_ring_n]
 
 # The functional paths stay live in shift, since a scan flop's D check does
 # not depend on SE. The three shift clocks are still asynchronous, so every
-# crossing is bounded to one destination period with hold unchecked, as in
-# functional mode.
+# crossing is bounded as in functional mode, to one source period less
+# 100 ps, with hold unchecked.
 
 # Gray pointers, credit counts, handshakes and reset into clk_core
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_core]
-set_false_path -hold                      -from [get_clocks clk_gl]   -to [get_clocks clk_core]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_core]
+set_false_path -hold                     -from [get_clocks clk_gl]   -to [get_clocks clk_core]
 
 # Configuration handshake with held data and reset into clk_core
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold                      -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # Gray pointers, credit counts, handshakes and reset into clk_gl
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_gl]
-set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks clk_gl]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_gl]
+set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_gl]
 
 # Configuration handshake with held data and reset into clk_gl
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_gl]
-set_false_path -hold                      -from [get_clocks clk_ring] -to [get_clocks clk_gl]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_gl]
+set_false_path -hold                     -from [get_clocks clk_ring] -to [get_clocks clk_gl]
 
 # Handshake acknowledges, held counters and reset into clk_ring
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold                     -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Handshake acknowledges, held counters and reset into clk_ring
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
-set_false_path -hold                      -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
+set_max_delay 9900 -ignore_clock_latency -from [get_clocks clk_gl]   -to [get_clocks clk_ring]
+set_false_path -hold                     -from [get_clocks clk_gl]   -to [get_clocks clk_ring]

@@ -502,9 +502,22 @@ Counter snapshots                           both to clk_ring    Four-phase hands
 Resets                                      each to each        Two-flop synchronizer
 ==========================================  ==================  ===========================================
 
-Each crossing path has ``set_max_delay -ignore_clock_latency`` of one
-destination period and ``set_false_path -hold``. No clock groups and no
-blanket false paths are used.
+Each crossing path has ``set_max_delay -ignore_clock_latency`` of one source
+period less 100 ps, or of one destination period where that is smaller, and
+``set_false_path -hold``. A Gray pointer steps once per source edge, so the
+bits of one step must reach the synchronizer before the next step can begin
+to arrive, or a sample could take parts of two steps. The 100 ps covers the
+launch skew between the pointer's flops. No clock groups and no blanket false
+paths are used. The following table gives the bounds in functional mode. In
+shift mode every clock has a period of 10 ns and every bound is 9,900 ps.
+
+===========  =============  =============  =============
+From         To clk_core    To clk_gl      To clk_ring
+===========  =============  =============  =============
+clk_core     .              900 ps         900 ps
+clk_gl       966.667 ps     .              966.667 ps
+clk_ring     1,000 ps       1,066.667 ps   .
+===========  =============  =============  =============
 
 Clock regions
 -------------
