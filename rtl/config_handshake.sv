@@ -19,24 +19,27 @@ module config_handshake
   input  logic                  rst_far,
   output logic [CFG_W-1:0]      config_far,
   output logic                  config_far_changed,
-  input  logic [COUNT_BITS-1:0] counts_far
+  input  logic [COUNT_BITS-1:0] counts_far,
+
+  // far side reset, synchronized on clk_ring
+  output logic                  rst_far_at_ring
 );
 
   logic                  request;
   logic                  acknowledge;
   logic                  request_far;
   logic                  acknowledge_ring;
-  logic                  rst_far_at_ring;
   logic                  rst_ring_at_far;
-  logic                  rst_ring_at_far_seen;
   logic                  ring_side_reset;
   logic                  far_side_reset;
+  logic                  copy_reset;
   logic                  load;
   logic                  finish;
   logic                  capture;
   logic [CFG_W-1:0]      send_config;
   logic                  send_changed;
   logic [CFG_W-1:0]      acknowledged_config;
+  logic                  acknowledged_valid;
   logic [COUNT_BITS-1:0] counts_held;
 
   // ===========================================================================
@@ -86,17 +89,26 @@ module config_handshake
   always_ff @(posedge clk_ring) begin
     if (load) begin
       send_config  <= config_ring;
-      send_changed <= config_ring != acknowledged_config;
+      send_changed <= ~acknowledged_valid | (config_ring != acknowledged_config);
     end
   end
 
   // The acknowledged copy follows the far copy, so the changed flag compares
   // against what the far side holds, not against the previous load.
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
-      acknowledged_config <= CONFIG_RESET;
-    end else if (finish) begin
+    if (finish) begin
       acknowledged_config <= send_config;
+    end
+  end
+
+  // The far copy takes its reset values only during a far side reset, and the
+  // two sides can see a short overlap with the ring reset differently. The
+  // first transfer after each far side reset is therefore marked changed.
+  always_ff @(posedge clk_ring) begin
+    if (rst_far_at_ring) begin
+      acknowledged_valid <= 1'b0;
+    end else if (finish) begin
+      acknowledged_valid <= 1'b1;
     end
   end
 
@@ -128,28 +140,21 @@ module config_handshake
     end
   end
 
-  // configuration copy
+  // A ring reset alone keeps the copy, so the running datapath routes on.
+  // Reset values are loaded only while both resets are seen, as at power-up.
+  assign copy_reset = rst_far & rst_ring_at_far;
+
   always_ff @(posedge clk_far) begin
-    if (rst_ring_at_far) begin
+    if (copy_reset) begin
       config_far <= CONFIG_RESET;
     end else if (capture) begin
       config_far <= send_config;
     end
   end
 
-  // change pulse, also on the first cycle of a ring reset
+  // change pulse
   always_ff @(posedge clk_far) begin
-    rst_ring_at_far_seen <= rst_ring_at_far;
-  end
-
-  always_ff @(posedge clk_far) begin
-    if (rst_ring_at_far) begin
-      config_far_changed <= ~rst_ring_at_far_seen;
-    end else if (capture) begin
-      config_far_changed <= send_changed;
-    end else begin
-      config_far_changed <= 1'b0;
-    end
+    config_far_changed <= capture & send_changed;
   end
 
   // counters held for the ring side

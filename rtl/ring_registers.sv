@@ -9,6 +9,7 @@ module ring_registers
 ) (
   input  logic                clk_ring,
   input  logic                rst_ring,
+  input  logic                rst_config,
   input  logic                ring_in_valid,
   input  logic [RING_W-1:0]   ring_in_data,
   input  logic [3:0]          ring_in_station,
@@ -81,7 +82,7 @@ module ring_registers
   // Registers
   // ===========================================================================
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
+    if (rst_config) begin
       config_ring <= CONFIG_RESET;
     end else begin
       if (write && address == ADDRESS_GROUP_ID) begin

@@ -32,12 +32,20 @@ module ring_target
   logic [CFG_W-1:0]    config_ring;
   logic [14*32-1:0]    counts_core_ring;
   logic [2*32-1:0]     counts_gl_ring;
+  logic                rst_core_at_ring;
+  logic                rst_config;
+
+  // The registers take their reset values only while the datapath reset is
+  // seen with the ring reset, so a ring reset alone keeps what was written.
+  // rst_core is asserted for either datapath pin.
+  assign rst_config = rst_ring & rst_core_at_ring;
 
   ring_registers #(
     .CONFIG_RESET (CONFIG_RESET)
   ) registers (
     .clk_ring        (clk_ring),
     .rst_ring        (rst_ring),
+    .rst_config      (rst_config),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_in_station (ring_in_station),
@@ -60,7 +68,8 @@ module ring_target
     .rst_far            (rst_core),
     .config_far         (cfg_core),
     .config_far_changed (cfg_core_changed),
-    .counts_far         ({drop_count_core, flit_count_core})
+    .counts_far         ({drop_count_core, flit_count_core}),
+    .rst_far_at_ring    (rst_core_at_ring)
   );
 
   // DROP_COUNT[6..7]
@@ -76,7 +85,8 @@ module ring_target
     .rst_far            (rst_gl),
     .config_far         (cfg_gl),
     .config_far_changed (),
-    .counts_far         (drop_count_gl)
+    .counts_far         (drop_count_gl),
+    .rst_far_at_ring    ()
   );
 
 endmodule
