@@ -85,9 +85,12 @@ following table apply (sagebrush-gw Interface Specification, section Resets).
        empty receive queue, and may send from the 16th cycle of its link
        clock after the later of the two pins rises.
    * - ``rst_ring_n``
-     - Resets only the ring target and its transfers, and the datapath runs
-       on. It must stay low for at least 80 ns, and ring words may be sent
-       from the 8th ``clk_ring`` cycle after it rises.
+     - Resets only the ring target's transfers and pass-through register.
+       The configuration registers and copies are kept, and the datapath
+       routes on. They take their reset values only when this pin and a
+       datapath pin are low together for at least 12 ns. The pin must stay
+       low for at least 80 ns, and ring words may be sent from the 8th
+       ``clk_ring`` cycle after it rises.
 
 The minimum lengths are about three times what the synchronizers and
 handshakes need, 6.3 ns for a datapath pin and 24.3 ns for the ring pin
@@ -96,8 +99,9 @@ its synchronizers with a maximum delay of one period of its own domain,
 and its hold is not checked.
 
 At power-up all three pins are held low together, with every clock
-running. The ring reset sets the datapath's configuration copies to the
-registers' reset values, in which no route table entry is valid. The
+running. The ring reset together with the datapath resets sets the
+registers and the datapath's configuration copies to their reset values, in
+which no route table entry is valid. The
 sequence is then as follows.
 
 1. ``rst_ring_n`` is released first.

@@ -344,8 +344,9 @@ read-only registers are ignored.
 Register map
 ------------
 
-The registers are listed in the following table. Reset values apply after
-``rst_ring_n``. Counters are reset by the datapath reset.
+The registers are listed in the following table. Reset values apply after a
+ring reset that overlaps a datapath reset (section Ring reset). Counters are
+reset by the datapath reset.
 
 =============  ===========  ====  ==========  ==================================
 Address        Name         Type  Reset       Fields
@@ -399,14 +400,20 @@ edge of that link's clock, so that it is captured at the 16th.
 Ring reset
 ----------
 
-``rst_ring_n`` resets the ring target's registers to their reset values and
-clears its transfers to the other domains. The configuration copies in the
-datapath take the reset values as soon as the reset reaches their clock, and
-the datapath keeps running. From the third ``clk_ring`` edge after
+``rst_ring_n`` resets the ring target's pass-through register and clears its
+transfers to the other domains. The configuration registers and the
+datapath's copies keep their values, so the datapath goes on routing with
+the configuration that was written. From the third ``clk_ring`` edge after
 ``rst_ring_n`` falls until its release, ``ring_out_valid`` is 0 and ring
-words are not accepted. It must stay low
-for at least 80 ns, and ring words may be sent from the 8th ``clk_ring``
-cycle after it rises.
+words are not accepted. The pin must stay low for at least 80 ns. The first
+ring word may be driven after the 7th rising ``clk_ring`` edge after the pin
+rises, so that it is captured at the 8th.
+
+The registers and the copies take the reset values of the register map only
+when ``rst_ring_n`` and a datapath reset pin are low together for at least
+12 ns, as at power-up. Low times that lie 12 ns or more apart keep them. In
+between, either outcome can occur, and once both resets are released every
+copy holds the registers' values within 32 ``clk_ring`` cycles.
 
 Outcomes where requests meet
 ============================
@@ -428,4 +435,5 @@ Enable changed inside a packet                 No effect on that packet
 Output disabled with a packet in flight        The packet finishes on that output
 Flit received during a datapath reset          Not accepted, not counted, no credit
 Ring word during ``rst_ring_n``                Not accepted, and ``ring_out_valid`` is 0
+Ring reset while the datapath runs             Registers and copies kept, heads routed as before
 =============================================  ==================================================

@@ -697,7 +697,8 @@ Outcomes
 --------
 
 Either datapath reset pin resets the whole datapath in both clock domains.
-The ring reset resets only the ring target and its transfers. The outcome of
+The ring reset alone resets only the ring target's transfers and its
+pass-through register. The outcome of
 each reset in each domain is given in the following table.
 
 .. list-table::
@@ -712,7 +713,8 @@ each reset in each domain is given in the following table.
      - Reset: queues emptied, route state, LFSRs reloaded, allocator, credit
        counts at 32, occupancy and egress counts at 0, output buffers and
        registers, egress write side, counters at 0. All nine gates open. The
-       ring transfer is held. Kept: configuration copy.
+       ring transfer is held. Kept: configuration copy. The first transfer
+       after the release raises the change pulse.
      - Reset: ingress input register, route state, pointers, tags and
        credit return, egress read side and far-end credit counts,
        ``DROP_COUNT`` of ports 6 and 7. The ring transfer is held. Kept:
@@ -720,11 +722,13 @@ each reset in each domain is given in the following table.
      - Registers kept, and ring words go on executing. The ring halves of
        the transfers are held, and counter reads return 0.
    * - ``rst_ring_n``
-     - Transfer half reset, configuration copy set to the registers' reset
-       values. The datapath runs on.
-     - As clk_core
-     - Registers at their reset values. ``ring_out_valid`` is 0 and no word
-       is accepted.
+     - Transfer half reset. Configuration copy kept, so the datapath runs on
+       with the configuration written. The copy takes the reset values only
+       while ``rst_core`` is asserted as well.
+     - As clk_core, with ``rst_gl``
+     - Pass-through register reset. ``ring_out_valid`` is 0 and no word is
+       accepted. Registers kept, and set to their reset values only while
+       the datapath reset is seen as well.
 
 During a datapath reset all ``rx_credit`` and ``tx_valid`` outputs are 0 and
 no received flit is accepted. Because either pin resets both domains, and the
