@@ -99,8 +99,9 @@ EQUIV_FAULTS   := $(CHECKS)/equiv_top_faults
 
 # The allocator change for the line rate and the wait bound rewrote the
 # allocator and the input port and added pins between them, and its timing
-# fix changed the route unit, so the three are read as changed units.
-EQUIV_CHANGED  := allocator.sv input_port.sv route_unit.sv
+# fix changed the route unit. The ring reset mend changed the ring target
+# inside, with its pins kept. All of them are read as changed units.
+EQUIV_CHANGED  := allocator.sv input_port.sv route_unit.sv config_handshake.sv ring_registers.sv ring_target.sv
 
 check-equiv-top:
 	scripts/equiv_top.sh $(EQUIV_REVISION) $(CHECKS)/equiv_top rtl $(EQUIV_CHANGED)
