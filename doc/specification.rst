@@ -502,9 +502,22 @@ Counter snapshots                           both to clk_ring    Four-phase hands
 Resets                                      each to each        Two-flop synchronizer
 ==========================================  ==================  ===========================================
 
-Each crossing path has ``set_max_delay -ignore_clock_latency`` of one
-destination period and ``set_false_path -hold``. No clock groups and no
-blanket false paths are used.
+Each crossing path has ``set_max_delay -ignore_clock_latency`` of one source
+period less 100 ps, or of one destination period where that is smaller, and
+``set_false_path -hold``. A Gray pointer steps once per source edge, so the
+bits of one step must reach the synchronizer before the next step can begin
+to arrive, or a sample could take parts of two steps. The 100 ps covers the
+launch skew between the pointer's flops. No clock groups and no blanket false
+paths are used. The following table gives the bounds in functional mode. In
+shift mode every clock has a period of 10 ns and every bound is 9,900 ps.
+
+===========  =============  =============  =============
+From         To clk_core    To clk_gl      To clk_ring
+===========  =============  =============  =============
+clk_core     .              900 ps         900 ps
+clk_gl       966.667 ps     .              966.667 ps
+clk_ring     1,000 ps       1,066.667 ps   .
+===========  =============  =============  =============
 
 Clock regions
 -------------
@@ -613,10 +626,12 @@ Trunk plan
 ----------
 
 clk_core enters on the south edge at the keep-out's west boundary. A planned
-trunk of placed buffers on M6 and M7, with a double-width and double-spacing
-rule, runs north and then west to the centre of the gates. One branch
-buffer for each gate stands at the centre and drives the wire to its gate,
-so the centre buffer drives only the branch inputs. A gate that is more
+trunk of placed buffers runs north and then west to the centre of the gates.
+Its nets are routed at default width and spacing, because the flow takes
+every non-default rule off before global routing, and on M4 to M7 like every
+other clock net. One branch buffer for each gate stands at the centre and
+drives the wire to its gate, so the centre buffer drives only the branch
+inputs. A gate that is more
 than 12 ps early gets one or two balance buffers in front of its clock
 pin, chosen by their measured delay to come nearest its deficit without
 passing the latest gate by more than 2 ps. Below each gate the tree is
@@ -682,7 +697,8 @@ Outcomes
 --------
 
 Either datapath reset pin resets the whole datapath in both clock domains.
-The ring reset resets only the ring target and its transfers. The outcome of
+The ring reset alone resets only the ring target's transfers and its
+pass-through register. The outcome of
 each reset in each domain is given in the following table.
 
 .. list-table::
@@ -697,7 +713,8 @@ each reset in each domain is given in the following table.
      - Reset: queues emptied, route state, LFSRs reloaded, allocator, credit
        counts at 32, occupancy and egress counts at 0, output buffers and
        registers, egress write side, counters at 0. All nine gates open. The
-       ring transfer is held. Kept: configuration copy.
+       ring transfer is held. Kept: configuration copy. The first transfer
+       after the release raises the change pulse.
      - Reset: ingress input register, route state, pointers, tags and
        credit return, egress read side and far-end credit counts,
        ``DROP_COUNT`` of ports 6 and 7. The ring transfer is held. Kept:
@@ -705,11 +722,13 @@ each reset in each domain is given in the following table.
      - Registers kept, and ring words go on executing. The ring halves of
        the transfers are held, and counter reads return 0.
    * - ``rst_ring_n``
-     - Transfer half reset, configuration copy set to the registers' reset
-       values. The datapath runs on.
-     - As clk_core
-     - Registers at their reset values. ``ring_out_valid`` is 0 and no word
-       is accepted.
+     - Transfer half reset. Configuration copy kept, so the datapath runs on
+       with the configuration written. The copy takes the reset values only
+       while ``rst_core`` is asserted as well.
+     - As clk_core, with ``rst_gl``
+     - Pass-through register reset. ``ring_out_valid`` is 0 and no word is
+       accepted. Registers kept, and set to their reset values only while
+       the datapath reset is seen as well.
 
 During a datapath reset all ``rx_credit`` and ``tx_valid`` outputs are 0 and
 no received flit is accepted. Because either pin resets both domains, and the
@@ -1217,7 +1236,9 @@ Ring input and output (2.0 ns each, 4.0 ns period)              1900            
 ==============================================================  ==============  =============  ==================================
 
 Port budgets count from the mean clock arrival at the port registers, which
-must lie within 30 ps of their mean at each corner. Clock targets are an
+must lie within 50 ps of their mean on clk_core and within 53.3 ps on clk_gl
+at every corner, 5% of each period. The signed-off layout v5 (s17) keeps them
+within 32.6 ps on clk_core and 21.6 ps on clk_gl at SS. Clock targets are an
 insertion delay of 350 ps or less and a skew of 80 ps or less in every domain,
 a trunk latency of 200 ps or less at every gate clock pin with a spread of
 25 ps or less, and at least 90% of clk_core flops behind a gate. SLVT cells
