@@ -23,6 +23,7 @@ package sagebrush_bench_pkg;
   localparam int      FIRST_SEND     = 16;
   localparam int      FIRST_RING     = 8;
   localparam int      CONFIG_CYCLES  = 33;
+  localparam realtime RESET_OVERLAP  = 12.0;
   localparam int      HEAD_LATENCY   = 7;
   localparam int      CREDIT_CYCLES  = 16;
   localparam int      DISCARD_SLACK  = 8;
@@ -75,6 +76,11 @@ package sagebrush_bench_pkg;
     realtime latest;
   } count_change_t;
 
+  // Outcome of a ring reset for the registers and copies
+  localparam int RING_KEEP  = 0;
+  localparam int RING_RESET = 1;
+  localparam int RING_OPEN  = 2;
+
   class gateway_bench;
 
     // ========================================================================
@@ -102,7 +108,12 @@ package sagebrush_bench_pkg;
     bit      ring_armed;
     bit      ring_low;
     realtime ring_fall;
+    realtime ring_rise;
     int      ring_since_release;
+    int      ring_outcome;
+    bit      pin_low        [2];
+    realtime pin_fall       [2];
+    realtime pin_rise       [2];
     bit      inject_in_reset;
 
     // pin values toward the gateway
@@ -184,6 +195,10 @@ package sagebrush_bench_pkg;
     config_t         cfg_now;
     config_t         datapath_config;
     bit              ring_resets_copy;
+    bit              config_open;
+    config_t         cfg_alt;
+    config_t         datapath_alt;
+    int              open_resolved;
     longint          drop_certain   [PORTS];
     longint          drop_possible  [PORTS];
     longint          drop_confirmed [PORTS];
@@ -211,6 +226,8 @@ package sagebrush_bench_pkg;
     ring_word_t      ring_expect_word;
     bit              ring_expect_exact;
     bit              ring_expect_counter;
+    bit              ring_expect_open;
+    ring_word_t      ring_expect_alt;
     int              ring_expect_id;
     bit [31:0]       ring_results[int];
     int              ring_completed;
@@ -245,7 +262,14 @@ package sagebrush_bench_pkg;
       ring_armed    = 0;
       ring_low      = 0;
       ring_fall     = 0;
+      ring_rise     = -NEVER;
+      ring_outcome  = RING_KEEP;
       ring_since_release = 0;
+      for (int k = 0; k < 2; k++) begin
+        pin_low[k]  = 0;
+        pin_fall[k] = -NEVER;
+        pin_rise[k] = -NEVER;
+      end
       inject_in_reset    = 0;
       account_from       = 0;
       tx_total           = 0;
@@ -278,6 +302,12 @@ package sagebrush_bench_pkg;
       cfg_now             = config_reset();
       datapath_config     = config_reset();
       ring_resets_copy    = 0;
+      config_open         = 0;
+      cfg_alt             = config_reset();
+      datapath_alt        = config_reset();
+      open_resolved       = 0;
+      ring_expect_open    = 0;
+      ring_expect_alt     = 0;
       claim_port          = -1;
       claim_vc            = 0;
       for (int s = 0; s < 64; s++) begin
@@ -440,7 +470,6 @@ package sagebrush_bench_pkg;
     // Resets
     // ========================================================================
     function void datapath_reset_begin();
-      if (ring_low && !ring_resets_copy) copy_reset();
       datapath_low  = 1;
       datapath_fall = $realtime;
       powered       = 1;
@@ -489,23 +518,62 @@ package sagebrush_bench_pkg;
       datapath_rise = $realtime;
     endfunction
 
-    // The copies take the reset values only when a datapath reset overlaps
-    // the ring reset, as at power-up. A ring reset alone leaves the datapath
-    // on the configuration that was written, and later writes land on it.
-    function void copy_reset();
+    // Registers and copies take the reset values when the ring pin and one
+    // datapath pin are low together for RESET_OVERLAP, and keep them when
+    // the low times lie RESET_OVERLAP apart. Anything in between leaves both
+    // outcomes open until a register read or a full rewrite tells them apart.
+    function void outcome_reset(realtime overlap_from);
+      ring_outcome     = RING_RESET;
+      config_open      = 0;
+      cfg_now          = config_reset();
       datapath_config  = config_reset();
       ring_resets_copy = 1;
+      history.add(datapath_config, overlap_from, NEVER);
+    endfunction
+
+    function void outcome_open();
+      if (ring_outcome != RING_KEEP) return;
+      ring_outcome = RING_OPEN;
+      config_open  = 1;
+      cfg_alt      = config_reset();
+      datapath_alt = config_reset();
+      history.add(datapath_alt, $realtime, NEVER);
       history.add(datapath_config, $realtime, NEVER);
     endfunction
 
+    // Overlap of datapath pin k with the ring low time, judged at a rise
+    function void overlap_judge(int k);
+      realtime from;
+      from = (pin_fall[k] > ring_fall) ? pin_fall[k] : ring_fall;
+      if ($realtime - from >= RESET_OVERLAP) begin
+        if (ring_outcome != RING_RESET) outcome_reset(from);
+      end else begin
+        outcome_open();
+      end
+    endfunction
+
+    function void datapath_pin(int k, bit level);
+      if (!level) begin
+        pin_low[k]  = 1;
+        pin_fall[k] = $realtime;
+        if (!ring_low && ring_armed && $realtime - ring_rise < RESET_OVERLAP) outcome_open();
+      end else begin
+        if (ring_low) overlap_judge(k);
+        pin_low[k]  = 0;
+        pin_rise[k] = $realtime;
+      end
+    endfunction
+
     function void ring_reset_begin();
-      ring_low   = 1;
-      ring_armed = 1;
-      ring_fall  = $realtime;
+      ring_low     = 1;
+      ring_armed   = 1;
+      ring_fall    = $realtime;
+      ring_outcome = RING_KEEP;
       history.cancel_pending($realtime);
-      cfg_now          = config_reset();
       ring_resets_copy = 0;
-      if (!powered || datapath_low) copy_reset();
+      for (int k = 0; k < 2; k++) begin
+        if (!pin_low[k] && $realtime - pin_rise[k] < RESET_OVERLAP) outcome_open();
+      end
       if (ring_expect_valid) begin
         ring_results[ring_expect_id] = 32'h0;
         ring_completed++;
@@ -514,9 +582,32 @@ package sagebrush_bench_pkg;
     endfunction
 
     function void ring_reset_end();
+      for (int k = 0; k < 2; k++) begin
+        if (pin_low[k]) overlap_judge(k);
+      end
       ring_low           = 0;
+      ring_rise          = $realtime;
       ring_since_release = 0;
       if (ring_resets_copy) history.start_certain[history.start_certain.size() - 1] = $realtime + CONFIG_CYCLES * 2.0 * half_ring;
+    endfunction
+
+    function bit config_same(config_t a, config_t b);
+      for (int address = 0; address < 32; address++) begin
+        if (register_read(a, 8'(address)) != register_read(b, 8'(address))) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Settle an open outcome on the state now in cfg_now and datapath_config
+    function void open_close();
+      realtime certain;
+      config_open = 0;
+      open_resolved++;
+      certain = (ring_rise > datapath_rise) ? ring_rise : datapath_rise;
+      if ($realtime > certain) certain = $realtime;
+      certain += CONFIG_CYCLES * 2.0 * half_ring;
+      if (datapath_low) certain = NEVER;
+      history.add(datapath_config, $realtime, certain);
     endfunction
 
     // ========================================================================
@@ -1219,8 +1310,16 @@ package sagebrush_bench_pkg;
                             index, seen[31:0], low, high));
           end
         end
+      end else if (ring_expect_open && config_open && seen != expected && seen == ring_expect_alt) begin
+        cfg_now         = cfg_alt;
+        datapath_config = datapath_alt;
+        open_close();
+      end else if (ring_expect_open && config_open && seen != expected) begin
+        error($sformatf("ring: word came back as %h, expected %h or %h", seen, expected, ring_expect_alt));
       end else if (seen != expected) begin
         error($sformatf("ring: word came back as %h, expected %h", seen, expected));
+      end else if (ring_expect_open && config_open && seen != ring_expect_alt) begin
+        open_close();
       end
       ring_results[ring_expect_id] = seen[31:0];
       ring_completed++;
@@ -1253,7 +1352,9 @@ package sagebrush_bench_pkg;
         if ($realtime - ring_fall >= RING_GRACE * 2.0 * half_ring && out_valid !== 1'b0) begin
           error("ring: ring_out_valid high during the ring reset");
         end
-        drive_ring_valid = inject_in_reset;
+        // Words are sent only once the reset refuses them, because a word
+        // taken before the third edge could write a register that is kept.
+        drive_ring_valid = inject_in_reset && $realtime - ring_fall >= RING_GRACE * 2.0 * half_ring;
         drive_ring_data  = ring_word(ring_station, 1, 8'(random.below(5)), 32'(random.next()));
         return;
       end
@@ -1273,9 +1374,21 @@ package sagebrush_bench_pkg;
         ring_expect_exact   = request.exact;
         ring_expect_counter = executed && !request.word[RING_WRITE] && is_counter(address);
         ring_expect_id      = request.id;
+        ring_expect_open    = config_open && !ring_expect_counter;
+        if (config_open) ring_expect_alt = ring_execute(cfg_alt, request.word, ring_station);
         if (executed && request.word[RING_WRITE] && register_writable(address)) begin
           void'(ring_execute(datapath_config, request.word, ring_station));
-          history.add(datapath_config, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
+          if (config_open) begin
+            void'(ring_execute(datapath_alt, request.word, ring_station));
+            if (config_same(cfg_now, cfg_alt) && config_same(datapath_config, datapath_alt)) begin
+              open_close();
+            end else begin
+              history.add(datapath_alt, $realtime + half_ring, NEVER);
+              history.add(datapath_config, $realtime + half_ring, NEVER);
+            end
+          end else begin
+            history.add(datapath_config, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
+          end
         end
         drive_ring_valid = 1;
         drive_ring_data  = request.word;

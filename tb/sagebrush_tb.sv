@@ -26,6 +26,9 @@ module sagebrush_tb;
   localparam int      ALONE_OFF    = 2;
   localparam int      ALONE_BEFORE = 300;
   localparam int      ALONE_AFTER  = 700;
+  localparam realtime RANDOM_LEAD  = 30.0;
+  localparam realtime EDGE_MARGIN  = 0.2;
+  localparam realtime NEAR_GAP     = 2.0;
 
   // ==========================================================================
   // Pins
@@ -173,6 +176,7 @@ module sagebrush_tb;
   // ==========================================================================
   function automatic void set_datapath_pin(int which, bit level);
     if (!level && rst_core_n && rst_gl_n) bench.datapath_reset_begin();
+    if (bench.pin_low[which] == level) bench.datapath_pin(which, level);
     if (which == 0) rst_core_n = level;
     if (which == 1) rst_gl_n   = level;
     if (rst_core_n && rst_gl_n && bench.datapath_low) bench.datapath_reset_end();
@@ -403,18 +407,28 @@ module sagebrush_tb;
   task automatic run_reset_random();
     string     which;
     bit [31:0] value;
+    bit        core;
+    bit        gl;
     which = "all";
     void'($value$plusargs("reset=%s", which));
+    core = which != "gl";
+    gl   = which != "core";
     #(10.0);
+
+    // power-up, the ring pin low with the chosen datapath pins
     if (which == "all") begin
       fork
         pulse_datapath(1, 1, DATAPATH_MIN);
         pulse_ring(RING_MIN);
       join
     end else begin
-      pulse_ring(RING_MIN);
-      #(23.3);
-      pulse_datapath(which == "core", which == "gl", DATAPATH_MIN);
+      fork
+        pulse_ring(RING_MIN);
+        begin
+          #(RANDOM_LEAD);
+          pulse_datapath(core, gl, DATAPATH_MIN);
+        end
+      join
     end
     wait_core(24);
 
@@ -422,7 +436,17 @@ module sagebrush_tb;
     for (int a = 0; a < 48; a++) ring_read(8'(a), value);
     check_counters_exact();
 
+    // ring reset alone, then the same datapath pins 23.3 ns after it
     configure(bench.base_config(4'd9));
+    pulse_ring(RING_MIN);
+    #(23.3);
+    pulse_datapath(core, gl, DATAPATH_MIN);
+    wait_core(24);
+
+    // written values kept and zeroed counters
+    for (int a = 0; a < 48; a++) ring_read(8'(a), value);
+    check_counters_exact();
+
     bench.traffic_long_permille = 500;
     bench.traffic_gap_max       = 3;
     bench.traffic(TRAFFIC_RANDOM, 700);
@@ -1424,6 +1448,38 @@ module sagebrush_tb;
     id = bench.ring_post(ring_word(4'h9, 0, ADDRESS_ID, 0), 0);
     wait_ring(id);
 
+    // reset values only with a datapath pin low for RESET_OVERLAP of the ring reset
+    c = bench.base_config(4'd6);
+    c.bias = 8'h5A;
+    c.weight_min = 4'h3;
+    c.weight_val = 4'h7;
+    c.port_enable = 8'hBE;
+    for (int k = 0; k < 3; k++) begin
+      configure(c);
+      case (k)
+        0: fork
+             pulse_ring(RING_MIN);
+             begin
+               #(RING_MIN - RESET_OVERLAP - EDGE_MARGIN);
+               pulse_datapath(0, 1, DATAPATH_MIN);
+             end
+           join
+        1: begin
+             pulse_datapath(1, 0, DATAPATH_MIN);
+             #(RESET_OVERLAP + EDGE_MARGIN);
+             pulse_ring(RING_MIN);
+           end
+        default: begin
+             pulse_ring(RING_MIN);
+             #(RESET_OVERLAP + EDGE_MARGIN);
+             pulse_datapath(1, 1, DATAPATH_MIN);
+           end
+      endcase
+      wait_core(40);
+      for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+      wait_ring(id);
+    end
+
     // counters read while they count, then exactly
     c = bench.base_config(4'd1);
     configure(c);
@@ -2043,10 +2099,77 @@ module sagebrush_tb;
                               counts_written));
     end
 
-    // The registers are written again, because their state after a ring
-    // reset alone is not relied on, and the credit probe needs every port.
+    // written values kept, then every port enabled for the credit probe
+    for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+    wait_ring(id);
     c.port_enable = 8'hFF;
     configure(c);
+    full_checks();
+  endtask
+
+  // ==========================================================================
+  // Route costs after a datapath reset
+  // ==========================================================================
+
+  // Output 2 held 20 flits deep, then heads from input 1 decided on known depths
+  task automatic cost_probe();
+    packet pk;
+    bench.credit_policy[2] = CREDIT_STALL;
+    for (int k = 0; k < 4; k++) void'(bench.queue_to(0, 0, 2, 5));
+    wait_core(80);
+    for (int k = 0; k < 12; k++) begin
+      pk = bench.queue_packet(1, 0, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(20);
+    end
+    wait_core(60);
+    bench.credit_policy[2] = CREDIT_FULL;
+    drain(3000);
+  endtask
+
+  // Weights and bias are written so that every decision differs from that
+  // of the reset values or of zero weights, and a datapath reset follows.
+  // The first two resets lie far from any ring reset, so the copies are
+  // kept. The last two fall a few ns after rst_ring_n rises, where either
+  // outcome may occur, and the register reads settle which one did. The
+  // route costs must then follow the copies without any further write.
+  task automatic run_reset_costs();
+    config_t c;
+    int      id;
+    int      kept;
+    c = bench.base_config(4'd6);
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = (g < 8) ? 3'd2 : 3'd4;
+    end
+    bring_up();
+    kept = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      c.weight_min = (trial % 2 == 0) ? 4'd1 : 4'd3;
+      c.weight_val = (trial % 2 == 0) ? 4'd2 : 4'd1;
+      c.bias       = (trial % 2 == 0) ? 8'd30 : 8'd10;
+      configure(c);
+      if (trial < 2) begin
+        pulse_datapath(trial == 0, trial == 1, DATAPATH_MIN);
+      end else begin
+        pulse_ring(RING_MIN);
+        #(NEAR_GAP + 4.0 * (trial - 2));
+        pulse_datapath(trial == 2, trial == 3, DATAPATH_MIN);
+      end
+      wait_core(200);
+      for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+      wait_ring(id);
+      if (bench.cfg_now.group_id == c.group_id) kept++;
+      bench.refresh_groups();
+      cost_probe();
+    end
+    $display("reset costs: configuration kept after %0d of 4 datapath resets", kept);
+    if (bench.exact_valiant_seen == 0 || bench.exact_minimal_seen == 0) begin
+      bench.error($sformatf("reset costs: %0d Valiant and %0d minimal decisions with known depths", bench.exact_valiant_seen,
+                            bench.exact_minimal_seen));
+    end
+    configure(bench.base_config(4'd6));
     full_checks();
   endtask
 
@@ -2138,6 +2261,7 @@ module sagebrush_tb;
         "fair_share":       run_fair_share();
         "claim_wait":       run_claim_wait();
         "ring_reset_alone": run_ring_reset_alone();
+        "reset_costs":      run_reset_costs();
         "discard":          run_discard();
         default:            bench.error($sformatf("unknown run %s", part));
       endcase
