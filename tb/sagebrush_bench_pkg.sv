@@ -23,6 +23,7 @@ package sagebrush_bench_pkg;
   localparam int      FIRST_SEND     = 16;
   localparam int      FIRST_RING     = 8;
   localparam int      CONFIG_CYCLES  = 33;
+  localparam realtime RESET_OVERLAP  = 12.0;
   localparam int      HEAD_LATENCY   = 7;
   localparam int      CREDIT_CYCLES  = 16;
   localparam int      DISCARD_SLACK  = 8;
@@ -48,6 +49,10 @@ package sagebrush_bench_pkg;
   localparam int      FAIR_QUIET     = 8;
   localparam int      CREDIT_LOW     = 8;
 
+  // A head granted before another head's first chance leaves within this
+  // many edges of that chance's exit, by the output buffer ahead of it.
+  localparam int      BUFFER_SLACK   = 3;
+
   localparam int TRAFFIC_OFF     = 0;
   localparam int TRAFFIC_UNIFORM = 1;
   localparam int TRAFFIC_RANDOM  = 2;
@@ -70,6 +75,11 @@ package sagebrush_bench_pkg;
     realtime earliest;
     realtime latest;
   } count_change_t;
+
+  // Outcome of a ring reset for the registers and copies
+  localparam int RING_KEEP  = 0;
+  localparam int RING_RESET = 1;
+  localparam int RING_OPEN  = 2;
 
   class gateway_bench;
 
@@ -98,7 +108,12 @@ package sagebrush_bench_pkg;
     bit      ring_armed;
     bit      ring_low;
     realtime ring_fall;
+    realtime ring_rise;
     int      ring_since_release;
+    int      ring_outcome;
+    bit      pin_low        [2];
+    realtime pin_fall       [2];
+    realtime pin_rise       [2];
     bit      inject_in_reset;
 
     // pin values toward the gateway
@@ -161,6 +176,14 @@ package sagebrush_bench_pkg;
     longint          heads_seen      [PORTS][VCS];
     int              vc_judged       [PORTS];
     longint          vc_worst        [PORTS];
+    int              vc_worst_input  [PORTS];
+    int              vc_worst_vc     [PORTS];
+
+    // first waits of the claimants of one output VC
+    int              claim_port;
+    int              claim_vc;
+    longint          claim_edges[$];
+    bit              claim_fresh     [PORTS][VCS];
 
     // scoreboard
     packet           packets[$];
@@ -170,6 +193,12 @@ package sagebrush_bench_pkg;
     bit              lfsr_unknown   [LOCAL_PORTS];
     config_history   history;
     config_t         cfg_now;
+    config_t         datapath_config;
+    bit              ring_resets_copy;
+    bit              config_open;
+    config_t         cfg_alt;
+    config_t         datapath_alt;
+    int              open_resolved;
     longint          drop_certain   [PORTS];
     longint          drop_possible  [PORTS];
     longint          drop_confirmed [PORTS];
@@ -197,6 +226,8 @@ package sagebrush_bench_pkg;
     ring_word_t      ring_expect_word;
     bit              ring_expect_exact;
     bit              ring_expect_counter;
+    bit              ring_expect_open;
+    ring_word_t      ring_expect_alt;
     int              ring_expect_id;
     bit [31:0]       ring_results[int];
     int              ring_completed;
@@ -231,7 +262,14 @@ package sagebrush_bench_pkg;
       ring_armed    = 0;
       ring_low      = 0;
       ring_fall     = 0;
+      ring_rise     = -NEVER;
+      ring_outcome  = RING_KEEP;
       ring_since_release = 0;
+      for (int k = 0; k < 2; k++) begin
+        pin_low[k]  = 0;
+        pin_fall[k] = -NEVER;
+        pin_rise[k] = -NEVER;
+      end
       inject_in_reset    = 0;
       account_from       = 0;
       tx_total           = 0;
@@ -262,6 +300,16 @@ package sagebrush_bench_pkg;
       history             = new();
       gateway_credits     = new();
       cfg_now             = config_reset();
+      datapath_config     = config_reset();
+      ring_resets_copy    = 0;
+      config_open         = 0;
+      cfg_alt             = config_reset();
+      datapath_alt        = config_reset();
+      open_resolved       = 0;
+      ring_expect_open    = 0;
+      ring_expect_alt     = 0;
+      claim_port          = -1;
+      claim_vc            = 0;
       for (int s = 0; s < 64; s++) begin
         history_epoch[s] = -1;
         for (int p = 0; p < PORTS; p++) begin
@@ -314,6 +362,7 @@ package sagebrush_bench_pkg;
           low_at[p][v]          = -NEVER;
           under_way[p][v]       = 0;
           under_way_until[p][v] = -NEVER;
+          claim_fresh[p][v]     = 0;
           for (int o = 0; o < PORTS; o++) begin
             for (int w = 0; w < VCS; w++) last_seq[p][v][o][w] = -1;
           end
@@ -377,6 +426,12 @@ package sagebrush_bench_pkg;
       errors++;
       if (errors <= shown) $display("ERROR %0.3f ns: %s", $realtime, text);
       if (errors == shown + 1) $display("ERROR further errors are counted but not printed");
+    endfunction
+
+    // The closing line of a test, printed whatever the count of errors before it
+    function void verdict(string text);
+      errors++;
+      $display("ERROR %0.3f ns: %s", $realtime, text);
     endfunction
 
     function realtime port_period(int p);
@@ -463,13 +518,62 @@ package sagebrush_bench_pkg;
       datapath_rise = $realtime;
     endfunction
 
+    // Registers and copies take the reset values when the ring pin and one
+    // datapath pin are low together for RESET_OVERLAP, and keep them when
+    // the low times lie RESET_OVERLAP apart. Anything in between leaves both
+    // outcomes open until a register read or a full rewrite tells them apart.
+    function void outcome_reset(realtime overlap_from);
+      ring_outcome     = RING_RESET;
+      config_open      = 0;
+      cfg_now          = config_reset();
+      datapath_config  = config_reset();
+      ring_resets_copy = 1;
+      history.add(datapath_config, overlap_from, NEVER);
+    endfunction
+
+    function void outcome_open();
+      if (ring_outcome != RING_KEEP) return;
+      ring_outcome = RING_OPEN;
+      config_open  = 1;
+      cfg_alt      = config_reset();
+      datapath_alt = config_reset();
+      history.add(datapath_alt, $realtime, NEVER);
+      history.add(datapath_config, $realtime, NEVER);
+    endfunction
+
+    // Overlap of datapath pin k with the ring low time, judged at a rise
+    function void overlap_judge(int k);
+      realtime from;
+      from = (pin_fall[k] > ring_fall) ? pin_fall[k] : ring_fall;
+      if ($realtime - from >= RESET_OVERLAP) begin
+        if (ring_outcome != RING_RESET) outcome_reset(from);
+      end else begin
+        outcome_open();
+      end
+    endfunction
+
+    function void datapath_pin(int k, bit level);
+      if (!level) begin
+        pin_low[k]  = 1;
+        pin_fall[k] = $realtime;
+        if (!ring_low && ring_armed && $realtime - ring_rise < RESET_OVERLAP) outcome_open();
+      end else begin
+        if (ring_low) overlap_judge(k);
+        pin_low[k]  = 0;
+        pin_rise[k] = $realtime;
+      end
+    endfunction
+
     function void ring_reset_begin();
-      ring_low   = 1;
-      ring_armed = 1;
-      ring_fall  = $realtime;
+      ring_low     = 1;
+      ring_armed   = 1;
+      ring_fall    = $realtime;
+      ring_outcome = RING_KEEP;
       history.cancel_pending($realtime);
-      cfg_now = config_reset();
-      history.add(cfg_now, $realtime, NEVER);
+      ring_resets_copy = 0;
+      for (int k = 0; k < 2; k++) begin
+        if (!pin_low[k] && $realtime - pin_rise[k] < RESET_OVERLAP) outcome_open();
+      end
       if (ring_expect_valid) begin
         ring_results[ring_expect_id] = 32'h0;
         ring_completed++;
@@ -478,9 +582,32 @@ package sagebrush_bench_pkg;
     endfunction
 
     function void ring_reset_end();
+      for (int k = 0; k < 2; k++) begin
+        if (pin_low[k]) overlap_judge(k);
+      end
       ring_low           = 0;
+      ring_rise          = $realtime;
       ring_since_release = 0;
-      history.start_certain[history.start_certain.size() - 1] = $realtime + CONFIG_CYCLES * 2.0 * half_ring;
+      if (ring_resets_copy) history.start_certain[history.start_certain.size() - 1] = $realtime + CONFIG_CYCLES * 2.0 * half_ring;
+    endfunction
+
+    function bit config_same(config_t a, config_t b);
+      for (int address = 0; address < 32; address++) begin
+        if (register_read(a, 8'(address)) != register_read(b, 8'(address))) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Settle an open outcome on the state now in cfg_now and datapath_config
+    function void open_close();
+      realtime certain;
+      config_open = 0;
+      open_resolved++;
+      certain = (ring_rise > datapath_rise) ? ring_rise : datapath_rise;
+      if ($realtime > certain) certain = $realtime;
+      certain += CONFIG_CYCLES * 2.0 * half_ring;
+      if (datapath_low) certain = NEVER;
+      history.add(datapath_config, $realtime, certain);
     endfunction
 
     // ========================================================================
@@ -489,17 +616,17 @@ package sagebrush_bench_pkg;
     function void refresh_groups();
       for (int o = 0; o < PORTS; o++) clear_groups(o);
       for (int g = 0; g < GROUPS; g++) begin
-        if (g != cfg_now.group_id && cfg_now.route[g].valid) add_group(cfg_now.route[g].port, g);
+        if (g != datapath_config.group_id && datapath_config.route[g].valid) add_group(datapath_config.route[g].port, g);
       end
     endfunction
 
     // Head that reaches output o without UGAL
     function flit_t head_to(int o);
       bit [3:0] group;
-      if (o < LOCAL_PORTS) return head_make(0, cfg_now.group_id, 3'(o), random.chance(500), 0, 4'(random.below(16)), 0);
+      if (o < LOCAL_PORTS) return head_make(0, datapath_config.group_id, 3'(o), random.chance(500), 0, 4'(random.below(16)), 0);
       if (group_for_port[o].size() == 0) begin
         error($sformatf("bench: no group routes to port %0d", o));
-        return head_make(0, cfg_now.group_id, 3'(0), 1, 0, 0, 0);
+        return head_make(0, datapath_config.group_id, 3'(0), 1, 0, 0, 0);
       end
       group = 4'(group_for_port[o][random.below(group_for_port[o].size())]);
       return head_make(0, group, 3'(random.below(6)), 1, 0, 4'(random.below(16)), 0);
@@ -510,7 +637,7 @@ package sagebrush_bench_pkg;
       bit [3:0] other;
       bit [3:0] middle;
       int       pick;
-      group = cfg_now.group_id;
+      group = datapath_config.group_id;
       other = 4'(random.below(15));
       if (other >= group) other++;
       pick = random.below(100);
@@ -772,7 +899,7 @@ package sagebrush_bench_pkg;
       if (applies && index == 0) begin
         others = heads_on[o][c] - heads_seen[i][v];
         vc_judged[o]++;
-        if (others > vc_worst[o]) vc_worst[o] = others;
+        if (others > vc_worst[o]) worst_head(o, i, v, others);
         if (others > VC_BOUND) begin
           error($sformatf("output %0d vc %0d: input %0d vc %0d waited through %0d heads of other input VCs, at most %0d allowed (%s)",
                           o, c, i, v, others, VC_BOUND, pk.describe()));
@@ -797,6 +924,25 @@ package sagebrush_bench_pkg;
         end
       end
 
+      // A claimant's first head is counted from the edge at which it could
+      // first be granted. Heads that leave later than that edge's exit plus
+      // the buffer slack were granted during its wait. Global inputs have no
+      // specified latency and are not judged here.
+      if (index == 0 && o == claim_port && c == claim_vc) begin
+        if (claim_fresh[i][v] && i < LOCAL_PORTS && low_at[o][c] < pk.arrival[0]) begin
+          others = 0;
+          foreach (claim_edges[k]) if (claim_edges[k] > pk.arrival_edge + HEAD_LATENCY + BUFFER_SLACK) others++;
+          vc_judged[o]++;
+          if (others > vc_worst[o]) worst_head(o, i, v, others);
+          if (others > VC_BOUND) begin
+            error($sformatf("output %0d vc %0d: input %0d vc %0d waited through %0d heads of other input VCs for its first head, at most %0d allowed (%s)",
+                            o, c, i, v, others, VC_BOUND, pk.describe()));
+          end
+        end
+        claim_fresh[i][v] = 0;
+        claim_edges.push_back(core_edges);
+      end
+
       if (index == 0) heads_on[o][c]++;
       heads_seen[i][v] = heads_on[o][c];
       fair_port[i][v]  = o;
@@ -809,6 +955,12 @@ package sagebrush_bench_pkg;
         under_way_until[i][v] = $realtime;
         held_until[o][c]      = $realtime;
       end
+    endfunction
+
+    function void worst_head(int o, int i, int v, longint others);
+      vc_worst[o]       = others;
+      vc_worst_input[o] = i;
+      vc_worst_vc[o]    = v;
     endfunction
 
     function void deliver(int o, int v, flit_t f);
@@ -1158,8 +1310,16 @@ package sagebrush_bench_pkg;
                             index, seen[31:0], low, high));
           end
         end
+      end else if (ring_expect_open && config_open && seen != expected && seen == ring_expect_alt) begin
+        cfg_now         = cfg_alt;
+        datapath_config = datapath_alt;
+        open_close();
+      end else if (ring_expect_open && config_open && seen != expected) begin
+        error($sformatf("ring: word came back as %h, expected %h or %h", seen, expected, ring_expect_alt));
       end else if (seen != expected) begin
         error($sformatf("ring: word came back as %h, expected %h", seen, expected));
+      end else if (ring_expect_open && config_open && seen != ring_expect_alt) begin
+        open_close();
       end
       ring_results[ring_expect_id] = seen[31:0];
       ring_completed++;
@@ -1192,7 +1352,9 @@ package sagebrush_bench_pkg;
         if ($realtime - ring_fall >= RING_GRACE * 2.0 * half_ring && out_valid !== 1'b0) begin
           error("ring: ring_out_valid high during the ring reset");
         end
-        drive_ring_valid = inject_in_reset;
+        // Words are sent only once the reset refuses them, because a word
+        // taken before the third edge could write a register that is kept.
+        drive_ring_valid = inject_in_reset && $realtime - ring_fall >= RING_GRACE * 2.0 * half_ring;
         drive_ring_data  = ring_word(ring_station, 1, 8'(random.below(5)), 32'(random.next()));
         return;
       end
@@ -1212,8 +1374,21 @@ package sagebrush_bench_pkg;
         ring_expect_exact   = request.exact;
         ring_expect_counter = executed && !request.word[RING_WRITE] && is_counter(address);
         ring_expect_id      = request.id;
+        ring_expect_open    = config_open && !ring_expect_counter;
+        if (config_open) ring_expect_alt = ring_execute(cfg_alt, request.word, ring_station);
         if (executed && request.word[RING_WRITE] && register_writable(address)) begin
-          history.add(cfg_now, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
+          void'(ring_execute(datapath_config, request.word, ring_station));
+          if (config_open) begin
+            void'(ring_execute(datapath_alt, request.word, ring_station));
+            if (config_same(cfg_now, cfg_alt) && config_same(datapath_config, datapath_alt)) begin
+              open_close();
+            end else begin
+              history.add(datapath_alt, $realtime + half_ring, NEVER);
+              history.add(datapath_config, $realtime + half_ring, NEVER);
+            end
+          end else begin
+            history.add(datapath_config, $realtime + half_ring, $realtime + half_ring + CONFIG_CYCLES * 2.0 * half_ring);
+          end
         end
         drive_ring_valid = 1;
         drive_ring_data  = request.word;
@@ -1292,6 +1467,20 @@ package sagebrush_bench_pkg;
           if (held[p].held[v] != 0) error($sformatf("drain: output %0d vc %0d far end holds %0d", p, v, held[p].held[v]));
         end
       end
+    endfunction
+
+    function void claim_start(int o, int c);
+      claim_port = o;
+      claim_vc   = c;
+      claim_edges.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) claim_fresh[p][v] = 1;
+      end
+    endfunction
+
+    function void claim_stop();
+      claim_port = -1;
+      claim_edges.delete();
     endfunction
 
     // Eight five-flit packets onto every probed output VC from a local input

@@ -17,6 +17,18 @@ module sagebrush_tb;
   localparam int      FAIR_PACKETS = 24;
   localparam int      REMOTE_HEADS = LOCAL_PORTS * LOCAL_PORTS * (GROUPS - 1);
   localparam int      DISCARD_RUN  = 71000;
+  localparam int      CLAIM_OUTPUT = 5;
+  localparam int      CLAIM_VC     = 1;
+  localparam int      CLAIM_QUEUED = 3;
+  localparam int      CLAIM_BURSTS = 8;
+  localparam int      CLAIM_BURST  = 100;
+  localparam int      CLAIM_SPREAD = 16;
+  localparam int      ALONE_OFF    = 2;
+  localparam int      ALONE_BEFORE = 300;
+  localparam int      ALONE_AFTER  = 700;
+  localparam realtime RANDOM_LEAD  = 30.0;
+  localparam realtime EDGE_MARGIN  = 0.2;
+  localparam realtime NEAR_GAP     = 2.0;
 
   // ==========================================================================
   // Pins
@@ -164,6 +176,7 @@ module sagebrush_tb;
   // ==========================================================================
   function automatic void set_datapath_pin(int which, bit level);
     if (!level && rst_core_n && rst_gl_n) bench.datapath_reset_begin();
+    if (bench.pin_low[which] == level) bench.datapath_pin(which, level);
     if (which == 0) rst_core_n = level;
     if (which == 1) rst_gl_n   = level;
     if (rst_core_n && rst_gl_n && bench.datapath_low) bench.datapath_reset_end();
@@ -394,18 +407,28 @@ module sagebrush_tb;
   task automatic run_reset_random();
     string     which;
     bit [31:0] value;
+    bit        core;
+    bit        gl;
     which = "all";
     void'($value$plusargs("reset=%s", which));
+    core = which != "gl";
+    gl   = which != "core";
     #(10.0);
+
+    // power-up, the ring pin low with the chosen datapath pins
     if (which == "all") begin
       fork
         pulse_datapath(1, 1, DATAPATH_MIN);
         pulse_ring(RING_MIN);
       join
     end else begin
-      pulse_ring(RING_MIN);
-      #(23.3);
-      pulse_datapath(which == "core", which == "gl", DATAPATH_MIN);
+      fork
+        pulse_ring(RING_MIN);
+        begin
+          #(RANDOM_LEAD);
+          pulse_datapath(core, gl, DATAPATH_MIN);
+        end
+      join
     end
     wait_core(24);
 
@@ -413,7 +436,17 @@ module sagebrush_tb;
     for (int a = 0; a < 48; a++) ring_read(8'(a), value);
     check_counters_exact();
 
+    // ring reset alone, then the same datapath pins 23.3 ns after it
     configure(bench.base_config(4'd9));
+    pulse_ring(RING_MIN);
+    #(23.3);
+    pulse_datapath(core, gl, DATAPATH_MIN);
+    wait_core(24);
+
+    // written values kept and zeroed counters
+    for (int a = 0; a < 48; a++) ring_read(8'(a), value);
+    check_counters_exact();
+
     bench.traffic_long_permille = 500;
     bench.traffic_gap_max       = 3;
     bench.traffic(TRAFFIC_RANDOM, 700);
@@ -1415,6 +1448,38 @@ module sagebrush_tb;
     id = bench.ring_post(ring_word(4'h9, 0, ADDRESS_ID, 0), 0);
     wait_ring(id);
 
+    // reset values only with a datapath pin low for RESET_OVERLAP of the ring reset
+    c = bench.base_config(4'd6);
+    c.bias = 8'h5A;
+    c.weight_min = 4'h3;
+    c.weight_val = 4'h7;
+    c.port_enable = 8'hBE;
+    for (int k = 0; k < 3; k++) begin
+      configure(c);
+      case (k)
+        0: fork
+             pulse_ring(RING_MIN);
+             begin
+               #(RING_MIN - RESET_OVERLAP - EDGE_MARGIN);
+               pulse_datapath(0, 1, DATAPATH_MIN);
+             end
+           join
+        1: begin
+             pulse_datapath(1, 0, DATAPATH_MIN);
+             #(RESET_OVERLAP + EDGE_MARGIN);
+             pulse_ring(RING_MIN);
+           end
+        default: begin
+             pulse_ring(RING_MIN);
+             #(RESET_OVERLAP + EDGE_MARGIN);
+             pulse_datapath(1, 1, DATAPATH_MIN);
+           end
+      endcase
+      wait_core(40);
+      for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+      wait_ring(id);
+    end
+
     // counters read while they count, then exactly
     c = bench.base_config(4'd1);
     configure(c);
@@ -1830,6 +1895,285 @@ module sagebrush_tb;
   endtask
 
   // ==========================================================================
+  // Claims of one output VC
+  // ==========================================================================
+
+  // Output 5 VC 1 has ten claimants: VC 1 of every link input, and VCs 0
+  // and 1 of both global inputs, whose level 0 leaves at level 1. The
+  // global VC long_input.0 sends five-flit packets, which hold the output
+  // VC so that claims form, and the other nine send one-flit packets. Each
+  // claimant keeps three packets between its far end and the output.
+  // The order of the claims is most at risk while the output VC is free and
+  // unclaimed, which happens most as the claimants start. The pass is
+  // therefore a series of short bursts, each claimant starting up to
+  // CLAIM_SPREAD cycles late, and each burst runs dry before the next.
+  task automatic claim_wait_pass(int long_input);
+    int    inputs[$];
+    int    vcs[$];
+    int    start[$];
+    packet outstanding[$];
+    int    judged;
+    int    length;
+    int    count;
+    for (int p = 0; p < LOCAL_PORTS; p++) begin
+      inputs.push_back(p);
+      vcs.push_back(1);
+      start.push_back(0);
+    end
+    for (int p = LOCAL_PORTS; p < PORTS; p++) begin
+      for (int v = 0; v < 2; v++) begin
+        inputs.push_back(p);
+        vcs.push_back(v);
+        start.push_back(0);
+      end
+    end
+    bench.vc_worst[CLAIM_OUTPUT] = 0;
+    judged = bench.vc_judged[CLAIM_OUTPUT];
+
+    for (int b = 0; b < CLAIM_BURSTS; b++) begin
+      bench.claim_start(CLAIM_OUTPUT, CLAIM_VC);
+      foreach (start[k]) start[k] = bench.random.below(CLAIM_SPREAD + 1);
+      for (int t = 0; t < CLAIM_BURST; t++) begin
+        foreach (inputs[k]) begin
+          if (t < start[k]) continue;
+          length = (inputs[k] == long_input && vcs[k] == 0) ? 5 : 1;
+          count  = 0;
+          foreach (outstanding[j]) begin
+            if (outstanding[j].in_port == inputs[k] && outstanding[j].in_vc == vcs[k] &&
+                outstanding[j].state != PACKET_DELIVERED) count++;
+          end
+          for (; count < CLAIM_QUEUED; count++) begin
+            outstanding.push_back(bench.queue_to(inputs[k], vcs[k], CLAIM_OUTPUT, length));
+          end
+        end
+        while (outstanding.size() > 0 && outstanding[0].state == PACKET_DELIVERED) void'(outstanding.pop_front());
+        @(posedge clk_core);
+      end
+
+      // burst runs dry
+      while (outstanding.size() > 0) begin
+        while (outstanding.size() > 0 && outstanding[0].state == PACKET_DELIVERED) void'(outstanding.pop_front());
+        @(posedge clk_core);
+      end
+      wait_core(20);
+    end
+    bench.claim_stop();
+
+    judged = bench.vc_judged[CLAIM_OUTPUT] - judged;
+    $display("claim wait: five-flit packets on input %0d vc 0, %0d head waits judged on output %0d vc %0d, longest %0d heads of other input VCs, bound %0d",
+             long_input, judged, CLAIM_OUTPUT, CLAIM_VC, bench.vc_worst[CLAIM_OUTPUT], VC_BOUND);
+    if (bench.vc_worst[CLAIM_OUTPUT] > VC_BOUND) begin
+      bench.verdict($sformatf("claim wait: five-flit packets on input %0d vc 0, input %0d vc %0d waited through %0d heads of other input VCs on output %0d vc %0d, at most %0d allowed",
+                              long_input, bench.vc_worst_input[CLAIM_OUTPUT], bench.vc_worst_vc[CLAIM_OUTPUT],
+                              bench.vc_worst[CLAIM_OUTPUT], CLAIM_OUTPUT, CLAIM_VC, VC_BOUND));
+    end
+    if (judged < CLAIM_BURSTS * CLAIM_BURST / 4) begin
+      bench.error($sformatf("claim wait: five-flit packets on input %0d vc 0, only %0d head waits fell under the bound", long_input,
+                            judged));
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_claim_wait();
+    bring_up();
+    configure(bench.base_config(4'd10));
+    claim_wait_pass(6);
+    claim_wait_pass(7);
+    check_counters_exact();
+  endtask
+
+  // ==========================================================================
+  // Ring reset alone in mid-traffic
+  // ==========================================================================
+
+  // Output of a head sent in this test under the configuration c written
+  // below, or -1 for a route error
+  function automatic int alone_target(int p, flit_t head);
+    bit [3:0] group;
+    int       port;
+    if (p == ALONE_OFF) return -1;
+    group = head[HEAD_DST_GROUP +: 4];
+    port  = head[HEAD_DST_PORT +: 3];
+    if (group == 4'd5) return (port == ALONE_OFF) ? -1 : port;
+    return (group == 4'd0) ? 6 : 7;
+  endfunction
+
+  // GROUP_ID 5, every route entry valid and port ALONE_OFF disabled. Every
+  // input sends one-flit heads on all four VCs at full rate, for groups 0
+  // and 1 (ports 6 and 7) and for local ports, with decided set so that
+  // every head has one route. rst_ring_n is held low for its minimum in
+  // mid-traffic. The datapath must route on the written configuration
+  // throughout, so no head may go local for group 0, drop for lack of a
+  // route or reach the disabled port.
+  task automatic run_ring_reset_alone();
+    config_t   c;
+    packet     sent[$];
+    packet     pk;
+    flit_t     head;
+    longint    expected_drop[PORTS];
+    longint    off_start;
+    bit [31:0] value;
+    int        pick;
+    int        id;
+    int        target;
+    int        wrong;
+    int        delivered;
+    int        dropped;
+    string     first_wrong;
+    string     counts_read;
+    string     counts_written;
+    bit        counts_differ;
+    realtime   fall;
+    c = bench.base_config(4'd5);
+    for (int g = 0; g < GROUPS; g++) c.route[g].valid = 1;
+    c.port_enable[ALONE_OFF] = 0;
+    bring_up();
+    configure(c);
+    off_start = bench.tx_tally[ALONE_OFF];
+
+    // traffic with the ring pulse in its middle
+    fall = 0;
+    for (int t = 0; t < ALONE_BEFORE + ALONE_AFTER + int'(RING_MIN); t++) begin
+      if (t == ALONE_BEFORE) begin
+        set_ring_pin(0);
+        fall = $realtime;
+        id = bench.ring_post(ring_word(bench.ring_station, 0, ADDRESS_ID, 0), 0);
+      end
+      if (!rst_ring_n && $realtime - fall >= RING_MIN - 0.001) set_ring_pin(1);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          while (bench.send_queue[p][v].size() < 2) begin
+            pick = bench.random.below(8);
+            head = head_make(0, (pick == 0) ? 4'd0 : (pick == 1) ? 4'd1 : 4'd5, 3'(bench.random.below(6)), 1, 0, 0, 0);
+            pk = bench.queue_packet(p, v, head, 1);
+            pk.aimed = alone_target(p, head);
+            sent.push_back(pk);
+          end
+        end
+      end
+      @(posedge clk_core);
+    end
+    wait_ring(id);
+    drain(4000);
+
+    // every packet where c sends it
+    foreach (expected_drop[p]) expected_drop[p] = 0;
+    wrong     = 0;
+    delivered = 0;
+    dropped   = 0;
+    foreach (sent[k]) begin
+      if (sent[k].flits_sent == 0) continue;
+      target = alone_target(sent[k].in_port, sent[k].flits[0]);
+      if (target < 0) expected_drop[sent[k].in_port] += sent[k].length;
+      if (sent[k].state == PACKET_DELIVERED) delivered++;
+      else dropped++;
+      if (sent[k].state == PACKET_DELIVERED && sent[k].out_port == target) continue;
+      if (sent[k].state != PACKET_DELIVERED && target < 0) continue;
+      wrong++;
+      if (wrong == 1) begin
+        first_wrong = $sformatf("%s %s, which the written configuration %s", sent[k].describe(),
+                                (sent[k].state == PACKET_DELIVERED) ? $sformatf("left on port %0d", sent[k].out_port) : "was dropped",
+                                (target < 0) ? "drops" : $sformatf("sends to port %0d", target));
+      end
+    end
+    $display("ring reset alone: %0d packets sent, %0d delivered, %0d dropped, %0d against the written configuration",
+             sent.size(), delivered, dropped, wrong);
+    if (wrong > 0) begin
+      bench.verdict($sformatf("ring reset alone: %0d of %0d packets delivered or dropped against the written configuration, first %s",
+                              wrong, sent.size(), first_wrong));
+    end
+    if (bench.tx_tally[ALONE_OFF] != off_start) begin
+      bench.verdict($sformatf("ring reset alone: %0d flits left disabled port %0d", bench.tx_tally[ALONE_OFF] - off_start, ALONE_OFF));
+    end
+    counts_read    = "";
+    counts_written = "";
+    counts_differ  = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(8'(ADDRESS_DROP_COUNT + p), value);
+      counts_read    = {counts_read, $sformatf(" %0d", value)};
+      counts_written = {counts_written, $sformatf(" %0d", expected_drop[p])};
+      if (longint'(value) != expected_drop[p]) counts_differ = 1;
+    end
+    if (counts_differ) begin
+      bench.verdict($sformatf("ring reset alone: DROP_COUNT of ports 0 to 7 reads%s, the written configuration drops%s", counts_read,
+                              counts_written));
+    end
+
+    // written values kept, then every port enabled for the credit probe
+    for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+    wait_ring(id);
+    c.port_enable = 8'hFF;
+    configure(c);
+    full_checks();
+  endtask
+
+  // ==========================================================================
+  // Route costs after a datapath reset
+  // ==========================================================================
+
+  // Output 2 held 20 flits deep, then heads from input 1 decided on known depths
+  task automatic cost_probe();
+    packet pk;
+    bench.credit_policy[2] = CREDIT_STALL;
+    for (int k = 0; k < 4; k++) void'(bench.queue_to(0, 0, 2, 5));
+    wait_core(80);
+    for (int k = 0; k < 12; k++) begin
+      pk = bench.queue_packet(1, 0, head_make(0, 4'(k % 8 == 6 ? 7 : k % 8), 3'd0, 0, 0, 0, 0), 1);
+      pk.exact_ugal = 1;
+      wait_core(20);
+    end
+    wait_core(60);
+    bench.credit_policy[2] = CREDIT_FULL;
+    drain(3000);
+  endtask
+
+  // Weights and bias are written so that every decision differs from that
+  // of the reset values or of zero weights, and a datapath reset follows.
+  // The first two resets lie far from any ring reset, so the copies are
+  // kept. The last two fall a few ns after rst_ring_n rises, where either
+  // outcome may occur, and the register reads settle which one did. The
+  // route costs must then follow the copies without any further write.
+  task automatic run_reset_costs();
+    config_t c;
+    int      id;
+    int      kept;
+    c = bench.base_config(4'd6);
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = (g < 8) ? 3'd2 : 3'd4;
+    end
+    bring_up();
+    kept = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      c.weight_min = (trial % 2 == 0) ? 4'd1 : 4'd3;
+      c.weight_val = (trial % 2 == 0) ? 4'd2 : 4'd1;
+      c.bias       = (trial % 2 == 0) ? 8'd30 : 8'd10;
+      configure(c);
+      if (trial < 2) begin
+        pulse_datapath(trial == 0, trial == 1, DATAPATH_MIN);
+      end else begin
+        pulse_ring(RING_MIN);
+        #(NEAR_GAP + 4.0 * (trial - 2));
+        pulse_datapath(trial == 2, trial == 3, DATAPATH_MIN);
+      end
+      wait_core(200);
+      for (int a = 0; a < 32; a++) id = bench.ring_post(ring_word(bench.ring_station, 0, 8'(a), 0), 0);
+      wait_ring(id);
+      if (bench.cfg_now.group_id == c.group_id) kept++;
+      bench.refresh_groups();
+      cost_probe();
+    end
+    $display("reset costs: configuration kept after %0d of 4 datapath resets", kept);
+    if (bench.exact_valiant_seen == 0 || bench.exact_minimal_seen == 0) begin
+      bench.error($sformatf("reset costs: %0d Valiant and %0d minimal decisions with known depths", bench.exact_valiant_seen,
+                            bench.exact_minimal_seen));
+    end
+    configure(bench.base_config(4'd6));
+    full_checks();
+  endtask
+
+  // ==========================================================================
   // Discard counts past the second counter byte
   // ==========================================================================
 
@@ -1904,19 +2248,22 @@ module sagebrush_tb;
         continue;
       end
       case (part)
-        "workload":      run_workload();
-        "reset_random":  run_reset_random();
-        "sparse":        run_sparse();
-        "routing":       run_routing();
-        "egress_full":   run_egress_full();
-        "reset_traffic": run_reset_traffic();
-        "port_enable":   run_port_enable();
-        "ring":          run_ring();
-        "contention":    run_contention();
-        "line_rate":     run_line_rate();
-        "fair_share":    run_fair_share();
-        "discard":       run_discard();
-        default:         bench.error($sformatf("unknown run %s", part));
+        "workload":         run_workload();
+        "reset_random":     run_reset_random();
+        "sparse":           run_sparse();
+        "routing":          run_routing();
+        "egress_full":      run_egress_full();
+        "reset_traffic":    run_reset_traffic();
+        "port_enable":      run_port_enable();
+        "ring":             run_ring();
+        "contention":       run_contention();
+        "line_rate":        run_line_rate();
+        "fair_share":       run_fair_share();
+        "claim_wait":       run_claim_wait();
+        "ring_reset_alone": run_ring_reset_alone();
+        "reset_costs":      run_reset_costs();
+        "discard":          run_discard();
+        default:            bench.error($sformatf("unknown run %s", part));
       endcase
       part = "";
     end
