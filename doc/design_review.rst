@@ -17,7 +17,9 @@ review of the allocator change proposed for R3-1 and R3-2 (branch
 rtl-work, not merged), by a reviewer who had no part in it. For rows R3-1
 to R4-4, the fix and its coverage are given as they stand on rtl-work.
 Rows R5-1 to R5-3 come from a review of the clk_core gate copies (branch
-gate-copy-work, not merged) by a reviewer who had no part in them.
+gate-copy-work, not merged) by a reviewer who had no part in them. Rows
+R6-1 to R6-3 were found on the RTL of the signed-off layout v5 by tests at
+the pins and by reading the constraints.
 
 Severity is severe for loss or duplication of data, deadlock or a block that
 leaves reset in a wrong state, serious for a budget, target or specified
@@ -367,6 +369,41 @@ before the freeze. The findings are given in the following table.
      - Serious
      - Not adopted (R5-1). The enable fan-out would need its own budget.
      - The same section, and section Enable paths of the same record.
+   * - R6-2
+     - GROUP_ID 5, every route entry valid and one port disabled, with
+       one-flit heads at full rate on every input. ``rst_ring_n`` held low
+       for 80 ns sets both datapath copies to the reset values (GROUP_ID 0,
+       no valid route, PORT_ENABLE 0xFF) while the datapath runs, and the
+       repeating transfer then carries the registers' reset values. Remote
+       packets leave on link ports as local deliveries, the rest are dropped
+       as route errors, and the disabled port carries traffic until every
+       register is written again.
+     - Severe
+     - The registers and both copies take their reset values only while the
+       ring reset and a datapath reset are both seen, as at power-up, so a
+       ring reset alone keeps the configuration (sagebrush-gw Specification,
+       section Outcomes, and sagebrush-gw Interface Specification, section
+       Ring reset).
+     - ``+test=reset_traffic,ring_reset_alone,reset_costs``: no packet
+       delivered, dropped or sent to a disabled port by reset values, and
+       every configuration address read back. The ``ring`` and
+       ``reset_random`` runs check reset values where the two resets overlap
+       by 12 ns or more and kept values where they lie 12 ns or more apart.
+       Fails on the RTL of v5 with 4,800 of 8,564 packets against the written
+       configuration.
+   * - R6-3
+     - clk_core to clk_gl crossings are bounded to 1,066.667 ps, one
+       destination period, against a source period of 1,000 ps. The bits of
+       one step of the egress write pointer or of a global input queue's read
+       pointer can then arrive over more than one step, and a clk_gl sample
+       between them can take parts of two steps, which reads an unwritten
+       egress slot or returns a credit for an unread one.
+     - Severe
+     - Every crossing is bounded to one source period less 100 ps, or to one
+       destination period where that is smaller (sagebrush-gw Specification,
+       section Clock domains).
+     - The early sign-off in CI and the sign-off's timing checks on the
+       final database, which read ``constraints/func.sdc``.
 
 Open points
 ===========
