@@ -935,15 +935,42 @@ module allocator
 
   // While an output VC is held, or still claimed, the next owner is picked
   // among the input VCs whose queue head waits for it, and only that head
-  // may take the VC. No pointer is kept, because the owner flag of a granted
-  // head is still set in the cycle in which the claim passes on.
+  // may take the VC. The pick counts on from the owner, or with no owner
+  // from the head granted on the VC in the last cycle, so that it goes on
+  // from the last grant of either phase. Neither needs a pointer, because
+  // the owner flag of a granted head is still set in the cycle in which its
+  // claim passes on, and the stay register still holds a head granted in
+  // the last cycle.
+  //
+  // A level-1 output VC counts by input, in the cyclic order of the switch
+  // allocator starting at input 6, and the two VCs of a global input share
+  // one turn, the less recently granted one first, so the claims go on in
+  // the order in which the free VC was served.
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                waiting;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                marked;
   logic [NUM_OUTPUT_VCS-1:0][CLAIMANTS-1:0]         claim_won;
+  logic [NUM_PORTS-NUM_LOCAL-1:0][1:0]              odd_first;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         waiting[i][v] = stay_valid[i][v] && stay_tag[i][v][TAG_HEAD] && !granted_last[i][v];
+        marked[i][v] = owned[i][v] || (granted_last[i][v] && stay_tag[i][v][TAG_HEAD]);
+      end
+    end
+  end
+
+  // last granted VC of each global VC pair
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < NUM_PORTS - NUM_LOCAL; g++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (rst) begin
+          odd_first[g][c] <= 1'b0;
+        end else if (granted_last[NUM_LOCAL+g][2*c]) begin
+          odd_first[g][c] <= 1'b1;
+        end else if (granted_last[NUM_LOCAL+g][2*c+1]) begin
+          odd_first[g][c] <= 1'b0;
+        end
       end
     end
   end
@@ -953,42 +980,99 @@ module allocator
     localparam logic [1:0] CLASS_LEVEL = 2'(w % NUM_VCS);
 
     logic [CLAIMANTS-1:0] pending;
-    logic [CLAIMANTS-1:0] holding;
-    logic [CLAIMANTS-1:0] above;
-    logic [CLAIMANTS-1:0] winner;
+    logic [CLAIMANTS-1:0] anchor;
     logic                 hold;
     logic                 pass;
 
+    // A waiting head is never granted in the last cycle, so the anchor of
+    // a pending head is its owner flag.
     always_comb begin
       pending = '0;
-      holding = '0;
+      anchor = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
           if ({v[1], vc_level(i, v)} == CLASS_LEVEL) begin
             pending[claimant(i, v)] = waiting[i][v] && stay_to[i][v][PORT];
-            holding[claimant(i, v)] = owned[i][v] && stay_to[i][v][PORT];
+            anchor[claimant(i, v)] = marked[i][v] && stay_to[i][v][PORT];
           end
         end
       end
-      hold = |(pending & holding);
+      hold = |(pending & anchor);
       pass = !hold && (ovc_busy[w] || claimed[w]);
-      above = holding << 1;
-      for (int step = 1; step < CLAIMANTS; step = step * 2) begin
-        above = above | (above << step);
-      end
     end
 
-    round_robin_arbiter #(
-      .WIDTH (CLAIMANTS)
-    ) arbiter (
-      .request       (pending),
-      .priority_mask (above),
-      .grant         (winner),
-      .next_mask     ()
-    );
-
-    assign claim_won[w] = {CLAIMANTS{pass}} & winner;
     assign claimed_next[w] = (|pending) && (hold || ovc_busy[w] || claimed[w]);
+
+    if (CLASS_LEVEL[0] == 1'b0) begin : by_claimant
+      logic [CLAIMANTS-1:0] above;
+      logic [CLAIMANTS-1:0] winner;
+
+      always_comb begin
+        above = anchor << 1;
+        for (int step = 1; step < CLAIMANTS; step = step * 2) begin
+          above = above | (above << step);
+        end
+      end
+
+      round_robin_arbiter #(
+        .WIDTH (CLAIMANTS)
+      ) arbiter (
+        .request       (pending),
+        .priority_mask (above),
+        .grant         (winner),
+        .next_mask     ()
+      );
+
+      assign claim_won[w] = {CLAIMANTS{pass}} & winner;
+    end else begin : by_input
+      localparam int CLASS = int'(CLASS_LEVEL[1]);
+
+      // Position k of the arbiter is input (k + 6) mod 8. With no anchor the
+      // order starts at the global inputs, whose second VC would otherwise
+      // wait through most of two turns of the link inputs.
+      logic [NUM_PORTS-1:0]           request;
+      logic [NUM_PORTS-1:0]           turn;
+      logic [NUM_PORTS-1:0]           above;
+      logic [NUM_PORTS-1:0]           winner;
+      logic [NUM_PORTS-NUM_LOCAL-1:0] even_pick;
+
+      always_comb begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          request[(i + 2) % NUM_PORTS] = pending[claimant(i, 2*CLASS+1)];
+          turn[(i + 2) % NUM_PORTS] = anchor[claimant(i, 2*CLASS+1)];
+        end
+        for (int g = 0; g < NUM_PORTS - NUM_LOCAL; g++) begin
+          request[g] = request[g] | pending[claimant(NUM_LOCAL+g, 2*CLASS)];
+          turn[g] = turn[g] | anchor[claimant(NUM_LOCAL+g, 2*CLASS)];
+          even_pick[g] = pending[claimant(NUM_LOCAL+g, 2*CLASS)]
+                         && !(pending[claimant(NUM_LOCAL+g, 2*CLASS+1)] && odd_first[g][CLASS]);
+        end
+        above = turn << 1;
+        for (int step = 1; step < NUM_PORTS; step = step * 2) begin
+          above = above | (above << step);
+        end
+      end
+
+      round_robin_arbiter #(
+        .WIDTH (NUM_PORTS)
+      ) arbiter (
+        .request       (request),
+        .priority_mask (above),
+        .grant         (winner),
+        .next_mask     ()
+      );
+
+      always_comb begin
+        claim_won[w] = '0;
+        for (int i = 0; i < NUM_LOCAL; i++) begin
+          claim_won[w][claimant(i, 2*CLASS+1)] = pass && winner[(i + 2) % NUM_PORTS];
+        end
+        for (int g = 0; g < NUM_PORTS - NUM_LOCAL; g++) begin
+          claim_won[w][claimant(NUM_LOCAL+g, 2*CLASS)] = pass && winner[g] && even_pick[g];
+          claim_won[w][claimant(NUM_LOCAL+g, 2*CLASS+1)] = pass && winner[g] && !even_pick[g];
+        end
+      end
+    end
   end
 
   // The claim flags are registered from the claims formed at the last edge,
