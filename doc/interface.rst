@@ -249,9 +249,11 @@ one of its four VCs, and each output takes up to two of its eight inputs in
 a cycle. An input that offers a flit to the output in every cycle is taken
 within 7 cycles, after at most 14 grants to others, and a VC is offered
 within four turns of its input (4 x 14 + 3 = 59). An output VC is taken at
-most once by each of the 7 other inputs per turn of the waiting input, and a
-global input may give one of its turns to its other VC of the same class,
-which maps onto the same output VC (2 x 7 + 1 = 15).
+most once by each of the 7 other inputs per turn of the waiting input, both
+while it is free and while it is claimed, since the claims go on from the
+last grant in the same order over inputs. A global input may give one of
+its turns to its other VC of the same class, which maps onto the same output
+VC (2 x 7 + 1 = 15).
 
 Order
 -----

@@ -387,18 +387,27 @@ Output VC claims
 A head that waits for an output VC held by another packet is given the VC in
 turn. While an output VC is held, a round robin over the input VCs whose
 queue head has waited for it for at least one cycle picks an owner, and from
-then on only the owner's head may take the VC. The two VCs of one class of a
-global input map onto the same output VC and take part apart, so an output
-VC has up to ten claimants. The owner keeps the claim until its head is
-granted. In the cycle after that grant the claim passes to the next waiting
-head, counted from the owner upward, and it is passed on in this way as long
-as heads wait. A VC that is free and unclaimed goes to any head, so one-flit
-packets, which never hold their output VC, are switched as before.
+then on only the owner's head may take the VC. The owner keeps the claim
+until its head is granted. In the cycle after that grant the claim passes to
+the next waiting head, and it is passed on in this way as long as heads
+wait. A VC that is free and unclaimed goes to any head, so one-flit packets,
+which never hold their output VC, are switched as before.
+
+The round robin counts on from the owner or, where the VC has no owner, from
+the head granted on it in the last cycle, so the claims continue from the
+last grant of either phase. A level-0 output VC has the six link inputs as
+claimants. A level-1 output VC is claimed by input, in the cyclic order of
+the switch allocator's round robin over inputs, and the two VCs of one class
+of a global input, which map onto the same output VC, share their input's
+turn. Of those two, the VC granted less recently goes first, which one flag
+for each global input and class records.
 
 The claims are formed from registers alone: the queue heads of the input
-ports, an owner flag for each of the 32 input VCs and the busy flags of the
-output VCs. No pointer is kept, because the owner flag of a granted head is
-still set in the cycle in which its claim passes on. The claimed flag of each
+ports, an owner flag for each of the 32 input VCs, the four flags of the
+global inputs and the busy flags of the output VCs. No pointer is kept,
+because the owner flag of a granted head is still set in the cycle in which
+its claim passes on, and the stay register still holds a head granted in
+the last cycle. The claimed flag of each
 output VC is a register as well, loaded with the claims formed at the last
 edge. It equals the owner flags at that output VC, because an owner's head
 has waited and so keeps its port at the next edge. A claimed VC is closed in
