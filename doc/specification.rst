@@ -360,7 +360,10 @@ Where the queue does not hold the flit yet, stage 1 offers the flit in the
 route stage. A wrong guess costs one cycle, and a match made on a guess that
 failed is not guessed on again, which ends a run of wrong guesses. With
 these, one input VC streaming into an idle output is granted in every cycle
-after its first head.
+after its first head. A lane-1 match is not guessed on when its VC holds no
+flit behind it. Stage 2 drops such a match when lane 0 takes the same output
+VC, and the guess would then leave the input with no request for a cycle, in
+which the output's round robin would pass it.
 
 An output VC is freed by the grant of its packet's last flit in stage 2, one
 cycle after stage 1 would have to see it free. When stage 2 is matching the

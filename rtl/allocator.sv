@@ -373,6 +373,9 @@ module allocator
   // the third in the queue (skip), which is offered only when it goes to the
   // output of the flit ahead of it. A match made on a guess that failed is
   // not guessed on again, which ends a run of wrong guesses after one cycle.
+  // A lane-1 match is not guessed on when its VC holds no flit behind it.
+  // Such a match is dropped on a lane clash, and the guess would then leave
+  // the input with no request, so that its output's round robin passed it.
   // The incoming flit stands in for a place that the queue does not hold
   // yet. Every candidate is qualified from its own lookups, and the pick
   // only selects, to keep it off the lookups.
@@ -400,7 +403,11 @@ module allocator
         logic release_move;
         logic release_incoming;
         logic owner_stay;
-        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v]);
+        logic behind;
+        behind = granted_last[i][v] ? skip_valid[i][v] || (incoming[i][v] && move_valid[i][v])
+                                    : move_valid[i][v] || incoming[i][v];
+        guess = match_valid[i] && match_select[i][v] && !(match_ahead[i] && !granted_last[i][v])
+                && !(match_lane[i] && !behind);
         one_ahead = granted_last[i][v] != guess;
         pick_stay = !granted_last[i][v] && !guess && stay_valid[i][v];
         pick_move = one_ahead && move_valid[i][v];
