@@ -369,6 +369,26 @@ before the freeze. The findings are given in the following table.
      - Serious
      - Not adopted (R5-1). The enable fan-out would need its own budget.
      - The same section, and section Enable paths of the same record.
+   * - R6-1
+     - Every input sends only to link output 5, and ten claimants hold three
+       packets each on its output VC 1, with input 6 VC 0 (or input 7 VC 0)
+       sending five-flit packets and the others one-flit packets. A head of
+       input 6 VC 1 waits through 16 heads of other input VCs, and up to 25
+       with other seeds, against the bound of 15. A VC taken while free has
+       no owner, so the claim round robin starts again at claimant 0 and
+       serves inputs that the free VC has just served. A lane-1 match that
+       stage 2 drops for its lane clash also leaves its input without a
+       request for a cycle when stage 1 guessed on it, and the output's
+       round robin then passes that input.
+     - Serious
+     - The claims count on from the owner or from the head granted in the
+       last cycle, by input on level-1 VCs with the two VCs of a global
+       input sharing one turn, and stage 1 does not guess on a lane-1 match
+       whose VC holds no flit behind it (sagebrush-gw Specification,
+       sections VC and switch allocation and Output VC claims).
+     - ``+test=fair_share,claim_wait``, both five-flit sources, held to 15.
+       Fails on the RTL of v5 with waits of 16 and 17, passes with the
+       mend, and gives 15 at seeds 1 to 96 outside the bench.
    * - R6-2
      - GROUP_ID 5, every route entry valid and one port disabled, with
        one-flit heads at full rate on every input. ``rst_ring_n`` held low
