@@ -10,60 +10,63 @@ with the team's own Yosys and OpenROAD scripts.
 
 ![Routed layout v5, the sixth build after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: SIGNOFF PASS; one target of the project's clock check open.**
-The sixth build (v5) has its whole recorded sign-off s17
-(`make signoff SIGNOFF_FLAGS=--record` in the build's clean clone at
-4dc2e52). `signoff` gives **SIGNOFF PASS**, 27 checks passed, with lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable (the
-clone has no copy of the locked limits beside it; CI runs the lock check).
-The project's own steps beside it give "5 passed, 1 failed": the clock
-check (`make check-clocks`) fails clk_core's insertion delay, 360.7 ps
-against 350 ps, which stands in `signoff/pending` with its attempts.
-Every other figure of that check passes on v5.
+**Status: the RTL on main carries three repairs made after the signed-off
+layout v5, and the layout of that RTL is not yet built to a final database
+or signed off.** The repairs are rows R6-1 to R6-3 of the design review:
 
-v5 is a clean clone of main at a493a8e, the fifth build's placement p7
-(made from an empty build folder, and equal to p6 to the cell), the tree
-stage m5 and the routes g14 and d13, then the ECO round e11, the second
-round's pass-through, the Vt-only stage, the final stage and the GDS, all
-on 12 threads. The clone was brought forward to be4f792 before the ECO
-round and to 4dc2e52 before s17; neither changed a stage input (every
-stamp compared equal).
+- Output VC claims count on from the last grant of either phase, by input
+  on level-1 VCs, and stage 1 no longer guesses on a lane-1 match whose VC
+  holds no flit behind it. The bench run `fair_share,claim_wait` (ten
+  claimants of one link output VC) is held to the wait bound of 15. It
+  failed on v5's RTL with waits of 16 and 17.
+- A ring reset alone keeps the configuration registers and the datapath's
+  copies (`reset_traffic,ring_reset_alone,reset_costs`). On v5's RTL,
+  4,800 of 8,564 packets went against the written configuration.
+- Every clock crossing is bounded to one source period less 100 ps, or one
+  destination period where that is smaller, so clk_core to clk_gl paths
+  are held to 900 ps instead of 1,066.667 ps.
 
-main has since adopted a tree-stage step that splits the wide feeds of
-late leaves (7cc1450). Its trial m6 on the same placement took the routed
-insertion delay (d14, before the ECO rounds) from 370.1 to 355.4 ps. It
-has not been built to a final database or signed off, so a build of main
-now differs from v5 from the tree stage on.
+The function checks pass on main at 9959d34 (`make function`, lock,
+design, bench, coverage and mutants: 17 bench items, 100% of lines and
+branches, 27 of 30 and 18 of 20 mutants caught). Synthesis gives
+18,366.7 um2 of cells with their scan twins, a starting utilization of
+46.4%. The eighth build, a clean clone of main at 9959d34 from an empty
+build folder on 12 threads, is under way and is recorded in `runs/`.
 
-| Figure | Target | v5 (s17, whole run) | v3 (s14, whole run) |
+The table gives the whole sign-off s17 of v5 (the RTL of a493a8e, before
+the repairs), which gave **SIGNOFF PASS** with 27 checks passed, and whose
+project checks missed only clk_core's insertion delay (360.7 ps against
+350 ps, in `signoff/pending`). These figures are not those of main's RTL.
+
+| Figure | Target | Main's RTL, 9959d34 (eighth build) | v5 (s17, whole run) |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 passed | SIGNOFF OPEN, 26 passed, clocks and electrical open |
-| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | pass: 17, 3 and 2 items |
-| Workload throughput | 800 permille or more | 809 | 809 |
-| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | pass: 24, 6 and 2 items |
-| Equivalence, final netlist against the RTL | pass | pass, 6 of 6 | pass, 6 of 6 |
-| LVS | no short or open | pass, 7 of 7 (0 of 147,033 nets open) | pass, 7 of 7 |
-| DRC, grid, placement, crossings, macros | pass | pass | pass |
-| Setup, func, SS / TT / FF | 0 ns or better | +0.00009 / +0.133 / +0.201 ns | +0.0001 / +0.152 / +0.220 ns |
-| Setup, shift, SS | 0 ns or better | +4.998 ns | +5.009 ns |
-| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.008 / +0.007 / +0.003 ns | +0.009 / +0.007 / +0.001 ns |
-| Slew misses, SS / TT / FF | none | none (worst 0.305 ns at SS against 0.32) | 14 / 10 / 10 (open) |
-| Capacitance misses | none | none | none |
-| Clock-pin slew at TT | 60 ps or less | 20.9 ps, 0 of 21,243 pins over | 79.7 ps on 1 pin (open) |
-| Port skew at SS, clk_core / clk_gl | 50 / 53.3 ps or less | 32.6 / 21.6 ps | 42.0 ps (clk_core) |
-| SDC audit, constrained, exceptions | pass | pass: 22, 19 and 3 items | pass: 22, 19 and 3 items |
-| Corners, parasitics, power | pass | pass | pass |
-| Static IR drop | 3% or less | 2.49% (17.4 mV, VDD), 2.32% (VSS) | 2.40%, 2.32% |
-| Power at the workload | estimate 104 mW | 276.1 mW at TT (estimates for the register files) | 275.0 mW |
-| Routing | no violation, open or short | pass, about 1.473 million um of wire | pass, 1,460,849 um |
-| Die area | 56,000 um2 or less | 55,986 um2 | 55,986 um2 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | **360.7** / 281.2 / 137.4 ps (clk_core open) | 377.2 / 268.9 / 137.1 ps |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 63.6 / 43.8 / 12.9 ps | 100.9 / 85.0 / 12.5 ps |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 123.1 to 132.2 ps, 9.1 ps | 125.9 to 135.0 ps, 9.1 ps |
-| Gated share, SLVT share | 90% or more, 25% or less | 94.1%, 4.6% | 94.1%, 4.6% |
-| Starting utilization | 46% | 46.4% at the floorplan | 46.4% |
-| Scan shift, four-state reset, floorplan, hand-off read-back | pass | pass (project steps of s17) | pass |
-| Standard cells | . | 145,207, 20,810 um2 | 143,409, 20,689 um2 |
+| Verdict | SIGNOFF PASS | not yet run | **SIGNOFF PASS**, 27 passed |
+| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items (`make function`) | pass: 17, 3 and 2 items |
+| Workload throughput | 800 permille or more | 808 | 809 |
+| Gate-level runs, structure, size | pass | not yet built | pass: 24, 6 and 2 items |
+| Equivalence, final netlist against the RTL | pass | not yet built | pass, 6 of 6 |
+| LVS | no short or open | not yet built | pass, 7 of 7 (0 of 147,033 nets open) |
+| DRC, grid, placement, crossings, macros | pass | not yet built | pass |
+| Setup, func, SS / TT / FF | 0 ns or better | not yet built | +0.00009 / +0.133 / +0.201 ns |
+| Setup, shift, SS | 0 ns or better | not yet built | +4.998 ns |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | not yet built | +0.008 / +0.007 / +0.003 ns |
+| Slew misses, SS / TT / FF | none | not yet built | none (worst 0.305 ns at SS against 0.32) |
+| Capacitance misses | none | not yet built | none |
+| Clock-pin slew at TT | 60 ps or less | not yet built | 20.9 ps, 0 of 21,243 pins over |
+| Port skew at SS, clk_core / clk_gl | 50 / 53.3 ps or less | not yet built | 32.6 / 21.6 ps |
+| SDC audit, constrained, exceptions | pass | not yet built | pass: 22, 19 and 3 items |
+| Corners, parasitics, power | pass | not yet built | pass |
+| Static IR drop | 3% or less | not yet built | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
+| Power at the workload | estimate 104 mW | not yet built | 276.1 mW at TT (estimates for the register files) |
+| Routing | no violation, open or short | not yet built | pass, about 1.473 million um of wire |
+| Die area | 56,000 um2 or less | 55,986 um2 (fixed outline) | 55,986 um2 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | not yet built | **360.7** / 281.2 / 137.4 ps (clk_core open) |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | not yet built | 63.6 / 43.8 / 12.9 ps |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | not yet built | 123.1 to 132.2 ps, 9.1 ps |
+| Gated share, SLVT share | 90% or more, 25% or less | not yet built | 94.1%, 4.6% |
+| Starting utilization | 46% | 46.4% at the floorplan (18,366.7 um2 of cells with scan twins) | 46.4% at the floorplan |
+| Scan shift, four-state reset, floorplan, hand-off read-back | pass | not yet built | pass (project steps of s17) |
+| Standard cells | . | not yet built | 145,207, 20,810 um2 |
 
 The clock rows come from the project's clock check on each final
 database (slow corner, clock nets extracted), the others from `signoff`.
