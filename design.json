@@ -82,7 +82,7 @@
       "+test=reset_random +reset=gl +verilator+rand+reset+2 +verilator+seed+13",
       "+test=sparse,egress_full,ring",
       "+test=routing",
-      "+test=reset_traffic,ring_reset_alone,reset_costs",
+      "+test=reset_traffic,ring_reset_alone,reset_costs,reset_window",
       "+test=port_enable",
       "+test=contention",
       "+test=routing +seed=2",

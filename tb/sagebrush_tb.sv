@@ -2174,6 +2174,59 @@ module sagebrush_tb;
   endtask
 
   // ==========================================================================
+  // Datapath reset inside the window after a ring reset
+  // ==========================================================================
+  localparam int      WINDOW_TRIALS = 48;
+  localparam realtime WINDOW_STEP   = 0.25;
+
+  // A datapath pin falls 0 to 11.75 ns after rst_ring_n rises, where the
+  // copies may take the reset values while the registers keep the written
+  // ones. A GROUP_ID read settles the outcome. Once the copies have settled,
+  // UGAL heads on idle outputs and the cost probe must follow the registers.
+  // A head on an idle output goes minimal whatever the weights and bias, so
+  // only the probe's held output tests them.
+  task automatic run_reset_window();
+    config_t   c;
+    packet     pk;
+    bit [31:0] value;
+    int        kept;
+    c = bench.base_config(4'd6);
+    for (int g = 0; g < GROUPS; g++) begin
+      c.route[g].valid      = (g != 6);
+      c.route[g].valiant_ok = 1;
+      c.route[g].port       = (g < 8) ? 3'd2 : 3'd4;
+    end
+    c.weight_min = 4'd3;
+    c.weight_val = 4'd1;
+    c.bias       = 8'd10;
+    bring_up();
+    kept = 0;
+    for (int trial = 0; trial < WINDOW_TRIALS; trial++) begin
+      if (!bench.config_same(bench.cfg_now, c)) configure(c);
+      pulse_ring(RING_MIN);
+      #(WINDOW_STEP * trial);
+      pulse_datapath(trial % 2 == 0, trial % 2 == 1, DATAPATH_MIN);
+
+      // outcome
+      ring_read(ADDRESS_GROUP_ID, value);
+      if (value[3:0] == c.group_id) kept++;
+      bench.refresh_groups();
+      wait_settled();
+
+      // idle outputs
+      for (int p = 0; p < LOCAL_PORTS; p++) begin
+        pk = bench.queue_packet(p, p % VCS, head_make(0, 4'(8 + p), 3'd0, 0, 0, 0, 0), 1);
+        pk.exact_ugal = 1;
+      end
+      wait_core(40);
+
+      cost_probe();
+    end
+    $display("reset window: registers kept after %0d of %0d datapath resets", kept, WINDOW_TRIALS);
+    quiet_checks();
+  endtask
+
+  // ==========================================================================
   // Discard counts past the second counter byte
   // ==========================================================================
 
@@ -2262,6 +2315,7 @@ module sagebrush_tb;
         "claim_wait":       run_claim_wait();
         "ring_reset_alone": run_ring_reset_alone();
         "reset_costs":      run_reset_costs();
+        "reset_window":     run_reset_window();
         "discard":          run_discard();
         default:            bench.error($sformatf("unknown run %s", part));
       endcase
