@@ -209,3 +209,42 @@ The check still lists 9, 11, 27, 103 and 105 as survivors, because its
 own proof has no environment rules and gives up after about a minute. The
 proofs of section `Proofs`_ cover 11, 103 and 105. rtl_simulation_s moves
 with the load of the machine, which a layout run shared.
+
+Configuration Transfer after the Ring Reset Mend
+=================================================
+
+The ring reset mend (R6-2) added ``acknowledged_valid`` to each
+configuration handshake, so the first transfer after a datapath reset is
+marked changed and raises the copy's change pulse. The default draw on
+main at 9959d34 (run fn2, ``make function``) leaves it as a new survivor:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 244 s
+   survivor 17 (all): rtl/config_handshake.sv:92: '~acknowledged_valid'
+     stuck at 0 in '~acknowledged_valid | (config_ring != acknowledged_config)'
+
+The mutant matters only where a datapath pin falls inside the undefined
+window after ``rst_ring_n`` rises, so the clk_core copy is reset while the
+registers keep the written values. The test ``reset_window`` (run entry
+``reset_traffic,ring_reset_alone,reset_costs,reset_window``) sweeps the
+datapath pin's fall from 0 to 11.75 ns after the ring pin rises in 0.25 ns
+steps, alternating ``rst_core_n`` and ``rst_gl_n``, and checks UGAL heads
+and the cost probe of ``reset_costs`` after the documented wait. In a copy
+with the mutant written in by hand, a monitor outside the bench saw the
+copy reset without the registers in 21 of the 48 trials, and the mutant
+still passed.
+
+No pin can show it. Every credit count is 32 after a datapath reset, so
+every queue depth is 0 and the Valiant cost equals BIAS, which is never
+negative, and ties go minimal. Every head is therefore routed minimal with
+the reset values and with any written weights. The stale costs last only
+until the next edge of the allocator's clock gate, which computes them from
+the new copy, and that edge comes before any count can change, because a
+spend needs a grant from the gated allocator. This is reasoned from the
+RTL and the interface and was not proved. The term stays in the design.
+
+With ``reset_window`` in the bench (run fn3 on 5996125) the check gives
+27 of 30 (all) and 18 of 20 (control), and lists 11, 17, 28, 103 and 105
+as survivors. Survivor 28 is the mutant called 27 above, renumbered by the
+draw.
