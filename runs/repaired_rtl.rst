@@ -1,0 +1,101 @@
+==============================
+Layout of the Repaired RTL
+==============================
+
+.. sectnum::
+
+Repairs
+=======
+
+Three faults were found on the RTL of the signed-off layout v5, by tests at
+the pins and by reading the constraints. They are rows R6-1 to R6-3 of
+sagebrush-gw Design Review, and each has a bench test that fails on v5's
+RTL, or a constraint that the sign-off reads.
+
+============================================  ==========================================  ==============================
+Fault                                         Mend                                        Commit
+============================================  ==========================================  ==============================
+A head waits through 16 to 25 heads of its    Claims count on from the last grant of      0955cb7, 5fe178a
+output VC (claim_wait), against 15            either phase, by input on level-1 VCs.
+                                              Stage 1 does not guess on a lane-1 match
+                                              whose VC holds no flit behind it
+A ring reset alone loads the reset values     Registers and copies reset only while a     d7a49dc
+into the running datapath                     datapath reset is seen as well
+clk_core to clk_gl crossings bounded to       Every crossing bounded to one source        5ac94aa
+1,066.667 ps, above the 1,000 ps source       period less 100 ps, or one destination
+period                                        period where smaller
+============================================  ==========================================  ==============================
+
+Claim Order and Area
+--------------------
+
+The first mend of the claim order kept the waiting order of each output
+VC's claimants as one flag for each pair, 960 flops (branch alloc-claims,
+d9e2f89), and a second kept the service order by input, 720 flops
+(134fd64). Both held the wait to 15 in the whole-design probe, but each
+added about 430 to 460 um2 of cells before their scan twins, while the
+fixed outline leaves about 75 um2 before the starting utilization leaves
+46% by more than 0.5 points (46.35% on v5's RTL). Neither was merged. The
+mend on main counts the claims on from registers that already exist (the
+owner flag and the stay register of a head granted in the last cycle) and
+adds 4 flops.
+
+That mend alone left claim_wait over 15 at seeds 7, 8, 9, 10 and 12 of 1
+to 16 (waits of 18 to 22). Seed 7 was traced at 29,867 to 29,869 ns: the
+lane-1 pick of input 7 on the output VC of lane 0 was dropped in stage 2,
+stage 1 had guessed on it and offered the flit behind it, which did not
+exist, and the output's round robin passed input 7 in the cycle without
+its request. With 5fe178a, seeds 1 to 96 give 15 and the probe gives 15
+in its 17 cases and 20 random mixes at depths 1 to 3 (5 on a level-0 VC).
+The argument for the bound rests on two premises that were not proved: a
+dropped lane-0 match costs its input a request only when the output VC is
+taken or its credits run out, and a second-iteration grant on the VC
+follows that iteration's own pointer.
+
+Function Figures
+----------------
+
+``make function`` on main at 9959d34 (run fn2) gives the following against
+the same run at 47ea851 (fn0 of this record, on the new machine).
+
+==================================  =================  =================
+Figure                              47ea851            9959d34
+==================================  =================  =================
+Bench items                         17 of 17           17 of 17
+bench_throughput_permille           809                808
+Lines, branches covered             100%, 100%         100% of 1,016, 327
+Mutants caught, all                 27 of 30           27 of 30
+Mutants caught, control             18 of 20           18 of 20
+Synthesized cells                   127,171            128,095
+Cells with scan twins (um2)         18,363.6           18,366.7
+Starting utilization                46.35%             46.36%
+==================================  =================  =================
+
+The survivors of 9959d34 are 11, 17, 28, 103 and 105. Survivor 17 is the
+change flag of the ring reset mend, and Mutant Survivors of the Bench,
+section Configuration Transfer after the Ring Reset Mend, gives why no pin
+shows it.
+
+Eighth Build
+============
+
+The eighth build is a clean clone of main at 9959d34 with an empty build
+folder, on the default 12 threads. Its placement p8 gives the following
+against p7, the placement of v5.
+
+============================  ===================  ===================
+Figure                        p7 (a493a8e RTL)     p8 (9959d34)
+============================  ===================  ===================
+Cells, placed                 133,388              134,817
+Cell area (um2)               19,341               19,402
+clk_core WNS / TNS (ps)       -0.2 / -0.2          -10.9 / -156.3
+clk_gl WNS (ps)               .                    +40.2
+Crossing paths, worst slack   .                    +254.4 ps
+============================  ===================  ===================
+
+The worst clk_core paths of p8 end at the first stage's qualifier copies
+(``ready_copy``) and at ``match_out_vc``, from ``body_ok``, through the
+head and body qualifiers and the claimed flags. The worst crossing path is
+the clk_core reset into the core handshake's synchronizer on clk_ring, at
+601.8 ps against its new bound of 900 ps. The placement took 60 minutes,
+of which global placement 45.
