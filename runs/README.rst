@@ -333,7 +333,7 @@ g14  a493a8e  global route of m5        -7.5 / -51.8             -5.6           
 d13  a493a8e  detailed route of g14     .                        .              .         0 (8 rounds)       20,638
 e11  a493a8e  ECO round 1 of d13        -12.3 / -75.2            +2.6           .         0                  20,810
 v5   a493a8e  Vt-only stage on e11      +0.1 / 0.0               +2.6           .         .                  20,810
-s17  4dc2e52  sign-off of v5, recorded  +0.09 (SS setup)        +2.7 (FF)      .         0                  20,810
+s17  4dc2e52  sign-off of v5, recorded  +0.09 (SS setup)         +2.7 (FF)      .         0                  20,810
 m6   fbc8f14  tree stage on p7          -3.0 / -3.0              -5.4           .         .                  20,620
 g15  fbc8f14  global route of m6        -8.8 / -97.5             -5.4           0         .                  20,620
 d14  fbc8f14  detailed route of g15     .                        .              .         0 (9 rounds)       20,620
