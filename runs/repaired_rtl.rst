@@ -99,3 +99,9 @@ head and body qualifiers and the claimed flags. The worst crossing path is
 the clk_core reset into the core handshake's synchronizer on clk_ring, at
 601.8 ps against its new bound of 900 ps. The placement took 60 minutes,
 of which global placement 45.
+
+The sign-off's gate-level check on the eighth build's synthesized netlist
+(run gs1, ``signoff run --only gatesim`` in the build's clone at 9959d34)
+passes every one of the twelve bench runs from three random starts and
+from all ones. Its item for the final netlist fails, since that netlist
+does not exist yet, so the check as a whole reads ERROR.
