@@ -338,6 +338,7 @@ m6   fbc8f14  tree stage on p7          -3.0 / -3.0              -5.4           
 g15  fbc8f14  global route of m6        -8.8 / -97.5             -5.4           0         .                  20,620
 d14  fbc8f14  detailed route of g15     .                        .              .         0 (9 rounds)       20,620
 p8   9959d34  placement, eighth build    -10.9 / -156.3           .              .         .                  19,402
+c19  9959d34  tree stage, eighth build  -20.8 / -118.7           +0.6           .         .                  20,676
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
