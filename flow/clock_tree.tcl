@@ -723,8 +723,10 @@ if {[llength $branch_registers]} {
 # other stage on the path. A net that feeds leaf buffers, spans over
 # feed_span_um from its driver and carries a leaf within feed_window_ps of
 # its clock's latest register is split at the median load along its wider
-# side. The half farther from the driver gets a copy of the driver beside
-# it, on the same input net, so each driver sees half the wire and loads.
+# side. The half farther from the driver gets a copy of the driver on the
+# same input net, halfway between the driver and the centre of that half,
+# so each driver sees half the loads and the copy's wire to its half is
+# shorter than the driver's was.
 set feed_span_um   50.0
 set feed_window_ps 15.0
 set feed_min_loads 4
@@ -787,9 +789,10 @@ for {set round 0} {$round < 3} {incr round} {
             lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
         }
         set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? $high_loads : $low_loads}]
+        lassign [pins_centre $far] far_x far_y
         set inst [$driver getInst]
         set copy [new_buffer clock_feed_copy_[incr feed_copies] [[$inst getMaster] getName] \
-            [[$inst findITerm A] getNet] $dx $dy]
+            [[$inst findITerm A] getNet] [expr {($dx + $far_x) / 2}] [expr {($dy + $far_y) / 2}]]
         foreach iterm $far {
             $iterm disconnect
             $iterm connect $copy
