@@ -339,6 +339,8 @@ g15  fbc8f14  global route of m6        -8.8 / -97.5             -5.4           
 d14  fbc8f14  detailed route of g15     .                        .              .         0 (9 rounds)       20,620
 p8   9959d34  placement, eighth build    -10.9 / -156.3           .              .         .                  19,402
 c19  9959d34  tree stage, eighth build  -20.8 / -118.7           +0.6           .         .                  20,676
+g16  9959d34  global route of c19       -20.7 / -445.3           -19.6          0         .                  20,676
+m7   9f66da2  tree stage on p8          -20.8 / -77.0            0.0            .         .                  20,695
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with

@@ -105,3 +105,46 @@ The sign-off's gate-level check on the eighth build's synthesized netlist
 passes every one of the twelve bench runs from three random starts and
 from all ones. Its item for the final netlist fails, since that netlist
 does not exist yet, so the check as a whole reads ERROR.
+
+Tree Stage (c19, m7)
+--------------------
+
+The tree stage c19 of main at 9959d34 on p8 gave clk_core registers from
+295.0 to 371.8 ps at SS after its repair (skew 76.9 ps), against 286.4 to
+345.7 ps (59.3 ps) for m6 on p7. Its step for wide feeds of late leaves
+found a leaf buffer feed of input port 1 spanning 152 um, split it, and
+then split the copy's half, which still spanned 153 um, because each copy
+stood beside its driver:
+
+::
+
+   clock_tree: wide feed round 0, latest clk_core 412.1 ..., 3 feeds split:
+     {clknet_4_12__leaf_input_ports[1].port.clk 412.1 152.0 5} ...
+   clock_tree: wide feed round 1, latest clk_core 404.9 ..., 2 feeds split:
+     {clock_feed_copy_1_out 404.9 153.3 2} ...
+
+Trial m7 (branch tree-feeds2, 9f66da2) places each copy halfway between
+its driver and the centre of the half that it takes, on the same placed
+database and thread count. Its round 1 found the copy's half at 118.5 um,
+and three rounds split 11 feeds against 5. The following table gives both
+after their repair.
+
+==================================  =================  =================
+Figure (tree stage, estimates)      c19                m7
+==================================  =================  =================
+clk_core registers, SS (ps)         295.0 to 371.8     294.0 to 364.9
+clk_core skew, SS (ps)              76.9               70.8
+clk_gl registers, SS (ps)           233.3 to 271.1     232.1 to 272.3
+clk_core WNS / TNS (ps)             -20.8 / -118.7     -20.8 / -77.0
+Worst hold slack (ps)               +0.6               0.0
+Hold buffers                        7,812              7,937
+Cells                               145,180            145,335
+Cell area (um2)                     20,676             20,695
+==================================  =================  =================
+
+Main adopted the step at 359c103, and the eighth build's clone was brought
+forward to it with m7's database as its tree stage, since every stamp
+compared equal. c19's global route g16 had no overflow (1,738,391 um),
+clk_core at -20.7 / -445.3 ps and the worst hold slack at -19.6 ps. It is
+kept only for comparison. Each tree stage took about 52 minutes on 12
+threads, m7 beside g16.
