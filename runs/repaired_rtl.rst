@@ -146,5 +146,5 @@ Main adopted the step at 359c103, and the eighth build's clone was brought
 forward to it with m7's database as its tree stage, since every stamp
 compared equal. c19's global route g16 had no overflow (1,738,391 um),
 clk_core at -20.7 / -445.3 ps and the worst hold slack at -19.6 ps. It is
-kept only for comparison. Each tree stage took about 52 minutes on 12
-threads, m7 beside g16.
+kept only for comparison. c19 took 53 minutes on 12 threads and m7 46
+minutes, beside c19 and g16. g16 took 13 minutes.
