@@ -148,3 +148,11 @@ compared equal. c19's global route g16 had no overflow (1,738,391 um),
 clk_core at -20.7 / -445.3 ps and the worst hold slack at -19.6 ps. It is
 kept only for comparison. c19 took 53 minutes on 12 threads and m7 46
 minutes, beside c19 and g16. g16 took 13 minutes.
+
+Routes (g17, d15)
+-----------------
+
+The global route g17 of m7's database ends with no overflow on any layer
+(1,737,701 um), clk_core at -10.5 / -92.8 ps, clk_gl at +75.2 ps and the
+worst hold slack at -19.8 ps, on global-route estimates. The hold misses
+are left to the ECO round, as on the earlier builds. g17 took 15 minutes.

@@ -182,34 +182,46 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
+- Issue of the repaired RTL: its layout has no final database yet. The
+  eighth build (clean clone of main, from an empty build folder) has its
+  placement p8, its tree stage (trial m7, adopted at 359c103) and its
+  routes in `runs/`; its ECO rounds, final stage, GDS and whole sign-off
+  have not been run. The integration notes' clock arrival at the port
+  registers and timing status are of earlier layouts and are to be
+  written from that final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
   350. The attempts recorded are SLVT cells (x6, c16), gate copies near
   the hub (x5; they break the requirement of nine gates in their regions,
   design review rows R5-1 to R5-3), the trunk at the centre (x4), the
-  buffers for registers on branch nets (c17, d12) and the split of wide
-  feeds of late leaves (m6, adopted at 7cc1450; d14 routed at 355.4 ps
-  before its ECO rounds). `make clock-path` on d14 shows the latest
-  leaves on a feed copy that drives 3 leaf buffers up to 95 um away, since
-  each copy stands beside its driver; placing it towards its half is the
-  next change, not yet run. Every other figure of the check passes on v5.
+  buffers for registers on branch nets (c17, d12), the split of wide
+  feeds of late leaves (m6, adopted at 7cc1450) and the copy of a split
+  feed placed halfway to its half (m7, adopted at 359c103). On the
+  eighth build's placement the tree stage puts clk_core's latest register
+  at 364.9 ps (m7), against 345.7 ps for m6 on v5's placement, so the
+  target is likely to be missed there as well.
+- Wait bound: the argument for 15 rests on two premises that were not
+  proved (a dropped lane-0 match costs its input a request only when the
+  output VC is taken or its credits run out, and a second-iteration grant
+  follows that iteration's own pointer). claim_wait holds 15 at seeds 1
+  to 96 and in the whole-design probe, which is a test, not a proof.
 - Build and sign-off time: from an empty build folder the flow takes about
   5 h to the GDS on 12 threads, and a whole sign-off run about 3 h 40 min
   alone (s14) or 4 h 48 min beside other runs (s17), most of it in the
   SDC audits at SS, which run one after the other on one thread. A build
-  of main from its tree stage (about 4 h 20 min) and a whole run do not
-  fit in one working session.
+  from an empty folder and a whole run do not fit in one working session.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
   yet ended cleanly (trial e2c).
-- CI: `make ci` takes about 15 minutes (ci7, ci9).
-- Mutants: of the seven that survived the bench, 5 and 107 are now
-  caught (a remote-head sweep in `sparse` and a `discard` run), and 11,
+- CI: `make ci` takes about 15 minutes (ci12 and ci13 of this RTL).
+- Mutants: 11, 17, 28, 103 and 105 survive the default draw on main. 11,
   103 and 105 are proved by SymbiYosys to change nothing that the gateway
   reads, under environment rules that the proofs assume (105 also assumes
-  clk_gl slower than clk_core). 9 and 27 still survive: they only reorder
-  flits of different VCs, which the interface leaves free (run record
-  Mutant Survivors of the Bench).
+  clk_gl slower than clk_core). 28 only reorders flits of different VCs,
+  which the interface leaves free. 17 removes the change pulse of the
+  first configuration transfer after a datapath reset, which no pin shows
+  (reasoned, not proved; run record Mutant Survivors of the Bench, section
+  Configuration Transfer after the Ring Reset Mend).
 - Measured power is 2.6 times the estimate in s5 (268.9 mW against 104).
   The register files take 182.6 mW, from their typical-only Liberty plus
   the specification's figure, both estimates.
@@ -219,7 +231,7 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   told apart at the pins.
 - The generate-loop top is proved equal to the top of the RTL freeze with
   the units as black boxes (`make check-equiv-top`, 21,782 of 21,782
-  points with the allocator change, run record "Top Level Proved Equal to
-  the RTL Freeze"). The units themselves are matched by their source text,
-  not by a proof, and the three changed units (allocator, input port and
-  route unit) rest on the testbench.
+  points, run record "Top Level Proved Equal to the RTL Freeze"). The
+  units themselves are matched by their source text, not by a proof, and
+  the six changed units (allocator, input port, route unit, ring target,
+  ring registers and configuration handshake) rest on the testbench.
