@@ -342,6 +342,7 @@ c19  9959d34  tree stage, eighth build  -20.8 / -118.7           +0.6           
 g16  9959d34  global route of c19       -20.7 / -445.3           -19.6          0         .                  20,676
 m7   9f66da2  tree stage on p8          -20.8 / -77.0            0.0            .         .                  20,695
 g17  359c103  global route of m7        -10.5 / -92.8            -19.8          0         .                  20,695
+d15  359c103  detailed route of g17     .                        .              .         0 (6 rounds)       20,695
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with

@@ -156,3 +156,15 @@ The global route g17 of m7's database ends with no overflow on any layer
 (1,737,701 um), clk_core at -10.5 / -92.8 ps, clk_gl at +75.2 ps and the
 worst hold slack at -19.8 ps, on global-route estimates. The hold misses
 are left to the ECO round, as on the earlier builds. g17 took 15 minutes.
+
+The detailed route d15 ends with no violation after six rounds, in 34.6
+minutes on 12 threads (26.6 GB at the peak), with 1,459,594 um of wire
+and 1,869,034 vias:
+
+::
+
+   Number of violations = 61650, 12927, 9899, 456, 34, 7, 0
+   detail_route: 0 violations left
+
+d14, on v5's placement with m6's tree, needed nine rounds and 55 minutes
+for 1,467,826 um.
