@@ -168,3 +168,32 @@ and 1,869,034 vias:
 
 d14, on v5's placement with m6's tree, needed nine rounds and 55 minutes
 for 1,467,826 um.
+
+Clock Check on d15
+------------------
+
+The project's clock check on d15's routed database (``make check-clocks
+CLOCK_DB=build/sagebrush_gw/routed.odb``, slow corner, clock nets
+extracted) is the first routed measure of the repaired RTL's trees. It is
+taken before the ECO rounds, which took 9.4 ps off clk_core's insertion
+delay between d13 and v5. The following table gives it against d14, the
+seventh build's route on v5's placement with m6's tree.
+
+=====================================  ===================  ===================  ===========
+Figure (slow corner, extracted)        d14 (p7, m6)         d15 (p8, m7)         Limit
+=====================================  ===================  ===================  ===========
+clk_core insertion delay (ps)          355.4                371.5                350
+clk_core skew (ps)                     66.4                 63.7 (17,159 sinks)  80
+clk_gl insertion delay, skew (ps)      268.2, 55.9          261.9, 40.6          350, 80
+clk_ring insertion delay, skew (ps)    .                    140.3, 9.7           350, 80
+Trunk latency, spread (ps)             .                    127.9 to 138.8, 10.9 200, 25
+Gated share, SLVT share                .                    94.1%, 5.6%          90%, 25%
+Utilization at the floorplan           .                    46.4%                46% +- 0.5
+=====================================  ===================  ===================  ===========
+
+Every figure but clk_core's insertion delay passes on d15. The insertion
+delay is 16.1 ps above d14's, and the tree stage already put the latest
+register 19.2 ps later than on v5's placement (364.9 against 345.7 ps),
+so the difference comes with the new placement. The check took 5
+minutes. The ECO rounds, the final stage, the GDS and the whole sign-off
+of this build have not been run.
