@@ -186,7 +186,8 @@ clk_core insertion delay (ps)          355.4                371.5               
 clk_core skew (ps)                     66.4                 63.7 (17,159 sinks)  80
 clk_gl insertion delay, skew (ps)      268.2, 55.9          261.9, 40.6          350, 80
 clk_ring insertion delay, skew (ps)    .                    140.3, 9.7           350, 80
-Trunk latency, spread (ps)             .                    127.9 to 138.8, 10.9 200, 25
+Trunk latency (ps)                     .                    127.9 to 138.8       200
+Trunk spread (ps)                      .                    10.9                 25
 Gated share, SLVT share                .                    94.1%, 5.6%          90%, 25%
 Utilization at the floorplan           .                    46.4%                46% +- 0.5
 =====================================  ===================  ===================  ===========
