@@ -28,22 +28,33 @@ or signed off.** The repairs are rows R6-1 to R6-3 of the design review:
 
 The function checks pass on main at 9959d34 (`make function`, lock,
 design, bench, coverage and mutants: 17 bench items, 100% of lines and
-branches, 27 of 30 and 18 of 20 mutants caught). Synthesis gives
-18,366.7 um2 of cells with their scan twins, a starting utilization of
-46.4%. The eighth build, a clean clone of main at 9959d34 from an empty
-build folder on 12 threads, is under way and is recorded in `runs/`.
+branches, 27 of 30 and 18 of 20 mutants caught), and the gate-level runs
+pass on its synthesized netlist. Synthesis gives 18,366.7 um2 of cells
+with their scan twins, a starting utilization of 46.4%.
 
-The table gives the whole sign-off s17 of v5 (the RTL of a493a8e, before
-the repairs), which gave **SIGNOFF PASS** with 27 checks passed, and whose
-project checks missed only clk_core's insertion delay (360.7 ps against
-350 ps, in `signoff/pending`). These figures are not those of main's RTL.
+The eighth build is a clean clone of main from an empty build folder on
+12 threads, at 9959d34 and brought forward to 359c103 for its tree stage,
+whose step for wide feeds main adopted from trial m7. It has reached the
+detailed route d15: no violation after six rounds, and the project's
+clock check on the routed database passes every figure but clk_core's
+insertion delay (371.5 ps against 350, skew 63.7 ps). Its ECO rounds,
+final stage, GDS and whole sign-off have not been run, so main's RTL has
+no signed-off layout yet. The records are in `runs/`, Layout of the
+Repaired RTL.
 
-| Figure | Target | Main's RTL, 9959d34 (eighth build) | v5 (s17, whole run) |
+The table gives main's figures so far (function checks at 9959d34, the
+eighth build at 359c103) beside the whole sign-off s17 of v5, the layout
+of the RTL of a493a8e before the repairs. s17 gave **SIGNOFF PASS** with
+27 checks passed, and its project checks missed only clk_core's insertion
+delay (360.7 ps against 350 ps, in `signoff/pending`). v5's figures are
+not those of main's RTL.
+
+| Figure | Target | Main's RTL (9959d34, eighth build at 359c103) | v5 (s17, whole run) |
 |---|---|---|---|
 | Verdict | SIGNOFF PASS | not yet run | **SIGNOFF PASS**, 27 passed |
 | Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items (`make function`) | pass: 17, 3 and 2 items |
 | Workload throughput | 800 permille or more | 808 | 809 |
-| Gate-level runs, structure, size | pass | not yet built | pass: 24, 6 and 2 items |
+| Gate-level runs, structure, size | pass | synthesized netlist: 12 of 12 runs from four starts (gs1); final netlist not yet built | pass: 24, 6 and 2 items |
 | Equivalence, final netlist against the RTL | pass | not yet built | pass, 6 of 6 |
 | LVS | no short or open | not yet built | pass, 7 of 7 (0 of 147,033 nets open) |
 | DRC, grid, placement, crossings, macros | pass | not yet built | pass |
@@ -58,18 +69,20 @@ project checks missed only clk_core's insertion delay (360.7 ps against
 | Corners, parasitics, power | pass | not yet built | pass |
 | Static IR drop | 3% or less | not yet built | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
 | Power at the workload | estimate 104 mW | not yet built | 276.1 mW at TT (estimates for the register files) |
-| Routing | no violation, open or short | not yet built | pass, about 1.473 million um of wire |
+| Routing | no violation, open or short | d15: 0 router violations, 1,459,594 um (before the ECO rounds) | pass, about 1.473 million um of wire |
 | Die area | 56,000 um2 or less | 55,986 um2 (fixed outline) | 55,986 um2 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | not yet built | **360.7** / 281.2 / 137.4 ps (clk_core open) |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | not yet built | 63.6 / 43.8 / 12.9 ps |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | not yet built | 123.1 to 132.2 ps, 9.1 ps |
-| Gated share, SLVT share | 90% or more, 25% or less | not yet built | 94.1%, 4.6% |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | d15: **371.5** / 261.9 / 140.3 ps (clk_core open) | **360.7** / 281.2 / 137.4 ps (clk_core open) |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | d15: 63.7 / 40.6 / 9.7 ps | 63.6 / 43.8 / 12.9 ps |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | d15: 127.9 to 138.8 ps, 10.9 ps | 123.1 to 132.2 ps, 9.1 ps |
+| Gated share, SLVT share | 90% or more, 25% or less | d15: 94.1%, 5.6% | 94.1%, 4.6% |
 | Starting utilization | 46% | 46.4% at the floorplan (18,366.7 um2 of cells with scan twins) | 46.4% at the floorplan |
 | Scan shift, four-state reset, floorplan, hand-off read-back | pass | not yet built | pass (project steps of s17) |
-| Standard cells | . | not yet built | 145,207, 20,810 um2 |
+| Standard cells | . | d15: 145,335, 20,695 um2 (before the ECO rounds) | 145,207, 20,810 um2 |
 
-The clock rows come from the project's clock check on each final
-database (slow corner, clock nets extracted), the others from `signoff`.
+The clock rows come from the project's clock check (slow corner, clock
+nets extracted), on each final database for v5 and on the routed database
+d15 for the eighth build, whose ECO rounds have not been run. The others
+come from `signoff`.
 The records are in `runs/`: ECO Stage on the Routed Block, sections
 Sixth Build (e11, v5) and Whole Sign-off of v5 (s17), and Clock Trees and
 Tree Repair, sections Final Database of the Sixth Build (v5) and Wide
@@ -182,11 +195,11 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- Issue of the repaired RTL: its layout has no final database yet. The
-  eighth build (clean clone of main, from an empty build folder) has its
-  placement p8, its tree stage (trial m7, adopted at 359c103) and its
-  routes in `runs/`; its ECO rounds, final stage, GDS and whole sign-off
-  have not been run. The integration notes' clock arrival at the port
+- The repaired RTL's layout has no final database yet. The eighth build
+  (clean clone of main, from an empty build folder) has its placement p8,
+  its tree stage (trial m7, adopted at 359c103) and its routes g17 and d15
+  in `runs/`. Its ECO rounds, final stage, GDS and whole sign-off have not
+  been run. The integration notes' clock arrival at the port
   registers and timing status are of earlier layouts and are to be
   written from that final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
@@ -196,9 +209,9 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   buffers for registers on branch nets (c17, d12), the split of wide
   feeds of late leaves (m6, adopted at 7cc1450) and the copy of a split
   feed placed halfway to its half (m7, adopted at 359c103). On the
-  eighth build's placement the tree stage puts clk_core's latest register
-  at 364.9 ps (m7), against 345.7 ps for m6 on v5's placement, so the
-  target is likely to be missed there as well.
+  eighth build the tree stage puts clk_core's latest register at 364.9 ps
+  (m7), against 345.7 ps for m6 on v5's placement, and the routed d15
+  reads 371.5 ps before its ECO rounds.
 - Wait bound: the argument for 15 rests on two premises that were not
   proved (a dropped lane-0 match costs its input a request only when the
   output VC is taken or its credits run out, and a second-iteration grant
