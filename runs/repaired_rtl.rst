@@ -35,7 +35,8 @@ d9e2f89), and a second kept the service order by input, 720 flops
 (134fd64). Both held the wait to 15 in the whole-design probe, but each
 added about 430 to 460 um2 of cells before their scan twins, while the
 fixed outline leaves about 75 um2 before the starting utilization leaves
-46% by more than 0.5 points (46.35% on v5's RTL). Neither was merged. The
+46% by more than 0.5 points (46.35% on v5's RTL). Neither was merged, and
+their commits are not on main. The
 mend on main counts the claims on from registers that already exist (the
 owner flag and the stay register of a head granted in the last cycle) and
 adds 4 flops.
