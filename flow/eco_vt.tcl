@@ -63,8 +63,11 @@ dict for {name net} [eco_slew_drivers $block $report] {
 report_eco_figures eco_vt_slew
 
 # Setup: on the worst path to each failing endpoint, the combinational cell
-# with the longest stage that is not yet in the fastest flavour, one a pass
-# for each endpoint, until no endpoint fails or no such cell is left. A
+# with the longest stage that is not yet in the fastest flavour, or, once
+# every such cell has it, the capture or the launch register
+# (eco_vt_steps.tcl), one a pass for each endpoint, until no endpoint fails
+# or no cell is left. In v6 three endpoints stayed at -3.9 to -0.5 ps with
+# every logic cell of their paths in SLVT. A
 # swap rebuilds the cell's timing arcs, which leaves the pass's path ends
 # stale, so each pass picks every cell before it swaps any.
 set vt_passes 0
@@ -79,6 +82,9 @@ while {$vt_passes < 100} {
     set picks [dict create]
     foreach path_end $path_ends {
         set inst [eco_vt_candidate $path_end]
+        if {$inst eq "NULL"} {
+            set inst [eco_vt_register_candidate $path_end]
+        }
         if {$inst ne "NULL"} {
             dict set picks [$inst getName] "setup to [get_full_name [get_property $path_end endpoint]]"
         }

@@ -82,8 +82,9 @@ proc eco_vt_candidate {path_end} {
 }
 
 # The combinational cell that drives a path pin, if it has flavour vt to
-# take; registers and clock gates keep theirs, since a swap there moves the
-# clock arrival or every path from the register.
+# take. Registers are left to eco_vt_register_candidate, and clock gates
+# keep theirs, since a swap there moves the clock arrival of every register
+# behind the gate.
 proc eco_vt_logic_cell {pin vt} {
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
         return NULL
@@ -91,6 +92,46 @@ proc eco_vt_logic_cell {pin vt} {
     set inst   [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {[$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch] \
+            || [eco_vt_target $inst $vt] eq "NULL"} {
+        return NULL
+    }
+    return $inst
+}
+
+# The registers at the two ends of a setup path whose logic cells all have
+# the fastest flavour: first the capture register, whose faster flavour
+# asks less setup time, then the launch register, whose faster flavour
+# gives its output sooner. The flavours of one register differ in clock-pin
+# capacitance by about 3% (SDFHx1 at SS: 0.448, 0.462 and 0.476 fF for R, L
+# and SL), which the timer takes into its leaf's delay. The hold passes of
+# eco_vt.tcl take a swap back if a hold path through the register fails.
+proc eco_vt_register_candidate {path_end} {
+    set launch NULL
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+            set launch $pin
+            break
+        }
+    }
+    foreach pin [list [get_property $path_end endpoint] $launch] {
+        set inst [eco_vt_register_cell $pin $::fastest_vt]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# The register that a path pin belongs to, if it has flavour vt to take;
+# clock gates and the register files are left out.
+proc eco_vt_register_cell {pin vt} {
+    if {$pin eq "NULL" || [$pin is_top_level_port]} {
+        return NULL
+    }
+    set inst   [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst isDoNotTouch] \
             || [eco_vt_target $inst $vt] eq "NULL"} {
         return NULL
     }

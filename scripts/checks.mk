@@ -127,8 +127,9 @@ check-equiv-top-faults:
 # ----------------------------------------------------------------------------
 
 # The layout and wire capacitance checks of eco_vt_steps.tcl, each on a
-# case that must pass and one that must fail, on the floorplan database.
+# case that must pass and one that must fail, and the register fallback of
+# its setup passes, on the floorplan database.
 check-eco-vt-faults: $(BUILD)/floorplan.odb
 	@mkdir -p $(CHECKS)/eco_vt_faults
 	ECO_VT_DB=$< $(OPENROAD) tests/cases/eco_vt_faults.tcl 2>&1 | tee $(CHECKS)/eco_vt_faults/faults.log | grep "^eco_vt_faults"
-	@grep -q "^eco_vt_faults: 6 of 6 cases as expected" $(CHECKS)/eco_vt_faults/faults.log
+	@grep -q "^eco_vt_faults: 9 of 9 cases as expected" $(CHECKS)/eco_vt_faults/faults.log

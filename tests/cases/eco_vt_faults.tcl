@@ -5,7 +5,8 @@
 # The layout check and the wire capacitance check of eco_vt_steps.tcl run on
 # the floorplan database (ECO_VT_DB). A Vt swap alone must pass; a moved
 # cell, a swap to another layout, and a recorded wire capacitance that
-# differs from the timer's must each fail. The last line counts the cases.
+# differs from the timer's must each fail. The register fallback of the
+# setup passes is tried on one path. The last line counts the cases.
 
 source flow/load.tcl
 read_db $::env(ECO_VT_DB)
@@ -66,6 +67,55 @@ $inst setOrigin {*}$origin
 set cap [eco_vt_wire_cap [$net getName]]
 expect "recorded wire capacitance of [$net getName] as read" pass {eco_vt_check_caps $name [list [$net getName] $cap]}
 expect "recorded wire capacitance of [$net getName] 1 fF off" fail {eco_vt_check_caps $name [list [$net getName] [expr {$cap + 1.0}]]}
+
+# The register fallback of the setup passes: on a path between two
+# registers, the capture register first, then the launch register once the
+# capture register has the fastest flavour, then none. The path is found
+# again after each swap, since a swap leaves path ends stale.
+source flow/checks.tcl
+read_checked_sdc constraints/func.sdc
+proc register_path {} {
+    return [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $::startpoint] \
+        -to [get_pins $::endpoint] -endpoint_path_count 1] 0]
+}
+set capture NULL
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1] {
+    set end_pin [get_property $path_end endpoint]
+    set start_pin [get_property [lindex [get_property $path_end points] 0] pin]
+    if {[$end_pin is_top_level_port] || [$start_pin is_top_level_port]} {
+        continue
+    }
+    set end_inst   [sta::sta_to_db_inst [$end_pin instance]]
+    set start_inst [sta::sta_to_db_inst [$start_pin instance]]
+    if {$end_inst ne $start_inst && [eco_vt_register_cell $end_pin SL] ne "NULL" && [eco_vt_register_cell $start_pin SL] ne "NULL"} {
+        set capture $end_inst
+        set launch  $start_inst
+        set endpoint [get_full_name $end_pin]
+        set startpoint [get_full_name $start_pin]
+        break
+    }
+}
+if {$capture eq "NULL"} {
+    error "eco_vt_faults: no path between two registers with a faster flavour"
+}
+set capture_master [$capture getMaster]
+set launch_master  [$launch getMaster]
+expect "register candidate from $startpoint to $endpoint is its capture register" pass {
+    set got [eco_vt_register_candidate [register_path]]
+    if {$got ne $capture} { error "got [expr {$got eq "NULL" ? "none" : [$got getName]}]" }
+}
+$capture swapMaster [eco_vt_target $capture]
+expect "register candidate with the capture register in SL is the launch register" pass {
+    set got [eco_vt_register_candidate [register_path]]
+    if {$got ne $launch} { error "got [expr {$got eq "NULL" ? "none" : [$got getName]}]" }
+}
+$launch swapMaster [eco_vt_target $launch]
+expect "register candidate with both registers in SL is none" pass {
+    set got [eco_vt_register_candidate [register_path]]
+    if {$got ne "NULL"} { error "got [$got getName]" }
+}
+$capture swapMaster $capture_master
+$launch swapMaster $launch_master
 
 puts "eco_vt_faults: $expected of $cases cases as expected"
 if {$expected != $cases} {
