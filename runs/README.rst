@@ -343,6 +343,9 @@ g16  9959d34  global route of c19       -20.7 / -445.3           -19.6          
 m7   9f66da2  tree stage on p8          -20.8 / -77.0            0.0            .         .                  20,695
 g17  359c103  global route of m7        -10.5 / -92.8            -19.8          0         .                  20,695
 d15  359c103  detailed route of g17     .                        .              .         0 (6 rounds)       20,695
+e12  b6912cc  ECO round 1 of d15        -6.8 / -19.5             -3.1           .         0                  20,812
+e13  b6912cc  ECO round 2 of e12        -6.6 / -27.2             +6.5           .         0                  20,916
+v6   b6912cc  Vt-only stage on e13      -3.9 / -6.2              .              .         .                  20,916
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -464,6 +467,11 @@ database, on 12 threads, and g15 and d14 its global and detailed routes
 in the seventh build, a clean clone of that branch with p7's stages and
 m6's database as its tree stage (Clock Trees and Tree Repair, section
 Wide Feeds of Late Leaves (m6)). main adopted the step at 7cc1450.
+e12 and e13 are the eighth build's two ECO rounds on d15 and v6 its
+Vt-only stage, in its clone brought forward to b6912cc (Layout of the
+Repaired RTL, section ECO Rounds and Vt-only Stage); v6 is the final
+database of that build, which was lost with its machine before any
+sign-off run on it had ended.
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

@@ -197,5 +197,65 @@ Every figure but clk_core's insertion delay passes on d15. The insertion
 delay is 16.1 ps above d14's, and the tree stage already put the latest
 register 19.2 ps later than on v5's placement (364.9 against 345.7 ps),
 so the difference comes with the new placement. The check took 5
-minutes. The ECO rounds, the final stage, the GDS and the whole sign-off
-of this build have not been run.
+minutes.
+
+ECO Rounds and Vt-only Stage (e12, e13, v6)
+-------------------------------------------
+
+The eighth build's clone was brought forward to b6912cc, at which every
+stage stamp up to the detailed route compared equal, and ``make gds`` ran
+the two ECO rounds, the Vt-only stage, the final stage and the GDS from
+d15 on 12 threads, in about 3 h 10 min. The build folder was lost with its
+machine before a sign-off run on it had ended, so the figures below are
+those that the stages printed in their logs.
+
+The first round e12 read d15's extraction at SS setup -42.2 ps, FF hold
+-20.9 ps, 791 slew misses at SS and 102 at FF, and one capacitance miss,
+with 367 nets within the slew margin for the segment step. It took four
+clock gates to LVT (``port_region`` 0, 1, 2 and 4). Its repair took 18.5
+minutes (8.5 GB): 896 new cells, 130 resized, 23 Vt swaps and 81 moved,
+with estimates of +0.2 ps for SS setup and +15.2 / +5.0 ps for hold at SS
+/ FF. Its route took 40.6 minutes and ended with no marker (session 45.9
+minutes, 26.4 GB). The second round e13 repaired, since the route had left
+FF hold at -3.1 ps. Its repair session took 58.4 minutes, 47 of them in
+the hold step, for 1,376 new cells, 4 resized and 7 Vt swaps (estimates
++0.3 ps setup, +23.0 / +10.0 ps hold), and its route 47.8 minutes (session
+52.4 minutes), with no marker.
+
+=====================================  ================  ================  ================
+Figure (stage's own extraction)        e12               e13               v6
+=====================================  ================  ================  ================
+clk_core WNS / TNS at SS (ps)          -6.8 / -19.5      -6.6 / -27.2      -3.9 / -6.2
+Hold WNS, SS / FF (ps)                 . / -3.1          +22.2 / +6.5      not kept
+Standard cells                         146,231           147,607           147,607
+Cell area (um2)                        20,812            20,916            20,916
+=====================================  ================  ================  ================
+
+The Vt-only stage v6 took 7.6 minutes and made 10 swaps in three passes,
+the third with none. Its fresh read of the extraction leaves three SS
+endpoints under 0 ps, all launched by ``allocation.target_to[67]_reg``,
+whose clock arrives at 352.4 ps:
+
+=========================================================  ==========  ==========================================
+Endpoint                                                   Slack (ps)  Path
+=========================================================  ==========  ==========================================
+``allocation.ready_copy[0].copy.copy_bit[47].flop``        -3.9        capture SDFHx1 in LVT, clock 291.4 ps,
+                                                                       setup 33.2 ps
+``allocation.ready_copy[1].copy.copy_bit[12].flop``        -1.7        every cell of the data path in SLVT
+``input_ports[3].port.granted_last[1]_reg``                -0.5        .
+=========================================================  ==========  ==========================================
+
+clk_gl met at +72.2 ps and the path-delay group at +264.4 ps, with no slew
+or capacitance miss. The final stage wrote 363,922 instances with the
+fill, and the GDS was written. Since the sign-off's slack check read +0.09
+ps on v5 where its Vt-only stage read +0.1 ps, v6 would not have met the
+SS setup target.
+
+The stage's setup passes stopped because no logic cell of the three paths
+was left to swap: registers kept their flavour. From fb96c69 a failing
+path with no logic cell left takes the fastest flavour at its capture
+register, whose SLVT flavour asks less setup time, and then at its launch
+register; the hold passes take such a swap back as they do any setup swap.
+The flavours of one register differ in clock-pin capacitance by about 3%,
+which the timer takes into the leaf's delay. The step has not yet run on a
+routed database.
