@@ -34,22 +34,29 @@ with their scan twins, a starting utilization of 46.4%.
 
 The eighth build is a clean clone of main from an empty build folder on
 12 threads, at 9959d34 and brought forward to 359c103 for its tree stage,
-whose step for wide feeds main adopted from trial m7. It has reached the
-detailed route d15: no violation after six rounds, and the project's
-clock check on the routed database passes every figure but clk_core's
-insertion delay (371.5 ps against 350, skew 63.7 ps). Its ECO rounds,
-final stage, GDS and whole sign-off have not been run, so main's RTL has
-no signed-off layout yet. The records are in `runs/`, Layout of the
-Repaired RTL.
+whose step for wide feeds main adopted from trial m7, and to b6912cc for
+its ECO rounds. Its detailed route d15 had no violation after six rounds,
+and the project's clock check on it passed every figure but clk_core's
+insertion delay (371.5 ps against 350, skew 63.7 ps). Its ECO rounds e12
+and e13, its Vt-only stage v6, the final stage and the GDS then ran, and
+v6's own extraction left SS setup at -3.9 ps on three endpoints of one
+launch register, whose paths had no logic cell left to swap. Its build
+folder was lost with its machine before any sign-off run on it had ended,
+so main's RTL has no signed-off layout yet. From fb96c69 the Vt-only stage
+swaps the capture register and then the launch register of such a path,
+which has not yet run on a routed database. A ninth build, a clean clone of
+main at b6912cc from an empty build folder, repeats the eighth's placement
+p8 to the cell and had not reached its detailed route at the commit of
+this README. The records are in `runs/`, Layout of the Repaired RTL.
 
 The table gives main's figures so far (function checks at 9959d34, the
-eighth build at 359c103) beside the whole sign-off s17 of v5, the layout
-of the RTL of a493a8e before the repairs. s17 gave **SIGNOFF PASS** with
-27 checks passed, and its project checks missed only clk_core's insertion
-delay (360.7 ps against 350 ps, in `signoff/pending`). v5's figures are
-not those of main's RTL.
+eighth build at b6912cc, from its stages' own logs) beside the whole
+sign-off s17 of v5, the layout of the RTL of a493a8e before the repairs.
+s17 gave **SIGNOFF PASS** with 27 checks passed, and its project checks
+missed only clk_core's insertion delay (360.7 ps against 350 ps, in
+`signoff/pending`). v5's figures are not those of main's RTL.
 
-| Figure | Target | Main's RTL (9959d34, eighth build at 359c103) | v5 (s17, whole run) |
+| Figure | Target | Main's RTL (9959d34, eighth build at b6912cc) | v5 (s17, whole run) |
 |---|---|---|---|
 | Verdict | SIGNOFF PASS | not yet run | **SIGNOFF PASS**, 27 passed |
 | Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items (`make function`) | pass: 17, 3 and 2 items |
@@ -58,10 +65,10 @@ not those of main's RTL.
 | Equivalence, final netlist against the RTL | pass | not yet built | pass, 6 of 6 |
 | LVS | no short or open | not yet built | pass, 7 of 7 (0 of 147,033 nets open) |
 | DRC, grid, placement, crossings, macros | pass | not yet built | pass |
-| Setup, func, SS / TT / FF | 0 ns or better | not yet built | +0.00009 / +0.133 / +0.201 ns |
+| Setup, func, SS / TT / FF | 0 ns or better | v6 stage, SS only: **-3.9 ps** on 3 endpoints (open; no sign-off run) | +0.00009 / +0.133 / +0.201 ns |
 | Setup, shift, SS | 0 ns or better | not yet built | +4.998 ns |
 | Hold, func and shift, SS / TT / FF | 0 ns or better | not yet built | +0.008 / +0.007 / +0.003 ns |
-| Slew misses, SS / TT / FF | none | not yet built | none (worst 0.305 ns at SS against 0.32) |
+| Slew misses, SS / TT / FF | none | v6 stage: none at SS and FF | none (worst 0.305 ns at SS against 0.32) |
 | Capacitance misses | none | not yet built | none |
 | Clock-pin slew at TT | 60 ps or less | not yet built | 20.9 ps, 0 of 21,243 pins over |
 | Port skew at SS, clk_core / clk_gl | 50 / 53.3 ps or less | not yet built | 32.6 / 21.6 ps |
@@ -69,7 +76,7 @@ not those of main's RTL.
 | Corners, parasitics, power | pass | not yet built | pass |
 | Static IR drop | 3% or less | not yet built | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
 | Power at the workload | estimate 104 mW | not yet built | 276.1 mW at TT (estimates for the register files) |
-| Routing | no violation, open or short | d15: 0 router violations, 1,459,594 um (before the ECO rounds) | pass, about 1.473 million um of wire |
+| Routing | no violation, open or short | d15, e12, e13: 0 router markers (d15 1,459,594 um) | pass, about 1.473 million um of wire |
 | Die area | 56,000 um2 or less | 55,986 um2 (fixed outline) | 55,986 um2 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | d15: **371.5** / 261.9 / 140.3 ps (clk_core open) | **360.7** / 281.2 / 137.4 ps (clk_core open) |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | d15: 63.7 / 40.6 / 9.7 ps | 63.6 / 43.8 / 12.9 ps |
@@ -77,12 +84,12 @@ not those of main's RTL.
 | Gated share, SLVT share | 90% or more, 25% or less | d15: 94.1%, 5.6% | 94.1%, 4.6% |
 | Starting utilization | 46% | 46.4% at the floorplan (18,366.7 um2 of cells with scan twins) | 46.4% at the floorplan |
 | Scan shift, four-state reset, floorplan, hand-off read-back | pass | not yet built | pass (project steps of s17) |
-| Standard cells | . | d15: 145,335, 20,695 um2 (before the ECO rounds) | 145,207, 20,810 um2 |
+| Standard cells | . | v6: 147,607, 20,916 um2 | 145,207, 20,810 um2 |
 
 The clock rows come from the project's clock check (slow corner, clock
 nets extracted), on each final database for v5 and on the routed database
-d15 for the eighth build, whose ECO rounds have not been run. The others
-come from `signoff`.
+d15 for the eighth build, before its ECO rounds. The eighth build's other
+figures are its stages' own; v5's come from `signoff`.
 The records are in `runs/`: ECO Stage on the Routed Block, sections
 Sixth Build (e11, v5) and Whole Sign-off of v5 (s17), and Clock Trees and
 Tree Repair, sections Final Database of the Sixth Build (v5) and Wide
@@ -195,13 +202,14 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- The repaired RTL's layout has no final database yet. The eighth build
-  (clean clone of main, from an empty build folder) has its placement p8,
-  its tree stage (trial m7, adopted at 359c103) and its routes g17 and d15
-  in `runs/`. Its ECO rounds, final stage, GDS and whole sign-off have not
-  been run. The integration notes' clock arrival at the port
-  registers and timing status are of earlier layouts and are to be
-  written from that final database.
+- The repaired RTL's layout has no signed-off database. The eighth build's
+  final database v6 (stage figures: SS setup -3.9 ps on three endpoints)
+  was lost with its machine before its sign-off, and the register step of
+  the Vt-only stage (fb96c69) that is meant to close those endpoints has
+  not yet run on a routed database. The ninth build repeats the eighth
+  from an empty build folder. The integration notes' clock arrival at the
+  port registers and timing status are of earlier layouts and are to be
+  written from the signed-off final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
   350. The attempts recorded are SLVT cells (x6, c16), gate copies near
   the hub (x5; they break the requirement of nine gates in their regions,
@@ -218,15 +226,20 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   follows that iteration's own pointer). claim_wait holds 15 at seeds 1
   to 96 and in the whole-design probe, which is a test, not a proof.
 - Build and sign-off time: from an empty build folder the flow takes about
-  5 h to the GDS on 12 threads, and a whole sign-off run about 3 h 40 min
-  alone (s14) or 4 h 48 min beside other runs (s17), most of it in the
-  SDC audits at SS, which run one after the other on one thread. A build
-  from an empty folder and a whole run do not fit in one working session.
+  5 h to the GDS on 12 threads with one routed ECO round, and the eighth
+  build's second routed round (e13) added 1 h 51 min. On the ninth build's
+  machine the global placement took 74 minutes against 45. A whole
+  sign-off run takes about 3 h 40 min alone (s14) or 4 h 48 min beside
+  other runs (s17), most of it in the SDC audits at SS, which run one
+  after the other on one thread. A build from an empty folder and a whole
+  run do not fit in one working session.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
   yet ended cleanly (trial e2c).
-- CI: `make ci` takes about 15 minutes (ci12 and ci13 of this RTL).
+- CI: `make ci` took about 15 minutes on the earlier machine (ci12 and ci13
+  of this RTL), and 34 minutes at fb96c69 beside the ninth build, at a
+  lower priority, on the ninth build's machine (11 of 11 steps passed).
 - Mutants: 11, 17, 28, 103 and 105 survive the default draw on main. 11,
   103 and 105 are proved by SymbiYosys to change nothing that the gateway
   reads, under environment rules that the proofs assume (105 also assumes
