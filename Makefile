@@ -65,6 +65,7 @@ $(eval $(call stamp,clock_tree,$(COMMON) flow/figures.tcl flow/clock_tree.tcl co
 $(eval $(call stamp,global_route,$(COMMON) flow/figures.tcl flow/global_route.tcl constraints/func.sdc,$(BUILD)/clock_tree.odb))
 $(eval $(call stamp,detail_route,$(COMMON) flow/detail_route.tcl,$(BUILD)/global_route.odb))
 $(eval $(call stamp,eco,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/routed.odb))
+$(eval $(call stamp,eco_route,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/eco_global_route.odb))
 $(eval $(call stamp,eco2,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco2.tcl flow/eco_route.tcl constraints/func.sdc,$(BUILD)/eco.odb))
 $(eval $(call stamp,eco_vt,$(COMMON) flow/figures.tcl flow/eco_common.tcl flow/eco_steps.tcl flow/eco_vt_steps.tcl flow/eco_vt.tcl constraints/func.sdc,$(BUILD)/eco2/eco.odb))
 $(eval $(call stamp,final,$(COMMON) flow/final.tcl constraints/func.sdc,$(BUILD)/eco_vt.odb))
@@ -105,8 +106,12 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 $(BUILD)/routed.odb: $(STAMPS)/detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log | $(call show,^detail_route:|ERROR|Error)
 
-$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+# The first round's repair and its route are stages of their own, so that
+# a route that was stopped starts again from the repaired database.
+$(BUILD)/eco_global_route.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | $(call show,^eco|ERROR|Error)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco_route.sha
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/eco_route.log | $(call show,^eco|ERROR|Error)
 
 # The second round repairs on the first round's extraction, and its route
