@@ -259,3 +259,31 @@ register; the hold passes take such a swap back as they do any setup swap.
 The flavours of one register differ in clock-pin capacitance by about 3%,
 which the timer takes into the leaf's delay. The step has not yet run on a
 routed database.
+
+Ninth Build
+-----------
+
+The eighth build's folder was lost with its machine. The ninth build is a
+clean clone of main at b6912cc with an empty build folder, on 12 threads,
+on a new machine, brought forward to d2ba3a7 before its ECO stages; every
+commit in between changes only the Vt-only stage, the split of the first
+ECO round into a repair stage and a route stage, and records. Its
+placement repeats p8 to the cell and the picosecond (134,817 cells,
+19,402 um2, clk_core -10.9 / -156.3 ps), and its tree stage repeats m7's
+figures (clk_core registers at 294.0 to 364.9 ps at SS, skew 70.8 ps,
+7,937 hold buffers, 145,335 cells, 20,695 um2). Its global route g18 does
+not repeat g17 exactly:
+
+===============================  ===================  ===================
+Figure (global-route estimates)  g17 (eighth build)   g18 (ninth build)
+===============================  ===================  ===================
+Wire (um)                        1,737,701            1,738,154
+clk_core WNS / TNS (ps)          -10.5 / -92.8        -10.4 / -93.3
+clk_gl WNS (ps)                  +75.2                +75.2
+Overflow                         0                    0
+===============================  ===================  ===================
+
+so its detailed route and ECO rounds are its own and need not repeat d15,
+e12, e13 and v6. The stages took longer on this machine (global
+placement 74 minutes against 45, the tree stage 105 minutes against 46,
+the global route 18 minutes against 15).
