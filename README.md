@@ -45,9 +45,11 @@ folder was lost with its machine before any sign-off run on it had ended,
 so main's RTL has no signed-off layout yet. From fb96c69 the Vt-only stage
 swaps the capture register and then the launch register of such a path,
 which has not yet run on a routed database. A ninth build, a clean clone of
-main at b6912cc from an empty build folder, repeats the eighth's placement
-p8 to the cell and had not reached its detailed route at the commit of
-this README. The records are in `runs/`, Layout of the Repaired RTL.
+main at b6912cc from an empty build folder on a new machine, repeats the
+eighth's placement p8 and tree stage m7, and its global route g18 ends
+with no overflow. It was in the third round of its detailed route at the
+commit of this README, with each round taking about 26 minutes on that
+machine. The records are in `runs/`, Layout of the Repaired RTL.
 
 The table gives main's figures so far (function checks at 9959d34, the
 eighth build at b6912cc, from its stages' own logs) beside the whole
@@ -207,7 +209,7 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   was lost with its machine before its sign-off, and the register step of
   the Vt-only stage (fb96c69) that is meant to close those endpoints has
   not yet run on a routed database. The ninth build repeats the eighth
-  from an empty build folder. The integration notes' clock arrival at the
+  from an empty build folder and had reached its detailed route. The integration notes' clock arrival at the
   port registers and timing status are of earlier layouts and are to be
   written from the signed-off final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
@@ -228,7 +230,9 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 - Build and sign-off time: from an empty build folder the flow takes about
   5 h to the GDS on 12 threads with one routed ECO round, and the eighth
   build's second routed round (e13) added 1 h 51 min. On the ninth build's
-  machine the global placement took 74 minutes against 45. A whole
+  machine the global placement took 74 minutes against 45, the tree stage
+  105 against 46, and each round of the detailed route about 26 minutes,
+  where d15 took 34.6 minutes for all six. A whole
   sign-off run takes about 3 h 40 min alone (s14) or 4 h 48 min beside
   other runs (s17), most of it in the SDC audits at SS, which run one
   after the other on one thread. A build from an empty folder and a whole
