@@ -347,6 +347,7 @@ e12  b6912cc  ECO round 1 of d15        -6.8 / -19.5             -3.1           
 e13  b6912cc  ECO round 2 of e12        -6.6 / -27.2             +6.5           .         0                  20,916
 v6   b6912cc  Vt-only stage on e13      -3.9 / -6.2              .              .         .                  20,916
 g18  b6912cc  global route, ninth build -10.4 / -93.3             .              0         .                  20,695
+d16  b6912cc  detailed route of g18     .                        .              .         0 (8 rounds)       20,695
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -472,8 +473,8 @@ e12 and e13 are the eighth build's two ECO rounds on d15 and v6 its
 Vt-only stage, in its clone brought forward to b6912cc (Layout of the
 Repaired RTL, section ECO Rounds and Vt-only Stage); v6 is the final
 database of that build, which was lost with its machine before any
-sign-off run on it had ended. g18 is the global route of the ninth
-build, a clean clone of main at b6912cc from an empty build folder on a
+sign-off run on it had ended. g18 and d16 are the global and detailed
+routes of the ninth build, a clean clone of main at b6912cc from an empty build folder on a
 new machine, whose placement and tree stage repeat p8 and m7 (the section
 Ninth Build of the same record).
 e1 is the ECO stage on d7's routed database (ECO Stage

@@ -286,8 +286,14 @@ Overflow                         0                    0
 so its detailed route and ECO rounds are its own and need not repeat d15,
 e12, e13 and v6. The stages took longer on this machine (global
 placement 74 minutes against 45, the tree stage 105 minutes against 46,
-the global route 18 minutes against 15). Its detailed route d16 read
-60,108 violations after the first round and 12,913 after the second (d15:
-61,650 and 12,927), each round taking about 26 minutes at up to 26.7 GB,
-where d15 took 34.6 minutes for all six; it was in its third round when
-this record was written.
+the global route 18 minutes against 15). Its detailed route d16 ends with
+no violation after eight rounds, in 81.7 minutes (26.7 GB at the peak),
+against six rounds and 34.6 minutes for d15, with 1,460,012 um of wire and
+1,867,465 vias:
+
+::
+
+   Number of violations = 60108, 12913, 10030, 455, 28, 3, 1, 1, 0
+   detail_route: 0 violations left
+
+The first ECO round on d16 had started when this record was written.

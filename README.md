@@ -46,10 +46,10 @@ so main's RTL has no signed-off layout yet. From fb96c69 the Vt-only stage
 swaps the capture register and then the launch register of such a path,
 which has not yet run on a routed database. A ninth build, a clean clone of
 main at b6912cc from an empty build folder on a new machine, repeats the
-eighth's placement p8 and tree stage m7, and its global route g18 ends
-with no overflow. It was in the third round of its detailed route at the
-commit of this README, with each round taking about 26 minutes on that
-machine. The records are in `runs/`, Layout of the Repaired RTL.
+eighth's placement p8 and tree stage m7. Its global route g18 ends with
+no overflow, and its detailed route d16 with no violation after eight
+rounds (81.7 minutes on that machine); its first ECO round had started at
+the commit of this README. The records are in `runs/`, Layout of the Repaired RTL.
 
 The table gives main's figures so far (function checks at 9959d34, the
 eighth build at b6912cc, from its stages' own logs) beside the whole
@@ -78,7 +78,7 @@ missed only clk_core's insertion delay (360.7 ps against 350 ps, in
 | Corners, parasitics, power | pass | not yet built | pass |
 | Static IR drop | 3% or less | not yet built | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
 | Power at the workload | estimate 104 mW | not yet built | 276.1 mW at TT (estimates for the register files) |
-| Routing | no violation, open or short | d15, e12, e13: 0 router markers (d15 1,459,594 um) | pass, about 1.473 million um of wire |
+| Routing | no violation, open or short | d15, e12, e13, and d16 of the ninth build: 0 router markers (d15 1,459,594 um) | pass, about 1.473 million um of wire |
 | Die area | 56,000 um2 or less | 55,986 um2 (fixed outline) | 55,986 um2 |
 | Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | d15: **371.5** / 261.9 / 140.3 ps (clk_core open) | **360.7** / 281.2 / 137.4 ps (clk_core open) |
 | Skew, clk_core / clk_gl / clk_ring | 80 ps or less | d15: 63.7 / 40.6 / 9.7 ps | 63.6 / 43.8 / 12.9 ps |
@@ -209,7 +209,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   was lost with its machine before its sign-off, and the register step of
   the Vt-only stage (fb96c69) that is meant to close those endpoints has
   not yet run on a routed database. The ninth build repeats the eighth
-  from an empty build folder and had reached its detailed route. The integration notes' clock arrival at the
+  from an empty build folder and has reached its detailed route d16 (no
+  violation). The integration notes' clock arrival at the
   port registers and timing status are of earlier layouts and are to be
   written from the signed-off final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
@@ -231,8 +232,8 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   5 h to the GDS on 12 threads with one routed ECO round, and the eighth
   build's second routed round (e13) added 1 h 51 min. On the ninth build's
   machine the global placement took 74 minutes against 45, the tree stage
-  105 against 46, and each round of the detailed route about 26 minutes,
-  where d15 took 34.6 minutes for all six. A whole
+  105 against 46, and the detailed route 81.7 minutes for eight rounds,
+  where d15 took 34.6 minutes for six. A whole
   sign-off run takes about 3 h 40 min alone (s14) or 4 h 48 min beside
   other runs (s17), most of it in the SDC audits at SS, which run one
   after the other on one thread. A build from an empty folder and a whole
