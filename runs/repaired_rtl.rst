@@ -296,4 +296,37 @@ against six rounds and 34.6 minutes for d15, with 1,460,012 um of wire and
    Number of violations = 60108, 12913, 10030, 455, 28, 3, 1, 1, 0
    detail_route: 0 violations left
 
-The first ECO round on d16 had started when this record was written.
+Its first ECO round e14 (repair 65.7 minutes, route 110.9 minutes, 26.4 GB
+at the peak, 0 router markers after eight rounds) left hold met, so the
+second round passed the block on unchanged, and the Vt-only stage v7 made
+12 swaps in 18.5 minutes, two of them capture registers (SDFHx1 L to SL):
+
+===================================  ================  ================
+Figure (stage's own extraction, SS)  e14               v7
+===================================  ================  ================
+clk_core setup WNS / TNS (ps)        -10.4 / -54.7     -0.6 / -0.6
+Hold WNS, SS / FF (ps)               +17.5 / +2.7      +17.5 / +2.7
+Slew / capacitance misses            0 / 0             0 / 0
+Cells                                .                 146,275
+Cell area (um2)                      .                 20,817
+SLVT share                           .                 5.6%
+===================================  ================  ================
+
+v7's one miss, -0.6 ps at SS, is launched by
+``allocation.target_to[67]_reg`` (clock at 355.3 ps) and captured by
+``input_ports[3].port.granted_last[1]_reg`` (clock at 273.6 ps); every cell
+of its data path and both registers are SLVT, so it needs sizing or a
+clock-side change. The final database and GDS of v7 were written. On them:
+
+- ``signoff run --only slack,clocks,electrical -j 6`` (s18, partial):
+  electrical passes 13 of 13; slack passes 35 of 36 items and fails on
+  this one SS setup endpoint (-0.000566 ns, 1 of 44,095 endpoints). The
+  clocks check had not ended when the run was stopped.
+- ``make check-clocks``: clk_core insertion 370.3 ps against 350 (fail);
+  skews 60.0, 42.2 and 9.7 ps; clk_gl and clk_ring insertion 276.0 and
+  140.2 ps; gated share 94.1%; SLVT share 5.6%; utilization 46.4% at the
+  floorplan.
+- ``make check-final-floorplan``, ``check-scan-flush`` (8 chains),
+  ``check-reset-x`` (0 of 18 outputs unknown) and ``check-handoff`` pass.
+
+No whole sign-off has run on v7.

@@ -48,8 +48,18 @@ which has not yet run on a routed database. A ninth build, a clean clone of
 main at b6912cc from an empty build folder on a new machine, repeats the
 eighth's placement p8 and tree stage m7. Its global route g18 ends with
 no overflow, and its detailed route d16 with no violation after eight
-rounds (81.7 minutes on that machine); its first ECO round had started at
-the commit of this README. The records are in `runs/`, Layout of the Repaired RTL.
+rounds (81.7 minutes on that machine). Its first ECO round e14 left hold
+met, so the second round passed it on, and its Vt-only stage v7 left SS
+setup at **-0.6 ps on one endpoint** (launch `allocation.target_to[67]_reg`,
+every cell of the path SLVT), hold +17.5 / +2.7 ps, no slew or capacitance
+miss, 146,275 cells and 20,817 um2. The final database and GDS of v7 were
+written. A partial sign-off run s18 (`--only slack,clocks,electrical`) on
+v7 failed slack on that endpoint alone (-0.000566 ns, 1 of 44,095) and
+passed electrical; its clocks check was stopped unfinished. On v7,
+`make check-clocks` reads clk_core insertion 370.3 ps against 350 (open,
+all other clock figures pass), and the floorplan, scan shift (8 chains),
+four-state reset and hand-off checks pass. No whole sign-off has run on
+v7. The records are in `runs/`, Layout of the Repaired RTL.
 
 The table gives main's figures so far (function checks at 9959d34, the
 eighth build at b6912cc, from its stages' own logs) beside the whole
@@ -208,9 +218,10 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   final database v6 (stage figures: SS setup -3.9 ps on three endpoints)
   was lost with its machine before its sign-off, and the register step of
   the Vt-only stage (fb96c69) that is meant to close those endpoints has
-  not yet run on a routed database. The ninth build repeats the eighth
-  from an empty build folder and has reached its detailed route d16 (no
-  violation). The integration notes' clock arrival at the
+  not yet run on a routed database. The ninth build's final database v7
+  misses SS setup by 0.6 ps on one endpoint whose path and registers are
+  all SLVT, so it needs sizing or a clock-side repair, and no whole
+  sign-off has run on it. The integration notes' clock arrival at the
   port registers and timing status are of earlier layouts and are to be
   written from the signed-off final database.
 - Clocks, project check on v5: clk_core insertion delay 360.7 ps against
