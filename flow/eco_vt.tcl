@@ -102,6 +102,35 @@ while {$vt_passes < 100} {
 }
 report_eco_figures eco_vt_setup
 
+# Setup, clock side: an endpoint that still fails has every cell of its
+# path, and both its registers, in the fastest flavour. In v7 one endpoint
+# stayed at -0.6 ps that way, with its launch clock at 355.3 ps, its capture
+# clock at 273.6 ps and every clock buffer of both already SLVT. Its capture
+# register's leaf buffer takes the next slower flavour, one step a pass,
+# under the checks of eco_vt_leaf_swap (eco_vt_steps.tcl), which take the
+# swap back if any register on that leaf loses its margin.
+set leaf_passes 0
+while {$leaf_passes < [llength $eco_vt_order]} {
+    set endpoints [lmap path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $setup_margin_ps] { get_full_name [get_property $path_end endpoint] }]
+    if {[llength $endpoints] == 0} {
+        break
+    }
+    incr leaf_passes
+    set kept 0
+    foreach endpoint $endpoints {
+        set line [eco_vt_leaf_swap $endpoint]
+        puts "eco_vt: leaf pass $leaf_passes, $endpoint: $line"
+        if {[string match "*, kept" $line]} {
+            incr kept
+        }
+    }
+    if {$kept == 0} {
+        break
+    }
+}
+report_eco_figures eco_vt_leaf
+
 # Hold: a setup swap on a path that now fails hold is taken back
 set back {}
 foreach corner {slow fast} {

@@ -192,3 +192,147 @@ proc eco_vt_check_layout {block before pins_before} {
     }
     return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Clock side: the capture register's leaf buffer
+# ----------------------------------------------------------------------------
+
+# Flavours from the fastest to the slowest
+set eco_vt_order {SL L R}
+
+# The clock buffer that drives the clock pin of the register that a path
+# endpoint belongs to, if a slower flavour than its own is next in
+# eco_vt_order; the name of that flavour and the buffer's output pin come
+# back with it. Clock gates are left out, since a gate's flavour moves its
+# whole subtree, and so are the trunk's buffers, which drive no register.
+proc eco_vt_leaf_buffer {endpoint} {
+    set clock_pin [get_pins -quiet "[get_full_name [$endpoint instance]]/CLK"]
+    if {$clock_pin eq ""} {
+        return {}
+    }
+    set driver ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $clock_pin]] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        }
+    }
+    if {$driver eq "" || [$driver is_top_level_port]} {
+        return {}
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || ![regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
+        return {}
+    }
+    set index [lsearch -exact $::eco_vt_order $vt]
+    set next [lindex $::eco_vt_order [expr {$index + 1}]]
+    if {$index < 0 || $next eq "" || [eco_vt_target $inst $next] eq "NULL"} {
+        return {}
+    }
+    return [list $inst $next [get_full_name $driver]]
+}
+
+# Worst slack through a pin at a corner, or "none" if no path runs through it
+proc eco_vt_pin_slack {pin path_delay corner} {
+    set worst none
+    foreach path_end [find_timing_paths -path_delay $path_delay -corner $corner -through $pin \
+            -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# The cells on a leaf buffer's output net, by name
+proc eco_vt_leaf_sinks {driver} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend sinks [get_full_name [$pin instance]]
+        }
+    }
+    return $sinks
+}
+
+# Setup slack at SS through each output, and hold slack at both corners
+# through each data and scan input, of every register on the leaf, as a
+# list of pin, check and slack; pins without a path are left out.
+proc eco_vt_leaf_slacks {sinks} {
+    set slacks {}
+    foreach sink $sinks {
+        foreach pin [get_pins -quiet "$sink/QN $sink/Q"] {
+            set slack [eco_vt_pin_slack $pin max slow]
+            if {$slack ne "none"} {
+                lappend slacks [get_full_name $pin] setup $slack
+            }
+        }
+        foreach pin [get_pins -quiet "$sink/D $sink/SI"] {
+            foreach corner {slow fast} {
+                set slack [eco_vt_pin_slack $pin min $corner]
+                if {$slack ne "none"} {
+                    lappend slacks [get_full_name $pin] "hold $corner" $slack
+                }
+            }
+        }
+    }
+    return $slacks
+}
+
+# The leaf buffer of an endpoint's capture register takes the next slower
+# flavour, which brings the clock of every register on the leaf later: the
+# endpoint gets more time, and so does every path that those registers
+# capture, while every path that they launch gets less, and their own hold
+# checks tighten. The swap stands only if the endpoint's slack rose and, at
+# each register on the leaf, no setup slack fell below the setup margin
+# and no hold slack below the hold margin, unless it was already below it
+# and fell no further. Otherwise it is taken back. Returns a line for the
+# log.
+proc eco_vt_leaf_swap {endpoint_name} {
+    set endpoint [get_pins $endpoint_name]
+    set leaf [eco_vt_leaf_buffer $endpoint]
+    if {$leaf eq {}} {
+        return "no leaf buffer with a slower flavour"
+    }
+    lassign $leaf inst vt driver
+    set sinks [eco_vt_leaf_sinks $driver]
+    set before_slack [eco_vt_pin_slack $endpoint max slow]
+    set before [eco_vt_leaf_slacks $sinks]
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set record [expr {[dict exists $::swapped_insts $name] ? [dict get $::swapped_insts $name] : {}}]
+    $inst setDoNotTouch 0
+    eco_vt_swap $inst "clock leaf for setup to $endpoint_name" $vt
+    $inst setDoNotTouch 1
+    set after_slack [eco_vt_pin_slack [get_pins $endpoint_name] max slow]
+    set after [eco_vt_leaf_slacks $sinks]
+    set reasons {}
+    if {$after_slack eq "none" || $after_slack <= $before_slack} {
+        lappend reasons "endpoint slack $before_slack became $after_slack"
+    }
+    foreach {pin check slack} $before {new_pin new_check new_slack} $after {
+        if {$pin ne $new_pin || $check ne $new_check} {
+            lappend reasons "paths at $pin changed"
+            break
+        }
+        set margin [expr {$check eq "setup" ? $::setup_margin_ps : $::hold_margin_ps}]
+        if {$new_slack < $margin && $new_slack < $slack} {
+            lappend reasons [format "%s %s %.1f became %.1f ps" $check $pin $slack $new_slack]
+        }
+    }
+    set line [format "%s (%d cells) %s to %s, endpoint %.1f to %s ps" $name [llength $sinks] \
+        $master $vt $before_slack [expr {$after_slack eq "none" ? "none" : [format %.1f $after_slack]}]]
+    if {[llength $reasons]} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch 1
+        if {$record eq {}} {
+            dict unset ::swapped_insts $name
+        } else {
+            dict set ::swapped_insts $name $record
+        }
+        return "$line, taken back: [join [lrange $reasons 0 4] {; }]"
+    }
+    return "$line, kept"
+}
