@@ -346,11 +346,13 @@ d15  359c103  detailed route of g17     .                        .              
 e12  b6912cc  ECO round 1 of d15        -6.8 / -19.5             -3.1           .         0                  20,812
 e13  b6912cc  ECO round 2 of e12        -6.6 / -27.2             +6.5           .         0                  20,916
 v6   b6912cc  Vt-only stage on e13      -3.9 / -6.2              .              .         .                  20,916
-g18  b6912cc  global route, ninth build -10.4 / -93.3             .              0         .                  20,695
+g18  b6912cc  global route, 9th build   -10.4 / -93.3             .              0         .                  20,695
 d16  b6912cc  detailed route of g18     .                        .              .         0 (8 rounds)       20,695
 e14  84cb7fa  ECO round 1 of d16        -10.4 / -54.7            +2.7           .         0 (8 rounds)       .
 v7   84cb7fa  Vt-only stage on e14      -0.6 / -0.6              +2.7           .         .                  20,817
 s18  84cb7fa  sign-off, partial, on v7  -0.57 (SS setup)         .              .         .                  20,817
+v8   e085843  Vt-only stage on e14      +0.3 / 0.0               +2.7           .         .                  20,817
+s19  e085843  sign-off of v8, stopped   +0.3 (SS setup)          +2.6 (FF)      .         .                  20,817
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with

@@ -330,3 +330,116 @@ clock-side change. The final database and GDS of v7 were written. On them:
   ``check-reset-x`` (0 of 18 outputs unknown) and ``check-handoff`` pass.
 
 No whole sign-off has run on v7.
+
+From e085843 the Vt-only stage has one more step for such a path: when a
+failing endpoint has no cell left to swap, the leaf buffer that clocks its
+capture register takes the next slower flavour (SLVT, then LVT, then RVT),
+which brings the clock of every register on that leaf later. The swap
+stands only if the endpoint's slack rose and no register on the leaf lost
+its setup margin (0 ps) on a path that it launches, or its hold margin
+(5 ps, at SS and FF) on its data and scan inputs; otherwise the step takes
+it back. A trial session on v7's database, with the step's procedures
+run by hand:
+
+- The LVT step on ``clkbuf_leaf_123_input_ports[3].port.clk`` (17 cells,
+  16 registers and a clock load cell) took the endpoint from -0.6 to
+  +4.5 ps, and the block's worst SS setup to +0.3 ps; the worst setup of
+  a path launched on the leaf fell from 14.6 to 8.4 ps, and the worst hold
+  at its inputs from 12.6 to 10.5 ps (FF). Kept.
+- A direct RVT step took the endpoint to +13.0 ps, but the path launched
+  by ``allocation.stay_tag[83]_reg`` fell from +14.6 to -2.0 ps, and the
+  step took the swap back, as it should.
+
+``scripts/leaf_swap_case.tcl`` runs the same two requests as a script on
+e14's database (the Vt-only stage's input, where the endpoint reads
+-3.5 ps before the setup passes), and fails unless the RVT step is taken
+back. Its run in the ninth build's folder, beside s19:
+
+::
+
+   leaf_swap_case: RVT step: clkbuf_leaf_123_input_ports\[3\].port.clk (17 cells) BUFx16f_ASAP7_75t_SL to R, endpoint -3.5 to 10.2 ps, taken back: setup allocation.stay_tag[83]_reg/QN 14.8 became -1.8 ps
+   leaf_swap_case: LVT step: clkbuf_leaf_123_input_ports\[3\].port.clk (17 cells) BUFx16f_ASAP7_75t_SL to L, endpoint -3.5 to 1.6 ps, kept
+   leaf_swap_case: PASS, the RVT step was taken back
+
+v8 is the Vt-only stage again on e14, at e085843; make reran it alone,
+since no other stage's input had changed. It made the same 12 swaps as v7
+in its setup passes, and the leaf step then made one (22.0 minutes, 8.7 GB
+at the peak):
+
+::
+
+   eco_vt: leaf pass 1, input_ports[3].port.granted_last[1]_reg/D: clkbuf_leaf_123_input_ports\[3\].port.clk (17 cells) BUFx16f_ASAP7_75t_SL to L, endpoint -0.6 to 4.5 ps, kept
+   eco_vt: 13 cells swapped to another Vt, no cell moved, no net changed
+   eco_vt: 146275 cells, SLVT 5.6%, cell area 20817 um2, utilization 51.1%
+   eco_vt: clk_core   WNS      0.3 ps  TNS        0.0 ps
+
+Hold stayed at +17.5 (SS) and +2.7 ps (FF), with no slew or capacitance
+miss.
+
+The final stage and the GDS of v8 then ran as for v7. The project's steps
+of ``make signoff`` on v8:
+
+- ``check-clocks``: clk_core insertion 370.3 ps against 350 (fail, in
+  ``signoff/pending``); skews 60.0, 42.2 and 9.7 ps; clk_gl and clk_ring
+  insertion 276.0 and 140.2 ps; trunk latency 130.5 to 141.3 ps at the
+  nine gates, spread 10.7 ps; gated share 94.1% (16,120 of 17,127); SLVT
+  share 5.6% (8,206 of 146,275 cells); utilization 46.4% at the floorplan.
+- ``check-final-floorplan``, ``check-scan-flush`` (8 chains, each
+  inverted, PASS), ``check-reset-x`` (0 of 18 outputs unknown) and
+  ``check-handoff`` (every view read back; GDS 299.214 by 187.110 um):
+  pass.
+
+Sign-off of v8 (s19)
+--------------------
+
+s19 is ``make signoff SIGNOFF_FLAGS="--record -j 14"`` in the ninth
+build's clone at e085843, alone on the machine but for the one run of
+``scripts/leaf_swap_case.tcl`` above. It started at 18:05. Its timing
+runs (func and shift, SS, TT and FF) ran one after the other on one
+thread each, and ended after about 115 minutes; the SDC audit at SS then
+started at 20:02. The run was stopped at 20:45, still in that audit, to
+land within the working session: clocks, sdc, constrained, exceptions,
+routing and goals had not ended, so s19 has no verdict and wrote no
+figures to runs/signoff.csv. The checks that had ended, with the times that
+the run printed (seconds from its start):
+
+::
+
+   PASS  size         2 of 2 items passed, 128 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  structure    6 of 6 items passed, 161 s
+   PASS  bench        17 of 17 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 616 s
+   PASS  placement    4 of 4 items passed, 708 s
+   PASS  crossings    13 of 13 items passed, 768 s
+   PASS  grid         7 of 7 items passed, 853 s
+   PASS  mutants      2 of 2 items passed, 910 s
+   PASS  lvs          7 of 7 items passed, 1615 s
+   PASS  rtl          6 of 6 items passed, 1851 s
+   PASS  gatesim      24 of 24 items passed, 1972 s
+   PASS  drc          3 of 3 items passed, 2517 s
+   PASS  power        5 of 5 items passed, 4600 s
+   PASS  macros       11 of 11 items passed, 5980 s
+   PASS  parasitics   3 of 3 items passed, 6605 s
+   PASS  electrical   13 of 13 items passed, 6605 s
+   PASS  slack        36 of 36 items passed, 6614 s
+   PASS  corners      11 of 11 items passed, 6616 s
+   PASS  ir           2 of 2 items passed, 6805 s
+
+lock, frozen, rebuilt and antenna were not applicable, as in s17. From
+the timing runs' own reports (worst path of each, ns):
+
+==================  =========  =========  =========
+Mode, check         SS         TT         FF
+==================  =========  =========  =========
+func setup          +0.0003    +0.1313    +0.1927
+func hold           +0.0179    +0.0094    +0.0026
+shift setup         +5.0359    +5.2765    +5.4095
+shift hold          +0.0179    +0.0094    +0.0026
+==================  =========  =========  =========
+
+The worst slew at SS is 0.280 ns against 0.32 (``_185207_/A1``), and the
+worst capacitance slack 6.4 fF (``_158002_/Y``). The drop analysis reads
+2.51% (17.6 mV) on VDD and 2.31% (16.2 mV) on VSS. The bench gave 808
+permille on the workload.

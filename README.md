@@ -8,11 +8,19 @@ register ring target. It runs on three asynchronous clocks (`clk_core`
 macros. It is built flat in ASAP7 at the slow corner (SS, 0.63 V, 100 C)
 with the team's own Yosys and OpenROAD scripts.
 
-![Routed layout v5, the sixth build after its ECO round and the Vt-only stage: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
+![Routed layout v8, the ninth build's final database: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: the RTL on main carries three repairs made after the signed-off
-layout v5, and the layout of that RTL is not yet built to a final database
-or signed off.** The repairs are rows R6-1 to R6-3 of the design review:
+**Status: v8, the ninth build's final database, is the layout of main's
+RTL. Its whole sign-off run s19 (`make signoff`, commit e085843) passed
+all 21 checks that had ended, slack 36 of 36 among them, and failed none,
+but it was stopped unfinished after 2 hours 40 minutes, in the first SDC
+audit at SS, to land within the working session. v8 therefore has no
+verdict yet, and is not signed off.**
+The project's steps of the same run pass, but for clk_core's insertion
+delay (370.3 ps against 350 ps), which stays in `signoff/pending`.
+
+The RTL carries three repairs made after the signed-off layout v5, rows
+R6-1 to R6-3 of the design review:
 
 - Output VC claims count on from the last grant of either phase, by input
   on level-1 VCs, and stage 1 no longer guesses on a lane-1 match whose VC
@@ -26,86 +34,51 @@ or signed off.** The repairs are rows R6-1 to R6-3 of the design review:
   destination period where that is smaller, so clk_core to clk_gl paths
   are held to 900 ps instead of 1,066.667 ps.
 
-The function checks pass on main at 9959d34 (`make function`, lock,
-design, bench, coverage and mutants: 17 bench items, 100% of lines and
-branches, 27 of 30 and 18 of 20 mutants caught), and the gate-level runs
-pass on its synthesized netlist. Synthesis gives 18,366.7 um2 of cells
-with their scan twins, a starting utilization of 46.4%.
+The ninth build is a clean clone of main from an empty build folder on 12
+threads (b6912cc, brought forward to d2ba3a7 before its ECO stages and to
+e085843 for its last Vt-only stage; those commits change only the ECO
+stages and records). Its detailed route d16 ended with no violation after
+eight rounds, its ECO round e14 left hold met, and the Vt-only stage v7
+left SS setup at -0.6 ps on one endpoint whose path and registers were all
+SLVT. From e085843 the Vt-only stage then gives the capture register's
+leaf buffer the next slower flavour, under checks that take the swap back
+if a register on that leaf loses its setup or hold margin
+(`scripts/leaf_swap_case.tcl` shows a step too far taken back). v8 is that
+stage on e14: one leaf buffer, SLVT to LVT, took the endpoint to +4.5 ps
+and the block to +0.3 ps. No cell moved and no wire changed.
 
-The eighth build is a clean clone of main from an empty build folder on
-12 threads, at 9959d34 and brought forward to 359c103 for its tree stage,
-whose step for wide feeds main adopted from trial m7, and to b6912cc for
-its ECO rounds. Its detailed route d15 had no violation after six rounds,
-and the project's clock check on it passed every figure but clk_core's
-insertion delay (371.5 ps against 350, skew 63.7 ps). Its ECO rounds e12
-and e13, its Vt-only stage v6, the final stage and the GDS then ran, and
-v6's own extraction left SS setup at -3.9 ps on three endpoints of one
-launch register, whose paths had no logic cell left to swap. Its build
-folder was lost with its machine before any sign-off run on it had ended,
-so main's RTL has no signed-off layout yet. From fb96c69 the Vt-only stage
-swaps the capture register and then the launch register of such a path,
-which has not yet run on a routed database. A ninth build, a clean clone of
-main at b6912cc from an empty build folder on a new machine, repeats the
-eighth's placement p8 and tree stage m7. Its global route g18 ends with
-no overflow, and its detailed route d16 with no violation after eight
-rounds (81.7 minutes on that machine). Its first ECO round e14 left hold
-met, so the second round passed it on, and its Vt-only stage v7 left SS
-setup at **-0.6 ps on one endpoint** (launch `allocation.target_to[67]_reg`,
-every cell of the path SLVT), hold +17.5 / +2.7 ps, no slew or capacitance
-miss, 146,275 cells and 20,817 um2. The final database and GDS of v7 were
-written. A partial sign-off run s18 (`--only slack,clocks,electrical`) on
-v7 failed slack on that endpoint alone (-0.000566 ns, 1 of 44,095) and
-passed electrical; its clocks check was stopped unfinished. On v7,
-`make check-clocks` reads clk_core insertion 370.3 ps against 350 (open,
-all other clock figures pass), and the floorplan, scan shift (8 chains),
-four-state reset and hand-off checks pass. No whole sign-off has run on
-v7. The records are in `runs/`, Layout of the Repaired RTL.
-
-The table gives main's figures so far (function checks at 9959d34, the
-eighth build at b6912cc, from its stages' own logs) beside the whole
-sign-off s17 of v5, the layout of the RTL of a493a8e before the repairs.
-s17 gave **SIGNOFF PASS** with 27 checks passed, and its project checks
-missed only clk_core's insertion delay (360.7 ps against 350 ps, in
-`signoff/pending`). v5's figures are not those of main's RTL.
-
-| Figure | Target | Main's RTL (9959d34, eighth build at b6912cc) | v5 (s17, whole run) |
+| Figure | Target | v8, main's RTL (s19 at e085843, and project steps) | v5 (s17, whole run) |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | not yet run | **SIGNOFF PASS**, 27 passed |
-| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items (`make function`) | pass: 17, 3 and 2 items |
+| Verdict | SIGNOFF PASS | no verdict: stopped unfinished; 21 checks passed, none failed; clocks, sdc, constrained, exceptions, routing and goals not ended | **SIGNOFF PASS**, 27 passed |
+| Testbench, coverage, mutants | pass | pass: 17, 3 and 2 items | pass: 17, 3 and 2 items |
 | Workload throughput | 800 permille or more | 808 | 809 |
-| Gate-level runs, structure, size | pass | synthesized netlist: 12 of 12 runs from four starts (gs1); final netlist not yet built | pass: 24, 6 and 2 items |
-| Equivalence, final netlist against the RTL | pass | not yet built | pass, 6 of 6 |
-| LVS | no short or open | not yet built | pass, 7 of 7 (0 of 147,033 nets open) |
-| DRC, grid, placement, crossings, macros | pass | not yet built | pass |
-| Setup, func, SS / TT / FF | 0 ns or better | v6 stage, SS only: **-3.9 ps** on 3 endpoints (open; no sign-off run) | +0.00009 / +0.133 / +0.201 ns |
-| Setup, shift, SS | 0 ns or better | not yet built | +4.998 ns |
-| Hold, func and shift, SS / TT / FF | 0 ns or better | not yet built | +0.008 / +0.007 / +0.003 ns |
-| Slew misses, SS / TT / FF | none | v6 stage: none at SS and FF | none (worst 0.305 ns at SS against 0.32) |
-| Capacitance misses | none | not yet built | none |
-| Clock-pin slew at TT | 60 ps or less | not yet built | 20.9 ps, 0 of 21,243 pins over |
-| Port skew at SS, clk_core / clk_gl | 50 / 53.3 ps or less | not yet built | 32.6 / 21.6 ps |
-| SDC audit, constrained, exceptions | pass | not yet built | pass: 22, 19 and 3 items |
-| Corners, parasitics, power | pass | not yet built | pass |
-| Static IR drop | 3% or less | not yet built | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
-| Power at the workload | estimate 104 mW | not yet built | 276.1 mW at TT (estimates for the register files) |
-| Routing | no violation, open or short | d15, e12, e13, and d16 of the ninth build: 0 router markers (d15 1,459,594 um) | pass, about 1.473 million um of wire |
-| Die area | 56,000 um2 or less | 55,986 um2 (fixed outline) | 55,986 um2 |
-| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | d15: **371.5** / 261.9 / 140.3 ps (clk_core open) | **360.7** / 281.2 / 137.4 ps (clk_core open) |
-| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | d15: 63.7 / 40.6 / 9.7 ps | 63.6 / 43.8 / 12.9 ps |
-| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | d15: 127.9 to 138.8 ps, 10.9 ps | 123.1 to 132.2 ps, 9.1 ps |
-| Gated share, SLVT share | 90% or more, 25% or less | d15: 94.1%, 5.6% | 94.1%, 4.6% |
-| Starting utilization | 46% | 46.4% at the floorplan (18,366.7 um2 of cells with scan twins) | 46.4% at the floorplan |
-| Scan shift, four-state reset, floorplan, hand-off read-back | pass | not yet built | pass (project steps of s17) |
-| Standard cells | . | v6: 147,607, 20,916 um2 | 145,207, 20,810 um2 |
+| Gate-level runs, structure, size | pass | pass: 24, 6 and 2 items | pass: 24, 6 and 2 items |
+| Equivalence, final netlist against the RTL | pass | pass, 6 of 6 | pass, 6 of 6 |
+| LVS | no short or open | pass, 7 of 7 | pass, 7 of 7 (0 of 147,033 nets open) |
+| DRC, grid, placement, crossings, macros | pass | pass: 3, 7, 4, 13 and 11 items | pass |
+| Setup, func, SS / TT / FF | 0 ns or better | +0.0003 / +0.131 / +0.193 ns (slack 36 of 36) | +0.00009 / +0.133 / +0.201 ns |
+| Setup, shift, SS | 0 ns or better | +5.036 ns | +4.998 ns |
+| Hold, func and shift, SS / TT / FF | 0 ns or better | +0.018 / +0.009 / +0.003 ns | +0.008 / +0.007 / +0.003 ns |
+| Slew and capacitance misses | none | none (electrical 13 of 13; worst slew 0.280 ns at SS against 0.32) | none (worst 0.305 ns at SS) |
+| Clock-pin slew at TT, port skew at SS | 60 ps; 50 / 53.3 ps | not ended (s19) | 20.9 ps; 32.6 / 21.6 ps |
+| SDC audit, constrained, exceptions | pass | not ended (s19) | pass: 22, 19 and 3 items |
+| Corners, parasitics, power | pass | pass: 11, 3 and 5 items | pass |
+| Static IR drop | 3% or less | 2.51% (17.6 mV, VDD), 2.31% (VSS) | 2.49% (17.4 mV, VDD), 2.32% (VSS) |
+| Routing | no violation, open or short | not ended (s19); the router's checker: 0 markers after d16 and after e14's route | pass, about 1.473 million um of wire |
+| Die area | 56,000 um2 or less | 55,986 um2 (299.214 by 187.110 um, fixed outline) | 55,986 um2 |
+| Insertion delay, clk_core / clk_gl / clk_ring | 350 ps or less | **370.3** / 276.0 / 140.2 ps (clk_core open) | **360.7** / 281.2 / 137.4 ps (clk_core open) |
+| Skew, clk_core / clk_gl / clk_ring | 80 ps or less | 60.0 / 42.2 / 9.7 ps | 63.6 / 43.8 / 12.9 ps |
+| Trunk latency at the gates, spread | 200 ps or less, 25 ps or less | 130.5 to 141.3 ps, 10.7 ps | 123.1 to 132.2 ps, 9.1 ps |
+| Gated share, SLVT share | 90% or more, 25% or less | 94.1% (16,120 of 17,127), 5.6% (8,206 of 146,275) | 94.1%, 4.6% |
+| Starting utilization | 46% | 46.4% at the floorplan | 46.4% at the floorplan |
+| Scan shift, four-state reset, floorplan, hand-off read-back | pass | pass: 8 chains, 0 of 18 outputs unknown, floorplan, every view | pass (project steps of s17) |
+| Standard cells | . | 146,275, 20,817 um2 | 145,207, 20,810 um2 |
 
 The clock rows come from the project's clock check (slow corner, clock
-nets extracted), on each final database for v5 and on the routed database
-d15 for the eighth build, before its ECO rounds. The eighth build's other
-figures are its stages' own; v5's come from `signoff`.
-The records are in `runs/`: ECO Stage on the Routed Block, sections
-Sixth Build (e11, v5) and Whole Sign-off of v5 (s17), and Clock Trees and
-Tree Repair, sections Final Database of the Sixth Build (v5) and Wide
-Feeds of Late Leaves (m6).
+nets extracted) on each final database; the other rows of v8 come from
+s19's reports and `signoff` lines. The records are in `runs/`: Layout of
+the Repaired RTL, section Ninth Build, and for v5 ECO Stage on the Routed
+Block, sections Sixth Build (e11, v5) and Whole Sign-off of v5 (s17).
 
 Release 1.0 (sagebrush-gw Release 1.0 in `doc/`) is the routed layout d8 of
 the frozen RTL (4f8fa13), whose recorded sign-off s5 gave SIGNOFF OPEN with
@@ -214,18 +187,14 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 ## Open items
 
-- The repaired RTL's layout has no signed-off database. The eighth build's
-  final database v6 (stage figures: SS setup -3.9 ps on three endpoints)
-  was lost with its machine before its sign-off, and the register step of
-  the Vt-only stage (fb96c69) that is meant to close those endpoints has
-  not yet run on a routed database. The ninth build's final database v7
-  misses SS setup by 0.6 ps on one endpoint whose path and registers are
-  all SLVT, so it needs sizing or a clock-side repair, and no whole
-  sign-off has run on it. The integration notes' clock arrival at the
-  port registers and timing status are of earlier layouts and are to be
-  written from the signed-off final database.
-- Clocks, project check on v5: clk_core insertion delay 360.7 ps against
-  350. The attempts recorded are SLVT cells (x6, c16), gate copies near
+- Sign-off of the repaired RTL's layout: v8's whole run s19 passed 21
+  checks and failed none, but was stopped before its SDC audits and its
+  clocks, sdc, constrained, exceptions, routing and goals checks ended; a
+  whole run on v8 is next. The integration notes' clock arrival at the
+  port registers and the specification's status tables are of earlier
+  layouts and are to be written from v8.
+- Clocks, project check: clk_core insertion delay 370.3 ps on v8 and
+  360.7 ps on v5, against 350. The attempts recorded are SLVT cells (x6, c16), gate copies near
   the hub (x5; they break the requirement of nine gates in their regions,
   design review rows R5-1 to R5-3), the trunk at the centre (x4), the
   buffers for registers on branch nets (c17, d12), the split of wide
@@ -247,8 +216,12 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   where d15 took 34.6 minutes for six. A whole
   sign-off run takes about 3 h 40 min alone (s14) or 4 h 48 min beside
   other runs (s17), most of it in the SDC audits at SS, which run one
-  after the other on one thread. A build from an empty folder and a whole
-  run do not fit in one working session.
+  after the other on one thread. On the ninth build's machine with `-j 14`
+  (s19), the six timing runs also ran one after the other on one thread
+  each and took about 115 minutes before the first SDC audit started. A
+  build from an empty folder and a whole run do not fit in one working
+  session, and a whole run must start within the first two and a half
+  hours of one to end inside it.
 - Run time: the first ECO round takes about 85 minutes (36.6 min of repair
   and 46.6 min of route in e9), because its route starts every net again
   from the guides; an incremental route that keeps unchanged wires has not
