@@ -82,15 +82,17 @@ following table apply (sagebrush-gw Interface Specification, section Resets).
        least 20 ns. The far ends of all eight links must be reset whenever
        either pin is low, and a far end must not be reset while the gateway
        runs. A far end must come out of reset with 32 credits per VC and an
-       empty receive queue, and may send from the 16th cycle of its link
-       clock after the later of the two pins rises.
+       empty receive queue. After the later of the two pins rises, it may
+       drive its first flit after the 15th rising edge of its link clock, so
+       that it is captured at the 16th.
    * - ``rst_ring_n``
      - Resets only the ring target's transfers and pass-through register.
        The configuration registers and copies are kept, and the datapath
        routes on. They take their reset values only when this pin and a
        datapath pin are low together for at least 12 ns. The pin must stay
-       low for at least 80 ns, and ring words may be sent from the 8th
-       ``clk_ring`` cycle after it rises.
+       low for at least 80 ns. The first ring word may be driven after the
+       7th rising ``clk_ring`` edge after the pin rises, so that it is
+       captured at the 8th.
 
 The minimum lengths are about three times what the synchronizers and
 handshakes need, 6.3 ns for a datapath pin and 24.3 ns for the ring pin

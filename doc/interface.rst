@@ -373,7 +373,11 @@ A write reaches the ``clk_core`` and ``clk_gl`` copies of the configuration
 within 32 ``clk_ring`` cycles of the word leaving on ``ring_out_*``. Until
 then the datapath uses the old value. A write made while a datapath reset is
 asserted reaches the copies within 32 ``clk_ring`` cycles after that reset
-is released, because the transfers are held in reset with it. A counter read returns a value that
+is released, because the transfers are held in reset with it. A write that
+has not reached the copies when ``rst_ring_n`` falls, including one accepted
+at the first or second ``clk_ring`` edge after the fall, reaches them within
+32 ``clk_ring`` cycles after the pin rises, unless the reset values are taken
+(section Ring reset). A counter read returns a value that
 was current at most 32 ``clk_ring`` cycles before the word left.
 Successive reads of one counter never return a smaller value, except across
 a datapath reset, a ring reset or a wrap.

@@ -798,11 +798,14 @@ Release
 
 After the later datapath pin rises, each domain leaves reset within three of
 its periods, at most 3.2 ns, and takes its first transfer from its 4th cycle.
-The interface permits the first transfer in the 16th cycle. The two domains
+A far end may drive its first flit after the 15th rising edge of its link
+clock, so that it is captured at the 16th (sagebrush-gw Interface
+Specification, section Resets). The two domains
 are released up to three cycles apart. That is safe, because the side
 released first sees the other side's pointers at zero until that side leaves
 reset and moves them. The ring target leaves reset within three clk_ring
-cycles and takes words from the 8th.
+cycles. The first ring word may be driven after the 7th rising clk_ring edge
+after the pin rises, so that it is captured at the 8th.
 
 Port enables
 ============
@@ -842,7 +845,10 @@ clk_core copy raises a one-cycle change pulse for gate 8. A full handshake
 takes four synchronizer passes, about eight clk_ring cycles. A write that
 arrives just after a transfer has started waits for it, and its own transfer
 reaches the copy about two clk_ring cycles later, so a write takes effect
-within about ten clk_ring cycles against the interface's 32.
+within about ten clk_ring cycles against the interface's 32. A ring reset
+alone clears a transfer that the far side has not yet captured, and a write
+that has not reached the copies when rst_ring_n falls is carried by the first
+transfer after the release.
 
 A ring word spends one cycle in the target, so a counter read is answered
 from a clk_ring copy of the counters. The copy is refreshed continuously, one
