@@ -353,6 +353,13 @@ v7   84cb7fa  Vt-only stage on e14      -0.6 / -0.6              +2.7           
 s18  84cb7fa  sign-off, partial, on v7  -0.57 (SS setup)         .              .         .                  20,817
 v8   e085843  Vt-only stage on e14      +0.3 / 0.0               +2.7           .         .                  20,817
 s19  e085843  sign-off of v8, stopped   +0.3 (SS setup)          +2.6 (FF)      .         .                  20,817
+p9   ca3944b  placement, tenth build     -10.9 / -156.3           .              .         .                  19,402
+c20  ca3944b  tree stage, tenth build   -20.8 / -77.0            0.0            .         .                  20,695
+m8   ca3944b  tree trial on p9, feeds    see record               .              .         .                  .
+m9   ca3944b  tree trial on p9, heads    see record               .              .         .                  .
+g19  d2f44f8  global route of c20       -10.3 / -89.3            .              0         .                  20,695
+d17  d2f44f8  detailed route of g19     .                        .              .         0 (8 rounds)       20,695
+e15  d2f44f8  ECO repair of d17         +0.1 / .                 +5.0           .         .                  .
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -482,6 +489,14 @@ sign-off run on it had ended. g18 and d16 are the global and detailed
 routes of the ninth build, a clean clone of main at b6912cc from an empty build folder on a
 new machine, whose placement and tree stage repeat p8 and m7 (the section
 Ninth Build of the same record).
+p9, c20, g19 and d17 are the tenth build, made from an empty build
+folder on 12 threads after the ninth build's folder, with v8, was lost
+with its machine (Layout of the Repaired RTL, section Tenth Build). p9
+and c20 repeat p8 and m7 to the picosecond. e15 is the repair of the
+first ECO round on d17, with the stage's estimates. m8 and m9 are trials of a
+step for late leaves on p9, run by scripts/late_leaf_trial.tcl up to the
+tree stage's repair (Clock Trees and Tree Repair, section Late Leaves of
+the Eighth Placement (m8, m9)).
 e1 is the ECO stage on d7's routed database (ECO Stage
 on the Routed Block, branch eco-work). Its setup
 figure is the worst over all clocks after repair, on d7's extracted

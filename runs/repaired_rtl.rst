@@ -443,3 +443,46 @@ The worst slew at SS is 0.280 ns against 0.32 (``_185207_/A1``), and the
 worst capacitance slack 6.4 fF (``_158002_/Y``). The drop analysis reads
 2.51% (17.6 mV) on VDD and 2.31% (16.2 mV) on VSS. The bench gave 808
 permille on the workload.
+
+Tenth Build
+===========
+
+The ninth build's folder, with v8's final database and GDS, was lost with
+its machine before v8 had a verdict. The tenth build is a clean checkout
+of main at ca3944b with an empty build folder on a new machine, on the
+default 12 threads. d2f44f8, which changes documents only, was checked
+out before the global route, and every stage stamp compared equal.
+
+Synthesis to placement took 65 minutes. The placement p9 and the tree
+stage c20 (62 minutes, beside the trials m8 and m9) repeat p8 and m7 to
+the picosecond: 134,817 cells placed at -10.9 / -156.3 ps for clk_core,
+and after the tree stage's repair clk_core registers from 294.0 to
+364.9 ps, -20.8 / -77.0 ps and 145,335 cells. The global route does not
+repeat. g19 reads the following against g18 of the ninth build, both on
+m7's tree.
+
+=====================================  ================  ================
+Figure (global-route estimates)        g18               g19
+=====================================  ================  ================
+clk_core WNS / TNS (ps)                -10.4 / -93.3     -10.3 / -89.3
+clk_gl WNS (ps)                        .                 +78.0
+Overflow                               0                 0
+=====================================  ================  ================
+
+The detailed route d17 ends with no violation after eight rounds, in 46
+minutes (26.4 GB at the peak), with 1,460,043 um of wire:
+
+::
+
+   Number of violations = 61321, 13038, 10264, 430, 19, 4, 4, 0
+   detail_route: 0 violations left
+
+The repair of the first ECO round e15 (at d2f44f8) read d17's extraction
+at SS setup -42.6 ps and FF hold -12.0 ps, with 809 slew misses at SS and
+109 at FF, and 383 nets within the slew margin for the segment step. It
+took four clock gates to LVT and placed 993 cells, resized 135, swapped
+22 to another Vt and moved 80, in 25.2 minutes (8.5 GB), with estimates
+of +0.1 ps for SS setup and +16.4 / +5.0 ps for hold at SS / FF and no
+slew miss. The round's route, the Vt-only stage, the final stage and the
+whole sign-off have not ended on the tenth build, so it has no final
+database yet.

@@ -10,13 +10,16 @@ with the team's own Yosys and OpenROAD scripts.
 
 ![Routed layout v8, the ninth build's final database: wires by layer, register files white, keep-out hatched](runs/images/routed.png)
 
-**Status: v8, the ninth build's final database, is the layout of main's
-RTL. Its whole sign-off run s19 (`make signoff`, commit e085843) passed
-all 21 checks that had ended, slack 36 of 36 among them, and failed none,
-but it was stopped unfinished after 2 hours 40 minutes, in the first SDC
-audit at SS, to land within the working session. v8 therefore has no
-verdict yet, and is not signed off.**
-The project's steps of the same run pass, but for clk_core's insertion
+**Status: v8, the ninth build's final database, is the last finished
+layout of main's RTL. Its whole sign-off run s19 (`make signoff`, commit
+e085843) passed all 21 checks that had ended, slack 36 of 36 among them,
+and failed none, but it was stopped unfinished after 2 hours 40 minutes,
+in the first SDC audit at SS, to land within the working session. v8 was
+then lost with its machine, so it has no verdict and is not signed off.
+The tenth build, from an empty build folder at ca3944b and d2f44f8, has
+reached its detailed route d17 (no violation) and the repair of its first
+ECO round; its later stages and its whole sign-off have not been run.**
+The project's steps of s19 pass on v8, but for clk_core's insertion
 delay (370.3 ps against 350 ps), which stays in `signoff/pending`.
 
 The RTL carries three repairs made after the signed-off layout v5, rows
@@ -189,10 +192,12 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
 
 - Sign-off of the repaired RTL's layout: v8's whole run s19 passed 21
   checks and failed none, but was stopped before its SDC audits and its
-  clocks, sdc, constrained, exceptions, routing and goals checks ended; a
-  whole run on v8 is next. The integration notes' clock arrival at the
-  port registers and the specification's status tables are of earlier
-  layouts and are to be written from v8.
+  clocks, sdc, constrained, exceptions, routing and goals checks ended,
+  and v8 was lost with its machine. The tenth build's ECO rounds, Vt-only
+  stage, final stage and a whole run on its final database are next. The
+  integration notes' clock arrival at the port registers and the
+  specification's status tables are of earlier layouts and are to be
+  written from that database.
 - Clocks, project check: clk_core insertion delay 370.3 ps on v8 and
   360.7 ps on v5, against 350. The attempts recorded are SLVT cells (x6, c16), gate copies near
   the hub (x5; they break the requirement of nine gates in their regions,
@@ -202,7 +207,15 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   feed placed halfway to its half (m7, adopted at 359c103). On the
   eighth build the tree stage puts clk_core's latest register at 364.9 ps
   (m7), against 345.7 ps for m6 on v5's placement, and the routed d15
-  reads 371.5 ps before its ECO rounds.
+  reads 371.5 ps before its ECO rounds. The trees of port_region[1] and
+  [2] span the whole die, because each gate also clocks outlying groups of
+  registers (counters at the south edge, about 140 registers west of the
+  centre), and their means set the tree balance of every other root. Two
+  steps that move late leaves to nearer nets of their trees took 4.5 ps
+  off at the tree stage (m8) or added 4.9 ps (m9), and neither is adopted.
+  Taking the outlying groups off the tree builder's net has not been run
+  (Clock Trees and Tree Repair, section Late Leaves of the Eighth
+  Placement).
 - Wait bound: the argument for 15 rests on two premises that were not
   proved (a dropped lane-0 match costs its input a request only when the
   output VC is taken or its credits run out, and a second-iteration grant
@@ -213,7 +226,9 @@ Python module, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and
   build's second routed round (e13) added 1 h 51 min. On the ninth build's
   machine the global placement took 74 minutes against 45, the tree stage
   105 against 46, and the detailed route 81.7 minutes for eight rounds,
-  where d15 took 34.6 minutes for six. A whole
+  where d15 took 34.6 minutes for six. On the tenth build's machine
+  synthesis to placement took 65 minutes, the tree stage 62 and the
+  detailed route 46. A whole
   sign-off run takes about 3 h 40 min alone (s14) or 4 h 48 min beside
   other runs (s17), most of it in the SDC audits at SS, which run one
   after the other on one thread. On the ninth build's machine with `-j 14`
