@@ -359,7 +359,7 @@ m8   ca3944b  tree trial on p9, feeds    see record               .             
 m9   ca3944b  tree trial on p9, heads    see record               .              .         .                  .
 g19  d2f44f8  global route of c20       -10.3 / -89.3            .              0         .                  20,695
 d17  d2f44f8  detailed route of g19     .                        .              .         0 (8 rounds)       20,695
-e15  d2f44f8  ECO repair of d17         +0.1 / .                 +5.0           .         .                  .
+e15  d2f44f8  ECO round 1 of d17        -7.9 / -24.1             +3.2           .         0                  20,821
 ===  =======  ========================  =======================  =============  ========  =================  ===============
 
 s1 is the whole sign-off of d2's GDS and database, both modes, with
@@ -493,7 +493,7 @@ p9, c20, g19 and d17 are the tenth build, made from an empty build
 folder on 12 threads after the ninth build's folder, with v8, was lost
 with its machine (Layout of the Repaired RTL, section Tenth Build). p9
 and c20 repeat p8 and m7 to the picosecond. e15 is the repair of the
-first ECO round on d17, with the stage's estimates. m8 and m9 are trials of a
+first ECO round on d17 and its route, with the stage's own extraction. m8 and m9 are trials of a
 step for late leaves on p9, run by scripts/late_leaf_trial.tcl up to the
 tree stage's repair (Clock Trees and Tree Repair, section Late Leaves of
 the Eighth Placement (m8, m9)).

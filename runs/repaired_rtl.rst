@@ -483,6 +483,17 @@ at SS setup -42.6 ps and FF hold -12.0 ps, with 809 slew misses at SS and
 took four clock gates to LVT and placed 993 cells, resized 135, swapped
 22 to another Vt and moved 80, in 25.2 minutes (8.5 GB), with estimates
 of +0.1 ps for SS setup and +16.4 / +5.0 ps for hold at SS / FF and no
-slew miss. The round's route, the Vt-only stage, the final stage and the
-whole sign-off have not ended on the tenth build, so it has no final
-database yet.
+slew miss. Its route ended with no marker after 44.5 minutes of detailed
+route (session 49.6 minutes, 26.4 GB), and its extraction reads:
+
+=====================================  ================  ================
+Figure (stage's own extraction)        e14 (ninth)       e15 (tenth)
+=====================================  ================  ================
+clk_core WNS / TNS at SS (ps)          -10.4 / -54.7     -7.9 / -24.1
+Hold WNS, SS / FF (ps)                 . / +2.7          +12.2 / +3.2
+Slew and capacitance misses            0                 0
+Standard cells, cell area (um2)        .                 146,328, 20,821
+=====================================  ================  ================
+
+The Vt-only stage, the final stage and the whole sign-off have not been
+run on the tenth build, so it has no final database yet.

@@ -17,8 +17,9 @@ and failed none, but it was stopped unfinished after 2 hours 40 minutes,
 in the first SDC audit at SS, to land within the working session. v8 was
 then lost with its machine, so it has no verdict and is not signed off.
 The tenth build, from an empty build folder at ca3944b and d2f44f8, has
-reached its detailed route d17 (no violation) and the repair of its first
-ECO round; its later stages and its whole sign-off have not been run.**
+reached its first ECO round e15, routed with no marker, at SS setup
+-7.9 ps and FF hold +3.2 ps on its own extraction; its Vt-only stage,
+final stage and whole sign-off have not been run.**
 The project's steps of s19 pass on v8, but for clk_core's insertion
 delay (370.3 ps against 350 ps), which stays in `signoff/pending`.
 
