@@ -495,5 +495,7 @@ Slew and capacitance misses            0                 0
 Standard cells, cell area (um2)        .                 146,328, 20,821
 =====================================  ================  ================
 
-The Vt-only stage, the final stage and the whole sign-off have not been
-run on the tenth build, so it has no final database yet.
+The second round passed the block on unchanged, since hold was met and
+no capacitance missed after the first round's route. The Vt-only stage,
+the final stage and the whole sign-off have not been run on the tenth
+build, so it has no final database yet.
